@@ -70,6 +70,13 @@ Read path
 
 The capture registers are there because the block's clock-to-out (4.10 to 4.26 ns in the speed-8 timing data) leaves too little of a ``word_clk`` period for a route of any length. We pick with fabric muxes rather than with the block output register or the block output reset, because the behaviour of those two in the block's 36-bit pseudo-dual-port mode could not be confirmed with the open tools alone. nextpnr times the reset pin against the write clock in this mode, which suggests it is not a read-side control at all.
 
+Block bit mapping
+~~~~~~~~~~~~~~~~~
+
+``ebr_512x36`` is written as an inferred memory, so the tools' own inference decides how its 36 bits sit on the block's pins. Yosys maps a 36-bit pseudo-dual-port memory on ECP5 through its ``$__PDPW16KD_`` rule (``lattice/brams_map_16kd.v`` in the installed Yosys), which instantiates one DP16KD with both ports at width 36, puts write data bits 0 to 17 on DIA and 18 to 35 on DIB, takes read data bits 0 to 17 from DOA and 18 to 35 from DOB, and drives the four byte enables on ADA3 to ADA0. The netlist therefore never contains the vendor's PDPW16KD, and nextpnr's lowering of that primitive (which pairs the read bits with the opposite port) does not apply to it.
+
+Our DP16KD simulation model follows the same mapping. A 36-bit word at AD[13:5] is two 18-bit slots, the one written through DIA is read on DOA and the one written through DIB is read on DOB. ``tests/ebr/run.sh`` keeps the two in step in CI. It checks the mapping lines of the installed Yosys rule, synthesizes ``ebr_512x36`` alone with ``synth_ecp5``, and simulates that netlist on the model against the RTL with 4,000 random byte-enabled writes and 4,000 reads, then compares every word written. It fails with the model's two read ports swapped, with a byte lane written from the wrong port, and with a map file in which DOA0 carries bit 18. Which pins carry which bits in the silicon is the tools' view only, and no board has confirmed it.
+
 Resets
 ~~~~~~
 
