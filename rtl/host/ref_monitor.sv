@@ -35,7 +35,10 @@ module ref_monitor #(
   logic toggle_seen;
   logic edge_seen;
 
-  cdc_sync u_toggle (.clk(clk), .rst_n(rst_n), .d(toggle), .q(toggle_sync));
+  // The first flop sits at the reference pin, far from the control reset, so the
+  // synchronizer has no reset. The one false edge it can give after a reset is
+  // within the window tolerance.
+  cdc_sync #(.RESET(1'b0)) u_toggle (.clk(clk), .rst_n(rst_n), .d(toggle), .q(toggle_sync));
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) toggle_seen <= 1'b0;

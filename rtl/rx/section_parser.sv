@@ -120,16 +120,6 @@ module section_parser #(
     if (!rst_n) begin
       state        <= IDLE;
       word_index   <= '0;
-      frame_len    <= '0;
-      ethertype    <= '0;
-      version_type <= '0;
-      frame_number <= '0;
-      slot         <= '0;
-      symbol       <= '0;
-      layer        <= '0;
-      start_prb    <= '0;
-      prb_count    <= '0;
-      carry        <= '0;
       prb          <= '0;
       prbs_left    <= '0;
       column       <= '0;
@@ -152,19 +142,12 @@ module section_parser #(
         // The MAC passes no frame under 60 bytes, so every frame outlasts its header.
         IDLE:
           if (word_take && word_first) begin
-            frame_len  <= word_len;
             word_index <= 3'd1;
             state      <= HEADER;
           end
 
         HEADER:
           if (word_take) begin
-            case (word_index)
-              3'd3: {ethertype, version_type, frame_number} <= word_data;
-              3'd4: {slot, symbol, layer, start_prb}        <= word_data;
-              3'd5: {prb_count, carry}                      <= {word_data[31:24], word_data[15:0]};
-              default: ;
-            endcase
             word_index <= word_index + 1'b1;
             if (word_index == 3'd5) state <= CHECK;
           end
@@ -187,7 +170,6 @@ module section_parser #(
 
         DATA:
           if (word_take) begin
-            carry <= word_data[15:0];
             if (column == 3'd6) begin
               column    <= '0;
               prb       <= prb + 1'b1;
@@ -203,7 +185,6 @@ module section_parser #(
 
         WEIGHT:
           if (word_take) begin
-            carry        <= word_data[15:0];
             weight_index <= weight_index + 1'b1;
             if (weight_index == 7'(WEIGHT_BEATS - 1)) state <= IDLE;
           end
@@ -212,6 +193,28 @@ module section_parser #(
           if (word_take && word_last) state <= IDLE;
       endcase
     end
+
+  // HEADER FIELDS
+  // Loaded before every use, so they need no reset.
+  always_ff @(posedge clk)
+    if (word_take)
+      case (state)
+        IDLE:
+          if (word_first) frame_len <= word_len;
+
+        HEADER:
+          case (word_index)
+            3'd3: {ethertype, version_type, frame_number} <= word_data;
+            3'd4: {slot, symbol, layer, start_prb}        <= word_data;
+            3'd5: {prb_count, carry}                      <= {word_data[31:24], word_data[15:0]};
+            default: ;
+          endcase
+
+        DATA, WEIGHT:
+          carry <= word_data[15:0];
+
+        default: ;
+      endcase
 
   always_ff @(posedge clk)
     if (word_take && state == DATA && column != 3'd6) collect[column] <= aligned;

@@ -7,7 +7,7 @@ module dlrp_data_path
   input  logic             buf_clk,
   input  logic             word_clk,
   input  logic             sclk_r,
-  input  logic             buf_rst_n,
+  input  logic [7:0]       buf_rst_n,          // copies: 0 host, 1 to 4 ports, 5 scheduler, 6 buffers, 7 weights
   input  logic             word_rst_n,
   input  logic             sclk_r_rst_n,
   input  logic             timebase_rst_n,
@@ -82,7 +82,7 @@ module dlrp_data_path
       .phy_rxd          (phy_rxd[4*port +: 4]),
       .rx_arst_n        (rx_rst_n[port]),
       .buf_clk          (buf_clk),
-      .buf_rst_n        (buf_rst_n),
+      .buf_rst_n        (buf_rst_n[1 + port]),
       .sec_valid        (sec_valid[port]),
       .sec_ready        (sec_ready[port]),
       .sec_beat         (sec_beat[port]),
@@ -118,7 +118,7 @@ module dlrp_data_path
 
   buf_ctl u_buf_ctl (
     .clk                 (buf_clk),
-    .rst_n               (buf_rst_n),
+    .rst_n               (buf_rst_n[5]),
     .word_clk            (word_clk),
     .word_rst_n          (word_rst_n),
     .sec_valid           (sec_valid),
@@ -183,7 +183,7 @@ module dlrp_data_path
 
   sym_buffers u_buffers (
     .buf_clk    (buf_clk),
-    .buf_rst_n  (buf_rst_n),
+    .buf_rst_n  (buf_rst_n[6]),
     .wr_valid   (wr_valid),
     .wr_ready   (wr_ready),
     .wr_layer   (wr_layer),
@@ -203,7 +203,7 @@ module dlrp_data_path
 
   weight_store u_weights (
     .buf_clk    (buf_clk),
-    .buf_rst_n  (buf_rst_n),
+    .buf_rst_n  (buf_rst_n[7]),
     .wt_valid   (wt_valid),
     .wt_ready   (wt_ready),
     .wt_page    (wt_page),

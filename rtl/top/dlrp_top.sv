@@ -55,7 +55,8 @@ module dlrp_top
   );
 
   // RESETS
-  logic       ctl_rst_n, buf_rst_n, word_rst_n, sclk_r_rst_n, timebase_rst_n;
+  logic       ctl_rst_n, buf_rst_sync_n, word_rst_n, sclk_r_rst_n, timebase_rst_n;
+  logic [7:0] buf_rst_n;
   logic [3:0] rx_rst_n;
   logic [5:0] domain_reset;
   logic       ref_lost;
@@ -72,11 +73,19 @@ module dlrp_top
     .sclk_r         (sclk_r),
     .ctl_rst_n      (ctl_rst_n),
     .rx_rst_n       (rx_rst_n),
-    .buf_rst_n      (buf_rst_n),
+    .buf_rst_n      (buf_rst_sync_n),
     .word_rst_n     (word_rst_n),
     .sclk_r_rst_n   (sclk_r_rst_n),
     .timebase_rst_n (timebase_rst_n),
     .divider_reset  (divider_reset)
+  );
+
+  // The buffer domain has about 3,000 reset loads, so each group of them takes its
+  // own registered copy rather than one fabric net.
+  reset_tree #(.COPIES(8)) u_buf_reset_tree (
+    .clk        (buf_clk),
+    .rst_n      (buf_rst_sync_n),
+    .rst_n_copy (buf_rst_n)
   );
 
   // HOST REGISTERS
@@ -112,7 +121,7 @@ module dlrp_top
     .ctl_clk           (ctl_clk),
     .ctl_rst_n         (ctl_rst_n),
     .buf_clk           (buf_clk),
-    .buf_rst_n         (buf_rst_n),
+    .buf_rst_n         (buf_rst_n[0]),
     .word_clk          (word_clk),
     .word_rst_n        (word_rst_n),
     .rx_rst_n          (rx_rst_n),
