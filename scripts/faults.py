@@ -174,7 +174,11 @@ def plant(row, work):
     lines = open(path).read().split("\n")
     number = int(row["line"]) - 1
     if number >= len(lines) or lines[number].strip() != row["original"]:
-        return "line gone"
+        # A line that edits above it have moved is still the row's line, when it is the only one.
+        matches = [i for i, text in enumerate(lines) if text.strip() == row["original"]]
+        if len(matches) != 1:
+            return "line gone" if not matches else f"line moved and found {len(matches)} times"
+        number = matches[0]
     faulty = operators[row["operator"]](lines[number])
     if faulty is None:
         return "operator no longer applies"
