@@ -482,7 +482,7 @@ Reset nets
    * - ``ctl_rst_n``
      - PLL A lock low
      - ``ctl_clk`` (``u_resets.u_ctl``)
-     - host SPI, sequencer, ``reg_ctl``, reference monitor (and its toggle through ``u_ref_rst``), flash window, snapshot walk, both sides of the ``far_port`` handshakes and the far-side answer holds
+     - host SPI, sequencer, ``reg_ctl``, reference monitor (and its toggle through ``u_ref_rst``), except the reference toggle synchronizer ``u_ref.u_toggle``, which has no reset because its first flop sits at the reference pin, far from the reset source, and a false edge after a reset is within the window tolerance, flash window, snapshot walk, both sides of the ``far_port`` handshakes and the far-side answer holds
    * - ``rx_rst_n[n]``
      - configuration, DOMAIN_RESET bit n
      - ``phy_rxc[n]`` (``u_resets.g_rx[n].u_rx``)
@@ -507,6 +507,23 @@ Reset nets
      - as ``timebase_rst_n``
      - ``ctl_clk`` (``u_resets.u_dividers``)
      - both CLKDIVF, so ``word_clk`` and ``sclk_r`` stop while it is held
+
+The buffer-domain loads do not hang on ``u_resets.u_buf`` directly. ``u_buf_reset_tree`` in ``dlrp_top`` makes eight registered copies of it, each asserted with it and released on the same ``buf_clk`` edge, one for the host registers, one per receive port, one for ``buf_ctl``, one for the symbol buffers and one for the weight store. Every copy is a flop with ``keep`` on its process, so each reset net starts from a register and its route to the loads is timed like any other ``buf_clk`` path. The release comes one ``buf_clk`` later than before, for every load alike, so no unit leaves reset ahead of another. ``scripts/reset_fanout.py`` counts the loads of every reset net in the synthesized netlist.
+
+.. list-table:: Buffer-domain reset loads in the synthesized netlist
+   :header-rows: 1
+
+   * - Netlist
+     - Largest buffer reset net
+     - Flops with a reset, whole image
+   * - commit 3defebb, one net from ``u_resets.u_buf`` through an inverter LUT
+     - 3,954 (``buf_ctl`` and lanes 2,209, parsers 484, symbol buffers 480, frame FIFO read sides 288, counters 229)
+     - 10,201 of 42,781
+   * - commit 33ab7d8, eight copies
+     - 2,255 (``buf_ctl`` copy), host copy 272, each port copy 140
+     - 9,439 of 42,789
+
+The parsers' header fields and the symbol buffers' bank write lanes lost their reset in the same change, because each is loaded before it is used. The one write a bank can still make on the first edge in reset was granted before the reset, to a PRB that was claimed and not issued, so no job reads it.
 
 Inside the units, ``cdc_fifo``, ``cdc_handshake``, ``link_framer`` and ``far_port`` reset both of their sides when either side's reset is asserted, and ``rx_port`` resets its MAC on ``rx_rst_n[n]`` or ``buf_rst_n``. The ODDRX1F cells of ``phy_txc`` have no reset.
 
