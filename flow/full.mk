@@ -97,9 +97,15 @@ full-timing: full-pnr
 	 cat $(FULL)/closure.txt; exit $$status
 
 # CHECKS ON PLANTED FAULTS
-# Each report check runs once more on a copy of the committed seed's results with one fault planted.
+# Each report check runs once more on a copy of one seed's results with one fault planted. The
+# seed is the committed one when it meets timing, else the first other seed that does, so that a
+# planted fault is the only reason for a failure.
 full-selftest: full-pnr
-	flow/selftest.sh $(BUILD)/pnr/seed$(SEED) $(CLOCK_LIST) $(CROSSING_RULES) $(FULL)/selftest > $(FULL)/selftest.txt; \
+	@seed=$(SEED); for s in $(PNR_ORDER); do \
+	  if [ "$$(cat $(BUILD)/pnr/seed$$s/timing.rc 2>/dev/null)" = 0 ]; then seed=$$s; break; fi; \
+	done; \
+	echo "self-test on seed $$seed" > $(FULL)/selftest.txt; \
+	flow/selftest.sh $(BUILD)/pnr/seed$$seed $(CLOCK_LIST) $(CROSSING_RULES) $(FULL)/selftest >> $(FULL)/selftest.txt; \
 	 status=$$?; cat $(FULL)/selftest.txt; exit $$status
 
 # COVERAGE

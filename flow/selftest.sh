@@ -46,6 +46,16 @@ crossings() {
     --log "${2:-$seed/nextpnr.log}" --rules "${3:-$rules}"
 }
 
+# BASELINE
+# The timing faults below are shown alone only on reports that pass unmodified.
+if report > "$out/baseline.log" 2>&1; then
+  passed=$((passed + 1))
+  echo "PASS baseline: the unmodified reports of $(basename "$seed") pass, so each fault below is caught alone"
+else
+  failed=$((failed + 1))
+  echo "FAIL baseline: the unmodified reports of $(basename "$seed") already fail, so no timing fault can be shown alone"
+fi
+
 # TIMING REPORT
 sed 's/$/ --timing-allow-fail/' "$seed/command.txt" > "$out/allow_fail.txt"
 expect_failure allow_fail_option report "" "" "" "$out/allow_fail.txt"
