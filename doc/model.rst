@@ -205,8 +205,14 @@ All cases run at 51 PRBs, 8 layers and 16 antennas. Each CI case's file set is b
      - 9
      - three whole slots (42 symbols) of full-rate data in one to three sections per layer, shuffled over the ports, with the next slot's weights one group per symbol period. The last slot's weights reuse page 0.
      - 672 data sections, 546 groups issued
+   * - ``catch_up``
+     - 10
+     - in three consecutive symbols all eight layers come as full-band sections, two per port back to back, and the last section on every port ends 1.2 µs before group 0's deadline. All 13 groups of each symbol are precoded back to back while the link is sending. Ordinary symbols before and after fill the framer buffers.
+     - 73 data sections, 78 groups issued
 
 The ``late_group0`` case cannot keep the general margins, because consecutive group deadlines are only 1.83 µs apart. It needs the window check to start on the section within 0.35 µs of its end and to write PRB 7 within 1.15 µs, so the model runs it with those bounds. The other ports are kept quiet from 4.5 µs before to 2 µs after the end of that frame.
+
+The last four sections of each burst in ``catch_up`` run with the same tight bounds. Note that with four ports ending together the image takes longer than those bounds (0.92 µs from the end of the sections to the issue of group 0, where the slow run assumes 0.65 µs). The case therefore sets its 1.2 µs margin from the image's own figure, and it holds while group 0 is issued within 1.2 µs.
 
 EVM
 ---

@@ -321,6 +321,13 @@ void CaseBuilder::finish(int64_t last_data_symbol, const std::string& folder) {
   event(check, "check_counters");
   const double end_ns = check + kSpiReadSlot * double(counter_addresses().size()) + 50000.0;
 
+  // Reference present needs a whole 1 ms window, so only a long case can see it.
+  // REF_LOST is cleared first, because it may be set from power-up.
+  if (status_check_) {
+    event(end_ns - 40000.0, "spi_write 0002 00000001");
+    event(end_ns - 30000.0, "spi_read 0002 0000000e 00");
+  }
+
   config_.last_marker = last_data_symbol + 1;
   const double compare_from = marker(first_) - 2000.0;
   const double compare_to = 0.5 * (marker(config_.last_marker) + marker(config_.last_marker + 1));

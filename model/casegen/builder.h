@@ -95,6 +95,7 @@ public:
 
   // Ends the case after the last data symbol, runs the model and writes the folder
   void finish(int64_t last_data_symbol, const std::string& folder);
+  void check_status_at_end() { status_check_ = true; }
 
 private:
   struct Busy {
@@ -104,6 +105,7 @@ private:
 
   double place(const Planned& item, int port, double earliest) const;
   bool settle(const Planned& item, double start, double length, double& next) const;
+  bool status_check_ = false;
   void write_files(const std::string& folder, const ImageResult& result, int64_t last_marker,
                    const ImageConfig& config, double compare_from, double compare_to, double end_ns);
 

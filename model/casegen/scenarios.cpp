@@ -11,6 +11,9 @@ namespace {
 constexpr double kOnTime = 6500.0;
 constexpr double kLate = 2500.0;
 constexpr double kNever = 1e18;
+// Four sections that end together make group 0 ready about 0.92 us later in the image, which is
+// beyond the model's tight bounds, so the margin is set from the image's figure.
+constexpr double kCatchUpMargin = 1200.0;
 
 const std::vector<std::pair<int, int>> kQuarters = {{0, 13}, {13, 13}, {26, 13}, {39, 12}};
 
@@ -448,6 +451,44 @@ void long_full_rate(CaseBuilder& b, const std::string& folder) {
     const int64_t k = (s - 1) * kSymbolsPerSlot - 1;
     b.slot_weights(s, b.marker(k), b.marker(k + 1) - b.marker(k));
   }
+  b.check_status_at_end();
+  b.finish(last, folder);
+}
+
+void catch_up(CaseBuilder& b, const std::string& folder) {
+  b.note("Catch-up after bursts of late sections. In each of three consecutive symbols all eight layers");
+  b.note("arrive as full-band sections, two on each port back to back, and the second section on every");
+  b.note("port ends 1.2 us before the deadline of group 0. All 13 groups then become ready within a few");
+  b.note("microseconds of that deadline, and the array computes them back to back while the link is");
+  b.note("already sending. Every group is precoded and none is muted. The symbols before and after");
+  b.note("carry ordinary traffic, so the array also runs ahead of the links into full framer buffers.");
+
+  b.startup_weights({0});
+  const int64_t first = b.data_start();
+  const int64_t last = first + 5;
+  const int64_t burst_first = first + 1;
+  const int64_t burst_last = first + 3;
+
+  for (int64_t k = first; k <= last; ++k)
+    if (k < burst_first || k > burst_last) b.symbol_traffic(k, TrafficStyle{});
+
+  // Layers l and l + 4 on port l, the second ending just inside group 0's deadline
+  for (int64_t k = burst_first; k <= burst_last; ++k) {
+    const double end = b.deadline(k, 0) - kCatchUpMargin;
+    for (int port = 0; port < kPorts; ++port) {
+      const DataSection leading = b.data_section(k, port, 0, b.nprb());
+      const DataSection trailing = b.data_section(k, port + 4, 0, b.nprb());
+      const double trailing_start = std::floor(end - b.duration(b.data_wire(trailing), port));
+      Planned& p = b.plan_data(trailing, 0, {port});
+      p.pinned = trailing_start;
+      p.latest = kNever;
+      p.tight = true;
+      b.plan_data(leading, 0, {port}).pinned =
+          std::floor(trailing_start - 400.0 - b.duration(b.data_wire(leading), port));
+    }
+  }
+
+  b.slot_weights(1, b.marker(first) + 2500.0, 2000.0);
   b.finish(last, folder);
 }
 
@@ -464,6 +505,7 @@ const std::vector<Scenario>& scenarios() {
       {"weights_late", {9, 15, 14, 0, 4}, weights_late},
       {"late_group0", {6, 15, 14, 0, 4}, late_group0},
       {"long_full_rate", {10, 15, 14, 0, 4, 4u << 20}, long_full_rate},
+      {"catch_up", {6, 15, 14, 0, 4}, catch_up},
   };
   return list;
 }
