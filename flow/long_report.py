@@ -107,7 +107,7 @@ def contiguous(keys):
 # SIMULATION LOG
 def read_log(path):
     log = {'matched': [{} for _ in range(4)], 'counters': {}, 'sent': {}, 'failures': [],
-           'verdict': None, 'busy': None, 'checks': None}
+           'verdict': None, 'busy': None, 'checks': None, 'status': None}
     if not path.is_file():
         return log
     for line in path.read_text(errors='replace').splitlines():
@@ -126,6 +126,9 @@ def read_log(path):
                           r'commit, (\d+) word clocks from ([\d.]+) to ([\d.]+) ns', line)
         if match:
             log['busy'] = [float(value) for value in match.groups()]
+        match = re.search(r'spi read 0002 reads ([0-9a-f]{8}) status 00', line)
+        if match:
+            log['status'] = int(match.group(1), 16)
         match = re.search(r'NOTE  (\d+) checks, (\d+) failed', line)
         if match:
             log['checks'] = (int(match.group(1)), int(match.group(2)))
@@ -312,6 +315,12 @@ def report(args):
     expected = [len(links[link]) for link in range(4)]
     table.row('Frames matching the model word for word', ', '.join(f'{got} of {want}' for got, want in
               zip(compared, expected)), 'every expected frame on every link', compared == expected)
+
+    # REFERENCE
+    status = log['status']
+    table.row('Reference present, STATUS bit 1 at the end of the run',
+              'not read' if status is None else f'{(status >> 1) & 1} (STATUS {status:08x})', '1',
+              status is not None and (status >> 1) & 1 == 1)
 
     # VERDICT
     checks = log['checks'] or (0, 0)
