@@ -25,9 +25,15 @@ module symbol_timing
   output time_copy_t  copy_data
 );
 
-  localparam int CONV_TICKS = 4;
-  localparam int CONV_LAST  = CONV_TICKS * WORDS_PER_TICK - 1;
+  localparam int CONV_TICKS = 8;
+  localparam int CONV_LAST  = CONV_TICKS * WORDS_PER_TICK - 2;
   localparam int HALF_FRAME = TICKS_FRAME / 2;
+
+  // The strobe reaches the pads 9.5 word clocks after the edge that samples it. A new
+  // time base starts at phase 2 and marker time runs two more ticks ahead, which takes
+  // back 10 word clocks and centres the sampling error on the air time.
+  localparam logic [1:0] START_PHASE = 2'd2;
+  localparam int         LEAD_TICKS  = 2;
 
   logic [1:0]  phase;
   logic        tick_edge;
@@ -38,17 +44,22 @@ module symbol_timing
   logic        offset_moved;
   logic        realign;
   logic [15:0] offset_q;
+  logic [18:0] offset_lead;        // offset_q plus the lead and conversion ticks
 
   logic        air_valid;
   logic [18:0] air_tick;
   logic [7:0]  air_frame;
 
+  logic        conv_pending;
+  logic        conv_start;
   logic        conv_busy;
-  logic        conv_go;
+  logic [4:0]  count;
   logic [3:0]  step;
-  logic [19:0] rem;
-  logic [19:0] sub_value;
-  logic        rem_ge;
+  logic        take;
+  logic [18:0] rem;
+  logic [18:0] divisor;
+  logic [18:0] next_divisor;
+  logic [19:0] diff;
   logic        conv_sym0;
   logic [7:0]  conv_frame;
   logic [4:0]  conv_slot;
@@ -89,21 +100,25 @@ module symbol_timing
   // AIR TIME
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      phase     <= '0;
-      air_valid <= 1'b0;
-      air_tick  <= '0;
-      air_frame <= '0;
-      offset_q  <= '0;
+      phase       <= '0;
+      air_valid   <= 1'b0;
+      air_tick    <= '0;
+      air_frame   <= '0;
+      offset_q    <= '0;
+      offset_lead <= '0;
     end else begin
-      if (do_load || do_strobe || tick_edge) offset_q <= output_offset;
+      if (do_load || do_strobe || tick_edge) begin
+        offset_q    <= output_offset;
+        offset_lead <= 19'(output_offset) + 19'(LEAD_TICKS + CONV_TICKS);
+      end
 
       if (do_load) begin
-        phase     <= '0;
+        phase     <= START_PHASE;
         air_valid <= 1'b1;
         air_tick  <= '0;
         air_frame <= load_frame;
       end else if (do_strobe) begin
-        phase    <= '0;
+        phase    <= START_PHASE;
         air_tick <= '0;
         if (air_tick >= 19'(HALF_FRAME)) air_frame <= air_frame + 8'd1;
       end else begin
@@ -120,77 +135,86 @@ module symbol_timing
     end
 
   // MARKER TIME CONVERSION
-  // Restoring division of air time plus offset into slot, symbol and tick. It runs over
-  // exactly four ticks from a tick start and targets the air time at its end, so the
-  // result is loaded on the same edge as the normal tick count would be.
+  // Restoring division of air time plus offset into slot, symbol and tick, started in the
+  // first cycle of a tick and loaded exactly CONV_TICKS ticks later, on the edge where the
+  // count would move. Each step takes two cycles, a subtraction of two registers and then
+  // the choice, so no cycle holds more than one carry chain.
   always_comb begin
     unique case (step)
-      4'd1:    sub_value = 20'(TICKS_FRAME);
-      4'd2:    sub_value = 20'(TICKS_SLOT * 16);
-      4'd3:    sub_value = 20'(TICKS_SLOT * 8);
-      4'd4:    sub_value = 20'(TICKS_SLOT * 4);
-      4'd5:    sub_value = 20'(TICKS_SLOT * 2);
-      4'd6:    sub_value = 20'(TICKS_SLOT);
-      4'd7:    sub_value = 20'(TICKS_SYM_LONG);
-      4'd8:    sub_value = 20'(TICKS_SYM * 8);
-      4'd9:    sub_value = 20'(TICKS_SYM * 4);
-      4'd10:   sub_value = 20'(TICKS_SYM * 2);
-      4'd11:   sub_value = 20'(TICKS_SYM);
-      default: sub_value = '0;
+      4'd0:    next_divisor = 19'(TICKS_SLOT * 16);
+      4'd1:    next_divisor = 19'(TICKS_SLOT * 8);
+      4'd2:    next_divisor = 19'(TICKS_SLOT * 4);
+      4'd3:    next_divisor = 19'(TICKS_SLOT * 2);
+      4'd4:    next_divisor = 19'(TICKS_SLOT);
+      4'd5:    next_divisor = 19'(TICKS_SYM_LONG);
+      4'd6:    next_divisor = 19'(TICKS_SYM * 8);
+      4'd7:    next_divisor = 19'(TICKS_SYM * 4);
+      4'd8:    next_divisor = 19'(TICKS_SYM * 2);
+      4'd9:    next_divisor = 19'(TICKS_SYM);
+      default: next_divisor = '1;
     endcase
   end
 
-  assign rem_ge    = (rem >= sub_value);
-  assign conv_load = conv_busy && (step == 4'(CONV_LAST));
+  assign conv_start = conv_pending && (phase == 2'd0) && !realign;
+  assign step       = count[4:1];
+  assign take       = conv_busy && count[0] && !diff[19] && (step <= 4'd10) &&
+                      !(conv_sym0 && step >= 4'd7);
+  assign conv_load  = conv_busy && (count == 5'(CONV_LAST));
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      conv_go     <= 1'b0;
-      conv_busy   <= 1'b0;
-      step        <= '0;
-      rem         <= '0;
-      conv_sym0   <= 1'b0;
-      conv_frame  <= '0;
-      conv_slot   <= '0;
-      conv_symbol <= '0;
-      conv_abs    <= '0;
+      conv_pending <= 1'b0;
+      conv_busy    <= 1'b0;
+      count        <= '0;
+      rem          <= '0;
+      divisor      <= '0;
+      diff         <= '0;
+      conv_sym0    <= 1'b0;
+      conv_frame   <= '0;
+      conv_slot    <= '0;
+      conv_symbol  <= '0;
+      conv_abs     <= '0;
     end else begin
-      conv_go <= realign;
+      if (realign) begin
+        conv_pending <= 1'b1;
+        conv_busy    <= 1'b0;
+      end else if (conv_start) begin
+        conv_pending <= 1'b0;
+        conv_busy    <= 1'b1;
+      end else if (conv_load) begin
+        conv_busy <= 1'b0;
+      end
 
-      if (conv_go) begin
-        conv_busy   <= 1'b1;
-        step        <= 4'd1;
-        rem         <= 20'(air_tick) + 20'(offset_q) + 20'(CONV_TICKS);
+      if (conv_start) begin
+        count       <= '0;
+        rem         <= air_tick + offset_lead;
+        divisor     <= 19'(TICKS_FRAME);
+        conv_sym0   <= 1'b0;
         conv_frame  <= air_frame;
         conv_slot   <= '0;
         conv_symbol <= '0;
       end else if (conv_busy) begin
-        step <= step + 4'd1;
-        if (conv_load) conv_busy <= 1'b0;
+        count <= count + 5'd1;
 
-        unique case (step)
-          4'd1: if (rem_ge) begin
-                  rem        <= rem - sub_value;
-                  conv_frame <= conv_frame + 8'd1;
-                end
-          4'd2, 4'd3, 4'd4, 4'd5, 4'd6:
-                if (rem_ge) begin
-                  rem       <= rem - sub_value;
-                  conv_slot <= conv_slot | (5'd1 << (4'd6 - step));
-                end
-          4'd7: begin
-                  conv_sym0 <= ~rem_ge;
-                  if (rem_ge) rem <= rem - sub_value;
-                end
-          4'd8, 4'd9, 4'd10, 4'd11:
-                if (rem_ge && !conv_sym0) begin
-                  rem         <= rem - sub_value;
-                  conv_symbol <= conv_symbol | (4'd1 << (4'd11 - step));
-                end
-          4'd12: if (!conv_sym0) conv_symbol <= conv_symbol + 4'd1;
-          4'd13: conv_abs <= abs_symbol(conv_frame, conv_slot, conv_symbol);
-          default: ;
-        endcase
+        // Subtract on even counts, choose on odd ones
+        if (!count[0]) diff <= {1'b0, rem} - {1'b0, divisor};
+        else           divisor <= next_divisor;
+
+        if (take) rem <= diff[18:0];
+
+        if (count[0]) begin
+          unique case (step)
+            4'd0:    if (take) conv_frame <= conv_frame + 8'd1;
+            4'd1, 4'd2, 4'd3, 4'd4, 4'd5:
+                     if (take) conv_slot <= conv_slot | (5'd1 << (4'd5 - step));
+            4'd6:    conv_sym0 <= diff[19];
+            4'd7, 4'd8, 4'd9, 4'd10:
+                     if (take) conv_symbol <= conv_symbol | (4'd1 << (4'd10 - step));
+            4'd11:   if (!conv_sym0) conv_symbol <= conv_symbol + 4'd1;
+            4'd12:   conv_abs <= abs_symbol(conv_frame, conv_slot, conv_symbol);
+            default: ;
+          endcase
+        end
       end
     end
 
@@ -225,7 +249,7 @@ module symbol_timing
 
       land_count <= (pos.tick == symbol_ticks(pos.symbol) - 11'd1) &&
                     !(last_ok && (last_abs == pos.abs_sym + 8'd1));
-      if (step == 4'(CONV_LAST - 1))
+      if (conv_busy && count == 5'(CONV_LAST - 1))
         land_conv <= (rem[10:0] == '0) && !(last_ok && (last_abs == conv_abs));
 
       if (landing) begin

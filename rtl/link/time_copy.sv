@@ -4,9 +4,12 @@ module time_copy
   import link_pkg::*;
 #(
   parameter int CYCLES_PER_TICK = 4,
-  // Phase given to a received copy before the cycle's own count. With the handshake's
-  // latency of four destination edges this puts the copy one tick on, at phase 0.
-  parameter int LOAD_PHASE      = 3
+  // Phase given to a received copy before the cycle's own count, from the first cycle of
+  // the named tick, CYCLES_PER_TICK - 1 to 2 * CYCLES_PER_TICK - 3. The handshake takes
+  // three destination edges, so on sclk_r 3 matches the source at the first destination
+  // edge after the source edge, and 4 at the last one at or before it. Right markers
+  // use 4, which centres them on the left ones.
+  parameter int LOAD_PHASE      = 4
 ) (
   input  logic       src_clk,
   input  logic       src_rst_n,
@@ -24,6 +27,17 @@ module time_copy
 );
 
   localparam int PW = (CYCLES_PER_TICK > 2) ? $clog2(CYCLES_PER_TICK) : 1;
+
+  // A load phase past the tick wraps in the load cycle and lands on LOAD_NEXT
+  localparam bit LOAD_WRAPS = (LOAD_PHASE >= CYCLES_PER_TICK);
+  localparam int LOAD_BASE  = LOAD_WRAPS ? CYCLES_PER_TICK - 1 : LOAD_PHASE;
+  localparam int LOAD_NEXT  = LOAD_WRAPS ? LOAD_PHASE - CYCLES_PER_TICK + 1 : 0;
+
+  // The landing test below uses a registered end-of-symbol flag, which needs a cycle
+  // between a load and the next wrap
+  if (LOAD_PHASE < CYCLES_PER_TICK - 1 || LOAD_PHASE > 2 * CYCLES_PER_TICK - 3) begin : g_bad_phase
+    $error("time_copy: LOAD_PHASE %0d out of range", LOAD_PHASE);
+  end
 
   logic       pending;
   logic       src_valid;
@@ -62,16 +76,27 @@ module time_copy
   logic          landing;
   logic          last_ok;
   logic [7:0]    last_abs;
+  logic          last_tick;      // pos is on the last tick of its symbol
+  logic          repeat_next;    // the symbol after pos was the last one marked
+  logic          load_last;
+  logic          load_repeat;
 
   assign base_pos    = dst_valid ? dst_data.pos : pos;
-  assign base_phase  = dst_valid ? PW'(LOAD_PHASE) : phase;
+  assign base_phase  = dst_valid ? PW'(LOAD_BASE) : phase;
   assign valid_next  = dst_valid ? dst_data.valid : time_valid;
   assign enable_next = dst_valid ? dst_data.enable : send_enable;
   assign wrap        = (base_phase == PW'(CYCLES_PER_TICK - 1));
   assign next_pos    = wrap ? next_tick(base_pos) : base_pos;
 
-  assign landing = wrap && valid_next && (next_pos.tick == '0) &&
-                   !(last_ok && (last_abs == next_pos.abs_sym));
+  // Landing test kept off the load mux and next_tick, which set the critical path
+  assign load_last   = (dst_data.pos.tick == symbol_ticks(dst_data.pos.symbol) - 11'd1);
+  assign load_repeat = last_ok && (last_abs == dst_data.pos.abs_sym + 8'd1);
+
+  // A copy loaded past its tick that wraps onto a symbol start in the load cycle marks
+  // it one cycle late. Showing it in the load cycle would put the load multiplexer and
+  // next_tick on the path to the framers.
+  assign landing = wrap && valid_next && (dst_valid ? load_last && !load_repeat
+                                                    : last_tick && !repeat_next);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -81,10 +106,12 @@ module time_copy
       send_enable <= 1'b0;
       last_ok     <= 1'b0;
       last_abs    <= '0;
+      last_tick   <= 1'b0;
+      repeat_next <= 1'b0;
       sym_start   <= 1'b0;
       marker      <= 1'b0;
     end else begin
-      phase       <= wrap ? '0 : base_phase + PW'(1);
+      phase       <= !wrap ? base_phase + PW'(1) : dst_valid ? PW'(LOAD_NEXT) : '0;
       pos         <= next_pos;
       time_valid  <= valid_next;
       send_enable <= valid_next && enable_next;
@@ -93,6 +120,9 @@ module time_copy
         last_ok  <= 1'b1;
         last_abs <= next_pos.abs_sym;
       end
+
+      last_tick   <= (pos.tick == symbol_ticks(pos.symbol) - 11'd1);
+      repeat_next <= last_ok && (last_abs == pos.abs_sym + 8'd1);
 
       sym_start <= landing;
       marker    <= landing && enable_next;

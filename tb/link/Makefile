@@ -45,7 +45,7 @@ lint:
 	@for top in symbol_timing time_copy link_framer link_tx; do \
 	  echo "lint $$top"; \
 	  verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-SYNCASYNCNET -Wno-TIMESCALEMOD \
-	    --top-module $$top $(RTL) $(MODELS); \
+	    --top-module $$top models.vlt $(RTL) $(MODELS); \
 	done
 
 ooc:

@@ -67,8 +67,10 @@ module tb_link;
   reset_sync u_word_rst (.clk(word_clk), .arst_n(tb_rst_n & host_word_rst_n), .rst_n(word_rst_w));
 
   // DUT
-  logic        pps          = 1'b0;
-  logic        strobe       = 1'b0;
+  logic        pps_pin      = 1'b0;
+  logic        strobe_pin   = 1'b0;
+  logic        pps;
+  logic        strobe;
   logic        ref_present  = 1'b1;
   logic        links_enable = 1'b1;
   logic [15:0] output_offset = 16'd2192;
@@ -109,6 +111,13 @@ module tb_link;
     fb_data[1]  = '0;
   end
 
+  cdc_sync #(.W(2)) u_strobe_sync (
+    .clk   (word_clk),
+    .rst_n (rst_w),
+    .d     ({pps_pin, strobe_pin}),
+    .q     ({pps, strobe})
+  );
+
   symbol_timing u_timing (
     .clk           (word_clk),
     .rst_n         (rst_w),
@@ -145,6 +154,38 @@ module tb_link;
     .pos         (r_pos)
   );
 
+  // Framer input stage, as in the data path
+  logic     l_sym_start, l_marker, l_send_enable;
+  sym_pos_t l_pos;
+  logic     rl_sym_start, rl_marker, rl_send_enable;
+  sym_pos_t rl_pos;
+
+  always_ff @(posedge word_clk or negedge word_rst_w)
+    if (!word_rst_w) begin
+      l_sym_start   <= 1'b0;
+      l_marker      <= 1'b0;
+      l_send_enable <= 1'b0;
+      l_pos         <= '0;
+    end else begin
+      l_sym_start   <= sym_start;
+      l_marker      <= marker;
+      l_send_enable <= send_enable;
+      l_pos         <= pos;
+    end
+
+  always_ff @(posedge sclk_r or negedge rst_r)
+    if (!rst_r) begin
+      rl_sym_start   <= 1'b0;
+      rl_marker      <= 1'b0;
+      rl_send_enable <= 1'b0;
+      rl_pos         <= '0;
+    end else begin
+      rl_sym_start   <= r_sym_start;
+      rl_marker      <= r_marker;
+      rl_send_enable <= r_send_enable;
+      rl_pos         <= r_pos;
+    end
+
   link_framer #(.LINK(0)) u_framer_left (
     .wr_clk             (word_clk),
     .wr_rst_n           (word_rst_w),
@@ -153,10 +194,10 @@ module tb_link;
     .fb_room            (fb_room[0]),
     .rd_clk             (word_clk),
     .rd_rst_n           (word_rst_w),
-    .sym_start          (sym_start),
-    .marker             (marker),
-    .send_enable        (send_enable),
-    .pos                (pos),
+    .sym_start          (l_sym_start),
+    .marker             (l_marker),
+    .send_enable        (l_send_enable),
+    .pos                (l_pos),
     .link_word          (link_word[0]),
     .ev_symbol_sent     (ev_sent[0]),
     .ev_muted_scheduler (ev_msched[0]),
@@ -172,10 +213,10 @@ module tb_link;
     .fb_room            (fb_room[1]),
     .rd_clk             (sclk_r),
     .rd_rst_n           (rst_r),
-    .sym_start          (r_sym_start),
-    .marker             (r_marker),
-    .send_enable        (r_send_enable),
-    .pos                (r_pos),
+    .sym_start          (rl_sym_start),
+    .marker             (rl_marker),
+    .send_enable        (rl_send_enable),
+    .pos                (rl_pos),
     .link_word          (link_word[1]),
     .ev_symbol_sent     (ev_sent[1]),
     .ev_muted_scheduler (ev_msched[1]),
@@ -233,6 +274,8 @@ module tb_link;
   // TIME BASE MODEL
   localparam longint FRAME_TICKS = 307200;
   localparam longint SLOT_TICKS  = 15360;
+  localparam longint CONV_CYCLES = 32;
+  localparam longint LEAD_TICKS  = 2;
 
   longint cyc = 0;
 
@@ -241,6 +284,7 @@ module tb_link;
   typedef struct {
     longint c0;          // first cycle of the new timeline, phase 0
     longint air0;        // air tick at c0, counted from the start of frame0
+    realtime pin0;       // strobe or 1PPS edge at its pin, tick 0 of frame0
     int     frame0;
     longint offset;
     bit     first;       // the conversion that first makes time valid
@@ -272,6 +316,7 @@ module tb_link;
     int     slot;
     int     symbol;
     int     abs_sym;
+    realtime due;        // marker due at the pads
   } mark_t;
 
   function automatic mark_t describe(input timeline_t t, input longint m, input longint cycle);
@@ -284,6 +329,7 @@ module tb_link;
     s         = b % SLOT_TICKS;
     r.symbol  = (s < 1112) ? 0 : int'(1 + (s - 1112) / 1096);
     r.abs_sym = (r.frame * 280 + r.slot * 14 + r.symbol) % 256;
+    r.due     = t.pin0 + real'(m - t.offset) * 4.0 * WORD_PS;
     return r;
   endfunction
 
@@ -291,7 +337,7 @@ module tb_link;
     int best;
     best = -1;
     foreach (lines[i])
-      if (!lines[i].cancelled && lines[i].c0 + 16 <= t) best = i;
+      if (!lines[i].cancelled && lines[i].c0 + CONV_CYCLES <= t) best = i;
     return best;
   endfunction
 
@@ -305,9 +351,9 @@ module tb_link;
     tl = lines[i];
     if ((t - tl.c0) % 4 != 0) return 0;
     k = (t - tl.c0) / 4;
-    m = tl.air0 + k + tl.offset;
+    m = tl.air0 + k + tl.offset + LEAD_TICKS;
     if (!is_start(m)) return 0;
-    if (tl.first && t == tl.c0 + 16) return 0;
+    if (tl.first && t == tl.c0 + CONV_CYCLES) return 0;
     mk = describe(tl, m, t);
     return 1;
   endfunction
@@ -325,14 +371,14 @@ module tb_link;
     if (i < 0) return;
     tl = lines[i];
     k  = (from_cycle - tl.c0 + 3) / 4;
-    if (k < 4) k = 4;
-    if (tl.first && k == 4) k = 5;
-    m = tl.air0 + k + tl.offset;
+    if (k < CONV_CYCLES / 4) k = CONV_CYCLES / 4;
+    if (tl.first && k == CONV_CYCLES / 4) k++;
+    m = tl.air0 + k + tl.offset + LEAD_TICKS;
     while (pred.size() > index) void'(pred.pop_back());
     for (int n = 0; n < 400; n++) begin
       b = next_start(m);
       if (!(n == 0 && describe(tl, b, 0).abs_sym == last_abs))
-        pred.push_back(describe(tl, b, tl.c0 + 4 * (b - tl.offset - tl.air0)));
+        pred.push_back(describe(tl, b, tl.c0 + 4 * (b - tl.offset - LEAD_TICKS - tl.air0)));
       m = b + 1;
     end
   endfunction
@@ -344,21 +390,23 @@ module tb_link;
 
   function automatic bit pos_ok_at(input longint t);
     foreach (lines[i])
-      if (!lines[i].cancelled && lines[i].c0 + 16 <= t) return 1;
+      if (!lines[i].cancelled && lines[i].c0 + CONV_CYCLES <= t) return 1;
     return 0;
   endfunction
 
-  // A realignment in cycle e starts a conversion; one still running is abandoned
-  function automatic void add_line(input longint e, input longint air0, input int frame0,
-                                   input longint offset);
+  // A realignment in cycle e starts a conversion in the next first cycle of a tick, c0,
+  // and one still running is abandoned. A load or strobe restarts the count at phase 2.
+  function automatic void add_line(input longint e, input longint c0, input longint air0,
+                                   input int frame0, input longint offset, input realtime pin0);
     timeline_t tl;
     foreach (lines[i])
-      if (!lines[i].cancelled && lines[i].c0 + 16 > e + 1) lines[i].cancelled = 1;
-    tl.c0        = e + 1;
+      if (!lines[i].cancelled && lines[i].c0 + CONV_CYCLES > e + 1) lines[i].cancelled = 1;
+    tl.c0        = c0;
     tl.air0      = air0;
+    tl.pin0      = pin0;
     tl.frame0    = frame0;
     tl.offset    = offset;
-    tl.first     = !pos_ok_at(e + 17);
+    tl.first     = !pos_ok_at(c0 + CONV_CYCLES);
     tl.cancelled = 0;
     lines.push_back(tl);
     predict_from(next_index, e + 1);
@@ -459,7 +507,7 @@ module tb_link;
 
   // WRITER, standing in for the precode array
   function automatic longint send_cycle(input int n, input int g);
-    return pred_cycle(n) + 5 + 225 * g;
+    return pred_cycle(n) + 6 + 225 * g;
   endfunction
 
   task automatic write_group(input int link, input int n, input int g, input int upto,
@@ -611,6 +659,8 @@ module tb_link;
   int      aligned_checked = 0;
   realtime skew_min = 1.0e12;
   realtime skew_max = -1.0e12;
+  realtime lead_min [2] = '{1.0e12, 1.0e12};
+  realtime lead_max [2] = '{-1.0e12, -1.0e12};
   bit      framer_down = 0;
 
   function automatic void expect_frame(input int n, input mark_t mk);
@@ -748,6 +798,9 @@ module tb_link;
   int          rx_state [2];
   int          rx_index [2];
   realtime     rx_mark_time [2];
+  realtime     rx_mark_start [2];
+  realtime     rx_start [2][4];
+  realtime     last_change [2];
   logic [15:0] rx_frame [2][FRAME_WORDS];
 
   task automatic rx_word(input int link, input logic [15:0] w, input realtime t);
@@ -756,8 +809,9 @@ module tb_link;
     int          bad;
     unique case (rx_state[link])
       0: if (w == 16'hF628) begin
-           rx_state[link]     = 1;
-           rx_mark_time[link] = t;
+           rx_state[link]      = 1;
+           rx_mark_time[link]  = t;
+           rx_mark_start[link] = rx_start[link][0];
          end else if (w != 16'hCCCC) begin
            check(0, $sformatf("link %0d sent 0x%04h between frames", link, w));
          end
@@ -790,6 +844,7 @@ module tb_link;
                                       link, e.n, e.mk.frame, e.mk.slot, e.mk.symbol, bad));
             frames_checked[link]++;
             mark_time[link][e.n] = rx_mark_time[link];
+            check_lead(link, e, rx_mark_start[link]);
             if (mark_time[0].exists(e.n) && mark_time[1].exists(e.n)) begin
               realtime skew;
               skew = mark_time[1][e.n] - mark_time[0][e.n];
@@ -805,6 +860,23 @@ module tb_link;
     endcase
   endtask
 
+  // Marker against its due time at the pads: within half a word clock either way on the
+  // word_clk link, and from one and a half before to two after on the sclk_r link, plus
+  // 0.1 ns of clock rounding
+  task automatic check_lead(input int link, input expect_t e, input realtime start);
+    realtime error;
+    realtime early;
+    realtime late;
+    error = start - e.mk.due;
+    early = ((link == 0) ? 0.5 : 1.5) * WORD_PS + 100.0;
+    late  = ((link == 0) ? 0.5 : 2.0) * WORD_PS + 100.0;
+    if (error < lead_min[link]) lead_min[link] = error;
+    if (error > lead_max[link]) lead_max[link] = error;
+    check(error > -early && error <= late,
+          $sformatf("link %0d frame %0d marker %0.0f ps from its due time, limits -%0.0f and %0.0f ps",
+                    link, e.n, error, early, late));
+  endtask
+
   task automatic rx_sample(input int link, input logic [3:0] bits);
     logic [15:0] w;
     bit          idle;
@@ -813,6 +885,10 @@ module tb_link;
     rx_time[link][1] = rx_time[link][2];
     rx_time[link][2] = rx_time[link][3];
     rx_time[link][3] = $realtime;
+    rx_start[link][0] = rx_start[link][1];
+    rx_start[link][1] = rx_start[link][2];
+    rx_start[link][2] = rx_start[link][3];
+    rx_start[link][3] = last_change[link];
     rx_count[link]++;
     if (!rx_locked[link]) begin
       idle = !pin_clk[link];
@@ -831,7 +907,6 @@ module tb_link;
   // The forwarded clock must sit well inside every data bit
   localparam realtime EYE_LIMIT_PS = 0.4 * (2 * ECLK_HALF_PS / 2);
 
-  realtime last_change [2];
   realtime last_edge [2];
   realtime min_setup [2] = '{1.0e9, 1.0e9};
   realtime min_hold [2]  = '{1.0e9, 1.0e9};
@@ -870,26 +945,46 @@ module tb_link;
     while (cyc < t) @(negedge word_clk);
   endtask
 
-  // Inputs change at the falling edge, so an input driven in cycle t is seen in cycle t
+  // Other inputs change at the falling edge, so an input driven in cycle t is seen in
+  // cycle t. The 1PPS and strobe pins pass the synchronizer, so a pin edge in cycle t - 2
+  // is seen in cycle t. Successive pulses step the pin edge through that cycle, from 1 ps
+  // to 8,139 ps before the edge that samples it.
+  int pin_index = 0;
+
+  task automatic drive_pin(input longint t, input bit is_strobe, output realtime at);
+    realtime leads [5] = '{4070.0, 1.0, 2035.0, 6105.0, 8139.0};
+    realtime lead;
+    lead = leads[pin_index % 5];
+    pin_index++;
+    until_cycle(t - 3);
+    #(1.5 * WORD_PS - lead);
+    at = $realtime;
+    if (is_strobe) strobe_pin = 1'b1;
+    else           pps_pin = 1'b1;
+  endtask
+
+  task automatic release_pins();
+    cycles(9);
+    pps_pin    = 1'b0;
+    strobe_pin = 1'b0;
+  endtask
+
   task automatic pulse_pps(input longint t, input bit model_load);
-    until_cycle(t);
-    pps = 1'b1;
-    if (model_load) add_line(t, 0, LOAD_FRAME, longint'(output_offset));
-    cycles(1);
-    cycles(8);
-    pps = 1'b0;
+    realtime at;
+    drive_pin(t, 0, at);
+    if (model_load) add_line(t, t + 3, 1, LOAD_FRAME, longint'(output_offset), at);
+    release_pins();
   endtask
 
   task automatic pulse_strobe(input longint t);
-    longint air;
-    int     frame;
-    until_cycle(t);
-    strobe = 1'b1;
+    realtime at;
+    longint  air;
+    int      frame;
+    drive_pin(t, 1, at);
     air_at(t, air, frame);
-    add_line(t, 0, (air >= FRAME_TICKS / 2) ? (frame + 1) % 256 : frame, longint'(output_offset));
-    cycles(1);
-    cycles(8);
-    strobe = 1'b0;
+    add_line(t, t + 3, 1, (air >= FRAME_TICKS / 2) ? (frame + 1) % 256 : frame,
+             longint'(output_offset), at);
+    release_pins();
   endtask
 
   task automatic change_offset(input longint t, input logic [15:0] value);
@@ -902,7 +997,7 @@ module tb_link;
     tl = lines[i];
     e  = t;
     while ((e - tl.c0) % 4 != 3) e++;
-    add_line(e, tl.air0 + (e + 1 - tl.c0) / 4, tl.frame0, longint'(value));
+    add_line(e, e + 1, tl.air0 + (e + 1 - tl.c0) / 4, tl.frame0, longint'(value), tl.pin0);
   endtask
 
   initial begin
@@ -919,19 +1014,19 @@ module tb_link;
     cycles(200);
     check(!time_valid, "time valid after an unarmed 1PPS");
 
-    // Armed load. At offset 2203 the first marker falls one tick after time becomes valid,
+    // Armed load. At offset 2196 the first marker falls one tick after time becomes valid,
     // and a strobe a tick later, in the first half of the frame, restarts the frame and
     // brings marker time back onto the same symbol start, which must not be marked again.
-    // At offset 2204 the load itself lands on a symbol start, which is not marked.
-    output_offset = (first_case != 0) ? 16'd2204 : 16'd2203;
+    // At offset 2197 the load itself lands on a symbol start, which is not marked.
+    output_offset = (first_case != 0) ? 16'd2197 : 16'd2196;
     load_frame    = 8'(LOAD_FRAME);
     load_arm      = 1'b1;
     p0 = 6000;
     lines.delete();
-    add_line(p0, 0, LOAD_FRAME, longint'(output_offset));
+    add_line(p0, p0 + 3, 1, LOAD_FRAME, longint'(output_offset), 0.0);
     void'(lines.pop_back());
     pulse_pps(p0, 1);
-    if (first_case == 0) pulse_strobe(p0 + 25);
+    if (first_case == 0) pulse_strobe(p0 + 43);
     cycles(40);
     check(!load_arm, "arm bit not cleared by the load");
     check(pos_ok_at(cyc) && time_valid, "time not valid after the armed 1PPS");
@@ -942,7 +1037,7 @@ module tb_link;
 
     // Ordinary symbols, an unarmed 1PPS in a gap
     until_cycle(pred_cycle(3) + 3000);
-    pulse_pps(cyc + 2, 0);
+    pulse_pps(cyc + 4, 0);
 
     // Links disabled for two symbols
     until_cycle(pred_cycle(5) + 3000);
@@ -1008,6 +1103,8 @@ module tb_link;
     $display("sclk_r offset %0d ps: %0d frames checked on link 0, %0d on link 2, %0d marker pairs",
              sclk_offset_ps, frames_checked[0], frames_checked[1], aligned_checked);
     $display("link 2 marker minus link 0 marker: %0.0f to %0.0f ps", skew_min, skew_max);
+    $display("marker minus due time: %0.0f to %0.0f ps (link 0), %0.0f to %0.0f ps (link 2)",
+             lead_min[0], lead_max[0], lead_min[1], lead_max[1]);
     $display("clock edge after data change, least: %0.0f ps (link 0), %0.0f ps (link 2)",
              min_setup[0], min_setup[1]);
     $display("clock edge before next data change, least: %0.0f ps (link 0), %0.0f ps (link 2)",
