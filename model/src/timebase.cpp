@@ -12,7 +12,8 @@ int64_t Timebase::symbol_start_tick(int64_t k) {
 
 int64_t Timebase::first_marker_symbol() const {
   int64_t k = 0;
-  while (symbol_start_tick(k) <= output_offset) ++k;
+  // The image converts the marker position 8 ticks after a load and needs 4 more to fire.
+  while (symbol_start_tick(k) - output_offset < 12) ++k;
   return k;
 }
 
