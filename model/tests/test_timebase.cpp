@@ -16,7 +16,7 @@ TEST(symbol_starts_follow_the_numerology) {
   CHECK_EQ(1112 + 13 * 1096, kTicksSlot);
 }
 
-TEST(first_marker_is_the_first_start_after_the_offset) {
+TEST(first_marker_is_the_first_start_12_ticks_after_the_offset) {
   Timebase tb;
   tb.output_offset = 2192;
   CHECK_EQ(tb.first_marker_symbol(), 2);
@@ -24,8 +24,10 @@ TEST(first_marker_is_the_first_start_after_the_offset) {
   CHECK_EQ(tb.first_marker_symbol(), 1);
   tb.output_offset = 1112;
   CHECK_EQ(tb.first_marker_symbol(), 2);
-  tb.output_offset = 15359;
+  tb.output_offset = 15348;
   CHECK_EQ(tb.first_marker_symbol(), 14);
+  tb.output_offset = 15349;
+  CHECK_EQ(tb.first_marker_symbol(), 15);
 }
 
 TEST(deadline_arithmetic) {
