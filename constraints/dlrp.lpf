@@ -115,7 +115,7 @@ IOBUF PORT "phy_txd[15]" IO_TYPE=LVCMOS25;
 LOCATE COMP "phy_mdc" SITE "C23";
 IOBUF PORT "phy_mdc" IO_TYPE=LVCMOS25;
 LOCATE COMP "phy_mdio" SITE "D23";
-IOBUF PORT "phy_mdio" IO_TYPE=LVCMOS25;
+IOBUF PORT "phy_mdio" IO_TYPE=LVCMOS25 PULLMODE=UP;
 LOCATE COMP "phy_reset_n" SITE "E23";
 IOBUF PORT "phy_reset_n" IO_TYPE=LVCMOS25;
 

@@ -11,6 +11,7 @@ Sources
 - *ECP5 and ECP5-5G Family Data Sheet*, section External Switching Characteristics. It gives the generic DDR receive and transmit windows at the maximum speed of each interface.
 - *ECP5 and ECP5-5G High-Speed I/O Interface*, section Timing Analysis for High-Speed DDR Interfaces. It explains how the data sheet windows are applied and quotes them for the X2 interfaces at 400 MHz.
 - *Reduced Gigabit Media Independent Interface (RGMII)*, version 2.0, section Timing Specifics, for the PHY's output window with its internal delay on.
+- *IEEE Std 802.3*, clause 22, subclauses on MDC and on MDIO timing, for the management bus.
 
 RGMII receive
 -------------
@@ -143,17 +144,74 @@ The margins shrink in proportion if the host runs faster. At 20 MHz the MOSI hol
 
 A rising edge is acted on 16.3 to 24.4 ns after it reaches the pin, or one word clock later when the first flop goes metastable. The frame start therefore has a fixed latency of 16.3 ns and an uncertainty of up to two word clocks (16.3 ns), both below one tick of 32.55 ns, so we do not correct them in ``OUTPUT_OFFSET``. A pulse is caught for certain when it lasts at least two word clocks, which the assumed 1 µs exceeds by far.
 
+PHY management
+--------------
+
+The management bus runs at 2.5 MHz. MDC is a control-clock register, 25 control clocks high and 25 low, and the same register edge that makes MDC fall also moves ``phy_mdio``. Both pins are in bank 1 (C23 and D23), driven from fabric registers. ``phy_mdio`` comes back through the input register of its own pin (``syn_useioff``), and the bit is taken from the value that register caught on the control clock edge that raises MDC. The four PHYs share both lines, and ``phy_mdio`` has a pull-up on the board. The LPF also sets the pin's own pull-up (``PULLMODE=UP``), because the pin would otherwise keep its default pull-down against the board's pull-up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - MDC period, high and low time
+     - 400 ns, 200 ns and 200 ns
+     - 50 control clocks, Interface note, section PHY management
+   * - MDC period, high and low time required by the PHY
+     - at least 400 ns, 160 ns and 160 ns
+     - clause 22, **assumed** for the PHY, which is not chosen
+   * - PHY setup and hold on MDIO, at its rising MDC edge
+     - 10 ns and 10 ns
+     - clause 22, **assumed**
+   * - PHY output delay after its rising MDC edge
+     - 0 to 300 ns
+     - clause 22, **assumed**
+   * - Skew between ``phy_mdc`` and ``phy_mdio`` leaving the device, register to pin
+     - under 5 ns
+     - **assumed**, not read from the routed design
+   * - Register to pin for ``phy_mdc``
+     - 2 to 8 ns
+     - **assumed**
+   * - Board flight, each way, to the farthest PHY
+     - under 1 ns
+     - **assumed**
+   * - Pin to input register, setup included
+     - under 5 ns
+     - **assumed**
+   * - Pull-up rise to a logic high on a released bus
+     - under 100 ns
+     - **assumed**, for about 1.5 kΩ and 50 pF
+
+Writes from the image to a PHY have wide margins. The image moves ``phy_mdio`` 200 ns before each rising MDC edge and 200 ns after it, and the two pins may differ by 5 ns leaving the device and 1 ns on the board.
+
+- Setup margin at the PHY: 200 − 5 − 1 − 10 = 184 ns.
+- Hold margin at the PHY: 200 − 5 − 1 − 10 = 184 ns.
+
+For a read the PHY moves each bit after a rising MDC edge at its pin, and the image takes it on the control clock edge that raises MDC one period later. From the control edge that raises MDC, the bit reaches the input register after at most 8 + 1 + 300 + 1 + 5 = 315 ns, and the next edge that raises MDC comes 400 ns later.
+
+- Setup margin at the input register: 400 − 315 = 85 ns.
+- Hold margin at the input register: the PHY can move the bit again no sooner than the next rising edge reaches it, and that edge is launched by the same control edge that takes the bit. The margin is therefore the round trip of the bus less the clock skew between the MDC register and the input register. With MDC at its shortest register-to-pin time of 2 ns, the board, the PHY and the pin-to-register path at zero, and 1 ns of skew (**assumed**), it is 2 − 1 = 1 ns.
+
+The hold margin is small because the bit is taken on the edge that launches MDC. If the chosen PHY or the routed design leaves less, the sample can move one control clock earlier, which gives 8 ns of the 85 ns setup margin to hold.
+
+The turnaround and an absent PHY depend on the pull-up. The image releases ``phy_mdio`` at the falling edge that begins period 46 and takes the second turnaround bit 600 ns later, so a bus with no PHY has risen long before it is read (100 ns assumed), and ``NO_RESPONSE`` is reported.
+
+The MDC period sits at the clause-22 limit. A control clock 50 ppm fast makes it 20 ps short of 400 ns, which we accept, because the PHYs of this class take MDC at several times that rate. This is **assumed** until the PHY is chosen.
+
+A PHY can drive the last data bit of a read until 300 ns after the last rising MDC edge, while the image ends the command and accepts the next one 200 ns after that edge. A command written in the next 100 ns would drive the first preamble one against the PHY for up to 100 ns. The PHY has released the bus before MDC next rises, so the frame is received correctly, and a host that polls busy over SPI cannot write that soon.
+
 Other pins
 ----------
 
 - **Configuration flash.** ``flash_window`` runs the flash clock at 15.6 MHz (four control clocks per half period, 32 ns) and takes MISO in the control cycle that raises the flash clock, half a flash period after the flash moved it, in a flop that the floorplan puts beside the pin. The clock leaves through ``USRMCLK``, whose delay is **assumed** below 5 ns. With a flash output delay of 8 ns (**assumed**), 1 ns of board (**assumed**) and 5 ns from the pad to the register (**assumed**), MISO arrives 19 ns into the 32 ns, a margin of 13 ns.
 - **RGMII transmit.** The image sends nothing, so TXD and TX_CTL are held low and only TXC runs. No data is timed against it.
-- **PHY management.** ``phy_mdc`` is held low and ``phy_mdio`` is not driven.
 - **Clock inputs.** The 25 MHz crystal and the 30.72 MHz reference go to dedicated PLL inputs and are timed as clocks by nextpnr from their LPF frequencies.
 
 What is open
 ------------
 
+- The read hold margin of the management bus rests on the round trip through the MDC output and the ``phy_mdio`` input, which has not been read from a routed design.
 - The RGMII receive budget holds only if the 39 taps that nextpnr gives SCLK_CENTERED match the delay that the data sheet window assumes.
 - The FPGA receive window and every figure marked assumed must be read from the data sheet or the chosen parts.
 - No board exists, so no figure here was measured.

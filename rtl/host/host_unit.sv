@@ -27,6 +27,10 @@ module host_unit #(
   output logic             host_miso_oe,
   output logic             host_irq_n,
   output logic             phy_reset_n,
+  output logic             phy_mdc,
+  output logic             phy_mdio_out,
+  output logic             phy_mdio_oe,
+  input  logic             phy_mdio_in,
   output logic             flash_cs_n,
   output logic             flash_mosi,
   input  logic             flash_miso,
@@ -105,12 +109,18 @@ module host_unit #(
 
   logic        buf_req;
   logic        buf_write;
+  logic        buf_snapshot;
+  logic        buf_capture;
+  logic        buf_captured;
   logic [11:0] buf_addr;
   logic [31:0] buf_wdata;
   logic [31:0] buf_rdata;
 
   logic        word_req;
   logic        word_write;
+  logic        word_snapshot;
+  logic        word_capture;
+  logic        word_captured;
   logic [11:0] word_addr;
   logic [31:0] word_wdata;
   logic [31:0] word_rdata;
@@ -138,13 +148,19 @@ module host_unit #(
     .buf_addr       (buf_addr),
     .buf_wdata      (buf_wdata),
     .buf_rdata      (buf_rdata),
+    .buf_snapshot   (buf_snapshot),
+    .buf_capture    (buf_capture),
+    .buf_captured   (buf_captured),
     .word_clk       (word_clk),
     .word_rst_n     (word_rst_n),
     .word_req       (word_req),
     .word_write     (word_write),
     .word_addr      (word_addr),
     .word_wdata     (word_wdata),
-    .word_rdata     (word_rdata)
+    .word_rdata     (word_rdata),
+    .word_snapshot  (word_snapshot),
+    .word_capture   (word_capture),
+    .word_captured  (word_captured)
   );
 
   // CONTROL REGISTERS AND FLASH
@@ -153,6 +169,10 @@ module host_unit #(
   logic [7:0] flash_tx;
   logic       flash_busy;
   logic [7:0] flash_rx;
+  logic       mdio_command_write;
+  logic       mdio_clear_dropped;
+  logic [31:0] mdio_command;
+  logic [31:0] mdio_status;
 
   reg_ctl #(.FALLBACK(FALLBACK)) u_reg_ctl (
     .clk            (ctl_clk),
@@ -178,7 +198,11 @@ module host_unit #(
     .flash_start    (flash_start),
     .flash_tx       (flash_tx),
     .flash_busy     (flash_busy),
-    .flash_rx       (flash_rx)
+    .flash_rx       (flash_rx),
+    .mdio_command_write (mdio_command_write),
+    .mdio_clear_dropped (mdio_clear_dropped),
+    .mdio_command   (mdio_command),
+    .mdio_status    (mdio_status)
   );
 
   flash_window u_flash (
@@ -194,6 +218,24 @@ module host_unit #(
     .flash_miso (flash_miso)
   );
 
+  // PHY MANAGEMENT
+  mdio_master u_mdio (
+    .clk            (ctl_clk),
+    .rst_n          (ctl_rst_n),
+    .command_write  (mdio_command_write),
+    .write_read     (ctl_wdata[28]),
+    .write_phy      (ctl_wdata[25:21]),
+    .write_register (ctl_wdata[20:16]),
+    .write_data     (ctl_wdata[15:0]),
+    .clear_dropped  (mdio_clear_dropped),
+    .command        (mdio_command),
+    .status         (mdio_status),
+    .mdc            (phy_mdc),
+    .mdio_out       (phy_mdio_out),
+    .mdio_oe        (phy_mdio_oe),
+    .mdio_in        (phy_mdio_in)
+  );
+
   // FAR REGISTER BLOCKS
   reg_buf #(.NPORT(NPORT)) u_reg_buf (
     .clk              (buf_clk),
@@ -203,6 +245,9 @@ module host_unit #(
     .addr             (buf_addr),
     .wdata            (buf_wdata),
     .rdata            (buf_rdata),
+    .snapshot         (buf_snapshot),
+    .capture          (buf_capture),
+    .captured         (buf_captured),
     .accept_sections  (accept_sections),
     .port_enable      (port_enable),
     .window_depth     (window_depth),
@@ -239,6 +284,9 @@ module host_unit #(
     .addr              (word_addr),
     .wdata             (word_wdata),
     .rdata             (word_rdata),
+    .snapshot          (word_snapshot),
+    .capture           (word_capture),
+    .captured          (word_captured),
     .links_enable      (links_enable),
     .output_offset     (output_offset),
     .precode_shift     (precode_shift),

@@ -32,7 +32,13 @@ module reg_ctl #(
   output logic        flash_start,        // one cycle
   output logic [7:0]  flash_tx,
   input  logic        flash_busy,
-  input  logic [7:0]  flash_rx
+  input  logic [7:0]  flash_rx,
+
+  // management bus
+  output logic        mdio_command_write, // one cycle
+  output logic        mdio_clear_dropped, // one cycle
+  input  logic [31:0] mdio_command,
+  input  logic [31:0] mdio_status
 );
 
   localparam logic [11:0] ID            = 12'h000;
@@ -43,6 +49,8 @@ module reg_ctl #(
   localparam logic [11:0] SNAPSHOT      = 12'h005;
   localparam logic [11:0] PHY_CONTROL   = 12'h006;
   localparam logic [11:0] REF_FREQ      = 12'h007;
+  localparam logic [11:0] MDIO_COMMAND  = 12'h008;
+  localparam logic [11:0] MDIO_STATUS   = 12'h009;
   localparam logic [11:0] FLASH_CONTROL = 12'h010;
   localparam logic [11:0] FLASH_DATA    = 12'h011;
 
@@ -113,6 +121,10 @@ module reg_ctl #(
         endcase
     end
 
+  // MANAGEMENT BUS
+  assign mdio_command_write = req && write && addr == MDIO_COMMAND;
+  assign mdio_clear_dropped = req && write && addr == MDIO_STATUS && wdata[2];
+
   // INTERRUPT
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) host_irq_n <= 1'b1;
@@ -131,6 +143,8 @@ module reg_ctl #(
         IRQ_ENABLE:    rdata <= 32'(irq_enable);
         PHY_CONTROL:   rdata <= 32'(phy_reset_n);
         REF_FREQ:      rdata <= 32'(ref_freq);
+        MDIO_COMMAND:  rdata <= mdio_command;
+        MDIO_STATUS:   rdata <= mdio_status;
         FLASH_CONTROL: rdata <= {23'b0, flash_busy, 7'b0, flash_select};
         FLASH_DATA:    rdata <= 32'(flash_rx);
         default:       rdata <= '0;

@@ -100,6 +100,7 @@ module dlrp_top
   logic       frame_load_arm;
   logic       frame_loaded;
   logic       host_miso_out, host_miso_oe;
+  logic       phy_mdio_out, phy_mdio_oe, phy_mdio_pad;
 
   logic [3:0] port_up;
   logic       buf_time_valid;
@@ -137,6 +138,10 @@ module dlrp_top
     .host_miso_oe      (host_miso_oe),
     .host_irq_n        (host_irq_n),
     .phy_reset_n       (phy_reset_n),
+    .phy_mdc           (phy_mdc),
+    .phy_mdio_out      (phy_mdio_out),
+    .phy_mdio_oe       (phy_mdio_oe),
+    .phy_mdio_in       (phy_mdio_pad),
     .flash_cs_n        (flash_cs_n),
     .flash_mosi        (flash_mosi),
     .flash_miso        (flash_miso),
@@ -184,6 +189,11 @@ module dlrp_top
   );
 
   assign host_miso = host_miso_oe ? host_miso_out : 1'bz;
+  assign phy_mdio  = phy_mdio_oe ? phy_mdio_out : 1'bz;
+
+  // nextpnr packs this flop into the input register of the phy_mdio pin.
+  (* syn_useioff *)
+  always_ff @(posedge ctl_clk) phy_mdio_pad <= phy_mdio;
 
   // TIME_STATUS names the symbol of the next marker, one on from the last one due
   always_ff @(posedge word_clk) begin
@@ -200,17 +210,14 @@ module dlrp_top
     end
   end
 
-  // RGMII TRANSMIT AND MANAGEMENT
-  // The image sends nothing, so only the transmit clock runs. The PHYs keep their strapped
-  // configuration, so the management bus stays idle.
+  // RGMII TRANSMIT
+  // The image sends nothing, so only the transmit clock runs.
   for (genvar n = 0; n < 4; n++) begin : g_txc
     ODDRX1F u_txc (.SCLK(ctl_clk), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(phy_txc[n]));
   end
 
   assign phy_tx_ctl = '0;
   assign phy_txd    = '0;
-  assign phy_mdc    = 1'b0;
-  assign phy_mdio   = 1'bz;
 
   // TIME BASE
   logic     pps_word, strobe_word;

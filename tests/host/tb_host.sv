@@ -112,6 +112,7 @@ module tb_host;
   logic host_cs_n = 1'b1;
   logic host_mosi = 1'b0;
   logic host_miso, host_miso_oe, host_irq_n, phy_reset_n;
+  logic phy_mdc, phy_mdio_out, phy_mdio_oe, phy_mdio_in;
   logic flash_cs_n, flash_mosi;
   logic flash_miso = 1'b0;
 
@@ -157,6 +158,10 @@ module tb_host;
     .host_miso_oe      (host_miso_oe),
     .host_irq_n        (host_irq_n),
     .phy_reset_n       (phy_reset_n),
+    .phy_mdc           (phy_mdc),
+    .phy_mdio_out      (phy_mdio_out),
+    .phy_mdio_oe       (phy_mdio_oe),
+    .phy_mdio_in       (phy_mdio_in),
     .flash_cs_n        (flash_cs_n),
     .flash_mosi        (flash_mosi),
     .flash_miso        (flash_miso),
@@ -289,6 +294,8 @@ module tb_host;
   logic [5:0]  m_domain_reset;
   logic [4:0]  m_irq_enable;
   logic        m_phy_control;
+  logic [31:0] m_mdio_command;
+  logic [31:0] m_mdio_status;
   logic        m_flash_select;
   longint      m_buf_count  [44];
   longint      m_word_count [17];
@@ -313,6 +320,8 @@ module tb_host;
     m_domain_reset = '0;
     m_irq_enable   = '0;
     m_phy_control  = 1'b0;
+    m_mdio_command = '0;
+    m_mdio_status  = '0;
     m_flash_select = 1'b0;
   endfunction
 
@@ -344,6 +353,8 @@ module tb_host;
           12'h003: return 32'(m_domain_reset);
           12'h004: return 32'(m_irq_enable);
           12'h006: return 32'(m_phy_control);
+          12'h008: return m_mdio_command;
+          12'h009: return m_mdio_status;
           12'h010: return 32'(m_flash_select);
           default: return '0;
         endcase
@@ -515,6 +526,169 @@ module tb_host;
   always @(negedge flash_sck)
     if (!flash_cs_n) flash_miso <= #7000 flash_reply[7 - flash_bits % 8];
 
+  // PHY MODEL
+  // Four PHYs share the bus at addresses 1 to 4, and the tests use address 9 for an absent one.
+  // A PHY drives each read bit phy_delay_ps after the rising MDC edge, and is held in reset with
+  // phy_reset_n.
+  localparam int MDC_HALF_PS = 200000;
+
+  logic [31:0] phy_present = 32'h0000_001E;
+  int          phy_delay_ps = 20000;
+  logic [15:0] phy_regs [32][32];
+  logic        phy_oe  = 1'b0;
+  logic        phy_out = 1'b1;
+  logic        mdio_bus;
+  int          mdio_contention = 0;
+
+  assign mdio_bus = phy_mdio_oe ? phy_mdio_out : (phy_oe && phy_reset_n) ? phy_out : 1'b1;
+
+  // input register at the pad, as in dlrp_top
+  always @(posedge ctl_clk) phy_mdio_in <= mdio_bus;
+
+  always @(phy_mdio_oe or phy_oe or phy_reset_n)
+    if (phy_mdio_oe && phy_oe && phy_reset_n) mdio_contention++;
+
+  initial
+    for (int a = 0; a < 32; a++)
+      for (int r = 0; r < 32; r++) phy_regs[a][r] = {5'(a), 5'(r), 6'h2A};
+
+  // Delayed drives still pending at a reset land while it is held, so the release clears them.
+  always @(posedge phy_reset_n) begin
+    phy_oe  = 1'b0;
+    phy_out = 1'b1;
+  end
+
+  int          phy_state = 0;             // 0 preamble, 1 header, 2 write, 3 read
+  int          phy_ones  = 0;
+  int          phy_bits  = 0;
+  logic [12:0] phy_header;
+  logic [17:0] phy_write_bits;
+  logic [15:0] phy_read_bits;
+  int          phy_frames_stored = 0;
+
+  always @(posedge phy_mdc or negedge phy_reset_n)
+    if (!phy_reset_n) begin
+      phy_state = 0;
+      phy_ones  = 0;
+    end else begin
+      case (phy_state)
+        0:
+          if (mdio_bus) phy_ones++;
+          else begin
+            if (phy_ones >= 32) begin
+              phy_state = 1;
+              phy_bits  = 0;
+            end
+            phy_ones = 0;
+          end
+        1: begin
+          phy_header = {phy_header[11:0], mdio_bus};
+          phy_bits++;
+          if (phy_bits == 13) begin
+            phy_bits  = 0;
+            phy_state = 0;
+            if (phy_header[12] && phy_header[11:10] == 2'b10 && phy_present[phy_header[9:5]]) begin
+              phy_state     = 3;
+              phy_read_bits = phy_regs[phy_header[9:5]][phy_header[4:0]];
+            end else if (phy_header[12] && phy_header[11:10] == 2'b01) begin
+              phy_state = 2;
+            end
+          end
+        end
+        2: begin
+          phy_write_bits = {phy_write_bits[16:0], mdio_bus};
+          phy_bits++;
+          if (phy_bits == 18) begin
+            if (phy_write_bits[17:16] == 2'b10 && phy_present[phy_header[9:5]]) begin
+              phy_regs[phy_header[9:5]][phy_header[4:0]] = phy_write_bits[15:0];
+              phy_frames_stored++;
+            end
+            phy_state = 0;
+          end
+        end
+        3: begin
+          // rising edges of the first turnaround bit, the second and data bits 15 to 1, then D0
+          if (phy_bits == 0) begin
+            phy_oe  <= #(phy_delay_ps) 1'b1;
+            phy_out <= #(phy_delay_ps) 1'b0;
+          end else if (phy_bits <= 16) begin
+            phy_out <= #(phy_delay_ps) phy_read_bits[16 - phy_bits];
+          end else begin
+            phy_oe    <= #(phy_delay_ps) 1'b0;
+            phy_out   <= #(phy_delay_ps) 1'b1;
+            phy_state = 0;
+          end
+          phy_bits++;
+        end
+        default: phy_state = 0;
+      endcase
+    end
+
+  // MANAGEMENT BUS MONITOR
+  // Each frame is recorded from the master's side at the rising MDC edges. The master may change
+  // what it drives only on a falling MDC edge, or while MDC is idle at the start of a frame.
+  wire  [1:0]  master_drive = phy_mdio_oe ? {1'b1, phy_mdio_out} : 2'b00;
+  real         mdc_rise_at = 0.0;
+  real         mdc_fall_at = 0.0;
+  real         drive_changed_at = 0.0;
+  real         busy_rise_at = 0.0;
+  int          mdc_rises = 0;
+  int          frame_rises = 0;
+  logic [63:0] frame_driven;
+  logic [63:0] frame_value;
+  int          mdc_shape_errors = 0;
+  int          launch_errors = 0;
+  int          frames_done = 0;
+  int          last_rises = 0;
+  real         last_length = 0.0;
+  logic [63:0] last_driven;
+  logic [63:0] last_value;
+
+  function automatic bit near(input real a, input real b);
+    return a - b < 10.0 && b - a < 10.0;
+  endfunction
+
+  always @(posedge phy_mdc) begin
+    if (frame_rises > 0 && !near($realtime - mdc_fall_at, MDC_HALF_PS)) mdc_shape_errors++;
+    if ($realtime - drive_changed_at < MDC_HALF_PS - 10.0) launch_errors++;
+    if (frame_rises < 64) begin
+      frame_driven[63 - frame_rises] = phy_mdio_oe;
+      frame_value[63 - frame_rises]  = phy_mdio_out;
+    end
+    frame_rises++;
+    mdc_rises++;
+    mdc_rise_at = $realtime;
+  end
+
+  always @(negedge phy_mdc) begin
+    if (ctl_rst_n && !near($realtime - mdc_rise_at, MDC_HALF_PS)) mdc_shape_errors++;
+    mdc_fall_at = $realtime;
+  end
+
+  always @(master_drive)
+    if (ctl_rst_n) begin
+      if (!($realtime == mdc_fall_at || (!phy_mdc && $realtime - mdc_fall_at >= MDC_HALF_PS)))
+        launch_errors++;
+      if (frame_rises > 0 && $realtime - mdc_rise_at < MDC_HALF_PS - 10.0) launch_errors++;
+      drive_changed_at = $realtime;
+    end
+
+  always @(posedge u_dut.u_mdio.busy) begin
+    busy_rise_at = $realtime;
+    frame_rises  = 0;
+    frame_driven = '0;
+    frame_value  = '0;
+  end
+
+  always @(negedge u_dut.u_mdio.busy)
+    if (ctl_rst_n) begin
+      frames_done++;
+      last_rises  = frame_rises;
+      last_length = $realtime - busy_rise_at;
+      last_driven = frame_driven;
+      last_value  = frame_value;
+    end
+
   // CLOCK CHECKS
   // The monitors sleep while watch_clocks is low, to keep the simulation fast.
   bit  watch_clocks = 1'b1;
@@ -587,9 +761,10 @@ module tb_host;
     // The outputs are copied into variables first, because Icarus 13 reports $isunknown of a
     // wide concatenation as true even when every bit is known.
     begin
-      logic [23:0] controls;
+      logic [25:0] controls;
       logic [55:0] registers;
-      controls  = {host_miso_oe, host_miso, host_irq_n, phy_reset_n, flash_cs_n, flash_mosi, domain_reset,
+      controls  = {phy_mdc, phy_mdio_oe, host_miso_oe, host_miso, host_irq_n, phy_reset_n, flash_cs_n,
+                   flash_mosi, domain_reset,
                    ref_lost, ctl_rst_n, rx_rst_n, buf_rst_n, word_rst_n, sclk_r_rst_n, timebase_rst_n,
                    divider_reset};
       registers = {accept_sections, port_enable, window_depth, deadline_trim, links_enable,
@@ -609,7 +784,7 @@ module tb_host;
     end_test();
   endtask
 
-  logic [15:0] unused [12] = '{16'h0008, 16'h0FFF, 16'h1005, 16'h1017, 16'h103C, 16'h1FFF,
+  logic [15:0] unused [12] = '{16'h000A, 16'h0FFF, 16'h1005, 16'h1017, 16'h103C, 16'h1FFF,
                                16'h2006, 16'h2021, 16'h2FFF, 16'h3200, 16'h4000, 16'hFFFF};
 
   task automatic test_registers();
@@ -1093,6 +1268,188 @@ module tb_host;
     end_test();
   endtask
 
+  // MANAGEMENT BUS
+  function automatic logic [31:0] mdio_word(input bit read, input int phy, input int register,
+                                            input logic [15:0] data);
+    return {3'b000, read, 2'b00, 5'(phy), 5'(register), data};
+  endfunction
+
+  int frames_at_start = 0;
+
+  // Starts a command, with the bits that MDIO_COMMAND ignores set, and checks that it was taken
+  task automatic mdio_start(input logic [31:0] command);
+    logic [31:0] value;
+    logic [7:0]  status;
+    frames_at_start = frames_done;
+    spi_write(16'h0008, command | 32'hEC00_0000);
+    m_mdio_command = command;
+    read_value(16'h0009, value, status);
+    check(value[0], $sformatf("busy not set by command 0x%08h", command));
+    read_check(16'h0008, "MDIO_COMMAND while busy");
+  endtask
+
+  // Waits for the command in progress to end, then checks its frame on the bus
+  task automatic mdio_finish(input string what);
+    logic [31:0] value;
+    logic [7:0]  status;
+    logic [63:0] want_value;
+    logic [63:0] want_driven;
+    bit          read;
+    do read_value(16'h0009, value, status); while (value[0] && status == 8'h00);
+    read = m_mdio_command[28];
+    want_value  = {32'hFFFF_FFFF, 2'b01, read ? 2'b10 : 2'b01, m_mdio_command[25:16], 2'b10,
+                   m_mdio_command[15:0]};
+    want_driven = read ? {{46{1'b1}}, 18'h0} : '1;
+    check(frames_done == frames_at_start + 1,
+          $sformatf("%s: %0d frames ended", what, frames_done - frames_at_start));
+    check(last_rises == 64, $sformatf("%s: %0d MDC periods", what, last_rises));
+    check(last_length > 25.6e6 - 100.0 && last_length < 25.6e6 + 100.0,
+          $sformatf("%s: busy for %.1f ns", what, last_length / 1000.0));
+    check(last_driven == want_driven && (last_value & want_driven) == (want_value & want_driven),
+          $sformatf("%s: frame %b driven %b", what, last_value, last_driven));
+    check(!phy_mdc && !phy_mdio_oe, $sformatf("%s: bus not idle after the frame", what));
+    check(mdio_contention == 0 && mdc_shape_errors == 0 && launch_errors == 0,
+          $sformatf("%s: %0d contentions, %0d MDC edges off 200 ns, %0d launches off a falling edge",
+                    what, mdio_contention, mdc_shape_errors, launch_errors));
+  endtask
+
+  task automatic mdio_write(input int phy, input int register, input logic [15:0] data, input string what);
+    mdio_start(mdio_word(0, phy, register, data));
+    mdio_finish(what);
+    m_mdio_status[1] = 1'b0;
+    read_check(16'h0009, {what, ": MDIO_STATUS"});
+  endtask
+
+  // A PHY that answers gives its register, any other address the pull-up
+  task automatic mdio_read(input int phy, input int register, input string what);
+    bit answered;
+    mdio_start(mdio_word(1, phy, register, 16'h0));
+    answered = phy_present[phy] && phy_reset_n;
+    mdio_finish(what);
+    m_mdio_status[31:16] = answered ? phy_regs[phy][register] : 16'hFFFF;
+    m_mdio_status[1]     = !answered;
+    read_check(16'h0009, {what, ": MDIO_STATUS"});
+  endtask
+
+  task automatic test_mdio(input bit short_run);
+    logic [15:0] kept;
+    int          stored;
+    begin_test("management bus");
+    read_check(16'h0008, "MDIO_COMMAND at reset");
+    read_check(16'h0009, "MDIO_STATUS at reset");
+    check(!phy_mdc && !phy_mdio_oe, "bus idle after reset");
+    write_reg(16'h0006, 32'h1);
+
+    // write, read back, and the pattern of another PHY
+    stored = phy_frames_stored;
+    mdio_write(1, 4, 16'h1234, "write PHY 1");
+    check(phy_regs[1][4] == 16'h1234 && phy_frames_stored == stored + 1, "PHY 1 register 4 not written");
+    mdio_read(1, 4, "read PHY 1");
+    if (short_run) begin
+      end_test();
+      return;
+    end
+    mdio_read(3, 31, "read PHY 3");
+    mdio_write(4, 0, 16'hA5C3, "write PHY 4");
+    mdio_read(4, 0, "read PHY 4");
+
+    // absent PHY, then a write clears NO_RESPONSE and keeps the read data
+    mdio_read(9, 2, "read absent PHY");
+    kept = phy_regs[9][2];
+    mdio_write(9, 2, 16'h0F0F, "write absent PHY");
+    check(phy_regs[9][2] == kept, "absent PHY written");
+    mdio_write(2, 17, 16'hFFFF, "write PHY 2");
+
+    // NO_RESPONSE and busy are read-only
+    mdio_read(9, 0, "read absent PHY again");
+    spi_write(16'h0009, 32'hFFFF_FFFB);
+    read_check(16'h0009, "MDIO_STATUS after a write to its read-only bits");
+    mdio_write(2, 17, 16'h0001, "write PHY 2 again");
+    check(phy_regs[2][17] == 16'h0001, "PHY 2 register 17 not written");
+
+    // a PHY held in reset does not answer
+    write_reg(16'h0006, 32'h0);
+    mdio_read(2, 17, "read PHY 2 in reset");
+    write_reg(16'h0006, 32'h1);
+    end_test();
+  endtask
+
+  // The PHY moves each read bit 1 ns, 300 ns or 395 ns after the rising MDC edge, so its bit
+  // is valid from 5 ns before to 1 ns after the edge on which the master takes it.
+  task automatic test_mdio_sample_point();
+    int delays [3] = '{1000, 300000, 395000};
+    begin_test("management bus sample point");
+    for (int i = 0; i < 3; i++) begin
+      phy_delay_ps = delays[i];
+      for (int k = 0; k < 2; k++) begin
+        phy_regs[3][10 + k] = 16'($urandom);
+        mdio_read(3, 10 + k, $sformatf("read with the PHY %0d ns after MDC", delays[i] / 1000));
+      end
+    end
+    phy_delay_ps = 20000;
+    end_test();
+  endtask
+
+  // A command written while one is in progress is dropped and flagged. The second write follows
+  // the first at once, so it lands well inside the 25.6 us frame.
+  task automatic test_mdio_busy();
+    logic [15:0] kept;
+    logic [31:0] value;
+    logic [7:0]  status;
+    begin_test("management command while busy");
+    kept            = phy_regs[2][7];
+    frames_at_start = frames_done;
+    spi_write(16'h0008, mdio_word(1, 2, 7, 16'h0));
+    spi_write(16'h0008, mdio_word(0, 2, 7, ~kept));
+    m_mdio_command = mdio_word(1, 2, 7, 16'h0);
+    read_value(16'h0009, value, status);
+    check(value[2:0] == 3'b101, $sformatf("MDIO_STATUS 0x%08h with a command dropped", value));
+    read_check(16'h0008, "MDIO_COMMAND keeps the command in progress");
+    mdio_finish("read with a command dropped");
+    m_mdio_status[31:16] = kept;
+    m_mdio_status[2:1]   = 2'b10;
+    read_check(16'h0009, "MDIO_STATUS after the read");
+    check(frames_done == frames_at_start + 1 && phy_regs[2][7] == kept, "dropped command reached the bus");
+    spi_write(16'h0009, 32'hFFFF_FFFB);
+    read_check(16'h0009, "COMMAND_DROPPED kept by a write of 0");
+    spi_write(16'h0009, 32'h0000_0004);
+    m_mdio_status[2] = 1'b0;
+    read_check(16'h0009, "COMMAND_DROPPED cleared");
+    end_test();
+  endtask
+
+  // A control reset cuts a write in its data bits. The bus is released at once, the registers
+  // come back at their reset values, and the PHY keeps its old register.
+  task automatic test_mdio_reset();
+    logic [15:0] kept;
+    int          rises;
+    begin_test("management bus reset in mid-transfer");
+    kept = phy_regs[3][9];
+    mdio_start(mdio_word(0, 3, 9, ~kept));
+    wait (frame_rises >= 58);
+    #(100000);
+    xtal_run = 1'b0;
+    wait (!ctl_rst_n);
+    #1;
+    check(!phy_mdc && !phy_mdio_oe && !phy_reset_n, "bus not released at once by the control reset");
+    rises = mdc_rises;
+    xtal_run = 1'b1;
+    wait (ctl_rst_n);
+    model_reset_ctl();
+    #(1000000);
+    read_check(16'h0008, "MDIO_COMMAND after the reset");
+    read_check(16'h0009, "MDIO_STATUS after the reset");
+    read_check(16'h0006, "PHY_CONTROL after the reset");
+    check(mdc_rises == rises && phy_regs[3][9] == kept, "cut write carried on or reached the PHY");
+
+    mdio_read(3, 9, "read while the PHYs are held in reset");
+    write_reg(16'h0006, 32'h1);
+    mdio_read(3, 9, "read after the reset");
+    mdio_write(3, 9, ~kept, "write after the reset");
+    check(phy_regs[3][9] == ~kept, "write after the reset did not land");
+    end_test();
+  endtask
+
   // CONTROL RESET ALONE
   task automatic test_ctl_reset();
     logic [31:0] value;
@@ -1136,6 +1493,7 @@ module tb_host;
     test_registers();
     if ($test$plusargs("short")) begin
       test_flash();
+      test_mdio(1'b1);
       $display("%0d passed, %0d failed", tests_passed, tests_failed);
       $finish;
     end
@@ -1148,6 +1506,10 @@ module tb_host;
     test_assert_sweep(1);
     test_snapshot_and_reference();
     test_flash();
+    test_mdio(1'b0);
+    test_mdio_sample_point();
+    test_mdio_busy();
+    test_mdio_reset();
     test_ctl_reset();
 
     $display("%0d passed, %0d failed", tests_passed, tests_failed);
