@@ -5,19 +5,26 @@ module far_port (
   input  logic        issue_valid,
   output logic        issue_ready,
   input  logic        issue_write,
+  input  logic        issue_snapshot,     // read the captured counters
   input  logic [11:0] issue_addr,
   input  logic [31:0] issue_wdata,
   output logic        response_valid,     // one cycle
   output logic [31:0] response_data,
   output logic        domain_up,          // far domain out of reset, as seen on ctl_clk
+  input  logic        capture_valid,
+  output logic        capture_ready,
+  output logic        capture_done,       // one cycle, the far domain holds the capture
 
   input  logic        far_clk,
   input  logic        far_rst_n,
   output logic        far_req,
   output logic        far_write,
+  output logic        far_snapshot,
   output logic [11:0] far_addr,
   output logic [31:0] far_wdata,
-  input  logic [31:0] far_rdata
+  input  logic [31:0] far_rdata,
+  output logic        far_capture,        // one cycle
+  input  logic        far_captured        // one cycle
 );
 
   // DOMAIN STATE
@@ -29,21 +36,21 @@ module far_port (
   cdc_sync u_domain_up (.clk(ctl_clk), .rst_n(ctl_rst_n), .d(far_live_ctl), .q(domain_up));
 
   // REQUEST
-  logic [44:0] request;
+  logic [45:0] request;
 
-  cdc_handshake #(.W(45)) u_request (
+  cdc_handshake #(.W(46)) u_request (
     .src_clk   (ctl_clk),
     .src_rst_n (ctl_rst_n),
     .src_valid (issue_valid),
     .src_ready (issue_ready),
-    .src_data  ({issue_write, issue_addr, issue_wdata}),
+    .src_data  ({issue_snapshot, issue_write, issue_addr, issue_wdata}),
     .dst_clk   (far_clk),
     .dst_rst_n (far_rst_n),
     .dst_valid (far_req),
     .dst_data  (request)
   );
 
-  assign {far_write, far_addr, far_wdata} = request;
+  assign {far_snapshot, far_write, far_addr, far_wdata} = request;
 
   // ANSWER
   // Every request is answered, a write too. The answer waits here if the response handshake
@@ -87,6 +94,38 @@ module far_port (
     .dst_rst_n (ctl_rst_n),
     .dst_valid (response_valid),
     .dst_data  (response_data)
+  );
+
+  // CAPTURE
+  // The request and its completion have handshakes of their own, so the sequencer can start
+  // both domains' captures in one cycle while a register access is open.
+  logic capture_unused;
+  logic done_ready_unused;
+  logic done_unused;
+
+  cdc_handshake #(.W(1)) u_capture (
+    .src_clk   (ctl_clk),
+    .src_rst_n (ctl_rst_n),
+    .src_valid (capture_valid),
+    .src_ready (capture_ready),
+    .src_data  (1'b1),
+    .dst_clk   (far_clk),
+    .dst_rst_n (far_rst_n),
+    .dst_valid (far_capture),
+    .dst_data  (capture_unused)
+  );
+
+  // A completion that finds the handshake busy is lost, and the sequencer times out.
+  cdc_handshake #(.W(1)) u_captured (
+    .src_clk   (far_clk),
+    .src_rst_n (far_rst_n),
+    .src_valid (far_captured),
+    .src_ready (done_ready_unused),
+    .src_data  (1'b1),
+    .dst_clk   (ctl_clk),
+    .dst_rst_n (ctl_rst_n),
+    .dst_valid (capture_done),
+    .dst_data  (done_unused)
   );
 
 endmodule

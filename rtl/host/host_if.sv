@@ -27,18 +27,24 @@ module host_if #(
   input  logic        buf_rst_n,
   output logic        buf_req,
   output logic        buf_write,
+  output logic        buf_snapshot,
   output logic [11:0] buf_addr,
   output logic [31:0] buf_wdata,
   input  logic [31:0] buf_rdata,
+  output logic        buf_capture,
+  input  logic        buf_captured,
 
   // word domain
   input  logic        word_clk,
   input  logic        word_rst_n,
   output logic        word_req,
   output logic        word_write,
+  output logic        word_snapshot,
   output logic [11:0] word_addr,
   output logic [31:0] word_wdata,
-  input  logic [31:0] word_rdata
+  input  logic [31:0] word_rdata,
+  output logic        word_capture,
+  input  logic        word_captured
 );
 
   localparam logic [31:0] NO_DATA    = 32'hDEADDEAD;
@@ -84,12 +90,20 @@ module host_if #(
 
   logic [8:0]  shadow_addr;
   logic [31:0] shadow_data;
+  logic [1:0]  capture_valid;
+  logic [1:0]  capture_ready;
+  logic [1:0]  capture_done;
+  logic [1:0]  far_up;
 
   snapshot u_snapshot (
     .clk             (ctl_clk),
     .rst_n           (ctl_rst_n),
     .start           (snapshot_start),
     .busy            (snapshot_busy),
+    .capture_valid   (capture_valid),
+    .capture_ready   (capture_ready),
+    .capture_done    (capture_done),
+    .domain_up       (far_up),
     .request_valid   (snap_valid),
     .request_ready   (snap_ready),
     .request_addr    (snap_addr),
@@ -110,6 +124,9 @@ module host_if #(
   logic        cur_write;
   logic [15:0] cur_addr;
   logic [31:0] cur_wdata;
+  logic        from_spi;
+
+  assign far_up = {domain_up[1], domain_up[0]};
 
   far_port u_buf (
     .ctl_clk        (ctl_clk),
@@ -117,18 +134,25 @@ module host_if #(
     .issue_valid    (issue_valid[0]),
     .issue_ready    (issue_ready[0]),
     .issue_write    (cur_write),
+    .issue_snapshot (!from_spi),
     .issue_addr     (cur_addr[11:0]),
     .issue_wdata    (cur_wdata),
     .response_valid (far_answer[0]),
     .response_data  (far_data[0]),
     .domain_up      (domain_up[0]),
+    .capture_valid  (capture_valid[0]),
+    .capture_ready  (capture_ready[0]),
+    .capture_done   (capture_done[0]),
     .far_clk        (buf_clk),
     .far_rst_n      (buf_rst_n),
     .far_req        (buf_req),
     .far_write      (buf_write),
+    .far_snapshot   (buf_snapshot),
     .far_addr       (buf_addr),
     .far_wdata      (buf_wdata),
-    .far_rdata      (buf_rdata)
+    .far_rdata      (buf_rdata),
+    .far_capture    (buf_capture),
+    .far_captured   (buf_captured)
   );
 
   far_port u_word (
@@ -137,18 +161,25 @@ module host_if #(
     .issue_valid    (issue_valid[1]),
     .issue_ready    (issue_ready[1]),
     .issue_write    (cur_write),
+    .issue_snapshot (!from_spi),
     .issue_addr     (cur_addr[11:0]),
     .issue_wdata    (cur_wdata),
     .response_valid (far_answer[1]),
     .response_data  (far_data[1]),
     .domain_up      (domain_up[1]),
+    .capture_valid  (capture_valid[1]),
+    .capture_ready  (capture_ready[1]),
+    .capture_done   (capture_done[1]),
     .far_clk        (word_clk),
     .far_rst_n      (word_rst_n),
     .far_req        (word_req),
     .far_write      (word_write),
+    .far_snapshot   (word_snapshot),
     .far_addr       (word_addr),
     .far_wdata      (word_wdata),
-    .far_rdata      (word_rdata)
+    .far_rdata      (word_rdata),
+    .far_capture    (word_capture),
+    .far_captured   (word_captured)
   );
 
   // SEQUENCER
@@ -163,7 +194,6 @@ module host_if #(
   localparam int TW = $clog2(ANSWER_CYCLES + 1);
 
   state_t        state;
-  logic          from_spi;
   logic          domain;
   logic [TW-1:0] timer;
   logic [1:0]    stale;

@@ -7,9 +7,12 @@ module reg_buf #(
 
   input  logic             req,
   input  logic             write,
+  input  logic             snapshot,          // read the captured counters
   input  logic [11:0]      addr,
   input  logic [31:0]      wdata,
   output logic [31:0]      rdata,
+  input  logic             capture,           // one cycle
+  output logic             captured,          // one cycle
 
   // register values
   output logic             accept_sections,
@@ -94,13 +97,16 @@ module reg_buf #(
   assign counter_clear = req && write && addr == COUNTER_CLEAR && wdata[0];
 
   event_counters #(.N(NCOUNT)) u_counters (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .event_pulse (events),
-    .clear       (counter_clear),
-    .read_en     (req),
-    .read_index  (counter_index),
-    .read_data   (counter_data)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .event_pulse   (events),
+    .clear         (counter_clear),
+    .capture       (capture),
+    .captured      (captured),
+    .read_en       (req),
+    .read_snapshot (snapshot),
+    .read_index    (counter_index),
+    .read_data     (counter_data)
   );
 
   // REGISTERS

@@ -7,8 +7,8 @@ The host block gives the host processor its SPI registers in three clock domains
 | `host_unit` | all | wrapper of the modules below |
 | `host_if` | ctl_clk, far clocks | SPI slave, access sequencer, one `far_port` per far domain, `snapshot` |
 | `host_spi` | ctl_clk | pin sampling, framing, MISO |
-| `far_port` | ctl_clk and one far clock | a `cdc_handshake` each way, the far-side answer hold |
-| `snapshot` | ctl_clk | counter copy into the 512-word shadow EBR |
+| `far_port` | ctl_clk and one far clock | a `cdc_handshake` each way for register accesses and for counter captures, the far-side answer hold |
+| `snapshot` | ctl_clk | capture requests, counter copy into the 512-word shadow EBR |
 | `reg_ctl` | ctl_clk | control-domain registers, STATUS, interrupt |
 | `reg_buf`, `reg_word` | buf_clk, word_clk | far registers, `event_counters` |
 | `ref_monitor` | ctl_clk, reference pad | REF_FREQ, present and lost |
@@ -42,11 +42,23 @@ The sequencer serves one access at a time, SPI ahead of the snapshot.
 
 ## Counters
 
-Each domain keeps its counters in distributed RAM (44 words in the buffer domain, 17 in the word domain). Every counter also has a few flops (6 bits and 5 bits) that count its events and wrap. A scan visits one counter per cycle, adds the events since its last visit to the RAM word, and saturates at 0xFFFFFFFF. A read therefore lags the events by at most one scan and three cycles, about 50 buffer clocks or 20 word clocks. Every register request takes the RAM port for a cycle. A counter can take one event in every cycle without loss as long as requests are at least four cycles apart, which the handshake guarantees. COUNTER_CLEAR and a domain reset mark every word as zero until the scan next writes it.
+Each domain keeps its counters in distributed RAM (44 words in the buffer domain, 17 in the word domain). Every counter also has a few flops (6 bits and 5 bits) that count its events and wrap. A scan visits one counter per cycle, adds the events since its last visit to the RAM word, and saturates at 0xFFFFFFFF. A read therefore lags the events by at most one scan and three cycles, about 50 buffer clocks or 20 word clocks. Every register request takes the RAM port for a cycle. A counter can take one event in every cycle without loss as long as requests are at least four cycles apart, which the handshake guarantees. COUNTER_CLEAR and a domain reset mark every word as zero until the scan next writes it. A clear takes effect one cycle after its request, or after a capture pass that is in progress.
 
 ## Snapshot
 
-A write of 1 to SNAPSHOT reads far addresses 0x000 to 0x0FF of the buffer domain and then of the word domain through the sequencer, and writes each answer into the shadow EBR (0x3000 to 0x31FF). It takes about 50 µs. A read that fails leaves the old shadow word, so a domain in reset keeps its last good copy. The shadow is zero from configuration and is not cleared by a control reset. The copy is not taken at one instant, since counters go on counting during the walk.
+A write of 1 to SNAPSHOT runs in three steps, and STATUS bit 5 stays set until the last one ends.
+
+1. **Capture.** `snapshot` raises the capture request of both `far_port`s in the same control clock cycle. Each goes through a `cdc_handshake` of its own (`u_capture`), so an open register access does not hold it up. On the far side the pulse reaches `event_counters`, which copies every low count into a frozen set of flops on that edge.
+2. **Pass.** The next N takes of the scan visit every RAM word once. Beside the normal update, each computes the RAM count plus the frozen low count less the low count of the last visit, which is the count at the capture edge, and writes it into a snapshot bank of N × 32 bits in distributed RAM. The live words go on being updated, so no event is lost. The pass ends N + 4 cycles after the capture, plus one cycle for each register request in between, and its end goes back to ctl_clk through a second handshake (`u_captured`).
+3. **Walk.** The sequencer reads 0x010 to 0x03F of the buffer domain and 0x010 to 0x02F of the word domain with the snapshot flag set in the request, so `reg_buf` and `reg_word` answer from the snapshot bank. Each domain has two halves in the shadow EBR. The walk fills the hidden half, and the halves swap when the walk ends, only for a domain whose every read succeeded.
+
+The whole snapshot takes about 8.4 µs, nearly all of it in the 80 reads of the walk. In `tb_snapshot` the capture edges fell 73.8 to 85.5 ns (buffer) and 69.0 to 76.9 ns (word) after the last data edge of the SNAPSHOT write, inside the bounds of the interface note.
+
+- A domain in reset when the snapshot starts is left out. If a domain is up but its capture handshake does not come ready within 255 control clocks, the other domain is captured alone.
+- A domain whose pass does not end within 255 control clocks, which goes into reset before its pass ends, or which answers a read of the walk with an error, keeps its previous shadow half. We chose to keep a whole old copy rather than mix two captures in one range.
+- A COUNTER_CLEAR that arrives during a pass waits until the pass has written the snapshot bank, because it would zero RAM words that the pass still has to read. With 44 counters that is at most 50 buffer clocks. SPI at 10 MHz cannot deliver a clear that early, but a far-side test can.
+- The snapshot bank has no reset, and the walk never reads it without a new capture. The selection of the shown halves has no reset either, so a control reset keeps the shown copy, as it keeps the EBR contents.
+- A capture that arrives during a pass starts the pass again and drops the end marker of the old one. A completion is not tagged, so one that is still crossing when the next snapshot starts would be taken for the new capture's, and the walk could read a bank whose pass is still running. That needs a far clock that stops in mid-pass without a reset and restarts just as the next snapshot begins.
 
 ## Reference monitor
 
@@ -108,26 +120,50 @@ All 27 test runs pass (12 in each Verilator run, 3 in the Icarus run). The testb
 | shadow written by failed snapshot reads | snapshot and reference loss |
 | wrong CLKDIVF_LATE instance path | clocks |
 
-Not covered: the stall path of the reference monitor separately from the lock loss (the PLL model drops lock within two reference periods, before the stall detector fires), a reference that runs at a wrong frequency, and a snapshot cut by a reset in mid-walk.
+`tests/unit/snapshot.sh` builds the two testbenches in `tests/host/tb_snapshot.sv` and runs each with two seeds. `SNAPSHOT_RTL` points it at another copy of `rtl`, which is how the faults below were planted.
+
+| Testbench | What it checks |
+|---|---|
+| `tb_capture` | `event_counters` with 12 counters, four of them counting on every cycle. 400 captures at random distances, each snapshot word against the model's count at the capture edge, every 50 captures each live count against every event. Live reads stall the scan during a third of the passes, and a clear lands in the pass of every seventh capture. The length of every pass and clear wait, saturation from planted counts, and a reset that keeps the snapshot bank. |
+| `tb_snapshot` | `host_unit` through SPI at 10 MHz with events on every counter, frame and symbol counters on every cycle. Four snapshots under traffic, each shadow against the model's counts after every edge that the interface note allows (69.6 to 107.5 ns after the write for the buffer domain, 64.2 to 96.6 ns for the word domain), and the distance between the two edges. Live counters and a last snapshot against every event once traffic stops. Shadow words outside the counters. A buffer reset in the middle of the walk, after which the buffer shadow still holds the previous copy and the word shadow the new one, and the same with the roles of the domains swapped. |
+
+All 10 tests pass, one in each `tb_capture` run and four in each `tb_snapshot` run. The testbenches were seen to fail on these faults, planted in copies of the RTL:
+
+| Fault | Failing checks |
+|---|---|
+| the earlier one-by-one walk (the RTL before this scheme) | `tb_snapshot`: 8 of 8 capture checks, 27 of 41 and 18 of 18 in the two reset tests. `tb_capture` does not build. |
+| a failed read does not stop the halves from swapping | `tb_snapshot`: 40 of 41 and 17 of 18 in the two reset tests |
+| the pass takes the live low count instead of the frozen one | `tb_capture`: 2,694 of 5,415 |
+| a clear applied during a pass | `tb_capture`: 276 of 5,359 |
+
+Not covered: the stall path of the reference monitor separately from the lock loss (the PLL model drops lock within two reference periods, before the stall detector fires), a reference that runs at a wrong frequency, a far clock that stops without a reset during a snapshot, and a COUNTER_CLEAR during a pass through SPI (only `tb_capture` reaches it).
 
 ## Resources and timing
 
-Yosys synth_ecp5 with `-nowidelut`, and nextpnr-ecp5 out of context with each clock a third above its rate (`tests/host/ooc_timing.sh`, seed 1).
+Yosys synth_ecp5 with `-nowidelut`, and nextpnr-ecp5 out of context with each clock a third above its rate (`tests/host/ooc_timing.sh`, seed 1). LUT sites are nextpnr's TRELLIS_COMB count, which includes carry cells and distributed RAM.
 
-| Block | LUT sites | FFs | EBR | DSP |
+| Block | LUT sites | FFs | LUT RAM write ports | EBR |
 |---|---|---|---|---|
-| `host_unit` | 2,736 | 1,737 | 1 | 0 |
-| of which `reg_buf` | 1,355 | 512 | 0 | 0 |
-| of which `reg_word` | 751 | 335 | 0 | 0 |
-| of which `host_if` | 450 | 770 | 1 | 0 |
+| `host_unit`, with the MDIO master | 3,871 | 2,399 | 90 | 1 |
+| of which `reg_buf` | 1,907 | 813 | 54 | 0 |
+| of which `reg_word` | 1,079 | 478 | 36 | 0 |
+| of which `host_if` | 533 | 817 | 0 | 1 |
 | `reset_ctl` | 9 | 31 | 0 | 0 |
 
-LUT sites include carry cells and the 50 distributed RAM blocks of the counters.
+The counter capture costs about 960 LUT sites and 470 FFs, a little over 1% of the device. Most of it is in the far domains.
+
+| Block | Before | With capture | Added | Where |
+|---|---|---|---|---|
+| `reg_buf` | 1,355 | 1,907 | 552 | frozen low counts and their 44-to-1 multiplexer (about 240, from a synthesis without it), snapshot bank of 24 RAM blocks and its read multiplexer, second saturating adder |
+| `reg_word` | 751 | 1,079 | 328 | the same for 17 counters |
+| `host_if` | 455 | 533 | 78 | capture sequence, shadow halves, two handshakes per far port |
+
+The multiplexer of the frozen counts costs one LUT per input bit, because `-nowidelut` leaves no wide multiplexer cells. A shift register in their place would cost the same, since every flop would then need a load multiplexer.
 
 | Clock | Needed | Aim | `host_unit` | alone |
 |---|---|---|---|---|
-| ctl_clk | 125 MHz | 166.7 MHz | 178.0 MHz | 168.0 MHz (`host_if`) |
-| buf_clk | 92.16 MHz | 122.9 MHz | 168.2 MHz | 177.6 MHz (`reg_buf`) |
-| word_clk | 122.88 MHz | 163.8 MHz | 173.3 MHz | 218.2 MHz (`reg_word`) |
+| ctl_clk | 125 MHz | 166.7 MHz | 172.7 MHz | 172.8 MHz (`host_if`) |
+| buf_clk | 92.16 MHz | 122.9 MHz | 147.8 MHz | 167.4 MHz (`reg_buf`) |
+| word_clk | 122.88 MHz | 163.8 MHz | 176.9 MHz | 203.1 MHz (`reg_word`) |
 
-The control clock has the least margin. `host_if` alone is limited by the shadow EBR's clock-to-output time (4.26 ns), because Yosys does not map the EBR output register. A build just before the last RTL edits missed the aim by 0.25 MHz in `host_unit`, so the margin there depends on placement. The crossings inside `far_port` are the request and answer data of `cdc_handshake` and are not timed here.
+The control clock has the least margin. Its worst path starts at the shadow EBR, whose clock-to-output time is 4.26 ns because Yosys does not map the EBR output register, and the rest is routing, so the margin depends on placement. `host_if` alone reached 166.6 MHz with the RTL before the capture scheme, and an earlier run of `host_unit` with this RTL and an earlier MDIO master missed the aim at 162.5 MHz on the MDIO command path. In the buffer domain the worst path is now the host read of the snapshot bank, from the request address through the LUT RAM and the read multiplexer. The capture first cost the far clocks about 10% of their margin, because the clear of the low counts waited on the pass state in front of the synchronous reset of every low count. The clear request is now registered and the pass state is one flop, which brought `reg_word` back from 183.7 to 203.1 MHz. The crossings inside `far_port` are the request and answer data of `cdc_handshake` and are not timed here.
