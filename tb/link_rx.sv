@@ -124,8 +124,11 @@ module link_rx #(
   real delay;
   bit  clock_lost = 0;
 
+  real data_change_at = 0.0;
+
   always @(data) begin
     data_phase = $realtime - last_edge;
+    data_change_at = $realtime;
   end
 
   always @(link_clk) begin
@@ -141,6 +144,7 @@ module link_rx #(
 
   // WORD BOUNDARY
   logic [3:0] history [4];
+  real        bit_start [4];             // start of the bits in history, newest first
   int         sample_count = 0;
   int         idle_run [4];
   bit         locked = 0;
@@ -155,6 +159,9 @@ module link_rx #(
       lose_lock("the link clock stopped");
     end
     for (int i = 0; i < 4; i++) history[i] = {history[i][2:0], bits[i]};
+    for (int i = 3; i > 0; i--) bit_start[i] = bit_start[i - 1];
+    bit_start[0] = $realtime - (($realtime - data_change_at)
+                                - bit_ns * $floor(($realtime - data_change_at) / bit_ns));
     word = {history[3], history[2], history[1], history[0]};
     sample_count++;
     p = sample_count % 4;
@@ -178,6 +185,7 @@ module link_rx #(
   logic [15:0] words [MAX_WORDS];
   int          fill = 0;
   real         marker_at;
+  real         marker_start;            // first bit of word 0 at the pins
   longint      marker_word;
   bit          gap_fault = 0;
   int          frames_seen = 0;
@@ -206,6 +214,7 @@ module link_rx #(
         if (word == MARKER0) begin
           state = AFTER_MARKER0;
           marker_at = $realtime;
+          marker_start = bit_start[3];
           marker_word = word_count;
           gap_fault = 0;
         end else if (word != IDLE && !gap_fault) begin
@@ -322,6 +331,7 @@ module link_rx #(
 
     fault = structure_fault();
     if (fault == "") fault = spacing_fault(key);
+    marker_offset_check(LINK, key, marker_start);
     prev_key = key;
     prev_marker_at = marker_at;
     prev_marker_word = marker_word;
@@ -362,6 +372,7 @@ module link_rx #(
   initial begin
     for (int i = 0; i < 4; i++) begin
       history[i] = 4'h0;
+      bit_start[i] = 0.0;
       idle_run[i] = 0;
     end
     wait (cfg_ready);

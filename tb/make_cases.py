@@ -28,6 +28,11 @@ WORD_CONTROL = 0x2000
 OUTPUT_OFFSET = 0x2001
 FRAME_LOAD = 0x2003
 TIME_STATUS = 0x2004
+SNAPSHOT = 0x0005
+PHY_CONTROL = 0x0006
+BUF_COUNTER_CLEAR = 0x1004
+MDIO_COMMAND = 0x0008
+MDIO_STATUS = 0x0009
 # PLL A and PLL B locked. Reference present needs a whole 1 ms window in range after the
 # monitor starts, which no short case reaches, so bit 1 reads 0 throughout.
 STATUS_UP = 0x0C
@@ -164,9 +169,13 @@ class Case:
         self.end_ns = 0.0
         self.pps_base = [(t_pps, frame_load)]
         self.counted_from = 0.0
+        self.muted = {}
+        self.marker_at = {}
 
     # time base
     def marker_ns(self, key):
+        if key in self.marker_at:
+            return self.marker_at[key]
         t_pps, frame = [b for b in self.pps_base if b[1] * 280 <= key][-1]
         ticks = (key // 280 - frame) * TICKS_FRAME + ((key % 280) // 14) * TICKS_SLOT + symbol_start(key % 14)
         return t_pps + (ticks - self.offset) * TICK_NS / (1 + self.ppm_ref * 1e-6)
@@ -296,6 +305,9 @@ class Case:
                    if s[2]["counted"] and s[2]["cut"] is None and s[0] > self.counted_from)
 
     # output
+    def expected_frame(self, key, link):
+        return link_frame(key, link, self.muted.get(key, ()))
+
     def write(self, root):
         folder = os.path.join(root, self.name)
         os.makedirs(folder, exist_ok=True)
@@ -305,9 +317,11 @@ class Case:
         with open(os.path.join(folder, "config.txt"), "w") as f:
             f.write(HEADER)
             settings = [("seed", self.seed), ("nprb", NPRB), ("output_offset", self.offset),
-                        ("precode_shift", 15), ("window_depth", 14), ("deadline_trim", 0),
-                        ("frame_load", self.frame_load), ("compare_from_ns", "%.0f" % compare_from),
-                        ("compare_to_ns", "%.0f" % compare_to), ("end_ns", "%.0f" % self.end_ns)]
+                        ("precode_shift", 15), ("window_depth", 14), ("deadline_trim", 0)]
+            if self.frame_load is not None:
+                settings.append(("frame_load", self.frame_load))
+            settings += [("compare_from_ns", "%.0f" % compare_from), ("compare_to_ns", "%.0f" % compare_to),
+                         ("end_ns", "%.0f" % self.end_ns)]
             settings += [("ppm_port%d" % p, self.ppm_port[p]) for p in range(4)]
             settings += [("ppm_ref", self.ppm_ref), ("ppm_xtal", self.ppm_xtal),
                          ("sclk_r_phase", self.sclk_r_phase)]
@@ -330,7 +344,7 @@ class Case:
                     frame, slot, symbol = split_key(key)
                     f.write("frame %d slot %d symbol %d marker_ns %.0f\n" %
                             (frame % 256, slot, symbol, self.marker_ns(key)))
-                    f.write(" ".join("%04X" % w for w in link_frame(key, link)) + "\n")
+                    f.write(" ".join("%04X" % w for w in self.expected_frame(key, link)) + "\n")
         with open(os.path.join(folder, "counters.txt"), "w") as f:
             f.write(HEADER)
             for addr, value in self.counters:
@@ -613,13 +627,291 @@ loaded, and the first marker goes out. There is no compare window. Run it with
     return c
 
 
+# Markers at the smallest, a middle and the largest OUTPUT_OFFSET. No sections are
+# sent, so every frame goes out fully muted.
+OFFSETS = (0, 30001, 65535)
+OFFSET_SETTLE_NS = 16 * TICK_NS
+WRITE_SETTLE_NS = SPI_WRITE_DONE + 200.0 + OFFSET_SETTLE_NS
+
+
+def make_offset(name, seed, phase):
+    c = Case(name, """
+OUTPUT_OFFSET is written with 0 before time is loaded, and with 30001 and then
+65535 (as 0x5A5AFFFF, whose upper half is ignored) while the links run. Each
+value is read back and then serves two markers, and every marker must lie
+within the tolerance of its air time less the offset in force. No sections are
+sent, so each expected frame is fully muted. sclk_r_phase is %d.
+""" % phase, seed=seed, ppm_ref=-35 + 70 * phase, ppm_xtal=50, sclk_r_phase=phase)
+    f = c.frame_load
+    c.offset = OFFSETS[0]
+    c.spi_write(20000.0, OUTPUT_OFFSET, OFFSETS[0])
+    c.spi_read(c.spi_free, OUTPUT_OFFSET, OFFSETS[0], 0x00)
+    c.spi_write(c.spi_free, FRAME_LOAD, 0x100 | f)
+    c.event(c.t_pps, "pps")
+    c.spi_read(c.t_pps + 3000.0, FRAME_LOAD, f, 0x00)
+
+    # Each write is placed where no marker of the old or the new offset falls
+    # within 1 us of it, so the case knows which symbols are sent.
+    def near(offset, start, end):
+        c.offset = offset
+        return any(start - 1000.0 < c.marker_ns(k) < end + 1000.0 for k in range(key - 2, key + 200))
+
+    key = c.key(f, 0, 0)
+    settled = c.t_pps + 12 * TICK_NS
+    for stage, offset in enumerate(OFFSETS):
+        if stage > 0:
+            start = max(c.spi_free, c.marker_at[key - 1] + 25000.0)
+            while near(OFFSETS[stage - 1], start, start + WRITE_SETTLE_NS) or \
+                    near(offset, start, start + WRITE_SETTLE_NS):
+                start += 1000.0
+            value = offset | (0x5A5A0000 if offset == 0xFFFF else 0)
+            settled = c.spi_write(start, OUTPUT_OFFSET, value) + 200.0 + OFFSET_SETTLE_NS
+            c.spi_read(c.spi_free, OUTPUT_OFFSET, offset, 0x00)
+        c.offset = offset
+        while c.marker_ns(key) < settled + 1000.0:
+            key += 1
+        for k in (key, key + 1):
+            c.marker_at[k] = c.marker_ns(k)
+        key += 2
+    c.offset = OFFSETS[1]
+    c.compare = sorted(c.marker_at)
+    c.muted = {k: range(NGROUP) for k in c.compare}
+    c.end_ns = c.marker_at[c.compare[-1]] + 27000.0
+    return c
+
+
+# Bad 64-byte frames on every port around each snapshot, out of phase, with the
+# data sections placed around them by hand.
+BAD_PERIODS = (700.0, 1100.0, 1500.0, 1900.0)
+BAD_PHASES = (0.0, 290.0, 610.0, 930.0)
+BURST_NS = 5000.0
+CRC_WORD_NS = 2930 * 1000.0 / 122.88
+SNAPSHOT_DONE_NS = 12000.0
+
+
+def shadow(addr):
+    return 0x3000 + (addr & 0x0FFF) + (0x100 if addr >= 0x2000 else 0)
+
+
+def make_snapshot():
+    c = Case("tb_snapshot", """
+Five counter snapshots, four of them under full-rate sections with a bad
+64-byte frame every 0.7 to 1.9 us on each port around the snapshot, the ports
+out of phase. Two snapshots are written so that the word capture falls at the
+CRC word of a symbol. After each, STATUS shows the snapshot done, and the
+shadow FCS_ERRORS of all ports must fit one capture instant 69.7 to 107.4 ns
+after the write's last data bit, and the shadow SYMBOLS_SENT must be equal on
+links 0 and 1 and within one on links 2 and 3. The buffer counters are cleared
+between the first and second snapshot. The last snapshot comes after the
+traffic and must hold every bad frame since the clear, as the live counters do.
+Every symbol is compared.
+""", seed=11, ppm_port=(45, -70, 85, -25), ppm_ref=60, ppm_xtal=-40)
+    c.start_time(c.t_pps)
+    f = c.frame_load
+    keys = [c.key(f, 0, y) for y in range(5, 14)]
+    c.compare = keys
+
+    # snapshots, each timed by the last data bit of its write
+    def snapshot(t):
+        written = c.spi_write(t, SNAPSHOT, 1)
+        c.spi_read(written + SNAPSHOT_DONE_NS - SPI_READ_ISSUE, STATUS, STATUS_UP, 0x00)
+        return written
+
+    def crc_aligned(t):
+        # t_s 80 ns ahead of the left CRC word, so the word capture meets it
+        k = keys[0]
+        while c.marker_ns(k) + CRC_WORD_NS - 80.0 - SPI_WRITE_DONE < t:
+            k += 1
+        return c.marker_ns(k) + CRC_WORD_NS - 80.0 - SPI_WRITE_DONE
+
+    def check():
+        c.event(c.spi_free, "snapshot_check")
+        c.spi_free += 8 * SPI_READ_NS
+
+    busy_snapshots = [snapshot(110000.0 - SPI_WRITE_DONE)]
+    check()
+    clear = c.spi_write(c.spi_free, BUF_COUNTER_CLEAR, 1)
+    for aligned in (True, False, True):
+        t = c.spi_free + 1000.0
+        busy_snapshots.append(snapshot(crc_aligned(t) if aligned else t))
+        check()
+    if busy_snapshots[-1] + BURST_NS > c.marker_ns(keys[-1]) - 20000.0:
+        sys.exit("tb_snapshot: the last busy snapshot is not under traffic")
+    if abs(clear - busy_snapshots[0]) < BURST_NS + 2000.0 or abs(clear - busy_snapshots[1]) < BURST_NS + 2000.0:
+        sys.exit("tb_snapshot: a burst of bad frames comes too near the counter clear")
+
+    # bad frames first, then the sections around them
+    busy = {p: [] for p in range(4)}
+
+    def duration(length):
+        return (length + GAP_BYTES + 1) * BYTE_NS * (1 + 120e-6)
+
+    def place(p, t, length):
+        moved = True
+        while moved:
+            moved = False
+            for start, end in busy[p]:
+                if t < end + 100.0 and t + duration(length) + 100.0 > start:
+                    t = end + 100.0
+                    moved = True
+        return t
+
+    bad = {p: [] for p in range(4)}
+    for written in busy_snapshots:
+        for p in range(4):
+            frame = ethernet(p, bytes(46))
+            frame = frame[:-1] + bytes([frame[-1] ^ 0xA5])
+            t = written - BURST_NS + BAD_PHASES[p]
+            while t < written + BURST_NS:
+                busy[p].append((t, t + duration(len(frame))))
+                bad[p].append(t + len(frame) * BYTE_NS)
+                c.add_item(t, p, frame, "bad frame", fixed=True, counted=False)
+                t += BAD_PERIODS[p]
+
+    sections = [(c.t_pps + 8000.0, ("weight", slot_count(keys[0]), g), g % 4, None) for g in range(NGROUP)]
+    sections += [(c.marker_ns(k) - c.lead_ns, ("data", k, layer), layer // 2, k) for k in keys for layer in range(8)]
+    for target, wire, port, key in sorted(sections, key=lambda s: s[0]):
+        length = c.wire_length(wire)
+        options = sorted((place(p, target, length), p != port, p) for p in range(4))
+        start, _, p = options[0]
+        busy[p].append((start, start + duration(length)))
+        if key is not None and start + duration(length) > c.marker_ns(key) - 10000.0:
+            sys.exit("tb_snapshot: a section ends too close to its marker")
+        c.add_item(start, p, wire, "%s %d %d" % wire, key=key, fixed=True)
+
+    # the quiet snapshot holds every bad frame since the clear, as do the live counters
+    totals = [sum(1 for r0 in bad[p] if r0 > clear) for p in range(4)]
+    for p in range(4):
+        if any(abs(r0 - clear) < 1500.0 for r0 in bad[p]):
+            sys.exit("tb_snapshot: a bad frame ends within 1.5 us of the counter clear")
+    quiet = max(c.spi_free, c.marker_ns(keys[-1]) - 10000.0)
+    snapshot(quiet)
+    for p in range(4):
+        c.spi_read(c.spi_free, shadow(port_counter(p, FCS_ERRORS)), totals[p], 0x00)
+    check()
+    entries = [(port_counter(p, FCS_ERRORS), totals[p]) for p in range(4)] + \
+              [(PRB_EARLY, 0), (PRB_LATE, 0), (PRB_DUPLICATE, 0)]
+    t = finish_counters(c, c.spi_free, entries)
+    c.end_ns = max(t, c.marker_ns(keys[-1]) + 30000.0) + 2000.0
+    return c
+
+
+# The PHY model answers at addresses 1 to 4, and register r of PHY a resets to
+# 0xA000 | a << 8 | r. A frame is 64 MDC periods of 400 ns.
+MDIO_FRAME_NS = 64 * 400.0
+MDIO_MARGIN_NS = 2000.0
+MDIO_ABSENT = 9
+
+
+def mdio_reset_value(phy, register):
+    return 0xA000 | (phy << 8) | register
+
+
+def mdio_command(read, phy, register, data=0):
+    return (read << 28) | (phy << 21) | (register << 16) | data
+
+
+def make_mdio():
+    c = Case("tb_mdio", """
+Clause-22 management through MDIO_COMMAND and MDIO_STATUS, with four PHYs at
+addresses 1 to 4 and none at 9. A read while the PHYs are held in reset and a
+read of the absent address give 0xFFFF with NO_RESPONSE. Writes to PHYs 1 and 3
+are read back. A command written while busy is dropped, keeps MDIO_COMMAND and
+sets COMMAND_DROPPED until that bit is written with 1. The crystal stops in the
+data bits of a write frame, so PLL A loses lock and resets the control domain.
+After it returns, MDIO_STATUS, MDIO_COMMAND and PHY_CONTROL read zero, the PHYs
+have been reset, and a new command works once PHY_CONTROL is written again.
+The PHY model checks the format and timing of every frame and counts the cut one.
+""", seed=8, ppm_xtal=-100, frame_load=None)
+    frames = [0]
+
+    def command(t, read, phy, register, data=0, extra=0):
+        # Returns the time at which the frame is surely over.
+        accept = c.spi_write(t, MDIO_COMMAND, mdio_command(read, phy, register, data) | extra)
+        frames[0] += 1
+        return accept + MDIO_FRAME_NS + MDIO_MARGIN_NS
+
+    def status(t, data, no_response=0, dropped=0, busy=0):
+        value = (data << 16) | (dropped << 2) | (no_response << 1) | busy
+        c.spi_read(t, MDIO_STATUS, value, 0x00)
+
+    # power-up values, and a read while the PHYs are held in reset
+    c.spi_read(20000.0, MDIO_COMMAND, 0, 0x00)
+    status(c.spi_free, 0)
+    done = command(c.spi_free, 1, 1, 2)
+    status(done, 0xFFFF, no_response=1)
+    c.spi_write(c.spi_free, PHY_CONTROL, 1)
+
+    # writes to PHYs 1 and 3, the ignored command bits set
+    done = command(c.spi_free, 0, 1, 4, 0x1234, extra=0xEC000000)
+    c.spi_read(c.spi_free, MDIO_COMMAND, mdio_command(0, 1, 4, 0x1234), 0x00)
+    status(done, 0xFFFF)
+    done = command(c.spi_free, 0, 3, 9, 0xBEEF)
+    done = command(done, 1, 1, 4)
+    status(done, 0x1234)
+    done = command(c.spi_free, 1, 3, 9)
+    status(done, 0xBEEF)
+
+    # absent PHY, then a good read clears NO_RESPONSE
+    done = command(c.spi_free, 1, MDIO_ABSENT, 1)
+    status(done, 0xFFFF, no_response=1)
+    done = command(c.spi_free, 1, 2, 2)
+    status(done, mdio_reset_value(2, 2))
+
+    # a command while busy is dropped
+    first = mdio_command(0, 2, 7, 0x5A5A)
+    t = c.spi_free
+    done = command(t, 0, 2, 7, 0x5A5A)
+    c.spi_write(c.spi_free, MDIO_COMMAND, mdio_command(0, 4, 7, 0x0F0F))
+    c.spi_read(c.spi_free, MDIO_COMMAND, first, 0x00)
+    status(c.spi_free, mdio_reset_value(2, 2), dropped=1, busy=1)
+    status(done, mdio_reset_value(2, 2), dropped=1)
+    c.spi_write(c.spi_free, MDIO_STATUS, 0x4)
+    status(c.spi_free, mdio_reset_value(2, 2))
+    done = command(c.spi_free, 1, 4, 7)
+    status(done, mdio_reset_value(4, 7))
+    done = command(c.spi_free, 1, 2, 7)
+    status(done, 0x5A5A)
+
+    # a write command clears NO_RESPONSE
+    done = command(c.spi_free, 1, MDIO_ABSENT, 3)
+    status(done, 0xFFFF, no_response=1)
+    done = command(c.spi_free, 0, 2, 12, 0x0001)
+    status(done, 0xFFFF)
+
+    # control domain reset in the data bits of a write frame
+    done = command(c.spi_free, 0, 2, 12, 0xC3C3)
+    frames[0] -= 1
+    t_stop = done - MDIO_MARGIN_NS - MDIO_FRAME_NS + 21000.0
+    c.event(t_stop, "xtal_stop")
+    c.event(t_stop + 2000.0, "xtal_start")
+    t = t_stop + 2000.0 + 15000.0
+    c.event(t, "mdio_frames %d 1" % frames[0])
+    c.spi_free = t
+    c.spi_read(t, MDIO_STATUS, 0, 0x00)
+    c.spi_read(t, MDIO_COMMAND, 0, 0x00)
+    c.spi_read(t, PHY_CONTROL, 0, 0x00)
+    c.spi_write(c.spi_free, PHY_CONTROL, 1)
+    done = command(c.spi_free, 1, 2, 12)
+    status(done, mdio_reset_value(2, 12))
+    done = command(c.spi_free, 1, 1, 4)
+    status(done, mdio_reset_value(1, 4))
+    done = command(c.spi_free, 0, 2, 12, 0x3C3C)
+    done = command(done, 1, 2, 12)
+    status(done, 0x3C3C)
+    c.event(c.spi_free, "mdio_frames %d 1" % frames[0])
+    c.end_ns = c.spi_free + 2000.0
+    return c
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the cases of the top-level testbench.")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                       "..", "tests", "cases"))
     args = parser.parse_args()
     cases = [make_smoke(), make_reset_word(), make_reset_buf(), make_reset_rx(), make_port_errors(),
-             make_ref_loss(), make_xcheck()]
+             make_ref_loss(), make_xcheck(), make_mdio(), make_offset("tb_offset", 9, 0),
+             make_offset("tb_offset_phase1", 10, 1), make_snapshot()]
     for c in cases:
         c.schedule()
         resolve_counters(c)

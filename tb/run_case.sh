@@ -48,7 +48,7 @@ while read -r line; do
     exit 2
   fi
 done < "$filelist"
-for path in tb_clock.sv rgmii_tx.sv link_rx.sv spi_master.sv output_check.sv tb_top.sv; do
+for path in tb_clock.sv rgmii_tx.sv link_rx.sv spi_master.sv output_check.sv mdio_phy.sv fcs_monitor.sv tb_top.sv; do
   sources+=("$root/tb/$path")
 done
 
@@ -56,7 +56,8 @@ done
 # A build is reused while the sources, their times and the options are the same.
 name=$(basename "$filelist" .f)-$sim
 [ $trace -eq 1 ] && name=$name-trace
-build="$root/build/tb/$name"
+build_root=$(realpath -m "${TB_BUILD:-$root/build/tb}")
+build="$build_root/$name"
 mkdir -p "$build"
 stamp=$( (echo "$sim $trace"; ls -l --time-style=full-iso "${sources[@]}") | sha1sum | cut -c1-16)
 
@@ -114,8 +115,8 @@ if [ "${phase:-0}" = 1 ]; then
 fi
 [ $trace -eq 1 ] && extra+=("+trace=$build/$(basename "$case_dir").fst")
 
-mkdir -p "$root/build/tb/logs"
-log=${TB_LOG:-$root/build/tb/logs/$(basename "$case_dir")-$sim.log}
+mkdir -p "$build_root/logs"
+log=${TB_LOG:-$build_root/logs/$(basename "$case_dir")-$sim.log}
 timeout "${TB_TIMEOUT:-3600}" "${run[@]}" "+case=$case_dir" "${extra[@]}" "$@" > "$log" 2>&1
 code=$?
 cat "$log"

@@ -25,7 +25,7 @@ fi
 # The cases share the one build made above, even if a source changes while they run.
 export TB_PREBUILT=1
 
-logs="$root/build/tb/logs/$(basename "$list" .list)-$sim"
+logs="$(realpath -m "${TB_BUILD:-$root/build/tb}")/logs/$(basename "$list" .list)-$sim"
 rm -rf "$logs"
 mkdir -p "$logs"
 

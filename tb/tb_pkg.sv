@@ -146,6 +146,243 @@ package tb_pkg;
     marker_flush(t, 0);
   endfunction
 
+  // AIR TIME
+  // Tick n of a time base lies n reference periods after the strobe or 1PPS edge
+  // that set it, counted from the last reference edge at or before that edge.
+  localparam real TICK_NS = 1000.0 / 30.72;
+  localparam int  TICKS_FRAME = 307200;
+  localparam int  BASE_SETTLE_TICKS = 12;     // markers nearer a new base may follow the old one
+  localparam int  OFFSET_SETTLE_TICKS = 16;   // likewise after an OUTPUT_OFFSET write
+  localparam int  OFFSET_RESET = 2192;
+  localparam real SIM_ROUNDING_NS = 0.1;
+
+  real ref_edge [$];
+  real base_at [$];
+  int  base_edge [$];
+  int  base_frame [$];                        // -1 while time is not valid
+  real offset_at [$];
+  int  offset_value [$];
+  bit  load_armed = 0;
+  int  load_frame = 0;
+  int  marker_offsets_checked = 0;
+
+  function automatic int last_ref_edge(input real t);
+    int i;
+    i = ref_edge.size() - 1;
+    while (i >= 0 && ref_edge[i] > t) i--;
+    return i;
+  endfunction
+
+  function automatic bit time_valid();
+    return base_frame.size() > 0 && base_frame[base_frame.size() - 1] >= 0;
+  endfunction
+
+  function automatic void time_base(input real t, input int frame);
+    base_at.push_back(t);
+    base_edge.push_back(last_ref_edge(t));
+    base_frame.push_back(frame);
+  endfunction
+
+  function automatic void time_pps(input real t);
+    if (!load_armed) return;
+    load_armed = 0;
+    time_base(t, load_frame);
+  endfunction
+
+  // A strobe in the second half of a frame starts the next frame.
+  function automatic void time_strobe(input real t);
+    int b;
+    int n;
+    int frame;
+    if (!time_valid()) return;
+    b = base_at.size() - 1;
+    if (base_edge[b] < 0) return;
+    n = last_ref_edge(t - base_at[b] + ref_edge[base_edge[b]]) - base_edge[b];
+    frame = base_frame[b] + n / TICKS_FRAME;
+    if (n % TICKS_FRAME >= TICKS_FRAME / 2) frame++;
+    time_base(t, frame % 256);
+  endfunction
+
+  function automatic void time_lost(input real t);
+    load_armed = 0;
+    if (time_valid()) time_base(t, -1);
+    output_offset_set(t, OFFSET_RESET);
+  endfunction
+
+  function automatic void output_offset_set(input real t, input int value);
+    offset_at.push_back(t);
+    offset_value.push_back(value);
+  endfunction
+
+  function automatic real air_time(input int b, input int n);
+    int i;
+    i = base_edge[b] + n;
+    if (base_edge[b] < 0 || i < 0 || i >= ref_edge.size()) return -1.0;
+    return base_at[b] + ref_edge[i] - ref_edge[base_edge[b]];
+  endfunction
+
+  function automatic int symbol_tick(input int key);
+    int symbol;
+    symbol = key % 14;
+    return ((key % 280) / 14) * 15360 + (symbol == 0 ? 0 : 1112 + (symbol - 1) * 1096);
+  endfunction
+
+  // MARKER OFFSET
+  // The marker of symbol S is due at air time A(S - OUTPUT_OFFSET). Near a new
+  // base or offset the marker may still follow the one before, so both are tried.
+  function automatic void marker_offset_check(input int link, input int key, input real marker);
+    int    b;
+    int    o;
+    int    frames;
+    int    n;
+    int    best_base;
+    int    best_offset;
+    real   due;
+    real   error;
+    real   best_error;
+    real   early;
+    real   late;
+    bit    found;
+    bit    base_optional;
+    bit    offset_optional;
+    string name;
+
+    // A right marker can leave one sclk_r cycle late when its time copy lands just
+    // before a symbol start, so links 2 and 3 allow two word clocks late.
+    early = (link < 2 ? 0.5 : 1.5) * WORD_NS + SIM_ROUNDING_NS;
+    late  = (link < 2 ? 0.5 : 2.0) * WORD_NS + SIM_ROUNDING_NS;
+    name = $sformatf("link %0d %s marker at %0.3f ns", link, symbol_name(key), marker);
+    b = base_at.size() - 1;
+    while (b >= 0 && base_at[b] > marker) b--;
+    o = offset_at.size() - 1;
+    while (o >= 0 && offset_at[o] > marker) o--;
+    if (b < 0 || base_frame[b] < 0 || o < 0) begin
+      report(0, {name, " with no valid time base"});
+      return;
+    end
+
+    base_optional = 0;
+    offset_optional = 0;
+    found = 0;
+    best_error = 0.0;
+    best_base = b;
+    best_offset = o;
+    for (int bb = b; bb >= b - 1 && bb >= 0; bb--) begin
+      for (int oo = o; oo >= o - 1 && oo >= 0; oo--) begin
+        if ((bb == b || base_optional) && (oo == o || offset_optional) && base_frame[bb] >= 0) begin
+          frames = (key / 280 - base_frame[bb]) % 256;
+          if (frames < 0) frames += 256;
+          if (frames >= 128) frames -= 256;
+          n = frames * TICKS_FRAME + symbol_tick(key) - offset_value[oo];
+          due = air_time(bb, n);
+          if (bb == b && oo == o) begin
+            base_optional = b > 0 && n < BASE_SETTLE_TICKS;
+            offset_optional = o > 0 && due < offset_at[o] + OFFSET_SETTLE_TICKS * TICK_NS;
+          end
+          if (due >= 0.0) begin
+            error = marker - due;
+            if (!found || (error > 0.0 ? error : -error) < (best_error > 0.0 ? best_error : -best_error)) begin
+              best_error = error;
+              best_base = bb;
+              best_offset = oo;
+            end
+            found = 1;
+          end
+        end
+      end
+    end
+    if (!found) begin
+      report(0, {name, ", air time not known"});
+      return;
+    end
+    marker_offsets_checked++;
+    name = $sformatf("%s, offset %0d, %0.3f ns from due time (limits -%0.2f, +%0.2f)", name,
+                     offset_value[best_offset], best_error, early, late);
+    if (best_base != b || best_offset != o) name = {name, ", following the previous setting"};
+    report(best_error > -early && best_error <= late, name);
+  endfunction
+
+  // COUNTER SNAPSHOT
+  // FCS_ERRORS of port n counts a frame 72.5 to 94.3 ns after its R0, and the
+  // buffer capture edge lies 69.7 to 107.4 ns after the SNAPSHOT write's last
+  // data bit. The bounds get the same 0.1 ns allowance as the markers.
+  localparam real FCS_COUNT_MIN_NS = 72.5;
+  localparam real FCS_COUNT_MAX_NS = 94.3;
+  localparam real CAPTURE_MIN_NS = 69.7;
+  localparam real CAPTURE_MAX_NS = 107.4;
+
+  int  fcs_error_port [$];
+  real fcs_error_at [$];
+  real fcs_count_from = 0.0;
+
+  function automatic void fcs_error_seen(input int port, input real at);
+    fcs_error_port.push_back(port);
+    fcs_error_at.push_back(at);
+  endfunction
+
+  // R0 of the k-th counted frame of a port, from 1, or -1 if there is none.
+  function automatic real fcs_error_time(input int port, input int k);
+    int seen;
+    seen = 0;
+    for (int i = 0; i < fcs_error_at.size(); i++)
+      if (fcs_error_port[i] == port && fcs_error_at[i] > fcs_count_from) begin
+        seen++;
+        if (seen == k) return fcs_error_at[i];
+      end
+    return -1.0;
+  endfunction
+
+  function automatic int fcs_errors_before(input int port, input real t);
+    int count;
+    count = 0;
+    for (int i = 0; i < fcs_error_at.size(); i++)
+      if (fcs_error_port[i] == port && fcs_error_at[i] > fcs_count_from && fcs_error_at[i] <= t) count++;
+    return count;
+  endfunction
+
+  // One capture instant T must explain the four FCS_ERRORS counts at once.
+  function automatic void snapshot_fcs_check(input real written, input int count0, input int count1,
+                                             input int count2, input int count3);
+    int    count [4];
+    real   from;
+    real   to;
+    real   at;
+    string counts;
+    count[0] = count0;
+    count[1] = count1;
+    count[2] = count2;
+    count[3] = count3;
+    from = written + CAPTURE_MIN_NS - SIM_ROUNDING_NS;
+    to = written + CAPTURE_MAX_NS + SIM_ROUNDING_NS;
+    counts = "";
+    for (int n = 0; n < 4; n++) begin
+      counts = {counts, $sformatf(" %0d (%0d to %0d)", count[n],
+                                  fcs_errors_before(n, written - 24.6),
+                                  fcs_errors_before(n, written + 34.9))};
+      if (count[n] > 0) begin
+        at = fcs_error_time(n, count[n]);
+        if (at < 0.0) from = 1.0e18;
+        else if (at + FCS_COUNT_MIN_NS - SIM_ROUNDING_NS > from) from = at + FCS_COUNT_MIN_NS - SIM_ROUNDING_NS;
+      end
+      at = fcs_error_time(n, count[n] + 1);
+      if (at >= 0.0 && at + FCS_COUNT_MAX_NS + SIM_ROUNDING_NS < to) to = at + FCS_COUNT_MAX_NS + SIM_ROUNDING_NS;
+    end
+    if (from <= to)
+      report(1, $sformatf("snapshot of %0.1f ns, FCS_ERRORS%s fit one capture at %0.1f to %0.1f ns",
+                          written, counts, from - written, to - written));
+    else
+      report(0, $sformatf("snapshot of %0.1f ns, FCS_ERRORS%s fit no single capture instant",
+                          written, counts));
+  endfunction
+
+  function automatic void snapshot_symbols_check(input real written, input int link0, input int link1,
+                                                 input int link2, input int link3);
+    report(link1 == link0 && link2 - link0 <= 1 && link0 - link2 <= 1 && link3 - link0 <= 1
+           && link0 - link3 <= 1,
+           $sformatf("snapshot of %0.1f ns, SYMBOLS_SENT %0d %0d %0d %0d", written, link0, link1, link2,
+                     link3));
+  endfunction
+
   // TEXT HELPERS
   function automatic int hex_value(input byte c);
     if (c >= "0" && c <= "9") return c - "0";

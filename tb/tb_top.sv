@@ -29,6 +29,7 @@ module tb_top;
   logic        flash_miso = 1'b1;
 
   logic        ref_run = 1'b1;
+  logic        xtal_run = 1'b1;
   logic [3:0]  port_down = 4'h0;
 
   dlrp_top u_dut (
@@ -58,12 +59,20 @@ module tb_top;
   );
 
   // STIMULUS AND MONITORS
-  tb_clock #(.MHZ(25.0))  u_xtal (.run(1'b1),   .clk(clk_25m));
+  tb_clock #(.MHZ(25.0))  u_xtal (.run(xtal_run), .clk(clk_25m));
   tb_clock #(.MHZ(30.72)) u_ref  (.run(ref_run), .clk(ref_clk));
 
   for (genvar n = 0; n < 4; n++) begin : gen_port
     rgmii_tx #(.PORT(n)) u_tx (
       .down   (port_down[n]),
+      .rxc    (phy_rxc[n]),
+      .rx_ctl (phy_rx_ctl[n]),
+      .rxd    (phy_rxd[4*n+3:4*n])
+    );
+  end
+
+  for (genvar n = 0; n < 4; n++) begin : gen_monitor
+    fcs_monitor #(.PORT(n)) u_monitor (
       .rxc    (phy_rxc[n]),
       .rx_ctl (phy_rx_ctl[n]),
       .rxd    (phy_rxd[4*n+3:4*n])
@@ -76,6 +85,12 @@ module tb_top;
       .data     (link_data[4*n+3:4*n])
     );
   end
+
+  mdio_phy u_mdio (
+    .mdc     (phy_mdc),
+    .mdio    (phy_mdio),
+    .reset_n (phy_reset_n)
+  );
 
   spi_master u_spi (
     .sclk (host_sclk),
@@ -98,6 +113,14 @@ module tb_top;
     .flash_cs_n  (flash_cs_n),
     .flash_mosi  (flash_mosi)
   );
+
+  // AIR TIME
+  always @(posedge ref_clk) ref_edge.push_back($realtime);
+
+  real cs_rise_at = 0.0;
+  real sclk_rise_at = 0.0;
+  always @(posedge host_cs_n) cs_rise_at = $realtime;
+  always @(posedge host_sclk) sclk_rise_at = $realtime;
 
   // CONFIGURATION
   int  cfg_output_offset = -1;
@@ -166,7 +189,8 @@ module tb_top;
   // EVENTS
   typedef enum int {
     EV_SPI_WRITE, EV_SPI_READ, EV_PPS, EV_STROBE, EV_REF_STOP, EV_REF_START,
-    EV_PORT_DOWN, EV_PORT_UP, EV_CHECK_COUNTERS
+    EV_PORT_DOWN, EV_PORT_UP, EV_CHECK_COUNTERS, EV_XTAL_STOP, EV_XTAL_START, EV_MDIO_FRAMES,
+    EV_SNAPSHOT_CHECK
   } event_t;
 
   real         ev_time [$];
@@ -263,6 +287,19 @@ module tb_top;
           ok = fields == 2;
         end else if (action == "ref_start") begin
           kind = EV_REF_START;
+          ok = fields == 2;
+        end else if (action == "xtal_stop") begin
+          kind = EV_XTAL_STOP;
+          ok = fields == 2;
+        end else if (action == "xtal_start") begin
+          kind = EV_XTAL_START;
+          ok = fields == 2;
+        end else if (action == "mdio_frames") begin
+          kind = EV_MDIO_FRAMES;
+          ok = fields == 4 && is_number(a1) && is_number(a2) && $sscanf(a1, "%d", arg) == 1
+               && $sscanf(a2, "%d", data) == 1;
+        end else if (action == "snapshot_check") begin
+          kind = EV_SNAPSHOT_CHECK;
           ok = fields == 2;
         end else if (action == "check_counters") begin
           kind = EV_CHECK_COUNTERS;
@@ -416,6 +453,35 @@ module tb_top;
     report(ok, what);
   endtask
 
+  // Reads the shadow FCS_ERRORS of every port and SYMBOLS_SENT of every link
+  // and checks them against the instant of the last SNAPSHOT write.
+  real snapshot_at = -1.0;
+
+  task automatic snapshot_check();
+    logic [31:0] value;
+    logic [7:0]  status;
+    bit          unknown;
+    int          fcs_errors [4];
+    int          symbols [4];
+    bit          ok;
+    ok = snapshot_at >= 0.0;
+    if (!ok) report(0, "snapshot_check with no SNAPSHOT written before it");
+    for (int n = 0; n < 8; n++) begin
+      if (n < 4) u_spi.read(16'h3011 + 16'(8 * n), value, status, unknown);
+      else u_spi.read(16'h3110 + 16'(4 * (n - 4)), value, status, unknown);
+      if (unknown || status != 8'h00) begin
+        ok = 0;
+        report(0, $sformatf("shadow read %0d has status %h%s", n, status, unknown ? " and unknown bits" : ""));
+      end
+      if (n < 4) fcs_errors[n] = int'(value);
+      else symbols[n - 4] = int'(value);
+    end
+    if (ok) begin
+      snapshot_fcs_check(snapshot_at, fcs_errors[0], fcs_errors[1], fcs_errors[2], fcs_errors[3]);
+      snapshot_symbols_check(snapshot_at, symbols[0], symbols[1], symbols[2], symbols[3]);
+    end
+  endtask
+
   task automatic spi_runner();
     logic [31:0] value;
     logic [7:0]  status;
@@ -428,14 +494,28 @@ module tb_top;
         value = spi_value[i];
         u_spi.write(16'(spi_addr[i]), value);
         // The write took effect at its last data bit, before the transaction ended.
+        if (spi_addr[i] == 'h0005 && value[0]) snapshot_at = sclk_rise_at;
+        if (spi_addr[i] == 'h1004 && value[0]) fcs_count_from = sclk_rise_at;
+        if (spi_addr[i] == 'h2001 && !word_reset && ref_run)
+          output_offset_set(cs_rise_at, int'(value[15:0]));
+        if (spi_addr[i] == 'h2003 && !word_reset && ref_run) begin
+          load_armed = value[8];
+          load_frame = int'(value[7:0]);
+        end
         if (spi_addr[i] == 'h0003) begin
-          if (value[5] && !word_reset) disturb_begin($realtime - 500.0);
+          if (value[5] && !word_reset) begin
+            disturb_begin($realtime - 500.0);
+            output_offset_set(cs_rise_at, OFFSET_RESET);
+            load_armed = 0;
+          end
           if (!value[5] && word_reset) disturb_end($realtime);
           if (value[5] != word_reset) timing_event($realtime);
           word_reset = value[5];
         end
         if (spi_addr[i] == 'h2000 || spi_addr[i] == 'h2001 || spi_addr[i] == 'h2003)
           timing_event($realtime);
+      end else if (spi_kind[i] == EV_SNAPSHOT_CHECK) begin
+        snapshot_check();
       end else begin
         u_spi.read(16'(spi_addr[i]), value, status, unknown);
         spi_check(spi_addr[i], value, status, unknown, spi_value[i], spi_value_x[i], spi_status[i],
@@ -469,14 +549,17 @@ module tb_top;
             spi_push(EV_SPI_READ, counter_addr[k], counter_value[k], 0, 8'h00, 0, 1);
         EV_PPS: begin
           timing_event($realtime);
+          time_pps($realtime);
           fork pulse(0); join_none
         end
         EV_STROBE: begin
           timing_event($realtime);
+          time_strobe($realtime);
           fork pulse(1); join_none
         end
         EV_REF_STOP: begin
           timing_event($realtime);
+          time_lost($realtime);
           disturb_begin($realtime);
           ref_run = 1'b0;
         end
@@ -485,6 +568,10 @@ module tb_top;
           disturb_end($realtime);
           ref_run = 1'b1;
         end
+        EV_SNAPSHOT_CHECK: spi_push(EV_SNAPSHOT_CHECK, 0, '0, 1, '0, 1, 0);
+        EV_XTAL_STOP:   xtal_run = 1'b0;
+        EV_XTAL_START:  xtal_run = 1'b1;
+        EV_MDIO_FRAMES: u_mdio.check_frames(ev_arg[i], int'(ev_data[i]));
         EV_PORT_DOWN: port_down[ev_arg[i]] = 1'b1;
         EV_PORT_UP:   port_down[ev_arg[i]] = 1'b0;
         default: ;
@@ -535,6 +622,7 @@ module tb_top;
     u_ref.setup(cfg_ppm_ref, drift_phase);
     note($sformatf("case %s, end %0.0f ns, compare %0.0f to %0.0f ns, seed %0d, sclk_r_phase %0d",
                    cfg_case_dir, cfg_end_ns, cfg_compare_from, cfg_compare_to, cfg_seed, cfg_sclk_r_phase));
+    output_offset_set(0.0, OFFSET_RESET);
     cfg_ready = 1;
 
     fork

@@ -40,7 +40,6 @@ module dlrp_top (
   assign phy_txc     = 4'h0;
   assign phy_tx_ctl  = 4'h0;
   assign phy_txd     = 16'h0;
-  assign phy_mdc     = 1'b0;
   assign flash_cs_n  = 1'b1;
   assign flash_mosi  = 1'b0;
 
@@ -114,8 +113,148 @@ module dlrp_top (
   logic [31:0] buf_count [16];      // 0x1030 + k
   logic [31:0] link_count [4][4];
   bit          ref_ok = 1;
+  real         ref_ok_since = 0.0;   // reference present needs a whole 1 ms window after this
 
   assign phy_reset_n = phy_control[0];
+
+  // CONTROL CLOCK AND RESET
+  // PLL A is modelled only as far as its lock: the crystal stopping for 100 ns
+  // resets the control domain, which leaves reset 10 us after the crystal returns.
+  logic ctl_clk = 1'b0;
+  logic ctl_reset = 1'b0;
+  real  xtal_seen = 0.0;
+  real  xtal_back = -1.0;
+
+  always #(4.0) ctl_clk = ~ctl_clk;
+
+  always @(clk_25m) begin
+    if (ctl_reset && xtal_back < 0.0) xtal_back = $realtime;
+    xtal_seen = $realtime;
+  end
+
+  always begin
+    #(20.0);
+    if (!ctl_reset && $realtime - xtal_seen > 100.0) begin
+      ctl_reset = 1'b1;
+      xtal_back = -1.0;
+      clear_ctl_domain();
+    end else if (ctl_reset && xtal_back >= 0.0 && $realtime - xtal_back >= 10000.0
+                 && $realtime - xtal_seen < 100.0) begin
+      ctl_reset = 1'b0;
+    end
+  end
+
+  // MDIO MASTER
+  // MDC is ctl_clk / 50. The master drives each bit from the falling MDC and
+  // samples read data at the rising MDC.
+  logic [31:0] mdio_command = 0;
+  logic        mdio_busy = 0;
+  logic        mdio_no_response = 0;
+  logic        mdio_dropped = 0;
+  logic [15:0] mdio_read_data = 0;
+  bit          mdio_start = 0;
+  bit          mdio_running = 0;
+  logic        mdc_q = 1'b0;
+  logic        mdio_enable = 1'b0;
+  logic        mdio_out = 1'b1;
+  logic [63:0] mdio_frame;
+  logic [15:0] mdio_shift;
+  logic        mdio_answer;
+  bit          mdio_read;
+  int          mdio_div = 0;
+  int          mdio_bit = 0;
+  int          mdio_half = 25;
+  int          mdio_preamble = 32;
+
+  task automatic clear_ctl_domain();
+    status_sticky = 0;
+    domain_reset = 0;
+    irq_enable = 0;
+    phy_control = 0;
+    mdio_command = 0;
+    mdio_busy = 0;
+    mdio_no_response = 0;
+    mdio_dropped = 0;
+    mdio_read_data = 0;
+    mdio_start = 0;
+  endtask
+
+  assign phy_mdc = mdc_q;
+  assign phy_mdio = mdio_enable ? mdio_out : 1'bz;
+
+  initial begin
+    if (fault == "mdio_fast") mdio_half = 20;
+    if (fault == "mdio_preamble") mdio_preamble = 31;
+  end
+
+  task automatic mdio_accept(input logic [31:0] value);
+    if (fault == "mdio_idle") return;
+    if (mdio_busy && fault != "mdio_busy") begin
+      mdio_dropped = 1'b1;
+      return;
+    end
+    mdio_command = value & 32'h13FF_FFFF;
+    mdio_busy = 1'b1;
+    mdio_start = 1;
+  endtask
+
+  function automatic bit mdio_drives(input int index);
+    return !mdio_read || index < 46;
+  endfunction
+
+  task automatic mdio_sample(input int index);
+    if (index == 47) mdio_answer = phy_mdio;
+    if (index >= 48) mdio_shift = {mdio_shift[14:0], phy_mdio};
+  endtask
+
+  always @(posedge ctl_clk or posedge ctl_reset) begin
+    if (ctl_reset && fault != "mdio_reset") begin
+      mdio_running = 0;
+      mdc_q = 1'b0;
+      mdio_enable = 1'b0;
+    end else if (!mdio_running) begin
+      if (mdio_start) begin
+        mdio_start = 0;
+        mdio_running = 1;
+        mdio_read = mdio_command[28];
+        mdio_frame = {32'hFFFF_FFFF, 2'b01, mdio_read ? 2'b10 : 2'b01, mdio_command[25:21],
+                      mdio_command[20:16], 2'b10, mdio_command[15:0]};
+        if (mdio_preamble < 32) mdio_frame = {mdio_frame[62:0], 1'b1};
+        mdio_div = 0;
+        mdio_bit = 0;
+        mdio_enable = 1'b1;
+        mdio_out = mdio_frame[63];
+      end
+    end else begin
+      mdio_div++;
+      if (fault == "mdio_setup" && mdio_div == mdio_half - 1 && mdio_drives(mdio_bit + 1) && mdio_bit < 63)
+        mdio_out = mdio_frame[62 - mdio_bit];
+      if (mdio_div == mdio_half) begin
+        mdc_q = 1'b1;
+        if (mdio_read && fault != "mdio_fall") mdio_sample(mdio_bit);
+      end
+      if (mdio_div == 2 * mdio_half) begin
+        mdc_q = 1'b0;
+        if (mdio_read && fault == "mdio_fall") mdio_sample(mdio_bit);
+        mdio_div = 0;
+        mdio_bit++;
+        if (mdio_bit == 64 || (mdio_preamble < 32 && mdio_bit == 63)) begin
+          mdio_running = 0;
+          mdio_enable = 1'b0;
+          mdio_busy = 1'b0;
+          if (mdio_read) begin
+            mdio_no_response = mdio_answer;
+            mdio_read_data = mdio_shift;
+          end else begin
+            mdio_no_response = 1'b0;
+          end
+        end else begin
+          mdio_enable = mdio_drives(mdio_bit);
+          mdio_out = mdio_frame[63 - mdio_bit];
+        end
+      end
+    end
+  end
   assign host_irq_n  = (status_sticky & irq_enable & 32'h11) == 0;
 
   function automatic bit domain_held(input logic [15:0] addr);
@@ -140,6 +279,7 @@ module dlrp_top (
     output_offset = 2192;
     precode_shift = 15;
     frame_load = 0;
+    if (time_valid) set_marker_time();
   endtask
 
   initial begin
@@ -147,19 +287,56 @@ module dlrp_top (
     clear_word_domain();
   end
 
+  // COUNTER SNAPSHOT
+  // Every counter is taken at one instant 85 ns after the write's last bit.
+  // The snapshot fault copies the buffer counters one by one instead.
+  logic [31:0] shadow_port [4][8];
+  logic [31:0] shadow_buf [16];
+  logic [31:0] shadow_link [4][4];
+  bit          snapshot_busy = 0;
+
+  initial begin
+    for (int n = 0; n < 4; n++) for (int k = 0; k < 8; k++) shadow_port[n][k] = 0;
+    for (int k = 0; k < 16; k++) shadow_buf[k] = 0;
+    for (int n = 0; n < 4; n++) for (int k = 0; k < 4; k++) shadow_link[n][k] = 0;
+  end
+
+  task automatic take_snapshot();
+    snapshot_busy = 1;
+    fork
+      begin
+        #(85.0);
+        for (int n = 0; n < 4; n++) for (int k = 0; k < 4; k++) shadow_link[n][k] = link_count[n][k];
+        for (int n = 0; n < 4; n++)
+          for (int k = 0; k < 8; k++) begin
+            if (fault == "snapshot") #(200.0);
+            shadow_port[n][k] = port_count[n][k];
+          end
+        for (int k = 0; k < 16; k++) shadow_buf[k] = buf_count[k];
+        #(7900.0);
+        snapshot_busy = 0;
+      end
+    join_none
+  endtask
+
   function automatic logic [31:0] reg_read(input logic [15:0] addr);
+    if (addr >= 16'h3010 && addr < 16'h3030) return shadow_port[(addr - 16'h3010) / 8][(addr - 16'h3010) % 8];
+    if (addr >= 16'h3030 && addr < 16'h3040) return shadow_buf[addr - 16'h3030];
+    if (addr >= 16'h3110 && addr < 16'h3120) return shadow_link[(addr - 16'h3110) / 4][(addr - 16'h3110) % 4];
     if (addr >= 16'h1010 && addr < 16'h1030) return port_count[(addr - 16'h1010) / 8][(addr - 16'h1010) % 8];
     if (addr >= 16'h1030 && addr < 16'h1040) return buf_count[addr - 16'h1030];
     if (addr >= 16'h2010 && addr < 16'h2020) return link_count[(addr - 16'h2010) / 4][(addr - 16'h2010) % 4];
     case (addr)
       16'h0000: return fault == "id" ? 32'h444C5251 : 32'h444C5250;
       16'h0001: return 32'h00010000;
-      16'h0002: return status_sticky | {18'h0, (domain_reset | (ref_ok ? 6'h0 : 6'h30)), 4'h0,
-                                        ref_ok, 1'b1, ref_ok, 1'b0};
+      16'h0002: return status_sticky | {18'h0, (domain_reset | (ref_ok ? 6'h0 : 6'h30)), 2'h0, snapshot_busy, 1'b0,
+                                        ref_ok, 1'b1, ref_ok && $realtime - ref_ok_since >= 2.0e6, 1'b0};
       16'h0003: return {26'h0, domain_reset};
       16'h0004: return irq_enable;
       16'h0006: return phy_control;
       16'h0007: return ref_ok ? 30720 : 0;
+      16'h0008: return fault == "mdio_idle" ? 0 : mdio_command;
+      16'h0009: return fault == "mdio_idle" ? 0 : {mdio_read_data, 13'h0, mdio_dropped, mdio_no_response, mdio_busy};
       16'h1000: return buf_control;
       16'h1001: return window_depth;
       16'h1002: return deadline_trim;
@@ -175,6 +352,7 @@ module dlrp_top (
   endfunction
 
   task automatic reg_write(input logic [15:0] addr, input logic [31:0] value);
+    if (ctl_reset) return;
     if (domain_held(addr)) begin
       status_sticky[4] = 1'b1;
       return;
@@ -188,15 +366,21 @@ module dlrp_top (
       end
       16'h0004: irq_enable = value;
       16'h0006: phy_control = value;
+      16'h0008: mdio_accept(value);
+      16'h0009: if (value[2]) mdio_dropped = 1'b0;
       16'h1000: buf_control = value;
       16'h1001: window_depth = value;
       16'h1002: deadline_trim = value;
+      16'h0005: if (value[0] && !snapshot_busy) take_snapshot();
       16'h1004: if (value[0]) begin
         for (int n = 0; n < 4; n++) for (int k = 0; k < 8; k++) port_count[n][k] = 0;
         for (int k = 0; k < 16; k++) buf_count[k] = 0;
       end
       16'h2000: word_control = value;
-      16'h2001: output_offset = value;
+      16'h2001: begin
+        output_offset = value & 32'hFFFF;
+        if (time_valid) set_marker_time();
+      end
       16'h2002: precode_shift = value;
       16'h2003: frame_load = value;
       16'h2005: if (value[0]) for (int n = 0; n < 4; n++) for (int k = 0; k < 4; k++) link_count[n][k] = 0;
@@ -321,11 +505,21 @@ module dlrp_top (
     return c;
   endfunction
 
+  // The count lands 80 ns after R0, inside the window of the interface note.
+  task automatic count_fcs_error(input int port);
+    fork
+      begin
+        #(76.0);
+        port_count[port][1]++;
+      end
+    join_none
+  endtask
+
   task automatic end_frame(input int port, input int length, input bit preamble_ok);
     logic [31:0] crc;
     logic [31:0] fcs;
     if (!preamble_ok || length < 64) begin
-      port_count[port][1]++;
+      count_fcs_error(port);
       return;
     end
     crc = 32'hFFFFFFFF;
@@ -333,7 +527,7 @@ module dlrp_top (
     fcs = {mac_buf[port][length - 1], mac_buf[port][length - 2], mac_buf[port][length - 3],
            mac_buf[port][length - 4]};
     if (~crc != fcs) begin
-      port_count[port][1]++;
+      count_fcs_error(port);
       return;
     end
     if (domain_reset[4] || !ref_ok) return;
@@ -431,6 +625,7 @@ module dlrp_top (
       right_active = 0;
     end else if (!ref_ok && $realtime - ref_seen < 100.0) begin
       ref_ok = 1;
+      ref_ok_since = $realtime;
     end
   end
 
@@ -490,21 +685,34 @@ module dlrp_top (
     end
   endtask
 
+  // The tick grid is placed on the word clock nearest to the pin edge, which
+  // puts the left markers within half a word clock of their due time.
+  real pps_edge_at = 0.0;
+  real strobe_edge_at = 0.0;
+
+  always @(posedge pps_in) pps_edge_at = $realtime;
+  always @(posedge strobe_10ms) strobe_edge_at = $realtime;
+
+  task automatic align_ticks(input real edge_at);
+    int words;
+    words = $rtoi(($realtime - edge_at) / (ref_period / 4.0) + 0.5);
+    if (fault == "offset") words--;
+    air = words / 4;
+    sub = words % 4;
+    set_marker_time();
+  endtask
+
   task automatic time_step();
     pps_sync = {pps_sync[1:0], pps_in};
     strobe_sync = {strobe_sync[1:0], strobe_10ms};
     if (pps_sync[2:1] == 2'b01 && frame_load[8] && !domain_reset[5]) begin
-      air = 0;
       air_frame = frame_load[7:0];
       time_valid = 1;
       frame_load[8] = 1'b0;
-      set_marker_time();
-      sub = 0;
+      align_ticks(pps_edge_at);
     end else if (strobe_sync[2:1] == 2'b01 && time_valid) begin
       if (air >= TICKS_FRAME / 2) air_frame++;
-      air = 0;
-      set_marker_time();
-      sub = 0;
+      align_ticks(strobe_edge_at);
     end else if (time_valid) begin
       sub++;
       if (sub == 4) begin

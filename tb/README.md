@@ -7,10 +7,12 @@ The testbench drives `dlrp_top` only through its pins. It plays one case folder 
 | File | Contents |
 |---|---|
 | `tb_top.sv` | pins, case reading, event player, SPI queue, verdict |
-| `tb_pkg.sv` | check counting, text helpers, CRC-16, clock drift, marker alignment |
+| `tb_pkg.sv` | check counting, text helpers, CRC-16, clock drift, marker alignment, air time, snapshot relations |
 | `tb_clock.sv` | 25 MHz crystal and 30.72 MHz reference with offset and drift |
 | `rgmii_tx.sv` | one RGMII-ID PHY per port, playing `port<n>.txt` |
-| `link_rx.sv` | one receiver per link, frame checks and word compare |
+| `link_rx.sv` | one receiver per link, frame checks, word compare and marker timing |
+| `mdio_phy.sv` | management side of four PHYs on the MDIO bus, with the board pull-up |
+| `fcs_monitor.sv` | one pin monitor per port, timing the frames that `FCS_ERRORS` counts |
 | `spi_master.sv` | host SPI, mode 0 at 10 MHz |
 | `output_check.sv` | four-state check of the control outputs |
 | `stub/dlrp_top.sv` | behavioural stand-in for the image, for the testbench's own tests |
@@ -24,7 +26,16 @@ Every PHY clock, the crystal and the reference run at the case's offset plus a t
 
 Each port sends the bytes of its file as they stand, one byte per RXC cycle. The low nibble goes with the rising edge and the high nibble with the falling edge, and RX_CTL carries DV on both, since ER is never used. The data change a quarter period before each RXC edge, as from an RGMII-ID PHY. Between frames the port sends in-band status 0xD (link up, 1000 Mb/s, full duplex). A frame starts at the first byte boundary at or after its time, or 12 bytes after the frame before. A start more than 1 µs late fails the run, because the case promised spacing that avoids it. `port_down` holds RXC and RX_CTL low. A frame in flight is cut, and frames due while the port is down are dropped and noted.
 
-SPI transactions start at their event time, or 100 ns after the transaction before. `check_counters` queues one read per address of `counters.txt`. `pps` and `strobe` are 1 µs pulses, and `ref_stop` holds the reference low until `ref_start`.
+SPI transactions start at their event time, or 100 ns after the transaction before. `check_counters` queues one read per address of `counters.txt`. `pps` and `strobe` are 1 µs pulses, and `ref_stop` holds the reference low until `ref_start`. `xtal_stop` holds the 25 MHz crystal low until `xtal_start`, so PLL A loses lock and resets the control domain. The PLL model drops lock two input periods after its input stops and locks again 10 µs after it returns.
+
+The PHY model answers at addresses 1 to 4 while `phy_reset_n` is high, and register r of PHY a resets to 0xA000 + 256a + r. A falling `phy_reset_n` returns the registers to those values. The four PHYs change `phy_mdio` 250, 40, 120 and 290 ns after rising MDC. The 40 ns and 120 ns PHYs change it before MDC falls, so a master that samples on the falling edge reads the wrong bits from them.
+
+Two more events check state rather than drive pins.
+
+| Event | Check |
+|---|---|
+| `mdio_frames G C` | the PHY model has seen exactly G well-formed frames, no malformed one, and C frames cut short |
+| `snapshot_check` | reads the shadow `FCS_ERRORS` of every port and `SYMBOLS_SENT` of every link and checks them against the last `SNAPSHOT` write (below) |
 
 ## Checks
 
@@ -36,6 +47,10 @@ SPI transactions start at their event time, or 100 ns after the transaction befo
 | marker spacing | consecutive markers are not consecutive symbols, or lie more than 2 words off the symbol length |
 | between frames | a word other than 0xCCCC appears |
 | marker alignment | the four markers of one symbol spread over more than two word clocks (16.28 ns) |
+| marker offset | a marker lies outside the tolerance of the specification's output timing around its due time, or comes with no valid time base |
+| management frames | a complete MDIO frame breaks the frame format, has MDC high or low for less than 160 ns or a period under 400 ns, or master data with less than 10 ns of setup or hold at rising MDC |
+| management bus idle | more than 300 ns after the last rising MDC, with no frame in progress, `phy_mdc` is not low or `phy_mdio` is not high |
+| snapshot | the shadow `FCS_ERRORS` of the four ports fit no single capture instant, or the shadow `SYMBOLS_SENT` of links 0 and 1 differ, or those of links 2 and 3 differ from link 0 by more than one |
 | SPI read | data or status differ, MISO is X or Z, or status bit 0 comes without 0xDEADDEAD |
 | counters | a register of `counters.txt` differs or is not read with status 00 |
 | settings | a non-default `config.txt` setting is never written by `events.txt` |
@@ -46,7 +61,11 @@ Every check prints one line. Frames are checked on every link in every run, in o
 
 The receiver measures where the data change against `link_clk` and samples half a bit away from that. It therefore works whether the clock pair is centred on the data or sent edge-aligned. It finds the word boundary after 16 idle words, in which every pair carries 1100.
 
-A marker's time is the time at which its first word has been received. Spacing is counted in received words, so it does not depend on the simulator's time resolution.
+A marker's time in the frame lines is the time at which its first word has been received. Spacing is counted in received words, so it does not depend on the simulator's time resolution.
+
+The marker offset check takes the marker instant as the start of the first bit of word 0 at the pins, found from the last data transition before the sample. Air time follows from the 1PPS edge that loads an armed frame number and from every later strobe, counted in recorded reference edges as the specification defines it. Links 0 and 1 must lie within half a word clock of the due time, and links 2 and 3 between one and a half word clocks early and two word clocks late, each with the 0.1 ns that the specification allows a testbench. The offset in force is the last `OUTPUT_OFFSET` write (bits 15 to 0), or 2,192 after a word domain reset or a reference loss. Within 16 ticks of such a change, and within 12 ticks of a new time base, a marker may follow either the old or the new setting, and the closer one is judged.
+
+The snapshot check takes R0 of every frame with an SFD and a bad FCS or a length outside 64 to 1,518 bytes from the pins, and counts those after the last buffer `COUNTER_CLEAR`. The counts of one snapshot must be explained by one capture instant T between 69.7 and 107.4 ns after the last data bit of the `SNAPSHOT` write, with each port's frames counted 72.5 to 94.3 ns after their R0, as the interface note states. Each bound gets 0.1 ns of allowance.
 
 ## Reading the case format
 
@@ -56,6 +75,8 @@ The case format leaves a few points open. We settled them as follows.
 - `sclk_r_phase 1` is passed to the simulation through the `@phase1` line of the file list. The ECP5 divider model reads `+CLKDIVF_LATE=<instance>`, so `tb/dut.f` must name the right divider's instance there. A case that needs phase 1 fails while that line is missing.
 - Word domain resets and reference loss may cut a frame or drop a marker. Frames, markers and idle words that overlap such an interval (plus 5 µs) are only noted when they break the format, unless their marker lies in the compare window.
 - Spacing is not checked across a 1PPS, a strobe, a reference stop or start, a word domain reset, or a write to `WORD_CONTROL`, `OUTPUT_OFFSET` or `FRAME_LOAD`.
+- A frame cut short on the management bus (no rising MDC for 1 µs) is only noted, together with any timing fault inside it, because a control domain reset cuts MDC at once. `mdio_frames` counts such frames.
+- A case without `frame_load` in `config.txt` never loads time, so its links stay idle.
 
 ## Running
 
@@ -64,7 +85,7 @@ tb/run_case.sh [-f FILELIST] [-s verilator|icarus] [-t] [-b] CASE [+plusarg ...]
 tb/run_cases.sh [-f FILELIST] [-s verilator|icarus] [-j 1|2] LIST
 ```
 
-`-f` names the file list (default `tb/dut.f`), `-t` builds with tracing and writes an FST file beside the build, and `-b` only builds. Builds go to `build/tb/<list>-<simulator>` and are reused while the sources are unchanged. Logs go to `build/tb/logs`. A run longer than `TB_TIMEOUT` seconds (default 3,600) fails.
+`-f` names the file list (default `tb/dut.f`), `-t` builds with tracing and writes an FST file beside the build, and `-b` only builds. Builds go to `build/tb/<list>-<simulator>` and are reused while the sources are unchanged. Logs go to `build/tb/logs`. `TB_BUILD` moves both to another folder in place of `build/tb`. A run longer than `TB_TIMEOUT` seconds (default 3,600) fails.
 
 A line of a case list is a case name or a pattern over `tests/cases`, then plusargs, then `expect=fail` for a run that must fail. Such a run counts as passed only when the testbench reports `FAIL`, never on a crash or a time-out. The script ends with `N passed, N failed`.
 
@@ -82,7 +103,7 @@ A line of a case list is a case name or a pattern over `tests/cases`, then plusa
 | `+end_ns=N` | ends the run early, which fails every frame expected after N |
 | `+xcheck`, `+xcheck_from_ns=N` | four-state output check from N ns (default 20,000) |
 | `+trace=FILE` | waveform, in a build with `-t` |
-| `+stub_fault=NAME` | stub only: `crc`, `mute`, `trailer`, `exponent`, `skew`, `spacing`, `idle`, `id`, `counter`, `xout` |
+| `+stub_fault=NAME` | stub only: `crc`, `mute`, `trailer`, `exponent`, `skew`, `spacing`, `idle`, `id`, `counter`, `xout`, `offset`, `snapshot`, and the management faults below |
 | `+stub_edge_aligned` | stub only: clock pairs edge-aligned instead of centred |
 
 ## Our own cases
@@ -98,18 +119,47 @@ A line of a case list is a case name or a pattern over `tests/cases`, then plusa
 | `tb_port_errors` | bad FCS, runt, other EtherType, malformed section, a port lost in mid-frame and back, a strobe with the 1PPS |
 | `tb_ref_loss` | reference stopped for 30 µs, `REF_LOST` set and cleared, time loaded again, later symbols compared |
 | `tb_xcheck` | 70 µs run for the four-state check |
+| `tb_mdio` | PHY management: a read with the PHYs held in reset, writes to PHYs 1 and 3 read back, an absent address (0xFFFF and `NO_RESPONSE`), a command while busy (dropped, `COMMAND_DROPPED` set and cleared by writing 1), and the crystal stopped in the data bits of a write frame. After the control domain reset the registers read 0, the PHYs have been reset, and commands work again once `PHY_CONTROL` is written. Links stay idle. |
+| `tb_offset`, `tb_offset_phase1` | `OUTPUT_OFFSET` 0 at the time load, then 30,001 and 65,535 written while the links run, two fully muted symbols compared at each value, with `sclk_r_phase` 0 and 1 |
+| `tb_snapshot` | five counter snapshots, four under full-rate sections with bursts of bad frames on every port, two of them with the word capture at a CRC word, a buffer `COUNTER_CLEAR` between the first two, and the last after the traffic with exact shadow and live `FCS_ERRORS` |
+
+The marker offset is checked in every case, so the reset cases also check it after each single-domain reset.
+
+The stub's management master runs on its own 125 MHz clock and resets when the crystal stops for 100 ns. These planted faults must each fail `tb_mdio`.
+
+| Fault | Master behaviour |
+|---|---|
+| `mdio_idle` | no master, `MDIO_COMMAND` and `MDIO_STATUS` absent (the pins as before the master existed) |
+| `mdio_fall` | read data sampled on the falling MDC |
+| `mdio_preamble` | 31 preamble ones |
+| `mdio_fast` | MDC 160 ns high and 160 ns low |
+| `mdio_setup` | data changed 8 ns before rising MDC |
+| `mdio_busy` | a command written while busy replaces the one in progress |
+| `mdio_reset` | the frame runs on through a control domain reset |
+
+The `offset` fault sends every marker one word clock late, and the `snapshot` fault copies the buffer counters one every 200 ns.
 
 Counters that depend on the image's latency (aborts, taken-back jobs, mutes around a reset) are read with `x` and only printed. The reset cases therefore show the outcome at the links and the access rules at the registers, not the exact counts.
 
 ## Results
 
-We ran the lists against the stub. The image could not be built yet, so no case has run against it.
+We ran the lists against the stub, and the top-level cases against the image as it stood when the management master, the output timing and the counter snapshot had landed. Verilator times are for one run alone, and were up to twice as long with eight runs in parallel on a busy machine.
 
 | Run | Result |
 |---|---|
-| `run_cases.sh -f tb/stub.f -j 2 tb/selftest.list` | 20 passed, 0 failed (8 cases pass, 12 planted faults and a missing case are caught) |
+| `run_cases.sh -f tb/stub.f -j 8 tb/selftest.list` | 33 passed, 0 failed (12 cases pass, 20 planted faults and a missing case are caught) |
 | `run_cases.sh -f tb/stub.f -s icarus -j 2 tb/selftest_icarus.list` | 4 passed, 0 failed (X on `link_data` and a non-zero muted word are caught) |
-| the model's cases against the stub, to 120 µs | every file read without a parse error |
+| `run_cases.sh -j 8` with the CI list and the four new cases, against the image | 20 passed, 0 failed |
+| `run_icarus.sh`, against the image | 1 passed, 0 failed, the management bus idle and known |
+
+| Case against the image | Simulated | Verilator, alone | Outcome |
+|---|---|---|---|
+| `tb_mdio` | 760 µs | 18 s | 16 well-formed frames and one cut, every register read as expected |
+| `tb_offset` | 327 µs | 8 s | 24 markers, all 1.76 ns late |
+| `tb_offset_phase1` | 327 µs | 8 s | left markers 1.48 ns early, right markers 5.55 ns early |
+| `tb_snapshot` | 625 µs | 21 s | five snapshots fit one capture instant, `SYMBOLS_SENT` 5 5 4 4 at a CRC word |
+
+Over the 20 cases, 838 marker sets were checked. Links 0 and 1 lay between −2.66 and +3.67 ns of their due time against ±4.07 ns, and links 2 and 3 between −5.55 and +3.67 ns against −12.21 to +16.28 ns.
 
 ## Limits
 
