@@ -147,7 +147,7 @@ A rising edge is acted on 16.3 to 24.4 ns after it reaches the pin, or one word 
 PHY management
 --------------
 
-The management bus runs at 2.5 MHz. MDC is a control-clock register, 25 control clocks high and 25 low, and the same register edge that makes MDC fall also moves ``phy_mdio``. Both pins are in bank 1 (C23 and D23), driven from fabric registers. ``phy_mdio`` comes back through the input register of its own pin (``syn_useioff``), and the bit is taken from the value that register caught on the control clock edge that raises MDC. The four PHYs share both lines, and ``phy_mdio`` has a pull-up on the board. The LPF also sets the pin's own pull-up (``PULLMODE=UP``), because the pin would otherwise keep its default pull-down against the board's pull-up.
+The management bus runs at 2.40 MHz. MDC is a control-clock register, 26 control clocks high and 26 low, and the same register edge that makes MDC fall also moves ``phy_mdio``. Both pins are in bank 1 (C23 and D23), driven from fabric registers. ``phy_mdio`` comes back through the input register of its own pin (``syn_useioff``), and the bit is taken from the value that register caught on the control clock edge that raises MDC. The four PHYs share both lines, and ``phy_mdio`` has a pull-up on the board. The LPF also sets the pin's own pull-up (``PULLMODE=UP``), because the pin would otherwise keep its default pull-down against the board's pull-up.
 
 .. list-table::
    :header-rows: 1
@@ -156,7 +156,7 @@ The management bus runs at 2.5 MHz. MDC is a control-clock register, 25 control 
      - Value
      - Source
    * - MDC period, high and low time
-     - 400 ns, 200 ns and 200 ns
+     - 416 ns, 208 ns and 208 ns
      - 50 control clocks, Interface note, section PHY management
    * - MDC period, high and low time required by the PHY
      - at least 400 ns, 160 ns and 160 ns
@@ -183,23 +183,23 @@ The management bus runs at 2.5 MHz. MDC is a control-clock register, 25 control 
      - under 100 ns
      - **assumed**, for about 1.5 kΩ and 50 pF
 
-Writes from the image to a PHY have wide margins. The image moves ``phy_mdio`` 200 ns before each rising MDC edge and 200 ns after it, and the two pins may differ by 5 ns leaving the device and 1 ns on the board.
+Writes from the image to a PHY have wide margins. The image moves ``phy_mdio`` 208 ns before each rising MDC edge and 208 ns after it, and the two pins may differ by 5 ns leaving the device and 1 ns on the board.
 
-- Setup margin at the PHY: 200 − 5 − 1 − 10 = 184 ns.
-- Hold margin at the PHY: 200 − 5 − 1 − 10 = 184 ns.
+- Setup margin at the PHY: 208 − 5 − 1 − 10 = 192 ns.
+- Hold margin at the PHY: 208 − 5 − 1 − 10 = 192 ns.
 
-For a read the PHY moves each bit after a rising MDC edge at its pin, and the image takes it on the control clock edge that raises MDC one period later. From the control edge that raises MDC, the bit reaches the input register after at most 8 + 1 + 300 + 1 + 5 = 315 ns, and the next edge that raises MDC comes 400 ns later.
+For a read the PHY moves each bit after a rising MDC edge at its pin, and the image takes it on the control clock edge that raises MDC one period later. From the control edge that raises MDC, the bit reaches the input register after at most 8 + 1 + 300 + 1 + 5 = 315 ns, and the next edge that raises MDC comes 416 ns later.
 
-- Setup margin at the input register: 400 − 315 = 85 ns.
+- Setup margin at the input register: 416 − 315 = 101 ns.
 - Hold margin at the input register: the PHY can move the bit again no sooner than the next rising edge reaches it, and that edge is launched by the same control edge that takes the bit. The margin is therefore the round trip of the bus less the clock skew between the MDC register and the input register. With MDC at its shortest register-to-pin time of 2 ns, the board, the PHY and the pin-to-register path at zero, and 1 ns of skew (**assumed**), it is 2 − 1 = 1 ns.
 
-The hold margin is small because the bit is taken on the edge that launches MDC. If the chosen PHY or the routed design leaves less, the sample can move one control clock earlier, which gives 8 ns of the 85 ns setup margin to hold.
+The hold margin is small because the bit is taken on the edge that launches MDC. If the chosen PHY or the routed design leaves less, the sample can move one control clock earlier, which gives 8 ns of the 101 ns setup margin to hold.
 
 The turnaround and an absent PHY depend on the pull-up. The image releases ``phy_mdio`` at the falling edge that begins period 46 and takes the second turnaround bit 600 ns later, so a bus with no PHY has risen long before it is read (100 ns assumed), and ``NO_RESPONSE`` is reported.
 
-The MDC period sits at the clause-22 limit. A control clock 50 ppm fast makes it 20 ps short of 400 ns, which we accept, because the PHYs of this class take MDC at several times that rate. This is **assumed** until the PHY is chosen.
+MDC divides the control clock by 52 rather than 50. A division by 50 gives exactly 2.5 MHz, and with the crystal 50 ppm fast the period would fall 20 ps below the clause-22 minimum of 400 ns. By 52 the period is 416 ns, and 415.96 ns with the crystal 100 ppm fast.
 
-A PHY can drive the last data bit of a read until 300 ns after the last rising MDC edge, while the image ends the command and accepts the next one 200 ns after that edge. A command written in the next 100 ns would drive the first preamble one against the PHY for up to 100 ns. The PHY has released the bus before MDC next rises, so the frame is received correctly, and a host that polls busy over SPI cannot write that soon.
+A PHY can drive the last data bit of a read until 300 ns after the last rising MDC edge, while the image ends the command and accepts the next one 208 ns after that edge. A command written in the next 92 ns would drive the first preamble one against the PHY for up to 92 ns. The PHY has released the bus before MDC next rises, so the frame is received correctly, and a host that polls busy over SPI cannot write that soon.
 
 Other pins
 ----------

@@ -797,8 +797,8 @@ Every symbol is compared.
 
 
 # The PHY model answers at addresses 1 to 4, and register r of PHY a resets to
-# 0xA000 | a << 8 | r. A frame is 64 MDC periods of 400 ns.
-MDIO_FRAME_NS = 64 * 400.0
+# 0xA000 | a << 8 | r. A frame is 64 MDC periods of 416 ns.
+MDIO_FRAME_NS = 64 * 416.0
 MDIO_MARGIN_NS = 2000.0
 MDIO_ABSENT = 9
 

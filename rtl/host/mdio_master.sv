@@ -18,7 +18,8 @@ module mdio_master (
   input  logic        mdio_in             // from the pad's input register
 );
 
-  localparam int HALF_CYCLES = 25;        // 2.5 MHz from 125 MHz
+  // 2.40 MHz, so that MDC stays under the clause-22 limit of 2.5 MHz with a fast crystal
+  localparam int HALF_CYCLES = 26;
   localparam int FRAME_BITS  = 64;
   localparam int PREAMBLE    = 32;
   localparam int TURNAROUND  = 46;        // first turnaround bit

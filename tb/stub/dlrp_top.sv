@@ -145,7 +145,7 @@ module dlrp_top (
   end
 
   // MDIO MASTER
-  // MDC is ctl_clk / 50. The master drives each bit from the falling MDC and
+  // MDC is ctl_clk / 52. The master drives each bit from the falling MDC and
   // samples read data at the rising MDC.
   logic [31:0] mdio_command = 0;
   logic        mdio_busy = 0;
@@ -163,7 +163,7 @@ module dlrp_top (
   bit          mdio_read;
   int          mdio_div = 0;
   int          mdio_bit = 0;
-  int          mdio_half = 25;
+  int          mdio_half = 26;
   int          mdio_preamble = 32;
 
   task automatic clear_ctl_domain();

@@ -530,7 +530,7 @@ module tb_host;
   // Four PHYs share the bus at addresses 1 to 4, and the tests use address 9 for an absent one.
   // A PHY drives each read bit phy_delay_ps after the rising MDC edge, and is held in reset with
   // phy_reset_n.
-  localparam int MDC_HALF_PS = 200000;
+  localparam int MDC_HALF_PS = 208000;
 
   logic [31:0] phy_present = 32'h0000_001E;
   int          phy_delay_ps = 20000;
@@ -1303,13 +1303,13 @@ module tb_host;
     check(frames_done == frames_at_start + 1,
           $sformatf("%s: %0d frames ended", what, frames_done - frames_at_start));
     check(last_rises == 64, $sformatf("%s: %0d MDC periods", what, last_rises));
-    check(last_length > 25.6e6 - 100.0 && last_length < 25.6e6 + 100.0,
+    check(last_length > 26.624e6 - 100.0 && last_length < 26.624e6 + 100.0,
           $sformatf("%s: busy for %.1f ns", what, last_length / 1000.0));
     check(last_driven == want_driven && (last_value & want_driven) == (want_value & want_driven),
           $sformatf("%s: frame %b driven %b", what, last_value, last_driven));
     check(!phy_mdc && !phy_mdio_oe, $sformatf("%s: bus not idle after the frame", what));
     check(mdio_contention == 0 && mdc_shape_errors == 0 && launch_errors == 0,
-          $sformatf("%s: %0d contentions, %0d MDC edges off 200 ns, %0d launches off a falling edge",
+          $sformatf("%s: %0d contentions, %0d MDC edges off 208 ns, %0d launches off a falling edge",
                     what, mdio_contention, mdc_shape_errors, launch_errors));
   endtask
 
@@ -1374,10 +1374,10 @@ module tb_host;
     end_test();
   endtask
 
-  // The PHY moves each read bit 1 ns, 300 ns or 395 ns after the rising MDC edge, so its bit
+  // The PHY moves each read bit 1 ns, 300 ns or 411 ns after the rising MDC edge, so its bit
   // is valid from 5 ns before to 1 ns after the edge on which the master takes it.
   task automatic test_mdio_sample_point();
-    int delays [3] = '{1000, 300000, 395000};
+    int delays [3] = '{1000, 300000, 411000};
     begin_test("management bus sample point");
     for (int i = 0; i < 3; i++) begin
       phy_delay_ps = delays[i];
@@ -1391,7 +1391,7 @@ module tb_host;
   endtask
 
   // A command written while one is in progress is dropped and flagged. The second write follows
-  // the first at once, so it lands well inside the 25.6 us frame.
+  // the first at once, so it lands well inside the 26.6 us frame.
   task automatic test_mdio_busy();
     logic [15:0] kept;
     logic [31:0] value;
