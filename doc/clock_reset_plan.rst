@@ -63,7 +63,7 @@ Clocks
      - 125 MHz
      - 8.000 ns
      - PLL A CLKOP
-     - host SPI, access sequencer, ``reg_ctl``, snapshot, flash window, reference monitor, ``reset_ctl``, ``phy_txc[3:0]`` through ODDRX1F in banks 0 and 1
+     - host SPI, access sequencer, ``reg_ctl``, snapshot, flash window, MDIO master and ``phy_mdc``, reference monitor, ``reset_ctl``, ``phy_txc[3:0]`` through ODDRX1F in banks 0 and 1
    * - ``ref_clk``
      - 30.72 MHz
      - 32.552 ns
@@ -293,7 +293,7 @@ Instances are under ``u_data_path.g_framer[n].u_framer`` unless given in full. T
      - time copy for the right markers
      - handshake with held data
      - ``cdc_handshake`` in ``time_copy``, ``u_time_right.u_copy``
-     - As row 13. The copy is loaded as phase 3 of its tick, which puts a right marker up to one word clock after the left one, plus one more if the request misses its first edge. The sync bound keeps it to that one edge.
+     - As row 13. The copy is loaded as phase 4 of the tick it names (the first cycle of the next tick), which puts a right marker on the last ``sclk_r`` edge at or before the left one, or one ``sclk_r`` cycle later if the request misses its first edge. The sync bound keeps it to that one edge. A marker due in the load cycle itself comes one cycle later again, so a right marker lies from one word clock before to one and a half after the left one.
      - toggles sync 8.14, data held 8.14
    * - 19
      - ``sclk_r`` to ``word_clk``
@@ -328,17 +328,17 @@ Host instances are under ``u_host.u_host`` unless given in full.
      - Bound (ns)
    * - 21
      - ``ctl_clk`` to ``buf_clk`` and ``word_clk``
-     - register request (write, ``addr[11:0]``, ``wdata[31:0]``)
+     - register request (write, snapshot flag, ``addr[11:0]``, ``wdata[31:0]``), and the counter capture request
      - handshake with held data
-     - ``cdc_handshake`` in ``far_port``, ``u_buf.u_request``, ``u_word.u_request``
-     - As row 13. Either side's reset clears both toggles, so a request pending at a reset is never carried out later.
+     - ``cdc_handshake`` in ``far_port``, ``u_buf.u_request``, ``u_word.u_request``, ``u_buf.u_capture``, ``u_word.u_capture``
+     - As row 13. Either side's reset clears both toggles, so a request pending at a reset is never carried out later. Both capture requests toggle on the same control clock edge.
      - toggles sync 8.00, data held 10.85 (buffer) and 8.14 (word)
    * - 22
      - ``buf_clk`` and ``word_clk`` to ``ctl_clk``
-     - register answer, 32 bits
+     - register answer, 32 bits, and the end of a counter capture
      - handshake with held data
-     - ``cdc_handshake`` in ``far_port``, ``u_buf.u_response``, ``u_word.u_response``
-     - As row 13. An answer waits in the far-side hold while the handshake is busy.
+     - ``cdc_handshake`` in ``far_port``, ``u_buf.u_response``, ``u_word.u_response``, ``u_buf.u_captured``, ``u_word.u_captured``
+     - As row 13. An answer waits in the far-side hold while the handshake is busy. The end of a capture that finds its handshake busy is dropped, and the snapshot gives that domain up after 255 control clocks.
      - toggles sync 8.00, data held 8.00
    * - 23
      - ``buf_clk`` and ``word_clk`` to ``ctl_clk``
@@ -446,8 +446,15 @@ Resets and pins
      - ``flash_window``, ``u_host.u_flash.miso_sample``
      - Taken half a flash clock (32 ns) after the flash moved it, by a flop that the floorplan puts beside the pin, and shifted into ``rx_byte`` one clock later.
      - io 5 (assumed in the budget)
+   * - 36
+     - ``phy_mdio`` to ``ctl_clk``
+     - management read data
+     - input register of the pin
+     - ``dlrp_top``, ``phy_mdio_pad`` (``syn_useioff``), used by ``u_host.u_mdio``
+     - MDC is generated from the control clock, and a PHY moves ``phy_mdio`` only after a rising MDC edge, so the bit is steady when the control edge that raises MDC one period later takes it. The external timing budget derives the margins.
+     - none, I/O register input
 
-The RGMII data pins enter IDDRX1F cells clocked by their port's ``phy_rxc``, and the check treats them as an external interface.
+The RGMII data pins enter IDDRX1F cells clocked by their port's ``phy_rxc``, and ``phy_mdio`` enters the input register of its pin. The check treats both as external interfaces.
 
 No register crosses as a quasi-static value. Each setting is held in the domain that uses it (BUF_CONTROL, WINDOW_DEPTH and DEADLINE_TRIM on ``buf_clk``, WORD_CONTROL, OUTPUT_OFFSET, PRECODE_SHIFT and FRAME_LOAD on ``word_clk``) and written there through row 21. The right links see OUTPUT_OFFSET only through the time copy.
 
@@ -482,7 +489,7 @@ Reset nets
    * - ``ctl_rst_n``
      - PLL A lock low
      - ``ctl_clk`` (``u_resets.u_ctl``)
-     - host SPI, sequencer, ``reg_ctl``, reference monitor (and its toggle through ``u_ref_rst``), except the reference toggle synchronizer ``u_ref.u_toggle``, which has no reset because its first flop sits at the reference pin, far from the reset source, and a false edge after a reset is within the window tolerance, flash window, snapshot walk, both sides of the ``far_port`` handshakes and the far-side answer holds
+     - host SPI, sequencer, ``reg_ctl``, MDIO master (MDC low and ``phy_mdio`` released at once), reference monitor (and its toggle through ``u_ref_rst``), except the reference toggle synchronizer ``u_ref.u_toggle``, which has no reset because its first flop sits at the reference pin, far from the reset source, and a false edge after a reset is within the window tolerance, flash window, snapshot walk, both sides of the ``far_port`` handshakes and the far-side answer holds
    * - ``rx_rst_n[n]``
      - configuration, DOMAIN_RESET bit n
      - ``phy_rxc[n]`` (``u_resets.g_rx[n].u_rx``)

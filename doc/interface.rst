@@ -60,7 +60,7 @@ Balls, banks and I/O standards are fixed in the pin plan (doc/pin_plan.rst) and 
      - out, inout
      - 1, 1
      - top, 2.5 V
-     - management bus, held idle (the PHYs keep their strapped configuration)
+     - clause-22 management bus of the four PHYs, MDC at 2.40 MHz from the control clock. MDC is low and MDIO is released (board pull-up) while no command runs
    * - ``phy_reset_n``
      - out
      - 1
@@ -167,7 +167,7 @@ Link frame
 
 Each link has four data pairs and a clock pair. The clock pair carries the 245.76 MHz edge clock. Data change on both edges, so each pair carries four bits per word clock (122.88 MHz) and a link carries one 16-bit link word per word clock. Pair i of a link carries bits 4i+3, 4i+2, 4i+1 and 4i of the word, in that order. The idle word 0xCCCC gives every pair the pattern 1100, from which a receiver finds the word boundary.
 
-A symbol frame starts with its marker at the symbol's air time less ``OUTPUT_OFFSET``. All four links send the same structure for their own four antennas (link n carries antennas 4n to 4n+3).
+A symbol frame starts with its marker ``OUTPUT_OFFSET`` ticks of 30.72 MHz before the symbol's air time, within the tolerance of the specification (section Output timing). The marker instant is the start of the first bit of word 0 at the data pads, and air time counts from the rising edge of the 10 ms strobe at its pin. All four links send the same structure for their own four antennas (link n carries antennas 4n to 4n+3).
 
 .. list-table:: Symbol frame, in word order
    :header-rows: 1
@@ -220,7 +220,15 @@ Where two requests can meet on one address or resource, the outcome is as follow
    * - A counter event in the cycle of a ``COUNTER_CLEAR``
      - The event may be counted or lost. The order is free.
    * - A ``SNAPSHOT`` while counters move
-     - Each counter is copied at its own moment during the walk of about 7 µs, word domain first.
+     - Every counter of a domain is captured at one edge of that domain's clock, as described under "Counter snapshot". An event counted at or before that edge is in the snapshot, a later event is not, and the live counter counts both.
+   * - A ``COUNTER_CLEAR`` while a snapshot of its domain is being captured
+     - The clear waits until the capture in that domain is complete, at most 50 cycles of the domain's clock, so the snapshot holds the counts from before the clear. Events counted during the wait are cleared.
+   * - An ``MDIO_COMMAND`` write while a command is in progress, including the cycle in which busy falls
+     - Dropped. ``MDIO_COMMAND`` keeps the command in progress, which runs on unchanged, and ``COMMAND_DROPPED`` is set.
+   * - A ``SNAPSHOT`` write while ``STATUS`` bit 5 is set
+     - Ignored. The snapshot in progress is not disturbed.
+   * - A reset of a far domain, or a far clock that stops, during a snapshot
+     - That domain's shadow shows either its previous copy or the new capture, each whole, never a mix. It keeps the previous copy when the reset or stop meets the capture or any read of the copy. The other domain's shadow is replaced as usual.
 
 Host SPI
 --------
@@ -243,6 +251,53 @@ SPI runs in mode 0 (data sampled on the rising edge of ``host_sclk``), most sign
 The write is carried out after its last data bit. The read is started after the last address bit, and the dummy byte gives the far clock domain time to answer. Status bit 0 is set when the register's domain was in reset, in which case the data are 0xDEADDEAD. Status bit 1 is set when the domain did not answer in time. A write to a domain in reset is dropped and sets ``ACCESS_ERROR``. A transaction cut short by ``host_cs_n`` is dropped.
 
 An access never returns another access's data. An access that starts in the first cycles after its domain's reset ends is either carried out or answered with status bit 0, and no request pending at a reset is carried out later.
+
+Counter snapshot
+----------------
+
+A write of 1 to ``SNAPSHOT`` sends a capture request to the buffer and word domains in the same control clock cycle. Each domain then takes all of its counters at one edge of its own clock, which we call its capture edge. The snapshot of a domain holds exactly the events counted at or before its capture edge, saturated like the live counters. The live counters never stop, so every event, in the capture cycle or after it, is also counted there.
+
+The captured values are then copied into ``SHADOW_BUF`` and ``SHADOW_WORD``. Until the copy is complete the shadow still shows the previous snapshot, and both ranges change over when ``STATUS`` bit 5 clears. A domain whose copy could not be completed (reset, or no answer) keeps its previous shadow whole, so the words of one shadow range always come from one capture edge.
+
+The capture edges are placed as follows. Here t\ :sub:`s` is the rising edge of ``host_sclk`` that samples the last data bit of the ``SNAPSHOT`` write, T\ :sub:`b` and T\ :sub:`w` are the buffer and word capture edges, and t\ :sub:`0` is the control clock edge on which both requests leave. The upper figures include one extra cycle where a synchronizer goes metastable, and the times are rounded outward for clocks within 100 ppm of their rates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interval
+     - Cycles
+     - Time (ns)
+   * - t\ :sub:`s` to t\ :sub:`0`
+     - 6 to 8 control clocks (two-flop pin synchronizer, SPI request, sequencer, ``reg_ctl``, snapshot start)
+     - 48 to 64
+   * - t\ :sub:`0` to T\ :sub:`b`
+     - 2 to 4 buffer clocks (two-flop synchronizer, request register)
+     - 21.7 to 43.4
+   * - t\ :sub:`0` to T\ :sub:`w`
+     - 2 to 4 word clocks
+     - 16.3 to 32.6
+   * - t\ :sub:`s` to T\ :sub:`b`
+     -
+     - 69.6 to 107.5
+   * - t\ :sub:`s` to T\ :sub:`w`
+     -
+     - 64.2 to 96.6
+   * - T\ :sub:`w` to T\ :sub:`b`
+     -
+     - −10.9 to +27.2
+
+These figures hold when the write finds the access sequencer idle, which is the case when no snapshot is in progress, and both far domains have been out of reset for at least 1 µs. The complete snapshot, capture and copy, takes about 8.4 µs.
+
+Checking a snapshot
+~~~~~~~~~~~~~~~~~~~
+
+The following relations hold exactly for a snapshot taken at one instant per domain, under any traffic (full rate, stalls, drifting clocks). A copy that took counters of one domain at different moments breaks the first one whenever a counted frame ends between those moments.
+
+- **FCS_ERRORS of all ports against one instant.** Let R\ :sub:`0` be the first rising edge of ``phy_rxc[n]`` at which ``phy_rx_ctl[n]`` is low after a frame. A frame that ``FCS_ERRORS`` counts (it had an SFD and ended with a bad FCS, with RX_ER, or outside 64 to 1,518 bytes) is counted 5 receive clocks plus 3 to 5 buffer clocks after R\ :sub:`0`, that is between 72.5 and 94.3 ns. The event does not wait for the frame FIFO or the parser, so back-pressure does not widen this window. Let F\ :sub:`n`\ (x) be the number of such frames on port n with R\ :sub:`0` ≤ x since the last buffer-domain ``COUNTER_CLEAR`` or reset. Then there is one instant T\ :sub:`b` between t\ :sub:`s` + 69.6 ns and t\ :sub:`s` + 107.5 ns for which F\ :sub:`n`\ (T\ :sub:`b` − 94.3 ns) ≤ ``FCS_ERRORS`` of port n ≤ F\ :sub:`n`\ (T\ :sub:`b` − 72.5 ns) holds for all four ports at once. On its own, each port's count therefore lies between F\ :sub:`n`\ (t\ :sub:`s` − 24.7 ns) and F\ :sub:`n`\ (t\ :sub:`s` + 35.0 ns).
+- **Every snapshot, not only the first.** The relation holds for each later snapshot with its own t\ :sub:`s`, as long as no clear or reset comes between, so a snapshot taken after another one shows that no event was lost while the first was copied.
+- **SYMBOLS_SENT of the left links.** Links 0 and 1 count ``SYMBOLS_SENT`` in the same word clock cycle, at the CRC word of each symbol frame, so the two counts are equal in every snapshot. Links 2 and 3 count through a crossing from ``sclk_r``, and each of their counts equals link 0's or differs from it by one.
+
+To make the first relation sensitive, the traffic must carry bad frames on every port during the snapshot, for example one 64-byte frame with a wrong FCS every 0.7 to 2 µs on each port, with the ports out of phase. A bad frame whose R\ :sub:`0` lies within 1 µs of a ``COUNTER_CLEAR`` write may or may not be counted, so no bad frame should end that close to a clear. Two events less than three buffer clocks apart merge in the crossing, which frames of 64 bytes or more never produce.
 
 Register map
 ------------
@@ -286,7 +341,7 @@ Addresses 0x0000 to 0x0FFF are in the control clock domain, 0x1000 to 0x1FFF in 
      - ``SNAPSHOT``
      - WO
      -
-     - writing 1 copies the counter ranges 0x2010 to 0x202F and then 0x1010 to 0x103F into the shadow copy, in about 7 µs
+     - writing 1 captures every buffer-domain counter at one ``buf_clk`` edge and every word-domain counter at one ``word_clk`` edge, then copies 0x1010 to 0x103F and 0x2010 to 0x202F into the shadow. ``STATUS`` bit 5 is set until the copy is complete, about 8.4 µs.
    * - 0x0006
      - ``PHY_CONTROL``
      - RW
@@ -297,6 +352,16 @@ Addresses 0x0000 to 0x0FFF are in the control clock domain, 0x1000 to 0x1FFF in 
      - RO
      - 0
      - reference edges counted over the last 1 ms of the control clock (30,720 nominal)
+   * - 0x0008
+     - ``MDIO_COMMAND``
+     - RW
+     - 0
+     - bits 15 to 0 write data, bits 20 to 16 register address, bits 25 to 21 PHY address, bit 28 read (1) or write (0). Other bits read as 0. A write starts a command when ``MDIO_STATUS`` bit 0 is clear and is dropped otherwise. A read returns the last command accepted. See "PHY management".
+   * - 0x0009
+     - ``MDIO_STATUS``
+     - RO, W1C
+     - 0
+     - bit 0 busy, bit 1 ``NO_RESPONSE``, bit 2 ``COMMAND_DROPPED`` (sticky, cleared by writing 1), bits 31 to 16 read data of the last read command
    * - 0x0010
      - ``FLASH_CONTROL``
      - RW
@@ -311,12 +376,12 @@ Addresses 0x0000 to 0x0FFF are in the control clock domain, 0x1000 to 0x1FFF in 
      - ``SHADOW_BUF``
      - RO
      - 0
-     - last snapshot of 0x1000 to 0x10FF (counter range only, other words read zero)
+     - last complete snapshot of 0x1000 to 0x10FF (counter range only, other words read zero)
    * - 0x3100 to 0x31FF
      - ``SHADOW_WORD``
      - RO
      - 0
-     - last snapshot of 0x2000 to 0x20FF (counter range only, other words read zero)
+     - last complete snapshot of 0x2000 to 0x20FF (counter range only, other words read zero)
 
 .. list-table:: Buffer domain
    :header-rows: 1
@@ -434,7 +499,7 @@ Addresses 0x0000 to 0x0FFF are in the control clock domain, 0x1000 to 0x1FFF in 
      - ``OUTPUT_OFFSET``
      - RW
      - 2192
-     - ticks of 30.72 MHz from marker to air time, 0 to 65,535
+     - lead of the marker at the link pads over the symbol's air time, in ticks of 30.72 MHz, 0 to 65,535 (bits 31 to 16 ignored)
    * - 0x2002
      - ``PRECODE_SHIFT``
      - RW
@@ -465,3 +530,60 @@ Addresses 0x0000 to 0x0FFF are in the control clock domain, 0x1000 to 0x1FFF in 
      - RO
      - 0
      - groups computed by the precode array
+
+PHY management
+--------------
+
+The image is the clause-22 management master of the four PHYs, which share ``phy_mdc`` and ``phy_mdio``. It runs on the control clock (125 MHz). MDC is the control clock divided by 52, 26 cycles high and 26 low (2.40 MHz, 416 ns), so that it stays below the clause-22 limit of 2.5 MHz with the crystal 100 ppm fast. While no command runs, MDC is held low and ``phy_mdio`` is released, so the board pull-up holds it high. The image raises no interrupt for the management bus, so the host polls busy.
+
+A write to ``MDIO_COMMAND`` starts a command if busy is clear when the write is carried out. Busy is set on the control clock edge on which the image starts to drive the first preamble bit, and MDC rises 26 control clocks later. Each command is one frame of 64 MDC periods (26.6 µs, 3,328 control clocks), sent most significant bit first.
+
+.. list-table:: Management frame
+   :header-rows: 1
+
+   * - MDC periods
+     - Field
+     - Write command
+     - Read command
+   * - 0 to 31
+     - preamble
+     - 32 ones from the image
+     - as write
+   * - 32, 33
+     - start
+     - 0, 1 from the image
+     - as write
+   * - 34, 35
+     - operation
+     - 0, 1
+     - 1, 0
+   * - 36 to 40
+     - PHY address
+     - ``MDIO_COMMAND`` bits 25 to 21
+     - as write
+   * - 41 to 45
+     - register address
+     - ``MDIO_COMMAND`` bits 20 to 16
+     - as write
+   * - 46, 47
+     - turnaround
+     - 1, 0 from the image
+     - released by the image, the PHY drives 0 in period 47
+   * - 48 to 63
+     - data
+     - ``MDIO_COMMAND`` bits 15 to 0, from the image
+     - driven by the PHY, into ``MDIO_STATUS`` bits 31 to 16
+
+The image changes ``phy_mdio`` only on the control clock edge that makes MDC fall, so the value it drives is steady for 208 ns before and after every rising MDC edge. For a read it releases ``phy_mdio`` on the falling edge that begins period 46. The pin passes an input register on the control clock, and the image uses the value that this register took on the edge that raises MDC in periods 47 to 63. The PHY therefore has one MDC period (416 ns) from the rising edge on which it moves a bit, less its output delay and the delay of the board and the pad, before the image takes that bit.
+
+The command ends on the edge that makes MDC fall at the end of period 63. On that edge busy is cleared, a write command releases ``phy_mdio``, and ``MDIO_STATUS`` is updated.
+
+- A read command writes its 16 data bits to ``MDIO_STATUS`` bits 31 to 16 and sets ``NO_RESPONSE`` to the value taken in period 47. ``NO_RESPONSE`` is 1 when no PHY drove the second turnaround bit low. The data of an absent PHY then read 0xFFFF, because of the pull-up.
+- A write command clears ``NO_RESPONSE`` and leaves the read data.
+- Until the end of a command, the read data and ``NO_RESPONSE`` keep their old values.
+
+Commands are carried out whatever ``PHY_CONTROL`` holds. A PHY held in reset does not answer, so a read then reports ``NO_RESPONSE``.
+
+A write to ``MDIO_COMMAND`` while busy is set, including the cycle in which busy falls, is dropped. The command in progress runs on, ``MDIO_COMMAND`` keeps it, and ``COMMAND_DROPPED`` is set. A new command cannot start until busy is clear, so the host can poll busy, or write the command and then check ``COMMAND_DROPPED``.
+
+A control-domain reset (PLL A losing lock, or power-up) drives MDC low and releases ``phy_mdio`` at once, asynchronously. The command in progress is lost. Once the domain is out of reset, busy reads 0 and both registers read their reset values. ``PHY_CONTROL`` returns to 0 as well, which holds the PHYs in reset, so no PHY acts on the incomplete frame. A PHY would in any case wait for the next 32-bit preamble before it takes another frame.

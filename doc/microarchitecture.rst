@@ -121,7 +121,7 @@ Each layer has 6,144 words of 36 bits in four banks of 1,536 rows, 12 EBRs. A wo
 
 The header lanes are written with byte enables, one lane per write, together with the PRB's last data word. The tag is the high nibble of the absolute symbol count. The reader treats a lane whose tag does not match as a muted PRB.
 
-Writes use one request port per receive port on ``buf_clk``: ``valid``, ``ready``, ``layer[2:0]``, ``addr[12:0]``, ``be[3:0]``, ``data[35:0]``. A request is accepted when ``valid`` and ``ready`` are high together, and its word is in the EBR at the end of the second following cycle. The arbiter gives each bank one write per cycle, round-robin among the requesting ports. A port's request is not ready while another port holds the bank it wants, and requests of one port are written in order.
+Writes use one request port per receive port on ``buf_clk``: ``valid``, ``ready``, ``layer[2:0]``, ``addr[12:0]``, ``be[3:0]``, ``data[35:0]``. A request is accepted when ``valid`` and ``ready`` are high together, and its word is in the EBR at the end of the second following cycle. The arbiter gives each bank one write per cycle, round-robin among the requesting ports. A port's request is not ready while another port holds the bank it wants, and requests of one port are written in order. ``buf_ctl`` grants its four lanes a cycle ahead and never raises ``valid`` on two ports for one bank in the same cycle, so every request it makes is accepted in the cycle it is raised and its lanes do not wait on ``ready``.
 
 The read port runs on ``word_clk``. One address ``rd_addr[12:0]`` serves all eight layers, and ``rd_data[8][35:0]`` follows two cycles after ``rd_en``.
 
@@ -155,12 +155,14 @@ Each framer buffer is 1,024 entries of 36 bits, written on ``word_clk`` and read
      - 0, 0, link word
      - 0, 0, next link word
 
-A computed group is one tag entry and 112 payload entries, in the order of the link frame. A muted group is a tag entry alone. The array writes into a framer buffer only when it has room for a whole group (113 entries), and the write pointer crosses to the read side one entry at a time.
+A computed group is one tag entry and 112 payload entries, in the order of the link frame. A muted group is a tag entry alone. The array writes into a framer buffer only when it has room for a whole group (113 entries), and the write pointer crosses to the read side one entry at a time. Because a group is taken while the last entries of the group before it are still on their way, ``fb_room`` is checked again at the group's commit, and the group is restarted if a buffer has run out of room. That check can fail only when the buffer holds eight groups or more, so the array is then far ahead of the link.
 
 Time base
 ---------
 
-``symbol_timing`` runs on ``word_clk`` and counts air time in ticks of 30.72 MHz (one tick every four word clocks). It keeps a marker time, which runs ``OUTPUT_OFFSET`` ticks ahead of air time. A marker is due when the marker time crosses a symbol boundary. Its outputs are ``time_valid``, ``marker`` (one cycle), the frame, slot, symbol and absolute count of the marker's symbol, and the tick within it.
+``symbol_timing`` runs on ``word_clk`` and counts air time in ticks of 30.72 MHz (one tick every four word clocks). It keeps a marker time, which runs ``OUTPUT_OFFSET`` plus two ticks ahead of air time. A marker is due when the marker time crosses a symbol boundary. The two extra ticks, with the tick count starting at phase 2 after a strobe or load, take back the 10 word clocks from the strobe pin to the link pads, so ``OUTPUT_OFFSET`` is the lead at the pins (specification, section Output timing).
+
+A strobe, a load or a new ``OUTPUT_OFFSET`` starts a conversion of air time plus offset into frame, slot, symbol and tick. It is a restoring division with constant divisors, run only at those events. Each of its eleven steps takes two cycles, one to subtract two registers and one to keep or drop the difference, so no cycle holds more than one carry chain. The conversion starts in the first cycle of a tick and its result replaces the counted marker time exactly 8 ticks (32 word clocks) later. Its outputs are ``time_valid``, ``marker`` (one cycle), the frame, slot, symbol and absolute count of the marker's symbol, and the tick within it.
 
 The counters of ``symbol_timing`` are reset only by the loss of PLL B lock or of the reference, never by the host's word domain reset, so the time base survives that reset.
 

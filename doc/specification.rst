@@ -48,6 +48,10 @@ We derived every figure below from the carrier (51 PRBs of 12 subcarriers, 14 sy
      - 78,336 / 32 = 2,448
      - 4,384 in the shortest symbol
      - 1.79×
+   * - Precode, catch-up after a whole symbol at the deadline of group 0
+     - at most 237 word clocks per group
+     - 192 word clocks per group
+     - 1.23×
    * - Link
      - 4 × 51 × 224 bits × 28,000 = 1.279 Gb/s
      - 4 pairs × 491.52 Mb/s = 1.966 Gb/s
@@ -92,6 +96,41 @@ Deadlines
 ---------
 
 Group g of a symbol leaves its link at word 4 + 225g after the symbol's marker. Its start deadline is 384 word clocks before that. The 384 word clocks cover the job crossing to the word clock, the array's own 192 cycles, the array pipeline, the compressor's PRB delay and the framer pointer crossing. The precode array must finish a group within that time when it is not busy with earlier jobs. When many groups become ready together just before a deadline, group j of the queue finishes 192j word clocks plus the pipeline latency after the first starts, and its own send time is 225j later than the first one's, so the queue never overtakes the link.
+
+Catch-up after late sections
+----------------------------
+
+The hardest burst that the deadlines allow is a whole symbol whose last sections end just before the start deadline of group 0, so that all 13 groups wait for the array at once. The array must then compute them back to back while the link is already sending the frame.
+
+On the input side a symbol is eight full-band sections of 1,462 wire bytes, two on each port. With the inter-frame gap that takes the ports 23.5 µs (2,886 word clocks), which is longer than the 2,700 word clocks between the deadlines of groups 0 and 12, and smaller sections only add overhead. The ports therefore cannot hold every group back to its own deadline, and the latest burst is the last section of every port ending just before the deadline of group 0, with the other four sections ahead of them. The frame FIFO holds about five maximum-length frames, so both sections of a port fit. When the four last sections end together, the four lanes share the claim table and each writes a PRB every 8 buffer clocks (87 ns). Groups then become ready 347 ns (43 word clocks) apart, much faster than the array takes them, and the first is ready about 0.92 µs after the sections end.
+
+On the array side, let group 0 of the burst be issued δ word clocks before its deadline D, and let the array take P word clocks per group. Because P is larger than 43, group j starts Pj word clocks after group 0. Its last framer entry is in place 239 word clocks after its job is pushed (the job crossing, the holding register, the group's 192 cycles and the pipeline), and it is sent at D + 384 + 225j. The slack from its last entry to its send time is therefore
+
+  s(j) = δ + 145 + (225 − P) j word clocks.
+
+- With P = 192 the slack grows by 33 word clocks a group, from δ + 145 for group 0 to δ + 541 for group 12.
+- An array slower than the link (P above 225) loses slack with every group. Group 12 of the burst is late once P exceeds 225 + (δ + 145) / 12, which is 237 word clocks for δ = 0.
+- A third more than the steady rate would allow 4,384 × 3/4 / 13 = 253 word clocks per group, and such an array could not catch up after this burst. The burst is therefore the tighter bound (1.42 times the steady rate), and our 192 word clocks meet it with 45 to spare per group.
+
+Framer room limits how far the array can run ahead, not how it catches up:
+
+- A framer buffer holds 1,024 entries, nine groups of 113. The array takes a group only while every link has room for a whole group (fewer than 911 entries in use), so it never runs more than nine groups (about 2,000 word clocks of link time) ahead of the links, and spare array time cannot be stored up beyond that.
+- In a burst the array is behind the link. When group j of the burst commits, the link has already sent all but the last three or four groups before it, so a buffer holds fewer than about 450 entries and room never holds the array back.
+- In ordinary traffic the sections are complete well before their deadlines (by tens of microseconds in the full-rate cases), so the array fills the framer buffers and then follows the link at one group per 225 word clocks. A group taken back to back behind the previous one can find at its commit that the previous group's last entries have used up the room, and it is restarted at a cost of 54 cycles (Precode array note, section Framer room). That check fails only while more than 911 entries wait, which take the link at least 8 × 225 = 1,800 word clocks to send, so a restarted group is always at least that far from its send time and a restart cannot make it late.
+
+.. list-table:: Catch-up and framer room under Verilator
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``catch_up``, three burst symbols
+     - 13 groups back to back in each, group 0 issued 34 word clocks before its deadline, slack 179 word clocks for group 0 and 575 for group 12, no restart, at most 445 entries in a framer buffer at any send time, every group precoded
+   * - ``catch_up``, array stalled 47 cycles per group (P = 239)
+     - passes, slack of group 12 is 11 word clocks
+   * - ``catch_up``, array stalled 48 cycles per group (P = 240)
+     - group 12 muted by the framers in all three burst symbols, the case fails
+   * - ``long_full_rate``
+     - buffers fill to 1,017 entries (nine groups), 119 restarts in 42 symbols (2.8 a symbol), each at least 1,809 word clocks before its send time and taken up again 2 word clocks after the failed check, array busy 2,649 word clocks a symbol of which 153 are restarts
 
 Precode arithmetic
 ------------------
@@ -146,6 +185,46 @@ Other clock domains need the time as well. They never sample the counters direct
 
 The time base counters are reset only when PLL B loses lock or the reference is lost. The host's reset of the word domain leaves them running, so a word domain reset does not cost the frame number.
 
+Output timing
+-------------
+
+``OUTPUT_OFFSET`` is the lead of a symbol's marker at the link pads over the symbol's air time. Both instants are taken at pins.
+
+- **Air time.** The rising edge of the 10 ms strobe at its pin, at time t\ :sub:`s`, is tick 0 of its frame. The armed 1PPS that loads the frame number counts the same way. Tick n lies n periods of the radio reference later, A(n) = t\ :sub:`s` + (R\ :sub:`j+n` − R\ :sub:`j`), where R\ :sub:`j` is the last rising edge of the reference at or before t\ :sub:`s`. Ticks count on through frame ends from the last strobe or load that moved the time.
+- **Symbol start.** Symbol s of slot l starts at tick S = 15,360 l for s = 0 and S = 15,360 l + 1,112 + 1,096 (s − 1) otherwise, counted in the frame whose tick 0 is t\ :sub:`s`. Each later frame adds 307,200 ticks.
+- **Marker.** The marker instant M is the start of the first bit of marker word 0 (0xF628) at the data pads, which is the bit boundary where pairs 0 and 3 rise from the last bit of the idle word.
+- **Due time.** The marker of the symbol that starts at tick S is due at E = A(S − ``OUTPUT_OFFSET``), and it leaves at M = E + ε.
+
+.. list-table:: Marker tolerance
+   :header-rows: 1
+
+   * - Links
+     - Clock
+     - ε
+   * - 0 and 1
+     - ``word_clk``
+     - −4.07 ns < ε ≤ +4.07 ns (half a word clock)
+   * - 2 and 3
+     - ``sclk_r``
+     - −12.21 ns < ε ≤ +16.28 ns (one and a half word clocks before to two after)
+
+A testbench allows 0.1 ns beyond these bounds for the picosecond rounding of its clock models. The markers of one symbol on the four links must also lie within two word clocks (16.28 ns) of each other. The bounds are derived as follows:
+
+- The synchronizer catches the strobe on the first word-clock edge after it, so the image sees it 0 to 1 word clock (8.14 ns) late.
+- From that edge to the first bit at the pads the left path is fixed at 9.5 word clocks. These are two synchronizer and edge-detect cycles, the framer's own input register, the framer's four cycles, the serializer's retiming register, its load into the ODDRX2F, and one edge-clock period before the first bit.
+- The image removes 10 word clocks of this. The tick count starts at phase 2 of its tick, and marker time runs two ticks further ahead than ``OUTPUT_OFFSET``. That leaves the left markers within half a word clock of E.
+- The right links run on ``sclk_r``, which sits at 0° or 180° to the word clock. A right marker leaves on the last ``sclk_r`` edge at or before the left marker's word-clock edge when the time copy makes the first ``sclk_r`` edge, and one ``sclk_r`` cycle later when it does not. A marker that falls in the very cycle in which a copy is loaded leaves one ``sclk_r`` cycle later again. That needs a copy sent at a conversion or a change of the link enable, naming the last tick of a symbol. So a right marker lies between one word clock before and one and a half word clocks after the left marker, which keeps the four links within two word clocks.
+- The simulation models take the strobe's input path and the output buffers as zero. In the device they add a fixed delay that is not compensated and has not been measured.
+
+The tolerance holds for every marker while the strobes keep to the tick count, that is, every strobe falls exactly 307,200 reference periods after the previous one. These rules cover the other cases:
+
+- After a load the first marker is that of the first symbol with S − ``OUTPUT_OFFSET`` ≥ 12 ticks, counted from the 1PPS edge.
+- A strobe that moves the time takes effect for the markers with S − ``OUTPUT_OFFSET`` ≥ 12 ticks after it. Earlier markers follow the old time or are not sent. A symbol whose start the marker time steps over is not sent, and a symbol is never marked twice in a row.
+- A new ``OUTPUT_OFFSET`` value is taken at the end of the tick in which it reaches the word domain and moves marker time 8 ticks later. Every marker due at least 16 ticks (0.52 µs) after the end of the SPI write follows the new value.
+- A reset of the word domain returns ``OUTPUT_OFFSET`` to 2,192, which acts as a new value when it differs. The other single-domain resets leave the marker times alone.
+
+Every register value from 0 to 65,535 ticks (0 to 2.133 ms) is allowed. The marker then leaves from exactly at air time to 2.133 ms (about 4.3 slots) ahead of it. The reception window, the deadlines and the buffers all count from the marker, so the value changes none of their figures, and the distributed unit must send its sections earlier by the same lead. The register holds 16 bits, so bits 31 to 16 of a write are ignored and no value can fall outside the range.
+
 Resets
 ------
 
@@ -159,7 +238,7 @@ Every domain has its own reset, asserted asynchronously and released on its own 
    * - ``phy_rxc[n]``
      - The port's frame FIFO is emptied. A section in flight in the parser ends with an abort, its claimed and incomplete PRBs return to free, and the abort is counted. The other ports go on.
    * - ``buf_clk``
-     - Claims, scoreboard and scheduler state are cleared, and the job and release FIFOs are emptied. The framers keep sending markers and mute what has no data. When the reset ends, the buffer clock loads its time copy at the next marker and resumes scheduling, within two symbols.
+     - Claims, scoreboard and scheduler state are cleared, and the job and release FIFOs are emptied. The framers keep sending markers and mute what has no data. The precode array keeps the job it holds and must answer it within 2,048 buffer clocks (22.2 µs) of the end of the reset, because no section is taken and nothing is decided for that long. When the reset ends, the buffer clock loads its time copy at the next marker and resumes scheduling, within two symbols.
    * - ``word_clk``
      - The array and all four framers stop, and the job, release and framer FIFOs are emptied, so the links send idle words without markers. While the reset is held, the scheduler takes back every outstanding job, releases its PRBs, and mutes and counts the groups whose deadlines pass. The time base and the link clocks run on, so markers resume with the right frame numbers when the reset ends. The word-domain registers return to their reset values.
    * - ``ctl_clk``
@@ -170,7 +249,7 @@ Every domain has its own reset, asserted asynchronously and released on its own 
 Host access
 -----------
 
-A register access to a domain in reset is answered at once with 0xDEADDEAD and an error status, and a write is dropped. Both handshake toggles are cleared when either side resets, so a request pending at a reset is never carried out late and a read never returns the data of another access. A ``SNAPSHOT`` copies every counter of the buffer and word domains into the control domain, where it stays readable while the reference is lost.
+A register access to a domain in reset is answered at once with 0xDEADDEAD and an error status, and a write is dropped. Both handshake toggles are cleared when either side resets, so a request pending at a reset is never carried out late and a read never returns the data of another access. A ``SNAPSHOT`` captures every counter of the buffer domain at one ``buf_clk`` edge and every counter of the word domain at one ``word_clk`` edge, without stopping them, and copies the captured values into the control domain, where they stay readable while the reference is lost.
 
 Recovery
 --------
