@@ -3,9 +3,9 @@ module buf_ctl
   import dl_pkg::*;
   import link_pkg::*;
 #(
-  // Cycles after a reset before scheduling may start. The precode array keeps the job
-  // it holds through a buffer-domain reset, and its release token must come back and
-  // be dropped before any new job can carry the same symbol and group.
+  // Cycles after a reset before sections are taken and scheduling may start. The
+  // precode array keeps the job it holds through a buffer-domain reset and must answer
+  // it within this time, or a new section can overwrite the PRBs that it still reads.
   parameter int HOLDOFF_CYCLES = 2048
 ) (
   input  logic                  clk,
@@ -131,20 +131,15 @@ module buf_ctl
   abs_sym_t           marker_sym_prev;
   logic               marker_moved;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      marker          <= '0;
-      marker_next     <= '0;
-      marker_length   <= '0;
-      before_length   <= '0;
-      marker_sym_prev <= '0;
-    end else begin
-      marker          <= pos;
-      marker_next     <= pos.abs_sym + 8'd1;
-      marker_length   <= symbol_length(pos.symbol);
-      before_length   <= symbol_length(pos.symbol == 4'd0 ? LAST_SYMBOL : pos.symbol - 4'd1);
-      marker_sym_prev <= marker.abs_sym;
-    end
+  // No reset: these follow pos, which time_copy holds in reset, and are read only once
+  // time_valid is set.
+  always_ff @(posedge clk) begin
+    marker          <= pos;
+    marker_next     <= pos.abs_sym + 8'd1;
+    marker_length   <= symbol_length(pos.symbol);
+    before_length   <= symbol_length(pos.symbol == 4'd0 ? LAST_SYMBOL : pos.symbol - 4'd1);
+    marker_sym_prev <= marker.abs_sym;
+  end
 
   assign marker_moved = marker.abs_sym != marker_sym_prev;
 
@@ -262,6 +257,9 @@ module buf_ctl
   logic [3:0]       wt_cancel;
   abs_sym_t         next_sym;
   logic [3:0]       depth;
+  logic [3:0]       write_head, write_spare;
+  logic [3:0][4:0]  write_head_bank, write_spare_bank;
+  logic [3:0]       write_grant;
 
   assign next_sym = marker_next;
   assign depth    = (window_depth > 4'd14) ? 4'd14 : window_depth;
@@ -301,8 +299,11 @@ module buf_ctl
       .cur_key           (cur_key[p]),
       .comp_busy         (comp_busy[p]),
       .comp_key          (comp_key[p]),
-      .wr_valid          (wr_valid[p]),
-      .wr_ready          (wr_ready[p]),
+      .wr_head           (write_head[p]),
+      .wr_head_bank      (write_head_bank[p]),
+      .wr_spare          (write_spare[p]),
+      .wr_spare_bank     (write_spare_bank[p]),
+      .wr_grant          (write_grant[p]),
       .wr_layer          (wr_layer[p]),
       .wr_addr           (wr_addr[p]),
       .wr_be             (wr_be[p]),
@@ -320,6 +321,47 @@ module buf_ctl
       .wt_cancel         (wt_cancel[p])
     );
   end
+
+  // WRITE ARBITER
+  // The grant is chosen a cycle ahead from the entry each lane will hold at its head
+  // (the spare while the head is granted) and registered, so no ready comes back
+  // combinationally. No two lanes are granted one bank in a cycle, so sym_buffers
+  // never holds a granted write back and wr_ready is only checked in simulation.
+  logic [3:0]      write_next;
+  logic [3:0][4:0] write_next_bank;
+  logic [3:0]      write_grant_next;
+  logic [1:0]      write_first;
+  logic [15:0]     write_before;     // bit 4p + q: lane q goes before lane p
+
+  always_comb
+    for (int p = 0; p < NPORT; p++)
+      for (int q = 0; q < NPORT; q++)
+        write_before[4*p + q] = 2'(2'(q) - write_first) < 2'(2'(p) - write_first);
+
+  always_comb
+    for (int p = 0; p < NPORT; p++) begin
+      write_next[p]      = write_grant[p] ? write_spare[p] : write_head[p];
+      write_next_bank[p] = write_grant[p] ? write_spare_bank[p] : write_head_bank[p];
+    end
+
+  always_comb
+    for (int p = 0; p < NPORT; p++) begin
+      write_grant_next[p] = write_next[p];
+      for (int q = 0; q < NPORT; q++)
+        if (q != p && write_before[4*p + q] && write_next[q] && write_next_bank[q] == write_next_bank[p])
+          write_grant_next[p] = 1'b0;
+    end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      write_grant <= '0;
+      write_first <= '0;
+    end else begin
+      write_grant <= write_grant_next;
+      write_first <= write_first + 2'd1;
+    end
+
+  assign wr_valid = write_grant;
 
   // RELEASE
   weight_state_t weight_state [4][16];
@@ -550,14 +592,24 @@ module buf_ctl
 
   assign wt_verdict_accept = verdict_accept;
 
+  always_ff @(posedge clk)
+    if (loader == LOADER_IDLE && wt_pick_valid) begin
+      loader_first <= wt_first_sym[wt_pick];
+      loader_page  <= wt_req_page[wt_pick];
+      loader_group <= wt_req_group[wt_pick];
+      loader_early <= wt_req_early[wt_pick];
+    end
+
+  // The first symbol of a weight group is read only while its state is not Free, so it
+  // keeps no reset.
+  always_ff @(posedge clk)
+    if (entry_write && entry_value == WEIGHT_CLAIMED)
+      weight_first[loader_page][loader_group] <= loader_first;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       loader              <= LOADER_IDLE;
       loader_lane         <= '0;
-      loader_first        <= '0;
-      loader_page         <= '0;
-      loader_group        <= '0;
-      loader_early        <= 1'b0;
       loader_last_sent    <= 1'b0;
       wt_rr               <= '0;
       ev_weight_section   <= 1'b0;
@@ -566,10 +618,8 @@ module buf_ctl
       entry_write         <= 1'b0;
       entry_value         <= WEIGHT_FREE;
       for (int pg = 0; pg < 4; pg++)
-        for (int g = 0; g < 16; g++) begin
+        for (int g = 0; g < 16; g++)
           weight_state[pg][g] <= WEIGHT_FREE;
-          weight_first[pg][g] <= '0;
-        end
     end else begin
       ev_weight_section   <= 1'b0;
       ev_weight_early     <= 1'b0;
@@ -581,10 +631,6 @@ module buf_ctl
           if (wt_pick_valid) begin
             loader       <= LOADER_LOOKUP;
             loader_lane  <= wt_pick;
-            loader_first <= wt_first_sym[wt_pick];
-            loader_page  <= wt_req_page[wt_pick];
-            loader_group <= wt_req_group[wt_pick];
-            loader_early <= wt_req_early[wt_pick];
             wt_rr        <= wt_pick + 2'd1;
           end
 
@@ -625,10 +671,7 @@ module buf_ctl
 
       // The loader's own entry is written a cycle after its decision, while the loader
       // still names it.
-      if (entry_write) begin
-        weight_state[loader_page][loader_group] <= entry_value;
-        if (entry_value == WEIGHT_CLAIMED) weight_first[loader_page][loader_group] <= loader_first;
-      end
+      if (entry_write) weight_state[loader_page][loader_group] <= entry_value;
 
       // A page is freed with the release of the last symbol of its slot.
       if (release_go && release_frees)
@@ -636,18 +679,17 @@ module buf_ctl
     end
 
   // WEIGHT BEATS
+  logic wt_load;
+
+  assign wt_load = wt_push[loader_lane] && loader == LOADER_LOAD;
+
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      wt_valid   <= 1'b0;
-      wt_page    <= '0;
-      wt_group   <= '0;
-      wt_antenna <= '0;
-      wt_layer   <= '0;
-      wt_re      <= '0;
-      wt_im      <= '0;
-      wt_last    <= 1'b0;
-    end else if (wt_push[loader_lane] && loader == LOADER_LOAD) begin
-      wt_valid   <= 1'b1;
+    if (!rst_n)        wt_valid <= 1'b0;
+    else if (wt_load)  wt_valid <= 1'b1;
+    else if (wt_ready) wt_valid <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (wt_load) begin
       wt_page    <= loader_page;
       wt_group   <= loader_group;
       wt_antenna <= owner_beat.index;
@@ -655,8 +697,6 @@ module buf_ctl
       wt_re      <= owner_beat.data[31:16];
       wt_im      <= owner_beat.data[15:0];
       wt_last    <= owner_beat.last;
-    end else if (wt_ready) begin
-      wt_valid <= 1'b0;
     end
 
   assign wt_space = !wt_valid || wt_ready;
@@ -692,17 +732,18 @@ module buf_ctl
       ready_q      <= 1'b0;
       slot_ok_q    <= 1'b0;
       weights_ok_q <= 1'b0;
-      elapsed_q    <= '0;
-      limit_q      <= '0;
       passed_q     <= 1'b0;
     end else begin
       ready_q      <= ready_row[ip_group];
       slot_ok_q    <= 8'(ip_sym - rp_sym) <= 8'd15;
       weights_ok_q <= weight_entry == WEIGHT_COMPLETE && weight_entry_first == ip_first;
-      elapsed_q    <= $signed({9'd0, marker.tick}) - ip_delta;
-      limit_q      <= group_offset(ip_group) + 20'($signed(deadline_trim));
       passed_q     <= elapsed_q > limit_q;
     end
+
+  always_ff @(posedge clk) begin
+    elapsed_q <= $signed({9'd0, marker.tick}) - ip_delta;
+    limit_q   <= group_offset(ip_group) + 20'($signed(deadline_trim));
+  end
 
   // DECISION
   logic can_decide;
@@ -836,34 +877,28 @@ module buf_ctl
   assign sched_symbol = ip_sym;
 
 `ifndef SYNTHESIS
-  // ISSUED GROUPS ARE NEVER WRITTEN
-  logic [255:0] issued_open;
-
-  function automatic logic [7:0] write_key(input logic [12:0] addr);
-    int word;
-    int prb;
-    word = int'(addr);
-    if (word >= BUF_HDR_BASE) begin
-      word = word - BUF_HDR_BASE;
-      return 8'({4'(word / NGROUP_MAX), 4'(word % NGROUP_MAX)});
-    end
-    prb = (word % (NPRB_MAX * WORDS_PER_PRB)) / WORDS_PER_PRB;
-    return 8'({4'(word / (NPRB_MAX * WORDS_PER_PRB)), 4'(prb / 4)});
-  endfunction
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) issued_open <= '0;
-    else begin
-      if (release_go) issued_open[rp_key] <= 1'b0;
-      if (issue)      issued_open[{ip_sym[3:0], ip_group}] <= 1'b1;
-    end
-
-  always @(posedge clk or negedge rst_n)
-    if (rst_n)
-      for (int p = 0; p < NPORT; p++)
-        assert (!(wr_valid[p] && issued_open[write_key(wr_addr[p])]))
-          else $error("buf_ctl: port %0d writes address %0d of an issued, unreleased group",
-                      p, wr_addr[p]);
+  read_guard u_read_guard (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .word_clk    (word_clk),
+    .word_rst_n  (word_rst_n),
+    .issue       (issue),
+    .issue_key   ({ip_sym[3:0], ip_group}),
+    .release_go  (release_go),
+    .release_key (rp_key),
+    .job_valid   (job_valid),
+    .job_ready   (job_ready),
+    .job_key     ({job.sym, job.group}),
+    .job_mute    (job.mute),
+    .rel_valid   (rel_valid),
+    .rel_ready   (rel_ready),
+    .rel         (rel),
+    .claim       (verdict_valid & {NPORT{verdict_own}}),
+    .claim_key   (chk_key),
+    .write       (wr_valid),
+    .write_addr  (wr_addr),
+    .write_ready (wr_ready)
+  );
 `endif
 
 endmodule

@@ -38,7 +38,6 @@ module claim_table
   localparam logic [1:0] OP_RELEASE  = 2'd3;
 
   typedef struct packed {
-    logic       valid;
     logic [1:0] kind;
     logic [1:0] lane;
     abs_sym_t   sym;
@@ -71,20 +70,23 @@ module claim_table
   assign sweeping = !sweep_addr[8];
 
   // STAGE A, ADDRESS
-  op_t a_op, d_op, c_op;
+  op_t  a_op, d_op, c_op;
+  logic a_valid, d_valid, c_valid;
 
+  // Only the valid bits of the stages are reset. The operations are read only with them.
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) a_op <= '0;
-    else begin
-      a_op.valid     <= op_valid;
-      a_op.kind      <= op_kind;
-      a_op.lane      <= op_lane;
-      a_op.sym       <= op_sym;
-      a_op.group     <= op_group;
-      a_op.bit_index <= op_bit;
-      a_op.early     <= op_early;
-      a_op.first     <= op_first;
-    end
+    if (!rst_n) a_valid <= 1'b0;
+    else        a_valid <= op_valid;
+
+  always_ff @(posedge clk) begin
+    a_op.kind      <= op_kind;
+    a_op.lane      <= op_lane;
+    a_op.sym       <= op_sym;
+    a_op.group     <= op_group;
+    a_op.bit_index <= op_bit;
+    a_op.early     <= op_early;
+    a_op.first     <= op_first;
+  end
 
   word_t table_mem [256];
   word_t read_word;
@@ -96,12 +98,17 @@ module claim_table
   // STAGES D AND C
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      d_op <= '0;
-      c_op <= '0;
+      d_valid <= 1'b0;
+      c_valid <= 1'b0;
     end else begin
-      d_op <= a_op;
-      c_op <= d_op;
+      d_valid <= a_valid;
+      c_valid <= d_valid;
     end
+
+  always_ff @(posedge clk) begin
+    d_op <= a_op;
+    c_op <= d_op;
+  end
 
   always_ff @(posedge clk)
     read_q <= read_word;
@@ -127,7 +134,7 @@ module claim_table
   assign d_addr = {d_op.sym[3:0], d_op.group};
 
   always_ff @(posedge clk) begin
-    if (c_op.valid && c_addr == d_addr)  c_source <= FROM_W;
+    if (c_valid && c_addr == d_addr)  c_source <= FROM_W;
     else if (w_valid && w_addr == d_addr) c_source <= FROM_H1;
     else if (h1_valid && h1_addr == d_addr) c_source <= FROM_H2;
     else                                  c_source <= FROM_MEMORY;
@@ -159,7 +166,7 @@ module claim_table
 
   // The scheduler holds its decision in this cycle, so a claim and a decision of one
   // group are ordered.
-  assign checking_sched = c_op.valid && c_op.kind == OP_CHECK && c_op.sym == sched_sym &&
+  assign checking_sched = c_valid && c_op.kind == OP_CHECK && c_op.sym == sched_sym &&
                           c_op.group == sched_group;
   assign held     = held_each[c_source];
   assign own      = !c_op.early && !decided && !held;
@@ -187,10 +194,10 @@ module claim_table
       w_ready_set   <= 1'b0;
       w_ready_clear <= 1'b0;
     end else begin
-      w_valid       <= c_op.valid;
+      w_valid       <= c_valid;
       h1_valid      <= w_valid;
-      w_ready_set   <= c_op.valid && c_op.kind == OP_COMPLETE && full;
-      w_ready_clear <= c_op.valid && c_op.kind == OP_RELEASE;
+      w_ready_set   <= c_valid && c_op.kind == OP_COMPLETE && full;
+      w_ready_clear <= c_valid && c_op.kind == OP_RELEASE;
     end
 
   always_ff @(posedge clk) begin
@@ -213,7 +220,7 @@ module claim_table
   // VERDICTS AND EVENTS
   logic is_check;
 
-  assign is_check = c_op.valid && c_op.kind == OP_CHECK;
+  assign is_check = c_valid && c_op.kind == OP_CHECK;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -231,7 +238,7 @@ module claim_table
       ev_prb_early     <= is_check && c_op.early;
       ev_prb_late      <= is_check && !c_op.early && decided;
       ev_prb_duplicate <= is_check && !c_op.early && !decided && held;
-      ev_prb_aborted   <= c_op.valid && c_op.kind == OP_ABORT;
+      ev_prb_aborted   <= c_valid && c_op.kind == OP_ABORT;
     end
 
 endmodule

@@ -40,8 +40,11 @@ module section_lane
   output logic [7:0]  comp_key,
 
   // BUFFER WRITES
-  output logic        wr_valid,
-  input  logic        wr_ready,
+  output logic        wr_head,        // a write waits at the head of the queue
+  output logic [4:0]  wr_head_bank,   // {layer, bank} of that write
+  output logic        wr_spare,
+  output logic [4:0]  wr_spare_bank,
+  input  logic        wr_grant,       // the head is written in this cycle
   output logic [2:0]  wr_layer,
   output logic [12:0] wr_addr,
   output logic [3:0]  wr_be,
@@ -147,8 +150,10 @@ module section_lane
   logic   push;
   entry_t push_entry;
 
-  assign can_push = !spare_valid;
-  assign pop      = out_valid && wr_ready;
+  // The grant is a register in buf_ctl, chosen a cycle ahead from the entry that will be
+  // at the head, so nothing here waits on the other lanes.
+  assign can_push = !spare_valid || wr_grant;
+  assign pop      = wr_grant;
 
   // BEAT DISPOSAL
   // A data beat that is not the first of a PRB moves on at once. The first beat of a
@@ -202,36 +207,28 @@ module section_lane
   assign post_check = check_req && op_free && !comp_req;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      op_req   <= 1'b0;
-      op_kind  <= OP_CHECK;
-      op_sym   <= '0;
-      op_group <= '0;
-      op_bit   <= '0;
-      op_early <= 1'b0;
-      op_first <= 1'b0;
-    end else if (post_comp) begin
-      op_req   <= 1'b1;
+    if (!rst_n)                                       op_req <= 1'b0;
+    else if (post_comp || post_abort || post_check)   op_req <= 1'b1;
+    else if (op_grant)                                op_req <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (post_comp) begin
       op_kind  <= OP_COMPLETE;
       op_sym   <= comp_sym;
       op_group <= comp_group;
       op_bit   <= comp_bit;
     end else if (post_abort) begin
-      op_req   <= 1'b1;
       op_kind  <= OP_ABORT;
       op_sym   <= cur.sym;
       op_group <= cur.group;
       op_bit   <= cur.bit_index;
     end else if (post_check) begin
-      op_req   <= 1'b1;
       op_kind  <= OP_CHECK;
       op_sym   <= sec_sym;
       op_group <= beat.prb[5:2];
       op_bit   <= {beat.layer, beat.prb[1:0]};
       op_early <= sec_early;
       op_first <= beat.first;
-    end else if (op_grant) begin
-      op_req   <= 1'b0;
     end
 
   assign chk_busy = chk_valid && (chk_wait || chk_own);
@@ -301,21 +298,23 @@ module section_lane
       spare_valid <= 1'b0;
     end else if (pop) begin
       out_valid   <= spare_valid || push;
-      spare_valid <= 1'b0;
+      spare_valid <= spare_valid && push;
     end else if (push) begin
       out_valid   <= 1'b1;
       spare_valid <= out_valid;
     end
 
-  always_ff @(posedge clk)
-    if (pop) begin
-      out_entry <= spare_valid ? spare_entry : push_entry;
-    end else if (push) begin
-      if (out_valid) spare_entry <= push_entry;
-      else           out_entry   <= push_entry;
-    end
+  always_ff @(posedge clk) begin
+    if (pop) out_entry <= spare_valid ? spare_entry : push_entry;
+    else if (push && !out_valid) out_entry <= push_entry;
 
-  assign wr_valid = out_valid;
+    if (push && (pop ? spare_valid : out_valid)) spare_entry <= push_entry;
+  end
+
+  assign wr_head       = out_valid;
+  assign wr_head_bank  = {out_entry.layer, out_entry.addr[1:0]};
+  assign wr_spare      = spare_valid;
+  assign wr_spare_bank = {spare_entry.layer, spare_entry.addr[1:0]};
   assign wr_layer = out_entry.layer;
   assign wr_addr  = out_entry.addr;
   assign wr_be    = out_entry.be;
@@ -358,38 +357,40 @@ module section_lane
   assign ahead_of_release = $signed(beat_sym - release_sym);
 
   // INPUT STATE
+  // The beat and the section's symbol, page and group are data and keep no reset. They
+  // are read only while beat_valid or checked is set.
+  always_ff @(posedge clk) begin
+    if (sec_valid && sec_ready) begin
+      beat     <= sec_beat;
+      beat_sym <= abs_symbol(sec_beat.frame, sec_beat.slot, sec_beat.symbol);
+    end
+
+    if (section_start && !sec_abort) begin
+      sec_sym   <= beat_sym;
+      sec_page  <= beat.slot[1:0];
+      sec_group <= beat.prb[3:0];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       beat_valid <= 1'b0;
-      beat       <= '0;
-      beat_sym   <= '0;
       checked    <= 1'b0;
       sec_weight <= 1'b0;
       sec_ignore <= 1'b0;
       sec_early  <= 1'b0;
-      sec_sym    <= '0;
-      sec_page   <= '0;
-      sec_group  <= '0;
       in_open    <= 1'b0;
       wt_state   <= WT_NONE;
     end else begin
       // beat register
-      if (sec_valid && sec_ready) begin
-        beat_valid <= 1'b1;
-        beat       <= sec_beat;
-        beat_sym   <= abs_symbol(sec_beat.frame, sec_beat.slot, sec_beat.symbol);
-      end else if (consume) begin
-        beat_valid <= 1'b0;
-      end
+      if (sec_valid && sec_ready) beat_valid <= 1'b1;
+      else if (consume)           beat_valid <= 1'b0;
 
       // header check
       if (section_start && !sec_abort) begin
         checked    <= 1'b1;
         sec_weight <= beat.kind;
         sec_ignore <= !admit;
-        sec_sym    <= beat_sym;
-        sec_page   <= beat.slot[1:0];
-        sec_group  <= beat.prb[3:0];
         sec_early  <= early_all || (!beat.kind && (ahead_of_next > $signed({4'd0, depth}) ||
                                                    ahead_of_release > 8'sd15));
       end else if (consume && beat.last) begin
@@ -417,37 +418,45 @@ module section_lane
     end
 
   // PRB STATE
+  always_ff @(posedge clk) begin
+    if (post_check) begin
+      chk.sym       <= sec_sym;
+      chk.group     <= beat.prb[5:2];
+      chk.bit_index <= {beat.layer, beat.prb[1:0]};
+      chk.base      <= prb_base(sec_sym[3:0], beat.prb);
+      chk.header    <= header_base(sec_sym[3:0], beat.prb[5:2]);
+      chk.exponent  <= beat.exponent;
+    end
+
+    if (take) cur <= chk;
+
+    if (push_header) begin
+      comp_sym   <= cur.sym;
+      comp_group <= cur.group;
+      comp_bit   <= cur.bit_index;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       chk_valid    <= 1'b0;
       chk_wait     <= 1'b0;
       chk_own      <= 1'b0;
       chk_trunc    <= 1'b0;
-      chk          <= '0;
       cur_valid    <= 1'b0;
       cur_own      <= 1'b0;
       cur_trunc    <= 1'b0;
       hdr_todo     <= 1'b0;
       abort_posted <= 1'b0;
-      cur          <= '0;
       comp_busy    <= 1'b0;
       comp_req     <= 1'b0;
-      comp_sym     <= '0;
-      comp_group   <= '0;
-      comp_bit     <= '0;
     end else begin
       // check posted, verdict, and the move to the current place
       if (post_check) begin
-        chk_valid          <= 1'b1;
-        chk_wait           <= 1'b1;
-        chk_own            <= 1'b0;
-        chk_trunc          <= 1'b0;
-        chk.sym            <= sec_sym;
-        chk.group          <= beat.prb[5:2];
-        chk.bit_index      <= {beat.layer, beat.prb[1:0]};
-        chk.base           <= prb_base(sec_sym[3:0], beat.prb);
-        chk.header         <= header_base(sec_sym[3:0], beat.prb[5:2]);
-        chk.exponent       <= beat.exponent;
+        chk_valid <= 1'b1;
+        chk_wait  <= 1'b1;
+        chk_own   <= 1'b0;
+        chk_trunc <= 1'b0;
       end else if (take) begin
         chk_valid          <= 1'b0;
         chk_wait           <= 1'b0;
@@ -463,7 +472,6 @@ module section_lane
         cur_valid <= 1'b1;
         cur_own   <= take_own;
         cur_trunc <= chk_trunc || abort_open;
-        cur       <= chk;
       end else if (cur_done || abort_done) begin
         cur_valid <= 1'b0;
         cur_own   <= 1'b0;
@@ -479,12 +487,7 @@ module section_lane
       else if (abort_done) abort_posted <= 1'b0;
 
       // header write and completion
-      if (push_header) begin
-        comp_busy  <= 1'b1;
-        comp_sym   <= cur.sym;
-        comp_group <= cur.group;
-        comp_bit   <= cur.bit_index;
-      end
+      if (push_header) comp_busy <= 1'b1;
 
       if (pop && out_entry.header)            comp_req  <= 1'b1;
       else if (post_comp)                     comp_req  <= 1'b0;

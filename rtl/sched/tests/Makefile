@@ -13,6 +13,7 @@ RTL := $(ROOT)/rtl/pkg/dl_pkg.sv \
        $(ROOT)/rtl/link/time_copy.sv \
        $(ROOT)/rtl/sched/claim_table.sv \
        $(ROOT)/rtl/sched/section_lane.sv \
+       $(ROOT)/rtl/sched/read_guard.sv \
        $(ROOT)/rtl/sched/buf_ctl.sv
 
 BUFFERS := $(ROOT)/rtl/buf/ebr_512x36.sv \
@@ -20,7 +21,7 @@ BUFFERS := $(ROOT)/rtl/buf/ebr_512x36.sv \
            $(ROOT)/rtl/buf/sym_buffers.sv \
            $(ROOT)/rtl/buf/weight_store.sv
 
-.PHONY: all lint sim seeds timing clean
+.PHONY: all lint sim seeds expect_fail timing clean
 
 all: lint sim
 
@@ -46,11 +47,30 @@ seeds: $(BUILD)/verilator/Vtb_buf_ctl
 	done; \
 	exit $$status
 
+# The M1 case with the hold-off cut short must stop on the read guard, so this target
+# passes only when that run fails there.
+SHORT_HOLDOFF ?= 64
+
+expect_fail: $(BUILD)/verilator_short/Vtb_buf_ctl
+	@log=$(BUILD)/sim_short.log; \
+	if timeout 120 $< +verilator+seed+1 +m1_only > $$log 2>&1; then \
+	  echo "FAIL hold-off $(SHORT_HOLDOFF): the M1 case passed"; exit 1; \
+	elif grep -qE 'read_guard: .*(while the array reads it|the array still reads)' $$log; then \
+	  echo "PASS hold-off $(SHORT_HOLDOFF): the M1 case fails as it must"; grep -m1 'read_guard' $$log; \
+	else \
+	  echo "FAIL hold-off $(SHORT_HOLDOFF): the M1 case failed without the read guard"; tail -20 $$log; exit 1; \
+	fi
+
+VERILATE = verilator --binary --timing --assert -j 2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --x-assign unique --x-initial unique --top-module tb_buf_ctl -o Vtb_buf_ctl
+
 $(BUILD)/verilator/Vtb_buf_ctl: $(RTL) $(BUFFERS) $(TESTS)/tb_buf_ctl.sv
 	mkdir -p $(BUILD)/verilator
-	verilator --binary --timing --assert -j 2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  --x-assign unique --x-initial unique --top-module tb_buf_ctl -Mdir $(BUILD)/verilator -o Vtb_buf_ctl \
-	  $(RTL) $(BUFFERS) $(TESTS)/tb_buf_ctl.sv
+	$(VERILATE) -Mdir $(BUILD)/verilator $(RTL) $(BUFFERS) $(TESTS)/tb_buf_ctl.sv
+
+$(BUILD)/verilator_short/Vtb_buf_ctl: $(RTL) $(BUFFERS) $(TESTS)/tb_buf_ctl.sv
+	mkdir -p $(BUILD)/verilator_short
+	$(VERILATE) -GHOLDOFF_CYCLES=$(SHORT_HOLDOFF) -Mdir $(BUILD)/verilator_short $(RTL) $(BUFFERS) $(TESTS)/tb_buf_ctl.sv
 
 clean:
 	rm -rf $(BUILD)

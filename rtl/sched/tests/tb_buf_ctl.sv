@@ -1,7 +1,9 @@
 // Directed unit testbench of buf_ctl with the real write arbiter and weight store.
 `timescale 1ps/1ps
 
-module tb_buf_ctl;
+module tb_buf_ctl #(
+  parameter int HOLDOFF_CYCLES = 2048
+);
   import dl_pkg::*;
   import link_pkg::*;
 
@@ -49,7 +51,7 @@ module tb_buf_ctl;
   logic             ev_prb_duplicate, ev_prb_aborted, ev_weight_early, ev_weight_late;
   logic             ev_weight_duplicate, ev_group_issued, ev_group_muted, ev_group_taken_back;
 
-  buf_ctl dut (.*);
+  buf_ctl #(.HOLDOFF_CYCLES(HOLDOFF_CYCLES)) dut (.*);
 
   // BUFFERS BEHIND THE DUT
   logic [NLAYER-1:0][35:0] rd_data;
@@ -94,6 +96,9 @@ module tb_buf_ctl;
   // RESULTS
   int passed = 0;
   int failed = 0;
+  longint cycle = 0;
+
+  always @(posedge clk) cycle++;
 
   task automatic check(input bit ok, input string what);
     if (ok) passed++;
@@ -278,9 +283,17 @@ module tb_buf_ctl;
   endfunction
 
   // PRECODE ARRAY STAND-IN
-  // Takes jobs in order, holds an issued group for 200 word clocks and returns one
+  // Takes jobs in order, holds an issued group for array_hold word clocks and returns one
   // token per job. Data of every issued group is checked against the shadow when taken.
+  // When freeze_sym is set, the first issued job of that symbol stays in the array until
+  // array_frozen is cleared.
   int        array_busy = 0;
+  int        array_hold = 200;
+  int        freeze_sym = -1;
+  bit        array_frozen = 1'b0;
+  bit        froze = 1'b0;
+  release_t  frozen_job;
+  longint    frozen_token_cycle = -1;
   bit        token_held = 1'b0;
   release_t  token_value;
   int        data_errors = 0;
@@ -300,8 +313,11 @@ module tb_buf_ctl;
       have_last_job = 1'b0;
     end else begin
       if (!rst_n) have_last_job = 1'b0;
-      if (rel_valid && rel_ready) token_held <= 1'b0;
-      if (array_busy > 0) array_busy <= array_busy - 1;
+      if (rel_valid && rel_ready) begin
+        token_held <= 1'b0;
+        if (froze && frozen_token_cycle < 0 && rel == frozen_job) frozen_token_cycle = cycle;
+      end
+      if (array_busy > 0 && !array_frozen) array_busy <= array_busy - 1;
       if (job_valid && job_ready) begin
         jobs_seen++;
         if (have_last_job) begin
@@ -316,7 +332,14 @@ module tb_buf_ctl;
         token_held  <= 1'b1;
         token_value <= {job.sym, job.group};
         if (!job.mute) begin
-          array_busy <= 200;
+          array_busy <= array_hold;
+          if (freeze_sym >= 0 && job.sym == 8'(freeze_sym)) begin
+            array_frozen = 1'b1;
+            froze        = 1'b1;
+            frozen_job   = {job.sym, job.group};
+            freeze_sym   = -1;
+            array_busy  <= 2;
+          end
           if (!group_data_ok(job.sym, job.group)) begin
             data_errors++;
             $display("FAIL %0t: issued group %0d/%0d has wrong buffer data", $time, job.sym, job.group);
@@ -334,9 +357,6 @@ module tb_buf_ctl;
   logic [3:0] last_group;
   longint decision_count = 0;
   longint first_decision_cycle = 0;
-  longint cycle = 0;
-
-  always @(posedge clk) cycle++;
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n) have_last_decision = 1'b0;
@@ -392,6 +412,33 @@ module tb_buf_ctl;
         hdr_last[p] = cycle;
         hdr_count[p]++;
       end
+
+  // BANK WAITS
+  // Longest run of cycles in which a lane had a write lined up for the next cycle and
+  // lost its bank to another lane
+  int bank_wait [4] = '{0, 0, 0, 0};
+  int bank_wait_max = 0;
+
+  always @(posedge clk)
+    for (int p = 0; p < 4; p++)
+      if (rst_n && dut.write_next[p] && !dut.write_grant_next[p]) begin
+        bank_wait[p]++;
+        if (bank_wait[p] > bank_wait_max) bank_wait_max = bank_wait[p];
+      end else begin
+        bank_wait[p] = 0;
+      end
+
+  // FIRST WRITE TO GROUP 0 OF A WATCHED SYMBOL
+  int     watch_sym = -1;
+  longint watch_write_cycle = -1;
+
+  always @(posedge clk)
+    for (int p = 0; p < 4; p++)
+      if (watch_sym >= 0 && watch_write_cycle < 0 && wr_valid[p] && wr_ready[p] &&
+          (wr_addr[p] == hdr_addr(4'(watch_sym), 4'd0) ||
+           (wr_addr[p] >= data_addr(4'(watch_sym), 6'd0, 3'd0) &&
+            wr_addr[p] <= data_addr(4'(watch_sym), 6'd3, 3'd5))))
+        watch_write_cycle = cycle;
 
   // HELPERS
   task automatic wait_marker(input int unsigned s);
@@ -465,6 +512,76 @@ module tb_buf_ctl;
     end
   end
 
+  // M1: a buffer-domain reset while the array holds an issued job of symbol j, and a new
+  // section for j that claims and writes the same PRBs. The reset ends shortly before a
+  // marker, so the time copy is valid again at once, and the array answers 1,900 cycles
+  // after the reset, inside the hold-off.
+  task automatic case_m1();
+    int unsigned j;
+    longint      reset_end;
+    int          before_sections;
+
+    wait_marker(tb_sym + 1);
+    j = tb_sym + 3;
+    push_slot_weights((j - 1) / 14);
+    if (j / 14 != (j - 1) / 14) push_slot_weights(j / 14);
+    push_symbol(j - 1);
+    push_symbol(j);
+    array_hold = 20;
+    freeze_sym = int'(j % 256);
+    wait (array_frozen);
+    array_hold = 200;
+    check(tb_sym <= j - 2 && frozen_job == {8'(j), 4'd0},
+          $sformatf("M1: array holds %0d/%0d in marker symbol %0d", frozen_job.sym, frozen_job.group, tb_sym));
+
+    while (tb_sym < j - 2 || (tb_sym == j - 2 && tb_tick < sym_len(tb_sym) - 150)) @(posedge clk);
+    check(tb_sym == j - 2, $sformatf("M1: buffer reset in marker symbol %0d, two before the job's", tb_sym));
+    rst_n = 1'b0;
+    repeat (20) @(posedge clk);
+    keep_queue[0] = 1'b1;
+    push_data(0, j, 0, 0, NPRB);
+    watch_sym         = int'(j % 16);
+    watch_write_cycle = -1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    reset_end = cycle;
+    keep_queue[0] = 1'b0;
+    clear_outcomes(j, j);
+    before_sections = n_data_section;
+
+    // The rest of the symbol, then the slot's weights, which the reset cleared. Both wait
+    // in the port queues until the scheduler is live, and without gaps they are in before
+    // each group's deadline.
+    stall_percent = 0;
+    for (int layer = 1; layer < NLAYER; layer++) push_data(layer % 4, j, layer, 0, NPRB);
+    push_slot_weights(j / 14);
+    while (cycle < reset_end + 1900) @(posedge clk);
+    array_frozen = 1'b0;
+    wait_decided(j, NGROUP - 1);
+    stall_percent = 20;
+    $display("M1: reset ended in cycle %0d, token of %0d/%0d in cycle %0d, first write to the group in cycle %0d",
+             reset_end, frozen_job.sym, frozen_job.group, frozen_token_cycle, watch_write_cycle);
+    check(frozen_token_cycle > reset_end && watch_write_cycle > frozen_token_cycle,
+          "M1: the group is written again only after the array has answered its job");
+    check(n_data_section - before_sections == NLAYER, "M1: the sections sent after the reset accepted");
+    check(count_outcome(j, 1) == NGROUP, "M1: the symbol issued from the data sent after the reset");
+    watch_sym = -1;
+  endtask
+
+  task automatic finish_run();
+    check(data_errors == 0, $sformatf("issued groups had their data, %0d errors", data_errors));
+    check(job_order_errors == 0, "jobs reach the array in order");
+    check(decision_order_errors == 0, "groups decided strictly in order");
+    check(bank_wait_max <= 3, $sformatf("no lane waits more than three cycles for a bank, longest %0d", bank_wait_max));
+    $display("events: sections %0d/%0d, PRB early %0d late %0d dup %0d aborted %0d, weights early %0d late %0d dup %0d",
+             n_data_section, n_weight_section, n_prb_early, n_prb_late, n_prb_duplicate, n_prb_aborted,
+             n_weight_early, n_weight_late, n_weight_duplicate);
+    $display("groups: issued %0d, muted %0d, taken back %0d, jobs at the array %0d",
+             n_issued, n_muted, n_taken_back, jobs_seen);
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  endtask
+
   // CASES
   int before_late, before_dup, before_early, before_aborted, before_wlate, before_wearly;
   int before_wdup, before_taken, before_muted, before_data, before_writes;
@@ -490,6 +607,12 @@ module tb_buf_ctl;
     while (!dut.live) @(posedge clk);
     check(tb_sym <= 2, "scheduler live within two symbols of reset");
     $display("live at marker symbol %0d, scheduler at %0d", tb_sym, dut.ip_sym);
+
+    // A build with a short hold-off runs only this case, which must then fail
+    if ($test$plusargs("m1_only")) begin
+      case_m1();
+      finish_run();
+    end
 
     // NORMAL SYMBOL: slot 1 weights, full data for symbol 16
     push_slot_weights(1);
@@ -768,17 +891,8 @@ module tb_buf_ctl;
     check(count_outcome(147, 1) == NGROUP && count_outcome(148, 1) == NGROUP,
           "abort sweep: both symbols issued");
 
-    // SUMMARY
-    check(data_errors == 0, $sformatf("issued groups had their data, %0d errors", data_errors));
-    check(job_order_errors == 0, "jobs reach the array in order");
-    check(decision_order_errors == 0, "groups decided strictly in order");
-    $display("events: sections %0d/%0d, PRB early %0d late %0d dup %0d aborted %0d, weights early %0d late %0d dup %0d",
-             n_data_section, n_weight_section, n_prb_early, n_prb_late, n_prb_duplicate, n_prb_aborted,
-             n_weight_early, n_weight_late, n_weight_duplicate);
-    $display("groups: issued %0d, muted %0d, taken back %0d, jobs at the array %0d",
-             n_issued, n_muted, n_taken_back, jobs_seen);
-    $display("%0d passed, %0d failed", passed, failed);
-    $finish;
+    case_m1();
+    finish_run();
   end
 
   initial begin
