@@ -530,7 +530,7 @@ The buffer-domain loads do not hang on ``u_resets.u_buf`` directly. ``u_buf_rese
      - 2,255 (``buf_ctl`` copy), host copy 272, each port copy 140
      - 9,439 of 42,789
 
-The parsers' header fields and the symbol buffers' bank write lanes lost their reset in the same change, because each is loaded before it is used. The one write a bank can still make on the first edge in reset was granted before the reset, to a PRB that was claimed and not issued, so no job reads it.
+The parsers' header fields lost their reset in the same change, because each is loaded before it is used. The symbol buffers' bank write lanes keep theirs, because writes accepted in the last two cycles before a reset must be dropped (Symbol buffers and weight store, Resets).
 
 Inside the units, ``cdc_fifo``, ``cdc_handshake``, ``link_framer`` and ``far_port`` reset both of their sides when either side's reset is asserted, and ``rx_port`` resets its MAC on ``rx_rst_n[n]`` or ``buf_rst_n``. The ODDRX1F cells of ``phy_txc`` have no reset.
 

@@ -130,10 +130,12 @@ module sym_buffers
       );
     end
 
-    // No reset here. source_valid clears at once, so the lanes are clear from the
-    // first edge in reset, and the one write that edge can still make was granted before it.
+    always_ff @(posedge buf_clk or negedge buf_rst_n)
+      if (!buf_rst_n) bank_lanes[k] <= '0;
+      else            bank_lanes[k] <= next[WORD_BITS-1:LOW_BITS];
+
     always_ff @(posedge buf_clk)
-      {bank_lanes[k], bank_addr[k], bank_data[k]} <= next;
+      {bank_addr[k], bank_data[k]} <= next[LOW_BITS-1:0];
   end
 
   // READ SELECT
