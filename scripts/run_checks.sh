@@ -110,9 +110,15 @@ run pin_check_rejects_bad_bank 60 bash -c "! python3 scripts/pin_check.py --lpf 
 run lint 600 make lint
 
 # UNIT TESTBENCHES
+# Each builds into its own folder, so they run side by side and report in order.
+units=()
 for unit in tests/unit/*.sh; do
   [ -e "$unit" ] || { run unit_tests_present 1 false; break; }
-  run "unit_$(basename "$unit" .sh)" 1200 "$unit"
+  units+=("unit_$(basename "$unit" .sh)")
+  start_background "unit_$(basename "$unit" .sh)" 1200 "$unit"
+done
+for name in "${units[@]}"; do
+  finish_background "$name"
 done
 
 # TOP-LEVEL CASES
