@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, each working concrete cases through it. A second set of cases (S1 to S4) came from a later reading of the plan, and two more (M1, M2) from the Murphi models. Each row gives the failing case as found, its severity, the fix taken into the design, and the test or run that covers it, with that test's result on the current design.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, each working concrete cases through it. A second set of cases (S1 to S4) came from a later reading of the plan, two more (M1, M2) from the Murphi models, and the rows from C1 on from later work on the built image (catch-up, output timing, management bus, counters, block RAM mapping, resets). Each row gives the failing case as found, its severity, the fix taken into the design, and the test or run that covers it, with that test's result on the current design.
 
 Findings
 --------
@@ -29,7 +29,7 @@ Findings
      - Header words shared between groups are read for an issued group on one clock while another PRB's lane is written on the other clock.
      - medium
      - One header word per group.
-     - Simulation assertion in ``buf_ctl`` that no write is requested for an address of an issued, unreleased group, active in every testbench run. It has not fired, and it was seen to fire on a planted fault.
+     - Simulation monitor ``read_guard`` in ``rtl/sched``, compiled in every unit and top-level run under Verilator and Icarus, stops a run on any write to an address of an issued, unreleased group. It has not fired on the design, and it fires on a planted fault.
    * - R4
      - The right links cannot get a second edge clock from a left PLL, and fabric edge-clock routing has no bounded skew.
      - high
@@ -39,7 +39,7 @@ Findings
      - The right divider can start at 0° or 180° to the left one, so a time-base bus crossing the die is sampled in two cycles and a right marker fires early, late or twice.
      - medium
      - The crossing is asynchronous. Right framers use Gray pointers and fire markers from their own copy of the time, loaded by handshake with its latency subtracted.
-     - Top-level runs with the right divider at both phases (``sclk_r_phase``, ``tb_reset_buf`` runs phase 1), with the marker-alignment check of two word clocks. Unit test of the link framers at four phases. All pass.
+     - Top-level runs with the right divider at both phases (``sclk_r_phase``, ``tb_reset_buf`` runs phase 1), with the marker-alignment check of two word clocks. ``tb_offset`` and ``tb_offset_phase1`` check every marker against its air time less ``OUTPUT_OFFSET`` at offsets 0, 30,001 and 65,535 with the right divider at 0° and 180°. Unit test of the link framers at four phases. All pass.
    * - R6
      - A word-domain reset alone loses the jobs in the array and the job FIFO, no release tokens return, and the buffer slot stays taken for ever.
      - high
@@ -89,9 +89,39 @@ Findings
      - Message model: after a buffer-domain reset the array still holds an issued job, a new section claims and writes the same PRB, and the array reads the new data for the old job.
      - high
      - Nothing is accepted or decided for 2,048 buffer clocks after a buffer-domain reset, longer than the array's longest job. Sections wait in the frame FIFOs meanwhile.
-     - The message model passes with the fix. ``buf_ctl`` unit test of a buffer reset in mid-traffic, and top-level case ``tb_reset_buf``. Both pass, but neither reproduces the exact trace.
+     - The message model passes with the fix. The ``buf_ctl`` unit test replays the exact trace (a buffer-domain reset while the array holds group 0 of a later symbol, then a new section for that PRB): the token comes 1,902 buffer clocks after the reset ends and the PRB is rewritten after it. ``read_guard``, active in every unit and top-level run, stops a run that claims or writes a PRB whose job the array holds. With the quiet time cut to 64 buffer clocks it fires, and CI runs that build as an expected failure. All pass.
    * - M2
      - Cycle model: a word-domain reset arrives while a decision is in flight, the take-back walk never starts, and the lost job holds its release for ever.
      - high
      - The take-back is set on the level of the synchronized word-domain reset, not on its edge.
      - ``buf_ctl`` unit test of the take-back (R6) passes. The cycle model describes another pipeline than the one built (doc/ownership.rst).
+   * - C1
+     - A whole symbol of sections arrives on all four ports just before group 0's start deadline. An array at the bare "third more" of the requirements (about 251 word clocks per group) then finishes group 12 after its send time, so the last groups go out muted.
+     - medium
+     - The specification states the tighter bound that this burst sets, at most 237 word clocks per group from issue to last framer entry (Catch-up after late sections). The array takes 192.
+     - Top-level case ``catch_up``: three consecutive burst symbols, every group precoded and none muted. With the array slowed to 240 word clocks per group in a copy of the RTL the case fails (group 12 muted, one word clock late), and it passes at 239. Passes.
+   * - C2
+     - The marker left the pins about 85 ns (links 0 and 1) and 93 ns (links 2 and 3) after air time less ``OUTPUT_OFFSET``, because the latency from the strobe's sampling edge to the pads was neither compensated nor specified, and no test compared the two.
+     - medium
+     - ``OUTPUT_OFFSET`` is the lead of the marker at the pins. The image takes back the fixed 9.5 word clocks and centres the strobe sampling error, and the right copies load at a fixed phase. The specification gives the tolerance once with its derivation (Output timing).
+     - Link unit test checks every marker at the pads (it fails by 6.1 ns with one extra retiming register). Every top-level case checks every marker against its air time, and the full-length run does so over 42 symbols. All pass.
+   * - C3
+     - With MDC at exactly 2.5 MHz, a crystal 50 ppm fast makes the MDC period 20 ps shorter than the clause-22 minimum. A control reset in mid-frame could leave MDIO driven or MDC high.
+     - low
+     - MDC is the control clock divided by 52 (416 ns). The control reset drops MDC and releases MDIO asynchronously, and the PHYs are held in reset until ``PHY_CONTROL`` is written.
+     - ``host`` unit test (write, read, absent PHY, command while busy, reset in mid-transfer, MDC shape, sample point) and top-level case ``tb_mdio`` with a four-PHY model that checks every frame. Both pass.
+   * - C4
+     - ``SNAPSHOT`` copied the counters one by one during a walk of about 7 µs, so the ``FCS_ERRORS`` of ports 0 and 3 in one snapshot came from instants about 2 µs apart.
+     - medium
+     - Every counter of a domain is captured at one edge of that domain. Frozen low counts and a snapshot bank keep every event, and the shadow copy changes only when a domain's walk is complete.
+     - ``snapshot`` unit test (400 captures against an exact count, which fails on the one-by-one walk) and top-level case ``tb_snapshot`` (one capture instant must explain the ``FCS_ERRORS`` of all four ports in each of five snapshots under traffic). Both pass.
+   * - C5
+     - The netlist smoke test runs on our own DP16KD model, and nothing tied that model's 36-bit bit order to the one the tools use, so a smoke test could pass on a netlist whose buffer words the device would scramble.
+     - medium
+     - ``ebr_512x36`` stays an inferred memory, so Yosys's own rule fixes the pins (data bits 0 to 17 on DIA and DOA, 18 to 35 on DIB and DOB), and the model follows the same order.
+     - ``tests/ebr/run.sh`` in CI checks the installed rule, synthesizes the block alone and compares the netlist on the model with the RTL. It fails with the ports swapped, a wrong byte lane or a changed rule. Passes. No board has confirmed the order.
+   * - C6
+     - The buffer-domain reset reached 3,954 flops through one inverter LUT, a net the router spread across the die and one of the most congested in the router heatmaps.
+     - low
+     - Data registers that are loaded before use lost their reset (parser header fields, scheduler data registers), and every load group takes its own registered copy of the reset (Clock and reset plan, Reset nets).
+     - ``scripts/reset_fanout.py`` on the synthesized netlist, the CI cases, the unit tests and the four-state run. Figures in the clock and reset plan.

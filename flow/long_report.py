@@ -107,7 +107,8 @@ def contiguous(keys):
 # SIMULATION LOG
 def read_log(path):
     log = {'matched': [{} for _ in range(4)], 'counters': {}, 'sent': {}, 'failures': [],
-           'verdict': None, 'busy': None, 'checks': None, 'status': None}
+           'verdict': None, 'busy': None, 'checks': None, 'status': None,
+           'offsets': []}
     if not path.is_file():
         return log
     for line in path.read_text(errors='replace').splitlines():
@@ -126,6 +127,9 @@ def read_log(path):
                           r'commit, (\d+) word clocks from ([\d.]+) to ([\d.]+) ns', line)
         if match:
             log['busy'] = [float(value) for value in match.groups()]
+        match = re.search(r'  (PASS|FAIL)  link (\d) .* marker at [\d.]+ ns, offset (\d+), ([-\d.]+) ns from due time', line)
+        if match:
+            log['offsets'].append((match.group(1), int(match.group(2)), int(match.group(3)), float(match.group(4))))
         match = re.search(r'spi read 0002 reads ([0-9a-f]{8}) status 00', line)
         if match:
             log['status'] = int(match.group(1), 16)
@@ -315,6 +319,17 @@ def report(args):
     expected = [len(links[link]) for link in range(4)]
     table.row('Frames matching the model word for word', ', '.join(f'{got} of {want}' for got, want in
               zip(compared, expected)), 'every expected frame on every link', compared == expected)
+
+    # MARKERS AGAINST AIR TIME
+    offsets = log['offsets']
+    for side, links, limits in (('links 0 and 1', (0, 1), '±4.07 ns'), ('links 2 and 3', (2, 3), '−12.21 to +16.28 ns')):
+        errors = [error for _, link, _, error in offsets if link in links]
+        failed = sum(1 for verdict, link, _, _ in offsets if link in links and verdict == 'FAIL')
+        measured = (f'{len(errors)} markers, {min(errors):+.2f} to {max(errors):+.2f} ns, offset '
+                    f'{", ".join(str(o) for o in sorted({o for _, link, o, _ in offsets if link in links}))}'
+                    if errors else 'none checked')
+        table.row(f'Marker against air time less OUTPUT_OFFSET, {side}', measured, limits,
+                  bool(errors) and failed == 0)
 
     # REFERENCE
     status = log['status']
