@@ -3,7 +3,7 @@ Buffer ownership
 
 The window check, the claims, the readiness scoreboard, the scheduler and the release all act on one row table in ``buf_ctl``. A row holds one group of one buffer slot: 32 claimed bits and 32 complete bits, one of each per layer and PRB of the group (bit layer × 4 + PRB mod 4). The table is one EBR pair of 256 rows of 64 bits, addressed by slot and group. Every change to it passes through one pipeline, so the order of claims, completions, decisions and releases is the order of that pipeline.
 
-The image builds ``buf_ctl`` from rtl/sched. That unit keeps the states, transitions and ordering rules below and the fixes for both counterexamples (the 2,048-cycle hold-off after a buffer-domain reset, and a take-back set on the level of the word-domain reset rather than its edge), but its pipeline is its own: a claim table per group, one lane per port and three walking pointers. The message model checks the protocol that both follow. The cycle model was written for a single-row-table pipeline that we did not take into the image, so the pipeline that is built has not been model-checked cycle by cycle. Its unit testbench (rtl/sched/tests) carries the counterexample cases instead.
+The image builds ``buf_ctl`` from rtl/sched. That unit keeps the states, transitions and ordering rules below and the fixes for both counterexamples (the 2,048-cycle hold-off after a buffer-domain reset, and a take-back set on the level of the word-domain reset rather than its edge), but its pipeline is its own: a claim table per group, one lane per port and three walking pointers. The message model checks the protocol that both follow. The cycle model (``sched_pipe.m``) describes the pipeline that is built, and its counterexample is a case of the unit testbench (rtl/sched/tests). An earlier cycle model of the single-row-table pipeline, which we did not take into the image, has been removed.
 
 
 States
@@ -128,7 +128,47 @@ An abort stops the lane's input. The beats already in the lane's FIFO are writte
 Models
 ------
 
-Two Murphi models check the protocol. They run with ``make model`` and use two threads each. Each model runs in two configurations taken from one file, because the full product did not finish within five minutes.
+Two Murphi models check the protocol. They run with ``make model`` (``model/murphi/run.sh``) and use four threads each. Each run takes its configuration from one file by a sed edit, because the full product of either model does not finish within five minutes.
+
+In the message model (``ownership_msg.m``), a message that a state does not expect stops the run.
+
+The cycle model (``sched_pipe.m``) follows the RTL of ``buf_ctl``, ``claim_table`` and ``section_lane``, one rule firing per ``buf_clk`` cycle. It holds every register that carries ownership state:
+
+- per lane, the port's beat register and section check, the PRB being checked (``chk``) with its verdict, the PRB being written (``cur``) with its truncation and abort, the completion request, the word FIFO, the two-entry write queue and the claim table request register
+- the claim table's four stages, its word memory with read-during-write, the W, H1 and H2 forwarding registers and the ready bits
+- the lane grant chosen a cycle ahead with its round-robin pointer, and the release decided a cycle ahead (``release_go``, ``release_after``, ``release_token_q``)
+- the scheduler's ``ip``, ``jp`` and ``rp``, its settle counter, the registered ready, slot, deadline and job-space flags, the hold on a claim of its own group, and the take-back request
+- the word-reset synchronizer, the job and token FIFOs, which a word reset empties at once, and their return to service some cycles after the reset ends
+
+The environment chooses in every cycle whether each port offers its next beat and whether each queued write is taken, and makes at most one of these changes: a deadline passes, the marker moves, the array answers the oldest job, a word reset starts or ends, the FIFOs come up, or a port is flushed in mid-section. Each port sends a list of sections fixed at the start, every list being one start state. Only the stalls and bypasses of the microarchitecture note are modelled.
+
+The cycle model checks these properties. Each failure names the rule it breaks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Check
+   * - ownership
+     - a buffer write comes from the lane whose claim the table holds, for that claim's symbol, and never for an issued group that is not yet released
+   * - ownership
+     - a completion or abort comes from the lane that holds the claim, and a release never meets a claim that is neither complete nor aborted
+   * - ownership
+     - a group is released only when the word side holds neither its job nor its token
+   * - data
+     - the words and the header of a PRB are written in order with that PRB's own data, and the completion follows the header
+   * - data
+     - an issued group, and a group that the array answers, holds the complete data of its own symbol
+   * - data
+     - the row that stage C works on equals the row as the earlier operations left it, and is never the block RAM's output from a read that met a write
+   * - order
+     - jobs reach the array in air-time order, every token popped names ``rp``, and no token is dropped
+   * - order
+     - ``rp`` ≤ ``jp`` ≤ ``ip`` at all times, and a lane's word FIFO never holds words of more than two PRBs
+   * - deadlock (liveness)
+     - from every state, a state can be reached in which every group is released and every lane is idle
+
+Rumur's liveness pass is slow on several million states, so the two largest runs check the invariants only. A failing run stops at its first error, after a number of states that depends on the order of the threads. The whole of ``make model`` took 13 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -136,32 +176,79 @@ Two Murphi models check the protocol. They run with ``make model`` and use two t
    * - Run
      - Contents
      - States
+     - Rules fired
      - Time
+     - Result
    * - ``msg_data``
      - message model: two ports, two groups of one PRB, two buffer slots, scheduler, release, array, receive, word and buffer resets, weights always loaded
      - 5,307,276
-     - 193 s
+     - 39,642,370
+     - 152 s
+     - pass
    * - ``msg_weights``
      - message model: one weight source with its reset, two pages, both groups, data always complete
      - 24,186
+     - 164,775
      - 1 s
+     - pass
    * - ``pipe_lanes``
-     - pipeline model: two lanes, one symbol, every cycle of select, A, B, C, W, H1 and H2
-     - 1,320,172
-     - 125 s
+     - cycle model: two lanes, one symbol, both ports send both PRBs of it (a duplicate of every PRB), flush of either port, no write stalls, no marker moves, invariants only
+     - 6,221,625
+     - 24,256,436
+     - 198 s
+     - pass
+   * - ``pipe_slots``
+     - cycle model: one lane, two symbols in one buffer slot, one section of any symbol and PRBs, flush, write stalls, marker moves
+     - 289,808 and 355,804 in two runs
+     - 1,200,982 and 1,503,356
+     - 5 to 7 s
+     - fails (M3 below)
+   * - ``pipe_slots_quiet``
+     - as ``pipe_slots`` without marker moves
+     - 351,964
+     - 1,156,839
+     - 76 s
+     - pass
    * - ``pipe_resets``
-     - pipeline model: one lane, two symbols, word reset in any cycle
-     - 911,759
-     - 58 s
+     - cycle model: one lane, one symbol, word resets in any cycle, flush, write stalls, no marker moves
+     - 583,699
+     - 2,277,812
+     - 72 s
+     - pass
+   * - ``pipe_reset_slots``
+     - cycle model: one lane, two symbols in one buffer slot, word resets in any cycle, flush, no write stalls, no marker moves, invariants only
+     - 3,561,275
+     - 12,780,647
+     - 65 s
+     - pass
 
-Both check that a PRB is never written by two sections or after its group is issued, that nothing is released with a claim in flight, that an issued group has complete data for its own symbol, that jobs and tokens stay in order, and (as a liveness property) that every group is decided and released. A message that a state does not expect stops the run. The pipeline model also checks that every row C works on equals the row as the earlier ops left it.
+We showed that the cycle model's checks can fail by planting three faults in copies of it. Each run stopped on the first error:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Run
+     - Stopped on
+   * - release without the check for claims in flight
+     - ``pipe_slots_quiet``
+     - release with a claim in flight (54,970 and 60,500 states in two runs)
+   * - no forwarding from H1 into stage C
+     - ``pipe_lanes``
+     - row read on the edge of its own write and taken from the block RAM (117,219 and 76,377 states)
+   * - no take-back after a word reset
+     - ``pipe_resets`` without write stalls
+     - release token that answers no outstanding group (42,283 and 42,335 states)
 
 The models leave these out:
 
-- Symbols are relative to the marker in the message model, and the deadlines are a free choice for any group of the marker symbol or older. This covers every order the real deadlines allow, but not the tick arithmetic.
-- One layer, one PRB per group, and sections of both PRBs. The job FIFO holds one job, and the release FIFO one token.
-- A buffer-domain reset is one event. The hold-off is modelled as lasting until the array has answered its last job, which is the assumption its length rests on.
-- In the pipeline model, each section carries one PRB, so the look-ahead claim inside a lane is not modelled. The arbiter stalls are one event a cycle, and the lane claims only PRBs of the symbol that holds the slot.
+- Symbols are relative to the marker in the message model, and the deadlines are a free choice for any group of the marker symbol or older. In the cycle model a deadline pointer passes the groups in air-time order at any time, and a marker move is a free event. Both cover every order the real deadlines allow, but not the tick arithmetic.
+- One layer, one PRB per group, two groups and two words per PRB. The buffer has one slot in the cycle model, so the second symbol reuses the slot of the first. The job FIFO holds two jobs and the token FIFO two tokens.
+- The cycle model runs each configuration above on its own, because no combination of two lanes with two symbols or with word resets finished within five minutes. Two lanes are run with one section each, both of both PRBs, and without write stalls. The lane model's write queue waits for any number of cycles, which covers the write grants of ``buf_ctl``.
+- The array answers a job in one step. A write to an issued group is an error from the issue to the release, so the time the array spends reading needs no state.
+- Weights are always complete in the cycle model, and the weight loader, the page release and the weight-loading hold on a release are left out. The message model covers the weight groups.
+- A buffer-domain reset is one event in the message model, and the hold-off is modelled as lasting until the array has answered its last job. The cycle model has no buffer-domain reset. The window check of a section compares with ``rp`` only, not with the marker and ``WINDOW_DEPTH``.
+- A word reset is held until the synchronizer into ``buf_clk`` has seen it, and at most one environment change happens per cycle.
 - Port loss and rejoin, the time copy and the counters are not modelled.
 
 Counterexamples
@@ -178,9 +265,17 @@ Counterexamples
      - A buffer-domain reset while the array holds an issued job. The time copy loads at the next marker, a new section claims and writes the same PRB, and the array reads it afterwards.
      - Hold-off after a buffer-domain reset, before the time copy counts as valid.
      - ``ce_stale_job``
-   * - pipeline
+   * - earlier cycle model
      - A word reset arrives while a decide is in the pipeline. The walk waited for it, and the reset had ended by then, so the walk never ran. The job lost in the FIFO kept ``jp`` behind, and the next token did not match.
      - Take-back request latched on the reset level and cleared only when ``jp`` reaches ``ip`` after the reset.
      - ``ce_decide_race``
+   * - cycle model, M3
+     - A group of symbol s is muted while a lane holds a claim on it, and the scheduler waits at the same group of symbol s + 16 (s + 1 in the model's one slot) for the slot. The lane's completion sets the ready bit, the release right behind it in the claim table clears it a cycle later, and the marker moves in the cycle after ``release_go``. The marker sets the settle counter to 4 over the 6 that the release set, so the scheduler decides one cycle early, reads the ready bit of s and issues s + 16 with the data of s.
+     - None yet. The release's settle time must not be cut short by a marker move.
+     - ``model_case_stale_ready`` (rtl/sched/tests/model_cases.svh), which fails on the current RTL
 
-Both fixes were confirmed by putting the faults back into the models, which then fail again. The ``ce_stale_job`` case does not reproduce the first trace in simulation. With a hold-off of one cycle it still passes, because the array's job there ends before the first marker after the reset.
+The first two fixes were confirmed by putting the faults back into the models, which then fail again.
+
+The M3 case reproduces the trace at full size. A port stops inside PRB 50 of layer 7 of symbol s, so group 12 of s is muted with the claim held and ``rp`` stays there. A word-domain reset lets the scheduler mute its way to symbol s + 16 without pushing jobs, and a ``DEADLINE_TRIM`` of 544 ticks puts the deadline of group 11 of s + 16 before the marker of s + 17 and that of group 12 after it. The port's last three beats are sent so that ``release_go`` falls in the cycle before that marker move, using the latency measured on an earlier symbol. On the current RTL the release came in cycle 575,958, the marker moved in cycle 575,959, and group 12 of s + 16 was issued and reached the array with the buffer data of s. The case needs a port to stall inside a PRB for 16 symbols, which a frame FIFO that releases only whole frames does not do, but nothing in ``buf_ctl`` rules it out.
+
+A marker move that finds the settle counter above 5 could count it down instead of setting it to 4. With that change in a copy of the model, ``pipe_slots`` passes with its liveness property (564,559 states, 2,717,858 rules fired, 159 s). With it in a copy of ``buf_ctl``, the unit testbench with the M3 case gives 106 passed, 0 failed for seeds 1 to 4, against 104 passed, 2 failed on the current RTL. The change is not in the RTL. The ``ce_stale_job`` case does not reproduce the first trace in simulation. With a hold-off of one cycle it still passes, because the array's job there ends before the first marker after the reset.

@@ -6,7 +6,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 out=${MODEL_BUILD:-$root/build/buf_ctl/murphi}
 limit=${MODEL_LIMIT:-300}
-threads=${MODEL_THREADS:-2}
+threads=${MODEL_THREADS:-4}
 mkdir -p "$out"
 
 for tool in rumur cc timeout; do
@@ -66,9 +66,22 @@ check() {
 check msg_data    "$here/ownership_msg.m" ''
 check msg_weights "$here/ownership_msg.m" 's/^  WEIGHTS : false;/  WEIGHTS : true;/'
 
-# The pipeline model idles once its last symbol is released, which rumur would report
-# as a deadlock. Its liveness property checks progress instead.
-check pipe_lanes  "$here/claim_pipe.m" 's/^  NSYM  : 2;/  NSYM  : 1;/' --deadlock-detection off
-check pipe_resets "$here/claim_pipe.m" 's/^  RESETS : false;/  RESETS : true;/' --deadlock-detection off
+# The cycle model idles once its last group is released, which rumur would report as a
+# deadlock. Its liveness property checks progress instead, in the runs small enough for
+# rumur's liveness pass.
+one_port='s/^  NLANE  : 2;/  NLANE  : 1;/'
+one_symbol='s/^  NSYM   : 2;/  NSYM   : 1;/'
+one_section='s/^  SECTIONS : 2;/  SECTIONS : 1;/'
+no_marker='s/^  MARKER : true; /  MARKER : false;/'
+no_stalls='s/^  STALLS : true; /  STALLS : false;/'
+no_resets='s/^  RESETS : true; /  RESETS : false;/'
+no_progress='s/^  PROGRESS : true; /  PROGRESS : false;/'
+both_full='s/^  PLAN_FIRST : 0;/  PLAN_FIRST : 8;/;s/^  PLAN_LAST  : PLANS - 1;/  PLAN_LAST  : 8;/'
+
+check pipe_lanes       "$here/sched_pipe.m" "$one_symbol;$one_section;$no_marker;$no_stalls;$no_resets;$no_progress;$both_full" --deadlock-detection off
+check pipe_slots       "$here/sched_pipe.m" "$one_port;$one_section;$no_resets" --deadlock-detection off
+check pipe_slots_quiet "$here/sched_pipe.m" "$one_port;$one_section;$no_resets;$no_marker" --deadlock-detection off
+check pipe_resets      "$here/sched_pipe.m" "$one_port;$one_symbol;$one_section;$no_marker" --deadlock-detection off
+check pipe_reset_slots "$here/sched_pipe.m" "$one_port;$one_section;$no_marker;$no_stalls;$no_progress" --deadlock-detection off
 
 exit $failed

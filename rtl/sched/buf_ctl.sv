@@ -825,7 +825,9 @@ module buf_ctl
             ip_group <= ip_group + 4'd1;
           end
         end else if (marker_moved) begin
-          settle <= 3'd4;
+          // A marker move must not cut short the wait after a release, or the decision
+          // reads a ready bit that the release has not cleared yet (cycle model M3).
+          settle <= (settle > 3'd5) ? settle - 3'd1 : 3'd4;
           if (ip_sym == marker.abs_sym)   ip_delta <= '0;
           else if (ip_sym == marker_next) ip_delta <= marker_length;
           else                            ip_delta <= ip_delta - before_length;

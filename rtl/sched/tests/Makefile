@@ -62,13 +62,13 @@ expect_fail: $(BUILD)/verilator_short/Vtb_buf_ctl
 	fi
 
 VERILATE = verilator --binary --timing --assert -j 2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  --x-assign unique --x-initial unique --top-module tb_buf_ctl -o Vtb_buf_ctl
+	  --x-assign unique --x-initial unique --top-module tb_buf_ctl -o Vtb_buf_ctl -I$(TESTS)
 
-$(BUILD)/verilator/Vtb_buf_ctl: $(RTL) $(BUFFERS) $(TESTS)/tb_buf_ctl.sv
+$(BUILD)/verilator/Vtb_buf_ctl: $(RTL) $(BUFFERS) $(TESTS)/tb_buf_ctl.sv $(TESTS)/model_cases.svh
 	mkdir -p $(BUILD)/verilator
 	$(VERILATE) -Mdir $(BUILD)/verilator $(RTL) $(BUFFERS) $(TESTS)/tb_buf_ctl.sv
 
-$(BUILD)/verilator_short/Vtb_buf_ctl: $(RTL) $(BUFFERS) $(TESTS)/tb_buf_ctl.sv
+$(BUILD)/verilator_short/Vtb_buf_ctl: $(RTL) $(BUFFERS) $(TESTS)/tb_buf_ctl.sv $(TESTS)/model_cases.svh
 	mkdir -p $(BUILD)/verilator_short
 	$(VERILATE) -GHOLDOFF_CYCLES=$(SHORT_HOLDOFF) -Mdir $(BUILD)/verilator_short $(RTL) $(BUFFERS) $(TESTS)/tb_buf_ctl.sv
 

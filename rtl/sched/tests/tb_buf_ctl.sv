@@ -568,6 +568,8 @@ module tb_buf_ctl #(
     watch_sym = -1;
   endtask
 
+  `include "model_cases.svh"
+
   task automatic finish_run();
     check(data_errors == 0, $sformatf("issued groups had their data, %0d errors", data_errors));
     check(job_order_errors == 0, "jobs reach the array in order");
@@ -892,6 +894,7 @@ module tb_buf_ctl #(
           "abort sweep: both symbols issued");
 
     case_m1();
+    model_case_stale_ready();
     finish_run();
   end
 

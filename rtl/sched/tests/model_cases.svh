@@ -1,0 +1,95 @@
+  // MODEL CASE M3: STALE READY BIT AFTER A MARKER MOVE
+  // The cycle model found this trace. Group 12 of symbol s is muted while a lane still
+  // holds a claim on it, and its release waits for that claim. The scheduler meanwhile
+  // stands at group 12 of s + 16, which needs the same claim table word. The lane's
+  // completion sets the ready bit and the release clears it again a cycle later. A
+  // marker move in the cycle after release_go cuts the settle time from 6 to 4 cycles,
+  // so the scheduler reads the old ready bit and issues s + 16 with the data of s.
+  // A word-domain reset lets the scheduler mute its way 16 symbols ahead of the release
+  // pointer, and DEADLINE_TRIM puts the deadline of group 11 before the marker of s + 17
+  // and that of group 12 after it. A second held PRB, of group 0 of s + 1, keeps the
+  // release pointer there, so no later release restarts the settle time.
+  sec_beat_t held_beats [4][$];
+
+  // Send three PRBs of one layer and hold back the last three beats
+  task automatic model_hold_prb(input int port, input int unsigned s, input int layer, input int start);
+    push_data(port, s, layer, start, 3);
+    held_beats[port].delete();
+    repeat (3) held_beats[port].push_front(beat_q[port].pop_back());
+  endtask
+
+  // Send the held beats without gaps, and return the cycle of the next release_go
+  task automatic model_send_held(input int port, output longint release_cycle);
+    keep_queue[port] = 1'b1;
+    foreach (held_beats[port][i]) beat_q[port].push_back(held_beats[port][i]);
+    do @(posedge clk); while (!dut.release_go);
+    release_cycle = cycle;
+    keep_queue[port] = 1'b0;
+  endtask
+
+  task automatic model_case_stale_ready();
+    int unsigned c;
+    int unsigned s;
+    int unsigned far;
+    longint      start;
+    longint      release_cycle;
+    longint      latency;
+    longint      marker_cycle;
+    longint      target;
+
+    deadline_trim = 16'sd544;
+
+    // Latency from the held beats to the release, measured on symbol c
+    wait_marker(tb_sym + 1);
+    c = tb_sym + 3;
+    model_hold_prb(3, c, 7, 48);
+    wait_decided(c, NGROUP - 1);
+    while (!(dut.rp_sym == 8'(c) && dut.rp_group == 4'(NGROUP - 1))) @(posedge clk);
+    repeat (50) @(posedge clk);
+    start = cycle;
+    model_send_held(3, release_cycle);
+    latency = release_cycle - start;
+    repeat (2) @(posedge clk);
+    check(dut.rp_sym == 8'(c + 1), $sformatf("M3: held PRB of %0d released %0d cycles after its beats", c, latency));
+
+    // Symbol s: every layer of group 12 but one PRB, which port 3 holds
+    s = tb_sym + 3;
+    if (s % 14 == 13) s++;
+    far = s + 16;
+    push_slot_weights(far / 14);
+    for (int layer = 0; layer < NLAYER - 1; layer++) push_data(layer % 3, s, layer, 48, 3);
+    model_hold_prb(3, s, 7, 48);
+    model_hold_prb(2, s + 1, 6, 0);
+    wait_decided(s, NGROUP - 1);
+    check(outcome[s % 256][NGROUP - 1] == 2, "M3: group 12 of s muted with a claim in flight");
+
+    // Word-domain reset until the scheduler reaches s + 16, which comes after the marker
+    // of s + 16 has moved
+    word_rst_n = 1'b0;
+    marker_cycle = -1;
+    while (dut.ip_sym != 8'(far)) begin
+      @(posedge clk);
+      if (dut.marker_moved && dut.marker.abs_sym == 8'(far)) marker_cycle = cycle;
+    end
+    word_rst_n = 1'b1;
+    clear_outcomes(far, far);
+    check(dut.rp_sym == 8'(s) && dut.rp_group == 4'(NGROUP - 1),
+          "M3: release pointer held at group 12 of s by the claim");
+
+    // Release in the cycle before the marker of s + 17 moves
+    check(marker_cycle > 0, "M3: marker of s + 16 seen during the reset");
+    target = marker_cycle + 3 * sym_len(far) - 1 - latency;
+    while (cycle < target) @(posedge clk);
+    model_send_held(3, release_cycle);
+    while (!dut.marker_moved) @(posedge clk);
+    $display("M3: release_go in cycle %0d, marker of %0d moved in cycle %0d, scheduler at %0d/%0d",
+             release_cycle, far + 1, cycle, dut.ip_sym, dut.ip_group);
+    check(cycle == release_cycle + 1, "M3: release in the cycle before the marker move");
+
+    wait_decided(far, NGROUP - 1);
+    check(outcome[far % 256][NGROUP - 1] == 2,
+          $sformatf("M3: group 12 of s + 16 has no data and is muted, outcome %0d", outcome[far % 256][NGROUP - 1]));
+    deadline_trim = '0;
+    model_send_held(2, release_cycle);
+    wait_lanes_idle();
+  endtask
