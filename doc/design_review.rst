@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, each working concrete cases through it. A second set of cases (S1 to S4) came from a later reading of the plan, two more (M1, M2) from the Murphi models, and the rows from C1 on from later work on the built image (catch-up, output timing, management bus, counters, block RAM mapping, resets). Each row gives the failing case as found, its severity, the fix taken into the design, and the test or run that covers it, with that test's result on the current design.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, each working concrete cases through it. A second set of cases (S1 to S4) came from a later reading of the plan, three more (M1 to M3) from the Murphi models, and the rows from C1 on from later work on the built image (catch-up, output timing, management bus, counters, block RAM mapping, resets). Each row gives the failing case as found, its severity, the fix taken into the design, and the test or run that covers it, with that test's result on the current design.
 
 Findings
 --------
@@ -94,7 +94,12 @@ Findings
      - Cycle model: a word-domain reset arrives while a decision is in flight, the take-back walk never starts, and the lost job holds its release for ever.
      - high
      - The take-back is set on the level of the synchronized word-domain reset, not on its edge.
-     - ``buf_ctl`` unit test of the take-back (R6) passes. The cycle model describes another pipeline than the one built (doc/ownership.rst).
+     - ``buf_ctl`` unit test of the take-back (R6) passes. The cycle model of the built pipeline passes ``pipe_resets`` and ``pipe_reset_slots`` (doc/ownership.rst).
+   * - M3
+     - Cycle model of the built pipeline: a group of symbol s is muted while a lane still holds a claim on it, the release follows the lane's completion through the claim table, and the marker moves in the cycle after the release. The move set the settle counter to 4 over the release's 6, so the scheduler decided a cycle early on a ready bit not yet cleared and issued symbol s + 16 with the buffer data of s.
+     - high
+     - A marker move never shortens the settle time after a release.
+     - ``make model`` run ``pipe_slots`` (failed before the fix, passes after) and ``model_case_stale_ready`` in the ``buf_ctl`` unit test, which replays the trace at full size (failed on the old RTL, passes on seeds 1 to 8).
    * - C1
      - A whole symbol of sections arrives on all four ports just before group 0's start deadline. An array at the bare "third more" of the requirements (about 251 word clocks per group) then finishes group 12 after its send time, so the last groups go out muted.
      - medium

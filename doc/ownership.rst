@@ -199,10 +199,10 @@ Rumur's liveness pass is slow on several million states, so the two largest runs
      - pass
    * - ``pipe_slots``
      - cycle model: one lane, two symbols in one buffer slot, one section of any symbol and PRBs, flush, write stalls, marker moves
-     - 289,808 and 355,804 in two runs
-     - 1,200,982 and 1,503,356
-     - 5 to 7 s
-     - fails (M3 below)
+     - 564,559
+     - 2,717,858
+     - 171 s
+     - pass (failed on M3 before its fix, after 289,808 and 355,804 states in two runs)
    * - ``pipe_slots_quiet``
      - as ``pipe_slots`` without marker moves
      - 351,964
@@ -271,11 +271,11 @@ Counterexamples
      - ``ce_decide_race``
    * - cycle model, M3
      - A group of symbol s is muted while a lane holds a claim on it, and the scheduler waits at the same group of symbol s + 16 (s + 1 in the model's one slot) for the slot. The lane's completion sets the ready bit, the release right behind it in the claim table clears it a cycle later, and the marker moves in the cycle after ``release_go``. The marker sets the settle counter to 4 over the 6 that the release set, so the scheduler decides one cycle early, reads the ready bit of s and issues s + 16 with the data of s.
-     - None yet. The release's settle time must not be cut short by a marker move.
-     - ``model_case_stale_ready`` (rtl/sched/tests/model_cases.svh), which fails on the current RTL
+     - A marker move that finds the settle counter above 5 counts it down instead of setting it to 4, so the release's settle time is never cut short.
+     - ``model_case_stale_ready`` (rtl/sched/tests/model_cases.svh), in the ``buf_ctl`` unit test
 
 The first two fixes were confirmed by putting the faults back into the models, which then fail again.
 
-The M3 case reproduces the trace at full size. A port stops inside PRB 50 of layer 7 of symbol s, so group 12 of s is muted with the claim held and ``rp`` stays there. A word-domain reset lets the scheduler mute its way to symbol s + 16 without pushing jobs, and a ``DEADLINE_TRIM`` of 544 ticks puts the deadline of group 11 of s + 16 before the marker of s + 17 and that of group 12 after it. The port's last three beats are sent so that ``release_go`` falls in the cycle before that marker move, using the latency measured on an earlier symbol. On the current RTL the release came in cycle 575,958, the marker moved in cycle 575,959, and group 12 of s + 16 was issued and reached the array with the buffer data of s. The case needs a port to stall inside a PRB for 16 symbols, which a frame FIFO that releases only whole frames does not do, but nothing in ``buf_ctl`` rules it out.
+The M3 case reproduces the trace at full size. A port stops inside PRB 50 of layer 7 of symbol s, so group 12 of s is muted with the claim held and ``rp`` stays there. A word-domain reset lets the scheduler mute its way to symbol s + 16 without pushing jobs, and a ``DEADLINE_TRIM`` of 544 ticks puts the deadline of group 11 of s + 16 before the marker of s + 17 and that of group 12 after it. The port's last three beats are sent so that ``release_go`` falls in the cycle before that marker move, using the latency measured on an earlier symbol. On the RTL before the fix the release came in cycle 575,958, the marker moved in cycle 575,959, and group 12 of s + 16 was issued and reached the array with the buffer data of s (104 passed, 2 failed). The case needs a port to stall inside a PRB for 16 symbols, which a frame FIFO that releases only whole frames does not do, but nothing in ``buf_ctl`` rules it out.
 
-A marker move that finds the settle counter above 5 could count it down instead of setting it to 4. With that change in a copy of the model, ``pipe_slots`` passes with its liveness property (564,559 states, 2,717,858 rules fired, 159 s). With it in a copy of ``buf_ctl``, the unit testbench with the M3 case gives 106 passed, 0 failed for seeds 1 to 4, against 104 passed, 2 failed on the current RTL. The change is not in the RTL. The ``ce_stale_job`` case does not reproduce the first trace in simulation. With a hold-off of one cycle it still passes, because the array's job there ends before the first marker after the reset.
+With the fix in the RTL and in the model, ``pipe_slots`` passes with its liveness property (564,559 states, 2,717,858 rules fired), and the ``buf_ctl`` unit test with the M3 case gives 106 passed, 0 failed for seeds 1 to 8. The ``ce_stale_job`` case does not reproduce the first trace in simulation. With a hold-off of one cycle it still passes, because the array's job there ends before the first marker after the reset.
