@@ -137,6 +137,20 @@ Jobs and release tokens
 
 ``buf_ctl`` synchronizes the word domain's reset into ``buf_clk`` itself. While it is asserted, the scheduler takes back every job that has no token yet. The two FIFOs sit inside ``buf_ctl``.
 
+Claim pipeline stalls and bypasses
+----------------------------------
+
+Claims, completions, aborts and releases share one claim table in ``buf_ctl``, which does one read-modify-write per ``buf_clk`` cycle in four stages (address, block RAM output register, decide, write). These are its only stalls and bypasses, and the cycle model of doc/ownership.rst has these and no others:
+
+- Stage C takes the table word from the youngest of the three writes in flight to the same word (W, H1, H2), chosen a stage earlier, and from the block RAM only when none of them holds it. A read that meets a write on the same edge is never used.
+- A lane posts at most one request at a time. The lane grant is chosen a cycle ahead, round robin over the lanes, and a new request can be posted in the cycle of the grant.
+- A release is decided a cycle ahead and waits for a cycle without a lane grant. Releases are at least three cycles apart. A release waits while any lane names the group in its posted check, its current PRB or its pending completion.
+- A lane's queued write waits while a lane ahead of it in the write grant's rotation wants the same bank. The cycle model lets a queued write wait any number of cycles.
+- A lane's check of the next PRB is posted while the current PRB is written. Its beats wait in the word FIFO behind those of the current PRB, and the next PRB moves up when the current one has queued its header write or dropped its last word. A header write waits until the lane's previous completion has been granted.
+- The scheduler holds its decision in a cycle in which stage C decides a claim of the group it is about to decide.
+- After a decision or a marker move the scheduler waits 4 cycles, and after a release 6 cycles, before it decides again, because its ready, slot and deadline flags are read through two registers. The last of these events sets the counter, so a marker move in the cycle after a release lets the scheduler decide one cycle early, before the release has cleared the ready bit it reads (doc/ownership.rst, M3).
+- While the synchronized word-domain reset is asserted, nothing is issued and jobs are taken back one per cycle. A job pushed in the cycles before the reset is seen is lost in the emptied FIFO and taken back with the others.
+
 Framer buffer words
 -------------------
 

@@ -240,7 +240,7 @@ Every domain has its own reset, asserted asynchronously and released on its own 
    * - ``buf_clk``
      - Claims, scoreboard and scheduler state are cleared, and the job and release FIFOs are emptied. The framers keep sending markers and mute what has no data. The precode array keeps the job it holds and must answer it within 2,048 buffer clocks (22.2 µs) of the end of the reset, because no section is taken and nothing is decided for that long. When the reset ends, the buffer clock loads its time copy at the next marker and resumes scheduling, within two symbols.
    * - ``word_clk``
-     - The array and all four framers stop, and the job, release and framer FIFOs are emptied, so the links send idle words without markers. While the reset is held, the scheduler takes back every outstanding job, releases its PRBs, and mutes and counts the groups whose deadlines pass. The time base and the link clocks run on, so markers resume with the right frame numbers when the reset ends. The word-domain registers return to their reset values.
+     - The array and all four framers stop, and the job, release and framer FIFOs are emptied, so the links send idle words without markers. While the reset is held, the scheduler takes back every outstanding job, releases its PRBs, and mutes and counts the groups whose deadlines pass. The take-back needs the reset to be held until the buffer clock's two-flop synchronizer has seen it, which every source of the reset (a host register write, a lost reference) does by a wide margin. The time base and the link clocks run on, so markers resume with the right frame numbers when the reset ends. The word-domain registers return to their reset values.
    * - ``ctl_clk``
      - Control-domain registers return to their reset values. This releases any domain the host was holding in reset and drives the PHY reset low until the host writes ``PHY_CONTROL`` again, so the ports drop. The data path runs on with the settings it holds.
    * - time base (PLL B lock or reference lost)
