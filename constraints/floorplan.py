@@ -141,3 +141,44 @@ start_flops = {link: framer_flop(link) for link in range(4)}
 
 fix("TRELLIS_FF", re.compile(r"g_framer\[(\d)\]\.local_sym_start_TRELLIS_FF_Q$"), 4,
     lambda link: start_flops[link])
+
+
+# DECOMPRESSOR ZONE COPIES
+# Each zone has its own copy of every layer's two mantissas and shift, held in the
+# slices beside that layer's three multipliers. The long route from the buffers then
+# ends on a flop, and the shift and pair sum behind the copy stay inside the zone.
+COPY_BITS = 21
+COPY_NAME = re.compile(r"g_decompress\[(\d)\]\.u_decompress\.g_zone\[(\d)\]\.copy_TRELLIS_FF_Q(?:_\d+)?$")
+
+
+def slices_near(x, y, count, what):
+    candidates = sorted(ff_bels, key=lambda key: (abs(key[0] - x) + abs(key[1] - y), key[2]))
+    found = []
+    for key in candidates:
+        slice_name = key[2].rsplit(".", 1)[0]
+        if slice_name not in taken:
+            taken.add(slice_name)
+            found.append(slice_name)
+            if len(found) == count:
+                return found
+    raise RuntimeError(f"floorplan: no {count} slices free near {what}")
+
+
+copy_bels = {}
+for zone in range(4):
+    for layer in range(8):
+        spots = [re.match(r"X(\d+)/Y(\d+)/", bel).groups() for bel in zones[zone][3 * layer:3 * layer + 3]]
+        x = sum(int(spot[0]) for spot in spots) // 3
+        y = int(spots[0][1])
+        slices = slices_near(x, y, (COPY_BITS + 1) // 2, f"zone {zone} layer {layer} copy")
+        copy_bels[(layer, zone)] = [f"{name}.FF{half}" for name in slices for half in (0, 1)][:COPY_BITS]
+    print(f"floorplan: zone {zone} copies from {copy_bels[(0, zone)][0]} to {copy_bels[(7, zone)][-1]}")
+
+
+def copy_flop(layer, zone):
+    if not copy_bels[(layer, zone)]:
+        raise RuntimeError(f"floorplan: more than {COPY_BITS} copy flops for zone {zone} layer {layer}")
+    return copy_bels[(layer, zone)].pop(0)
+
+
+fix("TRELLIS_FF", COPY_NAME, 4 * 8 * COPY_BITS, copy_flop)

@@ -17,6 +17,9 @@ Placement
    * - Multipliers of subcarrier 0, 1, 2, 3
      - 24 each, left and right half of DSP row 34 (subcarriers 0 and 1) and of row 58 (2 and 3), layers in order, k1, k2 and k3 side by side
      - A subcarrier's products all go to one adder tree. Zones keep the tree beside its 24 multipliers and the eight layers' data operands of that subcarrier in one place.
+   * - Each zone's copy of a layer's two mantissas and exponent (21 flops)
+     - the 11 slices nearest that layer's three multipliers
+     - The buffer word goes to all four zones. Its route ends on these flops, so the shift, the pair sum and the staging registers behind them stay inside the zone.
    * - Symbol buffers, layers 0 to 3 and 4 to 7
      - 48 blocks each, centred in EBR rows 70 and 82, a layer's 12 blocks side by side with the three depths of a bank adjacent
      - Every block output is registered next to its block and the bank's depth is picked after those registers, so the blocks of a bank must be neighbours.

@@ -104,21 +104,21 @@ The hardest burst that the deadlines allow is a whole symbol whose last sections
 
 On the input side a symbol is eight full-band sections of 1,462 wire bytes, two on each port. With the inter-frame gap that takes the ports 23.5 µs (2,886 word clocks), which is longer than the 2,700 word clocks between the deadlines of groups 0 and 12, and smaller sections only add overhead. The ports therefore cannot hold every group back to its own deadline, and the latest burst is the last section of every port ending just before the deadline of group 0, with the other four sections ahead of them. The frame FIFO holds about five maximum-length frames, so both sections of a port fit. When the four last sections end together, the four lanes share the claim table and each writes a PRB every 8 buffer clocks (87 ns). Groups then become ready 347 ns (43 word clocks) apart, much faster than the array takes them, and the first is ready about 0.92 µs after the sections end.
 
-On the array side, let group 0 of the burst be issued δ word clocks before its deadline D, and let the array take P word clocks per group. Because P is larger than 43, group j starts Pj word clocks after group 0. Its last framer entry is in place 239 word clocks after its job is pushed (the job crossing, the holding register, the group's 192 cycles and the pipeline), and it is sent at D + 384 + 225j. The slack from its last entry to its send time is therefore
+On the array side, let group 0 of the burst be issued δ word clocks before its deadline D, and let the array take P word clocks per group. Because P is larger than 43, group j starts Pj word clocks after group 0. Its last framer entry is in place 240 word clocks after its job is pushed (the job crossing, the holding register, the group's 192 cycles and the pipeline), and it is sent at D + 384 + 225j. The slack from its last entry to its send time is therefore
 
-  s(j) = δ + 145 + (225 − P) j word clocks.
+  s(j) = δ + 144 + (225 − P) j word clocks.
 
-- With P = 192 the slack grows by 33 word clocks a group, from δ + 145 for group 0 to δ + 541 for group 12.
-- An array slower than the link (P above 225) loses slack with every group. Group 12 of the burst is late once P exceeds 225 + (δ + 145) / 12, which is 237 word clocks for δ = 0.
+- With P = 192 the slack grows by 33 word clocks a group, from δ + 144 for group 0 to δ + 540 for group 12.
+- An array slower than the link (P above 225) loses slack with every group. Group 12 of the burst is late once P exceeds 225 + (δ + 144) / 12, which is 237 word clocks for δ = 0.
 - A third more than the steady rate would allow 4,384 × 3/4 / 13 = 253 word clocks per group, and such an array could not catch up after this burst. The burst is therefore the tighter bound (1.42 times the steady rate), and our 192 word clocks meet it with 45 to spare per group.
 
 Framer room limits how far the array can run ahead, not how it catches up:
 
 - A framer buffer holds 1,024 entries, nine groups of 113. The array takes a group only while every link has room for a whole group (fewer than 911 entries in use), so it never runs more than nine groups (about 2,000 word clocks of link time) ahead of the links, and spare array time cannot be stored up beyond that.
 - In a burst the array is behind the link. When group j of the burst commits, the link has already sent all but the last three or four groups before it, so a buffer holds fewer than about 450 entries and room never holds the array back.
-- In ordinary traffic the sections are complete well before their deadlines (by tens of microseconds in the full-rate cases), so the array fills the framer buffers and then follows the link at one group per 225 word clocks. A group taken back to back behind the previous one can find at its commit that the previous group's last entries have used up the room, and it is restarted at a cost of 54 cycles (Precode array note, section Framer room). That check fails only while more than 911 entries wait, which take the link at least 8 × 225 = 1,800 word clocks to send, so a restarted group is always at least that far from its send time and a restart cannot make it late.
+- In ordinary traffic the sections are complete well before their deadlines (by tens of microseconds in the full-rate cases), so the array fills the framer buffers and then follows the link at one group per 225 word clocks. A group taken back to back behind the previous one can find at its commit that the previous group's last entries have used up the room, and it is restarted at a cost of 55 cycles (Precode array note, section Framer room). That check fails only while more than 911 entries wait, which take the link at least 8 × 225 = 1,800 word clocks to send, so a restarted group is always at least that far from its send time and a restart cannot make it late.
 
-.. list-table:: Catch-up and framer room under Verilator
+.. list-table:: Catch-up and framer room under Verilator, measured with the array one word clock shorter than now (push to last entry 239), so each slack is now one word clock less
    :header-rows: 1
 
    * - Run

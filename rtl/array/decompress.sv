@@ -4,54 +4,53 @@ module decompress (
   input  logic [35:0]      word,
   input  logic [2:0]       exponent,
   input  logic             keep,       // lane tag matched, else the PRB reads as zero
-  input  logic             load,       // stage the word taken in the previous cycle
+  input  logic             load,       // take the word registered in the previous cycle
   input  logic             half,       // 0: subcarriers 0 and 1 of the quad, 1: 2 and 3
-  output logic [3:0][15:0] re,
+  output logic [3:0][15:0] re,         // valid two cycles after the second load of a quad
   output logic [3:0][15:0] im,
   output logic [3:0][16:0] sum         // re + im, the data operand of k1
 );
 
-  // The buffer word arrives through the bank pick and OR straight from the EBR
-  // rows, so it is only masked here and registered as it is. The shift by the
-  // exponent waits for the next stage.
-  logic signed [8:0] mantissa [4];   // I(2k), Q(2k), I(2k+1), Q(2k+1)
-  logic [2:0]        shift;
-
   // TAKE THE WORD
+  // The buffer word arrives through the bank pick and OR straight from the EBR rows,
+  // so it is only masked here and registered as it is.
+  logic [35:0] mantissa;   // I(2k), Q(2k), I(2k+1), Q(2k+1)
+  logic [2:0]  shift;
+
   always_ff @(posedge clk) begin
-    for (int s = 0; s < 4; s++)
-      mantissa[s] <= keep ? word[35 - 9*s -: 9] : '0;
-    shift <= exponent;
+    mantissa <= keep ? word : '0;
+    shift    <= exponent;
   end
 
-  // SHIFT AND STAGE FOR THE MULTIPLIERS
-  // Both samples of a subcarrier share the shift, so their sum is the shifted sum
-  // of the mantissas and needs no wider adder.
-  logic [15:0] sample [4];
-  logic [16:0] pair [2];
+  // ZONE COPIES AND STAGING
+  // Each subcarrier's multipliers sit in a zone of their own on the DSP rows, so each
+  // zone takes its own copy of its two mantissas and the shift, which the floorplan
+  // places beside the zone. The route from the buffers then ends on a flop, and the
+  // shift, the pair sum and the staging register behind it stay inside the zone.
+  // keep sits on the processes, because synthesis would otherwise merge the copies of
+  // subcarriers that share their source bits.
+  for (genvar k = 0; k < 4; k++) begin : g_zone
+    logic [20:0]       copy;         // I, Q, shift
+    logic signed [8:0] i_part, q_part;
+    logic [2:0]        copy_shift;
 
-  always_comb begin
-    for (int s = 0; s < 4; s++)
-      sample[s] = 16'(16'(signed'(mantissa[s])) <<< shift);
-    for (int k = 0; k < 2; k++)
-      pair[k] = 17'(17'(signed'(10'(signed'(mantissa[2*k])) + 10'(signed'(mantissa[2*k + 1])))) <<< shift);
-  end
+    (* keep *)
+    always_ff @(posedge clk)
+      if (load && half == (k >= 2))
+        copy <= {mantissa[35 - 18*(k%2) -: 18], shift};
 
-  always_ff @(posedge clk)
-    if (load && !half) begin
-      re[0]  <= sample[0];
-      im[0]  <= sample[1];
-      sum[0] <= pair[0];
-      re[1]  <= sample[2];
-      im[1]  <= sample[3];
-      sum[1] <= pair[1];
-    end else if (load) begin
-      re[2]  <= sample[0];
-      im[2]  <= sample[1];
-      sum[2] <= pair[0];
-      re[3]  <= sample[2];
-      im[3]  <= sample[3];
-      sum[3] <= pair[1];
+    assign i_part     = copy[20:12];
+    assign q_part     = copy[11:3];
+    assign copy_shift = copy[2:0];
+
+    // Both samples of a subcarrier share the shift, so their sum is the shifted sum
+    // of the mantissas and needs no wider adder.
+    (* keep *)
+    always_ff @(posedge clk) begin
+      re[k]  <= 16'(16'(i_part) <<< copy_shift);
+      im[k]  <= 16'(16'(q_part) <<< copy_shift);
+      sum[k] <= 17'(17'(10'(i_part) + 10'(q_part)) <<< copy_shift);
     end
+  end
 
 endmodule

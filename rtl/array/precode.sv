@@ -32,13 +32,13 @@ module precode import dl_pkg::*; (
   // Ticks count word clocks from the first cycle of a group. Quad q reads its two data
   // words at ticks 16q+2 and 16q+3 and its weights at 16q+3 to 16q+18.
   localparam int GROUP_TICKS  = 192;
-  localparam int WEIGHT_LAG   = 3;
+  localparam int WEIGHT_LAG   = 4;   // one more than the data's two decompressor stages need
   localparam int MAC_LATENCY  = 16;   // weight stage to compressor input
   localparam int PACK_LATENCY = 7;    // last quad of a PRB to its packed mantissas
   localparam int EMIT_TICK    = WEIGHT_LAG + MAC_LATENCY + 32 + PACK_LATENCY;
   localparam int LAST_TICK    = EMIT_TICK + 3*48 + 27 + (NLINK - 1) + 2;
   localparam int TOKEN_TICK   = 16*11 + 3 + 1;   // the cycle the last data read leaves
-  localparam int COMMIT_TICK  = 53;
+  localparam int COMMIT_TICK  = 54;
 
   // The commit must see the room left after the previous group's last entry, so
   // fb_room may lag a write by at most ROOM_SLACK word clocks.
