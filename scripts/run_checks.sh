@@ -58,7 +58,14 @@ start_background() {
   local name=$1 limit=$2
   shift 2
   background_start[$name]=$SECONDS
-  timeout "$limit" "$@" > "$LOGS/$name.log" 2>&1 &
+  rm -f "$LOGS/$name.seconds"
+  (
+    start=$SECONDS
+    timeout "$limit" "$@" > "$LOGS/$name.log" 2>&1
+    status=$?
+    echo $((SECONDS - start)) > "$LOGS/$name.seconds"
+    exit $status
+  ) &
   background_pid[$name]=$!
 }
 
@@ -66,9 +73,10 @@ finish_background() {
   local name=$1
   local elapsed
   if wait "${background_pid[$name]}"; then
-    verdict "$name" 1 "($((SECONDS - background_start[$name])) s, run beside the checks above)"
+    elapsed=$(cat "$LOGS/$name.seconds" 2>/dev/null || echo "?")
+    verdict "$name" 1 "($elapsed s, run beside other checks)"
   else
-    elapsed=$((SECONDS - background_start[$name]))
+    elapsed=$(cat "$LOGS/$name.seconds" 2>/dev/null || echo "?")
     verdict "$name" 0 "($elapsed s, log $LOGS/$name.log)"
     tail -n 20 "$LOGS/$name.log" | sed 's/^/    /'
   fi
