@@ -526,9 +526,11 @@ The buffer-domain loads do not hang on ``u_resets.u_buf`` directly. ``u_buf_rese
    * - commit 3defebb, one net from ``u_resets.u_buf`` through an inverter LUT
      - 3,954 (``buf_ctl`` and lanes 2,209, parsers 484, symbol buffers 480, frame FIFO read sides 288, counters 229)
      - 10,201 of 42,781
-   * - commit 33ab7d8, eight copies
-     - 2,255 (``buf_ctl`` copy), host copy 272, each port copy 140
-     - 9,439 of 42,789
+   * - commit a2dc4b4, eight copies, and the scheduler's data registers without reset
+     - 702 (``buf_ctl`` copy), symbol buffers 480, host 333, each port 140
+     - 9,053 of 44,183
+
+The word-domain reset has no such tree. Its synchronizer drives one net of 909 flops (the array 405, the word counters 308, the buffer and weight reads 98) through one inverter LUT, and on one placement of an earlier commit that net was the worst word_clk path. The release placements met word_clk with it.
 
 The parsers' header fields lost their reset in the same change, because each is loaded before it is used. The symbol buffers' bank write lanes keep theirs, because writes accepted in the last two cycles before a reset must be dropped (Symbol buffers and weight store, Resets).
 
