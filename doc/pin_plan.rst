@@ -59,6 +59,7 @@ The pin check enforces these rules, and fails on any port, ball or LPF line it c
 - The bottom banks have no clock-capable inputs in use here, so host SPI is sampled as data on the control clock, and 1PPS and the 10 ms strobe are sampled as data on the word clock.
 - The flash uses the configuration pins CSSPIN, MOSI and MISO of bank 8. Its clock is the dedicated configuration clock, reached through ``USRMCLK``.
 - Every clock input has a FREQUENCY constraint.
+- ``phy_mdio``, ``host_sclk`` and ``host_cs_n`` have the pin's own pull-up (``PULLMODE=UP``). On ``phy_mdio`` it sits beside the board's pull-up, because the pin's default pull-down would otherwise work against it while the bus is released.
 
 We chose rows of each left and right bank away from the PCLK and VREF pins, so that those stay free for later use. The clock pair of each link is the middle pair of its five.
 
