@@ -128,5 +128,5 @@ Findings
    * - C6
      - The buffer-domain reset reached 3,954 flops through one inverter LUT, a net the router spread across the die and one of the most congested in the router heatmaps.
      - low
-     - Data registers that are loaded before use lost their reset (parser header fields, scheduler data registers), and every load group takes its own registered copy of the reset (Clock and reset plan, Reset nets).
-     - ``scripts/reset_fanout.py`` on the synthesized netlist, the CI cases, the unit tests and the four-state run. Figures in the clock and reset plan.
+     - Data registers that are loaded before use lost their reset (parser header fields, scheduler data registers), and every buffer-domain load group takes its own registered copy of the reset (Clock and reset plan, Reset nets). The largest buffer reset net now drives 702 flops.
+     - ``scripts/reset_fanout.py`` on the synthesized netlist of the release, the CI cases, the unit tests and the four-state run, all passing. The word-domain reset is still one net of 909 flops (README, known issues).
