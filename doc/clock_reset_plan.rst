@@ -468,7 +468,7 @@ Where the rules and the RTL disagree
 - **PLL lock.** The rules leave lock untimed because it reaches only synchronizers, which holds. PLL B lock reaches the reset synchronizers of row 30 through an AND with three control-clock registers, so those endpoints get the reset bound.
 - **Flash read data (row 35).** This is an external input with an assumed figure rather than a crossing. It is listed because the trace finds it.
 
-The routed delay of every row is in the crossing report of each full-size run. In runs/2026-12-21-full-3defebb every crossing was within its bound on all four seeds, and crossings.txt there lists them for seed 1.
+The routed delay of every row is in the crossing report of each full-size run. In the release run (runs/2026-12-21-full-a2dc4b4) every crossing was within its bound on seeds 1 to 3, the seeds that finished routing, and crossings.txt there lists them for seed 1.
 
 Resets
 ------

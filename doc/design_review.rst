@@ -34,7 +34,7 @@ Findings
      - The right links cannot get a second edge clock from a left PLL, and fabric edge-clock routing has no bounded skew.
      - high
      - One edge clock, bridged through ECLKBRIDGECS to ECLK1 of all four link banks. The clock pairs are centred by a fixed output delay.
-     - Full-size place and route without any fabric edge-clock option (runs/clock_tree.md routes the clock tree with all twenty pairs). The whole image routes on four seeds with the edge clock on dedicated routing and sclk_r meeting 122.88 MHz (runs/2026-12-21-full-3defebb). The LVDS budget still rests on the assumed DELAYG step (doc/timing_budget.rst).
+     - Full-size place and route without any fabric edge-clock option (runs/clock_tree.md routes the clock tree with all twenty pairs). The whole image routes with the edge clock on dedicated routing, and sclk_r met 122.88 MHz on every routed seed of the release run (147.1 to 164.9 MHz, runs/2026-12-21-full-a2dc4b4). The LVDS budget still rests on the assumed DELAYG step (doc/timing_budget.rst).
    * - R5
      - The right divider can start at 0° or 180° to the left one, so a time-base bus crossing the die is sampled in two cycles and a right marker fires early, late or twice.
      - medium

@@ -67,4 +67,6 @@ Without a floorplan the static placer mixed the four subcarriers' multipliers al
      - 377,000
      - the committed floorplan, see the run records
 
+With the committed floorplan, including the decompressor zone copies, the release run met every clock on seeds 1 to 3 (runs/2026-12-21-full-a2dc4b4). Its placement picture is in that record.
+
 Router2 names the broadcast nets of the symbol buffers (the four write requests, read by all 32 banks, and the depth pick, read by 576 mux inputs) among the last congested nets, so every layer now keeps its own copy of both. The placements in the table were made before that change.
