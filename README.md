@@ -38,49 +38,72 @@ The tools are Yosys 0.69 with read_slang, nextpnr-ecp5 0.11, Verilator 5.046, Ic
 
     make test
 
-It runs the model's unit tests, the pin checks, lint, every unit testbench, the top-level cases of tests/ci_cases.txt, a four-state Icarus run, synthesis (started first and run beside the simulations), the DELAYG tap check, packing for the device with the floorplan script, the resource check and the planted-fault check. It prints one line per check and ends with `N passed, N failed`. Checks listed in tests/known_misses.txt still run and are reported as `KNOWN`.
+It runs the model's unit tests, the pin checks, lint, every unit testbench (side by side), the block RAM mapping check, the top-level cases of tests/ci_cases.txt, a four-state Icarus run, synthesis (started first and run beside the simulations), the DELAYG tap check, packing for the device with the floorplan script, the resource check and the planted-fault check. It prints one line per check and ends with `N passed, N failed`. Checks listed in tests/known_misses.txt still run and are reported as `KNOWN`.
 
 Other targets:
 
 | Target | What it does |
 |---|---|
-| `make model` | both Murphi models (rumur), about seven minutes |
+| `make model` | the Murphi message model and the cycle model of the scheduler (rumur), seven runs of under five minutes each, about 16 minutes in all |
 | `make synth`, `make pack` | synthesis and packing only |
 | `make pnr SEED=n` | place and route one seed |
 | `make full` | the full-size run: four seeds, report and crossing checks, coverage, netlist smoke test, four-state run, bitstream, fallback image, flash image, and a full-length run of three slots at full rate that measures the rates |
 
+## Release 1.0
+
+Release 1.0 is commit a2dc4b4, tagged `v1.0`. Its full-size run is `make full` from a clean clone of that commit, every stage, recorded in runs/2026-12-21-full-a2dc4b4. Seed 4 did not finish routing and was stopped. Because `make full` would then have started it over, the timing sign-off, the self-test and the record were run by hand with the commands of flow/full.mk, as the run record says. Later commits change documents, run records and the CI runner only (and back out a word reset tree that was tried beside the release run), so the RTL, constraints and flow of the head are those of the release.
+
+| Release criterion | Figure | Result |
+|---|---|---|
+| Full-length rates in Verilator | 42 symbols at full rate: 2.665 Gb/s of payload in (71.0% of four ports with framing), 13.00 groups precoded per symbol and none muted (2.193 G complex MAC/s), array busy 2,652 of 4,389 word clocks per symbol, 1.279 Gb/s on each link, all 47 frames of every link equal to the model word for word, every marker within its tolerance of air time less OUTPUT_OFFSET, reference present at the end | met |
+| Every clock on four seeds, with hold | seeds 1 (committed), 2 and 3 meet every clock with no hold violation: word_clk 125.71, 134.90 and 134.21 MHz against 122.88, buf_clk 102.5 to 114.9 against 92.16, ctl_clk 133.8 to 161.9 against 125, sclk_r 147.1 to 164.9, the receive clocks 138.5 to 167.5 against 125. Seed 4 did not finish routing in 7,478 s (76 arcs left) and has no figures | met on the committed seed and two others; seed 4 reported as not routed |
+| Every port with its pin and I/O standard | every top-level port on the ball and standard of doc/pin_plan.rst and constraints/dlrp.lpf, checked against the package data in CI (`pin_check`, `ports_have_pins`) | met |
+| Every clock crossing listed and bounded | every crossing is listed in doc/clock_reset_plan.rst, synchronized, and within its bound in the routed delays of seeds 1 to 3 (64 groups on seed 1, crossings.txt) | met |
+| External interface budgets | RGMII receive, LVDS links, host SPI, 1PPS and strobe, PHY management and the configuration flash in doc/timing_budget.rst, with every assumed figure marked | met, with assumed figures |
+| Line coverage of at least 90% | 95.7% of the lines of rtl/ over the CI cases | met |
+| Netlist smoke test | `tb_smoke` passes on the synthesized netlist | met |
+| Four-state run | no unknown control output after reset (Icarus) | met |
+| Bitstream | `ecppack --compress` from the committed seed's routed design, 1,444,021 bytes | met |
+| Fallback and flash images | the fallback image (host, clocks and idle links) meets every clock on seed 1 (ctl_clk 157.3 MHz, the lowest); the dual-boot flash image holds the update image at 0x000000, the fallback at 0x800000 and the jump page at 0xFFFF00 of a 128 Mbit flash, checked by `flow/flash_check.py` | met |
+
 ## Status
 
-Figures below name the commit and run they come from. The whole image places and routes with the committed floorplan. On the last full run of the current RTL every clock but word_clk met its target on all four seeds, with word_clk short by 0.01 to 0.20 ns.
+Figures below name the commit and run they come from.
 
 | Item | Result | Source |
 |---|---|---|
-| Top-level cases (51 PRBs, 8 layers, 16 antennas, out of order over four ports, with drifting clocks) | 14 of 14 pass bit for bit against the model, and the corrupted-sample case fails as it must | CI run on commit ba2952b |
-| Unit testbenches | array, buffers, buf_ctl (seeds 1 to 8, 94 checks each), host 27/27, link 1,428 per phase at four phases, rx_port 16/16 | CI run on commit ba2952b |
-| Murphi models | 4 runs clean, each under five minutes (5.3 M states the largest) | `make model`, doc/ownership.rst |
+| Top-level cases (51 PRBs, 8 layers, 16 antennas, out of order over four ports, with drifting clocks) | 19 of 19 pass bit for bit against the model, every marker checked against its air time, and the corrupted-sample case fails as it must | CI on clean clones of a2dc4b4 and 769b2e5 |
+| Unit testbenches | array, buffers, block RAM mapping, buf_ctl (seeds 1 to 8, 106 checks each, the M1 and M3 traces, the read guard's expected failure), host 36/36, snapshot 10/10, link at four phases, rx_port | CI on clean clones of a2dc4b4 and 769b2e5 |
+| Murphi models | 7 runs clean, each under five minutes (6.2 M states the largest), after the fix of M3 | `make model` on 631b713, doc/ownership.rst |
 | Bit-exact model | 34 unit tests pass; end-to-end EVM 0.47% | doc/model.rst |
-| Synthesis | 29,671 LUT4, 3,789 CCU2C, 42,781 flip-flops, 165 LUT RAM blocks, 147 EBRs, 96 multipliers | `make full` on 3defebb, runs/2026-12-21-full-3defebb |
-| Place and route, four seeds | routed with router1 in 40 to 70 minutes a seed; buf_clk, ctl_clk, sclk_r and the four receive clocks met on every seed; word_clk 120.99, 120.02, 122.76 and 120.45 MHz on seeds 1 to 4 against 122.88 MHz; no hold violation; every crossing within its bound | runs/2026-12-21-full-3defebb |
-| Full-length run | 42 symbols at full rate, 2.665 Gb/s of payload in, 13 groups precoded per symbol and none muted, array busy 2,648 of 4,389 word clocks per symbol, every link frame equal to the model | runs/2026-12-21-full-3defebb |
-| Coverage | 95.9% of the lines of rtl/ over the CI cases | runs/2026-12-21-full-3defebb |
-| Netlist smoke test | `tb_smoke` passes on the synthesized netlist | runs/2026-12-21-full-3defebb |
-| Four-state run (Icarus) | no unknown control output after reset | runs/2026-12-21-full-3defebb and CI |
+| Synthesis | 31,425 LUT4, 3,948 CCU2C, 44,183 flip-flops, 205 LUT RAM blocks, 147 EBRs, 96 multipliers | runs/2026-12-21-full-a2dc4b4 |
+| Place and route | every clock met on seeds 1 to 3 (word_clk 125.71, 134.90, 134.21 MHz), no hold violation, every crossing within its bound; 42,651 LUT sites (51.0%), 44,182 flip-flops, 147 EBRs, 96 multipliers placed; seed 4 not routed in 7,478 s | runs/2026-12-21-full-a2dc4b4 |
+| Catch-up | three symbols whose sections all end just before group 0's deadline on four ports: every group precoded, none muted; fails with the array slowed to 240 word clocks per group | `catch_up` in CI, doc/specification.rst |
+| PHY management | clause-22 MDIO master behind MDIO_COMMAND and MDIO_STATUS, MDC 2.40 MHz; writes, reads, an absent PHY, a command while busy and a control reset in mid-transfer checked against a four-PHY model | `tb_mdio` and the host unit test in CI, doc/interface.rst |
+| Marker offset | OUTPUT_OFFSET is the lead of the marker at the pins; every marker of every case is checked against air time (links 0 and 1 within ±4.07 ns, links 2 and 3 within −12.21 to +16.28 ns), at offsets 0, 30,001 and 65,535 with the right divider at both phases, and after each single-domain reset | CI cases, `tb_offset`, `tb_offset_phase1`, doc/specification.rst |
+| Counter snapshot | every counter of a domain captured at one edge with no event lost; under traffic one instant explains all four ports' FCS_ERRORS | `tb_snapshot` and the snapshot unit test in CI |
+| Scheduler cycle model | the built pipeline modelled cycle by cycle; its counterexample M3 (an issue with the data of the symbol 16 earlier) fixed in the RTL and replayed in the buf_ctl unit test | `make model`, doc/ownership.rst, doc/design_review.rst |
+| M1 and the read guard | M1's trace replayed in the buf_ctl unit test; a simulation monitor in every run stops any claim or write of a PRB the array still reads, and is seen to fire with the quiet time cut to 64 buffer clocks | CI |
+| Block RAM bit order | the wrapper is inferred, so Yosys's own rule places the bits; the DP16KD model follows it and CI compares the synthesized block on the model with the RTL | `unit_ebr_map` in CI, doc/buffers.rst |
+| Reset fan-out | largest buffer-domain reset net from 3,954 to 702 flops (eight registered copies, data registers without reset) | runs/2026-12-21-full-a2dc4b4 |
 | Pinout | checked against the package data; fails on a moved pin | runs/2026-12-20-pin-check |
-| Planted faults | 4 of 4 caught | runs/2026-12-20-planted-faults |
-| CI on a clean clone | 33 passed, 0 failed, checks in 20 minutes 58 seconds | local `.ci/run` with an empty HOME on commit ba2952b |
+| Planted faults | 4 of 4 caught | CI on commit 769b2e5 |
+| CI on a clean clone | 40 passed, 0 failed, checks in 37 minutes (the longest parts: the buf_ctl unit testbench's two builds, 13.6 minutes, and the planted-fault check, 17.9 minutes, whose fault copies run the unit tests one after another) | local `.ci/run` with an empty HOME on commit 769b2e5 |
 
 ## Known issues
 
-- **word_clk misses by up to 0.2 ns.** On commit 3defebb, whose RTL is the current one, seeds 1 to 4 reached 120.99, 120.02, 122.76 and 120.45 MHz against 122.88 MHz (runs/2026-12-21-full-3defebb). The worst paths were a step of the marker-time conversion (seed 1) and the decompressor's shift stage (seeds 2 to 4). A first attempt at both (commit fb78b78) was slower and was backed out (runs/2026-12-21-full-fb78b78). ctl_clk met 125 MHz on the 3defebb seeds, but the fb78b78 placements showed that the reset route to the reference synchronizer flop at its pin can fail it.
-- **buf_clk margin is thin on some seeds.** The write handshake between a receive lane and the arbiter runs through nine LUT levels (ready is combinational from the four requests), and one seed met 92.16 MHz with 0.12 ns to spare (runs/2026-12-20-first-seeds).
-- **Self-test of the hold check.** On a seed that already misses timing, the planted hold violation is reported as caught by the timing miss, so the self-test does not show that a hold violation alone fails the check (runs/2026-12-21-full-3defebb).
-- **Routing time.** Router1 needs 40 to 70 minutes a seed and most of it on the last few hundred arcs. Router2 did not converge on this design (runs/2026-12-20-floorplan).
-- **Marker time not checked against air time.** The testbench prints each marker's time beside the model's but does not compare them. With the framers' timing register the markers leave about 92 ns (left links) and 100 ns (right links) after the model's time, a fixed latency that the specification does not state.
-- **Block RAM model.** The netlist smoke test uses the project's DP16KD model, which follows yosys's port mapping of the 36-bit mode (data written on DIA read on DOA). nextpnr's lowering of the vendor's PDPW16KD pairs the bits the other way, and no board exists to say which holds.
+- **Routing time and seed 4.** Router1 needs 30 to 60 minutes a seed, most of it on the last few hundred arcs, and on seed 4 of the release run it did not finish in 7,478 s (76 arcs left), so that seed has no figures. Router2 did not converge on this design (runs/2026-12-20-floorplan).
+- **Block RAM bit order.** The 36-bit blocks follow Yosys's own mapping (data bits 0 to 17 on DIA and DOA), and CI keeps the DP16KD simulation model in step with it (tests/ebr), but no board has confirmed which pins carry which bits.
 - **RGMII receive window assumed.** Every RGMII data input passes a DELAYG in SCLK_CENTERED mode (39 taps) before its IDDRX1F, and the budget in doc/timing_budget.rst closes with 0.58 ns either side, but the 0.52 ns data-sheet window, the 25 ps tap and the PHY window are assumed figures. No run times the pad-to-IOLOGIC path.
-- **Assumed figures.** The 25 ps DELAYG step that centres the link clock, the PHY skew and the downstream device's setup and hold are assumed (doc/timing_budget.rst).
-- **Reset net.** The buffer-domain reset reaches 3,726 flip-flops through one inverter LUT in fabric routing, not a global network, and was among the most congested nets in the router2 heatmaps.
-- **Cycle model covers another pipeline.** The Murphi cycle model was written for a single-table pipeline that is not the one built (rtl/sched), so the built pipeline has been checked by its unit testbench and the message model only.
-- **Deviations from the architecture.** Counters live in distributed RAM rather than EBR. The left link banks take the edge clock through their own ECLKSYNCB, and only the right banks use the bridge (runs/clock_tree.md). The snapshot reads the counters one by one, not at one instant.
-- **Unit budgets.** buf_ctl uses about 5,700 LUTs against 5,000 for the window check, reorder and arbiter together.
-- **Resets.** A control-domain reset drives the PHY reset low until the host writes PHY_CONTROL, and the reference-present status bit needs a whole 1 ms window, so it reads 0 in every short case.
+- **Assumed figures.** The 25 ps DELAYG step that centres the link clock, the PHY skew, the downstream device's setup and hold, and the PHY's management timing are assumed (doc/timing_budget.rst). The MDIO read hold margin at the pin's input register rests on them and is about 1 ns.
+- **Marker timing in the device.** The marker offset is checked at the simulated pins. Pad delays and the strobe's input path are not compensated and have not been measured. A right-link marker can leave one sclk_r cycle late when its time copy lands just before a symbol start, which the two-word-clock tolerance of the right links allows (doc/specification.rst, Output timing).
+- **Word reset net.** The buffer-domain reset now comes from eight registered copies, but the word-domain reset still reaches 909 flops through one inverter LUT. On one placement of commit 4bc8e23 it was the worst word_clk path (runs/2026-12-21-pnr-4bc8e23). A tree like the buffer one (commit e06fe97) was backed out because the release run met word_clk without it.
+- **Murphi cycle model.** It covers one layer, two groups and one buffer slot, runs two lanes only with one symbol, checks liveness only in some runs, and leaves out weights, the buffer-domain reset and port loss (doc/ownership.rst).
+- **Catch-up figure.** The `catch_up` case is timed from the image's own measured readiness (group 0 ready 0.92 µs after the last sections end). The model's latency bounds do not cover four ports ending together.
+- **Snapshot.** A far clock that stops without a reset during a snapshot is not tested, and the capture-complete signal is not tagged (rtl/host/README.md).
+- **Testbench limits.** The `buf_ctl` unit testbench does not build under Icarus. The read guard's check of a token that answers no job was not seen to fire. `sim/ecp5/DELAYG.v` fails Verilator's `-Wall` lint, which is waived for the link unit test only.
+- **Deviations from the architecture.** Counters live in distributed RAM rather than EBR. The left link banks take the edge clock through their own ECLKSYNCB, and only the right banks use the bridge (runs/clock_tree.md).
+- **Array out of context.** The array with its decompressors reached 156.91 MHz alone before the zone copies, short of its 164 MHz aim (a third above word_clk), and the final array has not been timed alone, because its out-of-context flow has no floorplan to place the zone copies (runs/2026-12-21-ooc-zone-copies). In the whole image it meets word_clk with 0.18 to 0.72 ns to spare on the routed seeds. The symbol timing (227.0 MHz), the framers (171.8 and 217.8 MHz), buf_ctl (124.2 to 134.2 MHz over five seeds) and the host unit meet their out-of-context aims.
+- **CI time.** A clean-clone CI run takes about 37 minutes on this machine, against the 20 that we aim at. Most of it is the buf_ctl unit testbench's builds and the planted-fault check, whose fault copies run every unit test one after another.
+- **Unit budgets.** buf_ctl uses about 5,300 LUTs against 5,000 for the window check, reorder and arbiter together, and the host unit about 3,900 LUT sites against 3,000 for host registers, symbol timing and counters, most of the excess in the one-instant counter capture.
+- **Resets.** A control-domain reset drives the PHY reset low until the host writes PHY_CONTROL, and the reference-present status bit needs a whole 1 ms window, so only the full-length run sees it set.
