@@ -11,6 +11,7 @@ Organisation
 
 Each layer has four banks, and each bank has three blocks stacked in depth. A word address ``a`` goes to bank ``a mod 4`` and row ``a / 4``, and row ``r`` sits in block ``r / 512`` at offset ``r mod 512``. That gives 1,536 rows per bank, 6,144 words per layer and 96 blocks in all.
 
+- At 56 PRBs sixteen symbols take 5,376 data words and 224 header words, 5,600 of the 6,144. The spare 544 words are never written.
 - Addresses 6,144 to 8,191 have no block. A write there is accepted and dropped, and a read returns zero.
 - Block contents are not cleared by either reset. The tags in the header lanes keep stale PRBs from being sent.
 
@@ -108,7 +109,7 @@ At full line rate on all four ports a layer needs 1.16 words per ``buf_clk``. Th
      - Words
      - Rate
      - Rate while all four busy
-   * - One layer and symbol, 51 PRBs split over four ports
+   * - One layer and symbol, 51 PRBs (release 1.0) split over four ports
      - 306
      - 3.873
      - 3.972
@@ -129,12 +130,12 @@ At full line rate on all four ports a layer needs 1.16 words per ``buf_clk``. Th
      - 3.807
      - 3.829
 
-Even the same-bank case, which consecutive section data cannot produce, stays at the bank limit of one word per cycle.
+Even the same-bank case, which consecutive section data cannot produce, stays at the bank limit of one word per cycle. The rates were measured at 51 PRBs and have not been measured again at 56. At 56 PRBs a layer and symbol arrives in at least two sections, and their consecutive addresses rotate through the banks in the same way.
 
 Weight store
 ------------
 
-The store has 24 blocks, 12 wide and 2 deep, giving 1,024 rows of 432 bits of which 400 are used. Row ``{page, group, antenna}`` sits at offset ``row mod 512`` of depth ``row / 512``, so page bit 1 picks the depth.
+The store has 24 blocks, 12 wide and 2 deep, giving 1,024 rows of 432 bits of which 400 are used. Row ``{page, group, antenna}`` sits at offset ``row mod 512`` of depth ``row / 512``, so page bit 1 picks the depth. A page of 256 rows holds the 14 groups of a slot in 224 rows (208 at 51 PRBs).
 
 .. list-table:: Ports
    :header-rows: 1

@@ -1,7 +1,7 @@
 Clock and reset plan
 ====================
 
-The image runs on two PLLs and four PHY receive clocks. PLL A turns the 25 MHz crystal into the 125 MHz control clock. PLL B locks to the 30.72 MHz radio reference and gives the buffer clock and the link edge clock, and one divider on each side of the die turns the edge clock into the word clock (left) and ``sclk_r`` (right). Each domain has an active-low reset of its own, asserted asynchronously and released by a three-flop ``reset_sync`` on its clock. A signal leaves its domain only through one of the crossing cells in ``rtl/common`` (``cdc_sync``, ``reset_sync``, ``cdc_pulse``, ``cdc_handshake``, ``cdc_fifo``) or through a block RAM whose use one of them guards.
+The image runs on two PLLs and four PHY receive clocks. PLL A turns the 25 MHz crystal into the 125 MHz control clock. PLL B locks to the 30.72 MHz radio reference and gives the buffer clock and the link edge clock, and one divider on each side of the die turns the edge clock into the word clock (left) and ``sclk_r`` (right). Each domain has an active-low reset of its own, asserted asynchronously and released by a three-flop ``reset_sync`` on its clock. A signal leaves its domain only through one of the crossing cells in ``rtl/common`` (``cdc_sync``, ``reset_sync``, ``cdc_pulse``, ``cdc_handshake``, ``cdc_fifo``) or through a block RAM whose use one of them guards. The clocks, crossings and resets do not depend on the carrier, and the 56-PRB image has the same ones as release 1.0 at 51 PRBs.
 
 Clock tree
 ----------

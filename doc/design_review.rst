@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, each working concrete cases through it. A second set of cases (S1 to S4) came from a later reading of the plan, three more (M1 to M3) from the Murphi models, and the rows from C1 on from later work on the built image (catch-up, output timing, management bus, counters, block RAM mapping, resets). Each row gives the failing case as found, its severity, the fix taken into the design, and the test or run that covers it, with that test's result on the current design.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, each working concrete cases through it. A second set of cases (S1 to S4) came from a later reading of the plan, three more (M1 to M3) from the Murphi models, and the rows from C1 on from later work on the built image (catch-up, output timing, management bus, counters, block RAM mapping, resets). Rows L1 and L2 come from the review of the change to 56 PRBs. Each row gives the failing case as found, its severity, the fix taken into the design, and the test or run that covers it, with that test's result on the current design.
 
 Findings
 --------
@@ -101,10 +101,10 @@ Findings
      - A marker move never shortens the settle time after a release.
      - ``make model`` run ``pipe_slots`` (failed before the fix, passes after) and ``model_case_stale_ready`` in the ``buf_ctl`` unit test, which replays the trace at full size (failed on the old RTL, passes on seeds 1 to 8).
    * - C1
-     - A whole symbol of sections arrives on all four ports just before group 0's start deadline. An array at the bare "third more" of the requirements (about 251 word clocks per group) then finishes group 12 after its send time, so the last groups go out muted.
+     - At 51 PRBs, a whole symbol of sections arrives on all four ports just before group 0's start deadline. An array at the bare "third more" of the requirements (about 251 word clocks per group) then finishes group 12 after its send time, so the last groups go out muted.
      - medium
-     - The specification states the tighter bound that this burst sets, at most 237 word clocks per group from issue to last framer entry (Catch-up after late sections). The array takes 192.
-     - Top-level case ``catch_up``: three consecutive burst symbols, every group precoded and none muted. With the array slowed to 240 word clocks per group in a copy of the RTL the case fails (group 12 muted, one word clock late), and it passes at 239. Passes.
+     - The specification states the tighter bound that this burst sets, at most 237 word clocks per group from issue to last framer entry at 51 PRBs (Catch-up after late sections). The array takes 192.
+     - At 51 PRBs (release 1.0), top-level case ``catch_up``: three consecutive burst symbols, every group precoded and none muted. With the array slowed to 240 word clocks per group in a copy of the RTL the case failed (group 12 muted, one word clock late), and it passed at 239. The same derivation with the framer's share counted gives 236 at 51 PRBs. At 56 PRBs the case is covered by row L2.
    * - C2
      - The marker left the pins about 85 ns (links 0 and 1) and 93 ns (links 2 and 3) after air time less ``OUTPUT_OFFSET``, because the latency from the strobe's sampling edge to the pads was neither compensated nor specified, and no test compared the two.
      - medium
@@ -130,3 +130,28 @@ Findings
      - low
      - Data registers that are loaded before use lost their reset (parser header fields, scheduler data registers), and every buffer-domain load group takes its own registered copy of the reset (Clock and reset plan, Reset nets). The largest buffer reset net now drives 702 flops.
      - ``scripts/reset_fanout.py`` on the synthesized netlist of the release, the CI cases, the unit tests and the four-state run, all passing. The word-domain reset is still one net of 909 flops (README, known issues).
+
+56-PRB carrier
+--------------
+
+The change of the carrier from 51 to 56 PRBs was reviewed in the same way, with the specification of the built image as the plan. The review recomputed the port load with two sections per layer and symbol, the largest section of 53 PRBs, the precode need, the link frame of 3,156 words, the buffer, weight-store and frame FIFO depths, the deadline of group 13 and the frame-number wrap, and found them right. The RTL takes its sizes from the carrier parameters, the buffer and weight-store layouts already hold 56 PRBs, and the field widths hold group 13 and PRB 55. No high or medium fault was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - L1
+     - The plan took 204 word clocks per group for the array, from the full-length run's 2,649 busy word clocks a symbol over 13 groups. Those include 153 word clocks of restarts at a full framer, and the array starts a group every 192 (the catch-up run's slack grows by 33 a group). A catch-up bound built on 204 predicts a slack of 451 word clocks for group 13 where the array gives 607, so the run would be judged against the wrong figure.
+     - low
+     - The plan and the specification give 192 word clocks per group (2,688 a symbol at 56 PRBs, 1.63× in the shortest symbol), and restarts count as idle time (Rates and margins, Array group spacing).
+     - The group spacing measured in the full-length run at 56 PRBs, and the derivation in the specification (Catch-up after late sections). In that run 352 groups were taken back to back, all 192 word clocks apart, against the bar of 234. The run's report fails with the array set to 235 word clocks per group and passes at 234 (flow/README.md, Full-length run).
+   * - L2
+     - At 14 groups the late burst allows about 236 word clocks per group (235 once the framer's share is counted), but a third more than the steady rate in the shortest symbol allows only 4,384 × 3/4 / 14 = 234. An array slowed to 236 passes the late-burst case while it offers 1.327× the steady rate, and the statement that the burst is the tighter bound is false at 56 PRBs.
+     - low
+     - The specification states both bounds at 56 PRBs and takes the smaller, 234 word clocks per group, as the bar (Rates and margins, Array group spacing).
+     - Top-level case ``catch_up`` at 56 PRBs with two sections per layer and symbol on all four ports, timed from the model's latest arrival (Catch-up after late sections). It passes at the array's own 192 word clocks per group and with the array slowed to 234 (``+array_group_spacing=234``), and fails at 237 (``expect=fail``), all three in CI. The derived burst bound is 235 with the framer's share counted, and 236 without it. A run at 236 still passes, by about 0.3 word clocks on link 3, because the image issues group 0 8.5 to 9.9 word clocks ahead of the model's bound, so the first failing spacing is 237.

@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The LFE5U-85F has its block RAMs in four rows (y = 22, 46, 70 and 82, 52 blocks each) and its multipliers in three rows (y = 10, 34 and 58, 52 each). The image uses 147 of the 208 blocks and 96 of the 156 multipliers, so the symbol buffers alone fill almost two block RAM rows and the precode array almost two multiplier rows. The PHYs enter on the top edge near the middle, links 0 and 1 leave on the left edge and links 2 and 3 on the right, each pair with one link in the upper and one in the lower bank, and the host pins sit on the bottom edge.
+The LFE5U-85F has its block RAMs in four rows (y = 22, 46, 70 and 82, 52 blocks each) and its multipliers in three rows (y = 10, 34 and 58, 52 each). The image uses 147 of the 208 blocks and 96 of the 156 multipliers, so the symbol buffers alone fill almost two block RAM rows and the precode array almost two multiplier rows. The change of carrier from 51 to 56 PRBs adds no block RAM, multiplier, pin, bank or clock, so the placement below serves both. The PHYs enter on the top edge near the middle, links 0 and 1 leave on the left edge and links 2 and 3 on the right, each pair with one link in the upper and one in the lower bank, and the host pins sit on the bottom edge.
 
 We fix the multipliers and most block RAMs by hand in ``constraints/floorplan.py``, which nextpnr runs before placement (``--pre-place``). The placer still places every LUT and flip-flop. The script finds its cells by instance name and stops with an error when a count differs from the one it expects, and CI runs it on the packed design for that reason.
 

@@ -1,7 +1,7 @@
 Interface
 =========
 
-This note defines what is seen at the image's pins and registers. It is written so that a testbench or a downstream device can be built from it alone. Sizes are for the 51-PRB carrier; the later 56-PRB carrier changes only the counts marked as carrier-dependent.
+This note defines what is seen at the image's pins and registers. It is written so that a testbench or a downstream device can be built from it alone. Sizes are those of the 56-PRB carrier, which is 14 full groups of four PRBs. The carrier is fixed when the image is built, and the counts that depend on it are listed with their release 1.0 values (51 PRBs) at the end of this note.
 
 Top-level ports
 ---------------
@@ -132,22 +132,24 @@ Every section travels in one Ethernet II frame. Frames without VLAN tags are exp
      - 0
    * - 4
      - layer, 0 to 7
-     - PRB group, 0 to 12
+     - PRB group, 0 to 13
    * - 5
-     - start PRB, 0 to 50
+     - start PRB, 0 to 55
      - 0
    * - 6
-     - PRB count, 1 to 51
+     - PRB count, 1 to 53
      - 0
    * - 7
      - sequence number, not checked
      - sequence number, not checked
 
-A data section carries ``count`` PRBs of 28 bytes each, in PRB order. Byte 0 of a PRB holds the exponent in bits 2 to 0 (bits 7 to 3 are ignored). Bytes 1 to 27 hold 216 bits: for subcarriers 0 to 11 in turn, the 9-bit two's-complement I mantissa and then the Q mantissa, most significant bit first. A sample is the mantissa shifted left by the exponent, a 16-bit value.
+A data section carries ``count`` PRBs of 28 bytes each, in PRB order, from ``start`` to ``start + count − 1``. The image keeps the standard Ethernet limit of 1,518 bytes per frame and takes no jumbo frames. A section of n PRBs makes a frame of 14 + 8 + 28n + 4 bytes, so it carries at most 53 PRBs (1,510 bytes). A full-band section would be 8 + 56 × 28 = 1,576 bytes after the EtherType, so the distributed unit must send at least two sections for each layer and symbol. They can arrive on different ports and in either order, and each PRB is placed by its own index.
+
+Byte 0 of a PRB holds the exponent in bits 2 to 0 (bits 7 to 3 are ignored). Bytes 1 to 27 hold 216 bits: for subcarriers 0 to 11 in turn, the 9-bit two's-complement I mantissa and then the Q mantissa, most significant bit first. A sample is the mantissa shifted left by the exponent, a 16-bit value.
 
 A weight section carries 512 bytes: for antennas 0 to 15, for layers 0 to 7, the 16-bit real part then the 16-bit imaginary part of the weight, two's complement with 15 fraction bits. The matrix serves the four PRBs of its group in all fourteen symbols of its slot.
 
-A section is malformed, dropped whole and counted as ``MALFORMED`` when the version or type is unknown, a field is out of its range, ``start + count`` exceeds the carrier's PRB count, or the frame length after the EtherType is not exactly the section length (8 + 28 × count, or 520), except that a frame padded to the Ethernet minimum of 46 bytes is accepted. Frames with a bad FCS, or shorter than 64 bytes, are dropped by the MAC and counted as ``FCS_ERRORS``.
+A section is malformed, dropped whole and counted as ``MALFORMED`` when the version or type is unknown, a field is out of its range, ``start + count`` exceeds 56, or the frame length after the EtherType is not exactly the section length (8 + 28 × count, or 520), except that a frame padded to the Ethernet minimum of 46 bytes is accepted. Frames with a bad FCS, shorter than 64 bytes or longer than 1,518 bytes are dropped by the MAC and counted as ``FCS_ERRORS``. A section header with a count of 54 to 56 therefore never reaches the buffers. In a frame of the right length it is dropped for its size, and in a shorter frame it is malformed.
 
 The absolute symbol count of a section is frame × 280 + slot × 14 + symbol, taken modulo 256. Its low four bits select the buffer slot and its high four bits are the buffer tag. The weight page is (frame × 20 + slot) mod 4.
 
@@ -179,19 +181,19 @@ A symbol frame starts with its marker ``OUTPUT_OFFSET`` ticks of 30.72 MHz befor
    * - 2
      - frame number in bits 15 to 8, slot in bits 4 to 0
    * - 3
-     - link number in bits 13 and 12, symbol in bits 11 to 8, group count in bits 3 to 0
-   * - 4 + 225g
+     - link number in bits 13 and 12, symbol in bits 11 to 8, group count (14) in bits 3 to 0
+   * - 4 + 225g, g = 0 to 13
      - group word: mute flag in bit 15, group number in bits 3 to 0
    * - 4 + 225g + 1 to + 224
      - group payload: for each of the group's four PRBs, for each of the link's four antennas, 14 words
-   * - 4 + 225 × 13
-     - trailer: mute map, bit g set when group g was muted
-   * - 4 + 225 × 13 + 1
+   * - 3,154
+     - trailer: mute map in bits 13 to 0, bit g set when group g was muted, bits 15 and 14 zero
+   * - 3,155
      - CRC
    * - then
      - idle words 0xCCCC up to the next marker
 
-The 14 words of one antenna's PRB hold 224 bits, most significant first: the 8-bit exponent (0 to 7), then for subcarriers 0 to 11 the 9-bit I and Q mantissas. A muted group carries zero words. The CRC is CRC-16 with polynomial 0x1021, initial value 0xFFFF, no reflection and no final inversion, computed over words 2 to the trailer, most significant bit first. The frame is 2,931 words long and fits in the shortest symbol (4,384 word clocks).
+The 14 words of one antenna's PRB hold 224 bits, most significant first: the 8-bit exponent (0 to 7), then for subcarriers 0 to 11 the 9-bit I and Q mantissas. A muted group carries zero words. The CRC is CRC-16 with polynomial 0x1021, initial value 0xFFFF, no reflection and no final inversion, computed over words 2 to the trailer, most significant bit first. The frame is 4 + 14 × 225 + 2 = 3,156 words long and fits in the shortest symbol (4,384 word clocks).
 
 Group g of a symbol leaves at word 4 + 225g after its marker. The framer sends a group's data only when the precode array delivered that exact symbol and group, complete, before its send time. Otherwise the group goes out muted and is counted as ``MUTED_FRAMER``. Data left over from an older symbol is discarded and counted as ``STALE``, and is never sent.
 
@@ -209,6 +211,8 @@ Where two requests can meet on one address or resource, the outcome is as follow
      - Outcome
    * - Two ports send the same PRB of the same layer and symbol
      - The claims pass through one pipeline, so exactly one wins. Which port wins is free when both arrive in the same cycle. The other section's copy of that PRB is dropped and counted as ``PRB_DUPLICATE``.
+   * - The sections that carry the two parts of one layer and symbol arrive on two ports, in either order or at once
+     - Each PRB is claimed and written on its own, so the order is free and both parts are kept. A group with PRBs in both parts is ready only when both parts are complete.
    * - A section for symbol S arrives while its buffer slot still holds symbol S − 16
      - The slot is released only when every group of S − 16 has returned its release token and no claim on it is in flight. Until then the section's PRBs are dropped as ``PRB_EARLY``.
    * - A PRB arrives in the cycle its group is decided
@@ -420,7 +424,7 @@ Addresses 0x0000 to 0x0FFF are in the control clock domain, 0x1000 to 0x1FFF in 
      - port n counters
      - RO
      - 0
-     - k = 0 ``FRAMES_OK``, 1 ``FCS_ERRORS``, 2 ``FIFO_OVERFLOW``, 3 ``MALFORMED``, 4 ``OTHER_TYPE``, 5 ``SECTION_ABORTS``, 6 ``LINK_DOWN``
+     - k = 0 ``FRAMES_OK``, 1 ``FCS_ERRORS`` (bad FCS, RX_ER, shorter than 64 or longer than 1,518 bytes), 2 ``FIFO_OVERFLOW``, 3 ``MALFORMED``, 4 ``OTHER_TYPE``, 5 ``SECTION_ABORTS``, 6 ``LINK_DOWN``
    * - 0x1030
      - ``DATA_SECTIONS``
      - RO
@@ -587,3 +591,42 @@ Commands are carried out whatever ``PHY_CONTROL`` holds. A PHY held in reset doe
 A write to ``MDIO_COMMAND`` while busy is set, including the cycle in which busy falls, is dropped. The command in progress runs on, ``MDIO_COMMAND`` keeps it, and ``COMMAND_DROPPED`` is set. A new command cannot start until busy is clear, so the host can poll busy, or write the command and then check ``COMMAND_DROPPED``.
 
 A control-domain reset (PLL A losing lock, or power-up) drives MDC low and releases ``phy_mdio`` at once, asynchronously. The command in progress is lost. Once the domain is out of reset, busy reads 0 and both registers read their reset values. ``PHY_CONTROL`` returns to 0 as well, which holds the PHYs in reset, so no PHY acts on the incomplete frame. A PHY would in any case wait for the next 32-bit preamble before it takes another frame.
+
+Carrier-dependent counts
+------------------------
+
+The image is built for one carrier. Release 1.0 was built for 51 PRBs, and the counts below are the only ones in this note that differ between the two builds. No register or register field depends on the carrier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - 56 PRBs
+     - 51 PRBs, release 1.0
+   * - PRB groups per symbol, weight sections per slot
+     - 14
+     - 13, the last with PRBs 48 to 50 only
+   * - Start PRB, PRB count of a data section
+     - 0 to 55, 1 to 53
+     - 0 to 50, 1 to 51
+   * - Data sections per layer and symbol
+     - at least two
+     - one or more
+   * - PRB group of a weight section
+     - 0 to 13
+     - 0 to 12
+   * - Group count in header word 3
+     - 14
+     - 13
+   * - Send word of the last group
+     - 4 + 225 × 13 = 2,929
+     - 4 + 225 × 12 = 2,704
+   * - Trailer, CRC
+     - words 3,154 and 3,155, mute map in bits 13 to 0
+     - words 2,929 and 2,930, mute map in bits 12 to 0
+   * - Symbol frame
+     - 3,156 words
+     - 2,931 words
+   * - Payload of the last group
+     - four PRBs
+     - PRBs 48 to 50, then 14 zero words for each antenna in place of the fourth PRB

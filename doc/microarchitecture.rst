@@ -119,6 +119,8 @@ Each layer has 6,144 words of 36 bits in four banks of 1,536 rows, 12 EBRs. A wo
      - 5,376 + slot × 14 + group
      - four 9-bit lanes, lane j (bits 9j+8 to 9j) for PRB 4 × group + j: tag in bits 8 to 5, exponent in bits 2 to 0
 
+At 56 PRBs the data region takes 16 × 56 × 6 = 5,376 words and the header region 16 × 14 = 224, so 5,600 of the 6,144 words are used. The layout was drawn for 56 PRBs from release 1.0 on, which left the words of PRBs 51 to 55 and of group 13 unused at 51 PRBs.
+
 The header lanes are written with byte enables, one lane per write, together with the PRB's last data word. The tag is the high nibble of the absolute symbol count. The reader treats a lane whose tag does not match as a muted PRB.
 
 Writes use one request port per receive port on ``buf_clk``: ``valid``, ``ready``, ``layer[2:0]``, ``addr[12:0]``, ``be[3:0]``, ``data[35:0]``. A request is accepted when ``valid`` and ``ready`` are high together, and its word is in the EBR at the end of the second following cycle. The arbiter gives each bank one write per cycle, round-robin among the requesting ports. A port's request is not ready while another port holds the bank it wants, and requests of one port are written in order. ``buf_ctl`` grants its four lanes a cycle ahead and never raises ``valid`` on two ports for one bank in the same cycle, so every request it makes is accepted in the cycle it is raised and its lanes do not wait on ``ready``.
@@ -130,12 +132,21 @@ Weight store rows
 
 The weight store has 1,024 rows, addressed by ``{page[1:0], group[3:0], antenna[3:0]}``. Layer l takes bits 50l+49 to 50l of a row as ``{c[15:0], (d - c)[16:0], (c + d)[16:0]}``, where c and d are the real and imaginary parts of the weight. ``weight_store`` takes the weight beats with their page on ``buf_clk`` and pulses ``load_done`` once the section's last row is written. Its read port runs on ``word_clk``: ``wrd_en``, ``wrd_row[9:0]``, and ``wrd_data[399:0]`` two cycles later.
 
+A page has 256 rows, 16 for each group. The 14 groups use 224 of them (208 at 51 PRBs), and rows of groups 14 and 15 are never written.
+
 Jobs and release tokens
 -----------------------
 
 ``buf_ctl`` pushes one ``job_t`` per group and symbol into a 16-entry ``cdc_fifo`` to ``word_clk``: the mute flag, the absolute symbol count modulo 256, the group and the weight page. Jobs leave in air-time order, groups in PRB order. For every job, issued or muted, the precode array returns a ``release_t`` token through a second 16-entry ``cdc_fifo``, after it has read the last buffer word of that group (at once for a mute).
 
 ``buf_ctl`` synchronizes the word domain's reset into ``buf_clk`` itself. While it is asserted, the scheduler takes back every job that has no token yet. The two FIFOs sit inside ``buf_ctl``.
+
+Every group field is four bits wide (``job_t``, ``release_t``, the section beat, weight rows and framer tags), so it holds group 13. The state kept per group has 14 entries in use:
+
+- the claim table's rows and ready bits, 16 slots of 16 groups, of which 14 per slot are used
+- the weight group states, 4 pages of 16 groups
+- the start deadline, computed from the group number as 225g − 380 word clocks after the marker, in ticks rounded down
+- the framer's mute map, 14 bits, which goes into the trailer
 
 Claim pipeline stalls and bypasses
 ----------------------------------
@@ -169,7 +180,7 @@ Each framer buffer is 1,024 entries of 36 bits, written on ``word_clk`` and read
      - 0, 0, link word
      - 0, 0, next link word
 
-A computed group is one tag entry and 112 payload entries, in the order of the link frame. A muted group is a tag entry alone. The array writes into a framer buffer only when it has room for a whole group (113 entries), and the write pointer crosses to the read side one entry at a time. Because a group is taken while the last entries of the group before it are still on their way, ``fb_room`` is checked again at the group's commit, and the group is restarted if a buffer has run out of room. That check can fail only when the buffer holds eight groups or more, so the array is then far ahead of the link.
+A computed group is one tag entry and 112 payload entries, in the order of the link frame. A symbol frame of 3,156 link words takes 14 groups from the buffer. A muted group is a tag entry alone. The array writes into a framer buffer only when it has room for a whole group (113 entries), and the write pointer crosses to the read side one entry at a time. Because a group is taken while the last entries of the group before it are still on their way, ``fb_room`` is checked again at the group's commit, and the group is restarted if a buffer has run out of room. That check can fail only when the buffer holds eight groups or more, so the array is then far ahead of the link.
 
 Time base
 ---------

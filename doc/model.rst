@@ -59,16 +59,18 @@ The data path follows the fixed arithmetic exactly. Every step is an integer ope
 
 The three-multiplier product equals the ordinary complex product exactly, and a unit test checks this over random and extreme operands. The library checks every operand width at run time and throws if one is exceeded.
 
-Note that group 12 holds only PRBs 48 to 50. We send the fourth PRB position of that group as 14 zero words per antenna, which is also what a zero input compresses to.
+The carrier is 56 PRBs, so all 14 groups hold four PRBs. At 51 PRBs, the first release's carrier, group 12 held only PRBs 48 to 50, and the model sent the missing fourth PRB position as 14 zero words per antenna. It still does so for any short last group.
 
 Framing
 -------
 
 A data section is one Ethernet II frame with EtherType 0x88B5. The section header, the 28-byte PRBs and the 520-byte weight sections are laid out as the Interface note gives them. Frames shorter than the Ethernet minimum are padded to a 46-byte payload, and the receiver accepts exactly that padding. The FCS is the IEEE 802.3 CRC-32, sent least significant byte first, and the wire form adds seven 0x55 bytes and the SFD.
 
-The parser in the model sorts a received frame into FCS error, other EtherType, malformed section, data section or weight section. Runts below 64 bytes count as FCS errors. A malformed section is recognised by version, type, slot, symbol, layer, group, start PRB, PRB count, start plus count, and the exact length.
+The parser in the model sorts a received frame into FCS error, oversize frame, other EtherType, malformed section, data section or weight section. Frames below 64 bytes count as FCS errors, and frames above 1,518 bytes (from the destination address to the FCS) as oversize frames, whatever their FCS. A malformed section is recognised by version, type, slot, symbol, layer, group (0 to 13), start PRB (0 to 55), PRB count (1 to 53), start plus count (at most 56), and the exact length.
 
-The link frame has the two marker words, two header words, 13 groups of one group word and 224 payload words, the trailer with the mute map and the CRC-16. The CRC uses polynomial 0x1021 and initial value 0xFFFF over words 2 to the trailer, most significant bit first.
+A data section of 53 PRBs fills 1,510 bytes, and one more PRB would take 1,538, so 53 is the largest section at the standard frame limit. A whole 56-PRB layer (1,594 bytes) never fits one frame, and every layer of a symbol travels in at least two sections. A header count of 54 to 56 can only arrive in a frame that the MAC drops first, or with a length that does not match.
+
+The link frame has the two marker words, two header words, 14 groups of one group word and 224 payload words, the trailer with the mute map (bits 13 to 0) and the CRC-16, 3,156 words in all. The CRC uses polynomial 0x1021 and initial value 0xFFFF over words 2 to the trailer, most significant bit first.
 
 Timing model
 ------------
@@ -96,6 +98,9 @@ The rules leave the RTL some latency, so the model runs every case twice and req
    * - frame end to each PRB written
      - 50 ns + 65 ns per PRB
      - 4 µs
+   * - frame end to each PRB complete, last sections of a four-port burst
+     - 50 ns + 65 ns per PRB
+     - 683 ns + 86.8 ns per PRB, so group 0 at 943 ns
    * - frame end to weights complete
      - 1.5 µs
      - 4 µs
@@ -115,7 +120,7 @@ On top of that the model checks these margins on every section and fails the cas
 - A weight section near a deadline is allowed only for groups whose data are incomplete anyway.
 - No counted event falls inside the time in which a counter clear or the snapshot can take effect.
 
-``casegen`` also spaces frames on a port by at least 300 ns beyond the end of the previous one, so the testbench never has to move a frame.
+``casegen`` also spaces frames on a port by at least 300 ns beyond the end of the previous one, so the testbench never has to move a frame. It places frames greedily in the order of their earliest start. When a frame would end after its latest time, it is moved ahead of the frames that may start with it or before it, and the placement starts over.
 
 Readings we chose
 -----------------
@@ -143,6 +148,8 @@ The Interface note leaves some counter details open. The model takes the reading
      - a section for the symbol just before the next marker is checked per group. The cases send nothing further behind.
    * - Cut frame
      - one ``FCS_ERRORS`` on the port, whether it is counted at once or when the clock returns
+   * - Frame over 1,518 bytes
+     - one ``OVERSIZE_FRAMES`` (port counter 7) on the port at the frame end, and no ``FCS_ERRORS`` or ``FRAMES_OK``
 
 Case format
 -----------
@@ -151,16 +158,18 @@ A case is a folder under ``tests/cases`` in the fixed format. Every file starts 
 
 - A port line holds the start time and the wire bytes as one run of hex digits, two per byte, without spaces.
 - Link words and register values are lower-case hex.
-- ``expect.txt`` lists the muted groups of every compared symbol, the counters that are not zero and every section that is not simply written.
+- ``expect.txt`` lists the muted groups of every compared symbol, the counters that are not zero and every section that is not simply written. A line under the description counts the layers of a symbol that came in two or more sections, and how many of them used more than one port, sent higher PRBs first or were cut inside a group.
 
 Every case starts the same way. Configuration writes and read-backs run from 20 µs, and the 1PPS and the 10 ms strobe rise together at 100 µs. ``OUTPUT_OFFSET`` is chosen so that the first marker comes 150 ticks (4.9 µs) after the 1PPS. The first four symbols carry no data and go out fully muted, which checks the first marker and the header words without depending on how the scheduler starts.
 
-Counters are compared through the shadow copies (0x3000 and 0x3100 onwards). The case writes ``COUNTER_CLEAR`` of the word domain after the first marker and of the buffer domain after the second, so the start-up symbols are not counted. It writes ``SNAPSHOT`` after the last data symbol, and ``check_counters`` follows 40 µs later. Each of these writes lands in the quiet gap of a symbol, between its CRC (word 2,931) and the next group-0 deadline (word 4,384 − 380 = 4,004). That gap is 1,073 word clocks, or 8.7 µs. The write is issued 5 µs before the gap, so it takes effect inside the gap if the SPI write needs between 5.4 µs and 13 µs. At 10 MHz it needs 5.6 µs.
+Counters are compared through the shadow copies (0x3000 and 0x3100 onwards). The case writes ``COUNTER_CLEAR`` of the word domain after the first marker and of the buffer domain after the second, so the start-up symbols are not counted. It writes ``SNAPSHOT`` after the last data symbol, and ``check_counters`` follows 40 µs later. Each of these writes lands in the quiet gap of a symbol, between its CRC (word 3,156) and the next group-0 deadline (word 4,384 − 380 = 4,004). That gap is 848 word clocks, or 6.9 µs, and 6.64 µs with ``DEADLINE_TRIM`` at −8. The write is issued 5 µs before the gap, so it takes effect inside the gap if the SPI write needs between 5.4 µs and 11 µs. At 10 MHz it needs 5.6 µs. At 51 PRBs the gap was 1,073 word clocks and the cases allowed up to 13 µs.
 
 Cases
 -----
 
-All cases run at 51 PRBs, 8 layers and 16 antennas. Each CI case's file set is below 1.7 MB and each CI case ends by 1.32 ms of simulated time, of which the last 0.45 ms are counter reads. ``long_full_rate`` is for the full-length run of ``make full`` only (3.9 MB, 2.28 ms).
+All cases run at 56 PRBs, 8 layers and 16 antennas. A whole layer does not fit one frame, so every layer of every symbol travels in two or more sections of at most 53 PRBs. In the random traffic each layer gets two or three sections, half the cuts fall on a group boundary and half inside a group, and the sections are shuffled over the ports. Over the 912 split layers of the CI cases, 86 % use more than one port, 68 % send higher PRBs first and 61 % are cut inside a group.
+
+Each CI case's file set is below 1.8 MB and each CI case ends by 1.35 ms of simulated time, of which the last 0.49 ms are counter reads. ``long_full_rate`` is for the full-length run of ``make full`` only (4.2 MB, 2.31 ms). The counters of note include the two start-up symbols after the clears (28 groups muted).
 
 .. list-table::
    :header-rows: 1
@@ -171,48 +180,68 @@ All cases run at 51 PRBs, 8 layers and 16 antennas. Each CI case's file set is b
      - Counters of note
    * - ``full_rate``
      - 1
-     - ten symbols of full-rate data in one to three sections per layer, shuffled over the ports, with the next slot's weights mixed in. One symbol is near full scale, so 98 outputs saturate.
-     - 156 data sections, 130 groups issued
+     - ten symbols of full-rate data in two or three sections per layer, shuffled over the ports, with the next slot's weights mixed in. One symbol is near full scale, so 104 outputs saturate.
+     - 207 data sections, 140 groups issued
    * - ``stalls``
      - 2
-     - port 2 stalls and then sends layer 5 of one symbol as one-group sections starting at group 12, so groups 0 to 8 are late. Two symbols come as a burst with all ports on one layer at once, one symbol is never sent, and three follow back to back. ``PRECODE_SHIFT`` is 14.
-     - ``PRB_LATE`` 36, 48 groups muted
+     - port 2 stalls and then sends layer 5 of one symbol as one-group sections starting at group 13, so groups 0 to 11 are late. Two symbols come as a burst in quarter sections (cuts at PRBs 14, 28 and 42) with all ports on one layer at once, one symbol is never sent, and three follow back to back. ``PRECODE_SHIFT`` is 14.
+     - ``PRB_LATE`` 48, 54 groups muted
    * - ``errors``
      - 3
-     - bad FCS, a truncated frame, a runt, eleven malformed data sections, two malformed weight sections, EtherType 0x88B6, a VLAN tag and an IPv4 frame. Corrupted copies carry other values than the real section. Layer 3, PRBs 20 to 27 of one symbol exist only with a bad FCS.
+     - bad FCS, a truncated frame, a runt, eleven malformed data sections (among them start 56 and start plus count 57), two malformed weight sections (group 14 and 516 bytes), EtherType 0x88B6, a VLAN tag and an IPv4 frame. Corrupted copies carry other values than the real section. Layer 3, PRBs 20 to 27 of one symbol exist only with a bad FCS.
      - groups 5 and 6 of that symbol muted, 13 malformed, 4 FCS errors, 3 other type
    * - ``late_early_dup``
      - 4
-     - ``WINDOW_DEPTH`` 5. A late piece mutes groups 0 and 1. A section six symbols ahead is early and one five ahead is kept. A whole layer arrives twice and two sections overlap by six PRBs. A PRB resent after its group was issued counts as late. One weight section comes twice and one finds its page held.
-     - ``PRB_EARLY`` 51, ``PRB_LATE`` 12, ``PRB_DUPLICATE`` 57, ``WEIGHT_EARLY`` 1, ``WEIGHT_DUPLICATE`` 1
+     - ``WINDOW_DEPTH`` 5. A late piece mutes groups 0 and 1. Two sections six symbols ahead are early and two five ahead are kept. A whole layer arrives twice, cut at other PRBs the second time, and two sections overlap by six PRBs. A PRB resent after its group was issued counts as late. One weight section comes twice and one finds its page held.
+     - ``PRB_EARLY`` 56, ``PRB_LATE`` 12, ``PRB_DUPLICATE`` 62, ``WEIGHT_EARLY`` 1, ``WEIGHT_DUPLICATE`` 1
    * - ``lost_port``
      - 5
      - port 1 goes down in mid-symbol with a frame cut short, and returns 31 µs before the next slot boundary. Its sections before that boundary are early. Quarter-band sections make the mutes partial.
-     - ``LINK_DOWN`` 1, one FCS error, ``PRB_EARLY`` 38, 53 groups muted
+     - ``LINK_DOWN`` 1, one FCS error, ``PRB_EARLY`` 42, 57 groups muted
    * - ``late_last_group``
      - 6
-     - layer 5, PRBs 48 to 50 arrive 5 µs after the marker and group 12 is still precoded. In a later symbol the same piece starts 2.5 µs after group 12's deadline and group 12 is muted. ``DEADLINE_TRIM`` is −8.
-     - ``PRB_LATE`` 3
+     - layer 5, PRBs 52 to 55 arrive 5 µs after the marker and group 13 is still precoded. In a later symbol the same piece starts 2.5 µs after group 13's deadline and group 13 is muted. ``DEADLINE_TRIM`` is −8.
+     - ``PRB_LATE`` 4
    * - ``weights_late``
      - 7
      - the weights of slot 1, group 6 arrive 2.5 µs after the deadline of symbol 3. Symbols 0 to 3 mute group 6 and symbols 4 to 13 precode it.
      - ``WEIGHT_LATE`` 4
    * - ``late_group0``
      - 8
-     - a full-band section of layer 5 ends 0.35 µs after group 0's deadline. Group 0 is muted and groups 1 to 12 are precoded.
+     - the largest section of layer 5 (PRBs 0 to 52) ends 0.35 µs after group 0's deadline. Group 0 is muted and groups 1 to 13 are precoded.
      - ``PRB_LATE`` 4
    * - ``long_full_rate``
      - 9
-     - three whole slots (42 symbols) of full-rate data in one to three sections per layer, shuffled over the ports, with the next slot's weights one group per symbol period. The last slot's weights reuse page 0.
-     - 672 data sections, 546 groups issued
+     - three whole slots (42 symbols) of full-rate data in exactly two sections per layer, the port load that the specification derives, shuffled over the ports, with the next slot's weights one group per symbol period. The last slot's weights reuse page 0.
+     - 672 data sections, 588 groups issued
    * - ``catch_up``
      - 10
-     - in three consecutive symbols all eight layers come as full-band sections, two per port back to back, and the last section on every port ends 1.2 µs before group 0's deadline. All 13 groups of each symbol are precoded back to back while the link is sending. Ordinary symbols before and after fill the framer buffers.
-     - 73 data sections, 78 groups issued
+     - in three consecutive symbols all eight layers come in halves of 28 PRBs, four per port back to back, and the last section on every port, which holds group 0, ends at the latest arrival of the specification, 943 ns before group 0's deadline, less at most one byte time. All 14 groups of each symbol are precoded back to back while the link is sending. Ordinary symbols before and after fill the framer buffers.
+     - 110 data sections, 84 groups issued
+   * - ``split_ports``
+     - 11
+     - the halves of layer 3 (cut at PRB 28) on ports 1 and 2, high half first, low half first, and both at once. Then the low half comes late on port 0 and mutes groups 0 to 6 only, and in the next symbol the high half comes after group 13's deadline on port 3 and mutes groups 7 to 13 only.
+     - ``PRB_LATE`` 56
+   * - ``split_points``
+     - 12
+     - every layer cut at PRB 28, then at PRB 30 (group 7 put together from two ports), then at PRB 3 + 7l (the largest section, four cuts inside a group and two on a boundary), then in three sections. Last, layer 2 is cut at PRB 38 and PRBs 0 to 37 come late, so groups 0 to 9 are muted, group 9 although PRBs 38 and 39 were in time.
+     - ``PRB_LATE`` 38
+   * - ``group13``
+     - 13
+     - PRBs 52 to 55 of every layer as sections of their own, 5 µs after the marker, and group 13 is precoded. In the next symbol one layer's group 13 comes late and only group 13 is muted. The weights of slot 1, group 13 come after its deadline in symbol 2, so symbols 0 to 2 of slot 1 mute group 13 and symbol 3 precodes it.
+     - ``PRB_LATE`` 4, ``WEIGHT_LATE`` 3
+   * - ``beyond_carrier``
+     - 14
+     - five malformed data sections with other values ahead of the real ones (start 4 and count 53 in a 1,510-byte frame, start 55 and count 2, start 50 and count 7, start 56, a count of 54 over 53 PRBs) and a weight section for group 14. Nothing is muted. In the next symbol every layer sends PRBs 3 to 55 as one section.
+     - 6 malformed (2, 2, 1, 1 on ports 0 to 3)
+   * - ``oversize_frames``
+     - 15
+     - a 56-PRB section of 1,594 bytes with other values ahead of the real sections, a 54-PRB section of 1,538 bytes that alone carries PRBs 20 to 27 of one layer, and IPv4 frames of 1,519 and 1,518 bytes.
+     - ``OVERSIZE_FRAMES`` 1 on each of ports 1 to 3, groups 5 and 6 of one symbol muted, 1 other type
 
 The ``late_group0`` case cannot keep the general margins, because consecutive group deadlines are only 1.83 µs apart. It needs the window check to start on the section within 0.35 µs of its end and to write PRB 7 within 1.15 µs, so the model runs it with those bounds. The other ports are kept quiet from 4.5 µs before to 2 µs after the end of that frame.
 
-The last four sections of each burst in ``catch_up`` run with the same tight bounds. Note that with four ports ending together the image takes longer than those bounds (0.92 µs from the end of the sections to the issue of group 0, where the slow run assumes 0.65 µs). The case therefore sets its 1.2 µs margin from the image's own figure, and it holds while group 0 is issued within 1.2 µs.
+The last four sections of each burst in ``catch_up`` are exempt from the same margins, and the model times them with the bound for a burst that ends on four ports together (specification, section Catch-up after late sections). In the slow run each of their PRBs is complete exactly as late as that bound allows, so group 0 becomes ready at its deadline. ``latest_burst_end_ns()`` in ``model/src/arrival.h`` gives the latest end of such a burst, and the case ends its bursts there. A burst that ended later would be muted in the slow run only, and the generator would refuse the case.
 
 EVM
 ---
@@ -226,7 +255,7 @@ EVM
 - The weights of each slot and group are a 16 × 8 complex Gaussian matrix with orthonormal columns (modified Gram-Schmidt), rounded to Q15. Each antenna output then has about half the power of one layer.
 - ``PRECODE_SHIFT`` is 15.
 
-EVM is taken per block (one PRB of one layer or one antenna) relative to the block's own power. The tables give the RMS over all blocks, the 99th percentile and the worst block, from ``make -C model evm`` (``build/model/evm --seed 1 --symbols 200``). A second seed moved the RMS figures by at most 0.011 points.
+EVM is taken per block (one PRB of one layer or one antenna) relative to the block's own power. The tables give the RMS over all blocks, the 99th percentile and the worst block, from ``make -C model evm`` (``build/model/evm --seed 1 --symbols 200``, 56 PRBs). A second seed moved the RMS figures by at most 0.011 points.
 
 .. list-table::
    :header-rows: 1
@@ -237,37 +266,39 @@ EVM is taken per block (one PRB of one layer or one antenna) relative to the blo
      - 99th percentile
      - Worst
    * - input BFP, 64QAM layers
-     - 30,600
+     - 33,600
      - 0.232 % (−52.7 dB)
-     - 0.508 %
+     - 0.506 %
      - 0.751 %
    * - input BFP, 16QAM layers
-     - 30,600
+     - 33,600
      - 0.202 % (−53.9 dB)
-     - 0.468 %
-     - 0.704 %
+     - 0.469 %
+     - 0.745 %
    * - input BFP, QPSK layers
-     - 20,400
-     - 0.145 % (−56.7 dB)
+     - 22,400
+     - 0.146 % (−56.7 dB)
      - 0.372 %
      - 0.389 %
    * - precoder output (16 bits) against double
-     - 163,200
-     - 0.336 % (−49.5 dB)
-     - 1.147 %
+     - 179,200
+     - 0.337 % (−49.4 dB)
+     - 1.149 %
      - 2.394 %
    * - output compression (9-bit BFP) against 16 bits
-     - 163,200
+     - 179,200
      - 0.334 % (−49.5 dB)
      - 0.648 %
      - 1.058 %
    * - link output against double
-     - 163,200
+     - 179,200
      - 0.474 % (−46.5 dB)
-     - 1.147 %
+     - 1.149 %
      - 2.394 %
 
-.. list-table:: The same chain by output exponent
+The first release's 51-PRB carrier gave the same RMS figures to within 0.001 points (``evm --seed 1 --symbols 200 --prbs 51``), among them 0.474 % (−46.5 dB) for the link output against double over 163,200 blocks. The extra group draws its levels and weights from the same statistics, so the carrier does not change the EVM.
+
+.. list-table:: The same chain by output exponent, 56 PRBs
    :header-rows: 1
 
    * - Output exponent
@@ -276,32 +307,32 @@ EVM is taken per block (one PRB of one layer or one antenna) relative to the blo
      - Compression
      - Link output against double
    * - 0
-     - 44,231
-     - 0.630 %
+     - 48,574
+     - 0.631 %
      - 0
-     - 0.630 %
+     - 0.631 %
    * - 1
-     - 20,354
+     - 22,417
      - 0.185 %
      - 0.452 %
-     - 0.489 %
+     - 0.488 %
    * - 2
-     - 20,131
+     - 22,062
      - 0.091 %
      - 0.386 %
-     - 0.397 %
+     - 0.396 %
    * - 3 to 5
-     - 59,973
+     - 65,970
      - 0.013 % to 0.046 %
-     - 0.366 % to 0.371 %
-     - 0.366 % to 0.374 %
+     - 0.366 % to 0.372 %
+     - 0.366 % to 0.375 %
    * - 6
-     - 16,829
+     - 18,366
      - 0.008 %
-     - 0.382 %
-     - 0.382 %
+     - 0.383 %
+     - 0.383 %
    * - 7
-     - 1,682
+     - 1,811
      - 0.006 %
      - 0.503 %
      - 0.503 %
@@ -311,7 +342,7 @@ The compression error of the 9-bit output stays near 0.37 % wherever the exponen
 Unit tests
 ----------
 
-``make -C model test`` ran 34 tests and all passed.
+``make -C model test`` ran 44 tests and all passed. With the 1,518-byte check taken out of the parser, the oversize test of the sections and the 53-PRB test of the timing model failed, as they must. With the burst budget cut by 11 buffer clocks, the budget test of the arrival group failed.
 
 .. list-table::
    :header-rows: 1
@@ -326,21 +357,24 @@ Unit tests
      - 4
      - CRC-32 of "123456789" is 0xCBF43926, CRC-16 of it is 0x29B1, the word CRC is MSB first, and the CRC-32 residue over a frame and its FCS is 0x2144DF1C
    * - Sections
-     - 7
-     - data and weight round trips through Ethernet framing and parsing, PRB bit order, padding and runts, FCS and EtherType errors, every malformed header and length, ignored exponent bits
+     - 10
+     - data and weight round trips through Ethernet framing and parsing, PRB bit order, padding and runts, FCS and EtherType errors, every malformed header and length, ignored exponent bits, the 53-PRB section in 1,510 bytes, start plus count of 56 and 57, frames of 1,519 to 1,594 bytes sorted out as oversize
    * - Link frame
      - 3
-     - PRB word packing, frame layout, header, group words, trailer and CRC, the empty fourth PRB of group 12
+     - PRB word packing, the 3,156-word frame layout, header with group count 14, group words, trailer and CRC, group 13 carrying PRBs 52 to 55 and muted alone
    * - Time base
      - 6
-     - symbol starts, the first marker, deadline and send arithmetic with trim and ppm, the next-marker change, the symbol count and weight page through the frame-number wrap, header fields to symbols
-   * - Timing model
+     - symbol starts, the first marker, deadline and send arithmetic with trim and ppm (group 13 and the frame end included), the next-marker change, the symbol count and weight page through the frame-number wrap, header fields to symbols
+   * - Arrival and catch-up
      - 4
-     - a complete symbol precoded bit-exactly, a late PRB muting its group, duplicates and early sections, and the margin check flagging a section that ends 1 µs before its deadline
+     - the receive-path budget of a four-port burst (84 buffer clocks and 32 ns, 943 ns in all, 4.04 µs before the marker), the spacing bars (234 from the steady rate, 235 from the burst at 14 groups, 252 and 236 at 13), group 13's slack at 234, 235 and 236 word clocks, a burst at the latest arrival precoded in both runs, and one 20 ns later muted in the slow run only
+   * - Timing model
+     - 7
+     - the addresses and names of the counters, ``OVERSIZE_FRAMES`` included, a complete symbol in two sections per layer precoded bit-exactly, a late PRB muting its group, group 13 arriving after the marker and precoded, and late and muted alone, duplicates and early sections, a 53-PRB section taken while a 54-PRB copy and a 1,519-byte frame are counted as oversize and two sections with start plus count 57 as malformed, and the margin check flagging a section that ends 1 µs before its deadline
 
 What was not run
 ----------------
 
-- The cases run against the RTL in CI (tests/ci_cases.txt) and, for ``long_full_rate``, in the full-length run of ``make full``.
+- The cases run against the RTL in CI (tests/ci_cases.txt) and, for ``long_full_rate``, in the full-length run of ``make full``. The model does not run them against the RTL itself.
 - The cut frame in ``lost_port`` ends 8 ns before ``port_down``. The case does not stop the receive clock while RX_CTL is still high.
 - No case covers a domain reset, a lost reference or a strobe away from the 1PPS.

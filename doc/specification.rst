@@ -15,55 +15,89 @@ The precode array reads the eight layers' samples for four subcarriers, decompre
 Rates and margins
 -----------------
 
-We derived every figure below from the carrier (51 PRBs of 12 subcarriers, 14 symbols per 0.5 ms slot, so 28,000 symbols/s) and from the section and link formats of the interface note.
+The carrier is 56 PRBs of 12 subcarriers in 14 full groups of four PRBs. A 0.5 ms slot has 14 symbols, so there are 28,000 symbols/s. The carrier is fixed when the image is built (``NPRB`` and ``NGROUP`` in the package), and this image is built for 56 PRBs. We derived every figure below from the carrier and from the section and link formats of the interface note. The last column gives the figure of release 1.0, which was built for 51 PRBs.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
-     - Need
+     - Need at 56 PRBs
      - Offered
      - Margin
+     - 51 PRBs, release 1.0
    * - Input payload
-     - 8 × 51 × 224 bits × 28,000 = 2.559 Gb/s, plus 13 × 2,000 × 4,096 bits = 0.107 Gb/s of weights
+     - 8 × 56 × 224 bits × 28,000 = 2.810 Gb/s, plus 14 × 2,000 × 4,096 bits = 0.115 Gb/s of weights
      -
      -
-   * - Input with framing (1,474 wire bytes per full-band data section, 558 per weight section)
-     - 2.641 + 0.116 = 2.757 Gb/s
+     - 2.559 + 0.107 Gb/s
+   * - Input with framing, two sections per layer and symbol (below)
+     - 2.975 + 0.125 = 3.100 Gb/s
      - 4 Gb/s
-     - 69% used
+     - 77.5% used
+     - 2.757 Gb/s, 69% (one section per layer and symbol)
    * - Frame FIFO drain (one 32-bit word per buffer clock)
      - 125 MB/s per port
      - 368.6 MB/s
      - 2.9×
+     - same
    * - Buffer writes into one layer, four ports at line rate (seven writes per 28-byte PRB)
      - 1.36 words per buffer clock
      - 4 banks, 4 words per buffer clock
      - 2.9×
+     - same
    * - Precode
-     - 51 × 12 × 8 × 16 × 28,000 = 2.193 G complex MAC/s
+     - 56 × 12 × 8 × 16 × 28,000 = 2.408 G complex MAC/s, and 3.211 G/s with a third more
      - 32 complex products per word clock = 3.932 G/s
-     - 1.79×, against 1.33× required
+     - 1.63×, against 1.33× required
+     - 2.193 G/s needed, 1.79×
    * - Precode, word clocks per symbol
-     - 78,336 / 32 = 2,448
+     - 86,016 / 32 = 2,688, which is 14 groups of 192
      - 4,384 in the shortest symbol
-     - 1.79×
-   * - Precode, catch-up after a whole symbol at the deadline of group 0
-     - at most 237 word clocks per group
-     - 192 word clocks per group
-     - 1.23×
+     - 1.63×
+     - 2,448 needed, 13 × 192 = 2,496 taken
+   * - Array group spacing (below)
+     - at most 234 word clocks per group
+     - a group every 192 word clocks
+     - 42 word clocks, 1.22×
+     - at most 236, set by the late burst
    * - Link
-     - 4 × 51 × 224 bits × 28,000 = 1.279 Gb/s
+     - 4 × 56 × 224 bits × 28,000 = 1.405 Gb/s
      - 4 pairs × 491.52 Mb/s = 1.966 Gb/s
-     - 65% used
+     - 71% used
+     - 1.279 Gb/s, 65%
    * - Link words per symbol frame
-     - 2,931 (payload 2,856)
+     - 4 + 14 × 225 + 2 = 3,156 (payload 14 × 224 = 3,136)
      - 4,384 in the shortest symbol
-     - 1.50×
-
-The array's three-multiplier products are what give it a third more than the steady rate. With four multipliers per product, 96 multipliers would form 24 products per word clock, 2.949 G/s, which is only 1.345× at 51 PRBs and fails the later carrier outright.
+     - 1.39×, 72% used
+     - 2,931 (payload 2,856), 1.50×
 
 Symbol lengths follow from the 30 kHz numerology. At the 30.72 MHz tick, a slot is 15,360 ticks, the first symbol of a slot is 1,112 ticks (4,448 word clocks) and the others are 1,096 ticks (4,384 word clocks).
+
+Port load
+~~~~~~~~~
+
+A section of n PRBs is 8 + 28n bytes after the EtherType, and a weight section is 520. Every frame adds 38 bytes on the wire:
+
+- preamble and SFD, 8 bytes
+- destination and source addresses and the EtherType, 14 bytes
+- FCS, 4 bytes
+- the minimum interframe gap, 12 bytes
+
+A section carries at most 53 PRBs in a frame of at most 1,518 bytes (Interface note, Section framing), so each layer and symbol takes at least two sections. Together they are 2 × (38 + 8) + 56 × 28 = 1,660 bytes on the wire. Eight layers then need 8 × 1,660 × 8 bits × 28,000 = 2.975 Gb/s, and the 14 weight sections of a slot need 14 × 558 × 8 bits × 2,000 = 0.125 Gb/s. The total of 3.100 Gb/s is 77.5% of the four ports, about 78%, or 0.775 Gb/s on each port when the sections are spread evenly. How the two sections divide the band does not change this, as long as neither is padded (each part of at least two PRBs is 64 bytes or more). Each further section for every layer and symbol would add 8 × 46 × 8 bits × 28,000 = 0.082 Gb/s.
+
+Array group spacing
+~~~~~~~~~~~~~~~~~~~
+
+Two bounds limit the word clocks P that the array may take per group, and the smaller one is the bar.
+
+- **Steady rate.** The requirements ask for a third more than the steady rate, so 14 groups of 4/3 × P word clocks each must fit in the shortest symbol. That gives P ≤ 4,384 × 3/4 / 14 = 234.9, so at most 234 word clocks per group.
+- **Late burst.** A whole symbol whose sections end just before the deadline of group 0 allows at most 235 word clocks per group (section Catch-up after late sections).
+
+The bar is therefore 234 word clocks per group. At 51 PRBs the order was the other way round, because the steady rate allowed 252 and the burst only 236.
+
+The array starts a group every 192 word clocks while the framers have room. A group restarted at a full framer adds busy time but is not part of a group's cost, so we count restarts as idle time. In the full-length run at 51 PRBs, the 2,649 busy word clocks of a symbol were 153 of restarts and 13 groups of 192. The full-length run measures the group spacing, which must not exceed the bar.
+
+The array's three-multiplier products are what give it the margin. With four multipliers per product, 96 multipliers would form 24 products per word clock, 2.949 G/s, which is 1.22× at 56 PRBs (256 word clocks per group) and fails the bar.
 
 Buffers and window
 ------------------
@@ -77,60 +111,118 @@ The symbol buffers hold sixteen symbols of every layer. The reception window acc
      - Data words
      - Header words
      - Capacity
-   * - 51 PRBs, 16 symbols
-     - 16 × 51 × 6 = 4,896
-     - 16 × 13 = 208
-     - 6,144
    * - 56 PRBs, 16 symbols
      - 16 × 56 × 6 = 5,376
      - 16 × 14 = 224
      - 6,144
+   * - 51 PRBs (release 1.0), 16 symbols
+     - 16 × 51 × 6 = 4,896
+     - 16 × 13 = 208
+     - 6,144
 
-The address layout is that of the 56-PRB carrier from the start, so the later change moves no field. A header word serves the four PRBs of exactly one group, so a header word is never written once its group is issued and the two clocks never meet on one address.
+The address layout was drawn for 56 PRBs from release 1.0 on, so no field moved and no block was added when the carrier grew. A header word serves the four PRBs of exactly one group, so a header word is never written once its group is issued and the two clocks never meet on one address.
 
-The weight store holds four pages of one slot each. Sixteen buffered symbols span at most three slots, and the fourth page lets the next slot's weights load early. A page is freed only when the last symbol of its slot has been released for every group. Because 256 × 280 is a multiple of 16 and 256 × 20 is a multiple of 4, the buffer slot and the weight page run on without a jump when the 8-bit frame number wraps.
+The weight store holds four pages of one slot each. Sixteen buffered symbols span at most three slots, and the fourth page lets the next slot's weights load early. A page has 16 rows per group, so the 14 groups use 224 of its 256 rows (208 at 51 PRBs). A page is freed only when the last symbol of its slot has been released for every group. Because 256 × 280 is a multiple of 16 and 256 × 20 is a multiple of 4, the buffer slot and the weight page run on without a jump when the 8-bit frame number wraps.
+
+The frame FIFO of each port holds 2,048 words of 32 bits, and a frame of b bytes without its FCS takes b / 4 words rounded up. The longest frame that the MAC accepts (1,514 bytes without the FCS) takes 379 words, so five fit. A section of n PRBs takes 7n + 6 words, 377 for the largest of 53 PRBs. A port that carries two layers of a symbol, each in two sections, holds 2 × (7 × 56 + 12) = 808 words of it whatever the split, so its share of a symbol fits with room to spare. The length queue beside the FIFO holds 32 frames.
 
 The framer buffer of each link holds 1,024 entries, nine whole groups of 113 entries. The array writes a group in 192 word clocks and the link reads it in 225, so the array gains on the link once it has started.
 
 Deadlines
 ---------
 
-Group g of a symbol leaves its link at word 4 + 225g after the symbol's marker. Its start deadline is 384 word clocks before that. The 384 word clocks cover the job crossing to the word clock, the array's own 192 cycles, the array pipeline, the compressor's PRB delay and the framer pointer crossing. The precode array must finish a group within that time when it is not busy with earlier jobs. When many groups become ready together just before a deadline, group j of the queue finishes 192j word clocks plus the pipeline latency after the first starts, and its own send time is 225j later than the first one's, so the queue never overtakes the link.
+Group g of a symbol leaves its link at word 4 + 225g after the symbol's marker. Its start deadline is 384 word clocks before that, so group 13 leaves at word 2,929 and its deadline falls 2,545 word clocks after the marker. The 384 word clocks cover the job crossing to the word clock, the array's own 192 cycles, the array pipeline, the compressor's PRB delay and the framer pointer crossing. The precode array must finish a group within that time when it is not busy with earlier jobs. When many groups become ready together just before a deadline, group j of the queue finishes 192j word clocks plus the pipeline latency after the first starts, and its own send time is 225j later than the first one's, so the queue never overtakes the link.
 
 Catch-up after late sections
 ----------------------------
 
-The hardest burst that the deadlines allow is a whole symbol whose last sections end just before the start deadline of group 0, so that all 13 groups wait for the array at once. The array must then compute them back to back while the link is already sending the frame.
+The hardest burst that the deadlines allow is a whole symbol whose last sections end just in time for group 0, so that all 14 groups wait for the array at once. The array must then compute them back to back while the link is already sending the frame. We derive the latest arrival that the image must still precode, and then the slowest array that still catches up after it.
 
-On the input side a symbol is eight full-band sections of 1,462 wire bytes, two on each port. With the inter-frame gap that takes the ports 23.5 µs (2,886 word clocks), which is longer than the 2,700 word clocks between the deadlines of groups 0 and 12, and smaller sections only add overhead. The ports therefore cannot hold every group back to its own deadline, and the latest burst is the last section of every port ending just before the deadline of group 0, with the other four sections ahead of them. The frame FIFO holds about five maximum-length frames, so both sections of a port fit. When the four last sections end together, the four lanes share the claim table and each writes a PRB every 8 buffer clocks (87 ns). Groups then become ready 347 ns (43 word clocks) apart, much faster than the array takes them, and the first is ready about 0.92 µs after the sections end.
+Latest arrival
+~~~~~~~~~~~~~~
 
-On the array side, let group 0 of the burst be issued δ word clocks before its deadline D, and let the array take P word clocks per group. Because P is larger than 43, group j starts Pj word clocks after group 0. Its last framer entry is in place 240 word clocks after its job is pushed (the job crossing, the holding register, the group's 192 cycles and the pipeline), and it is sent at D + 384 + 225j. The slack from its last entry to its send time is therefore
+A section for the symbol whose marker is next is still accepted, and each of its PRBs is late only once its own group's deadline has passed. The reception window therefore lets a burst run up to the deadline D of group 0, which falls 380 word clocks (3.09 µs) before the symbol's marker. The scheduler issues groups in PRB order, so group 0 holds back every later group.
+
+At 56 PRBs each layer and symbol comes in two sections, and a port that carries two layers of a symbol carries four sections. In halves of 28 PRBs each section is 8 + 28 × 28 = 792 bytes after the EtherType and 830 bytes on the wire with its preamble and gap, so a port needs 4 × 830 bytes, 26.56 µs (3,264 word clocks), for its share. Any other cut gives the same bytes. That is longer than the 13 × 225 = 2,925 word clocks between the deadlines of groups 0 and 13, so the ports cannot hold every group back to its own deadline. The latest burst is therefore the last section of every port ending just in time for group 0, with the other twelve sections ahead of them. The ports can repeat it in every symbol, since 26.56 µs is 74% of the shortest symbol.
+
+When the four last sections end together, their lanes share the claim table. It does one operation per buffer clock and a PRB needs two (its check and its completion), so each of the four lanes writes a PRB every 8 buffer clocks. We take the four last sections to carry four different layers and to start with group 0, which is what makes group 0 wait for all of them. The time from the end of the last byte at the pins to the issue of group 0 is then bounded as follows.
+
+.. list-table:: Receive path of a four-port burst
+   :header-rows: 1
+
+   * - Step
+     - Clocks
+   * - The MAC checks the FCS and commits the frame
+     - 4 receive clocks
+   * - The frame count crosses to the buffer clock, the parser reads the frame length and the header words, and the lane checks the first PRB and writes its six words and its header lane
+     - 37 buffer clocks
+   * - The last of the four lanes starts up to three cycles behind the first
+     - 3 buffer clocks
+   * - PRBs 1 to 3 of group 0, at 8 buffer clocks each
+     - 24 buffer clocks
+   * - The completion of PRB 3 passes the claim table and sets the ready bit
+     - 11 buffer clocks
+   * - The scheduler reads the ready bit (3 cycles) and can be held 6 more after a release
+     - 9 buffer clocks
+   * - Total
+     - 32 ns + 84 × 10.85 ns = 943 ns
+
+The image must therefore precode every group of a burst whose last sections end at least 943 ns before D, that is 4.04 µs before the symbol's marker. The model keeps this bound in ``latest_burst_end_ns()``, and its slow run completes each PRB of such a section exactly as late as the table allows. A case whose burst ends later than the bound is rejected by the model, because its two runs then disagree on group 0.
+
+Slowest array
+~~~~~~~~~~~~~
+
+Let group 0 of the burst be issued δ word clocks before D, and let the array start a group every P word clocks. Groups become ready 32 buffer clocks (43 word clocks) apart, much faster than the array takes them, so group j starts Pj word clocks after group 0. Its last framer entry is in place 240 word clocks after its job is pushed (the job crossing, the holding register, the group's 192 cycles and the pipeline), and its group word reaches the pins at D + 384 + 225j. The slack from its last entry to that instant is therefore
 
   s(j) = δ + 144 + (225 − P) j word clocks.
 
-- With P = 192 the slack grows by 33 word clocks a group, from δ + 144 for group 0 to δ + 540 for group 12.
-- An array slower than the link (P above 225) loses slack with every group. Group 12 of the burst is late once P exceeds 225 + (δ + 144) / 12, which is 237 word clocks for δ = 0.
-- A third more than the steady rate would allow 4,384 × 3/4 / 13 = 253 word clocks per group, and such an array could not catch up after this burst. The burst is therefore the tighter bound (1.42 times the steady rate), and our 192 word clocks meet it with 45 to spare per group.
+The framer needs part of that slack. It decides on a group about 5 word clocks before the group word reaches the pins, and it sees the group complete only when the write pointer has passed its synchronizer, its binary register and the completeness register. That takes 4 word clocks on links 0 and 1 and 4.5 to 5 on links 2 and 3, whose framers run on ``sclk_r``. The last entry goes to link 3, and with ``sclk_r`` at either phase its framer takes a group whose last entry is in place 9.8 word clocks before the group word and mutes one at 8.8. We therefore require s(j) ≥ F with F = 10 word clocks.
+
+- With P = 192 the slack grows by 33 word clocks a group, from δ + 144 for group 0 to δ + 573 for group 13.
+- An array slower than the link (P above 225) loses slack with every group, and group 13 binds. It stays in time while P ≤ 225 + (δ + 144 − F) / 13. At the latest arrival δ = 0, which gives 235.3, so the burst allows at most 235 word clocks per group. Any F from 2 to 14 gives the same whole number. Counting the slack alone, without F, would give 236.1, so about 236.
+- A third more than the steady rate allows at most 4,384 × 3/4 / 14 = 234.9, so 234 word clocks per group.
+
+The bar is the smaller of the two, 234 word clocks per group (1.338 times the steady rate). At the bar group 13 keeps s(13) = δ + 27, which is 17 word clocks more than the framer needs. Our 192 word clocks meet the bar with 42 to spare per group.
+
+At 51 PRBs the burst bound was the smaller one. The same arithmetic over 13 groups gives 225 + (144 − 10) / 12 = 236.2, so 236 word clocks. Release 1.0 stated 237, because it left out the framer's share, and its slowed runs (pass at 239, fail at 240 with δ = 34) could not tell the two apart. The steady rate allowed 252.
+
+Framer room
+~~~~~~~~~~~
 
 Framer room limits how far the array can run ahead, not how it catches up:
 
 - A framer buffer holds 1,024 entries, nine groups of 113. The array takes a group only while every link has room for a whole group (fewer than 911 entries in use), so it never runs more than nine groups (about 2,000 word clocks of link time) ahead of the links, and spare array time cannot be stored up beyond that.
-- In a burst the array is behind the link. When group j of the burst commits, the link has already sent all but the last three or four groups before it, so a buffer holds fewer than about 450 entries and room never holds the array back.
+- A burst starts with the framer buffers empty, because the previous frame has left by the deadline of group 0. The array then gains 33 word clocks a group on the link and holds at most four groups that the link has not sent, so room never holds it back.
 - In ordinary traffic the sections are complete well before their deadlines (by tens of microseconds in the full-rate cases), so the array fills the framer buffers and then follows the link at one group per 225 word clocks. A group taken back to back behind the previous one can find at its commit that the previous group's last entries have used up the room, and it is restarted at a cost of 55 cycles (Precode array note, section Framer room). That check fails only while more than 911 entries wait, which take the link at least 8 × 225 = 1,800 word clocks to send, so a restarted group is always at least that far from its send time and a restart cannot make it late.
 
-.. list-table:: Catch-up and framer room under Verilator, measured with the array one word clock shorter than now (push to last entry 239), so each slack is now one word clock less
+Results
+~~~~~~~
+
+``catch_up`` holds three burst symbols. In each, layers l and l + 4 come on port l in halves of 28 PRBs, and the lower half of layer l + 4 ends last, at the latest arrival less at most one byte time (the testbench starts a frame on the next byte boundary). The group spacing is set in simulation with ``+array_group_spacing=P``. We ran the case under Verilator at 56 PRBs with ``sclk_r`` at phase 0.
+
+.. list-table:: Catch-up and framer room under Verilator
    :header-rows: 1
 
    * - Run
      - Result
-   * - ``catch_up``, three burst symbols
-     - 13 groups back to back in each, group 0 issued 34 word clocks before its deadline, slack 179 word clocks for group 0 and 575 for group 12, no restart, at most 445 entries in a framer buffer at any send time, every group precoded
-   * - ``catch_up``, array stalled 47 cycles per group (P = 239)
-     - passes, slack of group 12 is 11 word clocks
-   * - ``catch_up``, array stalled 48 cycles per group (P = 240)
-     - group 12 muted by the framers in all three burst symbols, the case fails
-   * - ``long_full_rate``
+   * - ``catch_up``, P = 192
+     - passes. Group 0 is issued 0.86 to 0.88 µs after the last section ends, against the bound of 943 ns, so δ is 8.5 to 9.9 word clocks. All 14 groups go back to back with no restart, at most 382 entries are in a framer buffer when a burst group starts writing, and group 13's last entry on link 3 is in place 582 to 584 word clocks before its group word.
+   * - P = 234, the bar
+     - passes, group 13's last entry on link 3 in place 36 to 38 word clocks before its group word
+   * - P = 235
+     - passes, 23 to 25 word clocks
+   * - P = 236
+     - passes, 9.8 to 11.7 word clocks. The image issues group 0 8.5 word clocks ahead of the bound, which is just enough for group 13 of the first burst symbol.
+   * - P = 237
+     - fails. Group 13 is muted by the framers in all three burst symbols, and so is group 12 on link 3 in the first, whose last entry came 8.8 word clocks before its group word.
+   * - P = 236 and 237 with ``sclk_r`` at phase 1 (a copy of the case)
+     - the same outcomes, and the right framers decide half a word clock earlier
+   * - ``catch_up`` timed from a bound 119 ns shorter, run once
+     - fails, group 0 muted in all three burst symbols. An image that issued group 0 more than about 100 ns later than now would fail the case at P = 192.
+   * - ``long_full_rate`` at 51 PRBs (release 1.0)
      - buffers fill to 1,017 entries (nine groups), 119 restarts in 42 symbols (2.8 a symbol), each at least 1,809 word clocks before its send time and taken up again 2 word clocks after the failed check, array busy 2,649 word clocks a symbol of which 153 are restarts
+
+CI runs the case at P = 192 and at the bar, and at P = 237 where it must fail. The first spacing beyond the burst bound, 236, passes only by a fraction of a word clock, so CI does not run it.
 
 Precode arithmetic
 ------------------
@@ -263,7 +355,7 @@ Frame FIFO commit
 
 A frame is released to the parser only after its FCS is good, so the write side commits whole frames. A pointer that jumps by a frame changes many Gray bits at once and can be sampled half-changed, so the write side instead passes a Gray-coded count of committed frames, with each frame's length in a small FIFO beside the data. The parser learns the length with the first word and checks the header and length before it forwards anything.
 
-Later carrier
--------------
+Release 1.0 carrier
+-------------------
 
-At 56 PRBs there are 14 groups. The buffer and weight-store layouts already have room for them, the array keeps its 96 multipliers at 1.63× the required rate (2.408 G complex MAC/s needed, 3.932 offered), and a symbol frame grows to 4 + 14 × 225 + 2 = 3,156 words, 72% of the shortest symbol. No pin or clock changes.
+Release 1.0 was built for 51 PRBs. It had 13 groups, of which the last held PRBs 48 to 50 only, and the distributed unit could send each layer and symbol in one full-band section. The array spent a full 192 word clocks on the short group, and the link carried 14 zero words for each antenna in place of its fourth PRB. At 56 PRBs every group holds four PRBs, so no group is short. The change of carrier moved no pin, bank, clock or PLL setting, and it added no block RAM or multiplier.

@@ -3,31 +3,75 @@ import argparse
 import re
 import sys
 from pathlib import Path
+from types import SimpleNamespace
 
 # SPECIFICATION FIGURES
-SYMBOL_RATE = 28000
 TICK_RATE = 30.72e6
-TICKS_FIRST = 1112
-TICKS_OTHER = 1096
 REFERENCE_TOLERANCE = 100e-6
-LAYERS = 8
-PRBS = 51
-GROUPS = 13
-DATA_BITS = LAYERS * PRBS * 224
-WEIGHT_BITS = 4096
-WEIGHT_RATE = GROUPS * 2000 * WEIGHT_BITS
-INPUT_WIRE_RATE = 2.757e9
 PORT_RATE = 1e9
-CMAC_RATE = PRBS * 12 * LAYERS * 16 * SYMBOL_RATE
-ARRAY_NEEDED = 2448
-ARRAY_AVAILABLE = 4384
-ARRAY_SPARE = 4 / 3
-LINK_WORDS = 2931
-LINK_PAYLOAD_WORDS = 2856
-LINK_RATE = 4 * PRBS * 224 * SYMBOL_RATE
 LINK_CAPACITY = 4 * 491.52e6
+FRAME_BYTES_MAX = 1518
+MAC_HEADER_BYTES = 14
+FCS_BYTES = 4
+WIRE_BYTES = 38
+SLOT_RATE = 2000
+PRODUCTS_PER_CLOCK = 32
+ARRAY_SPARE = 4 / 3
+PUSH_TO_LAST_ENTRY = 240
 GAP_BYTES = 12
 PAYLOAD_OFFSET = 22
+
+
+# CARRIER
+# Sizes are read from the package, so the report follows the carrier that the image is built for.
+def package_sizes(path):
+    sizes = {}
+    for name, value in re.findall(r'localparam\s+int\s+(\w+)\s*=\s*([^;]+);', path.read_text()):
+        expression = re.sub(r'\b[A-Z_][A-Z0-9_]*\b', lambda word: str(sizes.get(word.group(0), word.group(0))), value)
+        if re.fullmatch(r'[\d\s+*/()-]+', expression):
+            sizes[name] = int(eval(expression.replace('/', '//')))
+    return sizes
+
+
+def carrier_figures(path):
+    sizes = package_sizes(path)
+    needed = ['NPRB', 'NGROUP', 'NLAYER', 'NANT', 'NLINK', 'NSC', 'NSYM_SLOT', 'TICKS_SYM_LONG', 'TICKS_SYM', 'TICKS_SLOT',
+              'WORDS_PER_TICK', 'LINK_HDR_WORDS', 'LINK_PRB_WORDS', 'LINK_GROUP_WORDS', 'LINK_FRAME_WORDS',
+              'GROUP_LEAD_WORDS', 'SEC_HDR_BYTES', 'SEC_PRB_BYTES', 'SEC_WEIGHT_BYTES']
+    missing = [name for name in needed if name not in sizes]
+    if missing:
+        raise ValueError(f'{path} gives no value for {", ".join(missing)}')
+    figure = SimpleNamespace(**{name.lower(): sizes[name] for name in needed})
+    if figure.ngroup != -(-figure.nprb // 4):
+        raise ValueError(f'{path} has NGROUP {figure.ngroup} for NPRB {figure.nprb}')
+
+    figure.symbol_rate = round(figure.nsym_slot * TICK_RATE / figure.ticks_slot)
+    figure.shortest_symbol = figure.ticks_sym * figure.words_per_tick
+    figure.data_bits = figure.nlayer * figure.nprb * figure.sec_prb_bytes * 8
+    figure.weight_bits = figure.sec_weight_bytes * 8
+    figure.weight_rate = figure.ngroup * SLOT_RATE * figure.weight_bits
+
+    # A layer and symbol needs as many sections as the largest frame forces.
+    figure.section_prbs = (FRAME_BYTES_MAX - MAC_HEADER_BYTES - FCS_BYTES - figure.sec_hdr_bytes) // figure.sec_prb_bytes
+    figure.sections = -(-figure.nprb // figure.section_prbs)
+    layer_bytes = figure.sections * (WIRE_BYTES + figure.sec_hdr_bytes) + figure.nprb * figure.sec_prb_bytes
+    weight_bytes = WIRE_BYTES + figure.sec_hdr_bytes + figure.sec_weight_bytes
+    figure.input_wire_rate = (figure.nlayer * layer_bytes * 8 * figure.symbol_rate +
+                              figure.ngroup * weight_bytes * 8 * SLOT_RATE)
+
+    products = figure.nsc * figure.nlayer * figure.nant
+    figure.cmac_rate = figure.nprb * products * figure.symbol_rate
+    figure.array_needed = figure.nprb * products // PRODUCTS_PER_CLOCK
+    figure.group_clocks = 4 * products // PRODUCTS_PER_CLOCK
+
+    # The smaller of the two spacing bounds is the bar (Specification, Array group spacing).
+    figure.steady_bound = int(figure.shortest_symbol / ARRAY_SPARE / figure.ngroup)
+    figure.burst_bound = figure.link_group_words + (figure.group_lead_words - PUSH_TO_LAST_ENTRY) // (figure.ngroup - 1)
+    figure.spacing_bar = min(figure.steady_bound, figure.burst_bound)
+
+    figure.link_payload_words = figure.nprb * 4 * figure.link_prb_words
+    figure.link_rate = figure.link_payload_words * 16 * figure.symbol_rate
+    return figure
 
 
 def symbol_key(frame, slot, symbol):
@@ -72,8 +116,12 @@ def read_links(case):
     for link in range(4):
         frames = {}
         lines = list(content_lines(case / f'link{link}.txt'))
+        if len(lines) % 2:
+            raise ValueError(f'link{link}.txt ends inside a frame')
         for head, words in zip(lines[0::2], lines[1::2]):
             fields = head.split()
+            if fields[0::2] != ['frame', 'slot', 'symbol', 'marker_ns']:
+                raise ValueError(f'link{link}.txt has a frame line "{head}"')
             key = symbol_key(int(fields[1]), int(fields[3]), int(fields[5]))
             frames[key] = (float(fields[7]), [int(word, 16) for word in words.split()])
         links.append(frames)
@@ -105,41 +153,83 @@ def contiguous(keys):
 
 
 # SIMULATION LOG
+# A line that starts like one the report reads must parse in full, and any line that is not a
+# testbench line is reported, so a changed format or a simulator message cannot pass unseen.
+TIME = r'\s*[\d.]+ ns  '
+LOG_LINES = [
+    ('matched', r'link \d+ frame .* matches ',
+     TIME + r'PASS  link (\d) frame (\d+) slot (\d+) symbol (\d+) matches (\d+) words, marker ([\d.]+) ns, '
+     r'model [\d.]+ ns'),
+    ('offset', r'marker at [\d.]+ ns, offset',
+     TIME + r'(PASS|FAIL)  link (\d) frame \d+ slot \d+ symbol \d+ marker at [\d.]+ ns, offset (\d+), '
+     r'(-?[\d.]+) ns from due time \(limits -[\d.]+, \+[\d.]+\)(?:, following the previous setting)?'),
+    ('counter', r'  counter [0-9a-f]{4} ',
+     TIME + r'(?:PASS|FAIL)  counter ([0-9a-f]{4}) reads ([0-9a-fxz]{8}) status ([0-9a-fxz]{2})'
+     r'(?: with unknown bits)?, expected [0-9a-fx]+ status .+'),
+    ('status', r'spi read 0002 reads',
+     TIME + r'(?:PASS|FAIL)  spi read 0002 reads ([0-9a-fxz]{8}) status ([0-9a-fxz]{2})'
+     r'(?: with unknown bits)?, expected [0-9a-fx]+ status .+'),
+    ('sent', r'NOTE  port \d+ sent', TIME + r'NOTE  port (\d) sent (\d+) frames, dropped (\d+)'),
+    ('busy', r'NOTE  array busy \d+ word clocks in the run',
+     TIME + r'NOTE  array busy (\d+) word clocks in the run, (\d+) groups aborted at their commit, (\d+) word '
+     r'clocks from ([\d.]+) to ([\d.]+) ns'),
+    ('aborted', r'NOTE  array busy \d+ word clocks in attempts',
+     TIME + r'NOTE  array busy (\d+) word clocks in attempts aborted at their commit'),
+    ('spacing', r'NOTE  array group spacing',
+     TIME + r'NOTE  array group spacing (\d+) back to back, word clocks:count((?: \d+:\d+)*)'),
+    ('checks', r'NOTE  \d+ checks', TIME + r'NOTE  (\d+) checks, (\d+) failed, \d+ complete marker sets'),
+    ('setting', r'^precode: ', r'precode: computed groups start (\d+) word clocks apart'),
+    ('verdict', r'^(PASS|FAIL)', r'PASS|FAIL \d+'),
+    ('line', r'^' + TIME, TIME + r'(PASS|FAIL|NOTE)  \S.*'),
+    ('simulator', r'^- ', r'- .*'),
+]
+LOG_FORMATS = {kind: full for kind, _, full in LOG_LINES}
+
+
 def read_log(path):
-    log = {'matched': [{} for _ in range(4)], 'counters': {}, 'sent': {}, 'failures': [],
-           'verdict': None, 'busy': None, 'checks': None, 'status': None,
-           'offsets': []}
+    log = {'matched': [{} for _ in range(4)], 'counters': {}, 'sent': {}, 'failures': [], 'unparsed': [],
+           'verdict': None, 'busy': None, 'aborted': None, 'spacing': None, 'checks': None, 'status': None,
+           'setting': None, 'offsets': []}
     if not path.is_file():
+        log['unparsed'].append(f'{path} not found')
         return log
-    for line in path.read_text(errors='replace').splitlines():
-        match = re.search(r'PASS  link (\d) frame (\d+) slot (\d+) symbol (\d+) matches (\d+) words, '
-                          r'marker ([\d.]+) ns', line)
-        if match:
+    for number, line in enumerate(path.read_text(errors='replace').splitlines(), 1):
+        if not line.strip():
+            continue
+        kind = next((kind for kind, start, _ in LOG_LINES if re.search(start, line)), None)
+        match = kind and re.fullmatch(LOG_FORMATS[kind], line)
+        if not match:
+            log['unparsed'].append(f'log line {number} not understood: {line.strip()[:160]}')
+            continue
+        if kind == 'matched':
             link, frame, slot, symbol, words = (int(value) for value in match.groups()[:5])
             log['matched'][link][symbol_key(frame, slot, symbol)] = (float(match.group(6)), words)
-        match = re.search(r'counter ([0-9a-f]{4}) reads ([0-9a-f]{8}) status 00', line)
-        if match:
-            log['counters'][match.group(1)] = int(match.group(2), 16)
-        match = re.search(r'NOTE  port (\d) sent (\d+) frames, dropped (\d+)', line)
-        if match:
-            log['sent'][int(match.group(1))] = (int(match.group(2)), int(match.group(3)))
-        match = re.search(r'NOTE  array busy (\d+) word clocks in the run, (\d+) groups aborted at their '
-                          r'commit, (\d+) word clocks from ([\d.]+) to ([\d.]+) ns', line)
-        if match:
-            log['busy'] = [float(value) for value in match.groups()]
-        match = re.search(r'  (PASS|FAIL)  link (\d) .* marker at [\d.]+ ns, offset (\d+), ([-\d.]+) ns from due time', line)
-        if match:
+        elif kind == 'offset':
             log['offsets'].append((match.group(1), int(match.group(2)), int(match.group(3)), float(match.group(4))))
-        match = re.search(r'spi read 0002 reads ([0-9a-f]{8}) status 00', line)
-        if match:
+        elif kind == 'counter' and match.group(3) == '00' and re.fullmatch(r'[0-9a-f]{8}', match.group(2)):
+            log['counters'][match.group(1)] = int(match.group(2), 16)
+        elif kind == 'status' and match.group(2) == '00' and re.fullmatch(r'[0-9a-f]{8}', match.group(1)):
             log['status'] = int(match.group(1), 16)
-        match = re.search(r'NOTE  (\d+) checks, (\d+) failed', line)
-        if match:
+        elif kind == 'sent':
+            log['sent'][int(match.group(1))] = (int(match.group(2)), int(match.group(3)))
+        elif kind == 'busy':
+            log['busy'] = [float(value) for value in match.groups()]
+        elif kind == 'aborted':
+            log['aborted'] = int(match.group(1))
+        elif kind == 'spacing':
+            log['spacing'] = {int(value): int(count) for value, count in
+                              (pair.split(':') for pair in match.group(2).split())}
+            if sum(log['spacing'].values()) != int(match.group(1)):
+                log['unparsed'].append(f'log line {number} counts {match.group(1)} spacings and lists '
+                                       f'{sum(log["spacing"].values())}')
+        elif kind == 'checks':
             log['checks'] = (int(match.group(1)), int(match.group(2)))
-        if re.search(r' ns  FAIL  ', line):
-            log['failures'].append(line.strip())
-        if re.fullmatch(r'PASS|FAIL \d+', line.strip()):
+        elif kind == 'setting':
+            log['setting'] = int(match.group(1))
+        elif kind == 'verdict':
             log['verdict'] = line.strip()
+        if re.match(TIME + 'FAIL  ', line):
+            log['failures'].append(line.strip())
     return log
 
 
@@ -176,8 +266,17 @@ def gbps(bits_per_second):
     return f'{bits_per_second / 1e9:.3f} Gb/s'
 
 
+def case_carrier(case):
+    for line in content_lines(case / 'config.txt'):
+        fields = line.split()
+        if fields[0] == 'nprb' and len(fields) == 2 and fields[1].isdigit():
+            return int(fields[1])
+    return None
+
+
 def report(args):
     case = Path(args.case)
+    spec = carrier_figures(Path(args.package))
     frames = read_ports(case)
     keys = data_symbols(frames)
     links = read_links(case)
@@ -186,7 +285,25 @@ def report(args):
     log = read_log(Path(args.log))
     counter = {names[address]: value for address, value in log['counters'].items() if address in names}
     table = Table()
-    problems = []
+    problems = list(log['unparsed'])
+
+    # CARRIER
+    carrier = case_carrier(case)
+    table.row('Carrier of the case and of the image', f'{carrier} PRBs in the case, NPRB {spec.nprb} and NGROUP '
+              f'{spec.ngroup} in the package', 'the same', carrier == spec.nprb)
+
+    # MISSING REPORTS
+    for part, what in (('busy', 'the array busy time'), ('aborted', 'the busy time of aborted attempts'),
+                       ('spacing', 'the array group spacing'), ('checks', 'the count of checks'),
+                       ('verdict', 'the verdict'), ('status', 'the STATUS read with status 00')):
+        if log[part] is None:
+            problems.append(f'the log does not give {what}')
+    unread = sorted(name for address, name in names.items() if address not in log['counters'])
+    if unread:
+        problems.append(f'counters not read with status 00: {", ".join(unread)}')
+    for port in range(4):
+        if port not in log['sent']:
+            problems.append(f'the log gives no frame count of port {port}')
 
     # STEADY STATE
     # The data symbols must be contiguous and their markers, and the one after, received.
@@ -195,7 +312,7 @@ def report(args):
         problems.append('the data symbols of the case are not contiguous')
     first, end = (keys[0], keys[0] + symbols) if keys else (0, 0)
     matched = log['matched']
-    ticks = sum(TICKS_FIRST if key % 14 == 0 else TICKS_OTHER for key in range(first, end))
+    ticks = sum(spec.ticks_sym_long if key % spec.nsym_slot == 0 else spec.ticks_sym for key in range(first, end))
     nominal = ticks / TICK_RATE * 1e9
     if first in matched[0] and end in matched[0]:
         span = matched[0][end][0] - matched[0][first][0]
@@ -206,9 +323,9 @@ def report(args):
 
     # SYMBOL RATE
     # The first symbol of a slot is longer, so the spacing is set against the symbols' own lengths.
-    symbol_rate = SYMBOL_RATE * nominal / span if span > 0 else 0.0
-    table.row('Symbol rate, markers of link 0', f'{symbol_rate:,.1f} /s', f'{SYMBOL_RATE:,} /s ± 100 ppm',
-              abs(symbol_rate / SYMBOL_RATE - 1) <= REFERENCE_TOLERANCE)
+    symbol_rate = spec.symbol_rate * nominal / span if span > 0 else 0.0
+    table.row('Symbol rate, markers of link 0', f'{symbol_rate:,.1f} /s', f'{spec.symbol_rate:,} /s ± 100 ppm',
+              abs(symbol_rate / spec.symbol_rate - 1) <= REFERENCE_TOLERANCE)
 
     # INPUT
     # The window is one symbol period per data symbol, from the start of the first data frame. Bits in
@@ -228,16 +345,18 @@ def report(args):
             continue
         wire_bits[port] += (len(wire) + GAP_BYTES) * 8
         if kind == 'data':
-            data_bits += wire[PAYLOAD_OFFSET + 6] * 224
+            data_bits += wire[PAYLOAD_OFFSET + 6] * spec.sec_prb_bytes * 8
         elif kind == 'weight':
-            weight_bits += WEIGHT_BITS
+            weight_bits += spec.weight_bits
     payload_rate = (data_bits + weight_bits) / seconds
     wire_rate = sum(wire_bits) / seconds
-    need = DATA_BITS * SYMBOL_RATE + WEIGHT_RATE
+    need = spec.data_bits * spec.symbol_rate + spec.weight_rate
     table.row('Input payload, four ports', f'{gbps(payload_rate)} ({gbps(data_bits / seconds)} data, '
               f'{gbps(weight_bits / seconds)} weights)', f'{gbps(need)}', payload_rate >= need * floor)
     table.row('Input with framing and gaps', f'{gbps(wire_rate)}, {100 * wire_rate / (4 * PORT_RATE):.1f}% '
-              f'of four ports', f'{gbps(INPUT_WIRE_RATE)}, about 69%', wire_rate >= INPUT_WIRE_RATE * floor)
+              f'of four ports', f'{gbps(spec.input_wire_rate)}, {100 * spec.input_wire_rate / (4 * PORT_RATE):.1f}% '
+              f'with {spec.sections} section{"s" * (spec.sections > 1)} per layer and symbol',
+              wire_rate >= spec.input_wire_rate * floor)
     for port in range(4):
         table.row(f'Port {port}', f'{gbps(wire_bits[port] / seconds)}, '
                   f'{100 * wire_bits[port] / seconds / PORT_RATE:.1f}%', '')
@@ -256,13 +375,16 @@ def report(args):
     frames_ok = sum(counter.get(f'PORT{port}_FRAMES_OK', -1) for port in range(4))
     table.row('Frames received with good FCS', f'{frames_ok} of {len(counted)}', 'all', frames_ok == len(counted))
     accepted = counter.get('DATA_SECTIONS', -1)
-    table.row('Data sections accepted', f'{accepted} of {sent["data"]}, {accepted / max(symbols, 1):.1f} '
-              'per symbol', 'all', accepted == sent['data'])
+    table.row('Data sections accepted', f'{accepted} of {sent["data"]}, '
+              f'{accepted / max(symbols * spec.nlayer, 1):.2f} per layer and symbol',
+              f'all, at least {spec.sections} per layer and symbol',
+              accepted == sent['data'] and accepted >= spec.sections * spec.nlayer * symbols)
     weights = counter.get('WEIGHT_SECTIONS', -1)
     table.row('Weight sections accepted', f'{weights} of {sent["weight"]}', 'all', weights == sent['weight'])
     dropped = ['PRB_LATE', 'PRB_EARLY', 'PRB_DUPLICATE', 'PRB_ABORTED', 'WEIGHT_LATE', 'WEIGHT_EARLY',
                'WEIGHT_DUPLICATE'] + [f'PORT{port}_{name}' for port in range(4)
                                       for name in ('FCS_ERRORS', 'FIFO_OVERFLOW', 'MALFORMED', 'SECTION_ABORTS')]
+    dropped += sorted(name for name in names.values() if name and name.endswith('_OVERSIZE_FRAMES'))
     losses = sum(counter.get(name, 1) for name in dropped)
     table.row('PRBs and sections dropped, FIFO overflows', f'{losses}', '0', losses == 0)
 
@@ -271,14 +393,15 @@ def report(args):
     issued = counter.get('GROUPS_ISSUED', -1)
     per_symbol = jobs / max(symbols, 1)
     table.row('Groups precoded (JOBS_DONE)', f'{jobs} in {symbols} symbols, {per_symbol:.2f} per symbol, '
-              f'{per_symbol / GROUPS * CMAC_RATE / SYMBOL_RATE * symbol_rate / 1e9:.3f} G complex MAC/s',
-              f'{GROUPS} per symbol, {CMAC_RATE / 1e9:.3f} G/s',
-              jobs == GROUPS * symbols and issued == jobs and symbol_rate >= SYMBOL_RATE * floor)
+              f'{per_symbol / spec.ngroup * spec.cmac_rate / spec.symbol_rate * symbol_rate / 1e9:.3f} '
+              'G complex MAC/s', f'{spec.ngroup} per symbol, {spec.cmac_rate / 1e9:.3f} G/s',
+              jobs == spec.ngroup * symbols and issued == jobs and symbol_rate >= spec.symbol_rate * floor)
     muted = 0
     for link in range(4):
         for key in keys:
             words = links[link].get(key, (0, []))[1]
-            muted += sum(words[4 + 225 * group] >> 15 for group in range(GROUPS) if 4 + 225 * group < len(words))
+            group_words = [spec.link_hdr_words + spec.link_group_words * group for group in range(spec.ngroup)]
+            muted += sum(words[word] >> 15 for word in group_words if word < len(words))
     unmatched = sum(key not in matched[link] for link in range(4) for key in keys)
     table.row('Groups muted in the data symbols, four links',
               f'{muted}' + (f', {unmatched} frame{"s" * (unmatched > 1)} not matched' if unmatched else ''), '0',
@@ -289,44 +412,62 @@ def report(args):
               'counted from the clear, start-up symbols included', '')
 
     # ARRAY
-    # Busy time includes attempts aborted at their commit while the framers had no room.
-    if log['busy']:
+    # Attempts aborted at their commit while the framers had no room are idle time, not a group's cost.
+    if log['busy'] and log['aborted'] is not None:
         busy_total, aborts, clocks, clocks_from, clocks_to = log['busy']
         busy = busy_total / max(symbols, 1)
+        restarts = log['aborted'] / max(symbols, 1)
+        groups = busy - restarts
         available = clocks / max(symbols, 1)
         word_rate = clocks / ((clocks_to - clocks_from) * 1e-9)
-        table.row('Array busy per data symbol', f'{busy:,.1f} word clocks, {aborts / max(symbols, 1):.1f} groups '
-                  'per symbol aborted at their commit', f'{ARRAY_NEEDED:,} needed', busy >= ARRAY_NEEDED)
-        table.row('Word clocks per symbol period', f'{available:,.1f}, {available / max(busy, 1):.2f}× the '
-                  'array\'s busy time', f'{ARRAY_AVAILABLE:,} in the shortest symbol, {ARRAY_SPARE:.2f}× needed',
-                  available >= ARRAY_AVAILABLE and available >= ARRAY_SPARE * busy)
+        table.row('Array busy per data symbol', f'{busy:,.1f} word clocks, of which {restarts:,.1f} in '
+                  f'{aborts / max(symbols, 1):.1f} attempts aborted at their commit', '', None)
+        table.row('Array busy on groups per data symbol', f'{groups:,.1f} word clocks, '
+                  f'{groups / max(per_symbol, 1):.1f} per group', f'{spec.array_needed:,} needed, '
+                  f'{spec.group_clocks} per group', groups >= spec.array_needed)
+        table.row('Word clocks per symbol period', f'{available:,.1f}, {available / max(groups, 1):.2f}× the '
+                  'array\'s busy time on groups', f'{spec.shortest_symbol:,} in the shortest symbol, '
+                  f'{ARRAY_SPARE:.2f}× needed', available >= spec.shortest_symbol and available >= ARRAY_SPARE * groups)
     else:
         available = 0.0
         word_rate = 0.0
-        table.row('Array busy per data symbol', 'not reported', f'{ARRAY_NEEDED:,} needed', False)
+        table.row('Array busy per data symbol', 'not reported', f'{spec.array_needed:,} needed', False)
+
+    # GROUP SPACING
+    # Only groups taken back to back count (the monitor's rule), so waits for sections or room do not.
+    spacing = log['spacing'] or {}
+    starts = sum(spacing.values())
+    setting = '' if log['setting'] is None else f', array set to {log["setting"]} by plusarg'
+    measured = (f'{starts} back-to-back starts, {min(spacing)} to {max(spacing)} word clocks apart ('
+                + ', '.join(f'{count} at {value}' for value, count in sorted(spacing.items())) + '), '
+                f'{spec.shortest_symbol / (spec.ngroup * max(spacing)):.2f}× the steady rate in the shortest '
+                'symbol' + setting if starts else 'no back-to-back start' + setting)
+    table.row('Array group spacing', measured, f'at most {spec.spacing_bar} word clocks (a third more than the '
+              f'steady rate allows {spec.steady_bound}, the late burst {spec.burst_bound})',
+              starts > 0 and max(spacing) <= spec.spacing_bar)
 
     # LINKS
     link_words = {words for link in range(4) for _, words in matched[link].values()}
     words = max(link_words) if link_words else 0
     table.row('Link words per symbol frame', f'{words:,} of {available:,.1f} word clocks, '
-              f'{100 * words / max(available, 1):.1f}%', f'{LINK_WORDS:,} of {ARRAY_AVAILABLE:,}',
-              link_words == {LINK_WORDS} and words < ARRAY_AVAILABLE)
-    link_rate = LINK_PAYLOAD_WORDS * 16 * symbol_rate
+              f'{100 * words / max(available, 1):.1f}%', f'{spec.link_frame_words:,} of {spec.shortest_symbol:,}',
+              link_words == {spec.link_frame_words} and words < spec.shortest_symbol)
+    link_rate = spec.link_payload_words * 16 * symbol_rate
     table.row('Link payload, each link', f'{gbps(link_rate)} of {gbps(16 * word_rate)}',
-              f'{gbps(LINK_RATE)} of {gbps(LINK_CAPACITY)}',
-              link_rate >= LINK_RATE * floor and 16 * word_rate >= LINK_CAPACITY * floor)
+              f'{gbps(spec.link_rate)} of {gbps(LINK_CAPACITY)}',
+              link_rate >= spec.link_rate * floor and 16 * word_rate >= LINK_CAPACITY * floor)
     compared = [len(matched[link]) for link in range(4)]
     expected = [len(links[link]) for link in range(4)]
     table.row('Frames matching the model word for word', ', '.join(f'{got} of {want}' for got, want in
-              zip(compared, expected)), 'every expected frame on every link', compared == expected)
+              zip(compared, expected)), 'every expected frame on every link', compared == expected and all(expected))
 
     # MARKERS AGAINST AIR TIME
     offsets = log['offsets']
-    for side, links, limits in (('links 0 and 1', (0, 1), '±4.07 ns'), ('links 2 and 3', (2, 3), '−12.21 to +16.28 ns')):
-        errors = [error for _, link, _, error in offsets if link in links]
-        failed = sum(1 for verdict, link, _, _ in offsets if link in links and verdict == 'FAIL')
+    for side, sides, limits in (('links 0 and 1', (0, 1), '±4.07 ns'), ('links 2 and 3', (2, 3), '−12.21 to +16.28 ns')):
+        errors = [error for _, link, _, error in offsets if link in sides]
+        failed = sum(1 for verdict, link, _, _ in offsets if link in sides and verdict == 'FAIL')
         measured = (f'{len(errors)} markers, {min(errors):+.2f} to {max(errors):+.2f} ns, offset '
-                    f'{", ".join(str(o) for o in sorted({o for _, link, o, _ in offsets if link in links}))}'
+                    f'{", ".join(str(o) for o in sorted({o for _, link, o, _ in offsets if link in sides}))}'
                     if errors else 'none checked')
         table.row(f'Marker against air time less OUTPUT_OFFSET, {side}', measured, limits,
                   bool(errors) and failed == 0)
@@ -340,27 +481,30 @@ def report(args):
     # VERDICT
     checks = log['checks'] or (0, 0)
     table.row('Testbench', f'{log["verdict"] or "no verdict"}, {checks[1]} of {checks[0]} checks failed', 'PASS',
-              log['verdict'] == 'PASS')
-    if problems:
-        table.failed += len(problems)
+              log['verdict'] == 'PASS' and log['checks'] is not None and checks[1] == 0)
+    table.failed += len(problems)
 
     verdict = 'PASS' if table.failed == 0 else f'FAIL {table.failed}'
-    text = [f'Full-length run of {case.name}: {symbols} data symbols, {args.simulator}, '
+    text = [f'Full-length run of {case.name} at {spec.nprb} PRBs: {symbols} data symbols, {args.simulator}, '
             f'build {args.build_seconds} s, run {args.run_seconds} s.', '',
             'Rates pass at the specification\'s figure less 100 ppm, the tolerance of the radio reference '
             'that sets the symbol rate. Input counts the frames that start in one symbol period per data '
-            'symbol from the first data frame, each with its 12-byte gap. The array busy time comes from '
-            'the monitor on the precode array, the rest from the SPI counters and the link receivers.', '',
-            table.text(), '']
+            'symbol from the first data frame, each with its 12-byte gap. The array busy time and group '
+            'spacing come from the monitor on the precode array, the rest from the SPI counters and the '
+            'link receivers.', '', table.text(), '']
     text += problems + log['failures'][:20]
     text.append(verdict)
     Path(args.out).write_text('\n'.join(text) + '\n')
     return table.failed == 0
 
 
+PACKAGE = Path(__file__).resolve().parent.parent / 'rtl' / 'pkg' / 'dl_pkg.sv'
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--case', required=True)
+    parser.add_argument('--package', default=str(PACKAGE))
     parser.add_argument('--window', action='store_true')
     parser.add_argument('--log')
     parser.add_argument('--out')
@@ -373,7 +517,13 @@ def main():
         return 0
     if not args.log or not args.out:
         parser.error('--log and --out are needed for the report')
-    return 0 if report(args) else 1
+
+    # A case or log that cannot be read still leaves a failing report.
+    try:
+        return 0 if report(args) else 1
+    except (OSError, ValueError, IndexError, KeyError) as error:
+        Path(args.out).write_text(f'The report of {args.case} could not be made: {error}\nFAIL 1\n')
+        return 1
 
 
 if __name__ == '__main__':

@@ -11,7 +11,7 @@ out=$(realpath -m "$1")
 case_dir=$root/tests/cases/$2
 shift 2
 mkdir -p "$out"
-rm -f "$out/long.txt" "$out/sim.log"
+rm -f "$out/long.txt" "$out/sim.log" "$out/run.txt"
 if [ ! -f "$case_dir/config.txt" ]; then
   echo "FAIL case $case_dir not found"
   exit 1
@@ -33,7 +33,7 @@ build_seconds=$((SECONDS - start))
 # The monitor counts word clocks over the data symbols, between markers taken from the case.
 window=$(python3 "$root/flow/long_report.py" --case "$case_dir" --window 2>&1) || { echo "FAIL $window"; exit 1; }
 start=$SECONDS
-TB_LOG=$out/sim.log "$root/tb/run_case.sh" -f "$out/long.f" "$case_dir" $window "$@" > /dev/null
+TB_LOG=$out/sim.log "$root/tb/run_case.sh" -f "$out/long.f" "$case_dir" $window "$@" > "$out/run.txt"
 simulation=$?
 run_seconds=$((SECONDS - start))
 
@@ -42,4 +42,7 @@ python3 "$root/flow/long_report.py" --case "$case_dir" --log "$out/sim.log" --bu
   --run-seconds $run_seconds --simulator "$(verilator --version)" --out "$out/long.txt"
 report=$?
 cat "$out/long.txt"
+
+# A time-out or a crash leaves its reason only in the runner's last line.
+[ $simulation -eq 0 ] || tail -n 1 "$out/run.txt"
 [ $simulation -eq 0 ] && [ $report -eq 0 ]

@@ -22,7 +22,8 @@ TESTS    := $(OUT)/model_tests
 
 # Scenario and seed of every committed case
 SCENARIOS := full_rate:1 stalls:2 errors:3 late_early_dup:4 lost_port:5 late_last_group:6 \
-             weights_late:7 late_group0:8 long_full_rate:9 catch_up:10
+             weights_late:7 late_group0:8 long_full_rate:9 catch_up:10 split_ports:11 \
+             split_points:12 group13:13 beyond_carrier:14 oversize_frames:15
 
 .PHONY: all test cases check-cases evm clean
 

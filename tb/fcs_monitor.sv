@@ -21,8 +21,9 @@ module fcs_monitor #(
     return c;
   endfunction
 
-  // A frame counts when it had an SFD and ended with a bad FCS or a length
-  // outside 64 to 1,518 bytes. RX_ER is never driven by the testbench.
+  // A frame counts when it had an SFD, ended with a bad FCS or under 64 bytes, and
+  // was not over 1,518 bytes, which OVERSIZE_FRAMES counts instead. RX_ER is never
+  // driven by the testbench.
   function automatic bit counted();
     int          first;
     int          length;
@@ -32,7 +33,8 @@ module fcs_monitor #(
     if (first >= bytes.size() || bytes[first] != 8'hD5) return 0;
     first++;
     length = bytes.size() - first;
-    if (length < 64 || length > 1518) return 1;
+    if (length > 1518) return 0;
+    if (length < 64) return 1;
     crc = 32'hFFFFFFFF;
     for (int i = first; i < bytes.size() - 4; i++) crc = crc32_byte(crc, bytes[i]);
     crc = ~crc;

@@ -277,8 +277,8 @@ module link_rx #(
       base = 4 + 225 * g;
       group_word = words[base];
       mute_map[g] = group_word[15];
-      if (fault == "" && group_word[3:0] != 4'(g))
-        fault = $sformatf("word %0d group number %0d in group %0d", base, group_word[3:0], g);
+      if (fault == "" && (group_word[3:0] != 4'(g) || group_word[14:4] != '0))
+        fault = $sformatf("word %0d group word %h in group %0d", base, group_word, g);
       for (int k = 0; k < 224; k++) begin
         if (fault == "" && group_word[15] && words[base + 1 + k] != 16'h0000)
           fault = $sformatf("word %0d is %h inside muted group %0d", base + 1 + k, words[base + 1 + k], g);
@@ -286,9 +286,8 @@ module link_rx #(
           fault = $sformatf("word %0d exponent %0d in group %0d", base + 1 + k, words[base + 1 + k][15:8], g);
       end
     end
-    for (int g = 0; g < cfg_ngroups; g++)
-      if (fault == "" && words[trailer][g] != mute_map[g])
-        fault = $sformatf("trailer %h against group words %h", words[trailer], mute_map);
+    if (fault == "" && words[trailer] != mute_map)
+      fault = $sformatf("trailer %h against group words %h", words[trailer], mute_map);
     crc = 16'hFFFF;
     for (int i = 2; i <= trailer; i++) crc = crc16_word(crc, words[i]);
     if (fault == "" && crc != words[trailer + 1])

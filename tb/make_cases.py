@@ -7,9 +7,11 @@ import zlib
 TICK_NS = 1e9 / 30.72e6
 TICKS_FRAME = 307200
 TICKS_SLOT = 15360
-NPRB = 51
-NGROUP = 13
+NPRB = 56
+NGROUP = 14
 FRAME_WORDS = 4 + 225 * NGROUP + 2
+MAX_COUNT = (1518 - 14 - 8 - 4) // 28      # PRBs of the largest section in one frame
+SPLITS = (53, 28, 3, 41, 17, 50, 9, 33)    # where a layer is split into two sections
 BYTE_NS = 8.0
 GAP_BYTES = 12
 SPI_WRITE_NS = 5750.0     # CS low to the next possible CS low
@@ -61,6 +63,11 @@ def slot_count(key):
 
 
 # SECTIONS
+def layer_parts(key, layer):
+    split = SPLITS[(key + layer) % len(SPLITS)]
+    return [(0, split), (split, NPRB - split)]
+
+
 def mantissa(key, layer, prb, sc, iq):
     return (key * 7 + layer * 31 + prb * 13 + sc * 5 + iq * 3 + 17) % 511 - 255
 
@@ -224,11 +231,15 @@ class Case:
         self.items.append(dict(target=target, port=port, wire=payload, label=label, key=key,
                                fixed=fixed, counted=counted, cut=cut))
 
+    def add_layer(self, target, key, layer, parts=None):
+        for part, (start, count) in enumerate(layer_parts(key, layer) if parts is None else parts):
+            self.add_item(target, (layer // 2 + 2 * part) % 4, ("data", key, layer, start, count),
+                          "data %d layer %d PRBs %d to %d" % (key, layer, start, start + count - 1), key=key)
+
     def add_data(self, key, lead=None):
         lead = self.lead_ns if lead is None else lead
         for layer in range(8):
-            self.add_item(self.marker_ns(key) - lead, layer // 2, ("data", key, layer),
-                          "data %d layer %d" % (key, layer), key=key)
+            self.add_layer(self.marker_ns(key) - lead, key, layer)
 
     def add_weights(self, slots, target):
         for g in range(NGROUP):
@@ -255,14 +266,14 @@ class Case:
         kind = wire[0]
         self.seq[port] += 1
         if kind == "data":
-            return ethernet(port, data_section(wire[1], wire[2], self.seq[port]))
+            return ethernet(port, data_section(wire[1], wire[2], self.seq[port], wire[3], wire[4]))
         return ethernet(port, weight_section(wire[1], wire[2], self.seq[port]))
 
     def wire_length(self, wire):
         if isinstance(wire, bytes):
             return len(wire)
         if wire[0] == "data":
-            return 8 + 14 + 8 + 28 * NPRB + 4
+            return 8 + 14 + 8 + 28 * wire[4] + 4
         return 8 + 14 + 520 + 4
 
     def schedule(self):
@@ -368,7 +379,7 @@ def finish_counters(c, t, entries):
 def smoke_counters(c, keys):
     return [(port_counter(p, FRAMES_OK), None) for p in range(4)] + \
            [(port_counter(p, FCS_ERRORS), 0) for p in range(4)] + \
-           [(DATA_SECTIONS, 8 * len(keys)), (WEIGHT_SECTIONS, NGROUP * len({slot_count(k) for k in keys})),
+           [(DATA_SECTIONS, 16 * len(keys)), (WEIGHT_SECTIONS, NGROUP * len({slot_count(k) for k in keys})),
             (PRB_EARLY, 0), (PRB_LATE, 0), (PRB_DUPLICATE, 0), (GROUPS_ISSUED, NGROUP * len(keys))]
 
 
@@ -474,7 +485,7 @@ all arrive after the release is compared.
 def make_reset_rx():
     c = Case("tb_reset_rx", """
 Port 2 receive domain is reset through DOMAIN_RESET about 1 us after the last
-byte of a full-band layer 5 section, while the parser is handing it on, so the
+byte of a 53-PRB layer 5 section, while the parser is handing it on, so the
 section is aborted or, if the reset comes too late, already complete. The
 section is then sent again on port 3. Either way every group of the symbol
 must be precoded, and the abort counters are printed. Port 2 stays silent
@@ -491,12 +502,12 @@ its release and must be unchanged.
     c.traffic([k for k in keys if k != victim])
     for layer in range(8):
         if layer != 5:
-            c.add_item(c.marker_ns(victim) - c.lead_ns, layer // 2, ("data", victim, layer),
-                       "data %d layer %d" % (victim, layer), key=victim)
+            c.add_layer(c.marker_ns(victim) - c.lead_ns, victim, layer)
+    c.add_layer(c.marker_ns(victim) - c.lead_ns, victim, 5, [(MAX_COUNT, NPRB - MAX_COUNT)])
     v_start = c.marker_ns(victim) - c.lead_ns + 12500.0
-    c.add_item(v_start, 2, ("data", victim, 5), "data %d layer 5, reset under the parser" % victim,
+    c.add_item(v_start, 2, ("data", victim, 5, 0, MAX_COUNT), "data %d layer 5, reset under the parser" % victim,
                key=victim, fixed=True, counted=False)
-    v_end = v_start + (8 + 14 + 8 + 28 * NPRB + 4) * BYTE_NS
+    v_end = v_start + (8 + 14 + 8 + 28 * MAX_COUNT + 4) * BYTE_NS
     rejoin = c.marker_ns(c.key(f, 1, 0)) + 10000.0
     c.block(2, v_start - 13000.0, v_start)
     c.block(2, v_start + 1.0, rejoin)
@@ -507,7 +518,7 @@ its release and must be unchanged.
     c.spi_read(c.spi_free, port_counter(2, SECTION_ABORTS), None, 0x00)
     c.spi_read(c.spi_free, PRB_ABORTED, None, 0x00)
     c.spi_read(c.spi_free, STATUS, STATUS_UP, 0x00)
-    c.add_item(release + 2000.0, 3, ("data", victim, 5), "data %d layer 5 again" % victim, key=victim)
+    c.add_item(release + 2000.0, 3, ("data", victim, 5, 0, MAX_COUNT), "data %d layer 5 again" % victim, key=victim)
     c.compare = [k for k in keys if k >= victim]
     c.schedule()
     t = c.marker_ns(keys[-1]) - 6000.0
@@ -552,10 +563,10 @@ compared, and the error and link-down counters are checked at the end.
     c.traffic([k for k in keys if k != victim])
     for layer in range(8):
         if layer != 3:
-            c.add_item(c.marker_ns(victim) - c.lead_ns, layer // 2, ("data", victim, layer),
-                       "data %d layer %d" % (victim, layer), key=victim)
+            c.add_layer(c.marker_ns(victim) - c.lead_ns, victim, layer)
+    c.add_layer(c.marker_ns(victim) - c.lead_ns, victim, 3, [(MAX_COUNT, NPRB - MAX_COUNT)])
     v_start = c.marker_ns(victim) - c.lead_ns + 12500.0
-    c.add_item(v_start, 1, ("data", victim, 3), "data %d layer 3, cut by port_down" % victim,
+    c.add_item(v_start, 1, ("data", victim, 3, 0, MAX_COUNT), "data %d layer 3, cut by port_down" % victim,
                key=victim, fixed=True, counted=False)
     t_down = v_start + 6000.0
     t_up = t_down + 20000.0
@@ -564,7 +575,7 @@ compared, and the error and link-down counters are checked at the end.
     rejoin = c.marker_ns(c.key(f, 1, 0)) + 10000.0
     c.block(1, v_start - 13000.0, v_start)
     c.block(1, v_start + 1.0, rejoin)
-    c.add_item(t_down + 1000.0, 0, ("data", victim, 3), "data %d layer 3 again" % victim, key=victim)
+    c.add_item(t_down + 1000.0, 0, ("data", victim, 3, 0, MAX_COUNT), "data %d layer 3 again" % victim, key=victim)
     c.compare = keys
     entries = [(port_counter(p, FRAMES_OK), None) for p in (0, 1, 2)] + \
               [(port_counter(1, FCS_ERRORS), 1), (port_counter(1, LINK_DOWN), 1),
@@ -608,7 +619,7 @@ from the recovery.
     c.add_weights(slot_count(after[0]), t_pps2 + 8000.0)
     c.compare = after
     entries = [(port_counter(p, FRAMES_OK), None) for p in range(4)] + \
-              [(DATA_SECTIONS, 8 * len(after)), (GROUPS_ISSUED, NGROUP * len(after))]
+              [(DATA_SECTIONS, 16 * len(after)), (GROUPS_ISSUED, NGROUP * len(after))]
     t = finish_counters(c, c.marker_ns(after[-1]) - 6000.0, entries)
     c.end_ns = max(t, c.marker_ns(after[-1]) + 30000.0) + 2000.0
     c.counted_from = t_start
@@ -685,7 +696,7 @@ sent, so each expected frame is fully muted. sclk_r_phase is %d.
 BAD_PERIODS = (700.0, 1100.0, 1500.0, 1900.0)
 BAD_PHASES = (0.0, 290.0, 610.0, 930.0)
 BURST_NS = 5000.0
-CRC_WORD_NS = 2930 * 1000.0 / 122.88
+CRC_WORD_NS = (FRAME_WORDS - 1) * 1000.0 / 122.88
 SNAPSHOT_DONE_NS = 12000.0
 
 
@@ -769,7 +780,8 @@ Every symbol is compared.
                 t += BAD_PERIODS[p]
 
     sections = [(c.t_pps + 8000.0, ("weight", slot_count(keys[0]), g), g % 4, None) for g in range(NGROUP)]
-    sections += [(c.marker_ns(k) - c.lead_ns, ("data", k, layer), layer // 2, k) for k in keys for layer in range(8)]
+    sections += [(c.marker_ns(k) - c.lead_ns, ("data", k, layer, start, count), (layer // 2 + 2 * part) % 4, k)
+                 for k in keys for layer in range(8) for part, (start, count) in enumerate(layer_parts(k, layer))]
     for target, wire, port, key in sorted(sections, key=lambda s: s[0]):
         length = c.wire_length(wire)
         options = sorted((place(p, target, length), p != port, p) for p in range(4))
@@ -777,7 +789,7 @@ Every symbol is compared.
         busy[p].append((start, start + duration(length)))
         if key is not None and start + duration(length) > c.marker_ns(key) - 10000.0:
             sys.exit("tb_snapshot: a section ends too close to its marker")
-        c.add_item(start, p, wire, "%s %d %d" % wire, key=key, fixed=True)
+        c.add_item(start, p, wire, " ".join(str(x) for x in wire), key=key, fixed=True)
 
     # the quiet snapshot holds every bad frame since the clear, as do the live counters
     totals = [sum(1 for r0 in bad[p] if r0 > clear) for p in range(4)]

@@ -5,6 +5,7 @@
 #include <cstdio>
 #include <filesystem>
 #include <fstream>
+#include <map>
 #include <numeric>
 #include <sstream>
 #include <stdexcept>
@@ -19,7 +20,7 @@ constexpr double kOnTime = 6500.0;
 constexpr double kLate = 2500.0;
 constexpr double kMarkerLeadTicks = 150;
 constexpr double kSpiWriteMin = 5400.0;   // 56 bits at 10 MHz, then the crossing
-constexpr double kSpiWriteMax = 13000.0;  // still inside the gap if the SPI clock is slower
+constexpr double kSpiWriteMax = 11000.0;  // still inside the gap if the SPI clock is slower
 constexpr double kCheckDelay = 40000.0;
 constexpr double kSpiReadSlot = 8000.0;
 
@@ -163,6 +164,8 @@ Planned& CaseBuilder::plan(std::vector<uint8_t> bytes, std::string label, double
 Planned& CaseBuilder::plan_data(const DataSection& section, double earliest, std::vector<int> ports) {
   const int64_t k = timebase().symbol_from_header(section.frame, section.slot, section.symbol);
   const int count = int(section.prbs.size());
+  if (count > kMaxSectionPrbs)
+    throw std::runtime_error("a data section of " + std::to_string(count) + " PRBs does not fit one frame");
   char label[64];
   snprintf(label, sizeof label, "k%lld L%d P%d-%d", (long long)k, section.layer, section.start_prb,
            section.start_prb + count - 1);
@@ -171,23 +174,40 @@ Planned& CaseBuilder::plan_data(const DataSection& section, double earliest, std
   p.symbol = k;
   p.first_group = section.start_prb / 4;
   p.last_group = (section.start_prb + count - 1) / 4;
+  p.layer = section.layer;
+  p.first_prb = section.start_prb;
+  p.prb_count = count;
   return p;
+}
+
+std::vector<std::pair<int, int>> CaseBuilder::split_layer(int min_pieces, int max_pieces) {
+  if (min_pieces < 2 || max_pieces < min_pieces) throw std::runtime_error("a layer needs at least two sections");
+  const int n = rng_.range(min_pieces, max_pieces);
+  for (;;) {
+    std::vector<int> cuts{0, nprb_};
+    while (int(cuts.size()) < n + 1) {
+      int cut = rng_.range(1, nprb_ - 1);
+      if (rng_.percent(50)) cut = std::max(kGroupPrbs, cut / kGroupPrbs * kGroupPrbs);
+      else if (cut % kGroupPrbs == 0) continue;
+      if (std::find(cuts.begin(), cuts.end(), cut) == cuts.end()) cuts.push_back(cut);
+    }
+    std::sort(cuts.begin(), cuts.end());
+
+    std::vector<std::pair<int, int>> pieces;
+    bool fits = true;
+    for (size_t i = 0; i + 1 < cuts.size(); ++i) {
+      pieces.push_back({cuts[i], cuts[i + 1] - cuts[i]});
+      fits = fits && cuts[i + 1] - cuts[i] <= kMaxSectionPrbs;
+    }
+    if (fits) return pieces;
+  }
 }
 
 void CaseBuilder::symbol_traffic(int64_t k, const TrafficStyle& style) {
   std::vector<DataSection> sections;
   for (int layer = 0; layer < kLayers; ++layer) {
     std::vector<std::pair<int, int>> pieces = style.fixed_pieces;
-    if (pieces.empty()) {
-      const int n = rng_.range(style.min_pieces, style.max_pieces);
-      std::vector<int> cuts{0, nprb_};
-      while (int(cuts.size()) < n + 1) {
-        const int cut = rng_.range(1, nprb_ - 1);
-        if (std::find(cuts.begin(), cuts.end(), cut) == cuts.end()) cuts.push_back(cut);
-      }
-      std::sort(cuts.begin(), cuts.end());
-      for (size_t i = 0; i + 1 < cuts.size(); ++i) pieces.push_back({cuts[i], cuts[i + 1] - cuts[i]});
-    }
+    if (pieces.empty()) pieces = split_layer(style.min_pieces, style.max_pieces);
     for (auto [start, count] : pieces)
       if (!style.keep || style.keep(layer, start, count))
         sections.push_back(data_section(k, layer, start, count, style.level));
@@ -263,29 +283,46 @@ void CaseBuilder::schedule() {
   std::stable_sort(order.begin(), order.end(),
                    [&](size_t a, size_t b) { return planned_[a].earliest < planned_[b].earliest; });
 
-  for (size_t i : order) {
-    Planned& item = planned_[i];
-    double best = 1e18;
-    int best_port = -1;
-    for (int port : item.ports) {
-      const double length = duration(item.wire, port);
-      double start = place(item, port, item.earliest);
-      double next = 0.0;
-      while (item.settle_late && !settle(item, start, length, next)) start = place(item, port, next);
-      if (start < best) {
-        best = start;
-        best_port = port;
+  // Frames are placed greedily in order of their earliest start. A frame that misses its latest
+  // end moves ahead of the frames that may start with it, or before, and the placement starts over.
+  const std::vector<std::vector<Busy>> pinned_busy = busy_;
+  for (int attempt = 0;; ++attempt) {
+    busy_ = pinned_busy;
+    size_t failed = order.size();
+    std::string failure;
+    for (size_t n = 0; n < order.size() && failed == order.size(); ++n) {
+      Planned& item = planned_[order[n]];
+      double best = 1e18;
+      int best_port = -1;
+      for (int port : item.ports) {
+        const double length = duration(item.wire, port);
+        double start = place(item, port, item.earliest);
+        double next = 0.0;
+        while (item.settle_late && !settle(item, start, length, next)) start = place(item, port, next);
+        if (start < best) {
+          best = start;
+          best_port = port;
+        }
+      }
+      const double end = best + duration(item.wire, best_port);
+      item.start = best;
+      item.port = best_port;
+      busy_[best_port].push_back({best, end});
+      if (end > item.latest) {
+        failed = n;
+        std::ostringstream text;
+        text << "cannot place " << item.label << ": ends at " << ns(end) << " ns, latest " << ns(item.latest);
+        failure = text.str();
       }
     }
-    const double end = best + duration(item.wire, best_port);
-    if (end > item.latest) {
-      std::ostringstream text;
-      text << "cannot place " << item.label << ": ends at " << ns(end) << " ns, latest " << ns(item.latest);
-      throw std::runtime_error(text.str());
-    }
-    item.start = best;
-    item.port = best_port;
-    busy_[best_port].push_back({best, end});
+    if (failed == order.size()) return;
+
+    size_t to = failed;
+    while (to > 0 && planned_[order[to - 1]].earliest >= planned_[order[failed]].earliest) --to;
+    if (to == failed && to > 0) --to;
+    if (to == failed || attempt == 500) throw std::runtime_error(failure);
+    std::rotate(order.begin() + long(to), order.begin() + long(failed), order.begin() + long(failed) + 1);
+    for (size_t i : order) planned_[i].port = -1;
   }
 }
 
@@ -311,7 +348,7 @@ void CaseBuilder::finish(int64_t last_data_symbol, const std::string& folder) {
       note("lost on port " + std::to_string(p.port) + ": " + p.label);
       continue;
     }
-    frames_.push_back(PortFrame{p.port, p.start, p.wire, p.tight, p.label});
+    frames_.push_back(PortFrame{p.port, p.start, p.wire, p.tight || p.burst, p.label, p.burst});
   }
 
   const double snapshot_issue = std::floor(frame_end(last_data_symbol) - 5000.0);
@@ -344,7 +381,40 @@ void CaseBuilder::finish(int64_t last_data_symbol, const std::string& folder) {
     throw std::runtime_error(text.str());
   }
 
+  note("");
+  note(split_summary());
   write_files(folder, fast, config_.last_marker, config_, compare_from, compare_to, end_ns);
+}
+
+std::string CaseBuilder::split_summary() const {
+  struct Layer {
+    std::vector<const Planned*> pieces;
+  };
+  std::map<std::pair<int64_t, int>, Layer> layers;
+  for (const Planned& p : planned_)
+    if (p.layer >= 0) layers[{p.symbol, p.layer}].pieces.push_back(&p);
+
+  int split = 0, spread = 0, reversed = 0, inside = 0;
+  for (auto& [key, layer] : layers) {
+    auto& pieces = layer.pieces;
+    if (pieces.size() < 2) continue;
+    ++split;
+    std::sort(pieces.begin(), pieces.end(), [](auto a, auto b) { return a->first_prb < b->first_prb; });
+    bool ports = false, order = false, cut_inside = false;
+    for (size_t i = 1; i < pieces.size(); ++i) {
+      ports = ports || pieces[i]->port != pieces[0]->port;
+      order = order || pieces[i]->start < pieces[i - 1]->start;
+      cut_inside = cut_inside || pieces[i]->first_prb % kGroupPrbs != 0;
+    }
+    spread += ports;
+    reversed += order;
+    inside += cut_inside;
+  }
+  std::ostringstream text;
+  text << "Layers of a symbol sent in two or more sections: " << split << ", of which " << spread
+       << " use more than one port, " << reversed << " send higher PRBs first and " << inside
+       << " are cut inside a group.";
+  return text.str();
 }
 
 void CaseBuilder::write_files(const std::string& folder, const ImageResult& result, int64_t last_marker,

@@ -29,17 +29,23 @@ struct Planned {
   std::vector<int> ports;
   double pinned = -1.0;       // fixed start, placed before everything else
   bool tight = false;
+  bool burst = false;         // last section of a four-port burst, implies tight
   bool settle_late = false;   // may slip until each of its groups is clearly late
   int64_t symbol = -1;
   int first_group = 0;
   int last_group = 0;
+  int layer = -1;             // data sections only
+  int first_prb = 0;
+  int prb_count = 0;
 
   double start = -1.0;
   int port = -1;
 };
 
+// A 56-PRB layer does not fit one frame, so every layer of a symbol travels in two or more
+// sections. Half the cuts fall on a group boundary and half inside a group.
 struct TrafficStyle {
-  int min_pieces = 1;
+  int min_pieces = 2;
   int max_pieces = 3;
   std::vector<int> ports{0, 1, 2, 3};
   double lead_ns = 45000.0;
@@ -79,6 +85,7 @@ public:
                 std::vector<int> ports = {0, 1, 2, 3});
   Planned& plan_data(const DataSection& section, double earliest, std::vector<int> ports = {0, 1, 2, 3});
   void symbol_traffic(int64_t k, const TrafficStyle& style);
+  std::vector<std::pair<int, int>> split_layer(int min_pieces, int max_pieces);
   void slot_weights(int64_t slot, double earliest, double spacing, std::vector<int> ports = {0, 1, 2, 3},
                     const std::vector<int>& skip = {});
   void startup_weights(const std::vector<int64_t>& slots, std::vector<int> ports = {0, 1, 2, 3});
@@ -106,13 +113,14 @@ private:
   double place(const Planned& item, int port, double earliest) const;
   bool settle(const Planned& item, double start, double length, double& next) const;
   bool status_check_ = false;
+  std::string split_summary() const;
   void write_files(const std::string& folder, const ImageResult& result, int64_t last_marker,
                    const ImageConfig& config, double compare_from, double compare_to, double end_ns);
 
   std::string scenario_;
   uint64_t seed_;
   CaseOptions options_;
-  int nprb_ = 51;
+  int nprb_ = kCarrierPrbs;
   Rng rng_;
   Stimulus stimulus_;
   ImageConfig config_;

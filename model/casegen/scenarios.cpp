@@ -3,6 +3,7 @@
 #include <cmath>
 #include <stdexcept>
 
+#include "../src/arrival.h"
 
 namespace dlrp {
 
@@ -11,11 +12,19 @@ namespace {
 constexpr double kOnTime = 6500.0;
 constexpr double kLate = 2500.0;
 constexpr double kNever = 1e18;
-// Four sections that end together make group 0 ready about 0.92 us later in the image, which is
-// beyond the model's tight bounds, so the margin is set from the image's figure.
-constexpr double kCatchUpMargin = 1200.0;
 
-const std::vector<std::pair<int, int>> kQuarters = {{0, 13}, {13, 13}, {26, 13}, {39, 12}};
+// Cuts at 14 and 42 fall inside a group, the cut at 28 on a boundary
+const std::vector<std::pair<int, int>> kQuarters = {{0, 14}, {14, 14}, {28, 14}, {42, 14}};
+
+// A section that starts 2.5 us after the deadline of the last group it touches
+Planned& plan_late(CaseBuilder& b, const DataSection& s, int port) {
+  const int64_t k = b.timebase().symbol_from_header(s.frame, s.slot, s.symbol);
+  const int last_group = (s.start_prb + int(s.prbs.size()) - 1) / kGroupPrbs;
+  Planned& p = b.plan_data(s, 0, {port});
+  p.pinned = b.deadline(k, last_group) + kLate;
+  p.latest = kNever;
+  return p;
+}
 
 // A section whose PRBs carry other values than the real ones
 DataSection altered(const CaseBuilder& b, DataSection s, int variant) {
@@ -26,10 +35,10 @@ DataSection altered(const CaseBuilder& b, DataSection s, int variant) {
 }
 
 void full_rate(CaseBuilder& b, const std::string& folder) {
-  b.note("Full-rate traffic at 51 PRBs, 8 layers and 16 antennas. Every layer of every symbol travels in");
-  b.note("one to three sections of random size, shuffled across the four ports, and the weights of");
-  b.note("slot 1 are mixed into the data. One symbol is sent near full scale, so some precoder outputs");
-  b.note("saturate and the output exponents reach 7.");
+  b.note("Full-rate traffic at 56 PRBs, 8 layers and 16 antennas. Every layer of every symbol travels in");
+  b.note("two or three sections of at most 53 PRBs, cut at a group boundary or inside a group and shuffled");
+  b.note("across the four ports, and the weights of slot 1 are mixed into the data. One symbol is sent");
+  b.note("near full scale, so some precoder outputs saturate and the output exponents reach 7.");
 
   b.startup_weights({0});
   const int64_t first = b.data_start();
@@ -71,10 +80,9 @@ void stalls(CaseBuilder& b, const std::string& folder) {
     p.latest = kNever;
     p.settle_late = true;
   }
-  TrafficStyle three_ports;
-  three_ports.ports = {0, 1, 3};
-  three_ports.lead_ns = 65000.0;
-  b.symbol_traffic(first + 3, three_ports);
+  TrafficStyle after_stall;
+  after_stall.lead_ns = 65000.0;
+  b.symbol_traffic(first + 3, after_stall);
 
   // Both symbols in quarter sections, layer by layer on all ports
   for (int64_t k = first + 4; k <= first + 5; ++k)
@@ -87,7 +95,7 @@ void stalls(CaseBuilder& b, const std::string& folder) {
   // Nothing for one symbol, then three at once
   const int64_t gap = first + 6;
   TrafficStyle burst;
-  burst.min_pieces = burst.max_pieces = 1;
+  burst.max_pieces = 2;
   for (int64_t k = gap + 1; k <= gap + 3; ++k) {
     burst.lead_ns = b.deadline(k, 0) - kOnTime - (b.deadline(gap, 0) + 3000.0);
     b.symbol_traffic(k, burst);
@@ -119,17 +127,18 @@ void errors(CaseBuilder& b, const std::string& folder) {
       b.symbol_traffic(k, style);
       continue;
     }
-    for (int layer = 0; layer < kLayers; ++layer) {
-      DataSection s = b.data_section(k, layer, 0, b.nprb());
-      s.exponent_spare = 0x1F;
-      b.plan_data(s, window(k) + 8000.0);
-    }
+    for (int layer = 0; layer < kLayers; ++layer)
+      for (auto [start, count] : b.split_layer(2, 2)) {
+        DataSection s = b.data_section(k, layer, start, count);
+        s.exponent_spare = 0x1F;
+        b.plan_data(s, window(k) + 8000.0);
+      }
   }
 
   // Lost layer 3 piece
   const int64_t k1 = first + 1;
   b.plan_data(b.data_section(k1, 3, 0, 20), window(k1) + 8000.0);
-  b.plan_data(b.data_section(k1, 3, 28, 23), window(k1) + 8000.0);
+  b.plan_data(b.data_section(k1, 3, 28, 28), window(k1) + 8000.0);
   {
     std::vector<uint8_t> bad = b.data_wire(b.data_section(k1, 3, 20, 8));
     bad[40] ^= 0x10;
@@ -147,8 +156,8 @@ void errors(CaseBuilder& b, const std::string& folder) {
   };
   const Variant variants[] = {
       {"version 2", 0, 13, 0, 0x21},      {"type 3", 13, 13, 0, 0x13},     {"slot 20", 26, 13, 2, 20},
-      {"symbol 14", 39, 12, 3, 14},       {"layer 8", 0, 4, 4, 8},         {"start 51", 0, 1, 5, 51},
-      {"start + count 52", 40, 11, 6, 12}, {"count 0", 0, 1, 6, 0},         {"one PRB too many", 4, 3, 6, 2},
+      {"symbol 14", 39, 12, 3, 14},       {"layer 8", 0, 4, 4, 8},         {"start 56", 0, 1, 5, 56},
+      {"start + count 57", 45, 11, 6, 12}, {"count 0", 0, 1, 6, 0},         {"one PRB too many", 4, 3, 6, 2},
       {"one PRB short", 8, 2, 6, 3},
   };
   int variant_index = 0;
@@ -193,19 +202,19 @@ void errors(CaseBuilder& b, const std::string& folder) {
            window(k4), b.deadline(k4, 0) - kOnTime);
     b.plan_data(b.data_section(k4, 2, 0, 10), window(k4) + 8000.0);
     b.plan_data(b.data_section(k4, 2, 10, 1), window(k4) + 8000.0);
-    b.plan_data(b.data_section(k4, 2, 11, 40), window(k4) + 8000.0);
+    b.plan_data(b.data_section(k4, 2, 11, 45), window(k4) + 8000.0);
   }
 
   // Truncated frame and bad FCS copies
   const int64_t k5 = first + 5;
   {
-    std::vector<uint8_t> cut = b.data_wire(altered(b, b.data_section(k5, 4, 0, 51), 4));
+    std::vector<uint8_t> cut = b.data_wire(altered(b, b.data_section(k5, 4, 0, 53), 4));
     cut.resize(700);
     b.plan(cut, "k" + std::to_string(k5) + " L4 truncated", window(k5), b.deadline(k5, 0) - kOnTime);
   }
   const int64_t k6 = first + 6;
   {
-    std::vector<uint8_t> bad = b.data_wire(altered(b, b.data_section(k6, 6, 0, 51), 5));
+    std::vector<uint8_t> bad = b.data_wire(altered(b, b.data_section(k6, 6, 3, 53), 5));
     bad.back() ^= 0x01;
     b.plan(bad, "k" + std::to_string(k6) + " L6 bad FCS", window(k6), b.deadline(k6, 0) - kOnTime);
   }
@@ -214,8 +223,8 @@ void errors(CaseBuilder& b, const std::string& folder) {
   b.slot_weights(1, b.marker(first) + 2500.0, 2500.0);
   {
     auto payload = encode_weight_section(b.weight_section(1, 2));
-    payload[4] = 13;
-    b.plan(b.wire(payload), "weights malformed: group 13", b.marker(first) + 2500.0, b.deadline(14, 0) - kOnTime);
+    payload[4] = 14;
+    b.plan(b.wire(payload), "weights malformed: group 14", b.marker(first) + 2500.0, b.deadline(14, 0) - kOnTime);
     payload = encode_weight_section(b.weight_section(1, 3));
     payload.resize(payload.size() - 4);
     b.plan(b.wire(payload), "weights malformed: 516 bytes", b.marker(first) + 2500.0, b.deadline(14, 0) - kOnTime);
@@ -226,11 +235,11 @@ void errors(CaseBuilder& b, const std::string& folder) {
 
 void late_early_dup(CaseBuilder& b, const std::string& folder) {
   b.note("Window and ownership with WINDOW_DEPTH 5. A late piece of layer 6 mutes groups 0 and 1 of one");
-  b.note("symbol. A section six symbols ahead of the next marker is dropped as early, and one exactly five");
-  b.note("ahead is kept until its symbol. A whole layer arrives twice, and two sections overlap by six");
-  b.note("PRBs, each second copy with other values while its group still waits for layer 7. A PRB resent");
-  b.note("after its group was issued counts as late. One weight section arrives twice, and one for slot 4");
-  b.note("finds its page still held by slot 0.");
+  b.note("symbol. Two sections six symbols ahead of the next marker are dropped as early, and two exactly");
+  b.note("five ahead are kept until their symbol. A whole layer arrives twice, cut at different PRBs, and");
+  b.note("two sections overlap by six PRBs, each second copy with other values while its group still");
+  b.note("waits for layer 7. A PRB resent after its group was issued counts as late. One weight section");
+  b.note("arrives twice, and one for slot 4 finds its page still held by slot 0.");
 
   b.startup_weights({0});
   const int64_t first = b.data_start();
@@ -252,7 +261,7 @@ void late_early_dup(CaseBuilder& b, const std::string& folder) {
   }
 
   // Late piece
-  b.plan_data(b.data_section(late_symbol, 6, 8, 43), b.deadline(late_symbol, 0) - kOnTime - 40000.0);
+  b.plan_data(b.data_section(late_symbol, 6, 8, 48), b.deadline(late_symbol, 0) - kOnTime - 40000.0);
   {
     Planned& p = b.plan_data(b.data_section(late_symbol, 6, 0, 8), b.deadline(late_symbol, 1) + kLate);
     p.latest = kNever;
@@ -260,36 +269,48 @@ void late_early_dup(CaseBuilder& b, const std::string& folder) {
   }
 
   // Early by one symbol, and the real layer 1 exactly at the window edge
-  {
-    Planned& p = b.plan_data(b.data_section(ahead_symbol, 0, 0, 51), b.marker(ahead_symbol - 7) + 3000.0);
+  for (auto [start, count] : {std::pair{0, 28}, std::pair{28, 28}}) {
+    Planned& p = b.plan_data(b.data_section(ahead_symbol, 0, start, count), b.marker(ahead_symbol - 7) + 3000.0);
     p.latest = b.marker(ahead_symbol - 6) - 6000.0;
-    Planned& q = b.plan_data(b.data_section(ahead_symbol, 1, 0, 51), b.marker(ahead_symbol - 6) + 3000.0);
+  }
+  for (auto [start, count] : {std::pair{30, 26}, std::pair{0, 30}}) {
+    Planned& q = b.plan_data(b.data_section(ahead_symbol, 1, start, count), b.marker(ahead_symbol - 6) + 3000.0);
     q.latest = b.marker(ahead_symbol - 5) - 6000.0;
   }
 
-  // Whole layer twice, then layer 7
+  // Whole layer twice, cut differently, then layer 7. Halves go out side by side on two ports.
   {
-    const DataSection original = b.data_section(dup_symbol, 2, 0, 51);
-    const double length = b.duration(b.data_wire(original), 0);
+    const DataSection low = b.data_section(dup_symbol, 2, 0, 28);
+    const DataSection high = b.data_section(dup_symbol, 2, 28, 28);
+    const DataSection copy_low = altered(b, b.data_section(dup_symbol, 2, 0, 30), 6);
+    const DataSection copy_high = altered(b, b.data_section(dup_symbol, 2, 30, 26), 6);
+    const DataSection seven_low = b.data_section(dup_symbol, 7, 0, 27);
+    const DataSection seven_high = b.data_section(dup_symbol, 7, 27, 29);
+    const double length = b.duration(b.data_wire(seven_high), 0) + 50.0;
     const double start = b.deadline(dup_symbol, 0) - kOnTime - 3 * length - 13000.0;
-    b.plan_data(original, 0, {0}).pinned = start;
-    b.plan_data(altered(b, original, 6), 0, {1}).pinned = start + length + 5000.0;
-    b.plan_data(b.data_section(dup_symbol, 7, 0, 51), 0, {2}).pinned = start + 2 * length + 11000.0;
+    b.plan_data(low, 0, {0}).pinned = start;
+    b.plan_data(high, 0, {3}).pinned = start;
+    b.plan_data(copy_high, 0, {1}).pinned = start + length + 5000.0;
+    b.plan_data(copy_low, 0, {2}).pinned = start + length + 5000.0;
+    b.plan_data(seven_low, 0, {0}).pinned = start + 2 * length + 11000.0;
+    b.plan_data(seven_high, 0, {3}).pinned = start + 2 * length + 11000.0;
   }
 
   // Overlap of six PRBs, then layer 7
   {
     const DataSection a = b.data_section(overlap_symbol, 4, 0, 31);
-    DataSection c = b.data_section(overlap_symbol, 4, 25, 26);
+    DataSection c = b.data_section(overlap_symbol, 4, 25, 31);
     for (int i = 0; i < 6; ++i) c.prbs[size_t(i)] = b.stimulus().other_prb(overlap_symbol, 4, 25 + i, 7);
-    const DataSection seven = b.data_section(overlap_symbol, 7, 0, 51);
+    const DataSection seven_low = b.data_section(overlap_symbol, 7, 0, 22);
+    const DataSection seven_high = b.data_section(overlap_symbol, 7, 22, 34);
     const double la = b.duration(b.data_wire(a), 3);
     const double lc = b.duration(b.data_wire(c), 0);
-    const double l7 = b.duration(b.data_wire(seven), 1);
+    const double l7 = b.duration(b.data_wire(seven_high), 1) + 50.0;
     const double start = b.deadline(overlap_symbol, 0) - kOnTime - la - lc - l7 - 12000.0;
     b.plan_data(a, 0, {3}).pinned = start;
     b.plan_data(c, 0, {0}).pinned = start + la + 5000.0;
-    b.plan_data(seven, 0, {1}).pinned = start + la + lc + 11000.0;
+    b.plan_data(seven_high, 0, {1}).pinned = start + la + lc + 11000.0;
+    b.plan_data(seven_low, 0, {2}).pinned = start + la + lc + 11000.0;
   }
 
   // Resent after its group was issued
@@ -335,6 +356,8 @@ void lost_port(CaseBuilder& b, const std::string& folder) {
   const double cut_start = b.marker(cut_symbol) + 10000.0;
   b.reserve(1, cut_start - 7000.0, cut_start);
   b.reserve(1, b.marker(boundary) - 6500.0, b.marker(boundary) + 2500.0);
+  const double up = b.marker(boundary - 1) + 5000.0;
+  b.reserve(1, up, up + 10500.0);
   b.schedule();
 
   Planned* cut = nullptr;
@@ -344,7 +367,6 @@ void lost_port(CaseBuilder& b, const std::string& folder) {
   cut->wire.resize(cut->wire.size() / 2);
   cut->label += " cut short";
   const double down = cut->start + b.duration(cut->wire, 1) + 8.0;
-  const double up = b.marker(boundary - 1) + 5000.0;
   b.note("Port 1 goes down 8 ns after the cut frame ends, and comes back " +
          std::to_string(int(std::lround((b.marker(boundary) - up) / 1000.0))) + " us before the slot boundary.");
   b.outage(1, down, up);
@@ -352,10 +374,10 @@ void lost_port(CaseBuilder& b, const std::string& folder) {
 }
 
 void late_last_group(CaseBuilder& b, const std::string& folder) {
-  b.note("Late sections for the last group, after the marker. In one symbol, layer 5 PRBs 48 to 50");
-  b.note("arrive 5 us after the marker, well before the deadline of group 12, so the group is precoded");
+  b.note("Late sections for the last group, after the marker. In one symbol, layer 5 PRBs 52 to 55");
+  b.note("arrive 5 us after the marker, well before the deadline of group 13, so the group is precoded");
   b.note("although the header has left. In a later symbol the same piece starts 2.5 us after the");
-  b.note("deadline of group 12, which is muted in its group word and in the trailer.");
+  b.note("deadline of group 13, which is muted in its group word and in the trailer.");
 
   b.startup_weights({0});
   const int64_t first = b.data_start();
@@ -369,11 +391,11 @@ void late_last_group(CaseBuilder& b, const std::string& folder) {
     b.symbol_traffic(k, style);
   }
   for (int64_t k : {in_time, too_late})
-    b.plan_data(b.data_section(k, 5, 0, 48), b.deadline(k, 0) - kOnTime - 40000.0);
+    b.plan_data(b.data_section(k, 5, 0, 52), b.deadline(k, 0) - kOnTime - 40000.0);
 
-  b.plan_data(b.data_section(in_time, 5, 48, 3), 0, {3}).pinned = b.marker(in_time) + 5000.0;
-  Planned& p = b.plan_data(b.data_section(too_late, 5, 48, 3), 0, {3});
-  p.pinned = b.deadline(too_late, 12) + kLate;
+  b.plan_data(b.data_section(in_time, 5, 52, 4), 0, {3}).pinned = b.marker(in_time) + 5000.0;
+  Planned& p = b.plan_data(b.data_section(too_late, 5, 52, 4), 0, {3});
+  p.pinned = b.deadline(too_late, 13) + kLate;
   p.latest = kNever;
 
   b.slot_weights(1, b.marker(first) + 2500.0, 2000.0);
@@ -399,11 +421,12 @@ void weights_late(CaseBuilder& b, const std::string& folder) {
 }
 
 void late_group0(CaseBuilder& b, const std::string& folder) {
-  b.note("A full-band section of layer 5 ends 0.35 us after the deadline of group 0, so only group 0 is");
-  b.note("late: its four PRBs are dropped and counted and group 0 is muted, while PRBs 4 to 50 are");
-  b.note("written and groups 1 to 12 are precoded. Group deadlines are 1.83 us apart, so this case needs");
-  b.note("the window check to start on the section within 0.35 us of its end and to finish PRB 7 within");
-  b.note("1.15 us, with the other ports quiet meanwhile. The general margins cannot hold here.");
+  b.note("The largest section of layer 5 (PRBs 0 to 52) ends 0.35 us after the deadline of group 0, so only");
+  b.note("group 0 is late: its four PRBs are dropped and counted and group 0 is muted, while PRBs 4 to 52");
+  b.note("are written and groups 1 to 13 are precoded. PRBs 53 to 55 come earlier on another port. Group");
+  b.note("deadlines are 1.83 us apart, so this case needs the window check to start on the section within");
+  b.note("0.35 us of its end and to finish PRB 7 within 1.15 us, with the other ports quiet meanwhile. The");
+  b.note("general margins cannot hold here.");
 
   b.startup_weights({0});
   const int64_t first = b.data_start();
@@ -417,7 +440,9 @@ void late_group0(CaseBuilder& b, const std::string& folder) {
     b.symbol_traffic(k, style);
   }
 
-  const DataSection full = b.data_section(target, 5, 0, b.nprb());
+  const DataSection full = b.data_section(target, 5, 0, kMaxSectionPrbs);
+  b.plan_data(b.data_section(target, 5, kMaxSectionPrbs, b.nprb() - kMaxSectionPrbs),
+              b.deadline(target, 0) - kOnTime - 40000.0, {0, 1, 3});
   const double length = b.duration(b.data_wire(full), port);
   const double end = b.deadline(target, 0) + 350.0;
   Planned& p = b.plan_data(full, 0, {port});
@@ -431,12 +456,242 @@ void late_group0(CaseBuilder& b, const std::string& folder) {
   b.finish(last, folder);
 }
 
+void split_ports(CaseBuilder& b, const std::string& folder) {
+  b.note("The two sections of one layer and symbol on different ports, in either order. Layer 3 is cut at");
+  b.note("PRB 28, a group boundary. In the first symbol PRBs 28 to 55 arrive on port 2 before PRBs 0 to 27");
+  b.note("on port 1, in the second the other way round, and in the third both start together. In the");
+  b.note("fourth symbol PRBs 0 to 27 come on port 0 after the deadline of group 6, so groups 0 to 6 are");
+  b.note("muted and groups 7 to 13 are precoded. In the fifth PRBs 28 to 55 come on port 3 after the");
+  b.note("deadline of group 13, so only groups 7 to 13 are muted. The other layers travel as usual.");
+
+  b.startup_weights({0});
+  const int64_t first = b.data_start();
+  const int64_t last = first + 6;
+  const int layer = 3;
+  for (int64_t k = first; k <= last; ++k) {
+    TrafficStyle style;
+    if (k <= first + 4) style.keep = [](int l, int, int) { return l != layer; };
+    b.symbol_traffic(k, style);
+  }
+
+  const double length = b.duration(b.data_wire(b.data_section(first, layer, 0, 28)), 0) + 50.0;
+  auto start_of = [&](int64_t k) { return std::floor(b.deadline(k, 0) - kOnTime - 2 * length - 4000.0); };
+
+  // High half first, low half first, both together
+  const int64_t k0 = first;
+  const int64_t k1 = first + 1;
+  const int64_t k2 = first + 2;
+  b.plan_data(b.data_section(k0, layer, 28, 28), 0, {2}).pinned = start_of(k0);
+  b.plan_data(b.data_section(k0, layer, 0, 28), 0, {1}).pinned = start_of(k0) + length + 1500.0;
+  b.plan_data(b.data_section(k1, layer, 0, 28), 0, {1}).pinned = start_of(k1);
+  b.plan_data(b.data_section(k1, layer, 28, 28), 0, {2}).pinned = start_of(k1) + length + 1500.0;
+  b.plan_data(b.data_section(k2, layer, 0, 28), 0, {1}).pinned = start_of(k2) + length;
+  b.plan_data(b.data_section(k2, layer, 28, 28), 0, {2}).pinned = start_of(k2) + length;
+
+  // One half late
+  const int64_t k3 = first + 3;
+  const int64_t k4 = first + 4;
+  b.plan_data(b.data_section(k3, layer, 28, 28), 0, {3}).pinned = start_of(k3);
+  plan_late(b, b.data_section(k3, layer, 0, 28), 0);
+  b.plan_data(b.data_section(k4, layer, 0, 28), 0, {1}).pinned = start_of(k4);
+  plan_late(b, b.data_section(k4, layer, 28, 28), 3);
+
+  b.slot_weights(1, b.marker(first) + 2500.0, 2000.0);
+  b.finish(last, folder);
+}
+
+void split_points(CaseBuilder& b, const std::string& folder) {
+  b.note("Cuts at group boundaries and inside groups. In the first symbol every layer is cut at PRB 28, a");
+  b.note("group boundary, and in the second at PRB 30, so group 7 of every layer is put together from two");
+  b.note("sections on different ports. In the third symbol layer l is cut at PRB 3 + 7l, which gives the");
+  b.note("largest section (PRBs 3 to 55, 53 PRBs in 1,510 bytes), four cuts inside a group and two on a");
+  b.note("boundary. The fourth symbol has three sections per layer, cut at PRBs 5 + 2l and 29 + 3l. In");
+  b.note("the fifth, layer 2 is cut at PRB 38 inside group 9, and PRBs 0 to 37 come after the deadline of");
+  b.note("group 9. Groups 0 to 9 are muted, group 9 although PRBs 38 and 39 were in time, and groups 10");
+  b.note("to 13 are precoded.");
+
+  b.startup_weights({0});
+  const int64_t first = b.data_start();
+  const int64_t last = first + 5;
+  const double lead = 40000.0;
+  auto window = [&](int64_t k) { return b.deadline(k, 0) - kOnTime - lead; };
+
+  // Fixed cuts, one port per piece
+  auto cut = [&](int64_t k, int layer, const std::vector<int>& cuts, int port) {
+    std::vector<int> edges{0};
+    edges.insert(edges.end(), cuts.begin(), cuts.end());
+    edges.push_back(b.nprb());
+    for (size_t i = 0; i + 1 < edges.size(); ++i)
+      b.plan_data(b.data_section(k, layer, edges[i], edges[i + 1] - edges[i]), window(k),
+                  {(port + int(i)) % kPorts});
+  };
+  for (int layer = 0; layer < kLayers; ++layer) {
+    cut(first, layer, {28}, layer);
+    cut(first + 1, layer, {30}, layer + 2);
+    cut(first + 2, layer, {3 + 7 * layer}, layer + 1);
+    cut(first + 3, layer, {5 + 2 * layer, 29 + 3 * layer}, layer + 3);
+  }
+
+  // Late piece cut inside group 9
+  const int64_t late_symbol = first + 4;
+  TrafficStyle style;
+  style.keep = [](int layer, int, int) { return layer != 2; };
+  b.symbol_traffic(late_symbol, style);
+  b.plan_data(b.data_section(late_symbol, 2, 38, 18), window(late_symbol), {1});
+  plan_late(b, b.data_section(late_symbol, 2, 0, 38), 2);
+  b.symbol_traffic(last, TrafficStyle{});
+
+  b.slot_weights(1, b.marker(first) + 2500.0, 2000.0);
+  b.finish(last, folder);
+}
+
+void group13(CaseBuilder& b, const std::string& folder) {
+  b.note("Group 13 (PRBs 52 to 55), the group that the 56-PRB carrier adds. In the first symbol every");
+  b.note("layer sends PRBs 0 to 51 early and PRBs 52 to 55 as a section of its own (start plus count 56)");
+  b.note("5 us after the marker, two on each port, and group 13 is precoded although the header has left.");
+  b.note("In the second symbol layer 2, PRBs 52 to 55 start 2.5 us after the deadline of group 13, which");
+  b.note("alone is muted. The weights of slot 1, group 13 start 2.5 us after the deadline of group 13 in");
+  b.note("symbol 2 of the slot. Symbols 0 to 2 of slot 1 mute group 13 and count WEIGHT_LATE, and symbol");
+  b.note("3 precodes it with the late weights.");
+
+  b.startup_weights({0});
+  const int64_t first = b.data_start();
+  const int64_t slot_start = 14;
+  const int64_t last = slot_start + 3;
+  if (first >= slot_start) throw std::runtime_error("data must start in slot 0");
+
+  const int64_t after_marker = first;
+  const int64_t late_symbol = first + 1;
+  for (int64_t k = first; k <= last; ++k) {
+    TrafficStyle style;
+    if (k == after_marker) style.fixed_pieces = {{0, 29}, {29, 23}};
+    if (k == late_symbol) style.keep = [](int layer, int, int) { return layer != 2; };
+    b.symbol_traffic(k, style);
+  }
+
+  // Group 13 of every layer after the marker
+  for (int layer = 0; layer < kLayers; ++layer) {
+    const DataSection s = b.data_section(after_marker, layer, 52, 4);
+    const double length = b.duration(b.data_wire(s), layer % kPorts);
+    b.plan_data(s, 0, {layer % kPorts}).pinned = b.marker(after_marker) + 5000.0 + (layer / kPorts) * (length + 500.0);
+  }
+
+  b.plan_data(b.data_section(late_symbol, 2, 0, 52), b.deadline(late_symbol, 0) - kOnTime - 40000.0);
+  plan_late(b, b.data_section(late_symbol, 2, 52, 4), 3);
+
+  const int group = group_count(b.nprb()) - 1;
+  b.slot_weights(1, b.marker(first) + 2500.0, 2000.0, {0, 1, 2, 3}, {group});
+  Planned& p = b.plan(b.weight_wire(b.weight_section(1, group)), "weights slot 1 group 13 late", 0,
+                      b.deadline(slot_start + 3, group) - kOnTime, {1});
+  p.pinned = b.deadline(slot_start + 2, group) + kLate;
+  b.finish(last, folder);
+}
+
+void beyond_carrier(CaseBuilder& b, const std::string& folder) {
+  b.note("Sections that reach beyond the 56-PRB carrier. Before the real sections of the first data symbol");
+  b.note("come five malformed data sections with other values: start 4 and count 53 (start plus count 57,");
+  b.note("in a frame of 1,510 bytes), start 55 and count 2, start 50 and count 7, start 56, and a count of");
+  b.note("54 over 53 PRBs of data. A weight section for group 14 is malformed as well. Each is dropped");
+  b.note("whole and counted as MALFORMED on its port, so the real sections that follow are written and");
+  b.note("nothing is muted. In the second symbol every layer sends PRBs 3 to 55 in one section (start plus");
+  b.note("count 56, the largest section) and PRBs 0 to 2 in another.");
+
+  b.startup_weights({0});
+  const int64_t first = b.data_start();
+  const int64_t last = first + 4;
+  const int64_t largest = first + 1;
+  for (int64_t k = first; k <= last; ++k) {
+    TrafficStyle style;
+    if (k == largest) style.fixed_pieces = {{3, 53}, {0, 3}};
+    b.symbol_traffic(k, style);
+  }
+
+  struct Variant {
+    const char* name;
+    int layer;
+    int start;
+    int count;
+    int header_start;
+    int header_count;
+  };
+  const Variant variants[] = {
+      {"start 4 count 53", 1, 3, 53, 4, 53}, {"start 55 count 2", 3, 54, 2, 55, 2},
+      {"start 50 count 7", 5, 49, 7, 50, 7}, {"start 56", 7, 55, 1, 56, 1},
+      {"count 54 over 53 PRBs", 0, 0, 53, 0, 54},
+  };
+  const double early = b.deadline(first, 0) - kOnTime - 60000.0;
+  int variant_index = 0;
+  for (const Variant& v : variants) {
+    DataSection s = altered(b, b.data_section(first, v.layer, v.start, v.count), variant_index);
+    std::vector<uint8_t> payload = encode_data_section(s);
+    payload[5] = uint8_t(v.header_start);
+    payload[6] = uint8_t(v.header_count);
+    b.plan(b.wire(payload), "k" + std::to_string(first) + " malformed: " + v.name, early,
+           b.deadline(first, 0) - kOnTime - 20000.0, {variant_index % kPorts});
+    ++variant_index;
+  }
+  {
+    auto payload = encode_weight_section(b.weight_section(1, 5));
+    payload[4] = 14;
+    b.plan(b.wire(payload), "weights malformed: group 14", early, b.deadline(first, 0) - kOnTime - 20000.0, {1});
+  }
+
+  b.slot_weights(1, b.marker(first) + 2500.0, 2000.0);
+  b.finish(last, folder);
+}
+
+void oversize_frames(CaseBuilder& b, const std::string& folder) {
+  b.note("Frames longer than 1,518 bytes are dropped by the MAC and counted as FCS_ERRORS. In the first");
+  b.note("data symbol a full-band section of layer 4 (56 PRBs, 1,594 bytes) with other values arrives on");
+  b.note("port 1 before the real sections, which are written as if it had never come. In the second,");
+  b.note("PRBs 0 to 53 of layer 6 arrive in a 54-PRB section (1,538 bytes) on port 2 and PRBs 0 to 19, 28");
+  b.note("to 53 and 54 to 55 in ordinary sections, so PRBs 20 to 27 exist only in the dropped frame and");
+  b.note("groups 5 and 6 are muted. In the third, an IPv4 frame of 1,519 bytes on port 3 is an FCS error");
+  b.note("and one of 1,518 bytes on port 0 is counted as OTHER_TYPE.");
+
+  b.startup_weights({0});
+  const int64_t first = b.data_start();
+  const int64_t last = first + 4;
+  const int64_t full_band = first;
+  const int64_t only_copy = first + 1;
+  const int64_t other = first + 2;
+  for (int64_t k = first; k <= last; ++k) {
+    TrafficStyle style;
+    if (k == only_copy) style.keep = [](int layer, int, int) { return layer != 6; };
+    b.symbol_traffic(k, style);
+  }
+
+  const double early = b.deadline(full_band, 0) - kOnTime - 60000.0;
+  b.plan(b.data_wire(altered(b, b.data_section(full_band, 4, 0, b.nprb()), 1)),
+         "k" + std::to_string(full_band) + " L4 P0-55 in 1,594 bytes", early,
+         b.deadline(full_band, 0) - kOnTime - 20000.0, {1});
+
+  const double window = b.deadline(only_copy, 0) - kOnTime - 40000.0;
+  b.plan(b.data_wire(b.data_section(only_copy, 6, 0, 54)), "k" + std::to_string(only_copy) + " L6 P0-53 in 1,538 bytes",
+         window, b.deadline(only_copy, 5) - kOnTime, {2});
+  b.plan_data(b.data_section(only_copy, 6, 0, 20), window);
+  b.plan_data(b.data_section(only_copy, 6, 28, 26), window);
+  b.plan_data(b.data_section(only_copy, 6, 54, 2), window);
+
+  for (auto [bytes, port] : {std::pair{1519, 3}, std::pair{1518, 0}}) {
+    std::vector<uint8_t> ip(size_t(bytes - kFrameOverheadBytes));
+    for (auto& byte : ip) byte = uint8_t(b.rng().below(256));
+    ip[0] = 0x45;
+    b.plan(b.wire(ip, 0x0800), "k" + std::to_string(other) + " IPv4 of 1," + std::to_string(bytes % 1000) + " bytes",
+           b.deadline(other, 0) - kOnTime - 40000.0, b.deadline(other, 0) - kOnTime, {port});
+  }
+
+  b.slot_weights(1, b.marker(first) + 2500.0, 2000.0);
+  b.finish(last, folder);
+}
+
 void long_full_rate(CaseBuilder& b, const std::string& folder) {
-  b.note("Three whole slots of full-rate traffic at 51 PRBs, 8 layers and 16 antennas, for the full-length");
-  b.note("run. Every layer of every symbol travels in one to three sections of random size, shuffled across");
-  b.note("the four ports. The weights of the next slot arrive one group per symbol period, so data and");
-  b.note("weights load the ports at the specified rate from the first data symbol to the last. The last");
-  b.note("slot's weights reuse the page of slot 0.");
+  b.note("Three whole slots of full-rate traffic at 56 PRBs, 8 layers and 16 antennas, for the full-length");
+  b.note("run. Every layer of every symbol travels in exactly two sections of at most 53 PRBs, the port load");
+  b.note("that the specification derives, cut at a group boundary or inside a group and shuffled across the");
+  b.note("four ports. The weights of the next slot arrive one group per symbol period, so data and weights");
+  b.note("load the ports at the specified rate from the first data symbol to the last. The last slot's");
+  b.note("weights reuse the page of slot 0.");
 
   const int64_t first = b.data_start();
   if (first % kSymbolsPerSlot != 0) throw std::runtime_error("data must start at a slot boundary");
@@ -444,7 +699,9 @@ void long_full_rate(CaseBuilder& b, const std::string& folder) {
   const int64_t last = first + 3 * kSymbolsPerSlot - 1;
 
   b.startup_weights({slot - 1, slot});
-  for (int64_t k = first; k <= last; ++k) b.symbol_traffic(k, TrafficStyle{});
+  TrafficStyle style;
+  style.max_pieces = 2;
+  for (int64_t k = first; k <= last; ++k) b.symbol_traffic(k, style);
 
   // Next slot's weights, one group per symbol period
   for (int64_t s = slot + 1; s <= slot + 3; ++s) {
@@ -456,12 +713,14 @@ void long_full_rate(CaseBuilder& b, const std::string& folder) {
 }
 
 void catch_up(CaseBuilder& b, const std::string& folder) {
-  b.note("Catch-up after bursts of late sections. In each of three consecutive symbols all eight layers");
-  b.note("arrive as full-band sections, two on each port back to back, and the second section on every");
-  b.note("port ends 1.2 us before the deadline of group 0. All 13 groups then become ready within a few");
-  b.note("microseconds of that deadline, and the array computes them back to back while the link is");
-  b.note("already sending. Every group is precoded and none is muted. The symbols before and after");
-  b.note("carry ordinary traffic, so the array also runs ahead of the links into full framer buffers.");
+  b.note("Catch-up after bursts of late sections. In each of three consecutive symbols every layer arrives");
+  b.note("in two halves of 28 PRBs, layers l and l + 4 on port l, four sections back to back. The last");
+  b.note("section on every port is the lower half of layer l + 4, which holds group 0, and all four end");
+  b.note("together at the latest arrival that the specification allows, one byte time early at most.");
+  b.note("All 14 groups then wait for group 0, which is issued just before its deadline, and the array");
+  b.note("computes them back to back while the link is already sending. Every group is precoded and none");
+  b.note("is muted. The symbols before and after carry ordinary traffic, so the array also runs ahead of");
+  b.note("the links into full framer buffers.");
 
   b.startup_weights({0});
   const int64_t first = b.data_start();
@@ -472,19 +731,24 @@ void catch_up(CaseBuilder& b, const std::string& folder) {
   for (int64_t k = first; k <= last; ++k)
     if (k < burst_first || k > burst_last) b.symbol_traffic(k, TrafficStyle{});
 
-  // Layers l and l + 4 on port l, the second ending just inside group 0's deadline
+  // The testbench starts a frame on the next byte boundary, so the burst ends one byte time early.
+  const int half = b.nprb() / 2;
   for (int64_t k = burst_first; k <= burst_last; ++k) {
-    const double end = b.deadline(k, 0) - kCatchUpMargin;
+    const double end = latest_burst_end_ns(b.timebase(), k) - kReceiveClockNs;
     for (int port = 0; port < kPorts; ++port) {
-      const DataSection leading = b.data_section(k, port, 0, b.nprb());
-      const DataSection trailing = b.data_section(k, port + 4, 0, b.nprb());
-      const double trailing_start = std::floor(end - b.duration(b.data_wire(trailing), port));
-      Planned& p = b.plan_data(trailing, 0, {port});
-      p.pinned = trailing_start;
-      p.latest = kNever;
-      p.tight = true;
-      b.plan_data(leading, 0, {port}).pinned =
-          std::floor(trailing_start - 400.0 - b.duration(b.data_wire(leading), port));
+      const DataSection sections[4] = {b.data_section(k, port, half, b.nprb() - half),
+                                       b.data_section(k, port + 4, half, b.nprb() - half),
+                                       b.data_section(k, port, 0, half), b.data_section(k, port + 4, 0, half)};
+      double next_end = end;
+      for (int i = 3; i >= 0; --i) {
+        Planned& p = b.plan_data(sections[i], 0, {port});
+        p.pinned = std::floor(next_end - b.duration(b.data_wire(sections[i]), port));
+        if (i == 3) {
+          p.latest = kNever;
+          p.burst = true;
+        }
+        next_end = p.pinned - 400.0;
+      }
     }
   }
 
@@ -505,6 +769,11 @@ const std::vector<Scenario>& scenarios() {
       {"weights_late", {9, 15, 14, 0, 4}, weights_late},
       {"late_group0", {6, 15, 14, 0, 4}, late_group0},
       {"long_full_rate", {10, 15, 14, 0, 4, 4u << 20}, long_full_rate},
+      {"split_ports", {6, 15, 14, 0, 4}, split_ports},
+      {"split_points", {6, 15, 14, 0, 4}, split_points},
+      {"group13", {6, 15, 14, 0, 4}, group13},
+      {"beyond_carrier", {6, 15, 14, 0, 4}, beyond_carrier},
+      {"oversize_frames", {6, 15, 14, 0, 4}, oversize_frames},
       {"catch_up", {6, 15, 14, 0, 4}, catch_up},
   };
   return list;

@@ -6,6 +6,7 @@
 #include <vector>
 
 #include "../src/arith.h"
+#include "../src/section.h"
 #include "../src/stimulus.h"
 
 using namespace dlrp;
@@ -48,19 +49,24 @@ int main(int argc, char** argv) {
   uint64_t seed = 1;
   int symbols = 200;
   int shift = 15;
+  int nprb = kCarrierPrbs;
   for (int i = 1; i + 1 < argc; i += 2) {
     const std::string arg = argv[i];
     if (arg == "--seed") seed = std::strtoull(argv[i + 1], nullptr, 10);
     else if (arg == "--symbols") symbols = std::atoi(argv[i + 1]);
     else if (arg == "--shift") shift = std::atoi(argv[i + 1]);
+    else if (arg == "--prbs") nprb = std::atoi(argv[i + 1]);
     else {
-      std::fprintf(stderr, "usage: evm [--seed N] [--symbols N] [--shift S]\n");
+      std::fprintf(stderr, "usage: evm [--seed N] [--symbols N] [--shift S] [--prbs N]\n");
       return 2;
     }
   }
+  if (nprb < 1 || nprb > kCarrierPrbs || symbols < 1) {
+    std::fprintf(stderr, "evm: --prbs must be 1 to %d and --symbols at least 1\n", kCarrierPrbs);
+    return 2;
+  }
 
   const Stimulus stimulus(seed);
-  const int nprb = 51;
   Blocks input[3], input_all, precode, compression, end_to_end;
   Blocks by_exponent[8][3];
   std::vector<long> input_exponents(8), output_exponents(8);
@@ -128,8 +134,8 @@ int main(int argc, char** argv) {
     }
   }
 
-  std::printf("seed %llu, %d symbols of 51 PRBs, 8 layers, 16 antennas, PRECODE_SHIFT %d\n\n",
-              (unsigned long long)seed, symbols, shift);
+  std::printf("seed %llu, %d symbols of %d PRBs, 8 layers, 16 antennas, PRECODE_SHIFT %d\n\n",
+              (unsigned long long)seed, symbols, nprb, shift);
   std::printf("| %-40s | %9s | %-22s | %9s | %9s |\n", "Measure", "Blocks", "RMS EVM", "99th pct", "Worst");
   std::printf("|%s|%s|%s|%s|%s|\n", std::string(42, '-').c_str(), std::string(11, '-').c_str(),
               std::string(24, '-').c_str(), std::string(11, '-').c_str(), std::string(11, '-').c_str());

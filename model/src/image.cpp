@@ -1,5 +1,7 @@
 #include "image.h"
 
+#include "arrival.h"
+
 #include <algorithm>
 #include <cmath>
 #include <cstdarg>
@@ -37,7 +39,7 @@ std::string format(const char* pattern, ...) {
 std::vector<uint16_t> counter_addresses() {
   std::vector<uint16_t> out;
   for (int n = 0; n < kPorts; ++n)
-    for (int k = kFramesOk; k <= kLinkDown; ++k) out.push_back(port_counter(n, PortCounter(k)));
+    for (int k = kFramesOk; k <= kOversizeFrames; ++k) out.push_back(port_counter(n, PortCounter(k)));
   for (uint16_t a = kDataSections; a <= kGroupsTakenBack; ++a) out.push_back(a);
   for (int n = 0; n < kLinks; ++n)
     for (int k = kSymbolsSent; k <= kStale; ++k) out.push_back(link_counter(n, LinkCounter(k)));
@@ -47,13 +49,13 @@ std::vector<uint16_t> counter_addresses() {
 
 std::string counter_name(uint16_t address) {
   static const char* port_names[] = {"FRAMES_OK", "FCS_ERRORS", "FIFO_OVERFLOW", "MALFORMED",
-                                     "OTHER_TYPE", "SECTION_ABORTS", "LINK_DOWN"};
+                                     "OTHER_TYPE", "SECTION_ABORTS", "LINK_DOWN", "OVERSIZE_FRAMES"};
   static const char* buffer_names[] = {"DATA_SECTIONS", "WEIGHT_SECTIONS", "PRB_EARLY", "PRB_LATE",
                                        "PRB_DUPLICATE", "PRB_ABORTED", "WEIGHT_EARLY", "WEIGHT_LATE",
                                        "WEIGHT_DUPLICATE", "GROUPS_ISSUED", "GROUPS_MUTED",
                                        "GROUPS_TAKEN_BACK"};
   static const char* link_names[] = {"SYMBOLS_SENT", "MUTED_SCHEDULER", "MUTED_FRAMER", "STALE"};
-  if (address >= 0x1010 && address < 0x1030 && (address - 0x1010) % 8 < 7)
+  if (address >= 0x1010 && address < 0x1030)
     return format("PORT%d_%s", (address - 0x1010) / 8, port_names[(address - 0x1010) % 8]);
   if (address >= kDataSections && address <= kGroupsTakenBack) return buffer_names[address - kDataSections];
   if (address >= 0x2010 && address < 0x2020)
@@ -70,6 +72,8 @@ Latency fast_latency() {
   l.scheduler_ns = 0;
   l.tight_header_ns = 50;
   l.tight_prb_ns = 65;
+  l.burst_header_ns = 50;
+  l.burst_prb_ns = 65;
   l.port_detect_ns = 0;
   l.name = "fast";
   return l;
@@ -83,6 +87,8 @@ Latency slow_latency() {
   l.scheduler_ns = 200;
   l.tight_header_ns = 350;
   l.tight_prb_ns = 100;
+  l.burst_header_ns = burst_prb_ready_ns(0);
+  l.burst_prb_ns = kBurstPrbClocks * kBufferClockNs;
   l.port_detect_ns = kPortDetectBound;
   l.name = "slow";
   return l;
@@ -360,6 +366,11 @@ void Model::on_frame_end(size_t index, double t) {
   r.parsed = parse_wire(f.wire, config_.nprb);
 
   const ParsedFrame& p = r.parsed;
+  if (p.kind == FrameKind::Oversize) {
+    count(port_counter(f.port, kOversizeFrames), end, end + kCounterSlack);
+    note(describe(r) + ": dropped by the MAC, " + p.reason);
+    return;
+  }
   if (p.kind == FrameKind::FcsError) {
     count(port_counter(f.port, kFcsErrors), end, error_until);
     note(describe(r) + ": dropped by the MAC, " + p.reason);
@@ -384,7 +395,8 @@ void Model::on_frame_end(size_t index, double t) {
     r.slot = tb_.slot_from_header(p.weight.frame, p.weight.slot);
 
   received_.push_back(r);
-  const double header = f.tight ? latency_.tight_header_ns : latency_.header_ns;
+  double header = f.tight ? latency_.tight_header_ns : latency_.header_ns;
+  if (f.burst) header = latency_.burst_header_ns;
   push(end + header, EventType::SectionCheck, received_.size() - 1, 0);
 }
 
@@ -426,7 +438,8 @@ void Model::on_data_check(size_t item, double t) {
 
   count(kDataSections, r.end_ns, r.end_ns + kHandlingBound);
   const bool tight = frames_[r.frame].tight;
-  const double step = tight ? latency_.tight_prb_ns : latency_.prb_ns;
+  double step = tight ? latency_.tight_prb_ns : latency_.prb_ns;
+  if (frames_[r.frame].burst) step = latency_.burst_prb_ns;
   for (int i = 0; i < count_prbs; ++i) push(t + i * step, EventType::Prb, item, i);
 }
 

@@ -15,7 +15,7 @@ namespace dlrp {
 constexpr int kPorts = 4;
 
 // COUNTER ADDRESSES
-enum PortCounter { kFramesOk, kFcsErrors, kFifoOverflow, kMalformed, kOtherType, kSectionAborts, kLinkDown };
+enum PortCounter { kFramesOk, kFcsErrors, kFifoOverflow, kMalformed, kOtherType, kSectionAborts, kLinkDown, kOversizeFrames };
 enum LinkCounter { kSymbolsSent, kMutedScheduler, kMutedFramer, kStale };
 
 constexpr uint16_t port_counter(int port, PortCounter k) { return uint16_t(0x1010 + 8 * port + k); }
@@ -47,6 +47,7 @@ struct PortFrame {
   std::vector<uint8_t> wire;
   bool tight = false;  // handled with the tighter latency bounds of a directed case
   std::string label;
+  bool burst = false;  // one of the last sections of a burst that ends on four ports together
 };
 
 struct PortOutage {
@@ -63,7 +64,7 @@ struct Landing {
 
 struct ImageConfig {
   Timebase timebase;
-  int nprb = 51;
+  int nprb = kCarrierPrbs;
   int precode_shift = 15;
   int window_depth = 14;
   std::array<double, kPorts> ppm_port{};
@@ -81,6 +82,8 @@ struct Latency {
   double scheduler_ns = 0.0;   // deadline to mute
   double tight_header_ns = 0.0;
   double tight_prb_ns = 0.0;
+  double burst_header_ns = 0.0;  // frame end to the first PRB complete
+  double burst_prb_ns = 0.0;
   double port_detect_ns = 0.0; // port up to port seen up
   std::string name;
 };

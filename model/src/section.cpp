@@ -1,5 +1,6 @@
 #include "section.h"
 
+#include <algorithm>
 #include <stdexcept>
 
 #include "crc.h"
@@ -178,7 +179,7 @@ ParsedFrame parse_section(const uint8_t* payload, size_t size, int nprb) {
   if (symbol > 13) return malformed("symbol");
   if (layer > 7) return malformed("layer");
   if (start >= nprb) return malformed("start PRB");
-  if (count < 1 || count > nprb) return malformed("PRB count");
+  if (count < 1 || count > std::min(nprb, kMaxSectionPrbs)) return malformed("PRB count");
   if (start + count > nprb) return malformed("start + count");
 
   const size_t expected = size_t(kSectionHeaderBytes + kPrbBytes * count);
@@ -214,6 +215,11 @@ ParsedFrame parse_wire(const std::vector<uint8_t>& wire, int nprb) {
     parsed.reason = "runt";
     return parsed;
   }
+  if (size > size_t(kMaxFrameBytes)) {
+    parsed.kind = FrameKind::Oversize;
+    parsed.reason = "longer than 1,518 bytes";
+    return parsed;
+  }
 
   uint32_t received = 0;
   for (int i = 0; i < 4; ++i) received |= uint32_t(frame[size - 4 + i]) << (8 * i);
@@ -234,6 +240,7 @@ ParsedFrame parse_wire(const std::vector<uint8_t>& wire, int nprb) {
 const char* frame_kind_name(FrameKind kind) {
   switch (kind) {
     case FrameKind::FcsError: return "fcs_error";
+    case FrameKind::Oversize: return "oversize";
     case FrameKind::OtherType: return "other_type";
     case FrameKind::Malformed: return "malformed";
     case FrameKind::Data: return "data";

@@ -16,6 +16,12 @@ constexpr int kWeightBytes = kAntennas * kLayers * 4;
 constexpr int kMinPayloadBytes = 46;
 constexpr int kMinFrameBytes = 64;
 constexpr int kPreambleBytes = 8;  // seven 0x55 and the SFD
+constexpr int kMaxFrameBytes = 1518;
+constexpr int kFrameOverheadBytes = 18;  // addresses, EtherType and FCS
+
+// CARRIER
+constexpr int kCarrierPrbs = 56;
+constexpr int kMaxSectionPrbs = (kMaxFrameBytes - kFrameOverheadBytes - kSectionHeaderBytes) / kPrbBytes;  // 53
 
 using MacAddress = std::array<uint8_t, 6>;
 
@@ -51,7 +57,7 @@ std::vector<uint8_t> ethernet_frame(const MacAddress& destination, const MacAddr
 std::vector<uint8_t> with_preamble(const std::vector<uint8_t>& frame);
 
 // RECEIVE
-enum class FrameKind { FcsError, OtherType, Malformed, Data, Weight };
+enum class FrameKind { FcsError, Oversize, OtherType, Malformed, Data, Weight };
 
 struct ParsedFrame {
   FrameKind kind = FrameKind::FcsError;

@@ -1,6 +1,7 @@
 #include "../src/crc.h"
 #include "../src/link.h"
 #include "../src/rng.h"
+#include "../src/section.h"
 #include "check.h"
 
 using namespace dlrp;
@@ -8,12 +9,11 @@ using namespace dlrp;
 namespace {
 
 std::vector<GroupOutput> random_groups(Rng& rng, uint32_t mute_map) {
-  std::vector<GroupOutput> groups(13);
-  for (int g = 0; g < 13; ++g) {
+  std::vector<GroupOutput> groups(size_t(group_count(kCarrierPrbs)));
+  for (size_t g = 0; g < groups.size(); ++g) {
     groups[g].muted = (mute_map >> g) & 1;
     for (int j = 0; j < kGroupPrbs; ++j)
       for (auto& prb : groups[g].prbs[j]) {
-        if (4 * g + j >= 51) continue;
         prb.exponent = rng.range(0, 7);
         for (auto& m : prb.mantissa) m = int16_t(rng.range(-256, 255));
       }
@@ -45,22 +45,26 @@ TEST(prb_words_round_trip) {
 
 TEST(link_frame_layout) {
   Rng rng(4);
-  const uint32_t mute_map = 0x1005;  // groups 0, 2 and 12
+  const uint32_t mute_map = 0x2005;  // groups 0, 2 and 13
   const auto groups = random_groups(rng, mute_map);
   const std::vector<uint16_t> words = build_link_frame(0xA7, 19, 13, 2, groups);
 
-  CHECK_EQ(words.size(), size_t(2931));
+  CHECK_EQ(group_count(kCarrierPrbs), 14);
+  CHECK_EQ(words.size(), size_t(3156));
+  CHECK_EQ(link_frame_words(kCarrierPrbs), 3156);
   CHECK_EQ(link_frame_words(51), 2931);
-  CHECK(link_frame_words(51) <= 4 * 1096);
+  CHECK(link_frame_words(kCarrierPrbs) <= 4 * 1096);
   CHECK_EQ(words[0], 0xF628);
   CHECK_EQ(words[1], 0x9D17);
   CHECK_EQ(words[2], 0xA713);
-  CHECK_EQ(words[3], 0x2D0D);
-  for (int g = 0; g < 13; ++g) CHECK_EQ(words[size_t(group_word_index(g))], uint16_t(((mute_map >> g) & 1) << 15 | g));
-  CHECK_EQ(words[2929], mute_map);
-  CHECK_EQ(words[2930], crc16_words(words.data() + 2, 2928));
+  CHECK_EQ(words[3], 0x2D0E);
+  for (int g = 0; g < 14; ++g) CHECK_EQ(words[size_t(group_word_index(g))], uint16_t(((mute_map >> g) & 1) << 15 | g));
+  CHECK_EQ(group_word_index(13), 2929);
+  CHECK_EQ(words[3154], mute_map);
+  CHECK_EQ(words[3155], crc16_words(words.data() + 2, 3153));
 
   for (int i = 1; i <= 224; ++i) CHECK_EQ(words[size_t(group_word_index(0) + i)], 0);
+  for (int i = 1; i <= 224; ++i) CHECK_EQ(words[size_t(group_word_index(13) + i)], 0);
 
   // Group 1, PRB 4, antenna 8 is the first payload of link 2
   uint16_t expected[kPrbWords];
@@ -73,11 +77,24 @@ TEST(link_frame_layout) {
     CHECK_EQ(words[size_t(group_word_index(11) + 1 + 3 * 56 + 3 * 14 + i)], expected[i]);
 }
 
-TEST(missing_prb_of_the_last_group_is_zero) {
+TEST(group_13_carries_prbs_52_to_55) {
   Rng rng(5);
   const auto groups = random_groups(rng, 0);
-  const std::vector<uint16_t> words = build_link_frame(1, 1, 1, 0, groups);
-  const size_t slot3 = size_t(group_word_index(12) + 1 + 3 * 56);
-  for (size_t i = 0; i < 56; ++i) CHECK_EQ(words[slot3 + i], 0);
-  CHECK_EQ(words[2929], 0);
+  const std::vector<uint16_t> words = build_link_frame(1, 1, 1, 3, groups);
+  CHECK_EQ(words[2929], 0x000D);
+  CHECK_EQ(words[3154], 0);
+
+  // PRB 55 (slot 3 of group 13), antenna 15 is the last payload before the trailer
+  uint16_t expected[kPrbWords];
+  pack_prb_words(groups[13].prbs[3][15], expected);
+  for (int i = 0; i < kPrbWords; ++i) CHECK_EQ(words[size_t(3154 - kPrbWords + i)], expected[i]);
+  pack_prb_words(groups[13].prbs[0][12], expected);
+  for (int i = 0; i < kPrbWords; ++i) CHECK_EQ(words[size_t(2930 + i)], expected[i]);
+
+  std::vector<GroupOutput> muted = groups;
+  muted[13].muted = true;
+  const std::vector<uint16_t> last_muted = build_link_frame(1, 1, 1, 3, muted);
+  CHECK_EQ(last_muted[2929], 0x800D);
+  CHECK_EQ(last_muted[3154], 0x2000);
+  for (int i = 0; i < 2929; ++i) CHECK_EQ(last_muted[size_t(i)], words[size_t(i)]);
 }

@@ -33,6 +33,7 @@ TEST(first_marker_is_the_first_start_12_ticks_after_the_offset) {
 TEST(deadline_arithmetic) {
   CHECK_EQ(deadline_offset_words(0), -380);
   CHECK_EQ(deadline_offset_words(12), 2320);
+  CHECK_EQ(deadline_offset_words(13), 2545);
 
   Timebase tb;
   tb.output_offset = 6442;
@@ -43,6 +44,8 @@ TEST(deadline_arithmetic) {
   CHECK(std::fabs(tb.deadline_ns(6, 0) - tb.marker_ns(6) + 380 * word) < 1e-6);
   CHECK(std::fabs(tb.deadline_ns(6, 12) - tb.marker_ns(6) - 2320 * word) < 1e-6);
   CHECK(std::fabs(tb.send_ns(6, 12) - tb.marker_ns(6) - 2704 * word) < 1e-6);
+  CHECK(std::fabs(tb.send_ns(6, 13) - tb.marker_ns(6) - 2929 * word) < 1e-6);
+  CHECK(std::fabs(tb.frame_end_ns(6, 56) - tb.marker_ns(6) - 3156 * word) < 1e-6);
   CHECK(std::fabs(tb.deadline_ns(6, 5) - tb.send_ns(6, 5) + 384 * word) < 1e-6);
 
   tb.deadline_trim = -8;
@@ -50,8 +53,8 @@ TEST(deadline_arithmetic) {
 
   // Deadlines rise through the symbol and into the next one
   for (int64_t k = 6; k < 40; ++k)
-    for (int g = 0; g < 13; ++g) {
-      const double next = g < 12 ? tb.deadline_ns(k, g + 1) : tb.deadline_ns(k + 1, 0);
+    for (int g = 0; g < 14; ++g) {
+      const double next = g < 13 ? tb.deadline_ns(k, g + 1) : tb.deadline_ns(k + 1, 0);
       CHECK(next > tb.deadline_ns(k, g));
     }
 

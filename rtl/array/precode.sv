@@ -79,6 +79,7 @@ module precode import dl_pkg::*; (
   release_t         token;
 
   logic last_tick, at_commit, commit, abort, restart, take_mute, take_group;
+  logic spacing_hold;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -102,9 +103,32 @@ module precode import dl_pkg::*; (
   assign take_mute  = pending_valid && pending.mute && room_all && !token_valid && !retry &&
                       !run && !writing;
   assign take_group = pending_valid && !pending.mute && room_all && !token_valid && !retry &&
-                      (!run || last_tick);
+                      (!run || last_tick) && !spacing_hold;
   assign restart    = retry && room_all && !token_valid;
   assign job_ready  = live && !pending_valid;
+
+  // GROUP SPACING
+  // In simulation +array_group_spacing=N starts a computed group no sooner than N word clocks
+  // after the one before, which stands for a slower array in the catch-up cases.
+`ifndef SYNTHESIS
+  int unsigned group_spacing = GROUP_TICKS;
+  int unsigned since_take;
+
+  initial
+    if ($value$plusargs("array_group_spacing=%d", group_spacing)) begin
+      if (group_spacing < GROUP_TICKS) $fatal(1, "precode: group spacing below %0d", GROUP_TICKS);
+      $display("precode: computed groups start %0d word clocks apart", group_spacing);
+    end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)                          since_take <= group_spacing;
+    else if (take_group)                 since_take <= 1;
+    else if (since_take < group_spacing) since_take <= since_take + 1;
+
+  assign spacing_hold = since_take < group_spacing;
+`else
+  assign spacing_hold = 1'b0;
+`endif
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -227,7 +251,8 @@ module precode import dl_pkg::*; (
   logic        word_keep [NLAYER];
   logic [2:0]  word_exponent [NLAYER];
 
-  // Lane 3 of the last group lies past the carrier and is muted whatever the buffer holds.
+  // A lane past the carrier is muted whatever the buffer holds, because its words are never
+  // written and a power-up tag can match. At 56 PRBs no group has such a lane.
   always_ff @(posedge clk)
     if (back_header[2])
       for (int l = 0; l < NLAYER; l++)

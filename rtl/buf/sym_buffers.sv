@@ -5,7 +5,6 @@ module sym_buffers
   input  logic                         buf_clk,
   input  logic                         buf_rst_n,
   input  logic [NPORT-1:0]             wr_valid,
-  output logic [NPORT-1:0]             wr_ready,
   input  logic [NPORT-1:0][2:0]        wr_layer,
   input  logic [NPORT-1:0][BUF_AW-1:0] wr_addr,
   input  logic [NPORT-1:0][3:0]        wr_be,
@@ -23,8 +22,8 @@ module sym_buffers
   localparam int NKEY   = NLAYER * NBANK;    // one key per {layer, bank}
 
   // ARBITRATION
-  // Ready looks only at valid, layer and addr[1:0] of the four ports and at the
-  // last winner of each bank, so the loop through the requesting unit stays short.
+  // There is no ready. The requester must never send two writes to one bank in a cycle,
+  // because the round-robin order then writes one of them and the others are lost.
   logic [NPORT-1:0][4:0] key;
   logic [NKEY-1:0][1:0]  last_port;          // also the bank's write source
   logic [NKEY-1:0]       source_valid;
@@ -38,25 +37,10 @@ module sym_buffers
     return rank_q < rank_p;
   endfunction
 
-  for (genvar p = 0; p < NPORT; p++) begin : g_port
-    logic [NPORT-1:0] blocker;
-
+  for (genvar p = 0; p < NPORT; p++) begin : g_key_port
     assign key[p] = {wr_layer[p], wr_addr[p][1:0]};
-
-    for (genvar q = 0; q < NPORT; q++) begin : g_other
-      if (q == p) begin : g_self
-        assign blocker[q] = 1'b0;
-      end else begin : g_compare
-        assign blocker[q] = wr_valid[q] && key[q] == key[p] &&
-                            ahead(last_port[key[p]], 2'(q), 2'(p));
-      end
-    end
-
-    assign wr_ready[p] = buf_rst_n && !(|blocker);
   end
 
-  // Each bank works out its own grant again rather than using wr_ready, which
-  // keeps the pointer lookup behind wr_ready out of the bank state path.
   for (genvar k = 0; k < NKEY; k++) begin : g_grant
     logic [NPORT-1:0] want;
     logic [NPORT-1:0] granted;

@@ -33,6 +33,7 @@ module reg_buf #(
   input  logic [NPORT-1:0] other_type,
   input  logic [NPORT-1:0] section_abort,
   input  logic [NPORT-1:0] link_down,
+  input  logic [NPORT-1:0] oversize_frame,
 
   // window and scheduler events, one cycle each
   input  logic             data_section,
@@ -49,8 +50,8 @@ module reg_buf #(
   input  logic             group_taken_back
 );
 
-  // Each port takes eight counter slots so the slot follows the address. Slot 7 of a port has
-  // no event and is never read, and ports past NPORT have none either.
+  // Each port takes eight counter slots so the slot follows the address. Ports past NPORT have
+  // no events.
   localparam int NCOUNT = 44;
   localparam int IW     = $clog2(NCOUNT);
 
@@ -73,6 +74,7 @@ module reg_buf #(
       events[8 * n + 4] = other_type[n];
       events[8 * n + 5] = section_abort[n];
       events[8 * n + 6] = link_down[n];
+      events[8 * n + 7] = oversize_frame[n];
     end
     events[32 +: 12] = {group_taken_back, group_muted, group_issued,
                         weight_duplicate, weight_late, weight_early,
@@ -88,7 +90,7 @@ module reg_buf #(
 
   assign counter_index = {addr[5:4] - 2'd1, addr[3:0]};
   assign counter_hit   = addr[11:6] == '0 &&
-                         (((addr[5:4] == 2'd1 || addr[5:4] == 2'd2) && addr[2:0] != 3'd7) ||
+                         (addr[5:4] == 2'd1 || addr[5:4] == 2'd2 ||
                           (addr[5:4] == 2'd3 && addr[3:0] < 4'd12));
 
   logic        counter_clear;

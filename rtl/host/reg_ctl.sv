@@ -55,7 +55,7 @@ module reg_ctl #(
   localparam logic [11:0] FLASH_DATA    = 12'h011;
 
   localparam logic [31:0] ID_VALUE      = 32'h444C5250;
-  localparam logic [31:0] VERSION_VALUE = FALLBACK ? 32'h00000000 : 32'h00010000;
+  localparam logic [31:0] VERSION_VALUE = FALLBACK ? 32'h00000000 : 32'h00020000;
 
   // SYNCHRONIZERS
   logic       pll_a_sync;

@@ -2,8 +2,8 @@
 package dl_pkg;
 
   // CARRIER
-  localparam int NPRB        = 51;   // active carrier
-  localparam int NGROUP      = 13;   // ceil(NPRB / 4)
+  localparam int NPRB        = 56;   // active carrier
+  localparam int NGROUP      = 14;   // ceil(NPRB / 4)
   localparam int NPRB_MAX    = 56;   // buffer and weight-store layout size
   localparam int NGROUP_MAX  = 14;
   localparam int NLAYER      = 8;

@@ -18,6 +18,7 @@ module frame_fifo #(
   output logic              len_ready,
   output logic [LEN_AW:0]   len_level,
   input  logic              mac_fcs_error,
+  input  logic              mac_too_long,
   input  logic              mac_overflow,
 
   // BUFFER SIDE
@@ -31,6 +32,7 @@ module frame_fifo #(
   output logic [LEN_W-1:0]  word_len,
   input  logic              word_take,
   output logic              fcs_error,
+  output logic              too_long,
   output logic              overflow
 );
 
@@ -178,19 +180,24 @@ module frame_fifo #(
 
   // RECEIVE EVENTS
   logic fcs_error_sync;
+  logic too_long_sync;
   logic overflow_sync;
 
   cdc_pulse u_fcs_event (.src_clk(wclk), .src_rst_n(fifo_rst_n), .src_pulse(mac_fcs_error),
                          .dst_clk(rclk), .dst_rst_n(rrst_n), .dst_pulse(fcs_error_sync));
+  cdc_pulse u_long_event (.src_clk(wclk), .src_rst_n(fifo_rst_n), .src_pulse(mac_too_long),
+                          .dst_clk(rclk), .dst_rst_n(rrst_n), .dst_pulse(too_long_sync));
   cdc_pulse u_ovf_event (.src_clk(wclk), .src_rst_n(fifo_rst_n), .src_pulse(mac_overflow),
                          .dst_clk(rclk), .dst_rst_n(rrst_n), .dst_pulse(overflow_sync));
 
   always_ff @(posedge rclk or negedge rrst_n)
     if (!rrst_n) begin
       fcs_error <= 1'b0;
+      too_long  <= 1'b0;
       overflow  <= 1'b0;
     end else begin
       fcs_error <= fcs_error_sync && !flush;
+      too_long  <= too_long_sync && !flush;
       overflow  <= overflow_sync && !flush;
     end
 

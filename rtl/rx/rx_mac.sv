@@ -23,6 +23,7 @@ module rx_mac #(
   input  logic [LEN_AW:0]   len_level,
 
   output logic              fcs_error,
+  output logic              too_long,
   output logic              overflow
 );
 
@@ -60,6 +61,7 @@ module rx_mac #(
   logic        bad;
   logic        dropped;        // a word did not fit
   logic        good;
+  logic        long_frame;     // more than MAX_BYTES, counted apart from FCS errors
   logic [LEN_W-1:0] length;
 
   logic [AW:0] rd_gray_sync;
@@ -110,15 +112,18 @@ module rx_mac #(
       bad        <= 1'b0;
       dropped    <= 1'b0;
       good       <= 1'b0;
+      long_frame <= 1'b0;
       length     <= '0;
       mem_we     <= 1'b0;
       mem_waddr  <= '0;
       mem_wdata  <= '0;
       fcs_error  <= 1'b0;
+      too_long   <= 1'b0;
       overflow   <= 1'b0;
     end else begin
       mem_we    <= 1'b0;
       fcs_error <= 1'b0;
+      too_long  <= 1'b0;
       overflow  <= 1'b0;
 
       case (state)
@@ -163,9 +168,10 @@ module rx_mac #(
               end
             end
           end else begin
-            state  <= CLOSE;
-            good   <= crc == CRC_RESIDUE && byte_count >= 11'(MIN_BYTES) && byte_count <= 11'(MAX_BYTES) && !bad;
-            length <= LEN_W'(byte_count - 11'd4);
+            state      <= CLOSE;
+            good       <= crc == CRC_RESIDUE && byte_count >= 11'(MIN_BYTES) && byte_count <= 11'(MAX_BYTES) && !bad;
+            long_frame <= byte_count > 11'(MAX_BYTES);
+            length     <= LEN_W'(byte_count - 11'd4);
 
             // PARTIAL LAST WORD
             if (lane != 2'd0) begin
@@ -182,7 +188,8 @@ module rx_mac #(
 
         CLOSE: begin
           state     <= IDLE;
-          fcs_error <= !good;
+          fcs_error <= !good && !long_frame;
+          too_long  <= long_frame;
           overflow  <= good && same_fifo && (dropped || len_level[LEN_AW]);
         end
 

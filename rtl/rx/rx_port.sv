@@ -20,6 +20,7 @@ module rx_port #(
 
   output logic       ev_frames_ok,
   output logic       ev_fcs_errors,
+  output logic       ev_oversize_frames,
   output logic       ev_fifo_overflow,
   output logic       ev_malformed,
   output logic       ev_other_type,
@@ -52,6 +53,7 @@ module rx_port #(
   logic              len_ready;
   logic [LEN_AW:0]   len_level;
   logic              mac_fcs_error;
+  logic              mac_too_long;
   logic              mac_overflow;
 
   rgmii_rx u_rgmii (
@@ -64,7 +66,7 @@ module rx_port #(
     .rx_dv(rx_dv), .rx_er(rx_er), .rx_data(rx_data),
     .mem_we(mem_we), .mem_waddr(mem_waddr), .mem_wdata(mem_wdata), .rd_gray(rd_gray),
     .len_push(len_push), .len_data(len_data), .len_ready(len_ready), .len_level(len_level),
-    .fcs_error(mac_fcs_error), .overflow(mac_overflow)
+    .fcs_error(mac_fcs_error), .too_long(mac_too_long), .overflow(mac_overflow)
   );
 
   // FRAME FIFO
@@ -80,11 +82,11 @@ module rx_port #(
     .wclk(phy_rxc), .rx_rst_n(rx_rst_n), .fifo_rst_n(fifo_rst_n),
     .mem_we(mem_we), .mem_waddr(mem_waddr), .mem_wdata(mem_wdata), .rd_gray(rd_gray),
     .len_push(len_push), .len_data(len_data), .len_ready(len_ready), .len_level(len_level),
-    .mac_fcs_error(mac_fcs_error), .mac_overflow(mac_overflow),
+    .mac_fcs_error(mac_fcs_error), .mac_too_long(mac_too_long), .mac_overflow(mac_overflow),
     .rclk(buf_clk), .rrst_n(buf_rst_n), .flush(flush),
     .word_valid(word_valid), .word_data(word_data), .word_first(word_first), .word_last(word_last),
     .word_len(word_len), .word_take(word_take),
-    .fcs_error(ev_fcs_errors), .overflow(ev_fifo_overflow)
+    .fcs_error(ev_fcs_errors), .too_long(ev_oversize_frames), .overflow(ev_fifo_overflow)
   );
 
   // BUFFER DOMAIN

@@ -34,7 +34,6 @@ module buf_ctl
 
   // BUFFER WRITES
   output logic [3:0]            wr_valid,
-  input  logic [3:0]            wr_ready,
   output logic [3:0][2:0]       wr_layer,
   output logic [3:0][12:0]      wr_addr,
   output logic [3:0][3:0]       wr_be,
@@ -325,8 +324,8 @@ module buf_ctl
   // WRITE ARBITER
   // The grant is chosen a cycle ahead from the entry each lane will hold at its head
   // (the spare while the head is granted) and registered, so no ready comes back
-  // combinationally. No two lanes are granted one bank in a cycle, so sym_buffers
-  // never holds a granted write back and wr_ready is only checked in simulation.
+  // combinationally. No two lanes are granted one bank in a cycle, which sym_buffers
+  // relies on, because it has no ready to hold a write back.
   logic [3:0]      write_next;
   logic [3:0][4:0] write_next_bank;
   logic [3:0]      write_grant_next;
@@ -898,8 +897,8 @@ module buf_ctl
     .claim       (verdict_valid & {NPORT{verdict_own}}),
     .claim_key   (chk_key),
     .write       (wr_valid),
-    .write_addr  (wr_addr),
-    .write_ready (wr_ready)
+    .write_layer (wr_layer),
+    .write_addr  (wr_addr)
   );
 `endif
 

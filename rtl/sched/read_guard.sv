@@ -26,8 +26,8 @@ module read_guard
   input  logic [3:0]            claim,
   input  logic [3:0][7:0]       claim_key,
   input  logic [3:0]            write,
-  input  logic [3:0][12:0]      write_addr,
-  input  logic [3:0]            write_ready
+  input  logic [3:0][2:0]       write_layer,
+  input  logic [3:0][12:0]      write_addr
 );
 
   function automatic logic [7:0] write_key(input logic [12:0] addr);
@@ -90,13 +90,19 @@ module read_guard
     return 1'b0;
   endfunction
 
+  function automatic logic [4:0] write_bank(input int port);
+    return {write_layer[port], 2'(write_addr[port])};
+  endfunction
+
   // CHECKS
   always @(posedge clk)
     for (int p = 0; p < NPORT; p++) begin
       logic [12:0] addr;
       logic [7:0]  key;
+      logic [4:0]  bank;
       addr = write_addr[p];
       key  = claim_key[p];
+      bank = {write_layer[p], addr[1:0]};
       if (rst_n && write[p] && issued_open[write_key(addr)])
         $fatal(1, "read_guard: port %0d writes address %0d of an issued, unreleased group", p, addr);
       if (write[p] && in_array(write_key(addr)))
@@ -104,8 +110,10 @@ module read_guard
       if (claim[p] && in_array(key))
         $fatal(1, "read_guard: port %0d claims a PRB of slot %0d group %0d while the array reads it",
                p, key[7:4], key[3:0]);
-      if (write[p] && !write_ready[p])
-        $fatal(1, "read_guard: port %0d was granted a bank that another port holds", p);
+      for (int q = p + 1; q < NPORT; q++)
+        if (write[p] && write[q] && bank == write_bank(q))
+          $fatal(1, "read_guard: ports %0d and %0d write layer %0d bank %0d in one cycle",
+                 p, q, bank[4:2], bank[1:0]);
     end
 
 endmodule

@@ -44,6 +44,7 @@ module dlrp_data_path
   output logic [7:0]       sched_symbol,
   output logic [3:0]       ev_frames_ok,
   output logic [3:0]       ev_fcs_errors,
+  output logic [3:0]       ev_oversize_frames,
   output logic [3:0]       ev_fifo_overflow,
   output logic [3:0]       ev_malformed,
   output logic [3:0]       ev_other_type,
@@ -90,6 +91,7 @@ module dlrp_data_path
       .port_up          (port_up[port]),
       .ev_frames_ok     (ev_frames_ok[port]),
       .ev_fcs_errors    (ev_fcs_errors[port]),
+      .ev_oversize_frames (ev_oversize_frames[port]),
       .ev_fifo_overflow (ev_fifo_overflow[port]),
       .ev_malformed     (ev_malformed[port]),
       .ev_other_type    (ev_other_type[port]),
@@ -99,7 +101,7 @@ module dlrp_data_path
   end
 
   // WINDOW CHECK, CLAIMS AND SCHEDULER
-  logic [NPORT-1:0]             wr_valid, wr_ready;
+  logic [NPORT-1:0]             wr_valid;
   logic [NPORT-1:0][2:0]        wr_layer;
   logic [NPORT-1:0][BUF_AW-1:0] wr_addr;
   logic [NPORT-1:0][3:0]        wr_be;
@@ -135,7 +137,6 @@ module dlrp_data_path
     .copy_data           (copy_data),
     .timebase_rst_n      (timebase_rst_n),
     .wr_valid            (wr_valid),
-    .wr_ready            (wr_ready),
     .wr_layer            (wr_layer),
     .wr_addr             (wr_addr),
     .wr_be               (wr_be),
@@ -185,7 +186,6 @@ module dlrp_data_path
     .buf_clk    (buf_clk),
     .buf_rst_n  (buf_rst_n[6]),
     .wr_valid   (wr_valid),
-    .wr_ready   (wr_ready),
     .wr_layer   (wr_layer),
     .wr_addr    (wr_addr),
     .wr_be      (wr_be),

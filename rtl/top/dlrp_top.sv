@@ -106,7 +106,7 @@ module dlrp_top
   logic       buf_time_valid;
   logic [7:0] sched_symbol;
   logic [3:0] ev_frames_ok, ev_fcs_errors, ev_fifo_overflow, ev_malformed;
-  logic [3:0] ev_other_type, ev_section_abort, ev_link_down;
+  logic [3:0] ev_other_type, ev_section_abort, ev_link_down, ev_oversize_frames;
   logic       ev_data_section, ev_weight_section, ev_prb_early, ev_prb_late, ev_prb_duplicate;
   logic       ev_prb_aborted, ev_weight_early, ev_weight_late, ev_weight_duplicate;
   logic       ev_group_issued, ev_group_muted, ev_group_taken_back;
@@ -159,6 +159,7 @@ module dlrp_top
     .other_type        (ev_other_type),
     .section_abort     (ev_section_abort),
     .link_down         (ev_link_down),
+    .oversize_frame    (ev_oversize_frames),
     .data_section      (ev_data_section),
     .weight_section    (ev_weight_section),
     .prb_early         (ev_prb_early),
@@ -298,7 +299,7 @@ module dlrp_top
     assign buf_time_valid    = 1'b0;
     assign sched_symbol      = '0;
     assign {ev_frames_ok, ev_fcs_errors, ev_fifo_overflow, ev_malformed} = '0;
-    assign {ev_other_type, ev_section_abort, ev_link_down} = '0;
+    assign {ev_other_type, ev_section_abort, ev_link_down, ev_oversize_frames} = '0;
     assign {ev_data_section, ev_weight_section, ev_prb_early, ev_prb_late, ev_prb_duplicate} = '0;
     assign {ev_prb_aborted, ev_weight_early, ev_weight_late, ev_weight_duplicate} = '0;
     assign {ev_group_issued, ev_group_muted, ev_group_taken_back} = '0;

@@ -432,6 +432,7 @@ module tb_link;
   typedef enum int {P_ALL, P_B, P_C, P_D, P_NONE} pattern_t;
 
   localparam int LOAD_FRAME = 37;
+  localparam int LAST       = NGROUP - 1;
 
   function automatic pattern_t pattern_of(input int n, input int link);
     mark_t mk;
@@ -469,18 +470,18 @@ module tb_link;
              2:       return A_MUTE;
              5:       return A_MISS;
              7:       return A_LATE_PART;
-             12:      return A_LATE_DATA;
+             LAST:    return A_LATE_DATA;
              default: return A_DATA;
            endcase
       P_C: unique case (g)
-             0, 12:   return A_MISS;
+             0, LAST: return A_MISS;
              4:       return A_LATE_MUTE;
              6:       return A_OLD_THEN_DATA;
              9, 10:   return A_MUTE;
              default: return A_DATA;
            endcase
       P_D: unique case (g)
-             0, 12:   return A_MUTE;
+             0, LAST: return A_MUTE;
              1:       return A_LATE_PART;
              3:       return A_MISS;
              11:      return A_LATE_MUTE;
@@ -749,7 +750,8 @@ module tb_link;
   end
 
   // REFERENCE FRAME, from the link frame layout
-  localparam int FRAME_WORDS = 4 + 13 * 225 + 2;
+  localparam int FRAME_WORDS = LINK_FRAME_WORDS;
+  localparam int GAP_WORD    = FRAME_WORDS + 70;   // after a frame's last word, before the next marker
 
   function automatic logic [15:0] ref_crc(input logic [15:0] words [FRAME_WORDS]);
     logic [15:0] c;
@@ -767,14 +769,14 @@ module tb_link;
   task automatic build_frame(input int link, input expect_t e, output logic [15:0] words [FRAME_WORDS]);
     action_t     act;
     bit          data;
-    logic [12:0] mute_map;
+    logic [NGROUP-1:0] mute_map;
     int          base;
     words[0] = 16'hF628;
     words[1] = 16'h9D17;
     words[2] = {8'(e.mk.frame), 3'b000, 5'(e.mk.slot)};
-    words[3] = {2'b00, (link == 0) ? 2'd0 : 2'd2, 4'(e.mk.symbol), 4'b0000, 4'd13};
+    words[3] = {2'b00, (link == 0) ? 2'd0 : 2'd2, 4'(e.mk.symbol), 4'b0000, 4'(NGROUP)};
     mute_map = '0;
-    for (int g = 0; g < 13; g++) begin
+    for (int g = 0; g < NGROUP; g++) begin
       act  = action_of(e.n, link, g);
       data = (act == A_DATA) || (act == A_OLD_THEN_DATA);
       base = 4 + 225 * g;
@@ -783,7 +785,7 @@ module tb_link;
       for (int k = 0; k < 224; k++)
         words[base + 1 + k] = data ? payload_word(link, e.mk.abs_sym, g, k) : 16'h0000;
     end
-    words[FRAME_WORDS - 2] = {3'b000, mute_map};
+    words[FRAME_WORDS - 2] = 16'(mute_map);
     words[FRAME_WORDS - 1] = ref_crc(words);
   endtask
 
@@ -1036,17 +1038,17 @@ module tb_link;
       check(next_index == 0 && pred[0].symbol == 3, "load marked the symbol it landed on");
 
     // Ordinary symbols, an unarmed 1PPS in a gap
-    until_cycle(pred_cycle(3) + 3000);
+    until_cycle(pred_cycle(3) + GAP_WORD);
     pulse_pps(cyc + 4, 0);
 
     // Links disabled for two symbols
-    until_cycle(pred_cycle(5) + 3000);
+    until_cycle(pred_cycle(5) + GAP_WORD);
     links_enable = 1'b0;
-    until_cycle(pred_cycle(7) + 3000);
+    until_cycle(pred_cycle(7) + GAP_WORD);
     links_enable = 1'b1;
 
     // Host word reset alone, between frames
-    until_cycle(pred_cycle(9) + 3000);
+    until_cycle(pred_cycle(9) + GAP_WORD);
     host_word_rst_n = 1'b0;
     framer_down = 1;
     cycles(100);
@@ -1055,13 +1057,13 @@ module tb_link;
     framer_down = 0;
 
     // Reference absent for one symbol
-    until_cycle(pred_cycle(10) + 3000);
+    until_cycle(pred_cycle(10) + GAP_WORD);
     ref_present = 1'b0;
-    until_cycle(pred_cycle(11) + 3000);
+    until_cycle(pred_cycle(11) + GAP_WORD);
     ref_present = 1'b1;
 
     // Output offset raised by 100 ticks in the gap, so markers come 100 ticks earlier
-    until_cycle(pred_cycle(13) + 3000);
+    until_cycle(pred_cycle(13) + GAP_WORD);
     change_offset(cyc + 1, output_offset + 16'd100);
 
     if (quick != 0) begin

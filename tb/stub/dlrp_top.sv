@@ -30,8 +30,8 @@ module dlrp_top (
   // elsewhere, so antenna a carries layer (a mod 8) negated. Only the presence
   // of a weight section is tracked, never its content.
 
-  localparam int NPRB        = 51;
-  localparam int NGROUP      = 13;
+  localparam int NPRB        = 56;
+  localparam int NGROUP      = 14;
   localparam int FRAME_WORDS = 4 + 225 * NGROUP + 2;
   localparam int TRAILER     = 4 + 225 * NGROUP;
   localparam int TICKS_FRAME = 307200;
@@ -89,7 +89,7 @@ module dlrp_top (
   int          right_index = 0;
   int          right_wait = 0;
   int          left_wait = 0;
-  logic [12:0] mute_map;
+  logic [NGROUP-1:0] mute_map;
 
   int          left_phase = 0;
   int          right_phase_count = 0;
@@ -328,7 +328,7 @@ module dlrp_top (
     if (addr >= 16'h2010 && addr < 16'h2020) return link_count[(addr - 16'h2010) / 4][(addr - 16'h2010) % 4];
     case (addr)
       16'h0000: return fault == "id" ? 32'h444C5251 : 32'h444C5250;
-      16'h0001: return 32'h00010000;
+      16'h0001: return 32'h00020000;
       16'h0002: return status_sticky | {18'h0, (domain_reset | (ref_ok ? 6'h0 : 6'h30)), 2'h0, snapshot_busy, 1'b0,
                                         ref_ok, 1'b1, ref_ok && $realtime - ref_ok_since >= 2.0e6, 1'b0};
       16'h0003: return {26'h0, domain_reset};
@@ -518,6 +518,10 @@ module dlrp_top (
   task automatic end_frame(input int port, input int length, input bit preamble_ok);
     logic [31:0] crc;
     logic [31:0] fcs;
+    if (preamble_ok && length > 1518) begin
+      port_count[port][7]++;
+      return;
+    end
     if (!preamble_ok || length < 64) begin
       count_fcs_error(port);
       return;
@@ -799,7 +803,8 @@ module dlrp_top (
   task automatic build_trailer();
     logic [15:0] crc;
     for (int n = 0; n < 4; n++) begin
-      frame_mem[n][TRAILER] = {3'h0, mute_map};
+      frame_mem[n][TRAILER] = 16'(mute_map);
+      if (fault == "trailer_high" && frame_count == 4 && n == 2) frame_mem[n][TRAILER][15] = 1'b1;
       if (fault == "trailer" && frame_count == 4 && n == 3) frame_mem[n][TRAILER][0] = ~mute_map[0];
       crc = 16'hFFFF;
       for (int i = 2; i <= TRAILER; i++) crc = crc_step(crc, frame_mem[n][i]);

@@ -5,7 +5,6 @@ module sym_buffers_ooc
   input  logic                         buf_clk,
   input  logic                         buf_rst_n,
   input  logic [NPORT-1:0]             wr_valid,
-  output logic [NPORT-1:0]             wr_ready,
   input  logic [NPORT-1:0][2:0]        wr_layer,
   input  logic [NPORT-1:0][BUF_AW-1:0] wr_addr,
   input  logic [NPORT-1:0][3:0]        wr_be,
@@ -19,7 +18,6 @@ module sym_buffers_ooc
 );
 
   logic [NPORT-1:0]             valid_q;
-  logic [NPORT-1:0]             ready_d;
   logic [NPORT-1:0][2:0]        layer_q;
   logic [NPORT-1:0][BUF_AW-1:0] addr_q;
   logic [NPORT-1:0][3:0]        be_q;
@@ -34,7 +32,6 @@ module sym_buffers_ooc
     addr_q   <= wr_addr;
     be_q     <= wr_be;
     data_q   <= wr_data;
-    wr_ready <= ready_d;
   end
 
   always_ff @(posedge word_clk) begin
@@ -45,7 +42,7 @@ module sym_buffers_ooc
 
   sym_buffers u_dut (
     .buf_clk, .buf_rst_n,
-    .wr_valid (valid_q), .wr_ready (ready_d), .wr_layer (layer_q), .wr_addr (addr_q),
+    .wr_valid (valid_q), .wr_layer (layer_q), .wr_addr (addr_q),
     .wr_be (be_q), .wr_data (data_q),
     .word_clk, .word_rst_n,
     .rd_en (rd_en_q), .rd_addr (rd_addr_q), .rd_data (rd_data_d)

@@ -15,7 +15,6 @@ module sym_buffers_tb;
   logic                         buf_rst_n = 1'b1;
   logic                         word_rst_n = 1'b1;
   logic [NPORT-1:0]             wr_valid = '0;
-  logic [NPORT-1:0]             wr_ready;
   logic [NPORT-1:0][2:0]        wr_layer = '0;
   logic [NPORT-1:0][BUF_AW-1:0] wr_addr = '0;
   logic [NPORT-1:0][3:0]        wr_be = '0;
@@ -128,7 +127,11 @@ module sym_buffers_tb;
   logic        buf_rst_seen = 1'b0;
 
   // ARBITER REFERENCE
+  // The unit has no ready. The testbench acts as a requester that sees the arbiter: it
+  // offers colliding writes on purpose, takes the reference winner as written and offers
+  // the others again. A bank that picks another winner shows up in the reads.
   int          reference_last [NLAYER * 4];
+  logic [NPORT-1:0] wr_ready;
 
   initial
     for (int k = 0; k < NLAYER * 4; k++) reference_last[k] = NPORT - 1;
@@ -146,7 +149,7 @@ module sym_buffers_tb;
     return (p - last - 1 + NPORT) % NPORT;
   endfunction
 
-  task automatic check_arbiter();
+  function automatic logic [NPORT-1:0] reference_ready();
     logic [NPORT-1:0] ready;
     for (int p = 0; p < NPORT; p++) begin
       ready[p] = buf_rst_n;
@@ -155,8 +158,10 @@ module sym_buffers_tb;
             rank(reference_last[key_of(p)], q) < rank(reference_last[key_of(p)], p))
           ready[p] = 1'b0;
     end
-    if (wr_ready !== ready)
-      fail($sformatf("ready %b expected %b (valid %b)", wr_ready, ready, wr_valid));
+    return ready;
+  endfunction
+
+  task automatic update_arbiter();
     for (int p = 0; p < NPORT; p++)
       if (wr_valid[p] && wr_ready[p]) reference_last[key_of(p)] = p;
     if (!buf_rst_n)
@@ -231,6 +236,7 @@ module sym_buffers_tb;
 
   // BUFFER CLOCK SIDE
   always @(posedge buf_clk) begin
+    wr_ready = reference_ready();
     if (lockstep) begin
       if (!word_rst_n && !word_rst_seen && rd_data !== '0) fail("rd_data not zero in word reset");
       check_read();
@@ -253,8 +259,8 @@ module sym_buffers_tb;
     pending_be[0]    = wr_be;
     pending_data[0]  = wr_data;
 
-    if (!buf_rst_n && wr_ready !== '0) fail("ready asserted in buffer reset");
-    check_arbiter();
+    if (!buf_rst_n && dut.bank_lanes !== '0) fail("block write enabled in buffer reset");
+    update_arbiter();
 
     edge_count++;
     for (int p = 0; p < NPORT; p++)
@@ -335,8 +341,8 @@ module sym_buffers_tb;
     int last;
     clear_lists();
     for (int p = 0; p < NPORT; p++) begin
-      first = p * 13;
-      last  = (p == NPORT - 1) ? NPRB - 1 : first + 12;
+      first = p * (NPRB / NPORT);
+      last  = (p == NPORT - 1) ? NPRB - 1 : first + NPRB / NPORT - 1;
       for (int prb = first; prb <= last; prb++) begin
         for (int w = 0; w < WORDS_PER_PRB; w++)
           add(p, layer, int'(data_addr(4'(slot), 6'(prb), 3'(w))), 4'hF, random_word());
@@ -474,9 +480,7 @@ module sym_buffers_tb;
     #1;
     buf_rst_n  = 1'b0;
     word_rst_n = 1'b0;
-    repeat (5) @(posedge buf_clk);
-    if (wr_ready !== '0) fail("ready asserted in reset");
-    @(posedge buf_clk);
+    repeat (6) @(posedge buf_clk);
     #(RELEASE);
     buf_rst_n  = 1'b1;
     word_rst_n = 1'b1;
@@ -528,8 +532,6 @@ module sym_buffers_tb;
         buf_rst_n = 1'b0;
         pending_valid[0] = '0;
         pending_valid[1] = '0;
-        #1;
-        if (wr_ready !== '0) fail("ready not dropped at reset");
         repeat (4) @(posedge buf_clk);
         #(RELEASE);
         buf_rst_n = 1'b1;

@@ -133,8 +133,8 @@ module tb_host;
   logic [4:0]  precode_shift;
   logic [7:0]  frame_load_number;
 
-  wire [3:0] ev_port [7];
-  for (genvar k = 0; k < 7; k++) begin : g_port_events
+  wire [3:0] ev_port [8];
+  for (genvar k = 0; k < 8; k++) begin : g_port_events
     assign ev_port[k] = {buf_events[24 + k], buf_events[16 + k], buf_events[8 + k], buf_events[k]};
   end
 
@@ -179,6 +179,7 @@ module tb_host;
     .other_type        (ev_port[4]),
     .section_abort     (ev_port[5]),
     .link_down         (ev_port[6]),
+    .oversize_frame    (ev_port[7]),
     .data_section      (buf_events[32]),
     .weight_section    (buf_events[33]),
     .prb_early         (buf_events[34]),
@@ -331,7 +332,7 @@ module tb_host;
 
   // Counter index of a far address, or -1
   function automatic int buf_counter(input logic [11:0] a);
-    if (a >= 12'h010 && a < 12'h030 && a[2:0] != 3'd7) return int'(a) - 'h10;
+    if (a >= 12'h010 && a < 12'h030) return int'(a) - 'h10;
     if (a >= 12'h030 && a < 12'h03C) return int'(a) - 'h30 + 32;
     return -1;
   endfunction
@@ -349,7 +350,7 @@ module tb_host;
       4'h0:
         case (a)
           12'h000: return 32'h444C5250;
-          12'h001: return 32'h00010000;
+          12'h001: return 32'h00020000;
           12'h003: return 32'(m_domain_reset);
           12'h004: return 32'(m_irq_enable);
           12'h006: return 32'(m_phy_control);
@@ -469,11 +470,10 @@ module tb_host;
     fork
       begin
         @(posedge buf_clk);
-        buf_events <= 44'h0_7F7F_7F7F | (44'hFFF << 32);
+        buf_events <= '1;
         repeat (cycles) @(posedge buf_clk);
         buf_events <= '0;
-        for (int i = 0; i < 44; i++)
-          if (i >= 32 || i % 8 != 7) m_buf_count[i] += cycles;
+        for (int i = 0; i < 44; i++) m_buf_count[i] += cycles;
       end
       begin
         @(posedge word_clk);
@@ -488,7 +488,7 @@ module tb_host;
   task automatic random_events(input int rounds);
     for (int r = 0; r < rounds; r++)
       fork
-        pulse_buf(8 * $urandom_range(0, 3) + $urandom_range(0, 6), $urandom_range(1, 5), $urandom_range(0, 3));
+        pulse_buf(8 * $urandom_range(0, 3) + $urandom_range(0, 7), $urandom_range(1, 5), $urandom_range(0, 3));
         pulse_buf(32 + $urandom_range(0, 11), $urandom_range(1, 5), $urandom_range(0, 3));
         pulse_word($urandom_range(0, 16), $urandom_range(1, 5), $urandom_range(0, 3));
       join
@@ -784,7 +784,7 @@ module tb_host;
     end_test();
   endtask
 
-  logic [15:0] unused [12] = '{16'h000A, 16'h0FFF, 16'h1005, 16'h1017, 16'h103C, 16'h1FFF,
+  logic [15:0] unused [12] = '{16'h000A, 16'h0FFF, 16'h1005, 16'h100F, 16'h103C, 16'h1FFF,
                                16'h2006, 16'h2021, 16'h2FFF, 16'h3200, 16'h4000, 16'hFFFF};
 
   task automatic test_registers();

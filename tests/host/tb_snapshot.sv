@@ -342,8 +342,8 @@ module tb_snapshot;
   logic [4:0]  precode_shift;
   logic [7:0]  frame_load_number;
 
-  wire [3:0] ev_port [7];
-  for (genvar k = 0; k < 7; k++) begin : g_port_events
+  wire [3:0] ev_port [8];
+  for (genvar k = 0; k < 8; k++) begin : g_port_events
     assign ev_port[k] = {buf_events[24 + k], buf_events[16 + k], buf_events[8 + k], buf_events[k]};
   end
 
@@ -388,6 +388,7 @@ module tb_snapshot;
     .other_type        (ev_port[4]),
     .section_abort     (ev_port[5]),
     .link_down         (ev_port[6]),
+    .oversize_frame    (ev_port[7]),
     .data_section      (buf_events[32]),
     .weight_section    (buf_events[33]),
     .prb_early         (buf_events[34]),
@@ -449,13 +450,13 @@ module tb_snapshot;
   endtask
 
   // EVENTS
-  // Slot 7 of each port has no counter. Frame counters of every port and the first counter of
-  // every link count on every cycle, so neighbouring edges never give the same set of counts.
+  // Frame counters of every port and the first counter of every link count on every cycle, so
+  // neighbouring edges never give the same set of counts.
   bit buf_on  = 1'b0;
   bit word_on = 1'b0;
 
   function automatic bit buf_counter(input int i);
-    return i < 32 ? (i % 8 != 7) : 1'b1;
+    return 1'b1;
   endfunction
 
   always @(negedge buf_clk) begin

@@ -2,10 +2,12 @@
 
 // Unit testbench for the receive path of one port.
 module tb_rx_port;
+  import dl_pkg::NPRB, dl_pkg::NGROUP;
 
   localparam real BUF_HALF = 1000.0 / 92.16 / 2.0;
   localparam real RXC_HALF = 4.0;
   localparam real DRIFT    = 0.003;      // peak fractional drift of phy_rxc
+  localparam int  MAX_COUNT = (1518 - 14 - 8 - 4) / 28;   // largest section in one frame, 53
 
   // CLOCKS AND RESETS
   logic phy_rxc   = 1'b0;
@@ -41,6 +43,7 @@ module tb_rx_port;
   logic              port_up;
   logic              ev_frames_ok;
   logic              ev_fcs_errors;
+  logic              ev_oversize_frames;
   logic              ev_fifo_overflow;
   logic              ev_malformed;
   logic              ev_other_type;
@@ -52,7 +55,8 @@ module tb_rx_port;
     .buf_clk(buf_clk), .buf_rst_n(buf_rst_n),
     .sec_valid(sec_valid), .sec_ready(sec_ready), .sec_beat(sec_beat), .sec_abort(sec_abort),
     .port_up(port_up),
-    .ev_frames_ok(ev_frames_ok), .ev_fcs_errors(ev_fcs_errors), .ev_fifo_overflow(ev_fifo_overflow),
+    .ev_frames_ok(ev_frames_ok), .ev_fcs_errors(ev_fcs_errors), .ev_oversize_frames(ev_oversize_frames),
+    .ev_fifo_overflow(ev_fifo_overflow),
     .ev_malformed(ev_malformed), .ev_other_type(ev_other_type), .ev_section_abort(ev_section_abort),
     .ev_link_down(ev_link_down)
   );
@@ -289,6 +293,7 @@ module tb_rx_port;
 
   int unsigned count_frames_ok;
   int unsigned count_fcs_errors;
+  int unsigned count_oversize;
   int unsigned count_overflow;
   int unsigned count_malformed;
   int unsigned count_other_type;
@@ -304,11 +309,11 @@ module tb_rx_port;
   always @(posedge buf_clk) begin
     if (buf_rst_n) begin
       // KNOWN OUTPUTS
-      if ((^{sec_valid, sec_abort, port_up, ev_frames_ok, ev_fcs_errors, ev_fifo_overflow,
+      if ((^{sec_valid, sec_abort, port_up, ev_frames_ok, ev_fcs_errors, ev_oversize_frames, ev_fifo_overflow,
              ev_malformed, ev_other_type, ev_section_abort, ev_link_down}) === 1'bx)
         fail($sformatf("unknown control output out of reset: %b", {sec_valid, sec_abort, port_up,
-             ev_frames_ok, ev_fcs_errors, ev_fifo_overflow, ev_malformed, ev_other_type, ev_section_abort,
-             ev_link_down}));
+             ev_frames_ok, ev_fcs_errors, ev_oversize_frames, ev_fifo_overflow, ev_malformed, ev_other_type,
+             ev_section_abort, ev_link_down}));
       if (sec_valid && (^sec_beat) === 1'bx) fail("unknown beat");
 
       // HANDSHAKE RULES
@@ -346,6 +351,7 @@ module tb_rx_port;
       // EVENTS
       if (ev_frames_ok)     count_frames_ok++;
       if (ev_fcs_errors)    count_fcs_errors++;
+      if (ev_oversize_frames) count_oversize++;
       if (ev_fifo_overflow) count_overflow++;
       if (ev_malformed)     count_malformed++;
       if (ev_other_type)    count_other_type++;
@@ -381,12 +387,14 @@ module tb_rx_port;
   string test_name;
 
   int unsigned base_frames_ok, base_fcs, base_overflow, base_malformed, base_other, base_aborts, base_link_down;
+  int unsigned base_oversize;
 
   task automatic begin_test(input string name);
     test_name       = name;
     test_errors     = errors;
     base_frames_ok  = count_frames_ok;
     base_fcs        = count_fcs_errors;
+    base_oversize   = count_oversize;
     base_overflow   = count_overflow;
     base_malformed  = count_malformed;
     base_other      = count_other_type;
@@ -404,7 +412,7 @@ module tb_rx_port;
     end
   endtask
 
-  task automatic check_events(input int frames_ok, fcs, overflow, malformed, other, aborts);
+  task automatic check_events(input int frames_ok, fcs, overflow, malformed, other, aborts, input int oversize = 0);
     if (count_frames_ok - base_frames_ok != frames_ok)
       fail($sformatf("frames_ok %0d, expected %0d", count_frames_ok - base_frames_ok, frames_ok));
     if (count_fcs_errors - base_fcs != fcs)
@@ -417,6 +425,8 @@ module tb_rx_port;
       fail($sformatf("other_type %0d, expected %0d", count_other_type - base_other, other));
     if (count_aborts - base_aborts != aborts)
       fail($sformatf("section aborts %0d, expected %0d", count_aborts - base_aborts, aborts));
+    if (count_oversize - base_oversize != oversize)
+      fail($sformatf("oversize frames %0d, expected %0d", count_oversize - base_oversize, oversize));
   endtask
 
   task automatic line_quiet();
@@ -461,16 +471,16 @@ module tb_rx_port;
     begin_test("good data and weight sections, random ready");
     ready_percent = 70;
     data_section(3, 4, 5, 6, 0, 1);    send(); expect_staged();
-    data_section(255, 19, 13, 7, 49, 2); send(); expect_staged();
+    data_section(255, 19, 13, 7, 54, 2); send(); expect_staged();
     data_section(0, 0, 0, 0, 10, 13);  send(.preamble(1)); expect_staged();
-    data_section(17, 2, 9, 3, 0, 51);  send(); expect_staged();
+    data_section(17, 2, 9, 3, 0, MAX_COUNT); send(); expect_staged();
     weight_section(8, 11, 0);          send(); expect_staged();
-    weight_section(9, 19, 12);         send(.preamble(0)); expect_staged();
-    data_section(1, 1, 1, 1, 50, 1);   send(); expect_staged();
+    weight_section(9, 19, NGROUP - 1); send(.preamble(0)); expect_staged();
+    data_section(1, 1, 1, 1, NPRB - 1, 1); send(); expect_staged();
     for (int i = 0; i < 6; i++) begin
       int start, count;
-      start = $urandom % 51;
-      count = 1 + $urandom % (51 - start);
+      start = $urandom % NPRB;
+      count = 1 + $urandom % ((NPRB - start < MAX_COUNT) ? NPRB - start : MAX_COUNT);
       data_section($urandom % 256, $urandom % 20, $urandom % 14, $urandom % 8, start, count);
       send();
       expect_staged();
@@ -507,7 +517,7 @@ module tb_rx_port;
       idle(12);
     end
     drain();
-    check_events(2, 7, 0, 0, 1, 0);
+    check_events(2, 5, 0, 0, 1, 0, 2);
     end_test();
   endtask
 
@@ -536,14 +546,14 @@ module tb_rx_port;
     malformed_data(8'h11, 20, 1, 1, 0, 2, 2, 0);     // slot 20
     malformed_data(8'h11, 1, 14, 1, 0, 2, 2, 0);     // symbol 14
     malformed_data(8'h11, 1, 1, 8, 0, 2, 2, 0);      // layer 8
-    malformed_data(8'h11, 1, 1, 1, 51, 1, 1, 0);     // start 51
+    malformed_data(8'h11, 1, 1, 1, 56, 1, 1, 0);     // start 56
     malformed_data(8'h11, 1, 1, 1, 0, 0, 0, 0);      // count 0
-    malformed_data(8'h11, 1, 1, 1, 40, 12, 12, 0);   // start + count 52
-    malformed_data(8'h11, 1, 1, 1, 0, 52, 52, 0);    // count 52
+    malformed_data(8'h11, 1, 1, 1, 45, 12, 12, 0);   // start + count 57
+    malformed_data(8'h11, 1, 1, 1, 4, 53, 53, 0);    // 53 PRBs from 4, start + count 57
     malformed_data(8'h11, 1, 1, 1, 0, 3, 2, 0);      // one PRB short
     malformed_data(8'h11, 1, 1, 1, 0, 3, 3, 4);      // four bytes too many
     malformed_data(8'h11, 1, 1, 1, 0, 1, 1, 14);     // padded to 50 bytes, not 46
-    malformed_weight(8'h12, 0, 13, 0, 0, 128);       // group 13
+    malformed_weight(8'h12, 0, 14, 0, 0, 128);       // group 14
     malformed_weight(8'h12, 1, 2, 0, 0, 128);        // symbol byte set
     malformed_weight(8'h12, 0, 2, 1, 0, 128);
     malformed_weight(8'h12, 0, 2, 0, 1, 128);
@@ -552,6 +562,41 @@ module tb_rx_port;
     data_section(4, 4, 4, 4, 4, 4); send(); expect_staged();
     drain();
     check_events(20, 0, 0, 19, 0, 0);
+    end_test();
+  endtask
+
+  task automatic frame_size(input int bytes);
+    if (frame_bytes.size() + 4 != bytes)
+      fail($sformatf("testbench built a %0d-byte frame, meant %0d", frame_bytes.size() + 4, bytes));
+  endtask
+
+  task automatic test_carrier_limits();
+    begin_test("largest sections and frames of the carrier");
+    ready_percent = 70;
+    data_section(5, 6, 7, 2, 0, MAX_COUNT);
+    frame_size(1510);
+    send();
+    expect_staged();
+    data_section(5, 6, 7, 3, NPRB - MAX_COUNT, MAX_COUNT);
+    send();
+    expect_staged();
+    malformed_data(8'h11, 6, 7, 4, NPRB - MAX_COUNT + 1, MAX_COUNT, MAX_COUNT, 0);   // start + count 57
+    malformed_data(8'h11, 6, 7, 4, NPRB - 1, 2, 2, 0);                             // PRBs 55 and 56
+
+    // Good headers in frames over 1,518 bytes, dropped by the MAC before the parser. The second
+    // has a bad FCS as well and still counts as oversize only.
+    data_section(5, 6, 7, 5, 0, MAX_COUNT);
+    repeat (9) frame_bytes.push_back(8'h5A);
+    frame_size(1519);
+    send();
+    data_section(5, 6, 7, 6, 0, MAX_COUNT + 1);
+    frame_size(1538);
+    send(.corrupt_fcs(1'b1));
+
+    weight_section(5, 6, NGROUP - 1); send(); expect_staged();
+    data_section(5, 6, 7, 7, NPRB - 4, 4); send(); expect_staged();
+    drain();
+    check_events(6, 0, 0, 2, 0, 0, 2);
     end_test();
   endtask
 
@@ -578,13 +623,13 @@ module tb_rx_port;
     ready_percent = 100;
     peak_words = 0;
     for (int i = 0; i < 24; i++) begin
-      if (i % 6 == 5) weight_section(i, 3, i % 13);
-      else            data_section(i, 3, i % 14, i % 8, 0, 51);
+      if (i % 6 == 5) weight_section(i, 3, i % NGROUP);
+      else            data_section(i, 3, i % 14, i % 8, i % 4, MAX_COUNT);
       send();
       expect_staged();
     end
     for (int i = 0; i < 60; i++) begin
-      data_section(i, 5, 6, i % 8, i % 51, 1);
+      data_section(i, 5, 6, i % 8, i % NPRB, 1);
       send();
       expect_staged();
     end
@@ -597,7 +642,7 @@ module tb_rx_port;
     ready_percent = 60;
     peak_words = 0;
     for (int i = 0; i < 12; i++) begin
-      data_section(i, 7, i % 14, i % 8, 0, 51);
+      data_section(i, 7, i % 14, i % 8, 0, MAX_COUNT);
       send();
       expect_staged();
     end
@@ -611,14 +656,14 @@ module tb_rx_port;
     begin_test("FIFO overflow drops whole frames");
     ready_percent = 0;
     for (int i = 0; i < 8; i++) begin
-      data_section(i, 9, 1, i, 0, 51);
+      data_section(i, 9, 1, i, 0, MAX_COUNT);
       send();
       if (i < 5) expect_staged();
     end
     line_quiet();
     #2000;
     ready_percent = 100;
-    data_section(8, 9, 2, 0, 0, 51); send(); expect_staged();
+    data_section(8, 9, 2, 0, 0, MAX_COUNT); send(); expect_staged();
     data_section(9, 9, 2, 1, 0, 2);  send(); expect_staged();
     drain();
     check_events(7, 0, 3, 0, 0, 0);
@@ -653,8 +698,8 @@ module tb_rx_port;
   task automatic test_rx_reset();
     begin_test("receive reset under a section, frame in the first cycle after");
     ready_percent = 100;
-    data_section(20, 4, 4, 4, 0, 51); send(); expect_staged(.may_drop(1'b1), .may_abort(1'b1));
-    data_section(21, 4, 4, 5, 0, 51); send(); expect_staged(.may_drop(1'b1));
+    data_section(20, 4, 4, 4, 0, MAX_COUNT); send(); expect_staged(.may_drop(1'b1), .may_abort(1'b1));
+    data_section(21, 4, 4, 5, 0, MAX_COUNT); send(); expect_staged(.may_drop(1'b1));
     wait (position >= 50);
     #3;
     rx_arst_n = 1'b0;
@@ -703,8 +748,8 @@ module tb_rx_port;
   task automatic test_buf_reset();
     begin_test("buffer reset under a section, frame in the first cycle after");
     ready_percent = 100;
-    data_section(30, 6, 4, 4, 0, 51); send(); expect_staged(.may_drop(1'b1), .may_abort(1'b1));
-    data_section(31, 6, 4, 5, 0, 51); send(); expect_staged(.may_drop(1'b1));
+    data_section(30, 6, 4, 4, 0, MAX_COUNT); send(); expect_staged(.may_drop(1'b1), .may_abort(1'b1));
+    data_section(31, 6, 4, 5, 0, MAX_COUNT); send(); expect_staged(.may_drop(1'b1));
     wait (position >= 80);
     #2.3;
     pulse_buf_reset(13000.0);
@@ -780,6 +825,7 @@ module tb_rx_port;
     test_good_sections();
     test_mac_errors();
     test_malformed();
+    test_carrier_limits();
     test_other_type();
     test_full_rate();
     test_overflow();

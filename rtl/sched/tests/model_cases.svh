@@ -1,19 +1,28 @@
   // MODEL CASE M3: STALE READY BIT AFTER A MARKER MOVE
-  // The cycle model found this trace. Group 12 of symbol s is muted while a lane still
-  // holds a claim on it, and its release waits for that claim. The scheduler meanwhile
-  // stands at group 12 of s + 16, which needs the same claim table word. The lane's
+  // The cycle model found this trace. The last group of symbol s is muted while a lane
+  // still holds a claim on it, and its release waits for that claim. The scheduler meanwhile
+  // stands at the last group of s + 16, which needs the same claim table word. The lane's
   // completion sets the ready bit and the release clears it again a cycle later. A
   // marker move in the cycle after release_go cuts the settle time from 6 to 4 cycles,
   // so the scheduler reads the old ready bit and issues s + 16 with the data of s.
   // A word-domain reset lets the scheduler mute its way 16 symbols ahead of the release
-  // pointer, and DEADLINE_TRIM puts the deadline of group 11 before the marker of s + 17
-  // and that of group 12 after it. A second held PRB, of group 0 of s + 1, keeps the
+  // pointer, and DEADLINE_TRIM puts the deadline of the group before the last ahead of the
+  // marker of s + 17 and that of the last group after it. A second held PRB, of group 0 of s + 1, keeps the
   // release pointer there, so no later release restarts the settle time.
   sec_beat_t held_beats [4][$];
 
-  // Send three PRBs of one layer and hold back the last three beats
-  task automatic model_hold_prb(input int port, input int unsigned s, input int layer, input int start);
-    push_data(port, s, layer, start, 3);
+  localparam int LAST_START = 4 * (NGROUP - 1);
+  localparam int LAST_COUNT = NPRB - LAST_START;
+
+  // Start deadline of a group after its marker, in ticks
+  function automatic int deadline_ticks(input int group);
+    return (4 + 225 * group - 384) / 4;
+  endfunction
+
+  // Send the PRBs of a group in one layer and hold back the last three beats
+  task automatic model_hold_prb(input int port, input int unsigned s, input int layer, input int start,
+                                input int count);
+    push_data(port, s, layer, start, count);
     held_beats[port].delete();
     repeat (3) held_beats[port].push_front(beat_q[port].pop_back());
   endtask
@@ -37,12 +46,14 @@
     longint      marker_cycle;
     longint      target;
 
-    deadline_trim = 16'sd544;
+    // Midway between the two deadlines, and the gap between them is wider than the 16 ticks
+    // by which the two symbol lengths differ.
+    deadline_trim = 16'(1104 - (deadline_ticks(NGROUP - 2) + deadline_ticks(NGROUP - 1)) / 2);
 
     // Latency from the held beats to the release, measured on symbol c
     wait_marker(tb_sym + 1);
     c = tb_sym + 3;
-    model_hold_prb(3, c, 7, 48);
+    model_hold_prb(3, c, 7, LAST_START, LAST_COUNT);
     wait_decided(c, NGROUP - 1);
     while (!(dut.rp_sym == 8'(c) && dut.rp_group == 4'(NGROUP - 1))) @(posedge clk);
     repeat (50) @(posedge clk);
@@ -52,16 +63,16 @@
     repeat (2) @(posedge clk);
     check(dut.rp_sym == 8'(c + 1), $sformatf("M3: held PRB of %0d released %0d cycles after its beats", c, latency));
 
-    // Symbol s: every layer of group 12 but one PRB, which port 3 holds
+    // Symbol s: every layer of the last group but one PRB, which port 3 holds
     s = tb_sym + 3;
     if (s % 14 == 13) s++;
     far = s + 16;
     push_slot_weights(far / 14);
-    for (int layer = 0; layer < NLAYER - 1; layer++) push_data(layer % 3, s, layer, 48, 3);
-    model_hold_prb(3, s, 7, 48);
-    model_hold_prb(2, s + 1, 6, 0);
+    for (int layer = 0; layer < NLAYER - 1; layer++) push_data(layer % 3, s, layer, LAST_START, LAST_COUNT);
+    model_hold_prb(3, s, 7, LAST_START, LAST_COUNT);
+    model_hold_prb(2, s + 1, 6, 0, 3);
     wait_decided(s, NGROUP - 1);
-    check(outcome[s % 256][NGROUP - 1] == 2, "M3: group 12 of s muted with a claim in flight");
+    check(outcome[s % 256][NGROUP - 1] == 2, "M3: last group of s muted with a claim in flight");
 
     // Word-domain reset until the scheduler reaches s + 16, which comes after the marker
     // of s + 16 has moved
@@ -74,7 +85,7 @@
     word_rst_n = 1'b1;
     clear_outcomes(far, far);
     check(dut.rp_sym == 8'(s) && dut.rp_group == 4'(NGROUP - 1),
-          "M3: release pointer held at group 12 of s by the claim");
+          "M3: release pointer held at the last group of s by the claim");
 
     // Release in the cycle before the marker of s + 17 moves
     check(marker_cycle > 0, "M3: marker of s + 16 seen during the reset");
@@ -88,7 +99,7 @@
 
     wait_decided(far, NGROUP - 1);
     check(outcome[far % 256][NGROUP - 1] == 2,
-          $sformatf("M3: group 12 of s + 16 has no data and is muted, outcome %0d", outcome[far % 256][NGROUP - 1]));
+          $sformatf("M3: last group of s + 16 has no data and is muted, outcome %0d", outcome[far % 256][NGROUP - 1]));
     deadline_trim = '0;
     model_send_held(2, release_cycle);
     wait_lanes_idle();

@@ -7,6 +7,10 @@ module tb_buf_ctl #(
   import dl_pkg::*;
   import link_pkg::*;
 
+  localparam int MAX_COUNT = 53;            // largest data section in one frame
+  localparam int TAIL      = NPRB - MAX_COUNT;
+  localparam int BUNCH     = NPRB / 4;
+
   // CLOCKS AND RESETS
   // Three buffer clocks and four word clocks make one tick to within 4 ps.
   logic clk = 1'b0;
@@ -31,7 +35,7 @@ module tb_buf_ctl #(
   logic             copy_send;
   logic             copy_slot;
   time_copy_t       copy_data;
-  logic [3:0]       wr_valid, wr_ready;
+  logic [3:0]       wr_valid;
   logic [3:0][2:0]  wr_layer;
   logic [3:0][12:0] wr_addr;
   logic [3:0][3:0]  wr_be;
@@ -61,7 +65,6 @@ module tb_buf_ctl #(
     .buf_clk    (clk),
     .buf_rst_n  (rst_n),
     .wr_valid   (wr_valid),
-    .wr_ready   (wr_ready),
     .wr_layer   (wr_layer),
     .wr_addr    (wr_addr),
     .wr_be      (wr_be),
@@ -260,7 +263,7 @@ module tb_buf_ctl #(
 
   always @(posedge clk)
     for (int p = 0; p < 4; p++)
-      if (wr_valid[p] && wr_ready[p])
+      if (wr_valid[p])
         for (int lane = 0; lane < 4; lane++)
           if (wr_be[p][lane])
             shadow[wr_layer[p]][wr_addr[p]][9*lane +: 9] = wr_data[p][9*lane +: 9];
@@ -301,6 +304,8 @@ module tb_buf_ctl #(
   int        job_order_errors = 0;
   bit        have_last_job = 1'b0;
   job_t      last_job;
+  int        last_watch = -1;          // symbol whose last group is followed
+  bit        last_job_taken = 1'b0;
 
   assign job_ready = word_rst_n && array_busy == 0 && !token_held;
   assign rel_valid = token_held && array_busy == 0;
@@ -332,6 +337,7 @@ module tb_buf_ctl #(
         token_held  <= 1'b1;
         token_value <= {job.sym, job.group};
         if (!job.mute) begin
+          if (last_watch >= 0 && job.sym == 8'(last_watch) && job.group == 4'(NGROUP - 1)) last_job_taken = 1'b1;
           array_busy <= array_hold;
           if (freeze_sym >= 0 && job.sym == 8'(freeze_sym)) begin
             array_frozen = 1'b1;
@@ -395,7 +401,7 @@ module tb_buf_ctl #(
     n_issued           += int'(ev_group_issued);
     n_muted            += int'(ev_group_muted);
     n_taken_back       += int'(ev_group_taken_back);
-    n_writes           += $countones(wr_valid & wr_ready);
+    n_writes           += $countones(wr_valid);
   end
 
   // HEADER WRITES PER PORT
@@ -407,7 +413,7 @@ module tb_buf_ctl #(
 
   always @(posedge clk)
     for (int p = 0; p < 4; p++)
-      if (wr_valid[p] && wr_ready[p] && int'(wr_addr[p]) >= BUF_HDR_BASE) begin
+      if (wr_valid[p] && int'(wr_addr[p]) >= BUF_HDR_BASE) begin
         if (hdr_count[p] == 0) hdr_first[p] = cycle;
         hdr_last[p] = cycle;
         hdr_count[p]++;
@@ -434,7 +440,7 @@ module tb_buf_ctl #(
 
   always @(posedge clk)
     for (int p = 0; p < 4; p++)
-      if (watch_sym >= 0 && watch_write_cycle < 0 && wr_valid[p] && wr_ready[p] &&
+      if (watch_sym >= 0 && watch_write_cycle < 0 && wr_valid[p] &&
           (wr_addr[p] == hdr_addr(4'(watch_sym), 4'd0) ||
            (wr_addr[p] >= data_addr(4'(watch_sym), 6'd0, 3'd0) &&
             wr_addr[p] <= data_addr(4'(watch_sym), 6'd3, 3'd5))))
@@ -474,10 +480,28 @@ module tb_buf_ctl #(
     repeat (10) @(posedge clk);
   endtask
 
+  // A layer in two sections of at most MAX_COUNT PRBs, on two ports. The split point moves
+  // with the symbol and layer, and so does which half is queued first.
+  function automatic int split_point(input int unsigned s, input int layer);
+    return (NPRB - MAX_COUNT) + int'((s * 5 + layer * 7) % (2 * MAX_COUNT - NPRB + 1));
+  endfunction
+
+  task automatic push_layer(input int port, input int unsigned s, input int layer);
+    int split;
+    split = split_point(s, layer);
+    if ((s + layer) % 2 == 0) begin
+      push_data(port, s, layer, 0, split);
+      push_data((port + 1) % 4, s, layer, split, NPRB - split);
+    end else begin
+      push_data((port + 1) % 4, s, layer, split, NPRB - split);
+      push_data(port, s, layer, 0, split);
+    end
+  endtask
+
   // Eight full-band layers over the four ports, with optional gaps
   task automatic push_symbol(input int unsigned s, input int skip_layer = -1, input int first_port = 0);
     for (int layer = 0; layer < NLAYER; layer++)
-      if (layer != skip_layer) push_data((first_port + layer) % 4, s, layer, 0, NPRB);
+      if (layer != skip_layer) push_layer((first_port + layer) % 4, s, layer);
   endtask
 
   task automatic push_slot_weights(input int unsigned slot_count, input int skip_group = -1);
@@ -490,6 +514,13 @@ module tb_buf_ctl #(
     n = 0;
     for (int g = 0; g < NGROUP; g++) if (outcome[s % 256][g] == value) n++;
     return n;
+  endfunction
+
+  function automatic string outcome_text(input int unsigned s);
+    string text;
+    text = "";
+    for (int g = 0; g < NGROUP; g++) text = {text, $sformatf("%0d", outcome[s % 256][g])};
+    return text;
   endfunction
 
   task automatic clear_outcomes(input int unsigned from, input int unsigned to);
@@ -539,7 +570,8 @@ module tb_buf_ctl #(
     rst_n = 1'b0;
     repeat (20) @(posedge clk);
     keep_queue[0] = 1'b1;
-    push_data(0, j, 0, 0, NPRB);
+    push_data(0, j, 0, 0, MAX_COUNT);
+    push_data(0, j, 0, MAX_COUNT, TAIL);
     watch_sym         = int'(j % 16);
     watch_write_cycle = -1;
     @(negedge clk);
@@ -549,11 +581,14 @@ module tb_buf_ctl #(
     clear_outcomes(j, j);
     before_sections = n_data_section;
 
-    // The rest of the symbol, then the slot's weights, which the reset cleared. Both wait
-    // in the port queues until the scheduler is live, and without gaps they are in before
-    // each group's deadline.
+    // The rest of the symbol, two layers on each port, then the slot's weights, which the
+    // reset cleared. Both wait in the port queues until the scheduler is live, and without
+    // gaps they are in before each group's deadline.
     stall_percent = 0;
-    for (int layer = 1; layer < NLAYER; layer++) push_data(layer % 4, j, layer, 0, NPRB);
+    for (int layer = 1; layer < NLAYER; layer++) begin
+      push_data(layer % 4, j, layer, 0, MAX_COUNT);
+      push_data(layer % 4, j, layer, MAX_COUNT, TAIL);
+    end
     push_slot_weights(j / 14);
     while (cycle < reset_end + 1900) @(posedge clk);
     array_frozen = 1'b0;
@@ -563,9 +598,94 @@ module tb_buf_ctl #(
              reset_end, frozen_job.sym, frozen_job.group, frozen_token_cycle, watch_write_cycle);
     check(frozen_token_cycle > reset_end && watch_write_cycle > frozen_token_cycle,
           "M1: the group is written again only after the array has answered its job");
-    check(n_data_section - before_sections == NLAYER, "M1: the sections sent after the reset accepted");
-    check(count_outcome(j, 1) == NGROUP, "M1: the symbol issued from the data sent after the reset");
+    check(n_data_section - before_sections == 2 * NLAYER, "M1: the sections sent after the reset accepted");
+    check(count_outcome(j, 1) == NGROUP,
+          $sformatf("M1: the symbol issued from the data sent after the reset, outcomes %s", outcome_text(j)));
     watch_sym = -1;
+  endtask
+
+  // LAST GROUP AND THE LARGEST SECTION
+  // Every layer of one symbol as a section of MAX_COUNT PRBs and a section of the rest.
+  // Odd layers send both on one port, the short one first, except layer 7, whose short
+  // section comes last of all so that PRB 55 is the group's last write. The last group
+  // must then be written whole, with header lanes from two sections, be ready only once
+  // that write has completed and before its decision, and be issued with its data.
+  longint last_ready_cycle = -1;
+  longint last_decide_cycle = -1;
+  longint last_header_cycle = -1;
+  int     last_writes = 0;
+
+  function automatic logic [7:0] write_group(input logic [12:0] addr);
+    int word;
+    word = int'(addr);
+    if (word >= BUF_HDR_BASE)
+      return 8'({4'((word - BUF_HDR_BASE) / NGROUP_MAX), 4'((word - BUF_HDR_BASE) % NGROUP_MAX)});
+    return 8'({4'(word / (NPRB_MAX * WORDS_PER_PRB)), 4'((word % (NPRB_MAX * WORDS_PER_PRB)) / (4 * WORDS_PER_PRB))});
+  endfunction
+
+  always @(posedge clk)
+    if (last_watch >= 0) begin
+      logic [7:0] key;
+      key = {4'(last_watch), 4'(NGROUP - 1)};
+      if (last_ready_cycle < 0 && dut.ready[key]) last_ready_cycle = cycle;
+      if (last_decide_cycle < 0 && dut.deciding && dut.ip_sym == 8'(last_watch) && dut.ip_group == 4'(NGROUP - 1))
+        last_decide_cycle = cycle;
+      for (int p = 0; p < 4; p++)
+        if (wr_valid[p] && write_group(wr_addr[p]) == key) begin
+          last_writes++;
+          if (int'(wr_addr[p]) >= BUF_HDR_BASE) last_header_cycle = cycle;
+        end
+    end
+
+  task automatic case_last_group();
+    int unsigned s;
+    int          before_sections;
+    int          late_before;
+    int          dup_before;
+
+    wait_marker(tb_sym + 1);
+    s = tb_sym + 3;
+    push_slot_weights(s / 14);
+    before_sections   = n_data_section;
+    late_before       = n_prb_late;
+    dup_before        = n_prb_duplicate;
+    last_ready_cycle  = -1;
+    last_decide_cycle = -1;
+    last_header_cycle = -1;
+    last_writes       = 0;
+    last_job_taken    = 1'b0;
+    last_watch        = int'(s % 256);
+    clear_outcomes(s, s);
+    for (int layer = 0; layer < NLAYER; layer++)
+      if (layer % 2 == 0) begin
+        push_data(layer % 4, s, layer, 0, MAX_COUNT);
+        push_data((layer + 1) % 4, s, layer, MAX_COUNT, TAIL);
+      end else if (layer != NLAYER - 1) begin
+        push_data(layer % 4, s, layer, MAX_COUNT, TAIL);
+        push_data(layer % 4, s, layer, 0, MAX_COUNT);
+      end else begin
+        push_data(layer % 4, s, layer, 0, MAX_COUNT);
+      end
+    wait_lanes_idle();
+    check(last_ready_cycle < 0, "last group not ready without the PRBs of its last section");
+    push_data(0, s, NLAYER - 1, MAX_COUNT, TAIL);
+    wait_decided(s, NGROUP - 1);
+    for (int i = 0; i < 8000 && !last_job_taken; i++) @(posedge word_clk);
+    $display("last group of %0d: ready in cycle %0d, decided in cycle %0d, %0d words written",
+             s, last_ready_cycle, last_decide_cycle, last_writes);
+    check(n_data_section - before_sections == 2 * NLAYER,
+          $sformatf("%0d-PRB sections and their tails accepted", MAX_COUNT));
+    check(n_prb_late == late_before && n_prb_duplicate == dup_before, "largest sections: nothing late or duplicate");
+    check(last_writes == NLAYER * 4 * (WORDS_PER_PRB + 1),
+          $sformatf("last group written, %0d words of %0d", last_writes, NLAYER * 4 * (WORDS_PER_PRB + 1)));
+    check(group_data_ok(8'(s), 4'(NGROUP - 1)), "last group: data and header lanes of PRBs 52 to 55");
+    // A completion reaches the ready bit at least six cycles after its header write.
+    check(last_ready_cycle >= last_header_cycle + 6 && last_ready_cycle < last_decide_cycle,
+          $sformatf("last group ready six cycles or more after its last header write (cycle %0d) and before its decision",
+                    last_header_cycle));
+    check(outcome[s % 256][NGROUP - 1] == 1 && last_job_taken, "last group issued and taken by the array");
+    check(count_outcome(s, 1) == NGROUP, "largest sections: every group issued");
+    last_watch = -1;
   endtask
 
   `include "model_cases.svh"
@@ -624,10 +744,10 @@ module tb_buf_ctl #(
     wait_marker(4);
     push_symbol(16);
     wait_ports_idle();
-    check(n_weight_section == NGROUP, "thirteen weight sections accepted");
-    check(n_data_section == NLAYER, "eight data sections accepted");
+    check(n_weight_section == NGROUP, "a weight section for every group accepted");
+    check(n_data_section == 2 * NLAYER, "two data sections per layer accepted");
     wait_decided(16, NGROUP - 1);
-    check(count_outcome(16, 1) == NGROUP, "normal symbol: all thirteen groups issued");
+    check(count_outcome(16, 1) == NGROUP, "normal symbol: every group issued");
     check(count_outcome(15, 2) == NGROUP, "symbol without data: all groups muted");
     check(n_weight_late == before_wlate,
           $sformatf("no weight-late count while weights are present, got %0d", n_weight_late - before_wlate));
@@ -652,7 +772,7 @@ module tb_buf_ctl #(
     check(n_prb_duplicate - before_dup == 12,
           $sformatf("duplicate PRBs counted 12, got %0d", n_prb_duplicate - before_dup));
     push_data(3, 21, 0, 12, NPRB - 12);
-    for (int layer = 1; layer < NLAYER; layer++) push_data(layer % 4, 21, layer, 0, NPRB);
+    for (int layer = 1; layer < NLAYER; layer++) push_layer(layer % 4, 21, layer);
     wait_decided(21, NGROUP - 1);
     check(count_outcome(21, 1) == NGROUP, "symbol with duplicates: all groups issued");
 
@@ -693,10 +813,10 @@ module tb_buf_ctl #(
     before_late = n_prb_late;
     push_symbol(33, 5);
     wait_decided(33, 0);
-    push_data(1, 33, 5, 0, NPRB);
+    push_layer(1, 33, 5);
     wait_decided(33, NGROUP - 1);
     check(outcome[33][0] == 2, "R10: group 0 muted");
-    check(count_outcome(33, 1) == NGROUP - 1, "R10: groups 1 to 12 issued");
+    check(count_outcome(33, 1) == NGROUP - 1, "R10: every later group issued");
     check(n_prb_late - before_late == 4, $sformatf("R10: 4 late PRBs, got %0d", n_prb_late - before_late));
 
     // R2: slot 3 (symbols 42 to 55), group 4 weights after symbol 45's deadline
@@ -726,11 +846,12 @@ module tb_buf_ctl #(
     wait_ports_idle();
     taken_count[2] = 0;
     flush_after[2] = 14 * WORDS_PER_PRB + 3;
-    push_data(2, 62, 3, 0, NPRB);
+    push_data(2, 62, 3, 0, MAX_COUNT);
     wait_ports_idle();
     check(!dut.g_lane[2].u_lane.chk_busy && !dut.g_lane[2].u_lane.cur_busy && !dut.g_lane[2].u_lane.comp_busy,
           "R7: no claim left on the aborted port");
-    push_data(0, 62, 3, 0, NPRB);
+    push_data(0, 62, 3, 0, MAX_COUNT);
+    push_data(1, 62, 3, MAX_COUNT, TAIL);
     wait_decided(62, NGROUP - 1);
     check(n_prb_aborted - before_aborted == 1, $sformatf("R7: one PRB aborted, got %0d", n_prb_aborted - before_aborted));
     check(n_prb_duplicate - before_dup == 14, $sformatf("R7: 14 resent PRBs duplicate, got %0d", n_prb_duplicate - before_dup));
@@ -812,27 +933,26 @@ module tb_buf_ctl #(
     stall_percent = 0;
     start_cycle = cycle;
     hdr_count[0] = 0;
-    push_data(0, 134, 0, 0, 13);
+    push_data(0, 134, 0, 0, BUNCH);
     wait_ports_idle();
     single_cycles = cycle - start_cycle - 20;
     // LANE RATE: with no gaps in the beats a lane writes a PRB every 7 cycles, its six
     // data words and the header
-    $display("one port, 13 PRBs: header writes in cycles %0d to %0d after the first beat, %0.2f cycles per PRB",
-             hdr_first[0] - start_cycle, hdr_last[0] - start_cycle, real'(hdr_last[0] - hdr_first[0]) / 12.0);
-    check(hdr_count[0] == 13, $sformatf("lane rate: 13 header writes, got %0d", hdr_count[0]));
-    check(hdr_last[0] - hdr_first[0] <= 12 * 7,
-          $sformatf("lane rate: a PRB every 7 cycles, got %0d cycles for 12", hdr_last[0] - hdr_first[0]));
+    $display("one port, %0d PRBs: header writes in cycles %0d to %0d after the first beat, %0.2f cycles per PRB",
+             BUNCH, hdr_first[0] - start_cycle, hdr_last[0] - start_cycle,
+             real'(hdr_last[0] - hdr_first[0]) / real'(BUNCH - 1));
+    check(hdr_count[0] == BUNCH, $sformatf("lane rate: %0d header writes, got %0d", BUNCH, hdr_count[0]));
+    check(hdr_last[0] - hdr_first[0] <= (BUNCH - 1) * 7,
+          $sformatf("lane rate: a PRB every 7 cycles, got %0d cycles for %0d", hdr_last[0] - hdr_first[0], BUNCH - 1));
     start_cycle = cycle;
-    push_data(0, 134, 1, 0, 13);
-    push_data(1, 134, 1, 13, 13);
-    push_data(2, 134, 1, 26, 13);
-    push_data(3, 134, 1, 39, 12);
+    for (int p = 0; p < 4; p++) push_data(p, 134, 1, p * BUNCH, (p == 3) ? NPRB - 3 * BUNCH : BUNCH);
     wait_ports_idle();
     bunch_cycles = cycle - start_cycle - 20;
-    $display("one port, 13 PRBs: %0d cycles; four ports, 51 PRBs of one layer: %0d cycles", single_cycles, bunch_cycles);
+    $display("one port, %0d PRBs: %0d cycles; four ports, %0d PRBs of one layer: %0d cycles",
+             BUNCH, single_cycles, NPRB, bunch_cycles);
     check(bunch_cycles <= single_cycles * 3 / 2, "bunched writes keep each port's rate");
-    push_data(1, 134, 0, 13, NPRB - 13);
-    for (int layer = 2; layer < NLAYER; layer++) push_data(layer % 4, 134, layer, 0, NPRB);
+    push_data(1, 134, 0, BUNCH, NPRB - BUNCH);
+    for (int layer = 2; layer < NLAYER; layer++) push_layer(layer % 4, 134, layer);
     stall_percent = 20;
     wait_decided(134, NGROUP - 1);
     check(count_outcome(134, 1) == NGROUP, "bunched symbol issued");
@@ -870,10 +990,10 @@ module tb_buf_ctl #(
         before_dup     = n_prb_duplicate;
         taken_count[port] = 0;
         flush_after[port] = k;
-        push_data(port, s, layer, 0, NPRB);
+        push_data(port, s, layer, 0, MAX_COUNT);
         wait_lanes_idle();
         aborted = n_prb_aborted - before_aborted;
-        push_data((port + 1) % 4, s, layer, 0, NPRB);
+        push_data((port + 1) % 4, s, layer, 0, MAX_COUNT);
         wait_lanes_idle();
         check(k % 6 == 1 ? aborted <= 1 : aborted == int'(k % 6 != 0),
               $sformatf("abort after %0d beats: %0d PRBs aborted", k, aborted));
@@ -883,16 +1003,18 @@ module tb_buf_ctl #(
         before_aborted = n_prb_aborted;
         taken_count[(port + 2) % 4] = 0;
         flush_after[(port + 2) % 4] = k;
-        push_data((port + 2) % 4, s, layer, 0, NPRB);
+        push_data((port + 2) % 4, s, layer, 0, MAX_COUNT);
         wait_lanes_idle();
         check(n_prb_aborted == before_aborted,
               $sformatf("duplicate cut after %0d beats: nothing aborted, got %0d", k, n_prb_aborted - before_aborted));
+        push_data((port + 3) % 4, s, layer, MAX_COUNT, TAIL);
       end
     end
     wait_decided(148, NGROUP - 1);
     check(count_outcome(147, 1) == NGROUP && count_outcome(148, 1) == NGROUP,
           "abort sweep: both symbols issued");
 
+    case_last_group();
     case_m1();
     model_case_stale_ready();
     finish_run();

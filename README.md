@@ -78,7 +78,7 @@ Figures below name the commit and run they come from.
 | Bit-exact model | 34 unit tests pass; end-to-end EVM 0.47% | doc/model.rst |
 | Synthesis | 31,425 LUT4, 3,948 CCU2C, 44,183 flip-flops, 205 LUT RAM blocks, 147 EBRs, 96 multipliers | runs/2026-12-21-full-a2dc4b4 |
 | Place and route | every clock met on seeds 1 to 3 (word_clk 125.71, 134.90, 134.21 MHz), no hold violation, every crossing within its bound; 42,651 LUT sites (51.0%), 44,182 flip-flops, 147 EBRs, 96 multipliers placed; seed 4 not routed in 7,478 s | runs/2026-12-21-full-a2dc4b4 |
-| Catch-up | three symbols whose sections all end just before group 0's deadline on four ports: every group precoded, none muted; fails with the array slowed to 240 word clocks per group | `catch_up` in CI, doc/specification.rst |
+| Catch-up | three symbols at 56 PRBs whose last sections end together on four ports at the specified latest arrival (943 ns before group 0's deadline): every group precoded, none muted; passes with the array slowed to the bar of 234 word clocks per group and fails at 237 (burst bound 235) | the three `catch_up` lines of tests/ci_cases.txt, run locally with `tb/run_cases.sh`; doc/specification.rst |
 | PHY management | clause-22 MDIO master behind MDIO_COMMAND and MDIO_STATUS, MDC 2.40 MHz; writes, reads, an absent PHY, a command while busy and a control reset in mid-transfer checked against a four-PHY model | `tb_mdio` and the host unit test in CI, doc/interface.rst |
 | Marker offset | OUTPUT_OFFSET is the lead of the marker at the pins; every marker of every case is checked against air time (links 0 and 1 within ±4.07 ns, links 2 and 3 within −12.21 to +16.28 ns), at offsets 0, 30,001 and 65,535 with the right divider at both phases, and after each single-domain reset | CI cases, `tb_offset`, `tb_offset_phase1`, doc/specification.rst |
 | Counter snapshot | every counter of a domain captured at one edge with no event lost; under traffic one instant explains all four ports' FCS_ERRORS | `tb_snapshot` and the snapshot unit test in CI |
@@ -99,7 +99,6 @@ Figures below name the commit and run they come from.
 - **Marker timing in the device.** The marker offset is checked at the simulated pins. Pad delays and the strobe's input path are not compensated and have not been measured. A right-link marker can leave one sclk_r cycle late when its time copy lands just before a symbol start, which the two-word-clock tolerance of the right links allows (doc/specification.rst, Output timing).
 - **Word reset net.** The buffer-domain reset now comes from eight registered copies, but the word-domain reset still reaches 909 flops through one inverter LUT. On one placement of commit 4bc8e23 it was the worst word_clk path (runs/2026-12-21-pnr-4bc8e23). A tree like the buffer one (commit e06fe97) was backed out because the release run met word_clk without it.
 - **Murphi cycle model.** It covers one layer, two groups and one buffer slot, runs two lanes only with one symbol, checks liveness only in some runs, and leaves out weights, the buffer-domain reset and port loss (doc/ownership.rst).
-- **Catch-up figure.** The `catch_up` case is timed from the image's own measured readiness (group 0 ready 0.92 µs after the last sections end). The model's latency bounds do not cover four ports ending together.
 - **Snapshot.** A far clock that stops without a reset during a snapshot is not tested, and the capture-complete signal is not tagged (rtl/host/README.md).
 - **Testbench limits.** The `buf_ctl` unit testbench does not build under Icarus. The read guard's check of a token that answers no job was not seen to fire. `sim/ecp5/DELAYG.v` fails Verilator's `-Wall` lint, which is waived for the link unit test only.
 - **Deviations from the architecture.** Counters live in distributed RAM rather than EBR. The left link banks take the edge clock through their own ECLKSYNCB, and only the right banks use the bridge (runs/clock_tree.md).

@@ -13,7 +13,7 @@
 | `full-coverage` | a `--coverage-line` build of the top-level testbench over the CI case list | every case gives its expected verdict and the lines of `rtl/` are covered to 90 % |
 | `full-smoke` | the synthesized netlist written as Verilog and run with the testbench on `tb_smoke`, with yosys's cell models and the project's models in sim/ecp5 for the cells yosys only declares | the testbench passes, and every cell of the netlist has a model |
 | `full-xcheck` | the four-state Icarus run of `tb/dut_icarus.list` | the run passes and its control outputs are known after reset |
-| `full-long` | the full-length case `LONG_CASE` under Verilator, with a monitor bound into the precode array, and a report of the rates reached against the specification's | the testbench passes, every link frame matches the model, nothing is dropped or muted in the data symbols, and no rate falls below the specification's figure less 100 ppm |
+| `full-long` | the full-length case `LONG_CASE` under Verilator, with a monitor bound into the precode array, and a report of the rates reached against the specification's | the testbench passes, every link frame matches the model, nothing is dropped or muted in the data symbols, no rate falls below the specification's figure less 100 ppm, and the array's group spacing is within the specification's bar |
 | `full-bit` | `ecppack --compress` of the committed seed | the bitstream packs |
 | `full-fallback` | the top level with `FALLBACK` set, synthesized, placed and routed on the committed seed, checked and packed | timing and crossings pass and the bitstream packs |
 | `full-flash` | the update and fallback images in the dual-boot layout | the layout check passes |
@@ -53,6 +53,38 @@ The timing report (`scripts/pnr_report.py`) fails when a clock misses its constr
 - PLL lock outputs are not timed by nextpnr, change only at power-up and on loss of lock, and reach only synchronizers, so they carry no bound.
 
 The check fails when a crossing matches no rule, has no routed delay, exceeds its bound, or when a worst cross-domain path that nextpnr reports was not found by the trace. Every line of the rules and of the log's cross-domain summary must parse.
+
+## Full-length run
+
+`flow/long_run.sh` builds the testbench with `flow/array_monitor.sv` bound into the precode array, plays the case and hands the log to `flow/long_report.py`. The report reads `NPRB`, `NGROUP` and the link and section sizes from `rtl/pkg/dl_pkg.sv` and derives every figure from them as the specification does, so it follows the carrier that the image is built for. At 56 PRBs these are:
+
+| Quantity | Figure |
+|---|---|
+| Input payload | 2.925 Gb/s (2.810 data, 0.115 weights) |
+| Input with framing, two sections per layer and symbol | 3.100 Gb/s, 77.5% of four ports |
+| Groups per symbol, complex MACs | 14, 2.408 G/s |
+| Array time on groups per symbol | 2,688 word clocks (14 groups of 192) |
+| Array group spacing, the bar | at most 234 word clocks (a third more than the steady rate), the late burst allowing 236 |
+| Link frame, payload per link | 3,156 words, 1.405 Gb/s of 1.966 |
+
+The monitor counts the array's busy word clocks and those of attempts aborted at their commit, which the report takes as idle time. It measures the group spacing from a group's last start to the take of the next group, and only when the next job and framer room were waiting from the group's last tick on. Waits for sections or for room are therefore not counted. The case must carry the package's carrier (`nprb` in `config.txt`).
+
+The report fails when a section of the log is missing (the monitor's notes, the check count, the verdict, the status read, a port's frame count or any counter of `counters.txt`), when a line that it reads does not parse in full, or when the log holds a line that is not a testbench line, such as a simulator error. A case file that cannot be read still gives a failing report.
+
+We ran it at 56 PRBs on `long_full_rate` and on bad input:
+
+| Run | Result |
+|---|---|
+| `long_full_rate` | PASS, 352 back-to-back starts all 192 word clocks apart, array busy 2,893.6 word clocks a symbol of which 205.6 in aborted attempts |
+| with `+array_group_spacing=234` | PASS, 519 starts 234 apart |
+| with `+array_group_spacing=235` | FAIL 1, the group spacing row only |
+| log without the group spacing note | FAIL 2 (row and missing section) |
+| log with one spacing of 260 planted | FAIL 1 |
+| log with the busy note reworded | FAIL 4, the line reported as not understood |
+| log with a simulator error line added | FAIL 1, the line reported |
+| log without the `DATA_SECTIONS` read, or without the verdict | FAIL 2 each |
+| the same log against a copy of the package with `NPRB` 51 | FAIL 3, the carrier row first |
+| no log, or no case folder | FAIL |
 
 ## Flash image
 

@@ -65,7 +65,7 @@ A marker's time in the frame lines is the time at which its first word has been 
 
 The marker offset check takes the marker instant as the start of the first bit of word 0 at the pins, found from the last data transition before the sample. Air time follows from the 1PPS edge that loads an armed frame number and from every later strobe, counted in recorded reference edges as the specification defines it. Links 0 and 1 must lie within half a word clock of the due time, and links 2 and 3 between one and a half word clocks early and two word clocks late, each with the 0.1 ns that the specification allows a testbench. The offset in force is the last `OUTPUT_OFFSET` write (bits 15 to 0), or 2,192 after a word domain reset or a reference loss. Within 16 ticks of such a change, and within 12 ticks of a new time base, a marker may follow either the old or the new setting, and the closer one is judged.
 
-The snapshot check takes R0 of every frame with an SFD and a bad FCS or a length outside 64 to 1,518 bytes from the pins, and counts those after the last buffer `COUNTER_CLEAR`. The counts of one snapshot must be explained by one capture instant T between 69.7 and 107.4 ns after the last data bit of the `SNAPSHOT` write, with each port's frames counted 72.5 to 94.3 ns after their R0, as the interface note states. Each bound gets 0.1 ns of allowance.
+The snapshot check takes R0 of every frame with an SFD that has a bad FCS or is shorter than 64 bytes, and not longer than 1,518 bytes, from the pins, and counts those after the last buffer `COUNTER_CLEAR`. The counts of one snapshot must be explained by one capture instant T between 69.7 and 107.4 ns after the last data bit of the `SNAPSHOT` write, with each port's frames counted 72.5 to 94.3 ns after their R0, as the interface note states. Each bound gets 0.1 ns of allowance.
 
 ## Reading the case format
 
@@ -103,19 +103,20 @@ A line of a case list is a case name or a pattern over `tests/cases`, then plusa
 | `+end_ns=N` | ends the run early, which fails every frame expected after N |
 | `+xcheck`, `+xcheck_from_ns=N` | four-state output check from N ns (default 20,000) |
 | `+trace=FILE` | waveform, in a build with `-t` |
-| `+stub_fault=NAME` | stub only: `crc`, `mute`, `trailer`, `exponent`, `skew`, `spacing`, `idle`, `id`, `counter`, `xout`, `offset`, `snapshot`, and the management faults below |
+| `+stub_fault=NAME` | stub only: `crc`, `mute`, `trailer`, `trailer_high` (a mute bit above the last group), `exponent`, `skew`, `spacing`, `idle`, `id`, `counter`, `xout`, `offset`, `snapshot`, and the management faults below |
 | `+stub_edge_aligned` | stub only: clock pairs edge-aligned instead of centred |
+| `+array_group_spacing=P` | image only, not in a synthesized netlist: the precode array starts computed groups no sooner than P word clocks apart (192 or more), which stands for a slower array in the catch-up runs |
 
 ## Our own cases
 
-`make_cases.py` writes the `tb_*` cases. Run it again after changing it. Their weights are -1.0 from layer (a mod 8) to antenna a and zero elsewhere, and every mantissa lies in -255 to 255 with exponent 0. Antenna a then carries its layer negated, with exponent 0, so the expected words follow from the compression rule of the specification without the bit-exact model. Sections leave at least 10 µs before their marker, so no group depends on the image's latency.
+`make_cases.py` writes the `tb_*` cases. Run it again after changing it. Their weights are -1.0 from layer (a mod 8) to antenna a and zero elsewhere, and every mantissa lies in -255 to 255 with exponent 0. Antenna a then carries its layer negated, with exponent 0, so the expected words follow from the compression rule of the specification without the bit-exact model. Sections leave at least 10 µs before their marker, so no group depends on the image's latency. Every layer of a symbol goes out as two sections of at most 53 PRBs on two ports, split at one of eight points from PRB 3 to PRB 53 that moves with the symbol and layer.
 
 | Case | What it shows |
 |---|---|
 | `tb_smoke` | six symbols precoded and compared, time status, section and port counters |
 | `tb_reset_word` | word domain reset in mid-traffic: access while held and at once after, then eighteen symbols compared |
 | `tb_reset_buf` | buffer domain reset in mid-traffic with `sclk_r_phase 1`: markers go on, access while held and after, weights sent again, later symbols compared |
-| `tb_reset_rx` | port 2 receive domain reset about 1 µs after a section ends, the section sent again on port 3, the symbol compared, then ports 0, 1 and 3 reset one at a time with `FRAMES_OK` read at once after each |
+| `tb_reset_rx` | port 2 receive domain reset about 1 µs after a 53-PRB section ends, the section sent again on port 3, the symbol compared, then ports 0, 1 and 3 reset one at a time with `FRAMES_OK` read at once after each |
 | `tb_port_errors` | bad FCS, runt, other EtherType, malformed section, a port lost in mid-frame and back, a strobe with the 1PPS |
 | `tb_ref_loss` | reference stopped for 30 µs, `REF_LOST` set and cleared, time loaded again, later symbols compared |
 | `tb_xcheck` | 70 µs run for the four-state check |
@@ -147,7 +148,7 @@ We ran the lists against the stub, and the top-level cases against the image as 
 
 | Run | Result |
 |---|---|
-| `run_cases.sh -f tb/stub.f -j 8 tb/selftest.list` | 33 passed, 0 failed (12 cases pass, 20 planted faults and a missing case are caught) |
+| `run_cases.sh -f tb/stub.f -j 2 tb/selftest.list` | 34 passed, 0 failed (13 lines pass, 20 planted faults and a missing case are caught), last run with the 56-PRB cases |
 | `run_cases.sh -f tb/stub.f -s icarus -j 2 tb/selftest_icarus.list` | 4 passed, 0 failed (X on `link_data` and a non-zero muted word are caught) |
 | `run_cases.sh -j 8` with the CI list and the four new cases, against the image | 20 passed, 0 failed |
 | `run_icarus.sh`, against the image | 1 passed, 0 failed, the management bus idle and known |
