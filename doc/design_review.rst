@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, each working concrete cases through it. A second set of cases (S1 to S4) came from a later reading of the plan, three more (M1 to M3) from the Murphi models, and the rows from C1 on from later work on the built image (catch-up, output timing, management bus, counters, block RAM mapping, resets). Each row gives the failing case as found, its severity, the fix taken into the design, and the test or run that covers it, with that test's result on the current design.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, each working concrete cases through it. A second set of cases (S1 to S4) came from a later reading of the plan, three more (M1 to M3) from the Murphi models, and the rows from C1 on from later work on the built image (catch-up, output timing, management bus, counters, block RAM mapping, resets, stopped clocks). Each row gives the failing case as found, its severity, the fix taken into the design, and the test or run that covers it, with that test's result on the current design.
 
 Findings
 --------
@@ -130,3 +130,8 @@ Findings
      - low
      - Data registers that are loaded before use lost their reset (parser header fields, scheduler data registers), and every buffer-domain load group takes its own registered copy of the reset (Clock and reset plan, Reset nets). The largest buffer reset net now drives 702 flops.
      - ``scripts/reset_fanout.py`` on the synthesized netlist of the release, the CI cases, the unit tests and the four-state run, all passing. The word-domain reset is still one net of 909 flops (README, known issues).
+   * - C7
+     - A clock stops without a reset during a ``SNAPSHOT``. A lost port's receive clock does so, and it has no part in the snapshot, since the port counters are kept on the buffer clock. A buffer or word clock that stopped left no trace: the snapshot ended and the host could not tell which shadow range it had kept. When such a clock stopped at the end of a pass and returned while the next snapshot waited for its handshake, the old pass ended just after the new request left, its completion was taken for the new capture's, and the walk read the snapshot bank while the new pass wrote it.
+     - medium
+     - ``STATUS`` bits 6 and 7 name a domain whose shadow the last snapshot kept. Every capture request carries a two-bit tag that its completion returns, and the snapshot counts only the last tag. The interface note states the bounds (Counter snapshot, Clocks that stop).
+     - ``snapshot`` unit test: the buffer clock stopped at eleven points around the end of its pass and returned during the next capture wait, and the word clock stopped after its capture, with a guard on every read of a snapshot bank. It fails on the RTL before the fix (28 and 29 checks), with the tag ignored and with a one-bit tag (6 and 7 checks, from the guard). Top-level case ``tb_snapshot_port_stop``: port 2's receive clock stopped during a snapshot and restarted, then a snapshot with the buffer domain held in reset. It fails on the RTL before the fix (``STATUS`` bit 6) and with the port's clock watchdog removed (5 checks). Both pass.

@@ -228,7 +228,9 @@ Where two requests can meet on one address or resource, the outcome is as follow
    * - A ``SNAPSHOT`` write while ``STATUS`` bit 5 is set
      - Ignored. The snapshot in progress is not disturbed.
    * - A reset of a far domain, or a far clock that stops, during a snapshot
-     - That domain's shadow shows either its previous copy or the new capture, each whole, never a mix. It keeps the previous copy when the reset or stop meets the capture or any read of the copy. The other domain's shadow is replaced as usual.
+     - That domain's shadow shows either its previous copy or the new capture, each whole, never a mix. It keeps the previous copy when the reset or stop meets the capture or any read of the copy, and ``STATUS`` bit 6 or 7 then names it. The other domain's shadow is replaced as usual, and the snapshot ends. See "Clocks that stop".
+   * - A receive clock that stops during a snapshot
+     - The snapshot is not affected. See "Clocks that stop".
 
 Host SPI
 --------
@@ -286,7 +288,22 @@ The capture edges are placed as follows. Here t\ :sub:`s` is the rising edge of 
      -
      - −10.9 to +27.2
 
-These figures hold when the write finds the access sequencer idle, which is the case when no snapshot is in progress, and both far domains have been out of reset for at least 1 µs. The complete snapshot, capture and copy, takes about 8.4 µs.
+These figures hold when the write finds the access sequencer idle, which is the case when no snapshot is in progress, and both far domains have been out of reset for at least 1 µs with their clocks running. The complete snapshot, capture and copy, takes about 8.4 µs.
+
+When it ends, ``STATUS`` bits 6 and 7 tell which shadow ranges it left as they were. Bit 6 refers to the buffer domain and bit 7 to the word domain. A bit is set when its domain was in reset, did not complete its capture in time, or failed a read of the copy, and it is cleared by the next snapshot that replaces the range.
+
+Clocks that stop
+~~~~~~~~~~~~~~~~
+
+A port's receive clock can stop without any reset when its PHY loses the link. The receive clocks have no part in the snapshot, because every port counter is kept on ``buf_clk`` and is captured at T\ :sub:`b` with the rest of the buffer domain. The stopped port's counters hold the events that the port delivered before its clock stopped. An ``FCS_ERRORS`` event whose R\ :sub:`0` came less than five receive clocks before the stop waits in the receive domain until the clock returns. A frame cut by the stop after its SFD ends at the first rising edge of the returning clock, which is its R\ :sub:`0`, and is counted as an ``FCS_ERRORS`` event from there. The loss itself shows about 5.6 µs (512 buffer clocks and the synchronizer) after the last edge of ``phy_rxc[n]``. Bit n of ``BUF_STATUS`` clears, and ``LINK_DOWN`` of port n counts one, live and in the snapshots taken after that.
+
+The buffer and word clocks come from PLL B and normally stop only together with a reset of their domains. If one of them stops without a reset, the snapshot behaves as follows.
+
+- The host never waits on the stopped domain. The snapshot gives up on a capture that does not complete within 255 control clocks (2.04 µs) and on a read of the copy that is not answered within 64 control clocks, so ``STATUS`` bit 5 clears at most about 2.1 µs later than usual, 10.5 µs after the write.
+- The other domain is captured and copied as usual, and its ``STATUS`` bit stays clear.
+- The stopped domain keeps its previous shadow whole, and its ``STATUS`` bit is set.
+- A snapshot written while the clock is stopped, or as it returns, may place its capture edges up to 2.04 µs later than the table above gives, because it first waits for the stopped domain's capture handshake.
+- Each capture request carries a tag that its completion returns. A pass that was stopped and ends after the clock returns is therefore never taken for a later capture, and the first snapshot that finds the domain running again is complete and exact.
 
 Checking a snapshot
 ~~~~~~~~~~~~~~~~~~~
@@ -326,7 +343,7 @@ Addresses 0x0000 to 0x0FFF are in the control clock domain, 0x1000 to 0x1FFF in 
      - ``STATUS``
      - RO, W1C
      - 0
-     - bit 0 ``REF_LOST`` (sticky), bit 1 reference present (set after a whole 1 ms window in range with PLL B locked), bit 2 PLL A lock, bit 3 PLL B lock, bit 4 ``ACCESS_ERROR`` (sticky), bit 5 snapshot busy, bits 13 to 8 domain in reset (rx 0 to 3, buffer, word)
+     - bit 0 ``REF_LOST`` (sticky), bit 1 reference present (set after a whole 1 ms window in range with PLL B locked), bit 2 PLL A lock, bit 3 PLL B lock, bit 4 ``ACCESS_ERROR`` (sticky), bit 5 snapshot busy, bit 6 ``BUF_SHADOW_KEPT`` and bit 7 ``WORD_SHADOW_KEPT`` (the last snapshot left that shadow range as it was, cleared by the next that replaces it), bits 13 to 8 domain in reset (rx 0 to 3, buffer, word)
    * - 0x0003
      - ``DOMAIN_RESET``
      - RW

@@ -796,6 +796,152 @@ Every symbol is compared.
     return c
 
 
+# Port 2's receive clock stops, with no reset, 30 ns after the last data bit of a
+# SNAPSHOT write, in the middle of one of its bad frames, and returns 195 us later.
+STOP_PORT = 2
+STOP_AFTER_WRITE_NS = 30.0
+STOP_IN_FRAME_NS = 250.0
+STOPPED_NS = 195000.0
+PORTS_SEEN_DOWN_NS = 12000.0
+BUF_SHADOW_KEPT = 0x40
+BUF_IN_RESET = 1 << 12
+
+
+def make_snapshot_port_stop():
+    c = Case("tb_snapshot_port_stop", """
+Port 2's receive clock stops without a reset 30 ns after the last data bit of a
+SNAPSHOT write, cutting one of its bad frames, while the other ports carry
+full-rate sections and bad 64-byte frames. The snapshot must end on time with
+STATUS bits 6 and 7 clear, and the shadow FCS_ERRORS of all four ports must fit
+one capture instant, port 2's included. Once the port monitor has seen the stop,
+BUF_STATUS shows port 2 down and LINK_DOWN of port 2 reads 1, live and in the
+next snapshot. The clock returns 195 us after the stop, the cut frame is counted
+as an FCS error when it does, port 2 sends bad frames again, and a snapshot
+under traffic and a quiet one must be complete and exact. Port 2 carries no
+sections from the stop until the next slot boundary, and every symbol is
+compared. Last, the buffer domain is held in reset through a snapshot: STATUS
+bit 6 must name it and its shadow must keep the last copy, and the snapshot
+after the release must replace it.
+""", seed=12, ppm_port=(-60, 35, 90, -15), ppm_ref=-45, ppm_xtal=70, lead_ns=90000.0)
+    c.start_time(c.t_pps)
+    f = c.frame_load
+    keys = [c.key(f, 0, y) for y in range(5, 14)]
+    c.compare = keys
+    link_down_2 = port_counter(STOP_PORT, LINK_DOWN)
+
+    def snapshot(t, status=STATUS_UP):
+        written = c.spi_write(t, SNAPSHOT, 1)
+        c.spi_read(written + SNAPSHOT_DONE_NS - SPI_READ_ISSUE, STATUS, status, 0x00)
+        return written
+
+    def check():
+        c.event(c.spi_free, "snapshot_check")
+        c.spi_free += 8 * SPI_READ_NS
+
+    # snapshots at and during the stop
+    stop_write = snapshot(110000.0 - SPI_WRITE_DONE)
+    t_down = stop_write + STOP_AFTER_WRITE_NS
+    busy_snapshots = [stop_write]
+    check()
+    seen_down = max(c.spi_free, t_down + PORTS_SEEN_DOWN_NS)
+    c.event(seen_down, "ports_up B")
+    c.spi_free = seen_down + SPI_READ_NS
+    c.spi_read(c.spi_free, link_down_2, 1, 0x00)
+    c.spi_read(c.spi_free, port_counter(0, LINK_DOWN), 0, 0x00)
+    busy_snapshots.append(snapshot(c.spi_free + 1000.0))
+    check()
+    c.spi_read(c.spi_free, shadow(link_down_2), 1, 0x00)
+    t_up = t_down + STOPPED_NS
+    c.event(t_down, "port_down %d" % STOP_PORT)
+    c.event(t_up, "port_up %d" % STOP_PORT)
+    if c.spi_free > t_up - 5000.0:
+        sys.exit("tb_snapshot_port_stop: the port comes back before its checks are done")
+
+    # after the clock returns
+    c.event(t_up + 10000.0, "ports_up F")
+    c.spi_free = max(c.spi_free, t_up + 10000.0 + SPI_READ_NS)
+    busy_snapshots.append(snapshot(c.spi_free + 1000.0))
+    check()
+    if busy_snapshots[-1] + BURST_NS > c.marker_ns(keys[-1]) - 20000.0:
+        sys.exit("tb_snapshot_port_stop: the last busy snapshot is not under traffic")
+
+    # bad frames around every busy snapshot, none on port 2 while it is down
+    busy = {p: [] for p in range(4)}
+    bad = {p: [] for p in range(4)}
+
+    def duration(length):
+        return (length + GAP_BYTES + 1) * BYTE_NS * (1 + 120e-6)
+
+    def bad_frame(p, t):
+        frame = ethernet(p, bytes(46))
+        frame = frame[:-1] + bytes([frame[-1] ^ 0xA5])
+        busy[p].append((t, t + duration(len(frame))))
+        c.add_item(t, p, frame, "bad frame", fixed=True, counted=False)
+        return len(frame)
+
+    cut_start = t_down - STOP_IN_FRAME_NS
+    for written in busy_snapshots:
+        for p in range(4):
+            t = written - BURST_NS + BAD_PHASES[p]
+            while t < written + BURST_NS:
+                end = t + duration(72)
+                if p == STOP_PORT and end + 100.0 > cut_start and t < t_up + 1000.0:
+                    t += BAD_PERIODS[p]
+                    continue
+                bad[p].append(t + bad_frame(p, t) * BYTE_NS)
+                t += BAD_PERIODS[p]
+    bad_frame(STOP_PORT, cut_start)
+    bad[STOP_PORT].append(t_up)
+
+    # sections around them, none on port 2 from the cut frame to the next slot boundary
+    rejoin = c.marker_ns(c.key(f, 1, 0)) + 10000.0
+    busy[STOP_PORT].append((cut_start, rejoin))
+    sections = [(c.t_pps + 8000.0, ("weight", slot_count(keys[0]), g), g % 4, None) for g in range(NGROUP)]
+    sections += [(c.marker_ns(k) - c.lead_ns, ("data", k, layer), layer // 2, k) for k in keys for layer in range(8)]
+
+    def place(p, t, length):
+        moved = True
+        while moved:
+            moved = False
+            for start, end in busy[p]:
+                if t < end + 100.0 and t + duration(length) + 100.0 > start:
+                    t = end + 100.0
+                    moved = True
+        return t
+
+    for target, wire, port, key in sorted(sections, key=lambda s: s[0]):
+        length = c.wire_length(wire)
+        options = sorted((place(p, target, length), p != port, p) for p in range(4))
+        start, _, p = options[0]
+        busy[p].append((start, start + duration(length)))
+        if key is not None and start + duration(length) > c.marker_ns(key) - 10000.0:
+            sys.exit("tb_snapshot_port_stop: a section ends too close to its marker")
+        c.add_item(start, p, wire, "%s %d %d" % wire, key=key, fixed=True)
+
+    # quiet snapshot, exact
+    totals = [len(bad[p]) for p in range(4)]
+    quiet = max(c.spi_free, c.marker_ns(keys[-1]) - 10000.0)
+    snapshot(quiet)
+    for p in range(4):
+        c.spi_read(c.spi_free, shadow(port_counter(p, FCS_ERRORS)), totals[p], 0x00)
+    c.spi_read(c.spi_free, shadow(link_down_2), 1, 0x00)
+    check()
+
+    # buffer domain held in reset through a snapshot, then released
+    c.spi_write(c.spi_free, DOMAIN_RESET, 1 << 4)
+    snapshot(c.spi_free, STATUS_UP | BUF_SHADOW_KEPT | BUF_IN_RESET)
+    for p in range(4):
+        c.spi_read(c.spi_free, shadow(port_counter(p, FCS_ERRORS)), totals[p], 0x00)
+    c.spi_read(c.spi_free, shadow(link_down_2), 1, 0x00)
+    c.spi_write(c.spi_free, DOMAIN_RESET, 0)
+    snapshot(c.spi_free + 2000.0)
+    for p in range(4):
+        c.spi_read(c.spi_free, shadow(port_counter(p, FCS_ERRORS)), 0, 0x00)
+    c.spi_read(c.spi_free, shadow(link_down_2), 0, 0x00)
+    c.end_ns = max(c.spi_free, c.marker_ns(keys[-1]) + 30000.0) + 2000.0
+    return c
+
+
 # The PHY model answers at addresses 1 to 4, and register r of PHY a resets to
 # 0xA000 | a << 8 | r. A frame is 64 MDC periods of 416 ns.
 MDIO_FRAME_NS = 64 * 416.0
@@ -911,7 +1057,7 @@ def main():
     args = parser.parse_args()
     cases = [make_smoke(), make_reset_word(), make_reset_buf(), make_reset_rx(), make_port_errors(),
              make_ref_loss(), make_xcheck(), make_mdio(), make_offset("tb_offset", 9, 0),
-             make_offset("tb_offset_phase1", 10, 1), make_snapshot()]
+             make_offset("tb_offset_phase1", 10, 1), make_snapshot(), make_snapshot_port_stop()]
     for c in cases:
         c.schedule()
         resolve_counters(c)

@@ -190,7 +190,7 @@ module tb_top;
   typedef enum int {
     EV_SPI_WRITE, EV_SPI_READ, EV_PPS, EV_STROBE, EV_REF_STOP, EV_REF_START,
     EV_PORT_DOWN, EV_PORT_UP, EV_CHECK_COUNTERS, EV_XTAL_STOP, EV_XTAL_START, EV_MDIO_FRAMES,
-    EV_SNAPSHOT_CHECK
+    EV_SNAPSHOT_CHECK, EV_PORTS_UP
   } event_t;
 
   real         ev_time [$];
@@ -301,6 +301,11 @@ module tb_top;
         end else if (action == "snapshot_check") begin
           kind = EV_SNAPSHOT_CHECK;
           ok = fields == 2;
+        end else if (action == "ports_up") begin
+          kind = EV_PORTS_UP;
+          ok = fields == 3;
+          parse_hex(a1, 1, data, ok);
+          arg = int'(data[3:0]);
         end else if (action == "check_counters") begin
           kind = EV_CHECK_COUNTERS;
           ok = fields == 2;
@@ -482,6 +487,16 @@ module tb_top;
     end
   endtask
 
+  // Reads BUF_STATUS and checks its port-up bits, 3 to 0.
+  task automatic ports_up_check(input int want);
+    logic [31:0] value;
+    logic [7:0]  status;
+    bit          unknown;
+    u_spi.read(16'h1003, value, status, unknown);
+    report(!unknown && status == 8'h00 && value[3:0] == 4'(want),
+           $sformatf("BUF_STATUS %h status %h, ports up %b, expected %b", value, status, value[3:0], 4'(want)));
+  endtask
+
   task automatic spi_runner();
     logic [31:0] value;
     logic [7:0]  status;
@@ -516,6 +531,8 @@ module tb_top;
           timing_event($realtime);
       end else if (spi_kind[i] == EV_SNAPSHOT_CHECK) begin
         snapshot_check();
+      end else if (spi_kind[i] == EV_PORTS_UP) begin
+        ports_up_check(spi_addr[i]);
       end else begin
         u_spi.read(16'(spi_addr[i]), value, status, unknown);
         spi_check(spi_addr[i], value, status, unknown, spi_value[i], spi_value_x[i], spi_status[i],
@@ -569,6 +586,7 @@ module tb_top;
           ref_run = 1'b1;
         end
         EV_SNAPSHOT_CHECK: spi_push(EV_SNAPSHOT_CHECK, 0, '0, 1, '0, 1, 0);
+        EV_PORTS_UP:       spi_push(EV_PORTS_UP, ev_arg[i], '0, 1, '0, 1, 0);
         EV_XTAL_STOP:   xtal_run = 1'b0;
         EV_XTAL_START:  xtal_run = 1'b1;
         EV_MDIO_FRAMES: u_mdio.check_frames(ev_arg[i], int'(ev_data[i]));

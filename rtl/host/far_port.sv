@@ -12,8 +12,10 @@ module far_port (
   output logic [31:0] response_data,
   output logic        domain_up,          // far domain out of reset, as seen on ctl_clk
   input  logic        capture_valid,
+  input  logic [1:0]  capture_tag,
   output logic        capture_ready,
   output logic        capture_done,       // one cycle, the far domain holds the capture
+  output logic [1:0]  done_tag,           // with capture_done, the tag of that capture
 
   input  logic        far_clk,
   input  logic        far_rst_n,
@@ -99,33 +101,39 @@ module far_port (
   // CAPTURE
   // The request and its completion have handshakes of their own, so the sequencer can start
   // both domains' captures in one cycle while a register access is open.
-  logic capture_unused;
-  logic done_ready_unused;
-  logic done_unused;
+  logic [1:0] far_tag;
+  logic [1:0] counters_tag;           // tag of the capture that the counters hold
+  logic       done_ready_unused;
 
-  cdc_handshake #(.W(1)) u_capture (
+  cdc_handshake #(.W(2)) u_capture (
     .src_clk   (ctl_clk),
     .src_rst_n (ctl_rst_n),
     .src_valid (capture_valid),
     .src_ready (capture_ready),
-    .src_data  (1'b1),
+    .src_data  (capture_tag),
     .dst_clk   (far_clk),
     .dst_rst_n (far_rst_n),
     .dst_valid (far_capture),
-    .dst_data  (capture_unused)
+    .dst_data  (far_tag)
   );
 
+  // The counters take the capture one edge after far_capture rises, and a pass that ends in
+  // that cycle still belongs to the capture before, so the tag moves on the same edge.
+  always_ff @(posedge far_clk or negedge shim_rst_n)
+    if (!shim_rst_n)      counters_tag <= '0;
+    else if (far_capture) counters_tag <= far_tag;
+
   // A completion that finds the handshake busy is lost, and the sequencer times out.
-  cdc_handshake #(.W(1)) u_captured (
+  cdc_handshake #(.W(2)) u_captured (
     .src_clk   (far_clk),
     .src_rst_n (far_rst_n),
     .src_valid (far_captured),
     .src_ready (done_ready_unused),
-    .src_data  (1'b1),
+    .src_data  (counters_tag),
     .dst_clk   (ctl_clk),
     .dst_rst_n (ctl_rst_n),
     .dst_valid (capture_done),
-    .dst_data  (done_unused)
+    .dst_data  (done_tag)
   );
 
 endmodule

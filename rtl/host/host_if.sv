@@ -20,6 +20,7 @@ module host_if #(
 
   input  logic        snapshot_start,
   output logic        snapshot_busy,
+  output logic [1:0]  snapshot_kept,      // buffer, word
   output logic        access_error,       // one cycle per write that was not carried out
 
   // buffer domain
@@ -91,8 +92,10 @@ module host_if #(
   logic [8:0]  shadow_addr;
   logic [31:0] shadow_data;
   logic [1:0]  capture_valid;
+  logic [1:0][1:0] capture_tag;
   logic [1:0]  capture_ready;
   logic [1:0]  capture_done;
+  logic [1:0][1:0] done_tag;
   logic [1:0]  far_up;
 
   snapshot u_snapshot (
@@ -100,9 +103,12 @@ module host_if #(
     .rst_n           (ctl_rst_n),
     .start           (snapshot_start),
     .busy            (snapshot_busy),
+    .kept            (snapshot_kept),
     .capture_valid   (capture_valid),
+    .capture_tag     (capture_tag),
     .capture_ready   (capture_ready),
     .capture_done    (capture_done),
+    .done_tag        (done_tag),
     .domain_up       (far_up),
     .request_valid   (snap_valid),
     .request_ready   (snap_ready),
@@ -141,8 +147,10 @@ module host_if #(
     .response_data  (far_data[0]),
     .domain_up      (domain_up[0]),
     .capture_valid  (capture_valid[0]),
+    .capture_tag    (capture_tag[0]),
     .capture_ready  (capture_ready[0]),
     .capture_done   (capture_done[0]),
+    .done_tag       (done_tag[0]),
     .far_clk        (buf_clk),
     .far_rst_n      (buf_rst_n),
     .far_req        (buf_req),
@@ -168,8 +176,10 @@ module host_if #(
     .response_data  (far_data[1]),
     .domain_up      (domain_up[1]),
     .capture_valid  (capture_valid[1]),
+    .capture_tag    (capture_tag[1]),
     .capture_ready  (capture_ready[1]),
     .capture_done   (capture_done[1]),
+    .done_tag       (done_tag[1]),
     .far_clk        (word_clk),
     .far_rst_n      (word_rst_n),
     .far_req        (word_req),

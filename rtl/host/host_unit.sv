@@ -105,6 +105,7 @@ module host_unit #(
   logic [31:0] ctl_rdata;
   logic        snapshot_start;
   logic        snapshot_busy;
+  logic [1:0]  snapshot_kept;
   logic        access_error;
 
   logic        buf_req;
@@ -140,6 +141,7 @@ module host_unit #(
     .ctl_rdata      (ctl_rdata),
     .snapshot_start (snapshot_start),
     .snapshot_busy  (snapshot_busy),
+    .snapshot_kept  (snapshot_kept),
     .access_error   (access_error),
     .buf_clk        (buf_clk),
     .buf_rst_n      (buf_rst_n),
@@ -189,6 +191,7 @@ module host_unit #(
     .pll_b_lock     (pll_b_lock),
     .access_error   (access_error),
     .snapshot_busy  (snapshot_busy),
+    .snapshot_kept  (snapshot_kept),
     .domain_rst_n   ({word_rst_n, buf_rst_n, rx_rst_n}),
     .domain_reset   (domain_reset),
     .snapshot_start (snapshot_start),

@@ -19,6 +19,7 @@ module reg_ctl #(
   input  logic        pll_b_lock,         // asynchronous
   input  logic        access_error,       // one cycle
   input  logic        snapshot_busy,
+  input  logic [1:0]  snapshot_kept,      // buffer, word
   input  logic [5:0]  domain_rst_n,       // asynchronous: rx 0 to 3, buffer, word
 
   // register values
@@ -87,7 +88,7 @@ module reg_ctl #(
 
   logic [31:0] status;
 
-  assign status = {18'b0, ~domain_up, 2'b00, snapshot_busy, access_error_seen,
+  assign status = {18'b0, ~domain_up, snapshot_kept, snapshot_busy, access_error_seen,
                    pll_b_sync, pll_a_sync, ref_present, ref_lost};
 
   // REGISTERS

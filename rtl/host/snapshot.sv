@@ -6,12 +6,15 @@ module snapshot #(
   input  logic        rst_n,
   input  logic        start,
   output logic        busy,
+  output logic [1:0]  kept,               // the last snapshot left this domain's shadow as it was
 
   // capture, index 0 the buffer domain and 1 the word domain
-  output logic [1:0]  capture_valid,
-  input  logic [1:0]  capture_ready,
-  input  logic [1:0]  capture_done,
-  input  logic [1:0]  domain_up,
+  output logic [1:0]       capture_valid,
+  output logic [1:0][1:0]  capture_tag,
+  input  logic [1:0]       capture_ready,
+  input  logic [1:0]       capture_done,
+  input  logic [1:0][1:0]  done_tag,
+  input  logic [1:0]       domain_up,
 
   output logic        request_valid,
   input  logic        request_ready,
@@ -35,6 +38,8 @@ module snapshot #(
   logic [1:0]    taken;          // captured, and every read so far answered
   logic [1:0]    pending;        // capture not yet complete in the far domain
   logic [1:0]    still_pending;
+  logic [1:0][1:0] tag;          // last tag sent to each domain
+  logic [1:0]    done;
   logic          domain;
   logic [5:0]    offset;         // counter address less 0x10
   logic          waiting;
@@ -49,7 +54,17 @@ module snapshot #(
   // the other is captured alone when the wait runs out.
   assign fire          = state == CAPTURE && (&(capture_ready | ~domain_up) || timed_out);
   assign capture_valid = fire ? (capture_ready & domain_up) : 2'b00;
-  assign still_pending = pending & ~capture_done & domain_up;
+  assign still_pending = pending & ~done & domain_up;
+
+  // CAPTURE TAGS
+  // A far clock that stops in mid-pass and restarts can send the end of an old pass just after
+  // the next request. Each request carries a tag, and only a completion with the last tag counts.
+  // Two bits, because the end of the pass before last can cross in the cycles after the newest
+  // request leaves.
+  for (genvar d = 0; d < 2; d++) begin : g_tag
+    assign capture_tag[d] = tag[d] + 2'd1;
+    assign done[d]        = capture_done[d] && done_tag[d] == tag[d];
+  end
 
   // WALK
   // Counter addresses 0x10 to 0x3F of the buffer domain, then 0x10 to 0x2F of the word domain.
@@ -75,6 +90,8 @@ module snapshot #(
       timer   <= '0;
       taken   <= '0;
       pending <= '0;
+      tag     <= '0;
+      kept    <= '0;
       domain  <= 1'b0;
       offset  <= '0;
       waiting <= 1'b0;
@@ -93,8 +110,14 @@ module snapshot #(
             taken   <= capture_valid;
             pending <= capture_valid;
             timer   <= '0;
-            if (capture_valid == 2'b00) state <= IDLE;
-            else                        state <= PASS;
+            for (int d = 0; d < 2; d++)
+              if (capture_valid[d]) tag[d] <= capture_tag[d];
+            if (capture_valid == 2'b00) begin
+              state <= IDLE;
+              kept  <= 2'b11;
+            end else begin
+              state <= PASS;
+            end
           end
 
         // A domain that goes into reset or does not complete in time is dropped.
@@ -132,8 +155,10 @@ module snapshot #(
             end
           end
 
-        FINISH:
+        FINISH: begin
           state <= IDLE;
+          kept  <= ~taken;
+        end
 
         default:
           state <= IDLE;

@@ -268,6 +268,10 @@ module tb_snapshot;
   logic ref_clk  = 1'b0;
   real  phase [4];
 
+  // A stopped far clock stays low from its next falling edge, and starts again on a rising edge.
+  bit   buf_run  = 1'b1;
+  bit   word_run = 1'b1;
+
   initial begin
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
@@ -291,7 +295,7 @@ module tb_snapshot;
     next_edge = phase[1];
     forever begin
       #(next_edge - $realtime);
-      buf_clk   = ~buf_clk;
+      if (buf_run || buf_clk) buf_clk = ~buf_clk;
       next_edge = next_edge + 1.0e6 / 92.16 / 2.0;
     end
   end
@@ -302,7 +306,7 @@ module tb_snapshot;
     next_edge = phase[2];
     forever begin
       #(next_edge - $realtime);
-      word_clk  = ~word_clk;
+      if (word_run || word_clk) word_clk = ~word_clk;
       next_edge = next_edge + 1.0e6 / 122.88 / 2.0;
     end
   end
@@ -501,6 +505,32 @@ module tb_snapshot;
     word_edges++;
   end
 
+  // COUNTS AT THE CAPTURE EDGE
+  // Taken from the capture pulse inside the host unit, for the snapshots whose capture is held
+  // up by a stopped clock and so falls outside the window of the interface note.
+  longint unsigned buf_at_capture [NBUF];
+  longint unsigned word_at_capture [NWORD];
+  int              buf_captures = 0;
+
+  always @(negedge buf_clk)
+    if (u_dut.buf_capture) begin
+      buf_at_capture = buf_ring[(buf_edges - 1) % RING];
+      buf_captures++;
+    end
+
+  always @(negedge word_clk)
+    if (u_dut.word_capture) word_at_capture = word_ring[(word_edges - 1) % RING];
+
+  // BANK GUARD
+  // A walk read of the snapshot bank while a pass still writes it would mix two captures.
+  always @(negedge buf_clk)
+    if (u_dut.buf_req && u_dut.buf_snapshot)
+      check(!u_dut.u_reg_buf.u_counters.passing, "a walk read of the buffer snapshot bank during a pass");
+
+  always @(negedge word_clk)
+    if (u_dut.word_req && u_dut.word_snapshot)
+      check(!u_dut.u_reg_word.u_counters.passing, "a walk read of the word snapshot bank during a pass");
+
   // SPI MASTER
   wire miso_pin = host_miso_oe ? host_miso : 1'bz;
   real last_data_edge = 0.0;
@@ -583,11 +613,20 @@ module tb_snapshot;
       end while (value[5]);
   endtask
 
-  task automatic read_shadow();
+  task automatic read_buf_shadow();
     logic [7:0] status;
     for (int i = 0; i < NBUF; i++)
       if (buf_counter(i)) spi_read(16'h3010 + 16'(i), buf_shadow[i], status);
+  endtask
+
+  task automatic read_word_shadow();
+    logic [7:0] status;
     for (int i = 0; i < NWORD; i++) spi_read(16'h3110 + 16'(i), word_shadow[i], status);
+  endtask
+
+  task automatic read_shadow();
+    read_buf_shadow();
+    read_word_shadow();
   endtask
 
   // Index of the candidate that matches every counter, or -1
@@ -752,6 +791,146 @@ module tb_snapshot;
     end_test();
   endtask
 
+  // STOPPED CLOCK
+  // Waits for the snapshot to end, then reads STATUS. A snapshot still busy 20 us after its
+  // write counts as hung.
+  real longest_stopped_busy = 0.0;
+
+  task automatic wait_done(input string what, output logic [31:0] value);
+    logic [7:0] status;
+    real        took;
+    fork
+      wait (!u_dut.snapshot_busy);
+      wait ($realtime > write_edge + 20.0e6);
+    join_any
+    disable fork;
+    took = $realtime - write_edge;
+    spi_read(16'h0002, value, status);
+    check(!value[5], $sformatf("%s: STATUS 0x%08h, the snapshot still busy %.1f us after the write", what, value, took / 1.0e6));
+    if (!value[5] && took > longest_stopped_busy) longest_stopped_busy = took;
+  endtask
+
+  task automatic check_kept(input string what, input logic [31:0] value, input logic [1:0] want);
+    check(value[7:6] == want, $sformatf("%s: STATUS 0x%08h, shadow kept bits %b, expected %b", what, value, value[7:6], want));
+  endtask
+
+  function automatic bit buf_shadow_is(input longint unsigned counts [NBUF]);
+    for (int i = 0; i < NBUF; i++)
+      if (buf_counter(i) && 64'(buf_shadow[i]) != counts[i]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit word_shadow_is(input longint unsigned counts [NWORD]);
+    for (int i = 0; i < NWORD; i++)
+      if (64'(word_shadow[i]) != counts[i]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // The buffer clock stops without a reset at one of eleven points around the end of the
+  // buffer pass, so in some rounds the end of that pass is still to come. The next snapshot
+  // fires a capture that cannot arrive, and the one after that waits for its handshake while
+  // the clock starts again, so the old pass can end just after the new request.
+  task automatic test_buffer_clock_stop();
+    logic [31:0]     value;
+    logic [31:0]     last_copy [NBUF];
+    longint unsigned word_counts [NWORD];
+    int              first;
+    string           round;
+    begin_test("buffer clock stopped during a snapshot");
+    buf_on  = 1'b1;
+    word_on = 1'b1;
+    for (int stop = 40; stop <= 50; stop++) begin
+      round = $sformatf("stop %0d cycles after the capture", stop);
+      #(3000000);
+      take_snapshot(1'b0);
+      wait_done({round, ", before"}, value);
+      check_kept({round, ", before"}, value, 2'b00);
+      read_buf_shadow();
+      last_copy = buf_shadow;
+
+      // stop in the pass
+      #(1000000);
+      first = buf_captures;
+      fork
+        take_snapshot(1'b0);
+        begin
+          wait (buf_captures > first);
+          repeat (stop) @(negedge buf_clk);
+          buf_run = 1'b0;
+        end
+      join
+      wait_done({round, ", stopping"}, value);
+      check_kept({round, ", stopping"}, value, 2'b01);
+      read_shadow();
+      check(match_word() >= 0, {round, ", stopping: word shadow is not the new capture"});
+      for (int i = 0; i < NBUF; i++)
+        if (buf_counter(i))
+          check(buf_shadow[i] == last_copy[i], $sformatf("%s, stopping: buffer counter %0d shadow %0d, last whole copy %0d",
+                                                         round, i, buf_shadow[i], last_copy[i]));
+
+      // stopped, so the capture request is sent but cannot arrive
+      take_snapshot(1'b0);
+      wait_done({round, ", stopped"}, value);
+      check_kept({round, ", stopped"}, value, 2'b01);
+      read_word_shadow();
+      check(match_word() >= 0, {round, ", stopped: word shadow is not the new capture"});
+
+      // the clock returns while the next snapshot waits for the handshake
+      spi_write(16'h0005, 32'h1);
+      write_edge = last_data_edge;
+      #(800000);
+      buf_run = 1'b1;
+      wait_done({round, ", restarted"}, value);
+      word_counts = word_at_capture;
+      check_kept({round, ", restarted"}, value, 2'b00);
+      read_shadow();
+      check(buf_shadow_is(buf_at_capture), $sformatf("%s, restarted: buffer shadow is not the counts at the last capture (FRAMES_OK of port 0 %0d, at the capture %0d)",
+                                                      round, buf_shadow[0], buf_at_capture[0]));
+      check(word_shadow_is(word_counts), {round, ", restarted: word shadow is not the counts at its capture"});
+
+      // and the next one is complete and on time
+      #(2000000);
+      take_snapshot(1'b0);
+      wait_done({round, ", after"}, value);
+      check_kept({round, ", after"}, value, 2'b00);
+      check_capture({round, ", after"});
+    end
+    end_test();
+  endtask
+
+  // The word clock stops in its pass and returns after the snapshot has given up on it.
+  task automatic test_word_clock_stop();
+    logic [31:0] value;
+    logic [31:0] last_copy [NWORD];
+    begin_test("word clock stopped during a snapshot");
+    buf_on  = 1'b1;
+    word_on = 1'b1;
+    #(3000000);
+    take_snapshot(1'b0);
+    wait_done("before", value);
+    read_shadow();
+    last_copy = word_shadow;
+    #(1000000);
+    take_snapshot(1'b0);
+    repeat (10) @(negedge word_clk);
+    word_run = 1'b0;
+    wait_done("stopping", value);
+    check_kept("stopping", value, 2'b10);
+    read_shadow();
+    check(match_buf() >= 0, "stopping: buffer shadow is not the new capture");
+    for (int i = 0; i < NWORD; i++)
+      check(word_shadow[i] == last_copy[i], $sformatf("stopping: word counter %0d shadow %0d, last whole copy %0d",
+                                                      i, word_shadow[i], last_copy[i]));
+    #(5000000);
+    word_run = 1'b1;
+    #(2000000);
+    take_snapshot(1'b0);
+    wait_done("after", value);
+    check_kept("after", value, 2'b00);
+    check_capture("after");
+    end_test();
+  endtask
+
   initial begin
     #(20000);
     ctl_rst_n = 1'b1;
@@ -765,6 +944,8 @@ module tb_snapshot;
     test_no_lost_event();
     test_reset_during_snapshot();
     test_word_reset_during_snapshot();
+    test_buffer_clock_stop();
+    test_word_clock_stop();
 
     begin
       real low_b  = 1.0e9;
@@ -782,12 +963,13 @@ module tb_snapshot;
       $display("buffer capture %.1f to %.1f ns, word capture %.1f to %.1f ns after the write, busy for at most %.2f us",
                low_b / 1000.0, high_b / 1000.0, low_w / 1000.0, high_w / 1000.0, longest_busy / 1.0e6);
     end
+    $display("with a far clock stopped, busy for at most %.2f us", longest_stopped_busy / 1.0e6);
     $display("%0d passed, %0d failed", tests_passed, tests_failed);
     $finish;
   end
 
   initial begin
-    #(20000000000.0);
+    #(60000000000.0);
     $display("FAIL timed out");
     $display("%0d passed, %0d failed", tests_passed, tests_failed + 1);
     $finish;

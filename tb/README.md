@@ -30,12 +30,13 @@ SPI transactions start at their event time, or 100 ns after the transaction befo
 
 The PHY model answers at addresses 1 to 4 while `phy_reset_n` is high, and register r of PHY a resets to 0xA000 + 256a + r. A falling `phy_reset_n` returns the registers to those values. The four PHYs change `phy_mdio` 250, 40, 120 and 290 ns after rising MDC. The 40 ns and 120 ns PHYs change it before MDC falls, so a master that samples on the falling edge reads the wrong bits from them.
 
-Two more events check state rather than drive pins.
+Three more events check state rather than drive pins.
 
 | Event | Check |
 |---|---|
 | `mdio_frames G C` | the PHY model has seen exactly G well-formed frames, no malformed one, and C frames cut short |
 | `snapshot_check` | reads the shadow `FCS_ERRORS` of every port and `SYMBOLS_SENT` of every link and checks them against the last `SNAPSHOT` write (below) |
+| `ports_up M` | reads `BUF_STATUS` and checks that its port-up bits (3 to 0) equal the hex digit M, since the other fields move with time |
 
 ## Checks
 
@@ -122,6 +123,7 @@ A line of a case list is a case name or a pattern over `tests/cases`, then plusa
 | `tb_mdio` | PHY management: a read with the PHYs held in reset, writes to PHYs 1 and 3 read back, an absent address (0xFFFF and `NO_RESPONSE`), a command while busy (dropped, `COMMAND_DROPPED` set and cleared by writing 1), and the crystal stopped in the data bits of a write frame. After the control domain reset the registers read 0, the PHYs have been reset, and commands work again once `PHY_CONTROL` is written. Links stay idle. |
 | `tb_offset`, `tb_offset_phase1` | `OUTPUT_OFFSET` 0 at the time load, then 30,001 and 65,535 written while the links run, two fully muted symbols compared at each value, with `sclk_r_phase` 0 and 1 |
 | `tb_snapshot` | five counter snapshots, four under full-rate sections with bursts of bad frames on every port, two of them with the word capture at a CRC word, a buffer `COUNTER_CLEAR` between the first two, and the last after the traffic with exact shadow and live `FCS_ERRORS` |
+| `tb_snapshot_port_stop` | port 2's receive clock stopped without a reset 30 ns after the last data bit of a `SNAPSHOT` write, cutting a bad frame, under full-rate sections and bad frames on every port: the snapshot ends on time with `STATUS` bits 6 and 7 clear and one capture instant for all four ports. Port 2 then shows down in `BUF_STATUS` and `LINK_DOWN`, live and in a snapshot taken while it is down. The clock returns 195 µs after the stop, and a snapshot under traffic and a quiet exact one follow. Last, a snapshot with the buffer domain held in reset sets `STATUS` bit 6 and keeps the buffer shadow, and the one after the release replaces it |
 
 The marker offset is checked in every case, so the reset cases also check it after each single-domain reset.
 
@@ -151,6 +153,10 @@ We ran the lists against the stub, and the top-level cases against the image as 
 | `run_cases.sh -f tb/stub.f -s icarus -j 2 tb/selftest_icarus.list` | 4 passed, 0 failed (X on `link_data` and a non-zero muted word are caught) |
 | `run_cases.sh -j 8` with the CI list and the four new cases, against the image | 20 passed, 0 failed |
 | `run_icarus.sh`, against the image | 1 passed, 0 failed, the management bus idle and known |
+| `run_cases.sh -j 2 tests/ci_cases.txt`, against the image with the snapshot's capture tags | 21 passed, 0 failed |
+| `run_icarus.sh`, against the same image | 1 passed, 0 failed |
+| `tb_snapshot_port_stop` against a copy of the RTL before the capture tags | `FAIL 1`: `STATUS` reads 0000100c where 0000104c is expected, so bit 6 does not name the buffer domain held in reset |
+| `tb_snapshot_port_stop` with the port monitor's clock watchdog removed in a copy of the RTL | `FAIL 5`: ports up 1111 where 1011 is expected, and `LINK_DOWN` of port 2 reads 0 live and in three snapshots |
 
 | Case against the image | Simulated | Verilator, alone | Outcome |
 |---|---|---|---|
@@ -158,6 +164,7 @@ We ran the lists against the stub, and the top-level cases against the image as 
 | `tb_offset` | 327 µs | 8 s | 24 markers, all 1.76 ns late |
 | `tb_offset_phase1` | 327 µs | 8 s | left markers 1.48 ns early, right markers 5.55 ns early |
 | `tb_snapshot` | 625 µs | 21 s | five snapshots fit one capture instant, `SYMBOLS_SENT` 5 5 4 4 at a CRC word |
+| `tb_snapshot_port_stop` | 675 µs | 15 s | 200 checks pass. Port 2 read as down 12 µs after the stop, its cut frame counted when its clock returned (`FCS_ERRORS` 11, `LINK_DOWN` 1), every symbol compared |
 
 Over the 20 cases, 838 marker sets were checked. Links 0 and 1 lay between −2.66 and +3.67 ns of their due time against ±4.07 ns, and links 2 and 3 between −5.55 and +3.67 ns against −12.21 to +16.28 ns.
 
@@ -165,4 +172,5 @@ Over the 20 cases, 838 marker sets were checked. Links 0 and 1 lay between −2.
 
 - From the pins, the earliest access after a host-driven reset ends is one SPI transaction later, about 2.4 µs at 10 MHz. An access in the first clock cycle after a reset can only be shown by a unit test of the host interface.
 - `tb_reset_rx` times its reset against the expected parser delay. Whether the reset really lands in mid-section shows only in the printed `SECTION_ABORTS` and `PRB_ABORTED`.
+- `tb_snapshot_port_stop` is not in `selftest.list`, because the stub has no `STATUS` bits 6 and 7.
 - The stub accepts the `tb_*` cases by construction, since `make_cases.py` and the stub implement the same rules. It proves the stimulus, the receivers and the checks, not the rules themselves.

@@ -48,17 +48,18 @@ Each domain keeps its counters in distributed RAM (44 words in the buffer domain
 
 A write of 1 to SNAPSHOT runs in three steps, and STATUS bit 5 stays set until the last one ends.
 
-1. **Capture.** `snapshot` raises the capture request of both `far_port`s in the same control clock cycle. Each goes through a `cdc_handshake` of its own (`u_capture`), so an open register access does not hold it up. On the far side the pulse reaches `event_counters`, which copies every low count into a frozen set of flops on that edge.
-2. **Pass.** The next N takes of the scan visit every RAM word once. Beside the normal update, each computes the RAM count plus the frozen low count less the low count of the last visit, which is the count at the capture edge, and writes it into a snapshot bank of N × 32 bits in distributed RAM. The live words go on being updated, so no event is lost. The pass ends N + 4 cycles after the capture, plus one cycle for each register request in between, and its end goes back to ctl_clk through a second handshake (`u_captured`).
+1. **Capture.** `snapshot` raises the capture request of both `far_port`s in the same control clock cycle. Each goes through a `cdc_handshake` of its own (`u_capture`), so an open register access does not hold it up. The request carries a two-bit tag, one more than the last one sent to that domain. On the far side the pulse reaches `event_counters`, which copies every low count into a frozen set of flops on that edge, and `far_port` keeps the tag from the same edge.
+2. **Pass.** The next N takes of the scan visit every RAM word once. Beside the normal update, each computes the RAM count plus the frozen low count less the low count of the last visit, which is the count at the capture edge, and writes it into a snapshot bank of N × 32 bits in distributed RAM. The live words go on being updated, so no event is lost. The pass ends N + 4 cycles after the capture, plus one cycle for each register request in between, and its end goes back to ctl_clk with the kept tag through a second handshake (`u_captured`). The sequencer counts it only when the tag is the one it sent last.
 3. **Walk.** The sequencer reads 0x010 to 0x03F of the buffer domain and 0x010 to 0x02F of the word domain with the snapshot flag set in the request, so `reg_buf` and `reg_word` answer from the snapshot bank. Each domain has two halves in the shadow EBR. The walk fills the hidden half, and the halves swap when the walk ends, only for a domain whose every read succeeded.
 
 The whole snapshot takes about 8.4 µs, nearly all of it in the 80 reads of the walk. In `tb_snapshot` the capture edges fell 73.8 to 85.5 ns (buffer) and 69.0 to 76.9 ns (word) after the last data edge of the SNAPSHOT write, inside the bounds of the interface note.
 
 - A domain in reset when the snapshot starts is left out. If a domain is up but its capture handshake does not come ready within 255 control clocks, the other domain is captured alone.
-- A domain whose pass does not end within 255 control clocks, which goes into reset before its pass ends, or which answers a read of the walk with an error, keeps its previous shadow half. We chose to keep a whole old copy rather than mix two captures in one range.
+- A domain whose pass does not end within 255 control clocks, which goes into reset before its pass ends, or which answers a read of the walk with an error, keeps its previous shadow half. We chose to keep a whole old copy rather than mix two captures in one range. STATUS bit 6 (buffer) or 7 (word) is then set when the snapshot ends, and the next snapshot that replaces the half clears it. They come from `kept` in `snapshot`, which a control reset clears.
 - A COUNTER_CLEAR that arrives during a pass waits until the pass has written the snapshot bank, because it would zero RAM words that the pass still has to read. With 44 counters that is at most 50 buffer clocks. SPI at 10 MHz cannot deliver a clear that early, but a far-side test can.
 - The snapshot bank has no reset, and the walk never reads it without a new capture. The selection of the shown halves has no reset either, so a control reset keeps the shown copy, as it keeps the EBR contents.
-- A capture that arrives during a pass starts the pass again and drops the end marker of the old one. A completion is not tagged, so one that is still crossing when the next snapshot starts would be taken for the new capture's, and the walk could read a bank whose pass is still running. That needs a far clock that stops in mid-pass without a reset and restarts just as the next snapshot begins.
+- A capture that arrives during a pass starts the pass again and drops the end marker of the old one. A far clock that stops in mid-pass without a reset can still end the old pass in the first cycles after it returns, while the next snapshot's request is crossing. Without the tag that end would be taken for the new capture's, and the walk would read a bank whose pass is still running. The end of the pass before last can arrive in the same few cycles, because the request that the returning clock delivers first is the one that the stopped clock never took, so the tag needs two bits.
+- The port counters are kept on buf_clk, so a receive clock that stops takes no part in a snapshot. The port monitor shows the loss in BUF_STATUS and LINK_DOWN 512 buffer clocks after the clock's last activity toggle.
 
 ## Reference monitor
 
@@ -125,9 +126,9 @@ All 27 test runs pass (12 in each Verilator run, 3 in the Icarus run). The testb
 | Testbench | What it checks |
 |---|---|
 | `tb_capture` | `event_counters` with 12 counters, four of them counting on every cycle. 400 captures at random distances, each snapshot word against the model's count at the capture edge, every 50 captures each live count against every event. Live reads stall the scan during a third of the passes, and a clear lands in the pass of every seventh capture. The length of every pass and clear wait, saturation from planted counts, and a reset that keeps the snapshot bank. |
-| `tb_snapshot` | `host_unit` through SPI at 10 MHz with events on every counter, frame and symbol counters on every cycle. Four snapshots under traffic, each shadow against the model's counts after every edge that the interface note allows (69.6 to 107.5 ns after the write for the buffer domain, 64.2 to 96.6 ns for the word domain), and the distance between the two edges. Live counters and a last snapshot against every event once traffic stops. Shadow words outside the counters. A buffer reset in the middle of the walk, after which the buffer shadow still holds the previous copy and the word shadow the new one, and the same with the roles of the domains swapped. |
+| `tb_snapshot` | `host_unit` through SPI at 10 MHz with events on every counter, frame and symbol counters on every cycle. Four snapshots under traffic, each shadow against the model's counts after every edge that the interface note allows (69.6 to 107.5 ns after the write for the buffer domain, 64.2 to 96.6 ns for the word domain), and the distance between the two edges. Live counters and a last snapshot against every event once traffic stops. Shadow words outside the counters. A buffer reset in the middle of the walk, after which the buffer shadow still holds the previous copy and the word shadow the new one, and the same with the roles of the domains swapped. The buffer clock stopped without a reset at eleven points, 40 to 50 buffer clocks after the capture (around the end of the pass), then a snapshot while it is stopped and one during whose capture wait it returns: STATUS bits 6 and 7 after each, the kept buffer shadow, the new word shadow, and after the return both shadows against the counts at their capture edges, then a snapshot on time. The word clock stopped after its capture, the same way. A guard in every test fails any walk read of a snapshot bank while its pass runs. |
 
-All 10 tests pass, one in each `tb_capture` run and four in each `tb_snapshot` run. The testbenches were seen to fail on these faults, planted in copies of the RTL:
+All 14 tests pass, one in each `tb_capture` run and six in each `tb_snapshot` run. With a far clock stopped, STATUS bit 5 cleared at most 9.35 µs after the write. The testbenches were seen to fail on these faults, planted in copies of the RTL:
 
 | Fault | Failing checks |
 |---|---|
@@ -135,8 +136,11 @@ All 10 tests pass, one in each `tb_capture` run and four in each `tb_snapshot` r
 | a failed read does not stop the halves from swapping | `tb_snapshot`: 40 of 41 and 17 of 18 in the two reset tests |
 | the pass takes the live low count instead of the frozen one | `tb_capture`: 2,694 of 5,415 |
 | a clear applied during a pass | `tb_capture`: 276 of 5,359 |
+| the RTL before the capture tags and STATUS bits 6 and 7 | `tb_snapshot`, buffer clock stopped: 28 of 3,973 (seed 1) and 29 of 3,973 (seed 2), 22 of them on STATUS and the rest from the guard. Word clock stopped: 1 of 235, on STATUS |
+| a completion taken without its tag | `tb_snapshot`, buffer clock stopped: 6 (seed 1) and 7 (seed 2) of 3,973, all from the guard, at the stops 45 and 46 buffer clocks after the capture |
+| a one-bit tag | the same checks as without the tag, since with one bit the end of the pass before last carries the same tag as the new request |
 
-Not covered: the stall path of the reference monitor separately from the lock loss (the PLL model drops lock within two reference periods, before the stall detector fires), a reference that runs at a wrong frequency, a far clock that stops without a reset during a snapshot, and a COUNTER_CLEAR during a pass through SPI (only `tb_capture` reaches it).
+Not covered: the stall path of the reference monitor separately from the lock loss (the PLL model drops lock within two reference periods, before the stall detector fires), a reference that runs at a wrong frequency, and a COUNTER_CLEAR during a pass through SPI (only `tb_capture` reaches it). The top-level case `tb_snapshot_port_stop` stops a receive clock during a snapshot (tb/README.md). A buffer or word clock cannot be stopped without a reset from the pins, so only `tb_snapshot` stops one.
 
 ## Resources and timing
 
