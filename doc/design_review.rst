@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, each working concrete cases through it. A second set of cases (S1 to S4) came from a later reading of the plan, three more (M1 to M3) from the Murphi models, and the rows from C1 on from later work on the built image (catch-up, output timing, management bus, counters, block RAM mapping, resets, stopped clocks). Each row gives the failing case as found, its severity, the fix taken into the design, and the test or run that covers it, with that test's result on the current design.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, each working concrete cases through it. A second set of cases (S1 to S4) came from a later reading of the plan, three more (M1 to M3) from the Murphi models, and the rows from C1 on from later work on the built image (catch-up, output timing, management bus, counters, block RAM mapping, resets, stopped clocks, checks). Each row gives the failing case as found, its severity, the fix taken into the design, and the test or run that covers it, with that test's result on the current design.
 
 Findings
 --------
@@ -135,3 +135,8 @@ Findings
      - medium
      - ``STATUS`` bits 6 and 7 name a domain whose shadow the last snapshot kept. Every capture request carries a two-bit tag that its completion returns, and the snapshot counts only the last tag. The interface note states the bounds (Counter snapshot, Clocks that stop).
      - ``snapshot`` unit test: the buffer clock stopped at eleven points around the end of its pass and returned during the next capture wait, and the word clock stopped after its capture, with a guard on every read of a snapshot bank. It fails on the RTL before the fix (28 and 29 checks), with the tag ignored and with a one-bit tag (6 and 7 checks, from the guard). Top-level case ``tb_snapshot_port_stop``: port 2's receive clock stopped during a snapshot and restarted, then a snapshot with the buffer domain held in reset. It fails on the RTL before the fix (``STATUS`` bit 6) and with the port's clock watchdog removed (5 checks). Both pass.
+   * - C8
+     - The read guard's check of a token that answers no job had never fired, because the array in the ``buf_ctl`` unit testbench answers every job once and in order. A guard that missed a stray token, or the token of a job that a word-domain reset took away, would have passed every run. Several other checks (ports without pins, resources, the coverage minimum, the full-length report, the flash image) had no recorded bad input either.
+     - medium
+     - A directed testbench drives ``read_guard`` alone through a legal sequence and one bad input for each of its six checks, and passes only when each run stops on that check's own message. doc/checks.rst lists every check with the bad input it failed on and where that runs, CI and the self-test gained expected failures for ports without pins, resources and the coverage minimum, and the full-length report and the flash image were run by hand on bad inputs (runs/2026-12-21-checks-bad-inputs).
+     - ``tests/unit/read_guard.sh`` (CI ``unit_read_guard``): the legal sequence passes and all eight bad inputs fail on their own check, the token check on a stray token, an out-of-order token and a token after a word-domain reset. With the token check removed from a copy of the guard the three token cases fail. The CI rows ``ports_have_pins_rejects_missing_pin`` and ``resources_rejects_too_many_ebr`` pass when run alone, and the self-test row ``coverage_below_minimum`` passes. The checks still not seen to fail are listed in doc/checks.rst.

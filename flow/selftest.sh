@@ -127,5 +127,9 @@ expect_failure unplaced_cell python3 scripts/placement_png.py --netlist "$out/un
 printf '# SystemC::Coverage-3\nC broken line\n' > "$out/broken.dat"
 expect_failure unreadable_coverage python3 flow/line_coverage.py --dat "$out/broken.dat" --root . --minimum 90
 
+printf "# SystemC::Coverage-3\nC '\001t\002line\001f\002rtl/sched/read_guard.sv\001l\00250\001S\00250\001' 1\nC '\001t\002line\001f\002rtl/sched/read_guard.sv\001l\00251\001S\00251\001' 0\n" \
+  > "$out/half.dat"
+expect_failure coverage_below_minimum python3 flow/line_coverage.py --dat "$out/half.dat" --root . --minimum 90
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

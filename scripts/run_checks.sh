@@ -112,7 +112,8 @@ start_background synth 2400 make synth
 run model_unit 600 make -C model test
 run pin_check 60 python3 scripts/pin_check.py --lpf constraints/dlrp.lpf --doc doc/pin_plan.rst
 sed 's/"link_data\[5\]" SITE "N1"/"link_data[5]" SITE "D29"/' constraints/dlrp.lpf > "$LOGS/bad_bank.lpf"
-run pin_check_rejects_bad_bank 60 bash -c "! python3 scripts/pin_check.py --lpf $LOGS/bad_bank.lpf"
+run pin_check_rejects_bad_bank 60 bash -c "python3 scripts/pin_check.py --lpf $LOGS/bad_bank.lpf | tee $LOGS/bad_bank.out; \
+  [ \${PIPESTATUS[0]} = 1 ] && grep -qx 'FAIL: link_data\[5\]: ball D29 is in bank 2, plan says bank 6' $LOGS/bad_bank.out"
 
 # LINT
 run lint 600 make lint
@@ -136,12 +137,20 @@ run four_state 1200 tb/run_icarus.sh
 # SYNTHESIS AND PACKING
 finish_background synth
 run ports_have_pins 60 python3 scripts/pin_check.py --lpf constraints/dlrp.lpf --ports "$BUILD/synth/dlrp_top.json"
+grep -v '"host_irq_n"' constraints/dlrp.lpf > "$LOGS/missing_pin.lpf"
+run ports_have_pins_rejects_missing_pin 60 bash -c "python3 scripts/pin_check.py --lpf $LOGS/missing_pin.lpf \
+  --ports $BUILD/synth/dlrp_top.json | tee $LOGS/missing_pin.out; [ \${PIPESTATUS[0]} = 1 ] && \
+  grep -qx 'FAIL: host_irq_n: top-level port has no pin' $LOGS/missing_pin.out"
 run delay_taps 60 python3 scripts/delay_check.py --netlist "$BUILD/synth/dlrp_top.json"
 sed 's/"DEL_VALUE": "00000000000000000000000000100111"/"DEL_VALUE": "00000000000000000000000000000000"/' \
   "$BUILD/synth/dlrp_top.json" > "$LOGS/zero_taps.json"
-run delay_taps_rejects_zero 60 bash -c "! python3 scripts/delay_check.py --netlist $LOGS/zero_taps.json"
+run delay_taps_rejects_zero 60 bash -c "python3 scripts/delay_check.py --netlist $LOGS/zero_taps.json | tee $LOGS/zero_taps.out; \
+  [ \${PIPESTATUS[0]} = 1 ] && grep -q ': 0 taps in SCLK_CENTERED, 39 expected$' $LOGS/zero_taps.out"
 run pack 1200 make pack
 run resources 60 python3 scripts/resources.py --stat "$BUILD/synth/stat.txt"
+sed -E 's/^( +)[0-9]+( +DP16KD)$/\1209\2/' "$BUILD/synth/stat.txt" > "$LOGS/too_many_ebr.txt"
+run resources_rejects_too_many_ebr 60 bash -c "python3 scripts/resources.py --stat $LOGS/too_many_ebr.txt \
+  | tee $LOGS/too_many_ebr.out; [ \${PIPESTATUS[0]} = 1 ] && grep -q 'FAIL: 209 EBRs exceed the device' $LOGS/too_many_ebr.out"
 
 # PLANTED FAULTS
 run planted_faults 5400 python3 scripts/faults.py run

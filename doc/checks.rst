@@ -1,0 +1,230 @@
+Checks
+======
+
+Every check that the project writes, whether a report script, a simulation monitor or a testbench, must be seen to fail once on a bad input before its passes mean anything. A check that cannot run fails. A missing tool, file or report section, an unparsed line, a crash or a time-out is never a pass. The table gives each check, the bad input on which we saw it fail, and where that run is made and recorded. Most bad inputs are planted in a copy of the design, of a report or of the run options, and an expected-failure run passes only when the check under test reports the failure.
+
+Where a run is named "by hand", it is not repeated by CI or ``make full``. The runs made for this note are in runs/2026-12-21-checks-bad-inputs.
+
+Inventory
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 30 24
+
+   * - Check
+     - What it checks
+     - Bad input on which it failed
+     - Where run and recorded
+   * - Timing report (``scripts/pnr_report.py``)
+     - every clock meets its constraint and is constrained to at least its ``flow/clocks.txt`` frequency, no clock missing or unknown, no hold violation, no allow-fail or allow-unconstrained option, every log line parsed, routed timing present
+     - ``--timing-allow-fail`` in the command, a garbled frequency line, a log without routing, a planted hold violation, a clock at 90% of its constraint, a clock missing from the list. Also the real reports of 3defebb, where word_clk missed on every seed
+     - ``full-selftest`` rows ``allow_fail_option`` to ``clock_missing_from_list`` (runs/2026-12-21-full-a2dc4b4/selftest.txt, 13 passed), runs/2026-12-21-full-3defebb
+   * - Sign-off rule (``flow/closure.sh``)
+     - the committed seed and one other meet every clock and hold and pass the crossing check
+     - the reports of 3defebb and 4bc8e23, where no seed met word_clk
+     - ``full-timing``, closure.txt of runs/2026-12-21-full-3defebb and runs/2026-12-21-pnr-4bc8e23
+   * - Crossings (``scripts/crossings.py``)
+     - every register input fed from another domain matches a rule, has a routed delay and stays within its bound, and every rule and summary line parses
+     - rules without the synchronizer lines, a pointer synchronizer delayed to 100 ns, a garbled delay line, a malformed rule
+     - ``full-selftest`` rows ``crossing_without_bound`` to ``malformed_rule``
+   * - Placement picture (``scripts/placement_png.py``)
+     - every cell placed, picture within its size limit
+     - one cell with its placement removed
+     - ``full-selftest`` row ``unplaced_cell``
+   * - Line coverage (``flow/line_coverage.py``)
+     - at least 90% of the lines of rtl/ covered over the CI cases, every data line parsed
+     - an unreadable data line, and data with one of two lines hit (50%)
+     - ``full-selftest`` rows ``unreadable_coverage`` and ``coverage_below_minimum``
+   * - Full-length report (``flow/long_report.py``)
+     - the rates of the full-length run against the specification's, frames equal to the model, nothing muted, markers against air time, reference present, testbench verdict
+     - ``long_full_rate`` ended at 1,000,000 ns: ``FAIL 15``
+     - by hand, runs/2026-12-21-checks-bad-inputs
+   * - Flash image (``flow/flash_check.py``)
+     - image size, the jump page and its target, part name and preamble of the update and fallback images
+     - jump page blanked, fallback image removed, a wrong fallback address. It passes with the two images swapped
+     - by hand on two small bitstreams, runs/2026-12-21-checks-bad-inputs
+   * - Reset fan-out (``scripts/reset_fanout.py``)
+     - flops per reset net, and with ``--max-fanout`` no net above the bound. Neither CI nor ``make full`` gives a bound
+     - ``--max-fanout 800`` on the head's netlist (word-domain reset 909)
+     - by hand, runs/2026-12-21-checks-bad-inputs
+   * - Netlist smoke test (``full-smoke``)
+     - ``tb_smoke`` passes on the synthesized netlist, every cell has a model
+     - not yet seen to fail
+     - ``make full``
+   * - Pin check (``scripts/pin_check.py``)
+     - ball in the package, bank and I/O standard of the pin plan, true LVDS pads and their complements, PCLK and PLL pins, one VCCIO per bank, input frequencies, the LPF against doc/pin_plan.rst
+     - ``link_data[5]`` moved to a ball of bank 2, and the reference at 30.0 MHz
+     - CI ``pin_check_rejects_bad_bank``, runs/2026-12-20-pin-check
+   * - Ports have pins (``pin_check.py --ports``)
+     - every top-level port of the netlist is located, and nothing else is
+     - the LPF without ``host_irq_n``
+     - CI ``ports_have_pins_rejects_missing_pin``
+   * - DELAYG taps (``scripts/delay_check.py``)
+     - 20 RGMII delays at 39 taps, four link clock delays with taps
+     - the 39-tap values set to 0 in the netlist
+     - CI ``delay_taps_rejects_zero``
+   * - Resources (``scripts/resources.py``)
+     - LUTs and EBRs within the device, 96 multipliers
+     - cell counts with 209 EBRs
+     - CI ``resources_rejects_too_many_ebr``
+   * - Block RAM mapping (``tests/ebr/run.sh``)
+     - the installed Yosys rule maps the data bits as assumed, and the synthesized ``ebr_512x36`` on the DP16KD model equals the RTL
+     - the model's read ports swapped, a byte lane written from the wrong port, a map file with bit 18 on DOA0
+     - CI ``unit_ebr_map``, faults by hand (doc/buffers.rst)
+   * - Lint (``make lint``)
+     - no Verilator error and none of the listed warnings (width, latch and others)
+     - planted-fault rows 2 and 3, two width changes
+     - CI ``lint``, runs/2026-12-20-planted-faults
+   * - Planted faults (``scripts/faults.py``)
+     - every row of tests/faults/table.csv is caught by a check, at least three rows and one in the constraints
+     - not yet seen to fail
+     - CI ``planted_faults`` (4 of 4 caught)
+   * - Bit-exact model unit tests (``make -C model test``)
+     - 34 tests of the arithmetic, CRC, framing, link and time base
+     - a CRC-16 polynomial of 0x1023 (1 failed), no rounding offset in ``round_saturate`` (2 failed)
+     - CI ``model_unit``, faults by hand (runs/2026-12-21-checks-bad-inputs)
+   * - Top-level case list (``tb/run_cases.sh``)
+     - each case gives its expected verdict, and an ``expect=fail`` line passes only on the testbench's ``FAIL``
+     - ``full_rate +corrupt=1:6:300:2``
+     - CI ``case:full_rate_+corrupt=1:6:300:2``
+   * - Frame format (``tb/link_rx.sv``)
+     - field ranges, group words, zero words in muted groups, exponents, the trailer against the group words, the CRC
+     - stub faults ``crc``, ``mute``, ``trailer``, ``exponent``, ``id``
+     - tb/selftest.list by hand, tb/README.md (Results)
+   * - Frame words (``tb/link_rx.sv``)
+     - every frame equal to the case's link file
+     - one flipped bit of an expected word (``+corrupt``)
+     - CI ``full_rate +corrupt``, tb/selftest.list
+   * - Compare window (``tb/link_rx.sv``)
+     - every frame in the window is expected, and every expected frame arrives
+     - ``tb_smoke +end_ns=250000`` on the stub (12 frames not received)
+     - tb/selftest.list by hand, runs/2026-12-21-checks-bad-inputs
+   * - Marker spacing, idle words, alignment (``tb/link_rx.sv``)
+     - consecutive symbols at the symbol length, only idle words between frames, the four markers of a symbol within two word clocks
+     - stub faults ``spacing``, ``idle``, ``skew``
+     - tb/selftest.list by hand
+   * - Marker tolerance (``tb/link_rx.sv``, link unit test)
+     - each marker against air time less ``OUTPUT_OFFSET``, within the specification's tolerance
+     - stub fault ``offset`` (every marker a word clock late), and one more retiming register in ``link_tx`` (6,105 ps against 4,170 ps)
+     - tb/selftest.list by hand, rtl/link/README.rst, doc/design_review.rst (C2)
+   * - Management bus (``tb/mdio_phy.sv``)
+     - frame format, MDC high, low and period, setup and hold at MDC, the idle bus
+     - stub faults ``mdio_idle``, ``mdio_fall``, ``mdio_preamble``, ``mdio_fast``, ``mdio_setup``, ``mdio_busy``, ``mdio_reset``
+     - tb/selftest.list by hand
+   * - SPI reads and counters (``tb/tb_top.sv``)
+     - every read's data and status, MISO never X or Z, every counter of the case
+     - stub fault ``counter``
+     - tb/selftest.list by hand
+   * - Settings (``tb/tb_top.sv``)
+     - every non-default setting of ``config.txt`` is written by ``events.txt``
+     - not yet seen to fail
+     -
+   * - Case files (``tb/tb_top.sv``)
+     - every file present and every line readable
+     - a case that does not exist (``no_such_case``)
+     - tb/selftest.list by hand
+   * - Snapshot invariant (``tb/tb_pkg.sv``)
+     - one capture instant explains every port's shadow ``FCS_ERRORS``, and the links' ``SYMBOLS_SENT`` agree
+     - stub fault ``snapshot`` (counters copied one every 200 ns)
+     - tb/selftest.list by hand, and the unit faults of rtl/host/README.md
+   * - FCS monitor (``tb/fcs_monitor.sv``)
+     - times each frame that ``FCS_ERRORS`` counts, for the snapshot invariant
+     - no verdict of its own. It has failed only together with the snapshot invariant, and no wrong classification of a frame was planted
+     - as above
+   * - Four-state outputs (``tb/output_check.sv``)
+     - no control output X or Z after 20 µs, ``host_miso`` at Z while deselected
+     - stub fault ``xout`` under Icarus
+     - tb/selftest_icarus.list by hand, CI ``four_state`` and ``full-xcheck`` on the image
+   * - Catch-up (case ``catch_up``)
+     - three burst symbols precoded with none muted
+     - the array slowed to 240 word clocks per group in a copy of the RTL (group 12 muted, one word clock late)
+     - by hand, doc/design_review.rst (C1), doc/specification.rst
+   * - Read guard, write of an issued group
+     - no write to an address of an issued, unreleased group
+     - ``write_issued``, and two planted faults in ``buf_ctl`` together
+     - CI ``unit_read_guard``, rtl/sched/README.rst
+   * - Read guard, write of a group the array reads
+     - no write to a group whose job the array holds, through a buffer-domain reset
+     - ``write_in_array``, and the guard without its claim check under the short hold-off
+     - CI ``unit_read_guard``, rtl/sched/README.rst
+   * - Read guard, claim of a PRB the array reads
+     - no claim of such a PRB (finding M1)
+     - ``claim_in_array``, and the M1 case with a hold-off of 64 buffer clocks
+     - CI ``unit_read_guard`` and ``unit_buf_ctl`` (``expect_fail``)
+   * - Read guard, token with no job
+     - every token answers the oldest job in the array
+     - ``stray_token``, ``token_out_of_order``, ``token_after_word_reset``
+     - CI ``unit_read_guard``
+   * - Read guard, fifth job
+     - at most four jobs in the array
+     - ``fifth_job``
+     - CI ``unit_read_guard``
+   * - Read guard, bank held by another port
+     - no granted write with ``wr_ready`` low
+     - ``bank_conflict``, and write grants without the bank check in ``buf_ctl``
+     - CI ``unit_read_guard``, rtl/sched/README.rst
+   * - ``section_lane`` assertions
+     - no verdict without a posted check, no word FIFO overrun
+     - a verdict with no check posted. The overrun check is not yet seen to fail
+     - by hand, runs/2026-12-21-checks-bad-inputs
+   * - Elaboration checks (``time_copy``, ``precode``)
+     - the load phase of the time copy in range, the array's commit, emit and room timing consistent
+     - ``LOAD_PHASE`` 2, and ``COMMIT_TICK`` at 60 and at 46 in a copy. Synthesis stops, lint does not
+     - by hand, runs/2026-12-21-checks-bad-inputs
+   * - Simulation models (``sim/ecp5``)
+     - DP16KD and MULT18X18D stop on a setting they do not model
+     - DP16KD with ports at 36 and 18 bits, MULT18X18D with ``CAS_MATCH_REG`` TRUE
+     - by hand, runs/2026-12-21-checks-bad-inputs
+   * - ``buf_ctl`` unit testbench
+     - shadow of every write against each issued group, order of decisions and jobs, counters, bank loss
+     - six planted faults, among them no late check and issue without the ready bit
+     - CI ``unit_buf_ctl``, rtl/sched/README.rst
+   * - Model cases in the ``buf_ctl`` unit testbench
+     - the counterexample traces replayed at full size
+     - ``model_case_stale_ready`` on the RTL before the fix of M3 (104 passed, 2 failed)
+     - CI ``unit_buf_ctl``, doc/ownership.rst
+   * - Precode array unit testbench
+     - every framer entry, token and ``jobs_done`` against the testbench's own arithmetic, a four-state run
+     - five planted faults and a late framer room
+     - ``make -C tb/array faults`` by hand, rtl/array/README.rst
+   * - Buffers unit testbenches
+     - symbol buffers and weight store, slice mux equivalence, block counts
+     - eight planted faults
+     - CI ``unit_buffers``, doc/buffers.rst
+   * - Host and snapshot unit testbenches
+     - every register, access rules around resets, counters, snapshot capture and walk
+     - five and seven planted faults
+     - CI ``unit_host`` and ``unit_snapshot``, rtl/host/README.md
+   * - Link unit testbench
+     - framer, time base and markers at the pads at four phases
+     - the planted faults listed there (on an earlier revision) and the extra retiming register
+     - CI ``unit_link``, rtl/link/README.rst
+   * - Receive port unit testbench
+     - MAC, frame FIFO, parser and port monitor
+     - five planted faults, one of them caught by the four-state check
+     - CI ``unit_rx_port``, rtl/rx/README.rst
+   * - Murphi message model (``make model``)
+     - ownership, data, order and deadlock of the buffer PRBs and weight groups
+     - its counterexample M1, before the hold-off
+     - doc/ownership.rst (Counterexamples)
+   * - Murphi cycle model (``make model``)
+     - the claim pipeline cycle by cycle, the properties of doc/ownership.rst
+     - M3 in ``pipe_slots`` before its fix, three planted faults, and M2 in the earlier model
+     - doc/ownership.rst
+
+Not yet seen to fail
+--------------------
+
+- The netlist smoke test and the planted-fault check need a full run of their own for each bad input, about 22 and 18 minutes, and neither was run on one.
+- The settings check needs a case whose ``config.txt`` holds a setting that ``events.txt`` never writes. We made none.
+- The word FIFO overrun check of ``section_lane`` cannot be reached from the lane's ports, and no fault was planted inside the lane.
+
+Weak points
+-----------
+
+- The flash image check compares only part names and preambles, so it passes with the update and fallback images swapped.
+- ``make lint`` runs with ``-Wno-fatal`` and does not look for Verilator's USERERROR, so an elaboration ``$error`` passes lint and every Verilator build. Only synthesis stops on it, which CI runs.
+- The rows of ``flow/selftest.sh`` accept any ``FAIL`` line. On a seed whose baseline fails, a planted report that was never written still counts as caught, so a fault is shown alone only on a seed that passes unmodified.
+- The ``buf_ctl`` expected failure accepts the claim check or the write check of the read guard. ``unit_read_guard`` holds each check to its own message.
+- The read guard's own testbench drives the module alone. Its connection inside ``buf_ctl`` is exercised by the legal traffic of every ``buf_ctl`` run, but no bad token was injected there.

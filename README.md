@@ -17,6 +17,7 @@ SystemVerilog source, constraints, models and tests of the downlink reorder-and-
 | doc/timing_budget.rst | timing budgets of the external interfaces, assumed figures marked |
 | doc/model.rst | bit-exact model, case format, compression EVM |
 | doc/design_review.rst | review findings with their fixes and tests |
+| doc/checks.rst | every check and monitor, the bad input it was seen to fail on, and where that runs |
 
 ## Layout
 
@@ -84,6 +85,7 @@ Figures below name the commit and run they come from.
 | Counter snapshot | every counter of a domain captured at one edge with no event lost; under traffic one instant explains all four ports' FCS_ERRORS | `tb_snapshot` and the snapshot unit test in CI |
 | Scheduler cycle model | the built pipeline modelled cycle by cycle; its counterexample M3 (an issue with the data of the symbol 16 earlier) fixed in the RTL and replayed in the buf_ctl unit test | `make model`, doc/ownership.rst, doc/design_review.rst |
 | M1 and the read guard | M1's trace replayed in the buf_ctl unit test; a simulation monitor in every run stops any claim or write of a PRB the array still reads, and is seen to fire with the quiet time cut to 64 buffer clocks | CI |
+| Read guard alone | a legal sequence passes, and each of eight bad inputs stops the run on its own check, so all six checks are seen to fire (the token check for the first time) | `tests/unit/read_guard.sh` run alone, doc/checks.rst |
 | Block RAM bit order | the wrapper is inferred, so Yosys's own rule places the bits; the DP16KD model follows it and CI compares the synthesized block on the model with the RTL | `unit_ebr_map` in CI, doc/buffers.rst |
 | Reset fan-out | largest buffer-domain reset net from 3,954 to 702 flops (eight registered copies, data registers without reset) | runs/2026-12-21-full-a2dc4b4 |
 | Pinout | checked against the package data; fails on a moved pin | runs/2026-12-20-pin-check |
@@ -101,7 +103,8 @@ Figures below name the commit and run they come from.
 - **Murphi cycle model.** It covers one layer, two groups and one buffer slot, runs two lanes only with one symbol, checks liveness only in some runs, and leaves out weights, the buffer-domain reset and port loss (doc/ownership.rst).
 - **Catch-up figure.** The `catch_up` case is timed from the image's own measured readiness (group 0 ready 0.92 µs after the last sections end). The model's latency bounds do not cover four ports ending together.
 - **Snapshot.** A far clock that stops without a reset during a snapshot is not tested, and the capture-complete signal is not tagged (rtl/host/README.md).
-- **Testbench limits.** The `buf_ctl` unit testbench does not build under Icarus. The read guard's check of a token that answers no job was not seen to fire. `sim/ecp5/DELAYG.v` fails Verilator's `-Wall` lint, which is waived for the link unit test only.
+- **Checks not seen to fail.** A few checks have not yet been seen to fail on a bad input: the netlist smoke test, the planted-fault check itself, the settings check of the top-level testbench and the word FIFO overrun check of `section_lane`. The flash image check passes with the update and fallback images swapped, and lint passes an elaboration `$error`, which only synthesis stops. doc/checks.rst gives the reasons.
+- **Testbench limits.** The `buf_ctl` unit testbench does not build under Icarus. `sim/ecp5/DELAYG.v` fails Verilator's `-Wall` lint, which is waived for the link unit test only.
 - **Deviations from the architecture.** Counters live in distributed RAM rather than EBR. The left link banks take the edge clock through their own ECLKSYNCB, and only the right banks use the bridge (runs/clock_tree.md).
 - **Array out of context.** The array with its decompressors reached 156.91 MHz alone before the zone copies, short of its 164 MHz aim (a third above word_clk), and the final array has not been timed alone, because its out-of-context flow has no floorplan to place the zone copies (runs/2026-12-21-ooc-zone-copies). In the whole image it meets word_clk with 0.18 to 0.72 ns to spare on the routed seeds. The symbol timing (227.0 MHz), the framers (171.8 and 217.8 MHz), buf_ctl (124.2 to 134.2 MHz over five seeds) and the host unit meet their out-of-context aims.
 - **CI time.** A clean-clone CI run takes about 37 minutes on this machine, against the 20 that we aim at. Most of it is the buf_ctl unit testbench's builds and the planted-fault check, whose fault copies run every unit test one after another.

@@ -158,6 +158,8 @@ We ran the lists against the stub, and the top-level cases against the image as 
 | `tb_snapshot_port_stop` against a copy of the RTL before the capture tags | `FAIL 1`: `STATUS` reads 0000100c where 0000104c is expected, so bit 6 does not name the buffer domain held in reset |
 | `tb_snapshot_port_stop` with the port monitor's clock watchdog removed in a copy of the RTL | `FAIL 5`: ports up 1111 where 1011 is expected, and `LINK_DOWN` of port 2 reads 0 live and in three snapshots |
 
+The line `tb_smoke +end_ns=250000` of `selftest.list` came later and was run alone against the stub. The run fails on the compare window, with the last three frames of every link not received (12 failures).
+
 | Case against the image | Simulated | Verilator, alone | Outcome |
 |---|---|---|---|
 | `tb_mdio` | 760 µs | 18 s | 16 well-formed frames and one cut, every register read as expected |
