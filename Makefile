@@ -23,7 +23,7 @@ lint: $(BUILD)/lint.ok
 $(BUILD)/lint.ok: $(RTL_SRC) flow/lint.vlt
 	@mkdir -p $(BUILD)
 	verilator --lint-only -Wall -Wno-fatal --top-module $(TOP) flow/lint.vlt $(RTL_SRC) $(CELLS_BB) 2>&1 | tee $(BUILD)/lint.log
-	! grep -qE '%Error|%Warning-(WIDTH|LATCH|MULTIDRIVEN|COMBDLY|BLKSEQ|IMPLICIT|CASE|SELRANGE|UNDRIVEN|ALWCOMBORDER)' $(BUILD)/lint.log
+	! grep -qE '%Error|%Warning-(WIDTH|LATCH|MULTIDRIVEN|COMBDLY|BLKSEQ|IMPLICIT|CASE|SELRANGE|UNDRIVEN|ALWCOMBORDER|USERERROR|USERFATAL)' $(BUILD)/lint.log
 	yosys -q -l $(BUILD)/slang.log -p "read_slang --empty-blackboxes -v $(CELLS_BB) $(RTL_SRC) --top $(TOP)"
 	touch $@
 

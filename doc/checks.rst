@@ -41,8 +41,8 @@ Inventory
      - ``long_full_rate`` ended at 1,000,000 ns: ``FAIL 15``
      - by hand, runs/2026-12-21-checks-bad-inputs
    * - Flash image (``flow/flash_check.py``)
-     - image size, the jump page and its target, part name and preamble of the update and fallback images
-     - jump page blanked, fallback image removed, a wrong fallback address. It passes with the two images swapped
+     - image size, the jump page and its target, part name, preamble and USERCODE of the update and fallback images, and that the two USERCODEs differ
+     - jump page blanked, fallback image removed, a wrong fallback address, the two images swapped, two bitstreams with the same USERCODE
      - by hand on two small bitstreams, runs/2026-12-21-checks-bad-inputs
    * - Reset fan-out (``scripts/reset_fanout.py``)
      - flops per reset net, and with ``--max-fanout`` no net above the bound. Neither CI nor ``make full`` gives a bound
@@ -73,9 +73,9 @@ Inventory
      - the model's read ports swapped, a byte lane written from the wrong port, a map file with bit 18 on DOA0
      - CI ``unit_ebr_map``, faults by hand (doc/buffers.rst)
    * - Lint (``make lint``)
-     - no Verilator error and none of the listed warnings (width, latch and others)
-     - planted-fault rows 2 and 3, two width changes
-     - CI ``lint``, runs/2026-12-20-planted-faults
+     - no Verilator error and none of the listed warnings (width, latch, an elaboration ``$error`` and others)
+     - planted-fault rows 2 and 3, two width changes. The time copy's range check forced on in a copy stops lint (USERERROR)
+     - CI ``lint``, runs/2026-12-20-planted-faults, runs/2026-12-21-checks-bad-inputs
    * - Planted faults (``scripts/faults.py``)
      - every row of tests/faults/table.csv is caught by a check, at least three rows and one in the constraints
      - not yet seen to fail
@@ -170,7 +170,7 @@ Inventory
      - by hand, runs/2026-12-21-checks-bad-inputs
    * - Elaboration checks (``time_copy``, ``precode``)
      - the load phase of the time copy in range, the array's commit, emit and room timing consistent
-     - ``LOAD_PHASE`` 2, and ``COMMIT_TICK`` at 60 and at 46 in a copy. Synthesis stops, lint does not
+     - ``LOAD_PHASE`` 2, and ``COMMIT_TICK`` at 60 and at 46 in a copy. Synthesis and lint stop
      - by hand, runs/2026-12-21-checks-bad-inputs
    * - Simulation models (``sim/ecp5``)
      - DP16KD and MULT18X18D stop on a setting they do not model
@@ -223,8 +223,7 @@ Not yet seen to fail
 Weak points
 -----------
 
-- The flash image check compares only part names and preambles, so it passes with the update and fallback images swapped.
-- ``make lint`` runs with ``-Wno-fatal`` and does not look for Verilator's USERERROR, so an elaboration ``$error`` passes lint and every Verilator build. Only synthesis stops on it, which CI runs.
+- A Verilator build of a testbench runs with ``-Wno-fatal`` and carries on past an elaboration ``$error``. ``make lint`` and synthesis stop on it, and CI runs both on the image.
 - The rows of ``flow/selftest.sh`` accept any ``FAIL`` line. On a seed whose baseline fails, a planted report that was never written still counts as caught, so a fault is shown alone only on a seed that passes unmodified.
 - The ``buf_ctl`` expected failure accepts the claim check or the write check of the read guard. ``unit_read_guard`` holds each check to its own message.
 - The read guard's own testbench drives the module alone. Its connection inside ``buf_ctl`` is exercised by the legal traffic of every ``buf_ctl`` run, but no bad token was injected there.

@@ -5,6 +5,12 @@ import sys
 PREAMBLE = b"\xff\xff\xbd\xb3"
 JUMP = b"\x7e\x00\x00\x00\x03"   # jump command, then a SPI read at the 24-bit address
 PAD = 256
+USERCODE = b"\xc2\x80\x00\x00"   # ISC_PROGRAM_USERCODE as ecppack writes it, then the 32-bit code
+
+
+def usercode(data, start, stop):
+    at = data.find(USERCODE, start, stop)
+    return None if at < 0 else data[at + 4:at + 8]
 
 
 def part_name(data, start):
@@ -54,6 +60,13 @@ def main():
         failures.append(f"the jump page at 0x{page:06X} does not jump to 0x{golden:06X}")
 
     # IMAGES
+    # The two bitstreams differ in their USERCODE, which ecpmulti keeps, so a swap is seen.
+    codes = {"update": usercode(update, 0, len(update)), "fallback": usercode(fallback, 0, len(fallback))}
+    for label, code in codes.items():
+        if code is None:
+            failures.append(f"{label} bitstream has no USERCODE")
+    if codes["update"] is not None and codes["update"] == codes["fallback"]:
+        failures.append(f"update and fallback bitstreams share USERCODE {codes['update'].hex()}")
     rows = []
     for label, start, stop, source in (("update", 0, golden, update), ("fallback", golden, page, fallback)):
         expected = part_name(source, 0)
@@ -65,6 +78,10 @@ def main():
         if PREAMBLE not in data[start + PAD:start + PAD + 1024]:
             failures.append(f"{label} image at 0x{start:06X} has no preamble")
         end = last_used(data, start, stop)
+        found_code = usercode(data, start, end)
+        if codes[label] is not None and found_code != codes[label]:
+            failures.append(f"{label} image at 0x{start:06X} carries USERCODE "
+                            f"{found_code.hex() if found_code else 'none'}, expected {codes[label].hex()}")
         rows.append((label, start, end, stop))
     rows.append(("jump page", page, len(data), flash))
 

@@ -103,7 +103,7 @@ Figures below name the commit and run they come from.
 - **Murphi cycle model.** It covers one layer, two groups and one buffer slot, runs two lanes only with one symbol, checks liveness only in some runs, and leaves out weights, the buffer-domain reset and port loss (doc/ownership.rst).
 - **Catch-up figure.** The `catch_up` case is timed from the image's own measured readiness (group 0 ready 0.92 µs after the last sections end). The model's latency bounds do not cover four ports ending together.
 - **Snapshot.** A far clock that stops without a reset during a snapshot is not tested, and the capture-complete signal is not tagged (rtl/host/README.md).
-- **Checks not seen to fail.** A few checks have not yet been seen to fail on a bad input: the netlist smoke test, the planted-fault check itself, the settings check of the top-level testbench and the word FIFO overrun check of `section_lane`. The flash image check passes with the update and fallback images swapped, and lint passes an elaboration `$error`, which only synthesis stops. doc/checks.rst gives the reasons.
+- **Checks not seen to fail.** A few checks have not yet been seen to fail on a bad input: the netlist smoke test, the planted-fault check itself, the settings check of the top-level testbench and the word FIFO overrun check of `section_lane`. doc/checks.rst gives the reasons.
 - **Testbench limits.** The `buf_ctl` unit testbench does not build under Icarus. `sim/ecp5/DELAYG.v` fails Verilator's `-Wall` lint, which is waived for the link unit test only.
 - **Deviations from the architecture.** Counters live in distributed RAM rather than EBR. The left link banks take the edge clock through their own ECLKSYNCB, and only the right banks use the bridge (runs/clock_tree.md).
 - **Array out of context.** The array with its decompressors reached 156.91 MHz alone before the zone copies, short of its 164 MHz aim (a third above word_clk), and the final array has not been timed alone, because its out-of-context flow has no floorplan to place the zone copies (runs/2026-12-21-ooc-zone-copies). In the whole image it meets word_clk with 0.18 to 0.72 ns to spare on the routed seeds. The symbol timing (227.0 MHz), the framers (171.8 and 217.8 MHz), buf_ctl (124.2 to 134.2 MHz over five seeds) and the host unit meet their out-of-context aims.

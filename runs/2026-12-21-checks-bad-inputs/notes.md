@@ -67,3 +67,11 @@ The flash runs used two small bitstreams of a 24-bit counter, placed on the imag
 - The netlist smoke test and the planted-fault check were not run on a bad input, because each needs a full run of its own (about 22 and 18 minutes).
 - The settings check of the top-level testbench needs a case whose `config.txt` has a setting that `events.txt` never writes, and we made none.
 - The word-FIFO overrun check of `section_lane` cannot be reached from the lane's ports, and no fault was planted inside the lane to reach it.
+
+## Lint and elaboration errors
+
+`make lint` now fails on Verilator's USERERROR and USERFATAL warnings as well. In a copy of the tree with the time copy's range check forced on (`if (1) begin : g_bad_phase`), `make lint` stopped with exit code 2 on `%Warning-USERERROR: rtl/link/time_copy.sv:39:5: time_copy: LOAD_PHASE 2 out of range`. The unmodified tree passes.
+
+## Flash image with the images swapped
+
+ecpmulti rewrites each bitstream's configuration frames, so the check cannot compare bytes with the input files. It keeps the USERCODE command (0xC2 0x80 0x00 0x00 and the code), so `flow/flash_check.py` now needs a USERCODE in each input bitstream, different codes for the update and fallback images, and the same code inside each image's region. On two small bitstreams packed with USERCODEs 0x55AA0001 and 0x55AA00F0, the correct layout passed, the layout with the two images swapped failed (`FAIL: update image at 0x000000 carries USERCODE 55aa00f0, expected 55aa0001` and the same for the fallback), and two bitstreams packed without a USERCODE failed (`update and fallback bitstreams share USERCODE 00000000`).
