@@ -1,5 +1,6 @@
 ROOT     := $(abspath ..)
-OUT      := $(ROOT)/build/model
+BUILD    ?= build
+OUT      := $(if $(filter /%,$(BUILD)),$(BUILD),$(ROOT)/$(BUILD))/model
 CASES    := $(ROOT)/tests/cases
 
 CXX      ?= g++

@@ -4,17 +4,21 @@
 'draw' adds rows to the fault table: a seeded random line of the RTL or the constraints,
 with the first operator from the fixed list that applies to it. Rows are never removed by
 this script. 'run' plants each row in a fresh copy of the tree and runs the checks, cheapest
-first, until one fails.
+first, until one fails. 'record' runs a unit test and notes the repository files it read.
 """
 
 import argparse
 import csv
+import hashlib
+import json
 import os
 import random
 import re
 import shutil
+import signal
 import subprocess
 import sys
+import time
 from concurrent.futures import ThreadPoolExecutor
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
@@ -146,24 +150,163 @@ def draw(count, kind, seed, folders):
     print(f"drew {added} rows, table has {len(rows)}")
 
 
+CHECK_SECONDS = 3600
 CHECKS = [
     ("pin_check", ["python3", "scripts/pin_check.py", "--lpf", "constraints/dlrp.lpf", "--doc", "doc/pin_plan.rst"]),
     ("lint", ["make", "lint"]),
-    ("unit_tests", ["bash", "-c", "for t in tests/unit/*.sh; do \"$t\" || exit 1; done"]),
-    ("top_cases", ["tb/run_cases.sh", "tests/ci_cases.txt"]),
+    ("unit_tests", None),
+    ("top_cases", ["tb/run_cases.sh", "-j", "4", "tests/ci_cases.txt"]),
     ("synth_pack", ["make", "pack"]),
 ]
 
 
-def plant(row, work):
+def build_root():
+    build = os.environ.get("BUILD", "build")
+    return build if os.path.isabs(build) else os.path.join(ROOT, build)
+
+
+def repository_files(root):
+    files = subprocess.run(["git", "ls-files", "-co", "--exclude-standard"], cwd=root,
+                           capture_output=True, text=True, check=True).stdout.split("\n")
+    return sorted(name for name in files
+                  if name and not name.startswith("build/") and os.path.isfile(os.path.join(root, name)))
+
+
+def digest(path):
+    with open(path, "rb") as handle:
+        return hashlib.sha256(handle.read()).hexdigest()
+
+
+def list_digest(files):
+    return hashlib.sha256("\n".join(files).encode()).hexdigest()
+
+
+# INPUTS OF A UNIT TEST
+# strace notes every path that the test and its children open, stat or execute. The older
+# syscalls name a path relative to the process's folder without showing that folder, so it
+# is taken from the process's last call that shows it, or from its parent at the fork. A
+# relative path whose folder is not known leaves the test without a record.
+READ_SYSCALLS = ("open,openat,openat2,creat,execve,execveat,stat,lstat,newfstatat,statx,access,faccessat,"
+                 "faccessat2,readlink,readlinkat,chdir,fchdir,clone,clone3,fork,vfork")
+TRACE_CALL = re.compile(r'^(\d+)\s+(?:<\.\.\. )?(\w+)[( ]')
+TRACE_FOLDER = re.compile(r'^\d+\s+\w+\(AT_FDCWD<([^>]*)>')
+TRACE_PATH = re.compile(r'^\d+\s+\w+\((?:(?:AT_FDCWD|-?\d+)(?:<([^>]*)>)?, )?"((?:[^"\\]|\\.)*)"')
+TRACE_FD_PATH = re.compile(r'^\d+\s+fchdir\(\d+<([^>]*)>')
+TRACE_CHILD = re.compile(r'= (\d+)$')
+
+
+def traced_paths(trace):
+    paths = set()
+    unresolved = set()
+    folders = {}
+    with open(trace, errors="replace") as handle:
+        for line in handle:
+            line = line.rstrip("\n")
+            call = TRACE_CALL.match(line)
+            if not call:
+                continue
+            pid, syscall = call.groups()
+            folder = TRACE_FOLDER.match(line)
+            if folder:
+                folders[pid] = folder.group(1)
+            if syscall in ("clone", "clone3", "fork", "vfork"):
+                child = TRACE_CHILD.search(line)
+                if child and pid in folders:
+                    folders.setdefault(child.group(1), folders[pid])
+                continue
+            if syscall == "fchdir":
+                target = TRACE_FD_PATH.match(line)
+                if target:
+                    folders[pid] = target.group(1)
+                continue
+            m = TRACE_PATH.match(line)
+            if not m:
+                continue
+            at_folder, path = m.groups()
+            if path.startswith("/"):
+                resolved = os.path.normpath(path)
+            elif at_folder:
+                resolved = os.path.normpath(os.path.join(at_folder, path))
+            elif pid in folders:
+                resolved = os.path.normpath(os.path.join(folders[pid], path))
+            else:
+                unresolved.add(path)
+                continue
+            if syscall == "chdir":
+                folders[pid] = resolved
+            else:
+                paths.add(resolved)
+    return paths, unresolved
+
+
+def record(manifest, command):
+    if os.path.exists(manifest):
+        os.remove(manifest)
+    # Without strace the test still runs, and the fault copies then run it again.
+    probe = subprocess.run(["strace", "-f", "-qq", "-o", "/dev/null", "true"], capture_output=True) \
+        if shutil.which("strace") else None
+    if probe is None or probe.returncode != 0:
+        print("no record of inputs: strace does not run here")
+        return subprocess.run(command).returncode
+
+    os.makedirs(os.path.dirname(manifest), exist_ok=True)
+    trace = manifest + ".trace"
+    strace = ["strace", "-f", "-qq", "-y", "-s", "4096", "--seccomp-bpf", "-e", f"trace={READ_SYSCALLS}",
+              "-o", trace, "--"]
+    if os.path.exists(command[0]):
+        command = [os.path.abspath(command[0])] + command[1:]
+    child = subprocess.Popen(strace + command, start_new_session=True)
+
+    def stop(signum, frame):
+        terminate(child.pid)
+        sys.exit(128 + signum)
+
+    signal.signal(signal.SIGTERM, stop)
+    status = child.wait()
+    if status != 0 or not os.path.exists(trace):
+        if os.path.exists(trace):
+            os.remove(trace)
+        return status
+
+    files = repository_files(ROOT)
+    known = set(files)
+    paths, unresolved = traced_paths(trace)
+    os.remove(trace)
+    roots = {ROOT, os.path.realpath(ROOT)}
+    read = set()
+    for path in paths:
+        for root in roots:
+            if path.startswith(root + "/") and path[len(root) + 1:] in known:
+                read.add(path[len(root) + 1:])
+    names = {os.path.basename(name) for name in files}
+    doubtful = sorted(path for path in unresolved if os.path.basename(path) in names)
+    if doubtful:
+        print(f"no record of inputs: relative paths without a folder: {' '.join(doubtful[:5])}")
+        return 0
+    with open(manifest, "w") as handle:
+        json.dump({"command": command, "file_list": list_digest(files),
+                   "files": {name: digest(os.path.join(ROOT, name)) for name in sorted(read)}}, handle, indent=1)
+    print(f"inputs: {len(read)} repository files, recorded in {manifest}")
+    return 0
+
+
+def unchanged(manifest, work, files):
+    """True when the copy holds every input that the clean tree's passing run read, unchanged."""
+    if not os.path.exists(manifest):
+        return False
+    with open(manifest) as handle:
+        inputs = json.load(handle)
+    if inputs["file_list"] != list_digest(files):
+        return False
+    return all(os.path.isfile(os.path.join(work, name)) and digest(os.path.join(work, name)) == value
+               for name, value in inputs["files"].items())
+
+
+def plant(row, work, files):
     operators = {**RTL_OPERATORS, **LPF_OPERATORS}
     if os.path.exists(work):
         shutil.rmtree(work)
-    files = subprocess.run(["git", "ls-files", "-co", "--exclude-standard"], cwd=ROOT,
-                           capture_output=True, text=True, check=True).stdout.split()
     for name in files:
-        if name.startswith("build/") or not os.path.isfile(os.path.join(ROOT, name)):
-            continue
         target = os.path.join(work, name)
         os.makedirs(os.path.dirname(target), exist_ok=True)
         shutil.copy2(os.path.join(ROOT, name), target)
@@ -187,19 +330,100 @@ def plant(row, work):
     return None
 
 
-def run_row(row, base):
+def run_logged(command, work, env, log):
+    with open(log, "w") as handle:
+        child = subprocess.Popen(command, cwd=work, env=env, stdout=handle, stderr=subprocess.STDOUT,
+                                 start_new_session=True)
+    return child
+
+
+# A unit script's own timeout commands put themselves in new process groups, so every
+# descendant is found and stopped.
+def terminate(pid):
+    parents = {}
+    for entry in os.listdir("/proc"):
+        if entry.isdigit():
+            try:
+                with open(f"/proc/{entry}/stat") as handle:
+                    parents[int(entry)] = int(handle.read().rsplit(")", 1)[1].split()[1])
+            except (OSError, IndexError, ValueError):
+                pass
+    family = [pid]
+    for member in family:
+        family += [child for child, parent in parents.items() if parent == member]
+    for member in family:
+        try:
+            os.kill(member, signal.SIGTERM)
+        except ProcessLookupError:
+            pass
+
+
+def stop_all(children):
+    for child in children:
+        if child.poll() is None:
+            terminate(child.pid)
+    for child in children:
+        child.wait()
+
+
+def run_units(work, env, inputs, files):
+    """Runs the copy's unit tests side by side. A unit whose inputs are those of its clean run is not run again."""
+    units = sorted(name[:-3] for name in os.listdir(os.path.join(work, "tests", "unit")) if name.endswith(".sh"))
+    if not units:
+        return "failed", "no unit tests"
+    reused = [unit for unit in units if unchanged(os.path.join(inputs, f"unit_{unit}.json"), work, files)]
+    children = {}
+    for unit in units:
+        if unit not in reused:
+            children[unit] = run_logged([f"tests/unit/{unit}.sh"], work, env, os.path.join(work, f"unit_{unit}.log"))
+    note = f"ran {' '.join(children) or 'none'}, reused {' '.join(reused) or 'none'}"
+    waiting = dict(children)
+    deadline = time.monotonic() + CHECK_SECONDS
+    try:
+        while waiting:
+            if time.monotonic() > deadline:
+                return "time-out", f"{note}; {' '.join(waiting)} still running after {CHECK_SECONDS} s"
+            time.sleep(1)
+            for unit, child in list(waiting.items()):
+                if child.poll() is not None:
+                    del waiting[unit]
+                    if child.returncode != 0:
+                        return "failed", f"{note}; {unit} failed"
+    finally:
+        stop_all(waiting.values())
+    return "passed", note
+
+
+def run_check(command, work, env, log):
+    child = run_logged(command, work, env, log)
+    try:
+        return "passed" if child.wait(timeout=CHECK_SECONDS) == 0 else "failed"
+    except subprocess.TimeoutExpired:
+        stop_all([child])
+        return "time-out"
+
+
+def run_row(row, base, inputs):
     work = os.path.join(base, f"fault{row['id']}")
-    problem = plant(row, work)
+    files = repository_files(ROOT)
+    problem = plant(row, work, files)
     if problem:
-        return row, problem, None
-    env = dict(os.environ, BUILD="build", MAKEFLAGS="")
+        return row, problem, None, []
+    env = {name: value for name, value in os.environ.items()
+           if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "TB_PREBUILT", "TB_LOG")}
+    env.update(BUILD="build", TB_BUILD=os.path.join(work, "build", "tb"))
+    notes = []
     for name, command in CHECKS:
-        result = subprocess.run(command, cwd=work, env=env, capture_output=True, text=True, timeout=3600)
-        with open(os.path.join(work, f"{name}.log"), "w") as log:
-            log.write(result.stdout + result.stderr)
-        if result.returncode != 0:
-            return row, None, name
-    return row, None, ""
+        if command is None:
+            result, note = run_units(work, env, inputs, files)
+            notes.append(f"{name}: {note}")
+        else:
+            result = run_check(command, work, env, os.path.join(work, f"{name}.log"))
+        if result == "time-out":
+            return row, f"{name} did not finish in {CHECK_SECONDS} s", None, notes
+        if result == "failed":
+            return row, None, name, notes
+    return row, None, "", notes
 
 
 def run(jobs):
@@ -210,11 +434,12 @@ def run(jobs):
     if not any(r["file"].endswith(".lpf") for r in rows):
         print("FAIL: no fault in the constraints")
         return 1
-    base = os.path.join(ROOT, "build", "faults")
+    base = os.path.join(build_root(), "faults")
+    inputs = os.path.join(build_root(), "inputs")
     os.makedirs(base, exist_ok=True)
     missed = 0
-    with ThreadPoolExecutor(max_workers=jobs) as pool:
-        for row, problem, caught in pool.map(lambda r: run_row(r, base), rows):
+    with ThreadPoolExecutor(max_workers=jobs or len(rows)) as pool:
+        for row, problem, caught, notes in pool.map(lambda r: run_row(r, base, inputs), rows):
             label = f"fault {row['id']} {row['operator']} {row['file']}:{row['line']}"
             if problem:
                 print(f"FAIL {label}: {problem} (the row must be reviewed, not skipped)")
@@ -224,6 +449,8 @@ def run(jobs):
             else:
                 print(f"FAIL {label}: no check failed")
                 missed += 1
+            for note in notes:
+                print(f"    {note}")
     print(f"{len(rows) - missed} of {len(rows)} planted faults caught")
     return 1 if missed else 0
 
@@ -237,11 +464,16 @@ def main():
     d.add_argument("--seed", type=int, required=True)
     d.add_argument("--folders", nargs="+", default=list(RTL_FOLDERS))
     r = sub.add_parser("run")
-    r.add_argument("--jobs", type=int, default=4)
+    r.add_argument("--jobs", type=int, default=0, help="fault copies at once, every row when 0")
+    c = sub.add_parser("record")
+    c.add_argument("manifest")
+    c.add_argument("test", nargs=argparse.REMAINDER)
     args = parser.parse_args()
     if args.command == "draw":
         draw(args.count, args.kind, args.seed, args.folders)
         return 0
+    if args.command == "record":
+        return record(os.path.abspath(args.manifest), args.test)
     return run(args.jobs)
 
 

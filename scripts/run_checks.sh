@@ -3,8 +3,11 @@
 set -u
 
 cd "$(dirname "$0")/.."
-BUILD=${BUILD:-build}
+export BUILD=${BUILD:-build}
+export TB_BUILD=${TB_BUILD:-$BUILD/tb}
 LOGS=$BUILD/checks
+INPUTS=$BUILD/inputs
+rm -rf "$INPUTS"
 mkdir -p "$LOGS"
 passed=0
 failed=0
@@ -119,16 +122,23 @@ run pin_check_rejects_bad_bank 60 bash -c "python3 scripts/pin_check.py --lpf $L
 run lint 600 make lint
 
 # UNIT TESTBENCHES
-# Each builds into its own folder, so they run side by side and report in order.
+# Each builds into its own folder, so they run side by side and report in order. The
+# repository files that each one reads are noted for the planted-fault check.
 units=()
 for unit in tests/unit/*.sh; do
   [ -e "$unit" ] || { run unit_tests_present 1 false; break; }
-  units+=("unit_$(basename "$unit" .sh)")
-  start_background "unit_$(basename "$unit" .sh)" 1200 "$unit"
+  name=unit_$(basename "$unit" .sh)
+  units+=("$name")
+  start_background "$name" 1200 python3 scripts/faults.py record "$INPUTS/$name.json" "$unit"
 done
 for name in "${units[@]}"; do
   finish_background "$name"
 done
+
+# PLANTED FAULTS
+# The fault copies run beside the checks below. A copy runs again only the unit tests that
+# read a file that differs from the clean tree.
+start_background planted_faults 5400 python3 scripts/faults.py run
 
 # TOP-LEVEL CASES
 run_case_list tests/ci_cases.txt 3600
@@ -152,8 +162,7 @@ sed -E 's/^( +)[0-9]+( +DP16KD)$/\1209\2/' "$BUILD/synth/stat.txt" > "$LOGS/too_
 run resources_rejects_too_many_ebr 60 bash -c "python3 scripts/resources.py --stat $LOGS/too_many_ebr.txt \
   | tee $LOGS/too_many_ebr.out; [ \${PIPESTATUS[0]} = 1 ] && grep -q 'FAIL: 209 EBRs exceed the device' $LOGS/too_many_ebr.out"
 
-# PLANTED FAULTS
-run planted_faults 5400 python3 scripts/faults.py run
+finish_background planted_faults
 
 echo
 if [ "$failed" -ne 0 ]; then

@@ -2,7 +2,9 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
 ROOT  := $(abspath ../..)
-BUILD := $(ROOT)/build/link
+# A relative BUILD is taken from the repository root, as in the top Makefile.
+BUILD ?= build
+OUT   := $(if $(filter /%,$(BUILD)),$(BUILD),$(ROOT)/$(BUILD))/link
 
 RTL := $(ROOT)/rtl/pkg/dl_pkg.sv \
        $(ROOT)/rtl/link/link_pkg.sv \
@@ -23,20 +25,20 @@ PLUSARGS ?=
 
 .PHONY: sim lint ooc iocheck clean
 
-sim: $(BUILD)/tb/Vtb_link
+sim: $(OUT)/tb/Vtb_link
 	@for offset in $(OFFSETS); do \
 	  echo "== sclk_r offset $$offset ps"; \
-	  timeout 900 $(BUILD)/tb/Vtb_link +offset=$$offset $(PLUSARGS) | tee $(BUILD)/sim_$$offset.log; \
-	  grep -q '^[0-9]* passed, 0 failed$$' $(BUILD)/sim_$$offset.log; \
+	  timeout 900 $(OUT)/tb/Vtb_link +offset=$$offset $(PLUSARGS) | tee $(OUT)/sim_$$offset.log; \
+	  grep -q '^[0-9]* passed, 0 failed$$' $(OUT)/sim_$$offset.log; \
 	done
 	@echo "== load landing on a symbol start"
-	@timeout 300 $(BUILD)/tb/Vtb_link +offset=150 +first=1 +quick=1 | tee $(BUILD)/sim_first.log
-	@grep -q '^[0-9]* passed, 0 failed$$' $(BUILD)/sim_first.log
+	@timeout 300 $(OUT)/tb/Vtb_link +offset=150 +first=1 +quick=1 | tee $(OUT)/sim_first.log
+	@grep -q '^[0-9]* passed, 0 failed$$' $(OUT)/sim_first.log
 
 # Clock start-up delays come from plusargs, and the scenario tables mix integer widths
-$(BUILD)/tb/Vtb_link: $(RTL) $(MODELS) tb_link.sv
-	mkdir -p $(BUILD)/tb
-	verilator --binary --timing -j 2 -O2 --top-module tb_link --Mdir $(BUILD)/tb \
+$(OUT)/tb/Vtb_link: $(RTL) $(MODELS) tb_link.sv
+	mkdir -p $(OUT)/tb
+	verilator --binary --timing -j 2 -O2 --top-module tb_link --Mdir $(OUT)/tb \
 	  -Wno-ZERODLY -Wno-TIMESCALEMOD -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
 	  $(RTL) $(MODELS) tb_link.sv
 
@@ -49,12 +51,12 @@ lint:
 	done
 
 ooc:
-	mkdir -p $(BUILD)/ooc
-	./ooc.sh $(BUILD)/ooc
+	mkdir -p $(OUT)/ooc
+	./ooc.sh $(OUT)/ooc
 
 iocheck:
-	mkdir -p $(BUILD)/io
-	./iocheck.sh $(BUILD)/io
+	mkdir -p $(OUT)/io
+	./iocheck.sh $(OUT)/io
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(OUT)

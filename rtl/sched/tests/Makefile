@@ -1,5 +1,7 @@
 ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
-BUILD := $(ROOT)/build/buf_ctl
+# A relative BUILD is taken from the repository root, as in the top Makefile.
+BUILD ?= build
+OUT   := $(if $(filter /%,$(BUILD)),$(BUILD),$(ROOT)/$(BUILD))/buf_ctl
 TESTS := $(ROOT)/rtl/sched/tests
 SEED  ?= 1
 SEEDS ?= 1 2 3 4 5 6 7 8
@@ -28,21 +30,26 @@ all: lint sim
 lint:
 	verilator --lint-only -Wall $(TESTS)/lint.vlt $(RTL) --top-module buf_ctl
 
-sim: $(BUILD)/verilator/Vtb_buf_ctl
-	$< +verilator+seed+$(SEED) > $(BUILD)/sim.log 2>&1; status=$$?; cat $(BUILD)/sim.log; exit $$status
-	grep -q '^[0-9]* passed, 0 failed$$' $(BUILD)/sim.log
+sim: $(OUT)/verilator/Vtb_buf_ctl
+	$< +verilator+seed+$(SEED) > $(OUT)/sim.log 2>&1; status=$$?; cat $(OUT)/sim.log; exit $$status
+	grep -q '^[0-9]* passed, 0 failed$$' $(OUT)/sim.log
 
 # Every seed runs, and any seed that fails, crashes or hangs fails the target.
-seeds: $(BUILD)/verilator/Vtb_buf_ctl
+SEED_JOBS ?= 4
+
+seeds: $(OUT)/verilator/Vtb_buf_ctl
+	@rm -f $(OUT)/sim_seed*.log
+	@printf '%s\n' $(SEEDS) | xargs -P $(SEED_JOBS) -I{} \
+	  sh -c 'timeout 300 $< +verilator+seed+{} > $(OUT)/sim_seed{}.log 2>&1 || echo "exit code $$?" >> $(OUT)/sim_seed{}.log'
 	@status=0; \
 	for seed in $(SEEDS); do \
-	  log=$(BUILD)/sim_seed$$seed.log; \
-	  if timeout 120 $< +verilator+seed+$$seed > $$log 2>&1 && grep -q '^[0-9]* passed, 0 failed$$' $$log; then \
+	  log=$(OUT)/sim_seed$$seed.log; \
+	  if ! grep -q '^exit code' $$log && grep -q '^[0-9]* passed, 0 failed$$' $$log; then \
 	    result=PASS; \
 	  else \
 	    result=FAIL; status=1; \
 	  fi; \
-	  echo "$$result seed $$seed: $$(grep -E '^[0-9]+ passed' $$log || echo no result)"; \
+	  echo "$$result seed $$seed: $$(grep -E '^[0-9]+ passed' $$log || echo no result) $$(grep '^exit code' $$log || true)"; \
 	  grep '^FAIL' $$log || true; \
 	done; \
 	exit $$status
@@ -51,9 +58,9 @@ seeds: $(BUILD)/verilator/Vtb_buf_ctl
 # passes only when that run fails there.
 SHORT_HOLDOFF ?= 64
 
-expect_fail: $(BUILD)/verilator_short/Vtb_buf_ctl
-	@log=$(BUILD)/sim_short.log; \
-	if timeout 120 $< +verilator+seed+1 +m1_only > $$log 2>&1; then \
+expect_fail: $(OUT)/verilator/Vtb_buf_ctl
+	@log=$(OUT)/sim_short.log; \
+	if timeout 300 $< +verilator+seed+1 +m1_only +holdoff=$(SHORT_HOLDOFF) > $$log 2>&1; then \
 	  echo "FAIL hold-off $(SHORT_HOLDOFF): the M1 case passed"; exit 1; \
 	elif grep -qE 'read_guard: .*(while the array reads it|the array still reads)' $$log; then \
 	  echo "PASS hold-off $(SHORT_HOLDOFF): the M1 case fails as it must"; grep -m1 'read_guard' $$log; \
@@ -61,26 +68,25 @@ expect_fail: $(BUILD)/verilator_short/Vtb_buf_ctl
 	  echo "FAIL hold-off $(SHORT_HOLDOFF): the M1 case failed without the read guard"; tail -20 $$log; exit 1; \
 	fi
 
-VERILATE = verilator --binary --timing --assert -j 2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  --x-assign unique --x-initial unique --top-module tb_buf_ctl -o Vtb_buf_ctl -I$(TESTS)
+# The testbench's initial block becomes one coroutine of about 360,000 lines of C++, which
+# g++ takes over four minutes to optimize. At -O0 it builds in one, and a seed runs in 15 s.
+VERILATE = verilator --binary --timing --assert -j 4 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --x-assign unique --x-initial unique --top-module tb_buf_ctl -o Vtb_buf_ctl -I$(TESTS) \
+	  -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0
 
-$(BUILD)/verilator/Vtb_buf_ctl: $(RTL) $(BUFFERS) $(TESTS)/tb_buf_ctl.sv $(TESTS)/model_cases.svh
-	mkdir -p $(BUILD)/verilator
-	$(VERILATE) -Mdir $(BUILD)/verilator $(RTL) $(BUFFERS) $(TESTS)/tb_buf_ctl.sv
-
-$(BUILD)/verilator_short/Vtb_buf_ctl: $(RTL) $(BUFFERS) $(TESTS)/tb_buf_ctl.sv $(TESTS)/model_cases.svh
-	mkdir -p $(BUILD)/verilator_short
-	$(VERILATE) -GHOLDOFF_CYCLES=$(SHORT_HOLDOFF) -Mdir $(BUILD)/verilator_short $(RTL) $(BUFFERS) $(TESTS)/tb_buf_ctl.sv
+$(OUT)/verilator/Vtb_buf_ctl: $(RTL) $(BUFFERS) $(TESTS)/tb_buf_ctl.sv $(TESTS)/model_cases.svh
+	mkdir -p $(OUT)/verilator
+	$(VERILATE) -Mdir $(OUT)/verilator $(RTL) $(BUFFERS) $(TESTS)/tb_buf_ctl.sv
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(OUT)
 
 # nextpnr exits with an error when a clock misses its target.
 timing:
-	mkdir -p $(BUILD)
-	cd $(BUILD) && yosys -q -l synth_ooc.log -p "read_slang $(RTL) --top buf_ctl; \
+	mkdir -p $(OUT)
+	cd $(OUT) && yosys -q -l synth_ooc.log -p "read_slang $(RTL) --top buf_ctl; \
 	  synth_ecp5 -top buf_ctl -json buf_ctl_ooc.json; tee -o utilisation.txt stat"
-	cd $(BUILD) && nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --threads 2 \
+	cd $(OUT) && nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --threads 2 \
 	  --json buf_ctl_ooc.json --pre-pack $(TESTS)/ooc_clocks.py --seed $(SEED) -l pnr.log --report pnr_report.json
-	grep -E 'TRELLIS_COMB|TRELLIS_FF|TRELLIS_RAMW|DP16KD|MULT18' $(BUILD)/pnr.log
-	grep 'Max frequency' $(BUILD)/pnr.log | tail -2
+	grep -E 'TRELLIS_COMB|TRELLIS_FF|TRELLIS_RAMW|DP16KD|MULT18' $(OUT)/pnr.log
+	grep 'Max frequency' $(OUT)/pnr.log | tail -2

@@ -53,6 +53,17 @@ module tb_buf_ctl #(
 
   buf_ctl #(.HOLDOFF_CYCLES(HOLDOFF_CYCLES)) dut (.*);
 
+  // HOLD-OFF OVERRIDE
+  // +holdoff=N puts N in the hold-off counter whenever the reset loads it, as a build with
+  // HOLDOFF_CYCLES at N would, so the short hold-off needs no build of its own.
+  int unsigned holdoff_override = 0;
+
+  initial void'($value$plusargs("holdoff=%d", holdoff_override));
+
+  always @(dut.holdoff)
+    if (holdoff_override != 0 && dut.holdoff == 12'(HOLDOFF_CYCLES))
+      dut.holdoff = 12'(holdoff_override);
+
   // BUFFERS BEHIND THE DUT
   logic [NLAYER-1:0][35:0] rd_data;
   logic [WROW_BITS-1:0]    wrd_data;

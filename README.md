@@ -35,11 +35,11 @@ SystemVerilog source, constraints, models and tests of the downlink reorder-and-
 
 ## Build and test
 
-The tools are Yosys 0.69 with read_slang, nextpnr-ecp5 0.11, Verilator 5.046, Icarus Verilog 13, rumur, g++ and Python 3. The test command, which CI runs through `.ci/run`, is
+The tools are Yosys 0.69 with read_slang, nextpnr-ecp5 0.11, Verilator 5.046, Icarus Verilog 13, rumur, g++, Python 3 and strace. The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs the model's unit tests, the pin checks, lint, every unit testbench (side by side), the block RAM mapping check, the top-level cases of tests/ci_cases.txt, a four-state Icarus run, synthesis (started first and run beside the simulations), the DELAYG tap check, packing for the device with the floorplan script, the resource check and the planted-fault check. It prints one line per check and ends with `N passed, N failed`. Checks listed in tests/known_misses.txt still run and are reported as `KNOWN`.
+It runs the model's unit tests, the pin checks, lint, every unit testbench (side by side), the block RAM mapping check, the top-level cases of tests/ci_cases.txt, a four-state Icarus run, synthesis (started first and run beside the simulations), the DELAYG tap check, packing for the device with the floorplan script, the resource check and the planted-fault check. It prints one line per check and ends with `N passed, N failed`. Checks listed in tests/known_misses.txt still run and are reported as `KNOWN`. The planted-fault check runs its fault copies side by side and beside the top-level cases. strace notes which repository files each unit testbench reads, and a copy runs again only the unit testbenches that read its changed file.
 
 Other targets:
 
