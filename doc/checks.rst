@@ -160,8 +160,8 @@ Inventory
      - at most four jobs in the array
      - ``fifth_job``
      - CI ``unit_read_guard``
-   * - Read guard, bank held by another port
-     - no granted write with ``wr_ready`` low
+   * - Read guard, two writes to one bank
+     - no two ports granted the same layer and bank in one cycle
      - ``bank_conflict``, and write grants without the bank check in ``buf_ctl``
      - CI ``unit_read_guard``, rtl/sched/README.rst
    * - ``section_lane`` assertions

@@ -149,7 +149,7 @@ Byte 0 of a PRB holds the exponent in bits 2 to 0 (bits 7 to 3 are ignored). Byt
 
 A weight section carries 512 bytes: for antennas 0 to 15, for layers 0 to 7, the 16-bit real part then the 16-bit imaginary part of the weight, two's complement with 15 fraction bits. The matrix serves the four PRBs of its group in all fourteen symbols of its slot.
 
-A section is malformed, dropped whole and counted as ``MALFORMED`` when the version or type is unknown, a field is out of its range, ``start + count`` exceeds 56, or the frame length after the EtherType is not exactly the section length (8 + 28 × count, or 520), except that a frame padded to the Ethernet minimum of 46 bytes is accepted. Frames with a bad FCS, shorter than 64 bytes or longer than 1,518 bytes are dropped by the MAC and counted as ``FCS_ERRORS``. A section header with a count of 54 to 56 therefore never reaches the buffers. In a frame of the right length it is dropped for its size, and in a shorter frame it is malformed.
+A section is malformed, dropped whole and counted as ``MALFORMED`` when the version or type is unknown, a field is out of its range, ``start + count`` exceeds 56, or the frame length after the EtherType is not exactly the section length (8 + 28 × count, or 520), except that a frame padded to the Ethernet minimum of 46 bytes is accepted. Frames with a bad FCS or shorter than 64 bytes are dropped by the MAC and counted as ``FCS_ERRORS``. A frame longer than 1,518 bytes (from the destination address to the FCS) is dropped whole and counted as ``OVERSIZE_FRAMES`` only, whatever its FCS. A section header with a count of 54 to 56 therefore never reaches the buffers. In a frame of the right length it is dropped for its size, and in a shorter frame it is malformed.
 
 The absolute symbol count of a section is frame × 280 + slot × 14 + symbol, taken modulo 256. Its low four bits select the buffer slot and its high four bits are the buffer tag. The weight page is (frame × 20 + slot) mod 4.
 
@@ -314,7 +314,7 @@ Checking a snapshot
 
 The following relations hold exactly for a snapshot taken at one instant per domain, under any traffic (full rate, stalls, drifting clocks). A copy that took counters of one domain at different moments breaks the first one whenever a counted frame ends between those moments.
 
-- **FCS_ERRORS of all ports against one instant.** Let R\ :sub:`0` be the first rising edge of ``phy_rxc[n]`` at which ``phy_rx_ctl[n]`` is low after a frame. A frame that ``FCS_ERRORS`` counts (it had an SFD and ended with a bad FCS, with RX_ER, or outside 64 to 1,518 bytes) is counted 5 receive clocks plus 3 to 5 buffer clocks after R\ :sub:`0`, that is between 72.5 and 94.3 ns. The event does not wait for the frame FIFO or the parser, so back-pressure does not widen this window. Let F\ :sub:`n`\ (x) be the number of such frames on port n with R\ :sub:`0` ≤ x since the last buffer-domain ``COUNTER_CLEAR`` or reset. Then there is one instant T\ :sub:`b` between t\ :sub:`s` + 69.6 ns and t\ :sub:`s` + 107.5 ns for which F\ :sub:`n`\ (T\ :sub:`b` − 94.3 ns) ≤ ``FCS_ERRORS`` of port n ≤ F\ :sub:`n`\ (T\ :sub:`b` − 72.5 ns) holds for all four ports at once. On its own, each port's count therefore lies between F\ :sub:`n`\ (t\ :sub:`s` − 24.7 ns) and F\ :sub:`n`\ (t\ :sub:`s` + 35.0 ns).
+- **FCS_ERRORS of all ports against one instant.** Let R\ :sub:`0` be the first rising edge of ``phy_rxc[n]`` at which ``phy_rx_ctl[n]`` is low after a frame. A frame that ``FCS_ERRORS`` counts (it had an SFD, was at most 1,518 bytes long, and ended with a bad FCS, with RX_ER, or short of 64 bytes) is counted 5 receive clocks plus 3 to 5 buffer clocks after R\ :sub:`0`, that is between 72.5 and 94.3 ns. The event does not wait for the frame FIFO or the parser, so back-pressure does not widen this window. Let F\ :sub:`n`\ (x) be the number of such frames on port n with R\ :sub:`0` ≤ x since the last buffer-domain ``COUNTER_CLEAR`` or reset. Then there is one instant T\ :sub:`b` between t\ :sub:`s` + 69.6 ns and t\ :sub:`s` + 107.5 ns for which F\ :sub:`n`\ (T\ :sub:`b` − 94.3 ns) ≤ ``FCS_ERRORS`` of port n ≤ F\ :sub:`n`\ (T\ :sub:`b` − 72.5 ns) holds for all four ports at once. On its own, each port's count therefore lies between F\ :sub:`n`\ (t\ :sub:`s` − 24.7 ns) and F\ :sub:`n`\ (t\ :sub:`s` + 35.0 ns).
 - **Every snapshot, not only the first.** The relation holds for each later snapshot with its own t\ :sub:`s`, as long as no clear or reset comes between, so a snapshot taken after another one shows that no event was lost while the first was copied.
 - **SYMBOLS_SENT of the left links.** Links 0 and 1 count ``SYMBOLS_SENT`` in the same word clock cycle, at the CRC word of each symbol frame, so the two counts are equal in every snapshot. Links 2 and 3 count through a crossing from ``sclk_r``, and each of their counts equals link 0's or differs from it by one.
 
@@ -341,7 +341,7 @@ Addresses 0x0000 to 0x0FFF are in the control clock domain, 0x1000 to 0x1FFF in 
    * - 0x0001
      - ``VERSION``
      - RO
-     - 0x00010000
+     - 0x00020000 (0x00010000 in release 1.0)
      - 0x00000000 in the fallback image
    * - 0x0002
      - ``STATUS``
@@ -441,7 +441,7 @@ Addresses 0x0000 to 0x0FFF are in the control clock domain, 0x1000 to 0x1FFF in 
      - port n counters
      - RO
      - 0
-     - k = 0 ``FRAMES_OK``, 1 ``FCS_ERRORS`` (bad FCS, RX_ER, shorter than 64 or longer than 1,518 bytes), 2 ``FIFO_OVERFLOW``, 3 ``MALFORMED``, 4 ``OTHER_TYPE``, 5 ``SECTION_ABORTS``, 6 ``LINK_DOWN``
+     - k = 0 ``FRAMES_OK``, 1 ``FCS_ERRORS`` (bad FCS, RX_ER or shorter than 64 bytes), 2 ``FIFO_OVERFLOW``, 3 ``MALFORMED``, 4 ``OTHER_TYPE``, 5 ``SECTION_ABORTS``, 6 ``LINK_DOWN``, 7 ``OVERSIZE_FRAMES`` (longer than 1,518 bytes)
    * - 0x1030
      - ``DATA_SECTIONS``
      - RO

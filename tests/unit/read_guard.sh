@@ -54,7 +54,7 @@ fifth_job|read_guard: more than four jobs in the array
 write_issued|read_guard: port 1 writes address 744 of an issued, unreleased group
 write_in_array|read_guard: port 2 writes address 5407 of a group the array still reads
 claim_in_array|read_guard: port 3 claims a PRB of slot 2 group 3 while the array reads it
-bank_conflict|read_guard: port 0 was granted a bank that another port holds
+bank_conflict|read_guard: ports 0 and 2 write layer 5 bank 1 in one cycle
 EOF
 
 echo "$passed passed, $failed failed"

@@ -28,8 +28,8 @@ module tb_read_guard;
   logic [3:0]       claim = '0;
   logic [3:0][7:0]  claim_key = '0;
   logic [3:0]       write = '0;
+  logic [3:0][2:0]  write_layer = '0;
   logic [3:0][12:0] write_addr = '0;
-  logic [3:0]       write_ready = '1;
 
   read_guard u_guard (.*);
 
@@ -62,14 +62,25 @@ module tb_read_guard;
     release_go = 1'b0;
   endtask
 
-  task automatic write_word(input int port, input logic [12:0] address, input logic ready = 1'b1);
+  task automatic write_word(input int port, input logic [12:0] address);
     @(negedge clk);
     write[port] = 1'b1;
     write_addr[port] = address;
-    write_ready[port] = ready;
     @(negedge clk);
     write = '0;
-    write_ready = '1;
+  endtask
+
+  task automatic write_pair(input int first, input int second, input int layer,
+                            input logic [12:0] first_address, input logic [12:0] second_address);
+    @(negedge clk);
+    write[first] = 1'b1;
+    write[second] = 1'b1;
+    write_layer[first] = 3'(layer);
+    write_layer[second] = 3'(layer);
+    write_addr[first] = first_address;
+    write_addr[second] = second_address;
+    @(negedge clk);
+    write = '0;
   endtask
 
   task automatic claim_prb(input int port, input logic [7:0] key);
@@ -214,8 +225,9 @@ module tb_read_guard;
         buffer_reset();
         claim_prb(3, 8'h23);
       end
-      "bank_conflict":
-        write_word(0, data_address(2, 20, 0), 1'b0);
+      "bank_conflict": begin
+        write_pair(0, 2, 5, data_address(2, 20, 1), data_address(2, 30, 5));
+      end
       default:
         $fatal(1, "tb_read_guard: unknown case %s", name);
     endcase
