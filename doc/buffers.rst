@@ -22,10 +22,10 @@ Each layer has four banks, and each bank has three blocks stacked in depth. A wo
      - Dir
      - Clock
      - Meaning
-   * - ``wr_valid[4]``, ``wr_ready[4]``
-     - in, out
+   * - ``wr_valid[4]``
+     - in
      - ``buf_clk``
-     - one request port per receive port, taken when both are high
+     - one write port per receive port, written whenever high
    * - ``wr_layer[4][2:0]``, ``wr_addr[4][12:0]``
      - in
      - ``buf_clk``
@@ -46,19 +46,22 @@ Each layer has four banks, and each bank has three blocks stacked in depth. A wo
 Write path
 ~~~~~~~~~~
 
-A write goes through two registers. At the edge that accepts it, its row, lane enables and data are registered per port, once for each layer, and the bank it won records which port to take. The eight copies keep each request register beside the four banks of its layer, because a single copy read by all 32 banks across two EBR rows was among the last nets the router could not clear. At the next edge the bank write register picks that port's word through a 4:1 mux (one slice per bit, ``mux4_slice``). The block writes at the edge after that.
+A write goes through two registers. At the edge where ``wr_valid`` is high, its row, lane enables and data are registered per port, once for each layer, and the bank it won records which port to take. The eight copies keep each request register beside the four banks of its layer, because a single copy read by all 32 banks across two EBR rows was among the last nets the router could not clear. At the next edge the bank write register picks that port's word through a 4:1 mux (one slice per bit, ``mux4_slice``). The block writes at the edge after that.
 
-- A word accepted in cycle t is in its block at the end of cycle t + 2, exactly. Contention never stretches this, because a port that loses is simply not ready.
+- A word offered in cycle t is in its block at the end of cycle t + 2. Nothing stretches this, because the unit cannot hold a write back.
 - The three block enables of a bank are decoded from the row at the request register, so the bank register drives the block write enables directly.
 
 Arbitration
 ~~~~~~~~~~~
 
-The 32 banks (8 layers × 4) each take one write per cycle. A bank serves its requesters in round-robin order starting one past the port it granted last, so no port waits more than three cycles for a bank.
+The 32 banks (8 layers × 4) each take one write per cycle, and the unit has no write-ready output. The requester must never raise ``wr_valid`` on two ports for one bank (one layer and one value of ``wr_addr[1:0]``) in the same cycle. ``buf_ctl`` meets this by granting its four lanes a cycle ahead in its own write arbiter and driving ``wr_valid`` from the grant register (the Window check and scheduler note, section Buffer writes).
 
-- ``wr_ready[p]`` is combinational from ``wr_valid``, ``wr_layer`` and ``wr_addr[1:0]`` of all four ports and from the bank state. It does not look at ``wr_valid[p]`` itself, at the data or at the upper address bits.
-- The requester must drive ``valid`` and the request fields from registers, and must not make ``valid`` depend on ``ready``. Otherwise two ports can form a combinational loop through each other's ready.
-- A port's writes are applied in the order accepted. Two writes to one word from different ports are applied in acceptance order, and two writes accepted in the same cycle never share a bank. Header lanes from different ports therefore merge without a read-modify-write.
+Each bank keeps a round-robin state, which selects the port whose word the bank writes. It serves the ports in order starting one past the port it wrote last. With one write per bank, as ``buf_ctl`` drives it, the state only records that port. The round robin settles a collision that ``buf_ctl`` never makes.
+
+- In such a collision the bank writes the round-robin winner, and the other writes are lost. Nothing flags or counts them.
+- A lost write cannot be seen downstream either. ``buf_ctl`` posts a PRB's completion when it grants the header write, so the PRB is still marked complete. A lost data word leaves the word of an earlier symbol in its place, and a lost header lane leaves a stale tag, so the PRB is sent as muted.
+- Apart from the grant in ``buf_ctl``, the only guard is in simulation. The read guard (``rtl/sched/read_guard.sv``), a monitor instantiated in ``buf_ctl`` and left out of synthesis, stops any run in which two granted writes name one layer and bank in one cycle. Its own unit test includes such a collision, which must stop the run.
+- A port's writes are applied in the order offered. Two writes to one word from different ports in different cycles are applied in that order. Header lanes from different ports therefore merge without a read-modify-write.
 
 Read path
 ~~~~~~~~~
@@ -87,9 +90,9 @@ Resets
    * - Reset
      - Effect
    * - ``buf_rst_n`` low
-     - ``wr_ready`` low at once. Writes accepted in the last two cycles before the reset are dropped. Every bank's round-robin state returns to port 0 first.
+     - ``wr_valid`` is ignored at once. Writes offered in the last two cycles before the reset are dropped. Every bank's round-robin state returns to port 0 first.
    * - ``buf_rst_n`` released
-     - A request in the first cycle is accepted and written two cycles later.
+     - A write offered in the first cycle is in its block two cycles later.
    * - ``word_rst_n`` low
      - ``rd_data`` is zero at once and ``rd_en`` is ignored.
    * - ``word_rst_n`` released
@@ -100,23 +103,25 @@ Writes carry on through a ``word_clk`` reset and reads through a ``buf_clk`` res
 Throughput
 ~~~~~~~~~~
 
-At full line rate on all four ports a layer needs 1.16 words per ``buf_clk``. The worst realistic pattern is late sections that all land on one layer and symbol. Their consecutive addresses rotate through the four banks, and after at most three cycles of collisions the round-robin settles the four ports into different banks.
+At full line rate on all four ports a layer needs 1.16 words per ``buf_clk``. The worst realistic pattern is late sections that all land on one layer and symbol. Their consecutive addresses rotate through the four banks, so after a few cycles of collisions the four writers fall into different banks.
 
-.. list-table:: Accepted words per ``buf_clk``, four ports always requesting
+Because the unit has no ready, its testbench stands in for the requester. It keeps its own reference of the round robin, treats the reference winner of a collision as written and offers the losing writes again in the next cycle. The rate is the number of words written per ``buf_clk`` cycle in which at least one port has a write to offer. The last column counts only the cycles in which all four ports have one.
+
+.. list-table:: Words written per ``buf_clk`` at 56 PRBs, four ports with no stalls
    :header-rows: 1
 
    * - Pattern
      - Words
      - Rate
-     - Rate while all four busy
-   * - One layer and symbol, 51 PRBs (release 1.0) split over four ports
-     - 306
-     - 3.873
-     - 3.972
+     - Rate while all four ports busy
+   * - One layer and symbol, 56 PRBs split over four ports
+     - 336
+     - 3.862
+     - 3.929
    * - As above, with one header-lane write after each PRB
-     - 357
-     - 3.275
-     - 3.366
+     - 392
+     - 3.087
+     - 3.113
    * - Every port on the same bank of one layer
      - 2,048
      - 1.000
@@ -127,10 +132,10 @@ At full line rate on all four ports a layer needs 1.16 words per ``buf_clk``. Th
      - 4.000
    * - Random layer and address
      - 4,096
-     - 3.807
-     - 3.829
+     - 3.786
+     - 3.809
 
-Even the same-bank case, which consecutive section data cannot produce, stays at the bank limit of one word per cycle. The rates were measured at 51 PRBs and have not been measured again at 56. At 56 PRBs a layer and symbol arrives in at least two sections, and their consecutive addresses rotate through the banks in the same way.
+Even the same-bank case, which consecutive section data cannot produce, stays at the bank limit of one word per cycle. In the image the write rate is set by ``buf_ctl`` rather than by the banks. Its four lanes together write at most one PRB every two cycles, because they share the claim table (the Window check and scheduler note, section Sections and PRBs). At 51 PRBs (release 1.0), when the unit still had a write-ready output, the one-layer pattern ran at 3.873 words per cycle.
 
 Weight store
 ------------
@@ -202,19 +207,19 @@ Resources and timing
      - DP16KD
      - Estimate (LUT4, EBR)
    * - ``sym_buffers``
-     - 7,246
-     - 3,178
-     - 5,620
+     - 7,163
+     - 3,235
+     - 7,272
      - 96
      - 6,400, 96
    * - ``weight_store``
      - 453
      - 1
-     - 1,217
+     - 1,239
      - 24
      - 2,500, 24
 
-``sym_buffers`` is 13% over the estimate of 800 LUT4 per layer. About 1,000 of its LUT4 are the arbiter, which the estimate counts with the window check. The rest are the two crossbars, which cost two LUT4 and a PFUMX per bit: 3,648 LUT4 on the write side (57 bits into 32 banks) and 2,304 on the read side (36 bits out of 32 banks). The ``weight_store`` count is 417 LUT4 and the 18 two-LUT carry cells of the 17-bit sums.
+``sym_buffers`` is 12% over the estimate of 800 LUT4 per layer. Most of it is the two crossbars, which cost two LUT4 and a PFUMX per bit: 3,648 LUT4 on the write side (57 bits into 32 banks) and 2,304 on the read side (36 bits out of 32 banks). Most of the remaining 1,211 LUT4 are the arbiter, which the estimate counts with the window check. The ``weight_store`` count is 417 LUT4 and the 18 two-LUT carry cells of the 17-bit sums.
 
 Out of context, each unit sits in a ring of registers on all its ports (tests/buf/ooc_wrappers.sv), and the targets are a third above the real clocks.
 
@@ -231,7 +236,7 @@ Out of context, each unit sits in a ring of registers on all its ports (tests/bu
      - 278.09 MHz
      - 180.64 MHz
 
-The ``sym_buffers`` read side misses its aim but clears the real 122.88 MHz. Its worst path is the block's 4.10 ns clock-to-out plus a 2.91 ns route to the capture register, and router1 needs about 31 minutes for it. The worst ``buf_clk`` path runs from a port's address bits through the bank grant into the round-robin state (6.37 ns). The run record *Out-of-context timing of the symbol buffers and weight store* explains the structures we tried on the way.
+The ``sym_buffers`` read side misses its aim but clears the real 122.88 MHz. Its worst path is the block's 4.10 ns clock-to-out plus a 2.91 ns route to the capture register, and router1 needs about 31 minutes for it. The worst ``buf_clk`` path runs from a port's address bits through the bank grant into the round-robin state (6.37 ns). The run record *Out-of-context timing of the symbol buffers and weight store* explains the structures we tried on the way. These runs were made while the unit still had a write-ready output, and they have not been repeated since.
 
 Verification
 ------------
@@ -242,8 +247,8 @@ The symbol buffer testbench keeps a model of all eight layers and a reference co
 
 - In lockstep mode the two clocks share every edge, and every read is checked against the model as it stood at the read edge. This checks the write latency of every word, not only its final value.
 - A probe word written behind zero to three competing ports shows the latency directly.
-- The arbiter reference checks ``wr_ready`` of every port in every cycle, and no port may wait more than three cycles.
-- Both resets are applied in mid-traffic, with ``wr_ready`` and ``rd_data`` checked during reset and an access checked in the first cycle after each.
+- The testbench offers colliding writes on purpose and stands in for the missing ready with its reference round robin, as described under Throughput. A bank that writes a different winner shows up in the reads, and no port may wait more than three cycles.
+- Both resets are applied in mid-traffic, with the block write enables and ``rd_data`` checked during reset and an access checked in the first cycle after each.
 - With free-running clocks, one half of the buffer is written while the other half is read, and then the whole buffer is read back.
 
 The weight store testbench converts every weight itself, including -32768 and 32767, checks ``load_done`` in every cycle and reads rows in lockstep and with free-running clocks. It applies a ``buf_clk`` reset between the last beat and its row write, a reset in mid-section, and a ``word_clk`` reset in mid-traffic.
@@ -259,7 +264,7 @@ The weight store testbench converts every weight itself, including -32768 and 32
      - clean
    * - Symbol buffers, Verilator
      - ``make -C tests/buf sim``
-     - pass, 29,351 reads checked, latency 2 with 0 to 3 competing ports, longest wait 3 cycles
+     - pass, 29,407 reads checked, latency 2 with 0 to 3 competing ports, longest wait 3 cycles
    * - Weight store, Verilator
      - ``make -C tests/buf sim``
      - pass, 43 sections loaded, 10,191 reads checked
@@ -277,6 +282,8 @@ The weight store testbench converts every weight itself, including -32768 and 32
      - fails on the ``sym_buffers`` ``word_clk`` aim, as above
 
 Each check was seen to fail on a planted fault: a reversed round-robin order, block writes that ignore the lane enables, a read pick from the wrong bank, a swapped d - c, ``load_done`` one cycle early, a reset that leaves a row write pending, a wrong LUT4 INIT in the slice mux, and synthesis without block RAM.
+
+After the write-ready output was removed, the lint and synthesis of both units were repeated at 56 PRBs, and the ``sym_buffers`` testbench was run under Verilator and Icarus. The reversed round-robin order was planted again and still fails the testbench. The weight store testbench, the slice mux check and the other planted faults were not repeated. The rate table comes from the Verilator run. Under Icarus the same testbench passes with slightly different rates for two patterns (3.111 and 3.217 with header lanes, 3.775 and 3.789 for random traffic), and we have not traced the difference.
 
 What is not covered:
 

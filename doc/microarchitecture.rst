@@ -123,7 +123,23 @@ At 56 PRBs the data region takes 16 × 56 × 6 = 5,376 words and the header regi
 
 The header lanes are written with byte enables, one lane per write, together with the PRB's last data word. The tag is the high nibble of the absolute symbol count. The reader treats a lane whose tag does not match as a muted PRB.
 
-Writes use one request port per receive port on ``buf_clk``: ``valid``, ``ready``, ``layer[2:0]``, ``addr[12:0]``, ``be[3:0]``, ``data[35:0]``. A request is accepted when ``valid`` and ``ready`` are high together, and its word is in the EBR at the end of the second following cycle. The arbiter gives each bank one write per cycle, round-robin among the requesting ports. A port's request is not ready while another port holds the bank it wants, and requests of one port are written in order. ``buf_ctl`` grants its four lanes a cycle ahead and never raises ``valid`` on two ports for one bank in the same cycle, so every request it makes is accepted in the cycle it is raised and its lanes do not wait on ``ready``.
+``buf_ctl`` drives one write port per receive port into the symbol buffers on ``buf_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Meaning
+   * - ``wr_valid``
+     - a write in this cycle, driven by the lane's grant register
+   * - ``wr_layer[2:0]``, ``wr_addr[12:0]``
+     - layer and word address
+   * - ``wr_be[3:0]``, ``wr_data[35:0]``
+     - lane enables and data
+
+There is no ready. Every write raised with ``wr_valid`` is in the EBR at the end of the second following cycle, and the writes of one port are applied in order. A bank takes one write per cycle. ``buf_ctl`` grants its four lanes a cycle ahead and never raises ``wr_valid`` on two ports for one layer and bank in the same cycle.
+
+The symbol buffers keep a round-robin state per bank, but it only settles collisions that ``buf_ctl`` never makes. In such a collision the bank writes the word of the first port in round-robin order after the one it wrote last, and the others are lost. Nothing flags or counts them, and their PRBs are still marked complete. The read guard, a simulation monitor inside ``buf_ctl``, therefore stops any run in which two granted writes hit one layer and bank in one cycle.
 
 The read port runs on ``word_clk``. One address ``rd_addr[12:0]`` serves all eight layers, and ``rd_data[8][35:0]`` follows two cycles after ``rd_en``.
 
