@@ -1,3 +1,4 @@
+import os
 import re
 
 
@@ -30,6 +31,16 @@ def fix(cell_type, pattern, expected, place):
     print(f"floorplan: {count} {cell_type} cells fixed")
 
 
+# The array's own out-of-context run sets FLOORPLAN_SCOPE to array. Its netlist has
+# no block RAMs or pins, so only the multiplier zones and the zone copies are fixed.
+SCOPE = os.environ.get("FLOORPLAN_SCOPE", "image")
+if SCOPE not in ("image", "array"):
+    raise RuntimeError(f"floorplan: FLOORPLAN_SCOPE is {SCOPE}, image or array expected")
+for name, cell in ctx.cells:
+    if SCOPE == "array" and cell.type == "DP16KD":
+        raise RuntimeError(f"floorplan: FLOORPLAN_SCOPE is array, but the netlist has block RAMs ({name})")
+
+
 # MULTIPLIER ZONES
 # Each subcarrier's 24 multipliers sit together, so its adder tree and operand
 # registers stay beside them. Subcarriers 0 and 1 take the left and right half of
@@ -49,64 +60,12 @@ for row in DSP_ROWS:
 
 fix("MULT18X18D", MULT_NAME, 4 * ZONE_SIZE, lambda subcarrier, layer, product: zones[subcarrier][3 * layer + product - 1])
 
-# SYMBOL BUFFERS
-# Each layer's twelve blocks are side by side, with the three depths of a bank
-# next to each other, so a block's capture register and its bank's pick stay short.
-# Layers 0 to 3 fill EBR row 70 and layers 4 to 7 row 82, below the multipliers.
-EBR_ROWS = bels_by_row("DP16KD")
-buffer_bels = [centre(EBR_ROWS[row], 48) for row in (70, 82)]
-
-fix("DP16KD", re.compile(r"u_buffers\.g_layer\[(\d)\]\.g_block\[(\d+)\]\.u_ebr\."), 96,
-    lambda layer, block: buffer_bels[layer // 4][12 * (layer % 4) + block])
-
-# WEIGHT STORE
-# The weight rows go to all four multiplier zones, so the store sits in EBR row 46
-# between the two DSP rows, its two depths of a column side by side.
-weight_bels = centre(EBR_ROWS[46], 24)
-
-fix("DP16KD", re.compile(r"u_weights\.g_depth\[(\d)\]\.g_column\[(\d+)\]\.u_ebr\."), 24,
-    lambda depth, column: weight_bels[2 * column + depth])
-
-# FRAME FIFOS
-# Row 22 is the EBR row nearest the PHY pins on the top edge. Left to right the
-# pins run port 1, 0, 2, 3, and each port's four blocks follow that order.
-fifo_bels = centre(EBR_ROWS[22], 16)
-port_order = [1, 0, 2, 3]
-
-fix("DP16KD", re.compile(r"g_rx\[(\d)\]\.u_rx\.u_fifo\.mem\.0\.(\d)$"), 16,
-    lambda port, part: fifo_bels[4 * port_order.index(port) + part])
-
-# FRAMER BUFFERS
-# Links 0 and 2 leave from the upper left and right banks, links 1 and 3 from the
-# lower ones, so each framer buffer takes the two end blocks of the nearest row.
-framer_bels = [EBR_ROWS[22][:2], EBR_ROWS[70][:2], EBR_ROWS[22][-2:], EBR_ROWS[70][-2:]]
-
-fix("DP16KD", re.compile(r"g_framer\[(\d)\]\.u_framer\.mem\.0\.(\d)$"), 8,
-    lambda link, part: framer_bels[link][part])
-
-# FIRST FLOPS AT THEIR PINS
-# The MISO sample flop and the first flop of the reference-edge synchronizer sit next
-# to their pins, so the untimed routes from the pad and from the reference-clock toggle
-# stay short. The rest of each path is timed on ctl_clk.
+# FLOP SITES
 ff_bels = {}
 for bel in ctx.getBels():
     if ctx.getBelType(bel) == "TRELLIS_FF" and str(bel).endswith(".FF0"):
         location = ctx.getBelLocation(bel)
         ff_bels[(location.x, location.y, str(bel))] = bel
-
-
-# Tiles of the two pins (balls AJ2 and AD1 in the LPF). Once the pads are packed their
-# sites are checked against these.
-PIN_TILES = {"flash_miso": (11, 95), "ref_clk": (0, 92)}
-
-
-def pin_location(port):
-    x, y = PIN_TILES[port]
-    if f"{port}$tr_io" in ctx.cells:
-        for key, value in ctx.cells[f"{port}$tr_io"].attrs:
-            if key == "BEL" and not str(value).startswith(f"X{x}/Y{y}/"):
-                raise RuntimeError(f"floorplan: {port} is at {value}, not in tile X{x}/Y{y}")
-    return x, y
 
 
 taken = set()
@@ -122,25 +81,82 @@ def next_to(x, y, what):
     raise RuntimeError(f"floorplan: no flop free near {what}")
 
 
-miso_bel = next_to(*pin_location("flash_miso"), "flash_miso")
-toggle_bel = next_to(*pin_location("ref_clk"), "ref_clk")
+if SCOPE == "image":
+    # SYMBOL BUFFERS
+    # Each layer's twelve blocks are side by side, with the three depths of a bank
+    # next to each other, so a block's capture register and its bank's pick stay short.
+    # Layers 0 to 3 fill EBR row 70 and layers 4 to 7 row 82, below the multipliers.
+    EBR_ROWS = bels_by_row("DP16KD")
+    buffer_bels = [centre(EBR_ROWS[row], 48) for row in (70, 82)]
 
-fix("TRELLIS_FF", re.compile(r"^u_host\.u_flash\.miso_sample_TRELLIS_FF_Q$"), 1, lambda: miso_bel)
-fix("TRELLIS_FF", re.compile(r"^u_host\.u_ref\.u_toggle\.meta_TRELLIS_FF_Q$"), 1, lambda: toggle_bel)
+    fix("DP16KD", re.compile(r"u_buffers\.g_layer\[(\d)\]\.g_block\[(\d+)\]\.u_ebr\."), 96,
+        lambda layer, block: buffer_bels[layer // 4][12 * (layer % 4) + block])
 
-# FRAMER TIMING REGISTERS
-# Each framer's copy of sym_start sits beside its buffer, because the framer's read
-# control behind it is deep and the placer had put it next to the timing unit on the
-# far side of the die.
-def framer_flop(link):
-    match = re.match(r"X(\d+)/Y(\d+)/", framer_bels[link][0])
-    return next_to(int(match.group(1)), int(match.group(2)), f"framer {link} sym_start")
+    # WEIGHT STORE
+    # The weight rows go to all four multiplier zones, so the store sits in EBR row 46
+    # between the two DSP rows, its two depths of a column side by side.
+    weight_bels = centre(EBR_ROWS[46], 24)
 
+    fix("DP16KD", re.compile(r"u_weights\.g_depth\[(\d)\]\.g_column\[(\d+)\]\.u_ebr\."), 24,
+        lambda depth, column: weight_bels[2 * column + depth])
 
-start_flops = {link: framer_flop(link) for link in range(4)}
+    # FRAME FIFOS
+    # Row 22 is the EBR row nearest the PHY pins on the top edge. Left to right the
+    # pins run port 1, 0, 2, 3, and each port's four blocks follow that order.
+    fifo_bels = centre(EBR_ROWS[22], 16)
+    port_order = [1, 0, 2, 3]
 
-fix("TRELLIS_FF", re.compile(r"g_framer\[(\d)\]\.local_sym_start_TRELLIS_FF_Q$"), 4,
-    lambda link: start_flops[link])
+    fix("DP16KD", re.compile(r"g_rx\[(\d)\]\.u_rx\.u_fifo\.mem\.0\.(\d)$"), 16,
+        lambda port, part: fifo_bels[4 * port_order.index(port) + part])
+
+    # FRAMER BUFFERS
+    # Links 0 and 2 leave from the upper left and right banks, links 1 and 3 from the
+    # lower ones, so each framer buffer takes the two end blocks of the nearest row.
+    framer_bels = [EBR_ROWS[22][:2], EBR_ROWS[70][:2], EBR_ROWS[22][-2:], EBR_ROWS[70][-2:]]
+
+    fix("DP16KD", re.compile(r"g_framer\[(\d)\]\.u_framer\.mem\.0\.(\d)$"), 8,
+        lambda link, part: framer_bels[link][part])
+
+    # FIRST FLOPS AT THEIR PINS
+    # The MISO sample flop, the first flop of the reference-edge synchronizer and the first
+    # flops of the 1PPS and strobe synchronizers sit next to their pins, so the untimed
+    # routes from the pads and from the reference-clock toggle stay short. The strobe route
+    # is part of the marker offset, so it must not move with the placement.
+
+    # Tiles of the pins (balls AJ2, AD1, AM30 and AL30 in the LPF). Once the pads are packed
+    # their sites are checked against these.
+    PIN_TILES = {"flash_miso": (11, 95), "ref_clk": (0, 92), "pps_in": (103, 95), "strobe_10ms": (103, 95)}
+
+    def pin_location(port):
+        x, y = PIN_TILES[port]
+        if f"{port}$tr_io" in ctx.cells:
+            for key, value in ctx.cells[f"{port}$tr_io"].attrs:
+                if key == "BEL" and not str(value).startswith(f"X{x}/Y{y}/"):
+                    raise RuntimeError(f"floorplan: {port} is at {value}, not in tile X{x}/Y{y}")
+        return x, y
+
+    miso_bel = next_to(*pin_location("flash_miso"), "flash_miso")
+    toggle_bel = next_to(*pin_location("ref_clk"), "ref_clk")
+
+    fix("TRELLIS_FF", re.compile(r"^u_host\.u_flash\.miso_sample_TRELLIS_FF_Q$"), 1, lambda: miso_bel)
+    fix("TRELLIS_FF", re.compile(r"^u_host\.u_ref\.u_toggle\.meta_TRELLIS_FF_Q$"), 1, lambda: toggle_bel)
+
+    strobe_bels = [next_to(*pin_location(port), port) for port in ("strobe_10ms", "pps_in")]
+
+    fix("TRELLIS_FF", re.compile(r"^u_strobe_sync\.meta_TRELLIS_FF_Q(?:_1)?$"), 2, lambda: strobe_bels.pop())
+
+    # FRAMER TIMING REGISTERS
+    # Each framer's copy of sym_start sits beside its buffer, because the framer's read
+    # control behind it is deep and the placer had put it next to the timing unit on the
+    # far side of the die.
+    def framer_flop(link):
+        match = re.match(r"X(\d+)/Y(\d+)/", framer_bels[link][0])
+        return next_to(int(match.group(1)), int(match.group(2)), f"framer {link} sym_start")
+
+    start_flops = {link: framer_flop(link) for link in range(4)}
+
+    fix("TRELLIS_FF", re.compile(r"g_framer\[(\d)\]\.local_sym_start_TRELLIS_FF_Q$"), 4,
+        lambda link: start_flops[link])
 
 
 # DECOMPRESSOR ZONE COPIES

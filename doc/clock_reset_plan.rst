@@ -530,7 +530,20 @@ The buffer-domain loads do not hang on ``u_resets.u_buf`` directly. ``u_buf_rese
      - 702 (``buf_ctl`` copy), symbol buffers 480, host 333, each port 140
      - 9,053 of 44,183
 
-The word-domain reset has no such tree. Its synchronizer drives one net of 909 flops (the array 405, the word counters 308, the buffer and weight reads 98) through one inverter LUT, and on one placement of an earlier commit that net was the worst word_clk path. The release placements met word_clk with it.
+The word-domain loads take the same kind of tree. ``u_word_reset_tree`` makes eight registered copies of ``u_resets.u_word``, released on the same ``word_clk`` edge: one for the host's word registers, counters and right-link event pulses, one for ``buf_ctl``'s word side, one for the buffer and weight reads, one for the array and one per framer's write side. Before it, the synchronizer drove one net of 909 flops (the array 405, the word counters 308, the buffer and weight reads 98) through one inverter LUT, and on one placement of an earlier commit that net was the worst ``word_clk`` path.
+
+.. list-table:: Word-domain reset loads in the synthesized netlist
+   :header-rows: 1
+
+   * - Netlist
+     - Largest word reset net
+     - Flops with a reset, whole image
+   * - commit a2dc4b4, one net from ``u_resets.u_word`` through an inverter LUT
+     - 909
+     - 9,053 of 44,183
+   * - eight copies
+     - 421 (array copy), host copy 332
+     - 9,101 of 44,231
 
 The parsers' header fields lost their reset in the same change, because each is loaded before it is used. The symbol buffers' bank write lanes keep theirs, because writes accepted in the last two cycles before a reset must be dropped (Symbol buffers and weight store, Resets).
 

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, each working concrete cases through it. A second set of cases (S1 to S4) came from a later reading of the plan, three more (M1 to M3) from the Murphi models, and the rows from C1 on from later work on the built image (catch-up, output timing, management bus, counters, block RAM mapping, resets, stopped clocks, checks). Rows L1 and L2 come from the review of the change to 56 PRBs. Each row gives the failing case as found, its severity, the fix taken into the design, and the test or run that covers it, with that test's result on the current design.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, each working concrete cases through it. A second set of cases (S1 to S4) came from a later reading of the plan, four more (M1 to M4) from the Murphi models, and the rows from C1 on from later work on the built image (catch-up, output timing, management bus, counters, block RAM mapping, resets, stopped clocks, checks). Rows L1 and L2 come from the review of the change to 56 PRBs. Each row gives the failing case as found, its severity, the fix taken into the design, and the test or run that covers it, with that test's result on the current design.
 
 Findings
 --------
@@ -44,12 +44,12 @@ Findings
      - A word-domain reset alone loses the jobs in the array and the job FIFO, no release tokens return, and the buffer slot stays taken for ever.
      - high
      - The word-domain reset is synchronized into the buffer clock, and the scheduler takes back every outstanding job, releases its PRBs and mutes what misses its deadline.
-     - Top-level case ``tb_reset_word`` and the ``buf_ctl`` unit test of the take-back. Both pass.
+     - Top-level case ``tb_reset_word`` and the ``buf_ctl`` unit test of the take-back. The cycle model runs ``pipe_resets``, ``pipe_reset_slots`` and ``pipe_weights`` with a word reset starting or ending in any cycle, liveness included. All pass.
    * - R7
      - A receive-domain reset in mid-section leaves PRBs claimed for ever, or lets the parser run on into the next frame's bytes.
      - high
      - A flush under the parser aborts the section. Its claimed, incomplete PRBs return to free and the abort is counted. The ownership model includes the abort.
-     - ``rx_port`` unit test of a mid-frame reset, top-level case ``tb_reset_rx``, the ``buf_ctl`` unit test of an abort resent on another port, and the Murphi message model. All pass.
+     - ``rx_port`` unit test of a mid-frame reset, top-level case ``tb_reset_rx``, the ``buf_ctl`` unit test of an abort resent on another port, the Murphi message model, and the cycle model, which flushes a port in any cycle of a data or weight section in every run but ``pipe_weight_slots``. All pass.
    * - R8
      - A read of a domain in reset hangs, or returns the previous read's data, and after the reset a stale request toggle fires and every later read slips by one.
      - high
@@ -59,7 +59,7 @@ Findings
      - After a buffer-domain reset alone the scheduler has no time for up to 10 ms, and the framers resend old groups or break the symbol format.
      - high
      - The buffer domain reloads its time copy from the word clock at the next marker. Framer entries carry their symbol and group, and the framer sends only an exact match and mutes and counts anything else.
-     - Top-level case ``tb_reset_buf``: markers continue, the affected groups are muted and counted, and precoding resumes within two symbols. Passes.
+     - Top-level case ``tb_reset_buf``: markers continue, the affected groups are muted and counted, and precoding resumes within two symbols. The cycle model runs ``pipe_resets``, ``pipe_reset_slots`` and ``pipe_weights`` with a buffer-domain reset between any two cycles, the array keeping the oldest job or not, and a restart at any later symbol. All pass.
    * - R10
      - A full-band section that misses group 0's deadline by a little is dropped whole, and the whole symbol goes out muted.
      - medium
@@ -89,7 +89,7 @@ Findings
      - Message model: after a buffer-domain reset the array still holds an issued job, a new section claims and writes the same PRB, and the array reads the new data for the old job.
      - high
      - Nothing is accepted or decided for 2,048 buffer clocks after a buffer-domain reset, longer than the array's longest job. Sections wait in the frame FIFOs meanwhile.
-     - The message model passes with the fix. The ``buf_ctl`` unit test replays the exact trace (a buffer-domain reset while the array holds group 0 of a later symbol, then a new section for that PRB): the token comes 1,902 buffer clocks after the reset ends and the PRB is rewritten after it. ``read_guard``, active in every unit and top-level run, stops a run that claims or writes a PRB whose job the array holds. With the quiet time cut to 64 buffer clocks it fires, and CI runs that build as an expected failure. All pass.
+     - The message model passes with the fix. The ``buf_ctl`` unit test replays the exact trace (a buffer-domain reset while the array holds group 0 of a later symbol, then a new section for that PRB): the token comes 1,902 buffer clocks after the reset ends and the PRB is rewritten after it. ``read_guard``, active in every unit and top-level run, stops a run that claims or writes a PRB whose job the array holds. With the quiet time cut to 64 buffer clocks it fires, and CI runs that build as an expected failure. The cycle model passes ``pipe_resets`` with the hold-off as built. When the scheduler may go live before the array has answered the job it kept, the model stops on that job's token reaching the live scheduler (planted fault ``fault_hold_off``). All pass.
    * - M2
      - Cycle model: a word-domain reset arrives while a decision is in flight, the take-back walk never starts, and the lost job holds its release for ever.
      - high
@@ -100,6 +100,11 @@ Findings
      - high
      - A marker move never shortens the settle time after a release.
      - ``make model`` run ``pipe_slots`` (failed before the fix, passes after) and ``model_case_stale_ready`` in the ``buf_ctl`` unit test, which replays the trace at full size (failed on the old RTL, passes on seeds 1 to 8).
+   * - M4
+     - Cycle model of the built pipeline with weights: during a word-domain reset the scheduler mutes group 12 of the last symbol of slot t at its deadline and releases it three cycles later. A weight section for that group whose lookup falls in the cycle of the mute, or the one before, still finds the slot undecided and is taken, and its claim reaches the release's lookup only after the release. The group is never freed. The weights of the same page and group are then dropped as early in every fourth slot, so the group is muted there, and 128 slots (64 ms) later, when the 8-bit first symbol of a slot on that page matches again, the group is precoded with the old weights.
+     - high
+     - The release that can free a weight group waits while the loader works on that group, from its lookup until it has written the group's state.
+     - ``make model`` run ``pipe_weights`` (a liveness failure before the fix, passes after) and ``model_case_weight_release`` in the ``buf_ctl`` unit test, which replays the trace at full size (on the old RTL the group stays Complete and the weights four slots later are counted early, 107 passed, 2 failed; passes on seeds 1 to 8).
    * - C1
      - At 51 PRBs, a whole symbol of sections arrives on all four ports just before group 0's start deadline. An array at the bare "third more" of the requirements (about 251 word clocks per group) then finishes group 12 after its send time, so the last groups go out muted.
      - medium
@@ -129,7 +134,7 @@ Findings
      - The buffer-domain reset reached 3,954 flops through one inverter LUT, a net the router spread across the die and one of the most congested in the router heatmaps.
      - low
      - Data registers that are loaded before use lost their reset (parser header fields, scheduler data registers), and every buffer-domain load group takes its own registered copy of the reset (Clock and reset plan, Reset nets). The largest buffer reset net now drives 702 flops.
-     - ``scripts/reset_fanout.py`` on the synthesized netlist of the release, the CI cases, the unit tests and the four-state run, all passing. The word-domain reset is still one net of 909 flops (README, known issues).
+     - ``scripts/reset_fanout.py`` on the synthesized netlist of the release, the CI cases, the unit tests and the four-state run, all passing. The word-domain reset, one net of 909 flops in the release, now takes eight registered copies as well (largest net 421 flops), and ``tb_reset_word``, ``tb_reset_buf``, ``full_rate`` and the four-state run pass with them.
    * - C7
      - A clock stops without a reset during a ``SNAPSHOT``. A lost port's receive clock does so, and it has no part in the snapshot, since the port counters are kept on the buffer clock. A buffer or word clock that stopped left no trace: the snapshot ended and the host could not tell which shadow range it had kept. When such a clock stopped at the end of a pass and returned while the next snapshot waited for its handshake, the old pass ended just after the new request left, its completion was taken for the new capture's, and the walk read the snapshot bank while the new pass wrote it.
      - medium
@@ -140,6 +145,11 @@ Findings
      - medium
      - A directed testbench drives ``read_guard`` alone through a legal sequence and one bad input for each of its six checks, and passes only when each run stops on that check's own message. doc/checks.rst lists every check with the bad input it failed on and where that runs, CI and the self-test gained expected failures for ports without pins, resources and the coverage minimum, and the full-length report and the flash image were run by hand on bad inputs (runs/2026-12-21-checks-bad-inputs).
      - ``tests/unit/read_guard.sh`` (CI ``unit_read_guard``): the legal sequence passes and all eight bad inputs fail on their own check, the token check on a stray token, an out-of-order token and a token after a word-domain reset. With the token check removed from a copy of the guard the three token cases fail. The CI rows ``ports_have_pins_rejects_missing_pin`` and ``resources_rejects_too_many_ebr`` pass when run alone, and the self-test row ``coverage_below_minimum`` passes. The checks still not seen to fail are listed in doc/checks.rst.
+   * - C9
+     - The marker tolerance took the strobe's input path, the clock trees and the output buffers as zero. In the device the right banks' edge clock passes the bridge and the left banks' does not, so the right markers leave later by the bridge delay, on top of the one and a half word clocks (12.21 ns) that the logic allows them. A bridge delay above 4.07 ns would break the two-word-clock alignment, and the strobe route, left to the placer, took 3.5 to 3.8 ns and moved every marker with the placement.
+     - medium
+     - The first flops of the strobe synchronizer sit beside their pins and the crossing check bounds that route at 1.5 ns. The timing budget adds the input buffer, the output cells and the clock networks to the offset and alignment budgets, with the clock-network figures assumed (Timing budget of the external interfaces, Marker timing in the device). The four markers lie within 14.71 ns with the bridge assumed at up to 2.0 ns, and the alignment holds up to 3.57 ns of bridge delay.
+     - Crossing check on the routed seeds of the run with the new floorplan (0.72 to 0.84 ns on seed 4). The bridge and clock-network delays are not measured, and no board exists (README, known issues).
 
 56-PRB carrier
 --------------

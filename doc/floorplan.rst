@@ -36,12 +36,17 @@ Placement
    * - MISO sample flop, first flop of the reference-edge synchronizer
      - the slice nearest the ``flash_miso`` and ``ref_clk`` pins
      - Both paths start outside any timed clock relation (the pad, and the toggle on the reference clock), so nextpnr does not pull them short. The crossing check bounds them at 5 ns and one ``ctl_clk`` period.
+   * - First flops of the 1PPS and strobe synchronizer (``u_strobe_sync``)
+     - the two slices nearest the ``pps_in`` and ``strobe_10ms`` pins
+     - The route from the strobe pad is part of the marker offset (Timing budget of the external interfaces, Marker timing in the device), and the placer had put these flops 3.5 to 3.8 ns of routing away from the pads. The crossing check bounds the route at 1.5 ns.
 
    * - Each framer's copy of ``sym_start``
      - the slice nearest the framer's first buffer block
      - The framer's read control behind it is about ten LUT levels deep, and the placer had put the register next to the timing unit on the far side of the die.
 
 The remaining blocks (claim table and counter snapshot) and all other fabric cells are left to the placer.
+
+The array's own out-of-context run (``make -C tb/array pnr``) uses the same script with ``FLOORPLAN_SCOPE=array``. Its netlist has no block RAMs and no pins, so only the multiplier zones and the zone copies are fixed, and the script stops if it finds a block RAM in that mode. The whole image leaves the variable unset.
 
 Why it is needed
 ----------------

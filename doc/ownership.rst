@@ -3,7 +3,7 @@ Buffer ownership
 
 The window check, the claims, the readiness scoreboard, the scheduler and the release all act on one row table in ``buf_ctl``. A row holds one group of one buffer slot: 32 claimed bits and 32 complete bits, one of each per layer and PRB of the group (bit layer × 4 + PRB mod 4). The table is one EBR pair of 256 rows of 64 bits, addressed by slot and group. Every change to it passes through one pipeline, so the order of claims, completions, decisions and releases is the order of that pipeline.
 
-The image builds ``buf_ctl`` from rtl/sched. That unit keeps the states, transitions and ordering rules below and the fixes for both counterexamples (the 2,048-cycle hold-off after a buffer-domain reset, and a take-back set on the level of the word-domain reset rather than its edge), but its pipeline is its own: a claim table per group, one lane per port and three walking pointers. The message model checks the protocol that both follow. The cycle model (``sched_pipe.m``) describes the pipeline that is built, and its counterexample is a case of the unit testbench (rtl/sched/tests). An earlier cycle model of the single-row-table pipeline, which we did not take into the image, has been removed.
+The image builds ``buf_ctl`` from rtl/sched. That unit keeps the states, transitions and ordering rules below and the fixes for the counterexamples of the message model and of an earlier cycle model (the 2,048-cycle hold-off after a buffer-domain reset, and a take-back set on the level of the word-domain reset rather than its edge), but its pipeline is its own: a claim table per group, one lane per port and three walking pointers. The message model checks the protocol that both follow. The cycle model (``sched_pipe.m``) describes the pipeline that is built, and each of its counterexamples is a case of the unit testbench (rtl/sched/tests). An earlier cycle model of the single-row-table pipeline, which we did not take into the image, has been removed.
 
 
 States
@@ -49,7 +49,7 @@ Three pointers, each a symbol count with its group, walk the groups in air-time 
    * - ``rp``
      - oldest group not yet released. A slot holds symbol S only while S − ``rp`` ≤ 15.
 
-A weight group (page, group) is Free, Claimed or Complete, in flip-flops. A page is cleared when ``rp`` passes the last group of the last symbol of its slot, and that release waits while a weight section of the page is still loading.
+A weight group (page, group) is Free, Claimed or Complete, in flip-flops. It is freed when ``rp`` passes that group of the last symbol of its slot. That release waits while the group is Claimed, and also while the loader works on the group, from its lookup until it has written the group's new state, because a claim reaches the release's own lookup only two cycles after the verdict (M4).
 
 Pipeline
 --------
@@ -103,10 +103,11 @@ Ordering
 The pipeline fixes these orders. We state them because the interface note leaves them to the design.
 
 - A claim and a decide of the same group are ordered by stage C. A claim in C after the decide is late. A claim in C before it makes the group not ready, so the group can only be muted, and its release waits for the claim to complete or abort.
-- The late check is computed in stage B against ``ip``. A decide that moves ``ip`` in C sets ``ip_moved`` for one cycle, and the claim behind it adds that case, which gives the same result as a compare in C.
+- The late check is made in stage C against ``ip``, in the cycle in which the claim sets its bit.
 - The window check is made once per data section, in the lane, when its header is seen. It uses ``rp`` and the marker symbol. Both only move forward, so a PRB claimed later in the section is still inside the window. A slot that is reused in the meantime has its old groups decided, which makes those claims late.
 - A release never clears a row that holds a claim in flight. It retries instead.
 - A weight check and a page release act in the same cycle on the same flip-flops.
+- A weight verdict uses ``ip`` from the cycle before, so a section can be taken in the cycle in which the last group of its slot is decided. Its weights serve no symbol, and the release that frees the group waits until the load has ended.
 
 Word-domain reset
 -----------------
@@ -123,24 +124,27 @@ The array keeps the job it holds through a buffer-domain reset and may still rea
 Section abort
 -------------
 
-An abort stops the lane's input. The beats already in the lane's FIFO are written, and every PRB whose six beats arrived completes as usual. The last PRB, when only some of its beats arrived, is returned by an abort op once its writes have left the lane. A weight section cut in mid-stream gives its group back at once, and the lane pads the stream to 128 beats so that the weight store always sees whole sections. Its ``load_done`` is ignored.
+An abort stops the lane's input. The beats already in the lane's FIFO are written, and every PRB whose six beats arrived completes as usual. The last PRB, when only some of its beats arrived, is returned by an abort op once its writes have left the lane. A weight section cut in mid-stream returns its group to Free at once. The rows already written stay in the weight store until the group is loaded again. A cut after the last beat has been streamed is ignored, and the load completes.
 
 Models
 ------
 
-Two Murphi models check the protocol. They run with ``make model`` (``model/murphi/run.sh``) and use four threads each. Each run takes its configuration from one file by a sed edit, because the full product of either model does not finish within five minutes.
+Two Murphi models check the protocol. They run with ``make model`` (``model/murphi/run.sh``) and use three threads each. Each run sets the model's constants by a sed edit, because the full product of either model does not finish within five minutes. The script fails a run that stops on an error, finds no result within 300 s or names a constant that the model does not have. ``model/murphi/run.sh faults`` runs the planted faults below instead, and fails unless each of them stops on its error.
 
 In the message model (``ownership_msg.m``), a message that a state does not expect stops the run.
 
 The cycle model (``sched_pipe.m``) follows the RTL of ``buf_ctl``, ``claim_table`` and ``section_lane``, one rule firing per ``buf_clk`` cycle. It holds every register that carries ownership state:
 
-- per lane, the port's beat register and section check, the PRB being checked (``chk``) with its verdict, the PRB being written (``cur``) with its truncation and abort, the completion request, the word FIFO, the two-entry write queue and the claim table request register
+- per lane, the port's beat register and section check with the section's kind, the PRB being checked (``chk``) with its verdict, the PRB being written (``cur``) with its truncation and abort, the completion request, the word FIFO, the two-entry write queue, the claim table request register, the weight stream state and the wait of a lost port for its rejoin
 - the claim table's four stages, its word memory with read-during-write, the W, H1 and H2 forwarding registers and the ready bits
 - the lane grant chosen a cycle ahead with its round-robin pointer, and the release decided a cycle ahead (``release_go``, ``release_after``, ``release_token_q``)
-- the scheduler's ``ip``, ``jp`` and ``rp``, its settle counter, the registered ready, slot, deadline and job-space flags, the hold on a claim of its own group, and the take-back request
-- the word-reset synchronizer, the job and token FIFOs, which a word reset empties at once, and their return to service some cycles after the reset ends
+- the weight groups' states and first slots, the loader with its lane pointer, its lookups for the verdict and its entry write a cycle after the verdict, the weight beat register, and the weight store's row write and ``load_done``
+- the scheduler's ``ip``, ``jp`` and ``rp``, its settle counter, the registered ready, slot, weight, deadline and job-space flags, the release's lookup of the weight group of ``rp``, the hold on a claim of its own group, the take-back request and the live flag
+- the word-reset synchronizer, the job and token FIFOs, which a reset of either domain empties at once, their return to service some cycles after the reset ends, and the job that the array keeps through a buffer-domain reset
 
-The environment chooses in every cycle whether each port offers its next beat and whether each queued write is taken, and makes at most one of these changes: a deadline passes, the marker moves, the array answers the oldest job, a word reset starts or ends, the FIFOs come up, or a port is flushed in mid-section. Each port sends a list of sections fixed at the start, every list being one start state. Only the stalls and bypasses of the microarchitecture note are modelled.
+The environment chooses in every cycle whether each port offers its next beat and whether each queued write is taken, and makes at most one of these changes: a deadline passes, the marker moves, the array answers the oldest job, a word reset starts or ends, the FIFOs come up, a port is flushed in mid-section, a port goes down, the marker enters a new slot with a lost port up again, the array answers the job it kept, or the scheduler goes live after a buffer-domain reset. A buffer-domain reset can come between any two cycles. It clears every register of ``buf_ctl`` and the FIFOs and loses the section in flight on each port, and the array may keep the oldest job. Each port sends a list of data and weight sections fixed at the start, every list being one start state. Only the stalls and bypasses of the microarchitecture note are modelled.
+
+The hold-off is not counted. The scheduler can go live once the array has answered the job it kept and that token has been dropped, which is the assumption behind ``HOLDOFF_CYCLES``. It restarts at group 0 of a symbol that is not behind the last restart and of which at most the first group has passed its deadline.
 
 The cycle model checks these properties. Each failure names the rule it breaks.
 
@@ -155,20 +159,24 @@ The cycle model checks these properties. Each failure names the rule it breaks.
      - a completion or abort comes from the lane that holds the claim, and a release never meets a claim that is neither complete nor aborted
    * - ownership
      - a group is released only when the word side holds neither its job nor its token
+   * - ownership
+     - no PRB of the job that the array kept through a buffer-domain reset is claimed or written, and no weight row is written while an issued, unreleased group or the kept job reads its group
    * - data
      - the words and the header of a PRB are written in order with that PRB's own data, and the completion follows the header
    * - data
-     - an issued group, and a group that the array answers, holds the complete data of its own symbol
+     - an issued group, a group that the array answers and the kept job hold the complete data of their own symbol and every weight row of their slot
+   * - data
+     - weight rows are written in order, and a Complete weight group holds every row of its slot
    * - data
      - the row that stage C works on equals the row as the earlier operations left it, and is never the block RAM's output from a read that met a write
    * - order
-     - jobs reach the array in air-time order, every token popped names ``rp``, and no token is dropped
+     - jobs reach the array in air-time order, every token popped while the scheduler is live names ``rp``, and no such token is dropped
    * - order
      - ``rp`` ≤ ``jp`` ≤ ``ip`` at all times, and a lane's word FIFO never holds words of more than two PRBs
    * - deadlock (liveness)
-     - from every state, a state can be reached in which every group is released and every lane is idle
+     - from every state, once resets, flushes and port losses have stopped for good, a state can be reached in which the scheduler is live, every group is released, every lane and the loader are idle and every weight group is Free
 
-Rumur's liveness pass is slow on several million states, so the two largest runs check the invariants only. A failing run stops at its first error, after a number of states that depends on the order of the threads. The whole of ``make model`` took 13 minutes.
+A reset can end almost any stuck state, so a liveness property that may use one proves little. Every state is therefore also explored with resets, flushes and port losses switched off for good, and the property must hold there. Before we added that switch, the fault of M4 passed a run with buffer-domain resets, which freed the stuck weight group. Every run checks the property. Rumur proves it after the search in one thread, which takes most of the time, so we kept each run near or below 1.3 million states that need the proof. A failing run stops at its first error, after a number of states that depends on the order of the threads. The whole of ``make model`` took @TOTAL@, on three threads.
 
 .. list-table::
    :header-rows: 1
@@ -181,48 +189,84 @@ Rumur's liveness pass is slow on several million states, so the two largest runs
      - Result
    * - ``msg_data``
      - message model: two ports, two groups of one PRB, two buffer slots, scheduler, release, array, receive, word and buffer resets, weights always loaded
-     - 5,307,276
-     - 39,642,370
-     - 152 s
+     - @S_msg_data@
+     - @R_msg_data@
+     - @T_msg_data@
      - pass
    * - ``msg_weights``
      - message model: one weight source with its reset, two pages, both groups, data always complete
-     - 24,186
-     - 164,775
-     - 1 s
+     - @S_msg_weights@
+     - @R_msg_weights@
+     - @T_msg_weights@
      - pass
-   * - ``pipe_lanes``
-     - cycle model: two lanes, one symbol, both ports send both PRBs of it (a duplicate of every PRB), flush of either port, no write stalls, no marker moves, invariants only
-     - 6,221,625
-     - 24,256,436
-     - 198 s
+   * - ``pipe_lanes_apart``
+     - cycle model: two lanes, one symbol, one section each, lane 0 sends the PRB of group 0 and lane 1 that of group 1, flush of either port, no write stalls, no marker moves
+     - @S_pipe_lanes_apart@
+     - @R_pipe_lanes_apart@
+     - @T_pipe_lanes_apart@
      - pass
-   * - ``pipe_slots``
-     - cycle model: one lane, two symbols in one buffer slot, one section of any symbol and PRBs, flush, write stalls, marker moves
-     - 564,559
-     - 2,717,858
-     - 171 s
-     - pass (failed on M3 before its fix, after 289,808 and 355,804 states in two runs)
-   * - ``pipe_slots_quiet``
-     - as ``pipe_slots`` without marker moves
-     - 351,964
-     - 1,156,839
-     - 76 s
+   * - ``pipe_lanes_same``
+     - as ``pipe_lanes_apart``, both lanes sending the PRB of group 1
+     - @S_pipe_lanes_same@
+     - @R_pipe_lanes_same@
+     - @T_pipe_lanes_same@
+     - pass
+   * - ``pipe_slots_first``
+     - cycle model: one lane, two symbols in one buffer slot, one section of the first symbol with either PRB or both, flush, write stalls, marker moves
+     - @S_pipe_slots_first@
+     - @R_pipe_slots_first@
+     - @T_pipe_slots_first@
+     - pass (failed on M3 before its fix)
+   * - ``pipe_slots_second``
+     - as ``pipe_slots_first`` with a section of the second symbol
+     - @S_pipe_slots_second@
+     - @R_pipe_slots_second@
+     - @T_pipe_slots_second@
+     - pass
+   * - ``pipe_loss``
+     - cycle model: one lane, one symbol, one section, port loss and rejoin at any time, flush, write stalls, no marker moves apart from the rejoin
+     - @S_pipe_loss@
+     - @R_pipe_loss@
+     - @T_pipe_loss@
      - pass
    * - ``pipe_resets``
-     - cycle model: one lane, one symbol, word resets in any cycle, flush, write stalls, no marker moves
-     - 583,699
-     - 2,277,812
-     - 72 s
+     - cycle model: one lane, one symbol, one section, word and buffer-domain resets in any cycle, the oldest job kept by the array or not, flush, write stalls, no marker moves
+     - @S_pipe_resets@
+     - @R_pipe_resets@
+     - @T_pipe_resets@
      - pass
    * - ``pipe_reset_slots``
-     - cycle model: one lane, two symbols in one buffer slot, word resets in any cycle, flush, no write stalls, no marker moves, invariants only
-     - 3,561,275
-     - 12,780,647
-     - 65 s
+     - cycle model: one lane, two symbols in one buffer slot, one section with the PRB of group 1, word and buffer-domain resets, flush, no write stalls, no marker moves
+     - @S_pipe_reset_slots@
+     - @R_pipe_reset_slots@
+     - @T_pipe_reset_slots@
+     - pass
+   * - ``pipe_weights``
+     - cycle model: one lane, one symbol, two sections, each a weight or a data section of group 1, word resets, no flush, buffer-domain resets, write stalls or marker moves
+     - @S_pipe_weights@
+     - @R_pipe_weights@
+     - @T_pipe_weights@
+     - pass (failed on M4 before its fix)
+   * - ``pipe_weight_resets``
+     - as ``pipe_weights`` with buffer-domain resets and flush instead of word resets
+     - @S_pipe_weight_resets@
+     - @R_pipe_weight_resets@
+     - @T_pipe_weight_resets@
+     - pass
+   * - ``pipe_weight_slots_first``
+     - cycle model: one lane, two symbols in two weight slots on one page, two sections of group 1, the first a weight section of either slot or a data section of either symbol, the second a data section, no flush, resets, write stalls or marker moves
+     - @S_pipe_weight_slots_first@
+     - @R_pipe_weight_slots_first@
+     - @T_pipe_weight_slots_first@
+     - pass
+   * - ``pipe_weight_slots_second``
+     - as ``pipe_weight_slots_first`` with a weight section second
+     - @S_pipe_weight_slots_second@
+     - @R_pipe_weight_slots_second@
+     - @T_pipe_weight_slots_second@
      - pass
 
-We showed that the cycle model's checks can fail by planting three faults in copies of it. Each run stopped on the first error:
+We showed that the checks of the cycle model and of the script can fail. Each planted fault (``run.sh faults``) stopped its run on the first error:
 
 .. list-table::
    :header-rows: 1
@@ -230,26 +274,21 @@ We showed that the cycle model's checks can fail by planting three faults in cop
    * - Fault
      - Run
      - Stopped on
-   * - release without the check for claims in flight
-     - ``pipe_slots_quiet``
-     - release with a claim in flight (54,970 and 60,500 states in two runs)
-   * - no forwarding from H1 into stage C
-     - ``pipe_lanes``
-     - row read on the edge of its own write and taken from the block RAM (117,219 and 76,377 states)
-   * - no take-back after a word reset
-     - ``pipe_resets`` without write stalls
-     - release token that answers no outstanding group (42,283 and 42,335 states)
+@FAULTS@
+
+The script itself failed as it must on three bad inputs: a limit of 20 s (@TIMEOUT_LINE@), a setting of a constant that the model does not have, and a model that rumur rejects.
 
 The models leave these out:
 
 - Symbols are relative to the marker in the message model, and the deadlines are a free choice for any group of the marker symbol or older. In the cycle model a deadline pointer passes the groups in air-time order at any time, and a marker move is a free event. Both cover every order the real deadlines allow, but not the tick arithmetic.
-- One layer, one PRB per group, two groups and two words per PRB. The buffer has one slot in the cycle model, so the second symbol reuses the slot of the first. The job FIFO holds two jobs and the token FIFO two tokens.
-- The cycle model runs each configuration above on its own, because no combination of two lanes with two symbols or with word resets finished within five minutes. Two lanes are run with one section each, both of both PRBs, and without write stalls. The lane model's write queue waits for any number of cycles, which covers the write grants of ``buf_ctl``.
-- The array answers a job in one step. A write to an issued group is an error from the issue to the release, so the time the array spends reading needs no state.
-- Weights are always complete in the cycle model, and the weight loader, the page release and the weight-loading hold on a release are left out. The message model covers the weight groups.
-- A buffer-domain reset is one event in the message model, and the hold-off is modelled as lasting until the array has answered its last job. The cycle model has no buffer-domain reset. The window check of a section compares with ``rp`` only, not with the marker and ``WINDOW_DEPTH``.
+- One layer, one PRB per group, two groups, two words per PRB and two beats per weight section. The buffer has one slot in the cycle model, so the second symbol reuses the slot of the first, and the weight store has one page. The job FIFO holds two jobs and the token FIFO two tokens.
+- Each run covers only what its row lists. Larger runs that we tried took too long: two lanes that both send both PRBs (6.2 million states and 272 s before the liveness proof), two symbols with word resets, write stalls and marker moves (8.0 million states and 302 s before the proof), and weights with both resets and flush (2.5 million states, 244 s in all). Two lanes send one PRB each, with no write stalls. The reset run with two symbols and the weight runs send only the PRB of group 1, so group 0 is always muted there. The weight runs have no write stalls or marker moves, word resets and buffer-domain resets are run apart with weights, and the two-slot weight runs have no flush and no resets. The lane model's write queue waits for any number of cycles, which covers the write grants of ``buf_ctl``.
+- The array answers a job in one step, and keeps at most one job through a buffer-domain reset. A write to an issued group is an error from the issue to the release, so the time the array spends reading needs no state.
+- The hold-off is the assumption above rather than a count, and the sweep of the claim table after a buffer-domain reset is done at once. The window check of a section compares with ``rp`` only, not with the marker and ``WINDOW_DEPTH``, and no weight section is too far ahead.
+- The weight store is always ready, as it is outside its reset. The model checks that a weight group is never overwritten while it is read and is freed in the end, but not that it stays until the last symbol of its slot. The unit and top-level tests of R2 cover that.
 - A word reset is held until the synchronizer into ``buf_clk`` has seen it, and at most one environment change happens per cycle.
-- Port loss and rejoin, the time copy and the counters are not modelled.
+- A lost port stops at a frame boundary, so only the wait for the rejoin is modelled. The port monitor, the time copy and the counters are not. ``PRB_ABORTED`` counts abort ops in stage C, so the model's checks on the abort op cover the count.
+- The message model keeps the simpler hold-off of a buffer-domain reset, which lasts until the array has answered its last job.
 
 Counterexamples
 ---------------
@@ -273,9 +312,15 @@ Counterexamples
      - A group of symbol s is muted while a lane holds a claim on it, and the scheduler waits at the same group of symbol s + 16 (s + 1 in the model's one slot) for the slot. The lane's completion sets the ready bit, the release right behind it in the claim table clears it a cycle later, and the marker moves in the cycle after ``release_go``. The marker sets the settle counter to 4 over the 6 that the release set, so the scheduler decides one cycle early, reads the ready bit of s and issues s + 16 with the data of s.
      - A marker move that finds the settle counter above 5 counts it down instead of setting it to 4, so the release's settle time is never cut short.
      - ``model_case_stale_ready`` (rtl/sched/tests/model_cases.svh), in the ``buf_ctl`` unit test
+   * - cycle model, M4
+     - During a word-domain reset the scheduler mutes group 1 of the last symbol of a slot and releases it at once. In the cycle of that mute the loader looks up a weight section for the same group, still finds the slot undecided, and takes it. The claim is written a cycle after the verdict and reaches the release's lookup a cycle later, when the release has gone, so the group stays Complete and the liveness property fails.
+     - The release that can free a weight group waits while the loader works on that group, from its lookup until it has written the group's state.
+     - ``model_case_weight_release`` (rtl/sched/tests/model_cases.svh), in the ``buf_ctl`` unit test
 
 The first two fixes were confirmed by putting the faults back into the models, which then fail again.
 
 The M3 case reproduces the trace at full size. A port stops inside PRB 50 of layer 7 of symbol s, so group 12 of s is muted with the claim held and ``rp`` stays there. A word-domain reset lets the scheduler mute its way to symbol s + 16 without pushing jobs, and a ``DEADLINE_TRIM`` of 544 ticks puts the deadline of group 11 of s + 16 before the marker of s + 17 and that of group 12 after it. The port's last three beats are sent so that ``release_go`` falls in the cycle before that marker move, using the latency measured on an earlier symbol. On the RTL before the fix the release came in cycle 575,958, the marker moved in cycle 575,959, and group 12 of s + 16 was issued and reached the array with the buffer data of s (104 passed, 2 failed). The case needs a port to stall inside a PRB for 16 symbols, which a frame FIFO that releases only whole frames does not do, but nothing in ``buf_ctl`` rules it out.
 
 With the fix in the RTL and in the model, ``pipe_slots`` passes with its liveness property (564,559 states, 2,717,858 rules fired), and the ``buf_ctl`` unit test with the M3 case gives 106 passed, 0 failed for seeds 1 to 8. The ``ce_stale_job`` case does not reproduce the first trace in simulation. With a hold-off of one cycle it still passes, because the array's job there ends before the first marker after the reset.
+
+The first trace of M4, from a weight run without resets, releases the group through a token that returns three cycles after its job, which the crossing FIFOs do not allow. A run in which the array never answers, so that only the take-back releases groups, then found the trace above (718,846 states). The M4 case reproduces it at full size. It measures the latency from a pushed weight section to the loader's lookup (4 cycles) and the cycles from the tick that passes a deadline to the mute (2), holds a word-domain reset over the last symbol of a slot, and pushes the weight section for group 12 so that its lookup falls in the cycle of group 12's mute. On the RTL before the fix both came in cycle 643,504, the group stayed Complete after its slot was released, and the weights of the same page and group four slots later were counted early (107 passed, 2 failed). With the fix the unit test gives 109 passed, 0 failed for seeds 1 to 8, and ``pipe_weights`` passes.

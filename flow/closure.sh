@@ -21,12 +21,30 @@ worst_slack() {
          if (min == "" || $5 < min) min = $5 } END {print (min == "" ? "-" : min)}' "$1" 2>/dev/null || echo -
 }
 
+# A run that did not finish is named with its exit code (124 is the flow's time-out) and
+# with the arcs left in the last progress line of the router, when the log has one.
+unfinished() {
+  local rc=$1 log=$2 arcs
+  arcs=$(awk -F'|' '/^Info: +[0-9]+ +\|/ && NF >= 5 {left = $4} END {gsub(/ /, "", left); print left}' "$log" 2>/dev/null)
+  case $rc in
+    124) printf 'stopped at its time-out (exit code 124)' ;;
+    missing) printf 'left no exit code' ;;
+    *) printf 'ended with exit code %s' "$rc" ;;
+  esac
+  if [ -n "$arcs" ]; then
+    printf ', %s arcs left to route\n' "$arcs"
+  else
+    printf ', arcs left unknown\n'
+  fi
+}
+
 echo "Written by flow/closure.sh from the reports of each seed."
 echo
 printf '%-6s %-9s %-8s %-10s %-10s %s\n' seed nextpnr timing crossings placement "worst slack ns"
 status=0
 others=0
 count=0
+notes=()
 for seed in "$@"; do
   count=$((count + 1))
   here=$dir/seed$seed
@@ -37,6 +55,7 @@ for seed in "$@"; do
   verdict() { [ "$1" = 0 ] && echo PASS || echo "FAIL($1)"; }
   printf '%-6s %-9s %-8s %-10s %-10s %s\n' "$seed" "$(verdict "$nextpnr")" "$(verdict "$timing")" \
     "$(verdict "$crossings")" "$(verdict "$placement")" "$(worst_slack "$here/timing.txt")"
+  [ "$nextpnr" = 0 ] || notes+=("seed $seed: nextpnr $(unfinished "$nextpnr" "$here/nextpnr.log")")
   if [ "$seed" = "$committed" ]; then
     [ "$timing" = 0 ] || { echo "FAIL: the committed seed $seed does not meet timing"; status=1; }
     [ "$crossings" = 0 ] || { echo "FAIL: the committed seed $seed fails the crossing check"; status=1; }
@@ -45,6 +64,8 @@ for seed in "$@"; do
     others=$((others + 1))
   fi
 done
+
+[ ${#notes[@]} -eq 0 ] || { echo; printf '%s\n' "${notes[@]}"; echo; }
 
 if [ "$count" -ne 4 ]; then
   echo "FAIL: $count seeds were run, four are required"

@@ -35,18 +35,23 @@ full-stream:
 
 # SYNTHESIS
 # The root synthesis rule goes by file dates, so it is forced here only when the sources' content changes.
+# A failed synthesis is recorded in synth.rc and not started again by the stages after it.
 full-synth: $(FULL)/synth.done
+	@exit $$(cat $(FULL)/synth.rc)
 
 $(FULL)/synth.hash: FORCE
-	@$(STAMP) $@ "$$(yosys -V)" -o $(BUILD)/synth/$(TOP).json -- $(RTL_SRC) $(CELLS_BB) Makefile
+	@$(STAMP) $@ "$$(yosys -V)" -o $(FULL)/synth.rc -- $(RTL_SRC) $(CELLS_BB) Makefile
 
 $(FULL)/synth.done: $(FULL)/synth.hash
-	rm -f $(BUILD)/synth/$(TOP).json
-	$(FULL_MAKE) $(BUILD)/synth/$(TOP).json
+	rm -f $(BUILD)/synth/$(TOP).json $(FULL)/synth.rc
+	$(FULL_MAKE) $(BUILD)/synth/$(TOP).json; echo $$? > $(FULL)/synth.rc
 	touch $@
 
 # PLACE AND ROUTE, FOUR SEEDS
 # A seed that misses timing still leaves its reports, and the timing stage judges them.
+# A seed that fails, crashes or is stopped leaves its exit code in nextpnr.rc, which is
+# the output of its stamp, so the later stages judge it and never start it again.
+# PNR_TIMEOUT_<seed> gives one seed a time-out of its own.
 PNR_JOBS       ?= 4
 PNR_TIMEOUT    ?= 10800
 PNR_OPTIONS    ?=
@@ -58,16 +63,16 @@ CLOCK_LIST     ?= flow/clocks.txt
 CROSSING_RULES ?= flow/crossings.rules
 
 full-pnr:
-	$(FULL_MAKE) -j$(PNR_JOBS) $(PNR_DIRS:%=%/checks.done)
+	$(FULL_MAKE) -k -j$(PNR_JOBS) $(PNR_DIRS:%=%/checks.done)
 
 $(PNR_DIRS:%=%/pnr.hash): $(BUILD)/pnr/seed%/pnr.hash: $(FULL)/synth.done FORCE
-	@$(STAMP) $@ "$$(nextpnr-ecp5 --version 2>&1) $(DEVICE) $(PNR_OPTIONS)" \
-	  -o $(@D)/report.json -o $(@D)/routed.json -- $(BUILD)/synth/$(TOP).json $(LPF) $(FLOORPLAN) $(PNR_INPUTS)
+	@$(STAMP) $@ "$$(nextpnr-ecp5 --version 2>&1) $(DEVICE) $(PNR_OPTIONS) $(or $(PNR_TIMEOUT_$*),$(PNR_TIMEOUT))" \
+	  -o $(@D)/nextpnr.rc -- $(BUILD)/synth/$(TOP).json $(LPF) $(FLOORPLAN) $(PNR_INPUTS)
 
 $(PNR_DIRS:%=%/pnr.done): $(BUILD)/pnr/seed%/pnr.done: $(BUILD)/pnr/seed%/pnr.hash
-	rm -f $(@D)/report.json $(@D)/routed.json $(@D)/$(TOP).config
+	rm -f $(@D)/nextpnr.rc $(@D)/report.json $(@D)/routed.json $(@D)/$(TOP).config
 	echo "nextpnr-ecp5 $(DEVICE) --seed $* --placer static $(PNR_OPTIONS) $(if $(LPF),--lpf $(LPF)) $(if $(FLOORPLAN),--pre-place $(FLOORPLAN))" > $(@D)/command.txt
-	timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/$(TOP).json $(if $(LPF),--lpf $(LPF)) \
+	timeout $(or $(PNR_TIMEOUT_$*),$(PNR_TIMEOUT)) nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/$(TOP).json $(if $(LPF),--lpf $(LPF)) \
 	  $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) --seed $* --placer static $(PNR_OPTIONS) \
 	  --log $(@D)/nextpnr.log --report $(@D)/report.json \
 	  --detailed-timing-report --write $(@D)/routed.json \
@@ -75,10 +80,11 @@ $(PNR_DIRS:%=%/pnr.done): $(BUILD)/pnr/seed%/pnr.done: $(BUILD)/pnr/seed%/pnr.ha
 	  > /dev/null 2>&1; echo $$? > $(@D)/nextpnr.rc
 	touch $@
 
+# The checks also run on a seed that nextpnr left without reports, and fail there.
 $(PNR_DIRS:%=%/checks.hash): $(BUILD)/pnr/seed%/checks.hash: $(BUILD)/pnr/seed%/pnr.done FORCE
-	@$(STAMP) $@ "" -o $(@D)/timing.txt -o $(@D)/crossings.txt -o $(@D)/placement.png -- \
-	  $(@D)/report.json $(@D)/nextpnr.log $(@D)/routed.json $(@D)/command.txt $(CLOCK_LIST) \
-	  $(CROSSING_RULES) scripts/pnr_report.py scripts/crossings.py scripts/placement_png.py
+	@$(STAMP) $@ "" -o $(@D)/timing.rc -o $(@D)/crossings.rc -o $(@D)/placement.rc -- \
+	  $(wildcard $(@D)/report.json $(@D)/nextpnr.log $(@D)/routed.json) $(@D)/nextpnr.rc $(@D)/command.txt \
+	  $(CLOCK_LIST) $(CROSSING_RULES) scripts/pnr_report.py scripts/crossings.py scripts/placement_png.py
 
 $(PNR_DIRS:%=%/checks.done): $(BUILD)/pnr/seed%/checks.done: $(BUILD)/pnr/seed%/checks.hash
 	rm -f $(@D)/timing.txt $(@D)/crossings.txt $(@D)/crossings_summary.txt $(@D)/placement.*
@@ -180,13 +186,17 @@ $(FULL)/long.done: $(FULL)/long.hash
 	touch $@
 
 # BITSTREAM
+# The update and fallback images carry their own USERCODE, so the flash check tells them apart.
+USERCODE_UPDATE   := 0x00020000
+USERCODE_FALLBACK := 0x0002F000
+
 full-bit: $(FULL)/$(TOP).bit
 
 $(FULL)/bit.hash: $(BUILD)/pnr/seed$(SEED)/pnr.done FORCE
-	@$(STAMP) $@ "$$(ecppack --version 2>&1)" -o $(FULL)/$(TOP).bit -- $(BUILD)/pnr/seed$(SEED)/$(TOP).config
+	@$(STAMP) $@ "$$(ecppack --version 2>&1) $(USERCODE_UPDATE)" -o $(FULL)/$(TOP).bit -- $(BUILD)/pnr/seed$(SEED)/$(TOP).config
 
 $(FULL)/$(TOP).bit: $(FULL)/bit.hash
-	ecppack --compress --input $(BUILD)/pnr/seed$(SEED)/$(TOP).config --bit $@.tmp
+	ecppack --compress --usercode $$(printf %d $(USERCODE_UPDATE)) --input $(BUILD)/pnr/seed$(SEED)/$(TOP).config --bit $@.tmp
 	mv $@.tmp $@
 
 # FALLBACK IMAGE
@@ -198,7 +208,7 @@ TOP_FILE            ?= rtl/top/$(TOP).sv
 full-fallback: $(FALLBACK_DIR)/$(TOP).bit
 
 $(FALLBACK_DIR)/fallback.hash: FORCE
-	@$(STAMP) $@ "$$(yosys -V) $$(nextpnr-ecp5 --version 2>&1) $$(ecppack --version 2>&1) $(SEED)" \
+	@$(STAMP) $@ "$$(yosys -V) $$(nextpnr-ecp5 --version 2>&1) $$(ecppack --version 2>&1) $(SEED) $(USERCODE_FALLBACK)" \
 	  -o $(FALLBACK_DIR)/$(TOP).bit -- $(RTL_SRC) $(CELLS_BB) $(LPF) $(FALLBACK_CLOCK_LIST) $(CROSSING_RULES) \
 	  scripts/pnr_report.py scripts/crossings.py
 
@@ -216,7 +226,7 @@ $(FALLBACK_DIR)/$(TOP).bit: $(FALLBACK_DIR)/fallback.hash
 	  --command $(@D)/command.txt --name fallback --excerpt $(@D)/timing.txt > /dev/null
 	python3 scripts/crossings.py --report $(@D)/report.json --netlist $(@D)/routed.json --log $(@D)/nextpnr.log \
 	  --rules $(CROSSING_RULES) --name fallback --out $(@D)/crossings.txt > /dev/null
-	ecppack --compress --input $(@D)/$(TOP).config --bit $@.tmp
+	ecppack --compress --usercode $$(printf %d $(USERCODE_FALLBACK)) --input $(@D)/$(TOP).config --bit $@.tmp
 	mv $@.tmp $@
 
 # FLASH IMAGE

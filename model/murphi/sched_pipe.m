@@ -1,39 +1,71 @@
--- Cycle model of buf_ctl: section lanes, claim table, arbiter, scheduler, release and take-back.
+-- Cycle model of buf_ctl: section lanes, claim table, arbiter, weight groups, scheduler,
+-- release, take-back and the buffer-domain reset.
 
 -- Every rule firing is one buf_clk cycle. The word domain is an environment that takes
 -- jobs and returns tokens after any delay, and whose reset can start in any cycle.
 
 const
-  RESETS : true;    -- word-domain resets
-  MARKER : true;    -- marker moves, which stall the scheduler
-  SECTIONS : 2;     -- sections per port
-  STALLS : true;    -- arbiter stalls on the buffer writes
-  PROGRESS : true;  -- liveness property checked
-  NLANE  : 2;
-  NSLOT  : 1;       -- buffer slots
-  NSYM   : 2;       -- symbols, then the scheduler idles
-  NG     : 2;       -- groups of one PRB in one layer
-  WORDS  : 2;       -- words per PRB
-  JOBCAP : 2;       -- job FIFO depth
-  TOKCAP : 2;       -- token FIFO depth
-  FIFOMAX : 2 * WORDS;
-  PER_PORT : (SECTIONS = 1 ? 3 * NSYM : 9 * NSYM * NSYM);
-  PLANS  : (NLANE = 1 ? PER_PORT : PER_PORT * PER_PORT);
+  RESETS : true;      -- word-domain resets
+  BUF_RESETS : true;  -- buffer-domain resets, hold-off and restart
+  WEIGHTS : true;     -- weight sections and groups, else every group has its weights
+  LOSS : true;        -- port loss and rejoin at a slot boundary
+  FLUSH : true;       -- receive flush in mid-section
+  MARKER : true;      -- marker moves, which stall the scheduler
+  SECTIONS : 2;       -- sections per port
+  STALLS : true;      -- arbiter stalls on the buffer writes
+  NLANE : 2;
+  NSLOT : 1;          -- buffer slots
+  NSYM : 2;           -- symbols, then the scheduler idles
+  WSLOT : 1;          -- symbols per weight slot, every slot on one page
+  NG : 2;             -- groups of one PRB in one layer
+  WORDS : 2;          -- words per PRB, and beats per weight section
+  JOBCAP : 2;         -- job FIFO depth
+  TOKCAP : 2;         -- token FIFO depth
+  DATA_CHOICES : 3;   -- data sections per symbol: group 0, group 1 or both, else group 1 only
+  WEIGHT_GROUPS : NG; -- weight sections per slot: one per group, else group 1 only
   PLAN_FIRST : 0;
-  PLAN_LAST  : PLANS - 1;
-  PEND   : NSYM * NG;
+  PLAN_LAST : -1;     -- every plan
+  FIFOMAX : 2 * WORDS;
+  NWSLOT : NSYM / WSLOT;
+  CHOICES : (WEIGHTS ? DATA_CHOICES * NSYM + WEIGHT_GROUPS * NWSLOT : DATA_CHOICES * NSYM);
+  PER_PORT : (SECTIONS = 1 ? CHOICES : CHOICES * CHOICES);
+  PLANS : (NLANE = 1 ? PER_PORT : PER_PORT * PER_PORT);
+  PEND : NSYM * NG;
+  MASKS : (NLANE = 1 ? 2 : 4);
+
+  -- environment events, one per cycle at most
+  EV_NONE : 0;
+  EV_DEADLINE : 1;     -- a deadline passes
+  EV_MARKER : 2;       -- the marker moves
+  EV_ANSWER : 3;       -- the array answers the oldest job
+  EV_WORD_DOWN : 4;    -- word reset starts
+  EV_WORD_UP : 5;      -- word reset ends
+  EV_FIFOS : 6;        -- the crossing FIFOs come up
+  EV_HELD : 7;         -- the array answers the job it kept through a buffer reset
+  EV_LIVE : 8;         -- the scheduler starts at symbol arg after a buffer reset
+  EV_FLUSH : 9;        -- port arg is flushed in mid-section
+  EV_LOST : 10;        -- port arg goes down
+  EV_REJOIN : 11;      -- the marker enters a new slot with port arg up again
+  NEVENT : 12;
+  NARG : (NLANE > NSYM + 1 ? NLANE : NSYM + 1);
 
 type
   lane_t : 0 .. NLANE - 1;
   slot_t : 0 .. NSLOT - 1;
   sym_t  : 0 .. NSYM;
   grp_t  : 0 .. NG - 1;
+  wslot_t : 0 .. NWSLOT - 1;
   pos_t  : 0 .. PEND;            -- group in air-time order, PEND is past the last
   word_t : 0 .. WORDS - 1;
   row_i  : 0 .. NSLOT * NG - 1;  -- claim table address
-  mask_t : 0 .. 3;
+  mask_t : 0 .. MASKS - 1;
+  event_t : 0 .. NEVENT - 1;
+  arg_t  : 0 .. NARG - 1;
   kind_t : enum { CHECK, COMPLETE, ABORT, RELEASE };
   source_t : enum { FROM_MEMORY, FROM_W, FROM_H1, FROM_H2 };
+  weight_t : enum { WEIGHT_FREE, WEIGHT_CLAIMED, WEIGHT_COMPLETE };
+  stream_t : enum { WT_NONE, WT_STREAM, WT_DROP };
+  loader_t : enum { LOADER_IDLE, LOADER_LOOKUP, LOADER_DECIDE, LOADER_LOAD };
 
   row_t : record
     held     : boolean;
@@ -54,13 +86,16 @@ type
     grp : grp_t;
   end;
 
+  -- a weight section names the first symbol of its slot and one group
   section_t : record
+    weight : boolean;
     sym : sym_t;
     lo  : grp_t;
     hi  : grp_t;
   end;
 
   beat_t : record
+    weight : boolean;
     first : boolean;
     last  : boolean;
     sym   : sym_t;
@@ -81,6 +116,14 @@ type
     data   : prb_t;
   end;
 
+  -- weight row on its way into the weight store
+  wrow_t : record
+    grp   : grp_t;
+    slot  : wslot_t;
+    index : word_t;
+    last  : boolean;
+  end;
+
   lane_rec : record
     -- port side
     plan        : array [0 .. SECTIONS - 1] of section_t;
@@ -91,14 +134,17 @@ type
     src_index   : word_t;
     abort_next  : boolean;
     sent        : 0 .. SECTIONS;
+    waiting     : boolean;      -- lost port, held off until a slot boundary
 
     -- beat register and section
     beat_valid : boolean;
     beat       : beat_t;
     checked    : boolean;
+    sec_weight : boolean;
     sec_sym    : sym_t;
     sec_early  : boolean;
     in_open    : boolean;
+    wt_state   : stream_t;
 
     -- PRB being checked
     chk_valid : boolean;
@@ -149,6 +195,12 @@ type
     words : 0 .. WORDS + 1;      -- WORDS + 1 once the header is written
   end;
 
+  -- ghost record of the weight rows of one group
+  wshadow_t : record
+    slot : wslot_t;
+    rows : 0 .. WORDS;
+  end;
+
 var
   lanes : array [lane_t] of lane_rec;
 
@@ -177,22 +229,55 @@ var
   verdict_valid : array [lane_t] of boolean;
   verdict_own   : boolean;
 
+  -- weight groups of the one page, and the loader
+  wstate       : array [grp_t] of weight_t;
+  wfirst       : array [grp_t] of wslot_t;    -- undefined while Free
+  loader       : loader_t;
+  ld_lane      : lane_t;
+  ld_slot      : wslot_t;
+  ld_grp       : grp_t;
+  ld_early     : boolean;
+  ld_last_sent : boolean;
+  wt_rr        : lane_t;
+  entry_state  : weight_t;                    -- looked up for the verdict
+  entry_same   : boolean;
+  slot_decided : boolean;
+  entry_write  : boolean;
+  entry_value  : weight_t;
+  entry_grp    : grp_t;
+  entry_slot   : wslot_t;
+
+  -- weight store
+  wt_valid  : boolean;
+  wt_row    : wrow_t;
+  row_write : boolean;
+  row_beat  : wrow_t;
+  load_done : boolean;
+
   -- scheduler
+  live         : boolean;
   ip, jp, rp   : pos_t;
   settle       : 0 .. 6;
   take_back    : boolean;
   ready_row    : array [grp_t] of boolean;
   ready_q      : boolean;
   slot_ok_q    : boolean;
+  weight_entry : weight_t;
+  weight_entry_first : wslot_t;
+  weights_ok_q : boolean;
   passed_p     : boolean;
   passed_q     : boolean;
   job_space_q  : boolean;
   release_go      : boolean;
   release_after   : boolean;
   release_token_q : boolean;
+  rp_weight       : weight_t;
+  rp_weight_mine  : boolean;
 
   -- word domain
   deadline   : pos_t;               -- groups before it have passed their deadline
+  restart_floor : sym_t;            -- the marker only moves forward
+  calm       : boolean;             -- no more resets, flushes or port losses
   word_reset : boolean;
   word_meta  : boolean;
   word_up    : boolean;
@@ -201,11 +286,14 @@ var
   jobs_n     : 0 .. JOBCAP;
   tokens     : array [0 .. TOKCAP - 1] of pos_t;
   tokens_n   : 0 .. TOKCAP;
+  array_held : boolean;             -- job kept by the array through a buffer reset
+  held_job   : job_t;
 
   -- ghosts
   truth     : array [row_i] of row_t;
   shadow    : array [row_i] of shadow_t;
   issued    : array [row_i] of boolean;
+  wdata     : array [grp_t] of wshadow_t;
   last_take : pos_t;
   any_take  : boolean;
 
@@ -231,6 +319,16 @@ begin
   return row_of(pos_sym(p), pos_grp(p));
 end;
 
+function wslot_of(s : sym_t) : wslot_t;
+begin
+  return s / WSLOT;
+end;
+
+function last_of_wslot(s : sym_t) : boolean;
+begin
+  return s % WSLOT = WSLOT - 1;
+end;
+
 function bit(mask : mask_t; l : lane_t) : boolean;
 begin
   if l = 0 then return mask % 2 = 1; else return (mask / 2) % 2 = 1; end;
@@ -246,22 +344,24 @@ begin
   undefine o.early;
 end;
 
+-- Everything but the port's list of sections and its progress through it
 procedure clear_lane(var l : lane_rec);
 begin
-  undefine l.plan;
   l.src_on := false;
   undefine l.src_sym;
   undefine l.src_hi;
   undefine l.src_grp;
   undefine l.src_index;
   l.abort_next := false;
-  l.sent := 0;
+  l.waiting := false;
   l.beat_valid := false;
   undefine l.beat;
   l.checked := false;
+  undefine l.sec_weight;
   undefine l.sec_sym;
   undefine l.sec_early;
   l.in_open := false;
+  l.wt_state := WT_NONE;
   l.chk_valid := false;
   l.chk_wait := false;
   l.chk_own := false;
@@ -288,10 +388,20 @@ begin
   undefine l.op_early;
 end;
 
+procedure clear_loader();
+begin
+  loader := LOADER_IDLE;
+  undefine ld_lane;
+  undefine ld_slot;
+  undefine ld_grp;
+  undefine ld_early;
+  ld_last_sent := false;
+end;
+
 function lane_idle(l : lane_rec) : boolean;
 begin
   return !l.src_on & !l.abort_next & l.sent = SECTIONS & !l.beat_valid & !l.chk_valid & !l.cur_valid &
-         !l.comp_req & !l.comp_busy & l.fifo_n = 0 & !l.out_valid & !l.op_req;
+         !l.comp_req & !l.comp_busy & l.fifo_n = 0 & !l.out_valid & !l.op_req & l.wt_state = WT_NONE;
 end;
 
 -- The word side still holds a job or token of group p, apart from the token being popped
@@ -314,6 +424,21 @@ begin
   tokens_n := 0;
 end;
 
+-- The array still reads the buffer PRB of row r for the job it kept through a buffer reset
+function held_reads(r : row_i) : boolean;
+begin
+  return array_held & !held_job.mute & pos_row(held_job.pos) = r;
+end;
+
+-- An issued group that is not yet released, or the kept job, reads the weights of group g
+function weights_in_use(g : grp_t) : boolean;
+begin
+  for r : row_i do
+    if issued[r] & r % NG = g then return true; end;
+  end;
+  return array_held & !held_job.mute & pos_grp(held_job.pos) = g;
+end;
+
 -- Buffer write accepted by the arbiter
 procedure buffer_write(lane : lane_t; e : entry_t);
 var r : row_i;
@@ -322,6 +447,7 @@ begin
   assert !isundefined(shadow[r].owner) & shadow[r].owner = lane & shadow[r].sym = e.addr.sym
     "PRB written by a lane that does not hold its claim";
   assert !issued[r] "write to an issued, unreleased group";
+  assert !held_reads(r) "write to a PRB that the array still reads";
   if e.header then
     assert shadow[r].words = WORDS "header written before the last data word";
     shadow[r].words := WORDS + 1;
@@ -332,30 +458,63 @@ begin
   end;
 end;
 
+-- Weight row written into the weight store
+procedure weight_write(w : wrow_t);
+begin
+  assert !weights_in_use(w.grp) "weight row written while an issued group reads its group";
+  if w.index = 0 then
+    wdata[w.grp].slot := w.slot;
+    wdata[w.grp].rows := 1;
+  else
+    assert !isundefined(wdata[w.grp].slot) & wdata[w.grp].slot = w.slot & wdata[w.grp].rows = w.index
+      "weight rows out of order or of another slot";
+    wdata[w.grp].rows := w.index + 1;
+  end;
+end;
+
 -- Buffer PRB holds the whole PRB of symbol s
 function holds_data(r : row_i; s : sym_t) : boolean;
 begin
-  return !isundefined(shadow[r].owner) & shadow[r].sym = s & shadow[r].words = WORDS + 1;
+  return !isundefined(shadow[r].sym) & shadow[r].sym = s & shadow[r].words = WORDS + 1;
 end;
 
--- STARTSTATE
-
--- Each port sends its own list of sections, one of (3 NSYM)^SECTIONS per port.
-ruleset plan : PLAN_FIRST .. PLAN_LAST do
-startstate
-var code : 0 .. PLANS;
-    choice : 0 .. 3 * NSYM - 1;
+-- Weight store holds every row of group g for the slot of symbol s
+function holds_weights(g : grp_t; s : sym_t) : boolean;
 begin
-  code := plan;
+  return !WEIGHTS | (!isundefined(wdata[g].slot) & wdata[g].slot = wslot_of(s) & wdata[g].rows = WORDS);
+end;
+
+procedure clear_weights();
+begin
+  for g : grp_t do
+    wstate[g] := WEIGHT_FREE;
+  end;
+  undefine wfirst;
+  clear_loader();
+  wt_rr := 0;
+  undefine entry_state;
+  undefine entry_same;
+  undefine slot_decided;
+  entry_write := false;
+  undefine entry_value;
+  undefine entry_grp;
+  undefine entry_slot;
+  wt_valid := false;
+  undefine wt_row;
+  row_write := false;
+  undefine row_beat;
+  load_done := false;
+  weight_entry := WEIGHT_FREE;
+  undefine weight_entry_first;
+  weights_ok_q := !WEIGHTS;
+  rp_weight := WEIGHT_FREE;
+  rp_weight_mine := false;
+end;
+
+-- Everything that the buffer-domain reset clears, apart from the lanes
+procedure clear_buffer_domain();
+begin
   for l : lane_t do
-    clear_lane(lanes[l]);
-    for k : 0 .. SECTIONS - 1 do
-      choice := code % (3 * NSYM);
-      code := code / (3 * NSYM);
-      lanes[l].plan[k].sym := choice / 3;
-      lanes[l].plan[k].lo := (choice % 3 = 1 ? 1 : 0);
-      lanes[l].plan[k].hi := (choice % 3 = 0 ? 0 : 1);
-    end;
     lane_grant[l] := false;
     verdict_valid[l] := false;
   end;
@@ -368,7 +527,6 @@ begin
     table[r].complete := false;
     ready[r] := false;
     issued[r] := false;
-    undefine shadow[r];
   end;
   truth := table;
   undefine read_word;
@@ -386,6 +544,7 @@ begin
   w_ready_set := false;
   w_ready_clear := false;
   verdict_own := false;
+  clear_weights();
   ip := 0;
   jp := 0;
   rp := 0;
@@ -400,25 +559,69 @@ begin
   release_go := false;
   release_after := false;
   release_token_q := false;
+  undefine last_take;
+  any_take := false;
+end;
+
+-- STARTSTATE
+
+-- Each port sends its own list of sections, one of CHOICES^SECTIONS per port. The first
+-- choices are data sections, DATA_CHOICES per symbol, and the others weight sections,
+-- WEIGHT_GROUPS per slot.
+ruleset plan : PLAN_FIRST .. (PLAN_LAST < 0 ? PLANS - 1 : PLAN_LAST) do
+startstate
+var code : 0 .. PLANS;
+    choice : 0 .. CHOICES - 1;
+    span : 0 .. 2;
+    wchoice : 0 .. NG * NWSLOT;
+begin
+  code := plan;
+  for l : lane_t do
+    undefine lanes[l];
+    clear_lane(lanes[l]);
+    lanes[l].sent := 0;
+    for k : 0 .. SECTIONS - 1 do
+      choice := code % CHOICES;
+      code := code / CHOICES;
+      if choice < DATA_CHOICES * NSYM then
+        span := (DATA_CHOICES = 3 ? choice % 3 : 1);
+        lanes[l].plan[k].weight := false;
+        lanes[l].plan[k].sym := choice / DATA_CHOICES;
+        lanes[l].plan[k].lo := (span = 1 ? 1 : 0);
+        lanes[l].plan[k].hi := (span = 0 ? 0 : 1);
+      else
+        wchoice := choice - DATA_CHOICES * NSYM;
+        lanes[l].plan[k].weight := true;
+        lanes[l].plan[k].sym := (wchoice / WEIGHT_GROUPS) * WSLOT;
+        lanes[l].plan[k].lo := (WEIGHT_GROUPS = NG ? wchoice % NG : NG - 1);
+        lanes[l].plan[k].hi := (WEIGHT_GROUPS = NG ? wchoice % NG : NG - 1);
+      end;
+    end;
+  end;
+  clear_buffer_domain();
+  undefine shadow;
+  undefine wdata;
+  live := true;
+  restart_floor := 0;
+  calm := !RESETS & !BUF_RESETS & !FLUSH & !LOSS;
+  weights_ok_q := !WEIGHTS;
   deadline := 0;
   word_reset := false;
   word_meta := true;
   word_up := true;
   fifo_live := true;
   clear_word_side();
-  undefine last_take;
-  any_take := false;
+  array_held := false;
+  undefine held_job;
 end;
 end;
 
 -- ONE CYCLE
 
 -- offer and write_ready give, per lane, a beat offered by the port and a write taken by
--- the arbiter. event is one change of the environment in the cycle:
---   0 none, 1 a deadline passes, 2 the marker moves, 3 the array answers a job,
---   4 word reset starts, 5 it ends, 6 the FIFOs come up again, 7 + l port l is
---   flushed in mid-section.
-procedure cycle(offer : mask_t; write_ready : mask_t; event : 0 .. 6 + NLANE)
+-- the arbiter. event is at most one change of the environment in the cycle, with arg
+-- naming its port or restart symbol.
+procedure cycle(offer : mask_t; write_ready : mask_t; event : event_t; arg : arg_t)
 
 var old       : array [lane_t] of lane_rec;
     sec_valid, sec_abort, wr_ready : array [lane_t] of boolean;
@@ -428,11 +631,21 @@ var old       : array [lane_t] of lane_rec;
     check_req, abort_req, abort_open, post_comp, post_abort, post_check : array [lane_t] of boolean;
     consume, sec_ready, fifo_push, fifo_pop, push_data, push_header : array [lane_t] of boolean;
     cur_done, abort_done, take, take_own, pop : array [lane_t] of boolean;
+    weight_section, wt_req, wt_push, wt_cancel, wt_verdict_valid : array [lane_t] of boolean;
     push_entry : array [lane_t] of entry_t;
     heads     : array [lane_t] of fword_t;
     waiting   : array [lane_t] of boolean;
-    pick_valid : boolean;
-    pick      : lane_t;
+    pick_valid, wt_pick_valid : boolean;
+    pick, wt_pick : lane_t;
+    verdict_dup, verdict_early, verdict_accept, loader_cancel, wt_load : boolean;
+    old_entry_write : boolean;
+    old_entry_value : weight_t;
+    old_entry_grp : grp_t;
+    old_entry_slot : wslot_t;
+    old_wt_valid, old_row_write, old_load_done : boolean;
+    old_wt_row, old_row_beat : wrow_t;
+    old_weight_entry : weight_t;
+    old_weight_entry_first : wslot_t;
     op        : op_t;
     current   : row_t;
     next_word : row_t;
@@ -448,7 +661,7 @@ var old       : array [lane_t] of lane_rec;
     old_ready : array [row_i] of boolean;
     answered  : job_t;
     rp_row    : row_i;
-    blocked, rp_at_jp, rp_at_ip, jp_at_ip : boolean;
+    blocked, rp_at_jp, rp_at_ip, jp_at_ip, release_frees : boolean;
     token_valid, token_match, release_free, release_token, release_next, token_pop : boolean;
     word_down, marker_moved, can_decide, issue, mute, self_mute, deciding : boolean;
     grant_next : boolean;
@@ -459,7 +672,7 @@ var old       : array [lane_t] of lane_rec;
 begin
   old := lanes;
   word_down := !word_up;
-  marker_moved := event = 2;
+  marker_moved := event = EV_MARKER | event = EV_REJOIN;
 
   -- PORT INPUTS
   for l : lane_t do
@@ -468,6 +681,7 @@ begin
     wr_ready[l] := bit(write_ready, l);
     undefine sec_beat[l];
     if sec_valid[l] & old[l].src_on then
+      sec_beat[l].weight := old[l].plan[old[l].sent - 1].weight;
       sec_beat[l].first := false;
       sec_beat[l].last := old[l].src_grp = old[l].src_hi & old[l].src_index = WORDS - 1;
       sec_beat[l].sym := old[l].src_sym;
@@ -475,8 +689,9 @@ begin
       sec_beat[l].index := old[l].src_index;
     elsif sec_valid[l] then
       next_section := old[l].plan[old[l].sent];
+      sec_beat[l].weight := next_section.weight;
       sec_beat[l].first := true;
-      sec_beat[l].last := false;
+      sec_beat[l].last := next_section.lo = next_section.hi & WORDS = 1;
       sec_beat[l].sym := next_section.sym;
       sec_beat[l].grp := next_section.lo;
       sec_beat[l].index := 0;
@@ -484,10 +699,12 @@ begin
   end;
 
   -- LANES, COMBINATIONAL
+  -- The weight store is always ready, so a weight section streams one beat per cycle.
   for l : lane_t do
     op_grant[l] := lane_grant[l];
     section_start[l] := old[l].beat_valid & old[l].beat.first & !old[l].checked;
-    data_beat[l] := old[l].beat_valid & !section_start[l] & !sec_abort[l];
+    weight_section[l] := old[l].checked & old[l].sec_weight;
+    data_beat[l] := old[l].beat_valid & !section_start[l] & !sec_abort[l] & !weight_section[l];
     first_word[l] := old[l].beat_valid & old[l].beat.index = 0;
     op_free[l] := !old[l].op_req | op_grant[l];
     check_req[l] := data_beat[l] & first_word[l] & !old[l].chk_valid &
@@ -498,8 +715,12 @@ begin
     post_comp[l] := old[l].comp_req & op_free[l];
     post_abort[l] := abort_req[l] & op_free[l] & !old[l].comp_req;
     post_check[l] := check_req[l] & op_free[l] & !old[l].comp_req;
-    consume[l] := old[l].beat_valid & !section_start[l] & !sec_abort[l] &
-                  (first_word[l] -> post_check[l]);
+    if weight_section[l] then
+      consume[l] := old[l].beat_valid & !sec_abort[l] & old[l].wt_state != WT_NONE;
+    else
+      consume[l] := old[l].beat_valid & !section_start[l] & !sec_abort[l] &
+                    (first_word[l] -> post_check[l]);
+    end;
     sec_ready[l] := !old[l].beat_valid | consume[l];
     fifo_push[l] := data_beat[l] & (first_word[l] ? post_check[l] : old[l].in_open);
     fifo_pop[l] := old[l].cur_valid & !old[l].hdr_todo & old[l].fifo_n > 0 &
@@ -517,10 +738,16 @@ begin
     take_own[l] := old[l].chk_wait ? verdict_own : old[l].chk_own;
     pop[l] := old[l].out_valid & wr_ready[l];
 
+    wt_req[l] := weight_section[l] & old[l].beat_valid & old[l].beat.first & old[l].wt_state = WT_NONE &
+                 !sec_abort[l];
+    wt_push[l] := weight_section[l] & old[l].beat_valid & !sec_abort[l] & old[l].wt_state = WT_STREAM;
+    wt_cancel[l] := sec_abort[l] & weight_section[l];
+
     if fifo_pop[l] then
       assert heads[l].data = old[l].cur "lane takes a word of another PRB";
     end;
     assert !(verdict_valid[l] & !old[l].chk_wait) "verdict without a check";
+    assert !wt_push[l] | (loader = LOADER_LOAD & ld_lane = l) "weight beat streamed without the loader";
 
     undefine push_entry[l];
     if push_header[l] then
@@ -533,6 +760,31 @@ begin
       push_entry[l].data := heads[l].data;
     end;
   end;
+
+  -- WEIGHT LOADER, COMBINATIONAL
+  wt_pick_valid := false;
+  wt_pick := wt_rr;
+  for i : 0 .. NLANE - 1 do
+    l2 := (wt_rr + i) % NLANE;
+    if !wt_pick_valid & wt_req[l2] then
+      wt_pick_valid := true;
+      wt_pick := l2;
+    end;
+  end;
+
+  verdict_dup := false;
+  verdict_early := false;
+  verdict_accept := false;
+  if loader = LOADER_DECIDE then
+    verdict_dup := !ld_early & live & entry_state != WEIGHT_FREE & entry_same;
+    verdict_early := ld_early | !live | (!verdict_dup & entry_state != WEIGHT_FREE);
+    verdict_accept := !verdict_early & !verdict_dup & !slot_decided;
+  end;
+  for l : lane_t do
+    wt_verdict_valid[l] := loader = LOADER_DECIDE & ld_lane = l & !wt_cancel[l];
+  end;
+  loader_cancel := loader = LOADER_LOAD & wt_cancel[ld_lane] & !ld_last_sent;
+  wt_load := loader = LOADER_LOAD & wt_push[ld_lane];
 
   -- CLAIM TABLE ARBITER, CHOSEN A CYCLE AHEAD
   pick_valid := false;
@@ -616,6 +868,7 @@ begin
       checking_sched := old_c.sym = pos_sym(ip) & old_c.grp = pos_grp(ip);
       own := !old_c.early & !decided & !current.held;
       if own then
+        assert !held_reads(c_row) "claim of a PRB that the array still reads";
         next_word.held := true;
         shadow[c_row].owner := old_c.lane;
         shadow[c_row].sym := old_c.sym;
@@ -648,7 +901,15 @@ begin
   rp_at_ip := rp = ip;
   jp_at_ip := jp = ip;
   rp_row := pos_row(rp);
-  blocked := false;
+  blocked := WEIGHTS & rp_weight_mine & rp_weight = WEIGHT_CLAIMED;
+
+  -- The release that can free rp's weight group waits while the loader works on that
+  -- group, because a claim it writes is seen by the lookup only two cycles later (M4).
+  if WEIGHTS & rp < PEND & last_of_wslot(pos_sym(rp)) &
+     ((loader != LOADER_IDLE & ld_grp = pos_grp(rp)) | (entry_write & entry_grp = pos_grp(rp))) then
+    blocked := true;
+  end;
+  release_frees := WEIGHTS & rp_weight_mine & rp_weight != WEIGHT_FREE;
   for l : lane_t do
     if (old[l].chk_valid & (old[l].chk_wait | old[l].chk_own) &
         row_of(old[l].chk.sym, old[l].chk.grp) = rp_row) |
@@ -659,12 +920,14 @@ begin
   end;
   token_valid := tokens_n > 0;
   token_match := token_valid & tokens[0] = rp & !rp_at_ip;
-  release_free := !rp_at_jp & !blocked;
-  release_token := rp_at_jp & token_match & !blocked;
+  release_free := live & !rp_at_jp & !blocked;
+  release_token := live & rp_at_jp & token_match & !blocked;
   release_next := !release_go & !release_after & (release_free | release_token) & !grant_next;
-  token_pop := token_valid & ((release_go & release_token_q) |
+
+  -- Until the scheduler is live, tokens are dropped. Only the kept job's can arrive.
+  token_pop := token_valid & (!live | (release_go & release_token_q) |
                               (!release_go & !release_after & rp_at_jp & !token_match));
-  if token_pop then
+  if token_pop & live then
     assert release_go & release_token_q "release token that answers no outstanding group";
     assert tokens[0] = rp "release token for another group";
   end;
@@ -673,8 +936,8 @@ begin
     assert !word_side_holds(rp, token_pop) "group released while the word side still holds its job";
   end;
 
-  can_decide := ip < PEND & settle = 0 & !take_back & !marker_moved & !checking_sched;
-  issue := can_decide & !word_down & job_space_q & ready_q & slot_ok_q;
+  can_decide := live & ip < PEND & settle = 0 & !take_back & !marker_moved & !checking_sched;
+  issue := can_decide & !word_down & job_space_q & ready_q & slot_ok_q & weights_ok_q;
   mute := can_decide & !word_down & job_space_q & !issue & passed_q;
   self_mute := can_decide & word_down & passed_q & jp_at_ip;
   deciding := issue | mute | self_mute;
@@ -682,6 +945,7 @@ begin
   if issue then
     r := pos_row(ip);
     assert holds_data(r, pos_sym(ip)) "issued group does not hold the data of its own symbol";
+    assert holds_weights(pos_grp(ip), pos_sym(ip)) "issued group without the whole weights of its slot";
     issued[r] := true;
   end;
 
@@ -743,10 +1007,13 @@ begin
     -- header check, against the release pointer only
     if section_start[l] & !sec_abort[l] then
       lanes[l].checked := true;
+      lanes[l].sec_weight := old[l].beat.weight;
       lanes[l].sec_sym := old[l].beat.sym;
-      lanes[l].sec_early := old[l].beat.sym > pos_sym(rp) + (NSLOT - 1);
+      lanes[l].sec_early := old[l].waiting |
+                            (!old[l].beat.weight & old[l].beat.sym > pos_sym(rp) + (NSLOT - 1));
     elsif consume[l] & old[l].beat.last then
       lanes[l].checked := false;
+      undefine lanes[l].sec_weight;
       undefine lanes[l].sec_sym;
       undefine lanes[l].sec_early;
     end;
@@ -757,13 +1024,23 @@ begin
       lanes[l].in_open := false;
     end;
 
+    -- weight stream
+    if wt_verdict_valid[l] & old[l].wt_state = WT_NONE then
+      lanes[l].wt_state := (verdict_accept ? WT_STREAM : WT_DROP);
+    end;
+    if consume[l] & weight_section[l] & old[l].beat.last then
+      lanes[l].wt_state := WT_NONE;
+    end;
+
     if sec_abort[l] then
       lanes[l].beat_valid := false;
       undefine lanes[l].beat;
       lanes[l].checked := false;
+      undefine lanes[l].sec_weight;
       undefine lanes[l].sec_sym;
       undefine lanes[l].sec_early;
       lanes[l].in_open := false;
+      lanes[l].wt_state := WT_NONE;
     end;
 
     -- PRB being checked
@@ -948,6 +1225,129 @@ begin
   d_op := old_a;
   a_op := op;
 
+  -- WEIGHT GROUPS, REGISTERS
+  if WEIGHTS then
+    old_entry_write := entry_write;
+    undefine old_entry_value;
+    undefine old_entry_grp;
+    undefine old_entry_slot;
+    if entry_write then
+      old_entry_value := entry_value;
+      old_entry_grp := entry_grp;
+      old_entry_slot := entry_slot;
+    end;
+    old_wt_valid := wt_valid;
+    undefine old_wt_row;
+    if wt_valid then old_wt_row := wt_row; end;
+    old_row_write := row_write;
+    undefine old_row_beat;
+    if row_write then old_row_beat := row_beat; end;
+    old_load_done := load_done;
+    old_weight_entry := weight_entry;
+    undefine old_weight_entry_first;
+    if !isundefined(weight_entry_first) then old_weight_entry_first := weight_entry_first; end;
+
+    -- lookups for the scheduler and the release, a cycle ahead
+    weights_ok_q := ip < PEND & old_weight_entry = WEIGHT_COMPLETE & !isundefined(old_weight_entry_first) &
+                    old_weight_entry_first = wslot_of(pos_sym(ip));
+    undefine weight_entry_first;
+    if ip < PEND then
+      weight_entry := wstate[pos_grp(ip)];
+      if !isundefined(wfirst[pos_grp(ip)]) then weight_entry_first := wfirst[pos_grp(ip)]; end;
+    else
+      weight_entry := WEIGHT_FREE;
+    end;
+    rp_weight_mine := rp < PEND & last_of_wslot(pos_sym(rp)) & !isundefined(wfirst[pos_grp(rp)]) &
+                      wfirst[pos_grp(rp)] = wslot_of(pos_sym(rp));
+    rp_weight := (rp < PEND ? wstate[pos_grp(rp)] : WEIGHT_FREE);
+
+    -- weight store
+    load_done := old_row_write & old_row_beat.last;
+    if old_row_write then weight_write(old_row_beat); end;
+    row_write := old_wt_valid;
+    undefine row_beat;
+    if old_wt_valid then row_beat := old_wt_row; end;
+    wt_valid := wt_load;
+    undefine wt_row;
+    if wt_load then
+      wt_row.grp := ld_grp;
+      wt_row.slot := ld_slot;
+      wt_row.index := old[ld_lane].beat.index;
+      wt_row.last := old[ld_lane].beat.last;
+    end;
+
+    -- loader
+    entry_write := false;
+    undefine entry_value;
+    undefine entry_grp;
+    undefine entry_slot;
+    switch loader
+    case LOADER_IDLE:
+      if wt_pick_valid then
+        loader := LOADER_LOOKUP;
+        ld_lane := wt_pick;
+        ld_slot := wslot_of(old[wt_pick].beat.sym);
+        ld_grp := old[wt_pick].beat.grp;
+        ld_early := old[wt_pick].sec_early;
+        wt_rr := (wt_pick + 1) % NLANE;
+      end;
+    case LOADER_LOOKUP:
+      if wt_cancel[ld_lane] then
+        clear_loader();
+      else
+        loader := LOADER_DECIDE;
+        entry_state := wstate[ld_grp];
+        entry_same := !isundefined(wfirst[ld_grp]) & wfirst[ld_grp] = ld_slot;
+        slot_decided := ip > (ld_slot * WSLOT + WSLOT - 1) * NG + ld_grp;
+      end;
+    case LOADER_DECIDE:
+      undefine entry_state;
+      undefine entry_same;
+      undefine slot_decided;
+      if wt_cancel[ld_lane] | !verdict_accept then
+        clear_loader();
+      else
+        loader := LOADER_LOAD;
+        ld_last_sent := false;
+        entry_write := true;
+        entry_value := WEIGHT_CLAIMED;
+        entry_grp := ld_grp;
+        entry_slot := ld_slot;
+      end;
+    case LOADER_LOAD:
+      if old_load_done then
+        entry_write := true;
+        entry_value := WEIGHT_COMPLETE;
+        entry_grp := ld_grp;
+        entry_slot := ld_slot;
+        clear_loader();
+      elsif loader_cancel then
+        entry_write := true;
+        entry_value := WEIGHT_FREE;
+        entry_grp := ld_grp;
+        entry_slot := ld_slot;
+        clear_loader();
+      elsif wt_push[ld_lane] & old[ld_lane].beat.last then
+        ld_last_sent := true;
+      end;
+    end;
+
+    -- The loader's entry is written a cycle after its decision. A page release in the
+    -- same cycle wins.
+    if old_entry_write then
+      wstate[old_entry_grp] := old_entry_value;
+      if old_entry_value = WEIGHT_FREE then
+        undefine wfirst[old_entry_grp];
+      else
+        wfirst[old_entry_grp] := old_entry_slot;
+      end;
+    end;
+    if release_go & release_frees then
+      wstate[pos_grp(rp)] := WEIGHT_FREE;
+      undefine wfirst[pos_grp(rp)];
+    end;
+  end;
+
   -- SCHEDULER REGISTERS
   old_ip := ip;
   old_rp := rp;
@@ -956,16 +1356,16 @@ begin
   for g : grp_t do
     ready_row[g] := old_ready[row_of(pos_sym(old_ip), g)];
   end;
-  slot_ok_q := pos_sym(old_ip) <= pos_sym(old_rp) + (NSLOT - 1);
-  passed_q := passed_p;
-  passed_p := old_ip < deadline;
+  slot_ok_q := live & pos_sym(old_ip) <= pos_sym(old_rp) + (NSLOT - 1);
+  passed_q := live & passed_p;
+  passed_p := live & old_ip < deadline;
   job_space_q := fifo_live & !word_reset & jobs_n < JOBCAP - 1;
 
   new_settle := settle;
   if settle != 0 then new_settle := settle - 1; end;
   if deciding then
     new_settle := 4;
-  elsif marker_moved then
+  elsif marker_moved & live then
     -- a marker move never cuts short the wait after a release (M3)
     if settle > 5 then new_settle := settle - 1; else new_settle := 4; end;
   end;
@@ -976,11 +1376,11 @@ begin
 
   if self_mute then
     jp := old_ip + 1;
-  elsif (take_back ? !jp_at_ip : (release_go & release_token_q)) then
+  elsif live & (take_back ? !jp_at_ip : (release_go & release_token_q)) then
     jp := old_jp + 1;
   end;
 
-  if word_down & !jp_at_ip then
+  if live & word_down & !jp_at_ip then
     take_back := true;
   elsif take_back & jp_at_ip then
     take_back := false;
@@ -990,6 +1390,17 @@ begin
   release_token_q := release_next & release_token;
   release_after := release_go;
   release_go := release_next;
+
+  -- The scheduler starts at the symbol after the marker symbol. Its first groups may
+  -- already be past their deadlines.
+  if event = EV_LIVE then
+    live := true;
+    settle := 4;
+    ip := arg * NG;
+    jp := arg * NG;
+    rp := arg * NG;
+    restart_floor := arg;
+  end;
 
   -- WORD DOMAIN
   if token_pop then
@@ -1011,9 +1422,9 @@ begin
   end;
 
   switch event
-  case 1:
+  case EV_DEADLINE:
     deadline := deadline + 1;
-  case 3:
+  case EV_ANSWER:
     answered := jobs[0];
     for i : 0 .. JOBCAP - 2 do
       if i + 1 < jobs_n then jobs[i] := jobs[i + 1]; else undefine jobs[i]; end;
@@ -1027,27 +1438,43 @@ begin
       r := pos_row(answered.pos);
       assert issued[r] & holds_data(r, pos_sym(answered.pos))
         "array reads a group that does not hold its data";
+      assert holds_weights(pos_grp(answered.pos), pos_sym(answered.pos))
+        "array reads a group whose weights are gone";
     end;
     tokens[tokens_n] := answered.pos;
     tokens_n := tokens_n + 1;
-  case 4:
+  case EV_HELD:
+    if !held_job.mute then
+      assert holds_data(pos_row(held_job.pos), pos_sym(held_job.pos))
+        "array reads a kept job whose PRB was overwritten";
+      assert holds_weights(pos_grp(held_job.pos), pos_sym(held_job.pos))
+        "array reads a kept job whose weights were overwritten";
+    end;
+    tokens[tokens_n] := held_job.pos;
+    tokens_n := tokens_n + 1;
+    array_held := false;
+    undefine held_job;
+  case EV_WORD_DOWN:
     word_reset := true;
     fifo_live := false;
     clear_word_side();
-  case 5:
+    array_held := false;
+    undefine held_job;
+  case EV_WORD_UP:
     word_reset := false;
-  case 6:
+  case EV_FIFOS:
     fifo_live := true;
-  else
-    if event >= 7 then
-      lane := event - 7;
-      lanes[lane].abort_next := true;
-      lanes[lane].src_on := false;
-      undefine lanes[lane].src_sym;
-      undefine lanes[lane].src_hi;
-      undefine lanes[lane].src_grp;
-      undefine lanes[lane].src_index;
-    end;
+  case EV_FLUSH:
+    lanes[arg].abort_next := true;
+    lanes[arg].src_on := false;
+    undefine lanes[arg].src_sym;
+    undefine lanes[arg].src_hi;
+    undefine lanes[arg].src_grp;
+    undefine lanes[arg].src_index;
+  case EV_LOST:
+    lanes[arg].waiting := true;
+  case EV_REJOIN:
+    lanes[arg].waiting := false;
   end;
 
   -- word reset synchronizer into buf_clk
@@ -1055,11 +1482,54 @@ begin
   word_meta := !word_reset;
 end;
 
+-- BUFFER-DOMAIN RESET
+
+-- The reset clears every register of buf_ctl and the crossing FIFOs, and the section in
+-- flight on each port is lost. The array may keep the job it took last and answer it
+-- later. Block RAM keeps its contents, so the ghost keeps that job's PRB and weights.
+procedure buffer_reset(keep : boolean);
+var held_row : row_i;
+    held_grp : grp_t;
+begin
+  if keep then
+    array_held := true;
+    held_job := jobs[0];
+  end;
+  for l : lane_t do
+    clear_lane(lanes[l]);
+  end;
+  clear_buffer_domain();
+  undefine held_row;
+  undefine held_grp;
+  if array_held & !held_job.mute then
+    held_row := pos_row(held_job.pos);
+    held_grp := pos_grp(held_job.pos);
+  end;
+  for r : row_i do
+    if isundefined(held_row) | r != held_row then
+      undefine shadow[r];
+    else
+      undefine shadow[r].owner;
+    end;
+  end;
+  for g : grp_t do
+    if isundefined(held_grp) | g != held_grp | !WEIGHTS then
+      undefine wdata[g];
+    end;
+  end;
+  live := false;
+  word_meta := false;
+  word_up := false;
+  fifo_live := false;
+  clear_word_side();
+end;
+
+-- RULES
+
 function lanes_ok(offer : mask_t; write_ready : mask_t) : boolean;
 begin
-  if NLANE = 1 & (offer > 1 | write_ready > 1) then return false; end;
   for l : lane_t do
-    if bit(offer, l) & (lanes[l].abort_next | !lanes[l].src_on & lanes[l].sent = SECTIONS) then
+    if bit(offer, l) & (!live | lanes[l].abort_next | !lanes[l].src_on & lanes[l].sent = SECTIONS) then
       return false;
     end;
     if bit(write_ready, l) & !lanes[l].out_valid then return false; end;
@@ -1070,42 +1540,84 @@ end;
 
 ruleset offer : mask_t; write_ready : mask_t do
   rule "cycle"
-    lanes_ok(offer, write_ready) ==> cycle(offer, write_ready, 0);
+    lanes_ok(offer, write_ready) ==> cycle(offer, write_ready, EV_NONE, 0);
   end;
 
   rule "deadline passes"
-    deadline < PEND & lanes_ok(offer, write_ready) ==> cycle(offer, write_ready, 1);
+    deadline < PEND & lanes_ok(offer, write_ready) ==> cycle(offer, write_ready, EV_DEADLINE, 0);
   end;
 
   rule "marker moves"
-    MARKER & lanes_ok(offer, write_ready) ==> cycle(offer, write_ready, 2);
+    MARKER & lanes_ok(offer, write_ready) ==> cycle(offer, write_ready, EV_MARKER, 0);
   end;
 
   -- The array reads a job's group and returns its token in one step. Writes to an
   -- issued group are checked until its release, so the read itself needs no duration.
   rule "array answers a job"
-    !word_reset & fifo_live & jobs_n > 0 & tokens_n < TOKCAP & lanes_ok(offer, write_ready)
-    ==> cycle(offer, write_ready, 3);
+    !word_reset & fifo_live & !array_held & jobs_n > 0 & tokens_n < TOKCAP & lanes_ok(offer, write_ready)
+    ==> cycle(offer, write_ready, EV_ANSWER, 0);
   end;
 
   rule "word reset starts"
-    RESETS & !word_reset & lanes_ok(offer, write_ready) ==> cycle(offer, write_ready, 4);
+    RESETS & !calm & !word_reset & lanes_ok(offer, write_ready) ==> cycle(offer, write_ready, EV_WORD_DOWN, 0);
   end;
 
   -- A reset is held until the synchronizer has seen it.
   rule "word reset ends"
-    word_reset & !word_up & lanes_ok(offer, write_ready) ==> cycle(offer, write_ready, 5);
+    word_reset & !word_up & lanes_ok(offer, write_ready) ==> cycle(offer, write_ready, EV_WORD_UP, 0);
   end;
 
   rule "FIFOs come up"
-    !word_reset & word_up & !fifo_live & lanes_ok(offer, write_ready) ==> cycle(offer, write_ready, 6);
+    !word_reset & word_up & !fifo_live & lanes_ok(offer, write_ready) ==> cycle(offer, write_ready, EV_FIFOS, 0);
+  end;
+
+  rule "array answers the job it kept"
+    array_held & fifo_live & !word_reset & tokens_n < TOKCAP & lanes_ok(offer, write_ready)
+    ==> cycle(offer, write_ready, EV_HELD, 0);
+  end;
+
+  -- The hold-off outlasts the array's longest job and the crossing of its token, so the
+  -- scheduler goes live only once the kept job is answered and its token dropped. The
+  -- restart symbol follows the marker, which never moves back, and the last group of
+  -- that symbol is still before its deadline.
+  ruleset s : sym_t do
+    rule "scheduler goes live"
+      BUF_RESETS & !live & !array_held & tokens_n = 0 & s >= restart_floor &
+      (s = NSYM | deadline <= s * NG + NG - 1) & lanes_ok(offer, write_ready)
+      ==> cycle(offer, write_ready, EV_LIVE, s);
+    end;
   end;
 
   ruleset l : lane_t do
     rule "port flushed"
-      lanes[l].src_on & !bit(offer, l) & lanes_ok(offer, write_ready) ==> cycle(offer, write_ready, 7 + l);
+      FLUSH & !calm & lanes[l].src_on & !bit(offer, l) & lanes_ok(offer, write_ready)
+      ==> cycle(offer, write_ready, EV_FLUSH, l);
+    end;
+
+    -- A lost port stops at a frame boundary, which the free offers cover.
+    rule "port lost"
+      LOSS & !calm & live & !lanes[l].waiting & lanes_ok(offer, write_ready)
+      ==> cycle(offer, write_ready, EV_LOST, l);
+    end;
+
+    rule "port rejoins at a slot boundary"
+      LOSS & lanes[l].waiting & lanes_ok(offer, write_ready) ==> cycle(offer, write_ready, EV_REJOIN, l);
     end;
   end;
+end;
+
+rule "buffer reset"
+  BUF_RESETS & !calm ==> buffer_reset(false);
+end;
+
+rule "buffer reset with the oldest job in the array"
+  BUF_RESETS & !calm & live & jobs_n > 0 & fifo_live & !word_reset & !array_held ==> buffer_reset(true);
+end;
+
+-- A reset or flush can end any stuck state, so each state is also reached with them
+-- switched off for good, and only there must the run be able to finish.
+rule "no more resets, flushes or port losses"
+  !calm ==> calm := true;
 end;
 
 -- PROPERTIES
@@ -1123,5 +1635,11 @@ invariant "complete rows hold their data"
     truth[r].complete -> !isundefined(shadow[r].owner) & shadow[r].words = WORDS + 1
   end;
 
-liveness "every group is released and every lane ends idle"
-  !PROGRESS | rp = PEND & forall l : lane_t do lane_idle(lanes[l]) end;
+invariant "complete weight groups hold their rows"
+  forall g : grp_t do
+    wstate[g] = WEIGHT_COMPLETE -> holds_weights(g, wfirst[g] * WSLOT)
+  end;
+
+liveness "every group is released, every lane and the loader end idle, every weight group is free"
+  !calm | live & rp = PEND & loader = LOADER_IDLE & !entry_write &
+  (forall l : lane_t do lane_idle(lanes[l]) end) & (forall g : grp_t do wstate[g] = WEIGHT_FREE end);

@@ -8,8 +8,9 @@ module mult18 (
 );
 
   // A is reloaded every cycle. B changes once per quad, so it sits on its own enable.
-  // The shift inputs SRIA and SRIB stay open: tying them adds thousands of ground arcs,
-  // on which the router has failed, and they are unused while SOURCEA and SOURCEB are low.
+  // The shift inputs SRIA and SRIB and the unused clock, enable and reset inputs stay
+  // open. Tied, each adds a constant arc into the few wires that reach a DSP pin, and the
+  // router has failed on them. SRIA and SRIB are unused while SOURCEA and SOURCEB are low.
   MULT18X18D #(
     .REG_INPUTA_CLK ("CLK0"),
     .REG_INPUTA_CE  ("CE0"),
@@ -47,9 +48,9 @@ module mult18 (
     .ROC9(), .ROC10(), .ROC11(), .ROC12(), .ROC13(), .ROC14(), .ROC15(), .ROC16(), .ROC17(),
     .SIGNEDP(),
     .SIGNEDA(1'b1), .SIGNEDB(1'b1), .SOURCEA(1'b0), .SOURCEB(1'b0),
-    .CLK0(clk), .CLK1(1'b0), .CLK2(1'b0), .CLK3(1'b0),
-    .CE0(1'b1), .CE1(ce_b), .CE2(1'b0), .CE3(1'b0),
-    .RST0(1'b0), .RST1(1'b0), .RST2(1'b0), .RST3(1'b0)
+    .CLK0(clk), .CLK1(), .CLK2(), .CLK3(),
+    .CE0(1'b1), .CE1(ce_b), .CE2(), .CE3(),
+    .RST0(1'b0), .RST1(), .RST2(), .RST3()
   );
 
 endmodule

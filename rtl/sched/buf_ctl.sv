@@ -366,6 +366,7 @@ module buf_ctl
   weight_state_t weight_state [4][16];
   abs_sym_t      weight_first [4][16];
   logic          release_blocked;
+  logic          release_loading;
   logic          release_free;
   logic          release_token;
   logic          release_go;
@@ -388,7 +389,7 @@ module buf_ctl
   assign rp_weight_loading = rp_weight_mine && rp_weight == WEIGHT_CLAIMED;
 
   always_comb begin
-    release_blocked = rp_weight_loading;
+    release_blocked = rp_weight_loading || release_loading;
     for (int p = 0; p < NPORT; p++)
       if ((chk_busy[p] && chk_key[p] == rp_key) || (cur_busy[p] && cur_key[p] == rp_key) ||
           (comp_busy[p] && comp_key[p] == rp_key))
@@ -590,6 +591,12 @@ module buf_ctl
   end
 
   assign wt_verdict_accept = verdict_accept;
+
+  // The release that can free the loader's group waits while the loader works on it.
+  // A claim reaches the release's lookup two cycles after the verdict, and a verdict
+  // taken as the slot's last group is decided would otherwise never be freed (model M4).
+  assign release_loading = (loader != LOADER_IDLE || entry_write) && loader_page == rp_page &&
+                           loader_group == rp_group && rp_sis == LAST_SYMBOL;
 
   always_ff @(posedge clk)
     if (loader == LOADER_IDLE && wt_pick_valid) begin

@@ -8,7 +8,7 @@ module dlrp_data_path
   input  logic             word_clk,
   input  logic             sclk_r,
   input  logic [7:0]       buf_rst_n,          // copies: 0 host, 1 to 4 ports, 5 scheduler, 6 buffers, 7 weights
-  input  logic             word_rst_n,
+  input  logic [7:0]       word_rst_n,         // copies: 0 host, 1 scheduler, 2 buffer reads, 3 array, 4 to 7 framers
   input  logic             sclk_r_rst_n,
   input  logic             timebase_rst_n,
   input  logic [3:0]       rx_rst_n,
@@ -122,7 +122,7 @@ module dlrp_data_path
     .clk                 (buf_clk),
     .rst_n               (buf_rst_n[5]),
     .word_clk            (word_clk),
-    .word_rst_n          (word_rst_n),
+    .word_rst_n          (word_rst_n[1]),
     .sec_valid           (sec_valid),
     .sec_ready           (sec_ready),
     .sec_beat            (sec_beat),
@@ -191,7 +191,7 @@ module dlrp_data_path
     .wr_be      (wr_be),
     .wr_data    (wr_data),
     .word_clk   (word_clk),
-    .word_rst_n (word_rst_n),
+    .word_rst_n (word_rst_n[2]),
     .rd_en      (rd_en),
     .rd_addr    (rd_addr),
     .rd_data    (rd_data)
@@ -215,7 +215,7 @@ module dlrp_data_path
     .wt_last    (wt_last),
     .load_done  (load_done),
     .word_clk   (word_clk),
-    .word_rst_n (word_rst_n),
+    .word_rst_n (word_rst_n[2]),
     .wrd_en     (wrd_en),
     .wrd_row    (wrd_row),
     .wrd_data   (wrd_data)
@@ -227,7 +227,7 @@ module dlrp_data_path
 
   precode u_precode (
     .clk           (word_clk),
-    .rst_n         (word_rst_n),
+    .rst_n         (word_rst_n[3]),
     .job_valid     (job_valid),
     .job_ready     (job_ready),
     .job           (job),
@@ -261,7 +261,7 @@ module dlrp_data_path
     sym_pos_t local_pos;
 
     assign framer_clk   = RIGHT ? sclk_r : word_clk;
-    assign framer_rst_n = RIGHT ? sclk_r_rst_n : word_rst_n;
+    assign framer_rst_n = RIGHT ? sclk_r_rst_n : word_rst_n[4 + link];
 
     (* keep *)
     always_ff @(posedge framer_clk or negedge framer_rst_n)
@@ -279,7 +279,7 @@ module dlrp_data_path
 
     link_framer #(.LINK(link)) u_framer (
       .wr_clk             (word_clk),
-      .wr_rst_n           (word_rst_n),
+      .wr_rst_n           (word_rst_n[4 + link]),
       .fb_valid           (fb_valid[link]),
       .fb_data            (fb_data[link]),
       .fb_room            (fb_room[link]),

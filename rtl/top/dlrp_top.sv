@@ -55,8 +55,8 @@ module dlrp_top
   );
 
   // RESETS
-  logic       ctl_rst_n, buf_rst_sync_n, word_rst_n, sclk_r_rst_n, timebase_rst_n;
-  logic [7:0] buf_rst_n;
+  logic       ctl_rst_n, buf_rst_sync_n, word_rst_sync_n, sclk_r_rst_n, timebase_rst_n;
+  logic [7:0] buf_rst_n, word_rst_n;
   logic [3:0] rx_rst_n;
   logic [5:0] domain_reset;
   logic       ref_lost;
@@ -74,18 +74,24 @@ module dlrp_top
     .ctl_rst_n      (ctl_rst_n),
     .rx_rst_n       (rx_rst_n),
     .buf_rst_n      (buf_rst_sync_n),
-    .word_rst_n     (word_rst_n),
+    .word_rst_n     (word_rst_sync_n),
     .sclk_r_rst_n   (sclk_r_rst_n),
     .timebase_rst_n (timebase_rst_n),
     .divider_reset  (divider_reset)
   );
 
-  // The buffer domain has about 3,000 reset loads, so each group of them takes its
-  // own registered copy rather than one fabric net.
+  // The buffer and word domains have hundreds to thousands of reset loads, so each
+  // group of them takes its own registered copy rather than one fabric net.
   reset_tree #(.COPIES(8)) u_buf_reset_tree (
     .clk        (buf_clk),
     .rst_n      (buf_rst_sync_n),
     .rst_n_copy (buf_rst_n)
+  );
+
+  reset_tree #(.COPIES(8)) u_word_reset_tree (
+    .clk        (word_clk),
+    .rst_n      (word_rst_sync_n),
+    .rst_n_copy (word_rst_n)
   );
 
   // HOST REGISTERS
@@ -124,7 +130,7 @@ module dlrp_top
     .buf_clk           (buf_clk),
     .buf_rst_n         (buf_rst_n[0]),
     .word_clk          (word_clk),
-    .word_rst_n        (word_rst_n),
+    .word_rst_n        (word_rst_n[0]),
     .rx_rst_n          (rx_rst_n),
     .ref_clk           (ref_clk),
     .pll_a_lock        (pll_a_lock),
@@ -268,7 +274,7 @@ module dlrp_top
 
   // The register block is reset with the word domain, the time base is not, so the
   // link enable is held low only while the registers themselves are in reset.
-  assign links_enable_word = links_enable & word_rst_n;
+  assign links_enable_word = links_enable & word_rst_n[0];
 
   // Right-side copy of the marker time
   logic     right_time_valid, right_send_enable, right_sym_start, right_marker;
@@ -318,13 +324,13 @@ module dlrp_top
 
   for (genvar n = 2; n < 4; n++) begin : g_right_events
     cdc_pulse u_sent   (.src_clk(sclk_r), .src_rst_n(sclk_r_rst_n), .src_pulse(ev_symbol_sent[n]),
-                        .dst_clk(word_clk), .dst_rst_n(word_rst_n), .dst_pulse(ev_symbol_sent_word[n]));
+                        .dst_clk(word_clk), .dst_rst_n(word_rst_n[0]), .dst_pulse(ev_symbol_sent_word[n]));
     cdc_pulse u_msched (.src_clk(sclk_r), .src_rst_n(sclk_r_rst_n), .src_pulse(ev_muted_scheduler[n]),
-                        .dst_clk(word_clk), .dst_rst_n(word_rst_n), .dst_pulse(ev_muted_scheduler_word[n]));
+                        .dst_clk(word_clk), .dst_rst_n(word_rst_n[0]), .dst_pulse(ev_muted_scheduler_word[n]));
     cdc_pulse u_mframe (.src_clk(sclk_r), .src_rst_n(sclk_r_rst_n), .src_pulse(ev_muted_framer[n]),
-                        .dst_clk(word_clk), .dst_rst_n(word_rst_n), .dst_pulse(ev_muted_framer_word[n]));
+                        .dst_clk(word_clk), .dst_rst_n(word_rst_n[0]), .dst_pulse(ev_muted_framer_word[n]));
     cdc_pulse u_stale  (.src_clk(sclk_r), .src_rst_n(sclk_r_rst_n), .src_pulse(ev_stale[n]),
-                        .dst_clk(word_clk), .dst_rst_n(word_rst_n), .dst_pulse(ev_stale_word[n]));
+                        .dst_clk(word_clk), .dst_rst_n(word_rst_n[0]), .dst_pulse(ev_stale_word[n]));
   end
 
   // LINK OUTPUTS

@@ -46,9 +46,12 @@ $(OUT)/precode.json: $(RTL)
 	yosys -l $(OUT)/synth.log -p "read_slang --empty-blackboxes -v $(CELLS_BB) $(RTL) --top precode; \
 	  synth_ecp5 -top precode -nowidelut -json $@; stat" > /dev/null
 
+# The multiplier zones and zone copies are placed by the image's own floorplan script.
 pnr: $(OUT)/precode.json
-	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 164 --threads 2 \
-	  --json $< --report $(OUT)/pnr_report.json -l $(OUT)/pnr.log > /dev/null 2>&1 || (tail -20 $(OUT)/pnr.log; exit 1)
+	FLOORPLAN_SCOPE=array nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 164 \
+	  --placer static --seed $(SEED) --pre-place $(ROOT)/constraints/floorplan.py \
+	  --json $< --report $(OUT)/pnr_report.json -l $(OUT)/pnr.log > $(OUT)/pnr.out 2>&1 || (tail -20 $(OUT)/pnr.log; exit 1)
+	grep -E "^floorplan: [0-9]+ " $(OUT)/pnr.out
 	grep -E "Max frequency|Device utilisation|TRELLIS_COMB|TRELLIS_FF|MULT18X18D|DP16KD" $(OUT)/pnr.log
 
 clean:

@@ -1028,6 +1028,7 @@ module tb_buf_ctl #(
     case_last_group();
     case_m1();
     model_case_stale_ready();
+    model_case_weight_release();
     finish_run();
   end
 

@@ -87,7 +87,7 @@ Figures below name the commit and run they come from.
 | M1 and the read guard | M1's trace replayed in the buf_ctl unit test; a simulation monitor in every run stops any claim or write of a PRB the array still reads, and is seen to fire with the quiet time cut to 64 buffer clocks | CI |
 | Read guard alone | a legal sequence passes, and each of eight bad inputs stops the run on its own check, so all six checks are seen to fire (the token check for the first time) | `tests/unit/read_guard.sh` run alone, doc/checks.rst |
 | Block RAM bit order | the wrapper is inferred, so Yosys's own rule places the bits; the DP16KD model follows it and CI compares the synthesized block on the model with the RTL | `unit_ebr_map` in CI, doc/buffers.rst |
-| Reset fan-out | largest buffer-domain reset net from 3,954 to 702 flops (eight registered copies, data registers without reset) | runs/2026-12-21-full-a2dc4b4 |
+| Reset fan-out | largest buffer-domain reset net from 3,954 to 702 flops (eight registered copies, data registers without reset); largest word-domain reset net from 909 to 421 flops (eight registered copies) | runs/2026-12-21-full-a2dc4b4, doc/clock_reset_plan.rst |
 | Pinout | checked against the package data; fails on a moved pin | runs/2026-12-20-pin-check |
 | Planted faults | 4 of 4 caught | CI on commit 769b2e5 |
 | CI on a clean clone | 40 passed, 0 failed, checks in 37 minutes (the longest parts: the buf_ctl unit testbench's two builds, 13.6 minutes, and the planted-fault check, 17.9 minutes, whose fault copies run the unit tests one after another) | local `.ci/run` with an empty HOME on commit 769b2e5 |
@@ -98,14 +98,13 @@ Figures below name the commit and run they come from.
 - **Block RAM bit order.** The 36-bit blocks follow Yosys's own mapping (data bits 0 to 17 on DIA and DOA), and CI keeps the DP16KD simulation model in step with it (tests/ebr), but no board has confirmed which pins carry which bits.
 - **RGMII receive window assumed.** Every RGMII data input passes a DELAYG in SCLK_CENTERED mode (39 taps) before its IDDRX1F, and the budget in doc/timing_budget.rst closes with 0.58 ns either side, but the 0.52 ns data-sheet window, the 25 ps tap and the PHY window are assumed figures. No run times the pad-to-IOLOGIC path.
 - **Assumed figures.** The 25 ps DELAYG step that centres the link clock, the PHY skew, the downstream device's setup and hold, and the PHY's management timing are assumed (doc/timing_budget.rst). The MDIO read hold margin at the pin's input register rests on them and is about 1 ns.
-- **Marker timing in the device.** The marker offset is checked at the simulated pins. Pad delays and the strobe's input path are not compensated and have not been measured. A right-link marker can leave one sclk_r cycle late when its time copy lands just before a symbol start, which the two-word-clock tolerance of the right links allows (doc/specification.rst, Output timing).
-- **Word reset net.** The buffer-domain reset now comes from eight registered copies, but the word-domain reset still reaches 909 flops through one inverter LUT. On one placement of commit 4bc8e23 it was the worst word_clk path (runs/2026-12-21-pnr-4bc8e23). A tree like the buffer one (commit e06fe97) was backed out because the release run met word_clk without it.
+- **Marker timing in the device.** The marker offset is checked at the simulated pins. The strobe's input path, the clock trees and the output buffers are not compensated. doc/timing_budget.rst bounds them: markers leave 0.43 ns earlier to 4.91 ns later than simulated on links 0 and 1, up to 2.0 ns more on links 2 and 3, and the four lie within 14.71 ns of each other against 16.28 ns. The clock-network figures, the bridge delay among them, are assumed, because nextpnr and the Trellis data give none, and nothing has been measured. A right-link marker can leave one sclk_r cycle late when its time copy lands just before a symbol start, which the two-word-clock tolerance of the right links allows (doc/specification.rst, Output timing).
 - **Murphi cycle model.** It covers one layer, two groups and one buffer slot, runs two lanes only with one symbol, checks liveness only in some runs, and leaves out weights, the buffer-domain reset and port loss (doc/ownership.rst).
 - **Snapshot.** A far clock that stops without a reset during a snapshot is not tested, and the capture-complete signal is not tagged (rtl/host/README.md).
 - **Checks not seen to fail.** A few checks have not yet been seen to fail on a bad input: the netlist smoke test, the planted-fault check itself, the settings check of the top-level testbench and the word FIFO overrun check of `section_lane`. doc/checks.rst gives the reasons.
 - **Testbench limits.** The `buf_ctl` unit testbench does not build under Icarus. `sim/ecp5/DELAYG.v` fails Verilator's `-Wall` lint, which is waived for the link unit test only.
 - **Deviations from the architecture.** Counters live in distributed RAM rather than EBR. The left link banks take the edge clock through their own ECLKSYNCB, and only the right banks use the bridge (runs/clock_tree.md).
-- **Array out of context.** The array with its decompressors reached 156.91 MHz alone before the zone copies, short of its 164 MHz aim (a third above word_clk), and the final array has not been timed alone, because its out-of-context flow has no floorplan to place the zone copies (runs/2026-12-21-ooc-zone-copies). In the whole image it meets word_clk with 0.18 to 0.72 ns to spare on the routed seeds. The symbol timing (227.0 MHz), the framers (171.8 and 217.8 MHz), buf_ctl (124.2 to 134.2 MHz over five seeds) and the host unit meet their out-of-context aims.
+- **Array out of context.** With the floorplan's multiplier zones and zone copies, the array with its decompressors meets its 164 MHz aim (a third above word_clk) alone on four seeds, 165.04 to 178.95 MHz, with only 0.04 ns to spare on seed 3 (runs/2026-12-21-array-ooc-floorplan). Paths through its ports are not timed out of context. The symbol timing (227.0 MHz), the framers (171.8 and 217.8 MHz), buf_ctl (124.2 to 134.2 MHz over five seeds) and the host unit meet their out-of-context aims.
 - **CI time.** A clean-clone CI run takes about 37 minutes on this machine, against the 20 that we aim at. Most of it is the buf_ctl unit testbench's builds and the planted-fault check, whose fault copies run every unit test one after another.
 - **Unit budgets.** buf_ctl uses about 5,300 LUTs against 5,000 for the window check, reorder and arbiter together, and the host unit about 3,900 LUT sites against 3,000 for host registers, symbol timing and counters, most of the excess in the one-instant counter capture.
 - **Resets.** A control-domain reset drives the PHY reset low until the host writes PHY_CONTROL, and the reference-present status bit needs a whole 1 ms window, so only the full-length run sees it set.

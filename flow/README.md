@@ -7,8 +7,8 @@
 | Target | What it does | Passes when |
 |---|---|---|
 | `full-synth` | the top-level Makefile's synthesis of `dlrp_top` | yosys succeeds |
-| `full-pnr` | nextpnr on the four seeds of `SEEDS` in parallel, the committed seed `SEED` first, then the timing report, the crossing check and the placement picture of each seed | always, the next stage judges |
-| `full-timing` | the four seeds side by side | the committed seed meets every clock and hold and passes the crossing check, and at least one other seed meets every clock and hold |
+| `full-pnr` | nextpnr on the four seeds of `SEEDS` in parallel, the committed seed `SEED` first, then the timing report, the crossing check and the placement picture of each seed, also for a seed that nextpnr did not finish | always, the next stage judges |
+| `full-timing` | the four seeds side by side, with the exit code of each nextpnr run that did not finish and the arcs it left unrouted | the committed seed meets every clock and hold and passes the crossing check, and at least one other seed meets every clock and hold |
 | `full-selftest` | each report check once more on a copy of the committed seed's results with one fault planted | every planted fault is caught |
 | `full-coverage` | a `--coverage-line` build of the top-level testbench over the CI case list | every case gives its expected verdict and the lines of `rtl/` are covered to 90 % |
 | `full-smoke` | the synthesized netlist written as Verilog and run with the testbench on `tb_smoke`, with yosys's cell models and the project's models in sim/ecp5 for the cells yosys only declares | the testbench passes, and every cell of the netlist has a model |
@@ -18,7 +18,7 @@
 | `full-fallback` | the top level with `FALLBACK` set, synthesized, placed and routed on the committed seed, checked and packed | timing and crossings pass and the bitstream packs |
 | `full-flash` | the update and fallback images in the dual-boot layout | the layout check passes |
 
-nextpnr runs with `--placer static`, the default router and the floorplan script `constraints/floorplan.py` as `--pre-place` (doc/floorplan.rst), and never with `--timing-allow-fail`, `--lpf-allow-unconstrained` or `--ignore-rel-clk`. The timing report reads the command line that was used and fails if one of them appears. Each nextpnr run is stopped after `PNR_TIMEOUT` seconds, which counts as a failure.
+nextpnr runs with `--placer static`, the default router and the floorplan script `constraints/floorplan.py` as `--pre-place` (doc/floorplan.rst), and never with `--timing-allow-fail`, `--lpf-allow-unconstrained` or `--ignore-rel-clk`. The timing report reads the command line that was used and fails if one of them appears. Each nextpnr run is stopped after `PNR_TIMEOUT` seconds, which counts as a failure with exit code 124.
 
 ## Settings
 
@@ -26,6 +26,7 @@ nextpnr runs with `--placer static`, the default router and the floorplan script
 |---|---|---|
 | `PNR_JOBS` | 4 | seeds placed at once |
 | `PNR_TIMEOUT` | 10800 | seconds allowed to one nextpnr run |
+| `PNR_TIMEOUT_<n>` | `PNR_TIMEOUT` | seconds allowed to seed n alone |
 | `FLOORPLAN` | `constraints/floorplan.py` | script nextpnr runs before placement, empty for none |
 | `CLOCK_LIST` | `flow/clocks.txt` | every clock nextpnr may report, with the frequency it must be constrained to |
 | `CROSSING_RULES` | `flow/crossings.rules` | kinds and bounds of the clock crossings |
@@ -38,6 +39,8 @@ nextpnr runs with `--placer static`, the default router and the floorplan script
 ## When a stage runs again
 
 The checkout is laid anew for every session while `build/` persists, so file dates say nothing. Each stage keeps a stamp in `build/full` (or beside its seed in `build/pnr/seed<N>`) with a hash of its inputs' content, the tool versions and its settings, written by `flow/stamp.sh`. The stamp changes only when one of these changes or an output is missing, and only then does the stage run again. The top-level synthesis rule itself goes by dates, so `full-synth` removes its output before calling it.
+
+Synthesis and each seed's nextpnr run write their exit code (`synth.rc`, `nextpnr.rc`), and that file is the output in their stamp, not the netlist or the reports. A synthesis or a seed that failed, crashed or was stopped at its time-out is therefore judged by the stages after it and never started again by them, because those stages name it as a prerequisite. It runs again only when its inputs or settings change, or when its exit code is deleted.
 
 ## Timing sign-off
 
