@@ -107,13 +107,17 @@
 
   // MODEL CASE M4: WEIGHT GROUP CLAIMED AS ITS SLOT IS RELEASED
   // The cycle model found this trace. During a word-domain reset the scheduler mutes
-  // group 12 of the last symbol of slot t at its deadline and releases it three cycles
+  // the last group of the last symbol of slot t at its deadline and releases it three cycles
   // later. A weight section for that group whose lookup falls in the cycle of the mute,
   // or the one before, still sees the slot undecided and is taken. Its claim reaches the
   // release's lookup only after the release has gone, so the group is never freed, and
   // four slots later the weights of the same page and group are dropped as early.
   // The latency from a pushed section to the lookup is measured on group 0, and the
-  // cycles from the tick that passes a deadline to the mute on group 11.
+  // cycles from the tick that passes a deadline to the mute on the group before the last.
+  function automatic int group_deadline(input int group);
+    return (225 * group - 380) >>> 2;
+  endfunction
+
   task automatic model_case_weight_release();
     int unsigned t;
     int unsigned last;
@@ -144,14 +148,14 @@
     // Word-domain reset over the last symbol of the slot
     wait_marker(last - 1);
     word_rst_n = 1'b0;
-    while (!(dut.marker.abs_sym == 8'(last) && dut.marker.tick == 11'd524)) @(posedge clk);
+    while (!(dut.marker.abs_sym == 8'(last) && dut.marker.tick == 11'(group_deadline(NGROUP - 2) + 1))) @(posedge clk);
     offset = cycle;
     while (!(dut.self_mute && dut.ip_group == 4'(NGROUP - 2))) @(posedge clk);
     offset = cycle - offset;
 
-    // Group 12's deadline is tick 580, so the mute follows tick 581 by the same offset
-    while (!(dut.marker.abs_sym == 8'(last) && dut.marker.tick == 11'd560)) @(posedge clk);
-    decide = cycle + 3 * (581 - 560) + offset;
+    // The last group's mute follows the tick after its deadline by the same offset
+    while (!(dut.marker.abs_sym == 8'(last) && dut.marker.tick == 11'(group_deadline(NGROUP - 1) - 20))) @(posedge clk);
+    decide = cycle + 3 * 21 + offset;
     while (cycle < decide - latency) @(posedge clk);
     keep_queue[1] = 1'b1;
     push_weights(1, t, NGROUP - 1);
@@ -163,7 +167,7 @@
       if (muted < 0 && dut.self_mute && dut.ip_sym == 8'(last) && dut.ip_group == 4'(NGROUP - 1)) muted = cycle;
     end
     keep_queue[1] = 1'b0;
-    $display("M4: weight lookup in cycle %0d, group 12 of %0d muted in cycle %0d (latency %0d, offset %0d)",
+    $display("M4: weight lookup in cycle %0d, last group of %0d muted in cycle %0d (latency %0d, offset %0d)",
              lookup, last, muted, latency, offset);
     check(muted > 0 && (lookup == muted || lookup == muted - 1),
           "M4: lookup in the cycle of the slot's last mute or the one before");
@@ -173,7 +177,7 @@
     while ($signed(8'(dut.rp_sym - 8'(last))) <= 0) @(posedge clk);
     wait_lanes_idle();
     check(dut.weight_state[page][NGROUP - 1] == 2'd0,
-          $sformatf("M4: group 12 of page %0d free once its slot is released, state %0d", page,
+          $sformatf("M4: last group of page %0d free once its slot is released, state %0d", page,
                     dut.weight_state[page][NGROUP - 1]));
 
     before_sections = n_weight_section;
