@@ -46,7 +46,7 @@ Placement
 
 The remaining blocks (claim table and counter snapshot) and all other fabric cells are left to the placer.
 
-The array's own out-of-context run (``make -C tb/array pnr``) uses the same script with ``FLOORPLAN_SCOPE=array``. Its netlist has no block RAMs and no pins, so only the multiplier zones and the zone copies are fixed, and the script stops if it finds a block RAM in that mode. The whole image leaves the variable unset.
+The array's own out-of-context run (``make -C tb/array pnr``) uses the same script with ``FLOORPLAN_SCOPE=array``. Its netlist has no block RAMs and no pins, so only the multiplier zones and the zone copies are fixed, and the script stops if it finds a block RAM in that mode. The fallback image is placed with ``FLOORPLAN_SCOPE=fallback``, which fixes only the flops at their pins (flash MISO, reference toggle, 1PPS and strobe), because its strobe route has the same 1.5 ns bound in the crossing check. The whole image leaves the variable unset.
 
 Why it is needed
 ----------------

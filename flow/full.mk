@@ -209,7 +209,7 @@ full-fallback: $(FALLBACK_DIR)/$(TOP).bit
 
 $(FALLBACK_DIR)/fallback.hash: FORCE
 	@$(STAMP) $@ "$$(yosys -V) $$(nextpnr-ecp5 --version 2>&1) $$(ecppack --version 2>&1) $(SEED) $(USERCODE_FALLBACK)" \
-	  -o $(FALLBACK_DIR)/$(TOP).bit -- $(RTL_SRC) $(CELLS_BB) $(LPF) $(FALLBACK_CLOCK_LIST) $(CROSSING_RULES) \
+	  -o $(FALLBACK_DIR)/$(TOP).bit -- $(RTL_SRC) $(CELLS_BB) $(LPF) $(FLOORPLAN) $(FALLBACK_CLOCK_LIST) $(CROSSING_RULES) \
 	  scripts/pnr_report.py scripts/crossings.py
 
 $(FALLBACK_DIR)/$(TOP).bit: $(FALLBACK_DIR)/fallback.hash
@@ -218,9 +218,9 @@ $(FALLBACK_DIR)/$(TOP).bit: $(FALLBACK_DIR)/fallback.hash
 	rm -f $(@D)/timing.txt $(@D)/crossings.txt $(@D)/report.json $(@D)/$(TOP).config
 	yosys -l $(@D)/yosys.log -p "read_slang --empty-blackboxes -v $(CELLS_BB) $(RTL_SRC) --top $(TOP) \
 	  -G FALLBACK=1; synth_ecp5 -top $(TOP) -nowidelut -json $(@D)/$(TOP).json" > /dev/null
-	echo "nextpnr-ecp5 $(DEVICE) --seed $(SEED) --placer static --lpf $(LPF)" > $(@D)/command.txt
-	timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE) --json $(@D)/$(TOP).json --lpf $(LPF) --seed $(SEED) \
-	  --placer static --log $(@D)/nextpnr.log --report $(@D)/report.json --detailed-timing-report \
+	echo "nextpnr-ecp5 $(DEVICE) --seed $(SEED) --placer static --lpf $(LPF) --pre-place $(FLOORPLAN)" > $(@D)/command.txt
+	FLOORPLAN_SCOPE=fallback timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE) --json $(@D)/$(TOP).json --lpf $(LPF) \
+	  --seed $(SEED) --placer static --pre-place $(FLOORPLAN) --log $(@D)/nextpnr.log --report $(@D)/report.json --detailed-timing-report \
 	  --write $(@D)/routed.json --textcfg $(@D)/$(TOP).config > /dev/null 2>&1 || true
 	python3 scripts/pnr_report.py --report $(@D)/report.json --log $(@D)/nextpnr.log --clocks $(FALLBACK_CLOCK_LIST) \
 	  --command $(@D)/command.txt --name fallback --excerpt $(@D)/timing.txt > /dev/null
