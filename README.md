@@ -52,7 +52,7 @@ Other targets:
 
 ## Release 1.0
 
-Release 1.0 is commit a2dc4b4, tagged `v1.0`. Its full-size run is `make full` from a clean clone of that commit, every stage, recorded in runs/2026-12-21-full-a2dc4b4. Seed 4 did not finish routing and was stopped. Because `make full` would then have started it over, the timing sign-off, the self-test and the record were run by hand with the commands of flow/full.mk, as the run record says. Later commits change documents, run records and the CI runner only (and back out a word reset tree that was tried beside the release run), so the RTL, constraints and flow of the head are those of the release.
+Release 1.0 is commit a2dc4b4, tagged `v1.0`, at 51 PRBs. Its full-size run is `make full` from a clean clone of that commit, every stage, recorded in runs/2026-12-21-full-a2dc4b4. Seed 4 did not finish routing and was stopped. Because `make full` would then have started it over, the timing sign-off, the self-test and the record were run by hand with the commands of flow/full.mk, as the run record says. The figures below are those of release 1.0 and stay as its history. The head has since moved to the 56-PRB carrier.
 
 | Release criterion | Figure | Result |
 |---|---|---|
@@ -69,42 +69,46 @@ Release 1.0 is commit a2dc4b4, tagged `v1.0`. Its full-size run is `make full` f
 
 ## Status
 
-Figures below name the commit and run they come from.
+The image is built and tested at 56 PRBs (14 groups of four). Figures below name the commit and run they come from.
 
 | Item | Result | Source |
 |---|---|---|
-| Top-level cases (51 PRBs, 8 layers, 16 antennas, out of order over four ports, with drifting clocks) | 19 of 19 pass bit for bit against the model, every marker checked against its air time, and the corrupted-sample case fails as it must | CI on clean clones of a2dc4b4 and 769b2e5 |
-| Unit testbenches | array, buffers, block RAM mapping, buf_ctl (seeds 1 to 8, 106 checks each, the M1 and M3 traces, the read guard's expected failure), host 36/36, snapshot 10/10, link at four phases, rx_port | CI on clean clones of a2dc4b4 and 769b2e5 |
-| Murphi models | 7 runs clean, each under five minutes (6.2 M states the largest), after the fix of M3 | `make model` on 631b713, doc/ownership.rst |
-| Bit-exact model | 34 unit tests pass; end-to-end EVM 0.47% | doc/model.rst |
-| Synthesis | 31,425 LUT4, 3,948 CCU2C, 44,183 flip-flops, 205 LUT RAM blocks, 147 EBRs, 96 multipliers | runs/2026-12-21-full-a2dc4b4 |
-| Place and route | every clock met on seeds 1 to 3 (word_clk 125.71, 134.90, 134.21 MHz), no hold violation, every crossing within its bound; 42,651 LUT sites (51.0%), 44,182 flip-flops, 147 EBRs, 96 multipliers placed; seed 4 not routed in 7,478 s | runs/2026-12-21-full-a2dc4b4 |
-| Catch-up | three symbols at 56 PRBs whose last sections end together on four ports at the specified latest arrival (943 ns before group 0's deadline): every group precoded, none muted; passes with the array slowed to the bar of 234 word clocks per group and fails at 237 (burst bound 235) | the three `catch_up` lines of tests/ci_cases.txt, run locally with `tb/run_cases.sh`; doc/specification.rst |
-| PHY management | clause-22 MDIO master behind MDIO_COMMAND and MDIO_STATUS, MDC 2.40 MHz; writes, reads, an absent PHY, a command while busy and a control reset in mid-transfer checked against a four-PHY model | `tb_mdio` and the host unit test in CI, doc/interface.rst |
-| Marker offset | OUTPUT_OFFSET is the lead of the marker at the pins; every marker of every case is checked against air time (links 0 and 1 within ±4.07 ns, links 2 and 3 within −12.21 to +16.28 ns), at offsets 0, 30,001 and 65,535 with the right divider at both phases, and after each single-domain reset | CI cases, `tb_offset`, `tb_offset_phase1`, doc/specification.rst |
-| Counter snapshot | every counter of a domain captured at one edge with no event lost; under traffic one instant explains all four ports' FCS_ERRORS | `tb_snapshot` and the snapshot unit test in CI |
-| Scheduler cycle model | the built pipeline modelled cycle by cycle; its counterexample M3 (an issue with the data of the symbol 16 earlier) fixed in the RTL and replayed in the buf_ctl unit test | `make model`, doc/ownership.rst, doc/design_review.rst |
-| M1 and the read guard | M1's trace replayed in the buf_ctl unit test; a simulation monitor in every run stops any claim or write of a PRB the array still reads, and is seen to fire with the quiet time cut to 64 buffer clocks | CI |
-| Read guard alone | a legal sequence passes, and each of eight bad inputs stops the run on its own check, so all six checks are seen to fire (the token check for the first time) | `tests/unit/read_guard.sh` run alone, doc/checks.rst |
-| Block RAM bit order | the wrapper is inferred, so Yosys's own rule places the bits; the DP16KD model follows it and CI compares the synthesized block on the model with the RTL | `unit_ebr_map` in CI, doc/buffers.rst |
-| Reset fan-out | largest buffer-domain reset net from 3,954 to 702 flops (eight registered copies, data registers without reset); largest word-domain reset net from 909 to 421 flops (eight registered copies) | runs/2026-12-21-full-a2dc4b4, doc/clock_reset_plan.rst |
-| Pinout | checked against the package data; fails on a moved pin | runs/2026-12-20-pin-check |
-| Planted faults | 4 of 4 caught | CI on commit 769b2e5 |
-| CI on a clean clone | 40 passed, 0 failed, checks in 37 minutes (the longest parts: the buf_ctl unit testbench's two builds, 13.6 minutes, and the planted-fault check, 17.9 minutes, whose fault copies run the unit tests one after another) | local `.ci/run` with an empty HOME on commit 769b2e5 |
+| Top-level cases (56 PRBs, 8 layers, 16 antennas, two or three sections per layer and symbol out of order over four ports, drifting clocks) | 28 of 28 case lines pass, every link word equal to the model and every marker checked against its air time, with the corrupted-sample case and the catch-up case at 237 word clocks per group failing as they must. New at 56 PRBs: `split_ports`, `split_points`, `group13`, `beyond_carrier` (start + count above 56, malformed), `oversize_frames` (frames over 1,518 bytes dropped and counted in OVERSIZE_FRAMES) and `tb_snapshot_port_stop` | CI on clean clones of 0ecfd93 and 7e95873 |
+| Unit testbenches | array, buffers, block RAM mapping, buf_ctl (seeds 1 to 8, 117 checks each, with the M1, M3, M4 and last-group traces and the read guard's expected failure), read guard alone (9 of 9, every check seen to fire), host 36/36, snapshot 14/14, link at four phases, rx_port 17/17 | CI on a clean clone of 7e95873, buf_ctl on a5d6f0a |
+| Bit-exact model | 44 unit tests pass; end-to-end EVM 0.474% at 56 PRBs (0.47% at 51) | `make -C model test`, doc/model.rst |
+| Growth from 51 to 56 PRBs | symbol buffers and weight store −2.7% LUT4, array −0.4%, framers +0.3% flip-flops, all under a tenth | runs/2026-12-21-pnr-56-candidate |
+| Synthesis | 31,502 LUT4, 3,946 CCU2C, 44,311 flip-flops, 205 LUT RAM blocks, 147 EBRs, 96 multipliers | runs/2026-12-21-pnr-56-candidate |
+| Place and route at 56 PRBs | every seed routed (1,070 to 2,432 s of routing); seeds 2 to 4 meet every clock with no hold violation and every crossing in bound (word_clk 130.41, 124.70, 131.16 MHz); the committed seed 1 misses word_clk at 120.67 MHz | runs/2026-12-21-pnr-56-candidate |
+| Seed 4's routing tail | the last hour of seed 4's router went to constant-net arcs into unused multiplier control pins; with those pins left open seed 4 routes in about 1,600 s | runs/2026-12-21-pnr-56-candidate, doc/floorplan.rst |
+| Array alone | 172.83, 178.95 and 165.04 MHz on three seeds against 164, with the floorplan's zones and zone copies | runs/2026-12-21-array-ooc-floorplan |
+| Full-length run at 56 PRBs | 42 symbols: 2.925 Gb/s of payload in, 3.100 Gb/s with framing (77.5% of four ports, two sections per layer and symbol), 14.00 groups per symbol and none muted (2.408 G complex MAC/s), 352 back-to-back group starts all 192 word clocks apart against the bar of 234, array busy 2,893.6 word clocks per symbol of which 205.6 are restarts at a full framer, 1.405 Gb/s on each link, 47 of 47 frames equal to the model on every link, every marker within its tolerance, reference present | `make full-long` on the tree of 0ecfd93, flow/README.md |
+| Catch-up | three symbols at 56 PRBs whose last sections end together on four ports at the specified latest arrival (943 ns before group 0's deadline): every group precoded, none muted; passes with the array slowed to the bar of 234 word clocks per group and fails at 237 (burst bound 235) | the three `catch_up` lines of tests/ci_cases.txt in CI; doc/specification.rst |
+| Stopped clock during a snapshot | capture requests are tagged, STATUS bits 6 and 7 name a domain whose shadow the last snapshot kept; a receive clock stopped during a snapshot and restarted leaves the snapshot complete | `tb_snapshot_port_stop` and the snapshot unit test in CI, doc/interface.rst |
+| PHY management | clause-22 MDIO master behind MDIO_COMMAND and MDIO_STATUS, MDC 2.40 MHz, checked against a four-PHY model | `tb_mdio` and the host unit test in CI |
+| Marker offset | OUTPUT_OFFSET is the lead of the marker at the pins; every marker of every case is checked against air time (links 0 and 1 within ±4.07 ns, links 2 and 3 within −12.21 to +16.28 ns); the device's own share (strobe input, clock networks, output cells) is budgeted in doc/timing_budget.rst, the strobe route within 1.5 ns on the routed seeds | CI cases, `tb_offset`, `tb_offset_phase1`, runs/2026-12-21-pnr-56-candidate |
+| Checks seen to fail | doc/checks.rst lists every check and monitor with the bad input it failed on; lint now stops on an elaboration `$error`, and the flash check on swapped images | doc/checks.rst, runs/2026-12-21-checks-bad-inputs |
+| Seed handling of `make full` | a seed that fails, crashes or times out is judged failed with its exit code and arcs left, never started again, and every later stage still runs | runs/2026-12-21-flow-seed-timeout |
+| Reset fan-out | largest buffer-domain reset net 702 flops, largest word-domain reset net 421 flops (registered trees) | doc/clock_reset_plan.rst |
+| Pinout | no pin moved for 56 PRBs; checked against the package data; fails on a moved pin | CI `pin_check`, runs/2026-12-20-pin-check |
+| Planted faults | 4 of 4 caught, fault copies side by side | CI |
+| CI on a clean clone | 51 checks, all passing but the buf_ctl unit test, fixed in a5d6f0a; checks took 659 s, beside a four-seed place and route (about 7 minutes on an idle machine) | local `.ci/run` with an empty HOME on 7e95873 |
 
 ## Known issues
 
-- **Routing time and seed 4.** Router1 needs 30 to 60 minutes a seed, most of it on the last few hundred arcs, and on seed 4 of the release run it did not finish in 7,478 s (76 arcs left), so that seed has no figures. Router2 did not converge on this design (runs/2026-12-20-floorplan).
+- **Release 2.0.** The release run at 56 PRBs is `make full` from a clean clone of 8e63ef3 (runs/2026-12-21-full-8e63ef3). Until it is recorded there, release 2.0 is not made.
+- **Committed seed at 56 PRBs.** In the first place and route at 56 PRBs, seed 1 missed word_clk by 0.153 ns (120.67 MHz) on a path inside framer 1's word select, seven LUT levels with 6.45 ns of routing, while seeds 2 to 4 met every clock (runs/2026-12-21-pnr-56-candidate).
+- **Routing tail.** Leaving the unused multiplier control pins open cured seed 4's tail, but on the 51-PRB tree with that change seeds 1 to 3 still had 28 to 186 arcs left after about 4,000 s of routing, again mostly constant-net arcs into multiplier reset and source pins. All four seeds of the 56-PRB candidate routed within 2,432 s. Router2 did not converge on this design (runs/2026-12-20-floorplan).
 - **Block RAM bit order.** The 36-bit blocks follow Yosys's own mapping (data bits 0 to 17 on DIA and DOA), and CI keeps the DP16KD simulation model in step with it (tests/ebr), but no board has confirmed which pins carry which bits.
 - **RGMII receive window assumed.** Every RGMII data input passes a DELAYG in SCLK_CENTERED mode (39 taps) before its IDDRX1F, and the budget in doc/timing_budget.rst closes with 0.58 ns either side, but the 0.52 ns data-sheet window, the 25 ps tap and the PHY window are assumed figures. No run times the pad-to-IOLOGIC path.
 - **Assumed figures.** The 25 ps DELAYG step that centres the link clock, the PHY skew, the downstream device's setup and hold, and the PHY's management timing are assumed (doc/timing_budget.rst). The MDIO read hold margin at the pin's input register rests on them and is about 1 ns.
 - **Marker timing in the device.** The marker offset is checked at the simulated pins. The strobe's input path, the clock trees and the output buffers are not compensated. doc/timing_budget.rst bounds them: markers leave 0.43 ns earlier to 4.91 ns later than simulated on links 0 and 1, up to 2.0 ns more on links 2 and 3, and the four lie within 14.71 ns of each other against 16.28 ns. The clock-network figures, the bridge delay among them, are assumed, because nextpnr and the Trellis data give none, and nothing has been measured. A right-link marker can leave one sclk_r cycle late when its time copy lands just before a symbol start, which the two-word-clock tolerance of the right links allows (doc/specification.rst, Output timing).
 - **Murphi cycle model.** It covers one layer, two groups and one buffer slot, runs two lanes only with one symbol, checks liveness only in some runs, and leaves out weights, the buffer-domain reset and port loss (doc/ownership.rst).
-- **Snapshot.** A far clock that stops without a reset during a snapshot is not tested, and the capture-complete signal is not tagged (rtl/host/README.md).
+- **Stopped clocks.** A buffer or word clock cannot be stopped without a reset through the pins, so a snapshot with such a clock stopped is tested in the snapshot unit test only. `tb_snapshot_port_stop` is not in the stub self-test, because the stub has no STATUS bits 6 and 7.
 - **Checks not seen to fail.** A few checks have not yet been seen to fail on a bad input: the netlist smoke test, the planted-fault check itself, the settings check of the top-level testbench and the word FIFO overrun check of `section_lane`. doc/checks.rst gives the reasons.
-- **Testbench limits.** The `buf_ctl` unit testbench does not build under Icarus. `sim/ecp5/DELAYG.v` fails Verilator's `-Wall` lint, which is waived for the link unit test only.
+- **Testbench limits.** The `buf_ctl` unit testbench does not build under Icarus. `sim/ecp5/DELAYG.v` fails Verilator's `-Wall` lint, which is waived for the link unit test only. The buffer testbench reports different write rates under Icarus than under Verilator for the header and random patterns (3.111 against 3.087, 3.775 against 3.786 words per cycle), and the cause has not been traced. The expected-failure rows of `flow/selftest.sh` accept any FAIL line of the check under test (doc/checks.rst, Weak points).
+- **Buffer write collisions.** The symbol buffers have no write-ready. buf_ctl never grants two ports one layer and bank in a cycle, and in such a collision the losing write would be lost without a count. Only the read guard, a simulation monitor, checks this (doc/buffers.rst).
+- **Catch-up margin.** The derived burst bound is 235 word clocks per group, but the case first fails at 237, because the image issues group 0 8.5 to 9.9 word clocks ahead of the model's latest-arrival bound. The six-cycle scheduler hold in that bound never occurred in the runs (doc/specification.rst, Catch-up after late sections).
 - **Deviations from the architecture.** Counters live in distributed RAM rather than EBR. The left link banks take the edge clock through their own ECLKSYNCB, and only the right banks use the bridge (runs/clock_tree.md).
 - **Array out of context.** With the floorplan's multiplier zones and zone copies, the array with its decompressors meets its 164 MHz aim (a third above word_clk) alone on four seeds, 165.04 to 178.95 MHz, with only 0.04 ns to spare on seed 3 (runs/2026-12-21-array-ooc-floorplan). Paths through its ports are not timed out of context. The symbol timing (227.0 MHz), the framers (171.8 and 217.8 MHz), buf_ctl (124.2 to 134.2 MHz over five seeds) and the host unit meet their out-of-context aims.
-- **CI time.** A clean-clone CI run takes about 37 minutes on this machine, against the 20 that we aim at. Most of it is the buf_ctl unit testbench's builds and the planted-fault check, whose fault copies run every unit test one after another.
-- **Unit budgets.** buf_ctl uses about 5,300 LUTs against 5,000 for the window check, reorder and arbiter together, and the host unit about 3,900 LUT sites against 3,000 for host registers, symbol timing and counters, most of the excess in the one-instant counter capture.
+- **Unit budgets.** buf_ctl uses about 5,300 LUTs against 5,000 for the window check, reorder and arbiter together, the symbol buffers 7,163 LUT4 against 6,400 for eight banks (doc/buffers.rst), and the host unit about 3,900 LUT sites against 3,000 for host registers, symbol timing and counters, most of the excess in the one-instant counter capture.
 - **Resets.** A control-domain reset drives the PHY reset low until the host writes PHY_CONTROL, and the reference-present status bit needs a whole 1 ms window, so only the full-length run sees it set.
