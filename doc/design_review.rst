@@ -101,10 +101,10 @@ Findings
      - A marker move never shortens the settle time after a release.
      - ``make model`` run ``pipe_slots`` (failed before the fix, passes after) and ``model_case_stale_ready`` in the ``buf_ctl`` unit test, which replays the trace at full size (failed on the old RTL, passes on seeds 1 to 8).
    * - M4
-     - Cycle model of the built pipeline with weights: during a word-domain reset the scheduler mutes group 12 of the last symbol of slot t at its deadline and releases it three cycles later. A weight section for that group whose lookup falls in the cycle of the mute, or the one before, still finds the slot undecided and is taken, and its claim reaches the release's lookup only after the release. The group is never freed. The weights of the same page and group are then dropped as early in every fourth slot, so the group is muted there, and 128 slots (64 ms) later, when the 8-bit first symbol of a slot on that page matches again, the group is precoded with the old weights.
+     - Cycle model of the built pipeline with weights: during a word-domain reset the scheduler mutes the last group of the last symbol of slot t at its deadline and releases it three cycles later. A weight section for that group whose lookup falls in the cycle of the mute, or the one before, still finds the slot undecided and is taken, and its claim reaches the release's lookup only after the release. The group is never freed. The weights of the same page and group are then dropped as early in every fourth slot, so the group is muted there, and 128 slots (64 ms) later, when the 8-bit first symbol of a slot on that page matches again, the group is precoded with the old weights.
      - high
      - The release that can free a weight group waits while the loader works on that group, from its lookup until it has written the group's state.
-     - ``make model`` run ``pipe_weights`` (a liveness failure before the fix, passes after) and ``model_case_weight_release`` in the ``buf_ctl`` unit test, which replays the trace at full size (on the old RTL the group stays Complete and the weights four slots later are counted early, 107 passed, 2 failed; passes on seeds 1 to 8).
+     - ``make model`` run ``pipe_weights`` (a liveness failure before the fix, passes after) and ``model_case_weight_release`` in the ``buf_ctl`` unit test, which replays the trace at full size (on the old RTL at 56 PRBs the group stays Complete and the weights four slots later are counted early, 115 passed, 2 failed; 117 passed, 0 failed on seeds 1 to 8 with the fix).
    * - C1
      - At 51 PRBs, a whole symbol of sections arrives on all four ports just before group 0's start deadline. An array at the bare "third more" of the requirements (about 251 word clocks per group) then finishes group 12 after its send time, so the last groups go out muted.
      - medium

@@ -129,7 +129,7 @@ An abort stops the lane's input. The beats already in the lane's FIFO are writte
 Models
 ------
 
-Two Murphi models check the protocol. They run with ``make model`` (``model/murphi/run.sh``) and use three threads each. Each run sets the model's constants by a sed edit, because the full product of either model does not finish within five minutes. The script fails a run that stops on an error, finds no result within 300 s or names a constant that the model does not have. ``model/murphi/run.sh faults`` runs the planted faults below instead, and fails unless each of them stops on its error.
+Two Murphi models check the protocol. They run with ``make model`` (``model/murphi/run.sh``, rumur 2025.02.02 from the Debian package) and use three threads each. Each run sets the model's constants by a sed edit, because the full product of either model does not finish within five minutes. The script fails a run that stops on an error, finds no result within 300 s, names a constant that the model does not have, or is rejected by rumur or the compiler. ``model/murphi/run.sh faults`` runs the planted faults below instead, and fails unless each of them stops on its error.
 
 In the message model (``ownership_msg.m``), a message that a state does not expect stops the run.
 
@@ -144,7 +144,7 @@ The cycle model (``sched_pipe.m``) follows the RTL of ``buf_ctl``, ``claim_table
 
 The environment chooses in every cycle whether each port offers its next beat and whether each queued write is taken, and makes at most one of these changes: a deadline passes, the marker moves, the array answers the oldest job, a word reset starts or ends, the FIFOs come up, a port is flushed in mid-section, a port goes down, the marker enters a new slot with a lost port up again, the array answers the job it kept, or the scheduler goes live after a buffer-domain reset. A buffer-domain reset can come between any two cycles. It clears every register of ``buf_ctl`` and the FIFOs and loses the section in flight on each port, and the array may keep the oldest job. Each port sends a list of data and weight sections fixed at the start, every list being one start state. Only the stalls and bypasses of the microarchitecture note are modelled.
 
-The hold-off is not counted. The scheduler can go live once the array has answered the job it kept and that token has been dropped, which is the assumption behind ``HOLDOFF_CYCLES``. It restarts at group 0 of a symbol that is not behind the last restart and of which at most the first group has passed its deadline.
+The hold-off is not counted. The scheduler can go live once the array has answered the job it kept and that token has been dropped, which is the assumption behind ``HOLDOFF_CYCLES``. It restarts at group 0 of a symbol that is not behind the last restart and whose last group has not passed its deadline.
 
 The cycle model checks these properties. Each failure names the rule it breaks.
 
@@ -176,7 +176,7 @@ The cycle model checks these properties. Each failure names the rule it breaks.
    * - deadlock (liveness)
      - from every state, once resets, flushes and port losses have stopped for good, a state can be reached in which the scheduler is live, every group is released, every lane and the loader are idle and every weight group is Free
 
-A reset can end almost any stuck state, so a liveness property that may use one proves little. Every state is therefore also explored with resets, flushes and port losses switched off for good, and the property must hold there. Before we added that switch, the fault of M4 passed a run with buffer-domain resets, which freed the stuck weight group. Every run checks the property. Rumur proves it after the search in one thread, which takes most of the time, so we kept each run near or below 1.3 million states that need the proof. A failing run stops at its first error, after a number of states that depends on the order of the threads. The whole of ``make model`` took @TOTAL@, on three threads.
+A reset can end almost any stuck state, so a liveness property that may use one proves little. Every state is therefore also explored with resets, flushes and port losses switched off for good, and the property must hold there. Before we added that switch, the fault of M4 passed a run with buffer-domain resets, which freed the stuck weight group. Every run checks the property. Rumur proves it after the search in one thread, which takes most of the time, so we kept each cycle-model run below 1.3 million states, about half of which need the proof. A failing run stops at its first error, after a number of states that depends on the order of the threads. The whole of ``make model`` took 36 minutes on a machine shared with other jobs, 21 of them in the verifiers and the rest in generating and compiling them.
 
 .. list-table::
    :header-rows: 1
@@ -189,81 +189,81 @@ A reset can end almost any stuck state, so a liveness property that may use one 
      - Result
    * - ``msg_data``
      - message model: two ports, two groups of one PRB, two buffer slots, scheduler, release, array, receive, word and buffer resets, weights always loaded
-     - @S_msg_data@
-     - @R_msg_data@
-     - @T_msg_data@
+     - 5,307,276
+     - 39,642,370
+     - 159 s
      - pass
    * - ``msg_weights``
      - message model: one weight source with its reset, two pages, both groups, data always complete
-     - @S_msg_weights@
-     - @R_msg_weights@
-     - @T_msg_weights@
+     - 24,186
+     - 164,775
+     - 1 s
      - pass
    * - ``pipe_lanes_apart``
      - cycle model: two lanes, one symbol, one section each, lane 0 sends the PRB of group 0 and lane 1 that of group 1, flush of either port, no write stalls, no marker moves
-     - @S_pipe_lanes_apart@
-     - @R_pipe_lanes_apart@
-     - @T_pipe_lanes_apart@
+     - 671,342
+     - 2,004,222
+     - 126 s
      - pass
    * - ``pipe_lanes_same``
      - as ``pipe_lanes_apart``, both lanes sending the PRB of group 1
-     - @S_pipe_lanes_same@
-     - @R_pipe_lanes_same@
-     - @T_pipe_lanes_same@
+     - 661,754
+     - 1,990,307
+     - 119 s
      - pass
    * - ``pipe_slots_first``
      - cycle model: one lane, two symbols in one buffer slot, one section of the first symbol with either PRB or both, flush, write stalls, marker moves
-     - @S_pipe_slots_first@
-     - @R_pipe_slots_first@
-     - @T_pipe_slots_first@
+     - 657,506
+     - 3,528,448
+     - 115 s
      - pass (failed on M3 before its fix)
    * - ``pipe_slots_second``
      - as ``pipe_slots_first`` with a section of the second symbol
-     - @S_pipe_slots_second@
-     - @R_pipe_slots_second@
-     - @T_pipe_slots_second@
+     - 471,612
+     - 2,284,285
+     - 82 s
      - pass
    * - ``pipe_loss``
      - cycle model: one lane, one symbol, one section, port loss and rejoin at any time, flush, write stalls, no marker moves apart from the rejoin
-     - @S_pipe_loss@
-     - @R_pipe_loss@
-     - @T_pipe_loss@
+     - 520,444
+     - 2,260,315
+     - 54 s
      - pass
    * - ``pipe_resets``
      - cycle model: one lane, one symbol, one section, word and buffer-domain resets in any cycle, the oldest job kept by the array or not, flush, write stalls, no marker moves
-     - @S_pipe_resets@
-     - @R_pipe_resets@
-     - @T_pipe_resets@
+     - 1,187,266
+     - 5,145,285
+     - 112 s
      - pass
    * - ``pipe_reset_slots``
      - cycle model: one lane, two symbols in one buffer slot, one section with the PRB of group 1, word and buffer-domain resets, flush, no write stalls, no marker moves
-     - @S_pipe_reset_slots@
-     - @R_pipe_reset_slots@
-     - @T_pipe_reset_slots@
+     - 1,296,982
+     - 4,930,827
+     - 166 s
      - pass
    * - ``pipe_weights``
-     - cycle model: one lane, one symbol, two sections, each a weight or a data section of group 1, word resets, no flush, buffer-domain resets, write stalls or marker moves
-     - @S_pipe_weights@
-     - @R_pipe_weights@
-     - @T_pipe_weights@
+     - cycle model: one lane, one symbol, two sections, each a weight or a data section of group 1, word resets, and no flush, buffer-domain resets, write stalls or marker moves
+     - 1,117,742
+     - 3,901,349
+     - 129 s
      - pass (failed on M4 before its fix)
    * - ``pipe_weight_resets``
      - as ``pipe_weights`` with buffer-domain resets and flush instead of word resets
-     - @S_pipe_weight_resets@
-     - @R_pipe_weight_resets@
-     - @T_pipe_weight_resets@
+     - 356,200
+     - 1,266,693
+     - 37 s
      - pass
    * - ``pipe_weight_slots_first``
      - cycle model: one lane, two symbols in two weight slots on one page, two sections of group 1, the first a weight section of either slot or a data section of either symbol, the second a data section, no flush, resets, write stalls or marker moves
-     - @S_pipe_weight_slots_first@
-     - @R_pipe_weight_slots_first@
-     - @T_pipe_weight_slots_first@
+     - 433,243
+     - 1,277,394
+     - 103 s
      - pass
    * - ``pipe_weight_slots_second``
      - as ``pipe_weight_slots_first`` with a weight section second
-     - @S_pipe_weight_slots_second@
-     - @R_pipe_weight_slots_second@
-     - @T_pipe_weight_slots_second@
+     - 357,375
+     - 1,161,518
+     - 74 s
      - pass
 
 We showed that the checks of the cycle model and of the script can fail. Each planted fault (``run.sh faults``) stopped its run on the first error:
@@ -274,9 +274,26 @@ We showed that the checks of the cycle model and of the script can fail. Each pl
    * - Fault
      - Run
      - Stopped on
-@FAULTS@
+   * - release after a token without the check for claims in flight
+     - ``pipe_slots_first`` without marker moves
+     - release with a claim in flight (57,070 states, 1 s)
+   * - no forwarding from H1 into stage C
+     - ``pipe_lanes_apart``
+     - forwarded row is stale (368,156 states, 11 s)
+   * - no take-back after a word reset
+     - ``pipe_resets`` without buffer-domain resets and write stalls
+     - release token that answers no outstanding group (76,139 states, 1 s)
+   * - scheduler live before the array has answered the job it kept
+     - ``pipe_resets`` without word resets
+     - release token that answers no outstanding group, the kept job's token reaching the live scheduler (17,078 states, 1 s)
+   * - release without the wait for the loader, the RTL before the fix of M4
+     - ``pipe_weights``
+     - liveness property violated (1,149,148 states, 140 s)
+   * - issue without the weight check
+     - ``pipe_weight_resets``
+     - issued group without the whole weights of its slot (178,849 states, 3 s)
 
-The script itself failed as it must on three bad inputs: a limit of 20 s (@TIMEOUT_LINE@), a setting of a constant that the model does not have, and a model that rumur rejects.
+The script itself failed as it must on three bad inputs: a limit of 20 s (``FAIL msg_data: no result within 20 s``), a setting of a constant that the model does not have, and a model that rumur rejects.
 
 The models leave these out:
 
@@ -323,4 +340,4 @@ The M3 case reproduces the trace at full size. A port stops inside PRB 50 of lay
 
 With the fix in the RTL and in the model, ``pipe_slots`` passes with its liveness property (564,559 states, 2,717,858 rules fired), and the ``buf_ctl`` unit test with the M3 case gives 106 passed, 0 failed for seeds 1 to 8. The ``ce_stale_job`` case does not reproduce the first trace in simulation. With a hold-off of one cycle it still passes, because the array's job there ends before the first marker after the reset.
 
-The first trace of M4, from a weight run without resets, releases the group through a token that returns three cycles after its job, which the crossing FIFOs do not allow. A run in which the array never answers, so that only the take-back releases groups, then found the trace above (718,846 states). The M4 case reproduces it at full size. It measures the latency from a pushed weight section to the loader's lookup (4 cycles) and the cycles from the tick that passes a deadline to the mute (2), holds a word-domain reset over the last symbol of a slot, and pushes the weight section for group 12 so that its lookup falls in the cycle of group 12's mute. On the RTL before the fix both came in cycle 643,504, the group stayed Complete after its slot was released, and the weights of the same page and group four slots later were counted early (107 passed, 2 failed). With the fix the unit test gives 109 passed, 0 failed for seeds 1 to 8, and ``pipe_weights`` passes.
+The first trace of M4, from a weight run without resets, releases the group through a token that returns three cycles after its job, which the crossing FIFOs do not allow. A run in which the array never answers, so that only the take-back releases groups, then found the trace above (718,846 states). The M4 case reproduces it at full size. It measures the latency from a pushed weight section to the loader's lookup (4 cycles) and the cycles from the tick that passes a deadline to the mute (2), holds a word-domain reset over the last symbol of a slot, and pushes the weight section for the last group so that its lookup falls in the cycle of that group's mute. At 56 PRBs both came in cycle 643,672. On the RTL before the fix the group stayed Complete after its slot was released, and the weights of the same page and group four slots later were counted early (115 passed, 2 failed). With the fix the unit test gives 117 passed, 0 failed for seeds 1 to 8, and ``pipe_weights`` passes. At 51 PRBs the same case gave 107 passed, 2 failed before the fix and 109 passed, 0 failed after it.
