@@ -45,7 +45,7 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make model` | the Murphi message model and the cycle model of the scheduler (rumur), seven runs of under five minutes each, about 16 minutes in all |
+| `make model` | the Murphi message model and the cycle model of the scheduler (rumur, installed from Debian's package), thirteen runs of under five minutes each, about 36 minutes in all on a loaded machine; `model/murphi/run.sh faults` plants six faults and each must stop its run |
 | `make synth`, `make pack` | synthesis and packing only |
 | `make pnr SEED=n` | place and route one seed |
 | `make full` | the full-size run: four seeds, report and crossing checks, coverage, netlist smoke test, four-state run, bitstream, fallback image, flash image, and a full-length run of three slots at full rate that measures the rates |
@@ -74,6 +74,7 @@ The image is built and tested at 56 PRBs (14 groups of four). Figures below name
 | Item | Result | Source |
 |---|---|---|
 | Top-level cases (56 PRBs, 8 layers, 16 antennas, two or three sections per layer and symbol out of order over four ports, drifting clocks) | 28 of 28 case lines pass, every link word equal to the model and every marker checked against its air time, with the corrupted-sample case and the catch-up case at 237 word clocks per group failing as they must. New at 56 PRBs: `split_ports`, `split_points`, `group13`, `beyond_carrier` (start + count above 56, malformed), `oversize_frames` (frames over 1,518 bytes dropped and counted in OVERSIZE_FRAMES) and `tb_snapshot_port_stop` | CI on clean clones of 0ecfd93 and 7e95873 |
+| Scheduler cycle model | thirteen runs clean, the largest 5.3 M states (message model) and 1.3 M (cycle model), each under 300 s; its counterexample M4 (a weight group never freed when its lookup meets the mute of the slot's last symbol under a word-domain reset) fixed in buf_ctl and replayed in the unit test | `make model` on the tree of 7e95873, doc/ownership.rst |
 | Unit testbenches | array, buffers, block RAM mapping, buf_ctl (seeds 1 to 8, 117 checks each, with the M1, M3, M4 and last-group traces and the read guard's expected failure), read guard alone (9 of 9, every check seen to fire), host 36/36, snapshot 14/14, link at four phases, rx_port 17/17 | CI on a clean clone of 7e95873, buf_ctl on a5d6f0a |
 | Bit-exact model | 44 unit tests pass; end-to-end EVM 0.474% at 56 PRBs (0.47% at 51) | `make -C model test`, doc/model.rst |
 | Growth from 51 to 56 PRBs | symbol buffers and weight store −2.7% LUT4, array −0.4%, framers +0.3% flip-flops, all under a tenth | runs/2026-12-21-pnr-56-candidate |
@@ -102,7 +103,7 @@ The image is built and tested at 56 PRBs (14 groups of four). Figures below name
 - **RGMII receive window assumed.** Every RGMII data input passes a DELAYG in SCLK_CENTERED mode (39 taps) before its IDDRX1F, and the budget in doc/timing_budget.rst closes with 0.58 ns either side, but the 0.52 ns data-sheet window, the 25 ps tap and the PHY window are assumed figures. No run times the pad-to-IOLOGIC path.
 - **Assumed figures.** The 25 ps DELAYG step that centres the link clock, the PHY skew, the downstream device's setup and hold, and the PHY's management timing are assumed (doc/timing_budget.rst). The MDIO read hold margin at the pin's input register rests on them and is about 1 ns.
 - **Marker timing in the device.** The marker offset is checked at the simulated pins. The strobe's input path, the clock trees and the output buffers are not compensated. doc/timing_budget.rst bounds them: markers leave 0.43 ns earlier to 4.91 ns later than simulated on links 0 and 1, up to 2.0 ns more on links 2 and 3, and the four lie within 14.71 ns of each other against 16.28 ns. The clock-network figures, the bridge delay among them, are assumed, because nextpnr and the Trellis data give none, and nothing has been measured. A right-link marker can leave one sclk_r cycle late when its time copy lands just before a symbol start, which the two-word-clock tolerance of the right links allows (doc/specification.rst, Output timing).
-- **Murphi cycle model.** It covers one layer, two groups and one buffer slot, runs two lanes only with one symbol, checks liveness only in some runs, and leaves out weights, the buffer-domain reset and port loss (doc/ownership.rst).
+- **Murphi cycle model.** It now has the buffer-domain reset with a job kept by the array, section aborts, port loss and weight readiness, with liveness in every run, but each at the smallest size: one layer, two groups of one PRB, one buffer slot, one weight page, FIFOs two deep, in separate runs. Two lanes sending both PRBs, two symbols with resets and marker moves, and weights with both resets and a flush were too slow. The hold-off is an assumption of the model, not a count, and the port monitor, time copy and counters are not modelled (doc/ownership.rst).
 - **Stopped clocks.** A buffer or word clock cannot be stopped without a reset through the pins, so a snapshot with such a clock stopped is tested in the snapshot unit test only. `tb_snapshot_port_stop` is not in the stub self-test, because the stub has no STATUS bits 6 and 7.
 - **Checks not seen to fail.** A few checks have not yet been seen to fail on a bad input: the netlist smoke test, the planted-fault check itself, the settings check of the top-level testbench and the word FIFO overrun check of `section_lane`. doc/checks.rst gives the reasons.
 - **Testbench limits.** The `buf_ctl` unit testbench does not build under Icarus. `sim/ecp5/DELAYG.v` fails Verilator's `-Wall` lint, which is waived for the link unit test only. The buffer testbench reports different write rates under Icarus than under Verilator for the header and random patterns (3.111 against 3.087, 3.775 against 3.786 words per cycle), and the cause has not been traced. The expected-failure rows of `flow/selftest.sh` accept any FAIL line of the check under test (doc/checks.rst, Weak points).
