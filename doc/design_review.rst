@@ -150,6 +150,21 @@ Findings
      - medium
      - The first flops of the strobe synchronizer sit beside their pins and the crossing check bounds that route at 1.5 ns. The timing budget adds the input buffer, the output cells and the clock networks to the offset and alignment budgets, with the clock-network figures assumed (Timing budget of the external interfaces, Marker timing in the device). The four markers lie within 14.71 ns with the bridge assumed at up to 2.0 ns, and the alignment holds up to 3.57 ns of bridge delay.
      - Crossing check on the routed seeds of the run with the new floorplan (0.72 to 0.84 ns on seed 4). The bridge and clock-network delays are not measured, and no board exists (README, known issues).
+   * - C10
+     - The ``catch_up`` case took its timing from the image's own measured readiness (group 0 ready 0.92 µs after the last sections ended), and the model's latency bounds did not cover four ports ending together. A slower image would have moved the case with it and still passed.
+     - medium
+     - The specification derives the latest arrival of a four-port burst that the image must still precode (943 ns before group 0's deadline, Catch-up after late sections), the model computes it (``latest_burst_end_ns``), and the case is timed from the model's figure. The case generator refuses a burst that ends later.
+     - ``catch_up`` in CI at the array's own spacing, at 234 and at 237 word clocks per group (must fail). A case timed from a bound 119 ns shorter fails at 192 with group 0 muted. The model's budget test fails with the budget cut by 11 clocks.
+   * - C11
+     - A clean-clone CI run took about 37 minutes against the 20 we aim at, because the planted-fault copies ran their unit tests one after another and the ``buf_ctl`` testbench was built twice.
+     - low
+     - The fault copies run side by side in their own build folders and reuse the clean design's unit results where every input file is the same by content (traced with strace). The ``buf_ctl`` testbench is built once and takes its short hold-off as a run-time option.
+     - A clean-clone run with an empty HOME took 7 min 18 s on an idle machine, every planted fault caught by the same checks (README, Status).
+   * - C12
+     - ``sym_buffers`` still computed a write-ready that no consumer read, and the read guard checked it.
+     - low
+     - The output and its logic are gone, and the read guard checks instead that no two granted writes hit one layer and bank in a cycle (doc/buffers.rst, Arbitration).
+     - ``unit_read_guard`` case ``bank_conflict`` and the buffer testbench in CI. Synthesis of the buffers alone fell by 2.7% of its LUT4 (runs/2026-12-21-pnr-56-candidate).
 
 56-PRB carrier
 --------------
