@@ -92,7 +92,7 @@ The image is built and tested at 56 PRBs (14 groups of four). Figures below name
 | Reset fan-out | largest buffer-domain reset net 702 flops, largest word-domain reset net 421 flops (registered trees) | doc/clock_reset_plan.rst |
 | Pinout | no pin moved for 56 PRBs; checked against the package data; fails on a moved pin | CI `pin_check`, runs/2026-12-20-pin-check |
 | Planted faults | 4 of 4 caught, fault copies side by side | CI |
-| CI on a clean clone | 51 checks, all passing but the buf_ctl unit test, fixed in a5d6f0a; checks took 659 s, beside a four-seed place and route (about 7 minutes on an idle machine) | local `.ci/run` with an empty HOME on 7e95873 |
+| CI on a clean clone | 51 passed, 0 failed; checks took 607 s beside the release run's four-seed place and route, and 7 min 18 s in all on an idle machine (the 20-minute aim is met) | local `.ci/run` with an empty HOME on 7e6f19f (loaded) and on e601b35's tree (idle) |
 
 ## Known issues
 
