@@ -5,12 +5,14 @@ import sys
 PREAMBLE = b"\xff\xff\xbd\xb3"
 JUMP = b"\x7e\x00\x00\x00\x03"   # jump command, then a SPI read at the 24-bit address
 PAD = 256
-USERCODE = b"\xc2\x80\x00\x00"   # ISC_PROGRAM_USERCODE as ecppack writes it, then the 32-bit code
+USERCODE = b"\xff\xff\xff\xff\xc2\x80\x00\x00"   # padding, ISC_PROGRAM_USERCODE, then the 32-bit code
 
 
+# The command sits near the end of the stream, and the compressed frames before it can hold
+# the same bytes, so the last match is taken.
 def usercode(data, start, stop):
-    at = data.find(USERCODE, start, stop)
-    return None if at < 0 else data[at + 4:at + 8]
+    at = data.rfind(USERCODE, start, stop)
+    return None if at < 0 else data[at + 8:at + 12]
 
 
 def part_name(data, start):
