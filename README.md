@@ -79,10 +79,11 @@ The image is built and tested at 56 PRBs (14 groups of four). Figures below name
 | Bit-exact model | 44 unit tests pass; end-to-end EVM 0.474% at 56 PRBs (0.47% at 51) | `make -C model test`, doc/model.rst |
 | Growth from 51 to 56 PRBs | symbol buffers and weight store −2.7% LUT4, array −0.4%, framers +0.3% flip-flops, all under a tenth | runs/2026-12-21-pnr-56-candidate |
 | Synthesis | 31,502 LUT4, 3,946 CCU2C, 44,311 flip-flops, 205 LUT RAM blocks, 147 EBRs, 96 multipliers | runs/2026-12-21-pnr-56-candidate |
-| Place and route at 56 PRBs | every seed routed (1,070 to 2,432 s of routing); seeds 2 to 4 meet every clock with no hold violation and every crossing in bound (word_clk 130.41, 124.70, 131.16 MHz); the committed seed 1 misses word_clk at 120.67 MHz | runs/2026-12-21-pnr-56-candidate |
+| Place and route at 56 PRBs | on 8e63ef3 the committed seed 1 and seeds 3 and 4 meet every clock with no hold violation and every crossing in bound (word_clk 124.02, 127.63, 126.76 MHz; buf_clk 104.42 to 109.82; ctl_clk 139.30 to 156.25; sclk_r 143.35 to 158.91); seed 2 stopped with 186 arcs left; 42,775 LUT sites (51.1%), 147 EBRs, 96 multipliers | runs/2026-12-21-full-8e63ef3 |
+| Place and route, candidate before it | every seed routed (1,070 to 2,432 s); seeds 2 to 4 met every clock, seed 1 missed word_clk at 120.67 MHz | runs/2026-12-21-pnr-56-candidate |
 | Seed 4's routing tail | the last hour of seed 4's router went to constant-net arcs into unused multiplier control pins; with those pins left open seed 4 routes in about 1,600 s | runs/2026-12-21-pnr-56-candidate, doc/floorplan.rst |
 | Array alone | 172.83, 178.95 and 165.04 MHz on three seeds against 164, with the floorplan's zones and zone copies | runs/2026-12-21-array-ooc-floorplan |
-| Full-length run at 56 PRBs | 42 symbols: 2.925 Gb/s of payload in, 3.100 Gb/s with framing (77.5% of four ports, two sections per layer and symbol), 14.00 groups per symbol and none muted (2.408 G complex MAC/s), 352 back-to-back group starts all 192 word clocks apart against the bar of 234, array busy 2,893.6 word clocks per symbol of which 205.6 are restarts at a full framer, 1.405 Gb/s on each link, 47 of 47 frames equal to the model on every link, every marker within its tolerance, reference present | `make full-long` on the tree of 0ecfd93, flow/README.md |
+| Full-length run at 56 PRBs | 42 symbols (also in the run of 8e63ef3, with coverage 96.2%, netlist smoke test and four-state run passing): 2.925 Gb/s of payload in, 3.100 Gb/s with framing (77.5% of four ports, two sections per layer and symbol), 14.00 groups per symbol and none muted (2.408 G complex MAC/s), 352 back-to-back group starts all 192 word clocks apart against the bar of 234, array busy 2,893.6 word clocks per symbol of which 205.6 are restarts at a full framer, 1.405 Gb/s on each link, 47 of 47 frames equal to the model on every link, every marker within its tolerance, reference present | `make full-long` on the tree of 0ecfd93, flow/README.md |
 | Catch-up | three symbols at 56 PRBs whose last sections end together on four ports at the specified latest arrival (943 ns before group 0's deadline): every group precoded, none muted; passes with the array slowed to the bar of 234 word clocks per group and fails at 237 (burst bound 235) | the three `catch_up` lines of tests/ci_cases.txt in CI; doc/specification.rst |
 | Stopped clock during a snapshot | capture requests are tagged, STATUS bits 6 and 7 name a domain whose shadow the last snapshot kept; a receive clock stopped during a snapshot and restarted leaves the snapshot complete | `tb_snapshot_port_stop` and the snapshot unit test in CI, doc/interface.rst |
 | PHY management | clause-22 MDIO master behind MDIO_COMMAND and MDIO_STATUS, MDC 2.40 MHz, checked against a four-PHY model | `tb_mdio` and the host unit test in CI |
@@ -96,9 +97,9 @@ The image is built and tested at 56 PRBs (14 groups of four). Figures below name
 
 ## Known issues
 
-- **Release 2.0.** The release run at 56 PRBs is `make full` from a clean clone of 8e63ef3 (runs/2026-12-21-full-8e63ef3). Until it is recorded there, release 2.0 is not made.
-- **Committed seed at 56 PRBs.** In the first place and route at 56 PRBs, seed 1 missed word_clk by 0.153 ns (120.67 MHz) on a path inside framer 1's word select, seven LUT levels with 6.45 ns of routing, while seeds 2 to 4 met every clock (runs/2026-12-21-pnr-56-candidate).
-- **Routing tail.** Leaving the unused multiplier control pins open cured seed 4's tail, but on the 51-PRB tree with that change seeds 1 to 3 still had 28 to 186 arcs left after about 4,000 s of routing, again mostly constant-net arcs into multiplier reset and source pins. All four seeds of the 56-PRB candidate routed within 2,432 s. Router2 did not converge on this design (runs/2026-12-20-floorplan).
+- **Release 2.0 not made.** The full-size run at 56 PRBs from a clean clone of 8e63ef3 (runs/2026-12-21-full-8e63ef3) met every clock, setup and hold, with every crossing in bound, on the committed seed 1 (word_clk 124.02 MHz, 0.071 ns to spare) and on seeds 3 and 4, and passed coverage (96.2%), the netlist smoke test, the four-state run, the full-length run, the bitstream and the fallback image. It is not a release run: seed 2 was stopped by hand after 2,445 s of routing with 186 arcs left, and the flash stage failed on a false match in the new USERCODE check, which was fixed after the run (the same images then pass). A clean `make full` of one commit, every seed routed, is still to be run, so no v2.0 tag exists.
+- **Committed seed at 56 PRBs.** The word_clk margin of the committed seed is thin: 0.071 ns on 8e63ef3, and in the candidate run before it (runs/2026-12-21-pnr-56-candidate) seed 1 missed word_clk by 0.153 ns on a path inside framer 1's word select, seven LUT levels with 6.45 ns of routing, while seeds 2 to 4 met every clock.
+- **Routing tail.** Leaving the unused multiplier control pins open cured seed 4's tail, but seed 2 of 8e63ef3 still sat at 186 arcs after 2,445 s and was stopped, and on the 51-PRB tree with that change seeds 1 to 3 had 28 to 186 arcs left after about 4,000 s of routing, again mostly constant-net arcs into multiplier reset and source pins. Driving those constants from global buffers is being tried and is not in the RTL. Router2 did not converge on this design (runs/2026-12-20-floorplan).
 - **Block RAM bit order.** The 36-bit blocks follow Yosys's own mapping (data bits 0 to 17 on DIA and DOA), and CI keeps the DP16KD simulation model in step with it (tests/ebr), but no board has confirmed which pins carry which bits.
 - **RGMII receive window assumed.** Every RGMII data input passes a DELAYG in SCLK_CENTERED mode (39 taps) before its IDDRX1F, and the budget in doc/timing_budget.rst closes with 0.58 ns either side, but the 0.52 ns data-sheet window, the 25 ps tap and the PHY window are assumed figures. No run times the pad-to-IOLOGIC path.
 - **Assumed figures.** The 25 ps DELAYG step that centres the link clock, the PHY skew, the downstream device's setup and hold, and the PHY's management timing are assumed (doc/timing_budget.rst). The MDIO read hold margin at the pin's input register rests on them and is about 1 ns.
