@@ -94,7 +94,8 @@ The LPF gives FREQUENCY for ``clk_25m``, ``ref_clk`` and the four ``phy_rxc``, a
 
 - ``buf_clk`` and ``word_clk`` come from one VCO and run exactly 3 to 4, but the divider start phase is unknown. The design uses no phase relation between them. It uses only the frequency lock, in that a time copy on ``buf_clk`` counts three cycles per tick between copies without drift.
 - The flash clock is a ``ctl_clk`` register at 15.6 MHz that leaves through USRMCLK. It clocks nothing inside the device.
-- nextpnr does not report the insertion delay of the bridge, and we have not measured it. It delays the right markers against the left ones by that amount.
+- nextpnr does not report the insertion delay of the bridge, and we have not measured it. It delays the right markers against the left ones by that amount, which the timing budget assumes to be at most 2.0 ns (Timing budget of the external interfaces, Marker timing in the device).
+- Two global buffers in ``dlrp_data_path`` (DCCA ``u_mult_high`` and ``u_mult_low``, inputs tied) carry the constants 1 and 0 to the control inputs of the 96 multipliers (CE0, RST0, SIGNEDA and SIGNEDB, SOURCEA and SOURCEB). They clock nothing, and nextpnr lists them among its global nets. Tied in fabric, those inputs were arcs from one constant driver into the few wires that reach a DSP control pin, and router1 spent hours on them (runs/2026-12-21-pnr-dsp-constants).
 
 Clock crossings
 ---------------
@@ -435,10 +436,10 @@ Resets and pins
    * - 34
      - ``pps_in``, ``strobe_10ms`` to ``word_clk``
      - 1PPS and 10 ms strobe
-     - two-flop synchronizer
+     - two-flop synchronizer, first flops beside the pins
      - ``cdc_sync``, ``u_strobe_sync``
-     - Only rising edges are used, and a pulse of two word clocks is caught.
-     - sync 8.14
+     - Only rising edges are used, and a pulse of two word clocks is caught. The route from the pad is part of the marker offset, so the floorplan fixes it.
+     - io 1.5 (timing budget)
    * - 35
      - ``flash_miso`` to ``ctl_clk``
      - flash read data
@@ -453,6 +454,13 @@ Resets and pins
      - ``dlrp_top``, ``phy_mdio_pad`` (``syn_useioff``), used by ``u_host.u_mdio``
      - MDC is generated from the control clock, and a PHY moves ``phy_mdio`` only after a rising MDC edge, so the bit is steady when the control edge that raises MDC one period later takes it. The external timing budget derives the margins.
      - none, I/O register input
+   * - 37
+     - constants to the multipliers
+     - ``mult_high``, ``mult_low``
+     - global buffers with tied inputs
+     - DCCA, ``u_data_path.u_mult_high`` and ``u_mult_low``
+     - They never change after configuration.
+     - untimed
 
 The RGMII data pins enter IDDRX1F cells clocked by their port's ``phy_rxc``, and ``phy_mdio`` enters the input register of its pin. The check treats both as external interfaces.
 
@@ -541,9 +549,12 @@ The word-domain loads take the same kind of tree. ``u_word_reset_tree`` makes ei
    * - commit a2dc4b4, one net from ``u_resets.u_word`` through an inverter LUT
      - 909
      - 9,053 of 44,183
-   * - eight copies
+   * - eight copies, 51 PRBs
      - 421 (array copy), host copy 332
      - 9,101 of 44,231
+   * - eight copies, 56 PRBs (the head)
+     - 421 (array copy)
+     - 9,155 of 44,309
 
 The parsers' header fields lost their reset in the same change, because each is loaded before it is used. The symbol buffers' bank write lanes keep theirs, because writes accepted in the last two cycles before a reset must be dropped (Symbol buffers and weight store, Resets).
 
@@ -622,7 +633,7 @@ Open points
 -----------
 
 - After a buffer reset the ports rejoin only at the next slot boundary, and weight sections are dropped until then as well. The test of row R9 in the Design review (precoding resumes within two symbols) cannot pass against this RTL, and by our reading the top-level case ``tb_reset_buf``, which expects precoded symbols 10 to 13 of slot 0 after the reset, will fail. Either the rejoin rule must leave a port alone when it comes up after a buffer reset, or the Specification and the test must change.
-- The delay of the edge-clock bridge, and so the skew between the left and right links, is not known.
+- The delay of the edge-clock bridge, and so the skew between the left and right links, is not known. The marker alignment holds up to 3.57 ns of it (Timing budget of the external interfaces, Marker timing in the device).
 - The dividers are released without stopping the edge clocks (STOP is tied low). We could not determine from the primitive models whether the serializers need the stop-and-release sequence to start cleanly.
 - The time copy on ``buf_clk`` (three cycles per tick, load phase 2) has not been simulated on its own.
 - The overwrite margin of row 11 is argued from the schedule and no assertion checks it.

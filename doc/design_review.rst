@@ -149,7 +149,7 @@ Findings
      - The marker tolerance took the strobe's input path, the clock trees and the output buffers as zero. In the device the right banks' edge clock passes the bridge and the left banks' does not, so the right markers leave later by the bridge delay, on top of the one and a half word clocks (12.21 ns) that the logic allows them. A bridge delay above 4.07 ns would break the two-word-clock alignment, and the strobe route, left to the placer, took 3.5 to 3.8 ns and moved every marker with the placement.
      - medium
      - The first flops of the strobe synchronizer sit beside their pins and the crossing check bounds that route at 1.5 ns. The timing budget adds the input buffer, the output cells and the clock networks to the offset and alignment budgets, with the clock-network figures assumed (Timing budget of the external interfaces, Marker timing in the device). The four markers lie within 14.71 ns with the bridge assumed at up to 2.0 ns, and the alignment holds up to 3.57 ns of bridge delay.
-     - Crossing check on the routed seeds of the run with the new floorplan (0.72 to 0.84 ns on seed 4). The bridge and clock-network delays are not measured, and no board exists (README, known issues).
+     - Crossing check on the routed seeds of the run with the new floorplan (0.66 to 0.84 ns on nine routed seeds and the fallback image). The bridge and clock-network delays are not measured, and no board exists (README, known issues).
    * - C10
      - The ``catch_up`` case took its timing from the image's own measured readiness (group 0 ready 0.92 µs after the last sections ended), and the model's latency bounds did not cover four ports ending together. A slower image would have moved the case with it and still passed.
      - medium
@@ -165,6 +165,11 @@ Findings
      - low
      - The output and its logic are gone, and the read guard checks instead that no two granted writes hit one layer and bank in a cycle (doc/buffers.rst, Arbitration).
      - ``unit_read_guard`` case ``bank_conflict`` and the buffer testbench in CI. Synthesis of the buffers alone fell by 2.7% of its LUT4 (runs/2026-12-21-pnr-56-candidate).
+   * - C13
+     - Seed 4 of the release never finished routing (76 arcs left after 7,478 s, 69 at the 10,800-s time-out). ``mult18`` tied 14 control inputs of each multiplier to constants. nextpnr routes those from its one constant LUT, each into the single CIB wire that reaches the pin, over the wires the operands use, and in the last 20,000 arcs router1 routed the constant-0 net 4,948 times.
+     - medium
+     - The unused clock, enable and reset inputs stay open, and CE0, RST0, SIGNEDA, SIGNEDB, SOURCEA and SOURCEB come from two global buffers with tied inputs (Clock and reset plan, Clocks). The crossing rules list the 576 pins they feed as untimed.
+     - Four seeds of the 56-PRB head route in 1,505 to 1,911 s, and four of the 51-PRB tree in 1,489 to 2,041 s. Seed 2 of the head misses word_clk by 0.162 ns on a path that the change does not touch (runs/2026-12-21-pnr-dsp-constants). On the head with the change, the array unit test and its four-state run, the top-level cases ``tb_smoke``, ``full_rate``, ``tb_reset_word``, ``tb_reset_buf``, ``tb_offset`` and ``catch_up`` and the four-state run pass.
 
 56-PRB carrier
 --------------

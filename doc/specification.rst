@@ -306,7 +306,7 @@ A testbench allows 0.1 ns beyond these bounds for the picosecond rounding of its
 - From that edge to the first bit at the pads the left path is fixed at 9.5 word clocks. These are two synchronizer and edge-detect cycles, the framer's own input register, the framer's four cycles, the serializer's retiming register, its load into the ODDRX2F, and one edge-clock period before the first bit.
 - The image removes 10 word clocks of this. The tick count starts at phase 2 of its tick, and marker time runs two ticks further ahead than ``OUTPUT_OFFSET``. That leaves the left markers within half a word clock of E.
 - The right links run on ``sclk_r``, which sits at 0° or 180° to the word clock. A right marker leaves on the last ``sclk_r`` edge at or before the left marker's word-clock edge when the time copy makes the first ``sclk_r`` edge, and one ``sclk_r`` cycle later when it does not. A marker that falls in the very cycle in which a copy is loaded leaves one ``sclk_r`` cycle later again. That needs a copy sent at a conversion or a change of the link enable, naming the last tick of a symbol. So a right marker lies between one word clock before and one and a half word clocks after the left marker, which keeps the four links within two word clocks.
-- The simulation models take the strobe's input path, the clock trees and the output buffers as zero. In the device these add fixed delays that are not compensated. They are bounded in the timing budget (Timing budget of the external interfaces, Marker timing in the device), partly from assumed clock-network figures. There a marker leaves 0.43 ns earlier to 4.91 ns later than above on links 0 and 1, and up to 2.0 ns later again on links 2 and 3, whose edge clock passes the bridge. The four markers then lie within 14.71 ns of each other, inside the two word clocks.
+- The simulation models take the strobe's input path, the clock trees and the output buffers as zero. In the device these add fixed delays that are not compensated. They are bounded in the timing budget (Timing budget of the external interfaces, Marker timing in the device), partly from assumed clock-network figures. There a marker leaves 0.49 ns earlier to 4.91 ns later than above on links 0 and 1, and up to 2.0 ns later again on links 2 and 3, whose edge clock passes the bridge. The four markers then lie within 14.71 ns of each other, inside the two word clocks.
 
 The tolerance holds for every marker while the strobes keep to the tick count, that is, every strobe falls exactly 307,200 reference periods after the previous one. These rules cover the other cases:
 

@@ -139,8 +139,8 @@ The margins shrink in proportion if the host runs faster. At 20 MHz the MOSI hol
      - at least 1 µs
      - **assumed**, the testbench uses 1 µs
    * - Pad to first flop
-     - 0.72 to 0.84 ns, under 1.5 ns
-     - routed seed 4 of the run with the flops beside the pins, and the bound of the crossing check
+     - 0.66 to 0.84 ns, under 1.5 ns
+     - nine routed seeds and the fallback image with the flops beside the pins, and the bound of the crossing check
 
 The floorplan puts both first flops in the slices nearest the pins, so the route stays short on every seed. A rising edge is acted on 16.3 to 24.4 ns after it reaches the pin, or one word clock later when the first flop goes metastable. The frame start therefore has a fixed latency of 16.3 ns and an uncertainty of up to two word clocks (16.3 ns), both below one tick of 32.55 ns, so we do not correct them in ``OUTPUT_OFFSET``. A pulse is caught for certain when it lasts at least two word clocks, which the assumed 1 µs exceeds by far.
 
@@ -149,7 +149,7 @@ Marker timing in the device
 
 The specification derives the marker tolerance and the alignment of the four links in simulation, where the strobe's input path, the clock trees and the output buffers take no time. In the device each of them adds a fixed delay, which ``OUTPUT_OFFSET`` cannot take back because it counts whole ticks (32.55 ns). We bound them here. nextpnr times none of the clock-network paths (every pip of the edge clocks, the bridge and the primary clock network carries the chip database's placeholder of 0.05 ns), and the Trellis timing data give no figure for them, so those figures are assumed.
 
-The left banks take the edge clock from their own ECLKSYNCB, and ``word_clk`` comes from the left CLKDIVF on the same bank edge clock. The right banks take it through ECLKBRIDGECS and BRGECLKSYNC1 beside the left ones and then across the die, and ``sclk_r`` comes from the right CLKDIVF on that bridged clock (runs/clock_tree.md). A right marker's bits leave on the right edge clock, so the bridge delays them against the left ones.
+The left banks take the edge clock from their own ECLKSYNCB, and ``word_clk`` comes from the left CLKDIVF on the same bank edge clock. The right banks take it through ECLKBRIDGECS and BRGECLKSYNC1 beside the left ones and then across the die, and ``sclk_r`` comes from the right CLKDIVF on that bridged clock (run record "Clock tree on the LFE5U-85F"). A right marker's bits leave on the right edge clock, so the bridge delays them against the left ones.
 
 .. list-table::
    :header-rows: 1
@@ -161,8 +161,8 @@ The left banks take the edge clock from their own ECLKSYNCB, and ``word_clk`` co
      - 0.92 to 0.97 ns
      - Trellis timing data, speed grade 8, PIO in LVCMOS33, PAD to PADDI
    * - Strobe pad to its first synchronizer flop
-     - 0.72 to 0.84 ns, under 1.5 ns
-     - routed seed 4, bound of the crossing check (section 1PPS and 10 ms strobe)
+     - 0.66 to 0.84 ns, under 1.5 ns
+     - nine routed seeds and the fallback image, bound of the crossing check (section 1PPS and 10 ms strobe)
    * - ``word_clk`` insertion at that flop, from the CLKDIVF input
      - 0 to 4.0 ns
      - **assumed**
@@ -179,10 +179,10 @@ The left banks take the edge clock from their own ECLKSYNCB, and ``word_clk`` co
      - 0 to 2.0 ns
      - **assumed**. A path of span-6 fabric wires across the 126 columns would take 4.1 ns by the Trellis figures (0.19 to 0.20 ns each), and the bridge is a dedicated clock line.
 
-The strobe reaches its first flop 1.64 to 2.47 ns after its pin, and the flop samples it 0 to 4.0 ns after the ``word_clk`` edge at the divider, so the image sees the strobe between 2.36 ns earlier and 2.47 ns later than in simulation. A left marker's first bit reaches the pads 1.93 to 2.44 ns after its edge-clock edge at the divider, where simulation has no delay at all.
+The strobe reaches its first flop 1.58 to 2.47 ns after its pin, and the flop samples it 0 to 4.0 ns after the ``word_clk`` edge at the divider, so the image sees the strobe between 2.42 ns earlier and 2.47 ns later than in simulation. A left marker's first bit reaches the pads 1.93 to 2.44 ns after its edge-clock edge at the divider, where simulation has no delay at all.
 
-- **Offset, links 0 and 1.** Every marker leaves 0.43 ns earlier to 4.91 ns later than in simulation, so −4.50 ns < ε ≤ +8.98 ns in the device instead of the ±4.07 ns of the specification's table.
-- **Offset, links 2 and 3.** The bridge adds 0 to 2.0 ns, so −12.64 ns < ε ≤ +23.19 ns.
+- **Offset, links 0 and 1.** Every marker leaves 0.49 ns earlier to 4.91 ns later than in simulation, so −4.56 ns < ε ≤ +8.98 ns in the device instead of the ±4.07 ns of the specification's table.
+- **Offset, links 2 and 3.** The bridge adds 0 to 2.0 ns, so −12.70 ns < ε ≤ +23.19 ns.
 - **Alignment.** The logic keeps a right marker between one word clock before and one and a half after the left markers (12.21 ns). The bridge and the bank edge clocks add −0.5 to +2.5 ns between the sides and at most 0.5 ns between the two banks of one side, and the output cells are the same on every link. The four markers therefore lie within 14.71 ns of each other against the two word clocks (16.28 ns) that the downstream devices allow, a margin of 1.57 ns. The alignment fails only if the bridge adds more than 3.57 ns.
 
 The offset moves by the same few nanoseconds on every board and is small against a tick, so it is left uncompensated. The bridge delay is the only figure the alignment depends on, and it should be measured on the first board as the time between the markers of links 0 and 2 with ``sclk_r`` at both phases.

@@ -2,6 +2,8 @@
 module mult18 (
   input  logic        clk,
   input  logic        ce_b,   // B register enable
+  input  logic        high,   // constant 1 on a global buffer
+  input  logic        low,    // constant 0 on a global buffer
   input  logic [17:0] a,
   input  logic [17:0] b,
   output logic [35:0] p
@@ -9,8 +11,9 @@ module mult18 (
 
   // A is reloaded every cycle. B changes once per quad, so it sits on its own enable.
   // The shift inputs SRIA and SRIB and the unused clock, enable and reset inputs stay
-  // open. Tied, each adds a constant arc into the few wires that reach a DSP pin, and the
-  // router has failed on them. SRIA and SRIB are unused while SOURCEA and SOURCEB are low.
+  // open, and the constant ones come from global buffers. Tied in fabric, each is a
+  // constant arc into the few wires that reach a DSP pin, and the router has failed on
+  // them. SRIA and SRIB are unused while SOURCEA and SOURCEB are low.
   MULT18X18D #(
     .REG_INPUTA_CLK ("CLK0"),
     .REG_INPUTA_CE  ("CE0"),
@@ -47,10 +50,10 @@ module mult18 (
     .ROC0(), .ROC1(), .ROC2(), .ROC3(), .ROC4(), .ROC5(), .ROC6(), .ROC7(), .ROC8(),
     .ROC9(), .ROC10(), .ROC11(), .ROC12(), .ROC13(), .ROC14(), .ROC15(), .ROC16(), .ROC17(),
     .SIGNEDP(),
-    .SIGNEDA(1'b1), .SIGNEDB(1'b1), .SOURCEA(1'b0), .SOURCEB(1'b0),
+    .SIGNEDA(high), .SIGNEDB(high), .SOURCEA(low), .SOURCEB(low),
     .CLK0(clk), .CLK1(), .CLK2(), .CLK3(),
-    .CE0(1'b1), .CE1(ce_b), .CE2(), .CE3(),
-    .RST0(1'b0), .RST1(), .RST2(), .RST3()
+    .CE0(high), .CE1(ce_b), .CE2(), .CE3(),
+    .RST0(low), .RST1(), .RST2(), .RST3()
   );
 
 endmodule

@@ -20,6 +20,8 @@ module precode import dl_pkg::*; (
   input  logic [WROW_BITS-1:0] wrd_data,
 
   input  logic [4:0]           precode_shift,
+  input  logic                 mult_high,  // constants for the multipliers, on global buffers
+  input  logic                 mult_low,
 
   output logic [NLINK-1:0]     fb_valid,
   output logic [35:0]          fb_data [NLINK],
@@ -378,6 +380,8 @@ module precode import dl_pkg::*; (
     subcarrier_mac u_mac (
       .clk,
       .load    (load_quad[k]),
+      .high    (mult_high),
+      .low     (mult_low),
       .re_in   (re_k),
       .im_in   (im_k),
       .sum_in  (sum_k),

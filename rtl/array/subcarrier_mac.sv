@@ -2,6 +2,8 @@
 module subcarrier_mac import dl_pkg::*; (
   input  logic                       clk,
   input  logic                       load,      // take the next quad's data
+  input  logic                       high,      // multiplier constants
+  input  logic                       low,
   input  logic [NLAYER-1:0][15:0]    re_in,
   input  logic [NLAYER-1:0][15:0]    im_in,
   input  logic [NLAYER-1:0][16:0]    sum_in,
@@ -35,9 +37,9 @@ module subcarrier_mac import dl_pkg::*; (
     assign d_minus_c = row[WLAYER_BITS*l + 33 -: 17];
     assign c_plus_d  = row[WLAYER_BITS*l + 16 -: 17];
 
-    mult18 u_k1 (.clk, .ce_b(load), .a(18'(signed'(c))),         .b(18'(signed'(sum_in[l]))), .p(k1[l]));
-    mult18 u_k2 (.clk, .ce_b(load), .a(18'(signed'(d_minus_c))), .b(18'(signed'(re_in[l]))),  .p(k2[l]));
-    mult18 u_k3 (.clk, .ce_b(load), .a(18'(signed'(c_plus_d))),  .b(18'(signed'(im_in[l]))),  .p(k3[l]));
+    mult18 u_k1 (.clk, .ce_b(load), .high, .low, .a(18'(signed'(c))),         .b(18'(signed'(sum_in[l]))), .p(k1[l]));
+    mult18 u_k2 (.clk, .ce_b(load), .high, .low, .a(18'(signed'(d_minus_c))), .b(18'(signed'(re_in[l]))),  .p(k2[l]));
+    mult18 u_k3 (.clk, .ce_b(load), .high, .low, .a(18'(signed'(c_plus_d))),  .b(18'(signed'(im_in[l]))),  .p(k3[l]));
 
     // The products leave the multiplier rows on their own register, which the placer can
     // keep beside the block, before any carry chain.

@@ -225,6 +225,15 @@ module dlrp_data_path
   logic [NLINK-1:0] fb_valid, fb_room;
   logic [35:0]      fb_data [NLINK];
 
+  // MULTIPLIER CONSTANTS
+  // The constant control inputs of the 96 multipliers come from two global buffers. Tied
+  // in fabric, they were routed from one constant driver into the few wires that reach
+  // those pins, and the router could not always finish them.
+  logic mult_high, mult_low;
+
+  DCCA u_mult_high (.CLKI(1'b1), .CE(1'b1), .CLKO(mult_high));
+  DCCA u_mult_low  (.CLKI(1'b0), .CE(1'b1), .CLKO(mult_low));
+
   precode u_precode (
     .clk           (word_clk),
     .rst_n         (word_rst_n[3]),
@@ -241,6 +250,8 @@ module dlrp_data_path
     .wrd_row       (wrd_row),
     .wrd_data      (wrd_data),
     .precode_shift (precode_shift),
+    .mult_high     (mult_high),
+    .mult_low      (mult_low),
     .fb_valid      (fb_valid),
     .fb_data       (fb_data),
     .fb_room       (fb_room),

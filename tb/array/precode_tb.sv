@@ -40,6 +40,8 @@ module precode_tb;
     .rd_en, .rd_addr, .rd_data,
     .wrd_en, .wrd_row, .wrd_data,
     .precode_shift,
+    .mult_high (1'b1),
+    .mult_low  (1'b0),
     .fb_valid, .fb_data, .fb_room,
     .jobs_done
   );

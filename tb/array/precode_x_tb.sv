@@ -30,6 +30,8 @@ module precode_x_tb;
     .rd_en, .rd_addr, .rd_data,
     .wrd_en, .wrd_row, .wrd_data,
     .precode_shift (5'd15),
+    .mult_high     (1'b1),
+    .mult_low      (1'b0),
     .fb_valid, .fb_data,
     .fb_room       ('1),
     .jobs_done

@@ -1,0 +1,11 @@
+// Simulation model of the ECP5 global clock buffer with its enable.
+`timescale 1ps / 1ps
+module DCCA (
+  input  CLKI,
+  input  CE,
+  output CLKO
+);
+
+  assign CLKO = CLKI & CE;
+
+endmodule

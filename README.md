@@ -30,7 +30,7 @@ SystemVerilog source, constraints, models and tests of the downlink reorder-and-
 | tb/ | top-level testbench, its runners and its own cases' generator |
 | tests/ | generated cases, unit-test entry points, planted-fault table, known misses |
 | flow/ | full-size run (`make full`), report and crossing checks |
-| scripts/ | CI checks (pins, DELAYG taps, resources, planted faults), place-and-route report, crossing, placement-picture and net-demand scripts |
+| scripts/ | CI checks (pins, DELAYG taps, resources, planted faults), place-and-route report, crossing, placement-picture and net-demand scripts, and a counter of the arcs router1 routes (`route_debug.py`, for `--debug-router` output) |
 | runs/ | records of runs that decided something |
 
 ## Build and test
@@ -99,11 +99,11 @@ The image is built and tested at 56 PRBs (14 groups of four). Figures below name
 
 - **Release 2.0 not made.** The full-size run at 56 PRBs from a clean clone of 8e63ef3 (runs/2026-12-21-full-8e63ef3) met every clock, setup and hold, with every crossing in bound, on the committed seed 1 (word_clk 124.02 MHz, 0.071 ns to spare) and on seeds 3 and 4, and passed coverage (96.2%), the netlist smoke test, the four-state run, the full-length run, the bitstream and the fallback image. It is not a release run: seed 2 was stopped by hand after 2,445 s of routing with 186 arcs left, and the flash stage failed on a false match in the new USERCODE check, which was fixed after the run (the same images then pass). A clean `make full` of one commit, every seed routed, is still to be run, so no v2.0 tag exists.
 - **Committed seed at 56 PRBs.** The word_clk margin of the committed seed is thin: 0.071 ns on 8e63ef3, and in the candidate run before it (runs/2026-12-21-pnr-56-candidate) seed 1 missed word_clk by 0.153 ns on a path inside framer 1's word select, seven LUT levels with 6.45 ns of routing, while seeds 2 to 4 met every clock.
-- **Routing tail.** Leaving the unused multiplier control pins open cured seed 4's tail, but seed 2 of 8e63ef3 still sat at 186 arcs after 2,445 s and was stopped, and on the 51-PRB tree with that change seeds 1 to 3 had 28 to 186 arcs left after about 4,000 s of routing, again mostly constant-net arcs into multiplier reset and source pins. Driving those constants from global buffers is being tried and is not in the RTL. Router2 did not converge on this design (runs/2026-12-20-floorplan).
+- **Routing tail.** Router1 spent its last hours on constant arcs into the multipliers' control pins, which nextpnr routes from one constant LUT into a single CIB wire per pin. Leaving the unused control pins open cured seed 4 of the release, but seeds 1 to 3 of the next 51-PRB tree still had 28 to 186 arcs left after about 4,000 s. With the six used control pins on two global buffers (DCCA) every seed routed within 2,041 s on the 51-PRB tree and within 1,911 s on the 56-PRB head, where seed 2 misses word_clk by 0.162 ns in the saturation stage of `scale_sat` and the other three meet every clock (runs/2026-12-21-pnr-dsp-constants). Router2 did not converge on this design (runs/2026-12-20-floorplan).
 - **Block RAM bit order.** The 36-bit blocks follow Yosys's own mapping (data bits 0 to 17 on DIA and DOA), and CI keeps the DP16KD simulation model in step with it (tests/ebr), but no board has confirmed which pins carry which bits.
 - **RGMII receive window assumed.** Every RGMII data input passes a DELAYG in SCLK_CENTERED mode (39 taps) before its IDDRX1F, and the budget in doc/timing_budget.rst closes with 0.58 ns either side, but the 0.52 ns data-sheet window, the 25 ps tap and the PHY window are assumed figures. No run times the pad-to-IOLOGIC path.
 - **Assumed figures.** The 25 ps DELAYG step that centres the link clock, the PHY skew, the downstream device's setup and hold, and the PHY's management timing are assumed (doc/timing_budget.rst). The MDIO read hold margin at the pin's input register rests on them and is about 1 ns.
-- **Marker timing in the device.** The marker offset is checked at the simulated pins. The strobe's input path, the clock trees and the output buffers are not compensated. doc/timing_budget.rst bounds them: markers leave 0.43 ns earlier to 4.91 ns later than simulated on links 0 and 1, up to 2.0 ns more on links 2 and 3, and the four lie within 14.71 ns of each other against 16.28 ns. The clock-network figures, the bridge delay among them, are assumed, because nextpnr and the Trellis data give none, and nothing has been measured. A right-link marker can leave one sclk_r cycle late when its time copy lands just before a symbol start, which the two-word-clock tolerance of the right links allows (doc/specification.rst, Output timing).
+- **Marker timing in the device.** The marker offset is checked at the simulated pins. The strobe's input path, the clock trees and the output buffers are not compensated. doc/timing_budget.rst bounds them: markers leave 0.49 ns earlier to 4.91 ns later than simulated on links 0 and 1, up to 2.0 ns more on links 2 and 3, and the four lie within 14.71 ns of each other against 16.28 ns. The clock-network figures, the bridge delay among them, are assumed, because nextpnr and the Trellis data give none, and nothing has been measured. A right-link marker can leave one sclk_r cycle late when its time copy lands just before a symbol start, which the two-word-clock tolerance of the right links allows (doc/specification.rst, Output timing).
 - **Murphi cycle model.** It now has the buffer-domain reset with a job kept by the array, section aborts, port loss and weight readiness, with liveness in every run, but each at the smallest size: one layer, two groups of one PRB, one buffer slot, one weight page, FIFOs two deep, in separate runs. Two lanes sending both PRBs, two symbols with resets and marker moves, and weights with both resets and a flush were too slow. The hold-off is an assumption of the model, not a count, and the port monitor, time copy and counters are not modelled (doc/ownership.rst).
 - **Stopped clocks.** A buffer or word clock cannot be stopped without a reset through the pins, so a snapshot with such a clock stopped is tested in the snapshot unit test only. `tb_snapshot_port_stop` is not in the stub self-test, because the stub has no STATUS bits 6 and 7.
 - **Checks not seen to fail.** A few checks have not yet been seen to fail on a bad input: the netlist smoke test, the planted-fault check itself, the settings check of the top-level testbench and the word FIFO overrun check of `section_lane`. doc/checks.rst gives the reasons.

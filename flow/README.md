@@ -15,7 +15,7 @@
 | `full-xcheck` | the four-state Icarus run of `tb/dut_icarus.list` | the run passes and its control outputs are known after reset |
 | `full-long` | the full-length case `LONG_CASE` under Verilator, with a monitor bound into the precode array, and a report of the rates reached against the specification's | the testbench passes, every link frame matches the model, nothing is dropped or muted in the data symbols, no rate falls below the specification's figure less 100 ppm, and the array's group spacing is within the specification's bar |
 | `full-bit` | `ecppack --compress` of the committed seed | the bitstream packs |
-| `full-fallback` | the top level with `FALLBACK` set, synthesized, placed and routed on the committed seed, checked and packed | timing and crossings pass and the bitstream packs |
+| `full-fallback` | the top level with `FALLBACK` set, synthesized, placed and routed on the committed seed with the floorplan's flops at the pins (`FLOORPLAN_SCOPE=fallback`), checked and packed | timing and crossings pass and the bitstream packs |
 | `full-flash` | the update and fallback images in the dual-boot layout | the layout check passes |
 
 nextpnr runs with `--placer static`, the default router and the floorplan script `constraints/floorplan.py` as `--pre-place` (doc/floorplan.rst), and never with `--timing-allow-fail`, `--lpf-allow-unconstrained` or `--ignore-rel-clk`. The timing report reads the command line that was used and fails if one of them appears. Each nextpnr run is stopped after `PNR_TIMEOUT` seconds, which counts as a failure with exit code 124.

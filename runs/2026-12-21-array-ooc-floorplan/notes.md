@@ -17,6 +17,8 @@ With its floorplan the array meets 164 MHz on all four seeds, so the aim of the 
 
 Seeds 1 to 3 of the static placer ran through `make full` with `TOP=precode` as part of runs/2026-12-21-flow-seed-timeout (closure.txt there), seed 4 through the `pnr` target.
 
+The head at 56 PRBs, whose multiplier constants arrive as two ports that stay undriven out of context (runs/2026-12-21-pnr-dsp-constants), reached 173.28 MHz on seed 1 and 167.62 MHz on seed 2 with `make -C tb/array pnr`.
+
 ## Not checked
 
 - Paths through the array's ports are not timed out of context.
