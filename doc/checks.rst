@@ -3,7 +3,7 @@ Checks
 
 Every check that the project writes, whether a report script, a simulation monitor or a testbench, must be seen to fail once on a bad input before its passes mean anything. A check that cannot run fails. A missing tool, file or report section, an unparsed line, a crash or a time-out is never a pass. The table gives each check, the bad input on which we saw it fail, and where that run is made and recorded. Most bad inputs are planted in a copy of the design, of a report or of the run options, and an expected-failure run passes only when the check under test reports the failure.
 
-Where a run is named "by hand", it is not repeated by CI or ``make full``. The runs made for this note are in runs/2026-12-21-checks-bad-inputs.
+Where a run is named "by hand", it is not repeated by CI or ``make full``. The runs made for this note are in runs/2026-12-21-checks-bad-inputs and runs/2026-12-21-checks-seen-to-fail.
 
 Inventory
 ---------
@@ -85,9 +85,9 @@ Inventory
      - a CRC-16 polynomial of 0x1023 (1 failed), no rounding offset in ``round_saturate`` (2 failed)
      - CI ``model_unit``, faults by hand (runs/2026-12-21-checks-bad-inputs)
    * - Top-level case list (``tb/run_cases.sh``)
-     - each case gives its expected verdict, and an ``expect=fail`` line passes only on the testbench's ``FAIL``
-     - ``full_rate +corrupt=1:6:300:2``
-     - CI ``case:full_rate_+corrupt=1:6:300:2``
+     - each case gives its expected verdict, an ``expect=fail`` line passes only on the testbench's ``FAIL``, and one that names a message only when a failing check prints it
+     - ``full_rate +corrupt=1:6:300:2``, and ``tb_unwritten_setting`` held to a wrong message (``config window_depth 13``)
+     - CI ``case:full_rate_+corrupt=1:6:300:2``, the message by hand (runs/2026-12-21-checks-seen-to-fail)
    * - Frame format (``tb/link_rx.sv``)
      - field ranges, group words, zero words in muted groups, exponents, the trailer against the group words, the CRC
      - stub faults ``crc``, ``mute``, ``trailer``, ``exponent``, ``id``
@@ -118,8 +118,8 @@ Inventory
      - tb/selftest.list by hand
    * - Settings (``tb/tb_top.sv``)
      - every non-default setting of ``config.txt`` is written by ``events.txt``
-     - not yet seen to fail
-     -
+     - case ``tb_unwritten_setting``, whose ``config.txt`` sets ``precode_shift`` 14 and whose ``events.txt`` never writes ``PRECODE_SHIFT`` (``FAIL 1``, the settings check alone)
+     - CI ``case:tb_unwritten_setting``, held to the check's own message, runs/2026-12-21-checks-seen-to-fail
    * - Case files (``tb/tb_top.sv``)
      - every file present and every line readable
      - a case that does not exist (``no_such_case``)
@@ -166,8 +166,8 @@ Inventory
      - CI ``unit_read_guard``, rtl/sched/README.rst
    * - ``section_lane`` assertions
      - no verdict without a posted check, no word FIFO overrun
-     - a verdict with no check posted. The overrun check is not yet seen to fail
-     - by hand, runs/2026-12-21-checks-bad-inputs
+     - a verdict with no check posted, and the word FIFO cut from 16 to 8 entries in a copy of the lane, which overruns in the ``buf_ctl`` unit testbench (seed 1). The overrun cannot be reached from the lane's ports
+     - by hand, runs/2026-12-21-checks-bad-inputs and runs/2026-12-21-checks-seen-to-fail
    * - Elaboration checks (``time_copy``, ``precode``)
      - the load phase of the time copy in range, the array's commit, emit and room timing consistent
      - ``LOAD_PHASE`` 2, and ``COMMIT_TICK`` at 60 and at 46 in a copy. Synthesis and lint stop
@@ -217,13 +217,11 @@ Not yet seen to fail
 --------------------
 
 - The netlist smoke test and the planted-fault check need a full run of their own for each bad input, about 22 and 18 minutes, and neither was run on one.
-- The settings check needs a case whose ``config.txt`` holds a setting that ``events.txt`` never writes. We made none.
-- The word FIFO overrun check of ``section_lane`` cannot be reached from the lane's ports, and no fault was planted inside the lane.
 
 Weak points
 -----------
 
 - A Verilator build of a testbench runs with ``-Wno-fatal`` and carries on past an elaboration ``$error``. ``make lint`` and synthesis stop on it, and CI runs both on the image.
-- The rows of ``flow/selftest.sh`` accept any ``FAIL`` line. On a seed whose baseline fails, a planted report that was never written still counts as caught, so a fault is shown alone only on a seed that passes unmodified.
+- Each row of ``flow/selftest.sh`` names the message of its planted fault and fails when its planted file was not written or equals its source. The hold check reports only a count, so its row plants 9,999 violations and relies on no seed having that many of its own. On a seed whose baseline fails, the baseline row still fails the stage, although every other row is judged on its own message (runs/2026-12-21-checks-seen-to-fail).
 - The ``buf_ctl`` expected failure accepts the claim check or the write check of the read guard. ``unit_read_guard`` holds each check to its own message.
 - The read guard's own testbench drives the module alone. Its connection inside ``buf_ctl`` is exercised by the legal traffic of every ``buf_ctl`` run, but no bad token was injected there.

@@ -45,8 +45,9 @@ EOF
 rm -f "$root/build/tb/coverage-verilator/stamp"
 
 # RUNS
-# Every line of the list writes its own coverage file.
-awk -v dir="$out/data" '{ sub(/#.*/, "") } NF { n++; print $0, "+verilator+coverage+file+" dir "/" n ".dat" }' \
+# Every line of the list writes its own coverage file. The plusarg goes after the case name,
+# because the words after expect=fail are the message that the run must print.
+awk -v dir="$out/data" '{ sub(/#.*/, "") } NF { n++; $1 = $1 " +verilator+coverage+file+" dir "/" n ".dat"; print }' \
   "$list" > "$out/cases.list"
 rm -f "$out"/data/*.dat
 PATH="$out/bin:$PATH" "$root/tb/run_cases.sh" -f "$out/coverage.f" -j 2 "$out/cases.list" > "$out/runs.txt" 2>&1

@@ -164,6 +164,7 @@ class Case:
         self.sclk_r_phase = sclk_r_phase
         self.frame_load = frame_load
         self.offset = 2192
+        self.precode_shift = 15
         self.t_pps = t_pps
         self.lead_ns = lead_ns
         self.events = []
@@ -328,7 +329,7 @@ class Case:
         with open(os.path.join(folder, "config.txt"), "w") as f:
             f.write(HEADER)
             settings = [("seed", self.seed), ("nprb", NPRB), ("output_offset", self.offset),
-                        ("precode_shift", 15), ("window_depth", 14), ("deadline_trim", 0)]
+                        ("precode_shift", self.precode_shift), ("window_depth", 14), ("deadline_trim", 0)]
             if self.frame_load is not None:
                 settings.append(("frame_load", self.frame_load))
             settings += [("compare_from_ns", "%.0f" % compare_from), ("compare_to_ns", "%.0f" % compare_to),
@@ -635,6 +636,20 @@ loaded, and the first marker goes out. There is no compare window. Run it with
     c.start_time(c.t_pps)
     c.spi_read(c.t_pps + 9000.0, STATUS, STATUS_UP, 0x00)
     c.end_ns = 70000.0
+    return c
+
+
+# A setting that the image never receives, so the settings check must fail.
+def make_unwritten_setting():
+    c = Case("tb_unwritten_setting", """
+config.txt sets precode_shift to 14, but events.txt never writes PRECODE_SHIFT,
+so the image keeps its reset value of 15. The settings check must fail on this,
+and it is the only check that fails. The identifier is read, time is not loaded,
+and the run ends at 30 us.
+""", seed=13, frame_load=None)
+    c.precode_shift = 14
+    c.spi_read(20000.0, 0x0000, 0x444C5250, 0x00)
+    c.end_ns = 30000.0
     return c
 
 
@@ -1070,7 +1085,8 @@ def main():
     args = parser.parse_args()
     cases = [make_smoke(), make_reset_word(), make_reset_buf(), make_reset_rx(), make_port_errors(),
              make_ref_loss(), make_xcheck(), make_mdio(), make_offset("tb_offset", 9, 0),
-             make_offset("tb_offset_phase1", 10, 1), make_snapshot(), make_snapshot_port_stop()]
+             make_offset("tb_offset_phase1", 10, 1), make_snapshot(), make_snapshot_port_stop(),
+             make_unwritten_setting()]
     for c in cases:
         c.schedule()
         resolve_counters(c)

@@ -29,16 +29,20 @@ logs="$(realpath -m "${TB_BUILD:-$root/build/tb}")/logs/$(basename "$list" .list
 rm -rf "$logs"
 mkdir -p "$logs"
 
-# Each line is CASE [+plusarg ...] [expect=fail], where CASE may be a pattern
-# over tests/cases. A line expected to fail passes only when the testbench
-# itself reports FAIL, never on a crash or a time-out.
+# Each line is CASE [+plusarg ...] [expect=fail [MESSAGE]], where CASE may be a
+# pattern over tests/cases. A line expected to fail passes only when the
+# testbench itself reports FAIL, never on a crash or a time-out. With a MESSAGE,
+# a failing check must also print a line that begins with it.
 run_line() {
   local index=$1
   shift
   local expect=pass
+  local message=
   local args=()
   for word in "$@"; do
-    if [ "$word" = expect=fail ]; then expect=fail; else args+=("$word"); fi
+    if [ $expect = fail ]; then message="${message:+$message }$word"
+    elif [ "$word" = expect=fail ]; then expect=fail
+    else args+=("$word"); fi
   done
   local log="$logs/$index-$1.log"
   TB_LOG="$log" "$root/tb/run_case.sh" -f "$filelist" -s "$sim" "${args[@]}" > /dev/null 2>&1
@@ -49,11 +53,15 @@ run_line() {
   if [ $expect = pass ] && [ $code -eq 0 ]; then
     result=PASS
   elif [ $expect = fail ] && [ $code -ne 0 ] && [[ "$verdict" == FAIL* ]] \
-       && ! grep -q "time-out" "$log"; then
+       && ! grep -q "time-out" "$log" && { [ -z "$message" ] || grep -qF -- "  FAIL  $message" "$log"; }; then
     result=PASS
   fi
+  [ -n "$message" ] && expect="fail with '$message'"
   echo "$result ${args[*]} (expected $expect, testbench said ${verdict:-nothing}, log $log)" > "$logs/$index.result"
 }
+
+# A pattern leaves out the cases that the list names on lines of their own.
+own_lines=" $(sed 's/#.*//' "$list" | awk 'NF && $1 !~ /[*?]/ {print $1}' | xargs) "
 
 index=0
 while read -r line; do
@@ -64,13 +72,16 @@ while read -r line; do
   if [[ "$pattern" == *[*?]* ]]; then
     names=()
     for folder in "$root"/tests/cases/$pattern; do
-      [ -d "$folder" ] && names+=("$(basename "$folder")")
+      [ -d "$folder" ] && [[ "$own_lines" != *" $(basename "$folder") "* ]] && names+=("$(basename "$folder")")
     done
   fi
   for name in "${names[@]}"; do
     index=$((index + 1))
+    # The words of a line are split but never globbed.
+    set -f
     # shellcheck disable=SC2086
     run_line $index "$name" $rest &
+    set +f
     while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do wait -n; done
   done
 done < "$list"

@@ -9,7 +9,7 @@
 | `full-synth` | the top-level Makefile's synthesis of `dlrp_top` | yosys succeeds |
 | `full-pnr` | nextpnr on the four seeds of `SEEDS` in parallel, the committed seed `SEED` first, then the timing report, the crossing check and the placement picture of each seed, also for a seed that nextpnr did not finish | always, the next stage judges |
 | `full-timing` | the four seeds side by side, with the exit code of each nextpnr run that did not finish and the arcs it left unrouted | the committed seed meets every clock and hold and passes the crossing check, and at least one other seed meets every clock and hold |
-| `full-selftest` | each report check once more on a copy of the committed seed's results with one fault planted | every planted fault is caught |
+| `full-selftest` | each report check once more on a copy of the committed seed's results with one fault planted | every planted file is written and differs from its source, and its check fails with the message named for that fault |
 | `full-coverage` | a `--coverage-line` build of the top-level testbench over the CI case list | every case gives its expected verdict and the lines of `rtl/` are covered to 90 % |
 | `full-smoke` | the synthesized netlist written as Verilog and run with the testbench on `tb_smoke`, with yosys's cell models and the project's models in sim/ecp5 for the cells yosys only declares | the testbench passes, and every cell of the netlist has a model |
 | `full-xcheck` | the four-state Icarus run of `tb/dut_icarus.list` | the run passes and its control outputs are known after reset |

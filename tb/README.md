@@ -88,7 +88,7 @@ tb/run_cases.sh [-f FILELIST] [-s verilator|icarus] [-j 1|2] LIST
 
 `-f` names the file list (default `tb/dut.f`), `-t` builds with tracing and writes an FST file beside the build, and `-b` only builds. Builds go to `build/tb/<list>-<simulator>` and are reused while the sources are unchanged. Logs go to `build/tb/logs`. `TB_BUILD` moves both to another folder in place of `build/tb`. A run longer than `TB_TIMEOUT` seconds (default 3,600) fails.
 
-A line of a case list is a case name or a pattern over `tests/cases`, then plusargs, then `expect=fail` for a run that must fail. Such a run counts as passed only when the testbench reports `FAIL`, never on a crash or a time-out. The script ends with `N passed, N failed`.
+A line of a case list is a case name or a pattern over `tests/cases`, then plusargs, then `expect=fail` for a run that must fail. Such a run counts as passed only when the testbench reports `FAIL`, never on a crash or a time-out. The words after `expect=fail`, if any, are a message, and the run then passes only when a failing check prints a line that begins with it. A pattern leaves out every case that the list names on a line of its own, so `dut.list` can hold an expected failure beside `*`. The script ends with `N passed, N failed`.
 
 | List | Use |
 |---|---|
@@ -125,6 +125,7 @@ A line of a case list is a case name or a pattern over `tests/cases`, then plusa
 | `tb_offset`, `tb_offset_phase1` | `OUTPUT_OFFSET` 0 at the time load, then 30,001 and 65,535 written while the links run, two fully muted symbols compared at each value, with `sclk_r_phase` 0 and 1 |
 | `tb_snapshot` | five counter snapshots, four under full-rate sections with bursts of bad frames on every port, two of them with the word capture at a CRC word, a buffer `COUNTER_CLEAR` between the first two, and the last after the traffic with exact shadow and live `FCS_ERRORS` |
 | `tb_snapshot_port_stop` | port 2's receive clock stopped without a reset 30 ns after the last data bit of a `SNAPSHOT` write, cutting a bad frame, under full-rate sections and bad frames on every port: the snapshot ends on time with `STATUS` bits 6 and 7 clear and one capture instant for all four ports. Port 2 then shows down in `BUF_STATUS` and `LINK_DOWN`, live and in a snapshot taken while it is down. The clock returns 195 µs after the stop, and a snapshot under traffic and a quiet exact one follow. Last, a snapshot with the buffer domain held in reset sets `STATUS` bit 6 and keeps the buffer shadow, and the one after the release replaces it |
+| `tb_unwritten_setting` | `precode_shift` 14 in `config.txt` and no write of `PRECODE_SHIFT`, so the settings check fails and nothing else does. A 30 µs run that only reads the identifier |
 
 The marker offset is checked in every case, so the reset cases also check it after each single-domain reset.
 
