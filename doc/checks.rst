@@ -49,9 +49,9 @@ Inventory
      - ``--max-fanout 800`` on the head's netlist (word-domain reset 909)
      - by hand, runs/2026-12-21-checks-bad-inputs
    * - Netlist smoke test (``full-smoke``)
-     - ``tb_smoke`` passes on the synthesized netlist, every cell has a model
-     - not yet seen to fail
-     - ``make full``
+     - ``tb_smoke`` passes on the synthesized netlist, every cell has a model. The model check sees the cell types that begin with a capital letter and Yosys's gates
+     - the netlist of 227a065 with one compressor LUT4 of link 1 inverted (``FAIL 6``, word 34 of every compared link 1 frame), and with one DP16KD renamed PDPW16KD (no simulation model)
+     - ``make full``, bad inputs by hand in runs/2026-12-21-smoke-and-faults-bad-inputs
    * - Pin check (``scripts/pin_check.py``)
      - ball in the package, bank and I/O standard of the pin plan, true LVDS pads and their complements, PCLK and PLL pins, one VCCIO per bank, input frequencies, the LPF against doc/pin_plan.rst
      - ``link_data[5]`` moved to a ball of bank 2, and the reference at 30.0 MHz
@@ -78,8 +78,8 @@ Inventory
      - CI ``lint``, runs/2026-12-20-planted-faults, runs/2026-12-21-checks-bad-inputs
    * - Planted faults (``scripts/faults.py``)
      - every row of tests/faults/table.csv is caught by a check, at least three rows and one in the constraints
-     - not yet seen to fail
-     - CI ``planted_faults`` (4 of 4 caught)
+     - a table in a copy with a fifth, equivalent row (``1'b1`` in the sink of unused bits of ``link_framer``), reported as ``no check failed`` (4 of 5 caught)
+     - CI ``planted_faults`` (4 of 4 caught), the bad input by hand in runs/2026-12-21-smoke-and-faults-bad-inputs
    * - Bit-exact model unit tests (``make -C model test``)
      - 34 tests of the arithmetic, CRC, framing, link and time base
      - a CRC-16 polynomial of 0x1023 (1 failed), no rounding offset in ``round_saturate`` (2 failed)
@@ -212,11 +212,6 @@ Inventory
      - the claim pipeline cycle by cycle, the properties of doc/ownership.rst
      - M3 in ``pipe_slots`` before its fix, three planted faults, and M2 in the earlier model
      - doc/ownership.rst
-
-Not yet seen to fail
---------------------
-
-- The netlist smoke test and the planted-fault check need a full run of their own for each bad input, about 22 and 18 minutes, and neither was run on one.
 
 Weak points
 -----------

@@ -106,7 +106,7 @@ The image is built and tested at 56 PRBs (14 groups of four). Figures below name
 - **Marker timing in the device.** The marker offset is checked at the simulated pins. The strobe's input path, the clock trees and the output buffers are not compensated. doc/timing_budget.rst bounds them: markers leave 0.49 ns earlier to 4.91 ns later than simulated on links 0 and 1, up to 2.0 ns more on links 2 and 3, and the four lie within 14.71 ns of each other against 16.28 ns. The clock-network figures, the bridge delay among them, are assumed, because nextpnr and the Trellis data give none, and nothing has been measured. A right-link marker can leave one sclk_r cycle late when its time copy lands just before a symbol start, which the two-word-clock tolerance of the right links allows (doc/specification.rst, Output timing).
 - **Murphi cycle model.** It now has the buffer-domain reset with a job kept by the array, section aborts, port loss and weight readiness, with liveness in every run, but each at the smallest size: one layer, two groups of one PRB, one buffer slot, one weight page, FIFOs two deep, in separate runs. Two lanes sending both PRBs, two symbols with resets and marker moves, and weights with both resets and a flush were too slow. The hold-off is an assumption of the model, not a count, and the port monitor, time copy and counters are not modelled (doc/ownership.rst).
 - **Stopped clocks.** A buffer or word clock cannot be stopped without a reset through the pins, so a snapshot with such a clock stopped is tested in the snapshot unit test only. `tb_snapshot_port_stop` is not in the stub self-test, because the stub has no STATUS bits 6 and 7.
-- **Checks not seen to fail.** Two checks have not yet been seen to fail on a bad input: the netlist smoke test and the planted-fault check itself. doc/checks.rst gives the reasons. The word FIFO overrun check of `section_lane` has been seen to fail only by hand, in a copy of the lane with a smaller FIFO, because the lane's ports cannot reach it.
+- **Checks seen to fail by hand only.** The netlist smoke test and the planted-fault check itself have been seen to fail only by hand, on bad inputs that neither CI nor `make full` repeats (runs/2026-12-21-smoke-and-faults-bad-inputs). The word FIFO overrun check of `section_lane` has been seen to fail only by hand, in a copy of the lane with a smaller FIFO, because the lane's ports cannot reach it.
 - **Testbench limits.** The `buf_ctl` unit testbench does not build under Icarus. `sim/ecp5/DELAYG.v` fails Verilator's `-Wall` lint, which is waived for the link unit test only. The buffer testbench reports different write rates under Icarus than under Verilator for the header and random patterns (3.111 against 3.087, 3.775 against 3.786 words per cycle), and the cause has not been traced. The hold row of `flow/selftest.sh` can name only a count of violations, so it plants a count of 9,999 (doc/checks.rst, Weak points).
 - **Buffer write collisions.** The symbol buffers have no write-ready. buf_ctl never grants two ports one layer and bank in a cycle, and in such a collision the losing write would be lost without a count. Only the read guard, a simulation monitor, checks this (doc/buffers.rst).
 - **Catch-up margin.** The derived burst bound is 235 word clocks per group, but the case first fails at 237, because the image issues group 0 8.5 to 9.9 word clocks ahead of the model's latest-arrival bound. The six-cycle scheduler hold in that bound never occurred in the runs (doc/specification.rst, Catch-up after late sections).
