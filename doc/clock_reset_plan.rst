@@ -1,7 +1,7 @@
 Clock and reset plan
 ====================
 
-The image runs on two PLLs and four PHY receive clocks. PLL A turns the 25 MHz crystal into the 125 MHz control clock. PLL B locks to the 30.72 MHz radio reference and gives the buffer clock and the link edge clock, and one divider on each side of the die turns the edge clock into the word clock (left) and ``sclk_r`` (right). Each domain has an active-low reset of its own, asserted asynchronously and released by a three-flop ``reset_sync`` on its clock. A signal leaves its domain only through one of the crossing cells in ``rtl/common`` (``cdc_sync``, ``reset_sync``, ``cdc_pulse``, ``cdc_handshake``, ``cdc_fifo``) or through a block RAM whose use one of them guards. The clocks, crossings and resets do not depend on the carrier, and the 56-PRB image has the same ones as release 1.0 at 51 PRBs.
+The image runs on two PLLs and four PHY receive clocks. PLL A turns the 25 MHz crystal into the 125 MHz control clock. PLL B locks to the 30.72 MHz radio reference and gives the buffer clock and the link edge clock, and one divider on each side of the die turns the edge clock into the word clock (left) and ``sclk_r`` (right). Each domain has an active-low reset of its own, asserted asynchronously and released by a three-flop ``reset_sync`` on its clock. A signal leaves its domain only through one of the crossing cells in ``rtl/common`` (``cdc_sync``, ``reset_sync``, ``cdc_pulse``, ``cdc_handshake``, ``cdc_fifo``) or through a block RAM whose use one of them guards. The clocks, crossings and resets do not depend on the carrier, and release 2.0 at 56 PRBs has the same ones as release 1.0 at 51 PRBs, apart from the word-domain reset tree and the two global buffers that carry the multipliers' constants.
 
 Clock tree
 ----------
@@ -476,7 +476,7 @@ Where the rules and the RTL disagree
 - **PLL lock.** The rules leave lock untimed because it reaches only synchronizers, which holds. PLL B lock reaches the reset synchronizers of row 30 through an AND with three control-clock registers, so those endpoints get the reset bound.
 - **Flash read data (row 35).** This is an external input with an assumed figure rather than a crossing. It is listed because the trace finds it.
 
-The routed delay of every row is in the crossing report of each full-size run. In the release run (runs/2026-12-21-full-a2dc4b4) every crossing was within its bound on seeds 1 to 3, the seeds that finished routing, and crossings.txt there lists them for seed 1.
+The routed delay of every row is in the crossing report of each full-size run. In the release 2.0 run (runs/2026-12-21-full-227a065) every crossing was within its bound on all four seeds, the 576 multiplier constant pins untimed and the strobe route 0.72 to 0.79 ns, and crossings.txt there lists them for seed 1. In the release 1.0 run (runs/2026-12-21-full-a2dc4b4) every crossing was within its bound on seeds 1 to 3, the seeds that finished routing.
 
 Resets
 ------

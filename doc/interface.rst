@@ -612,7 +612,7 @@ A control-domain reset (PLL A losing lock, or power-up) drives MDC low and relea
 Carrier-dependent counts
 ------------------------
 
-The image is built for one carrier. Release 1.0 was built for 51 PRBs, and the counts below are the only ones in this note that differ between the two builds. No register or register field depends on the carrier.
+The image is built for one carrier. Release 2.0 is built for 56 PRBs and release 1.0 was built for 51 PRBs, and the counts below are the only ones in this note that differ between the two builds. No register or register field depends on the carrier.
 
 .. list-table::
    :header-rows: 1
