@@ -7,14 +7,16 @@ module scale_sat (
   output logic [6:0]  magnitude   // result[14:8] XOR sign, for the compressor exponent
 );
 
-  logic [4:0]  shift_in, shift_r, shift_t, shift_u;
+  logic [4:0]  shift_in, shift_r, shift_t;
+  logic [2:0]  shift_u;
+  logic [6:0]  beyond;        // shift_u > j
   logic [35:0] offset;
   logic [35:0] rounded;       // |sum| < 2^34 and the offset is at most 2^30
   logic [35:0] coarse;
-  logic [35:0] fine;
+  logic [16:0] fine;          // sign, then bits 15 to 0 of the shifted sum
+  logic        in_range;
 
-  // Each lane keeps its own copy of the shift and its rounding offset, to keep the
-  // select fanout local. Both follow the register value two cycles late.
+  // The shift and its rounding offset follow the register value two cycles late.
   always_ff @(posedge clk) begin
     shift_in <= shift;
     shift_r  <= shift_in;
@@ -30,20 +32,32 @@ module scale_sat (
   // SHIFT BY 8, 16 OR 24
   always_ff @(posedge clk) begin
     coarse  <= 36'(signed'(rounded) >>> {shift_t[4:3], 3'b000});
-    shift_u <= shift_t;
+    shift_u <= shift_t[2:0];
+    for (int j = 0; j < 7; j++) beyond[j] <= shift_t[2:0] > 3'(j);
   end
 
-  // SHIFT BY 0 TO 7
-  always_ff @(posedge clk)
-    fine <= 36'(signed'(coarse) >>> shift_u[2:0]);
+  // SHIFT BY 0 TO 7 AND RANGE CHECK
+  // The range check runs beside the shift, so the saturation stage is a single LUT. The
+  // shifted bits 35 to 15 all equal the sign exactly when bits 15 + shift to 34 of coarse
+  // do. Bits 22 to 34 always lie in that span, and bit 15 + j only while the shift is at
+  // most j.
+  always_ff @(posedge clk) begin
+    logic [35:0] shifted;
+    logic        fits;
+
+    shifted = 36'(signed'(coarse) >>> shift_u);
+    fits    = 1'b1;
+    for (int i = 15; i < 35; i++)
+      if (i < 22) fits &= coarse[i] == coarse[35] || beyond[i - 15];
+      else        fits &= coarse[i] == coarse[35];
+    fine     <= {shifted[35], shifted[15:0]};
+    in_range <= fits;
+  end
 
   // SATURATE
   always_ff @(posedge clk) begin
-    logic [15:0] value;
-    if (fine[35:15] == '0 || fine[35:15] == '1) value = fine[15:0];
-    else                                         value = fine[35] ? 16'h8000 : 16'h7FFF;
-    result    <= value;
-    magnitude <= value[14:8] ^ {7{value[15]}};
+    result    <= in_range ? fine[15:0] : {fine[16], {15{!fine[16]}}};
+    magnitude <= in_range ? fine[14:8] ^ {7{fine[15]}} : '1;
   end
 
 endmodule
