@@ -188,6 +188,10 @@ Inventory
      - every framer entry, token and ``jobs_done`` against the testbench's own arithmetic, a four-state run
      - five planted faults and a late framer room
      - ``make -C tb/array faults`` by hand, rtl/array/README.rst
+   * - ``scale_sat`` against its plain reference (``tests/unit/scale_sat_equiv.sh``)
+     - a yosys SAT miter of the stage and ``tests/formal/scale_sat_ref.sv``, the saturation in a stage of its own, equal from the seventh cycle on from any state
+     - the saturated magnitude 7E instead of 7F (planted by the script on every run), and the rounding offset one bit too high by hand
+     - CI ``unit_scale_sat_equiv``
    * - Buffers unit testbenches
      - symbol buffers and weight store, slice mux equivalence, block counts
      - eight planted faults
