@@ -161,6 +161,15 @@ module sym_buffers_tb;
     return ready;
   endfunction
 
+  // Icarus 13 can return a wrong $countones for an expression argument, so the
+  // ports are counted here instead.
+  function automatic int count_ports(input logic [NPORT-1:0] ports);
+    int count;
+    count = 0;
+    for (int p = 0; p < NPORT; p++) count += int'(ports[p]);
+    return count;
+  endfunction
+
   task automatic update_arbiter();
     for (int p = 0; p < NPORT; p++)
       if (wr_valid[p] && wr_ready[p]) reference_last[key_of(p)] = p;
@@ -269,13 +278,13 @@ module sym_buffers_tb;
         probe_accepted = edge_count;
     if (probe_seen < 0 && rd_data[probe_layer] == probe_value) probe_seen = edge_count;
 
-    if (buf_rst_n && !buf_rst_seen) first_edge_accepts = $countones(wr_valid & wr_ready);
+    if (buf_rst_n && !buf_rst_seen) first_edge_accepts = count_ports(wr_valid & wr_ready);
     buf_rst_seen = buf_rst_n;
 
     if (|wr_valid) busy_cycles++;
     if (&wr_valid) begin
       full_cycles++;
-      full_words += $countones(wr_ready);
+      full_words += longint'(count_ports(wr_ready));
     end
 
     for (int p = 0; p < NPORT; p++) begin
@@ -314,6 +323,9 @@ module sym_buffers_tb;
     end
 
   // LIST BUILDERS
+  // Each draw is a statement of its own. Icarus evaluates call arguments left to right
+  // and Verilator right to left, so two draws in one call differ between them. The
+  // list builders draw in Verilator's old order, which keeps the earlier stimulus.
   task automatic clear_lists();
     for (int p = 0; p < NPORT; p++) begin
       list_length[p] = 0;
@@ -339,6 +351,8 @@ module sym_buffers_tb;
   task automatic build_section(input int layer, input int slot, input logic headers);
     int first;
     int last;
+    logic [2:0] exponent;
+    logic [3:0] tag;
     clear_lists();
     for (int p = 0; p < NPORT; p++) begin
       first = p * (NPRB / NPORT);
@@ -346,9 +360,12 @@ module sym_buffers_tb;
       for (int prb = first; prb <= last; prb++) begin
         for (int w = 0; w < WORDS_PER_PRB; w++)
           add(p, layer, int'(data_addr(4'(slot), 6'(prb), 3'(w))), 4'hF, random_word());
-        if (headers)
+        if (headers) begin
+          exponent = 3'(below(8));
+          tag      = 4'(below(16));
           add(p, layer, int'(hdr_addr(4'(slot), 4'(prb / 4))), 4'(1 << (prb % 4)),
-              {4{hdr_lane(4'(below(16)), 3'(below(8)))}});
+              {4{hdr_lane(tag, exponent)}});
+        end
       end
     end
   endtask
@@ -368,19 +385,36 @@ module sym_buffers_tb;
   endtask
 
   task automatic build_random(input int words, input int low, input int high);
+    logic [35:0] data;
+    logic [3:0]  be;
+    int          addr;
+    int          layer;
     clear_lists();
     for (int p = 0; p < NPORT; p++)
-      for (int i = 0; i < words; i++)
-        add(p, below(NLAYER), low + below(high - low), 4'(random64()), random_word());
+      for (int i = 0; i < words; i++) begin
+        data  = random_word();
+        be    = 4'(random64());
+        addr  = low + below(high - low);
+        layer = below(NLAYER);
+        add(p, layer, addr, be, data);
+      end
   endtask
 
   // Addresses up to 8,191, a quarter of them beyond the stored 6,144.
   task automatic build_wide(input int words);
+    logic [35:0] data;
+    logic [3:0]  be;
+    int          addr;
+    int          layer;
     clear_lists();
     for (int p = 0; p < NPORT; p++)
-      for (int i = 0; i < words; i++)
-        add(p, below(NLAYER), below(4) == 0 ? STORED + below(8192 - STORED) : below(STORED),
-            4'(random64()), random_word());
+      for (int i = 0; i < words; i++) begin
+        data  = random_word();
+        be    = 4'(random64());
+        addr  = below(4) == 0 ? STORED + below(8192 - STORED) : below(STORED);
+        layer = below(NLAYER);
+        add(p, layer, addr, be, data);
+      end
   endtask
 
   // Port 3 writes a probe word while ports 0 to 2 hold earlier places on the same bank,
@@ -397,7 +431,7 @@ module sym_buffers_tb;
     add(3, int'(probe_layer), int'(probe_addr), 4'hF, probe_value);
     read_mode = 3;
     run_lists();
-    repeat (4) @(posedge buf_clk);
+    repeat (4) @(negedge buf_clk);
     read_mode = 0;
     settle();
     latency = int'(probe_seen - probe_accepted) - 3;
@@ -407,6 +441,8 @@ module sym_buffers_tb;
   endtask
 
   // RUNNING
+  // The sequence steps on falling edges, away from the drivers on the rising edges,
+  // because simulators wake the processes of one edge in different orders.
   task automatic reset_counters();
     for (int p = 0; p < NPORT; p++) begin
       accepted[p] = 0;
@@ -424,12 +460,12 @@ module sym_buffers_tb;
   endfunction
 
   task automatic run_lists();
-    @(posedge buf_clk);
+    @(negedge buf_clk);
     reset_counters();
     ports_on = 1'b1;
-    while (!lists_done()) @(posedge buf_clk);
+    while (!lists_done()) @(negedge buf_clk);
     ports_on = 1'b0;
-    repeat (4) @(posedge buf_clk);
+    repeat (4) @(negedge buf_clk);
   endtask
 
   function automatic longint total_accepted();
@@ -450,8 +486,8 @@ module sym_buffers_tb;
   endtask
 
   task automatic settle();
-    repeat (6) @(posedge buf_clk);
-    if (!lockstep) repeat (6) @(posedge word_clk);
+    repeat (6) @(negedge buf_clk);
+    if (!lockstep) repeat (6) @(negedge word_clk);
   endtask
 
   // Full read-back of every layer, through the read port.
@@ -462,8 +498,8 @@ module sym_buffers_tb;
     scan_high = 8192;
     scan_next = 0;
     read_mode = 2;
-    if (lockstep) repeat (8192) @(posedge buf_clk);
-    else          repeat (8192) @(posedge word_clk);
+    if (lockstep) repeat (8192) @(negedge buf_clk);
+    else          repeat (8192) @(negedge word_clk);
     read_mode = 0;
     settle();
   endtask
@@ -484,7 +520,7 @@ module sym_buffers_tb;
     #(RELEASE);
     buf_rst_n  = 1'b1;
     word_rst_n = 1'b1;
-    repeat (2) @(posedge buf_clk);
+    repeat (2) @(negedge buf_clk);
 
     // LATENCY
     for (int contenders = 0; contenders < NPORT; contenders++) begin
