@@ -30,8 +30,13 @@ module scale_sat (
   end
 
   // SHIFT BY 8, 16 OR 24
+  always_ff @(posedge clk)
+    coarse <= 36'(signed'(rounded) >>> {shift_t[4:3], 3'b000});
+
+  // Every lane keeps its own copy of the last shift and its range mask, which would
+  // otherwise be merged into one register whose fanout crosses the die.
+  (* keep *)
   always_ff @(posedge clk) begin
-    coarse  <= 36'(signed'(rounded) >>> {shift_t[4:3], 3'b000});
     shift_u <= shift_t[2:0];
     for (int j = 0; j < 7; j++) beyond[j] <= shift_t[2:0] > 3'(j);
   end
