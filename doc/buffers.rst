@@ -283,7 +283,7 @@ The weight store testbench converts every weight itself, including -32768 and 32
 
 Each check was seen to fail on a planted fault: a reversed round-robin order, block writes that ignore the lane enables, a read pick from the wrong bank, a swapped d - c, ``load_done`` one cycle early, a reset that leaves a row write pending, a wrong LUT4 INIT in the slice mux, and synthesis without block RAM.
 
-After the write-ready output was removed, the lint and synthesis of both units were repeated at 56 PRBs, and the ``sym_buffers`` testbench was run under Verilator and Icarus. The reversed round-robin order was planted again and still fails the testbench. The weight store testbench, the slice mux check and the other planted faults were not repeated. The rate table comes from the Verilator run, and Icarus gives the same rates and the same 29,407 reads checked. To get there the testbench draws each random value in a statement of its own and steps its sequence on falling edges, because the two simulators order call arguments, and the processes woken by one edge, differently (run record *Buffer testbench rates under Icarus and Verilator*).
+After the write-ready output was removed, the lint and synthesis of both units were repeated at 56 PRBs, and the ``sym_buffers`` testbench was run under Verilator and Icarus. The reversed round-robin order was planted again and still fails the testbench. The slice mux check and the other planted faults were not repeated then. The rate table comes from the Verilator run, and Icarus gives the same rates and the same 29,407 reads checked. To get there the testbench draws each random value in a statement of its own and steps its sequence on falling edges, because the two simulators order call arguments, and the processes woken by one edge, differently (run record *Buffer testbench rates under Icarus and Verilator*). The weight store testbench was later changed in the same way and now gives the same figures under Icarus as under Verilator. A swapped d - c and a ``load_done`` one cycle early, planted again in a copy of ``weight_store``, still fail it in both.
 
 What is not covered:
 

@@ -239,28 +239,37 @@ module weight_store_tb;
     end
 
   // RUNNING
+  // The sequence moves on falling edges. Icarus and Verilator run the processes woken by
+  // one edge in different orders, so it must never act on an edge that a driver waits on.
   task automatic load(input int page, input int group);
     build_section(page, group);
-    @(posedge buf_clk);
+    @(negedge buf_clk);
     beat_next = 0;
-    while (beat_next < BEATS) @(posedge buf_clk);
-    repeat (4) @(posedge buf_clk);
+    while (beat_next < BEATS) @(negedge buf_clk);
+    repeat (4) @(negedge buf_clk);
   endtask
 
   task automatic settle();
-    repeat (6) @(posedge buf_clk);
-    if (!lockstep) repeat (6) @(posedge word_clk);
+    repeat (6) @(negedge buf_clk);
+    if (!lockstep) repeat (6) @(negedge word_clk);
+  endtask
+
+  // While the clocks run free, a falling edge of buf_clk can meet a rising edge of
+  // word_clk, so the read mode is changed on a falling edge of word_clk instead.
+  task automatic stop_reads();
+    if (!lockstep) @(negedge word_clk);
+    read_mode = 0;
   endtask
 
   task automatic read_back();
-    read_mode = 0;
+    stop_reads();
     settle();
     scan_low  = 0;
     scan_high = NROW;
     scan_next = 0;
     read_mode = 2;
-    if (lockstep) repeat (NROW) @(posedge buf_clk);
-    else          repeat (NROW) @(posedge word_clk);
+    if (lockstep) repeat (NROW) @(negedge buf_clk);
+    else          repeat (NROW) @(negedge word_clk);
     read_mode = 0;
     settle();
   endtask
@@ -268,6 +277,11 @@ module weight_store_tb;
   // SEQUENCE
   int seed_arg;
   int expected_loads;
+
+  // Icarus and Verilator evaluate call arguments in opposite orders, so every random
+  // value is drawn in a statement of its own.
+  int page;
+  int group;
 
   initial begin
     if ($value$plusargs("seed=%d", seed_arg)) rng = 64'(seed_arg) * 64'h9E3779B97F4A7C15 + 1;
@@ -281,14 +295,16 @@ module weight_store_tb;
     #(RELEASE);
     buf_rst_n  = 1'b1;
     word_rst_n = 1'b1;
-    repeat (2) @(posedge buf_clk);
+    repeat (2) @(negedge buf_clk);
 
     // LOCKSTEP LOADS
     read_mode = 1;
     expected_loads = 0;
     for (int i = 0; i < 24; i++) begin
       stall_percent = (i % 2 == 1) ? 30 : 0;
-      load(below(4), below(NGROUP_MAX));
+      group = below(NGROUP_MAX);
+      page  = below(4);
+      load(page, group);
       expected_loads++;
     end
     if (loads_done != expected_loads) fail($sformatf("%0d loads done, %0d expected", loads_done, expected_loads));
@@ -297,7 +313,7 @@ module weight_store_tb;
     // The reset comes half a cycle after the last beat is taken, before its row is written.
     stall_percent = 0;
     build_section(1, 5);
-    @(posedge buf_clk);
+    @(negedge buf_clk);
     beat_next = 0;
     while (beat_next < BEATS) @(negedge buf_clk);
     buf_rst_n     = 1'b0;
@@ -306,24 +322,25 @@ module weight_store_tb;
     done_due[1]   = 1'b0;
     #1;
     if (wt_ready !== 1'b0) fail("ready not dropped at reset");
-    repeat (3) @(posedge buf_clk);
+    repeat (2) @(negedge buf_clk);
 
     // The next section is presented while reset is held and taken in the first cycle after it.
     build_section(2, 7);
     beat_next = 0;
-    @(posedge buf_clk);
+    repeat (2) @(posedge buf_clk);
     #(RELEASE);
     buf_rst_n = 1'b1;
-    while (beat_next < BEATS) @(posedge buf_clk);
-    repeat (4) @(posedge buf_clk);
+    while (beat_next < BEATS) @(negedge buf_clk);
+    repeat (4) @(negedge buf_clk);
     expected_loads++;
     if (first_edge_accepted != 1) fail("no beat taken in the first cycle after reset");
 
     // Reset in the middle of a section
     build_section(3, 2);
-    @(posedge buf_clk);
+    @(negedge buf_clk);
     beat_next = 0;
-    repeat (40) @(posedge buf_clk);
+    repeat (40) @(negedge buf_clk);
+    @(posedge buf_clk);
     #(BUF_HALF / 2);
     buf_rst_n     = 1'b0;
     pending_valid = 1'b0;
@@ -345,7 +362,8 @@ module weight_store_tb;
     fork
       load(0, 9);
       begin
-        repeat (30) @(posedge buf_clk);
+        repeat (30) @(negedge buf_clk);
+        @(posedge buf_clk);
         #(BUF_HALF / 2);
         word_rst_n = 1'b0;
         read_pipe_valid[0] = 1'b0;
@@ -371,17 +389,21 @@ module weight_store_tb;
     scan_next = scan_low;
     read_mode = 2;
     for (int i = 0; i < 8; i++) begin
-      load(below(2), below(NGROUP_MAX));
+      group = below(NGROUP_MAX);
+      page  = below(2);
+      load(page, group);
       expected_loads++;
     end
-    read_mode = 0;
+    stop_reads();
     settle();
     scan_low  = 0;
     scan_high = NROW / 2;
     scan_next = scan_low;
     read_mode = 2;
     for (int i = 0; i < 8; i++) begin
-      load(2 + below(2), below(NGROUP_MAX));
+      group = below(NGROUP_MAX);
+      page  = 2 + below(2);
+      load(page, group);
       expected_loads++;
     end
     read_back();

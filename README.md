@@ -125,7 +125,7 @@ The image is built and tested at 56 PRBs (14 groups of four). Figures below name
 - **Murphi cycle model.** It now has the buffer-domain reset with a job kept by the array, section aborts, port loss and weight readiness, with liveness in every run, but each at the smallest size: one layer, two groups of one PRB, one buffer slot, one weight page, FIFOs two deep, in separate runs. Two lanes sending both PRBs, two symbols with resets and marker moves, and weights with both resets and a flush were too slow. The hold-off is an assumption of the model, not a count, and the port monitor, time copy and counters are not modelled (doc/ownership.rst).
 - **Stopped clocks.** A buffer or word clock cannot be stopped without a reset through the pins, so a snapshot with such a clock stopped is tested in the snapshot unit test only. `tb_snapshot_port_stop` is not in the stub self-test, because the stub has no STATUS bits 6 and 7.
 - **Checks seen to fail by hand only.** The netlist smoke test and the planted-fault check itself have been seen to fail only by hand, on bad inputs that neither CI nor `make full` repeats (runs/2026-12-21-smoke-and-faults-bad-inputs). The word FIFO overrun check of `section_lane` has been seen to fail only by hand, in a copy of the lane with a smaller FIFO, because the lane's ports cannot reach it.
-- **Testbench limits.** The `buf_ctl` unit testbench does not build under Icarus. `sim/ecp5/DELAYG.v` fails Verilator's `-Wall` lint, which is waived for the link unit test only. The weight store testbench checks 10,184 reads under Icarus and 10,191 under Verilator, and the cause has not been traced. Like the symbol buffer testbench before its fix (runs/2026-12-21-buffer-rates-icarus-verilator), it draws two random values in one call and steps its sequence on the edge that its drivers wait on. Drawing the two values apart did not close the gap on its own. The hold row of `flow/selftest.sh` can name only a count of violations, so it plants a count of 9,999 (doc/checks.rst, Weak points).
+- **Testbench limits.** The `buf_ctl` unit testbench does not build under Icarus. `sim/ecp5/DELAYG.v` fails Verilator's `-Wall` lint, which is waived for the link unit test only. The hold row of `flow/selftest.sh` can name only a count of violations, so it plants a count of 9,999 (doc/checks.rst, Weak points).
 - **Buffer write collisions.** The symbol buffers have no write-ready. buf_ctl never grants two ports one layer and bank in a cycle, and in such a collision the losing write would be lost without a count. Only the read guard, a simulation monitor, checks this (doc/buffers.rst).
 - **Catch-up margin.** The derived burst bound is 235 word clocks per group, but the case first fails at 237, because the image issues group 0 8.5 to 9.9 word clocks ahead of the model's latest-arrival bound. The six-cycle scheduler hold in that bound never occurred in the runs (doc/specification.rst, Catch-up after late sections).
 - **Deviations from the architecture.** Counters live in distributed RAM rather than EBR. The left link banks take the edge clock through their own ECLKSYNCB, and only the right banks use the bridge (runs/clock_tree.md).

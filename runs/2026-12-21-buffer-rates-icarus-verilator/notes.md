@@ -48,6 +48,60 @@ The other three patterns gave the same figures before and after (3.862, 1.000 an
 
 ## Not done
 
-- The weight store testbench checks 10,184 reads under Icarus and 10,191 under Verilator, before and after this change. It draws page and group in one call (`load(below(4), below(NGROUP_MAX))`) and steps its sequence on rising edges. Drawing the group in a statement of its own, in a scratch copy, left the counts as they were, and the difference was not traced further.
+- The weight store testbench checks 10,184 reads under Icarus and 10,191 under Verilator, before and after this change. It draws page and group in one call (`load(below(4), below(NGROUP_MAX))`) and steps its sequence on rising edges. Drawing the group in a statement of its own, in a scratch copy, left the counts as they were, and the difference was not traced further here. It is traced under *Weight store testbench* below.
 - While the clocks run free, a falling edge of `buf_clk` can coincide with a rising edge of `word_clk`, where the read driver runs. The sequence sets the read mode on such a falling edge after each list run, so the order is not fixed by construction there. The dumps of this run show no effect.
 - The CI step runs the testbenches under Verilator only. `make -C tests/buf icarus` was run by hand.
+
+## Weight store testbench
+
+We traced `tests/buf/weight_store_tb.sv` the same way, with Verilator 5.046 and Icarus Verilog 13.0 and without changing the RTL. A scratch copy wrote the DUT ports, the row write, pick and seen registers and the testbench state on every edge of either clock, and every generator value with its time. The dump uses `$fstrobe` from an `always` block on the two clocks. A first version sampled 1 ps after each edge instead, and that delay changed Verilator's result. It lost a `word_clk` rising edge that came 1 ps after a `buf_clk` edge, because Verilator 5.046 does not wake an `always @(posedge b)` when `b` rises in a time step where another process resumes from a delay. A small test shows the same. The testbench itself has no delay that ends on a clock edge.
+
+### Cause
+
+The first edge whose inputs differ is edge 15 (81,375 ps), where the sequence draws its first section. `load(below(4), below(NGROUP_MAX))` took the same two values in both simulators, but page 3 and group 4 under Icarus and page 0 and group 13 under Verilator. Every section went to a different place, and the random reads of the current section's rows followed:
+
+```
+icarus    15 81375 | v0 p0 g0          | en0 row847 | draws 445
+verilator 15 81375 | v0 p0 g0          | en0 row223 | draws 445
+icarus    17 92225 | v1 p3 g4  a0 l0   | en1 row238 | draws 449
+verilator 17 92225 | v1 p0 g13 a0 l0   | en1 row238 | draws 449
+```
+
+With the group drawn first in a statement of its own, the dumps matched on the first 15,355 edges, which reach about 2,300 edges into the free-running traffic (it starts at edge 13,065). There the next section was built one `buf_clk` cycle apart:
+
+```
+icarus    draw 32078 at 76204975 ps
+verilator draw 32078 at 76215825 ps
+```
+
+The last beat of the section before it was accepted at 76,161,575 ps. The sequence waits for `beat_next` to reach 128 on the same rising edge at which the driver counts the beat. Under Icarus the driver ran first on that edge, so the sequence left its loop there, while Verilator ran the sequence first and waited one more edge. On the earlier edges of this kind the two simulators had made the same choice. The same race decided where each section started (`beat_next = 0` after `@(posedge buf_clk)`) and when `read_mode` changed, and there the two simulators happened to agree.
+
+### Fix
+
+The fix is in `tests/buf/weight_store_tb.sv` only:
+
+- Page and group are drawn in statements of their own, the group first, which is the order Verilator used. The three `load` calls draw this way.
+- The sequence steps on falling edges of `buf_clk` (and of `word_clk` where it counts `word_clk` cycles while the clocks run free). A step at a falling edge acts before the drivers at the next rising edge, as the sequence did under Verilator, so the lockstep stimulus is unchanged. The resets keep their offsets from the rising edge.
+- While the clocks run free, `read_mode` is cleared on a falling edge of `word_clk`, because a falling edge of `buf_clk` can meet a rising edge of `word_clk`. The case left open above for the symbol buffers therefore cannot arise in this testbench.
+
+After the fix the dumps of both simulators are the same on all 29,012 clock edges, in the DUT ports and registers and in the testbench state, and the generator values are drawn in the same order at the same times. The RTL therefore plays no part. Against a dump of the old testbench under Verilator, the DUT inputs are the same on the first 13,064 edges, which is the whole lockstep part. The free-running part moved. The old sequence cleared `lockstep` on a falling edge and started the first section on the next rising edge, while the new one waits for the next falling edge, so that section now starts one `buf_clk` cycle later. The read mode there also changes on `word_clk` edges now. The counts with the default seed are unchanged, and with `+seed=2` Verilator checks one read more.
+
+| Figure | Verilator before | Icarus before | Verilator after | Icarus after |
+|---|---|---|---|---|
+| Sections loaded | 43 | 43 | 43 | 43 |
+| Reads checked | 10,191 | 10,184 | 10,191 | 10,191 |
+| Reads checked, `+seed=2` | 10,227 | 10,215 | 10,228 | 10,228 |
+| Reads checked, `+seed=7` | 10,261 | 10,252 | 10,261 | 10,261 |
+
+With `+seed=2` and `+seed=7` the dumps of the two simulators are also the same on every edge.
+
+### Checks run
+
+| Check | Command | Result |
+|---|---|---|
+| CI row `unit_buffers` | `tests/unit/buffers.sh` | pass, 56 s (lint, both testbenches under Verilator, slice mux) |
+| Both testbenches, Icarus | `make -C tests/buf icarus` | pass, 80 s, 29,407 and 10,191 reads checked |
+| d - c swapped in a copy of `weight_store` | both simulators | fails with 4,321 errors in each, the first at 254,975 ps |
+| `load_done` one cycle early in a copy of `weight_store` | both simulators | fails with 86 errors in each, the first at 1,491,875 ps |
+
+The CI row was run directly, not through `scripts/faults.py`, and the planted-fault stage of CI was not run. No seeds other than the default, 2 and 7 were compared.
