@@ -476,7 +476,7 @@ Where the rules and the RTL disagree
 - **PLL lock.** The rules leave lock untimed because it reaches only synchronizers, which holds. PLL B lock reaches the reset synchronizers of row 30 through an AND with three control-clock registers, so those endpoints get the reset bound.
 - **Flash read data (row 35).** This is an external input with an assumed figure rather than a crossing. It is listed because the trace finds it.
 
-The routed delay of every row is in the crossing report of each full-size run. In the release 2.0 run (runs/2026-12-21-full-227a065) every crossing was within its bound on all four seeds, the 576 multiplier constant pins untimed and the strobe route 0.72 to 0.79 ns, and crossings.txt there lists them for seed 1. In the release 1.0 run (runs/2026-12-21-full-a2dc4b4) every crossing was within its bound on seeds 1 to 3, the seeds that finished routing.
+The routed delay of every row is in the crossing report of each full-size run. In the release 2.0 run (runs/2026-12-21-full-63422db) every crossing was within its bound on all four seeds, the 576 multiplier constant pins untimed and the strobe route 0.72 to 0.84 ns, and crossings.txt there lists them for seed 1. In the release 1.0 run (runs/2026-12-21-full-a2dc4b4) every crossing was within its bound on seeds 1 to 3, the seeds that finished routing.
 
 Resets
 ------

@@ -169,7 +169,7 @@ Findings
      - Seed 4 of the release never finished routing (76 arcs left after 7,478 s, 69 at the 10,800-s time-out). ``mult18`` tied 14 control inputs of each multiplier to constants. nextpnr routes those from its one constant LUT, each into the single CIB wire that reaches the pin, over the wires the operands use, and in the last 20,000 arcs router1 routed the constant-0 net 4,948 times.
      - medium
      - The unused clock, enable and reset inputs stay open, and CE0, RST0, SIGNEDA, SIGNEDB, SOURCEA and SOURCEB come from two global buffers with tied inputs (Clock and reset plan, Clocks). The crossing rules list the 576 pins they feed as untimed.
-     - Four seeds of the 56-PRB head route in 1,505 to 1,911 s, and four of the 51-PRB tree in 1,489 to 2,041 s. Seed 2 of the head misses word_clk by 0.162 ns on a path that the change does not touch (runs/2026-12-21-pnr-dsp-constants). On the head with the change, the array unit test and its four-state run, the top-level cases ``tb_smoke``, ``full_rate``, ``tb_reset_word``, ``tb_reset_buf``, ``tb_offset`` and ``catch_up`` and the four-state run pass.
+     - Four seeds of the 56-PRB head route in 1,505 to 1,911 s, and four of the 51-PRB tree in 1,489 to 2,041 s. Seed 2 of the head misses word_clk by 0.162 ns on a path that the change does not touch (runs/2026-12-21-pnr-dsp-constants). In the release 2.0 run all four seeds routed in 793 to 994 s of router1 (runs/2026-12-21-full-63422db). On the head with the change, the array unit test and its four-state run, the top-level cases ``tb_smoke``, ``full_rate``, ``tb_reset_word``, ``tb_reset_buf``, ``tb_offset`` and ``catch_up`` and the four-state run pass.
 
 56-PRB carrier
 --------------

@@ -52,19 +52,19 @@ Other targets:
 
 ## Release 2.0
 
-Release 2.0 is commit 227a065, tagged `v2.0`, at 56 PRBs (14 groups of four). Its full-size run is `make full` from a clean clone of that commit, every stage by itself, ending with exit code 0, recorded in runs/2026-12-21-full-227a065. No pin moved from release 1.0 (doc/pin_plan.rst).
+Release 2.0 is commit 63422db, tagged `v2.0`, at 56 PRBs (14 groups of four). Its full-size run is `make full` from a clean clone of that commit, every stage by itself, ending with exit code 0, recorded in runs/2026-12-21-full-63422db. CI passed on a clean clone of the same commit. No pin moved from release 1.0 (doc/pin_plan.rst). An earlier clean-clone run of 227a065 also passed every stage, with seed 2 missing word_clk by 0.162 ns in the array's saturation stage (runs/2026-12-21-full-227a065), and the release commit moves the saturation's range check a stage earlier.
 
 | Release criterion | Figure | Result |
 |---|---|---|
 | Full-length rates in Verilator | 42 symbols at full rate: 2.925 Gb/s of payload in, 3.100 Gb/s with framing (77.5% of four ports, two sections per layer and symbol), 14.00 groups precoded per symbol and none muted (2.408 G complex MAC/s), 352 back-to-back group starts all 192 word clocks apart against the bar of 234, array busy 2,893.6 of 4,388.6 word clocks per symbol, 1.405 Gb/s on each link, 47 of 47 frames of every link equal to the model word for word, every marker within its tolerance of air time less OUTPUT_OFFSET, reference present at the end | met |
-| Every clock on four seeds, with hold | all four seeds routed (router1 1,076 to 1,324 s) and reported. Seeds 1 (committed), 3 and 4 meet every clock with no hold violation: word_clk 134.90, 124.46 and 140.53 MHz against 122.88, buf_clk 95.07 to 108.37 against 92.16, ctl_clk 137.32 to 148.61 against 125, sclk_r 149.57 to 166.14, the receive clocks 136.69 to 167.70 against 125. Seed 2 misses word_clk at 120.54 MHz (−0.162 ns, known issues) | met on the committed seed and two others |
+| Every clock on four seeds, with hold | all four seeds routed (router1 793 to 994 s) and meet every clock with no hold violation: word_clk 138.48 (committed seed 1), 138.31, 131.98 and 134.10 MHz against 122.88, buf_clk 103.69 to 111.87 against 92.16, ctl_clk 138.10 to 152.32 against 125, sclk_r 142.23 to 158.60 against 122.88, the receive clocks 143.99 to 168.61 against 125; the least slack is 0.557 ns (seed 3, word_clk) | met on all four seeds |
 | Every port with its pin and I/O standard | every top-level port on the ball and standard of doc/pin_plan.rst and constraints/dlrp.lpf, checked against the package data in CI (`pin_check`, `ports_have_pins`) | met |
-| Every clock crossing listed and bounded | every crossing is listed in doc/clock_reset_plan.rst, synchronized, and within its bound in the routed delays of all four seeds (64 groups on seed 1, crossings.txt), the strobe route 0.72 to 0.79 ns against 1.5 ns | met |
+| Every clock crossing listed and bounded | every crossing is listed in doc/clock_reset_plan.rst, synchronized, and within its bound in the routed delays of all four seeds (64 groups on seed 1, crossings.txt), the strobe route 0.72 to 0.84 ns against 1.5 ns | met |
 | External interface budgets | RGMII receive, LVDS links, host SPI, 1PPS and strobe, PHY management and the configuration flash in doc/timing_budget.rst, with every assumed figure marked | met, with assumed figures |
-| Line coverage of at least 90% | 96.2% of the lines of rtl/ over the CI cases | met |
+| Line coverage of at least 90% | 96.2% of the lines of rtl/ over the 29 CI case lines | met |
 | Netlist smoke test | `tb_smoke` passes on the synthesized netlist (118 checks) | met |
 | Four-state run | no unknown control output after reset (Icarus) | met |
-| Bitstream | `ecppack --compress --usercode 0x00020000` from the committed seed's routed design, 1,441,574 bytes | met |
+| Bitstream | `ecppack --compress --usercode 0x00020000` from the committed seed's routed design, 1,434,219 bytes | met |
 | Fallback and flash images | the fallback image meets every clock with no hold violation (ctl_clk 163.61 MHz the lowest margin); the dual-boot flash image holds the update image at 0x000000, the fallback at 0x800000 and the jump page at 0xFFFF00 of a 128 Mbit flash, with both USERCODEs, checked by `flow/flash_check.py` | met |
 | Growth from 51 to 56 PRBs | symbol buffers and weight store −2.7% LUT4, array −0.4%, framers +0.3% flip-flops, each under a tenth | met (runs/2026-12-21-pnr-56-candidate) |
 
@@ -91,17 +91,17 @@ The image is built and tested at 56 PRBs (14 groups of four). Figures below name
 
 | Item | Result | Source |
 |---|---|---|
-| Top-level cases (56 PRBs, 8 layers, 16 antennas, two or three sections per layer and symbol out of order over four ports, drifting clocks) | 28 of 28 case lines pass, every link word equal to the model and every marker checked against its air time, with the corrupted-sample case and the catch-up case at 237 word clocks per group failing as they must. New at 56 PRBs: `split_ports`, `split_points`, `group13`, `beyond_carrier` (start + count above 56, malformed), `oversize_frames` (frames over 1,518 bytes dropped and counted in OVERSIZE_FRAMES) and `tb_snapshot_port_stop` | CI on clean clones of 0ecfd93 and 7e95873 |
+| Top-level cases (56 PRBs, 8 layers, 16 antennas, two or three sections per layer and symbol out of order over four ports, drifting clocks) | 29 of 29 case lines pass, every link word equal to the model and every marker checked against its air time, with the corrupted-sample case, the catch-up case at 237 word clocks per group and `tb_unwritten_setting` (held to the settings check's own message) failing as they must. New at 56 PRBs: `split_ports`, `split_points`, `group13`, `beyond_carrier` (start + count above 56, malformed), `oversize_frames` (frames over 1,518 bytes dropped and counted in OVERSIZE_FRAMES) and `tb_snapshot_port_stop` | CI on clean clones of 63422db and b9e60f5 |
 | Scheduler cycle model | thirteen runs clean, the largest 5.3 M states (message model) and 1.3 M (cycle model), each under 300 s; its counterexample M4 (a weight group never freed when its lookup meets the mute of the slot's last symbol under a word-domain reset) fixed in buf_ctl and replayed in the unit test | `make model` on the tree of 7e95873, doc/ownership.rst |
 | Unit testbenches | array, buffers, block RAM mapping, buf_ctl (seeds 1 to 8, 117 checks each, with the M1, M3, M4 and last-group traces and the read guard's expected failure), read guard alone (9 of 9, every check seen to fire), host 36/36, snapshot 14/14, link at four phases, rx_port 17/17 | CI on a clean clone of 7e95873, buf_ctl on a5d6f0a |
 | Bit-exact model | 44 unit tests pass; end-to-end EVM 0.474% at 56 PRBs (0.47% at 51) | `make -C model test`, doc/model.rst |
 | Growth from 51 to 56 PRBs | symbol buffers and weight store −2.7% LUT4, array −0.4%, framers +0.3% flip-flops, all under a tenth | runs/2026-12-21-pnr-56-candidate |
-| Synthesis | 31,475 LUT4, 3,946 CCU2C, 44,309 flip-flops, 205 LUT RAM blocks, 147 EBRs, 96 multipliers, 2 DCCA | runs/2026-12-21-full-227a065 |
-| Place and route at 56 PRBs | release run of 227a065: every seed routed (router1 1,076 to 1,324 s); the committed seed 1 and seeds 3 and 4 meet every clock with no hold violation and every crossing in bound (word_clk 134.90, 124.46, 140.53 MHz; buf_clk 95.07 to 108.37; ctl_clk 137.32 to 148.61; sclk_r 149.57 to 166.14); seed 2 misses word_clk at 120.54 MHz; 42,709 LUT sites (51.1%), 147 EBRs, 96 multipliers | runs/2026-12-21-full-227a065 |
-| Place and route, runs before it | 8e63ef3: seeds 1, 3, 4 met every clock, seed 2 stopped with 186 arcs left; the first 56-PRB candidate: every seed routed, seed 1 missed word_clk at 120.67 MHz | runs/2026-12-21-full-8e63ef3, runs/2026-12-21-pnr-56-candidate |
-| Routing tail | router1 spent its last hours on constant arcs into the multipliers' control pins; the unused pins are left open and the six used ones take two global buffers, and since then no seed has needed more than 2,041 s of routing | runs/2026-12-21-pnr-dsp-constants, runs/2026-12-21-full-227a065 |
+| Synthesis | 31,200 LUT4, 3,950 CCU2C, 44,242 flip-flops, 205 LUT RAM blocks, 147 EBRs, 96 multipliers, 2 DCCA | runs/2026-12-21-full-63422db |
+| Place and route at 56 PRBs | release run of 63422db: every seed routed (router1 793 to 994 s) and meets every clock with no hold violation and every crossing in bound (word_clk 138.48, 138.31, 131.98, 134.10 MHz; buf_clk 103.69 to 111.87; ctl_clk 138.10 to 152.32; sclk_r 142.23 to 158.60); 42,442 LUT sites (50.7%), 147 EBRs, 96 multipliers | runs/2026-12-21-full-63422db |
+| Place and route, runs before it | 227a065: every seed routed, seeds 1, 3, 4 met every clock, seed 2 missed word_clk at 120.54 MHz in `scale_sat`; a898e5d (range check a stage earlier, shift shared): seeds 1, 3, 4 met every clock, seed 2 missed ctl_clk by 0.083 ns on a reset arc; 8e63ef3: seed 2 stopped with 186 arcs left | runs/2026-12-21-full-227a065, runs/2026-12-21-full-63422db, runs/2026-12-21-full-8e63ef3 |
+| Routing tail | router1 spent its last hours on constant arcs into the multipliers' control pins; the unused pins are left open and the six used ones take two global buffers, and since then no seed has needed more than 2,041 s of routing | runs/2026-12-21-pnr-dsp-constants, runs/2026-12-21-full-63422db |
 | Array alone | 172.83, 178.95 and 165.04 MHz on three seeds against 164, with the floorplan's zones and zone copies | runs/2026-12-21-array-ooc-floorplan |
-| Full-length run at 56 PRBs | 42 symbols (also in the runs of 8e63ef3 and 227a065, with coverage 96.2%, netlist smoke test and four-state run passing): 2.925 Gb/s of payload in, 3.100 Gb/s with framing (77.5% of four ports, two sections per layer and symbol), 14.00 groups per symbol and none muted (2.408 G complex MAC/s), 352 back-to-back group starts all 192 word clocks apart against the bar of 234, array busy 2,893.6 word clocks per symbol of which 205.6 are restarts at a full framer, 1.405 Gb/s on each link, 47 of 47 frames equal to the model on every link, every marker within its tolerance, reference present | runs/2026-12-21-full-227a065 (long.txt), first on the tree of 0ecfd93 |
+| Full-length run at 56 PRBs | 42 symbols (also in the runs of 8e63ef3, 227a065 and 63422db, with coverage 96.2%, netlist smoke test and four-state run passing): 2.925 Gb/s of payload in, 3.100 Gb/s with framing (77.5% of four ports, two sections per layer and symbol), 14.00 groups per symbol and none muted (2.408 G complex MAC/s), 352 back-to-back group starts all 192 word clocks apart against the bar of 234, array busy 2,893.6 word clocks per symbol of which 205.6 are restarts at a full framer, 1.405 Gb/s on each link, 47 of 47 frames equal to the model on every link, every marker within its tolerance, reference present | runs/2026-12-21-full-63422db (long.txt), first on the tree of 0ecfd93 |
 | Catch-up | three symbols at 56 PRBs whose last sections end together on four ports at the specified latest arrival (943 ns before group 0's deadline): every group precoded, none muted; passes with the array slowed to the bar of 234 word clocks per group and fails at 237 (burst bound 235) | the three `catch_up` lines of tests/ci_cases.txt in CI; doc/specification.rst |
 | Stopped clock during a snapshot | capture requests are tagged, STATUS bits 6 and 7 name a domain whose shadow the last snapshot kept; a receive clock stopped during a snapshot and restarted leaves the snapshot complete | `tb_snapshot_port_stop` and the snapshot unit test in CI, doc/interface.rst |
 | PHY management | clause-22 MDIO master behind MDIO_COMMAND and MDIO_STATUS, MDC 2.40 MHz, checked against a four-PHY model | `tb_mdio` and the host unit test in CI |
@@ -111,12 +111,11 @@ The image is built and tested at 56 PRBs (14 groups of four). Figures below name
 | Reset fan-out | largest buffer-domain reset net 702 flops, largest word-domain reset net 421 flops (registered trees) | doc/clock_reset_plan.rst |
 | Pinout | no pin moved for 56 PRBs; checked against the package data; fails on a moved pin | CI `pin_check`, runs/2026-12-20-pin-check |
 | Planted faults | 4 of 4 caught, fault copies side by side | CI |
-| CI on a clean clone | 51 passed, 0 failed; checks took 607 s beside the release run's four-seed place and route, and 7 min 18 s in all on an idle machine (the 20-minute aim is met) | local `.ci/run` with an empty HOME on 7e6f19f (loaded) and on e601b35's tree (idle) |
+| CI on a clean clone | 53 passed, 0 failed; checks took 501 s with a second CI run beside it, and 7 min 18 s in all on an idle machine for an earlier tree (the 20-minute aim is met) | local `.ci/run` with an empty HOME on clean clones of 63422db and b9e60f5 (both at once), and on e601b35's tree (idle) |
 
 ## Known issues
 
-- **Seed 2 of release 2.0.** Seed 2 of the release run routes completely but misses word_clk at 120.54 MHz (−0.162 ns) on the saturation stage of `scale_sat` in subcarrier 3, seven LUT levels with 6.64 ns of its 8.30 ns in routing. One attempt, moving the range check a stage earlier, made seeds 2 and 3 worse because synthesis merged the lanes' shift registers into one carry chain across the die, and it was dropped (runs/2026-12-21-pnr-dsp-constants). The committed seed and seeds 3 and 4 meet every clock.
-- **Thin margins.** In the release run the committed seed meets buf_clk by 0.331 ns and word_clk by 0.721 ns, and seed 3 meets word_clk by 0.099 ns (runs/2026-12-21-full-227a065). On every seed of that run the worst word_clk path is the saturation stage of `scale_sat` (subcarriers 2 and 3), four to seven LUT levels with 78% to 84% of the delay in routing, so that stage is where more margin must come from.
+- **Margins.** In the release run the least slack is 0.557 ns (seed 3, word_clk), and the committed seed meets word_clk by 0.913 ns and buf_clk by 1.261 ns (runs/2026-12-21-full-63422db). On the committed seed the worst path of every clock has 75% to 81% of its delay in routing. A reset arc of the control clock into the flash window missed by 0.083 ns on one seed of a898e5d, where the placer put the flash window's receive byte at the configuration pins, and the control reset has no registered tree as the buffer and word resets have.
 - **Routing tail.** Router1 spent its last hours on constant arcs into the multipliers' control pins, which nextpnr routes from one constant LUT into a single CIB wire per pin. With the unused control pins open and the six used ones on two global buffers (DCCA), no seed of the 51-PRB tree, the 56-PRB head or the release has needed more than 2,041 s of routing, against the flow's 10,800 s (runs/2026-12-21-pnr-dsp-constants). The cause of the tail is a property of nextpnr's constant routing, so another design change could bring it back. Router2 did not converge on this design (runs/2026-12-20-floorplan).
 - **Block RAM bit order.** The 36-bit blocks follow Yosys's own mapping (data bits 0 to 17 on DIA and DOA), and CI keeps the DP16KD simulation model in step with it (tests/ebr), but no board has confirmed which pins carry which bits.
 - **RGMII receive window assumed.** Every RGMII data input passes a DELAYG in SCLK_CENTERED mode (39 taps) before its IDDRX1F, and the budget in doc/timing_budget.rst closes with 0.58 ns either side, but the 0.52 ns data-sheet window, the 25 ps tap and the PHY window are assumed figures. No run times the pad-to-IOLOGIC path.
