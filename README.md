@@ -100,7 +100,7 @@ The image is built and tested at 56 PRBs (14 groups of four). Figures below name
 | Place and route at 56 PRBs | release run of 63422db: every seed routed (router1 793 to 994 s) and meets every clock with no hold violation and every crossing in bound (word_clk 138.48, 138.31, 131.98, 134.10 MHz; buf_clk 103.69 to 111.87; ctl_clk 138.10 to 152.32; sclk_r 142.23 to 158.60); 42,442 LUT sites (50.7%), 147 EBRs, 96 multipliers | runs/2026-12-21-full-63422db |
 | Place and route, runs before it | 227a065: every seed routed, seeds 1, 3, 4 met every clock, seed 2 missed word_clk at 120.54 MHz in `scale_sat`; a898e5d (range check a stage earlier, shift shared): seeds 1, 3, 4 met every clock, seed 2 missed ctl_clk by 0.083 ns on a reset arc; 8e63ef3: seed 2 stopped with 186 arcs left | runs/2026-12-21-full-227a065, runs/2026-12-21-full-63422db, runs/2026-12-21-full-8e63ef3 |
 | Routing tail | router1 spent its last hours on constant arcs into the multipliers' control pins; the unused pins are left open and the six used ones take two global buffers, and since then no seed has needed more than 2,041 s of routing | runs/2026-12-21-pnr-dsp-constants, runs/2026-12-21-full-63422db |
-| Array alone | 172.83, 178.95 and 165.04 MHz on three seeds against 164, with the floorplan's zones and zone copies | runs/2026-12-21-array-ooc-floorplan |
+| Array alone | 173.97 and 177.21 MHz on seeds 1 and 2 against 164 for the release commit, with the floorplan's zones and zone copies; 172.83, 178.95 and 165.04 MHz on three seeds before the saturation change | runs/2026-12-21-full-63422db, runs/2026-12-21-array-ooc-floorplan |
 | Full-length run at 56 PRBs | 42 symbols (also in the runs of 8e63ef3, 227a065 and 63422db, with coverage 96.2%, netlist smoke test and four-state run passing): 2.925 Gb/s of payload in, 3.100 Gb/s with framing (77.5% of four ports, two sections per layer and symbol), 14.00 groups per symbol and none muted (2.408 G complex MAC/s), 352 back-to-back group starts all 192 word clocks apart against the bar of 234, array busy 2,893.6 word clocks per symbol of which 205.6 are restarts at a full framer, 1.405 Gb/s on each link, 47 of 47 frames equal to the model on every link, every marker within its tolerance, reference present | runs/2026-12-21-full-63422db (long.txt), first on the tree of 0ecfd93 |
 | Catch-up | three symbols at 56 PRBs whose last sections end together on four ports at the specified latest arrival (943 ns before group 0's deadline): every group precoded, none muted; passes with the array slowed to the bar of 234 word clocks per group and fails at 237 (burst bound 235) | the three `catch_up` lines of tests/ci_cases.txt in CI; doc/specification.rst |
 | Stopped clock during a snapshot | capture requests are tagged, STATUS bits 6 and 7 name a domain whose shadow the last snapshot kept; a receive clock stopped during a snapshot and restarted leaves the snapshot complete | `tb_snapshot_port_stop` and the snapshot unit test in CI, doc/interface.rst |
@@ -128,6 +128,6 @@ The image is built and tested at 56 PRBs (14 groups of four). Figures below name
 - **Buffer write collisions.** The symbol buffers have no write-ready. buf_ctl never grants two ports one layer and bank in a cycle, and in such a collision the losing write would be lost without a count. Only the read guard, a simulation monitor, checks this (doc/buffers.rst).
 - **Catch-up margin.** The derived burst bound is 235 word clocks per group, but the case first fails at 237, because the image issues group 0 8.5 to 9.9 word clocks ahead of the model's latest-arrival bound. The six-cycle scheduler hold in that bound never occurred in the runs (doc/specification.rst, Catch-up after late sections).
 - **Deviations from the architecture.** Counters live in distributed RAM rather than EBR. The left link banks take the edge clock through their own ECLKSYNCB, and only the right banks use the bridge (runs/clock_tree.md).
-- **Array out of context.** With the floorplan's multiplier zones and zone copies, the array with its decompressors meets its 164 MHz aim (a third above word_clk) alone on four seeds, 165.04 to 178.95 MHz, with only 0.04 ns to spare on seed 3 (runs/2026-12-21-array-ooc-floorplan). Paths through its ports are not timed out of context. The symbol timing (227.0 MHz), the framers (171.8 and 217.8 MHz), buf_ctl (124.2 to 134.2 MHz over five seeds) and the host unit meet their out-of-context aims.
+- **Array out of context.** With the floorplan's multiplier zones and zone copies, the array with its decompressors meets its 164 MHz aim (a third above word_clk) alone on four seeds, 165.04 to 178.95 MHz, with only 0.04 ns to spare on seed 3 (runs/2026-12-21-array-ooc-floorplan). The release commit reaches 173.97 and 177.21 MHz on seeds 1 and 2, its worst paths in the decompressors, and was timed alone on those two seeds only (runs/2026-12-21-full-63422db). Paths through its ports are not timed out of context. The symbol timing (227.0 MHz), the framers (171.8 and 217.8 MHz), buf_ctl (124.2 to 134.2 MHz over five seeds) and the host unit meet their out-of-context aims.
 - **Unit budgets.** buf_ctl uses about 5,300 LUTs against 5,000 for the window check, reorder and arbiter together, the symbol buffers 7,163 LUT4 against 6,400 for eight banks (doc/buffers.rst), and the host unit about 3,900 LUT sites against 3,000 for host registers, symbol timing and counters, most of the excess in the one-instant counter capture.
 - **Resets.** A control-domain reset drives the PHY reset low until the host writes PHY_CONTROL, and the reference-present status bit needs a whole 1 ms window, so only the full-length run sees it set.
