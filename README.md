@@ -111,7 +111,7 @@ The image is built and tested at 56 PRBs (14 groups of four). Figures below name
 | Reset fan-out | largest buffer-domain reset net 702 flops, largest word-domain reset net 421 flops (registered trees) | doc/clock_reset_plan.rst |
 | Pinout | no pin moved for 56 PRBs; checked against the package data; fails on a moved pin | CI `pin_check`, runs/2026-12-20-pin-check |
 | Planted faults | 4 of 4 caught, fault copies side by side | CI |
-| CI on a clean clone | 53 passed, 0 failed; checks took 501 s with a second CI run beside it, and 7 min 18 s in all on an idle machine for an earlier tree (the 20-minute aim is met) | local `.ci/run` with an empty HOME on clean clones of 63422db and b9e60f5 (both at once), and on e601b35's tree (idle) |
+| CI on a clean clone | 53 passed, 0 failed; checks took 397 s on a clean clone of 0774fdc run alone, and 501 s each on clean clones of 63422db and b9e60f5 run at the same time (the 20-minute aim is met) | local `.ci/run` with an empty HOME |
 
 ## Known issues
 
