@@ -1,5 +1,7 @@
 // Host access, registers, counters, reference monitor and flash window in one block.
-module host_unit #(
+module host_unit
+  import dl_pkg::*;
+#(
   parameter bit FALLBACK          = 1'b0,
   parameter int NPORT             = 4,
   parameter int NLINK             = 4,
@@ -18,6 +20,9 @@ module host_unit #(
   input  logic             pll_b_lock,
   output logic [5:0]       domain_reset,      // to reset_ctl
   output logic             ref_lost,          // to reset_ctl
+  output logic             carrier_hold,      // to reset_ctl, no reset
+  output carrier_t         buf_carrier,       // buffer clock
+  output carrier_t         word_carrier,      // word clock
 
   // PINS
   input  logic             host_sclk,
@@ -82,6 +87,19 @@ module host_unit #(
   input  logic             job_done
 );
 
+  // CONTROL RESET TREE
+  // One registered copy per block, all released on the same edge, so that no block's
+  // reset net crosses the control logic.
+  localparam int CTL_REF = 0, CTL_HOST = 1, CTL_REGS = 2, CTL_FLASH = 3, CTL_MDIO = 4, CTL_CARRIER = 5;
+
+  logic [5:0] ctl_rst_copy_n;
+
+  reset_tree #(.COPIES(6)) u_ctl_reset_tree (
+    .clk        (ctl_clk),
+    .rst_n      (ctl_rst_n),
+    .rst_n_copy (ctl_rst_copy_n)
+  );
+
   // REFERENCE
   logic        ref_present;
   logic        ref_lost_event;
@@ -90,7 +108,7 @@ module host_unit #(
   ref_monitor #(.WINDOW_CYCLES(REF_WINDOW_CYCLES)) u_ref (
     .ref_clk     (ref_clk),
     .clk         (ctl_clk),
-    .rst_n       (ctl_rst_n),
+    .rst_n       (ctl_rst_copy_n[CTL_REF]),
     .pll_lock    (pll_b_lock),
     .ref_freq    (ref_freq),
     .ref_present (ref_present),
@@ -129,7 +147,7 @@ module host_unit #(
 
   host_if u_host (
     .ctl_clk        (ctl_clk),
-    .ctl_rst_n      (ctl_rst_n),
+    .ctl_rst_n      (ctl_rst_copy_n[CTL_HOST]),
     .host_sclk      (host_sclk),
     .host_cs_n      (host_cs_n),
     .host_mosi      (host_mosi),
@@ -176,10 +194,18 @@ module host_unit #(
   logic       mdio_clear_dropped;
   logic [31:0] mdio_command;
   logic [31:0] mdio_status;
+  logic        carrier_write;
+  logic        carrier_refused;
+  logic        carrier_busy;
+  logic [5:0]  carrier_target;
+  logic [5:0]  carrier_buf_seen;
+  logic [5:0]  carrier_word_seen;
+  logic [5:0]  buf_copy;
+  logic [5:0]  word_copy;
 
   reg_ctl #(.FALLBACK(FALLBACK)) u_reg_ctl (
     .clk            (ctl_clk),
-    .rst_n          (ctl_rst_n),
+    .rst_n          (ctl_rst_copy_n[CTL_REGS]),
     .req            (ctl_req),
     .write          (ctl_write),
     .addr           (ctl_addr),
@@ -206,12 +232,41 @@ module host_unit #(
     .mdio_command_write (mdio_command_write),
     .mdio_clear_dropped (mdio_clear_dropped),
     .mdio_command   (mdio_command),
-    .mdio_status    (mdio_status)
+    .mdio_status    (mdio_status),
+    .carrier_refused (carrier_refused),
+    .carrier_busy   (carrier_busy),
+    .carrier_hold   (carrier_hold),
+    .carrier_target (carrier_target),
+    .carrier_buf    (carrier_buf_seen),
+    .carrier_word   (carrier_word_seen),
+    .carrier_write  (carrier_write)
+  );
+
+  // CARRIER
+  carrier_ctl u_carrier (
+    .ctl_clk      (ctl_clk),
+    .ctl_rst_n    (ctl_rst_copy_n[CTL_CARRIER]),
+    .write        (carrier_write),
+    .wdata        (ctl_wdata),
+    .refused      (carrier_refused),
+    .busy         (carrier_busy),
+    .hold         (carrier_hold),
+    .target       (carrier_target),
+    .buf_seen     (carrier_buf_seen),
+    .word_seen    (carrier_word_seen),
+    .buf_clk      (buf_clk),
+    .buf_rst_n    (buf_rst_n),
+    .buf_copy     (buf_copy),
+    .buf_carrier  (buf_carrier),
+    .word_clk     (word_clk),
+    .word_rst_n   (word_rst_n),
+    .word_copy    (word_copy),
+    .word_carrier (word_carrier)
   );
 
   flash_window u_flash (
     .clk        (ctl_clk),
-    .rst_n      (ctl_rst_n),
+    .rst_n      (ctl_rst_copy_n[CTL_FLASH]),
     .select     (flash_select),
     .start      (flash_start),
     .tx_byte    (flash_tx),
@@ -225,7 +280,7 @@ module host_unit #(
   // PHY MANAGEMENT
   mdio_master u_mdio (
     .clk            (ctl_clk),
-    .rst_n          (ctl_rst_n),
+    .rst_n          (ctl_rst_copy_n[CTL_MDIO]),
     .command_write  (mdio_command_write),
     .write_read     (ctl_wdata[28]),
     .write_phy      (ctl_wdata[25:21]),
@@ -259,6 +314,7 @@ module host_unit #(
     .port_up          (port_up),
     .time_valid       (buf_time_valid),
     .sched_symbol     (sched_symbol),
+    .carrier          (buf_copy),
     .frame_ok         (frame_ok),
     .fcs_error        (fcs_error),
     .fifo_overflow    (fifo_overflow),
@@ -302,6 +358,7 @@ module host_unit #(
     .time_frame        (time_frame),
     .time_slot         (time_slot),
     .time_symbol       (time_symbol),
+    .carrier           (word_copy),
     .symbol_sent       (symbol_sent),
     .muted_scheduler   (muted_scheduler),
     .muted_framer      (muted_framer),

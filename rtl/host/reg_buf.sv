@@ -24,6 +24,7 @@ module reg_buf #(
   input  logic [NPORT-1:0] port_up,
   input  logic             time_valid,
   input  logic [7:0]       sched_symbol,
+  input  logic [5:0]       carrier,           // this domain's copy of CARRIER_PRBS
 
   // port events, one cycle each
   input  logic [NPORT-1:0] frame_ok,
@@ -60,6 +61,7 @@ module reg_buf #(
   localparam logic [11:0] DEADLINE_TRIM = 12'h002;
   localparam logic [11:0] BUF_STATUS    = 12'h003;
   localparam logic [11:0] COUNTER_CLEAR = 12'h004;
+  localparam logic [11:0] BUF_CARRIER   = 12'h005;
 
   // EVENTS
   logic [NCOUNT-1:0] events;
@@ -146,6 +148,7 @@ module reg_buf #(
         WINDOW_DEPTH:  register_data <= 32'(window_depth);
         DEADLINE_TRIM: register_data <= {{16{deadline_trim[15]}}, deadline_trim};
         BUF_STATUS:    register_data <= {16'h0000, sched_symbol, 3'b000, time_valid, 4'(port_up)};
+        BUF_CARRIER:   register_data <= 32'(carrier);
         default:       register_data <= '0;
       endcase
     end

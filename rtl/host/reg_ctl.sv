@@ -21,12 +21,19 @@ module reg_ctl #(
   input  logic        snapshot_busy,
   input  logic [1:0]  snapshot_kept,      // buffer, word
   input  logic [5:0]  domain_rst_n,       // asynchronous: rx 0 to 3, buffer, word
+  input  logic        carrier_refused,    // one cycle
+  input  logic        carrier_busy,
+  input  logic        carrier_hold,
+  input  logic [5:0]  carrier_target,
+  input  logic [5:0]  carrier_buf,
+  input  logic [5:0]  carrier_word,
 
   // register values
   output logic [5:0]  domain_reset,
   output logic        snapshot_start,     // one cycle
   output logic        phy_reset_n,
   output logic        host_irq_n,
+  output logic        carrier_write,      // one cycle
 
   // flash window
   output logic        flash_select,
@@ -52,11 +59,12 @@ module reg_ctl #(
   localparam logic [11:0] REF_FREQ      = 12'h007;
   localparam logic [11:0] MDIO_COMMAND  = 12'h008;
   localparam logic [11:0] MDIO_STATUS   = 12'h009;
+  localparam logic [11:0] CARRIER_PRBS  = 12'h00A;
   localparam logic [11:0] FLASH_CONTROL = 12'h010;
   localparam logic [11:0] FLASH_DATA    = 12'h011;
 
   localparam logic [31:0] ID_VALUE      = 32'h444C5250;
-  localparam logic [31:0] VERSION_VALUE = FALLBACK ? 32'h00000000 : 32'h00020000;
+  localparam logic [31:0] VERSION_VALUE = FALLBACK ? 32'h00000000 : 32'h00020100;
 
   // SYNCHRONIZERS
   logic       pll_a_sync;
@@ -82,14 +90,15 @@ module reg_ctl #(
     end else begin
       if (ref_lost_event)                   ref_lost <= 1'b1;
       else if (status_clear && wdata[0])    ref_lost <= 1'b0;
-      if (access_error)                     access_error_seen <= 1'b1;
+      if (access_error || carrier_refused)  access_error_seen <= 1'b1;
       else if (status_clear && wdata[4])    access_error_seen <= 1'b0;
     end
 
   logic [31:0] status;
 
-  assign status = {18'b0, ~domain_up, snapshot_kept, snapshot_busy, access_error_seen,
-                   pll_b_sync, pll_a_sync, ref_present, ref_lost};
+  assign status = {15'b0, carrier_hold, carrier_word != carrier_buf, carrier_busy, ~domain_up,
+                   snapshot_kept, snapshot_busy, access_error_seen, pll_b_sync, pll_a_sync,
+                   ref_present, ref_lost};
 
   // REGISTERS
   logic [4:0] irq_enable;
@@ -126,6 +135,9 @@ module reg_ctl #(
   assign mdio_command_write = req && write && addr == MDIO_COMMAND;
   assign mdio_clear_dropped = req && write && addr == MDIO_STATUS && wdata[2];
 
+  // CARRIER
+  assign carrier_write = req && write && addr == CARRIER_PRBS;
+
   // INTERRUPT
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) host_irq_n <= 1'b1;
@@ -146,6 +158,7 @@ module reg_ctl #(
         REF_FREQ:      rdata <= 32'(ref_freq);
         MDIO_COMMAND:  rdata <= mdio_command;
         MDIO_STATUS:   rdata <= mdio_status;
+        CARRIER_PRBS:  rdata <= {10'b0, carrier_target, 2'b0, carrier_word, 2'b0, carrier_buf};
         FLASH_CONTROL: rdata <= {23'b0, flash_busy, 7'b0, flash_select};
         FLASH_DATA:    rdata <= 32'(flash_rx);
         default:       rdata <= '0;

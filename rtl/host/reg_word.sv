@@ -27,6 +27,7 @@ module reg_word #(
   input  logic [7:0]       time_frame,
   input  logic [4:0]       time_slot,
   input  logic [3:0]       time_symbol,
+  input  logic [5:0]       carrier,           // this domain's copy of CARRIER_PRBS
 
   // link and array events, one cycle each
   input  logic [NLINK-1:0] symbol_sent,
@@ -45,6 +46,7 @@ module reg_word #(
   localparam logic [11:0] FRAME_LOAD    = 12'h003;
   localparam logic [11:0] TIME_STATUS   = 12'h004;
   localparam logic [11:0] COUNTER_CLEAR = 12'h005;
+  localparam logic [11:0] WORD_CARRIER  = 12'h006;
   localparam logic [11:0] JOBS_DONE     = 12'h020;
 
   // EVENTS
@@ -127,6 +129,7 @@ module reg_word #(
         PRECODE_SHIFT: register_data <= 32'(precode_shift);
         FRAME_LOAD:    register_data <= 32'({frame_load_arm, frame_load_number});
         TIME_STATUS:   register_data <= {time_valid, 7'b0, time_frame, 3'b0, time_slot, 4'b0, time_symbol};
+        WORD_CARRIER:  register_data <= 32'(carrier);
         default:       register_data <= '0;
       endcase
     end

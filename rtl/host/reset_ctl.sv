@@ -7,6 +7,7 @@ module reset_ctl #(
   input  logic             pll_b_lock,
   input  logic             ref_lost,          // reference monitor, control clock
   input  logic [5:0]       domain_reset,      // DOMAIN_RESET, control clock
+  input  logic             carrier_hold,      // control clock, carrier change
 
   input  logic [NPORT-1:0] rx_clk,
   input  logic             buf_clk,
@@ -15,9 +16,11 @@ module reset_ctl #(
 
   output logic             ctl_rst_n,
   output logic [NPORT-1:0] rx_rst_n,
-  output logic             buf_rst_n,
+  output logic             buf_rst_n,         // registers
+  output logic             buf_path_rst_n,    // data path, also held for a carrier change
   output logic             word_rst_n,
-  output logic             sclk_r_rst_n,
+  output logic             word_path_rst_n,
+  output logic             sclk_r_rst_n,      // right framers and time copy, data path
   output logic             timebase_rst_n,    // word clock, symbol timing counters
   output logic             divider_reset      // both CLKDIVF, active high
 );
@@ -44,10 +47,18 @@ module reset_ctl #(
 
   assign reference_ok = powered && pll_b_lock && !ref_lost;
 
-  reset_sync u_buf      (.clk(buf_clk),  .arst_n(reference_ok && !domain_reset[4]), .rst_n(buf_rst_n));
-  reset_sync u_word     (.clk(word_clk), .arst_n(reference_ok && !domain_reset[5]), .rst_n(word_rst_n));
-  reset_sync u_sclk_r   (.clk(sclk_r),   .arst_n(reference_ok && !domain_reset[5]), .rst_n(sclk_r_rst_n));
-  reset_sync u_timebase (.clk(word_clk), .arst_n(reference_ok),                     .rst_n(timebase_rst_n));
+  // A carrier change holds the data path of both domains and leaves their registers alone
+  logic buf_up, word_up;
+
+  assign buf_up  = reference_ok && !domain_reset[4];
+  assign word_up = reference_ok && !domain_reset[5];
+
+  reset_sync u_buf       (.clk(buf_clk),  .arst_n(buf_up),                   .rst_n(buf_rst_n));
+  reset_sync u_buf_path  (.clk(buf_clk),  .arst_n(buf_up && !carrier_hold),  .rst_n(buf_path_rst_n));
+  reset_sync u_word      (.clk(word_clk), .arst_n(word_up),                  .rst_n(word_rst_n));
+  reset_sync u_word_path (.clk(word_clk), .arst_n(word_up && !carrier_hold), .rst_n(word_path_rst_n));
+  reset_sync u_sclk_r    (.clk(sclk_r),   .arst_n(word_up && !carrier_hold), .rst_n(sclk_r_rst_n));
+  reset_sync u_timebase  (.clk(word_clk), .arst_n(reference_ok),             .rst_n(timebase_rst_n));
 
   // EDGE CLOCK
   // No fabric flop can run on the edge clock, so the dividers' reset is released on the

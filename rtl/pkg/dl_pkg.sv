@@ -2,7 +2,9 @@
 package dl_pkg;
 
   // CARRIER
-  localparam int NPRB        = 56;   // active carrier
+  // The carrier is set at run time, 1 to 56 PRBs. NPRB and NGROUP are the largest carrier,
+  // which the layouts, frame lengths and tables are sized for, and the one at configuration.
+  localparam int NPRB        = 56;
   localparam int NGROUP      = 14;   // ceil(NPRB / 4)
   localparam int NPRB_MAX    = 56;   // buffer and weight-store layout size
   localparam int NGROUP_MAX  = 14;
@@ -52,6 +54,24 @@ package dl_pkg;
   localparam int SEC_HDR_BYTES   = 8;
   localparam int SEC_PRB_BYTES   = 28;
   localparam int SEC_WEIGHT_BYTES = NANT * NLAYER * 4;   // 512
+
+  // Carrier tables of one clock domain, derived from its copy of CARRIER_PRBS
+  typedef struct packed {
+    logic [5:0] nprb;          // 1 to 56
+    logic [3:0] last_group;    // ceil(nprb / 4) - 1
+    logic [3:0] last_mask;     // bit j set when PRB 4 * last_group + j exists
+  } carrier_t;
+
+  function automatic carrier_t carrier_tables(input logic [5:0] nprb);
+    carrier_t c;
+    logic [5:0] top;
+    top          = nprb - 6'd1;
+    c.nprb       = nprb;
+    c.last_group = top[5:2];
+    c.last_mask  = (top[1:0] == 2'd0) ? 4'b0001 : (top[1:0] == 2'd1) ? 4'b0011 :
+                   (top[1:0] == 2'd2) ? 4'b0111 : 4'b1111;
+    return c;
+  endfunction
 
   // Absolute symbol count modulo 256. Low nibble is the buffer slot, high nibble the tag.
   typedef logic [7:0] abs_sym_t;

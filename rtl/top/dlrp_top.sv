@@ -55,11 +55,14 @@ module dlrp_top
   );
 
   // RESETS
-  logic       ctl_rst_n, buf_rst_sync_n, word_rst_sync_n, sclk_r_rst_n, timebase_rst_n;
+  logic       ctl_rst_n, buf_rst_sync_n, word_rst_sync_n, sclk_r_rst_n, timebase_rst_sync_n;
+  logic       buf_path_sync_n, word_path_sync_n;
   logic [7:0] buf_rst_n, word_rst_n;
   logic [3:0] rx_rst_n;
   logic [5:0] domain_reset;
   logic       ref_lost;
+  logic       carrier_hold;
+  carrier_t   buf_carrier, word_carrier;
 
   reset_ctl u_resets (
     .ctl_clk        (ctl_clk),
@@ -67,6 +70,7 @@ module dlrp_top
     .pll_b_lock     (pll_b_lock),
     .ref_lost       (ref_lost),
     .domain_reset   (domain_reset),
+    .carrier_hold   (carrier_hold),
     .rx_clk         (phy_rxc),
     .buf_clk        (buf_clk),
     .word_clk       (word_clk),
@@ -74,25 +78,55 @@ module dlrp_top
     .ctl_rst_n      (ctl_rst_n),
     .rx_rst_n       (rx_rst_n),
     .buf_rst_n      (buf_rst_sync_n),
+    .buf_path_rst_n (buf_path_sync_n),
     .word_rst_n     (word_rst_sync_n),
+    .word_path_rst_n (word_path_sync_n),
     .sclk_r_rst_n   (sclk_r_rst_n),
-    .timebase_rst_n (timebase_rst_n),
+    .timebase_rst_n (timebase_rst_sync_n),
     .divider_reset  (divider_reset)
   );
 
   // The buffer and word domains have hundreds to thousands of reset loads, so each
-  // group of them takes its own registered copy rather than one fabric net.
-  reset_tree #(.COPIES(8)) u_buf_reset_tree (
+  // group of them takes its own registered copy rather than one fabric net. Copy 0
+  // resets the domain's registers, the others its data path, which a carrier change
+  // holds as well.
+  reset_tree #(.COPIES(1)) u_buf_register_tree (
     .clk        (buf_clk),
     .rst_n      (buf_rst_sync_n),
-    .rst_n_copy (buf_rst_n)
+    .rst_n_copy (buf_rst_n[0])
   );
 
-  reset_tree #(.COPIES(8)) u_word_reset_tree (
+  reset_tree #(.COPIES(7)) u_buf_reset_tree (
+    .clk        (buf_clk),
+    .rst_n      (buf_path_sync_n),
+    .rst_n_copy (buf_rst_n[7:1])
+  );
+
+  reset_tree #(.COPIES(1)) u_word_register_tree (
     .clk        (word_clk),
     .rst_n      (word_rst_sync_n),
-    .rst_n_copy (word_rst_n)
+    .rst_n_copy (word_rst_n[0])
   );
+
+  reset_tree #(.COPIES(7)) u_word_reset_tree (
+    .clk        (word_clk),
+    .rst_n      (word_path_sync_n),
+    .rst_n_copy (word_rst_n[7:1])
+  );
+
+  // TIME BASE RESET TREE
+  localparam int TB_TIMING = 0, TB_RIGHT = 1, TB_SCHED = 2, TB_LINKS = 3;
+
+  logic [3:0] timebase_copy_n;
+  logic       timebase_rst_n;      // buffer controller's time copy, in the data path
+
+  reset_tree #(.COPIES(4)) u_timebase_reset_tree (
+    .clk        (word_clk),
+    .rst_n      (timebase_rst_sync_n),
+    .rst_n_copy (timebase_copy_n)
+  );
+
+  assign timebase_rst_n = timebase_copy_n[TB_SCHED];
 
   // HOST REGISTERS
   logic       accept_sections;
@@ -137,6 +171,9 @@ module dlrp_top
     .pll_b_lock        (pll_b_lock),
     .domain_reset      (domain_reset),
     .ref_lost          (ref_lost),
+    .carrier_hold      (carrier_hold),
+    .buf_carrier       (buf_carrier),
+    .word_carrier      (word_carrier),
     .host_sclk         (host_sclk),
     .host_cs_n         (host_cs_n),
     .host_mosi         (host_mosi),
@@ -237,7 +274,7 @@ module dlrp_top
 
   cdc_sync #(.W(2)) u_strobe_sync (
     .clk   (word_clk),
-    .rst_n (timebase_rst_n),
+    .rst_n (timebase_copy_n[TB_TIMING]),
     .d     ({pps_in, strobe_10ms}),
     .q     ({pps_word, strobe_word})
   );
@@ -246,14 +283,14 @@ module dlrp_top
 
   cdc_sync #(.W(1)) u_ref_sync (
     .clk   (word_clk),
-    .rst_n (timebase_rst_n),
+    .rst_n (timebase_copy_n[TB_TIMING]),
     .d     (ref_present),
     .q     (ref_present_word)
   );
 
   symbol_timing u_timing (
     .clk           (word_clk),
-    .rst_n         (timebase_rst_n),
+    .rst_n         (timebase_copy_n[TB_TIMING]),
     .pps           (pps_word),
     .strobe        (strobe_word),
     .ref_present   (ref_present_word),
@@ -282,7 +319,7 @@ module dlrp_top
 
   time_copy #(.CYCLES_PER_TICK(4)) u_time_right (
     .src_clk     (word_clk),
-    .src_rst_n   (timebase_rst_n),
+    .src_rst_n   (timebase_copy_n[TB_RIGHT]),
     .copy_send   (copy_send),
     .copy_slot   (copy_slot),
     .copy_data   (copy_data),
@@ -339,9 +376,9 @@ module dlrp_top
   logic [3:0] tx_rst_n;
   logic       right_tx_rst_n;
 
-  reset_sync u_right_tx_rst (.clk(sclk_r), .arst_n(timebase_rst_n), .rst_n(right_tx_rst_n));
+  reset_sync u_right_tx_rst (.clk(sclk_r), .arst_n(timebase_copy_n[TB_LINKS]), .rst_n(right_tx_rst_n));
 
-  assign tx_rst_n = {right_tx_rst_n, right_tx_rst_n, timebase_rst_n, timebase_rst_n};
+  assign tx_rst_n = {right_tx_rst_n, right_tx_rst_n, timebase_copy_n[TB_LINKS], timebase_copy_n[TB_LINKS]};
 
   for (genvar n = 0; n < 4; n++) begin : g_link_tx
     if (n < 2) begin : g_left

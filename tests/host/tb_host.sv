@@ -81,6 +81,9 @@ module tb_host;
   logic       buf_rst_n, word_rst_n;
   bit         buf_hold  = 1'b0;
   bit         word_hold = 1'b0;
+  logic       carrier_hold;
+  logic       buf_path_rst_n, word_path_rst_n;
+  dl_pkg::carrier_t buf_carrier, word_carrier;
 
   reset_ctl u_reset (
     .ctl_clk        (ctl_clk),
@@ -88,6 +91,7 @@ module tb_host;
     .pll_b_lock     (pll_b_lock),
     .ref_lost       (ref_lost),
     .domain_reset   (domain_reset),
+    .carrier_hold   (carrier_hold),
     .rx_clk         (rx_clk),
     .buf_clk        (buf_clk),
     .word_clk       (word_clk),
@@ -95,7 +99,9 @@ module tb_host;
     .ctl_rst_n      (ctl_rst_n),
     .rx_rst_n       (rx_rst_n),
     .buf_rst_n      (buf_rst_gen_n),
+    .buf_path_rst_n (buf_path_rst_n),
     .word_rst_n     (word_rst_gen_n),
+    .word_path_rst_n (word_path_rst_n),
     .sclk_r_rst_n   (sclk_r_rst_n),
     .timebase_rst_n (timebase_rst_n),
     .divider_reset  (divider_reset)
@@ -151,6 +157,9 @@ module tb_host;
     .pll_b_lock        (pll_b_lock),
     .domain_reset      (domain_reset),
     .ref_lost          (ref_lost),
+    .carrier_hold      (carrier_hold),
+    .buf_carrier       (buf_carrier),
+    .word_carrier      (word_carrier),
     .host_sclk         (host_sclk),
     .host_cs_n         (host_cs_n),
     .host_mosi         (host_mosi),
@@ -298,6 +307,7 @@ module tb_host;
   logic [31:0] m_mdio_command;
   logic [31:0] m_mdio_status;
   logic        m_flash_select;
+  logic [5:0]  m_carrier = 6'd56;
   longint      m_buf_count  [44];
   longint      m_word_count [17];
   logic [31:0] m_shadow [512];
@@ -350,12 +360,13 @@ module tb_host;
       4'h0:
         case (a)
           12'h000: return 32'h444C5250;
-          12'h001: return 32'h00020000;
+          12'h001: return 32'h00020100;
           12'h003: return 32'(m_domain_reset);
           12'h004: return 32'(m_irq_enable);
           12'h006: return 32'(m_phy_control);
           12'h008: return m_mdio_command;
           12'h009: return m_mdio_status;
+          12'h00A: return {18'b0, m_carrier, 2'b0, m_carrier};
           12'h010: return 32'(m_flash_select);
           default: return '0;
         endcase
@@ -367,6 +378,7 @@ module tb_host;
             12'h001: return 32'(m_window_depth);
             12'h002: return {{16{m_deadline_trim[15]}}, m_deadline_trim};
             12'h003: return {16'h0, sched_symbol, 3'b0, buf_time_valid, port_up};
+            12'h005: return 32'(m_carrier);
             default: return '0;
           endcase
       4'h2:
@@ -378,6 +390,7 @@ module tb_host;
             12'h002: return 32'(m_precode_shift);
             12'h003: return 32'(m_frame_load);
             12'h004: return {time_valid, 7'b0, time_frame, 3'b0, time_slot, 4'b0, time_symbol};
+            12'h006: return 32'(m_carrier);
             default: return '0;
           endcase
       4'h3:
@@ -784,8 +797,8 @@ module tb_host;
     end_test();
   endtask
 
-  logic [15:0] unused [12] = '{16'h000A, 16'h0FFF, 16'h1005, 16'h100F, 16'h103C, 16'h1FFF,
-                               16'h2006, 16'h2021, 16'h2FFF, 16'h3200, 16'h4000, 16'hFFFF};
+  logic [15:0] unused [12] = '{16'h000B, 16'h0FFF, 16'h1006, 16'h100F, 16'h103C, 16'h1FFF,
+                               16'h2007, 16'h2021, 16'h2FFF, 16'h3200, 16'h4000, 16'hFFFF};
 
   task automatic test_registers();
     logic [31:0] value;
@@ -1478,6 +1491,133 @@ module tb_host;
     end_test();
   endtask
 
+  // CARRIER
+  // The tables of a domain may move only while its data path is held.
+  int carrier_moved_live = 0;
+  int hold_rises         = 0;
+  int buf_path_resets    = 0;
+  int word_path_resets   = 0;
+
+  always @(buf_carrier)  if (buf_path_rst_n === 1'b1)  carrier_moved_live++;
+  always @(word_carrier) if (word_path_rst_n === 1'b1) carrier_moved_live++;
+  always @(posedge carrier_hold)   hold_rises++;
+  always @(negedge buf_path_rst_n)  buf_path_resets++;
+  always @(negedge word_path_rst_n) word_path_resets++;
+
+  task automatic carrier_settle(input string what);
+    logic [31:0] value;
+    logic [7:0]  status;
+    for (int i = 0; i < 20; i++) begin
+      read_value(16'h0002, value, status);
+      if (!value[14] && !value[16]) break;
+    end
+    check(status == 8'h00 && value[16:14] == 3'b000,
+          $sformatf("%s: STATUS 0x%08h after the change", what, value));
+  endtask
+
+  task automatic carrier_check(input string what);
+    read_check(16'h000A, {what, ", CARRIER_PRBS"});
+    read_check(16'h1005, {what, ", BUF_CARRIER"});
+    read_check(16'h2006, {what, ", WORD_CARRIER"});
+    check(buf_carrier == dl_pkg::carrier_tables(m_carrier) &&
+          word_carrier == dl_pkg::carrier_tables(m_carrier), {what, ", carrier tables"});
+    check(buf_path_rst_n && word_path_rst_n && !carrier_hold, {what, ", data path running"});
+  endtask
+
+  task automatic refused_write(input logic [31:0] value, input string what);
+    logic [31:0] read;
+    logic [7:0]  status;
+    int          rises;
+    rises = hold_rises;
+    spi_write(16'h000A, value);
+    read_value(16'h0002, read, status);
+    check(read[4] && hold_rises == rises, $sformatf("%s refused, STATUS 0x%08h", what, read));
+    spi_write(16'h0002, 32'h10);
+  endtask
+
+  task automatic test_carrier();
+    logic [31:0] value;
+    logic [7:0]  status;
+    int          buf_resets_before;
+    int          path_before;
+
+    begin_test("carrier change");
+    carrier_check("at configuration");
+    write_reg(16'h1001, 32'd5);
+    write_reg(16'h2001, 32'd1234);
+
+    // normal change, registers kept
+    buf_resets_before = buf_resets;
+    path_before       = buf_path_resets + word_path_resets;
+    spi_write(16'h000A, 32'd24);
+    m_carrier = 6'd24;
+    carrier_settle("56 to 24");
+    carrier_check("56 to 24");
+    check(buf_path_resets + word_path_resets == path_before + 2, "both data paths held once");
+    check(buf_resets == buf_resets_before, "buffer registers not reset");
+    read_check(16'h1001, "WINDOW_DEPTH kept");
+    read_check(16'h2001, "OUTPUT_OFFSET kept");
+
+    // refused writes
+    refused_write(32'd0, "write of 0");
+    refused_write(32'd57, "write of 57");
+    refused_write(32'h0000_0118, "write of 0x118");
+    carrier_check("after refused writes");
+
+    // a change waits for a domain in reset, and a write meanwhile is refused
+    write_reg(16'h0003, 32'h10);
+    model_reset_buf();
+    spi_write(16'h000A, 32'd38);
+    read_value(16'h0002, value, status);
+    check(value[14] && value[16] && !value[4], $sformatf("STATUS 0x%08h, change waiting", value));
+    read_value(16'h000A, value, status);
+    check(value[21:16] == 6'd38 && value[13:8] == 6'd38 && value[5:0] == 6'd24,
+          $sformatf("CARRIER_PRBS 0x%08h, word copy loaded, buffer copy waiting", value));
+    check(!buf_path_rst_n && !word_path_rst_n, "both data paths held while waiting");
+    refused_write(32'd11, "write during a change");
+    write_reg(16'h0003, 32'h00);
+    m_carrier = 6'd38;
+    carrier_settle("change after the buffer reset");
+    carrier_check("change after the buffer reset");
+
+    // a control reset keeps the carrier and does not touch the data path
+    path_before = buf_path_resets + word_path_resets;
+    xtal_run = 1'b0;
+    wait (!ctl_rst_n);
+    xtal_run = 1'b1;
+    wait (ctl_rst_n);
+    model_reset_ctl();
+    #(1000000);
+    carrier_check("after a control reset");
+    check(buf_path_resets + word_path_resets == path_before, "data path not held by the control reset");
+
+    // a control reset that cuts a change short leaves the data path held
+    buf_hold = 1'b1;
+    model_reset_buf();
+    spi_write(16'h000A, 32'd51);
+    xtal_run = 1'b0;
+    wait (!ctl_rst_n);
+    xtal_run = 1'b1;
+    wait (ctl_rst_n);
+    model_reset_ctl();
+    buf_hold = 1'b0;
+    #(1000000);
+    read_value(16'h0002, value, status);
+    check(value[16:14] == 3'b110, $sformatf("STATUS 0x%08h after a change cut short", value));
+    read_value(16'h000A, value, status);
+    check(value == {18'b0, 6'd51, 2'b0, 6'd38}, $sformatf("CARRIER_PRBS 0x%08h after a change cut short", value));
+    check(!buf_path_rst_n && !word_path_rst_n, "data path still held");
+    spi_write(16'h000A, 32'd11);
+    m_carrier = 6'd11;
+    carrier_settle("change after the cut-short one");
+    carrier_check("change after the cut-short one");
+
+    check(carrier_moved_live == 0, $sformatf("carrier tables moved %0d times outside a hold",
+                                             carrier_moved_live));
+    write_reg(16'h0004, 32'h0);
+    end_test();
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -1511,6 +1651,7 @@ module tb_host;
     test_mdio_busy();
     test_mdio_reset();
     test_ctl_reset();
+    test_carrier();
 
     $display("%0d passed, %0d failed", tests_passed, tests_failed);
     $finish;
