@@ -60,7 +60,10 @@ Each bank keeps a round-robin state, which selects the port whose word the bank 
 
 - In such a collision the bank writes the round-robin winner, and the other writes are lost. Nothing flags or counts them.
 - A lost write cannot be seen downstream either. ``buf_ctl`` posts a PRB's completion when it grants the header write, so the PRB is still marked complete. A lost data word leaves the word of an earlier symbol in its place, and a lost header lane leaves a stale tag, so the PRB is sent as muted.
-- Apart from the grant in ``buf_ctl``, the only guard is in simulation. The read guard (``rtl/sched/read_guard.sv``), a monitor instantiated in ``buf_ctl`` and left out of synthesis, stops any run in which two granted writes name one layer and bank in one cycle. Its own unit test includes such a collision, which must stop the run.
+- The grant in ``buf_ctl`` is proved. A yosys SAT induction (``tests/unit/write_arbiter_proof.sh``, in CI) shows that no two bits of ``wr_valid`` are high for one layer and bank in a cycle, from any state of the write arbiter and the four lanes' write queues. The entries that the lanes push into their queues are left free, so the proof holds for any section traffic, and a reset may come in any cycle.
+- The proof needs no strengthening invariant. The arbiter chooses the grants of cycle t + 1 in cycle t from the entry that each lane will then hold at its head, which is the spare when the head is granted in cycle t and the head otherwise, and a lane's head changes only when it is granted. The property therefore holds one cycle after any state, and the induction closes at length 1.
+- The proof covers only collisions. The order in which lanes are served decides how long a lane waits, and a reversed or frozen order still passes it. That is left to the ``buf_ctl`` unit testbench and the top-level cases.
+- The read guard (``rtl/sched/read_guard.sv``), a monitor instantiated in ``buf_ctl`` and left out of synthesis, also stops any simulation in which two granted writes name one layer and bank in one cycle. Its own unit test includes such a collision, which must stop the run.
 - A port's writes are applied in the order offered. Two writes to one word from different ports in different cycles are applied in that order. Header lanes from different ports therefore merge without a read-modify-write.
 
 Read path

@@ -37,13 +37,17 @@ Inventory
      - an unreadable data line, and data with one of two lines hit (50%)
      - ``full-selftest`` rows ``unreadable_coverage`` and ``coverage_below_minimum``
    * - Full-length report (``flow/long_report.py``)
-     - the rates of the full-length run against the specification's, frames equal to the model, nothing muted, markers against air time, reference present, testbench verdict
-     - ``long_full_rate`` ended at 1,000,000 ns: ``FAIL 15``
-     - by hand, runs/2026-12-21-checks-bad-inputs
+     - the rates of the full-length run against the specification's, frames equal to the model, nothing muted, markers against air time, reference present, testbench verdict. The late-burst bound takes its latency and the framer's share from ``model/src/arrival.h``
+     - ``long_full_rate`` ended at 1,000,000 ns: ``FAIL 15``. The release run's log against a copy of the model header without ``kFramerLeadWords`` (the report could not be made)
+     - by hand, runs/2026-12-21-checks-bad-inputs and runs/2026-12-22-release-2-checks
    * - Flash image (``flow/flash_check.py``)
      - image size, the jump page and its target, part name, preamble and USERCODE of the update and fallback images, and that the two USERCODEs differ
      - jump page blanked, fallback image removed, a wrong fallback address, the two images swapped, two bitstreams with the same USERCODE
      - by hand on two small bitstreams, runs/2026-12-21-checks-bad-inputs
+   * - Flash contents (``flow/flash_content.sh``)
+     - each region, unpacked with ecpunpack, equal to the unpacked configuration of its signed-off bitstream apart from ``BOOTADDR``, which names the fallback's address in the update region and 0 in the fallback region
+     - the flash image of a898e5d against the bitstreams of 63422db (update region, 1,202,081 lines differ), a fallback with one LUT bit changed (2 lines), a layout with the fallback at 0x900000 (wrong ``BOOTADDR``, fallback region not unpackable), no ecpunpack on the path
+     - ``full-flash`` in ``make full``, bad inputs by hand in runs/2026-12-22-release-2-checks
    * - Reset fan-out (``scripts/reset_fanout.py``)
      - flops per reset net, and with ``--max-fanout`` no net above the bound. Neither CI nor ``make full`` gives a bound
      - ``--max-fanout 800`` on the head's netlist (word-domain reset 909)
@@ -85,16 +89,16 @@ Inventory
      - a CRC-16 polynomial of 0x1023 (1 failed), no rounding offset in ``round_saturate`` (2 failed)
      - CI ``model_unit``, faults by hand (runs/2026-12-21-checks-bad-inputs)
    * - Top-level case list (``tb/run_cases.sh``)
-     - each case gives its expected verdict, an ``expect=fail`` line passes only on the testbench's ``FAIL``, and one that names a message only when a failing check prints it
-     - ``full_rate +corrupt=1:6:300:2``, and ``tb_unwritten_setting`` held to a wrong message (``config window_depth 13``)
-     - CI ``case:full_rate_+corrupt=1:6:300:2``, the message by hand (runs/2026-12-21-checks-seen-to-fail)
+     - each case gives its expected verdict, an ``expect=fail`` line passes only on the testbench's ``FAIL``, and one that names a message only when a failing check prints it. A time-out or a crash leaves no verdict and fails such a line
+     - ``full_rate +corrupt=1:6:300:2``, and ``tb_unwritten_setting`` held to a wrong message (``config window_depth 13``). The ``catch_up`` and ``full_rate +corrupt`` lines held to a wrong message, run with a time-out of 10 s, and with the simulator killed after it printed the right message
+     - CI ``case:full_rate_+corrupt=1:6:300:2``, the bad inputs by hand (runs/2026-12-21-checks-seen-to-fail, runs/2026-12-22-release-2-checks)
    * - Frame format (``tb/link_rx.sv``)
      - field ranges, group words, zero words in muted groups, exponents, the trailer against the group words, the CRC
      - stub faults ``crc``, ``mute``, ``trailer``, ``exponent``, ``id``
      - tb/selftest.list by hand, tb/README.md (Results)
    * - Frame words (``tb/link_rx.sv``)
      - every frame equal to the case's link file
-     - one flipped bit of an expected word (``+corrupt``)
+     - one flipped bit of an expected word (``+corrupt=1:6:300:2``), held to its message ``link 1 frame 63 slot 0 symbol 12 word 300 is 04e6, expected 04e2``
      - CI ``full_rate +corrupt``, tb/selftest.list
    * - Compare window (``tb/link_rx.sv``)
      - every frame in the window is expected, and every expected frame arrives
@@ -138,8 +142,8 @@ Inventory
      - tb/selftest_icarus.list by hand, CI ``four_state`` and ``full-xcheck`` on the image
    * - Catch-up (case ``catch_up``)
      - three burst symbols precoded with none muted
-     - the array slowed to 240 word clocks per group in a copy of the RTL (group 12 muted, one word clock late)
-     - by hand, doc/design_review.rst (C1), doc/specification.rst
+     - the array slowed to 240 word clocks per group in a copy of the RTL (group 12 muted, one word clock late). At 56 PRBs the array slowed to 237 (``+array_group_spacing=237``), held to the mute of group 13 on link 0 in the first burst symbol (``link 0 frame 51 slot 0 symbol 11 word 2929 is 800d, expected 000d``)
+     - CI ``case:catch_up_+array_group_spacing=237``, the 51-PRB run by hand, doc/design_review.rst (C1, L2), doc/specification.rst
    * - Read guard, write of an issued group
      - no write to an address of an issued, unreleased group
      - ``write_issued``, and two planted faults in ``buf_ctl`` together
@@ -164,6 +168,10 @@ Inventory
      - no two ports granted the same layer and bank in one cycle
      - ``bank_conflict``, and write grants without the bank check in ``buf_ctl``
      - CI ``unit_read_guard``, rtl/sched/README.rst
+   * - Write grants of ``buf_ctl`` (``tests/unit/write_arbiter_proof.sh``)
+     - a yosys SAT induction over the write arbiter and the lanes' write queues, with the entries pushed into the queues free and a reset in any cycle, that no two grants name one layer and bank in a cycle, from any state (``tests/formal/write_collision.sv``)
+     - lanes compared by their present heads instead of the entries that will be there (planted by the script on every run, a collision in a trace of five cycles from reset). By hand, the next entry taken from the head alone in the arbiter, the spare passed over in a lane's queue, and no yosys on the path
+     - CI ``unit_write_arbiter_proof``, doc/buffers.rst (Arbitration), runs/2026-12-22-release-2-checks
    * - ``section_lane`` assertions
      - no verdict without a posted check, no word FIFO overrun
      - a verdict with no check posted, and the word FIFO cut from 16 to 8 entries in a copy of the lane, which overruns in the ``buf_ctl`` unit testbench (seed 1). The overrun cannot be reached from the lane's ports
@@ -223,4 +231,6 @@ Weak points
 - A Verilator build of a testbench runs with ``-Wno-fatal`` and carries on past an elaboration ``$error``. ``make lint`` and synthesis stop on it, and CI runs both on the image.
 - Each row of ``flow/selftest.sh`` names the message of its planted fault and fails when its planted file was not written or equals its source. The hold check reports only a count, so its row plants 9,999 violations and relies on no seed having that many of its own. On a seed whose baseline fails, the baseline row still fails the stage, although every other row is judged on its own message (runs/2026-12-21-checks-seen-to-fail).
 - The ``buf_ctl`` expected failure accepts the claim check or the write check of the read guard. ``unit_read_guard`` holds each check to its own message.
+- The flash contents check unpacks both sides with ecpunpack, from the same Trellis library that ecpmulti packs with, so a fault shared by that library's reader and writer would pass. No board has booted either image.
+- The proof of the write grants says nothing about the order in which lanes are served. A reversed or frozen order passes it, and only the simulations would show a lane that waits too long.
 - The read guard's own testbench drives the module alone. Its connection inside ``buf_ctl`` is exercised by the legal traffic of every ``buf_ctl`` run, but no bad token was injected there.

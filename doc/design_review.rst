@@ -170,6 +170,21 @@ Findings
      - medium
      - The unused clock, enable and reset inputs stay open, and CE0, RST0, SIGNEDA, SIGNEDB, SOURCEA and SOURCEB come from two global buffers with tied inputs (Clock and reset plan, Clocks). The crossing rules list the 576 pins they feed as untimed.
      - Four seeds of the 56-PRB head route in 1,505 to 1,911 s, and four of the 51-PRB tree in 1,489 to 2,041 s. Seed 2 of the head misses word_clk by 0.162 ns on a path that the change does not touch (runs/2026-12-21-pnr-dsp-constants). In the release 2.0 run all four seeds routed in 793 to 994 s of router1 (runs/2026-12-21-full-63422db). On the head with the change, the array unit test and its four-state run, the top-level cases ``tb_smoke``, ``full_rate``, ``tb_reset_word``, ``tb_reset_buf``, ``tb_offset`` and ``catch_up`` and the four-state run pass.
+   * - C14
+     - The symbol buffers have no write-ready, so if ``buf_ctl`` granted two lanes one layer and bank in a cycle, one write would be lost and nothing would count it. Only the read guard looked for such a collision, and only in the traffic that the simulations happened to make.
+     - medium
+     - No change to the design. A yosys SAT induction over the write arbiter of ``buf_ctl`` and the four lanes' write queues proves that no two grants name one layer and bank in a cycle, from any state, for any entries pushed into the queues and with a reset in any cycle. It needs no strengthening invariant (Symbol buffers and weight store, Arbitration). The read guard stays.
+     - ``tests/unit/write_arbiter_proof.sh`` in CI (``unit_write_arbiter_proof``). The proof holds, and the fault that the script plants in a copy (grants chosen from the present heads) gives a collision in a trace of five cycles from reset. Two more faults, in the arbiter and in a lane's queue, were found by hand.
+   * - C15
+     - The flash check compared each region's part name and USERCODE only. ecpmulti unpacks each bitstream, sets the next image's boot address and packs the whole configuration again uncompressed, so the update region never begins with the signed-off bytes, and a region that held another build with the same USERCODE passed. The flash image of a898e5d passes that check against the bitstreams of 63422db.
+     - medium
+     - ``flow/flash_content.sh`` unpacks each region and its signed-off bitstream with ecpunpack and requires equal configurations apart from ``BOOTADDR``, which must name the next image (flow/README.md, Flash image).
+     - ``full-flash`` in ``make full``. On the images of the release run both regions equal their bitstreams (870,541 and 47,835 lines), with ``BOOTADDR`` 0x800000 in the update region. The check fails on the update region of a898e5d, on a fallback with one LUT bit changed, and on a layout with the fallback at 0x900000 (by hand, runs/2026-12-22-release-2-checks).
+   * - C16
+     - The full-length report gave the late-burst bound at 56 PRBs as 225 + ⌊(384 − 240) / 13⌋ = 236 word clocks, leaving out the framer's share F = 10, while the specification and the model give 225 + ⌊(384 − 240 − 10) / 13⌋ = 235. At the latest arrival group 13 keeps 144 + 13(225 − P) word clocks of slack, 14 at P = 235 and 1 at P = 236, against the 10 that the framer needs, so 235 is right. The bar of 234 was not affected.
+     - low
+     - The report reads the latency from a job to its last framer entry and the framer's share from the model (``model/src/arrival.h``), whose unit test holds the bound to 235 at 14 groups and 236 at 13.
+     - The report on the release run's log now gives the late burst as 235 and passes as before, with a copy of the package at 51 PRBs it gives 236, and without ``kFramerLeadWords`` in a copy of the model header it fails (by hand, runs/2026-12-22-release-2-checks).
 
 56-PRB carrier
 --------------

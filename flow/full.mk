@@ -179,7 +179,7 @@ full-long: $(FULL)/long.done
 $(FULL)/long.hash: FORCE
 	@$(STAMP) $@ "$$(verilator --version) $(LONG_CASE) $(LONG_PLUSARGS)" -o $(FULL)/long/long.txt -- \
 	  $(RTL_SRC) $(SIM_SRC) $(TB_SRC) $(wildcard tests/cases/$(LONG_CASE)/*) flow/long_run.sh \
-	  flow/long_report.py flow/array_monitor.sv
+	  flow/long_report.py flow/array_monitor.sv model/src/arrival.h
 
 $(FULL)/long.done: $(FULL)/long.hash
 	flow/long_run.sh $(FULL)/long $(LONG_CASE) $(LONG_PLUSARGS)
@@ -238,13 +238,15 @@ full-flash: $(FULL)/flash.bin
 
 $(FULL)/flash.hash: $(FULL)/$(TOP).bit $(FALLBACK_DIR)/$(TOP).bit FORCE
 	@$(STAMP) $@ "$$(ecpmulti --help 2>&1 | head -n 3) $(FLASH_MBIT) $(FALLBACK_ADDR)" -o $(FULL)/flash.bin -- \
-	  $(FULL)/$(TOP).bit $(FALLBACK_DIR)/$(TOP).bit flow/flash_image.sh flow/flash_check.py
+	  $(FULL)/$(TOP).bit $(FALLBACK_DIR)/$(TOP).bit flow/flash_image.sh flow/flash_check.py flow/flash_content.sh
 
 $(FULL)/flash.bin: $(FULL)/flash.hash
-	rm -f $(FULL)/flash.txt
+	rm -f $(FULL)/flash.txt $(FULL)/flash_content.txt
 	flow/flash_image.sh $(FULL)/$(TOP).bit $(FALLBACK_DIR)/$(TOP).bit $(FLASH_MBIT) $(FALLBACK_ADDR) $@.tmp
 	python3 flow/flash_check.py --image $@.tmp --update $(FULL)/$(TOP).bit --fallback $(FALLBACK_DIR)/$(TOP).bit \
 	  --mbit $(FLASH_MBIT) --golden $(FALLBACK_ADDR) --out $(FULL)/flash.txt
+	flow/flash_content.sh $@.tmp $(FULL)/$(TOP).bit $(FALLBACK_DIR)/$(TOP).bit $(FLASH_MBIT) $(FALLBACK_ADDR) \
+	  $(FULL)/flash_content.txt
 	mv $@.tmp $@
 
 # RUN RECORD
@@ -260,6 +262,7 @@ full-record:
 	             $(FULL)/closure.txt:closure.txt $(FULL)/selftest.txt:selftest.txt \
 	             $(FULL)/coverage/coverage.txt:coverage.txt $(FULL)/long/long.txt:long.txt \
 	             $(FALLBACK_DIR)/timing.txt:fallback-timing.txt $(FULL)/flash.txt:flash.txt \
+	             $(FULL)/flash_content.txt:flash_content.txt \
 	             $(FULL)/summary.txt:summary.txt; do \
 	  [ ! -f $${file%%:*} ] || cp $${file%%:*} $(RUN_DIR)/$${file##*:}; \
 	done

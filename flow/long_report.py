@@ -17,7 +17,6 @@ WIRE_BYTES = 38
 SLOT_RATE = 2000
 PRODUCTS_PER_CLOCK = 32
 ARRAY_SPARE = 4 / 3
-PUSH_TO_LAST_ENTRY = 240
 GAP_BYTES = 12
 PAYLOAD_OFFSET = 22
 
@@ -33,7 +32,18 @@ def package_sizes(path):
     return sizes
 
 
-def carrier_figures(path):
+# The job-to-entry latency and the framer's share of a burst's slack are the model's, so the
+# late-burst bound here and in the model cannot drift apart.
+def model_constants(path):
+    pattern = r'constexpr\s+int\s+(\w+)\s*=\s*(\d+)\s*;'
+    values = {name: int(value) for name, value in re.findall(pattern, path.read_text())}
+    missing = [name for name in ('kJobToLastEntryWords', 'kFramerLeadWords') if name not in values]
+    if missing:
+        raise ValueError(f'{path} gives no value for {", ".join(missing)}')
+    return values
+
+
+def carrier_figures(path, arrival):
     sizes = package_sizes(path)
     needed = ['NPRB', 'NGROUP', 'NLAYER', 'NANT', 'NLINK', 'NSC', 'NSYM_SLOT', 'TICKS_SYM_LONG', 'TICKS_SYM', 'TICKS_SLOT',
               'WORDS_PER_TICK', 'LINK_HDR_WORDS', 'LINK_PRB_WORDS', 'LINK_GROUP_WORDS', 'LINK_FRAME_WORDS',
@@ -66,7 +76,9 @@ def carrier_figures(path):
 
     # The smaller of the two spacing bounds is the bar (Specification, Array group spacing).
     figure.steady_bound = int(figure.shortest_symbol / ARRAY_SPARE / figure.ngroup)
-    figure.burst_bound = figure.link_group_words + (figure.group_lead_words - PUSH_TO_LAST_ENTRY) // (figure.ngroup - 1)
+    model = model_constants(arrival)
+    lead = figure.group_lead_words - model['kJobToLastEntryWords'] - model['kFramerLeadWords']
+    figure.burst_bound = figure.link_group_words + lead // (figure.ngroup - 1)
     figure.spacing_bar = min(figure.steady_bound, figure.burst_bound)
 
     figure.link_payload_words = figure.nprb * 4 * figure.link_prb_words
@@ -276,7 +288,7 @@ def case_carrier(case):
 
 def report(args):
     case = Path(args.case)
-    spec = carrier_figures(Path(args.package))
+    spec = carrier_figures(Path(args.package), Path(args.arrival))
     frames = read_ports(case)
     keys = data_symbols(frames)
     links = read_links(case)
@@ -499,12 +511,14 @@ def report(args):
 
 
 PACKAGE = Path(__file__).resolve().parent.parent / 'rtl' / 'pkg' / 'dl_pkg.sv'
+ARRIVAL = Path(__file__).resolve().parent.parent / 'model' / 'src' / 'arrival.h'
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--case', required=True)
     parser.add_argument('--package', default=str(PACKAGE))
+    parser.add_argument('--arrival', default=str(ARRIVAL))
     parser.add_argument('--window', action='store_true')
     parser.add_argument('--log')
     parser.add_argument('--out')

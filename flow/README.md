@@ -16,7 +16,7 @@
 | `full-long` | the full-length case `LONG_CASE` under Verilator, with a monitor bound into the precode array, and a report of the rates reached against the specification's | the testbench passes, every link frame matches the model, nothing is dropped or muted in the data symbols, no rate falls below the specification's figure less 100 ppm, and the array's group spacing is within the specification's bar |
 | `full-bit` | `ecppack --compress` of the committed seed | the bitstream packs |
 | `full-fallback` | the top level with `FALLBACK` set, synthesized, placed and routed on the committed seed with the floorplan's flops at the pins (`FLOORPLAN_SCOPE=fallback`), checked and packed | timing and crossings pass and the bitstream packs |
-| `full-flash` | the update and fallback images in the dual-boot layout | the layout check passes |
+| `full-flash` | the update and fallback images in the dual-boot layout | the layout check passes, and each region unpacks to the configuration of its own bitstream |
 
 nextpnr runs with `--placer static`, the default router and the floorplan script `constraints/floorplan.py` as `--pre-place` (doc/floorplan.rst), and never with `--timing-allow-fail`, `--lpf-allow-unconstrained` or `--ignore-rel-clk`. The timing report reads the command line that was used and fails if one of them appears. Each nextpnr run is stopped after `PNR_TIMEOUT` seconds, which counts as a failure with exit code 124.
 
@@ -59,7 +59,7 @@ The check fails when a crossing matches no rule, has no routed delay, exceeds it
 
 ## Full-length run
 
-`flow/long_run.sh` builds the testbench with `flow/array_monitor.sv` bound into the precode array, plays the case and hands the log to `flow/long_report.py`. The report reads `NPRB`, `NGROUP` and the link and section sizes from `rtl/pkg/dl_pkg.sv` and derives every figure from them as the specification does, so it follows the carrier that the image is built for. At 56 PRBs these are:
+`flow/long_run.sh` builds the testbench with `flow/array_monitor.sv` bound into the precode array, plays the case and hands the log to `flow/long_report.py`. The report reads `NPRB`, `NGROUP` and the link and section sizes from `rtl/pkg/dl_pkg.sv` and derives every figure from them as the specification does, so it follows the carrier that the image is built for. The late-burst bound also needs the latency from a job to its last framer entry and the framer's share of the slack, and the report reads both from the model (`kJobToLastEntryWords` and `kFramerLeadWords` in `model/src/arrival.h`), whose unit test holds the bound to 235 at 14 groups. At 56 PRBs these are:
 
 | Quantity | Figure |
 |---|---|
@@ -67,7 +67,7 @@ The check fails when a crossing matches no rule, has no routed delay, exceeds it
 | Input with framing, two sections per layer and symbol | 3.100 Gb/s, 77.5% of four ports |
 | Groups per symbol, complex MACs | 14, 2.408 G/s |
 | Array time on groups per symbol | 2,688 word clocks (14 groups of 192) |
-| Array group spacing, the bar | at most 234 word clocks (a third more than the steady rate), the late burst allowing 236 |
+| Array group spacing, the bar | at most 234 word clocks (a third more than the steady rate), the late burst allowing 235 |
 | Link frame, payload per link | 3,156 words, 1.405 Gb/s of 1.966 |
 
 The monitor counts the array's busy word clocks and those of attempts aborted at their commit, which the report takes as idle time. It measures the group spacing from a group's last start to the take of the next group, and only when the next job and framer room were waiting from the group's last tick on. Waits for sections or for room are therefore not counted. The case must carry the package's carrier (`nprb` in `config.txt`).
@@ -86,12 +86,15 @@ We ran it at 56 PRBs on `long_full_rate` and on bad input:
 | log with the busy note reworded | FAIL 4, the line reported as not understood |
 | log with a simulator error line added | FAIL 1, the line reported |
 | log without the `DATA_SECTIONS` read, or without the verdict | FAIL 2 each |
-| the same log against a copy of the package with `NPRB` 51 | FAIL 3, the carrier row first |
+| the same log against a copy of the package with `NPRB` 51 | FAIL 3, the carrier row first, late burst 236 as the specification gives at 13 groups |
+| a copy of `model/src/arrival.h` without `kFramerLeadWords` | FAIL 1, the report could not be made |
 | no log, or no case folder | FAIL |
 
 ## Flash image
 
-The update image is written at address 0 and the fallback image at `FALLBACK_ADDR`, with the jump to the fallback image in the last 256 bytes of the flash, as `ecpmulti --golden` lays them out. ecpmulti writes that jump only when it is given at least one more `--address` besides the golden image, so `flow/flash_image.sh` takes the jump page from a second, throw-away layout. ecpmulti also writes each image uncompressed, so an image takes about 1.9 MB of flash although its compressed bitstream is much smaller.
+The update image is written at address 0 and the fallback image at `FALLBACK_ADDR`, with the jump to the fallback image in the last 256 bytes of the flash, as `ecpmulti --golden` lays them out. ecpmulti writes that jump only when it is given at least one more `--address` besides the golden image, so `flow/flash_image.sh` takes the jump page from a second, throw-away layout. ecpmulti does not copy a bitstream into the flash. It unpacks each one into the device's configuration, sets the boot address of the next image (`BOOTADDR` in the EFB1_PICB1 tile) and packs the configuration again, uncompressed. A region therefore starts with other bytes than its bitstream, and its length follows from the device and the block RAMs that carry contents, not from the bitstream's size. The fallback region holds 1,930,039 bytes (13,294 frames and the contents of its one block RAM), and the update region 2,268,467 bytes, with 146 more block RAMs at 2,318 bytes each. That is why the update region of releases 1.0 and 2.0 ended at the same address, 0x229E33, for bitstreams of 1,444,021 and 1,434,219 bytes.
+
+`flow/flash_check.py` checks the layout: the image size, the jump page and its target, and the part name, preamble and USERCODE of each region. `flow/flash_content.sh` then checks what each region holds. It unpacks the region and its signed-off bitstream with ecpunpack and requires the two configurations to be equal line for line apart from `BOOTADDR`, which must name the fallback's address in the update region and 0 in the fallback region. On a failure it prints the count of differing lines and the first of them. Both checks run in `full-flash`, and their reports go to `flash.txt` and `flash_content.txt` of the run record.
 
 ## Trying the flow on one unit
 

@@ -19,6 +19,7 @@ We keep one folder here for every run that decided something, failed runs too. T
 | `xcheck.txt` | verdict of the four-state run |
 | `fallback-timing.txt` | timing of the fallback image |
 | `flash.txt` | layout of the dual-boot flash image |
+| `flash_content.txt` | each region of the flash image against the unpacked configuration of its bitstream |
 
 A stage that did not run leaves no file, and `summary.txt` says why it failed.
 
