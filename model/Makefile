@@ -24,7 +24,9 @@ TESTS    := $(OUT)/model_tests
 # Scenario and seed of every committed case
 SCENARIOS := full_rate:1 stalls:2 errors:3 late_early_dup:4 lost_port:5 late_last_group:6 \
              weights_late:7 late_group0:8 long_full_rate:9 catch_up:10 split_ports:11 \
-             split_points:12 group13:13 beyond_carrier:14 oversize_frames:15
+             split_points:12 group13:13 beyond_carrier:14 oversize_frames:15 \
+             carrier_11:16 carrier_24:17 carrier_38:18 carrier_51:19 carrier_1:20 carrier_53:21 \
+             change_56_24:22 change_24_56:23 change_56_53:24 change_56_1:25 long_carrier_38:26
 
 .PHONY: all test cases check-cases evm clean
 
@@ -67,7 +69,7 @@ check-cases: $(CASEGEN)
 	done; echo "committed cases match the generator"
 
 evm: $(EVM)
-	$(EVM) --seed 1 --symbols 200
+	@set -e; for nprb in 56 51 38 24 11; do $(EVM) --seed 1 --symbols 200 --nprb $$nprb; echo; done
 
 clean:
 	rm -rf $(OUT)

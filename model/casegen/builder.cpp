@@ -23,6 +23,9 @@ constexpr double kSpiWriteMin = 5400.0;   // 56 bits at 10 MHz, then the crossin
 constexpr double kSpiWriteMax = 11000.0;  // still inside the gap if the SPI clock is slower
 constexpr double kCheckDelay = 40000.0;
 constexpr double kSpiReadSlot = 8000.0;
+constexpr double kChangeNs = 8000.0;      // CARRIER_PRBS landed to the end of the hold, a few us in the RTL
+constexpr double kWriteClear = 600.0;     // a section must end this long before a BUF_CONTROL write
+constexpr double kAfterWrite = 13000.0;   // or no sooner than this long after it
 
 const MacAddress kDestination = {0x02, 0x00, 0x00, 0x00, 0x10, 0x00};
 const MacAddress kSource = {0x02, 0x00, 0x00, 0x00, 0x20, 0x01};
@@ -61,6 +64,8 @@ CaseBuilder::CaseBuilder(std::string scenario, uint64_t seed, const CaseOptions&
       rng_(hash_mix(seed, name_hash(scenario_))),
       stimulus_(hash_mix(seed, name_hash(scenario_) + 1)),
       busy_(kPorts) {
+  if (options.nprb < 1 || options.nprb > kCarrierPrbs) throw std::runtime_error("carrier out of range");
+  nprb_ = options.nprb;
   config_.nprb = nprb_;
   config_.precode_shift = options.precode_shift;
   config_.window_depth = options.window_depth;
@@ -85,6 +90,10 @@ CaseBuilder::CaseBuilder(std::string scenario, uint64_t seed, const CaseOptions&
   event(60000, "spi_write 2003 " + hex(0x100u | uint32_t(tb.frame_load), 8));
   event(68000, "spi_read 2001 " + hex(uint32_t(tb.output_offset), 8) + " 00");
   event(76000, "spi_read 2003 " + hex(0x100u | uint32_t(tb.frame_load), 8) + " 00");
+  if (nprb_ != kCarrierPrbs) {
+    event(84000, "spi_write 000a " + hex(uint32_t(nprb_), 8));
+    event(84100, "carrier_wait");
+  }
   event(kPps, "pps");
   event(kPps, "strobe");
   event(kPps + 3000, "spi_read 2003 " + hex(uint32_t(tb.frame_load), 8) + " 00");
@@ -92,11 +101,11 @@ CaseBuilder::CaseBuilder(std::string scenario, uint64_t seed, const CaseOptions&
   // COUNTER CLEARS
   // Each write is timed to land in the quiet gap between a frame's CRC and the
   // next group deadline, where no counter of either domain moves.
-  const double word_issue = std::floor(frame_end(first_) - 5000.0);
+  const double word_issue = gap_write(first_);
   config_.word_clear = {word_issue + kSpiWriteMin, word_issue + kSpiWriteMax};
   event(word_issue, "spi_write 2005 00000001");
 
-  const double buffer_issue = std::floor(frame_end(first_ + 1) - 5000.0);
+  const double buffer_issue = gap_write(first_ + 1);
   config_.buffer_clear = {buffer_issue + kSpiWriteMin, buffer_issue + kSpiWriteMax};
   event(buffer_issue, "spi_write 1004 00000001");
   traffic_start_ = config_.buffer_clear.to_ns + 500.0;
@@ -105,6 +114,11 @@ CaseBuilder::CaseBuilder(std::string scenario, uint64_t seed, const CaseOptions&
   const uint32_t time_status = 0x80000000u | uint32_t(tb.frame_of(probe)) << 16 |
                                uint32_t(Timebase::slot_of(probe)) << 8 | uint32_t(Timebase::symbol_of(probe));
   event(std::floor(marker(first_ + 2) + 8000.0), "spi_read 2004 " + hex(time_status, 8) + " 00");
+}
+
+// The gap at 56 PRBs lies inside the gap of every narrower carrier, whose frame ends sooner.
+double CaseBuilder::gap_write(int64_t k) const {
+  return std::floor(timebase().frame_end_ns(k, kCarrierPrbs) - 5000.0);
 }
 
 double CaseBuilder::duration(const std::vector<uint8_t>& wire, int port) const {
@@ -182,6 +196,7 @@ Planned& CaseBuilder::plan_data(const DataSection& section, double earliest, std
 
 std::vector<std::pair<int, int>> CaseBuilder::split_layer(int min_pieces, int max_pieces) {
   if (min_pieces < 2 || max_pieces < min_pieces) throw std::runtime_error("a layer needs at least two sections");
+  if (max_pieces > nprb_) throw std::runtime_error("more sections than PRBs in a layer");
   const int n = rng_.range(min_pieces, max_pieces);
   for (;;) {
     std::vector<int> cuts{0, nprb_};
@@ -207,6 +222,9 @@ void CaseBuilder::symbol_traffic(int64_t k, const TrafficStyle& style) {
   std::vector<DataSection> sections;
   for (int layer = 0; layer < kLayers; ++layer) {
     std::vector<std::pair<int, int>> pieces = style.fixed_pieces;
+    const bool whole = style.whole_percent > 0 && nprb_ <= kMaxSectionPrbs &&
+                       (style.whole_percent >= 100 || rng_.percent(style.whole_percent));
+    if (pieces.empty() && whole) pieces = {{0, nprb_}};
     if (pieces.empty()) pieces = split_layer(style.min_pieces, style.max_pieces);
     for (auto [start, count] : pieces)
       if (!style.keep || style.keep(layer, start, count))
@@ -218,10 +236,10 @@ void CaseBuilder::symbol_traffic(int64_t k, const TrafficStyle& style) {
 }
 
 void CaseBuilder::slot_weights(int64_t slot, double earliest, double spacing, std::vector<int> ports,
-                               const std::vector<int>& skip) {
+                               const std::vector<int>& skip, int64_t needed_from) {
   for (int g = 0; g < group_count(nprb_); ++g) {
     if (std::find(skip.begin(), skip.end(), g) != skip.end()) continue;
-    const int64_t k = std::max(slot * kSymbolsPerSlot, first_);
+    const int64_t k = std::max(slot * kSymbolsPerSlot, needed_from < 0 ? first_ : needed_from);
     char label[48];
     snprintf(label, sizeof label, "weights slot %lld group %d", (long long)slot, g);
     plan(weight_wire(weight_section(slot, g)), label, std::max(earliest + g * spacing, traffic_start_),
@@ -334,6 +352,72 @@ void CaseBuilder::outage(int port, double down, double up) {
 
 void CaseBuilder::event(double t, const std::string& text) { events_.push_back({std::floor(t), text}); }
 
+// CARRIER
+
+ChangePlan CaseBuilder::change_carrier(int64_t k, int nprb, ChangeCounters counters) {
+  if (nprb < 1 || nprb > kCarrierPrbs) throw std::runtime_error("carrier out of range");
+  auto landing = [](double issue) { return Landing{issue + kSpiWriteMin, issue + kSpiWriteMax}; };
+
+  // Counters taken before the change need a gap in which no section is checked and no group is
+  // decided or sent, which comes only once acceptance is closed and the links are off.
+  const int64_t carrier_symbol = counters == ChangeCounters::SnapshotBefore ? k + 3 : k + 2;
+  if (counters == ChangeCounters::SnapshotBefore) {
+    const double issue = gap_write(k + 2);
+    snapshot_ = landing(issue);
+    event(issue, "spi_write 0005 00000001");
+  }
+
+  // The ports may be held off after the hold until the next slot boundary, so acceptance opens
+  // just after one.
+  if ((carrier_symbol + 2) % kSymbolsPerSlot != 0)
+    throw std::runtime_error("acceptance must open in the first symbol of a slot");
+
+  ChangePlan plan;
+  plan.close_symbol = k;
+  plan.last_old = k + 1;
+  plan.carrier_symbol = carrier_symbol;
+  plan.links_on_symbol = carrier_symbol + 1;
+  plan.open_symbol = carrier_symbol + 2;
+
+  // No section may be checked while a BUF_CONTROL write lands, and the ports are quiet through
+  // the hold, because the frame FIFOs are emptied under a held parser.
+  const double close = gap_write(k);
+  const double links_off = gap_write(k + 1);
+  const double carrier = gap_write(carrier_symbol);
+  const double links_on = gap_write(plan.links_on_symbol);
+  const double open = gap_write(plan.open_symbol);
+  event(close, "spi_write 1000 000000f0");
+  event(links_off, "spi_write 2000 00000000");
+  event(carrier, "spi_write 000a " + hex(uint32_t(nprb), 8));
+  event(carrier + 100.0, "carrier_wait");
+  event(links_on, "spi_write 2000 00000001");
+  event(open, "spi_write 1000 000000f1");
+
+  plan.hold = CarrierChange{carrier + kSpiWriteMin, carrier + kSpiWriteMax + kChangeNs, nprb};
+  config_.changes.push_back(plan.hold);
+  config_.acceptance_closed.push_back(Pause{landing(close), landing(open)});
+  config_.links_disabled.push_back(Pause{landing(links_off), landing(links_on)});
+  for (int port = 0; port < kPorts; ++port) {
+    reserve(port, close - kWriteClear, close + kAfterWrite);
+    reserve(port, carrier - kWriteClear, plan.hold.to_ns + 2500.0);
+    reserve(port, open - kWriteClear, open + kAfterWrite);
+  }
+  plan.open_ns = open + kAfterWrite;
+  plan.traffic_ns = plan.open_ns;
+
+  if (counters == ChangeCounters::Restart) {
+    const double word_issue = gap_write(plan.open_symbol + 1);
+    config_.word_clear = landing(word_issue);
+    event(word_issue, "spi_write 2005 00000001");
+    const double buffer_issue = gap_write(plan.open_symbol + 2);
+    config_.buffer_clear = landing(buffer_issue);
+    event(buffer_issue, "spi_write 1004 00000001");
+    plan.traffic_ns = config_.buffer_clear.to_ns + 500.0;
+  }
+  nprb_ = nprb;
+  return plan;
+}
+
 // FINISH
 
 void CaseBuilder::finish(int64_t last_data_symbol, const std::string& folder) {
@@ -351,12 +435,24 @@ void CaseBuilder::finish(int64_t last_data_symbol, const std::string& folder) {
     frames_.push_back(PortFrame{p.port, p.start, p.wire, p.tight || p.burst, p.label, p.burst});
   }
 
-  const double snapshot_issue = std::floor(frame_end(last_data_symbol) - 5000.0);
-  config_.snapshot = {snapshot_issue + kSpiWriteMin, snapshot_issue + kSpiWriteMax};
-  event(snapshot_issue, "spi_write 0005 00000001");
-  const double check = snapshot_issue + kCheckDelay;
+  if (snapshot_.to_ns > 0.0) {
+    config_.snapshot = snapshot_;
+  } else {
+    const double snapshot_issue = gap_write(last_data_symbol);
+    config_.snapshot = {snapshot_issue + kSpiWriteMin, snapshot_issue + kSpiWriteMax};
+    event(snapshot_issue, "spi_write 0005 00000001");
+  }
+  const double check = gap_write(last_data_symbol) + kCheckDelay;
   event(check, "check_counters");
   const double end_ns = check + kSpiReadSlot * double(counter_addresses().size()) + 50000.0;
+
+  // Both copies and the register read back the carrier in force
+  if (config_.nprb != kCarrierPrbs || !config_.changes.empty()) {
+    const uint32_t n = uint32_t(nprb_);
+    event(end_ns - 80000.0, "spi_read 000a " + hex(n << 8 | n, 8) + " 00");
+    event(end_ns - 70000.0, "spi_read 1005 " + hex(n, 8) + " 00");
+    event(end_ns - 60000.0, "spi_read 2006 " + hex(n, 8) + " 00");
+  }
 
   // Reference present needs a whole 1 ms window, so only a long case can see it.
   // REF_LOST is cleared first, because it may be set from power-up.
@@ -366,8 +462,6 @@ void CaseBuilder::finish(int64_t last_data_symbol, const std::string& folder) {
   }
 
   config_.last_marker = last_data_symbol + 1;
-  const double compare_from = marker(first_) - 2000.0;
-  const double compare_to = 0.5 * (marker(config_.last_marker) + marker(config_.last_marker + 1));
 
   const ImageResult fast = run_image(config_, frames_, outages_, fast_latency());
   const ImageResult slow = run_image(config_, frames_, outages_, slow_latency());
@@ -381,9 +475,23 @@ void CaseBuilder::finish(int64_t last_data_symbol, const std::string& folder) {
     throw std::runtime_error(text.str());
   }
 
+  // The compare window covers the last run of listed symbols, and frames listed before it are
+  // compared as well.
+  std::vector<int64_t> listed;
+  for (int64_t k = first_; k <= config_.last_marker; ++k) {
+    bool wanted = listed_.empty();
+    for (auto [from, to] : listed_) wanted = wanted || (k >= from && k <= to);
+    if (wanted && fast.frames.count(k)) listed.push_back(k);
+  }
+  if (listed.empty()) throw std::runtime_error(scenario_ + ": no frame to compare");
+  size_t run = listed.size() - 1;
+  while (run > 0 && listed[run - 1] == listed[run] - 1) --run;
+  const double compare_from = marker(listed[run]) - 2000.0;
+  const double compare_to = 0.5 * (marker(listed.back()) + marker(listed.back() + 1));
+
   note("");
   note(split_summary());
-  write_files(folder, fast, config_.last_marker, config_, compare_from, compare_to, end_ns);
+  write_files(folder, fast, listed, config_, compare_from, compare_to, end_ns);
 }
 
 std::string CaseBuilder::split_summary() const {
@@ -417,9 +525,9 @@ std::string CaseBuilder::split_summary() const {
   return text.str();
 }
 
-void CaseBuilder::write_files(const std::string& folder, const ImageResult& result, int64_t last_marker,
-                              const ImageConfig& config, double compare_from, double compare_to,
-                              double end_ns) {
+void CaseBuilder::write_files(const std::string& folder, const ImageResult& result,
+                              const std::vector<int64_t>& listed, const ImageConfig& config,
+                              double compare_from, double compare_to, double end_ns) {
   namespace fs = std::filesystem;
   fs::create_directories(folder);
   const Timebase& tb = config.timebase;
@@ -472,7 +580,7 @@ void CaseBuilder::write_files(const std::string& folder, const ImageResult& resu
   // LINKS
   for (int n = 0; n < kLinks; ++n) {
     std::ostringstream l;
-    for (int64_t k = first_; k <= last_marker; ++k) {
+    for (int64_t k : listed) {
       l << "frame " << tb.frame_of(k) << " slot " << Timebase::slot_of(k) << " symbol " << Timebase::symbol_of(k)
         << " marker_ns " << ns(tb.marker_ns(k)) << "\n";
       const auto& words = result.frames.at(k)[n];
@@ -501,18 +609,22 @@ void CaseBuilder::write_files(const std::string& folder, const ImageResult& resu
     lost_heading = true;
     x << "  " << line.substr(line.find(": ") + 2) << "\n";
   }
-  x << "\nCounters count from the COUNTER_CLEAR writes, which follow the first two markers.\n";
+  if (config.changes.empty())
+    x << "\nCounters count from the COUNTER_CLEAR writes, which follow the first two markers.\n";
   x << "\nSymbols compared, with their muted groups (after the semicolon, those muted for lack of weights):\n";
-  for (int64_t k = first_; k <= last_marker; ++k) {
+  const bool show_carrier = !config.changes.empty();
+  for (int64_t k : listed) {
     const SymbolSummary& s = result.symbols.at(k);
+    const int ngroups = group_count(s.nprb);
     std::string muted, late;
-    for (int g = 0; g < group_count(config.nprb); ++g) {
+    for (int g = 0; g < ngroups; ++g) {
       if (s.mute_map >> g & 1) muted += (muted.empty() ? "" : " ") + std::to_string(g);
       if (s.weight_late_map >> g & 1) late += (late.empty() ? "" : " ") + std::to_string(g);
     }
-    if (muted.size() > 24 && s.mute_map == (1u << group_count(config.nprb)) - 1) muted = "all";
+    if (s.mute_map == (1u << ngroups) - 1) muted = "all";
     x << "  frame " << tb.frame_of(k) << " slot " << Timebase::slot_of(k) << " symbol " << Timebase::symbol_of(k)
-      << ": " << (muted.empty() ? "none" : muted) << (late.empty() ? "" : "; " + late) << "\n";
+      << (show_carrier ? " (" + std::to_string(s.nprb) + " PRBs)" : "") << ": "
+      << (muted.empty() ? "none" : muted) << (late.empty() ? "" : "; " + late) << "\n";
   }
   x << "\nCounters that are not zero:\n";
   for (const auto& [address, value] : result.counters)

@@ -18,6 +18,23 @@ struct CaseOptions {
   int deadline_trim = 0;
   int data_lead = 4;        // data starts this many symbols after the first marker
   size_t case_bytes = 3u << 20;   // largest case folder
+  int nprb = kCarrierPrbs;  // carrier set during configuration
+};
+
+// Counters across a carrier change: cleared again after it, or taken by a SNAPSHOT before the
+// CARRIER_PRBS write and left to run on
+enum class ChangeCounters { Restart, SnapshotBefore };
+
+// SPI writes of a carrier change, each in the quiet gap after its symbol
+struct ChangePlan {
+  int64_t close_symbol = 0;    // BUF_CONTROL bit 0 cleared
+  int64_t last_old = 0;        // last symbol sent at the old carrier
+  int64_t carrier_symbol = 0;  // CARRIER_PRBS written
+  int64_t links_on_symbol = 0; // WORD_CONTROL bit 0 set again
+  int64_t open_symbol = 0;     // BUF_CONTROL bit 0 set again
+  CarrierChange hold;
+  double open_ns = 0.0;        // earliest start of a section once acceptance is open
+  double traffic_ns = 0.0;     // earliest start of a counted section at the new carrier
 };
 
 // One frame waiting for a start time on a port
@@ -43,10 +60,12 @@ struct Planned {
 };
 
 // A 56-PRB layer does not fit one frame, so every layer of a symbol travels in two or more
-// sections. Half the cuts fall on a group boundary and half inside a group.
+// sections. Half the cuts fall on a group boundary and half inside a group. Up to 53 PRBs a layer
+// can also come whole, in one section.
 struct TrafficStyle {
   int min_pieces = 2;
   int max_pieces = 3;
+  int whole_percent = 0;
   std::vector<int> ports{0, 1, 2, 3};
   double lead_ns = 45000.0;
   Level level = Level::Normal;
@@ -65,7 +84,8 @@ public:
   int64_t data_start() const { return first_ + options_.data_lead; }
   double marker(int64_t k) const { return timebase().marker_ns(k); }
   double deadline(int64_t k, int g) const { return timebase().deadline_ns(k, g); }
-  double frame_end(int64_t k) const { return timebase().frame_end_ns(k, nprb_); }
+  // Issue time of an SPI write that lands in the quiet gap after symbol k at any carrier
+  double gap_write(int64_t k) const;
   double traffic_start() const { return traffic_start_; }
   double duration(const std::vector<uint8_t>& wire, int port) const;
   int nprb() const { return nprb_; }
@@ -87,7 +107,7 @@ public:
   void symbol_traffic(int64_t k, const TrafficStyle& style);
   std::vector<std::pair<int, int>> split_layer(int min_pieces, int max_pieces);
   void slot_weights(int64_t slot, double earliest, double spacing, std::vector<int> ports = {0, 1, 2, 3},
-                    const std::vector<int>& skip = {});
+                    const std::vector<int>& skip = {}, int64_t needed_from = -1);
   void startup_weights(const std::vector<int64_t>& slots, std::vector<int> ports = {0, 1, 2, 3});
   void reserve(int port, double from, double to);
   void schedule();
@@ -99,6 +119,16 @@ public:
   // EVENTS
   void event(double t, const std::string& text);
   void note(const std::string& text) { notes_.push_back(text); }
+
+  // CARRIER
+  // Host procedure of a carrier change from the quiet gap after symbol k on: close acceptance,
+  // disable the links, write CARRIER_PRBS, enable the links and open acceptance, one write per gap.
+  ChangePlan change_carrier(int64_t k, int nprb, ChangeCounters counters);
+
+  // OUTPUT
+  // Link frames of the symbols from..to are listed for comparison. Without a call every frame
+  // that the model predicts is listed.
+  void list_frames(int64_t from, int64_t to) { listed_.push_back({from, to}); }
 
   // Ends the case after the last data symbol, runs the model and writes the folder
   void finish(int64_t last_data_symbol, const std::string& folder);
@@ -113,14 +143,16 @@ private:
   double place(const Planned& item, int port, double earliest) const;
   bool settle(const Planned& item, double start, double length, double& next) const;
   bool status_check_ = false;
+  Landing snapshot_;  // set by a SNAPSHOT before a carrier change
+  std::vector<std::pair<int64_t, int64_t>> listed_;
   std::string split_summary() const;
-  void write_files(const std::string& folder, const ImageResult& result, int64_t last_marker,
+  void write_files(const std::string& folder, const ImageResult& result, const std::vector<int64_t>& listed,
                    const ImageConfig& config, double compare_from, double compare_to, double end_ns);
 
   std::string scenario_;
   uint64_t seed_;
   CaseOptions options_;
-  int nprb_ = kCarrierPrbs;
+  int nprb_ = kCarrierPrbs;  // carrier of the sections planned next
   Rng rng_;
   Stimulus stimulus_;
   ImageConfig config_;

@@ -1,6 +1,8 @@
 #include "scenarios.h"
 
+#include <algorithm>
 #include <cmath>
+#include <sstream>
 #include <stdexcept>
 
 #include "../src/arrival.h"
@@ -712,6 +714,33 @@ void long_full_rate(CaseBuilder& b, const std::string& folder) {
   b.finish(last, folder);
 }
 
+void long_carrier_38(CaseBuilder& b, const std::string& folder) {
+  b.note("Three whole slots of full-rate traffic at 38 PRBs (10 groups, 2 PRBs in the last), set through");
+  b.note("CARRIER_PRBS during configuration, for the full-length run at a narrower carrier. A layer of 38");
+  b.note("PRBs fits one frame, so every layer of every symbol travels whole in one section, the port load");
+  b.note("that the specification derives, and the sections are shuffled across the four ports. The weights");
+  b.note("of the next slot arrive one group per symbol period, and the last slot's weights reuse the page");
+  b.note("of slot 0. The link frames carry 2,256 words, with zero words at PRBs 38 and 39 of group 9.");
+
+  const int64_t first = b.data_start();
+  if (first % kSymbolsPerSlot != 0) throw std::runtime_error("data must start at a slot boundary");
+  const int64_t slot = first / kSymbolsPerSlot;
+  const int64_t last = first + 3 * kSymbolsPerSlot - 1;
+
+  b.startup_weights({slot - 1, slot});
+  TrafficStyle style;
+  style.whole_percent = 100;
+  for (int64_t k = first; k <= last; ++k) b.symbol_traffic(k, style);
+
+  // Next slot's weights, one group per symbol period
+  for (int64_t s = slot + 1; s <= slot + 3; ++s) {
+    const int64_t k = (s - 1) * kSymbolsPerSlot - 1;
+    b.slot_weights(s, b.marker(k), b.marker(k + 1) - b.marker(k));
+  }
+  b.check_status_at_end();
+  b.finish(last, folder);
+}
+
 void catch_up(CaseBuilder& b, const std::string& folder) {
   b.note("Catch-up after bursts of late sections. In each of three consecutive symbols every layer arrives");
   b.note("in two halves of 28 PRBs, layers l and l + 4 on port l, four sections back to back. The last");
@@ -756,6 +785,251 @@ void catch_up(CaseBuilder& b, const std::string& folder) {
   b.finish(last, folder);
 }
 
+std::string prbs(int first, int last) {
+  return first == last ? "PRB " + std::to_string(first)
+                       : "PRBs " + std::to_string(first) + " to " + std::to_string(last);
+}
+
+std::string counted(int n, const char* one, const char* many) {
+  return std::to_string(n) + " " + (n == 1 ? one : many);
+}
+
+std::string thousands(int n) {
+  if (n < 1000) return std::to_string(n);
+  const std::string low = std::to_string(n % 1000);
+  return std::to_string(n / 1000) + "," + std::string(3 - low.size(), '0') + low;
+}
+
+// Notes built from figures, wrapped like the written ones
+void paragraph(CaseBuilder& b, const std::string& text) {
+  std::istringstream words(text);
+  std::string word, line;
+  while (words >> word) {
+    if (!line.empty() && line.size() + 1 + word.size() > 100) {
+      b.note(line);
+      line.clear();
+    }
+    line += (line.empty() ? "" : " ") + word;
+  }
+  if (!line.empty()) b.note(line);
+}
+
+// Sections with other values that reach beyond the carrier of n PRBs: start + count of n + 1, a
+// start of n and, where it fits one frame, a whole layer and one PRB more. A weight section for
+// group G follows.
+void beyond(CaseBuilder& b, int64_t k, double earliest, double latest) {
+  const int n = b.nprb();
+  std::vector<std::pair<int, int>> pieces = {{n - 1, 2}, {n, 1}};
+  if (n > 1 && n < kMaxSectionPrbs) pieces.push_back({0, n + 1});
+  int variant = 0;
+  for (auto [start, count] : pieces) {
+    const DataSection s = altered(b, b.data_section(k, (2 * variant + 1) % kLayers, start, count), variant);
+    b.plan(b.wire(encode_data_section(s)),
+           "k" + std::to_string(k) + " malformed: start " + std::to_string(start) + " count " + std::to_string(count),
+           earliest, latest, {variant % kPorts});
+    ++variant;
+  }
+  auto payload = encode_weight_section(b.weight_section(Timebase::slot_index(k) + 1, 0));
+  payload[4] = uint8_t(group_count(n));
+  b.plan(b.wire(payload), "weights malformed: group " + std::to_string(group_count(n)), earliest, latest,
+         {variant % kPorts});
+}
+
+// Whole layers where a layer fits one frame, else two or three sections
+TrafficStyle carrier_style(int n) {
+  TrafficStyle style;
+  style.whole_percent = n < 3 ? 100 : n > kMaxSectionPrbs ? 0 : 40;
+  style.max_pieces = std::min(3, n);
+  return style;
+}
+
+void run_time_carrier(CaseBuilder& b, const std::string& folder) {
+  const int n = b.nprb();
+  const int groups = group_count(n);
+  const int last_group = groups - 1;
+  const int head = std::min(4, n);
+  const int tail = 4 * last_group;
+  std::string text = "Traffic at a carrier of " + counted(n, "PRB", "PRBs") + " set through CARRIER_PRBS during " +
+                     "configuration, ";
+  text += groups == 1 ? "which is a single group. "
+                      : std::to_string(groups) + " groups with " + counted(last_group_prbs(n), "PRB", "PRBs") +
+                            " in the last. ";
+  text += n < 3 ? "Every layer comes whole in one section, because it cannot be cut at all or only into single PRBs. "
+                : "A layer comes whole in one section or in two or three sections, and the sections are shuffled "
+                  "across the four ports. ";
+  text += "In the first data symbol sections that reach beyond the carrier (start plus count above " +
+          std::to_string(n) + ", a start of " + std::to_string(n) + ") and a weight section for group " +
+          std::to_string(groups) + " carry other values and are counted as MALFORMED. In the third, layer 5, " +
+          prbs(0, head - 1) + (head == 1 ? " starts" : " start") + " 2.5 us after the deadline of group 0, which " +
+          "alone is muted. In the fifth, layer 2, " + prbs(tail, n - 1) + (n - tail == 1 ? " comes" : " come") +
+          " after the deadline of group " + std::to_string(last_group) + ", which alone is muted. ";
+  if (n > 1) text += "In the sixth, the halves of layer 6 arrive on ports 1 and 2, the higher PRBs first. ";
+  text += "The link frames carry " + thousands(link_frame_words(n)) + " words, with " + std::to_string(n % 4) +
+          " in bits 5 to 4 of header word 3";
+  text += n % 4 ? " and zero words at the PRB positions of the last group beyond the carrier." : ".";
+  paragraph(b, text);
+
+  b.startup_weights({0});
+  const int64_t first = b.data_start();
+  const int64_t last = first + 7;
+  const int64_t malformed = first;
+  const int64_t late_first = first + 2;
+  const int64_t late_last = first + 4;
+  const int64_t reversed = first + 5;
+
+  for (int64_t k = first; k <= last; ++k) {
+    TrafficStyle style = carrier_style(n);
+    if (k == late_first) style.keep = [](int layer, int, int) { return layer != 5; };
+    if (k == late_last) style.keep = [](int layer, int, int) { return layer != 2; };
+    if (k == reversed && n > 1) style.keep = [](int layer, int, int) { return layer != 6; };
+    b.symbol_traffic(k, style);
+  }
+
+  // Late first group, then late last group
+  const double lead = 40000.0;
+  if (n > head) b.plan_data(b.data_section(late_first, 5, head, n - head), b.deadline(late_first, 0) - kOnTime - lead);
+  plan_late(b, b.data_section(late_first, 5, 0, head), 1);
+  if (tail > 0) b.plan_data(b.data_section(late_last, 2, 0, tail), b.deadline(late_last, 0) - kOnTime - lead);
+  plan_late(b, b.data_section(late_last, 2, tail, n - tail), 3);
+
+  // Higher half first on another port
+  if (n > 1) {
+    const int cut = n / 2;
+    const DataSection high = b.data_section(reversed, 6, cut, n - cut);
+    const DataSection low = b.data_section(reversed, 6, 0, cut);
+    const double length = b.duration(b.data_wire(high), 1) + 50.0;
+    const double start = std::floor(b.deadline(reversed, 0) - kOnTime - 2 * length - 4000.0);
+    b.plan_data(high, 0, {1}).pinned = start;
+    b.plan_data(low, 0, {2}).pinned = start + length + 1500.0;
+  }
+
+  beyond(b, malformed, b.deadline(malformed, 0) - kOnTime - 60000.0, b.deadline(malformed, 0) - kOnTime - 20000.0);
+  b.slot_weights(1, b.marker(first) + 2500.0, 2000.0);
+  b.finish(last, folder);
+}
+
+struct ChangeTraffic {
+  ChangePlan plan;
+  int64_t first_new = 0;
+};
+
+// Traffic at the old carrier up to the change after symbol k + 1, then the change by the host
+// procedure. Four layers of symbol k + 2 are in flight: two are written and then cleared by the
+// change, and two come after acceptance has closed and are dropped.
+ChangeTraffic change_in_traffic(CaseBuilder& b, int64_t k, int nprb, ChangeCounters counters, int new_data_offset) {
+  const int old_nprb = b.nprb();
+  for (int64_t s = b.data_start(); s <= k + 1; ++s) {
+    TrafficStyle style = carrier_style(old_nprb);
+    if (s == k + 1) style.lead_ns = 65000.0;
+    b.symbol_traffic(s, style);
+  }
+
+  const size_t before = b.planned().size();
+  TrafficStyle flight = carrier_style(old_nprb);
+  flight.keep = [](int layer, int, int) { return layer < 4; };
+  b.symbol_traffic(k + 2, flight);
+  for (size_t i = before; i < b.planned().size(); ++i) {
+    Planned& p = b.planned()[i];
+    const bool written = p.layer < 2;
+    p.earliest = written ? b.gap_write(k) - 45000.0 : b.gap_write(k) + 14000.0;
+    p.latest = written ? b.gap_write(k) - 1000.0 : b.gap_write(k + 2) - 1500.0;
+  }
+
+  ChangeTraffic t;
+  t.plan = b.change_carrier(k, nprb, counters);
+  t.first_new = k + new_data_offset;
+  const ChangePlan& plan = t.plan;
+  std::string text = "Acceptance closes in the gap after symbol " + std::to_string(k) + " and the links stop after " +
+                     "symbol " + std::to_string(plan.last_old) + ", the last sent at " +
+                     counted(old_nprb, "PRB", "PRBs") + ". Layers 0 and 1 of symbol " + std::to_string(k + 2) +
+                     " are written before that and cleared by the change, and layers 2 and 3 come after it and are " +
+                     "dropped. CARRIER_PRBS is written after symbol " + std::to_string(plan.carrier_symbol) +
+                     ", the links are enabled after symbol " + std::to_string(plan.links_on_symbol) +
+                     " and acceptance opens after symbol " + std::to_string(plan.open_symbol) + ". Frames from symbol " +
+                     std::to_string(plan.links_on_symbol + 2) + " on are compared at " +
+                     counted(nprb, "PRB", "PRBs") + ".";
+  paragraph(b, text);
+  return t;
+}
+
+void carrier_change(CaseBuilder& b, const std::string& folder, int to) {
+  b.startup_weights({0});
+  const int64_t k = b.data_start() + 1;
+  const ChangeTraffic change = change_in_traffic(b, k, to, ChangeCounters::Restart, 9);
+  const int64_t first_new = change.first_new;
+  const int64_t last = first_new + 3;
+  const int n = b.nprb();
+  const int groups = group_count(n);
+
+  // One piece of the first new symbol comes only while acceptance is still closed
+  const int dropped_group = groups > 1 ? 1 : 0;
+  const int dropped_start = 4 * dropped_group;
+  const int dropped_count = std::min(4, n - dropped_start);
+  const int dropped_end = dropped_start + dropped_count;
+  Planned& lost = b.plan_data(b.data_section(first_new, 4, dropped_start, dropped_count), 0, {2});
+  lost.pinned = b.marker(change.plan.open_symbol) + 3000.0;
+  lost.latest = kNever;
+
+  for (int64_t s = first_new; s <= last; ++s) {
+    TrafficStyle style = carrier_style(n);
+    if (s == first_new) style.keep = [](int layer, int, int) { return layer != 4; };
+    b.symbol_traffic(s, style);
+  }
+  if (dropped_start > 0) b.plan_data(b.data_section(first_new, 4, 0, dropped_start), change.plan.traffic_ns);
+  if (dropped_end < n) b.plan_data(b.data_section(first_new, 4, dropped_end, n - dropped_end), change.plan.traffic_ns);
+  beyond(b, first_new + 1, change.plan.traffic_ns, b.deadline(first_new + 1, 0) - kOnTime);
+
+  // The weights come before the counters are cleared, in time for every counted symbol
+  const int64_t counted_from = change.plan.open_symbol + 3;
+  const int64_t slot = Timebase::slot_index(counted_from);
+  b.slot_weights(slot, change.plan.open_ns, 1000.0, {0, 1, 2, 3}, {}, counted_from);
+  if (Timebase::slot_index(last) > slot) b.slot_weights(slot + 1, b.marker(first_new - 2), 2000.0);
+
+  paragraph(b, "Layer 4, " + prbs(dropped_start, dropped_end - 1) + " of symbol " + std::to_string(first_new) +
+                   " come after the change while acceptance is still closed and are not sent again, so group " +
+                   std::to_string(dropped_group) + " of that symbol is muted. Sections beyond the new carrier in " +
+                   "symbol " + std::to_string(first_new + 1) + " are counted as MALFORMED. Both counter clears follow " +
+                   "the change, so the counters cover the new carrier only.");
+  b.finish(last, folder);
+}
+
+void change_56_53(CaseBuilder& b, const std::string& folder) {
+  b.note("Buffer tags after a change from 56 to 53 PRBs. Sixteen symbols of full traffic at 56 PRBs write");
+  b.note("PRBs 53 to 55 into every buffer slot before the change. For the next 512 symbols only group 13");
+  b.note("is sent, all eight layers of PRB 52 and the group's weights every slot, and groups 0 to 12 are");
+  b.note("muted. PRBs 53 to 55 must be zero words in every frame, above all 256 symbols after each 56-PRB");
+  b.note("symbol, where the buffer tags of PRBs 53 to 55 match again. Those 16 frames are compared word for");
+  b.note("word, as are a few on either side of the change. A SNAPSHOT after the links stop takes the");
+  b.note("counters of the 56-PRB traffic, and they are read at the end.");
+
+  b.startup_weights({0});
+  const int64_t first = b.data_start();
+  const int64_t k = first + 14;
+  const ChangeTraffic change = change_in_traffic(b, k, 53, ChangeCounters::SnapshotBefore, 7);
+  b.slot_weights(1, b.marker(first) + 2500.0, 2000.0);
+
+  const int64_t first_new = change.first_new;
+  const int64_t last = first_new + 511;
+  const int group = 13;
+  for (int64_t s = first_new; s <= last; ++s)
+    for (int layer = 0; layer < kLayers; ++layer) {
+      Planned& p = b.plan_data(b.data_section(s, layer, 52, 1), b.deadline(s, group) - kOnTime - 25000.0,
+                               {layer % kPorts});
+      p.earliest = std::max(p.earliest, change.plan.open_ns);
+    }
+  for (int64_t slot = Timebase::slot_index(first_new); slot <= Timebase::slot_index(last); ++slot) {
+    const int64_t needed = std::max(slot * kSymbolsPerSlot, first_new);
+    const double earliest = std::max(change.plan.open_ns, b.marker(slot * kSymbolsPerSlot - 3));
+    b.plan(b.weight_wire(b.weight_section(slot, group)), "weights slot " + std::to_string(slot) + " group 13",
+           earliest, b.deadline(needed, group) - kOnTime, {int(slot % kPorts)});
+  }
+
+  b.list_frames(change.plan.close_symbol, change.plan.last_old);
+  b.list_frames(change.plan.links_on_symbol + 2, first_new + 1);
+  b.list_frames(first + 256, first + 256 + 15);
+  b.finish(last, folder);
+}
+
 }  // namespace
 
 const std::vector<Scenario>& scenarios() {
@@ -769,12 +1043,23 @@ const std::vector<Scenario>& scenarios() {
       {"weights_late", {9, 15, 14, 0, 4}, weights_late},
       {"late_group0", {6, 15, 14, 0, 4}, late_group0},
       {"long_full_rate", {10, 15, 14, 0, 4, 4u << 20}, long_full_rate},
+      {"long_carrier_38", {10, 15, 14, 0, 4, 4u << 20, 38}, long_carrier_38},
       {"split_ports", {6, 15, 14, 0, 4}, split_ports},
       {"split_points", {6, 15, 14, 0, 4}, split_points},
       {"group13", {6, 15, 14, 0, 4}, group13},
       {"beyond_carrier", {6, 15, 14, 0, 4}, beyond_carrier},
       {"oversize_frames", {6, 15, 14, 0, 4}, oversize_frames},
       {"catch_up", {6, 15, 14, 0, 4}, catch_up},
+      {"carrier_11", {6, 15, 14, 0, 4, 3u << 20, 11}, run_time_carrier},
+      {"carrier_24", {6, 15, 14, 0, 4, 3u << 20, 24}, run_time_carrier},
+      {"carrier_38", {6, 15, 14, 0, 4, 3u << 20, 38}, run_time_carrier},
+      {"carrier_51", {6, 15, 14, 0, 4, 3u << 20, 51}, run_time_carrier},
+      {"carrier_1", {6, 15, 14, 0, 4, 3u << 20, 1}, run_time_carrier},
+      {"carrier_53", {6, 15, 14, 0, 4, 3u << 20, 53}, run_time_carrier},
+      {"change_56_24", {5, 15, 14, 0, 4}, [](CaseBuilder& b, const std::string& f) { carrier_change(b, f, 24); }},
+      {"change_24_56", {5, 15, 14, 0, 4, 3u << 20, 24}, [](CaseBuilder& b, const std::string& f) { carrier_change(b, f, 56); }},
+      {"change_56_1", {5, 15, 14, 0, 4}, [](CaseBuilder& b, const std::string& f) { carrier_change(b, f, 1); }},
+      {"change_56_53", {5, 15, 14, 0, 4}, change_56_53},
   };
   return list;
 }

@@ -55,14 +55,14 @@ int main(int argc, char** argv) {
     if (arg == "--seed") seed = std::strtoull(argv[i + 1], nullptr, 10);
     else if (arg == "--symbols") symbols = std::atoi(argv[i + 1]);
     else if (arg == "--shift") shift = std::atoi(argv[i + 1]);
-    else if (arg == "--prbs") nprb = std::atoi(argv[i + 1]);
+    else if (arg == "--nprb") nprb = std::atoi(argv[i + 1]);
     else {
-      std::fprintf(stderr, "usage: evm [--seed N] [--symbols N] [--shift S] [--prbs N]\n");
+      std::fprintf(stderr, "usage: evm [--seed N] [--symbols N] [--shift S] [--nprb N]\n");
       return 2;
     }
   }
   if (nprb < 1 || nprb > kCarrierPrbs || symbols < 1) {
-    std::fprintf(stderr, "evm: --prbs must be 1 to %d and --symbols at least 1\n", kCarrierPrbs);
+    std::fprintf(stderr, "evm: --nprb must be 1 to %d and --symbols at least 1\n", kCarrierPrbs);
     return 2;
   }
 

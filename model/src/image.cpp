@@ -8,6 +8,7 @@
 #include <cstdio>
 #include <limits>
 #include <queue>
+#include <stdexcept>
 
 namespace dlrp {
 
@@ -24,6 +25,7 @@ constexpr double kDuplicateMargin = 1000.0;
 constexpr double kPortDetectBound = 10000.0;
 constexpr double kCounterSlack = 1000.0;
 constexpr double kInterFrameGap = 12 * 8.0;
+constexpr double kRestartMargin = 10000.0;  // links enabled to the first frame the model predicts
 
 std::string format(const char* pattern, ...) {
   char buffer[512];
@@ -110,6 +112,9 @@ public:
     scheduler_k_ = first_;
     reach_ns_ = tb_.pps_ns;
     window_depth_ = std::min(config_.window_depth, 14);
+    epochs_.push_back(Epoch{});
+    epochs_.back().nprb = config_.nprb;
+    epochs_.back().first = first_;
   }
 
   ImageResult run();
@@ -133,6 +138,7 @@ private:
     ParsedFrame parsed;
     int64_t symbol = 0;
     int64_t slot = 0;
+    size_t epoch = 0;
     Span written, late, duplicate;
   };
 
@@ -156,7 +162,17 @@ private:
     WeightMatrix weights{};
   };
 
+  // The data-path state between carrier changes, which a change clears
+  struct Epoch {
+    int nprb = kCarrierPrbs;
+    int64_t first = 0;  // first symbol the scheduler handles
+    std::map<int64_t, PrbState> prbs;
+    std::map<int64_t, GroupState> groups;
+    std::map<int64_t, WeightState> weights;
+  };
+
   struct Duplicate {
+    size_t epoch;
     int64_t symbol;
     int group;
     double end_ns;
@@ -165,6 +181,7 @@ private:
 
   // A weight section close to a deadline matters only where the data were complete
   struct NearDeadline {
+    size_t epoch;
     int64_t symbol;
     int group;
     std::string label;
@@ -189,10 +206,15 @@ private:
   static int64_t prb_key(int64_t k, int layer, int prb) { return (k * 8 + layer) * 64 + prb; }
   static int64_t group_key(int64_t k, int g) { return k * 16 + g; }
 
-  int groups() const { return group_count(config_.nprb); }
-  int group_need(int g) const { return kLayers * std::min(4, config_.nprb - 4 * g) + 1; }
-  GroupState& group(int64_t k, int g) { return groups_[group_key(k, g)]; }
-  WeightState& weight(int64_t slot, int g) { return weights_[group_key(slot, g)]; }
+  static int group_need(int nprb, int g) { return kLayers * std::min(kGroupPrbs, nprb - kGroupPrbs * g) + 1; }
+  Epoch& now() { return epochs_.back(); }
+  size_t current() const { return epochs_.size() - 1; }
+  size_t epoch_of(int64_t k) const;
+  int groups() const { return group_count(epochs_.back().nprb); }
+  int group_need(int g) const { return group_need(epochs_.back().nprb, g); }
+  GroupState& group(int64_t k, int g) { return now().groups[group_key(k, g)]; }
+  GroupState& group_in(size_t epoch, int64_t k, int g) { return epochs_[epoch].groups[group_key(k, g)]; }
+  WeightState& weight(int64_t slot, int g) { return now().weights[group_key(slot, g)]; }
 
   void push(double t, EventType type, size_t item, int index) {
     queue_.push(Event{t, order_++, type, item, index});
@@ -212,6 +234,12 @@ private:
   }
 
   void advance(double t);
+  void schedule(double t);
+  void change_carrier(const CarrierChange& change);
+  int accepting(const Received& r) const;
+  int64_t rejoin_boundary(double seen) const;
+  bool held_off(const Received& r);
+  int links_state(int64_t k) const;
   void decide(int64_t k, int g, bool issued, double when);
   void complete_component(int64_t k, int g, double t);
   int released_state(int64_t k, double t);
@@ -224,7 +252,7 @@ private:
   void on_prb(size_t item, int index, double t);
   void on_weight_done(size_t item, double t);
 
-  GroupOutput compute_group(int64_t k, int g);
+  GroupOutput compute_group(const Epoch& epoch, int64_t k, int g);
   void build_frames();
   void evaluate_counters();
 
@@ -244,9 +272,8 @@ private:
   std::priority_queue<Event, std::vector<Event>, Later> queue_;
   uint64_t order_ = 0;
   std::vector<Received> received_;
-  std::map<int64_t, PrbState> prbs_;
-  std::map<int64_t, GroupState> groups_;
-  std::map<int64_t, WeightState> weights_;
+  std::vector<Epoch> epochs_;
+  size_t next_change_ = 0;
   std::vector<Duplicate> duplicates_;
   std::vector<NearDeadline> near_deadline_;
   ImageResult result_;
@@ -254,7 +281,44 @@ private:
 
 // SCHEDULER
 
+size_t Model::epoch_of(int64_t k) const {
+  size_t e = 0;
+  while (e + 1 < epochs_.size() && epochs_[e + 1].first <= k) ++e;
+  return e;
+}
+
+// The scheduler stops when a carrier change may start and resumes with a fresh data path once
+// the hold has surely ended.
 void Model::advance(double t) {
+  for (;;) {
+    if (next_change_ == config_.changes.size()) {
+      schedule(t);
+      return;
+    }
+    const CarrierChange& change = config_.changes[next_change_];
+    schedule(std::min(t, change.from_ns));
+    if (t < change.to_ns) return;
+    change_carrier(change);
+    ++next_change_;
+  }
+}
+
+void Model::change_carrier(const CarrierChange& change) {
+  if (change.nprb < 1 || change.nprb > kCarrierPrbs) throw std::invalid_argument("carrier out of range");
+  int64_t k = tb_.next_marker_symbol(change.to_ns);
+  while (tb_.deadline_ns(k, 0) <= change.to_ns + latency_.scheduler_ns) ++k;
+
+  Epoch next;
+  next.nprb = change.nprb;
+  next.first = k;
+  epochs_.push_back(std::move(next));
+  scheduler_k_ = k;
+  scheduler_g_ = 0;
+  reach_ns_ = change.to_ns;
+  note(format("carrier of %d PRBs from symbol %lld", change.nprb, (long long)k));
+}
+
+void Model::schedule(double t) {
   while (scheduler_k_ <= last_scheduled_) {
     const double deadline = tb_.deadline_ns(scheduler_k_, scheduler_g_);
     GroupState& g = group(scheduler_k_, scheduler_g_);
@@ -294,7 +358,11 @@ void Model::decide(int64_t k, int g, bool issued, double when) {
 
   state.release_ns = when;
   count(kGroupsMuted, deadline, deadline + bound);
-  for (int n = 0; n < kLinks; ++n) count(link_counter(n, kMutedScheduler), send, send + kGroupWords * tb_.word_ns());
+  const int links = links_state(k);
+  const std::string unsent = links == 1 ? "" : format("symbol %lld is sent while the links change", (long long)k);
+  if (links != 0)
+    for (int n = 0; n < kLinks; ++n)
+      count(link_counter(n, kMutedScheduler), send, send + kGroupWords * tb_.word_ns(), 1, unsent);
 
   const WeightState& w = weight(Timebase::slot_index(k), g);
   if (w.done_ns > when) {
@@ -313,7 +381,7 @@ void Model::complete_component(int64_t k, int g, double t) {
 
 // 1 released, 0 still in use, -1 depends on latencies the rules leave open
 int Model::released_state(int64_t k, double t) {
-  if (k < first_) return 1;
+  if (k < now().first) return 1;
   double latest = 0.0;
   for (int g = 0; g < groups(); ++g) {
     const GroupState& state = group(k, g);
@@ -328,11 +396,7 @@ bool Model::rejoin_blocks(const Received& r, double t) {
   for (const PortOutage& o : outages_) {
     if (o.port != f.port || o.up_ns > r.start_ns) continue;
 
-    auto boundary = [&](double seen) {
-      int64_t k = tb_.next_marker_symbol(seen);
-      while (k % kSymbolsPerSlot != 0) ++k;
-      return k;
-    };
+    auto boundary = [&](double seen) { return rejoin_boundary(seen); };
     const int64_t b = boundary(o.up_ns + latency_.port_detect_ns);
     if (b != boundary(o.up_ns) || b != boundary(o.up_ns + kPortDetectBound))
       problem(format("port %d returns too close to a slot boundary", f.port));
@@ -343,6 +407,51 @@ bool Model::rejoin_blocks(const Received& r, double t) {
     if (t < rejoin) return true;
   }
   return false;
+}
+
+// Next slot boundary of the marker time
+int64_t Model::rejoin_boundary(double seen) const {
+  int64_t k = tb_.next_marker_symbol(seen);
+  while (k % kSymbolsPerSlot != 0) ++k;
+  return k;
+}
+
+// The ports may be held off after a carrier hold until the next slot boundary, as after a
+// buffer-domain reset, so the cases send nothing in that time.
+bool Model::held_off(const Received& r) {
+  for (const CarrierChange& c : config_.changes) {
+    if (r.end_ns + kHandlingBound + kEarlyMargin < c.from_ns) continue;
+    const int64_t b = rejoin_boundary(c.to_ns + kPortDetectBound);
+    if (b != rejoin_boundary(c.from_ns)) problem(format("the carrier hold at %.0f ns ends too close to a slot boundary", c.from_ns));
+    if (r.end_ns - kEarlyMargin < tb_.marker_ns(b)) return true;
+  }
+  return false;
+}
+
+// 1 accepted, 0 dropped because acceptance is closed, -1 too close to a BUF_CONTROL write
+int Model::accepting(const Received& r) const {
+  auto state_at = [&](double t) {
+    for (const Pause& p : config_.acceptance_closed) {
+      if (t >= p.off.from_ns && t <= p.off.to_ns) return -1;
+      if (t >= p.on.from_ns && t <= p.on.to_ns) return -1;
+      if (t > p.off.to_ns && t < p.on.from_ns) return 0;
+    }
+    return 1;
+  };
+  const int early = state_at(r.end_ns - kEarlyMargin);
+  const int late = state_at(r.end_ns + kHandlingBound + kEarlyMargin);
+  return early == late ? early : -1;
+}
+
+// 1 sent, 0 not sent, -1 not predicted because the links change near its marker
+int Model::links_state(int64_t k) const {
+  const double marker = tb_.marker_ns(k);
+  const double end = tb_.frame_end_ns(k, kCarrierPrbs);
+  for (const Pause& p : config_.links_disabled) {
+    if (end < p.off.from_ns || marker > p.on.to_ns + kRestartMargin) continue;
+    return marker > p.off.to_ns && end < p.on.from_ns ? 0 : -1;
+  }
+  return 1;
 }
 
 // RECEIVE
@@ -358,12 +467,16 @@ void Model::on_frame_end(size_t index, double t) {
       problem(format("port %d frame at %.0f ns starts while the port is down", f.port, f.start_ns));
     if (end > o.down_ns - kCounterSlack && f.start_ns < o.down_ns) error_until = o.up_ns + kPortDetectBound;
   }
+  for (const CarrierChange& c : config_.changes)
+    if (f.start_ns < c.to_ns + kEarlyMargin && end + kHandlingBound > c.from_ns - kEarlyMargin)
+      problem(format("port %d frame at %.0f ns meets a carrier change", f.port, f.start_ns));
 
   Received r;
   r.frame = index;
   r.start_ns = f.start_ns;
   r.end_ns = end;
-  r.parsed = parse_wire(f.wire, config_.nprb);
+  r.epoch = current();
+  r.parsed = parse_wire(f.wire, now().nprb);
 
   const ParsedFrame& p = r.parsed;
   if (p.kind == FrameKind::Oversize) {
@@ -401,8 +514,19 @@ void Model::on_frame_end(size_t index, double t) {
 }
 
 void Model::on_section_check(size_t item, double t) {
-  if (t < tb_.marker_ns(first_) + kEarlyMargin) problem(describe(received_[item]) + " arrives before the first marker");
-  if (received_[item].parsed.kind == FrameKind::Data)
+  const Received& r = received_[item];
+  if (t < tb_.marker_ns(first_) + kEarlyMargin) problem(describe(r) + " arrives before the first marker");
+  if (r.epoch != current()) problem(describe(r) + " is checked after a carrier change");
+
+  const int accept = accepting(r);
+  if (accept < 0) problem(describe(r) + " is checked too close to a BUF_CONTROL write");
+  if (accept == 0) {
+    note(describe(r) + ": dropped, acceptance closed");
+    return;
+  }
+  if (held_off(r)) problem(describe(r) + " is checked before the slot boundary after a carrier hold");
+
+  if (r.parsed.kind == FrameKind::Data)
     on_data_check(item, t);
   else
     on_weight_check(item, t);
@@ -423,7 +547,7 @@ void Model::on_data_check(size_t item, double t) {
   if (distance < -1) problem(what + " is more than one symbol behind the next marker");
 
   bool early = distance > window_depth_;
-  if (!early && k - kBufferSymbols >= first_) {
+  if (!early && k - kBufferSymbols >= now().first) {
     const int state = released_state(k - kBufferSymbols, t);
     if (state < 0) problem(what + " meets the release of its buffer slot");
     early = state == 0;
@@ -445,6 +569,10 @@ void Model::on_data_check(size_t item, double t) {
 
 void Model::on_prb(size_t item, int index, double t) {
   const Received& r = received_[item];
+  if (r.epoch != current()) {
+    problem(describe(r) + " writes a PRB after a carrier change");
+    return;
+  }
   const DataSection& d = r.parsed.data;
   const bool tight = frames_[r.frame].tight;
   const int64_t k = r.symbol;
@@ -454,7 +582,7 @@ void Model::on_prb(size_t item, int index, double t) {
   const std::string what = describe(r) + format(": symbol %lld layer %d PRB %d", (long long)k, d.layer, prb);
 
   GroupState& state = group(k, g);
-  PrbState& entry = prbs_[prb_key(k, d.layer, prb)];
+  PrbState& entry = now().prbs[prb_key(k, d.layer, prb)];
   Received& outcome = received_[item];
 
   if (state.decided) {
@@ -468,7 +596,7 @@ void Model::on_prb(size_t item, int index, double t) {
 
   if (entry.claimed) {
     count(kPrbDuplicate, r.end_ns, r.end_ns + kHandlingBound);
-    duplicates_.push_back(Duplicate{k, g, r.end_ns, what});
+    duplicates_.push_back(Duplicate{current(), k, g, r.end_ns, what});
     outcome.duplicate.add(prb);
     return;
   }
@@ -508,10 +636,10 @@ void Model::on_weight_check(size_t item, double t) {
 
   bool any_open = false;
   for (int64_t k = slot * kSymbolsPerSlot; k < (slot + 1) * kSymbolsPerSlot; ++k) {
-    if (k < first_) continue;
+    if (k < now().first) continue;
     const double deadline = tb_.deadline_ns(k, g);
     if (deadline > r.start_ns - kLateMargin && deadline < r.end_ns + kOnTimeMargin)
-      near_deadline_.push_back(NearDeadline{k, g, what});
+      near_deadline_.push_back(NearDeadline{current(), k, g, what});
     if (!group(k, g).decided) any_open = true;
   }
   if (!any_open) problem(what + " arrives after every symbol of its slot is decided");
@@ -524,23 +652,27 @@ void Model::on_weight_check(size_t item, double t) {
 
 void Model::on_weight_done(size_t item, double t) {
   const Received& r = received_[item];
+  if (r.epoch != current()) {
+    problem(describe(r) + " completes its weights after a carrier change");
+    return;
+  }
   const int g = r.parsed.weight.group;
   weight(r.slot, g).done_ns = t;
   for (int64_t k = r.slot * kSymbolsPerSlot; k < (r.slot + 1) * kSymbolsPerSlot; ++k)
-    if (k >= first_) complete_component(k, g, t);
+    if (k >= now().first) complete_component(k, g, t);
 }
 
 // OUTPUT
 
-GroupOutput Model::compute_group(int64_t k, int g) {
+GroupOutput Model::compute_group(const Epoch& epoch, int64_t k, int g) {
   GroupOutput out;
   out.muted = false;
-  const WeightMatrix& w = weight(Timebase::slot_index(k), g).weights;
+  const WeightMatrix& w = epoch.weights.at(group_key(Timebase::slot_index(k), g)).weights;
   for (int j = 0; j < kGroupPrbs; ++j) {
     const int prb = 4 * g + j;
-    if (prb >= config_.nprb) continue;
+    if (prb >= epoch.nprb) continue;
     LayerPrbs layers;
-    for (int l = 0; l < kLayers; ++l) layers[l] = prbs_[prb_key(k, l, prb)].data;
+    for (int l = 0; l < kLayers; ++l) layers[l] = epoch.prbs.at(prb_key(k, l, prb)).data;
 
     const auto values = precode_prb(layers, w, config_.precode_shift);
     for (int a = 0; a < kAntennas; ++a) {
@@ -554,28 +686,48 @@ GroupOutput Model::compute_group(int64_t k, int g) {
 
 void Model::build_frames() {
   for (int64_t k = first_; k <= config_.last_marker; ++k) {
-    std::vector<GroupOutput> outputs(groups());
+    if (links_state(k) != 1) continue;
+    const size_t e = epoch_of(k);
+    const Epoch& epoch = epochs_[e];
+    if (e + 1 < epochs_.size() && tb_.marker_ns(k) > config_.changes[e].from_ns)
+      problem(format("symbol %lld is sent after a carrier change, before the scheduler resumes", (long long)k));
+
+    const int ngroups = group_count(epoch.nprb);
+    std::vector<GroupOutput> outputs(static_cast<size_t>(ngroups));
     SymbolSummary& summary = result_.symbols[k];
-    for (int g = 0; g < groups(); ++g) {
-      const GroupState& state = group(k, g);
+    summary.nprb = epoch.nprb;
+    for (int g = 0; g < ngroups; ++g) {
+      const GroupState& state = group_in(e, k, g);
       if (!state.decided || state.decision_ns > tb_.send_ns(k, g))
         problem(format("symbol %lld group %d has no decision at its send time", (long long)k, g));
       if (state.decided && state.issued)
-        outputs[g] = compute_group(k, g);
+        outputs[size_t(g)] = compute_group(epoch, k, g);
       else
         summary.mute_map |= 1u << g;
     }
     for (int n = 0; n < kLinks; ++n)
-      result_.frames[k][n] = build_link_frame(tb_.frame_of(k), Timebase::slot_of(k), Timebase::symbol_of(k), n, outputs);
+      result_.frames[k][n] = build_link_frame(tb_.frame_of(k), Timebase::slot_of(k), Timebase::symbol_of(k), n,
+                                              epoch.nprb, outputs);
   }
 
-  for (int64_t k = first_; k <= last_scheduled_; ++k)
+  for (int64_t k = first_; k <= last_scheduled_; ++k) {
+    const int state = links_state(k);
+    if (state == 0) continue;
+    const std::string unsent = state == 1 ? "" : format("symbol %lld is sent while the links change", (long long)k);
     for (int n = 0; n < kLinks; ++n)
-      count(link_counter(n, kSymbolsSent), tb_.marker_ns(k), tb_.frame_end_ns(k, config_.nprb));
+      count(link_counter(n, kSymbolsSent), tb_.marker_ns(k), tb_.frame_end_ns(k, epochs_[epoch_of(k)].nprb), 1,
+            unsent);
+  }
 }
 
 void Model::evaluate_counters() {
   for (uint16_t address : counter_addresses()) result_.counters[address] = 0;
+
+  // The model does not follow the counters through the hold of a carrier change.
+  for (const CarrierChange& c : config_.changes)
+    for (const Landing* clear : {&config_.buffer_clear, &config_.word_clear})
+      if (c.to_ns > clear->from_ns && c.from_ns < config_.snapshot.to_ns)
+        problem(format("the counters run across the carrier change at %.0f ns", c.from_ns));
 
   for (const CounterEvent& e : result_.events) {
     const Landing& clear = e.address < 0x2000 ? config_.buffer_clear : config_.word_clear;
@@ -625,7 +777,7 @@ ImageResult Model::run() {
     }
     advance(e.t);
   }
-  advance(tb_.frame_end_ns(last_scheduled_ + 1, config_.nprb));
+  advance(tb_.frame_end_ns(last_scheduled_ + 1, kCarrierPrbs));
 
   for (const Received& r : received_) {
     if (r.late.count == 0 && r.duplicate.count == 0) continue;
@@ -641,13 +793,13 @@ ImageResult Model::run() {
   }
 
   for (const Duplicate& d : duplicates_) {
-    const GroupState& state = group(d.symbol, d.group);
+    const GroupState& state = group_in(d.epoch, d.symbol, d.group);
     if (state.ready_ns < d.end_ns + kHandlingBound + kDuplicateMargin)
       problem(d.label + " duplicate is too close to its group becoming ready");
   }
 
   for (const NearDeadline& n : near_deadline_)
-    if (group(n.symbol, n.group).complete >= group_need(n.group) - 1)
+    if (group_in(n.epoch, n.symbol, n.group).complete >= group_need(epochs_[n.epoch].nprb, n.group) - 1)
       problem(n.label + format(" is too close to the deadline of symbol %lld", (long long)n.symbol));
 
   build_frames();

@@ -62,6 +62,20 @@ struct Landing {
   double to_ns = 0.0;
 };
 
+// Acceptance or the links switched off by one write and on again by a later one
+struct Pause {
+  Landing off;
+  Landing on;
+};
+
+// A CARRIER_PRBS write: the data path of both domains is held from no sooner than from_ns to no
+// later than to_ns, and runs at nprb afterwards
+struct CarrierChange {
+  double from_ns = 0.0;
+  double to_ns = 0.0;
+  int nprb = kCarrierPrbs;
+};
+
 struct ImageConfig {
   Timebase timebase;
   int nprb = kCarrierPrbs;
@@ -72,6 +86,9 @@ struct ImageConfig {
   Landing word_clear;
   Landing snapshot;
   int64_t last_marker = 0;
+  std::vector<Pause> acceptance_closed;  // BUF_CONTROL bit 0
+  std::vector<Pause> links_disabled;     // WORD_CONTROL bit 0
+  std::vector<CarrierChange> changes;
 };
 
 // Bounds on the latencies that the rules leave to the RTL
@@ -103,10 +120,13 @@ struct CounterEvent {
 };
 
 struct SymbolSummary {
+  int nprb = kCarrierPrbs;
   uint32_t mute_map = 0;
   uint32_t weight_late_map = 0;
 };
 
+// Frames and summaries hold only the symbols whose link frames the model predicts, which leaves out
+// those sent while the links are disabled or just after they are enabled again.
 struct ImageResult {
   std::map<int64_t, std::array<std::vector<uint16_t>, kLinks>> frames;
   std::map<int64_t, SymbolSummary> symbols;

@@ -1,6 +1,10 @@
 #include "link.h"
 
+#include <stdexcept>
+#include <string>
+
 #include "crc.h"
+#include "section.h"
 
 namespace dlrp {
 
@@ -33,13 +37,17 @@ BfpPrb unpack_prb_words(const uint16_t* in) {
   return prb;
 }
 
-std::vector<uint16_t> build_link_frame(int frame, int slot, int symbol, int link,
+std::vector<uint16_t> build_link_frame(int frame, int slot, int symbol, int link, int nprb,
                                        const std::vector<GroupOutput>& groups) {
+  if (nprb < 1 || nprb > kCarrierPrbs || int(groups.size()) != group_count(nprb))
+    throw std::invalid_argument("link frame with " + std::to_string(groups.size()) + " groups at " +
+                                std::to_string(nprb) + " PRBs");
+
   std::vector<uint16_t> words;
   words.push_back(kMarker0);
   words.push_back(kMarker1);
   words.push_back(uint16_t((frame & 0xFF) << 8 | (slot & 0x1F)));
-  words.push_back(uint16_t((link & 3) << 12 | (symbol & 0xF) << 8 | (groups.size() & 0xF)));
+  words.push_back(uint16_t((link & 3) << 12 | (symbol & 0xF) << 8 | (nprb % kGroupPrbs) << 4 | groups.size()));
 
   uint16_t mute_map = 0;
   for (size_t g = 0; g < groups.size(); ++g) {
@@ -50,7 +58,8 @@ std::vector<uint16_t> build_link_frame(int frame, int slot, int symbol, int link
     for (int j = 0; j < kGroupPrbs; ++j)
       for (int i = 0; i < kLinkAntennas; ++i) {
         uint16_t prb_words[kPrbWords] = {};
-        if (!group.muted) pack_prb_words(group.prbs[j][kLinkAntennas * link + i], prb_words);
+        const bool exists = kGroupPrbs * int(g) + j < nprb;
+        if (!group.muted && exists) pack_prb_words(group.prbs[j][kLinkAntennas * link + i], prb_words);
         words.insert(words.end(), prb_words, prb_words + kPrbWords);
       }
   }

@@ -1,9 +1,9 @@
 #include "section.h"
 
-#include <algorithm>
 #include <stdexcept>
 
 #include "crc.h"
+#include "link.h"
 
 namespace dlrp {
 
@@ -153,8 +153,7 @@ ParsedFrame parse_section(const uint8_t* payload, size_t size, int nprb) {
   if (slot > 19) return malformed("slot");
 
   if (type == kTypeWeight) {
-    const int ngroups = (nprb + 3) / 4;
-    if (payload[4] >= ngroups) return malformed("group");
+    if (payload[4] >= group_count(nprb)) return malformed("group");
     if (size != size_t(kSectionHeaderBytes + kWeightBytes)) return malformed("weight length");
 
     ParsedFrame parsed;
@@ -178,8 +177,8 @@ ParsedFrame parse_section(const uint8_t* payload, size_t size, int nprb) {
   const int count = payload[6];
   if (symbol > 13) return malformed("symbol");
   if (layer > 7) return malformed("layer");
-  if (start >= nprb) return malformed("start PRB");
-  if (count < 1 || count > std::min(nprb, kMaxSectionPrbs)) return malformed("PRB count");
+  if (start >= kCarrierPrbs) return malformed("start PRB");
+  if (count < 1 || count > kMaxSectionPrbs) return malformed("PRB count");
   if (start + count > nprb) return malformed("start + count");
 
   const size_t expected = size_t(kSectionHeaderBytes + kPrbBytes * count);

@@ -20,6 +20,7 @@ constexpr int kMaxFrameBytes = 1518;
 constexpr int kFrameOverheadBytes = 18;  // addresses, EtherType and FCS
 
 // CARRIER
+// The largest carrier, which sets every layout and table size, and the carrier at configuration
 constexpr int kCarrierPrbs = 56;
 constexpr int kMaxSectionPrbs = (kMaxFrameBytes - kFrameOverheadBytes - kSectionHeaderBytes) / kPrbBytes;  // 53
 

@@ -102,7 +102,7 @@ TEST(model_precodes_complete_groups_bit_exactly) {
       groups[g].prbs[j] = precode_and_compress(layers, s.stimulus.weights(0, g), 15);
     }
   }
-  for (int n = 0; n < kLinks; ++n) CHECK(r.frames.at(10)[n] == build_link_frame(17, 0, 10, n, groups));
+  for (int n = 0; n < kLinks; ++n) CHECK(r.frames.at(10)[n] == build_link_frame(17, 0, 10, n, kCarrierPrbs, groups));
   CHECK_EQ(r.frames.at(10)[0].size(), size_t(3156));
 
   CHECK_EQ(r.counters.at(kDataSections), 16u);
@@ -234,4 +234,134 @@ TEST(model_flags_a_section_too_close_to_its_deadline) {
   s.send(3, encode_data_section(last), s.tb().deadline_ns(10, 0) - 1000.0 - length);
   const ImageResult r = s.run(true);
   CHECK(!r.problems.empty());
+}
+
+namespace {
+
+std::vector<uint8_t> other_values(const Setup& s, DataSection section) {
+  for (size_t i = 0; i < section.prbs.size(); ++i)
+    section.prbs[i] = s.stimulus.other_prb(1000, section.layer, section.start_prb + int(i), 1);
+  return encode_data_section(section);
+}
+
+std::vector<GroupOutput> expected_groups(const Setup& s, int64_t k, int64_t slot, int nprb) {
+  std::vector<GroupOutput> groups(size_t(group_count(nprb)));
+  for (int g = 0; g < group_count(nprb); ++g) {
+    groups[size_t(g)].muted = false;
+    for (int j = 0; j < 4 && 4 * g + j < nprb; ++j) {
+      LayerPrbs layers;
+      for (int l = 0; l < kLayers; ++l) layers[l] = s.stimulus.data_prb(k, l, 4 * g + j, Level::Normal);
+      groups[size_t(g)].prbs[j] = precode_and_compress(layers, s.stimulus.weights(slot, g), 15);
+    }
+  }
+  return groups;
+}
+
+void send_weights(Setup& s, int64_t slot, int groups, double earliest) {
+  for (int g = 0; g < groups; ++g) {
+    WeightSection w;
+    w.frame = s.tb().frame_of(slot * kSymbolsPerSlot);
+    w.slot = int(slot % kSlotsPerFrame);
+    w.group = g;
+    w.weights = s.stimulus.weights(slot, g);
+    s.send(g % kPorts, encode_weight_section(w), earliest);
+  }
+}
+
+double gap_write(const Setup& s, int64_t k) { return s.tb().frame_end_ns(k, kCarrierPrbs) - 5000.0; }
+Landing landing(double issue) { return Landing{issue + 5400.0, issue + 11000.0}; }
+
+// 56 PRBs up to symbol 11, the host procedure from the gap after symbol 10, 24 PRBs from symbol 14
+Setup change_to_24() {
+  Setup s;
+  s.config.changes.push_back(CarrierChange{gap_write(s, 12) + 5400.0, gap_write(s, 12) + 19000.0, 24});
+  s.config.acceptance_closed.push_back(Pause{landing(gap_write(s, 10)), landing(gap_write(s, 14))});
+  s.config.links_disabled.push_back(Pause{landing(gap_write(s, 11)), landing(gap_write(s, 13))});
+  s.config.word_clear = landing(gap_write(s, 15));
+  s.config.buffer_clear = landing(gap_write(s, 16));
+  s.config.last_marker = 21;
+  s.config.snapshot = landing(gap_write(s, 20));
+
+  s.weights(s.tb().marker_ns(6) + 2500.0);
+  s.symbol(10, s.tb().marker_ns(8) + 3000.0);
+
+  // Written at 56 PRBs for a symbol after the change, and sent again at 24 PRBs
+  s.send(0, other_values(s, s.data(19, 0, 0, 24)), s.tb().marker_ns(9) + 3000.0);
+
+  // Comes while acceptance is closed after the change
+  s.send(1, other_values(s, s.data(19, 1, 0, 24)), s.config.changes[0].to_ns + 3000.0);
+
+  send_weights(s, 1, 6, gap_write(s, 14) + 13000.0);
+  const double after_clear = s.config.buffer_clear.to_ns + 500.0;
+  for (int layer = 0; layer < kLayers; ++layer)
+    s.send(layer % kPorts, encode_data_section(s.data(19, layer, 0, 24)), after_clear);
+  s.send(2, encode_data_section(s.data(20, 0, 20, 8)), after_clear);
+  return s;
+}
+
+}  // namespace
+
+TEST(model_precodes_a_narrow_carrier_bit_exactly) {
+  Setup s;
+  s.config.nprb = 11;
+  send_weights(s, 0, 3, s.tb().marker_ns(6) + 2500.0);
+  for (int layer = 0; layer < kLayers; ++layer)
+    s.send(layer % kPorts, encode_data_section(s.data(10, layer, 0, 11)), s.tb().marker_ns(8) + 3000.0);
+  s.send(0, encode_data_section(s.data(10, 0, 10, 2)), s.tb().marker_ns(8) + 3000.0);
+  s.send(0, encode_data_section(s.data(10, 0, 11, 1)), s.tb().marker_ns(8) + 3000.0);
+  WeightSection beyond;
+  beyond.group = 3;
+  s.send(0, encode_weight_section(beyond), s.tb().marker_ns(8) + 3000.0);
+
+  const ImageResult r = s.run();
+  CHECK(r.problems.empty());
+  CHECK_EQ(r.symbols.at(10).mute_map, 0u);
+  CHECK_EQ(r.symbols.at(11).mute_map, 7u);
+  const auto groups = expected_groups(s, 10, 0, 11);
+  for (int n = 0; n < kLinks; ++n) CHECK(r.frames.at(10)[n] == build_link_frame(17, 0, 10, n, 11, groups));
+  CHECK_EQ(r.frames.at(10)[0].size(), size_t(681));
+  CHECK_EQ(r.frames.at(10)[2][3], 0x2A33);
+  CHECK_EQ(r.counters.at(port_counter(0, kMalformed)), 3u);
+  CHECK_EQ(r.counters.at(kDataSections), 8u);
+  CHECK_EQ(r.counters.at(kGroupsIssued), 3u);
+  CHECK_EQ(r.counters.at(link_counter(0, kMutedScheduler)), 3u * 5);
+}
+
+TEST(model_changes_the_carrier_in_mid_traffic) {
+  Setup s = change_to_24();
+  const ImageResult r = s.run();
+  CHECK(r.problems.empty());
+
+  // Old carrier up to the links stopping, none while they are off or just after
+  CHECK_EQ(r.symbols.at(10).mute_map, 0u);
+  CHECK_EQ(r.frames.at(10)[1].size(), size_t(3156));
+  CHECK_EQ(r.symbols.at(11).mute_map, 0x3FFFu);
+  for (int64_t k = 12; k <= 14; ++k) CHECK(r.frames.count(k) == 0);
+
+  // New carrier, precoded from the sections sent after the change only
+  CHECK_EQ(r.frames.at(15)[0].size(), size_t(1356));
+  CHECK_EQ(r.frames.at(15)[0][3] & 0xFF, 0x06);
+  CHECK_EQ(r.symbols.at(19).mute_map, 0u);
+  CHECK_EQ(r.symbols.at(20).mute_map, 0x3Fu);
+  const auto groups = expected_groups(s, 19, 1, 24);
+  for (int n = 0; n < kLinks; ++n)
+    CHECK(r.frames.at(19)[n] == build_link_frame(17, 1, 5, n, 24, groups));
+
+  CHECK_EQ(r.counters.at(kPrbDuplicate), 0u);
+  CHECK_EQ(r.counters.at(kDataSections), 8u);
+  CHECK_EQ(r.counters.at(kGroupsIssued), 6u);
+  CHECK_EQ(r.counters.at(kJobsDone), 6u);
+  CHECK_EQ(r.counters.at(port_counter(2, kMalformed)), 1u);
+  CHECK_EQ(r.counters.at(link_counter(3, kSymbolsSent)), 5u);
+}
+
+TEST(model_flags_traffic_that_meets_a_carrier_change) {
+  Setup s = change_to_24();
+  s.send(3, encode_data_section(s.data(19, 7, 0, 1)), s.config.changes[0].from_ns + 1000.0);
+  const ImageResult r = s.run(true);
+  CHECK(!r.problems.empty());
+
+  Setup t = change_to_24();
+  t.send(3, encode_data_section(t.data(19, 7, 0, 1)), t.config.acceptance_closed[0].on.from_ns - 3000.0);
+  CHECK(!t.run(true).problems.empty());
 }

@@ -1,5 +1,6 @@
 #include <algorithm>
 
+#include "../src/link.h"
 #include "../src/rng.h"
 #include "../src/section.h"
 #include "check.h"
@@ -219,4 +220,29 @@ TEST(frames_beyond_1518_bytes_are_dropped_by_the_mac) {
   payload[6] = 54;
   payload.resize(kSectionHeaderBytes + kPrbBytes * 53);
   CHECK(parse_wire(on_wire(payload), kCarrierPrbs).kind == FrameKind::Malformed);
+}
+
+TEST(sections_beyond_the_carrier_are_malformed) {
+  Rng rng(16);
+  for (int nprb : {1, 4, 11, 24, 38, 51, 53, 56}) {
+    auto kind = [&](int start, int count) {
+      DataSection s = random_section(rng);
+      s.start_prb = start;
+      s.prbs.resize(size_t(count));
+      return parse_wire(on_wire(encode_data_section(s)), nprb).kind;
+    };
+    CHECK(kind(nprb - 1, 1) == FrameKind::Data);
+    CHECK(kind(nprb - 1, 2) == FrameKind::Malformed);
+    CHECK(kind(nprb, 1) == FrameKind::Malformed);
+    CHECK(kind(std::max(0, nprb - kMaxSectionPrbs), std::min(nprb, kMaxSectionPrbs)) == FrameKind::Data);
+    if (nprb < kMaxSectionPrbs) CHECK(kind(0, nprb + 1) == FrameKind::Malformed);
+
+    WeightSection w;
+    w.group = group_count(nprb) - 1;
+    CHECK(parse_wire(on_wire(encode_weight_section(w)), nprb).kind == FrameKind::Weight);
+    w.group = group_count(nprb);
+    const ParsedFrame p = parse_wire(on_wire(encode_weight_section(w)), nprb);
+    CHECK(p.kind == FrameKind::Malformed);
+    CHECK(p.reason == "group");
+  }
 }
