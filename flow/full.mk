@@ -9,7 +9,7 @@ TB_SRC      := $(sort $(wildcard tb/*.sv tb/*.f tb/*.sh tb/*.list))
 # The place-and-route stream and the simulation stream share only the synthesis, so
 # they run side by side after it. Each stream runs its stages in order.
 PNR_STREAM  := full-pnr full-timing full-selftest full-bit full-fallback full-flash
-SIM_STREAM  := full-coverage full-smoke full-xcheck full-long
+SIM_STREAM  := full-coverage full-smoke full-xcheck full-long full-long-38 full-resources
 FULL_STAGES := full-synth $(PNR_STREAM) $(SIM_STREAM)
 
 .PHONY: full $(FULL_STAGES) full-record full-stream FORCE
@@ -185,6 +185,44 @@ $(FULL)/long.done: $(FULL)/long.hash
 	flow/long_run.sh $(FULL)/long $(LONG_CASE) $(LONG_PLUSARGS)
 	touch $@
 
+# The same at 38 PRBs, set through CARRIER_PRBS by the case. It reuses the testbench build above.
+LONG_38_CASE     ?= long_carrier_38
+LONG_38_PLUSARGS ?=
+
+full-long-38: $(FULL)/long_38.done
+
+$(FULL)/long_38.hash: FORCE
+	@$(STAMP) $@ "$$(verilator --version) $(LONG_38_CASE) $(LONG_38_PLUSARGS)" -o $(FULL)/long_38/long.txt -- \
+	  $(RTL_SRC) $(SIM_SRC) $(TB_SRC) $(wildcard tests/cases/$(LONG_38_CASE)/*) flow/long_run.sh \
+	  flow/long_report.py flow/array_monitor.sv model/src/arrival.h
+
+$(FULL)/long_38.done: $(FULL)/long_38.hash
+	flow/long_run.sh $(FULL)/long_38 $(LONG_38_CASE) $(LONG_38_PLUSARGS)
+	touch $@
+
+# RESOURCES AGAINST RELEASE 2.0
+# Synthesis flattens the image, so a second one keeps buf_ctl, the precode array and the framers
+# as modules of their own. read_slang names every instance's module after its path.
+UNIT_MODULES := buf_ctl\$$* precode\$$* link_framer\$$*
+
+full-resources: $(FULL)/resources.done
+
+$(FULL)/resources.hash: $(FULL)/synth.done FORCE
+	@$(STAMP) $@ "$$(yosys -V) $(UNIT_MODULES)" -o $(FULL)/resources/resources.txt -- \
+	  $(RTL_SRC) $(CELLS_BB) $(BUILD)/synth/stat.txt flow/resource_table.py
+
+# A failed synthesis leaves the statistics of an earlier one behind, so its exit code is read first.
+$(FULL)/resources.done: $(FULL)/resources.hash
+	@[ "$$(cat $(FULL)/synth.rc 2>/dev/null)" = 0 ] || { echo "FAIL: synthesis did not succeed"; exit 1; }
+	rm -rf $(FULL)/resources
+	mkdir -p $(FULL)/resources
+	yosys -q -l $(FULL)/resources/yosys.log -p "read_slang --keep-hierarchy --empty-blackboxes -v $(CELLS_BB) $(RTL_SRC) \
+	  --top $(TOP); setattr -mod -set keep_hierarchy 1 $(UNIT_MODULES); synth_ecp5 -top $(TOP) -nowidelut; \
+	  tee -q -o $(FULL)/resources/units.txt stat" > /dev/null
+	python3 flow/resource_table.py --image $(BUILD)/synth/stat.txt --units $(FULL)/resources/units.txt \
+	  --out $(FULL)/resources/resources.txt
+	touch $@
+
 # BITSTREAM
 # The update and fallback images carry their own USERCODE, so the flash check tells them apart.
 USERCODE_UPDATE   := 0x00020000
@@ -261,6 +299,7 @@ full-record:
 	             $(BUILD)/pnr/seed$(SEED)/placement.txt:placement.txt \
 	             $(FULL)/closure.txt:closure.txt $(FULL)/selftest.txt:selftest.txt \
 	             $(FULL)/coverage/coverage.txt:coverage.txt $(FULL)/long/long.txt:long.txt \
+	             $(FULL)/long_38/long.txt:long_38.txt $(FULL)/resources/resources.txt:resources.txt \
 	             $(FALLBACK_DIR)/timing.txt:fallback-timing.txt $(FULL)/flash.txt:flash.txt \
 	             $(FULL)/flash_content.txt:flash_content.txt \
 	             $(FULL)/summary.txt:summary.txt; do \

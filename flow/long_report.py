@@ -22,7 +22,8 @@ PAYLOAD_OFFSET = 22
 
 
 # CARRIER
-# Sizes are read from the package, so the report follows the carrier that the image is built for.
+# Sizes are read from the package. NPRB and NGROUP are the largest carrier, and the figures of the
+# run follow the carrier of the case.
 def package_sizes(path):
     sizes = {}
     for name, value in re.findall(r'localparam\s+int\s+(\w+)\s*=\s*([^;]+);', path.read_text()):
@@ -43,7 +44,7 @@ def model_constants(path):
     return values
 
 
-def carrier_figures(path, arrival):
+def carrier_figures(path, arrival, carrier):
     sizes = package_sizes(path)
     needed = ['NPRB', 'NGROUP', 'NLAYER', 'NANT', 'NLINK', 'NSC', 'NSYM_SLOT', 'TICKS_SYM_LONG', 'TICKS_SYM', 'TICKS_SLOT',
               'WORDS_PER_TICK', 'LINK_HDR_WORDS', 'LINK_PRB_WORDS', 'LINK_GROUP_WORDS', 'LINK_FRAME_WORDS',
@@ -54,34 +55,43 @@ def carrier_figures(path, arrival):
     figure = SimpleNamespace(**{name.lower(): sizes[name] for name in needed})
     if figure.ngroup != -(-figure.nprb // 4):
         raise ValueError(f'{path} has NGROUP {figure.ngroup} for NPRB {figure.nprb}')
+    if figure.link_frame_words != figure.link_hdr_words + figure.ngroup * figure.link_group_words + 2:
+        raise ValueError(f'{path} has LINK_FRAME_WORDS {figure.link_frame_words} for NGROUP {figure.ngroup}')
+
+    # A case without a valid carrier still gets its figures at NPRB, and fails on the carrier row.
+    figure.carrier = carrier if carrier and 1 <= carrier <= figure.nprb else figure.nprb
+    figure.groups = -(-figure.carrier // 4)
 
     figure.symbol_rate = round(figure.nsym_slot * TICK_RATE / figure.ticks_slot)
     figure.shortest_symbol = figure.ticks_sym * figure.words_per_tick
-    figure.data_bits = figure.nlayer * figure.nprb * figure.sec_prb_bytes * 8
+    figure.data_bits = figure.nlayer * figure.carrier * figure.sec_prb_bytes * 8
     figure.weight_bits = figure.sec_weight_bytes * 8
-    figure.weight_rate = figure.ngroup * SLOT_RATE * figure.weight_bits
+    figure.weight_rate = figure.groups * SLOT_RATE * figure.weight_bits
 
     # A layer and symbol needs as many sections as the largest frame forces.
     figure.section_prbs = (FRAME_BYTES_MAX - MAC_HEADER_BYTES - FCS_BYTES - figure.sec_hdr_bytes) // figure.sec_prb_bytes
-    figure.sections = -(-figure.nprb // figure.section_prbs)
-    layer_bytes = figure.sections * (WIRE_BYTES + figure.sec_hdr_bytes) + figure.nprb * figure.sec_prb_bytes
+    figure.sections = -(-figure.carrier // figure.section_prbs)
+    layer_bytes = figure.sections * (WIRE_BYTES + figure.sec_hdr_bytes) + figure.carrier * figure.sec_prb_bytes
     weight_bytes = WIRE_BYTES + figure.sec_hdr_bytes + figure.sec_weight_bytes
     figure.input_wire_rate = (figure.nlayer * layer_bytes * 8 * figure.symbol_rate +
-                              figure.ngroup * weight_bytes * 8 * SLOT_RATE)
+                              figure.groups * weight_bytes * 8 * SLOT_RATE)
 
+    # A short last group costs the array a whole group, because its missing PRBs are computed as zeros.
     products = figure.nsc * figure.nlayer * figure.nant
-    figure.cmac_rate = figure.nprb * products * figure.symbol_rate
-    figure.array_needed = figure.nprb * products // PRODUCTS_PER_CLOCK
+    figure.cmac_rate = figure.carrier * products * figure.symbol_rate
     figure.group_clocks = 4 * products // PRODUCTS_PER_CLOCK
+    figure.array_needed = figure.groups * figure.group_clocks
 
-    # The smaller of the two spacing bounds is the bar (Specification, Array group spacing).
+    # The smaller of the two spacing bounds is the bar (Specification, Array group spacing). It is
+    # taken at the largest carrier, where it is tightest, for every carrier.
     figure.steady_bound = int(figure.shortest_symbol / ARRAY_SPARE / figure.ngroup)
     model = model_constants(arrival)
     lead = figure.group_lead_words - model['kJobToLastEntryWords'] - model['kFramerLeadWords']
     figure.burst_bound = figure.link_group_words + lead // (figure.ngroup - 1)
     figure.spacing_bar = min(figure.steady_bound, figure.burst_bound)
 
-    figure.link_payload_words = figure.nprb * 4 * figure.link_prb_words
+    figure.link_frame_words = figure.link_hdr_words + figure.groups * figure.link_group_words + 2
+    figure.link_payload_words = figure.carrier * 4 * figure.link_prb_words
     figure.link_rate = figure.link_payload_words * 16 * figure.symbol_rate
     return figure
 
@@ -286,9 +296,22 @@ def case_carrier(case):
     return None
 
 
+# The CARRIER_PRBS write of the configuration, which must come before the 1PPS
+def carrier_write(case):
+    value = None
+    for line in content_lines(case / 'events.txt'):
+        fields = line.split()
+        if fields[1] == 'pps':
+            return value
+        if fields[1] == 'spi_write' and fields[2] == '000a' and value is None:
+            value = int(fields[3], 16)
+    return None
+
+
 def report(args):
     case = Path(args.case)
-    spec = carrier_figures(Path(args.package), Path(args.arrival))
+    carrier = case_carrier(case)
+    spec = carrier_figures(Path(args.package), Path(args.arrival), carrier)
     frames = read_ports(case)
     keys = data_symbols(frames)
     links = read_links(case)
@@ -300,9 +323,16 @@ def report(args):
     problems = list(log['unparsed'])
 
     # CARRIER
-    carrier = case_carrier(case)
-    table.row('Carrier of the case and of the image', f'{carrier} PRBs in the case, NPRB {spec.nprb} and NGROUP '
-              f'{spec.ngroup} in the package', 'the same', carrier == spec.nprb)
+    # Below NPRB the case sets its carrier during configuration, and the image starts at NPRB.
+    written = carrier_write(case)
+    if carrier == spec.nprb:
+        table.row('Carrier of the case and of the image', f'{carrier} PRBs in the case, NPRB {spec.nprb} and NGROUP '
+                  f'{spec.ngroup} in the package', 'the same', written in (None, carrier))
+    else:
+        table.row('Carrier of the case and of the image', f'{"no" if carrier is None else carrier} PRBs in the case, '
+                  f'{"none" if written is None else written} written to CARRIER_PRBS before the 1PPS, NPRB '
+                  f'{spec.nprb} in the package', f'1 to {spec.nprb}, written before the 1PPS',
+                  carrier is not None and 1 <= carrier < spec.nprb and written == carrier)
 
     # MISSING REPORTS
     for part, what in (('busy', 'the array busy time'), ('aborted', 'the busy time of aborted attempts'),
@@ -405,14 +435,14 @@ def report(args):
     issued = counter.get('GROUPS_ISSUED', -1)
     per_symbol = jobs / max(symbols, 1)
     table.row('Groups precoded (JOBS_DONE)', f'{jobs} in {symbols} symbols, {per_symbol:.2f} per symbol, '
-              f'{per_symbol / spec.ngroup * spec.cmac_rate / spec.symbol_rate * symbol_rate / 1e9:.3f} '
-              'G complex MAC/s', f'{spec.ngroup} per symbol, {spec.cmac_rate / 1e9:.3f} G/s',
-              jobs == spec.ngroup * symbols and issued == jobs and symbol_rate >= spec.symbol_rate * floor)
+              f'{per_symbol / spec.groups * spec.cmac_rate / spec.symbol_rate * symbol_rate / 1e9:.3f} '
+              'G complex MAC/s', f'{spec.groups} per symbol, {spec.cmac_rate / 1e9:.3f} G/s',
+              jobs == spec.groups * symbols and issued == jobs and symbol_rate >= spec.symbol_rate * floor)
     muted = 0
     for link in range(4):
         for key in keys:
             words = links[link].get(key, (0, []))[1]
-            group_words = [spec.link_hdr_words + spec.link_group_words * group for group in range(spec.ngroup)]
+            group_words = [spec.link_hdr_words + spec.link_group_words * group for group in range(spec.groups)]
             muted += sum(words[word] >> 15 for word in group_words if word < len(words))
     unmatched = sum(key not in matched[link] for link in range(4) for key in keys)
     table.row('Groups muted in the data symbols, four links',
@@ -429,7 +459,7 @@ def report(args):
         busy_total, aborts, clocks, clocks_from, clocks_to = log['busy']
         busy = busy_total / max(symbols, 1)
         restarts = log['aborted'] / max(symbols, 1)
-        groups = busy - restarts
+        groups = (busy_total - log['aborted']) / max(symbols, 1)
         available = clocks / max(symbols, 1)
         word_rate = clocks / ((clocks_to - clocks_from) * 1e-9)
         table.row('Array busy per data symbol', f'{busy:,.1f} word clocks, of which {restarts:,.1f} in '
@@ -452,10 +482,11 @@ def report(args):
     setting = '' if log['setting'] is None else f', array set to {log["setting"]} by plusarg'
     measured = (f'{starts} back-to-back starts, {min(spacing)} to {max(spacing)} word clocks apart ('
                 + ', '.join(f'{count} at {value}' for value, count in sorted(spacing.items())) + '), '
-                f'{spec.shortest_symbol / (spec.ngroup * max(spacing)):.2f}× the steady rate in the shortest '
+                f'{spec.shortest_symbol / (spec.groups * max(spacing)):.2f}× the steady rate in the shortest '
                 'symbol' + setting if starts else 'no back-to-back start' + setting)
-    table.row('Array group spacing', measured, f'at most {spec.spacing_bar} word clocks (a third more than the '
-              f'steady rate allows {spec.steady_bound}, the late burst {spec.burst_bound})',
+    largest = '' if spec.carrier == spec.nprb else f', the bar of {spec.nprb} PRBs'
+    table.row('Array group spacing', measured, f'at most {spec.spacing_bar} word clocks{largest} (a third more than '
+              f'the steady rate allows {spec.steady_bound}, the late burst {spec.burst_bound})',
               starts > 0 and max(spacing) <= spec.spacing_bar)
 
     # LINKS
@@ -497,7 +528,7 @@ def report(args):
     table.failed += len(problems)
 
     verdict = 'PASS' if table.failed == 0 else f'FAIL {table.failed}'
-    text = [f'Full-length run of {case.name} at {spec.nprb} PRBs: {symbols} data symbols, {args.simulator}, '
+    text = [f'Full-length run of {case.name} at {spec.carrier} PRBs: {symbols} data symbols, {args.simulator}, '
             f'build {args.build_seconds} s, run {args.run_seconds} s.', '',
             'Rates pass at the specification\'s figure less 100 ppm, the tolerance of the radio reference '
             'that sets the symbol rate. Input counts the frames that start in one symbol period per data '
