@@ -4,7 +4,7 @@ module decompress (
   input  logic [35:0]      word,
   input  logic [2:0]       exponent,
   input  logic             keep,       // lane tag matched, else the PRB reads as zero
-  input  logic             load,       // take the word registered in the previous cycle
+  input  logic             load,       // word is a data word of the group
   input  logic             half,       // 0: subcarriers 0 and 1 of the quad, 1: 2 and 3
   output logic [3:0][15:0] re,         // valid two cycles after the second load of a quad
   output logic [3:0][15:0] im,
@@ -31,12 +31,18 @@ module decompress (
   // subcarriers that share their source bits.
   for (genvar k = 0; k < 4; k++) begin : g_zone
     logic [20:0]       copy;         // I, Q, shift
+    logic              take;         // copy the word registered beside it
     logic signed [8:0] i_part, q_part;
     logic [2:0]        copy_shift;
 
+    // Each zone registers its own load enable. One enable shared by every zone had to
+    // reach all four zones from wherever it was placed, and set the array's worst path.
+    (* keep *)
+    always_ff @(posedge clk) take <= load && half == (k >= 2);
+
     (* keep *)
     always_ff @(posedge clk)
-      if (load && half == (k >= 2))
+      if (take)
         copy <= {mantissa[35 - 18*(k%2) -: 18], shift};
 
     assign i_part     = copy[20:12];

@@ -20,6 +20,7 @@ module precode import dl_pkg::*; (
   input  logic [WROW_BITS-1:0] wrd_data,
 
   input  logic [4:0]           precode_shift,
+  input  carrier_t             carrier,    // static outside a carrier change
   input  logic                 mult_high,  // constants for the multipliers, on global buffers
   input  logic                 mult_low,
 
@@ -231,7 +232,7 @@ module precode import dl_pkg::*; (
   // rd_data arrives three cycles after the request is formed, decoded words reach the
   // staging registers one cycle later.
   logic [2:0]      back_header;
-  logic [3:0]      back_data, back_half;
+  logic [2:0]      back_data, back_half;
   logic [1:0][1:0] back_lane;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -242,10 +243,27 @@ module precode import dl_pkg::*; (
       back_lane   <= '0;
     end else begin
       back_header <= {back_header[1:0], header_read};
-      back_data   <= {back_data[2:0], data_read};
-      back_half   <= {back_half[2:0], tick[3:0] == 4'd3};
+      back_data   <= {back_data[1:0], data_read};
+      back_half   <= {back_half[1:0], tick[3:0] == 4'd3};
       back_lane   <= {back_lane[0], 2'(quad / 4'd3)};
     end
+
+  // CARRIER TABLES
+  // The carrier changes only while the word domain is held in reset, so these keep no
+  // reset. current is steady for a whole group, so its PRB mask is ready long before the
+  // header lanes come back.
+  logic [3:0] last_group;
+  logic [3:0] last_mask;
+  logic [3:0] group_prbs;     // PRBs of the current group that exist
+  logic [5:0] nprb_unused;
+
+  assign nprb_unused = carrier.nprb;
+
+  always_ff @(posedge clk) begin
+    last_group <= carrier.last_group;
+    last_mask  <= carrier.last_mask;
+    group_prbs <= (current.group == last_group) ? last_mask : 4'b1111;
+  end
 
   // HEADER LANES
   logic [3:0]  lane_keep [NLAYER];
@@ -253,16 +271,15 @@ module precode import dl_pkg::*; (
   logic        word_keep [NLAYER];
   logic [2:0]  word_exponent [NLAYER];
 
-  // A lane past the carrier is muted whatever the buffer holds, because its words are never
-  // written and a power-up tag can match. At 56 PRBs no group has such a lane.
+  // A lane past the carrier is muted whatever the buffer holds, because its words may be
+  // left from a wider carrier, or never written, and their tag can match.
   always_ff @(posedge clk)
     if (back_header[2])
       for (int l = 0; l < NLAYER; l++)
         for (int j = 0; j < 4; j++) begin
           logic [8:0] lane;
           lane                = rd_data[l][9*j + 8 -: 9];
-          lane_keep[l][j]     <= lane[8:5] == current.sym[7:4] &&
-                                 ({current.group, 2'(j)} < 6'(NPRB));
+          lane_keep[l][j]     <= lane[8:5] == current.sym[7:4] && group_prbs[j];
           lane_exponent[l][3*j +: 3] <= lane[2:0];
         end
 
@@ -283,8 +300,8 @@ module precode import dl_pkg::*; (
       .word     (rd_data[l]),
       .exponent (word_exponent[l]),
       .keep     (word_keep[l]),
-      .load     (back_data[3]),
-      .half     (back_half[3]),
+      .load     (back_data[2]),
+      .half     (back_half[2]),
       .re       (data_re[l]),
       .im       (data_im[l]),
       .sum      (data_sum[l])

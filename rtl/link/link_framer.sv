@@ -17,6 +17,7 @@ module link_framer
   input  logic        marker,
   input  logic        send_enable,
   input  sym_pos_t    pos,
+  input  carrier_t    carrier,       // read clock, static while the framer runs
   output logic [15:0] link_word,
   output logic        ev_symbol_sent,
   output logic        ev_muted_scheduler,
@@ -29,7 +30,7 @@ module link_framer
   localparam int GROUP_ENTRIES = 1 + (LINK_GROUP_WORDS - 1) / 2;   // 113
   localparam int ROOM_LIMIT    = DEPTH - GROUP_ENTRIES;
   localparam int LAST_POS      = LINK_GROUP_WORDS - 1;              // 224
-  localparam int LAST_GROUP    = NGROUP - 1;
+  localparam int PRB_POS       = 4 * LINK_PRB_WORDS;                // 56 words per PRB, four antennas
 
   typedef enum logic [1:0] {OLDER, MATCH, NEWER} order_t;
   typedef enum logic [1:0] {SEC_HEADER, SEC_GROUP, SEC_TRAILER, SEC_CRC} section_t;
@@ -47,6 +48,22 @@ module link_framer
 
   reset_sync u_wrst (.clk(wr_clk), .arst_n(both_n), .rst_n(w_live_n));
   reset_sync u_rrst (.clk(rd_clk), .arst_n(both_n), .rst_n(r_live_n));
+
+  // CARRIER TABLES
+  // The carrier changes only while the framer is held in reset, so these keep no reset.
+  logic [3:0] last_group;
+  logic [3:0] before_last;    // last_group - 1, for the move onto the last group
+  logic       one_group;
+  logic [3:0] last_mask;      // PRBs of the last group that exist
+  logic [7:0] header_count;   // low byte of header word 3, N mod 4 and the group count
+
+  always_ff @(posedge rd_clk) begin
+    last_group   <= carrier.last_group;
+    before_last  <= carrier.last_group - 4'd1;
+    one_group    <= carrier.last_group == 4'd0;
+    last_mask    <= carrier.last_mask;
+    header_count <= {2'b00, carrier.nprb[1:0], carrier.last_group + 4'd1};
+  end
 
   // BUFFER
   // The read side only reaches an entry through the synchronized write pointer, so a
@@ -143,6 +160,7 @@ module link_framer
   logic       frame_out;
   logic [1:0] head_pos;
   logic [3:0] group;
+  logic       group_last;     // group is the carrier's last
   logic [7:0] group_pos;
   logic       group_data;
   logic [7:0] cur_abs;
@@ -178,7 +196,7 @@ module link_framer
   always_comb begin
     logic [7:0] ahead;
     ahead = head_sym - expect_sym;
-    if (head_group > 4'(LAST_GROUP))        head_order = OLDER;
+    if (head_group > last_group)            head_order = OLDER;
     else if (ahead == 8'd0)
       if (head_group == expect_group)     head_order = MATCH;
       else if (head_group > expect_group) head_order = NEWER;
@@ -289,6 +307,7 @@ module link_framer
       frame_out    <= 1'b0;
       head_pos     <= '0;
       group        <= '0;
+      group_last   <= 1'b0;
       group_pos    <= '0;
       group_data   <= 1'b0;
       cur_abs      <= '0;
@@ -323,16 +342,17 @@ module link_framer
           SEC_HEADER: begin
             head_pos <= head_pos + 2'd1;
             if (head_pos == 2'd3) begin
-              section   <= SEC_GROUP;
-              group     <= '0;
-              group_pos <= '0;
+              section    <= SEC_GROUP;
+              group      <= '0;
+              group_last <= one_group;
+              group_pos  <= '0;
             end
           end
           SEC_GROUP: begin
             if (decide) begin
               group_data      <= take_data;
               mute_map[group] <= !take_data;
-              if (group == 4'(LAST_GROUP)) begin
+              if (group_last) begin
                 expect_sym   <= cur_abs + 8'd1;
                 expect_group <= '0;
               end else begin
@@ -341,8 +361,12 @@ module link_framer
             end
             if (group_pos == 8'(LAST_POS)) begin
               group_pos <= '0;
-              if (group == 4'(LAST_GROUP)) section <= SEC_TRAILER;
-              else                         group   <= group + 4'd1;
+              if (group_last) begin
+                section <= SEC_TRAILER;
+              end else begin
+                group      <= group + 4'd1;
+                group_last <= group == before_last;
+              end
             end else begin
               group_pos <= group_pos + 8'd1;
             end
@@ -377,7 +401,7 @@ module link_framer
             end
             2'd3: begin
               kind_s0  = W_VALUE;
-              value_s0 = {2'b00, 2'(LINK), cur_symbol, 4'b0000, 4'(NGROUP)};
+              value_s0 = {2'b00, 2'(LINK), cur_symbol, header_count};
             end
           endcase
         SEC_GROUP:
@@ -397,6 +421,19 @@ module link_framer
         SEC_CRC: kind_s0 = W_CRC;
       endcase
     end
+  end
+
+  // PRBS PAST THE CARRIER
+  // Payload words of a PRB that the last group does not hold go out as zeros, whatever the
+  // buffer entry holds, because after a change from a wider carrier it can hold old data.
+  logic       beyond_s1;
+  logic [1:0] pos_prb;
+
+  always_comb begin
+    if (group_pos > 8'(3 * PRB_POS))      pos_prb = 2'd3;
+    else if (group_pos > 8'(2 * PRB_POS)) pos_prb = 2'd2;
+    else if (group_pos > 8'(PRB_POS))     pos_prb = 2'd1;
+    else                                  pos_prb = 2'd0;
   end
 
   // OUTPUT
@@ -422,16 +459,19 @@ module link_framer
     if (!r_live_n) begin
       kind_s1        <= W_IDLE;
       kind_s2        <= W_IDLE;
+      beyond_s1      <= 1'b0;
       value_s1       <= '0;
       value_s2       <= '0;
       crc            <= '1;
       link_word      <= LINK_IDLE;
       ev_symbol_sent <= 1'b0;
     end else begin
-      kind_s1  <= kind_s0;
-      value_s1 <= value_s0;
-      kind_s2  <= kind_s1;
-      value_s2 <= value_s1;
+      kind_s1   <= kind_s0;
+      value_s1  <= value_s0;
+      beyond_s1 <= group_last && !last_mask[pos_prb];
+      if (beyond_s1 && (kind_s1 == W_HIGH || kind_s1 == W_LOW)) kind_s2 <= W_ZERO;
+      else                                                       kind_s2 <= kind_s1;
+      value_s2  <= value_s1;
       // The decision is registered by now, so the mute flag joins the group word here
       if (kind_s1 == W_GROUP) value_s2[15] <= !group_data;
 

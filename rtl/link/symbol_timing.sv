@@ -22,7 +22,8 @@ module symbol_timing
 
   output logic        copy_send,
   output logic        copy_slot,
-  output time_copy_t  copy_data
+  output time_copy_t  copy_data,
+  output logic        start_safe       // a copy sent now reaches sclk_r before the next marker
 );
 
   localparam int CONV_TICKS = 8;
@@ -262,6 +263,19 @@ module symbol_timing
       send_enable <= send_next;
       copy_send   <= landing || conv_load || (send_next != send_enable);
     end
+
+  // START WINDOW
+  // A copy asked for now is loaded on sclk_r within 17 word clocks: 1 to post the request,
+  // up to 7 while a copy already in flight is acknowledged, 3 to the next copy slot, 4 for
+  // the request synchronizer and the registers behind it, and 2 for the phase of sclk_r.
+  // The window closes 16 ticks (at least 61 word clocks) before each symbol start, and
+  // while a conversion is due, because a conversion can move the next marker anywhere.
+  localparam int START_MARGIN = 16;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) start_safe <= 1'b0;
+    else        start_safe <= !realign && !conv_pending && !conv_busy &&
+                              pos.tick < symbol_ticks(pos.symbol) - 11'(START_MARGIN);
 
   // TIME COPY
   assign time_valid = pos_ok;

@@ -9,13 +9,20 @@ module time_copy
   // three destination edges, so on sclk_r 3 matches the source at the first destination
   // edge after the source edge, and 4 at the last one at or before it. Right markers
   // use 4, which centres them on the left ones.
-  parameter int LOAD_PHASE      = 4
+  parameter int LOAD_PHASE      = 4,
+  // The right framers' copy also carries the carrier and gates the framers' start
+  parameter bit FRAMERS         = 1'b0
 ) (
   input  logic       src_clk,
   input  logic       src_rst_n,
   input  logic       copy_send,
   input  logic       copy_slot,
   input  time_copy_t copy_data,
+  input  logic [5:0] copy_nprb,
+  input  logic       start_safe,     // a copy sent now lands before the next marker
+  input  logic       gate_rst_n,     // framers' reset on the source clock
+  input  logic       links_on,       // WORD_CONTROL bit 0, source clock
+  output logic       start_gate,     // framers may start, source clock
 
   input  logic       clk,
   input  logic       rst_n,
@@ -23,7 +30,8 @@ module time_copy
   output logic       send_enable,
   output logic       sym_start,
   output logic       marker,
-  output sym_pos_t   pos
+  output sym_pos_t   pos,
+  output carrier_t   carrier
 );
 
   localparam int PW = (CYCLES_PER_TICK > 2) ? $clog2(CYCLES_PER_TICK) : 1;
@@ -39,31 +47,101 @@ module time_copy
     $error("time_copy: LOAD_PHASE %0d out of range", LOAD_PHASE);
   end
 
-  logic       pending;
-  logic       src_valid;
-  logic       src_ready;
-  logic       dst_valid;
-  time_copy_t dst_data;
+  localparam int NPRB_BITS = FRAMERS ? 6 : 0;
+  localparam int W         = $bits(time_copy_t) + NPRB_BITS;
+
+  logic         pending;
+  logic         src_valid;
+  logic         src_ready;
+  logic [W-1:0] src_word;
+  logic         dst_valid;
+  logic [W-1:0] dst_word;
+  time_copy_t   dst_data;
+  logic         ask;
+  logic         reopen;
 
   // SOURCE
-  assign src_valid = (pending | copy_send) & copy_slot;
+  assign src_valid = (pending | copy_send | ask) & copy_slot;
 
   always_ff @(posedge src_clk or negedge src_rst_n)
     if (!src_rst_n)                  pending <= 1'b0;
     else if (src_valid && src_ready) pending <= 1'b0;
-    else if (copy_send)              pending <= 1'b1;
+    else if (copy_send || reopen)    pending <= 1'b1;
 
-  cdc_handshake #(.W($bits(time_copy_t))) u_copy (
+  cdc_handshake #(.W(W)) u_copy (
     .src_clk   (src_clk),
     .src_rst_n (src_rst_n),
     .src_valid (src_valid),
     .src_ready (src_ready),
-    .src_data  (copy_data),
+    .src_data  (src_word),
     .dst_clk   (clk),
     .dst_rst_n (rst_n),
     .dst_valid (dst_valid),
-    .dst_data  (dst_data)
+    .dst_data  (dst_word)
   );
+
+  assign dst_data = dst_word[W-1 -: $bits(time_copy_t)];
+
+  if (FRAMERS) begin : g_framers
+    // START GATE
+    // After a reset of the framers the left links wait for this gate, and the copies carry
+    // the link enable only once it is open. It opens once a copy has reached the right side
+    // since the reset and the symbol timing shows no marker near, so the copy that enables
+    // the right links lands before the first marker that the left links send.
+    logic flight_rst_n;
+    logic in_flight;
+    logic landed;
+
+    // Reset like the handshake's own source side, so a transfer cut short by either reset
+    // is never taken for a completed one
+    reset_sync u_flight_rst (.clk(src_clk), .arst_n(src_rst_n & rst_n), .rst_n(flight_rst_n));
+
+    always_ff @(posedge src_clk or negedge flight_rst_n)
+      if (!flight_rst_n)               in_flight <= 1'b0;
+      else if (src_valid && src_ready) in_flight <= 1'b1;
+      else if (src_ready)              in_flight <= 1'b0;
+
+    // Links disabled by the host close the gate as well, so links enabled close to a
+    // marker also start on one marker on both sides.
+    always_ff @(posedge src_clk or negedge gate_rst_n)
+      if (!gate_rst_n) begin
+        landed     <= 1'b0;
+        start_gate <= 1'b0;
+        reopen     <= 1'b0;
+      end else if (!links_on) begin
+        landed     <= 1'b0;
+        start_gate <= 1'b0;
+        reopen     <= 1'b0;
+      end else begin
+        if (in_flight && src_ready) landed <= 1'b1;
+        if (landed && start_safe)   start_gate <= 1'b1;
+        reopen <= landed && start_safe && !start_gate;
+      end
+
+    // Copies asked for by the gate itself go out only while no marker is near, so none of
+    // them names the last tick of a symbol.
+    assign ask      = !landed && start_safe && !in_flight && links_on;
+    assign src_word = {copy_data.valid, copy_data.enable && start_gate, copy_data.pos, copy_nprb};
+
+    // CARRIER
+    // No reset: the value changes only while the framers are held, and every copy since
+    // the hold carries it, the first of them long before the first marker.
+    logic [5:0] nprb = 6'(NPRB);
+
+    always_ff @(posedge clk) begin
+      if (dst_valid) nprb <= dst_word[5:0];
+      carrier <= carrier_tables(nprb);
+    end
+  end else begin : g_plain
+    logic unused;
+
+    assign unused     = &{1'b0, copy_nprb, start_safe, gate_rst_n, links_on};
+    assign ask        = 1'b0;
+    assign reopen     = 1'b0;
+    assign start_gate = 1'b1;
+    assign src_word   = copy_data;
+    assign carrier    = carrier_tables(6'(NPRB));
+  end
 
   // LOCAL COUNT
   logic [PW-1:0] phase;

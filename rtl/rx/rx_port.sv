@@ -1,6 +1,5 @@
 // Receive path of one RGMII port, from the pins to section beats on buf_clk.
 module rx_port #(
-  parameter int NPRB             = dl_pkg::NPRB,
   parameter int ACTIVITY_TIMEOUT = 512     // buf_clk cycles, about 5.6 us
 ) (
   input  logic       phy_rxc,
@@ -10,6 +9,7 @@ module rx_port #(
 
   input  logic       buf_clk,
   input  logic       buf_rst_n,
+  input  dl_pkg::carrier_t carrier,   // buffer clock
 
   output logic       sec_valid,
   input  logic       sec_ready,
@@ -90,8 +90,8 @@ module rx_port #(
   );
 
   // BUFFER DOMAIN
-  section_parser #(.NPRB(NPRB), .LEN_W(LEN_W)) u_parser (
-    .clk(buf_clk), .rst_n(buf_rst_n), .flush(flush),
+  section_parser #(.LEN_W(LEN_W)) u_parser (
+    .clk(buf_clk), .rst_n(buf_rst_n), .flush(flush), .carrier(carrier),
     .word_valid(word_valid), .word_data(word_data), .word_first(word_first), .word_last(word_last),
     .word_len(word_len), .word_take(word_take),
     .sec_valid(sec_valid), .sec_ready(sec_ready), .sec_beat(sec_beat), .sec_abort(sec_abort),

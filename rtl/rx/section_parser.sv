@@ -1,11 +1,11 @@
 // Section header check and beat generation for one port.
 module section_parser #(
-  parameter int NPRB  = dl_pkg::NPRB,
   parameter int LEN_W = 11
 ) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             flush,
+  input  dl_pkg::carrier_t carrier,     // static outside a carrier change
 
   input  logic             word_valid,
   input  logic [31:0]      word_data,
@@ -24,7 +24,6 @@ module section_parser #(
   output logic             other_type
 );
 
-  localparam int NGROUP_ACTIVE = (NPRB + 3) / 4;
   localparam int MAC_HDR_BYTES = 14;
   localparam int MIN_FRAME     = 60;     // Ethernet minimum without the FCS
   localparam int DATA_BASE     = MAC_HDR_BYTES + dl_pkg::SEC_HDR_BYTES;
@@ -96,14 +95,29 @@ module section_parser #(
   assign word_take = take && !flush;
   assign emit_load = word_take && state == DATA && column == 3'd6;
 
+  // CARRIER TABLES
+  // The carrier changes only while the buffer domain is held in reset, so these keep no reset.
+  logic [5:0] nprb;
+  logic [3:0] last_group;
+  logic [3:0] mask_unused;
+
+  assign mask_unused = carrier.last_mask;
+
+  always_ff @(posedge clk) begin
+    nprb       <= carrier.nprb;
+    last_group <= carrier.last_group;
+  end
+
   // HEADER CHECK
+  // A data section must end inside the carrier and a weight section name one of its groups,
+  // or the whole section is dropped as malformed.
   always_ff @(posedge clk) begin
     check_ours   <= ethertype == dl_pkg::ETHERTYPE;
     check_data   <= version_type == 8'h11 && slot < 8'(dl_pkg::NSLOT_FRAME) && symbol < 8'(dl_pkg::NSYM_SLOT) &&
                     layer < 8'(dl_pkg::NLAYER) && prb_count != 8'd0 &&
-                    9'(start_prb) + 9'(prb_count) <= 9'(NPRB);
+                    9'(start_prb) + 9'(prb_count) <= 9'(nprb);
     check_weight <= version_type == 8'h12 && slot < 8'(dl_pkg::NSLOT_FRAME) && symbol == 8'd0 &&
-                    layer < 8'(NGROUP_ACTIVE) && start_prb == 8'd0 && prb_count == 8'd0;
+                    layer <= 8'(last_group) && start_prb == 8'd0 && prb_count == 8'd0;
     if (version_type[3:0] == 4'h2)
       check_len <= 13'(WEIGHT_FRAME);
     else if (prb_count <= 8'd1)

@@ -25,6 +25,7 @@ module buf_ctl
   input  logic [3:0]            port_enable,
   input  logic [3:0]            window_depth,
   input  logic [15:0]           deadline_trim,
+  input  carrier_t              carrier,        // static outside a carrier change
 
   // TIME COPY, WORD CLOCK SIDE
   input  logic                  copy_send,
@@ -77,7 +78,6 @@ module buf_ctl
 );
 
   localparam logic [1:0] OP_RELEASE  = 2'd3;
-  localparam logic [3:0] LAST_GROUP  = 4'(NGROUP - 1);
   localparam logic [3:0] LAST_SYMBOL = 4'(NSYM_SLOT - 1);
 
   typedef enum logic [1:0] {WEIGHT_FREE, WEIGHT_CLAIMED, WEIGHT_COMPLETE} weight_state_t;
@@ -93,6 +93,25 @@ module buf_ctl
     return words >>> 2;
   endfunction
 
+  // CARRIER TABLES
+  // The carrier changes only while the domain is held in reset, so the tables keep no
+  // reset. The pointers below carry a flag for the last group rather than comparing
+  // with the carrier, which keeps the decision and release loops as short as they were.
+  logic [3:0] last_group;
+  logic [3:0] before_last;    // last_group - 1, for the move onto the last group
+  logic       one_group;
+  logic [3:0] last_mask;      // PRBs of the last group that exist
+  logic       nprb_unused;
+
+  assign nprb_unused = &{1'b0, carrier.nprb};
+
+  always_ff @(posedge clk) begin
+    last_group  <= carrier.last_group;
+    before_last <= carrier.last_group - 4'd1;
+    one_group   <= carrier.last_group == 4'd0;
+    last_mask   <= carrier.last_mask;
+  end
+
   // WORD DOMAIN RESET, SEEN ON THE BUFFER CLOCK
   logic word_up;
   logic word_down;
@@ -105,6 +124,8 @@ module buf_ctl
   logic     send_enable_unused;
   logic     sym_start_unused;
   logic     marker_unused;
+  logic     start_gate_unused;
+  carrier_t carrier_unused;
   sym_pos_t pos;
 
   time_copy #(.CYCLES_PER_TICK(3), .LOAD_PHASE(2)) u_time (
@@ -113,13 +134,19 @@ module buf_ctl
     .copy_send   (copy_send),
     .copy_slot   (copy_slot),
     .copy_data   (copy_data),
+    .copy_nprb   ('0),
+    .start_safe  (1'b0),
+    .gate_rst_n  (1'b1),
+    .links_on    (1'b1),
+    .start_gate  (start_gate_unused),
     .clk         (clk),
     .rst_n       (rst_n),
     .time_valid  (time_valid),
     .send_enable (send_enable_unused),
     .sym_start   (sym_start_unused),
     .marker      (marker_unused),
-    .pos         (pos)
+    .pos         (pos),
+    .carrier     (carrier_unused)
   );
 
   // Registered once more, with the next symbol and the lengths around the marker
@@ -186,25 +213,29 @@ module buf_ctl
   logic [11:0]       holdoff;
   abs_sym_t          ip_sym;
   logic [3:0]        ip_group;
+  logic              ip_last;       // ip_group is the carrier's last group
   logic [3:0]        ip_sis;        // symbol within its slot
   logic [1:0]        ip_page;
   logic signed [19:0] ip_delta;     // ticks from the marker of the last marker symbol to ip's
   abs_sym_t          rp_sym;
   logic [3:0]        rp_group;
+  logic              rp_last;
   logic [3:0]        rp_sis;
   logic [1:0]        rp_page;
   abs_sym_t          jp_sym;
   logic [3:0]        jp_group;
+  logic              jp_last;
   logic              take_back;
 
-  abs_sym_t ip_first;
+  abs_sym_t ip_first;        // first symbol of ip's slot, kept with ip
   abs_sym_t rp_first;
+  abs_sym_t marker_first;    // first symbol of the slot of the symbol after the marker
   logic     rp_at_jp;
   logic     rp_at_ip;
   logic     jp_at_ip;
 
-  assign ip_first = ip_sym - abs_sym_t'(ip_sis);
-  assign rp_first = rp_sym - abs_sym_t'(rp_sis);
+  assign marker_first = (marker.symbol == LAST_SYMBOL) ? marker_next
+                                                       : marker.abs_sym - abs_sym_t'(marker.symbol);
   assign rp_at_jp = rp_sym == jp_sym && rp_group == jp_group;
   assign rp_at_ip = rp_sym == ip_sym && rp_group == ip_group;
   assign jp_at_ip = jp_sym == ip_sym && jp_group == ip_group;
@@ -511,6 +542,8 @@ module buf_ctl
     .op_first         (op_first),
     .sched_sym        (ip_sym),
     .sched_group      (ip_group),
+    .last_group       (last_group),
+    .last_mask        (last_mask),
     .checking_sched   (checking_sched),
     .sweeping         (sweeping),
     .verdict_valid    (verdict_valid),
@@ -785,15 +818,20 @@ module buf_ctl
       settle         <= '0;
       ip_sym         <= '0;
       ip_group       <= '0;
+      ip_last        <= 1'b0;
       ip_sis         <= '0;
+      ip_first       <= '0;
       ip_page        <= '0;
       ip_delta       <= '0;
       rp_sym         <= '0;
       rp_group       <= '0;
+      rp_last        <= 1'b0;
       rp_sis         <= '0;
+      rp_first       <= '0;
       rp_page        <= '0;
       jp_sym         <= '0;
       jp_group       <= '0;
+      jp_last        <= 1'b0;
       take_back      <= 1'b0;
     end else begin
       if (holdoff != '0) holdoff <= holdoff - 12'd1;
@@ -807,28 +845,36 @@ module buf_ctl
           settle   <= 3'd4;
           ip_sym   <= marker_next;
           ip_group <= '0;
+          ip_last  <= one_group;
           ip_sis   <= (marker.symbol == LAST_SYMBOL) ? 4'd0 : marker.symbol + 4'd1;
+          ip_first <= marker_first;
           ip_page  <= marker.slot[1:0] + 2'((marker.symbol == LAST_SYMBOL) ? 1 : 0);
           ip_delta <= marker_length;
           rp_sym   <= marker_next;
           rp_group <= '0;
+          rp_last  <= one_group;
           rp_sis   <= (marker.symbol == LAST_SYMBOL) ? 4'd0 : marker.symbol + 4'd1;
+          rp_first <= marker_first;
           rp_page  <= marker.slot[1:0] + 2'((marker.symbol == LAST_SYMBOL) ? 1 : 0);
           jp_sym   <= marker_next;
           jp_group <= '0;
+          jp_last  <= one_group;
         end
       end else begin
         // scheduler position and its marker distance
         if (deciding) begin
           settle <= 3'd4;
-          if (ip_group == LAST_GROUP) begin
+          if (ip_last) begin
             ip_sym   <= ip_sym + 8'd1;
             ip_group <= '0;
+            ip_last  <= one_group;
             ip_sis   <= next_sis;
+            if (ip_sis == LAST_SYMBOL) ip_first <= ip_sym + 8'd1;
             ip_page  <= ip_page + 2'((ip_sis == LAST_SYMBOL) ? 1 : 0);
             ip_delta <= ip_delta + symbol_length(ip_sis);
           end else begin
             ip_group <= ip_group + 4'd1;
+            ip_last  <= ip_group == before_last;
           end
         end else if (marker_moved) begin
           // A marker move must not cut short the wait after a release, or the decision
@@ -841,11 +887,13 @@ module buf_ctl
 
         // take-back boundary
         if (self_mute) begin
-          jp_sym   <= (ip_group == LAST_GROUP) ? ip_sym + 8'd1 : ip_sym;
-          jp_group <= (ip_group == LAST_GROUP) ? 4'd0 : ip_group + 4'd1;
+          jp_sym   <= ip_last ? ip_sym + 8'd1 : ip_sym;
+          jp_group <= ip_last ? 4'd0 : ip_group + 4'd1;
+          jp_last  <= ip_last ? one_group : ip_group == before_last;
         end else if (take_back ? !jp_at_ip : (release_go && release_token_q)) begin
-          jp_sym   <= (jp_group == LAST_GROUP) ? jp_sym + 8'd1 : jp_sym;
-          jp_group <= (jp_group == LAST_GROUP) ? 4'd0 : jp_group + 4'd1;
+          jp_sym   <= jp_last ? jp_sym + 8'd1 : jp_sym;
+          jp_group <= jp_last ? 4'd0 : jp_group + 4'd1;
+          jp_last  <= jp_last ? one_group : jp_group == before_last;
         end
 
         // Set on the level, not the edge: a decide in flight at the edge would otherwise leave
@@ -856,13 +904,16 @@ module buf_ctl
         // release pointer
         if (release_go) begin
           settle <= 3'd6;
-          if (rp_group == LAST_GROUP) begin
+          if (rp_last) begin
             rp_sym   <= rp_sym + 8'd1;
             rp_group <= '0;
+            rp_last  <= one_group;
             rp_sis   <= (rp_sis == LAST_SYMBOL) ? 4'd0 : rp_sis + 4'd1;
+            if (rp_sis == LAST_SYMBOL) rp_first <= rp_sym + 8'd1;
             rp_page  <= rp_page + 2'((rp_sis == LAST_SYMBOL) ? 1 : 0);
           end else begin
             rp_group <= rp_group + 4'd1;
+            rp_last  <= rp_group == before_last;
           end
         end
       end
@@ -885,6 +936,11 @@ module buf_ctl
   assign sched_symbol = ip_sym;
 
 `ifndef SYNTHESIS
+  always @(posedge clk)
+    if (rst_n)
+      assert (ip_first == ip_sym - abs_sym_t'(ip_sis) && rp_first == rp_sym - abs_sym_t'(rp_sis))
+        else $error("buf_ctl: slot start out of step with its pointer");
+
   read_guard u_read_guard (
     .clk         (clk),
     .rst_n       (rst_n),

@@ -19,6 +19,10 @@ module claim_table
   input  abs_sym_t         sched_sym,
   input  logic [3:0]       sched_group,
 
+  // CARRIER, REGISTERED
+  input  logic [3:0]       last_group,
+  input  logic [3:0]       last_mask,   // PRBs of the last group that exist
+
   output logic             checking_sched,   // a claim of the scheduler's group is being decided
   output logic             sweeping,
   output logic [3:0]       verdict_valid,
@@ -49,15 +53,6 @@ module claim_table
 
   // Complete bits in the upper half, held (claimed or complete) bits in the lower half
   typedef logic [63:0] word_t;
-
-  function automatic logic [31:0] group_mask(input logic [3:0] group);
-    logic [31:0] mask;
-    mask = '0;
-    for (int layer = 0; layer < NLAYER; layer++)
-      for (int j = 0; j < 4; j++)
-        if (32'(group) * 4 + j < NPRB) mask[layer*4 + j] = 1'b1;
-    return mask;
-  endfunction
 
   // SWEEP AFTER RESET
   // Block RAM keeps its contents through a reset, so every word is cleared before use.
@@ -128,6 +123,7 @@ module claim_table
   logic [7:0] d_addr;
   logic [1:0] c_source;
   logic [31:0] c_bit_one;
+  logic [3:0]  c_prbs;         // PRBs of the group that exist
   word_t      current;
 
   assign c_addr = {c_op.sym[3:0], c_op.group};
@@ -139,6 +135,7 @@ module claim_table
     else if (h1_valid && h1_addr == d_addr) c_source <= FROM_H2;
     else                                  c_source <= FROM_MEMORY;
     c_bit_one <= 32'd1 << d_op.bit_index;
+    c_prbs    <= (d_op.group == last_group) ? last_mask : 4'b1111;
   end
 
   always_comb
@@ -181,7 +178,7 @@ module claim_table
     endcase
   end
 
-  assign full = &(next_word[63:32] | ~group_mask(c_op.group));
+  assign full = &(next_word[63:32] | ~{NLAYER{c_prbs}});
 
   // STAGE W, WRITE
   logic w_ready_set;

@@ -25,8 +25,14 @@ module dlrp_data_path
   input  logic [15:0]      deadline_trim,
   input  logic [4:0]       precode_shift,
 
+  // CARRIER, STATIC OUTSIDE A CARRIER CHANGE
+  input  carrier_t         buf_carrier,        // buf_clk
+  input  carrier_t         word_carrier,       // word_clk
+  input  carrier_t         right_carrier,      // sclk_r, from the right time copy
+
   // TIME BASE
   input  logic             send_enable,
+  input  logic             start_gate,         // left framers may start after a word-domain hold
   input  logic             sym_start,
   input  logic             marker,
   input  sym_pos_t         word_pos,
@@ -84,6 +90,7 @@ module dlrp_data_path
       .rx_arst_n        (rx_rst_n[port]),
       .buf_clk          (buf_clk),
       .buf_rst_n        (buf_rst_n[1 + port]),
+      .carrier          (buf_carrier),
       .sec_valid        (sec_valid[port]),
       .sec_ready        (sec_ready[port]),
       .sec_beat         (sec_beat[port]),
@@ -132,6 +139,7 @@ module dlrp_data_path
     .port_enable         (port_enable),
     .window_depth        (window_depth),
     .deadline_trim       (deadline_trim),
+    .carrier             (buf_carrier),
     .copy_send           (copy_send),
     .copy_slot           (copy_slot),
     .copy_data           (copy_data),
@@ -250,6 +258,7 @@ module dlrp_data_path
     .wrd_row       (wrd_row),
     .wrd_data      (wrd_data),
     .precode_shift (precode_shift),
+    .carrier       (word_carrier),
     .mult_high     (mult_high),
     .mult_low      (mult_low),
     .fb_valid      (fb_valid),
@@ -284,7 +293,7 @@ module dlrp_data_path
       end else begin
         local_sym_start   <= RIGHT ? right_sym_start : sym_start;
         local_marker      <= RIGHT ? right_marker : marker;
-        local_send_enable <= RIGHT ? right_send_enable : send_enable;
+        local_send_enable <= RIGHT ? right_send_enable : send_enable && start_gate;
         local_pos         <= RIGHT ? right_pos : word_pos;
       end
 
@@ -300,6 +309,7 @@ module dlrp_data_path
       .marker             (local_marker),
       .send_enable        (local_send_enable),
       .pos                (local_pos),
+      .carrier            (RIGHT ? right_carrier : word_carrier),
       .link_word          (link_word[link]),
       .ev_symbol_sent     (ev_symbol_sent[link]),
       .ev_muted_scheduler (ev_muted_scheduler[link]),

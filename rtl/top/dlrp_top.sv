@@ -268,6 +268,7 @@ module dlrp_top
   logic     send_enable, sym_start, marker;
   logic     copy_send, copy_slot;
   time_copy_t copy_data;
+  logic     start_safe;
   logic     ref_present;
 
   assign ref_present = !ref_lost;
@@ -306,7 +307,8 @@ module dlrp_top
     .pos           (word_pos),
     .copy_send     (copy_send),
     .copy_slot     (copy_slot),
-    .copy_data     (copy_data)
+    .copy_data     (copy_data),
+    .start_safe    (start_safe)
   );
 
   // The register block is reset with the word domain, the time base is not, so the
@@ -314,22 +316,33 @@ module dlrp_top
   assign links_enable_word = links_enable & word_rst_n[0];
 
   // Right-side copy of the marker time
+  // It also carries the word domain's carrier to the right framers, and holds the start of
+  // the left framers after a word-domain hold until the right side can start on the same
+  // marker.
   logic     right_time_valid, right_send_enable, right_sym_start, right_marker;
   sym_pos_t right_pos;
+  carrier_t right_carrier;
+  logic     start_gate;
 
-  time_copy #(.CYCLES_PER_TICK(4)) u_time_right (
+  time_copy #(.CYCLES_PER_TICK(4), .FRAMERS(1'b1)) u_time_right (
     .src_clk     (word_clk),
     .src_rst_n   (timebase_copy_n[TB_RIGHT]),
     .copy_send   (copy_send),
     .copy_slot   (copy_slot),
     .copy_data   (copy_data),
+    .copy_nprb   (word_carrier.nprb),
+    .start_safe  (start_safe),
+    .gate_rst_n  (word_rst_n[4]),
+    .links_on    (links_enable_word),
+    .start_gate  (start_gate),
     .clk         (sclk_r),
     .rst_n       (sclk_r_rst_n),
     .time_valid  (right_time_valid),
     .send_enable (right_send_enable),
     .sym_start   (right_sym_start),
     .marker      (right_marker),
-    .pos         (right_pos)
+    .pos         (right_pos),
+    .carrier     (right_carrier)
   );
 
   // DATA PATH

@@ -40,6 +40,7 @@ plant() {
 plant rounding   scale_sat.sv   's/(shift_in - 5.d1)/(shift_in)/'                         sim
 plant exponent   compressor.sv  's/7.b0000001: exponent <= 3.d1/7'"'"'b0000001: exponent <= 3'"'"'d0/' sim
 plant tag_check  precode.sv     's/lane\[8:5\] == current.sym\[7:4\] \&\&/1'"'"'b1 \&\&/'     sim
+plant carrier    precode.sv     's/ \&\& group_prbs\[j\];/;/'                            sim
 plant room       precode.sv     's/= at_commit \&\& room_all;/= at_commit;/;s/= at_commit \&\& !room_all;/= 1'"'"'b0;/' sim
 plant reset      precode.sv     "s/if (!rst_n) rd_en <= 1'b0;/if (!rst_n) rd_en <= 1'bx;/"  xcheck
 exit $status

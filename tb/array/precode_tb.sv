@@ -32,6 +32,7 @@ module precode_tb;
   logic [35:0]          fb_data [NLINK];
   logic [NLINK-1:0]     fb_room;
   logic                 jobs_done;
+  carrier_t             carrier = carrier_tables(6'(NPRB));
 
   precode dut (
     .clk, .rst_n,
@@ -40,6 +41,7 @@ module precode_tb;
     .rd_en, .rd_addr, .rd_data,
     .wrd_en, .wrd_row, .wrd_data,
     .precode_shift,
+    .carrier,
     .mult_high (1'b1),
     .mult_low  (1'b0),
     .fb_valid, .fb_data, .fb_room,
@@ -241,6 +243,7 @@ module precode_tb;
   int cover_mantissa_clip = 0;
   int cover_shift [32];
   int cover_mismatch = 0;
+  int cover_past_carrier = 0;
   int groups_pushed = 0;
   int mutes_pushed = 0;
 
@@ -312,7 +315,8 @@ module precode_tb;
         int         prb;
         prb  = 4 * int'(j.group) + p;
         lane = buffer[l][hdr_addr(slot, j.group)][9*p + 8 -: 9];
-        keep = lane[8:5] == j.sym[7:4] && prb < NPRB;
+        keep = lane[8:5] == j.sym[7:4] && prb < int'(carrier.nprb);
+        if (lane[8:5] == j.sym[7:4] && !keep) cover_past_carrier++;
         if (!keep) cover_mismatch++;
         else       cover_in_exponent[lane[2:0]]++;
         for (int k = 0; k < NSC; k++) begin
@@ -373,6 +377,8 @@ module precode_tb;
     logic [3:0] slot;
     int         group;
 
+    // The scheduler walks only the carrier's groups
+    while (job_number % NGROUP > int'(carrier.last_group)) job_number++;
     group  = job_number % NGROUP;
     j.sym  = 8'(job_number / NGROUP);
     j.group = 4'(group);
@@ -464,12 +470,22 @@ module precode_tb;
     #1 rst_n = 1'b1;
   endtask
 
+  // The carrier changes only while the word domain is held in reset, as in a carrier change.
+  task automatic set_carrier(int prbs);
+    #3 rst_n = 1'b0;
+    job_tail = job_head;
+    carrier  = carrier_tables(6'(prbs));
+    repeat (5) @(posedge clk);
+    #1 rst_n = 1'b1;
+  endtask
+
   // PHASES
   profile_t random_profile = '{exponent_low: 0, exponent_high: 7, mantissa_bits: 9,
                                weight_bits: 16, mismatch_percent: 0, extreme: 0};
   profile_t quiet_profile  = '{exponent_low: 0, exponent_high: 0, mantissa_bits: 5,
                                weight_bits: 7, mismatch_percent: 0, extreme: 0};
   int latency = 0;
+  int narrow_carriers [3] = '{53, 1, 38};
 
   initial begin
     if ($value$plusargs("room_lag=%d", room_lag)) $display("framer room lags writes by %0d cycles", room_lag);
@@ -597,6 +613,21 @@ module precode_tb;
     push_job(1'b0, 15, random_profile);
     wait_idle();
 
+    // Narrower carriers. Every lane tag matches, so the last group's positions past the
+    // carrier come out as zero samples only if the array masks them itself.
+    foreach (narrow_carriers[c]) begin
+      int tried;
+      set_carrier(narrow_carriers[c]);
+      tried = cover_past_carrier;
+      for (int g = 0; g < 2 * (int'(carrier.last_group) + 1); g++) push_job(1'b0, 15, random_profile);
+      wait_idle();
+      if (cover_past_carrier == tried && carrier.last_mask != 4'b1111)
+        fail($sformatf("no PRB past the carrier of %0d tried", narrow_carriers[c]));
+    end
+    set_carrier(NPRB);
+    push_job(1'b0, 15, random_profile);
+    wait_idle();
+
     report();
   end
 
@@ -609,8 +640,8 @@ module precode_tb;
     $display("commit restarts %0d, cycles waiting for room %0d", restarts, room_waits);
     for (int e = 0; e < 8; e++)
       $display("exponent %0d: %0d PRBs in, %0d antenna PRBs out", e, cover_in_exponent[e], cover_out_exponent[e]);
-    $display("saturated high %0d, low %0d, mantissa clipped %0d, muted lanes %0d",
-             cover_saturate_high, cover_saturate_low, cover_mantissa_clip, cover_mismatch);
+    $display("saturated high %0d, low %0d, mantissa clipped %0d, muted lanes %0d, %0d of them past the carrier",
+             cover_saturate_high, cover_saturate_low, cover_mantissa_clip, cover_mismatch, cover_past_carrier);
     for (int e = 0; e < 8; e++) if (cover_out_exponent[e] == 0 || cover_in_exponent[e] == 0) missing++;
     if (cover_saturate_high == 0 || cover_saturate_low == 0 || cover_mantissa_clip == 0) missing++;
     if (cover_shift[0] == 0 || cover_shift[31] == 0 || cover_mismatch == 0) missing++;

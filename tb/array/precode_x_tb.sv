@@ -22,6 +22,9 @@ module precode_x_tb;
   logic [NLINK-1:0]     fb_valid;
   logic [35:0]          fb_data [NLINK];
   logic                 jobs_done;
+  carrier_t             carrier;
+
+  assign carrier = carrier_tables(6'(NPRB));
 
   precode dut (
     .clk, .rst_n,
@@ -30,6 +33,7 @@ module precode_x_tb;
     .rd_en, .rd_addr, .rd_data,
     .wrd_en, .wrd_row, .wrd_data,
     .precode_shift (5'd15),
+    .carrier       (carrier),
     .mult_high     (1'b1),
     .mult_low      (1'b0),
     .fb_valid, .fb_data,

@@ -21,6 +21,9 @@ MODELS := $(ROOT)/sim/ecp5/ODDRX2F.v $(ROOT)/sim/ecp5/DELAYG.v
 # sclk_r behind word_clk in ps: just after, just before (both 0 degrees), 180 degrees,
 # and coincident, where the crossing misses the first edge
 OFFSETS ?= 150 7990 4220 0
+
+# Short runs at other carriers (offset:first:second), the second set in a hold before marker 12
+CARRIER_RUNS ?= 4220:53:1 7990:1:53 0:56:38
 PLUSARGS ?=
 
 .PHONY: sim lint ooc iocheck clean
@@ -34,6 +37,12 @@ sim: $(OUT)/tb/Vtb_link
 	@echo "== load landing on a symbol start"
 	@timeout 300 $(OUT)/tb/Vtb_link +offset=150 +first=1 +quick=1 | tee $(OUT)/sim_first.log
 	@grep -q '^[0-9]* passed, 0 failed$$' $(OUT)/sim_first.log
+	@for run in $(CARRIER_RUNS); do \
+	  set -- $$(echo $$run | tr ':' ' '); \
+	  echo "== carrier $$2 then $$3 PRBs, sclk_r offset $$1 ps"; \
+	  timeout 300 $(OUT)/tb/Vtb_link +offset=$$1 +carrier=$$2 +carrier_next=$$3 +quick=1 | tee $(OUT)/sim_carrier_$$2_$$3.log; \
+	  grep -q '^[0-9]* passed, 0 failed$$' $(OUT)/sim_carrier_$$2_$$3.log; \
+	done
 
 # Clock start-up delays come from plusargs, and the scenario tables mix integer widths
 $(OUT)/tb/Vtb_link: $(RTL) $(MODELS) tb_link.sv

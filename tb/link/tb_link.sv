@@ -13,6 +13,8 @@ module tb_link;
   int   sclk_offset_ps;
   int   quick;
   int   first_case;
+  int   prbs_first;
+  int   prbs_next;
   logic eclk     = 1'b0;
   logic word_clk = 1'b0;
   logic eclk_r   = 1'b0;
@@ -22,6 +24,8 @@ module tb_link;
     if (!$value$plusargs("offset=%d", sclk_offset_ps)) sclk_offset_ps = 150;
     if (!$value$plusargs("quick=%d", quick))           quick = 0;
     if (!$value$plusargs("first=%d", first_case))      first_case = 0;
+    if (!$value$plusargs("carrier=%d", prbs_first))    prbs_first = NPRB;
+    if (!$value$plusargs("carrier_next=%d", prbs_next)) prbs_next = prbs_first;
     sclk_offset_ps = sclk_offset_ps % WORD_PS;
   end
 
@@ -56,15 +60,38 @@ module tb_link;
   end
 
   // RESETS
+  // The host word reset, and the hold of a carrier change, reach the framers on both sides
+  // and the right time copy, as in the image. The time base and serializers run on.
   logic tb_rst_n        = 1'b0;
   logic host_word_rst_n = 1'b1;
   logic rst_w;
   logic rst_r;
   logic word_rst_w;
+  logic word_rst_r;
 
   reset_sync u_rst_w    (.clk(word_clk), .arst_n(tb_rst_n), .rst_n(rst_w));
   reset_sync u_rst_r    (.clk(sclk_r),   .arst_n(tb_rst_n), .rst_n(rst_r));
   reset_sync u_word_rst (.clk(word_clk), .arst_n(tb_rst_n & host_word_rst_n), .rst_n(word_rst_w));
+  reset_sync u_right_rst (.clk(sclk_r),  .arst_n(tb_rst_n & host_word_rst_n), .rst_n(word_rst_r));
+
+  // CARRIER
+  // The word domain's carrier changes only while the framers are held. The right framer
+  // gets it through the time copy.
+  int       prbs_now;
+  carrier_t word_carrier;
+  carrier_t r_carrier;
+
+  initial prbs_now = prbs_first;
+
+  assign word_carrier = carrier_tables(6'(prbs_now));
+
+  function automatic int groups_of(input int prbs);
+    return (prbs + 3) / 4;
+  endfunction
+
+  function automatic int frame_words(input int prbs);
+    return LINK_HDR_WORDS + groups_of(prbs) * LINK_GROUP_WORDS + 2;
+  endfunction
 
   // DUT
   logic        pps_pin      = 1'b0;
@@ -86,6 +113,8 @@ module tb_link;
   logic        copy_send;
   logic        copy_slot;
   time_copy_t  copy_data;
+  logic        start_safe;
+  logic        start_gate;
 
   logic        r_time_valid;
   logic        r_send_enable;
@@ -136,22 +165,29 @@ module tb_link;
     .pos           (pos),
     .copy_send     (copy_send),
     .copy_slot     (copy_slot),
-    .copy_data     (copy_data)
+    .copy_data     (copy_data),
+    .start_safe    (start_safe)
   );
 
-  time_copy u_copy (
+  time_copy #(.FRAMERS(1'b1)) u_copy (
     .src_clk     (word_clk),
     .src_rst_n   (rst_w),
     .copy_send   (copy_send),
     .copy_slot   (copy_slot),
     .copy_data   (copy_data),
+    .copy_nprb   (word_carrier.nprb),
+    .start_safe  (start_safe),
+    .gate_rst_n  (word_rst_w),
+    .links_on    (links_enable),
+    .start_gate  (start_gate),
     .clk         (sclk_r),
-    .rst_n       (rst_r),
+    .rst_n       (word_rst_r),
     .time_valid  (r_time_valid),
     .send_enable (r_send_enable),
     .sym_start   (r_sym_start),
     .marker      (r_marker),
-    .pos         (r_pos)
+    .pos         (r_pos),
+    .carrier     (r_carrier)
   );
 
   // Framer input stage, as in the data path
@@ -169,12 +205,12 @@ module tb_link;
     end else begin
       l_sym_start   <= sym_start;
       l_marker      <= marker;
-      l_send_enable <= send_enable;
+      l_send_enable <= send_enable && start_gate;
       l_pos         <= pos;
     end
 
-  always_ff @(posedge sclk_r or negedge rst_r)
-    if (!rst_r) begin
+  always_ff @(posedge sclk_r or negedge word_rst_r)
+    if (!word_rst_r) begin
       rl_sym_start   <= 1'b0;
       rl_marker      <= 1'b0;
       rl_send_enable <= 1'b0;
@@ -198,6 +234,7 @@ module tb_link;
     .marker             (l_marker),
     .send_enable        (l_send_enable),
     .pos                (l_pos),
+    .carrier            (word_carrier),
     .link_word          (link_word[0]),
     .ev_symbol_sent     (ev_sent[0]),
     .ev_muted_scheduler (ev_msched[0]),
@@ -212,11 +249,12 @@ module tb_link;
     .fb_data            (fb_data[1]),
     .fb_room            (fb_room[1]),
     .rd_clk             (sclk_r),
-    .rd_rst_n           (rst_r),
+    .rd_rst_n           (word_rst_r),
     .sym_start          (rl_sym_start),
     .marker             (rl_marker),
     .send_enable        (rl_send_enable),
     .pos                (rl_pos),
+    .carrier            (r_carrier),
     .link_word          (link_word[1]),
     .ev_symbol_sent     (ev_sent[1]),
     .ev_muted_scheduler (ev_msched[1]),
@@ -432,7 +470,6 @@ module tb_link;
   typedef enum int {P_ALL, P_B, P_C, P_D, P_NONE} pattern_t;
 
   localparam int LOAD_FRAME = 37;
-  localparam int LAST       = NGROUP - 1;
 
   function automatic pattern_t pattern_of(input int n, input int link);
     mark_t mk;
@@ -462,26 +499,29 @@ module tb_link;
     return p;
   endfunction
 
-  function automatic action_t action_of(input int n, input int link, input int g);
+  // The last group of the frame's carrier takes the actions given to it first
+  function automatic action_t action_of(input int n, input int link, input int g, input int prbs);
     pattern_t p;
-    p = pattern_of(n, link);
+    int       last;
+    p    = pattern_of(n, link);
+    last = groups_of(prbs) - 1;
     unique case (p)
-      P_B: unique case (g)
+      P_B: if (g == last) return A_LATE_DATA;
+           else unique case (g)
              2:       return A_MUTE;
              5:       return A_MISS;
              7:       return A_LATE_PART;
-             LAST:    return A_LATE_DATA;
              default: return A_DATA;
            endcase
-      P_C: unique case (g)
-             0, LAST: return A_MISS;
+      P_C: if (g == 0 || g == last) return A_MISS;
+           else unique case (g)
              4:       return A_LATE_MUTE;
              6:       return A_OLD_THEN_DATA;
              9, 10:   return A_MUTE;
              default: return A_DATA;
            endcase
-      P_D: unique case (g)
-             0, LAST: return A_MUTE;
+      P_D: if (g == 0 || g == last) return A_MUTE;
+           else unique case (g)
              1:       return A_LATE_PART;
              3:       return A_MISS;
              11:      return A_LATE_MUTE;
@@ -573,8 +613,8 @@ module tb_link;
         return;
       end
     end
-    for (int g = 0; g < NGROUP && ok; g++) begin
-      act = action_of(n, link, g);
+    for (int g = 0; g < groups_of(prbs_now) && ok; g++) begin
+      act = action_of(n, link, g, prbs_now);
       unique case (act)
         A_DATA: begin
           wait_room(link, ok);
@@ -622,6 +662,8 @@ module tb_link;
       if (!word_rst_w) begin
         fb_valid[link] = 1'b0;
         while (!word_rst_w) @(negedge word_clk);
+        // The reset emptied the framer buffer, which may have held symbols written ahead
+        while (n > 0 && pred_cycle(n - 1) > cyc + 1000) n--;
         while (pred_cycle(n) <= cyc + 1000) n++;
       end
       if (n > last_symbol + 1) begin
@@ -644,6 +686,7 @@ module tb_link;
   typedef struct {
     int     n;
     mark_t  mk;
+    int     prbs;        // carrier of the frame
   } expect_t;
 
   expect_t expect_q [2][$];
@@ -663,14 +706,15 @@ module tb_link;
   realtime lead_min [2] = '{1.0e12, 1.0e12};
   realtime lead_max [2] = '{-1.0e12, -1.0e12};
   bit      framer_down = 0;
+  bit      framer_held = 0;   // frames lost to a hold, neither written nor sent
 
   function automatic void expect_frame(input int n, input mark_t mk);
     action_t act;
     for (int link = 0; link < 2; link++) begin
-      expect_q[link].push_back('{n: n, mk: mk});
+      expect_q[link].push_back('{n: n, mk: mk, prbs: prbs_now});
       want_sent[link]++;
-      for (int g = 0; g < NGROUP; g++) begin
-        act = action_of(n, link, g);
+      for (int g = 0; g < groups_of(prbs_now); g++) begin
+        act = action_of(n, link, g, prbs_now);
         unique case (act)
           A_MUTE:          want_msched[link]++;
           A_MISS:          want_mframer[link]++;
@@ -690,11 +734,31 @@ module tb_link;
   function automatic void expect_unsent(input int n);
     action_t act;
     for (int link = 0; link < 2; link++)
-      for (int g = 0; g < NGROUP; g++) begin
-        act = action_of(n, link, g);
+      for (int g = 0; g < groups_of(prbs_now); g++) begin
+        act = action_of(n, link, g, prbs_now);
         if (act inside {A_LATE_MUTE, A_LATE_DATA, A_OLD_THEN_DATA}) want_stale[link]++;
       end
   endfunction
+
+  // ENABLING COPY
+  // Word clocks from the opening of the start gate, with the links enabled, to the right
+  // side's send enable
+  logic   gate_q = 1'b0;
+  longint gate_cycle = -1;
+  int     gate_latency = 0;
+  int     gates_timed = 0;
+
+  always @(posedge word_clk) begin
+    if (start_gate && !gate_q && send_enable) gate_cycle = cyc;
+    gate_q <= start_gate;
+  end
+
+  always @(posedge sclk_r)
+    if (gate_cycle >= 0 && r_send_enable) begin
+      gates_timed++;
+      if (int'(cyc - gate_cycle) > gate_latency) gate_latency = int'(cyc - gate_cycle);
+      gate_cycle = -1;
+    end
 
   // TIME BASE CHECKS
   bit sending_model;
@@ -723,7 +787,7 @@ module tb_link;
         sending_model = links_enable && ref_present;
         if (marker != sending_model)
           watch(0, $sformatf("marker %0b, model %0b in cycle %0d", marker, sending_model, cyc));
-        if (next_index <= last_symbol) begin
+        if (next_index <= last_symbol && !framer_held) begin
           if (sending_model && !framer_down) expect_frame(next_index, mk);
           else                               expect_unsent(next_index);
         end
@@ -750,14 +814,18 @@ module tb_link;
   end
 
   // REFERENCE FRAME, from the link frame layout
-  localparam int FRAME_WORDS = LINK_FRAME_WORDS;
-  localparam int GAP_WORD    = FRAME_WORDS + 70;   // after a frame's last word, before the next marker
+  localparam int FRAME_WORDS = LINK_FRAME_WORDS;   // the largest carrier's
 
-  function automatic logic [15:0] ref_crc(input logic [15:0] words [FRAME_WORDS]);
+  // After a frame's last word, before the next marker
+  function automatic longint gap_word();
+    return longint'(frame_words(prbs_now) + 70);
+  endfunction
+
+  function automatic logic [15:0] ref_crc(input logic [15:0] words [FRAME_WORDS], input int length);
     logic [15:0] c;
     logic        fb;
     c = 16'hFFFF;
-    for (int w = 2; w <= FRAME_WORDS - 2; w++)
+    for (int w = 2; w <= length - 2; w++)
       for (int b = 15; b >= 0; b--) begin
         fb = c[15] ^ words[w][b];
         c  = {c[14:0], 1'b0};
@@ -766,27 +834,34 @@ module tb_link;
     return c;
   endfunction
 
+  // PRBs of the last group past the carrier go out as zero words, whatever the writer put
+  // in the framer buffer for them.
   task automatic build_frame(input int link, input expect_t e, output logic [15:0] words [FRAME_WORDS]);
     action_t     act;
     bit          data;
-    logic [NGROUP-1:0] mute_map;
+    logic [15:0] mute_map;
     int          base;
+    int          groups;
+    int          length;
+    groups = groups_of(e.prbs);
+    length = frame_words(e.prbs);
+    for (int i = 0; i < FRAME_WORDS; i++) words[i] = 16'hxxxx;
     words[0] = 16'hF628;
     words[1] = 16'h9D17;
     words[2] = {8'(e.mk.frame), 3'b000, 5'(e.mk.slot)};
-    words[3] = {2'b00, (link == 0) ? 2'd0 : 2'd2, 4'(e.mk.symbol), 4'b0000, 4'(NGROUP)};
+    words[3] = {2'b00, (link == 0) ? 2'd0 : 2'd2, 4'(e.mk.symbol), 2'b00, 2'(e.prbs % 4), 4'(groups)};
     mute_map = '0;
-    for (int g = 0; g < NGROUP; g++) begin
-      act  = action_of(e.n, link, g);
+    for (int g = 0; g < groups; g++) begin
+      act  = action_of(e.n, link, g, e.prbs);
       data = (act == A_DATA) || (act == A_OLD_THEN_DATA);
       base = 4 + 225 * g;
       mute_map[g] = !data;
       words[base] = {!data, 11'b0, 4'(g)};
       for (int k = 0; k < 224; k++)
-        words[base + 1 + k] = data ? payload_word(link, e.mk.abs_sym, g, k) : 16'h0000;
+        words[base + 1 + k] = (data && 4 * g + k / 56 < e.prbs) ? payload_word(link, e.mk.abs_sym, g, k) : 16'h0000;
     end
-    words[FRAME_WORDS - 2] = 16'(mute_map);
-    words[FRAME_WORDS - 1] = ref_crc(words);
+    words[length - 2] = mute_map;
+    words[length - 1] = ref_crc(words, length);
   endtask
 
   // LINK RECEIVERS
@@ -809,6 +884,7 @@ module tb_link;
     expect_t     e;
     logic [15:0] ref_words [FRAME_WORDS];
     int          bad;
+    int          length;
     unique case (rx_state[link])
       0: if (w == 16'hF628) begin
            rx_state[link]      = 1;
@@ -827,7 +903,8 @@ module tb_link;
       default: begin
         rx_frame[link][rx_index[link]] = w;
         rx_index[link]++;
-        if (rx_index[link] == FRAME_WORDS) begin
+        length = (expect_q[link].size() != 0) ? frame_words(expect_q[link][0].prbs) : frame_words(prbs_now);
+        if (rx_index[link] == length) begin
           rx_state[link] = 0;
           if (expect_q[link].size() == 0) begin
             check(0, $sformatf("link %0d sent a frame that was not expected", link));
@@ -835,15 +912,15 @@ module tb_link;
             e = expect_q[link].pop_front();
             build_frame(link, e, ref_words);
             bad = 0;
-            for (int i = 0; i < FRAME_WORDS; i++)
+            for (int i = 0; i < length; i++)
               if (rx_frame[link][i] !== ref_words[i]) begin
                 if (bad < 4)
                   $display("  link %0d frame %0d word %0d: got 0x%04h, want 0x%04h",
                            link, e.n, i, rx_frame[link][i], ref_words[i]);
                 bad++;
               end
-            check(bad == 0, $sformatf("link %0d frame %0d (symbol %0d/%0d/%0d): %0d words differ",
-                                      link, e.n, e.mk.frame, e.mk.slot, e.mk.symbol, bad));
+            check(bad == 0, $sformatf("link %0d frame %0d (symbol %0d/%0d/%0d, %0d PRBs): %0d words differ",
+                                      link, e.n, e.mk.frame, e.mk.slot, e.mk.symbol, e.prbs, bad));
             frames_checked[link]++;
             mark_time[link][e.n] = rx_mark_time[link];
             check_lead(link, e, rx_mark_start[link]);
@@ -1038,17 +1115,17 @@ module tb_link;
       check(next_index == 0 && pred[0].symbol == 3, "load marked the symbol it landed on");
 
     // Ordinary symbols, an unarmed 1PPS in a gap
-    until_cycle(pred_cycle(3) + GAP_WORD);
+    until_cycle(pred_cycle(3) + gap_word());
     pulse_pps(cyc + 4, 0);
 
     // Links disabled for two symbols
-    until_cycle(pred_cycle(5) + GAP_WORD);
+    until_cycle(pred_cycle(5) + gap_word());
     links_enable = 1'b0;
-    until_cycle(pred_cycle(7) + GAP_WORD);
+    until_cycle(pred_cycle(7) + gap_word());
     links_enable = 1'b1;
 
     // Host word reset alone, between frames
-    until_cycle(pred_cycle(9) + GAP_WORD);
+    until_cycle(pred_cycle(9) + gap_word());
     host_word_rst_n = 1'b0;
     framer_down = 1;
     cycles(100);
@@ -1057,13 +1134,26 @@ module tb_link;
     framer_down = 0;
 
     // Reference absent for one symbol
-    until_cycle(pred_cycle(10) + GAP_WORD);
+    until_cycle(pred_cycle(10) + gap_word());
     ref_present = 1'b0;
-    until_cycle(pred_cycle(11) + GAP_WORD);
+    until_cycle(pred_cycle(11) + gap_word());
     ref_present = 1'b1;
 
+    // Hold of the word domain, as for a carrier change, with the carrier changed in it and
+    // released ten word clocks before a marker. Both links skip that marker and start
+    // together on the next one.
+    until_cycle(pred_cycle(11) + gap_word() + 100);
+    host_word_rst_n = 1'b0;
+    framer_held = 1;
+    cycles(50);
+    prbs_now = prbs_next;
+    until_cycle(pred_cycle(12) - 10);
+    host_word_rst_n = 1'b1;
+    until_cycle(pred_cycle(12) + 2);
+    framer_held = 0;
+
     // Output offset raised by 100 ticks in the gap, so markers come 100 ticks earlier
-    until_cycle(pred_cycle(13) + GAP_WORD);
+    until_cycle(pred_cycle(13) + gap_word());
     change_offset(cyc + 1, output_offset + 16'd100);
 
     if (quick != 0) begin
@@ -1098,13 +1188,18 @@ module tb_link;
             $sformatf("link %0d clock edge %0.0f ps after data, %0.0f ps before the next change",
                       link, min_setup[link], min_hold[link]));
     check(aligned_checked > 10, $sformatf("only %0d marker pairs compared", aligned_checked));
+    check(gates_timed >= 2 && gate_latency <= 17,
+          $sformatf("right links enabled at most %0d word clocks after the start gate opened (%0d times), limit 17",
+                    gate_latency, gates_timed));
     check(monitor_errors == 0,
           $sformatf("time base differed from the model in %0d cycles over %0d markers",
                     monitor_errors, markers_seen));
 
-    $display("sclk_r offset %0d ps: %0d frames checked on link 0, %0d on link 2, %0d marker pairs",
-             sclk_offset_ps, frames_checked[0], frames_checked[1], aligned_checked);
+    $display("sclk_r offset %0d ps, carrier %0d then %0d PRBs: %0d frames checked on link 0, %0d on link 2, %0d marker pairs",
+             sclk_offset_ps, prbs_first, prbs_next, frames_checked[0], frames_checked[1], aligned_checked);
     $display("link 2 marker minus link 0 marker: %0.0f to %0.0f ps", skew_min, skew_max);
+    $display("right links enabled %0d word clocks or less after the start gate opened, %0d times",
+             gate_latency, gates_timed);
     $display("marker minus due time: %0.0f to %0.0f ps (link 0), %0.0f to %0.0f ps (link 2)",
              lead_min[0], lead_max[0], lead_min[1], lead_max[1]);
     $display("clock edge after data change, least: %0.0f ps (link 0), %0.0f ps (link 2)",

@@ -49,10 +49,11 @@ module tb_rx_port;
   logic              ev_other_type;
   logic              ev_section_abort;
   logic              ev_link_down;
+  dl_pkg::carrier_t  carrier = dl_pkg::carrier_tables(6'(NPRB));
 
   rx_port dut (
     .phy_rxc(phy_rxc), .phy_rx_ctl(phy_rx_ctl), .phy_rxd(phy_rxd), .rx_arst_n(rx_arst_n),
-    .buf_clk(buf_clk), .buf_rst_n(buf_rst_n),
+    .buf_clk(buf_clk), .buf_rst_n(buf_rst_n), .carrier(carrier),
     .sec_valid(sec_valid), .sec_ready(sec_ready), .sec_beat(sec_beat), .sec_abort(sec_abort),
     .port_up(port_up),
     .ev_frames_ok(ev_frames_ok), .ev_fcs_errors(ev_fcs_errors), .ev_oversize_frames(ev_oversize_frames),
@@ -600,6 +601,63 @@ module tb_rx_port;
     end_test();
   endtask
 
+  // The carrier changes only while the buffer domain is held, as in a carrier change.
+  task automatic set_carrier(input int prbs);
+    line_quiet();
+    drain();
+    buf_rst_n = 1'b0;
+    carrier   = dl_pkg::carrier_tables(6'(prbs));
+    #200;
+    @(posedge buf_clk);
+    #0.2 buf_rst_n = 1'b1;
+    wait (port_up);
+  endtask
+
+  task automatic test_narrow_carriers();
+    begin_test("carrier of 38 PRBs, last group of two");
+    ready_percent = 70;
+    set_carrier(38);
+    data_section(6, 2, 3, 0, 0, 38);  send(); expect_staged();
+    data_section(6, 2, 3, 1, 37, 1);  send(); expect_staged();
+    malformed_data(8'h11, 2, 3, 2, 37, 2, 2, 0);   // PRB 38
+    malformed_data(8'h11, 2, 3, 2, 38, 1, 1, 0);
+    weight_section(6, 2, 9);          send(); expect_staged();
+    malformed_weight(8'h12, 0, 10, 0, 0, 128);
+    drain();
+    check_events(6, 0, 0, 3, 0, 0);
+    end_test();
+
+    begin_test("carrier of 1 PRB");
+    set_carrier(1);
+    data_section(6, 3, 0, 4, 0, 1);   send(); expect_staged();
+    malformed_data(8'h11, 3, 0, 4, 0, 2, 2, 0);
+    malformed_data(8'h11, 3, 0, 4, 1, 1, 1, 0);
+    weight_section(6, 3, 0);          send(); expect_staged();
+    malformed_weight(8'h12, 0, 1, 0, 0, 128);
+    drain();
+    check_events(5, 0, 0, 3, 0, 0);
+    end_test();
+
+    begin_test("carrier of 53 PRBs, last group of one");
+    set_carrier(53);
+    data_section(6, 4, 1, 5, 0, MAX_COUNT); send(); expect_staged();
+    data_section(6, 4, 1, 6, 52, 1);  send(); expect_staged();
+    malformed_data(8'h11, 4, 1, 7, 53, 1, 1, 0);
+    malformed_data(8'h11, 4, 1, 7, 1, MAX_COUNT, MAX_COUNT, 0);   // PRB 53
+    weight_section(6, 4, 13);         send(); expect_staged();
+    drain();
+    check_events(5, 0, 0, 2, 0, 0);
+    end_test();
+
+    begin_test("carrier of 56 PRBs again");
+    set_carrier(NPRB);
+    data_section(6, 5, 2, 0, NPRB - 3, 3); send(); expect_staged();
+    weight_section(6, 5, NGROUP - 1); send(); expect_staged();
+    drain();
+    check_events(2, 0, 0, 0, 0, 0);
+    end_test();
+  endtask
+
   task automatic test_other_type();
     begin_test("other EtherType");
     raw_frame(16'h0800, 60); send();
@@ -826,6 +884,7 @@ module tb_rx_port;
     test_mac_errors();
     test_malformed();
     test_carrier_limits();
+    test_narrow_carriers();
     test_other_type();
     test_full_rate();
     test_overflow();

@@ -34,24 +34,28 @@ sim: $(OUT)/verilator/Vtb_buf_ctl
 	$< +verilator+seed+$(SEED) > $(OUT)/sim.log 2>&1; status=$$?; cat $(OUT)/sim.log; exit $$status
 	grep -q '^[0-9]* passed, 0 failed$$' $(OUT)/sim.log
 
-# Every seed runs, and any seed that fails, crashes or hangs fails the target.
-SEED_JOBS ?= 4
+# Every seed runs at 56 PRBs and every CARRIER_RUNS entry (PRBs:seed) at its own carrier.
+# Any run that fails, crashes or hangs fails the target.
+SEED_JOBS    ?= 4
+CARRIER_RUNS ?= 38:1 38:2 53:1 53:2
 
 seeds: $(OUT)/verilator/Vtb_buf_ctl
-	@rm -f $(OUT)/sim_seed*.log
-	@printf '%s\n' $(SEEDS) | xargs -P $(SEED_JOBS) -I{} \
-	  sh -c 'timeout 300 $< +verilator+seed+{} > $(OUT)/sim_seed{}.log 2>&1 || echo "exit code $$?" >> $(OUT)/sim_seed{}.log'
+	@rm -f $(OUT)/sim_seed*.log $(OUT)/sim_carrier*.log
+	@{ for s in $(SEEDS); do echo seed$$s 56 $$s; done; \
+	   for r in $(CARRIER_RUNS); do echo carrier$${r%%:*}_seed$${r##*:} $${r%%:*} $${r##*:}; done; } > $(OUT)/runs.txt
+	@xargs -n 3 -P $(SEED_JOBS) sh -c 'timeout 300 $< +verilator+seed+$$2 +carrier=$$1 > $(OUT)/sim_$$0.log 2>&1 || echo "exit code $$?" >> $(OUT)/sim_$$0.log' < $(OUT)/runs.txt
 	@status=0; \
-	for seed in $(SEEDS); do \
-	  log=$(OUT)/sim_seed$$seed.log; \
+	while read name prbs seed; do \
+	  log=$(OUT)/sim_$$name.log; \
 	  if ! grep -q '^exit code' $$log && grep -q '^[0-9]* passed, 0 failed$$' $$log; then \
 	    result=PASS; \
 	  else \
 	    result=FAIL; status=1; \
 	  fi; \
-	  echo "$$result seed $$seed: $$(grep -E '^[0-9]+ passed' $$log || echo no result) $$(grep '^exit code' $$log || true)"; \
+	  label="seed $$seed"; [ $$prbs = 56 ] || label="carrier $$prbs, seed $$seed"; \
+	  echo "$$result $$label: $$(grep -E '^[0-9]+ passed' $$log || echo no result) $$(grep '^exit code' $$log || true)"; \
 	  grep '^FAIL' $$log || true; \
-	done; \
+	done < $(OUT)/runs.txt; \
 	exit $$status
 
 # The M1 case with the hold-off cut short must stop on the read guard, so this target

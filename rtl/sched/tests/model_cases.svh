@@ -11,9 +11,6 @@
   // release pointer there, so no later release restarts the settle time.
   sec_beat_t held_beats [4][$];
 
-  localparam int LAST_START = 4 * (NGROUP - 1);
-  localparam int LAST_COUNT = NPRB - LAST_START;
-
   // Start deadline of a group after its marker, in ticks
   function automatic int deadline_ticks(input int group);
     return (4 + 225 * group - 384) / 4;
@@ -48,14 +45,14 @@
 
     // Midway between the two deadlines, and the gap between them is wider than the 16 ticks
     // by which the two symbol lengths differ.
-    deadline_trim = 16'(1104 - (deadline_ticks(NGROUP - 2) + deadline_ticks(NGROUP - 1)) / 2);
+    deadline_trim = 16'(1104 - (deadline_ticks(groups - 2) + deadline_ticks(groups - 1)) / 2);
 
     // Latency from the held beats to the release, measured on symbol c
     wait_marker(tb_sym + 1);
     c = tb_sym + 3;
-    model_hold_prb(3, c, 7, LAST_START, LAST_COUNT);
-    wait_decided(c, NGROUP - 1);
-    while (!(dut.rp_sym == 8'(c) && dut.rp_group == 4'(NGROUP - 1))) @(posedge clk);
+    model_hold_prb(3, c, 7, last_start, last_prbs);
+    wait_decided(c, groups - 1);
+    while (!(dut.rp_sym == 8'(c) && dut.rp_group == 4'(groups - 1))) @(posedge clk);
     repeat (50) @(posedge clk);
     start = cycle;
     model_send_held(3, release_cycle);
@@ -68,11 +65,11 @@
     if (s % 14 == 13) s++;
     far = s + 16;
     push_slot_weights(far / 14);
-    for (int layer = 0; layer < NLAYER - 1; layer++) push_data(layer % 3, s, layer, LAST_START, LAST_COUNT);
-    model_hold_prb(3, s, 7, LAST_START, LAST_COUNT);
+    for (int layer = 0; layer < NLAYER - 1; layer++) push_data(layer % 3, s, layer, last_start, last_prbs);
+    model_hold_prb(3, s, 7, last_start, last_prbs);
     model_hold_prb(2, s + 1, 6, 0, 3);
-    wait_decided(s, NGROUP - 1);
-    check(outcome[s % 256][NGROUP - 1] == 2, "M3: last group of s muted with a claim in flight");
+    wait_decided(s, groups - 1);
+    check(outcome[s % 256][groups - 1] == 2, "M3: last group of s muted with a claim in flight");
 
     // Word-domain reset until the scheduler reaches s + 16, which comes after the marker
     // of s + 16 has moved
@@ -84,7 +81,7 @@
     end
     word_rst_n = 1'b1;
     clear_outcomes(far, far);
-    check(dut.rp_sym == 8'(s) && dut.rp_group == 4'(NGROUP - 1),
+    check(dut.rp_sym == 8'(s) && dut.rp_group == 4'(groups - 1),
           "M3: release pointer held at the last group of s by the claim");
 
     // Release in the cycle before the marker of s + 17 moves
@@ -97,9 +94,9 @@
              release_cycle, far + 1, cycle, dut.ip_sym, dut.ip_group);
     check(cycle == release_cycle + 1, "M3: release in the cycle before the marker move");
 
-    wait_decided(far, NGROUP - 1);
-    check(outcome[far % 256][NGROUP - 1] == 2,
-          $sformatf("M3: last group of s + 16 has no data and is muted, outcome %0d", outcome[far % 256][NGROUP - 1]));
+    wait_decided(far, groups - 1);
+    check(outcome[far % 256][groups - 1] == 2,
+          $sformatf("M3: last group of s + 16 has no data and is muted, outcome %0d", outcome[far % 256][groups - 1]));
     deadline_trim = '0;
     model_send_held(2, release_cycle);
     wait_lanes_idle();
@@ -142,29 +139,29 @@
     while (dut.loader != 2'd1) @(posedge clk);
     latency = cycle - pushed;
     keep_queue[0] = 1'b0;
-    for (int g = 1; g < NGROUP - 1; g++) push_weights(g % 4, t, g);
+    for (int g = 1; g < groups - 1; g++) push_weights(g % 4, t, g);
     wait_lanes_idle();
 
     // Word-domain reset over the last symbol of the slot
     wait_marker(last - 1);
     word_rst_n = 1'b0;
-    while (!(dut.marker.abs_sym == 8'(last) && dut.marker.tick == 11'(group_deadline(NGROUP - 2) + 1))) @(posedge clk);
+    while (!(dut.marker.abs_sym == 8'(last) && dut.marker.tick == 11'(group_deadline(groups - 2) + 1))) @(posedge clk);
     offset = cycle;
-    while (!(dut.self_mute && dut.ip_group == 4'(NGROUP - 2))) @(posedge clk);
+    while (!(dut.self_mute && dut.ip_group == 4'(groups - 2))) @(posedge clk);
     offset = cycle - offset;
 
     // The last group's mute follows the tick after its deadline by the same offset
-    while (!(dut.marker.abs_sym == 8'(last) && dut.marker.tick == 11'(group_deadline(NGROUP - 1) - 20))) @(posedge clk);
+    while (!(dut.marker.abs_sym == 8'(last) && dut.marker.tick == 11'(group_deadline(groups - 1) - 20))) @(posedge clk);
     decide = cycle + 3 * 21 + offset;
     while (cycle < decide - latency) @(posedge clk);
     keep_queue[1] = 1'b1;
-    push_weights(1, t, NGROUP - 1);
+    push_weights(1, t, groups - 1);
     lookup = -1;
     muted  = -1;
     repeat (3 * latency + 20) begin
       @(posedge clk);
       if (lookup < 0 && dut.loader == 2'd1) lookup = cycle;
-      if (muted < 0 && dut.self_mute && dut.ip_sym == 8'(last) && dut.ip_group == 4'(NGROUP - 1)) muted = cycle;
+      if (muted < 0 && dut.self_mute && dut.ip_sym == 8'(last) && dut.ip_group == 4'(groups - 1)) muted = cycle;
     end
     keep_queue[1] = 1'b0;
     $display("M4: weight lookup in cycle %0d, last group of %0d muted in cycle %0d (latency %0d, offset %0d)",
@@ -176,13 +173,13 @@
 
     while ($signed(8'(dut.rp_sym - 8'(last))) <= 0) @(posedge clk);
     wait_lanes_idle();
-    check(dut.weight_state[page][NGROUP - 1] == 2'd0,
+    check(dut.weight_state[page][groups - 1] == 2'd0,
           $sformatf("M4: last group of page %0d free once its slot is released, state %0d", page,
-                    dut.weight_state[page][NGROUP - 1]));
+                    dut.weight_state[page][groups - 1]));
 
     before_sections = n_weight_section;
     before_early    = n_weight_early;
-    push_weights(2, t + 4, NGROUP - 1);
+    push_weights(2, t + 4, groups - 1);
     wait_lanes_idle();
     check(n_weight_section - before_sections == 1 && n_weight_early == before_early,
           "M4: weights four slots later on the same page and group accepted");

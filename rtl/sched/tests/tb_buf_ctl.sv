@@ -8,8 +8,29 @@ module tb_buf_ctl #(
   import link_pkg::*;
 
   localparam int MAX_COUNT = 53;            // largest data section in one frame
-  localparam int TAIL      = NPRB - MAX_COUNT;
-  localparam int BUNCH     = NPRB / 4;
+
+  // CARRIER
+  // +carrier=N runs every case at N PRBs, 16 to 56. A layer goes in two sections, the first
+  // of head PRBs at most, and the last group holds last_prbs PRBs.
+  int       prbs = NPRB;
+  int       groups;
+  int       head;
+  int       tail;
+  int       bunch;
+  int       last_start;
+  int       last_prbs;
+  carrier_t carrier;
+
+  assign carrier = carrier_tables(6'(prbs));
+
+  function automatic void set_carrier_sizes();
+    groups     = (prbs + 3) / 4;
+    head       = (prbs > MAX_COUNT) ? MAX_COUNT : prbs - 1;
+    tail       = prbs - head;
+    bunch      = prbs / 4;
+    last_start = 4 * (groups - 1);
+    last_prbs  = prbs - last_start;
+  endfunction
 
   // CLOCKS AND RESETS
   // Three buffer clocks and four word clocks make one tick to within 4 ps.
@@ -287,7 +308,7 @@ module tb_buf_ctl #(
         int prb;
         logic [35:0] header;
         prb = 4 * int'(group) + j;
-        if (prb >= NPRB) continue;
+        if (prb >= prbs) continue;
         for (int w = 0; w < WORDS_PER_PRB; w++)
           if (shadow[layer][data_addr(s[3:0], 6'(prb), 3'(w))] !== sample_word(s, layer, prb, w)) bad++;
         header = shadow[layer][hdr_addr(s[3:0], group)];
@@ -339,8 +360,8 @@ module tb_buf_ctl #(
         if (have_last_job) begin
           logic [7:0] expect_sym;
           logic [3:0] expect_group;
-          expect_sym   = (last_job.group == 4'(NGROUP - 1)) ? last_job.sym + 8'd1 : last_job.sym;
-          expect_group = (last_job.group == 4'(NGROUP - 1)) ? 4'd0 : last_job.group + 4'd1;
+          expect_sym   = (last_job.group == 4'(groups - 1)) ? last_job.sym + 8'd1 : last_job.sym;
+          expect_group = (last_job.group == 4'(groups - 1)) ? 4'd0 : last_job.group + 4'd1;
           if (job.sym != expect_sym || job.group != expect_group) job_order_errors++;
         end
         have_last_job = 1'b1;
@@ -348,7 +369,7 @@ module tb_buf_ctl #(
         token_held  <= 1'b1;
         token_value <= {job.sym, job.group};
         if (!job.mute) begin
-          if (last_watch >= 0 && job.sym == 8'(last_watch) && job.group == 4'(NGROUP - 1)) last_job_taken = 1'b1;
+          if (last_watch >= 0 && job.sym == 8'(last_watch) && job.group == 4'(groups - 1)) last_job_taken = 1'b1;
           array_busy <= array_hold;
           if (freeze_sym >= 0 && job.sym == 8'(freeze_sym)) begin
             array_frozen = 1'b1;
@@ -381,8 +402,8 @@ module tb_buf_ctl #(
       if (have_last_decision) begin
         logic [7:0] expect_sym;
         logic [3:0] expect_group;
-        expect_sym   = (last_group == 4'(NGROUP - 1)) ? last_sym + 8'd1 : last_sym;
-        expect_group = (last_group == 4'(NGROUP - 1)) ? 4'd0 : last_group + 4'd1;
+        expect_sym   = (last_group == 4'(groups - 1)) ? last_sym + 8'd1 : last_sym;
+        expect_group = (last_group == 4'(groups - 1)) ? 4'd0 : last_group + 4'd1;
         if (dut.ip_sym != expect_sym || dut.ip_group != expect_group) decision_order_errors++;
       end else begin
         first_decision_cycle = cycle;
@@ -494,7 +515,8 @@ module tb_buf_ctl #(
   // A layer in two sections of at most MAX_COUNT PRBs, on two ports. The split point moves
   // with the symbol and layer, and so does which half is queued first.
   function automatic int split_point(input int unsigned s, input int layer);
-    return (NPRB - MAX_COUNT) + int'((s * 5 + layer * 7) % (2 * MAX_COUNT - NPRB + 1));
+    if (prbs <= MAX_COUNT) return 1 + int'((s * 5 + layer * 7) % (prbs - 1));
+    return (prbs - MAX_COUNT) + int'((s * 5 + layer * 7) % (2 * MAX_COUNT - prbs + 1));
   endfunction
 
   task automatic push_layer(input int port, input int unsigned s, input int layer);
@@ -502,9 +524,9 @@ module tb_buf_ctl #(
     split = split_point(s, layer);
     if ((s + layer) % 2 == 0) begin
       push_data(port, s, layer, 0, split);
-      push_data((port + 1) % 4, s, layer, split, NPRB - split);
+      push_data((port + 1) % 4, s, layer, split, prbs - split);
     end else begin
-      push_data((port + 1) % 4, s, layer, split, NPRB - split);
+      push_data((port + 1) % 4, s, layer, split, prbs - split);
       push_data(port, s, layer, 0, split);
     end
   endtask
@@ -516,21 +538,21 @@ module tb_buf_ctl #(
   endtask
 
   task automatic push_slot_weights(input int unsigned slot_count, input int skip_group = -1);
-    for (int g = 0; g < NGROUP; g++)
+    for (int g = 0; g < groups; g++)
       if (g != skip_group) push_weights(g % 4, slot_count, g);
   endtask
 
   function automatic int count_outcome(input int unsigned s, input int value);
     int n;
     n = 0;
-    for (int g = 0; g < NGROUP; g++) if (outcome[s % 256][g] == value) n++;
+    for (int g = 0; g < groups; g++) if (outcome[s % 256][g] == value) n++;
     return n;
   endfunction
 
   function automatic string outcome_text(input int unsigned s);
     string text;
     text = "";
-    for (int g = 0; g < NGROUP; g++) text = {text, $sformatf("%0d", outcome[s % 256][g])};
+    for (int g = 0; g < groups; g++) text = {text, $sformatf("%0d", outcome[s % 256][g])};
     return text;
   endfunction
 
@@ -581,8 +603,8 @@ module tb_buf_ctl #(
     rst_n = 1'b0;
     repeat (20) @(posedge clk);
     keep_queue[0] = 1'b1;
-    push_data(0, j, 0, 0, MAX_COUNT);
-    push_data(0, j, 0, MAX_COUNT, TAIL);
+    push_data(0, j, 0, 0, head);
+    push_data(0, j, 0, head, tail);
     watch_sym         = int'(j % 16);
     watch_write_cycle = -1;
     @(negedge clk);
@@ -597,28 +619,28 @@ module tb_buf_ctl #(
     // gaps they are in before each group's deadline.
     stall_percent = 0;
     for (int layer = 1; layer < NLAYER; layer++) begin
-      push_data(layer % 4, j, layer, 0, MAX_COUNT);
-      push_data(layer % 4, j, layer, MAX_COUNT, TAIL);
+      push_data(layer % 4, j, layer, 0, head);
+      push_data(layer % 4, j, layer, head, tail);
     end
     push_slot_weights(j / 14);
     while (cycle < reset_end + 1900) @(posedge clk);
     array_frozen = 1'b0;
-    wait_decided(j, NGROUP - 1);
+    wait_decided(j, groups - 1);
     stall_percent = 20;
     $display("M1: reset ended in cycle %0d, token of %0d/%0d in cycle %0d, first write to the group in cycle %0d",
              reset_end, frozen_job.sym, frozen_job.group, frozen_token_cycle, watch_write_cycle);
     check(frozen_token_cycle > reset_end && watch_write_cycle > frozen_token_cycle,
           "M1: the group is written again only after the array has answered its job");
     check(n_data_section - before_sections == 2 * NLAYER, "M1: the sections sent after the reset accepted");
-    check(count_outcome(j, 1) == NGROUP,
+    check(count_outcome(j, 1) == groups,
           $sformatf("M1: the symbol issued from the data sent after the reset, outcomes %s", outcome_text(j)));
     watch_sym = -1;
   endtask
 
   // LAST GROUP AND THE LARGEST SECTION
-  // Every layer of one symbol as a section of MAX_COUNT PRBs and a section of the rest.
+  // Every layer of one symbol as a section of head PRBs and a section of the rest.
   // Odd layers send both on one port, the short one first, except layer 7, whose short
-  // section comes last of all so that PRB 55 is the group's last write. The last group
+  // section comes last of all so that the carrier's last PRB is the group's last write. The last group
   // must then be written whole, with header lanes from two sections, be ready only once
   // that write has completed and before its decision, and be issued with its data.
   longint last_ready_cycle = -1;
@@ -637,9 +659,9 @@ module tb_buf_ctl #(
   always @(posedge clk)
     if (last_watch >= 0) begin
       logic [7:0] key;
-      key = {4'(last_watch), 4'(NGROUP - 1)};
+      key = {4'(last_watch), 4'(groups - 1)};
       if (last_ready_cycle < 0 && dut.ready[key]) last_ready_cycle = cycle;
-      if (last_decide_cycle < 0 && dut.deciding && dut.ip_sym == 8'(last_watch) && dut.ip_group == 4'(NGROUP - 1))
+      if (last_decide_cycle < 0 && dut.deciding && dut.ip_sym == 8'(last_watch) && dut.ip_group == 4'(groups - 1))
         last_decide_cycle = cycle;
       for (int p = 0; p < 4; p++)
         if (wr_valid[p] && write_group(wr_addr[p]) == key) begin
@@ -669,33 +691,34 @@ module tb_buf_ctl #(
     clear_outcomes(s, s);
     for (int layer = 0; layer < NLAYER; layer++)
       if (layer % 2 == 0) begin
-        push_data(layer % 4, s, layer, 0, MAX_COUNT);
-        push_data((layer + 1) % 4, s, layer, MAX_COUNT, TAIL);
+        push_data(layer % 4, s, layer, 0, head);
+        push_data((layer + 1) % 4, s, layer, head, tail);
       end else if (layer != NLAYER - 1) begin
-        push_data(layer % 4, s, layer, MAX_COUNT, TAIL);
-        push_data(layer % 4, s, layer, 0, MAX_COUNT);
+        push_data(layer % 4, s, layer, head, tail);
+        push_data(layer % 4, s, layer, 0, head);
       end else begin
-        push_data(layer % 4, s, layer, 0, MAX_COUNT);
+        push_data(layer % 4, s, layer, 0, head);
       end
     wait_lanes_idle();
     check(last_ready_cycle < 0, "last group not ready without the PRBs of its last section");
-    push_data(0, s, NLAYER - 1, MAX_COUNT, TAIL);
-    wait_decided(s, NGROUP - 1);
+    push_data(0, s, NLAYER - 1, head, tail);
+    wait_decided(s, groups - 1);
     for (int i = 0; i < 8000 && !last_job_taken; i++) @(posedge word_clk);
     $display("last group of %0d: ready in cycle %0d, decided in cycle %0d, %0d words written",
              s, last_ready_cycle, last_decide_cycle, last_writes);
     check(n_data_section - before_sections == 2 * NLAYER,
-          $sformatf("%0d-PRB sections and their tails accepted", MAX_COUNT));
+          $sformatf("%0d-PRB sections and their tails accepted", head));
     check(n_prb_late == late_before && n_prb_duplicate == dup_before, "largest sections: nothing late or duplicate");
-    check(last_writes == NLAYER * 4 * (WORDS_PER_PRB + 1),
-          $sformatf("last group written, %0d words of %0d", last_writes, NLAYER * 4 * (WORDS_PER_PRB + 1)));
-    check(group_data_ok(8'(s), 4'(NGROUP - 1)), "last group: data and header lanes of PRBs 52 to 55");
+    check(last_writes == NLAYER * last_prbs * (WORDS_PER_PRB + 1),
+          $sformatf("last group written, %0d words of %0d", last_writes, NLAYER * last_prbs * (WORDS_PER_PRB + 1)));
+    check(group_data_ok(8'(s), 4'(groups - 1)),
+          $sformatf("last group: data and header lanes of PRBs %0d to %0d", last_start, prbs - 1));
     // A completion reaches the ready bit at least six cycles after its header write.
     check(last_ready_cycle >= last_header_cycle + 6 && last_ready_cycle < last_decide_cycle,
           $sformatf("last group ready six cycles or more after its last header write (cycle %0d) and before its decision",
                     last_header_cycle));
-    check(outcome[s % 256][NGROUP - 1] == 1 && last_job_taken, "last group issued and taken by the array");
-    check(count_outcome(s, 1) == NGROUP, "largest sections: every group issued");
+    check(outcome[s % 256][groups - 1] == 1 && last_job_taken, "last group issued and taken by the array");
+    check(count_outcome(s, 1) == groups, "largest sections: every group issued");
     last_watch = -1;
   endtask
 
@@ -723,6 +746,10 @@ module tb_buf_ctl #(
   int unsigned reset_sym;
 
   initial begin
+    void'($value$plusargs("carrier=%d", prbs));
+    if (prbs < 16 || prbs > NPRB) $fatal(1, "carrier of %0d PRBs, the cases need 16 to %0d", prbs, NPRB);
+    set_carrier_sizes();
+    $display("carrier of %0d PRBs, %0d groups, %0d in the last", prbs, groups, last_prbs);
     for (int s = 0; s < 256; s++) for (int g = 0; g < 16; g++) outcome[s][g] = 0;
     port_up         = 4'hF;
     accept_sections = 1'b1;
@@ -749,17 +776,17 @@ module tb_buf_ctl #(
 
     // NORMAL SYMBOL: slot 1 weights, full data for symbol 16
     push_slot_weights(1);
-    wait_decided(13, NGROUP - 1);
+    wait_decided(13, groups - 1);
     repeat (4) @(posedge clk);
     before_wlate = n_weight_late;
     wait_marker(4);
     push_symbol(16);
     wait_ports_idle();
-    check(n_weight_section == NGROUP, "a weight section for every group accepted");
+    check(n_weight_section == groups, "a weight section for every group accepted");
     check(n_data_section == 2 * NLAYER, "two data sections per layer accepted");
-    wait_decided(16, NGROUP - 1);
-    check(count_outcome(16, 1) == NGROUP, "normal symbol: every group issued");
-    check(count_outcome(15, 2) == NGROUP, "symbol without data: all groups muted");
+    wait_decided(16, groups - 1);
+    check(count_outcome(16, 1) == groups, "normal symbol: every group issued");
+    check(count_outcome(15, 2) == groups, "symbol without data: all groups muted");
     check(n_weight_late == before_wlate,
           $sformatf("no weight-late count while weights are present, got %0d", n_weight_late - before_wlate));
 
@@ -782,10 +809,10 @@ module tb_buf_ctl #(
     wait_ports_idle();
     check(n_prb_duplicate - before_dup == 12,
           $sformatf("duplicate PRBs counted 12, got %0d", n_prb_duplicate - before_dup));
-    push_data(3, 21, 0, 12, NPRB - 12);
+    push_data(3, 21, 0, 12, prbs - 12);
     for (int layer = 1; layer < NLAYER; layer++) push_layer(layer % 4, 21, layer);
-    wait_decided(21, NGROUP - 1);
-    check(count_outcome(21, 1) == NGROUP, "symbol with duplicates: all groups issued");
+    wait_decided(21, groups - 1);
+    check(count_outcome(21, 1) == groups, "symbol with duplicates: all groups issued");
 
     // EARLY: beyond the window depth, then a narrower window, then weights too far ahead
     // Send the edge sections 2 us into the symbol, because the buffer domain sees each marker
@@ -825,9 +852,9 @@ module tb_buf_ctl #(
     push_symbol(33, 5);
     wait_decided(33, 0);
     push_layer(1, 33, 5);
-    wait_decided(33, NGROUP - 1);
+    wait_decided(33, groups - 1);
     check(outcome[33][0] == 2, "R10: group 0 muted");
-    check(count_outcome(33, 1) == NGROUP - 1, "R10: every later group issued");
+    check(count_outcome(33, 1) == groups - 1, "R10: every later group issued");
     check(n_prb_late - before_late == 4, $sformatf("R10: 4 late PRBs, got %0d", n_prb_late - before_late));
 
     // R2: slot 3 (symbols 42 to 55), group 4 weights after symbol 45's deadline
@@ -836,7 +863,7 @@ module tb_buf_ctl #(
     before_wlate = n_weight_late;
     wait_decided(45, 4);
     push_weights(2, 3, 4);
-    wait_decided(55, NGROUP - 1);
+    wait_decided(55, groups - 1);
     begin
       int muted_early, issued_rest;
       muted_early = 0;
@@ -844,7 +871,7 @@ module tb_buf_ctl #(
       for (int s = 42; s <= 45; s++) muted_early += int'(outcome[s][4] == 2);
       for (int s = 42; s <= 55; s++) issued_rest += count_outcome(s, 1);
       check(muted_early == 4, "R2: symbols 0 to 3 of the slot muted for group 4");
-      check(issued_rest == 14 * NGROUP - 4, $sformatf("R2: every other group issued, got %0d", issued_rest));
+      check(issued_rest == 14 * groups - 4, $sformatf("R2: every other group issued, got %0d", issued_rest));
       check(n_weight_late - before_wlate == 4, $sformatf("R2: WEIGHT_LATE 4, got %0d", n_weight_late - before_wlate));
     end
 
@@ -857,16 +884,16 @@ module tb_buf_ctl #(
     wait_ports_idle();
     taken_count[2] = 0;
     flush_after[2] = 14 * WORDS_PER_PRB + 3;
-    push_data(2, 62, 3, 0, MAX_COUNT);
+    push_data(2, 62, 3, 0, head);
     wait_ports_idle();
     check(!dut.g_lane[2].u_lane.chk_busy && !dut.g_lane[2].u_lane.cur_busy && !dut.g_lane[2].u_lane.comp_busy,
           "R7: no claim left on the aborted port");
-    push_data(0, 62, 3, 0, MAX_COUNT);
-    push_data(1, 62, 3, MAX_COUNT, TAIL);
-    wait_decided(62, NGROUP - 1);
+    push_data(0, 62, 3, 0, head);
+    push_data(1, 62, 3, head, tail);
+    wait_decided(62, groups - 1);
     check(n_prb_aborted - before_aborted == 1, $sformatf("R7: one PRB aborted, got %0d", n_prb_aborted - before_aborted));
     check(n_prb_duplicate - before_dup == 14, $sformatf("R7: 14 resent PRBs duplicate, got %0d", n_prb_duplicate - before_dup));
-    check(count_outcome(62, 1) == NGROUP, "R7: resent section completes the symbol");
+    check(count_outcome(62, 1) == groups, "R7: resent section completes the symbol");
 
     // R6: word-domain reset in mid-traffic
     push_slot_weights(5);
@@ -880,7 +907,7 @@ module tb_buf_ctl #(
     repeat (20000) @(posedge clk);
     word_rst_n = 1'b1;
     reset_sym = tb_sym;
-    wait_decided(96, NGROUP - 1);
+    wait_decided(96, groups - 1);
     begin
       int self_muted, issued_after;
       self_muted   = 0;
@@ -890,7 +917,7 @@ module tb_buf_ctl #(
       check(n_taken_back - before_taken > 0, $sformatf("R6: jobs taken back, %0d", n_taken_back - before_taken));
       check(self_muted > 0, $sformatf("R6: groups muted during the reset, %0d", self_muted));
       check(n_muted - before_muted >= self_muted, "R6: mutes in the reset are counted");
-      check(issued_after == (95 - reset_sym) * NGROUP,
+      check(issued_after == (95 - reset_sym) * groups,
             $sformatf("R6: all %0d symbols after the reset issued", 95 - reset_sym));
       check(dut.rp_sym == dut.ip_sym || 8'(dut.ip_sym - dut.rp_sym) <= 8'd2, "R6: no slot left unreleased");
     end
@@ -929,12 +956,12 @@ module tb_buf_ctl #(
     wait_decided(dut.ip_sym, 0);
     check(cycle - reset_end_cycle <= 2 * 3 * 1112,
           $sformatf("scheduling resumed after %0d cycles, within two symbols", cycle - reset_end_cycle));
-    wait_decided(125, NGROUP - 1);
+    wait_decided(125, groups - 1);
     begin
       int issued_after;
       issued_after = 0;
       for (int s = reset_sym + 6; s <= 125; s++) issued_after += count_outcome(s, 1);
-      check(issued_after == (125 - reset_sym - 5) * NGROUP,
+      check(issued_after == (125 - reset_sym - 5) * groups,
             $sformatf("buffer reset: symbols %0d to 125 issued", reset_sym + 6));
     end
 
@@ -944,29 +971,30 @@ module tb_buf_ctl #(
     stall_percent = 0;
     start_cycle = cycle;
     hdr_count[0] = 0;
-    push_data(0, 134, 0, 0, BUNCH);
+    push_data(0, 134, 0, 0, bunch);
     wait_ports_idle();
     single_cycles = cycle - start_cycle - 20;
     // LANE RATE: with no gaps in the beats a lane writes a PRB every 7 cycles, its six
     // data words and the header
     $display("one port, %0d PRBs: header writes in cycles %0d to %0d after the first beat, %0.2f cycles per PRB",
-             BUNCH, hdr_first[0] - start_cycle, hdr_last[0] - start_cycle,
-             real'(hdr_last[0] - hdr_first[0]) / real'(BUNCH - 1));
-    check(hdr_count[0] == BUNCH, $sformatf("lane rate: %0d header writes, got %0d", BUNCH, hdr_count[0]));
-    check(hdr_last[0] - hdr_first[0] <= (BUNCH - 1) * 7,
-          $sformatf("lane rate: a PRB every 7 cycles, got %0d cycles for %0d", hdr_last[0] - hdr_first[0], BUNCH - 1));
+             bunch, hdr_first[0] - start_cycle, hdr_last[0] - start_cycle,
+             real'(hdr_last[0] - hdr_first[0]) / real'(bunch - 1));
+    check(hdr_count[0] == bunch, $sformatf("lane rate: %0d header writes, got %0d", bunch, hdr_count[0]));
+    check(hdr_last[0] - hdr_first[0] <= (bunch - 1) * 7,
+          $sformatf("lane rate: a PRB every 7 cycles, got %0d cycles for %0d", hdr_last[0] - hdr_first[0], bunch - 1));
     start_cycle = cycle;
-    for (int p = 0; p < 4; p++) push_data(p, 134, 1, p * BUNCH, (p == 3) ? NPRB - 3 * BUNCH : BUNCH);
+    for (int p = 0; p < 4; p++) push_data(p, 134, 1, p * bunch, bunch);
     wait_ports_idle();
     bunch_cycles = cycle - start_cycle - 20;
     $display("one port, %0d PRBs: %0d cycles; four ports, %0d PRBs of one layer: %0d cycles",
-             BUNCH, single_cycles, NPRB, bunch_cycles);
+             bunch, single_cycles, 4 * bunch, bunch_cycles);
     check(bunch_cycles <= single_cycles * 3 / 2, "bunched writes keep each port's rate");
-    push_data(1, 134, 0, BUNCH, NPRB - BUNCH);
+    push_data(1, 134, 0, bunch, prbs - bunch);
+    if (prbs > 4 * bunch) push_data(2, 134, 1, 4 * bunch, prbs - 4 * bunch);
     for (int layer = 2; layer < NLAYER; layer++) push_layer(layer % 4, 134, layer);
     stall_percent = 20;
-    wait_decided(134, NGROUP - 1);
-    check(count_outcome(134, 1) == NGROUP, "bunched symbol issued");
+    wait_decided(134, groups - 1);
+    check(count_outcome(134, 1) == groups, "bunched symbol issued");
 
     // LOST PORT: port 3 returns mid-slot and is held off to the slot boundary
     wait_marker(136);
@@ -1001,10 +1029,10 @@ module tb_buf_ctl #(
         before_dup     = n_prb_duplicate;
         taken_count[port] = 0;
         flush_after[port] = k;
-        push_data(port, s, layer, 0, MAX_COUNT);
+        push_data(port, s, layer, 0, head);
         wait_lanes_idle();
         aborted = n_prb_aborted - before_aborted;
-        push_data((port + 1) % 4, s, layer, 0, MAX_COUNT);
+        push_data((port + 1) % 4, s, layer, 0, head);
         wait_lanes_idle();
         check(k % 6 == 1 ? aborted <= 1 : aborted == int'(k % 6 != 0),
               $sformatf("abort after %0d beats: %0d PRBs aborted", k, aborted));
@@ -1014,15 +1042,15 @@ module tb_buf_ctl #(
         before_aborted = n_prb_aborted;
         taken_count[(port + 2) % 4] = 0;
         flush_after[(port + 2) % 4] = k;
-        push_data((port + 2) % 4, s, layer, 0, MAX_COUNT);
+        push_data((port + 2) % 4, s, layer, 0, head);
         wait_lanes_idle();
         check(n_prb_aborted == before_aborted,
               $sformatf("duplicate cut after %0d beats: nothing aborted, got %0d", k, n_prb_aborted - before_aborted));
-        push_data((port + 3) % 4, s, layer, MAX_COUNT, TAIL);
+        push_data((port + 3) % 4, s, layer, head, tail);
       end
     end
-    wait_decided(148, NGROUP - 1);
-    check(count_outcome(147, 1) == NGROUP && count_outcome(148, 1) == NGROUP,
+    wait_decided(148, groups - 1);
+    check(count_outcome(147, 1) == groups && count_outcome(148, 1) == groups,
           "abort sweep: both symbols issued");
 
     case_last_group();
