@@ -19,6 +19,8 @@ module link_rx #(
   int          exp_key [$];
   real         exp_marker_ns [$];
   bit          exp_used [$];
+  int          exp_first [$];           // index of the frame's word 0 in exp_words
+  int          exp_length [$];
   logic [15:0] exp_words [$];
 
   task automatic load_expected();
@@ -60,6 +62,7 @@ module link_rx #(
             exp_key.push_back(frame * 280 + slot * 14 + symbol);
             exp_marker_ns.push_back(marker_ns);
             exp_used.push_back(0);
+            exp_first.push_back(exp_words.size());
             want_words = 1;
           end else begin
             report(0, $sformatf("link%0d.txt line %0d is not a frame line", LINK, line_no));
@@ -86,12 +89,14 @@ module link_rx #(
             end
             pos++;
           end
-          if (!ok || count != cfg_frame_words) begin
-            report(0, $sformatf("link%0d.txt line %0d holds %0d words, %0d expected", LINK,
-                                line_no, count, cfg_frame_words));
+          if (!ok || count < frame_words_of(1) || count > MAX_WORDS || (count - 6) % 225 != 0) begin
+            report(0, $sformatf("link%0d.txt line %0d holds %0d words, not a frame of 1 to 14 groups",
+                                LINK, line_no, count));
             repeat (count) void'(exp_words.pop_back());
-            repeat (cfg_frame_words) exp_words.push_back(16'h0000);
+            count = cfg_frame_words;
+            repeat (count) exp_words.push_back(16'h0000);
           end
+          exp_length.push_back(count);
           want_words = 0;
         end
       end
@@ -102,11 +107,12 @@ module link_rx #(
       void'(exp_key.pop_back());
       void'(exp_marker_ns.pop_back());
       void'(exp_used.pop_back());
+      void'(exp_first.pop_back());
     end
 
     if (cfg_corrupt_link == LINK) begin
-      if (cfg_corrupt_entry < exp_key.size() && cfg_corrupt_word < cfg_frame_words) begin
-        pos = cfg_corrupt_entry * cfg_frame_words + cfg_corrupt_word;
+      if (cfg_corrupt_entry < exp_key.size() && cfg_corrupt_word < exp_length[cfg_corrupt_entry]) begin
+        pos = exp_first[cfg_corrupt_entry] + cfg_corrupt_word;
         exp_words[pos] = exp_words[pos] ^ (16'h0001 << cfg_corrupt_bit);
         cfg_corrupt_done = 1;
         note($sformatf("link %0d expected frame %0d word %0d bit %0d flipped on request", LINK,
@@ -184,6 +190,8 @@ module link_rx #(
   state_t      state = BETWEEN;
   logic [15:0] words [MAX_WORDS];
   int          fill = 0;
+  int          frame_groups = 14;       // from header word 3, or the carrier when that is out of range
+  int          frame_length = MAX_WORDS;
   real         marker_at;
   real         marker_start;            // first bit of word 0 at the pins
   longint      marker_word;
@@ -242,7 +250,12 @@ module link_rx #(
       INSIDE: begin
         words[fill] = word;
         fill++;
-        if (fill == cfg_frame_words) begin
+        if (fill == 4) begin
+          frame_groups = int'(words[3][3:0]);
+          if (frame_groups < 1 || frame_groups > 14) frame_groups = groups_of(carrier_at(marker_at));
+          frame_length = frame_words_of(frame_groups);
+        end
+        if (fill == frame_length) begin
           state = BETWEEN;
           finish_frame();
         end
@@ -264,16 +277,23 @@ module link_rx #(
     string       fault;
     int          base;
     int          trailer;
-    trailer = 4 + 225 * cfg_ngroups;
+    int          nprb;
+    int          at;
+    nprb = carrier_at(marker_at);
+    trailer = 4 + 225 * frame_groups;
     fault = "";
     if (words[3][13:12] != 2'(LINK))
       fault = $sformatf("link field %0d", words[3][13:12]);
-    else if (words[3][3:0] != 4'(cfg_ngroups))
-      fault = $sformatf("group count %0d", words[3][3:0]);
+    else if (words[3][3:0] != 4'(groups_of(nprb)))
+      fault = $sformatf("group count %0d, %0d expected at %0d PRBs", words[3][3:0], groups_of(nprb), nprb);
+    else if (words[3][5:4] != 2'(nprb % 4))
+      fault = $sformatf("PRB field %0d, %0d expected at %0d PRBs", words[3][5:4], nprb % 4, nprb);
+    else if (words[3][15:14] != 2'b00 || words[3][7:6] != 2'b00)
+      fault = $sformatf("header word 3 %h has reserved bits set", words[3]);
     else if (words[2][4:0] > 19 || words[3][11:8] > 13)
       fault = $sformatf("slot %0d symbol %0d out of range", words[2][4:0], words[3][11:8]);
     mute_map = 16'h0000;
-    for (int g = 0; g < cfg_ngroups; g++) begin
+    for (int g = 0; g < frame_groups; g++) begin
       base = 4 + 225 * g;
       group_word = words[base];
       mute_map[g] = group_word[15];
@@ -286,6 +306,16 @@ module link_rx #(
           fault = $sformatf("word %0d exponent %0d in group %0d", base + 1 + k, words[base + 1 + k][15:8], g);
       end
     end
+
+    // PRB positions of the last group beyond the carrier
+    base = 4 + 225 * (frame_groups - 1);
+    for (int p = 4 * (frame_groups - 1); p < 4 * frame_groups; p++)
+      if (p >= nprb)
+        for (int k = 0; k < 56; k++) begin
+          at = base + 1 + 56 * (p % 4) + k;
+          if (fault == "" && words[at] != 16'h0000)
+            fault = $sformatf("word %0d is %h at PRB %0d, beyond the carrier of %0d PRBs", at, words[at], p, nprb);
+        end
     if (fault == "" && words[trailer] != mute_map)
       fault = $sformatf("trailer %h against group words %h", words[trailer], mute_map);
     crc = 16'hFFFF;
@@ -325,7 +355,7 @@ module link_rx #(
     key = words[2][15:8] * 280 + words[2][4:0] * 14 + words[3][11:8];
     name = $sformatf("link %0d %s", LINK, symbol_name(key));
     frames_seen++;
-    for (int g = 0; g < cfg_ngroups; g++) groups_muted += words[4 + 225 * g][15];
+    for (int g = 0; g < frame_groups; g++) groups_muted += words[4 + 225 * g][15];
     marker_seen(LINK, key, marker_at);
 
     fault = structure_fault();
@@ -342,24 +372,26 @@ module link_rx #(
     if (entry >= 0) begin
       exp_used[entry] = 1;
       frames_compared++;
-      base = entry * cfg_frame_words;
+      base = exp_first[entry];
       first_bad = -1;
-      for (int i = 0; i < cfg_frame_words; i++)
+      for (int i = 0; i < frame_length && i < exp_length[entry]; i++)
         if (first_bad < 0 && words[i] !== exp_words[base + i]) first_bad = i;
       if (fault != "")
         report(0, $sformatf("%s %s", name, fault));
+      else if (frame_length != exp_length[entry])
+        report(0, $sformatf("%s has %0d words, expected %0d", name, frame_length, exp_length[entry]));
       else if (first_bad >= 0)
         report(0, $sformatf("%s word %0d is %h, expected %h", name, first_bad, words[first_bad],
                             exp_words[base + first_bad]));
       else
         report(1, $sformatf("%s matches %0d words, marker %0.1f ns, model %0.1f ns", name,
-                            cfg_frame_words, marker_at, exp_marker_ns[entry]));
+                            frame_length, marker_at, exp_marker_ns[entry]));
     end else begin
       relaxed = disturbed(marker_at, $realtime) && !in_compare_window(marker_at);
       if (in_compare_window(marker_at))
         report(0, $sformatf("%s is in the compare window but not expected", name));
       else if (fault != "" && relaxed)
-        note($sformatf("%s %s, during a reset or reference loss", name, fault));
+        note($sformatf("%s %s, during a reset, reference loss, link disable or carrier change", name, fault));
       else if (fault != "")
         report(0, $sformatf("%s %s", name, fault));
       else

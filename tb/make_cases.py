@@ -24,10 +24,13 @@ HEADER = "# Written by tb/make_cases.py. Change the script and run it again rath
 # REGISTERS
 STATUS = 0x0002
 DOMAIN_RESET = 0x0003
+CARRIER_PRBS = 0x000A
+BUF_CONTROL = 0x1000
 WINDOW_DEPTH = 0x1001
 BUF_STATUS = 0x1003
 WORD_CONTROL = 0x2000
 OUTPUT_OFFSET = 0x2001
+PRECODE_SHIFT = 0x2002
 FRAME_LOAD = 0x2003
 TIME_STATUS = 0x2004
 SNAPSHOT = 0x0005
@@ -38,6 +41,13 @@ MDIO_STATUS = 0x0009
 # PLL A and PLL B locked. Reference present needs a whole 1 ms window in range after the
 # monitor starts, which no short case reaches, so bit 1 reads 0 throughout.
 STATUS_UP = 0x0C
+ACCESS_ERROR = 0x10
+BUF_HELD = 1 << 12
+CHANGING = 1 << 14
+COPIES_DIFFER = 1 << 15
+CARRIER_HELD = 1 << 16
+BUF_CARRIER = 0x1005
+WORD_CARRIER = 0x2006
 
 
 def port_counter(port, k):
@@ -62,10 +72,29 @@ def slot_count(key):
     return key // 14
 
 
+# CARRIER
+def groups_of(nprb):
+    return (nprb + 3) // 4
+
+
+def frame_words(nprb):
+    return 4 + 225 * groups_of(nprb) + 2
+
+
+def carrier_value(buf, word, target=0):
+    return (target << 16) | (word << 8) | buf
+
+
 # SECTIONS
-def layer_parts(key, layer):
+# Below 54 PRBs a layer may come in one section, which happens where the split
+# point falls on a multiple of the carrier.
+def layer_parts(key, layer, nprb=NPRB):
     split = SPLITS[(key + layer) % len(SPLITS)]
-    return [(0, split), (split, NPRB - split)]
+    if split >= nprb:
+        split %= nprb
+    if split == 0:
+        return [(0, nprb)]
+    return [(0, split), (split, nprb - split)]
 
 
 def mantissa(key, layer, prb, sc, iq):
@@ -125,37 +154,61 @@ def crc16(words):
     return crc
 
 
-def link_frame(key, link, muted=()):
+# The precoded sum of a layer mantissa m is -32768 m, shifted right by
+# PRECODE_SHIFT with rounding half up and saturated to 16 bits. At the reset
+# shift of 15 that is -m with exponent 0.
+def precoded(m, shift):
+    value = -32768 * m
+    if shift > 0:
+        value = (value + (1 << (shift - 1))) >> shift
+    return max(-32768, min(32767, value))
+
+
+def compress(values):
+    exponent = 0
+    while exponent < 7 and any(not -256 <= v >> exponent <= 255 for v in values):
+        exponent += 1
+    if exponent:
+        values = [(v + (1 << (exponent - 1))) >> exponent for v in values]
+    return exponent, [max(-256, min(255, v)) for v in values]
+
+
+def link_frame(key, link, muted=(), nprb=NPRB, shift=15):
     frame, slot, symbol = split_key(key)
-    words = [0xF628, 0x9D17, ((frame % 256) << 8) | slot, (link << 12) | (symbol << 8) | NGROUP]
+    groups = groups_of(nprb)
+    words = [0xF628, 0x9D17, ((frame % 256) << 8) | slot,
+             (link << 12) | (symbol << 8) | ((nprb % 4) << 4) | groups]
     mute_map = 0
-    for g in range(NGROUP):
+    for g in range(groups):
         mute = g in muted
         mute_map |= mute << g
         words.append((mute << 15) | g)
         for j in range(4):
             prb = 4 * g + j
             for antenna in range(4 * link, 4 * link + 4):
-                if mute or prb >= NPRB:
+                if mute or prb >= nprb:
                     words += [0] * 14
                     continue
                 values = []
                 for sc in range(12):
                     for iq in range(2):
-                        values.append(-mantissa(key, antenna % 8, prb, sc, iq))
-                block = pack_bits([0], 8) + pack_bits(values, 9)
+                        values.append(precoded(mantissa(key, antenna % 8, prb, sc, iq), shift))
+                exponent, values = compress(values)
+                block = pack_bits([exponent], 8) + pack_bits(values, 9)
                 words += [int.from_bytes(block[2 * i:2 * i + 2], "big") for i in range(14)]
     words.append(mute_map)
     words.append(crc16(words[2:]))
-    assert len(words) == FRAME_WORDS
+    assert len(words) == frame_words(nprb)
     return words
 
 
 # CASE
 class Case:
     def __init__(self, name, notes, seed, ppm_port=(0, 0, 0, 0), ppm_ref=0, ppm_xtal=0,
-                 sclk_r_phase=0, frame_load=37, t_pps=40000.0, lead_ns=55000.0):
+                 sclk_r_phase=0, frame_load=37, t_pps=40000.0, lead_ns=55000.0, nprb=NPRB):
         self.name = name
+        self.nprb = nprb
+        self.carriers = [(0.0, nprb)]
         self.notes = notes
         self.seed = seed
         self.ppm_port = ppm_port
@@ -191,6 +244,13 @@ class Case:
     def key(self, frame, slot, symbol):
         return frame * 280 + slot * 14 + symbol
 
+    # carrier in force for a marker at t
+    def carrier_at(self, t):
+        return [n for start, n in self.carriers if start <= t][-1]
+
+    def key_carrier(self, key):
+        return self.carrier_at(self.marker_ns(key))
+
     # register access
     def spi(self, t, text, length):
         start = max(t, self.spi_free)
@@ -202,9 +262,11 @@ class Case:
         start = self.spi(t, "spi_write %04X %08X" % (addr, value), SPI_WRITE_NS)
         return start + SPI_WRITE_DONE
 
-    def spi_read(self, t, addr, value=None, status=None):
+    def spi_read(self, t, addr, value=None, status=None, mask=None):
         text = "spi_read %04X %s %s" % (addr, "x" if value is None else "%08X" % value,
                                        "x" if status is None else "%02X" % status)
+        if mask is not None:
+            text += " %08X" % (mask & 0xFFFFFFFF)
         return self.spi(t, text, SPI_READ_NS) + SPI_READ_ISSUE
 
     def event(self, t, text):
@@ -233,7 +295,9 @@ class Case:
                                fixed=fixed, counted=counted, cut=cut))
 
     def add_layer(self, target, key, layer, parts=None):
-        for part, (start, count) in enumerate(layer_parts(key, layer) if parts is None else parts):
+        if parts is None:
+            parts = layer_parts(key, layer, self.key_carrier(key))
+        for part, (start, count) in enumerate(parts):
             self.add_item(target, (layer // 2 + 2 * part) % 4, ("data", key, layer, start, count),
                           "data %d layer %d PRBs %d to %d" % (key, layer, start, start + count - 1), key=key)
 
@@ -242,18 +306,21 @@ class Case:
         for layer in range(8):
             self.add_layer(self.marker_ns(key) - lead, key, layer)
 
-    def add_weights(self, slots, target):
-        for g in range(NGROUP):
+    def add_weights(self, slots, target, nprb=NPRB):
+        for g in range(groups_of(nprb)):
             self.add_item(target, g % 4, ("weight", slots, g), "weight slot %d group %d" % (slots, g))
 
-    def traffic(self, keys, weight_lead=80000.0):
+    # Weights and data for keys, none before not_before. The weights of a slot
+    # follow the carrier of its first key.
+    def traffic(self, keys, weight_lead=80000.0, not_before=None):
+        not_before = self.t_pps + 8000.0 if not_before is None else not_before
         first_slots = set()
         for k in keys:
             if slot_count(k) not in first_slots:
                 first_slots.add(slot_count(k))
                 target = self.marker_ns(slot_count(k) * 14) - weight_lead
-                self.add_weights(slot_count(k), max(target, self.t_pps + 8000.0))
-            self.add_data(k)
+                self.add_weights(slot_count(k), max(target, not_before), self.key_carrier(k))
+            self.add_data(k, min(self.lead_ns, self.marker_ns(k) - not_before))
 
     def block(self, port, start, end):
         self.blocked[port].append((start, end))
@@ -312,13 +379,13 @@ class Case:
         for p in range(4):
             self.sent[p].sort(key=lambda s: s[0])
 
-    def frames_ok(self, port):
+    def frames_ok(self, port, before=1e18):
         return sum(1 for s in self.sent[port]
-                   if s[2]["counted"] and s[2]["cut"] is None and s[0] > self.counted_from)
+                   if s[2]["counted"] and s[2]["cut"] is None and self.counted_from < s[0] < before)
 
     # output
     def expected_frame(self, key, link):
-        return link_frame(key, link, self.muted.get(key, ()))
+        return link_frame(key, link, self.muted.get(key, ()), self.key_carrier(key), self.precode_shift)
 
     def write(self, root):
         folder = os.path.join(root, self.name)
@@ -328,7 +395,7 @@ class Case:
         compare_to = self.marker_ns(keys[-1]) + 15000.0 if keys else -1.0
         with open(os.path.join(folder, "config.txt"), "w") as f:
             f.write(HEADER)
-            settings = [("seed", self.seed), ("nprb", NPRB), ("output_offset", self.offset),
+            settings = [("seed", self.seed), ("nprb", self.nprb), ("output_offset", self.offset),
                         ("precode_shift", self.precode_shift), ("window_depth", 14), ("deadline_trim", 0)]
             if self.frame_load is not None:
                 settings.append(("frame_load", self.frame_load))
@@ -1078,6 +1145,437 @@ The PHY model checks the format and timing of every frame and counts the cut one
     return c
 
 
+# CARRIER CHANGES
+# Room left in the SPI queue for the STATUS polls of carrier_wait. A change takes
+# a few microseconds, so one or two polls are expected.
+CARRIER_WAIT_NS = 3 * SPI_READ_NS
+WORD_NS = 1000.0 / 122.88
+CARRIER_T_PPS = 100000.0
+MARKER_CLEAR_NS = 3000.0     # a write that starts or stops the links keeps this far from any marker
+RESUME_NS = 10000.0          # a hold released this far ahead of a marker resumes the links at it
+HOLD_END_NS = 8000.0         # latest end of a hold after the write that completes the change
+COPY_MASK = 0xFFFFC0FF       # CARRIER_PRBS without the word-domain copy
+NOT_DIFFER = ~COPIES_DIFFER & 0xFFFFFFFF
+
+
+def frame_ns(nprb):
+    return frame_words(nprb) * WORD_NS
+
+
+# Returns the instant at which the write is carried out.
+def set_carrier(c, t, nprb, wait=True):
+    done = c.spi_write(t, CARRIER_PRBS, nprb)
+    c.carriers.append((done, nprb))
+    if wait:
+        c.event(c.spi_free, "carrier_wait")
+        c.spi_free += CARRIER_WAIT_NS
+    return done
+
+
+def write_done_at(c, done, addr, value):
+    if done - SPI_WRITE_DONE < c.spi_free:
+        sys.exit("%s: the write of %04X cannot land at %.0f ns" % (c.name, addr, done))
+    return c.spi_write(done - SPI_WRITE_DONE, addr, value)
+
+
+def check_carrier(c, nprb, status=STATUS_UP):
+    c.spi_read(c.spi_free, CARRIER_PRBS, carrier_value(nprb, nprb), 0x00)
+    c.spi_read(c.spi_free, BUF_CARRIER, nprb, 0x00)
+    c.spi_read(c.spi_free, WORD_CARRIER, nprb, 0x00)
+    c.spi_read(c.spi_free, STATUS, status, 0x00)
+
+
+# The carrier of config.txt is set first. The read after carrier_wait is the
+# first access after the change ends.
+def carrier_start(c):
+    c.spi_read(20000.0, 0x0000, 0x444C5250, 0x00)
+    set_carrier(c, c.spi_free, c.nprb)
+    c.spi_read(c.spi_free, BUF_CARRIER, c.nprb, 0x00)
+    c.spi_read(c.spi_free, WORD_CARRIER, c.nprb, 0x00)
+    c.spi_read(c.spi_free, CARRIER_PRBS, carrier_value(c.nprb, c.nprb), 0x00)
+
+
+def arm_time(c, t_pps, frame):
+    if c.spi_free > t_pps - 18000.0:
+        sys.exit("%s: the register writes run into the time load at %.0f ns" % (c.name, t_pps))
+    c.arm(t_pps, frame)
+
+
+# Last key whose marker lies at or before t, counting from first.
+def key_at(c, t, first):
+    k = first
+    while c.marker_ns(k + 1) <= t:
+        k += 1
+    return k
+
+
+# Earliest instant from t that lies at least 1 us after the CRC word of the frame
+# before and clear of the markers on both sides.
+def idle_time(c, t, first, ahead=MARKER_CLEAR_NS):
+    while True:
+        k = key_at(c, t, first)
+        if c.marker_ns(k) <= t:
+            end = c.marker_ns(k) + frame_ns(c.key_carrier(k)) + 1000.0
+            if t < end:
+                t = end
+                continue
+            k += 1
+        if c.marker_ns(k) - t < ahead:
+            t = c.marker_ns(k) + MARKER_CLEAR_NS
+            continue
+        return t
+
+
+# Keys whose markers the links send, when they send none inside the holds given
+# as (start, end, settle). A marker nearer a start than MARKER_CLEAR_NS, or less
+# than settle after an end, could go either way, so the case must avoid it.
+def sent_keys(c, keys, holds):
+    sent = []
+    for k in keys:
+        m = c.marker_ns(k)
+        held = False
+        for start, end, settle in holds:
+            if abs(m - start) < MARKER_CLEAR_NS or end - MARKER_CLEAR_NS < m < end + settle:
+                sys.exit("%s: marker of %d at %.0f ns is too near a hold from %.0f to %.0f ns" %
+                         (c.name, k, m, start, end))
+            held = held or start < m < end
+        if not held:
+            sent.append(k)
+    return sent
+
+
+# First keys with time for their sections after not_before.
+def keys_after(c, not_before, first, count, lead=65000.0):
+    k = key_at(c, not_before, first) + 1
+    while c.marker_ns(k) < not_before + lead:
+        k += 1
+    return list(range(k, k + count))
+
+
+def mute_all_but(c, keys, loaded):
+    c.muted = {k: range(groups_of(c.key_carrier(k))) for k in keys if k not in loaded}
+
+
+def data_sections(c):
+    return sum(1 for item in c.items if isinstance(item["wire"], tuple) and item["wire"][0] == "data")
+
+
+def make_carrier_settings():
+    c = Case("tb_carrier_settings", """
+The carrier is set to 51 PRBs during configuration, with OUTPUT_OFFSET at 3000,
+PRECODE_SHIFT at 14 and port 3 disabled in BUF_CONTROL. Four symbols are
+precoded at 51 PRBs. The host then closes acceptance, disables the links and
+changes the carrier to 38 PRBs. After the change, CARRIER_PRBS, both copies,
+OUTPUT_OFFSET, PRECODE_SHIFT, BUF_CONTROL and WORD_CONTROL must read as the host
+left them. Acceptance and links are enabled again, the weights are sent again,
+and four symbols are precoded at 38 PRBs. The first marker after the links are
+enabled must be at offset 3000 on all four links and of one symbol. Every frame
+sent from the first symbol at 51 PRBs to the last at 38 is compared, at shift 14.
+""", seed=14, ppm_port=(25, -55, 70, -10), ppm_ref=55, ppm_xtal=-30, nprb=51, t_pps=CARRIER_T_PPS + 20000.0)
+    c.offset = 3000
+    c.precode_shift = 14
+    carrier_start(c)
+    c.spi_write(c.spi_free, OUTPUT_OFFSET, c.offset)
+    c.spi_write(c.spi_free, PRECODE_SHIFT, c.precode_shift)
+    c.spi_write(c.spi_free, BUF_CONTROL, 0x71)
+    c.spi_read(c.spi_free, BUF_CONTROL, 0x71, 0x00)
+    arm_time(c, c.t_pps, c.frame_load)
+    c.block(3, 0.0, 1e12)
+    f = c.frame_load
+    first = c.key(f, 0, 0)
+    before = [c.key(f, 0, y) for y in range(7, 11)]
+    c.traffic(before)
+
+    # host procedure
+    c.spi_write(c.marker_ns(before[-1]) - 6000.0, BUF_CONTROL, 0x70)
+    off = write_done_at(c, idle_time(c, c.spi_free + SPI_WRITE_DONE, first), WORD_CONTROL, 0)
+    set_carrier(c, c.spi_free, 38)
+    check_carrier(c, 38)
+    c.spi_read(c.spi_free, OUTPUT_OFFSET, c.offset, 0x00)
+    c.spi_read(c.spi_free, PRECODE_SHIFT, c.precode_shift, 0x00)
+    c.spi_read(c.spi_free, BUF_CONTROL, 0x70, 0x00)
+    c.spi_read(c.spi_free, WORD_CONTROL, 0, 0x00)
+    c.spi_write(c.spi_free, BUF_CONTROL, 0x71)
+    on = write_done_at(c, idle_time(c, c.spi_free + SPI_WRITE_DONE, first), WORD_CONTROL, 1)
+
+    after = keys_after(c, on, first, 4)
+    c.traffic(after, not_before=on + 2000.0)
+    c.compare = sent_keys(c, range(before[0], after[-1] + 1), [(off, on, MARKER_CLEAR_NS)])
+    mute_all_but(c, c.compare, before + after)
+    entries = [(port_counter(p, FCS_ERRORS), 0) for p in range(4)] + \
+              [(port_counter(p, MALFORMED), 0) for p in range(4)] + \
+              [(port_counter(3, FRAMES_OK), 0), (PRB_DUPLICATE, 0), (DATA_SECTIONS, data_sections(c)),
+               (GROUPS_ISSUED, groups_of(51) * len(before) + groups_of(38) * len(after))]
+    t = finish_counters(c, c.marker_ns(after[-1]) - 6000.0, entries)
+    c.end_ns = max(t, c.marker_ns(c.compare[-1]) + 30000.0) + 2000.0
+    return c
+
+
+def make_carrier_refused():
+    c = Case("tb_carrier_refused", """
+At 24 PRBs, CARRIER_PRBS is written with 0, 57 and 0x00010018 while the links
+run. Each write must be refused: ACCESS_ERROR is set, CARRIER_PRBS still reads
+24 in both copies, and the frames go on unchanged. Then the buffer domain is
+held in reset, so that a change cannot complete, and 11 is written. STATUS
+must show the change in progress and the data path held, CARRIER_PRBS must
+show 11 as the value being set with the buffer copy still 24, and a write of
+38 during the change must be refused. When the buffer domain is released, the
+change must complete with 11 in both copies. The weights are sent again and
+four symbols are precoded at 11 PRBs. Every frame from the first symbol at 24
+PRBs to the last at 11 is compared.
+""", seed=15, ppm_port=(-35, 80, -65, 15), ppm_ref=-25, ppm_xtal=85, nprb=24, t_pps=CARRIER_T_PPS)
+    carrier_start(c)
+    arm_time(c, c.t_pps, c.frame_load)
+    f = c.frame_load
+    first = c.key(f, 0, 0)
+    before = [c.key(f, 0, y) for y in range(5, 9)]
+    c.traffic(before)
+
+    # values outside 1 to 56, while the links run
+    for value in (0, 57, 0x00010018):
+        c.spi_write(c.spi_free, CARRIER_PRBS, value)
+        c.spi_read(c.spi_free, STATUS, STATUS_UP | ACCESS_ERROR, 0x00)
+        c.spi_read(c.spi_free, CARRIER_PRBS, carrier_value(24, 24), 0x00)
+        c.spi_write(c.spi_free, STATUS, ACCESS_ERROR)
+        c.spi_read(c.spi_free, STATUS, STATUS_UP, 0x00)
+    if c.spi_free > c.marker_ns(before[-1]):
+        sys.exit("tb_carrier_refused: the refused writes outlast the traffic")
+
+    # a write during a change that the held buffer domain keeps open
+    c.spi_write(c.marker_ns(before[-1]) + frame_ns(24) + 2000.0, DOMAIN_RESET, 1 << 4)
+    hold = set_carrier(c, idle_time(c, c.spi_free + SPI_WRITE_DONE, first) - SPI_WRITE_DONE, 11, wait=False)
+    busy = STATUS_UP | BUF_HELD | CHANGING | CARRIER_HELD
+    c.spi_read(c.spi_free, STATUS, busy, 0x00, NOT_DIFFER)
+    c.spi_read(c.spi_free, CARRIER_PRBS, carrier_value(24, 0, 11), 0x00, COPY_MASK)
+    c.spi_write(c.spi_free, CARRIER_PRBS, 38)
+    c.spi_read(c.spi_free, STATUS, busy | ACCESS_ERROR, 0x00, NOT_DIFFER)
+    c.spi_read(c.spi_free, CARRIER_PRBS, carrier_value(24, 0, 11), 0x00, COPY_MASK)
+    c.spi_read(c.spi_free, BUF_CARRIER, 0xDEADDEAD, 0x01)
+    c.spi_read(c.spi_free, WORD_CARRIER, None, 0x00)
+    release = write_done_at(c, idle_time(c, c.spi_free + SPI_WRITE_DONE, first, RESUME_NS), DOMAIN_RESET, 0)
+    c.event(c.spi_free, "carrier_wait")
+    c.spi_free += CARRIER_WAIT_NS
+    check_carrier(c, 11, STATUS_UP | ACCESS_ERROR)
+    c.spi_write(c.spi_free, STATUS, ACCESS_ERROR)
+    c.spi_read(c.spi_free, STATUS, STATUS_UP, 0x00)
+
+    after = keys_after(c, release, first, 4)
+    c.traffic(after, not_before=release + HOLD_END_NS + 2000.0)
+    c.compare = sent_keys(c, range(before[0], after[-1] + 1), [(hold, release, RESUME_NS)])
+    mute_all_but(c, c.compare, before + after)
+    entries = [(port_counter(p, FCS_ERRORS), 0) for p in range(4)] + \
+              [(port_counter(p, MALFORMED), 0) for p in range(4)] + [(PRB_DUPLICATE, 0)]
+    t = finish_counters(c, c.marker_ns(after[-1]) - 6000.0, entries)
+    c.end_ns = max(t, c.marker_ns(c.compare[-1]) + 30000.0) + 2000.0
+    return c
+
+
+# Holds one domain in reset, reads its carrier copy and one register while held,
+# releases it and reads again at once. Returns the time of the release.
+def carrier_reset(c, t, bit, copy_addr, reg_addr, reg_reset, reg_other, nprb):
+    held = 1 << bit
+    c.spi_write(t, DOMAIN_RESET, held)
+    if copy_addr is not None:
+        c.spi_read(c.spi_free, copy_addr, 0xDEADDEAD, 0x01)
+        c.spi_read(c.spi_free, reg_addr, 0xDEADDEAD, 0x01)
+        c.spi_write(c.spi_free, reg_addr, reg_other)
+        c.spi_read(c.spi_free, STATUS, STATUS_UP | ACCESS_ERROR | (held << 8), 0x00)
+    else:
+        c.spi_read(c.spi_free, STATUS, STATUS_UP | (held << 8), 0x00)
+    release = c.spi_write(c.spi_free, DOMAIN_RESET, 0)
+    if copy_addr is not None:
+        c.spi_read(c.spi_free, copy_addr, nprb)
+        c.spi_read(c.spi_free, reg_addr, reg_reset, 0x00)
+        check_carrier(c, nprb, STATUS_UP | ACCESS_ERROR)
+        c.spi_write(c.spi_free, STATUS, ACCESS_ERROR)
+        c.spi_read(c.spi_free, STATUS, STATUS_UP, 0x00)
+    return release
+
+
+def make_carrier_resets():
+    c = Case("tb_carrier_resets", """
+At 24 PRBs in mid-traffic, the word domain, the buffer domain and the receive
+domain of port 2 are reset one at a time through DOMAIN_RESET. Port 2 is silent
+from its reset to the next slot boundary, in case the image takes the reset
+for a lost port. While a far
+domain is held, its carrier copy and one register answer 0xDEADDEAD with status
+01. At once after each release, the domain's own copy (or port 2's FRAMES_OK)
+is read, carried out or answered as in reset, and CARRIER_PRBS, BUF_CARRIER and
+WORD_CARRIER must all still read 24. The first access after the carrier change
+of the configuration also reads a copy. No port carries sections while the
+buffer domain is held, or port 2 while it is reset, so FRAMES_OK of port 2 is
+known at its release. The weights are sent again after the buffer domain reset,
+and every symbol from 45 us after the word domain release whose sections all
+come after the buffer domain release is compared at 24 PRBs, including those
+around the port reset.
+""", seed=16, ppm_port=(70, -20, -85, 40), ppm_ref=35, ppm_xtal=-75, nprb=24, t_pps=CARRIER_T_PPS)
+    carrier_start(c)
+    arm_time(c, c.t_pps, c.frame_load)
+    f = c.frame_load
+    first = c.key(f, 0, 0)
+
+    # word domain, then buffer domain
+    word_release = carrier_reset(c, c.marker_ns(c.key(f, 0, 6)) + 5000.0, 5, WORD_CARRIER, WORD_CONTROL,
+                                 1, 0, 24)
+    t_buf = c.marker_ns(key_at(c, c.spi_free, first) + 1) + 5000.0
+    early = [k for k in range(c.key(f, 0, 5), c.key(f, 0, 14))
+             if c.marker_ns(k) - c.lead_ns + 20000.0 < t_buf - 3000.0]
+    c.traffic(early)
+    buf_release = carrier_reset(c, t_buf, 4, BUF_CARRIER, WINDOW_DEPTH, 14, 5, 24)
+    for p in range(4):
+        c.block(p, t_buf - 2000.0, buf_release + 1000.0)
+    c.counted_from = buf_release
+
+    # compared symbols, with the port reset among them
+    not_before = buf_release + 2500.0
+    keys = keys_after(c, max(not_before, word_release + 45000.0 - 40000.0), first, 8)
+    c.traffic(keys, not_before=not_before)
+    # Port 2 stays silent until the next slot boundary of the marker time, in case
+    # the image treats its reset as a lost port.
+    t_rx = c.marker_ns(keys[3]) + 5000.0
+    c.block(2, t_rx - 2000.0, c.marker_ns((slot_count(keys[3]) + 1) * 14) + 10000.0)
+    c.schedule()
+    if c.spi_free > t_rx:
+        sys.exit("tb_carrier_resets: the buffer domain reset runs into the port reset")
+    c.spi_write(t_rx, DOMAIN_RESET, 1 << 2)
+    c.spi_read(c.spi_free, STATUS, STATUS_UP | (1 << 10), 0x00)
+    c.spi_write(c.spi_free, DOMAIN_RESET, 0)
+    c.spi_read(c.spi_free, port_counter(2, FRAMES_OK), c.frames_ok(2, t_rx), 0x00)
+    check_carrier(c, 24)
+    c.compare = keys
+    entries = [(port_counter(p, FRAMES_OK), None) for p in range(4)] + \
+              [(port_counter(p, FCS_ERRORS), 0) for p in range(4)] + \
+              [(port_counter(p, MALFORMED), 0) for p in range(4)] + [(PRB_DUPLICATE, 0)]
+    t = finish_counters(c, c.marker_ns(keys[-1]) - 6000.0, entries)
+    c.end_ns = max(t, c.marker_ns(c.compare[-1]) + 30000.0) + 2000.0
+    return c
+
+
+def make_carrier_ctl_reset():
+    c = Case("tb_carrier_ctl_reset", """
+At 38 PRBs in mid-traffic the crystal stops for 2 us, so PLL A loses lock and
+resets the control domain. The data path runs on, and CARRIER_PRBS must read 38
+in both copies afterwards. The reference then stops for 30 us and returns, time
+is loaded again, and the links must come back at 38 PRBs (10 groups, PRB field
+2, 2,256 words) with both copies at 38. Next, with the buffer domain held in
+reset so that the change stays open, the carrier is changed to 24 and the
+crystal stops again. After the control domain reset, STATUS must show the data
+path held with no change in progress, the buffer copy must still read 38, and
+no marker may leave while it is held. A new change to 24 then completes, the
+weights are sent again, and symbols at 24 PRBs are compared. Every frame from
+the first symbol at 38 PRBs to the last at 24 is compared.
+""", seed=17, ppm_port=(-90, 5, 50, -45), ppm_ref=80, ppm_xtal=-55, nprb=38, t_pps=CARRIER_T_PPS)
+    carrier_start(c)
+    arm_time(c, c.t_pps, c.frame_load)
+    f = c.frame_load
+    first = c.key(f, 0, 0)
+    phase_a = [c.key(f, 0, y) for y in range(5, 8)]
+    c.traffic(phase_a)
+
+    # control domain reset while 38 PRBs run
+    t_stop = c.marker_ns(phase_a[1]) + 5000.0
+    if c.spi_free > t_stop - 1000.0:
+        sys.exit("tb_carrier_ctl_reset: an SPI access meets the crystal stop")
+    c.event(t_stop, "xtal_stop")
+    c.event(t_stop + 2000.0, "xtal_start")
+    c.spi_free = t_stop + 17000.0
+    check_carrier(c, 38)
+
+    # reference loss and a new time load
+    ref_stop = idle_time(c, max(c.spi_free, c.marker_ns(phase_a[-1])), first)
+    ref_start = ref_stop + 30000.0
+    c.event(ref_stop, "ref_stop")
+    c.event(ref_start, "ref_start")
+    c.spi_free = ref_start + 100000.0
+    c.spi_read(c.spi_free, STATUS, STATUS_UP | 0x01, 0x00)
+    c.spi_write(c.spi_free, STATUS, 0x01)
+    check_carrier(c, 38)
+    t_pps2 = c.spi_free + 20000.0
+    c.pps_base.append((t_pps2, f + 1))
+    arm_time(c, t_pps2, f + 1)
+    first2 = c.key(f + 1, 0, 0)
+    phase_b = [c.key(f + 1, 0, y) for y in range(5, 8)]
+    c.traffic(phase_b, not_before=t_pps2 + 8000.0)
+
+    # control domain reset in the middle of a change
+    c.spi_write(c.marker_ns(phase_b[-1]) + frame_ns(38) + 2000.0, DOMAIN_RESET, 1 << 4)
+    hold = set_carrier(c, idle_time(c, c.spi_free + SPI_WRITE_DONE, first2) - SPI_WRITE_DONE, 24, wait=False)
+    c.spi_read(c.spi_free, STATUS, STATUS_UP | BUF_HELD | CHANGING | CARRIER_HELD, 0x00, NOT_DIFFER)
+    t_cut = c.spi_free + 1000.0
+    c.event(t_cut, "xtal_stop")
+    c.event(t_cut + 2000.0, "xtal_start")
+    c.spi_free = t_cut + 17000.0
+    c.spi_read(c.spi_free, STATUS, STATUS_UP | CARRIER_HELD, 0x00, NOT_DIFFER)
+    c.spi_read(c.spi_free, CARRIER_PRBS, carrier_value(38, 0), 0x00, COPY_MASK)
+    c.spi_read(c.spi_free, BUF_CARRIER, 38, 0x00)
+    c.spi_read(c.spi_free, WORD_CARRIER, None, 0x00)
+    c.spi_read(c.spi_free + 60000.0, STATUS, STATUS_UP | CARRIER_HELD, 0x00, NOT_DIFFER)
+    again = set_carrier(c, idle_time(c, c.spi_free + SPI_WRITE_DONE, first2, RESUME_NS) - SPI_WRITE_DONE, 24)
+    check_carrier(c, 24)
+
+    phase_d = keys_after(c, again, first2, 3)
+    c.traffic(phase_d, not_before=again + HOLD_END_NS + 2000.0)
+    keys = [k for k in range(phase_a[0], phase_a[-1] + 20) if c.marker_ns(k) < ref_stop]
+    keys += sent_keys(c, range(c.key(f + 1, 0, 2), phase_d[-1] + 1), [(hold, again, RESUME_NS)])
+    c.compare = keys
+    mute_all_but(c, keys, phase_a + phase_b + phase_d)
+    entries = [(port_counter(p, FCS_ERRORS), 0) for p in range(4)] + \
+              [(port_counter(p, MALFORMED), 0) for p in range(4)] + [(PRB_DUPLICATE, 0)]
+    t = finish_counters(c, c.marker_ns(phase_d[-1]) - 6000.0, entries)
+    c.end_ns = max(t, c.marker_ns(keys[-1]) + 30000.0) + 2000.0
+    return c
+
+
+# Word domain releases and carrier change releases placed at these leads before
+# a marker, at the last data bit of the releasing write. The carrier change ends
+# one request and acknowledge round trip after its buffer domain release, so its
+# leads are longer. Each set spans more than the 16 word clocks of the hazard.
+WORD_RELEASE_LEADS = (20.0, 40.0, 60.0, 80.0, 100.0, 120.0, 140.0, 160.0, 180.0, 200.0, 220.0)
+CHANGE_RELEASE_LEADS = (100.0, 150.0, 200.0, 250.0, 300.0, 350.0, 400.0, 450.0, 500.0, 550.0, 600.0)
+
+
+def make_carrier_marker_k4(name, seed, phase):
+    c = Case(name, """
+Word domain resets, and carrier changes between 24 and 11 PRBs, are released
+just before a marker, at leads of 20 to 220 ns (word domain) and 100 to 600 ns
+(buffer domain release that ends the change) from the last data bit of the
+releasing write. The carrier changes are held open by a buffer domain reset
+until that release. After every release the four links must start on the same
+marker, and every frame is checked for its format at the carrier in force. No
+sections are sent, so every frame is fully muted, and there is no compare
+window. sclk_r_phase is %d.
+""" % phase, seed=seed, ppm_ref=20 - 40 * phase, ppm_xtal=-45, sclk_r_phase=phase, nprb=24,
+             t_pps=CARRIER_T_PPS)
+    carrier_start(c)
+    arm_time(c, c.t_pps, c.frame_load)
+    first = c.key(c.frame_load, 0, 0)
+    t = c.spi_free
+
+    for lead in WORD_RELEASE_LEADS:
+        start = idle_time(c, t, first)
+        c.spi_write(start, DOMAIN_RESET, 1 << 5)
+        k = key_at(c, c.spi_free + SPI_WRITE_DONE + 1000.0, first) + 1
+        write_done_at(c, c.marker_ns(k) - lead, DOMAIN_RESET, 0)
+        c.spi_read(c.spi_free, WORD_CARRIER, c.carriers[-1][1], 0x00)
+        t = c.marker_ns(k + 1) + frame_ns(c.carriers[-1][1]) + 1000.0
+
+    nprb = c.nprb
+    for lead in CHANGE_RELEASE_LEADS:
+        nprb = 11 if nprb == 24 else 24
+        start = idle_time(c, t, first)
+        c.spi_write(start, DOMAIN_RESET, 1 << 4)
+        set_carrier(c, c.spi_free, nprb, wait=False)
+        k = key_at(c, c.spi_free + SPI_WRITE_DONE + 1000.0, first) + 1
+        write_done_at(c, c.marker_ns(k) - lead, DOMAIN_RESET, 0)
+        c.event(c.spi_free, "carrier_wait")
+        c.spi_free += CARRIER_WAIT_NS
+        c.spi_read(c.spi_free, BUF_CARRIER, nprb, 0x00)
+        c.spi_read(c.spi_free, WORD_CARRIER, nprb, 0x00)
+        t = max(c.spi_free, c.marker_ns(k + 1) + frame_ns(nprb) + 1000.0)
+    c.end_ns = t + 2000.0
+    return c
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the cases of the top-level testbench.")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
@@ -1086,7 +1584,9 @@ def main():
     cases = [make_smoke(), make_reset_word(), make_reset_buf(), make_reset_rx(), make_port_errors(),
              make_ref_loss(), make_xcheck(), make_mdio(), make_offset("tb_offset", 9, 0),
              make_offset("tb_offset_phase1", 10, 1), make_snapshot(), make_snapshot_port_stop(),
-             make_unwritten_setting()]
+             make_unwritten_setting(), make_carrier_settings(), make_carrier_refused(), make_carrier_resets(),
+             make_carrier_ctl_reset(), make_carrier_marker_k4("tb_carrier_marker_k4", 18, 0),
+             make_carrier_marker_k4("tb_carrier_marker_k4_phase1", 19, 1)]
     for c in cases:
         c.schedule()
         resolve_counters(c)

@@ -43,11 +43,18 @@ package tb_pkg;
   endfunction
 
   // DISTURBED INTERVALS
-  // Word domain resets and reference loss may cut a link frame or drop a marker.
-  // Structural faults inside such an interval are noted rather than failed; the
-  // compare window is never relaxed.
+  // Word domain resets, reference loss, disabled links and carrier changes may cut
+  // a link frame or drop a marker. Structural faults inside such an interval are
+  // noted rather than failed; the compare window is never relaxed. An interval
+  // lasts while any of its reasons holds.
+  localparam int DISTURB_WORD_RESET = 1;
+  localparam int DISTURB_REF_LOST   = 2;
+  localparam int DISTURB_LINKS_OFF  = 4;
+  localparam int DISTURB_CARRIER    = 8;
+
   real disturb_from [$];
   real disturb_to [$];
+  int  disturb_reasons = 0;
   real timing_event_at [$];
 
   function automatic void disturb_begin(input real t);
@@ -59,6 +66,15 @@ package tb_pkg;
     int last;
     last = disturb_to.size() - 1;
     if (last >= 0 && disturb_to[last] > 1.0e17) disturb_to[last] = t;
+  endfunction
+
+  function automatic void disturb_set(input int reason, input bit on, input real t);
+    if (on && disturb_reasons == 0) disturb_begin(t);
+    if (on) disturb_reasons = disturb_reasons | reason;
+    else if ((disturb_reasons & reason) != 0) begin
+      disturb_reasons = disturb_reasons & ~reason;
+      if (disturb_reasons == 0) disturb_end(t);
+    end
   endfunction
 
   function automatic bit disturbed(input real from, input real to);
@@ -81,16 +97,139 @@ package tb_pkg;
     return t >= cfg_compare_from && t <= cfg_compare_to;
   endfunction
 
+  function automatic string symbol_name(input int key);
+    return $sformatf("frame %0d slot %0d symbol %0d", key / 280, (key % 280) / 14, key % 14);
+  endfunction
+
+  // CARRIER
+  // The carrier in force from each accepted CARRIER_PRBS write, and from time 0
+  // the nprb of config.txt.
+  localparam int NPRB_MAX = 56;
+
+  real carrier_from [$];
+  int  carrier_value [$];
+
+  function automatic void carrier_set(input real t, input int nprb);
+    carrier_from.push_back(t);
+    carrier_value.push_back(nprb);
+  endfunction
+
+  function automatic int carrier_at(input real t);
+    int i;
+    i = carrier_from.size() - 1;
+    while (i > 0 && carrier_from[i] > t) i--;
+    return i < 0 ? cfg_nprb : carrier_value[i];
+  endfunction
+
+  function automatic int groups_of(input int nprb);
+    return (nprb + 3) / 4;
+  endfunction
+
+  function automatic int frame_words_of(input int groups);
+    return 4 + 225 * groups + 2;
+  endfunction
+
+  // CARRIER HOLD
+  // A hold runs from an accepted CARRIER_PRBS write to the last STATUS read that
+  // still showed bit 14 or 16 set. No marker may leave inside it.
+  real hold_from [$];
+  real hold_to [$];
+  real marker_log [$];
+  int  marker_log_link [$];
+
+  function automatic void hold_begin(input real t);
+    hold_from.push_back(t);
+    hold_to.push_back(t);
+  endfunction
+
+  function automatic void hold_seen(input real t);
+    int last;
+    last = hold_to.size() - 1;
+    if (last >= 0 && t > hold_to[last]) hold_to[last] = t;
+  endfunction
+
+  function automatic void hold_check();
+    int    count;
+    string links;
+    for (int i = 0; i < hold_from.size(); i++) begin
+      if (hold_to[i] <= hold_from[i] + 1000.0) begin
+        note($sformatf("carrier hold from %0.0f ns never seen in STATUS", hold_from[i]));
+      end else begin
+        count = 0;
+        links = "";
+        for (int k = 0; k < marker_log.size(); k++)
+          if (marker_log[k] > hold_from[i] + 1000.0 && marker_log[k] < hold_to[i]) begin
+            count++;
+            links = {links, $sformatf(" %0d@%0.0f", marker_log_link[k], marker_log[k])};
+          end
+        report(count == 0, $sformatf("carrier hold from %0.0f to %0.0f ns, %0d markers sent%s",
+                                     hold_from[i], hold_to[i], count, links));
+      end
+    end
+  endfunction
+
+  // FIRST MARKERS
+  // After a hold of the word domain or a link disable, the first marker of every
+  // link must belong to one symbol, so no symbol leaves on one side alone. Markers
+  // within 1 us of the hold's start may still be on their way out and are skipped.
+  real restart_from = -1.0;
+  int  restart_key [4];
+  real restart_at [4];
+  int  restart_mask = 0;
+  int  restart_checks = 0;
+
+  function automatic void restart_report();
+    string keys;
+    bit    same;
+    keys = "";
+    same = restart_mask == 4'hF;
+    for (int n = 0; n < 4; n++) begin
+      if ((restart_mask >> n) & 1) begin
+        keys = {keys, $sformatf(", link %0d %s at %0.1f ns", n, symbol_name(restart_key[n]), restart_at[n])};
+        if (restart_key[n] != restart_key[0]) same = 0;
+      end else begin
+        keys = {keys, $sformatf(", link %0d none", n)};
+      end
+    end
+    restart_checks++;
+    report(same, $sformatf("first markers after the hold of %0.0f ns%s", restart_from, keys));
+  endfunction
+
+  function automatic void restart_arm(input real t);
+    real latest;
+    if (restart_from >= 0.0 && restart_mask != 0) begin
+      latest = 0.0;
+      for (int n = 0; n < 4; n++) if (((restart_mask >> n) & 1) && restart_at[n] > latest) latest = restart_at[n];
+      if (latest < t - 2000.0) restart_report();
+      else note($sformatf("first markers after the hold of %0.0f ns cut by a new hold", restart_from));
+    end
+    restart_from = t;
+    restart_mask = 0;
+  endfunction
+
+  function automatic void restart_marker(input int link, input int key, input real t);
+    if (restart_from < 0.0 || t < restart_from + 1000.0 || ((restart_mask >> link) & 1)) return;
+    restart_key[link] = key;
+    restart_at[link] = t;
+    restart_mask = restart_mask | (1 << link);
+    if (restart_mask == 4'hF) begin
+      restart_report();
+      restart_from = -1.0;
+    end
+  endfunction
+
+  function automatic void restart_finish();
+    if (restart_from >= 0.0 && restart_mask != 0) restart_report();
+    else if (restart_from >= 0.0)
+      note($sformatf("no marker after the hold of %0.0f ns before the end", restart_from));
+  endfunction
+
   // MARKER ALIGNMENT
   int  marker_key [$];
   int  marker_mask [$];
   real marker_first [$];
   real marker_last [$];
   int  marker_sets = 0;
-
-  function automatic string symbol_name(input int key);
-    return $sformatf("frame %0d slot %0d symbol %0d", key / 280, (key % 280) / 14, key % 14);
-  endfunction
 
   function automatic void marker_flush(input real now, input bit all);
     int i;
@@ -119,6 +258,9 @@ package tb_pkg;
   function automatic void marker_seen(input int link, input int key, input real t);
     int slot;
     real spread;
+    marker_log.push_back(t);
+    marker_log_link.push_back(link);
+    restart_marker(link, key, t);
     slot = -1;
     for (int i = 0; i < marker_key.size(); i++)
       if (slot < 0 && marker_key[i] == key && ((marker_mask[i] >> link) & 1) == 0) slot = i;

@@ -177,8 +177,9 @@ module tb_top;
     $fclose(fd);
     if (!has_end) report(0, "config.txt gives no end_ns");
     if (cfg_nprb < 1 || cfg_nprb > 56) report(0, $sformatf("config.txt nprb %0d out of range", cfg_nprb));
-    cfg_ngroups = (cfg_nprb + 3) / 4;
-    cfg_frame_words = 4 + 225 * cfg_ngroups + 2;
+    cfg_ngroups = groups_of(cfg_nprb);
+    cfg_frame_words = frame_words_of(cfg_ngroups);
+    carrier_set(0.0, cfg_nprb);
     for (int n = 0; n < 4; n++)
       if (cfg_ppm_port[n] > 100.0 || cfg_ppm_port[n] < -100.0)
         report(0, $sformatf("config.txt ppm_port%0d beyond 100 ppm", n));
@@ -190,7 +191,7 @@ module tb_top;
   typedef enum int {
     EV_SPI_WRITE, EV_SPI_READ, EV_PPS, EV_STROBE, EV_REF_STOP, EV_REF_START,
     EV_PORT_DOWN, EV_PORT_UP, EV_CHECK_COUNTERS, EV_XTAL_STOP, EV_XTAL_START, EV_MDIO_FRAMES,
-    EV_SNAPSHOT_CHECK, EV_PORTS_UP
+    EV_SNAPSHOT_CHECK, EV_PORTS_UP, EV_CARRIER_WAIT
   } event_t;
 
   real         ev_time [$];
@@ -200,6 +201,7 @@ module tb_top;
   bit          ev_data_x [$];
   logic [7:0]  ev_status [$];
   bit          ev_status_x [$];
+  logic [31:0] ev_mask [$];
 
   int          counter_addr [$];
   logic [31:0] counter_value [$];
@@ -231,6 +233,7 @@ module tb_top;
     int          arg;
     logic [31:0] data;
     logic [31:0] status;
+    logic [31:0] mask;
     bit          data_x;
     bit          status_x;
     bit          ok;
@@ -257,6 +260,7 @@ module tb_top;
         status = '0;
         data_x = 1;
         status_x = 1;
+        mask = '1;
         kind = -1;
         if (!ok) begin
         end else if (action == "spi_write") begin
@@ -269,13 +273,15 @@ module tb_top;
           data_x = 0;
         end else if (action == "spi_read") begin
           kind = EV_SPI_READ;
-          ok = fields == 5;
+          ok = fields == 5 || fields == 6;
           parse_hex(a1, 4, data, ok);
           arg = int'(data[15:0]);
           data_x = a2 == "x";
           status_x = a3 == "x";
           if (!data_x) parse_hex(a2, 8, data, ok);
           if (!status_x) parse_hex(a3, 2, status, ok);
+          if (fields == 6) parse_hex(field(line, 5), 8, mask, ok);
+          if (fields == 6 && data_x) ok = 0;
         end else if (action == "pps") begin
           kind = EV_PPS;
           ok = fields == 2;
@@ -309,6 +315,9 @@ module tb_top;
         end else if (action == "check_counters") begin
           kind = EV_CHECK_COUNTERS;
           ok = fields == 2;
+        end else if (action == "carrier_wait") begin
+          kind = EV_CARRIER_WAIT;
+          ok = fields == 2;
         end else if (action == "port_down" || action == "port_up") begin
           kind = action == "port_down" ? EV_PORT_DOWN : EV_PORT_UP;
           ok = fields == 3 && is_number(a1) && $sscanf(a1, "%d", arg) == 1 && arg >= 0 && arg < 4;
@@ -330,6 +339,7 @@ module tb_top;
           ev_data_x.push_back(data_x);
           ev_status.push_back(status[7:0]);
           ev_status_x.push_back(status_x);
+          ev_mask.push_back(mask);
         end
       end
     end
@@ -405,6 +415,7 @@ module tb_top;
       check_setting("deadline_trim", 'h1002, cfg_deadline_trim, 0, cfg_deadline_trim);
     if (cfg_frame_load >= 0)
       check_setting("frame_load", 'h2003, 32'h100 | cfg_frame_load, 0, cfg_frame_load);
+    check_setting("nprb", 'h000A, cfg_nprb, NPRB_MAX, cfg_nprb);
   endtask
 
   // SPI QUEUE
@@ -416,12 +427,16 @@ module tb_top;
   logic [7:0]  spi_status [$];
   bit          spi_status_x [$];
   bit          spi_counter [$];
+  logic [31:0] spi_mask [$];
   int          spi_pushed = 0;
   int          spi_done = 0;
   bit          word_reset = 0;
+  bit          buf_reset = 0;
+  bit          links_on = 1;
 
   task automatic spi_push(input int kind, input int addr, input logic [31:0] value, input bit value_x,
-                          input logic [7:0] status, input bit status_x, input bit counter);
+                          input logic [7:0] status, input bit status_x, input bit counter,
+                          input logic [31:0] mask);
     spi_kind.push_back(kind);
     spi_addr.push_back(addr);
     spi_value.push_back(value);
@@ -429,24 +444,27 @@ module tb_top;
     spi_status.push_back(status);
     spi_status_x.push_back(status_x);
     spi_counter.push_back(counter);
+    spi_mask.push_back(mask);
     spi_pushed++;
   endtask
 
   task automatic spi_check(input int addr, input logic [31:0] value, input logic [7:0] status,
                            input bit unknown, input logic [31:0] want, input bit want_x,
-                           input logic [7:0] want_status, input bit want_status_x, input bit counter);
+                           input logic [7:0] want_status, input bit want_status_x, input bit counter,
+                           input logic [31:0] mask);
     bit    ok;
+    bit    same;
     string what;
     string expected;
+    same = want_x || (value & mask) == (want & mask);
     if (want_status_x)
       // An access just after a reset may be answered as if the domain were still in reset.
-      ok = (status == 8'h00 && (want_x || value == want))
-           || (status == 8'h01 && value == 32'hDEADDEAD);
+      ok = (status == 8'h00 && same) || (status == 8'h01 && value == 32'hDEADDEAD);
     else
-      ok = status == want_status && (want_x || value == want)
-           && (!status[0] || value == 32'hDEADDEAD);
+      ok = status == want_status && same && (!status[0] || value == 32'hDEADDEAD);
     if (unknown) ok = 0;
     if (want_x) expected = "x";
+    else if (mask != '1) expected = $sformatf("%h in bits %h", want & mask, mask);
     else expected = $sformatf("%h", want);
     if (want_status_x) expected = {expected, " status 00 or 01"};
     else expected = {expected, $sformatf(" status %h", want_status)};
@@ -497,16 +515,117 @@ module tb_top;
            $sformatf("BUF_STATUS %h status %h, ports up %b, expected %b", value, status, value[3:0], 4'(want)));
   endtask
 
+  // CARRIER CHANGES
+  // A write of 1 to 56 is taken as accepted unless a change is still open. A change
+  // is open until a STATUS read shows bit 14 clear, or until it has had 20 us with
+  // both far domains out of reset, since a change takes a few microseconds. A
+  // control domain reset cuts an open change short, and the data path then stays
+  // held until a later change is over.
+  localparam real CARRIER_SETTLE_NS = 20000.0;
+  localparam real CARRIER_WAIT_NS = 200000.0;
+  localparam real READ_ISSUE_NS = 2300.0;     // CS low to the read's last address bit
+
+  bit  change_open = 0;
+  bit  change_cut = 0;
+  real change_at = 0.0;
+  real domains_up_at = 0.0;
+
+  task automatic carrier_write(input real t, input logic [31:0] value);
+    if (value >= 1 && value <= NPRB_MAX && !change_open) begin
+      change_open = 1;
+      change_at = t;
+      carrier_set(t, int'(value));
+      hold_begin(t);
+      restart_arm(t);
+      timing_event(t);
+      disturb_set(DISTURB_CARRIER, 1, t);
+      note($sformatf("CARRIER_PRBS %0d taken as accepted", value));
+    end else begin
+      note($sformatf("CARRIER_PRBS %h taken as refused", value));
+    end
+  endtask
+
+  task automatic carrier_over(input real t);
+    if (!change_open) return;
+    change_open = 0;
+    change_cut = 0;
+    disturb_set(DISTURB_CARRIER, 0, t);
+    note("carrier change taken as over");
+  endtask
+
+  task automatic status_seen(input real t, input logic [31:0] value);
+    if (value[14] || value[16]) hold_seen(t);
+    if (!value[14]) carrier_over(t);
+  endtask
+
+  task automatic carrier_settle();
+    forever begin
+      #(1000.0);
+      if (word_reset || buf_reset || !ref_run) domains_up_at = $realtime;
+      if (change_open && $realtime - change_at >= CARRIER_SETTLE_NS
+          && $realtime - domains_up_at >= CARRIER_SETTLE_NS)
+        carrier_over($realtime);
+    end
+  endtask
+
+  task automatic control_reset();
+    if (change_open) begin
+      change_open = 0;
+      change_cut = 1;
+      note("carrier change cut short by the control domain reset");
+    end
+    if (word_reset) begin
+      disturb_set(DISTURB_WORD_RESET, 0, $realtime);
+      timing_event($realtime);
+    end
+    word_reset = 0;
+    buf_reset = 0;
+  endtask
+
+  // Polls STATUS until bit 14 is clear, as the host does after a CARRIER_PRBS write.
+  task automatic carrier_wait();
+    logic [31:0] value;
+    logic [7:0]  status;
+    bit          unknown;
+    real         start;
+    real         issued;
+    int          reads;
+    start = $realtime;
+    reads = 0;
+    forever begin
+      issued = $realtime + READ_ISSUE_NS;
+      u_spi.read(16'h0002, value, status, unknown);
+      reads++;
+      if (unknown || status != 8'h00) begin
+        report(0, $sformatf("carrier_wait reads STATUS %h status %h%s", value, status,
+                            unknown ? " with unknown bits" : ""));
+        return;
+      end
+      status_seen(issued, value);
+      if (!value[14]) begin
+        report(1, $sformatf("carrier change over, STATUS %h after %0d reads", value, reads));
+        return;
+      end
+      if ($realtime - start > CARRIER_WAIT_NS) begin
+        report(0, $sformatf("carrier change still in progress after %0d reads, STATUS %h", reads, value));
+        return;
+      end
+    end
+  endtask
+
   task automatic spi_runner();
     logic [31:0] value;
     logic [7:0]  status;
     bit          unknown;
+    bit          word_dropped;
+    real         issued;
     int          i;
     forever begin
       wait (spi_done < spi_pushed);
       i = spi_done;
       if (spi_kind[i] == EV_SPI_WRITE) begin
         value = spi_value[i];
+        word_dropped = word_reset || !ref_run;
         u_spi.write(16'(spi_addr[i]), value);
         // The write took effect at its last data bit, before the transaction ended.
         if (spi_addr[i] == 'h0005 && value[0]) snapshot_at = sclk_rise_at;
@@ -519,24 +638,38 @@ module tb_top;
         end
         if (spi_addr[i] == 'h0003) begin
           if (value[5] && !word_reset) begin
-            disturb_begin($realtime - 500.0);
+            disturb_set(DISTURB_WORD_RESET, 1, $realtime - 500.0);
+            restart_arm($realtime - 500.0);
             output_offset_set(cs_rise_at, OFFSET_RESET);
             load_armed = 0;
+            links_on = 1;
+            disturb_set(DISTURB_LINKS_OFF, 0, $realtime);
           end
-          if (!value[5] && word_reset) disturb_end($realtime);
+          if (!value[5] && word_reset) disturb_set(DISTURB_WORD_RESET, 0, $realtime);
           if (value[5] != word_reset) timing_event($realtime);
           word_reset = value[5];
+          buf_reset = value[4];
         end
         if (spi_addr[i] == 'h2000 || spi_addr[i] == 'h2001 || spi_addr[i] == 'h2003)
           timing_event($realtime);
+        if (spi_addr[i] == 'h2000 && !word_dropped && value[0] != links_on) begin
+          links_on = value[0];
+          if (!links_on) restart_arm(sclk_rise_at);
+          disturb_set(DISTURB_LINKS_OFF, !links_on, sclk_rise_at);
+        end
+        if (spi_addr[i] == 'h000A) carrier_write(sclk_rise_at, value);
       end else if (spi_kind[i] == EV_SNAPSHOT_CHECK) begin
         snapshot_check();
       end else if (spi_kind[i] == EV_PORTS_UP) begin
         ports_up_check(spi_addr[i]);
+      end else if (spi_kind[i] == EV_CARRIER_WAIT) begin
+        carrier_wait();
       end else begin
+        issued = $realtime + READ_ISSUE_NS;
         u_spi.read(16'(spi_addr[i]), value, status, unknown);
+        if (spi_addr[i] == 'h0002 && status == 8'h00 && !unknown) status_seen(issued, value);
         spi_check(spi_addr[i], value, status, unknown, spi_value[i], spi_value_x[i], spi_status[i],
-                  spi_status_x[i], spi_counter[i]);
+                  spi_status_x[i], spi_counter[i], spi_mask[i]);
       end
       spi_done++;
     end
@@ -560,10 +693,11 @@ module tb_top;
       if (ev_time[i] > $realtime) #(ev_time[i] - $realtime);
       case (ev_kind[i])
         EV_SPI_WRITE, EV_SPI_READ:
-          spi_push(ev_kind[i], ev_arg[i], ev_data[i], ev_data_x[i], ev_status[i], ev_status_x[i], 0);
+          spi_push(ev_kind[i], ev_arg[i], ev_data[i], ev_data_x[i], ev_status[i], ev_status_x[i], 0,
+                   ev_mask[i]);
         EV_CHECK_COUNTERS:
           for (int k = 0; k < counter_addr.size(); k++)
-            spi_push(EV_SPI_READ, counter_addr[k], counter_value[k], 0, 8'h00, 0, 1);
+            spi_push(EV_SPI_READ, counter_addr[k], counter_value[k], 0, 8'h00, 0, 1, '1);
         EV_PPS: begin
           timing_event($realtime);
           time_pps($realtime);
@@ -577,17 +711,24 @@ module tb_top;
         EV_REF_STOP: begin
           timing_event($realtime);
           time_lost($realtime);
-          disturb_begin($realtime);
+          disturb_set(DISTURB_REF_LOST, 1, $realtime);
+          restart_arm($realtime);
+          links_on = 1;
+          disturb_set(DISTURB_LINKS_OFF, 0, $realtime);
           ref_run = 1'b0;
         end
         EV_REF_START: begin
           timing_event($realtime);
-          disturb_end($realtime);
+          disturb_set(DISTURB_REF_LOST, 0, $realtime);
           ref_run = 1'b1;
         end
-        EV_SNAPSHOT_CHECK: spi_push(EV_SNAPSHOT_CHECK, 0, '0, 1, '0, 1, 0);
-        EV_PORTS_UP:       spi_push(EV_PORTS_UP, ev_arg[i], '0, 1, '0, 1, 0);
-        EV_XTAL_STOP:   xtal_run = 1'b0;
+        EV_SNAPSHOT_CHECK: spi_push(EV_SNAPSHOT_CHECK, 0, '0, 1, '0, 1, 0, '1);
+        EV_PORTS_UP:       spi_push(EV_PORTS_UP, ev_arg[i], '0, 1, '0, 1, 0, '1);
+        EV_CARRIER_WAIT:   spi_push(EV_CARRIER_WAIT, 0, '0, 1, '0, 1, 0, '1);
+        EV_XTAL_STOP: begin
+          xtal_run = 1'b0;
+          control_reset();
+        end
         EV_XTAL_START:  xtal_run = 1'b1;
         EV_MDIO_FRAMES: u_mdio.check_frames(ev_arg[i], int'(ev_data[i]));
         EV_PORT_DOWN: port_down[ev_arg[i]] = 1'b1;
@@ -646,12 +787,15 @@ module tb_top;
     fork
       play_events();
       spi_runner();
+      carrier_settle();
     join_none
 
     #(cfg_end_ns - $realtime);
     cfg_finishing = 1;
     #(1.0);
     marker_flush($realtime, 1);
+    restart_finish();
+    hold_check();
     if (cfg_corrupt_link >= 0 && !cfg_corrupt_done)
       report(0, "+corrupt names an expected word that does not exist");
     if (spi_pushed > spi_done)

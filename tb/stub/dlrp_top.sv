@@ -33,7 +33,6 @@ module dlrp_top (
   localparam int NPRB        = 56;
   localparam int NGROUP      = 14;
   localparam int FRAME_WORDS = 4 + 225 * NGROUP + 2;
-  localparam int TRAILER     = 4 + 225 * NGROUP;
   localparam int TICKS_FRAME = 307200;
   localparam int KEY_WRAP    = 256 * 280;
 
@@ -83,6 +82,10 @@ module dlrp_top (
   logic [15:0] frame_mem [4][FRAME_WORDS];
   int          frame_key = 0;
   int          frame_count = 0;
+  int          frame_nprb = NPRB;
+  int          frame_groups = NGROUP;
+  int          frame_words = FRAME_WORDS;
+  int          trailer = FRAME_WORDS - 2;
   bit          left_active = 0;
   int          left_index = 0;
   bit          right_active = 0;
@@ -114,6 +117,18 @@ module dlrp_top (
   logic [31:0] link_count [4][4];
   bit          ref_ok = 1;
   real         ref_ok_since = 0.0;   // reference present needs a whole 1 ms window after this
+
+  // CARRIER
+  // Each far copy loads 300 ns after the change reaches a domain that is out of
+  // reset. The hold has no reset, so a change cut short keeps the data path held.
+  int          buf_copy = NPRB;
+  int          word_copy = NPRB;
+  int          change_target = 0;
+  bit          change_busy = 0;
+  bit          carrier_hold = 0;
+  bit          buf_loaded = 0;
+  bit          word_loaded = 0;
+  bit          word_restart = 0;     // the next frame is the first after a word-domain hold
 
   assign phy_reset_n = phy_control[0];
 
@@ -177,6 +192,8 @@ module dlrp_top (
     mdio_dropped = 0;
     mdio_read_data = 0;
     mdio_start = 0;
+    change_busy = 0;
+    change_target = 0;
   endtask
 
   assign phy_mdc = mdc_q;
@@ -273,7 +290,15 @@ module dlrp_top (
     for (int i = 0; i < 4 * 14; i++) weight_tag[i] = -1;
   endtask
 
+  task automatic stop_links();
+    left_active = 0;
+    right_active = 0;
+    right_wait = 0;
+    word_restart = 1;
+  endtask
+
   task automatic clear_word_domain();
+    stop_links();
     for (int n = 0; n < 4; n++) for (int k = 0; k < 4; k++) link_count[n][k] = 0;
     word_control = 1;
     output_offset = 2192;
@@ -328,8 +353,9 @@ module dlrp_top (
     if (addr >= 16'h2010 && addr < 16'h2020) return link_count[(addr - 16'h2010) / 4][(addr - 16'h2010) % 4];
     case (addr)
       16'h0000: return fault == "id" ? 32'h444C5251 : 32'h444C5250;
-      16'h0001: return 32'h00020000;
-      16'h0002: return status_sticky | {18'h0, (domain_reset | (ref_ok ? 6'h0 : 6'h30)), 2'h0, snapshot_busy, 1'b0,
+      16'h0001: return 32'h00020100;
+      16'h0002: return status_sticky | {15'h0, carrier_hold, buf_copy != word_copy, change_busy,
+                                        (domain_reset | (ref_ok ? 6'h0 : 6'h30)), 2'h0, snapshot_busy, 1'b0,
                                         ref_ok, 1'b1, ref_ok && $realtime - ref_ok_since >= 2.0e6, 1'b0};
       16'h0003: return {26'h0, domain_reset};
       16'h0004: return irq_enable;
@@ -337,6 +363,9 @@ module dlrp_top (
       16'h0007: return ref_ok ? 30720 : 0;
       16'h0008: return fault == "mdio_idle" ? 0 : mdio_command;
       16'h0009: return fault == "mdio_idle" ? 0 : {mdio_read_data, 13'h0, mdio_dropped, mdio_no_response, mdio_busy};
+      16'h000A: return {10'h0, 6'(change_target), 2'h0, 6'(word_copy), 2'h0, 6'(buf_copy)};
+      16'h1005: return buf_copy;
+      16'h2006: return word_copy;
       16'h1000: return buf_control;
       16'h1001: return window_depth;
       16'h1002: return deadline_trim;
@@ -367,6 +396,7 @@ module dlrp_top (
       16'h0004: irq_enable = value;
       16'h0006: phy_control = value;
       16'h0008: mdio_accept(value);
+      16'h000A: carrier_write(value);
       16'h0009: if (value[2]) mdio_dropped = 1'b0;
       16'h1000: buf_control = value;
       16'h1001: window_depth = value;
@@ -387,6 +417,38 @@ module dlrp_top (
       default: ;
     endcase
   endtask
+
+  task automatic carrier_write(input logic [31:0] value);
+    if (value < 1 || value > NPRB || change_busy) begin
+      status_sticky[4] = 1'b1;
+      return;
+    end
+    change_busy = 1;
+    change_target = value;
+    carrier_hold = 1;
+    buf_loaded = 0;
+    word_loaded = 0;
+    for (int i = 0; i < 16 * 8 * 56; i++) prb_tag[i] = -1;
+    for (int i = 0; i < 4 * 14; i++) weight_tag[i] = -1;
+    stop_links();
+  endtask
+
+  always begin
+    #(300.0);
+    if (change_busy && !ctl_reset) begin
+      if (!buf_loaded && !domain_reset[4] && ref_ok) begin
+        buf_copy = change_target;
+        buf_loaded = 1;
+      end else if (!word_loaded && !domain_reset[5] && ref_ok) begin
+        word_copy = change_target;
+        word_loaded = 1;
+      end else if (buf_loaded && word_loaded) begin
+        change_busy = 0;
+        change_target = 0;
+        carrier_hold = 0;
+      end
+    end
+  end
 
   // HOST SPI
   logic [71:0] spi_shift;
@@ -443,16 +505,17 @@ module dlrp_top (
     layer = mac_buf[port][base + 4];
     if (mac_buf[port][base] == 8'h11)
       valid = mac_buf[port][base + 2] < 20 && mac_buf[port][base + 3] < 14
-              && layer < 8 && count >= 1 && start + count <= NPRB && length - 14 == 8 + 28 * count;
+              && layer < 8 && count >= 1 && start + count <= buf_copy
+              && (length - 14 == 8 + 28 * count || (count == 1 && length - 14 == 46));
     else if (mac_buf[port][base] == 8'h12)
-      valid = mac_buf[port][base + 2] < 20 && mac_buf[port][base + 4] < NGROUP && length - 14 == 520;
+      valid = mac_buf[port][base + 2] < 20 && mac_buf[port][base + 4] < (buf_copy + 3) / 4 && length - 14 == 520;
     else
       valid = 0;
     if (!valid) begin
       port_count[port][3]++;
       return;
     end
-    if (!buf_control[0] || domain_reset[4] || !ref_ok) return;
+    if (!buf_control[0] || !buf_control[4 + port] || domain_reset[4] || !ref_ok || carrier_hold) return;
 
     if (mac_buf[port][base] == 8'h12) begin
       slot_count = (mac_buf[port][base + 1] & 8'hFF) * 20 + mac_buf[port][base + 2];
@@ -682,7 +745,7 @@ module dlrp_top (
       marker_frame++;
     end
     if (symbol_start(marker_time % 15360)) begin
-      if (word_control[0]) start_frame(next_key);
+      if (word_control[0] && !domain_reset[5] && (!carrier_hold || fault == "hold")) start_frame(next_key);
       for (int n = 0; n < 4; n++)
         if (port_block_slot[n] >= 0 && next_key / 14 >= port_block_slot[n]) port_block_slot[n] = -1;
       update_next_key();
@@ -728,18 +791,27 @@ module dlrp_top (
 
   // FRAME BUILDER
 
+  // The k4 fault sends the first symbol after a word-domain hold on the left links only.
   task automatic start_frame(input int key);
     frame_key = key;
     frame_count++;
+    frame_nprb = word_copy;
+    frame_groups = (word_copy + 3) / 4;
+    frame_words = 4 + 225 * frame_groups + 2;
+    trailer = frame_words - 2;
+    mute_map = '0;
     left_active = 1;
     left_index = 0;
     left_wait = (fault == "spacing" && frame_count == 6) ? 3 : 0;
     right_wait = left_wait + (fault == "skew" ? 4 : 1);
+    if (fault == "k4" && word_restart) right_wait = 0;
+    word_restart = 0;
     for (int n = 0; n < 4; n++) begin
       frame_mem[n][0] = 16'hF628;
       frame_mem[n][1] = 16'h9D17;
       frame_mem[n][2] = {8'(key / 280), 3'h0, 5'((key % 280) / 14)};
-      frame_mem[n][3] = {2'h0, 2'(n), 4'(key % 14), 4'h0, 4'(NGROUP)};
+      frame_mem[n][3] = {2'h0, 2'(n), 4'(key % 14), 2'h0, fault == "nprb_field" ? 2'h0 : 2'(word_copy % 4),
+                         4'(frame_groups)};
       link_count[n][0]++;
     end
   endtask
@@ -751,8 +823,19 @@ module dlrp_top (
     ready = !domain_reset[5] && weight_tag[(slot_count % 4) * 14 + group] == slot_count;
     for (int p = 4 * group; p < 4 * group + 4; p++)
       for (int l = 0; l < 8; l++)
-        if (p < NPRB && prb_tag[((key % 16) * 8 + l) * 56 + p] != key) ready = 0;
+        if (p < frame_nprb && prb_tag[((key % 16) * 8 + l) * 56 + p] != key) ready = 0;
     return ready;
+  endfunction
+
+  // Antenna a carries layer (a mod 8) times -1.0, shifted by PRECODE_SHIFT with
+  // rounding half up and saturated, then compressed as the specification says.
+  function automatic int precoded(input int index, input int k);
+    longint sum;
+    sum = -longint'(sample[index * 24 + k]) * 32768;
+    if (precode_shift[4:0] > 0) sum = (sum + (longint'(1) << (precode_shift[4:0] - 1))) >>> precode_shift[4:0];
+    if (sum > 32767) sum = 32767;
+    if (sum < -32768) sum = -32768;
+    return int'(sum);
   endfunction
 
   task automatic build_group(input int group);
@@ -761,6 +844,7 @@ module dlrp_top (
     int          value;
     int          exponent;
     int          index;
+    bit          fits;
     logic [223:0] block;
     muted = !group_ready(frame_key, group);
     mute_map[group] = muted;
@@ -773,17 +857,25 @@ module dlrp_top (
       for (int j = 0; j < 4; j++)
         for (int a = 4 * n; a < 4 * n + 4; a++) begin
           block = '0;
-          if (!muted && 4 * group + j < NPRB) begin
+          if (!muted && 4 * group + j < frame_nprb) begin
             index = ((frame_key % 16) * 8 + a % 8) * 56 + 4 * group + j;
             exponent = 0;
-            for (int k = 0; k < 24; k++) begin
-              value = -int'(sample[index * 24 + k]);
-              while ((value >>> exponent) > 255 || (value >>> exponent) < -256) exponent++;
+            fits = 0;
+            while (!fits && exponent < 7) begin
+              fits = 1;
+              for (int k = 0; k < 24; k++) begin
+                value = precoded(index, k) >>> exponent;
+                if (value > 255 || value < -256) fits = 0;
+              end
+              if (!fits) exponent++;
             end
             block[223:216] = 8'(exponent);
             for (int k = 0; k < 24; k++) begin
-              value = -int'(sample[index * 24 + k]);
-              block[215 - 9 * k -: 9] = 9'(value >>> exponent);
+              value = precoded(index, k);
+              if (exponent > 0) value = (value + (1 << (exponent - 1))) >>> exponent;
+              if (value > 255) value = 255;
+              if (value < -256) value = -256;
+              block[215 - 9 * k -: 9] = 9'(value);
             end
           end
           for (int w = 0; w < 14; w++) frame_mem[n][at + 1 + 14 * (4 * j + (a - 4 * n)) + w] = block[223 - 16 * w -: 16];
@@ -791,6 +883,10 @@ module dlrp_top (
     end
     if (fault == "mute" && frame_count == 3 && muted) frame_mem[0][at + 5] = 16'h0001;
     if (fault == "exponent" && frame_count == 9 && !muted) frame_mem[1][at + 1] = 16'h0900;
+    if (fault == "beyond" && !muted && group == frame_groups - 1 && frame_nprb % 4 != 0) begin
+      frame_mem[1][at + 1 + 56 * 3 + 20] = 16'h0010;
+      fault = "";
+    end
   endtask
 
   function automatic logic [15:0] crc_step(input logic [15:0] crc, input logic [15:0] word);
@@ -803,13 +899,13 @@ module dlrp_top (
   task automatic build_trailer();
     logic [15:0] crc;
     for (int n = 0; n < 4; n++) begin
-      frame_mem[n][TRAILER] = 16'(mute_map);
-      if (fault == "trailer_high" && frame_count == 4 && n == 2) frame_mem[n][TRAILER][15] = 1'b1;
-      if (fault == "trailer" && frame_count == 4 && n == 3) frame_mem[n][TRAILER][0] = ~mute_map[0];
+      frame_mem[n][trailer] = 16'(mute_map);
+      if (fault == "trailer_high" && frame_count == 4 && n == 2) frame_mem[n][trailer][15] = 1'b1;
+      if (fault == "trailer" && frame_count == 4 && n == 3) frame_mem[n][trailer][0] = ~mute_map[0];
       crc = 16'hFFFF;
-      for (int i = 2; i <= TRAILER; i++) crc = crc_step(crc, frame_mem[n][i]);
+      for (int i = 2; i <= trailer; i++) crc = crc_step(crc, frame_mem[n][i]);
       if (fault == "crc" && frame_count == 5 && n == 1) crc = crc ^ 16'h0100;
-      frame_mem[n][TRAILER + 1] = crc;
+      frame_mem[n][trailer + 1] = crc;
     end
   endtask
 
@@ -825,13 +921,13 @@ module dlrp_top (
     if (left_wait > 0) begin
       left_wait--;
       for (int n = 0; n < 2; n++) left_word[n] = 16'hCCCC;
-    end else if (left_active && left_index < FRAME_WORDS) begin
-      if (left_index >= 4 && left_index < TRAILER && (left_index - 4) % 225 == 0)
+    end else if (left_active && left_index < frame_words) begin
+      if (left_index >= 4 && left_index < trailer && (left_index - 4) % 225 == 0)
         build_group((left_index - 4) / 225);
-      if (left_index == TRAILER) build_trailer();
+      if (left_index == trailer) build_trailer();
       for (int n = 0; n < 2; n++) left_word[n] = frame_mem[n][left_index];
       left_index++;
-      if (left_index == FRAME_WORDS) left_active = 0;
+      if (left_index == frame_words) left_active = 0;
     end else begin
       for (int n = 0; n < 2; n++) left_word[n] = 16'hCCCC;
       if (frame_count == 2) words_since_frame++;
@@ -847,10 +943,10 @@ module dlrp_top (
         right_index = 0;
       end
     end
-    if (right_active && right_index < FRAME_WORDS) begin
+    if (right_active && right_index < frame_words) begin
       for (int n = 0; n < 2; n++) right_word[n] = frame_mem[n + 2][right_index];
       right_index++;
-      if (right_index == FRAME_WORDS) right_active = 0;
+      if (right_index == frame_words) right_active = 0;
     end else begin
       for (int n = 0; n < 2; n++) right_word[n] = 16'hCCCC;
     end

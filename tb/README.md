@@ -30,31 +30,36 @@ SPI transactions start at their event time, or 100 ns after the transaction befo
 
 The PHY model answers at addresses 1 to 4 while `phy_reset_n` is high, and register r of PHY a resets to 0xA000 + 256a + r. A falling `phy_reset_n` returns the registers to those values. The four PHYs change `phy_mdio` 250, 40, 120 and 290 ns after rising MDC. The 40 ns and 120 ns PHYs change it before MDC falls, so a master that samples on the falling edge reads the wrong bits from them.
 
-Three more events check state rather than drive pins.
+Four more events check state rather than drive pins.
 
 | Event | Check |
 |---|---|
 | `mdio_frames G C` | the PHY model has seen exactly G well-formed frames, no malformed one, and C frames cut short |
 | `snapshot_check` | reads the shadow `FCS_ERRORS` of every port and `SYMBOLS_SENT` of every link and checks them against the last `SNAPSHOT` write (below) |
 | `ports_up M` | reads `BUF_STATUS` and checks that its port-up bits (3 to 0) equal the hex digit M, since the other fields move with time |
+| `carrier_wait` | reads `STATUS` back to back, as the host does after a `CARRIER_PRBS` write, until bit 14 (change in progress) is clear. A read with a non-zero status, or bit 14 still set after 200 µs, fails |
+
+A line `spi_read ADDR DATA STATUS MASK` compares only the data bits set in the hex MASK. The cases use it where the interface leaves a bit free, such as `STATUS` bit 15 while one copy of the carrier may or may not have been loaded.
 
 ## Checks
 
 | Check | Fails when |
 |---|---|
-| frame format | link field, group count, slot or symbol out of range, a group word with the wrong number, a non-zero word in a muted group, an exponent above 7, a trailer that disagrees with the group words, a wrong CRC |
-| frame words | a frame of `link<n>.txt` differs, with the first differing word and its position |
+| frame format | link field, group count or PRB field (N mod 4) other than those of the carrier in force, reserved bits of header word 3 set, slot or symbol out of range, a group word with the wrong number, a non-zero word in a muted group or at a PRB position of the last group beyond the carrier, an exponent above 7, a trailer that disagrees with the group words, a wrong CRC |
+| frame words | a frame of `link<n>.txt` differs in length or in a word, with the first differing word and its position |
 | compare window | a frame whose marker falls in the window is not expected, or an expected frame never arrives |
 | marker spacing | consecutive markers are not consecutive symbols, or lie more than 2 words off the symbol length |
 | between frames | a word other than 0xCCCC appears |
 | marker alignment | the four markers of one symbol spread over more than two word clocks (16.28 ns) |
+| first markers | after a hold of the word domain (a word domain reset, a reference loss or a carrier change) or a link disable, the first markers of the four links are not all of one symbol, or some link sends none while another does |
+| carrier hold | a marker leaves between an accepted `CARRIER_PRBS` write and the last `STATUS` read that still shows bit 14 or 16 set |
 | marker offset | a marker lies outside the tolerance of the specification's output timing around its due time, or comes with no valid time base |
 | management frames | a complete MDIO frame breaks the frame format, has MDC high or low for less than 160 ns or a period under 400 ns, or master data with less than 10 ns of setup or hold at rising MDC |
 | management bus idle | more than 300 ns after the last rising MDC, with no frame in progress, `phy_mdc` is not low or `phy_mdio` is not high |
 | snapshot | the shadow `FCS_ERRORS` of the four ports fit no single capture instant, or the shadow `SYMBOLS_SENT` of links 0 and 1 differ, or those of links 2 and 3 differ from link 0 by more than one |
 | SPI read | data or status differ, MISO is X or Z, or status bit 0 comes without 0xDEADDEAD |
 | counters | a register of `counters.txt` differs or is not read with status 00 |
-| settings | a non-default `config.txt` setting is never written by `events.txt` |
+| settings | a non-default `config.txt` setting is never written by `events.txt` (`nprb` other than 56 goes to `CARRIER_PRBS`) |
 | control outputs | with `+xcheck`, an output is X or Z after 20 µs, or `host_miso` is not Z while `host_cs_n` is high |
 | case files | a file is missing, a line cannot be read, or a key is unknown |
 
@@ -74,8 +79,12 @@ The case format leaves a few points open. We settled them as follows.
 
 - `spi_read` with status `x` accepts status 00 with the expected data, or status 01 with 0xDEADDEAD. This is the answer allowed for an access in the first cycles after a reset.
 - `sclk_r_phase 1` is passed to the simulation through the `@phase1` line of the file list. The ECP5 divider model reads `+CLKDIVF_LATE=<instance>`, so `tb/dut.f` must name the right divider's instance there. A case that needs phase 1 fails while that line is missing.
-- Word domain resets and reference loss may cut a frame or drop a marker. Frames, markers and idle words that overlap such an interval (plus 5 µs) are only noted when they break the format, unless their marker lies in the compare window.
-- Spacing is not checked across a 1PPS, a strobe, a reference stop or start, a word domain reset, or a write to `WORD_CONTROL`, `OUTPUT_OFFSET` or `FRAME_LOAD`.
+- Word domain resets, reference loss, disabled links and carrier changes may cut a frame or drop a marker. Frames, markers and idle words that overlap such an interval (plus 5 µs) are only noted when they break the format, unless their marker lies in the compare window. Disabled links count from the write that clears `WORD_CONTROL` bit 0 to the one that sets it. A carrier change counts from its `CARRIER_PRBS` write until it is taken as over (below).
+- Spacing is not checked across a 1PPS, a strobe, a reference stop or start, a word domain reset, an accepted `CARRIER_PRBS` write, or a write to `WORD_CONTROL`, `OUTPUT_OFFSET` or `FRAME_LOAD`.
+- The carrier in force is `nprb` of `config.txt` from the start, and then the value of each accepted `CARRIER_PRBS` write from its last data bit. A frame is checked against the carrier in force at its marker. Its length follows the group count of its own header word 3, or the carrier in force when that field is 0 or above 14.
+- A `CARRIER_PRBS` write is taken as accepted when its whole value lies in 1 to 56 and no change is open. A change is open from an accepted write until a `STATUS` read shows bit 14 clear, or until it has had 20 µs with the buffer and word domains out of reset and the reference running. A case that wants a write refused during a change must hold the change open, for example by holding the buffer domain in reset, because a change takes only a few microseconds.
+- A crystal stop with a change open is taken as cutting the change short. The data path then stays held, and the carrier change interval stays open, until a later change is over.
+- The first markers after a hold are those whose marker comes at least 1 µs after the start of the hold (a `DOMAIN_RESET` write that sets bit 5, a reference stop, an accepted `CARRIER_PRBS` write or a write that clears `WORD_CONTROL` bit 0). A new hold before all four links have sent restarts the check, and fails it if a link sent more than 2 µs before.
 - A frame cut short on the management bus (no rising MDC for 1 µs) is only noted, together with any timing fault inside it, because a control domain reset cuts MDC at once. `mdio_frames` counts such frames.
 - A case without `frame_load` in `config.txt` never loads time, so its links stay idle.
 
@@ -104,13 +113,15 @@ A line of a case list is a case name or a pattern over `tests/cases`, then plusa
 | `+end_ns=N` | ends the run early, which fails every frame expected after N |
 | `+xcheck`, `+xcheck_from_ns=N` | four-state output check from N ns (default 20,000) |
 | `+trace=FILE` | waveform, in a build with `-t` |
-| `+stub_fault=NAME` | stub only: `crc`, `mute`, `trailer`, `trailer_high` (a mute bit above the last group), `exponent`, `skew`, `spacing`, `idle`, `id`, `counter`, `xout`, `offset`, `snapshot`, and the management faults below |
+| `+stub_fault=NAME` | stub only: `crc`, `mute`, `trailer`, `trailer_high` (a mute bit above the last group), `exponent`, `skew`, `spacing`, `idle`, `id`, `counter`, `xout`, `offset`, `snapshot`, the carrier faults and the management faults below |
 | `+stub_edge_aligned` | stub only: clock pairs edge-aligned instead of centred |
 | `+array_group_spacing=P` | image only, not in a synthesized netlist: the precode array starts computed groups no sooner than P word clocks apart (192 or more), which stands for a slower array in the catch-up runs |
 
 ## Our own cases
 
-`make_cases.py` writes the `tb_*` cases. Run it again after changing it. Their weights are -1.0 from layer (a mod 8) to antenna a and zero elsewhere, and every mantissa lies in -255 to 255 with exponent 0. Antenna a then carries its layer negated, with exponent 0, so the expected words follow from the compression rule of the specification without the bit-exact model. Sections leave at least 10 µs before their marker, so no group depends on the image's latency. Every layer of a symbol goes out as two sections of at most 53 PRBs on two ports, split at one of eight points from PRB 3 to PRB 53 that moves with the symbol and layer.
+`make_cases.py` writes the `tb_*` cases. Run it again after changing it. Their weights are -1.0 from layer (a mod 8) to antenna a and zero elsewhere, and every mantissa lies in -255 to 255 with exponent 0. Antenna a then carries its layer negated, shifted by `PRECODE_SHIFT` and compressed by the rule of the specification, which at the reset shift of 15 gives the layer negated with exponent 0. The expected words therefore follow without the bit-exact model. Sections leave at least 10 µs before their marker, so no group depends on the image's latency. Every layer of a symbol goes out as two sections of at most 53 PRBs on two ports, split at one of eight points from PRB 3 to PRB 53 that moves with the symbol and layer. Below 56 PRBs a split point at or beyond the carrier is taken modulo the carrier, and where that gives 0 the layer goes out whole. A carrier of N PRBs gets G = ceil(N / 4) weight sections per slot and frames of 4 + 225G + 2 words, with zero words at the PRB positions of the last group beyond N.
+
+The carrier cases set their carrier during configuration and wait for the change with `carrier_wait`. Every write that starts or stops the links, or starts a carrier hold, lands at least 1 µs after a frame's CRC word and 3 µs clear of any marker, and a hold is released at least 10 µs before the next marker, so the case knows which symbols are sent and the compare window can span the change. The weights are sent again after every change, because the hold clears the weight readiness.
 
 | Case | What it shows |
 |---|---|
@@ -126,6 +137,11 @@ A line of a case list is a case name or a pattern over `tests/cases`, then plusa
 | `tb_snapshot` | five counter snapshots, four under full-rate sections with bursts of bad frames on every port, two of them with the word capture at a CRC word, a buffer `COUNTER_CLEAR` between the first two, and the last after the traffic with exact shadow and live `FCS_ERRORS` |
 | `tb_snapshot_port_stop` | port 2's receive clock stopped without a reset 30 ns after the last data bit of a `SNAPSHOT` write, cutting a bad frame, under full-rate sections and bad frames on every port: the snapshot ends on time with `STATUS` bits 6 and 7 clear and one capture instant for all four ports. Port 2 then shows down in `BUF_STATUS` and `LINK_DOWN`, live and in a snapshot taken while it is down. The clock returns 195 µs after the stop, and a snapshot under traffic and a quiet exact one follow. Last, a snapshot with the buffer domain held in reset sets `STATUS` bit 6 and keeps the buffer shadow, and the one after the release replaces it |
 | `tb_unwritten_setting` | `precode_shift` 14 in `config.txt` and no write of `PRECODE_SHIFT`, so the settings check fails and nothing else does. A 30 µs run that only reads the identifier |
+| `tb_carrier_settings` | 51 PRBs with `OUTPUT_OFFSET` 3,000, `PRECODE_SHIFT` 14 and port 3 disabled. Acceptance closed, links disabled, change to 38 PRBs, every setting read back unchanged, then acceptance and links enabled again. The first marker after the enable is at offset 3,000 on all four links, and every frame from the first at 51 PRBs to the last at 38 is compared at shift 14 |
+| `tb_carrier_refused` | writes of 0, 57 and 0x00010018 at 24 PRBs while the links run, each refused with `ACCESS_ERROR` and nothing changed. A change to 11 held open by a buffer domain reset, a write of 38 during it refused, and the change completing with 11. Every frame from 24 to 11 PRBs compared |
+| `tb_carrier_resets` | at 24 PRBs in mid-traffic, word domain, buffer domain and port 2 reset one at a time. While a domain is held its copy answers 0xDEADDEAD, and at once after each release its copy (or `FRAMES_OK` of port 2) is read. `CARRIER_PRBS` and both copies read 24 after each. The first access after the configuration's change reads `BUF_CARRIER`. Symbols after the buffer domain reset compared, the port reset among them |
+| `tb_carrier_ctl_reset` | 38 PRBs: a control domain reset in mid-traffic, then a reference loss and a new time load, with 38 PRBs on the links and in both copies afterwards. Then a control domain reset during a change to 24 held open by a buffer domain reset: `STATUS` shows the data path held and no change in progress, the buffer copy reads 38 and no marker leaves, until a new change to 24 completes. Every frame from 38 to 24 PRBs compared |
+| `tb_carrier_marker_k4`, `tb_carrier_marker_k4_phase1` | eleven word domain resets released 20 to 220 ns before a marker, and eleven changes between 24 and 11 PRBs whose buffer domain hold is released 100 to 600 ns before a marker, at the last data bit of the write. After each the four links start on one symbol. No sections, no compare window, `sclk_r_phase` 0 and 1 |
 
 The marker offset is checked in every case, so the reset cases also check it after each single-domain reset.
 
@@ -142,6 +158,15 @@ The stub's management master runs on its own 125 MHz clock and resets when the c
 | `mdio_reset` | the frame runs on through a control domain reset |
 
 The `offset` fault sends every marker one word clock late, and the `snapshot` fault copies the buffer counters one every 200 ns.
+
+The stub keeps a carrier register and two copies. A copy loads 300 ns after a change reaches its domain out of reset, and the hold has no reset. These carrier faults must each fail their case.
+
+| Fault | Stub behaviour | Case |
+|---|---|---|
+| `k4` | the first symbol after a hold of the word domain goes out on links 0 and 1 only | `tb_carrier_marker_k4` |
+| `hold` | markers go on while the data path is held for the carrier | `tb_carrier_ctl_reset` |
+| `beyond` | one non-zero word at PRB 3 of the last group of one frame, in a short last group with data | `tb_carrier_settings` |
+| `nprb_field` | the PRB field (bits 5 and 4 of header word 3) is always 0 | `tb_carrier_settings` |
 
 Counters that depend on the image's latency (aborts, taken-back jobs, mutes around a reset) are read with `x` and only printed. The reset cases therefore show the outcome at the links and the access rules at the registers, not the exact counts.
 
@@ -172,9 +197,33 @@ The line `tb_smoke +end_ns=250000` of `selftest.list` came later and was run alo
 
 Over the 20 cases, 838 marker sets were checked. Links 0 and 1 lay between −2.66 and +3.67 ns of their due time against ±4.07 ns, and links 2 and 3 between −5.55 and +3.67 ns against −12.21 to +16.28 ns.
 
+We then ran the carrier checks, first against the stub and then against the image with `CARRIER_PRBS`, its crossing cells and the hold in place and the data path for the carrier still being changed in the working tree.
+
+| Run | Result |
+|---|---|
+| `run_cases.sh -f tb/stub.f -j 6 tb/selftest.list` | 45 passed, 0 failed, with the six carrier cases and the four carrier faults |
+| `run_cases.sh -f tb/stub.f -s icarus -j 2 tb/selftest_icarus.list` | 4 passed, 0 failed |
+| `run_cases.sh -j 6 tests/ci_cases.txt`, against the image | 44 passed, 0 failed in 273 s: the 56-PRB cases, nine carrier cases of the model and the six `tb_carrier_*` cases |
+| `run_cases.sh -j 6` over the model's carrier cases and `change_56_53` | 10 passed, 0 failed. `change_56_53` (19.8 ms) took 476 s alone, the others 25 to 34 s |
+| a copy of `carrier_24` with a second `CARRIER_PRBS` write of 16 queued right behind the first, before any `STATUS` read | `FAIL`: `group count 4, 6 expected at 24 PRBs` on every frame, because the image had completed the first change and took the second, while the testbench takes a write within an open change as refused |
+| `tb/run_icarus.sh` | the image does not build under Icarus at present (`link_framer.sv` line 472, "This assignment requires an explicit cast") |
+
+In the two `tb_carrier_marker_k4` cases we timed the word domain's data-path reset with a monitor bound into `tb_top` in a private file list. It was released 50 to 64 ns after the last data bit of a `DOMAIN_RESET` write that ends a word domain reset, and 210 to 238 ns after the one that releases the buffer domain and so ends a carrier change.
+
+| Releases | Sclk_r phase 0 | Phase 1 |
+|---|---|---|
+| word domain, from 45 ns after to 160 ns before a marker | 7 of 11 within 16 word clocks before the marker | 7 of 11 |
+| carrier change, from 120 ns after to 390 ns before a marker | 3 of 11 (2.4, 10.5 and 15.7 word clocks) | 3 of 11 (4.9, 10.0 and 15.1) |
+
+After every one of these releases the image started all four links on the marker after the one that the release came close to.
+
 ## Limits
 
 - From the pins, the earliest access after a host-driven reset ends is one SPI transaction later, about 2.4 µs at 10 MHz. An access in the first clock cycle after a reset can only be shown by a unit test of the host interface.
 - `tb_reset_rx` times its reset against the expected parser delay. Whether the reset really lands in mid-section shows only in the printed `SECTION_ABORTS` and `PRB_ABORTED`.
 - `tb_snapshot_port_stop` is not in `selftest.list`, because the stub has no `STATUS` bits 6 and 7.
 - The stub accepts the `tb_*` cases by construction, since `make_cases.py` and the stub implement the same rules. It proves the stimulus, the receivers and the checks, not the rules themselves.
+- The testbench decides from its own rule whether a `CARRIER_PRBS` write was accepted, and never from the image. Two writes within a few microseconds with no `STATUS` read between them therefore give a verdict that depends on how fast the image completes a change, so no case may contain them.
+- Whether a release really falls within 16 word clocks of a marker depends on the image's latency, which only the timing above shows. The first-markers check itself sees only which symbol each link starts on.
+- The carrier hold check covers a hold up to the last `STATUS` read that showed it, so a marker sent late in a hold after that read goes unseen.
+- `change_56_53`, the 512-symbol case of the short last group, is not in `tests/ci_cases.txt`, because it runs about eight minutes alone.
