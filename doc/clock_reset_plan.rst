@@ -390,6 +390,27 @@ Host instances are under ``u_host.u_host`` unless given in full.
      - ``cdc_sync``, ``u_host.u_reg_ctl.u_pll_a``, ``u_host.u_reg_ctl.u_pll_b``, ``u_host.u_ref.u_lock``
      - Changes only at power-up and on loss of lock.
      - untimed
+   * - 38
+     - ``ctl_clk`` to ``buf_clk`` and ``word_clk``
+     - carrier request (load flag and 6-bit value)
+     - handshake with held data
+     - ``carrier_cell``, ``u_host.u_carrier.u_buf``, ``u_host.u_carrier.u_word`` (``req_held`` into ``request``)
+     - The value is held from the toggle edge until the answer, and taken two far clocks after the toggle moved. Either side's reset clears both toggles. The far copy it loads has no reset and changes only while the far data path is held.
+     - toggle sync 8.00, data held 10.85 (buffer) and 8.14 (word)
+   * - 39
+     - ``buf_clk`` and ``word_clk`` to ``ctl_clk``
+     - carrier answer (the copy after the request)
+     - handshake with held data
+     - ``carrier_cell`` (``answer_held`` into ``answer_copy``)
+     - As row 38. The control side sends no new request before it has taken the answer.
+     - toggle sync 8.00, data held 8.00
+   * - 40
+     - ``word_clk`` to ``sclk_r``
+     - word-domain carrier for the right framers
+     - part of the right time copy, row 19
+     - ``time_copy``, ``u_time_right``
+     - Sent with every time copy, and changes only while ``sclk_r`` is held.
+     - as row 19
 
 Resets and pins
 ~~~~~~~~~~~~~~~
@@ -407,9 +428,9 @@ Resets and pins
      - Bound (ns)
    * - 30
      - ``ctl_clk`` and PLL B LOCK to ``phy_rxc[n]``, ``buf_clk``, ``word_clk``, ``sclk_r``
-     - domain resets
+     - domain resets and the carrier hold
      - reset synchronizer
-     - ``reset_ctl``, ``u_resets.g_rx[n].u_rx``, ``u_buf``, ``u_word``, ``u_sclk_r``, ``u_timebase``
+     - ``reset_ctl``, ``u_resets.g_rx[n].u_rx``, ``u_buf``, ``u_buf_path``, ``u_word``, ``u_word_path``, ``u_sclk_r``, ``u_timebase``
      - Asserted at once, released by three flops on the destination clock.
      - reset 8.00, 10.85, 8.14, 8.14
    * - 31
@@ -464,7 +485,7 @@ Resets and pins
 
 The RGMII data pins enter IDDRX1F cells clocked by their port's ``phy_rxc``, and ``phy_mdio`` enters the input register of its pin. The check treats both as external interfaces.
 
-No register crosses as a quasi-static value. Each setting is held in the domain that uses it (BUF_CONTROL, WINDOW_DEPTH and DEADLINE_TRIM on ``buf_clk``, WORD_CONTROL, OUTPUT_OFFSET, PRECODE_SHIFT and FRAME_LOAD on ``word_clk``) and written there through row 21. The right links see OUTPUT_OFFSET only through the time copy.
+No register crosses as a quasi-static value. Each setting is held in the domain that uses it (BUF_CONTROL, WINDOW_DEPTH and DEADLINE_TRIM on ``buf_clk``, WORD_CONTROL, OUTPUT_OFFSET, PRECODE_SHIFT and FRAME_LOAD on ``word_clk``) and written there through row 21. The right links see OUTPUT_OFFSET only through the time copy. CARRIER_PRBS reaches its two copies through rows 38 and 39, and the right framers take the word copy through the time copy (row 40).
 
 Where the rules and the RTL disagree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -496,32 +517,42 @@ Reset nets
      - Clears
    * - ``ctl_rst_n``
      - PLL A lock low
-     - ``ctl_clk`` (``u_resets.u_ctl``)
-     - host SPI, sequencer, ``reg_ctl``, MDIO master (MDC low and ``phy_mdio`` released at once), reference monitor (and its toggle through ``u_ref_rst``), except the reference toggle synchronizer ``u_ref.u_toggle``, which has no reset because its first flop sits at the reference pin, far from the reset source, and a false edge after a reset is within the window tolerance, flash window, snapshot walk, both sides of the ``far_port`` handshakes and the far-side answer holds
+     - ``ctl_clk`` (``u_resets.u_ctl``), then one clock later through ``u_host.u_ctl_reset_tree``
+     - host SPI, sequencer, ``reg_ctl``, MDIO master (MDC low and ``phy_mdio`` released at once), reference monitor (and its toggle through ``u_ref_rst``), except the reference toggle synchronizer ``u_ref.u_toggle``, which has no reset because its first flop sits at the reference pin, far from the reset source, and a false edge after a reset is within the window tolerance, flash window, snapshot walk, both sides of the ``far_port`` handshakes and the far-side answer holds, the carrier sequencer and the control side of ``carrier_cell``, but not the carrier hold and the copies it read back, which have no reset
    * - ``rx_rst_n[n]``
      - configuration, DOMAIN_RESET bit n
      - ``phy_rxc[n]`` (``u_resets.g_rx[n].u_rx``)
      - MAC and RGMII capture of port n through ``u_rx_rst``, then the FIFO write state through the flush
-   * - ``buf_rst_n``
+   * - ``buf_rst_n[0]``
      - configuration, PLL B lock low, reference lost, DOMAIN_RESET bit 4
-     - ``buf_clk`` (``u_resets.u_buf``)
-     - parsers, port monitors, frame FIFO read sides, all four MACs through ``u_rx_rst``, ``buf_ctl``, write sides of ``sym_buffers`` and ``weight_store``, ``reg_buf`` and its counters, both sides of the job and token FIFOs, the buffer ``far_port``
-   * - ``word_rst_n``
+     - ``buf_clk`` (``u_resets.u_buf``), then ``u_buf_register_tree``
+     - ``reg_buf`` and its counters, the buffer ``far_port``, the far side of the buffer ``carrier_cell`` (not its copy)
+   * - ``buf_rst_n[7:1]``
+     - as ``buf_rst_n[0]``, and the carrier hold
+     - ``buf_clk`` (``u_resets.u_buf_path``), then ``u_buf_reset_tree``
+     - parsers, port monitors, frame FIFO read sides, all four MACs through ``u_rx_rst``, ``buf_ctl``, write sides of ``sym_buffers`` and ``weight_store``, both sides of the job and token FIFOs
+   * - ``word_rst_n[0]``
      - configuration, PLL B lock low, reference lost, DOMAIN_RESET bit 5
-     - ``word_clk`` (``u_resets.u_word``)
-     - precode array, all four framers on both sides, read sides of the buffers and weights, ``reg_word`` and its counters, both sides of the job and token FIFOs, the word ``far_port``, receivers of row 19
+     - ``word_clk`` (``u_resets.u_word``), then ``u_word_register_tree``
+     - ``reg_word`` and its counters, the word ``far_port``, the far side of the word ``carrier_cell`` (not its copy), receivers of row 19
+   * - ``word_rst_n[7:1]``
+     - as ``word_rst_n[0]``, and the carrier hold
+     - ``word_clk`` (``u_resets.u_word_path``), then ``u_word_reset_tree``
+     - precode array, all four framers on both sides, read sides of the buffers and weights, both sides of the job and token FIFOs
    * - ``sclk_r_rst_n``
-     - as ``word_rst_n``
+     - as ``word_rst_n[7:1]``
      - ``sclk_r`` (``u_resets.u_sclk_r``)
      - read sides of the framers of links 2 and 3, the right time copy, the toggles of row 19
-   * - ``timebase_rst_n``
+   * - ``timebase_copy_n``
      - configuration, PLL B lock low, reference lost
-     - ``word_clk`` (``u_resets.u_timebase``)
+     - ``word_clk`` (``u_resets.u_timebase``), then one clock later through ``u_timebase_reset_tree``
      - ``symbol_timing``, the synchronizers of rows 28 and 34, both time-copy sources, the ODDRX2F of links 0 and 1, and through ``u_right_tx_rst`` those of links 2 and 3
    * - ``divider_reset``, active high
      - as ``timebase_rst_n``
      - ``ctl_clk`` (``u_resets.u_dividers``)
      - both CLKDIVF, so ``word_clk`` and ``sclk_r`` stop while it is held
+
+The carrier hold (``u_host.u_carrier``, a control-clock register without reset) joins the data-path resets of both domains and ``sclk_r_rst_n``, and never the register resets, so a carrier change clears exactly what a domain reset clears in the data path and leaves every register as it is.
 
 The buffer-domain loads do not hang on ``u_resets.u_buf`` directly. ``u_buf_reset_tree`` in ``dlrp_top`` makes eight registered copies of it, each asserted with it and released on the same ``buf_clk`` edge, one for the host registers, one per receive port, one for ``buf_ctl``, one for the symbol buffers and one for the weight store. Every copy is a flop with ``keep`` on its process, so each reset net starts from a register and its route to the loads is timed like any other ``buf_clk`` path. The release comes one ``buf_clk`` later than before, for every load alike, so no unit leaves reset ahead of another. ``scripts/reset_fanout.py`` counts the loads of every reset net in the synthesized netlist.
 
@@ -556,6 +587,8 @@ The word-domain loads take the same kind of tree. ``u_word_reset_tree`` makes ei
      - 421 (array copy)
      - 9,155 of 44,309
 
+The control-domain and time-base resets take the same kind of tree. ``u_host.u_ctl_reset_tree`` makes six copies of ``ctl_rst_n`` (reference monitor, host access and far ports, ``reg_ctl``, flash window, MDIO master, carrier sequencer), and ``u_timebase_reset_tree`` makes four copies of the time-base reset (symbol timing with the strobe and reference synchronizers, the right time copy's source, ``buf_ctl``'s time copy, the link serializers). Before them, the control reset reached 624 flops and the time-base reset 700 as single nets, and one seed of commit a898e5d missed ``ctl_clk`` by 0.083 ns on the control reset into the flash window's receive byte. Each tree asserts with its source at once, adds no cycle at assertion, and releases every copy one clock after its synchronizer, on the same edge for every load. The one clock later release moves nothing that the host can see: an SPI access needs tens of control clocks, and the time base waits for an armed 1PPS.
+
 The parsers' header fields lost their reset in the same change, because each is loaded before it is used. The symbol buffers' bank write lanes keep theirs, because writes accepted in the last two cycles before a reset must be dropped (Symbol buffers and weight store, Resets).
 
 Inside the units, ``cdc_fifo``, ``cdc_handshake``, ``link_framer`` and ``far_port`` reset both of their sides when either side's reset is asserted, and ``rx_port`` resets its MAC on ``rx_rst_n[n]`` or ``buf_rst_n``. The ODDRX1F cells of ``phy_txc`` have no reset.
@@ -582,10 +615,13 @@ The Specification, section Resets, states what each reset does. The RTL follows 
      - All four MACs and frame FIFOs are reset too, and frames in flight are lost without a count. The port monitors restart with ``port_up`` low, so each port is held off like a lost port until the next slot boundary of the marker time, and its data and weight sections are dropped as early until then. The weights of each buffered slot must also be sent again. Precoding therefore resumes only with sections that arrive after that boundary, not within two symbols. BUF_CONTROL, WINDOW_DEPTH and DEADLINE_TRIM return to their reset values and the buffer counters read zero.
    * - ``word_clk``
      - The array stops, the job and token FIFOs are emptied, and ``buf_ctl`` takes back every outstanding job, releases its PRBs and mutes and counts the groups whose deadlines pass. The time base runs on with its frame number.
-     - The framers are held on both sides, so all four links send idle words without markers until the reset ends. Links 0 and 1 start again at the next symbol start. Links 2 and 3 first need a fresh time copy, which by our count of the synchronizer stages arrives about 16 word clocks after the reset ends. WORD_CONTROL, OUTPUT_OFFSET, PRECODE_SHIFT and FRAME_LOAD return to their reset values, so markers move to an offset of 2,192 ticks if the host had set another, and the word counters read zero.
+     - The framers are held on both sides, so all four links send idle words without markers until the reset ends. All four start again on one marker, the first after the start gate of the right time copy opens (Specification, Carrier change). The carrier copy of the word domain is kept. WORD_CONTROL, OUTPUT_OFFSET, PRECODE_SHIFT and FRAME_LOAD return to their reset values, so markers move to an offset of 2,192 ticks if the host had set another, and the word counters read zero.
+   * - carrier change
+     - The data paths of the buffer and word domains and ``sclk_r`` are held as in the two domain resets above, and their registers and counters keep their values. Each domain's carrier copy is loaded while held.
+     - The hold lasts about 0.3 µs when both domains are up (host unit testbench), and waits for a domain that is in reset. After it the buffer domain restarts as after its own reset.
    * - ``ctl_clk``
      - Host registers return to their reset values, and the data path keeps the settings it holds. The shadow copy of the counters is kept.
-     - PHY_CONTROL returns to 0 and drives ``phy_reset_n`` low, which resets the four PHYs and takes all ports down until the host writes it again. DOMAIN_RESET returns to 0 and releases any domain the host was holding. The reference monitor restarts neither present nor lost, so the reference domains leave a reference-loss hold and are held again only when the monitor sees the loss anew, unless PLL B is out of lock.
+     - PHY_CONTROL returns to 0 and drives ``phy_reset_n`` low, which resets the four PHYs and takes all ports down until the host writes it again. DOMAIN_RESET returns to 0 and releases any domain the host was holding. The carrier copies and the carrier hold have no reset, so the carrier is kept and a change cut short stays held. The reference monitor restarts neither present nor lost, so the reference domains leave a reference-loss hold and are held again only when the monitor sees the loss anew, unless PLL B is out of lock.
    * - time base (PLL B lock or reference lost)
      - The buffer, word, ``sclk_r`` and time-base resets are held and both dividers stop. Time becomes invalid, and FRAME_LOAD must be armed again. After the reference returns and the monitor has seen a clean 1 ms window, the dividers restart, the resets end and the links send idle words until an armed 1PPS loads the time.
      - While it is held, the ODDRX2F cells are in reset and the dividers are stopped, so the data and clock pairs stay static rather than sending idle words. The Interface note, section Link frame, says idle words.

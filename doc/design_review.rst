@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, each working concrete cases through it. A second set of cases (S1 to S4) came from a later reading of the plan, four more (M1 to M4) from the Murphi models, and the rows from C1 on from later work on the built image (catch-up, output timing, management bus, counters, block RAM mapping, resets, stopped clocks, checks). Rows L1 and L2 come from the review of the change to 56 PRBs. Each row gives the failing case as found, its severity, the fix taken into the design, and the test or run that covers it, with that test's result on the current design.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, each working concrete cases through it. A second set of cases (S1 to S4) came from a later reading of the plan, four more (M1 to M4) from the Murphi models, and the rows from C1 on from later work on the built image (catch-up, output timing, management bus, counters, block RAM mapping, resets, stopped clocks, checks). Rows L1 and L2 come from the review of the change to 56 PRBs, and rows K1 to K5 from the review of the carrier set at run time. Each row gives the failing case as found, its severity, the fix taken into the design, and the test or run that covers it, with that test's result on the current design.
 
 Findings
 --------
@@ -186,6 +186,12 @@ Findings
      - The report reads the latency from a job to its last framer entry and the framer's share from the model (``model/src/arrival.h``), whose unit test holds the bound to 235 at 14 groups and 236 at 13.
      - The report on the release run's log now gives the late burst as 235 and passes as before, with a copy of the package at 51 PRBs it gives 236, and without ``kFramerLeadWords`` in a copy of the model header it fails (by hand, runs/2026-12-22-release-2-checks).
 
+   * - C17
+     - The control-domain reset reached 624 flops and the time-base reset 700 as single nets from their synchronizers, while the buffer and word resets went through registered trees. One seed of a898e5d missed ``ctl_clk`` by 0.083 ns on the control reset into the flash window's receive byte.
+     - low
+     - Both go through registered trees like the buffer and word resets: six copies of the control reset (reference monitor, host access and far ports, ``reg_ctl``, flash window, MDIO master, carrier sequencer) and four of the time-base reset (symbol timing and its synchronizers, the right time copy's source, ``buf_ctl``'s time copy, the link serializers). Each adds no cycle at assertion and one at release, on the same edge for every load (clock and reset plan, Reset nets).
+     - Synthesis of the release candidate: the largest control-domain reset net drives 332 flops and the largest time-base net 212 (``scripts/reset_fanout.py``). The reset cases ``tb_reset_word``, ``tb_reset_buf``, ``tb_reset_rx``, ``tb_ref_loss`` and ``tb_carrier_resets``, each with an access in the first cycle after the reset ends, and the host unit test's release and assertion sweeps pass. The routed figures are in the release 2.1 run.
+
 56-PRB carrier
 --------------
 
@@ -210,3 +216,44 @@ The change of the carrier from 51 to 56 PRBs was reviewed in the same way, with 
      - low
      - The specification states both bounds at 56 PRBs and takes the smaller, 234 word clocks per group, as the bar (Rates and margins, Array group spacing).
      - Top-level case ``catch_up`` at 56 PRBs with two sections per layer and symbol on all four ports, timed from the model's latest arrival (Catch-up after late sections). It passes at the array's own 192 word clocks per group and with the array slowed to 234 (``+array_group_spacing=234``), and fails at 237 (``expect=fail``), all three in CI. The derived burst bound is 235 with the framer's share counted, and 236 without it. A run at 236 still passes, by about 0.3 word clocks on link 3, because the image issues group 0 8.5 to 9.9 word clocks ahead of the model's bound, so the first failing spacing is 237.
+
+Run-time carrier
+----------------
+
+The change to a carrier set at run time, 1 to 56 PRBs from one image, was reviewed in the same way, with the specification, interface and clock and reset notes of release 2.0 as the plan. The review recomputed the link frame and array figures at 11, 24, 38, 51 and 56 PRBs, the port load, the complex-MAC need, the group spacing bars, the latest arrival, the buffer and weight-store depths at 56, the section sizes and the port share of single 53-PRB sections, and found them right. The data path holds at every carrier. Five faults were found in how the carrier is changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - K1
+     - 38 PRBs run. A control-domain reset returns the register to 56 while both copies keep 38. A later reference loss holds both data-path domains, which then load 56, so the links come back with 14 groups while the distributed unit sends 38, and the status bit that showed the difference clears. A control-domain reset in the middle of a change leaves both copies at 56, neither value.
+     - high
+     - The copies change only in a carrier change, never at a reset, lock loss or reference loss, and have no reset. A control-domain reset keeps the carrier, and the control domain reads both copies back after it. The hold has no reset either, so a change that a control-domain reset cuts short keeps the data path held, with ``STATUS`` bit 16 set and bit 15 telling whether the copies differ, until a new change completes (Specification, Carrier set at run time).
+     - Top-level case ``tb_carrier_ctl_reset``: a control-domain reset at 38 PRBs, then a reference loss and its return, with 38 PRBs on the links (header 0x2A, 2,256 words) and ``CARRIER_PRBS`` reading 38, and a control-domain reset during a change, after which no marker leaves until a new change completes. Host unit test "carrier change": a control reset keeps the carrier and holds nothing, a control reset that cuts a change short leaves the data path held with the copies 51 and 38 read back, and a new change releases it. Both pass.
+   * - K2
+     - With ``OUTPUT_OFFSET`` at 3,000 ticks, a change from 51 to 38 PRBs through ``DOMAIN_RESET`` returns the word-domain registers to their reset values. The links restart with a lead of 2,192 ticks, a marker can leave 808 ticks late, a disabled port is enabled again, and acceptance opens before the distributed unit has switched.
+     - medium
+     - A carrier change holds only the data path of the buffer and word domains, through resets of its own that leave the registers alone (clock and reset plan, Reset nets). The host closes acceptance and disables the links before a change and opens them after it.
+     - Top-level case ``tb_carrier_settings``: 51 to 38 PRBs with ``OUTPUT_OFFSET``, ``PRECODE_SHIFT``, a disabled port and disabled links, all read back unchanged after the change, and the first marker after the links are enabled again at the set offset on all four links. The model's cases ``change_56_24`` and ``change_24_56`` follow the host's procedure in mid-traffic. All pass.
+   * - K3
+     - After a change from 56 to 53 PRBs, buffer positions of PRBs 53 to 55 still hold the last 56-PRB samples and tags. The tags match again every 256 symbols, so group 13 can send old precoded samples in its missing positions.
+     - medium
+     - The array forces zero samples and the framer zero words for positions of the last group outside the word domain's registered last-group mask, whatever the buffers and the framer buffer hold.
+     - Top-level case ``change_56_53``: 56 PRBs with every buffer slot written, a change to 53, then 512 symbols with group 13 precoded, and PRBs 53 to 55 zero words in every frame (the testbench checks every position beyond the carrier in every frame). ``change_56_1`` likewise for PRBs 1 to 3. Both pass. The array and link unit tests fail when the mask is left out of the array or of the framer.
+   * - K4
+     - After a word-domain reset, links 0 and 1 start at the next symbol and links 2 and 3 wait about 16 word clocks for a fresh time copy. A release less than 16 word clocks before a marker sends that symbol on the left links only, and every carrier change now passes through such a hold.
+     - low
+     - A start gate in the right time copy holds the left framers and the link enable carried to the right side after any hold of the word domain, and while the links are disabled. It opens once a copy has reached ``sclk_r`` and the next marker is more than 16 ticks away, so all four framers start on the same marker (Specification, Carrier change).
+     - Top-level cases ``tb_carrier_marker_k4`` and ``tb_carrier_marker_k4_phase1`` (both ``sclk_r`` phases): carrier changes and word-domain resets released within 16 word clocks of a marker, with the testbench check "first markers" requiring all four links to start on one symbol after every hold and link enable. Both pass, and the check fails on a stand-in image that sends the first symbol after a hold on links 0 and 1 only. Link unit test: the right links are enabled within 17 word clocks of the gate opening.
+   * - K5
+     - A 6-bit control-domain register reaching ``buf_clk``, ``word_clk`` and ``sclk_r`` directly has no rule in the crossing check that gives it a routed bound, so the crossing criterion fails or the path goes untimed.
+     - low
+     - The value goes to each domain by request and acknowledge with held data through ``carrier_cell``, which answers with the copy, and the right framers take the word copy inside the right time copy. The crossing rules give ``carrier_cell`` its own line (clock and reset plan, rows 38 to 40).
+     - The crossing check on the routed design of the release 2.1 run, all four seeds (runs/2026-12-22-full-release-2.1).
+

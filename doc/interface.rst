@@ -1,7 +1,7 @@
 Interface
 =========
 
-This note defines what is seen at the image's pins and registers. It is written so that a testbench or a downstream device can be built from it alone. Sizes are those of the 56-PRB carrier, which is 14 full groups of four PRBs. The carrier is fixed when the image is built, and the counts that depend on it are listed with their release 1.0 values (51 PRBs) at the end of this note.
+This note defines what is seen at the image's pins and registers. It is written so that a testbench or a downstream device can be built from it alone. The host sets the carrier at run time, from 1 to 56 PRBs, in ``CARRIER_PRBS``. A carrier of N PRBs has G = ⌈N / 4⌉ groups of four PRBs, of which the last holds N − 4(G − 1). Sizes given without N are those of the 56-PRB carrier, which is 14 full groups and the carrier at configuration. The counts at 11, 24, 38, 51 and 56 PRBs are tabled in the specification (section Carrier set at run time).
 
 Top-level ports
 ---------------
@@ -149,7 +149,7 @@ Byte 0 of a PRB holds the exponent in bits 2 to 0 (bits 7 to 3 are ignored). Byt
 
 A weight section carries 512 bytes: for antennas 0 to 15, for layers 0 to 7, the 16-bit real part then the 16-bit imaginary part of the weight, two's complement with 15 fraction bits. The matrix serves the four PRBs of its group in all fourteen symbols of its slot.
 
-A section is malformed, dropped whole and counted as ``MALFORMED`` when the version or type is unknown, a field is out of its range, ``start + count`` exceeds 56, or the frame length after the EtherType is not exactly the section length (8 + 28 × count, or 520), except that a frame padded to the Ethernet minimum of 46 bytes is accepted. Frames with a bad FCS or shorter than 64 bytes are dropped by the MAC and counted as ``FCS_ERRORS``. A frame longer than 1,518 bytes (from the destination address to the FCS) is dropped whole and counted as ``OVERSIZE_FRAMES`` only, whatever its FCS. A section header with a count of 54 to 56 therefore never reaches the buffers. In a frame of the right length it is dropped for its size, and in a shorter frame it is malformed.
+A section is malformed, dropped whole and counted as ``MALFORMED`` when the version or type is unknown, a field is out of its range, ``start + count`` exceeds the carrier N, a weight section names a group at or beyond G, or the frame length after the EtherType is not exactly the section length (8 + 28 × count, or 520), except that a frame padded to the Ethernet minimum of 46 bytes is accepted. Frames with a bad FCS or shorter than 64 bytes are dropped by the MAC and counted as ``FCS_ERRORS``. A frame longer than 1,518 bytes (from the destination address to the FCS) is dropped whole and counted as ``OVERSIZE_FRAMES`` only, whatever its FCS. A section header with a count of 54 to 56 therefore never reaches the buffers. In a frame of the right length it is dropped for its size, and in a shorter frame it is malformed.
 
 The absolute symbol count of a section is frame × 280 + slot × 14 + symbol, taken modulo 256. Its low four bits select the buffer slot and its high four bits are the buffer tag. The weight page is (frame × 20 + slot) mod 4.
 
@@ -181,19 +181,19 @@ A symbol frame starts with its marker ``OUTPUT_OFFSET`` ticks of 30.72 MHz befor
    * - 2
      - frame number in bits 15 to 8, slot in bits 4 to 0
    * - 3
-     - link number in bits 13 and 12, symbol in bits 11 to 8, group count (14) in bits 3 to 0
-   * - 4 + 225g, g = 0 to 13
+     - link number in bits 13 and 12, symbol in bits 11 to 8, N mod 4 in bits 5 and 4, group count G in bits 3 to 0, other bits zero (0x0E in bits 7 to 0 at 56 PRBs)
+   * - 4 + 225g, g = 0 to G − 1
      - group word: mute flag in bit 15, group number in bits 3 to 0
    * - 4 + 225g + 1 to + 224
-     - group payload: for each of the group's four PRBs, for each of the link's four antennas, 14 words
-   * - 3,154
-     - trailer: mute map in bits 13 to 0, bit g set when group g was muted, bits 15 and 14 zero
-   * - 3,155
+     - group payload: for each of the group's four PRB positions, for each of the link's four antennas, 14 words
+   * - 4 + 225G (3,154 at 56 PRBs)
+     - trailer: mute map in bits G − 1 to 0, bit g set when group g was muted, other bits zero
+   * - 4 + 225G + 1 (3,155 at 56 PRBs)
      - CRC
    * - then
      - idle words 0xCCCC up to the next marker
 
-The 14 words of one antenna's PRB hold 224 bits, most significant first: the 8-bit exponent (0 to 7), then for subcarriers 0 to 11 the 9-bit I and Q mantissas. A muted group carries zero words. The CRC is CRC-16 with polynomial 0x1021, initial value 0xFFFF, no reflection and no final inversion, computed over words 2 to the trailer, most significant bit first. The frame is 4 + 14 × 225 + 2 = 3,156 words long and fits in the shortest symbol (4,384 word clocks).
+The 14 words of one antenna's PRB hold 224 bits, most significant first: the 8-bit exponent (0 to 7), then for subcarriers 0 to 11 the 9-bit I and Q mantissas. A muted group carries zero words, and so does every PRB position of the last group beyond N, whatever the buffers hold. The CRC is CRC-16 with polynomial 0x1021, initial value 0xFFFF, no reflection and no final inversion, computed over words 2 to the trailer, most significant bit first. The frame is 4 + 225G + 2 words long, 3,156 at 56 PRBs, and fits in the shortest symbol (4,384 word clocks).
 
 Group g of a symbol leaves at word 4 + 225g after its marker. The framer sends a group's data only when the precode array delivered that exact symbol and group, complete, before its send time. Otherwise the group goes out muted and is counted as ``MUTED_FRAMER``. Data left over from an older symbol is discarded and counted as ``STALE``, and is never sent.
 
@@ -221,6 +221,14 @@ Where two requests can meet on one address or resource, the outcome is as follow
      - Dropped and counted as ``WEIGHT_DUPLICATE``. When the group has no weights yet, none of its symbols can have been issued, so the load never meets a read by the array.
    * - An SPI access to a domain in reset, or in the first cycles after its reset ends
      - Answered at once with 0xDEADDEAD and status bit 0 (a write is dropped and sets ``ACCESS_ERROR``), or carried out normally. It never returns another access's data.
+   * - A ``CARRIER_PRBS`` write while a change is in progress, or of a value outside 1 to 56
+     - Refused. It changes nothing, the change in progress completes with its own value, and ``ACCESS_ERROR`` is set.
+   * - A reset of the buffer or word domain, or a reference loss, during a carrier change
+     - The change waits until the domain is out of reset and then completes. A request that the reset cut short is sent again, and loading the same value twice changes nothing.
+   * - A control-domain reset during a carrier change
+     - The data path stays held and ``STATUS`` bit 16 stays set until the host completes a new change. Bit 15 tells whether the reset left the two copies different.
+   * - A section that arrives during a carrier change or just after it
+     - The MACs, frame FIFOs and parsers are held with the rest of the data path, as in a buffer-domain reset, so a frame that arrives during the hold is lost without a count. After the hold the buffer domain takes no section for 2,048 buffer clocks, as after a buffer-domain reset, and later sections are judged against the new carrier. The host closes acceptance before a change, so no section is expected in that time.
    * - A counter event in the cycle of a ``COUNTER_CLEAR``
      - The event may be counted or lost. The order is free.
    * - A ``SNAPSHOT`` while counters move
@@ -341,13 +349,13 @@ Addresses 0x0000 to 0x0FFF are in the control clock domain, 0x1000 to 0x1FFF in 
    * - 0x0001
      - ``VERSION``
      - RO
-     - 0x00020000 (0x00010000 in release 1.0)
+     - 0x00020100 (0x00020000 in release 2.0, 0x00010000 in release 1.0)
      - 0x00000000 in the fallback image
    * - 0x0002
      - ``STATUS``
      - RO, W1C
      - 0
-     - bit 0 ``REF_LOST`` (sticky), bit 1 reference present (set after a whole 1 ms window in range with PLL B locked), bit 2 PLL A lock, bit 3 PLL B lock, bit 4 ``ACCESS_ERROR`` (sticky), bit 5 snapshot busy, bit 6 ``BUF_SHADOW_KEPT`` and bit 7 ``WORD_SHADOW_KEPT`` (the last snapshot left that shadow range as it was, cleared by the next that replaces it), bits 13 to 8 domain in reset (rx 0 to 3, buffer, word)
+     - bit 0 ``REF_LOST`` (sticky), bit 1 reference present (set after a whole 1 ms window in range with PLL B locked), bit 2 PLL A lock, bit 3 PLL B lock, bit 4 ``ACCESS_ERROR`` (sticky), bit 5 snapshot busy, bit 6 ``BUF_SHADOW_KEPT`` and bit 7 ``WORD_SHADOW_KEPT`` (the last snapshot left that shadow range as it was, cleared by the next that replaces it), bits 13 to 8 domain in reset (rx 0 to 3, buffer, word), bit 14 carrier change in progress, bit 15 the buffer and word copies of the carrier differ, bit 16 data path held for the carrier (a change in progress, or one that a control-domain reset cut short and no new change has completed)
    * - 0x0003
      - ``DOMAIN_RESET``
      - RW
@@ -383,6 +391,11 @@ Addresses 0x0000 to 0x0FFF are in the control clock domain, 0x1000 to 0x1FFF in 
      - RO, W1C
      - 0
      - bit 0 busy, bit 1 ``NO_RESPONSE``, bit 2 ``COMMAND_DROPPED`` (sticky, cleared by writing 1), bits 31 to 16 read data of the last read command
+   * - 0x000A
+     - ``CARRIER_PRBS``
+     - RW
+     - 0x00003838
+     - a write of 1 to 56 (the whole 32-bit value) starts a carrier change, any other write is refused and sets ``ACCESS_ERROR``. Reads give the buffer domain's copy in bits 5 to 0, the word domain's copy in bits 13 to 8, and the value being set in bits 21 to 16 while ``STATUS`` bit 14 is set (0 otherwise). The copies are those last returned to the control domain. A control-domain reset keeps them. See the specification, section Carrier set at run time.
    * - 0x0010
      - ``FLASH_CONTROL``
      - RW
@@ -437,6 +450,11 @@ Addresses 0x0000 to 0x0FFF are in the control clock domain, 0x1000 to 0x1FFF in 
      - WO
      -
      -
+   * - 0x1005
+     - ``BUF_CARRIER``
+     - RO
+     - 56 at configuration, kept by every reset
+     - the buffer domain's copy of the carrier
    * - 0x1010 + 8n + k
      - port n counters
      - RO
@@ -541,6 +559,11 @@ Addresses 0x0000 to 0x0FFF are in the control clock domain, 0x1000 to 0x1FFF in 
      - WO
      -
      -
+   * - 0x2006
+     - ``WORD_CARRIER``
+     - RO
+     - 56 at configuration, kept by every reset
+     - the word domain's copy of the carrier
    * - 0x2010 + 4n + k
      - link n counters
      - RO
@@ -612,38 +635,38 @@ A control-domain reset (PLL A losing lock, or power-up) drives MDC low and relea
 Carrier-dependent counts
 ------------------------
 
-The image is built for one carrier. Release 2.0 is built for 56 PRBs and release 1.0 was built for 51 PRBs, and the counts below are the only ones in this note that differ between the two builds. No register or register field depends on the carrier.
+Release 2.1 takes the carrier N from ``CARRIER_PRBS``. Release 2.0 was built for 56 PRBs only and release 1.0 for 51 PRBs only, and their frames equal those of release 2.1 set to the same carrier, apart from N mod 4 in header word 3, which release 1.0 did not send. The counts below are the only ones in this note that depend on the carrier.
 
 .. list-table::
    :header-rows: 1
 
    * - Count
+     - Carrier of N PRBs
      - 56 PRBs
-     - 51 PRBs, release 1.0
    * - PRB groups per symbol, weight sections per slot
+     - G = ⌈N / 4⌉
      - 14
-     - 13, the last with PRBs 48 to 50 only
    * - Start PRB, PRB count of a data section
+     - start + count at most N, count at most 53
      - 0 to 55, 1 to 53
-     - 0 to 50, 1 to 51
    * - Data sections per layer and symbol
+     - one or more up to 53 PRBs, at least two above
      - at least two
-     - one or more
    * - PRB group of a weight section
+     - 0 to G − 1
      - 0 to 13
-     - 0 to 12
-   * - Group count in header word 3
-     - 14
-     - 13
+   * - Header word 3, bits 5 to 0
+     - N mod 4, then G
+     - 0 and 14
    * - Send word of the last group
-     - 4 + 225 × 13 = 2,929
-     - 4 + 225 × 12 = 2,704
+     - 4 + 225(G − 1)
+     - 2,929
    * - Trailer, CRC
+     - words 4 + 225G and 4 + 225G + 1, mute map in bits G − 1 to 0
      - words 3,154 and 3,155, mute map in bits 13 to 0
-     - words 2,929 and 2,930, mute map in bits 12 to 0
    * - Symbol frame
+     - 4 + 225G + 2 words
      - 3,156 words
-     - 2,931 words
    * - Payload of the last group
+     - N − 4(G − 1) PRBs, then 14 zero words for each antenna in place of each missing PRB
      - four PRBs
-     - PRBs 48 to 50, then 14 zero words for each antenna in place of the fourth PRB

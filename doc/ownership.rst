@@ -121,6 +121,13 @@ Buffer-domain reset
 
 The array keeps the job it holds through a buffer-domain reset and may still read its group afterwards. The buffer domain therefore accepts no section and decides nothing for 2,048 cycles (22 µs) after its reset, which is longer than an array job with a full framer buffer ahead of it (about 20 µs). It then waits for the next marker copy. Tokens that arrive before that are dropped. The scheduler starts at the next marker symbol, so it decides some groups a second time if they had been issued ahead before the reset. The weights of the current slot are lost with the reset, and that slot's symbols stay muted until its weights are sent again.
 
+Carrier hold
+------------
+
+A carrier change holds the data path of both domains at once and releases both together. It adds no transition to the ownership protocol, because in ``buf_ctl`` it is a buffer-domain reset that meets a word-domain reset. The hold asserts both resets in the same instant. ``buf_ctl`` is then in reset, and its synchronizer sees the word reset two or three buffer clocks later. The array is held too, so it keeps no job, and no token can return. At the end of the hold ``buf_ctl`` may leave its reset a cycle or two before or after its synchronizer sees the word reset end, and it then takes back nothing, because the reset cleared every job it had issued.
+
+The cycle model already reaches these orders, so we did not add a run for the hold. Its rule "buffer reset" fires in any state, including while a word reset is held, and "word reset starts" and "word reset ends" can fall in any later cycle before or after "scheduler goes live". The runs ``pipe_resets`` and ``pipe_reset_slots`` deliver both kinds of reset, and the message model does as well. The one order that the hold makes impossible, the array keeping a job through the buffer reset while the word domain runs, is a case the models already cover as a superset. The carrier tables themselves are outside the models, which have two groups of one PRB, and the top-level cases at 1 to 56 PRBs test them.
+
 Section abort
 -------------
 

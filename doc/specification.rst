@@ -15,7 +15,7 @@ The precode array reads the eight layers' samples for four subcarriers, decompre
 Rates and margins
 -----------------
 
-The carrier is 56 PRBs of 12 subcarriers in 14 full groups of four PRBs. A 0.5 ms slot has 14 symbols, so there are 28,000 symbols/s. The carrier is fixed when the image is built (``NPRB`` and ``NGROUP`` in the package), and this image is built for 56 PRBs. We derived every figure below from the carrier and from the section and link formats of the interface note. The last column gives the figure of release 1.0, which was built for 51 PRBs.
+The host sets the carrier at run time, from 1 to 56 PRBs of 12 subcarriers (section Carrier set at run time). Every rate, depth and deadline is largest at 56 PRBs, which is 14 full groups of four PRBs, so the figures below are those of 56 PRBs and hold for every narrower carrier. A 0.5 ms slot has 14 symbols, so there are 28,000 symbols/s. We derived every figure below from the carrier and from the section and link formats of the interface note. The last column gives the figure of release 1.0, which was built for 51 PRBs only.
 
 .. list-table::
    :header-rows: 1
@@ -223,6 +223,110 @@ Results
      - buffers fill to 1,017 entries (nine groups), 119 restarts in 42 symbols (2.8 a symbol), each at least 1,809 word clocks before its send time and taken up again 2 word clocks after the failed check, array busy 2,649 word clocks a symbol of which 153 are restarts
 
 CI runs the case at P = 192 and at the bar, and at P = 237 where it must fail. The first spacing beyond the burst bound, 236, passes only by a fraction of a word clock, so CI does not run it.
+
+Carrier set at run time
+-----------------------
+
+Operators deploy 5, 10, 15 and 20 MHz channels as well as the 56-PRB carrier, so one image serves every carrier of N = 1 to 56 PRBs and the host sets N in ``CARRIER_PRBS``. A carrier of N PRBs has G = ⌈N / 4⌉ groups, and the last group holds N − 4(G − 1) PRBs. The buffer and weight-store layouts stay those of 56 PRBs, and a narrower carrier leaves the rest of them unused. Group g still leaves its link at word 4 + 225g after the marker, so the send times, the deadlines and the marker timing do not depend on N.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count at N PRBs
+     - Formula
+     - 11 (5 MHz)
+     - 24 (10 MHz)
+     - 38 (15 MHz)
+     - 51 (20 MHz)
+     - 56
+   * - Groups G
+     - ⌈N / 4⌉
+     - 3
+     - 6
+     - 10
+     - 13
+     - 14
+   * - PRBs of the last group
+     - N − 4(G − 1)
+     - 3
+     - 4
+     - 2
+     - 3
+     - 4
+   * - Link frame words
+     - 4 + 225G + 2
+     - 681
+     - 1,356
+     - 2,256
+     - 2,931
+     - 3,156
+   * - Header word 3, bits 7 to 0 (N mod 4 in bits 5 and 4, G in bits 3 to 0)
+     - 16 (N mod 4) + G
+     - 0x33
+     - 0x06
+     - 0x2A
+     - 0x3D
+     - 0x0E
+   * - Mute map bits of the trailer
+     - G − 1 to 0
+     - 2 to 0
+     - 5 to 0
+     - 9 to 0
+     - 12 to 0
+     - 13 to 0
+   * - Weight sections per slot
+     - G
+     - 3
+     - 6
+     - 10
+     - 13
+     - 14
+   * - Array word clocks per symbol (192 per group)
+     - 192G
+     - 576
+     - 1,152
+     - 1,920
+     - 2,496
+     - 2,688
+   * - Link payload, four antennas
+     - 4 × N × 224 bits × 28,000
+     - 0.276 Gb/s
+     - 0.602 Gb/s
+     - 0.953 Gb/s
+     - 1.279 Gb/s
+     - 1.405 Gb/s
+
+The header's group count gives G, and N mod 4 gives the rest, so a downstream device set for another carrier sees the mismatch. At 56 PRBs N mod 4 is zero and the frame is exactly that of release 2.0. A short last group is sent as at 51 PRBs. The array computes its missing PRB positions from zero samples and the framer sends them as zero words, so every group payload keeps its 224 words. Both take the positions from their own copy of the carrier, never from the buffers, because after a change from a wider carrier those positions still hold old samples whose tags match again every 256 symbols.
+
+A data section whose start + count exceeds N, and a weight section for a group at or beyond G, is malformed, dropped whole and counted as ``MALFORMED``. Up to 53 PRBs a whole layer and symbol fits one section, and at N of 1 to 4 group 0 is also the last group.
+
+Carrier change
+~~~~~~~~~~~~~~
+
+The buffer domain (parsers, window check, scoreboard, scheduler, weight readiness) and the word domain (array, framers, both time copies) each keep their own copy of the carrier, and the two must always be equal, because the scheduler and the framers both count groups. Each domain registers its tables from its copy: the last group, the mask of PRBs that exist in it, and the valid-PRB compare of the parser. The readiness loop and the write arbitration read these registered tables, so no feedback path in the buffer controller gains a step. The right framers run on ``sclk_r`` and take the carrier from the word domain's copy with every right time copy.
+
+A write of 1 to 56 to ``CARRIER_PRBS`` starts a change. The control domain holds the data path of both domains, that is the state that a domain reset clears (claims, scoreboard, scheduler, weight readiness, the job and release FIFOs, the array, the framer buffers and the right time copy). The registers of both domains keep their values, so ``OUTPUT_OFFSET``, ``PRECODE_SHIFT``, the port enables, the acceptance bit and the link enable survive the change. The value then goes to each domain by request and acknowledge with the data held, through a crossing cell of its own (clock and reset plan). Each domain loads its copy while held and answers with it, and the answers give the control domain the copies that ``CARRIER_PRBS`` and ``STATUS`` show. The hold ends when both domains have answered with the new value, and ``STATUS`` bit 14 shows the change until then. The whole change takes about 0.3 µs when both domains are up. A change waits for a domain that is in reset and completes when it comes out.
+
+The hold clears what a buffer-domain reset clears, so the buffer domain resumes as after such a reset. It takes no section for 2,048 buffer clocks (22.2 µs) and until a time copy has arrived, and the weights of every slot still to be sent must come again. Frames that arrive during the hold are lost without a count.
+
+A write of any value other than 1 to 56, or any write while a change is in progress, is refused. It changes nothing and sets ``ACCESS_ERROR``. Sections that arrive after a change are judged against the new carrier.
+
+The host's procedure is as follows.
+
+1. Clear ``BUF_CONTROL`` bit 0, so that no section is taken, and ``WORD_CONTROL`` bit 0, so that the links send idle words.
+2. Write ``CARRIER_PRBS`` and wait until ``STATUS`` bit 14 is clear.
+3. Set both bits again once the distributed unit sends the new carrier.
+
+The links start again with the first marker after they are enabled, at the offset in ``OUTPUT_OFFSET``.
+
+After any hold of the word domain (a carrier change, a word-domain reset or a reference loss), and whenever the links are enabled, all four framers start on the same marker, so no symbol leaves on the left links alone. A start gate on the word clock holds the left framers and the link enable that the time copies carry to the right side. It opens in the first word clock in which a time copy has reached ``sclk_r`` since the hold and the marker time is more than 16 ticks before the next symbol start, with no time conversion due. A copy is loaded on ``sclk_r`` within 17 word clocks and the window leaves at least 61, so the copy that enables the right framers lands before the first marker that the left framers send. A hold or a link enable that ends less than about 90 word clocks before a marker therefore loses that marker on every link.
+
+Resets and the carrier
+~~~~~~~~~~~~~~~~~~~~~~
+
+The copies change only in a carrier change. A reset of a receive port, of the buffer domain or of the word domain, a loss of PLL lock and a loss of the reference leave them as they are, so a carrier that the host set survives every recovery. The copies have no reset, and configuration sets them to 56.
+
+A control-domain reset does not change the carrier either. After it, the control domain reads both copies back, and ``CARRIER_PRBS`` shows them. The hold itself has no reset. A control-domain reset that cuts a change short therefore leaves the data path held, with ``STATUS`` bit 16 set and bit 15 set if the copies now differ, until the host completes a new change. The data path never runs with two different copies.
 
 Precode arithmetic
 ------------------

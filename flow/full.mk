@@ -225,8 +225,8 @@ $(FULL)/resources.done: $(FULL)/resources.hash
 
 # BITSTREAM
 # The update and fallback images carry their own USERCODE, so the flash check tells them apart.
-USERCODE_UPDATE   := 0x00020000
-USERCODE_FALLBACK := 0x0002F000
+USERCODE_UPDATE   := 0x00020100
+USERCODE_FALLBACK := 0x0002F100
 
 full-bit: $(FULL)/$(TOP).bit
 

@@ -1500,7 +1500,14 @@ module tb_host;
 
   always @(buf_carrier)  if (buf_path_rst_n === 1'b1)  carrier_moved_live++;
   always @(word_carrier) if (word_path_rst_n === 1'b1) carrier_moved_live++;
-  always @(posedge carrier_hold)   hold_rises++;
+  realtime hold_start  = 0;
+  realtime hold_length = 0;
+
+  always @(posedge carrier_hold) begin
+    hold_rises++;
+    hold_start = $realtime;
+  end
+  always @(negedge carrier_hold) hold_length = $realtime - hold_start;
   always @(negedge buf_path_rst_n)  buf_path_resets++;
   always @(negedge word_path_rst_n) word_path_resets++;
 
@@ -1553,6 +1560,9 @@ module tb_host;
     m_carrier = 6'd24;
     carrier_settle("56 to 24");
     carrier_check("56 to 24");
+    check(hold_length > 0 && hold_length < 1.0e6,
+          $sformatf("data path held for %0.1f ns, less than 1 us", hold_length / 1000.0));
+    $display("  carrier hold with both domains up: %0.1f ns", hold_length / 1000.0);
     check(buf_path_resets + word_path_resets == path_before + 2, "both data paths held once");
     check(buf_resets == buf_resets_before, "buffer registers not reset");
     read_check(16'h1001, "WINDOW_DEPTH kept");
