@@ -38,8 +38,8 @@ Inventory
      - ``full-selftest`` rows ``unreadable_coverage`` and ``coverage_below_minimum``
    * - Full-length report (``flow/long_report.py``)
      - the rates of the full-length run against the specification's, frames equal to the model, nothing muted, markers against air time, reference present, testbench verdict. The late-burst bound takes its latency and the framer's share from ``model/src/arrival.h``
-     - ``long_full_rate`` ended at 1,000,000 ns: ``FAIL 15``. The release run's log against a copy of the model header without ``kFramerLeadWords`` (the report could not be made)
-     - by hand, runs/2026-12-21-checks-bad-inputs and runs/2026-12-22-release-2-checks
+     - ``long_full_rate`` ended at 1,000,000 ns: ``FAIL 15``. The release run's log against a copy of the model header without ``kFramerLeadWords`` (the report could not be made). For the run at 38 PRBs, a case without its ``CARRIER_PRBS`` write or with the write after the 1PPS (FAIL 1 each), the 38-PRB log against the case set to 56 PRBs (FAIL 7), and a case without ``nprb``
+     - by hand, runs/2026-12-21-checks-bad-inputs and runs/2026-12-22-release-2-checks, the carrier rows by hand (flow/README.md)
    * - Flash image (``flow/flash_check.py``)
      - image size, the jump page and its target, part name, preamble and USERCODE of the update and fallback images, and that the two USERCODEs differ
      - jump page blanked, fallback image removed, a wrong fallback address, the two images swapped, two bitstreams with the same USERCODE
@@ -72,6 +72,10 @@ Inventory
      - LUTs and EBRs within the device, 96 multipliers
      - cell counts with 209 EBRs
      - CI ``resources_rejects_too_many_ebr``
+   * - Resource table (``flow/resource_table.py``)
+     - LUTs, flip-flops, EBRs and multipliers of the image, ``buf_ctl``, the array and the framers against release 2.0, no more EBRs or multipliers than release 2.0
+     - 148 EBRs in the image, 100 multipliers in the array, a missing framer, an empty statistics file, a missing units file, and a failed synthesis
+     - ``full-resources``, the bad inputs by hand (flow/README.md)
    * - Block RAM mapping (``tests/ebr/run.sh``)
      - the installed Yosys rule maps the data bits as assumed, and the synthesized ``ebr_512x36`` on the DP16KD model equals the RTL
      - the model's read ports swapped, a byte lane written from the wrong port, a map file with bit 18 on DOA0
@@ -85,17 +89,25 @@ Inventory
      - a table in a copy with a fifth, equivalent row (``1'b1`` in the sink of unused bits of ``link_framer``), reported as ``no check failed`` (4 of 5 caught)
      - CI ``planted_faults`` (4 of 4 caught), the bad input by hand in runs/2026-12-21-smoke-and-faults-bad-inputs
    * - Bit-exact model unit tests (``make -C model test``)
-     - 34 tests of the arithmetic, CRC, framing, link and time base
-     - a CRC-16 polynomial of 0x1023 (1 failed), no rounding offset in ``round_saturate`` (2 failed)
-     - CI ``model_unit``, faults by hand (runs/2026-12-21-checks-bad-inputs)
+     - 49 tests of the arithmetic, CRC, framing, link, time base and the carrier (frame lengths, header fields, zero positions, malformed limits, carrier changes)
+     - a CRC-16 polynomial of 0x1023 (1 failed), no rounding offset in ``round_saturate`` (2 failed), and for the carrier PRBs beyond N not zeroed, N mod 4 left out of the header, weight groups checked against 14 groups, a change that keeps the old claims, and acceptance ignored
+     - CI ``model_unit``, faults by hand (runs/2026-12-21-checks-bad-inputs, doc/model.rst)
    * - Top-level case list (``tb/run_cases.sh``)
      - each case gives its expected verdict, an ``expect=fail`` line passes only on the testbench's ``FAIL``, and one that names a message only when a failing check prints it. A time-out or a crash leaves no verdict and fails such a line
      - ``full_rate +corrupt=1:6:300:2``, and ``tb_unwritten_setting`` held to a wrong message (``config window_depth 13``). The ``catch_up`` and ``full_rate +corrupt`` lines held to a wrong message, run with a time-out of 10 s, and with the simulator killed after it printed the right message
      - CI ``case:full_rate_+corrupt=1:6:300:2``, the bad inputs by hand (runs/2026-12-21-checks-seen-to-fail, runs/2026-12-22-release-2-checks)
    * - Frame format (``tb/link_rx.sv``)
-     - field ranges, group words, zero words in muted groups, exponents, the trailer against the group words, the CRC
-     - stub faults ``crc``, ``mute``, ``trailer``, ``exponent``, ``id``
+     - field ranges, group words, zero words in muted groups, exponents, the trailer against the group words, the CRC, and against the carrier in force the group count, N mod 4, the frame length and zero words at every position beyond N
+     - stub faults ``crc``, ``mute``, ``trailer``, ``exponent``, ``id``, ``beyond`` (a non-zero word beyond a 51-PRB carrier) and ``nprb_field`` (N mod 4 left out), and a copy of ``carrier_24`` with a second carrier write queued at once (group count 4 where 6 was expected)
      - tb/selftest.list by hand, tb/README.md (Results)
+   * - First markers (``tb/tb_top.sv``)
+     - after every word-domain hold (word-domain reset, carrier change, reference loss) and every link enable, all four links start on one symbol (design review K4)
+     - stub fault ``k4``, which sends the first symbol after a hold on links 0 and 1 only (``tb_carrier_marker_k4``, FAIL 30)
+     - tb/selftest.list by hand, tb/README.md
+   * - Carrier hold (``tb/tb_top.sv``)
+     - no marker leaves while ``STATUS`` shows the data path held for the carrier
+     - stub fault ``hold``, which sends markers during a hold (16 markers)
+     - tb/selftest.list by hand, tb/README.md
    * - Frame words (``tb/link_rx.sv``)
      - every frame equal to the case's link file
      - one flipped bit of an expected word (``+corrupt=1:6:300:2``), held to its message ``link 1 frame 63 slot 0 symbol 12 word 300 is 04e6, expected 04e2``
@@ -205,16 +217,16 @@ Inventory
      - eight planted faults
      - CI ``unit_buffers``, doc/buffers.rst
    * - Host and snapshot unit testbenches
-     - every register, access rules around resets, counters, snapshot capture and walk
-     - five and seven planted faults
+     - every register, access rules around resets, counters, snapshot capture and walk, and the carrier change (hold, refused writes, a change that waits for a domain in reset, control resets with and without a change in progress, tables that move only while held)
+     - five and seven planted faults, and a carrier hold left out of the buffer domain's data-path reset (three checks of "carrier change" fail, among them "carrier tables moved 3 times outside a hold", by hand)
      - CI ``unit_host`` and ``unit_snapshot``, rtl/host/README.md
    * - Link unit testbench
-     - framer, time base and markers at the pads at four phases
-     - the planted faults listed there (on an earlier revision) and the extra retiming register
+     - framer, time base and markers at the pads at four phases, and carrier changes 56 to 38, 53 to 1 and 1 to 53 with the start gate
+     - the planted faults listed there (on an earlier revision) and the extra retiming register, and by hand a start gate forced open ("link 0 sent a frame that was not expected") and a framer without the zero positions at 53 PRBs (169 words differ)
      - CI ``unit_link``, rtl/link/README.rst
    * - Receive port unit testbench
-     - MAC, frame FIFO, parser and port monitor
-     - five planted faults, one of them caught by the four-state check
+     - MAC, frame FIFO, parser and port monitor, and sections beyond a narrower carrier
+     - five planted faults, one of them caught by the four-state check, and by hand a parser that ignores the carrier (the three narrow-carrier tests fail)
      - CI ``unit_rx_port``, rtl/rx/README.rst
    * - Murphi message model (``make model``)
      - ownership, data, order and deadlock of the buffer PRBs and weight groups

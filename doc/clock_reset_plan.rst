@@ -618,7 +618,7 @@ The Specification, section Resets, states what each reset does. The RTL follows 
      - The framers are held on both sides, so all four links send idle words without markers until the reset ends. All four start again on one marker, the first after the start gate of the right time copy opens (Specification, Carrier change). The carrier copy of the word domain is kept. WORD_CONTROL, OUTPUT_OFFSET, PRECODE_SHIFT and FRAME_LOAD return to their reset values, so markers move to an offset of 2,192 ticks if the host had set another, and the word counters read zero.
    * - carrier change
      - The data paths of the buffer and word domains and ``sclk_r`` are held as in the two domain resets above, and their registers and counters keep their values. Each domain's carrier copy is loaded while held.
-     - The hold lasts about 0.3 µs when both domains are up (host unit testbench), and waits for a domain that is in reset. After it the buffer domain restarts as after its own reset.
+     - The hold lasts about 0.1 µs when both domains are up (80 ns in the host unit testbench), and waits for a domain that is in reset. After it the buffer domain restarts as after its own reset.
    * - ``ctl_clk``
      - Host registers return to their reset values, and the data path keeps the settings it holds. The shadow copy of the counters is kept.
      - PHY_CONTROL returns to 0 and drives ``phy_reset_n`` low, which resets the four PHYs and takes all ports down until the host writes it again. DOMAIN_RESET returns to 0 and releases any domain the host was holding. The carrier copies and the carrier hold have no reset, so the carrier is kept and a change cut short stays held. The reference monitor restarts neither present nor lost, so the reference domains leave a reference-loss hold and are held again only when the monitor sees the loss anew, unless PLL B is out of lock.

@@ -305,7 +305,7 @@ Carrier change
 
 The buffer domain (parsers, window check, scoreboard, scheduler, weight readiness) and the word domain (array, framers, both time copies) each keep their own copy of the carrier, and the two must always be equal, because the scheduler and the framers both count groups. Each domain registers its tables from its copy: the last group, the mask of PRBs that exist in it, and the valid-PRB compare of the parser. The readiness loop and the write arbitration read these registered tables, so no feedback path in the buffer controller gains a step. The right framers run on ``sclk_r`` and take the carrier from the word domain's copy with every right time copy.
 
-A write of 1 to 56 to ``CARRIER_PRBS`` starts a change. The control domain holds the data path of both domains, that is the state that a domain reset clears (claims, scoreboard, scheduler, weight readiness, the job and release FIFOs, the array, the framer buffers and the right time copy). The registers of both domains keep their values, so ``OUTPUT_OFFSET``, ``PRECODE_SHIFT``, the port enables, the acceptance bit and the link enable survive the change. The value then goes to each domain by request and acknowledge with the data held, through a crossing cell of its own (clock and reset plan). Each domain loads its copy while held and answers with it, and the answers give the control domain the copies that ``CARRIER_PRBS`` and ``STATUS`` show. The hold ends when both domains have answered with the new value, and ``STATUS`` bit 14 shows the change until then. The whole change takes about 0.3 µs when both domains are up. A change waits for a domain that is in reset and completes when it comes out.
+A write of 1 to 56 to ``CARRIER_PRBS`` starts a change. The control domain holds the data path of both domains, that is the state that a domain reset clears (claims, scoreboard, scheduler, weight readiness, the job and release FIFOs, the array, the framer buffers and the right time copy). The registers of both domains keep their values, so ``OUTPUT_OFFSET``, ``PRECODE_SHIFT``, the port enables, the acceptance bit and the link enable survive the change. The value then goes to each domain by request and acknowledge with the data held, through a crossing cell of its own (clock and reset plan). Each domain loads its copy while held and answers with it, and the answers give the control domain the copies that ``CARRIER_PRBS`` and ``STATUS`` show. The hold ends when both domains have answered with the new value, and ``STATUS`` bit 14 shows the change until then. The hold lasts about 0.1 µs when both domains are up (80 ns in the host unit testbench), and the data path leaves it a few clocks later. A change waits for a domain that is in reset and completes when it comes out.
 
 The hold clears what a buffer-domain reset clears, so the buffer domain resumes as after such a reset. It takes no section for 2,048 buffer clocks (22.2 µs) and until a time copy has arrived, and the weights of every slot still to be sent must come again. Frames that arrive during the hold are lost without a count.
 

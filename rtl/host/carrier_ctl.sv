@@ -76,9 +76,25 @@ module carrier_ctl
   logic [1:0] outstanding;
   logic [1:0] outstanding_load;
   logic       complete;
+  logic       write_q;
+  logic       value_ok;
+  logic [5:0] value_q;
 
-  assign accept   = write && !busy && wdata >= 32'd1 && wdata <= 32'(NPRB);
-  assign refused  = write && !accept;
+  // A write is judged one cycle late from registered data. The range check of the whole
+  // 32-bit word, straight into every register below, set the control clock's worst path.
+  always_ff @(posedge ctl_clk or negedge ctl_rst_n)
+    if (!ctl_rst_n) begin
+      write_q  <= 1'b0;
+      value_ok <= 1'b0;
+      value_q  <= '0;
+    end else begin
+      write_q  <= write;
+      value_ok <= wdata[31:6] == '0 && wdata[5:0] != '0 && wdata[5:0] <= 6'(NPRB);
+      value_q  <= wdata[5:0];
+    end
+
+  assign accept   = write_q && !busy && value_ok;
+  assign refused  = write_q && !accept;
   assign complete = busy && want_load == '0 && outstanding == '0;
 
   for (genvar d = 0; d < 2; d++) begin : g_send
@@ -109,7 +125,7 @@ module carrier_ctl
 
       if (accept) begin
         busy       <= 1'b1;
-        target     <= wdata[5:0];
+        target     <= value_q;
         want_load  <= '1;
         want_query <= '0;
       end else if (complete) begin

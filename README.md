@@ -1,12 +1,12 @@
 # Downlink reorder-and-precode image
 
-SystemVerilog source, constraints, models and tests of the downlink reorder-and-precode image of a 16-antenna small-cell radio unit, on an LFE5U-85F, speed grade 8, CABGA756. Sections arrive out of order on four RGMII ports, are checked against the reception window and placed in banked symbol buffers, precoded from eight layers onto sixteen antennas, recompressed and sent on four LVDS links.
+SystemVerilog source, constraints, models and tests of the downlink reorder-and-precode image of a 16-antenna small-cell radio unit, on an LFE5U-85F, speed grade 8, CABGA756. Sections arrive out of order on four RGMII ports, are checked against the reception window and placed in banked symbol buffers, precoded from eight layers onto sixteen antennas, recompressed and sent on four LVDS links. The host sets the carrier at run time, from 1 to 56 PRBs, in `CARRIER_PRBS` (doc/specification.rst, Carrier set at run time).
 
 ## Documents
 
 | Document | Content |
 |---|---|
-| doc/specification.rst | function, rates and margins, clocks, resets, recovery |
+| doc/specification.rst | function, rates and margins, the carrier set at run time, clocks, resets, recovery |
 | doc/interface.rst | ports, section framing, link frame, SPI, register map, outcomes of colliding requests |
 | doc/microarchitecture.rst | interfaces between units, buffer, job and framer formats |
 | doc/ownership.rst | buffer and weight ownership rules and their Murphi models |
@@ -48,7 +48,7 @@ Other targets:
 | `make model` | the Murphi message model and the cycle model of the scheduler (rumur, installed from Debian's package), thirteen runs of under five minutes each, about 36 minutes in all on a loaded machine; `model/murphi/run.sh faults` plants six faults and each must stop its run |
 | `make synth`, `make pack` | synthesis and packing only |
 | `make pnr SEED=n` | place and route one seed |
-| `make full` | the full-size run: four seeds, report and crossing checks, coverage, netlist smoke test, four-state run, bitstream, fallback image, flash image, and a full-length run of three slots at full rate that measures the rates |
+| `make full` | the full-size run: four seeds, report and crossing checks, coverage, netlist smoke test, four-state run, bitstream, fallback image, flash image with its regions unpacked against their bitstreams, full-length runs of three slots at full rate at 56 and at 38 PRBs that measure the rates, and a resource table against release 2.0 |
 
 ## Release 2.0
 

@@ -15,6 +15,8 @@ We keep one folder here for every run that decided something, failed runs too. T
 | `placement.png`, `placement.txt` | placement of the committed seed coloured by top-level block, and its colour key |
 | `coverage.txt` | line coverage of `rtl/` per file over the CI case list |
 | `long.txt` | rates of the full-length run against the specification's, with the testbench verdict |
+| `long_38.txt` | the same for the full-length run at 38 PRBs |
+| `resources.txt` | LUTs, flip-flops, EBRs and multipliers of the image, `buf_ctl`, the array and the framers against release 2.0 |
 | `smoke.txt` | verdict of the testbench on the synthesized netlist |
 | `xcheck.txt` | verdict of the four-state run |
 | `fallback-timing.txt` | timing of the fallback image |
