@@ -45,6 +45,7 @@ module symbol_timing
   logic        offset_moved;
   logic        realign;
   logic [15:0] offset_q;
+  logic        offset_differs;     // OUTPUT_OFFSET against offset_q, a cycle late
   logic [18:0] offset_lead;        // offset_q plus the lead and conversion ticks
 
   logic        air_valid;
@@ -83,7 +84,7 @@ module symbol_timing
   assign tick_edge    = (phase == 2'd3);
   assign do_load      = pps & ~pps_q & load_arm;
   assign do_strobe    = strobe & ~strobe_q & air_valid & ~do_load;
-  assign offset_moved = tick_edge & air_valid & (output_offset != offset_q);
+  assign offset_moved = tick_edge & air_valid & offset_differs;
   assign realign      = do_load | do_strobe | offset_moved;
 
   // Edge registers come out of reset high, so a level already present is not an edge
@@ -101,17 +102,22 @@ module symbol_timing
   // AIR TIME
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      phase       <= '0;
-      air_valid   <= 1'b0;
-      air_tick    <= '0;
-      air_frame   <= '0;
-      offset_q    <= '0;
-      offset_lead <= '0;
+      phase          <= '0;
+      air_valid      <= 1'b0;
+      air_tick       <= '0;
+      air_frame      <= '0;
+      offset_q       <= '0;
+      offset_lead    <= '0;
+      offset_differs <= 1'b0;
     end else begin
-      if (do_load || do_strobe || tick_edge) begin
+      if (realign) begin
         offset_q    <= output_offset;
         offset_lead <= 19'(output_offset) + 19'(LEAD_TICKS + CONV_TICKS);
       end
+
+      // The 16-bit compare is registered because, straight into realign, it set the word
+      // clock's worst path. A new offset therefore takes effect up to one tick later.
+      offset_differs <= (output_offset != offset_q) && !realign;
 
       if (do_load) begin
         phase     <= START_PHASE;

@@ -115,12 +115,14 @@ module dlrp_top
   );
 
   // TIME BASE RESET TREE
-  localparam int TB_TIMING = 0, TB_RIGHT = 1, TB_SCHED = 2, TB_LINKS = 3;
+  // The right serializers take a copy of their own, so that the long route across the die
+  // is a timed word-clock path into it rather than the reset crossing behind it.
+  localparam int TB_TIMING = 0, TB_RIGHT = 1, TB_SCHED = 2, TB_LINKS = 3, TB_RIGHT_LINKS = 4;
 
-  logic [3:0] timebase_copy_n;
+  logic [4:0] timebase_copy_n;
   logic       timebase_rst_n;      // buffer controller's time copy, in the data path
 
-  reset_tree #(.COPIES(4)) u_timebase_reset_tree (
+  reset_tree #(.COPIES(5)) u_timebase_reset_tree (
     .clk        (word_clk),
     .rst_n      (timebase_rst_sync_n),
     .rst_n_copy (timebase_copy_n)
@@ -389,7 +391,7 @@ module dlrp_top
   logic [3:0] tx_rst_n;
   logic       right_tx_rst_n;
 
-  reset_sync u_right_tx_rst (.clk(sclk_r), .arst_n(timebase_copy_n[TB_LINKS]), .rst_n(right_tx_rst_n));
+  reset_sync u_right_tx_rst (.clk(sclk_r), .arst_n(timebase_copy_n[TB_RIGHT_LINKS]), .rst_n(right_tx_rst_n));
 
   assign tx_rst_n = {right_tx_rst_n, right_tx_rst_n, timebase_copy_n[TB_LINKS], timebase_copy_n[TB_LINKS]};
 
