@@ -9,9 +9,12 @@ mkdir -p "$BUILD"
 
 # TOOL MAPPING
 # The wide pseudo-dual-port block must carry data bits 0 to 17 on DIA and DOA and 18 to 35 on DIB and DOB.
+# The module is cut out first. grep -q in a pipe can stop awk early, and pipefail then
+# takes the broken pipe for a missing pin.
+awk '/module \$__PDPW16KD_/,/endmodule/' "$MAP" > "$BUILD/pdpw16kd_map.v"
 for pin in 'DIA0(DI\[0\])' 'DIA17(DI\[17\])' 'DIB0(DI\[18\])' 'DIB17(DI\[35\])' \
            'DOA0(DO\[0\])' 'DOA17(DO\[17\])' 'DOB0(DO\[18\])' 'DOB17(DO\[35\])'; do
-  if ! awk '/module \$__PDPW16KD_/,/endmodule/' "$MAP" | grep -q "\.$pin"; then
+  if ! grep -q "\.$pin" "$BUILD/pdpw16kd_map.v"; then
     echo "FAIL $MAP does not map .$pin"
     exit 1
   fi
