@@ -497,7 +497,7 @@ Where the rules and the RTL disagree
 - **PLL lock.** The rules leave lock untimed because it reaches only synchronizers, which holds. PLL B lock reaches the reset synchronizers of row 30 through an AND with three control-clock registers, so those endpoints get the reset bound.
 - **Flash read data (row 35).** This is an external input with an assumed figure rather than a crossing. It is listed because the trace finds it.
 
-The routed delay of every row is in the crossing report of each full-size run. In the release 2.0 run (runs/2026-12-21-full-63422db) every crossing was within its bound on all four seeds, the 576 multiplier constant pins untimed and the strobe route 0.72 to 0.84 ns, and crossings.txt there lists them for seed 1. In the release 1.0 run (runs/2026-12-21-full-a2dc4b4) every crossing was within its bound on seeds 1 to 3, the seeds that finished routing.
+The routed delay of every row is in the crossing report of each full-size run. In the release 2.1 run (runs/2026-12-22-full-a643064) every crossing was within its bound on all four seeds, the carrier cell's held words (rows 38 and 39) arriving in 1.34 to 1.60 ns on seed 1. In the release 2.0 run (runs/2026-12-21-full-63422db) every crossing was within its bound on all four seeds, the 576 multiplier constant pins untimed and the strobe route 0.72 to 0.84 ns, and crossings.txt there lists them for seed 1. In the release 1.0 run (runs/2026-12-21-full-a2dc4b4) every crossing was within its bound on seeds 1 to 3, the seeds that finished routing.
 
 Resets
 ------
@@ -587,7 +587,7 @@ The word-domain loads take the same kind of tree. ``u_word_reset_tree`` makes ei
      - 421 (array copy)
      - 9,155 of 44,309
 
-The control-domain and time-base resets take the same kind of tree. ``u_host.u_ctl_reset_tree`` makes six copies of ``ctl_rst_n`` (reference monitor, host access and far ports, ``reg_ctl``, flash window, MDIO master, carrier sequencer), and ``u_timebase_reset_tree`` makes four copies of the time-base reset (symbol timing with the strobe and reference synchronizers, the right time copy's source, ``buf_ctl``'s time copy, the link serializers). Before them, the control reset reached 624 flops and the time-base reset 700 as single nets, and one seed of commit a898e5d missed ``ctl_clk`` by 0.083 ns on the control reset into the flash window's receive byte. Each tree asserts with its source at once, adds no cycle at assertion, and releases every copy one clock after its synchronizer, on the same edge for every load. The one clock later release moves nothing that the host can see: an SPI access needs tens of control clocks, and the time base waits for an armed 1PPS.
+The control-domain and time-base resets take the same kind of tree. ``u_host.u_ctl_reset_tree`` makes six copies of ``ctl_rst_n`` (reference monitor, host access and far ports, ``reg_ctl``, flash window, MDIO master, carrier sequencer), and ``u_timebase_reset_tree`` makes five copies of the time-base reset (symbol timing with the strobe and reference synchronizers, the right time copy's source, ``buf_ctl``'s time copy, the left serializers, and the reset synchronizer of the right serializers). The right serializers' copy lets the placer put the route across the die into a timed word-clock path, because the reset crossing behind it has one ``sclk_r`` period (runs/2026-12-22-full-07271d3). Before them, the control reset reached 624 flops and the time-base reset 700 as single nets, and one seed of commit a898e5d missed ``ctl_clk`` by 0.083 ns on the control reset into the flash window's receive byte. Each tree asserts with its source at once, adds no cycle at assertion, and releases every copy one clock after its synchronizer, on the same edge for every load. The one clock later release moves nothing that the host can see: an SPI access needs tens of control clocks, and the time base waits for an armed 1PPS.
 
 The parsers' header fields lost their reset in the same change, because each is loaded before it is used. The symbol buffers' bank write lanes keep theirs, because writes accepted in the last two cycles before a reset must be dropped (Symbol buffers and weight store, Resets).
 

@@ -189,8 +189,8 @@ Findings
    * - C17
      - The control-domain reset reached 624 flops and the time-base reset 700 as single nets from their synchronizers, while the buffer and word resets went through registered trees. One seed of a898e5d missed ``ctl_clk`` by 0.083 ns on the control reset into the flash window's receive byte.
      - low
-     - Both go through registered trees like the buffer and word resets: six copies of the control reset (reference monitor, host access and far ports, ``reg_ctl``, flash window, MDIO master, carrier sequencer) and four of the time-base reset (symbol timing and its synchronizers, the right time copy's source, ``buf_ctl``'s time copy, the link serializers). Each adds no cycle at assertion and one at release, on the same edge for every load (clock and reset plan, Reset nets).
-     - Synthesis of the release candidate: the largest control-domain reset net drives 332 flops and the largest time-base net 212 (``scripts/reset_fanout.py``). The reset cases ``tb_reset_word``, ``tb_reset_buf``, ``tb_reset_rx``, ``tb_ref_loss`` and ``tb_carrier_resets``, each with an access in the first cycle after the reset ends, and the host unit test's release and assertion sweeps pass. The routed figures are in the release 2.1 run.
+     - Both go through registered trees like the buffer and word resets: six copies of the control reset (reference monitor, host access and far ports, ``reg_ctl``, flash window, MDIO master, carrier sequencer) and four of the time-base reset in release 2.1 (symbol timing and its synchronizers, the right time copy's source, ``buf_ctl``'s time copy, the link serializers), five since 63f19d3, where the right serializers' synchronizer has its own. Each adds no cycle at assertion and one at release, on the same edge for every load (clock and reset plan, Reset nets).
+     - Synthesis of the release candidate: the largest control-domain reset net drives 332 flops and the largest time-base net 212 (``scripts/reset_fanout.py``). The reset cases ``tb_reset_word``, ``tb_reset_buf``, ``tb_reset_rx``, ``tb_ref_loss`` and ``tb_carrier_resets``, each with an access in the first cycle after the reset ends, and the host unit test's release and assertion sweeps pass. In the release 2.1 run every reset crossing was within its bound on all four seeds (runs/2026-12-22-full-a643064). In the later run of 07271d3 the copy shared by the left and right serializers crossed the die into the right synchronizer in 8.47 ns against 8.13 on one seed, so the right serializers now take a copy of their own (runs/2026-12-22-full-07271d3).
 
 56-PRB carrier
 --------------
@@ -255,5 +255,5 @@ The change to a carrier set at run time, 1 to 56 PRBs from one image, was review
      - A 6-bit control-domain register reaching ``buf_clk``, ``word_clk`` and ``sclk_r`` directly has no rule in the crossing check that gives it a routed bound, so the crossing criterion fails or the path goes untimed.
      - low
      - The value goes to each domain by request and acknowledge with held data through ``carrier_cell``, which answers with the copy, and the right framers take the word copy inside the right time copy. The crossing rules give ``carrier_cell`` its own line (clock and reset plan, rows 38 to 40).
-     - The crossing check on the routed design of the release 2.1 run, all four seeds (runs/2026-12-22-full-release-2.1).
+     - The crossing check on the routed design of the release 2.1 run passed on all four seeds, the carrier cell's held words arriving in 1.34 to 1.60 ns on seed 1 against bounds of 8.00 to 10.85 ns (runs/2026-12-22-full-a643064).
 

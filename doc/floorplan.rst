@@ -72,6 +72,6 @@ Without a floorplan the static placer mixed the four subcarriers' multipliers al
      - 377,000
      - the committed floorplan, see the run records
 
-With the committed floorplan, including the decompressor zone copies, the release 1.0 run met every clock on seeds 1 to 3 (runs/2026-12-21-full-a2dc4b4). The release 2.0 run at 56 PRBs, with the same zones, the strobe flops at their pins and the multiplier constants on global buffers, routed all four seeds in 793 to 994 s of router1 and met every clock on all four (runs/2026-12-21-full-63422db). The placement pictures are in those records.
+With the committed floorplan, including the decompressor zone copies, the release 1.0 run met every clock on seeds 1 to 3 (runs/2026-12-21-full-a2dc4b4). The release 2.0 run at 56 PRBs, with the same zones, the strobe flops at their pins and the multiplier constants on global buffers, routed all four seeds in 793 to 994 s of router1 and met every clock on all four (runs/2026-12-21-full-63422db). The release 2.1 run, with the carrier tables and the same floorplan, routed all four seeds in 965 to 1,342 s and met every clock on all four, with less margin (word_clk 127.21 to 132.00 MHz, runs/2026-12-22-full-a643064). The placement pictures are in those records.
 
 Router2 names the broadcast nets of the symbol buffers (the four write requests, read by all 32 banks, and the depth pick, read by 576 mux inputs) among the last congested nets, so every layer now keeps its own copy of both. The placements in the table were made before that change.

@@ -1,7 +1,7 @@
 Pin and bank plan
 =================
 
-The image uses six I/O banks of the LFE5U-85F in the CABGA756 package. The board fixes the side of every interface, and we placed each port within its bank to keep related signals in adjacent pins. The plan below is the pinout. It is checked against the Trellis package data for this device by ``scripts/pin_check.py``, which also checks the LPF (``constraints/dlrp.lpf``) and the synthesized top level's port list against this table. The carrier size changes no port, and no pin moved between release 1.0 at 51 PRBs and release 2.0 at 56 PRBs. The pin check passed in CI on both release commits, and in the release 2.0 run (runs/2026-12-21-full-63422db) nextpnr placed every port by the LPF, without the option that lets a port go unconstrained.
+The image uses six I/O banks of the LFE5U-85F in the CABGA756 package. The board fixes the side of every interface, and we placed each port within its bank to keep related signals in adjacent pins. The plan below is the pinout. It is checked against the Trellis package data for this device by ``scripts/pin_check.py``, which also checks the LPF (``constraints/dlrp.lpf``) and the synthesized top level's port list against this table. The carrier changes no port, and no pin moved between release 1.0 at 51 PRBs, release 2.0 at 56 PRBs and release 2.1, which sets the carrier at run time. The pin check passed in CI on all three release commits, and in the release 2.1 run (runs/2026-12-22-full-a643064), as in that of release 2.0 (runs/2026-12-21-full-63422db), nextpnr placed every port by the LPF, without the option that lets a port go unconstrained.
 
 Banks
 -----

@@ -416,7 +416,7 @@ The tolerance holds for every marker while the strobes keep to the tick count, t
 
 - After a load the first marker is that of the first symbol with S − ``OUTPUT_OFFSET`` ≥ 12 ticks, counted from the 1PPS edge.
 - A strobe that moves the time takes effect for the markers with S − ``OUTPUT_OFFSET`` ≥ 12 ticks after it. Earlier markers follow the old time or are not sent. A symbol whose start the marker time steps over is not sent, and a symbol is never marked twice in a row.
-- A new ``OUTPUT_OFFSET`` value is taken at the end of the tick in which it reaches the word domain and moves marker time 8 ticks later. Every marker due at least 16 ticks (0.52 µs) after the end of the SPI write follows the new value.
+- A new ``OUTPUT_OFFSET`` value is taken at the end of the tick in which it reaches the word domain, or of the next one when it arrives in the last word clock of a tick, and moves marker time 8 ticks later. Release 2.1 took it in the same tick in every case. The compare is registered since, because it set the word clock's worst path. Every marker due at least 16 ticks (0.52 µs) after the end of the SPI write follows the new value.
 - A reset of the word domain returns ``OUTPUT_OFFSET`` to 2,192, which acts as a new value when it differs. The other single-domain resets leave the marker times alone.
 
 Every register value from 0 to 65,535 ticks (0 to 2.133 ms) is allowed. The marker then leaves from exactly at air time to 2.133 ms (about 4.3 slots) ahead of it. The reception window, the deadlines and the buffers all count from the marker, so the value changes none of their figures, and the distributed unit must send its sections earlier by the same lead. The register holds 16 bits, so bits 31 to 16 of a write are ignored and no value can fall outside the range.

@@ -50,9 +50,30 @@ Other targets:
 | `make pnr SEED=n` | place and route one seed |
 | `make full` | the full-size run: four seeds, report and crossing checks, coverage, netlist smoke test, four-state run, bitstream, fallback image, flash image with its regions unpacked against their bitstreams, full-length runs of three slots at full rate at 56 and at 38 PRBs that measure the rates, and a resource table against release 2.0 |
 
+## Release 2.1
+
+Release 2.1 is commit a643064, tagged `v2.1`. It serves every carrier from 1 to 56 PRBs from one image, set by the host in `CARRIER_PRBS` (doc/specification.rst, Carrier set at run time), and meets every release 2.0 bar at 56 PRBs. Its full-size run is `make full` from a clean clone of that commit, every stage by itself, ending with exit code 0, recorded in runs/2026-12-22-full-a643064. CI passed on a clean clone of the same commit (71 passed, 0 failed). No pin, clock, block RAM or multiplier was added, and no pin moved (doc/pin_plan.rst). Later commits on main change the carrier sequencer, the symbol timing and a reset copy for timing. Their runs are runs/2026-12-22-full-07271d3 (no seed met word_clk) and runs/2026-12-22-full-63f19d3, and they are not part of the release (Known issues, Margins).
+
+| Release criterion | Figure | Result |
+|---|---|---|
+| Carrier set at run time | `CARRIER_PRBS` 1 to 56 with copies in the buffer and word domains, loaded while the data path is held and kept by every reset, refused writes and their error status, review rows K1 to K5 each covered by its case (doc/design_review.rst); top-level cases at 1, 11, 24, 38, 51 and 53 PRBs, changes 56 to 24 and 24 to 56 in mid-traffic, 56 to 53 with 512 symbols after it and 56 to 1 with the positions beyond the carrier zero in every frame, settings and disabled links kept across a change, refused writes, every single-domain reset at 24 PRBs, control-domain resets during a change and before a reference loss at 38 PRBs, and changes and word-domain resets released within 16 word clocks of a marker with all four links starting on one marker | met (46 of 46 case lines in CI) |
+| Full-length rates in Verilator, 56 PRBs | the release 2.0 table: 42 symbols, 3.100 Gb/s with framing (77.5% of four ports), 14.00 groups precoded per symbol and none muted (2.408 G complex MAC/s), 352 back-to-back group starts all 192 word clocks apart against the bar of 234 (the late burst now given as 235 from the model's constants, where release 2.0's report printed 236), 3,156 words per frame, 1.405 Gb/s on each link, 47 of 47 frames of every link equal to the model, every marker within its tolerance of air time less OUTPUT_OFFSET | met (long.txt) |
+| Full-length rates in Verilator, 38 PRBs | 42 symbols, 2.078 Gb/s with framing (52.0% of four ports), 10.00 groups precoded per symbol and none muted (1.634 G complex MAC/s), 213 back-to-back group starts all 192 word clocks apart, 2,256 words per frame, 0.953 Gb/s on each link, 47 of 47 frames of every link equal to the model, every marker 1.60 ns from air time less OUTPUT_OFFSET | met (long_38.txt) |
+| Every clock on four seeds, with hold | all four seeds routed (router1 965 to 1,342 s) and meet every clock with no hold violation: word_clk 128.62 (committed seed 1), 132.00, 130.33 and 127.21 MHz against 122.88, buf_clk 99.60 to 109.81 against 92.16, ctl_clk 127.60 to 144.68 against 125, sclk_r 145.58 to 151.95 against 122.88, the receive clocks 135.81 to 165.18 against 125; the least slack is 0.163 ns (seed 4, ctl_clk) | met on all four seeds |
+| Units alone | buf_ctl with the carrier tables 126.86 and 127.60 MHz on seeds 1 and 3 against 122.9 (119.15 and 119.67 on seeds 2 and 4), the array 186.05 and 183.45 MHz on seeds 1 and 2 against 164 | met on two seeds each |
+| Every port with its pin and I/O standard | every top-level port on the ball and standard of doc/pin_plan.rst and constraints/dlrp.lpf, checked against the package data in CI | met |
+| Every clock crossing listed and bounded | every crossing listed in doc/clock_reset_plan.rst, the carrier cell included (rows 38 to 40), synchronized, and within its bound in the routed delays of all four seeds; the carrier cell's held words 1.34 to 1.60 ns against 8.00 to 10.85 ns on seed 1 | met |
+| External interface budgets | as release 2.0, doc/timing_budget.rst, every assumed figure marked | met, with assumed figures |
+| Line coverage of at least 90% | 97.1% of the lines of rtl/ over the CI case lines | met |
+| Netlist smoke test | `tb_smoke` passes on the synthesized netlist | met |
+| Four-state run | no unknown control output after reset (Icarus), 43,621 looks | met |
+| Bitstream | `ecppack --compress --usercode 0x00020100` from the committed seed's routed design, 1,443,300 bytes | met |
+| Fallback and flash images | the fallback image meets every clock with no hold violation (ctl_clk 148.68 MHz the lowest margin); the flash image holds the update image at 0x000000, the fallback at 0x800000 and the jump page at 0xFFFF00, each region unpacked equal to its signed-off bitstream apart from BOOTADDR (881,896 and 50,202 lines) | met |
+| Resources against release 2.0 | whole image 39,557 LUTs (+1.2%) and 44,557 flip-flops (+0.7%), buf_ctl +1.0% LUTs, the array +0.5%, the four framers +7.0% (2,283 LUTs); 147 EBRs and 96 multipliers as before | met (resources.txt) |
+
 ## Release 2.0
 
-Release 2.0 is commit 63422db, tagged `v2.0`, at 56 PRBs (14 groups of four). Its full-size run is `make full` from a clean clone of that commit, every stage by itself, ending with exit code 0, recorded in runs/2026-12-21-full-63422db. CI passed on a clean clone of the same commit. No pin moved from release 1.0 (doc/pin_plan.rst). An earlier clean-clone run of 227a065 also passed every stage, with seed 2 missing word_clk by 0.162 ns in the array's saturation stage (runs/2026-12-21-full-227a065), and the release commit moves the saturation's range check a stage earlier.
+Release 2.0 is commit 63422db, tagged `v2.0`, at 56 PRBs (14 groups of four), built for that carrier only. Its figures stay as history. Its full-size run is `make full` from a clean clone of that commit, every stage by itself, ending with exit code 0, recorded in runs/2026-12-21-full-63422db. CI passed on a clean clone of the same commit. No pin moved from release 1.0 (doc/pin_plan.rst). An earlier clean-clone run of 227a065 also passed every stage, with seed 2 missing word_clk by 0.162 ns in the array's saturation stage (runs/2026-12-21-full-227a065), and the release commit moves the saturation's range check a stage earlier.
 
 | Release criterion | Figure | Result |
 |---|---|---|
@@ -87,47 +108,54 @@ Release 1.0 is commit a2dc4b4, tagged `v1.0`, at 51 PRBs. Its full-size run is `
 
 ## Status
 
-The image is built and tested at 56 PRBs (14 groups of four). Figures below name the commit and run they come from.
+The image serves every carrier from 1 to 56 PRBs, set by the host in `CARRIER_PRBS`, and every rate is met at 56 PRBs (14 groups of four), the largest. Figures below name the commit and run they come from.
 
 | Item | Result | Source |
 |---|---|---|
-| Top-level cases (56 PRBs, 8 layers, 16 antennas, two or three sections per layer and symbol out of order over four ports, drifting clocks) | 29 of 29 case lines pass, every link word equal to the model and every marker checked against its air time, with the corrupted-sample case, the catch-up case at 237 word clocks per group and `tb_unwritten_setting` (held to the settings check's own message) failing as they must. New at 56 PRBs: `split_ports`, `split_points`, `group13`, `beyond_carrier` (start + count above 56, malformed), `oversize_frames` (frames over 1,518 bytes dropped and counted in OVERSIZE_FRAMES) and `tb_snapshot_port_stop` | CI on clean clones of 63422db and b9e60f5 |
+| Top-level cases (8 layers, 16 antennas, sections out of order over four ports, drifting clocks) | 46 of 46 case lines pass, every link word equal to the model and every marker checked against its air time. At 56 PRBs every release 2.0 case line passes unchanged. Run-time carrier: `carrier_1`, `carrier_11`, `carrier_24`, `carrier_38`, `carrier_51`, `carrier_53` (late and out-of-order sections on four ports, whole-layer and split sections, sections beyond the carrier counted as malformed), `change_56_24` and `change_24_56` in mid-traffic, `change_56_53` (512 symbols after the change with PRBs 53 to 55 zero in every frame) and `change_56_1`, and `tb_carrier_settings`, `tb_carrier_refused`, `tb_carrier_resets`, `tb_carrier_ctl_reset`, `tb_carrier_marker_k4` and its `sclk_r` phase-1 twin. The corrupted-sample case, the catch-up case at 237 word clocks per group, a corrupted change case and `tb_unwritten_setting` fail as they must, each held to its own message | CI on clean clones of a643064 and 07271d3 |
+| Carrier set at run time | `CARRIER_PRBS` (1 to 56) with its copies in the buffer and word domains loaded through a crossing cell of their own while the data path is held (80 ns with both domains up), registers kept, refused writes set ACCESS_ERROR, STATUS bits 14 to 16, copies kept by every reset; every count a formula of N (doc/specification.rst, Carrier set at run time); review rows K1 to K5 each with its case | doc/design_review.rst, the cases above |
 | Scheduler cycle model | thirteen runs clean, the largest 5.3 M states (message model) and 1.3 M (cycle model), each under 300 s; its counterexample M4 (a weight group never freed when its lookup meets the mute of the slot's last symbol under a word-domain reset) fixed in buf_ctl and replayed in the unit test | `make model` on the tree of 7e95873, doc/ownership.rst |
-| Unit testbenches | array, buffers, block RAM mapping, buf_ctl (seeds 1 to 8, 117 checks each, with the M1, M3, M4 and last-group traces and the read guard's expected failure), read guard alone (9 of 9, every check seen to fire), host 36/36, snapshot 14/14, link at four phases, rx_port 17/17 | CI on a clean clone of 7e95873, buf_ctl on a5d6f0a |
-| Bit-exact model | 44 unit tests pass; end-to-end EVM 0.474% at 56 PRBs (0.47% at 51) | `make -C model test`, doc/model.rst |
+| Unit testbenches | array (with the last-group mask), buffers, block RAM mapping, buf_ctl (seeds 1 to 8 at 56 PRBs and seeds 1 and 2 at 38 and 53, 117 checks each, with the M1, M3, M4 and last-group traces and the read guard's expected failure), read guard alone (9 of 9, every check seen to fire), host 38/38 with the carrier change (50 checks), snapshot 14/14, link at four phases with carrier changes and the start gate, rx_port 21/21 with sections beyond a narrower carrier | CI on clean clones of a643064 and 07271d3 |
+| Write grants | a yosys SAT induction proves from any state that `buf_ctl` never grants two lanes one layer and bank in a cycle, and finds the collision of a planted grant fault in five cycles from reset; the read guard still watches every simulation | CI `unit_write_arbiter_proof`, doc/buffers.rst |
+| Bit-exact model | 49 unit tests pass; the carrier N is an input of the model, the case generator and the EVM; end-to-end EVM 0.474%, 0.474%, 0.473%, 0.472% and 0.474% at 56, 51, 38, 24 and 11 PRBs | `make -C model test`, `make -C model evm`, doc/model.rst |
 | Growth from 51 to 56 PRBs | symbol buffers and weight store −2.7% LUT4, array −0.4%, framers +0.3% flip-flops, all under a tenth | runs/2026-12-21-pnr-56-candidate |
-| Synthesis | 31,200 LUT4, 3,950 CCU2C, 44,242 flip-flops, 205 LUT RAM blocks, 147 EBRs, 96 multipliers, 2 DCCA | runs/2026-12-21-full-63422db |
-| Place and route at 56 PRBs | release run of 63422db: every seed routed (router1 793 to 994 s) and meets every clock with no hold violation and every crossing in bound (word_clk 138.48, 138.31, 131.98, 134.10 MHz; buf_clk 103.69 to 111.87; ctl_clk 138.10 to 152.32; sclk_r 142.23 to 158.60); 42,442 LUT sites (50.7%), 147 EBRs, 96 multipliers | runs/2026-12-21-full-63422db |
-| Place and route, runs before it | 227a065: every seed routed, seeds 1, 3, 4 met every clock, seed 2 missed word_clk at 120.54 MHz in `scale_sat`; a898e5d (range check a stage earlier, shift shared): seeds 1, 3, 4 met every clock, seed 2 missed ctl_clk by 0.083 ns on a reset arc; 8e63ef3: seed 2 stopped with 186 arcs left | runs/2026-12-21-full-227a065, runs/2026-12-21-full-63422db, runs/2026-12-21-full-8e63ef3 |
+| Synthesis | 31,539 LUT4, 4,009 CCU2C, 44,557 flip-flops, 205 LUT RAM blocks, 147 EBRs, 96 multipliers, 2 DCCA | runs/2026-12-22-full-a643064 |
+| Place and route at 56 PRBs | release 2.1 run of a643064: every seed routed (router1 965 to 1,342 s) and meets every clock with no hold violation and every crossing in bound (word_clk 128.62, 132.00, 130.33, 127.21 MHz; buf_clk 99.60 to 109.81; ctl_clk 127.60 to 144.68; sclk_r 145.58 to 151.95); 42,951 LUT sites (51.4%), 147 EBRs, 96 multipliers. Release 2.0 (63422db) had word_clk 131.98 to 138.48 MHz and least slack 0.557 ns | runs/2026-12-22-full-a643064, runs/2026-12-21-full-63422db |
+| Place and route, other runs | after the release: 07271d3 (carrier write judged from registers) routed every seed and met ctl_clk with 129.68 MHz at the least, but no seed met word_clk (114.13 to 121.24 MHz, the OUTPUT_OFFSET compare into the time base's realign) and seed 2 missed the right serializers' reset crossing; 63f19d3 (that compare registered, a reset copy for the right serializers): see Known issues, Margins. Before release 2.0: 227a065 seed 2 missed word_clk at 120.54 MHz in `scale_sat`, a898e5d seed 2 missed ctl_clk by 0.083 ns on a reset arc | runs/2026-12-22-full-07271d3, runs/2026-12-22-full-63f19d3, runs/2026-12-21-full-227a065 |
 | Routing tail | router1 spent its last hours on constant arcs into the multipliers' control pins; the unused pins are left open and the six used ones take two global buffers, and since then no seed has needed more than 2,041 s of routing | runs/2026-12-21-pnr-dsp-constants, runs/2026-12-21-full-63422db |
-| Array alone | 173.97 and 177.21 MHz on seeds 1 and 2 against 164 for the release commit, with the floorplan's zones and zone copies; 172.83, 178.95 and 165.04 MHz on three seeds before the saturation change | runs/2026-12-21-full-63422db, runs/2026-12-21-array-ooc-floorplan |
-| Full-length run at 56 PRBs | 42 symbols (also in the runs of 8e63ef3, 227a065 and 63422db, with coverage 96.2%, netlist smoke test and four-state run passing): 2.925 Gb/s of payload in, 3.100 Gb/s with framing (77.5% of four ports, two sections per layer and symbol), 14.00 groups per symbol and none muted (2.408 G complex MAC/s), 352 back-to-back group starts all 192 word clocks apart against the bar of 234, array busy 2,893.6 word clocks per symbol of which 205.6 are restarts at a full framer, 1.405 Gb/s on each link, 47 of 47 frames equal to the model on every link, every marker within its tolerance, reference present | runs/2026-12-21-full-63422db (long.txt), first on the tree of 0ecfd93 |
+| Array alone | 186.05 and 183.45 MHz on seeds 1 and 2 against 164 on the release commit (173.97 and 177.21 in release 2.0), each zone of the decompressors with its own load enable | runs/2026-12-22-full-a643064 |
+| Full-length runs | at 56 PRBs the release 2.0 table again (42 symbols, 3.100 Gb/s with framing, 14.00 groups per symbol and none muted, 352 group starts all 192 word clocks apart, 47 of 47 frames equal on every link), the late burst now given as 235 word clocks from the model's constants; at 38 PRBs 2.078 Gb/s with framing, 10.00 groups per symbol and none muted, 2,256 words per frame, 0.953 Gb/s on each link, 47 of 47 frames equal on every link; coverage 97.1%, netlist smoke test and four-state run passing | runs/2026-12-22-full-a643064 (long.txt, long_38.txt) |
 | Catch-up | three symbols at 56 PRBs whose last sections end together on four ports at the specified latest arrival (943 ns before group 0's deadline): every group precoded, none muted; passes with the array slowed to the bar of 234 word clocks per group and fails at 237 (burst bound 235) | the three `catch_up` lines of tests/ci_cases.txt in CI; doc/specification.rst |
 | Stopped clock during a snapshot | capture requests are tagged, STATUS bits 6 and 7 name a domain whose shadow the last snapshot kept; a receive clock stopped during a snapshot and restarted leaves the snapshot complete | `tb_snapshot_port_stop` and the snapshot unit test in CI, doc/interface.rst |
 | PHY management | clause-22 MDIO master behind MDIO_COMMAND and MDIO_STATUS, MDC 2.40 MHz, checked against a four-PHY model | `tb_mdio` and the host unit test in CI |
 | Marker offset | OUTPUT_OFFSET is the lead of the marker at the pins; every marker of every case is checked against air time (links 0 and 1 within ±4.07 ns, links 2 and 3 within −12.21 to +16.28 ns); the device's own share (strobe input, clock networks, output cells) is budgeted in doc/timing_budget.rst, the strobe route within 1.5 ns on the routed seeds | CI cases, `tb_offset`, `tb_offset_phase1`, runs/2026-12-21-pnr-56-candidate |
 | Checks seen to fail | doc/checks.rst lists every check and monitor with the bad input it failed on; lint now stops on an elaboration `$error`, and the flash check on swapped images | doc/checks.rst, runs/2026-12-21-checks-bad-inputs |
 | Seed handling of `make full` | a seed that fails, crashes or times out is judged failed with its exit code and arcs left, never started again, and every later stage still runs | runs/2026-12-21-flow-seed-timeout |
-| Reset fan-out | largest buffer-domain reset net 702 flops, largest word-domain reset net 421 flops (registered trees) | doc/clock_reset_plan.rst |
-| Pinout | no pin moved for 56 PRBs; checked against the package data; fails on a moved pin | CI `pin_check`, runs/2026-12-20-pin-check |
+| Reset fan-out | every domain's reset through a registered tree: largest buffer-domain net 719 flops, word-domain 419, control-domain 332 (624 before its tree), time-base 212 (700 before) | synthesis of the working tree of faefcfa, doc/clock_reset_plan.rst |
+| Pinout | no pin moved for 56 PRBs or for the run-time carrier; checked against the package data; fails on a moved pin | CI `pin_check`, runs/2026-12-20-pin-check |
 | Planted faults | 4 of 4 caught, fault copies side by side | CI |
-| CI on a clean clone | 53 passed, 0 failed; checks took 397 s on a clean clone of 0774fdc run alone, and 501 s each on clean clones of 63422db and b9e60f5 run at the same time (the 20-minute aim is met) | local `.ci/run` with an empty HOME |
+| Expected failures | every `expect=fail` line of tests/ci_cases.txt names the message it must fail with; each fails when held to another message, when its run times out and when the simulator is killed | doc/checks.rst, runs/2026-12-22-release-2-checks |
+| Flash image contents | each region of the flash image unpacks (ecpunpack) to the configuration of its signed-off bitstream apart from BOOTADDR; ecpmulti unpacks every image, sets BOOTADDR and packs it again uncompressed, so a region's length depends on the device and its block RAMs, not on the bitstream's size (both releases end the update region at 0x229E33); the check fails on the update region of another build | `full-flash` in `make full`, doc/design_review.rst C15 |
+| CI on a clean clone | 71 passed, 0 failed in 882 s on a clean clone of a643064 beside a `make full` (the 20-minute aim is met; `change_56_53` alone simulates for about 8 minutes) | local `.ci/run` with an empty HOME |
 
 ## Known issues
 
-- **Margins.** In the release run the least slack is 0.557 ns (seed 3, word_clk), and the committed seed meets word_clk by 0.913 ns and buf_clk by 1.261 ns (runs/2026-12-21-full-63422db). On the committed seed the worst path of every clock has 75% to 81% of its delay in routing. A reset arc of the control clock into the flash window missed by 0.083 ns on one seed of a898e5d, where the placer put the flash window's receive byte at the configuration pins, and the control reset has no registered tree as the buffer and word resets have.
+- **Margins.** Release 2.1 meets every clock on all four seeds, but with less to spare than release 2.0: least slack 0.163 ns (seed 4, ctl_clk) and word_clk 0.273 to 0.558 ns, against 0.557 ns in release 2.0 (runs/2026-12-22-full-a643064). The worst word_clk paths have 73% to 80% of their delay in routing, so a small change moves them. After the release, 07271d3 changed only the carrier sequencer and no seed met word_clk (114.13 to 121.24 MHz), all four on the time base's compare of OUTPUT_OFFSET into its realign, with seed 2 also over the bound of the right serializers' reset crossing (runs/2026-12-22-full-07271d3). 63f19d3 registers that compare and gives the right serializers a reset copy of their own. In its run SEED1_RESULT seed 2 met every clock (word_clk 133.64 MHz), and seeds 3 and 4 missed word_clk at 117.56 and 117.74 MHz, seed 3 on the array's saturation stage (the shift of one subcarrier routed to the range check of another, 7.75 ns of routing) and seed 4 on the reset net of a framer's write side (runs/2026-12-22-full-63f19d3). The head of main is therefore not a release, and the word clock needs more margin before the next one.
 - **Routing tail.** Router1 spent its last hours on constant arcs into the multipliers' control pins, which nextpnr routes from one constant LUT into a single CIB wire per pin. With the unused control pins open and the six used ones on two global buffers (DCCA), no seed of the 51-PRB tree, the 56-PRB head or the release has needed more than 2,041 s of routing, against the flow's 10,800 s (runs/2026-12-21-pnr-dsp-constants). The cause of the tail is a property of nextpnr's constant routing, so another design change could bring it back. Router2 did not converge on this design (runs/2026-12-20-floorplan).
 - **Block RAM bit order.** The 36-bit blocks follow Yosys's own mapping (data bits 0 to 17 on DIA and DOA), and CI keeps the DP16KD simulation model in step with it (tests/ebr), but no board has confirmed which pins carry which bits.
 - **RGMII receive window assumed.** Every RGMII data input passes a DELAYG in SCLK_CENTERED mode (39 taps) before its IDDRX1F, and the budget in doc/timing_budget.rst closes with 0.58 ns either side, but the 0.52 ns data-sheet window, the 25 ps tap and the PHY window are assumed figures. No run times the pad-to-IOLOGIC path.
 - **Assumed figures.** The 25 ps DELAYG step that centres the link clock, the PHY skew, the downstream device's setup and hold, and the PHY's management timing are assumed (doc/timing_budget.rst). The MDIO read hold margin at the pin's input register rests on them and is about 1 ns.
 - **Marker timing in the device.** The marker offset is checked at the simulated pins. The strobe's input path, the clock trees and the output buffers are not compensated. doc/timing_budget.rst bounds them: markers leave 0.49 ns earlier to 4.91 ns later than simulated on links 0 and 1, up to 2.0 ns more on links 2 and 3, and the four lie within 14.71 ns of each other against 16.28 ns. The clock-network figures, the bridge delay among them, are assumed, because nextpnr and the Trellis data give none, and nothing has been measured. A right-link marker can leave one sclk_r cycle late when its time copy lands just before a symbol start, which the two-word-clock tolerance of the right links allows (doc/specification.rst, Output timing).
+- **Murphi models not run again for the carrier.** The carrier hold is a buffer-domain reset that meets a word-domain reset, which the existing runs deliver in any order, so no run was added and `make model` was not run again on this tree (doc/ownership.rst, Carrier hold). The models have two groups of one PRB, so the carrier tables are outside them.
 - **Murphi cycle model.** It now has the buffer-domain reset with a job kept by the array, section aborts, port loss and weight readiness, with liveness in every run, but each at the smallest size: one layer, two groups of one PRB, one buffer slot, one weight page, FIFOs two deep, in separate runs. Two lanes sending both PRBs, two symbols with resets and marker moves, and weights with both resets and a flush were too slow. The hold-off is an assumption of the model, not a count, and the port monitor, time copy and counters are not modelled (doc/ownership.rst).
 - **Stopped clocks.** A buffer or word clock cannot be stopped without a reset through the pins, so a snapshot with such a clock stopped is tested in the snapshot unit test only. `tb_snapshot_port_stop` is not in the stub self-test, because the stub has no STATUS bits 6 and 7.
-- **Checks seen to fail by hand only.** The netlist smoke test and the planted-fault check itself have been seen to fail only by hand, on bad inputs that neither CI nor `make full` repeats (runs/2026-12-21-smoke-and-faults-bad-inputs). The word FIFO overrun check of `section_lane` has been seen to fail only by hand, in a copy of the lane with a smaller FIFO, because the lane's ports cannot reach it.
+- **Checks seen to fail by hand only.** The netlist smoke test and the planted-fault check itself have been seen to fail only by hand, on bad inputs that neither CI nor `make full` repeats (runs/2026-12-21-smoke-and-faults-bad-inputs). The word FIFO overrun check of `section_lane` has been seen to fail only by hand, in a copy of the lane with a smaller FIFO, because the lane's ports cannot reach it. The carrier's checks were seen to fail by hand too: the host unit test on a hold left out of the buffer domain, the testbench's first-markers, carrier-hold and frame-format checks on faults of the stand-in image, the model's unit tests on five planted faults, and the unit tests on a parser, claim table, framer and start gate without their carrier logic (doc/checks.rst).
 - **Testbench limits.** The `buf_ctl` unit testbench does not build under Icarus. `sim/ecp5/DELAYG.v` fails Verilator's `-Wall` lint, which is waived for the link unit test only. The hold row of `flow/selftest.sh` can name only a count of violations, so it plants a count of 9,999 (doc/checks.rst, Weak points).
-- **Buffer write collisions.** The symbol buffers have no write-ready. buf_ctl never grants two ports one layer and bank in a cycle, and in such a collision the losing write would be lost without a count. Only the read guard, a simulation monitor, checks this (doc/buffers.rst).
+- **Buffer write collisions.** The symbol buffers have no write-ready. A SAT induction in CI now proves that buf_ctl never grants two lanes one layer and bank in a cycle, and the read guard still checks it in simulation. The proof covers collisions only, not how long a lane waits for its grant (doc/buffers.rst).
 - **Catch-up margin.** The derived burst bound is 235 word clocks per group, but the case first fails at 237, because the image issues group 0 8.5 to 9.9 word clocks ahead of the model's latest-arrival bound. The six-cycle scheduler hold in that bound never occurred in the runs (doc/specification.rst, Catch-up after late sections).
-- **Deviations from the architecture.** Counters live in distributed RAM rather than EBR. The left link banks take the edge clock through their own ECLKSYNCB, and only the right banks use the bridge (runs/clock_tree.md).
-- **Array out of context.** With the floorplan's multiplier zones and zone copies, the array with its decompressors meets its 164 MHz aim (a third above word_clk) alone on four seeds, 165.04 to 178.95 MHz, with only 0.04 ns to spare on seed 3 (runs/2026-12-21-array-ooc-floorplan). The release commit reaches 173.97 and 177.21 MHz on seeds 1 and 2, its worst paths in the decompressors, and was timed alone on those two seeds only (runs/2026-12-21-full-63422db). Paths through its ports are not timed out of context. The symbol timing (227.0 MHz), the framers (171.8 and 217.8 MHz), buf_ctl (124.2 to 134.2 MHz over five seeds) and the host unit meet their out-of-context aims.
-- **Unit budgets.** buf_ctl uses about 5,300 LUTs against 5,000 for the window check, reorder and arbiter together, the symbol buffers 7,163 LUT4 against 6,400 for eight banks (doc/buffers.rst), and the host unit about 3,900 LUT sites against 3,000 for host registers, symbol timing and counters, most of the excess in the one-instant counter capture.
+- **Deviations from the architecture.** Counters live in distributed RAM rather than EBR. The left link banks take the edge clock through their own ECLKSYNCB, and only the right banks use the bridge (runs/clock_tree.md). The carrier copies come back to the control domain in the acknowledge of their own crossing cell, not through the register read path, and the host can read them through that path as well (BUF_CARRIER, WORD_CARRIER).
+- **Carrier change limits.** A hold of the word domain or a link enable that ends less than about 90 word clocks before a marker loses that marker on every link, because all four framers wait for a safe start. A control-domain reset that cuts a change short keeps the data path held until a new change completes, even when both copies had already been loaded. After a change the buffer domain takes no section for 22 µs, as after its own reset, and the model's change cases send nothing until the next slot boundary, so that restart is not timed by any case. The model predicts no counter across a change and does not list the first frame after the links are enabled again, so those cases clear the counters after the change and compare from the second frame on. The testbench decides from its own rule whether a carrier write is refused, so a case must hold a change open deliberately (by a domain reset) to test a write during it, and its carrier-hold check sees a hold only up to the last STATUS read that showed it.
+- **Array out of context.** With the floorplan's multiplier zones and zone copies, the array with its decompressors meets its 164 MHz aim (a third above word_clk) alone on four seeds, 165.04 to 178.95 MHz, with only 0.04 ns to spare on seed 3 (runs/2026-12-21-array-ooc-floorplan). Release 2.1 reaches 186.05 and 183.45 MHz on seeds 1 and 2 (173.97 and 177.21 in release 2.0), with a load enable of its own in each decompressor zone, and was timed alone on those two seeds only (runs/2026-12-22-full-a643064). Paths through its ports are not timed out of context, which is why the array's saturation stage can still be the worst word_clk path of a whole-image seed. The symbol timing (201.5 MHz), the framers (169.5 and 211.5 MHz) and the host unit meet their out-of-context aims; buf_ctl is listed above.
+- **buf_ctl alone.** On the release candidate buf_ctl meets its out-of-context aim of 122.9 MHz on two of four seeds (126.86 and 127.60 MHz; 119.15 and 119.67 on the others), against four of five in release 2.0. The failing seeds' worst paths are a section lane's ready into the weight loader and the scheduler's symbol pointer into the deadline compare, which the carrier did not change (runs/2026-12-22-full-a643064).
+- **Unit budgets.** buf_ctl uses 5,871 LUTs (LUT4 cells and two per CCU2C, resources.txt of runs/2026-12-22-full-a643064) against 5,000 for the window check, reorder and arbiter together, the symbol buffers 7,163 LUT4 against 6,400 for eight banks (doc/buffers.rst), and the host unit about 3,900 LUT sites against 3,000 for host registers, symbol timing and counters, most of the excess in the one-instant counter capture.
 - **Resets.** A control-domain reset drives the PHY reset low until the host writes PHY_CONTROL, and the reference-present status bit needs a whole 1 ms window, so only the full-length run sees it set.
