@@ -52,7 +52,7 @@ Other targets:
 
 ## Release 2.1
 
-Release 2.1 is commit a643064, tagged `v2.1`. It serves every carrier from 1 to 56 PRBs from one image, set by the host in `CARRIER_PRBS` (doc/specification.rst, Carrier set at run time), and meets every release 2.0 bar at 56 PRBs. Its full-size run is `make full` from a clean clone of that commit, every stage by itself, ending with exit code 0, recorded in runs/2026-12-22-full-a643064. CI passed on a clean clone of the same commit (71 passed, 0 failed). No pin, clock, block RAM or multiplier was added, and no pin moved (doc/pin_plan.rst). Later commits on main change the carrier sequencer, the symbol timing and a reset copy for timing. Their runs are runs/2026-12-22-full-07271d3 (no seed met word_clk) and runs/2026-12-22-full-63f19d3, and they are not part of the release (Known issues, Margins).
+Release 2.1 is commit a643064, tagged `v2.1`. It serves every carrier from 1 to 56 PRBs from one image, set by the host in `CARRIER_PRBS` (doc/specification.rst, Carrier set at run time), and meets every release 2.0 bar at 56 PRBs. Its full-size run is `make full` from a clean clone of that commit, every stage by itself, ending with exit code 0, recorded in runs/2026-12-22-full-a643064. CI passed on a clean clone of the same commit (71 passed, 0 failed). No pin, clock, block RAM or multiplier was added, and no pin moved (doc/pin_plan.rst). Later commits on main change the carrier sequencer, the symbol timing and a reset copy for timing. Their runs are runs/2026-12-22-full-07271d3 (no seed met word_clk) and runs/2026-12-22-full-63f19d3 (seeds 1 and 2 met every clock, seeds 3 and 4 missed word_clk), and they are not part of the release (Known issues, Margins).
 
 | Release criterion | Figure | Result |
 |---|---|---|
@@ -121,8 +121,8 @@ The image serves every carrier from 1 to 56 PRBs, set by the host in `CARRIER_PR
 | Growth from 51 to 56 PRBs | symbol buffers and weight store −2.7% LUT4, array −0.4%, framers +0.3% flip-flops, all under a tenth | runs/2026-12-21-pnr-56-candidate |
 | Synthesis | 31,539 LUT4, 4,009 CCU2C, 44,557 flip-flops, 205 LUT RAM blocks, 147 EBRs, 96 multipliers, 2 DCCA | runs/2026-12-22-full-a643064 |
 | Place and route at 56 PRBs | release 2.1 run of a643064: every seed routed (router1 965 to 1,342 s) and meets every clock with no hold violation and every crossing in bound (word_clk 128.62, 132.00, 130.33, 127.21 MHz; buf_clk 99.60 to 109.81; ctl_clk 127.60 to 144.68; sclk_r 145.58 to 151.95); 42,951 LUT sites (51.4%), 147 EBRs, 96 multipliers. Release 2.0 (63422db) had word_clk 131.98 to 138.48 MHz and least slack 0.557 ns | runs/2026-12-22-full-a643064, runs/2026-12-21-full-63422db |
-| Place and route, other runs | after the release: 07271d3 (carrier write judged from registers) routed every seed and met ctl_clk with 129.68 MHz at the least, but no seed met word_clk (114.13 to 121.24 MHz, the OUTPUT_OFFSET compare into the time base's realign) and seed 2 missed the right serializers' reset crossing; 63f19d3 (that compare registered, a reset copy for the right serializers): see Known issues, Margins. Before release 2.0: 227a065 seed 2 missed word_clk at 120.54 MHz in `scale_sat`, a898e5d seed 2 missed ctl_clk by 0.083 ns on a reset arc | runs/2026-12-22-full-07271d3, runs/2026-12-22-full-63f19d3, runs/2026-12-21-full-227a065 |
-| Routing tail | router1 spent its last hours on constant arcs into the multipliers' control pins; the unused pins are left open and the six used ones take two global buffers, and since then no seed has needed more than 2,041 s of routing | runs/2026-12-21-pnr-dsp-constants, runs/2026-12-21-full-63422db |
+| Place and route, other runs | after the release: 07271d3 (carrier write judged from registers) routed every seed and met ctl_clk with 129.68 MHz at the least, but no seed met word_clk (114.13 to 121.24 MHz, the OUTPUT_OFFSET compare into the time base's realign) and seed 2 missed the right serializers' reset crossing; 63f19d3 (that compare registered, a reset copy for the right serializers) met every clock on seeds 1 and 2 and missed word_clk on seeds 3 and 4 (117.56 and 117.74 MHz). Before release 2.0: 227a065 seed 2 missed word_clk at 120.54 MHz in `scale_sat`, a898e5d seed 2 missed ctl_clk by 0.083 ns on a reset arc | runs/2026-12-22-full-07271d3, runs/2026-12-22-full-63f19d3, runs/2026-12-21-full-227a065 |
+| Routing tail | router1 spent its last hours on constant arcs into the multipliers' control pins; the unused pins are left open and the six used ones take two global buffers, and since then no seed has needed more than 2,157 s of routing (seed 3 of 07271d3) | runs/2026-12-21-pnr-dsp-constants, runs/2026-12-22-full-07271d3 |
 | Array alone | 186.05 and 183.45 MHz on seeds 1 and 2 against 164 on the release commit (173.97 and 177.21 in release 2.0), each zone of the decompressors with its own load enable | runs/2026-12-22-full-a643064 |
 | Full-length runs | at 56 PRBs the release 2.0 table again (42 symbols, 3.100 Gb/s with framing, 14.00 groups per symbol and none muted, 352 group starts all 192 word clocks apart, 47 of 47 frames equal on every link), the late burst now given as 235 word clocks from the model's constants; at 38 PRBs 2.078 Gb/s with framing, 10.00 groups per symbol and none muted, 2,256 words per frame, 0.953 Gb/s on each link, 47 of 47 frames equal on every link; coverage 97.1%, netlist smoke test and four-state run passing | runs/2026-12-22-full-a643064 (long.txt, long_38.txt) |
 | Catch-up | three symbols at 56 PRBs whose last sections end together on four ports at the specified latest arrival (943 ns before group 0's deadline): every group precoded, none muted; passes with the array slowed to the bar of 234 word clocks per group and fails at 237 (burst bound 235) | the three `catch_up` lines of tests/ci_cases.txt in CI; doc/specification.rst |
@@ -136,12 +136,12 @@ The image serves every carrier from 1 to 56 PRBs, set by the host in `CARRIER_PR
 | Planted faults | 4 of 4 caught, fault copies side by side | CI |
 | Expected failures | every `expect=fail` line of tests/ci_cases.txt names the message it must fail with; each fails when held to another message, when its run times out and when the simulator is killed | doc/checks.rst, runs/2026-12-22-release-2-checks |
 | Flash image contents | each region of the flash image unpacks (ecpunpack) to the configuration of its signed-off bitstream apart from BOOTADDR; ecpmulti unpacks every image, sets BOOTADDR and packs it again uncompressed, so a region's length depends on the device and its block RAMs, not on the bitstream's size (both releases end the update region at 0x229E33); the check fails on the update region of another build | `full-flash` in `make full`, doc/design_review.rst C15 |
-| CI on a clean clone | 71 passed, 0 failed in 882 s on a clean clone of a643064 beside a `make full` (the 20-minute aim is met; `change_56_53` alone simulates for about 8 minutes) | local `.ci/run` with an empty HOME |
+| CI on a clean clone | 71 passed, 0 failed on clean clones of a643064 (882 s), 07271d3 (969 s) and 5270f29 (910 s), each run beside a `make full`, against the 20-minute aim; `change_56_53` alone simulates for about 8 minutes. On 63f19d3 the block RAM mapping check failed once on a broken pipe of its own (`grep -q` ending `awk` under pipefail), fixed in 1ed0bc4 | local `.ci/run` with an empty HOME |
 
 ## Known issues
 
-- **Margins.** Release 2.1 meets every clock on all four seeds, but with less to spare than release 2.0: least slack 0.163 ns (seed 4, ctl_clk) and word_clk 0.273 to 0.558 ns, against 0.557 ns in release 2.0 (runs/2026-12-22-full-a643064). The worst word_clk paths have 73% to 80% of their delay in routing, so a small change moves them. After the release, 07271d3 changed only the carrier sequencer and no seed met word_clk (114.13 to 121.24 MHz), all four on the time base's compare of OUTPUT_OFFSET into its realign, with seed 2 also over the bound of the right serializers' reset crossing (runs/2026-12-22-full-07271d3). 63f19d3 registers that compare and gives the right serializers a reset copy of their own. In its run SEED1_RESULT seed 2 met every clock (word_clk 133.64 MHz), and seeds 3 and 4 missed word_clk at 117.56 and 117.74 MHz, seed 3 on the array's saturation stage (the shift of one subcarrier routed to the range check of another, 7.75 ns of routing) and seed 4 on the reset net of a framer's write side (runs/2026-12-22-full-63f19d3). The head of main is therefore not a release, and the word clock needs more margin before the next one.
-- **Routing tail.** Router1 spent its last hours on constant arcs into the multipliers' control pins, which nextpnr routes from one constant LUT into a single CIB wire per pin. With the unused control pins open and the six used ones on two global buffers (DCCA), no seed of the 51-PRB tree, the 56-PRB head or the release has needed more than 2,041 s of routing, against the flow's 10,800 s (runs/2026-12-21-pnr-dsp-constants). The cause of the tail is a property of nextpnr's constant routing, so another design change could bring it back. Router2 did not converge on this design (runs/2026-12-20-floorplan).
+- **Margins.** Release 2.1 meets every clock on all four seeds, but with less to spare than release 2.0: least slack 0.163 ns (seed 4, ctl_clk) and word_clk 0.273 to 0.558 ns, against 0.557 ns in release 2.0 (runs/2026-12-22-full-a643064). The worst word_clk paths have 73% to 80% of their delay in routing, so a small change moves them. After the release, 07271d3 changed only the carrier sequencer and no seed met word_clk (114.13 to 121.24 MHz), all four on the time base's compare of OUTPUT_OFFSET into its realign, with seed 2 also over the bound of the right serializers' reset crossing (runs/2026-12-22-full-07271d3). 63f19d3 registers that compare and gives the right serializers a reset copy of their own. Its run passed by the rule's minimum: the committed seed 1 (word_clk 129.40 MHz) and seed 2 (133.64 MHz, ctl_clk with 0.228 ns) met every clock, and seeds 3 and 4 missed word_clk at 117.56 and 117.74 MHz, seed 3 on the array's saturation stage (the shift of one subcarrier routed to the range check of another, 7.75 ns of routing) and seed 4 on the reset net of a framer's write side (runs/2026-12-22-full-63f19d3). The head of main is therefore not a release, and the word clock needs more margin before the next one.
+- **Routing tail.** Router1 spent its last hours on constant arcs into the multipliers' control pins, which nextpnr routes from one constant LUT into a single CIB wire per pin. With the unused control pins open and the six used ones on two global buffers (DCCA), no seed of the 51-PRB tree, the 56-PRB head or release 2.0 needed more than 2,041 s of routing, against the flow's 10,800 s (runs/2026-12-21-pnr-dsp-constants). Release 2.1 routed in 965 to 1,342 s. The two runs after it needed up to 2,157 s (07271d3, seed 3) and 2,062 s (63f19d3, seed 1), where router1 still had about 33,000 arcs left after 1,360 s and then converged. The cause of the tail is a property of nextpnr's constant routing, so another design change could bring it back. Router2 did not converge on this design (runs/2026-12-20-floorplan).
 - **Block RAM bit order.** The 36-bit blocks follow Yosys's own mapping (data bits 0 to 17 on DIA and DOA), and CI keeps the DP16KD simulation model in step with it (tests/ebr), but no board has confirmed which pins carry which bits.
 - **RGMII receive window assumed.** Every RGMII data input passes a DELAYG in SCLK_CENTERED mode (39 taps) before its IDDRX1F, and the budget in doc/timing_budget.rst closes with 0.58 ns either side, but the 0.52 ns data-sheet window, the 25 ps tap and the PHY window are assumed figures. No run times the pad-to-IOLOGIC path.
 - **Assumed figures.** The 25 ps DELAYG step that centres the link clock, the PHY skew, the downstream device's setup and hold, and the PHY's management timing are assumed (doc/timing_budget.rst). The MDIO read hold margin at the pin's input register rests on them and is about 1 ns.
