@@ -136,7 +136,7 @@ The image serves every carrier from 1 to 56 PRBs, set by the host in `CARRIER_PR
 | Planted faults | 4 of 4 caught, fault copies side by side | CI |
 | Expected failures | every `expect=fail` line of tests/ci_cases.txt names the message it must fail with; each fails when held to another message, when its run times out and when the simulator is killed | doc/checks.rst, runs/2026-12-22-release-2-checks |
 | Flash image contents | each region of the flash image unpacks (ecpunpack) to the configuration of its signed-off bitstream apart from BOOTADDR; ecpmulti unpacks every image, sets BOOTADDR and packs it again uncompressed, so a region's length depends on the device and its block RAMs, not on the bitstream's size (both releases end the update region at 0x229E33); the check fails on the update region of another build | `full-flash` in `make full`, doc/design_review.rst C15 |
-| CI on a clean clone | 71 passed, 0 failed on clean clones of a643064 (882 s), 07271d3 (969 s) and 5270f29 (910 s), each run beside a `make full`, against the 20-minute aim; `change_56_53` alone simulates for about 8 minutes. On 63f19d3 the block RAM mapping check failed once on a broken pipe of its own (`grep -q` ending `awk` under pipefail), fixed in 1ed0bc4 | local `.ci/run` with an empty HOME |
+| CI on a clean clone | 71 passed, 0 failed in 747 s on a clean clone of 7e136f7 run alone, and on clean clones of a643064 (882 s), 07271d3 (969 s) and 5270f29 (910 s), each run beside a `make full`, against the 20-minute aim; `change_56_53` alone simulates for about 8 minutes. On 63f19d3 the block RAM mapping check failed once on a broken pipe of its own (`grep -q` ending `awk` under pipefail), fixed in 1ed0bc4 | local `.ci/run` with an empty HOME |
 
 ## Known issues
 
