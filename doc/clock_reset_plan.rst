@@ -623,7 +623,7 @@ The Specification, section Resets, states what each reset does. The RTL follows 
      - Host registers return to their reset values, and the data path keeps the settings it holds. The shadow copy of the counters is kept.
      - PHY_CONTROL returns to 0 and drives ``phy_reset_n`` low, which resets the four PHYs and takes all ports down until the host writes it again. DOMAIN_RESET returns to 0 and releases any domain the host was holding. The carrier copies and the carrier hold have no reset, so the carrier is kept and a change cut short stays held. The reference monitor restarts neither present nor lost, so the reference domains leave a reference-loss hold and are held again only when the monitor sees the loss anew, unless PLL B is out of lock.
    * - time base (PLL B lock or reference lost)
-     - The buffer, word, ``sclk_r`` and time-base resets are held and both dividers stop. Time becomes invalid, and FRAME_LOAD must be armed again. After the reference returns and the monitor has seen a clean 1 ms window, the dividers restart, the resets end and the links send idle words until an armed 1PPS loads the time.
+     - The buffer, word, ``sclk_r`` and time-base resets are held and both dividers stop. Time becomes invalid, and FRAME_LOAD must be armed again. The reference domains leave reset once PLL B lock and reference edges have held for 4,096 control clocks (32.8 µs). The dividers restart with them, and the links send idle words until an armed 1PPS loads the time. STATUS bit 1 sets after the first whole clean 1 ms window.
      - While it is held, the ODDRX2F cells are in reset and the dividers are stopped, so the data and clock pairs stay static rather than sending idle words. The Interface note, section Link frame, says idle words.
 
 No port takes a transfer while the logic behind it is in reset:

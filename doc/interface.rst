@@ -162,6 +162,8 @@ Lateness is judged per PRB group. The scheduler decides each group of each symbo
 
 A weight section for a slot is accepted while at least one symbol of the slot is still undecided for its group, and serves the symbols whose group is not yet decided. Symbols of the slot whose group deadline passed before the weights arrived are muted and counted as ``WEIGHT_LATE``. A second weight section for the same slot and group is dropped and counted as ``WEIGHT_DUPLICATE``.
 
+The loader takes one weight section at a time, in round-robin order of the ports, for 134 buffer clocks each (1.45 µs). That is 128 beats, one per antenna and layer, and six cycles for the verdict and the last row write. A section waits for those ahead of it, at most one from each other port. With the port and the loader idle, a section's weights are complete about 1.7 µs after the end of its frame at the PHY pins.
+
 A group is ready when all eight layers of all its PRBs are complete and its weights are complete. Its start deadline is its send time on the link (below) less 384 word clocks, adjusted by ``DEADLINE_TRIM``.
 
 Link frame
@@ -262,7 +264,7 @@ SPI runs in mode 0 (data sampled on the rising edge of ``host_sclk``), most sign
      - 0x03, address (2), one dummy byte
      - after the dummy byte, data (4), then a status byte
 
-The write is carried out after its last data bit. The read is started after the last address bit, and the dummy byte gives the far clock domain time to answer. Status bit 0 is set when the register's domain was in reset, in which case the data are 0xDEADDEAD. Status bit 1 is set when the domain did not answer in time. A write to a domain in reset is dropped and sets ``ACCESS_ERROR``. A transaction cut short by ``host_cs_n`` is dropped.
+The write is carried out after its last data bit. The read is started after the last address bit, and the dummy byte gives the far clock domain time to answer. Status bit 0 is set when the register's domain was in reset, in which case the data are 0xDEADDEAD. Status bit 1 is set when the domain did not answer in time. A write to a domain in reset is dropped and sets ``ACCESS_ERROR``. A write to a read-only register (access RO alone in the register map) is ignored and sets no error. Like any write, it sets ``ACCESS_ERROR`` when its domain is in reset or does not answer. A transaction cut short by ``host_cs_n`` is dropped.
 
 An access never returns another access's data. An access that starts in the first cycles after its domain's reset ends is either carried out or answered with status bit 0, and no request pending at a reset is carried out later.
 
@@ -354,7 +356,7 @@ Addresses 0x0000 to 0x0FFF are in the control clock domain, 0x1000 to 0x1FFF in 
    * - 0x0002
      - ``STATUS``
      - RO, W1C
-     - 0
+     - 0 in the sticky bits 0 and 4, the others show their sources
      - bit 0 ``REF_LOST`` (sticky), bit 1 reference present (set after a whole 1 ms window in range with PLL B locked), bit 2 PLL A lock, bit 3 PLL B lock, bit 4 ``ACCESS_ERROR`` (sticky), bit 5 snapshot busy, bit 6 ``BUF_SHADOW_KEPT`` and bit 7 ``WORD_SHADOW_KEPT`` (the last snapshot left that shadow range as it was, cleared by the next that replaces it), bits 13 to 8 domain in reset (rx 0 to 3, buffer, word), bit 14 carrier change in progress, bit 15 the buffer and word copies of the carrier differ, bit 16 data path held for the carrier (a change in progress, or one that a control-domain reset cut short and no new change has completed)
    * - 0x0003
      - ``DOMAIN_RESET``
@@ -405,7 +407,7 @@ Addresses 0x0000 to 0x0FFF are in the control clock domain, 0x1000 to 0x1FFF in 
      - ``FLASH_DATA``
      - RW
      - 0
-     - a write shifts 8 bits out, a read returns the last byte shifted in
+     - a write shifts bits 7 to 0 out, most significant bit first, and a read returns the last byte shifted in, with the first bit received in bit 7
    * - 0x3000 to 0x30FF
      - ``SHADOW_BUF``
      - RO
@@ -543,7 +545,7 @@ Addresses 0x0000 to 0x0FFF are in the control clock domain, 0x1000 to 0x1FFF in 
      - ``PRECODE_SHIFT``
      - RW
      - 15
-     - right shift with rounding applied to the precoded sums, 0 to 31
+     - right shift with rounding applied to the precoded sums, bits 4 to 0, 0 to 31 (bits 31 to 5 ignored)
    * - 0x2003
      - ``FRAME_LOAD``
      - RW
@@ -568,7 +570,7 @@ Addresses 0x0000 to 0x0FFF are in the control clock domain, 0x1000 to 0x1FFF in 
      - link n counters
      - RO
      - 0
-     - k = 0 ``SYMBOLS_SENT``, 1 ``MUTED_SCHEDULER``, 2 ``MUTED_FRAMER``, 3 ``STALE``
+     - k = 0 ``SYMBOLS_SENT``, 1 ``MUTED_SCHEDULER``, 2 ``MUTED_FRAMER``, 3 ``STALE``. After a time load, whether the muted groups of the first two marked symbols count as ``MUTED_SCHEDULER`` or ``MUTED_FRAMER`` is free.
    * - 0x2020
      - ``JOBS_DONE``
      - RO

@@ -452,7 +452,7 @@ Recovery
 
 - **Lost port.** A monitor on the buffer clock sees the receive clock stop or the RGMII in-band link status drop. The port's frames stop at a frame boundary because the FIFO releases only whole frames with a good FCS. Its PRBs miss their deadlines and go out muted and counted, never stale. When the port comes back, its sections are accepted again from the next slot boundary.
 - **Lost reference.** The reference monitor counts reference edges on the control clock and watches PLL B lock. On a loss it sets the sticky ``REF_LOST`` flag, raises the interrupt if enabled, and holds the reference domains in reset. The edge clock stops with the reference, so the link pairs stop. When the reference returns, the links send idle words until the host arms a frame number load and a 1PPS loads it.
-- **Fallback image.** The flash holds a fallback image and an update image in the device's dual-boot layout, built with ecppack and ecpmulti. The fallback image is this top level with the data path left out, so the host keeps its registers and flash access and the links stay idle.
+- **Fallback image.** The flash holds a fallback image and an update image in the device's dual-boot layout, built with ecppack and ecpmulti. The fallback image is this top level with the data path left out, so the host keeps its registers and flash access and the links stay idle. The buffer- and word-domain registers read and write as in the update image. Only the time base still uses their settings (``WORD_CONTROL``, ``OUTPUT_OFFSET`` and ``FRAME_LOAD``), so ``TIME_STATUS`` reads as in the update image, but no marker leaves on the links. The counters of both domains stay at zero and ``BUF_STATUS`` reads 0.
 
 Frame FIFO commit
 -----------------

@@ -66,7 +66,7 @@ The whole snapshot takes about 8.4 µs, nearly all of it in the 80 reads of the 
 The reference pad clocks a single toggle flop, which is counted on ctl_clk over windows of 125,000 control clocks (1 ms). REF_FREQ is the count of the last window, 30,720 nominal.
 
 - The reference is declared lost at once when PLL B drops lock or when no reference edge is seen for 64 control clocks. It is also declared lost when a window count is outside 30,720 ± 480.
-- It is declared present again only after a whole window in range with lock held throughout, so the domains come back 1 to 2 ms after the reference does.
+- A loss ends once PLL B lock and reference edges have held for 4,096 control clocks (32.8 µs), and the reference domains then leave reset. Present (STATUS bit 1) sets after the first whole clean window, that is a window in range with lock and edges held throughout, and a window out of range declares a loss again.
 - REF_LOST is set on every entry into lost. After a control reset the monitor is neither present nor lost, so it does not hold the reference domains until it has seen a loss.
 
 ## Resets
