@@ -377,7 +377,7 @@ module precode import dl_pkg::*; (
 
   // PRECODE ARRAY
   logic [WROW_BITS-1:0]    weights;
-  logic [3:0][34:0]        sum_re, sum_im;
+  logic [3:0][35:0]        sum_re, sum_im;
   logic [15:0]             antenna_out [8];   // I0, Q0, I1, Q1, I2, Q2, I3, Q3
   logic [6:0]              lane_magnitude [8];
   logic [6:0]              quad_spread;

@@ -2,7 +2,7 @@
 module scale_sat (
   input  logic        clk,
   input  logic [4:0]  shift,
-  input  logic [34:0] sum,
+  input  logic [35:0] sum,
   output logic [15:0] result,
   output logic [6:0]  magnitude   // result[14:8] XOR sign, for the compressor exponent
 );
@@ -11,7 +11,7 @@ module scale_sat (
   logic [2:0]  shift_u;
   logic [6:0]  beyond;        // shift_u > j
   logic [35:0] offset;
-  logic [35:0] rounded;       // |sum| < 2^34 and the offset is at most 2^30
+  logic [35:0] rounded;       // |sum| <= 2^34 and the offset is at most 2^30
   logic [35:0] coarse;
   logic [16:0] fine;          // sign, then bits 15 to 0 of the shifted sum
   logic        in_range;
@@ -25,7 +25,7 @@ module scale_sat (
 
   // ROUND HALF UP
   always_ff @(posedge clk) begin
-    rounded <= 36'(signed'(sum)) + offset;
+    rounded <= sum + offset;
     shift_t <= shift_r;
   end
 

@@ -8,20 +8,20 @@ module subcarrier_mac import dl_pkg::*; (
   input  logic [NLAYER-1:0][15:0]    im_in,
   input  logic [NLAYER-1:0][16:0]    sum_in,
   input  logic [WROW_BITS-1:0]       weights,   // registered weight row
-  output logic [34:0]                re_out,
-  output logic [34:0]                im_out
+  output logic [35:0]                re_out,
+  output logic [35:0]                im_out
 );
 
-  // Every layer term c*a - d*b and c*b + d*a stays inside (-2^31, 2^31), so the
-  // sums below are exact at 32, 33, 34 and 35 bits.
+  // A layer term c*b + d*a reaches +2^31 when all four operands are -32,768, and k1 and
+  // k3 reach it too, so the terms take 33 bits and the sums 34, 35 and 36.
   logic [WROW_BITS-1:0]    row;
   logic [NLAYER-1:0][35:0] k1, k2, k3;
-  logic [31:0]             re0 [NLAYER];
-  logic [31:0]             im0 [NLAYER];
-  logic [32:0]             re1 [4];
-  logic [32:0]             im1 [4];
-  logic [33:0]             re2 [2];
-  logic [33:0]             im2 [2];
+  logic [32:0]             re0 [NLAYER];
+  logic [32:0]             im0 [NLAYER];
+  logic [33:0]             re1 [4];
+  logic [33:0]             im1 [4];
+  logic [34:0]             re2 [2];
+  logic [34:0]             im2 [2];
 
   // A second register on the way to the multipliers. Synthesis merges the four
   // subcarriers' copies into one.
@@ -43,12 +43,12 @@ module subcarrier_mac import dl_pkg::*; (
 
     // The products leave the multiplier rows on their own register, which the placer can
     // keep beside the block, before any carry chain.
-    logic [31:0] p1, p2, p3;
+    logic [32:0] p1, p2, p3;
 
     always_ff @(posedge clk) begin
-      p1     <= k1[l][31:0];
-      p2     <= k2[l][31:0];
-      p3     <= k3[l][31:0];
+      p1     <= k1[l][32:0];
+      p2     <= k2[l][32:0];
+      p3     <= k3[l][32:0];
       re0[l] <= p1 - p3;
       im0[l] <= p1 + p2;
     end
@@ -57,15 +57,15 @@ module subcarrier_mac import dl_pkg::*; (
   // LAYER SUM
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      re1[i] <= 33'(signed'(re0[2*i])) + 33'(signed'(re0[2*i + 1]));
-      im1[i] <= 33'(signed'(im0[2*i])) + 33'(signed'(im0[2*i + 1]));
+      re1[i] <= 34'(signed'(re0[2*i])) + 34'(signed'(re0[2*i + 1]));
+      im1[i] <= 34'(signed'(im0[2*i])) + 34'(signed'(im0[2*i + 1]));
     end
     for (int i = 0; i < 2; i++) begin
-      re2[i] <= 34'(signed'(re1[2*i])) + 34'(signed'(re1[2*i + 1]));
-      im2[i] <= 34'(signed'(im1[2*i])) + 34'(signed'(im1[2*i + 1]));
+      re2[i] <= 35'(signed'(re1[2*i])) + 35'(signed'(re1[2*i + 1]));
+      im2[i] <= 35'(signed'(im1[2*i])) + 35'(signed'(im1[2*i + 1]));
     end
-    re_out <= 35'(signed'(re2[0])) + 35'(signed'(re2[1]));
-    im_out <= 35'(signed'(im2[0])) + 35'(signed'(im2[1]));
+    re_out <= 36'(signed'(re2[0])) + 36'(signed'(re2[1]));
+    im_out <= 36'(signed'(im2[0])) + 36'(signed'(im2[1]));
   end
 
 endmodule

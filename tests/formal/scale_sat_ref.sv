@@ -2,14 +2,14 @@
 module scale_sat_ref (
   input  logic        clk,
   input  logic [4:0]  shift,
-  input  logic [34:0] sum,
+  input  logic [35:0] sum,
   output logic [15:0] result,
   output logic [6:0]  magnitude   // result[14:8] XOR sign, for the compressor exponent
 );
 
   logic [4:0]  shift_in, shift_r, shift_t, shift_u;
   logic [35:0] offset;
-  logic [35:0] rounded;       // |sum| < 2^34 and the offset is at most 2^30
+  logic [35:0] rounded;       // |sum| <= 2^34 and the offset is at most 2^30
   logic [35:0] coarse;
   logic [35:0] fine;
 
@@ -21,7 +21,7 @@ module scale_sat_ref (
 
   // ROUND HALF UP
   always_ff @(posedge clk) begin
-    rounded <= 36'(signed'(sum)) + offset;
+    rounded <= sum + offset;
     shift_t <= shift_r;
   end
 
