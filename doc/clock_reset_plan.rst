@@ -301,7 +301,7 @@ Instances are under ``u_data_path.g_framer[n].u_framer`` unless given in full. T
      - SYMBOLS_SENT, MUTED_SCHEDULER, MUTED_FRAMER and STALE events
      - toggle pulse
      - ``cdc_pulse``, ``g_right_events[n].u_sent``, ``u_msched``, ``u_mframe``, ``u_stale``
-     - A framer raises each event at most once in five cycles. The source and destination resets have the same causes, so no toggle is left unequal across a reset.
+     - A framer raises each event at most once in five cycles. Both sides take the word domain's register reset, the source side through row 41, so a carrier hold, which holds the framers, leaves the toggles alone. No toggle is cleared on one side only and no event in flight is lost at a hold.
      - sync 8.14
    * - 20
      - ``word_clk`` to ``sclk_r``
@@ -407,10 +407,17 @@ Host instances are under ``u_host.u_host`` unless given in full.
    * - 40
      - ``word_clk`` to ``sclk_r``
      - word-domain carrier for the right framers
-     - part of the right time copy, row 19
+     - part of the right time copy, row 18
      - ``time_copy``, ``u_time_right``
      - Sent with every time copy, and changes only while ``sclk_r`` is held.
-     - as row 19
+     - as row 18
+   * - 41
+     - ``word_clk`` to ``sclk_r``
+     - register reset of the word domain, for the toggles of row 19
+     - reset synchronizer
+     - ``reset_sync``, ``u_right_event_rst``
+     - Asserted at once, released by three flops on ``sclk_r``.
+     - reset 8.14
 
 Resets and pins
 ~~~~~~~~~~~~~~~
@@ -534,7 +541,7 @@ Reset nets
    * - ``word_rst_n[0]``
      - configuration, PLL B lock low, reference lost, DOMAIN_RESET bit 5
      - ``word_clk`` (``u_resets.u_word``), then ``u_word_register_tree``
-     - ``reg_word`` and its counters, the word ``far_port``, the far side of the word ``carrier_cell`` (not its copy), receivers of row 19
+     - ``reg_word`` and its counters, the word ``far_port``, the far side of the word ``carrier_cell`` (not its copy), both sides of the toggles of row 19 (the source side through ``u_right_event_rst``)
    * - ``word_rst_n[7:1]``
      - as ``word_rst_n[0]``, and the carrier hold
      - ``word_clk`` (``u_resets.u_word_path``), then ``u_word_reset_tree``
@@ -542,7 +549,7 @@ Reset nets
    * - ``sclk_r_rst_n``
      - as ``word_rst_n[7:1]``
      - ``sclk_r`` (``u_resets.u_sclk_r``)
-     - read sides of the framers of links 2 and 3, the right time copy, the toggles of row 19
+     - read sides of the framers of links 2 and 3, the right time copy
    * - ``timebase_copy_n``
      - configuration, PLL B lock low, reference lost
      - ``word_clk`` (``u_resets.u_timebase``), then one clock later through ``u_timebase_reset_tree``

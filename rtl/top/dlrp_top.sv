@@ -324,6 +324,7 @@ module dlrp_top
   logic     right_time_valid, right_send_enable, right_sym_start, right_marker;
   sym_pos_t right_pos;
   carrier_t right_carrier;
+  logic     right_epoch_unused;
   logic     start_gate;
 
   time_copy #(.CYCLES_PER_TICK(4), .FRAMERS(1'b1)) u_time_right (
@@ -344,6 +345,7 @@ module dlrp_top
     .sym_start   (right_sym_start),
     .marker      (right_marker),
     .pos         (right_pos),
+    .epoch       (right_epoch_unused),
     .carrier     (right_carrier)
   );
 
@@ -368,20 +370,27 @@ module dlrp_top
   end
 
   // EVENTS ON THE WORD CLOCK
-  // Right framers count on sclk_r, so their pulses cross as toggles.
+  // Right framers count on sclk_r, so their pulses cross as toggles. Both sides of the
+  // toggles take the word domain's register reset, which a carrier hold leaves alone. A
+  // toggle cleared by the hold would otherwise count once more, and a destination held with
+  // it would lose an event still in flight.
+  logic right_event_rst_n;
+
+  reset_sync u_right_event_rst (.clk(sclk_r), .arst_n(word_rst_n[0]), .rst_n(right_event_rst_n));
+
   assign ev_symbol_sent_word[1:0]     = ev_symbol_sent[1:0];
   assign ev_muted_scheduler_word[1:0] = ev_muted_scheduler[1:0];
   assign ev_muted_framer_word[1:0]    = ev_muted_framer[1:0];
   assign ev_stale_word[1:0]           = ev_stale[1:0];
 
   for (genvar n = 2; n < 4; n++) begin : g_right_events
-    cdc_pulse u_sent   (.src_clk(sclk_r), .src_rst_n(sclk_r_rst_n), .src_pulse(ev_symbol_sent[n]),
+    cdc_pulse u_sent   (.src_clk(sclk_r), .src_rst_n(right_event_rst_n), .src_pulse(ev_symbol_sent[n]),
                         .dst_clk(word_clk), .dst_rst_n(word_rst_n[0]), .dst_pulse(ev_symbol_sent_word[n]));
-    cdc_pulse u_msched (.src_clk(sclk_r), .src_rst_n(sclk_r_rst_n), .src_pulse(ev_muted_scheduler[n]),
+    cdc_pulse u_msched (.src_clk(sclk_r), .src_rst_n(right_event_rst_n), .src_pulse(ev_muted_scheduler[n]),
                         .dst_clk(word_clk), .dst_rst_n(word_rst_n[0]), .dst_pulse(ev_muted_scheduler_word[n]));
-    cdc_pulse u_mframe (.src_clk(sclk_r), .src_rst_n(sclk_r_rst_n), .src_pulse(ev_muted_framer[n]),
+    cdc_pulse u_mframe (.src_clk(sclk_r), .src_rst_n(right_event_rst_n), .src_pulse(ev_muted_framer[n]),
                         .dst_clk(word_clk), .dst_rst_n(word_rst_n[0]), .dst_pulse(ev_muted_framer_word[n]));
-    cdc_pulse u_stale  (.src_clk(sclk_r), .src_rst_n(sclk_r_rst_n), .src_pulse(ev_stale[n]),
+    cdc_pulse u_stale  (.src_clk(sclk_r), .src_rst_n(right_event_rst_n), .src_pulse(ev_stale[n]),
                         .dst_clk(word_clk), .dst_rst_n(word_rst_n[0]), .dst_pulse(ev_stale_word[n]));
   end
 
