@@ -158,6 +158,8 @@ Reception window and lateness
 
 A data section for symbol S is accepted when S is no more than ``WINDOW_DEPTH`` symbols (at most 14) ahead of the symbol whose marker is next, and the buffer slot of S has been released by the symbol sixteen earlier. A section beyond the window is dropped and its PRBs are counted as ``PRB_EARLY``.
 
+When the marker moves by other than one symbol forward (a time load, a strobe that restarts the frame, an ``OUTPUT_OFFSET`` change or a word-domain reset), no new section is started until the buffer domain has realigned on the new marker (specification, Time moves). Sections then count against the new marker. Data and weights of the 16 symbols from the next marker on are kept across an offset change and dropped on a load or strobe.
+
 Lateness is judged per PRB group. The scheduler decides each group of each symbol once, by issuing it to the precode array or by muting it at its start deadline. A PRB whose group is already decided is dropped and counted as ``PRB_LATE``, while the section's other PRBs are written. A PRB already claimed or complete for the same symbol and layer is dropped and counted as ``PRB_DUPLICATE``, whichever port sent it first.
 
 A weight section for a slot is accepted while at least one symbol of the slot is still undecided for its group, and serves the symbols whose group is not yet decided. Symbols of the slot whose group deadline passed before the weights arrived are muted and counted as ``WEIGHT_LATE``. A second weight section for the same slot and group is dropped and counted as ``WEIGHT_DUPLICATE``.

@@ -104,10 +104,19 @@ The pipeline fixes these orders. We state them because the interface note leaves
 
 - A claim and a decide of the same group are ordered by stage C. A claim in C after the decide is late. A claim in C before it makes the group not ready, so the group can only be muted, and its release waits for the claim to complete or abort.
 - The late check is made in stage C against ``ip``, in the cycle in which the claim sets its bit.
-- The window check is made once per data section, in the lane, when its header is seen. It uses ``rp`` and the marker symbol. Both only move forward, so a PRB claimed later in the section is still inside the window. A slot that is reused in the meantime has its old groups decided, which makes those claims late.
+- The window check is made once per data section, in the lane, when its header is seen. It uses ``rp`` and the marker symbol. Between realigns both only move forward, so a PRB claimed later in the section is still inside the window. A slot that is reused in the meantime has its old groups decided, which makes those claims late. The marker itself can move backward or jump at a time move, and the realign below starts only when no section is under way.
 - A release never clears a row that holds a claim in flight. It retries instead.
 - A weight check and a page release act in the same cycle on the same flip-flops.
 - A weight verdict uses ``ip`` from the cycle before, so a section can be taken in the cycle in which the last group of its slot is decided. Its weights serve no symbol, and the release that frees the group waits until the load has ended.
+
+Realign after a time move
+-------------------------
+
+A marker move other than one symbol forward leaves ``ip``, ``rp`` and ``jp`` on a time that no longer runs (specification, Time moves). The realign first brings every PRB and weight group to a state that no pipeline touches. No section starts, so no new claim is made. Claims under way complete or abort as usual. No group is decided, and ``rp`` walks up to ``ip`` as the release tokens come back, so no group stays Issued. The weight loader finishes its section. At the sweep no lane holds a claim and no group is issued, so every PRB is Free or Complete and every weight group is Free or Complete.
+
+The sweep then clears the table words of every slot outside the new window, which returns those PRBs to Free, and frees the weight groups of slots that the new ``rp`` cannot reach. A kept slot holds exactly the symbol that the new window gives it, because before the move its claims lay within ``rp`` to ``rp`` + 15 and every decided group below ``ip`` had been released. All three pointers then start at the symbol whose marker is next, as after a reset, with no job in flight, so the orders above hold again from the restart.
+
+The Murphi models do not include the realign. It starts from a state with no claim, job or load in flight, which the models reach after every release, and it ends in the state that a buffer-domain reset gives, with some table words kept. The cases of the top-level testbench with time moves cover it in simulation.
 
 Word-domain reset
 -----------------

@@ -416,10 +416,24 @@ The tolerance holds for every marker while the strobes keep to the tick count, t
 
 - After a load the first marker is that of the first symbol with S − ``OUTPUT_OFFSET`` ≥ 12 ticks, counted from the 1PPS edge.
 - A strobe that moves the time takes effect for the markers with S − ``OUTPUT_OFFSET`` ≥ 12 ticks after it. Earlier markers follow the old time or are not sent. A symbol whose start the marker time steps over is not sent, and a symbol is never marked twice in a row.
-- A new ``OUTPUT_OFFSET`` value is taken at the end of the tick in which it reaches the word domain, or of the next one when it arrives in the last word clock of a tick, and moves marker time 8 ticks later. Release 2.1 took it in the same tick in every case. The compare is registered since, because it set the word clock's worst path. Every marker due at least 16 ticks (0.52 µs) after the end of the SPI write follows the new value.
+- A new ``OUTPUT_OFFSET`` value is taken at the end of the tick in which it reaches the word domain, or of the next one when it arrives in the last word clock of a tick, and moves marker time 8 ticks later. Every marker due at least 16 ticks (0.52 µs) after the end of the SPI write follows the new value.
 - A reset of the word domain returns ``OUTPUT_OFFSET`` to 2,192, which acts as a new value when it differs. The other single-domain resets leave the marker times alone.
 
 Every register value from 0 to 65,535 ticks (0 to 2.133 ms) is allowed. The marker then leaves from exactly at air time to 2.133 ms (about 4.3 slots) ahead of it. The reception window, the deadlines and the buffers all count from the marker, so the value changes none of their figures, and the distributed unit must send its sections earlier by the same lead. The register holds 16 bits, so bits 31 to 16 of a write are ignored and no value can fall outside the range.
+
+Time moves
+----------
+
+The buffer domain keeps its own copy of the marker time (Time base). In normal running its marker moves one symbol forward at a time. A load at 1PPS, a strobe that restarts the frame, a new ``OUTPUT_OFFSET`` value or a word-domain reset that returns it to 2,192 can move the marker by any number of symbols, forward or backward. The window check, the deadlines, the slot releases and the weight pages all count from the marker symbol, so after any other move the scheduler realigns on the new marker:
+
+1. A section whose first beat has not been taken waits in its frame FIFO. Sections already under way are written to the end and judged against the old pointers.
+2. No group is decided. Every job already issued is answered by the array and released as usual, or taken back while the word domain is in reset.
+3. When no section, job or weight load is left, the claim table is swept again and the weight groups are checked one by one. A move from an offset change keeps the PRBs of the symbol whose marker is next and of the 15 after it, and the weight groups of slots from that symbol's slot on, up to 42 symbols ahead. A move that came with a new air time (a load or a strobe) keeps nothing, because the symbol numbers held then name other air times.
+4. Scheduling starts again at the symbol whose marker is next, as after a reset, and the waiting sections are judged against it.
+
+Step 3 takes 281 buffer clocks (3.05 µs). Step 2 takes as long as the array needs for the jobs in its FIFO, at most 16 groups of 192 word clocks (25 µs), and longer when a framer buffer is full of groups whose marker is up to two symbols ahead. A move seen again before the restart runs the realign once more. The word domain tells the two kinds of move apart by a bit of the time copy that toggles with the position that each load or strobe brings.
+
+Groups of symbols that a forward move steps over are never decided, and the framers drop what they already hold for them as ``STALE``. After a backward move the symbols between the new marker and the old one are scheduled once more. Their old sections were released, so those groups are muted unless the distributed unit sends the sections again. A realign counts no event of its own.
 
 Resets
 ------

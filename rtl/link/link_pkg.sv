@@ -16,6 +16,7 @@ package link_pkg;
   typedef struct packed {
     logic     valid;
     logic     enable;        // markers allowed (links enabled, reference present)
+    logic     epoch;         // toggles when a time load or strobe moves air time
     sym_pos_t pos;
   } time_copy_t;
 

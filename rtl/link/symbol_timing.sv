@@ -79,6 +79,8 @@ module symbol_timing
   logic        last_ok;
   logic [7:0]  last_abs;
   logic        send_next;
+  logic        air_moved;          // a load or strobe waits for its conversion
+  logic        epoch;
 
   // EVENTS
   assign tick_edge    = (phase == 2'd3);
@@ -283,9 +285,24 @@ module symbol_timing
     else        start_safe <= !realign && !conv_pending && !conv_busy &&
                               pos.tick < symbol_ticks(pos.symbol) - 11'(START_MARGIN);
 
+  // EPOCH
+  // Toggled with the position that a load or strobe brings, so the buffer domain can tell
+  // a new air time from an offset change. Symbol numbers kept from before then name other
+  // air times.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      air_moved <= 1'b0;
+      epoch     <= 1'b0;
+    end else begin
+      if (do_load || do_strobe) air_moved <= 1'b1;
+      else if (conv_load)       air_moved <= 1'b0;
+
+      if (conv_load && air_moved) epoch <= !epoch;
+    end
+
   // TIME COPY
   assign time_valid = pos_ok;
   assign copy_slot  = (phase == 2'd0);
-  assign copy_data  = {pos_ok, send_enable, pos};
+  assign copy_data  = {pos_ok, send_enable, epoch, pos};
 
 endmodule

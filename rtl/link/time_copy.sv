@@ -31,6 +31,7 @@ module time_copy
   output logic       sym_start,
   output logic       marker,
   output sym_pos_t   pos,
+  output logic       epoch,
   output carrier_t   carrier
 );
 
@@ -121,7 +122,8 @@ module time_copy
     // Copies asked for by the gate itself go out only while no marker is near, so none of
     // them names the last tick of a symbol.
     assign ask      = !landed && start_safe && !in_flight && links_on;
-    assign src_word = {copy_data.valid, copy_data.enable && start_gate, copy_data.pos, copy_nprb};
+    assign src_word = {copy_data.valid, copy_data.enable && start_gate, copy_data.epoch, copy_data.pos,
+                       copy_nprb};
 
     // CARRIER
     // No reset: the value changes only while the framers are held, and every copy since
@@ -158,8 +160,10 @@ module time_copy
   logic          repeat_next;    // the symbol after pos was the last one marked
   logic          load_last;
   logic          load_repeat;
+  logic          base_epoch;
 
   assign base_pos    = dst_valid ? dst_data.pos : pos;
+  assign base_epoch  = dst_valid ? dst_data.epoch : epoch;
   assign base_phase  = dst_valid ? PW'(LOAD_BASE) : phase;
   assign valid_next  = dst_valid ? dst_data.valid : time_valid;
   assign enable_next = dst_valid ? dst_data.enable : send_enable;
@@ -180,6 +184,7 @@ module time_copy
     if (!rst_n) begin
       phase       <= '0;
       pos         <= '0;
+      epoch       <= 1'b0;
       time_valid  <= 1'b0;
       send_enable <= 1'b0;
       last_ok     <= 1'b0;
@@ -191,6 +196,7 @@ module time_copy
     end else begin
       phase       <= !wrap ? base_phase + PW'(1) : dst_valid ? PW'(LOAD_NEXT) : '0;
       pos         <= next_pos;
+      epoch       <= base_epoch;
       time_valid  <= valid_next;
       send_enable <= valid_next && enable_next;
 

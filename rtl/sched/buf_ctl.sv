@@ -127,6 +127,7 @@ module buf_ctl
   logic     start_gate_unused;
   carrier_t carrier_unused;
   sym_pos_t pos;
+  logic     epoch;
 
   time_copy #(.CYCLES_PER_TICK(3), .LOAD_PHASE(2)) u_time (
     .src_clk     (word_clk),
@@ -146,6 +147,7 @@ module buf_ctl
     .sym_start   (sym_start_unused),
     .marker      (marker_unused),
     .pos         (pos),
+    .epoch       (epoch),
     .carrier     (carrier_unused)
   );
 
@@ -155,19 +157,25 @@ module buf_ctl
   logic signed [19:0] marker_length;
   logic signed [19:0] before_length;
   abs_sym_t           marker_sym_prev;
+  abs_sym_t           marker_next_prev;
+  logic               marker_epoch;
   logic               marker_moved;
+  logic               marker_stepped;   // moved to the next symbol
 
   // No reset: these follow pos, which time_copy holds in reset, and are read only once
   // time_valid is set.
   always_ff @(posedge clk) begin
-    marker          <= pos;
-    marker_next     <= pos.abs_sym + 8'd1;
-    marker_length   <= symbol_length(pos.symbol);
-    before_length   <= symbol_length(pos.symbol == 4'd0 ? LAST_SYMBOL : pos.symbol - 4'd1);
-    marker_sym_prev <= marker.abs_sym;
+    marker           <= pos;
+    marker_next      <= pos.abs_sym + 8'd1;
+    marker_length    <= symbol_length(pos.symbol);
+    before_length    <= symbol_length(pos.symbol == 4'd0 ? LAST_SYMBOL : pos.symbol - 4'd1);
+    marker_sym_prev  <= marker.abs_sym;
+    marker_next_prev <= marker_next;
+    marker_epoch     <= epoch;
   end
 
-  assign marker_moved = marker.abs_sym != marker_sym_prev;
+  assign marker_moved   = marker.abs_sym != marker_sym_prev;
+  assign marker_stepped = marker.abs_sym == marker_next_prev;
 
   // JOB AND RELEASE FIFOS
   logic     job_push;
@@ -226,6 +234,21 @@ module buf_ctl
   logic [3:0]        jp_group;
   logic              jp_last;
   logic              take_back;
+
+  // Realign after a time move, below
+  logic        realigning;       // new sections wait
+  logic        resweep;
+  logic [15:0] keep_slot;
+  logic        walking;          // weight groups checked one at a time
+  logic [5:0]  walk_index;
+  logic [1:0]  walk_phase;
+  logic        walk_drop;
+  logic        restart;
+  abs_sym_t    restart_sym;
+  logic [3:0]  restart_sis;
+  abs_sym_t    restart_first;
+  logic [1:0]  restart_page;
+  logic [3:0]  lane_busy;
 
   abs_sym_t ip_first;        // first symbol of ip's slot, kept with ip
   abs_sym_t rp_first;
@@ -295,16 +318,21 @@ module buf_ctl
   assign depth    = (window_depth > 4'd14) ? 4'd14 : window_depth;
 
   // Until the scheduler is live after a reset, sections wait in the frame FIFOs rather than
-  // being dropped as early: the hold-off is about 22 us, about two frames per port.
+  // being dropped as early: the hold-off is about 22 us, about two frames per port. While
+  // the scheduler realigns, only a section's first beat waits.
   logic [3:0] lane_ready;
+  logic [3:0] hold_start;
 
-  assign sec_ready = lane_ready & {NPORT{live}};
+  always_comb
+    for (int p = 0; p < NPORT; p++) hold_start[p] = realigning && sec_beat[p].first;
+
+  assign sec_ready = lane_ready & {NPORT{live}} & ~hold_start;
 
   for (genvar p = 0; p < NPORT; p++) begin : g_lane
     section_lane u_lane (
       .clk               (clk),
       .rst_n             (rst_n),
-      .sec_valid         (sec_valid[p] && live),
+      .sec_valid         (sec_valid[p] && live && !hold_start[p]),
       .sec_ready         (lane_ready[p]),
       .sec_beat          (sec_beat[p]),
       .sec_abort         (sec_abort[p]),
@@ -348,7 +376,8 @@ module buf_ctl
       .wt_push           (wt_push[p]),
       .wt_space          (wt_space),
       .wt_beat           (wt_beat[p]),
-      .wt_cancel         (wt_cancel[p])
+      .wt_cancel         (wt_cancel[p]),
+      .busy              (lane_busy[p])
     );
   end
 
@@ -544,6 +573,8 @@ module buf_ctl
     .sched_group      (ip_group),
     .last_group       (last_group),
     .last_mask        (last_mask),
+    .resweep          (resweep),
+    .keep_slot        (keep_slot),
     .checking_sched   (checking_sched),
     .sweeping         (sweeping),
     .verdict_valid    (verdict_valid),
@@ -596,9 +627,12 @@ module buf_ctl
 
   // Looked up a cycle before the verdict. A page freed in that cycle is still seen as
   // held, and the section is dropped as early.
+  abs_sym_t walk_first;
+
   always_ff @(posedge clk) begin
     entry_state  <= weight_state[loader_page][loader_group];
     entry_same   <= weight_first[loader_page][loader_group] == loader_first;
+    walk_first   <= weight_first[loader_page][loader_group];
     lead_too_far <= slot_lead > 8'sd42;
     slot_decided <= last_vs_ip < 0 || (last_vs_ip == 0 && loader_group < ip_group);
   end
@@ -637,6 +671,9 @@ module buf_ctl
       loader_page  <= wt_req_page[wt_pick];
       loader_group <= wt_req_group[wt_pick];
       loader_early <= wt_req_early[wt_pick];
+    end else if (walking && walk_phase == 2'd0) begin
+      loader_page  <= walk_index[5:4];
+      loader_group <= walk_index[3:0];
     end
 
   // The first symbol of a weight group is read only while its state is not Free, so it
@@ -707,6 +744,12 @@ module buf_ctl
             loader_last_sent <= 1'b1;
           end
       endcase
+
+      // A realign frees the weight groups that its restart cannot reach
+      if (walk_drop) begin
+        entry_write <= 1'b1;
+        entry_value <= WEIGHT_FREE;
+      end
 
       // The loader's own entry is written a cycle after its decision, while the loader
       // still names it.
@@ -791,7 +834,7 @@ module buf_ctl
   logic self_mute;
 
   assign can_decide = live && time_valid && settle == '0 && !take_back && !marker_moved &&
-                      !checking_sched;
+                      !checking_sched && !realigning;
   assign issue      = can_decide && !word_down && job_space_q && ready_q && slot_ok_q && weights_ok_q;
   assign mute       = can_decide && !word_down && job_space_q && !issue && passed_q;
   assign self_mute  = can_decide && word_down && passed_q && jp_at_ip;
@@ -916,7 +959,164 @@ module buf_ctl
             rp_last  <= rp_group == before_last;
           end
         end
+
+        // restart after a realign, every pointer at the symbol recorded for it
+        if (restart) begin
+          settle   <= 3'd4;
+          ip_sym   <= restart_sym;
+          ip_group <= '0;
+          ip_last  <= one_group;
+          ip_sis   <= restart_sis;
+          ip_first <= restart_first;
+          ip_page  <= restart_page;
+          ip_delta <= (marker.abs_sym == restart_sym) ? 20'sd0 : marker_length;
+          rp_sym   <= restart_sym;
+          rp_group <= '0;
+          rp_last  <= one_group;
+          rp_sis   <= restart_sis;
+          rp_first <= restart_first;
+          rp_page  <= restart_page;
+          jp_sym   <= restart_sym;
+          jp_group <= '0;
+          jp_last  <= one_group;
+        end
       end
+    end
+
+  // REALIGN AFTER A TIME MOVE
+  // In normal running the marker moves one symbol at a time. Any other move (a time load,
+  // a strobe, an OUTPUT_OFFSET change) leaves the pointers on a time that no longer runs.
+  // New sections then wait, the sections under way finish and every issued job comes back,
+  // so nothing reads or writes the tables. The sweep keeps the PRBs of the symbol whose
+  // marker is next and the 15 after it, the weight groups of slots from that symbol's on,
+  // and nothing at all when the move brought a new air time, whose symbol numbers name
+  // other air times. Scheduling then starts again at that symbol.
+  typedef enum logic [2:0] {RA_IDLE, RA_DRAIN, RA_QUIET, RA_MASK, RA_SWEEP} realign_t;
+
+  realign_t          ra_state;
+  logic              time_valid_q2;
+  logic              jump;
+  logic              jump_new_air;
+  logic              epoch_seen;
+  logic              drained;
+  logic              ra_flush;        // a move with a new air time in this realign
+  logic              ra_flush_now;    // the one this sweep applies
+  logic              ra_again;        // moved again after the restart symbol was taken
+  logic [3:0]        ra_count;
+  abs_sym_t          keep_base;       // release symbol less the restart symbol
+  logic              keep_fits;       // the slot's symbol lies in the restart window
+  logic signed [7:0] walk_lead;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      time_valid_q2 <= 1'b0;
+      jump          <= 1'b0;
+      jump_new_air  <= 1'b0;
+      epoch_seen    <= 1'b0;
+    end else begin
+      time_valid_q2 <= time_valid_q;
+      jump          <= live && time_valid_q && time_valid_q2 && marker_moved && !marker_stepped;
+      jump_new_air  <= marker_epoch != epoch_seen;
+      if (marker_moved || !live) epoch_seen <= marker_epoch;
+    end
+
+  assign drained = rp_at_ip && !take_back && lane_busy == '0 && loader == LOADER_IDLE &&
+                   !entry_write && !release_go && !release_after;
+
+  // Slot s held the symbol rp_sym + ((s - rp_sym) mod 16) before the move
+  abs_sym_t keep_sum;
+
+  assign keep_sum  = keep_base + abs_sym_t'(4'(ra_count - rp_sym[3:0]));
+  assign keep_fits = keep_sum < 8'd16;
+  assign walk_lead = $signed(walk_first - restart_first);
+  assign walk_drop = walking && walk_phase == 2'd2 && entry_state == WEIGHT_COMPLETE &&
+                     (ra_flush_now || walk_lead < 8'sd0 || walk_lead > 8'sd42);
+  assign restart   = ra_state == RA_SWEEP && !walking && !sweeping && !resweep && !ra_again && !jump;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      ra_state      <= RA_IDLE;
+      realigning    <= 1'b0;
+      ra_flush      <= 1'b0;
+      ra_flush_now  <= 1'b0;
+      ra_again      <= 1'b0;
+      ra_count      <= '0;
+      resweep       <= 1'b0;
+      keep_slot     <= '0;
+      keep_base     <= '0;
+      walking       <= 1'b0;
+      walk_index    <= '0;
+      walk_phase    <= '0;
+      restart_sym   <= '0;
+      restart_sis   <= '0;
+      restart_first <= '0;
+      restart_page  <= '0;
+    end else begin
+      resweep <= 1'b0;
+
+      if (jump) begin
+        realigning <= 1'b1;
+        if (jump_new_air) ra_flush <= 1'b1;
+        if (ra_state == RA_MASK || ra_state == RA_SWEEP) ra_again <= 1'b1;
+      end
+
+      case (ra_state)
+        RA_IDLE:
+          if (jump) ra_state <= RA_DRAIN;
+
+        RA_DRAIN: begin
+          ra_count <= '0;
+          if (drained) ra_state <= RA_QUIET;
+        end
+
+        // The claim pipeline and the release lookups empty in these cycles
+        RA_QUIET:
+          if (!drained) begin
+            ra_state <= RA_DRAIN;
+          end else if (ra_count != 4'd7) begin
+            ra_count <= ra_count + 4'd1;
+          end else if (time_valid && time_valid_q) begin
+            ra_state      <= RA_MASK;
+            ra_count      <= '0;
+            ra_again      <= 1'b0;
+            ra_flush_now  <= ra_flush || (jump && jump_new_air);
+            ra_flush      <= 1'b0;
+            restart_sym   <= marker_next;
+            restart_sis   <= (marker.symbol == LAST_SYMBOL) ? 4'd0 : marker.symbol + 4'd1;
+            restart_first <= marker_first;
+            restart_page  <= marker.slot[1:0] + 2'((marker.symbol == LAST_SYMBOL) ? 1 : 0);
+            keep_base     <= rp_sym - marker_next;
+          end
+
+        RA_MASK: begin
+          keep_slot[ra_count] <= !ra_flush_now && keep_fits;
+          ra_count            <= ra_count + 4'd1;
+          if (ra_count == 4'd15) begin
+            ra_state   <= RA_SWEEP;
+            resweep    <= 1'b1;
+            walking    <= 1'b1;
+            walk_index <= '0;
+            walk_phase <= '0;
+          end
+        end
+
+        default:
+          if (walking) begin
+            walk_phase <= walk_phase + 2'd1;
+            if (walk_phase == 2'd3) begin
+              walk_index <= walk_index + 6'd1;
+              if (walk_index == 6'd63) walking <= 1'b0;
+            end
+          end else if (!sweeping && !resweep) begin
+            if (ra_again || jump) begin
+              ra_state <= RA_DRAIN;
+            end else begin
+              ra_state   <= RA_IDLE;
+              realigning <= 1'b0;
+              keep_slot  <= '0;
+            end
+          end
+      endcase
     end
 
   // SCHEDULER EVENTS

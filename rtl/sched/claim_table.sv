@@ -23,6 +23,10 @@ module claim_table
   input  logic [3:0]       last_group,
   input  logic [3:0]       last_mask,   // PRBs of the last group that exist
 
+  // REALIGN AFTER A TIME MOVE, NO OPERATION IN FLIGHT
+  input  logic             resweep,     // sweep again, clearing the slots not kept
+  input  logic [15:0]      keep_slot,
+
   output logic             checking_sched,   // a claim of the scheduler's group is being decided
   output logic             sweeping,
   output logic [3:0]       verdict_valid,
@@ -56,13 +60,17 @@ module claim_table
 
   // SWEEP AFTER RESET
   // Block RAM keeps its contents through a reset, so every word is cleared before use.
+  // keep_slot is zero after a reset.
   logic [8:0] sweep_addr;
+  logic       sweep_clear;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)                  sweep_addr <= '0;
+    else if (resweep)            sweep_addr <= '0;
     else if (!sweep_addr[8])     sweep_addr <= sweep_addr + 9'd1;
 
-  assign sweeping = !sweep_addr[8];
+  assign sweeping    = !sweep_addr[8];
+  assign sweep_clear = sweeping && !keep_slot[sweep_addr[7:4]];
 
   // STAGE A, ADDRESS
   op_t  a_op, d_op, c_op;
@@ -206,11 +214,16 @@ module claim_table
   end
 
   always_ff @(posedge clk)
-    if (sweeping)     table_mem[sweep_addr[7:0]] <= '0;
+    if (sweep_clear)  table_mem[sweep_addr[7:0]] <= '0;
     else if (w_valid) table_mem[w_addr] <= w_word;
 
+  // Slots not kept lose their ready bits when the sweep starts
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)             ready <= '0;
+    else if (resweep)
+      for (int s = 0; s < 16; s++) begin
+        if (!keep_slot[s]) ready[16*s +: 16] <= '0;
+      end
     else if (w_ready_set)   ready[w_addr] <= 1'b1;
     else if (w_ready_clear) ready[w_addr] <= 1'b0;
 

@@ -61,7 +61,9 @@ module section_lane
   output logic        wt_push,
   input  logic        wt_space,
   output sec_beat_t   wt_beat,
-  output logic        wt_cancel
+  output logic        wt_cancel,
+
+  output logic        busy            // a section or its writes are still in the lane
 );
 
   localparam logic [1:0] OP_CHECK    = 2'd0;
@@ -190,6 +192,9 @@ module section_lane
   end
 
   assign sec_ready = rst_n && (!beat_valid || consume);
+
+  assign busy = beat_valid || checked || chk_valid || cur_valid || fifo_has || out_valid ||
+                spare_valid || op_req || comp_req || comp_busy || abort_posted || wt_state != WT_NONE;
   assign fifo_push = data_beat && (beat.index == 4'd0 ? post_check : in_open);
 
   assign check_req  = data_beat && beat.index == 4'd0 && !chk_valid && !(cur_valid && cur_trunc);

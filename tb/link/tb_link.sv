@@ -187,6 +187,7 @@ module tb_link;
     .sym_start   (r_sym_start),
     .marker      (r_marker),
     .pos         (r_pos),
+    .epoch       (),
     .carrier     (r_carrier)
   );
 

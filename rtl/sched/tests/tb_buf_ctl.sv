@@ -182,7 +182,7 @@ module tb_buf_ctl #(
 
   assign copy_slot = phase == 2'd0;
   assign copy_send = phase == 2'd0 && tb_tick == 0;
-  assign copy_data = {timebase_rst_n, timebase_rst_n, pos_of(tb_sym, tb_tick)};
+  assign copy_data = {timebase_rst_n, timebase_rst_n, 1'b0, pos_of(tb_sym, tb_tick)};
 
   // SECTION CONTENT
   function automatic logic [35:0] sample_word(input int unsigned s, input int layer, input int prb,
