@@ -173,7 +173,7 @@ def compress(values):
     return exponent, [max(-256, min(255, v)) for v in values]
 
 
-def link_frame(key, link, muted=(), nprb=NPRB, shift=15):
+def link_frame(key, link, muted=(), nprb=NPRB, shift=15, precode=None):
     frame, slot, symbol = split_key(key)
     groups = groups_of(nprb)
     words = [0xF628, 0x9D17, ((frame % 256) << 8) | slot,
@@ -189,10 +189,13 @@ def link_frame(key, link, muted=(), nprb=NPRB, shift=15):
                 if mute or prb >= nprb:
                     words += [0] * 14
                     continue
-                values = []
-                for sc in range(12):
-                    for iq in range(2):
-                        values.append(precoded(mantissa(key, antenna % 8, prb, sc, iq), shift))
+                if precode is None:
+                    values = []
+                    for sc in range(12):
+                        for iq in range(2):
+                            values.append(precoded(mantissa(key, antenna % 8, prb, sc, iq), shift))
+                else:
+                    values = precode(prb, antenna)
                 exponent, values = compress(values)
                 block = pack_bits([exponent], 8) + pack_bits(values, 9)
                 words += [int.from_bytes(block[2 * i:2 * i + 2], "big") for i in range(14)]
@@ -390,7 +393,7 @@ class Case:
     def write(self, root):
         folder = os.path.join(root, self.name)
         os.makedirs(folder, exist_ok=True)
-        keys = sorted(self.compare)
+        keys = sorted(self.compare, key=lambda k: (self.marker_ns(k), k))
         compare_from = self.marker_ns(keys[0]) - 15000.0 if keys else 0.0
         compare_to = self.marker_ns(keys[-1]) + 15000.0 if keys else -1.0
         with open(os.path.join(folder, "config.txt"), "w") as f:
@@ -1576,6 +1579,538 @@ window. sclk_r_phase is %d.
     return c
 
 
+# TIME MOVES
+WEIGHT_EARLY, WEIGHT_LATE = 0x1036, 0x1037
+WORD_COUNTER_CLEAR = 0x2005
+REF_PRESENT = 0x02
+SYMBOLS_SENT, MUTED_SCHEDULER, MUTED_FRAMER, STALE = range(4)
+
+
+def link_counter(link, k):
+    return 0x2010 + 4 * link + k
+
+
+# Markers of keys under the time base set at t_base to the start of frame, with offset.
+def pin_markers(c, keys, t_base, frame, offset):
+    for k in keys:
+        ticks = (k // 280 - frame) * TICKS_FRAME + ((k % 280) // 14) * TICKS_SLOT + symbol_start(k % 14)
+        c.marker_at[k] = t_base + (ticks - offset) * TICK_NS / (1 + c.ppm_ref * 1e-6)
+
+
+def deadline_ns(c, key):
+    return c.marker_ns(key) + (4 - 384) * WORD_NS
+
+
+def section_ns(nprb):
+    return (8 + 14 + 8 + 28 * nprb + 4 + GAP_BYTES + 1) * BYTE_NS * (1 + 120e-6)
+
+
+# Layers l and l + 4 on port l mod 4, each whole up to 53 PRBs.
+def add_symbol(c, key, start):
+    nprb = c.key_carrier(key)
+    for layer in range(8):
+        if nprb <= MAX_COUNT:
+            c.add_item(start, layer % 4, ("data", key, layer, 0, nprb),
+                       "data %d layer %d PRBs 0 to %d" % (key, layer, nprb - 1), key=key)
+        else:
+            c.add_layer(start, key, layer)
+
+
+# Whole symbols whose last section on each port ends margin before the group-0 deadline.
+def add_symbols_before(c, keys, margin):
+    for k in keys:
+        share = 2 * section_ns(c.key_carrier(k))
+        add_symbol(c, k, deadline_ns(c, k) - margin - share)
+
+
+def first_key_after(c, t, first):
+    k = first
+    while c.marker_ns(k) < t:
+        k += 1
+    return k
+
+
+# No marker within 1 us before an OUTPUT_OFFSET write or within its settling time after.
+def offset_write_clear(c, done, keys):
+    return all(not done - 1000.0 < c.marker_ns(k) < done + WRITE_SETTLE_NS - SPI_WRITE_DONE + 1000.0
+               for k in keys)
+
+
+def make_time_reload():
+    c = Case("tb_time_reload", """
+At 8 PRBs with OUTPUT_OFFSET 14200, time is loaded with frame 37. After the
+ports rejoin at the first slot boundary, the weights of slot 1 and symbol 5 of
+slot 1 are sent, each layer in one section on port l mod 4, ending 100 us
+before the symbol's deadline, and the symbol is precoded. Then FRAME_LOAD arms
+frame 36 and the next 1PPS, about 12 us after the write, loads it, so the
+marker time jumps back by more than a frame. After the next slot boundary of
+the new time, the weights of slot 1 and symbols 4 and 5 of slot 1 are sent,
+each symbol ending 80 us before its deadline. The buffer domain must realign
+to the new marker, drop the sections and weights of the old time, and precode
+both symbols. Every frame from the first data symbol to the last is compared,
+the others fully muted, and PRB_LATE, PRB_EARLY and WEIGHT_EARLY must stay 0.
+""", seed=20, ppm_port=(40, -65, 15, 90), ppm_ref=-30, ppm_xtal=55, nprb=8,
+             t_pps=CARRIER_T_PPS + 20000.0)
+    c.offset = 14200
+    carrier_start(c)
+    c.spi_write(c.spi_free, OUTPUT_OFFSET, c.offset)
+    c.spi_read(c.spi_free, OUTPUT_OFFSET, c.offset, 0x00)
+    arm_time(c, c.t_pps, c.frame_load)
+    f1 = c.frame_load
+    first = c.key(f1, 0, 13)
+    groups = groups_of(c.nprb)
+
+    # one symbol under the first time base
+    before = c.key(f1, 1, 5)
+    c.add_weights(slot_count(before), c.marker_ns(c.key(f1, 1, 0)) + 10000.0, c.nprb)
+    add_symbols_before(c, [before], 100000.0)
+
+    # second load, one frame back
+    f2 = f1 - 1
+    t_pps2 = idle_time(c, c.marker_ns(before) + 40000.0, first)
+    last_old = key_at(c, t_pps2, first)
+    arm_time(c, t_pps2, f2)
+    pin_markers(c, range(c.key(f2, 0, 0), c.key(f2, 3, 0)), t_pps2, f2, c.offset)
+    first2 = first_key_after(c, t_pps2 + 12 * TICK_NS + 1000.0, c.key(f2, 0, 0))
+    if c.marker_ns(first2 - 1) > t_pps2 - 1000.0:
+        sys.exit("tb_time_reload: a marker of the new time falls near the 1PPS")
+
+    # the new slot
+    after = [c.key(f2, 1, 4), c.key(f2, 1, 5)]
+    c.add_weights(slot_count(after[0]), c.marker_ns(c.key(f2, 1, 0)) + 5000.0, c.nprb)
+    add_symbols_before(c, after, 80000.0)
+
+    c.compare = list(range(before, last_old + 1)) + list(range(first2, after[-1] + 1))
+    mute_all_but(c, c.compare, [before] + after)
+    entries = [(PRB_EARLY, 0), (PRB_LATE, 0), (PRB_DUPLICATE, 0), (WEIGHT_EARLY, 0),
+               (DATA_SECTIONS, data_sections(c)), (WEIGHT_SECTIONS, 2 * groups), (GROUPS_ISSUED, 3 * groups)]
+    t = finish_counters(c, c.marker_ns(after[-1]) + 5000.0, entries)
+    c.end_ns = max(t, c.marker_ns(after[-1]) + 30000.0) + 2000.0
+    return c
+
+
+def make_time_offset_back():
+    c = Case("tb_time_offset_back", """
+At 6 PRBs with OUTPUT_OFFSET 3400, time is loaded and the weights of slot 0
+are sent. No section is in flight when OUTPUT_OFFSET is lowered by 200 ticks
+to 3200, in the gap 1 us after the frame of symbol 6, so the marker time steps
+back over the marker of symbol 6 and the next marker is that of symbol 6 again.
+Symbol 6 is not marked twice, and symbol 7 follows at the new offset. Then
+symbols 8 and 9 are sent, each layer in one section. The buffer domain must
+realign, keep the weights of slot 0, and precode both symbols, which are
+compared. PRB_LATE, PRB_EARLY and WEIGHT_LATE must stay 0.
+""", seed=21, ppm_port=(-25, 50, -90, 10), ppm_ref=65, ppm_xtal=-15, nprb=6,
+             t_pps=CARRIER_T_PPS + 20000.0)
+    old, new = 3400, 3200
+    c.offset = old
+    carrier_start(c)
+    c.spi_write(c.spi_free, OUTPUT_OFFSET, old)
+    c.spi_read(c.spi_free, OUTPUT_OFFSET, old, 0x00)
+    arm_time(c, c.t_pps, c.frame_load)
+    f = c.frame_load
+    keys = range(c.key(f, 0, 0), c.key(f, 1, 0))
+    pin_markers(c, keys, c.t_pps, f, old)
+    first = first_key_after(c, c.t_pps, keys[0])
+    groups = groups_of(c.nprb)
+    crossed = c.key(f, 0, 6)
+    data = [crossed + 2, crossed + 3]
+    c.add_weights(slot_count(data[0]), c.t_pps + 8000.0, c.nprb)
+
+    # The write lands after the CRC of the crossed symbol and must take effect
+    # before the marker time is 200 ticks past its marker.
+    done = idle_time(c, c.marker_ns(crossed) + 1.0, first, ahead=0.0)
+    if done + WRITE_SETTLE_NS - SPI_WRITE_DONE > c.marker_ns(crossed) + 200 * TICK_NS - 500.0:
+        sys.exit("tb_time_offset_back: the offset write cannot cross the marker")
+    write_done_at(c, done, OUTPUT_OFFSET, new)
+    c.spi_read(c.spi_free, OUTPUT_OFFSET, new, 0x00)
+    pin_markers(c, range(crossed + 1, keys[-1] + 1), c.t_pps, f, new)
+    if not offset_write_clear(c, done, range(crossed + 1, keys[-1] + 1)):
+        sys.exit("tb_time_offset_back: a marker of the new offset falls near the write")
+    c.offset = new
+
+    for k in data:
+        add_symbol(c, k, done + 2000.0)
+    c.compare = data
+    entries = [(PRB_EARLY, 0), (PRB_LATE, 0), (PRB_DUPLICATE, 0), (WEIGHT_EARLY, 0), (WEIGHT_LATE, 0),
+               (DATA_SECTIONS, data_sections(c)), (WEIGHT_SECTIONS, groups), (GROUPS_ISSUED, 2 * groups)]
+    t = finish_counters(c, c.marker_ns(data[-1]) + 5000.0, entries)
+    c.end_ns = max(t, c.marker_ns(data[-1]) + 30000.0) + 2000.0
+    return c
+
+
+def make_time_strobe():
+    c = Case("tb_time_strobe", """
+At 56 PRBs time is loaded and the weights of slot 0 are sent. A 10 ms strobe
+about 0.3 ms after the load restarts the frame at tick 0, so the marker time
+jumps back by about eight symbols and symbols 2 to 10 of slot 0 are marked a
+second time. The buffer domain must realign and drop the weights. When the
+marker of symbol 7 has passed, the weights of slot 0 are sent again, and
+symbols 11 and 12 (never marked before the strobe) are sent in two sections a
+layer. Both must be precoded and are compared. The second set of weights must
+be accepted, not counted as duplicates, and PRB_LATE, PRB_EARLY and
+WEIGHT_EARLY must stay 0.
+""", seed=22, ppm_port=(85, -30, -60, 20), ppm_ref=15, ppm_xtal=-80)
+    c.start_time(c.t_pps)
+    f = c.frame_load
+    first = c.key(f, 0, 2)
+    slot = slot_count(first)
+    c.add_weights(slot, c.t_pps + 8000.0)
+
+    # strobe in the quiet gap of a frame
+    t_strobe = idle_time(c, c.t_pps + 300000.0, first)
+    last_pre = key_at(c, t_strobe, first)
+    c.event(t_strobe, "strobe")
+    keys = range(c.key(f, 0, 0), c.key(f, 1, 0))
+    pin_markers(c, keys, t_strobe, f, c.offset)
+    if c.marker_ns(first) < t_strobe + 12 * TICK_NS or c.marker_ns(first - 1) > t_strobe - 1000.0:
+        sys.exit("tb_time_strobe: a marker of the new time falls near the strobe")
+
+    data = [last_pre + 1, last_pre + 2]
+    if slot_count(data[1]) != slot:
+        sys.exit("tb_time_strobe: the data symbols leave slot 0")
+    start = c.marker_ns(data[0] - 4) + 1000.0
+    c.add_weights(slot, start)
+    for k in data:
+        add_symbol(c, k, start)
+    c.compare = data
+    entries = [(PRB_EARLY, 0), (PRB_LATE, 0), (PRB_DUPLICATE, 0), (WEIGHT_EARLY, 0), (WEIGHT_DUPLICATE, 0),
+               (DATA_SECTIONS, data_sections(c)), (WEIGHT_SECTIONS, 2 * NGROUP), (GROUPS_ISSUED, 2 * NGROUP)]
+    t = finish_counters(c, c.marker_ns(data[-1]) + 5000.0, entries)
+    c.end_ns = max(t, c.marker_ns(data[-1]) + 30000.0) + 2000.0
+    return c
+
+
+def make_time_offset_forward(name, seed, nprb):
+    c = Case(name, """
+At %d PRBs with OUTPUT_OFFSET 14200, time is loaded, and after the ports rejoin
+the weights of slot 1 and symbol 5 of slot 1 are sent and precoded. Between two
+frames OUTPUT_OFFSET is raised by 2720 ticks to 16920, so the marker time jumps
+forward by about two and a half symbols and the symbols it steps over are not
+sent. The word counters are cleared in the gap after the second frame at the
+new offset. The weights of the next slot and the third and fourth symbols after
+the new first marker are then sent, each layer in one section, complete about
+40 us before their deadlines. Both must be precoded, and no group may be muted
+by the framers from the clear on (MUTED_FRAMER and STALE 0 on every link).
+Every frame from the first data symbol to the last is compared.
+""" % nprb, seed=seed, ppm_port=(-70, 25, 60, -40), ppm_ref=45 - 90 * (seed % 2), ppm_xtal=30, nprb=nprb,
+             t_pps=CARRIER_T_PPS + 20000.0)
+    old, new = 14200, 16920
+    c.offset = old
+    carrier_start(c)
+    c.spi_write(c.spi_free, OUTPUT_OFFSET, old)
+    c.spi_read(c.spi_free, OUTPUT_OFFSET, old, 0x00)
+    arm_time(c, c.t_pps, c.frame_load)
+    f = c.frame_load
+    keys = range(c.key(f, 0, 0), c.key(f, 4, 0))
+    pin_markers(c, keys, c.t_pps, f, old)
+    first = first_key_after(c, c.t_pps, keys[0])
+    groups = groups_of(nprb)
+
+    before = c.key(f, 1, 5)
+    c.add_weights(slot_count(before), c.marker_ns(c.key(f, 1, 0)) + 10000.0, nprb)
+    add_symbols_before(c, [before], 40000.0)
+
+    # the first gap after which the data symbols fall in the next slot
+    def new_marker(k):
+        return c.marker_ns(k) - (new - old) * TICK_NS / (1 + c.ppm_ref * 1e-6)
+
+    t = c.marker_ns(before) + 1.0
+    while True:
+        done = idle_time(c, t, first)
+        late = done + WRITE_SETTLE_NS - SPI_WRITE_DONE + 1000.0
+        moved = [k for k in keys if new_marker(k) > late]
+        clear = all(not done - 1000.0 < new_marker(k) < late for k in keys)
+        data = [moved[0] + 3, moved[0] + 4]
+        if clear and slot_count(data[0]) == slot_count(data[1]) == slot_count(before) + 1:
+            break
+        t = c.marker_ns(key_at(c, done, first) + 1) + 1.0
+    last_old = key_at(c, done, first)
+    write_done_at(c, done, OUTPUT_OFFSET, new)
+    c.spi_read(c.spi_free, OUTPUT_OFFSET, new, 0x00)
+    pin_markers(c, range(moved[0], keys[-1] + 1), c.t_pps, f, new)
+    c.offset = new
+
+    c.add_weights(slot_count(data[0]), done + 2000.0, nprb)
+    add_symbols_before(c, data, 40000.0)
+    cleared = write_done_at(c, idle_time(c, c.marker_ns(moved[0] + 2) + 1.0, first), WORD_COUNTER_CLEAR, 1)
+    if cleared > deadline_ns(c, data[0]) - 1000.0:
+        sys.exit("%s: the word counters are cleared too late" % name)
+
+    c.compare = list(range(before, last_old + 1)) + list(range(moved[0], data[-1] + 1))
+    mute_all_but(c, c.compare, [before] + data)
+    entries = [(PRB_EARLY, 0), (PRB_LATE, 0), (PRB_DUPLICATE, 0), (WEIGHT_EARLY, 0),
+               (DATA_SECTIONS, data_sections(c)), (WEIGHT_SECTIONS, 2 * groups), (GROUPS_ISSUED, 3 * groups)]
+    entries += [(link_counter(n, k), 0) for n in range(4) for k in (MUTED_FRAMER, STALE)]
+    t = finish_counters(c, c.marker_ns(data[-1]) + 5000.0, entries)
+    c.end_ns = max(t, c.marker_ns(data[-1]) + 30000.0) + 2000.0
+    return c
+
+
+# Sections this far ahead of their markers keep the array ahead of the links, held
+# only by framer room, so a move always finds jobs outstanding.
+BUSY_LEAD_NS = 200000.0
+
+
+def add_ahead(c, keys, not_before):
+    for k in keys:
+        add_symbol(c, k, max(c.marker_ns(k) - BUSY_LEAD_NS, not_before))
+
+
+def make_time_reload_busy():
+    c = Case("tb_time_reload_busy", """
+At 24 PRBs with OUTPUT_OFFSET 2192, time is loaded with frame 37 and symbols 5
+to 10 of slot 0 are sent about 200 us ahead of their markers, so the array runs
+ahead of the links until the framer buffers are full. In the gap before the
+marker of symbol 8, while jobs of symbols 8 to 10 are still outstanding, a 1PPS
+loads frame 35, so the marker time jumps back. Right after the 1PPS, the
+weights of slot 0 and symbols 8 and 9 of frame 35 are sent. These symbols use
+the buffer slots of symbols 8 and 9 of frame 37, and the weights use the same
+page, so they can only be taken once the array has answered its jobs and the
+old sections and weights are dropped. Both symbols must be precoded and are
+compared, and PRB_LATE, PRB_EARLY and WEIGHT_EARLY must stay 0.
+""", seed=26, ppm_port=(55, -15, -45, 75), ppm_ref=40, ppm_xtal=-65, nprb=24,
+             t_pps=CARRIER_T_PPS + 20000.0)
+    carrier_start(c)
+    arm_time(c, c.t_pps, c.frame_load)
+    f1 = c.frame_load
+    first = c.key(f1, 0, 2)
+    groups = groups_of(c.nprb)
+    old = [c.key(f1, 0, y) for y in range(5, 11)]
+    c.add_weights(slot_count(old[0]), c.t_pps + 8000.0, c.nprb)
+    add_ahead(c, old, c.t_pps + 8000.0)
+
+    # second load, in the gap before symbol 8
+    f2 = 35
+    t_pps2 = idle_time(c, c.marker_ns(old[3] - 1) + 1.0, first)
+    if key_at(c, t_pps2, first) != old[3] - 1:
+        sys.exit("tb_time_reload_busy: the 1PPS misses the gap before symbol 8")
+    arm_time(c, t_pps2, f2)
+    pin_markers(c, range(c.key(f2, 0, 0), c.key(f2, 1, 0)), t_pps2, f2, c.offset)
+    new = [c.key(f2, 0, 8), c.key(f2, 0, 9)]
+    if any((a - b) % 16 for a, b in zip(new, old[3:5])):
+        sys.exit("tb_time_reload_busy: the new symbols miss the old buffer slots")
+    c.add_weights(slot_count(new[0]), t_pps2 + 2000.0, c.nprb)
+    for k in new:
+        add_symbol(c, k, t_pps2 + 2000.0)
+
+    c.compare = new
+    entries = [(PRB_EARLY, 0), (PRB_LATE, 0), (PRB_DUPLICATE, 0), (WEIGHT_EARLY, 0),
+               (DATA_SECTIONS, data_sections(c)), (WEIGHT_SECTIONS, 2 * groups)]
+    t = finish_counters(c, c.marker_ns(new[-1]) + 5000.0, entries)
+    c.end_ns = max(t, c.marker_ns(new[-1]) + 30000.0) + 2000.0
+    return c
+
+
+# Frames counted after each clear, and the carrier that follows. With one frame
+# before the clear after a restart and two after the time load, every change
+# comes an odd number of frames after the one before.
+COUNTER_ROUNDS = ((3, 11), (2, 38), (4, 24))
+
+
+def make_carrier_counters():
+    c = Case("tb_carrier_counters", """
+At 24 PRBs, time is loaded and no section is sent, so every group is muted by
+the scheduler. The word counters are cleared after the first frames, and after
+an odd number of frames since the last carrier change the host closes
+acceptance and disables the links between two frames, reads the sixteen link
+counters, changes the carrier and polls STATUS until the change is over, and
+reads them again. Every counter must keep its value: SYMBOLS_SENT k and
+MUTED_SCHEDULER G k on every link for the k frames since the clear, MUTED_FRAMER
+and STALE 0. The links are then enabled again and the round is repeated, 24 to
+11, 11 to 38 and 38 to 24 PRBs, after 5, 3 and 5 frames.
+""", seed=23, ppm_port=(10, -10, 20, -20), ppm_ref=-55, ppm_xtal=35, nprb=24, t_pps=CARRIER_T_PPS)
+    carrier_start(c)
+    arm_time(c, c.t_pps, c.frame_load)
+    f = c.frame_load
+    first = c.key(f, 0, 0)
+    nprb = c.nprb
+    holds = []
+
+    # frames of the time load, then one frame after every restart, before the clear
+    k = first_key_after(c, c.t_pps + 12 * TICK_NS, first) + 1
+    for counted, target in COUNTER_ROUNDS:
+        write_done_at(c, idle_time(c, c.marker_ns(k) + 1.0, first), WORD_COUNTER_CLEAR, 1)
+        last = k + counted
+        c.spi_write(c.marker_ns(last) - 6000.0, BUF_CONTROL, 0xF0)
+        off = write_done_at(c, idle_time(c, max(c.spi_free + SPI_WRITE_DONE, c.marker_ns(last) + 1.0), first),
+                            WORD_CONTROL, 0)
+        if key_at(c, off, first) != last:
+            sys.exit("tb_carrier_counters: the links stop after the wrong frame")
+        values = {SYMBOLS_SENT: counted, MUTED_SCHEDULER: groups_of(nprb) * counted, MUTED_FRAMER: 0, STALE: 0}
+        for n in range(4):
+            for kind in range(4):
+                c.spi_read(c.spi_free, link_counter(n, kind), values[kind], 0x00)
+        set_carrier(c, c.spi_free, target)
+        nprb = target
+        c.spi_read(c.spi_free, CARRIER_PRBS, carrier_value(nprb, nprb), 0x00)
+        c.spi_read(c.spi_free, BUF_CARRIER, nprb, 0x00)
+        c.spi_read(c.spi_free, WORD_CARRIER, nprb, 0x00)
+        # Reference present (bit 1) comes up after the first whole 1 ms window, which this case outlasts.
+        c.spi_read(c.spi_free, STATUS, STATUS_UP, 0x00, ~REF_PRESENT & 0xFFFFFFFF)
+        for n in range(4):
+            for kind in range(4):
+                c.spi_read(c.spi_free, link_counter(n, kind), values[kind], 0x00)
+        c.spi_write(c.spi_free, BUF_CONTROL, 0xF1)
+        on = write_done_at(c, idle_time(c, c.spi_free + SPI_WRITE_DONE + 20000.0, first, RESUME_NS),
+                           WORD_CONTROL, 1)
+        holds.append((off, on, MARKER_CLEAR_NS))
+        k = key_at(c, on, first) + 1
+    sent_keys(c, range(first, k + 1), holds)
+    c.end_ns = c.marker_ns(k) + frame_ns(nprb) + 3000.0
+    return c
+
+
+# FULL-SCALE PRECODING
+# One weight row per antenna, a hex digit per layer from layer 0 on the left:
+# 0 zero, 1 -1 - j1, 2 +1 + j1, 3 -1 + j1, 4 +1 - j1, 5 -0.021 + j0.037, 6 scrambled.
+# Against -32768 - j32768 in every layer, digit 1 adds 2^31 and digit 2 adds
+# -(2^31 - 2^16) to the imaginary sum, so rows 5, 6, 7, 10, 11 and 13 stay in
+# range at a shift of 12 only if no term wraps. Rows 1 to 4 give the largest
+# imaginary sum and the lowest imaginary, lowest real and largest real sums.
+# Group g gives antenna a the row (a + g) mod 16.
+FULL_SCALE_ROWS = (0x10000000, 0x11111111, 0x22222222, 0x44444444,
+                   0x33333333, 0x11112222, 0x12000000, 0x11122250,
+                   0x11111115, 0x12222222, 0x11223400, 0x12121212,
+                   0x00000001, 0x10020000, 0x66666666, 0x22212222)
+FULL_SCALE_WEIGHTS = {0: (0, 0), 1: (-32768, -32768), 2: (32767, 32767), 3: (-32768, 32767),
+                      4: (32767, -32768), 5: (-700, 1200)}
+FULL_SCALE_MIX = ((255, 255), (-256, 255), (255, -256), (0, 0))
+
+
+def scramble(*values):
+    h = 0x2545F491
+    for v in values:
+        h = ((h ^ v) * 0x9E3779B1 + 0x7F4A7C15) & 0xFFFFFFFF
+        h ^= h >> 15
+    return h
+
+
+def full_scale_weight(group, antenna, layer):
+    code = (FULL_SCALE_ROWS[(antenna + group) % 16] >> (28 - 4 * layer)) & 0xF
+    if code == 6:
+        h = scramble(group, antenna, layer)
+        return (h & 0xFFFF) - 32768, (h >> 16) - 32768
+    return FULL_SCALE_WEIGHTS[code]
+
+
+def full_scale_weight_section(slots, group, seq):
+    frame, slot = slots // 20, slots % 20
+    body = bytes([0x12, frame % 256, slot, 0, group, 0, 0, seq % 256])
+    for antenna in range(16):
+        for layer in range(8):
+            for part in full_scale_weight(group, antenna, layer):
+                body += (part & 0xFFFF).to_bytes(2, "big")
+    return body
+
+
+# Rounding half up and saturation of a layer sum, by the rule of the bit-exact model
+def round_saturate(total, shift):
+    if shift > 0:
+        total = (total + (1 << (shift - 1))) >> shift
+    return max(-32768, min(32767, total))
+
+
+# Every PRB has exponent 7. PRB 0 of the first symbol holds -32768 - j32768 on
+# subcarrier 5 of layer 0 and nothing else. Every other PRB holds that sample on
+# every subcarrier of every layer, or, in alternate PRBs, a scrambled mix around it.
+class FullScaleCase(Case):
+    def __init__(self, *args, **kwargs):
+        super().__init__(*args, **kwargs)
+        self.first_data = None
+        self.shifts = {}
+
+    def mantissas(self, key, layer, prb, sc):
+        if key == self.first_data and prb == 0:
+            return (-256, -256) if layer == 0 and sc == 5 else (0, 0)
+        if (key + prb) % 2 == 0:
+            return (-256, -256)
+        h = scramble(key, layer, prb, sc)
+        if h % 10 < 4:
+            return FULL_SCALE_MIX[h % 10]
+        if h % 10 == 4:
+            return ((h >> 8) % 512 - 256, (h >> 17) % 512 - 256)
+        return (-256, -256)
+
+    def data_section(self, key, layer, seq, start, count):
+        frame, slot, symbol = split_key(key)
+        body = bytes([0x11, frame % 256, slot, symbol, layer, start, count, seq % 256])
+        for prb in range(start, start + count):
+            values = []
+            for sc in range(12):
+                values += self.mantissas(key, layer, prb, sc)
+            body += bytes([7]) + pack_bits(values, 9)
+        return body
+
+    def build_payload(self, port, wire):
+        self.seq[port] += 1
+        if wire[0] == "data":
+            return ethernet(port, self.data_section(wire[1], wire[2], self.seq[port], wire[3], wire[4]))
+        return ethernet(port, full_scale_weight_section(wire[1], wire[2], self.seq[port]))
+
+    def precoded_prb(self, key, prb, antenna):
+        values = []
+        for sc in range(12):
+            real = imag = 0
+            for layer in range(8):
+                a, b = (m << 7 for m in self.mantissas(key, layer, prb, sc))
+                c, d = full_scale_weight(prb // 4, antenna, layer)
+                real += c * a - d * b
+                imag += c * b + d * a
+            values += [round_saturate(real, self.shifts[key]), round_saturate(imag, self.shifts[key])]
+        return values
+
+    def expected_frame(self, key, link):
+        if key not in self.shifts:
+            return super().expected_frame(key, link)
+        return link_frame(key, link, nprb=self.nprb,
+                          precode=lambda prb, antenna: self.precoded_prb(key, prb, antenna))
+
+
+def make_full_scale():
+    c = FullScaleCase("tb_full_scale", """
+PRECODE_SHIFT is 12. In symbol 5, layer 0 of PRB 0 holds -32768 - j32768 on
+subcarrier 5 and the other layers of PRB 0 are zero, and the group 0 weight
+from layer 0 to antenna 0 is -1 - j1 (0x8000, 0x8000). The imaginary sum is
+2^31, which saturates to 32767, so antenna 0 carries exponent 7 and a Q
+mantissa of 255 on subcarrier 5 of PRB 0. The other PRBs hold -32768 - j32768
+in every layer, or in alternate PRBs a scrambled mix around it, against weight
+rows that give sums of 2^34, the lowest real and imaginary sums, and sums that
+stay in range only if no 2^31 term wraps. PRECODE_SHIFT is set to 31 in the
+quiet gap after symbol 6, symbol 7 carries no data and goes out muted, and
+symbols 8 and 9 are precoded at shift 31, where a sum of 2^34 gives 8. Every
+frame from symbol 5 to 9 is compared, with words that follow the arithmetic of
+the bit-exact model.
+""", seed=26, ppm_port=(40, -25, 65, -70), ppm_ref=-35, ppm_xtal=50, t_pps=60000.0)
+    c.precode_shift = 12
+    c.spi_read(20000.0, 0x0000, 0x444C5250, 0x00)
+    c.spi_write(c.spi_free, PRECODE_SHIFT, c.precode_shift)
+    c.spi_read(c.spi_free, PRECODE_SHIFT, c.precode_shift, 0x00)
+    c.arm(c.t_pps, c.frame_load)
+    f = c.frame_load
+    first = c.key(f, 0, 0)
+    near = [c.key(f, 0, y) for y in (5, 6)]
+    far = [c.key(f, 0, y) for y in (8, 9)]
+    c.first_data = near[0]
+    c.traffic(near)
+
+    # shift 31 once the array is idle
+    done = write_done_at(c, idle_time(c, c.marker_ns(near[-1]), first), PRECODE_SHIFT, 31)
+    c.spi_read(c.spi_free, PRECODE_SHIFT, 31, 0x00)
+    for k in far:
+        c.add_data(k, min(c.lead_ns, c.marker_ns(k) - done - 2000.0))
+    c.shifts = dict([(k, 12) for k in near] + [(k, 31) for k in far])
+
+    exponent, spec = compress(c.precoded_prb(near[0], 0, 0))
+    if exponent != 7 or spec[11] != 255 or any(spec[:11] + spec[12:]):
+        sys.exit("tb_full_scale: antenna 0 of PRB 0 is not exponent 7 with Q mantissa 255")
+
+    c.compare = list(range(near[0], far[-1] + 1))
+    mute_all_but(c, c.compare, near + far)
+    t = finish_counters(c, c.marker_ns(far[-1]) - 6000.0, smoke_counters(c, near + far))
+    c.end_ns = max(t, c.marker_ns(far[-1]) + 30000.0) + 2000.0
+    return c
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the cases of the top-level testbench.")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
@@ -1586,7 +2121,11 @@ def main():
              make_offset("tb_offset_phase1", 10, 1), make_snapshot(), make_snapshot_port_stop(),
              make_unwritten_setting(), make_carrier_settings(), make_carrier_refused(), make_carrier_resets(),
              make_carrier_ctl_reset(), make_carrier_marker_k4("tb_carrier_marker_k4", 18, 0),
-             make_carrier_marker_k4("tb_carrier_marker_k4_phase1", 19, 1)]
+             make_carrier_marker_k4("tb_carrier_marker_k4_phase1", 19, 1), make_time_reload(),
+             make_time_offset_back(), make_time_strobe(), make_time_offset_forward("tb_time_offset_forward", 24, 11),
+             make_time_offset_forward("tb_time_offset_forward_20", 25, 20), make_time_reload_busy(),
+             make_carrier_counters(),
+             make_full_scale()]
     for c in cases:
         c.schedule()
         resolve_counters(c)

@@ -121,6 +121,7 @@ module precode_tb;
   longint      read_count [NLINK];
   longint      write_history [NLINK][32];
   logic [35:0] entry_expected [NLINK][$];
+  string       entry_name [NLINK][$];     // where each expected entry comes from
   int          entries_checked = 0;
   int          tag_cycle [$];
   int          last_entry_cycle = 0;
@@ -141,6 +142,7 @@ module precode_tb;
     for (int n = 0; n < NLINK; n++) begin
       if (!rst_n) begin
         entry_expected[n].delete();
+        entry_name[n].delete();
         write_count[n] = 0;
         read_count[n]  = 0;
       end
@@ -149,9 +151,11 @@ module precode_tb;
           fail($sformatf("link %0d: unexpected entry %h", n, fb_data[n]));
         else begin
           logic [35:0] want;
+          string       name;
           want = entry_expected[n].pop_front();
+          name = entry_name[n].pop_front();
           if (fb_data[n] !== want)
-            fail($sformatf("link %0d: entry %h, expected %h", n, fb_data[n], want));
+            fail($sformatf("link %0d: entry %h, expected %h (%s)", n, fb_data[n], want, name));
           entries_checked++;
           if (n == NLINK - 1 && entry_closes_group.pop_front()) groups_finished++;
         end
@@ -247,8 +251,24 @@ module precode_tb;
   int groups_pushed = 0;
   int mutes_pushed = 0;
 
+  // Full-scale layer terms. An imaginary term c*b + d*a reaches +2^31 only for
+  // a = b = c = d = -32768, one above the 32-bit range.
+  localparam longint TERM_TOP = 64'sd1 <<< 31;
+  localparam longint RE_LOWEST = -(64'sd1 <<< 34) + (64'sd1 <<< 18);
+  localparam longint IM_LOWEST = -(64'sd1 <<< 34) + (64'sd1 <<< 19);
+  int     cover_top_sum [32];          // all eight layers at +2^31, by shift
+  int     cover_top_in_range [32];     // a +2^31 term in a sum that needs no saturation
+  longint lowest_re = 0;
+  longint lowest_im = 0;
+
   function automatic int field9(logic [35:0] word, int position);
     return int'(signed'(word[position -: 9]));
+  endfunction
+
+  function automatic bit fits_after_shift(longint sum, int shift);
+    longint r;
+    r = (shift == 0) ? sum : (sum + (64'sd1 <<< (shift - 1))) >>> shift;
+    return r >= -32768 && r <= 32767;
   endfunction
 
   function automatic int scale(longint sum, int shift);
@@ -302,7 +322,10 @@ module precode_tb;
     int         x_re [4][NSC][NLAYER];
     int         x_im [4][NSC][NLAYER];
 
-    for (int n = 0; n < NLINK; n++) entry_expected[n].push_back(tag_word(j.mute, j.sym, j.group));
+    for (int n = 0; n < NLINK; n++) begin
+      entry_expected[n].push_back(tag_word(j.mute, j.sym, j.group));
+      entry_name[n].push_back($sformatf("symbol %0d group %0d tag", j.sym, j.group));
+    end
     entry_closes_group.push_back(1'b0);
     token_expected.push_back('{sym: j.sym, group: j.group});
     if (j.mute) return;
@@ -334,21 +357,31 @@ module precode_tb;
         logic [223:0] bits;
         for (int k = 0; k < NSC; k++) begin
           longint re, im;
+          int     top_terms;
           re = 0;
           im = 0;
+          top_terms = 0;
           for (int l = 0; l < NLAYER; l++) begin
-            longint c, d;
+            longint c, d, term;
             c = weight_c[j.page][j.group][antenna][l];
             d = weight_d[j.page][j.group][antenna][l];
+            term = c * x_im[p][k][l] + d * x_re[p][k][l];
+            if (term == TERM_TOP) top_terms++;
             re += c * x_re[p][k][l] - d * x_im[p][k][l];
-            im += c * x_im[p][k][l] + d * x_re[p][k][l];
+            im += term;
           end
+          if (top_terms == NLAYER) cover_top_sum[shift]++;
+          if (top_terms != 0 && fits_after_shift(im, shift)) cover_top_in_range[shift]++;
+          if (re < lowest_re) lowest_re = re;
+          if (im < lowest_im) lowest_im = im;
           values[2*k]     = scale(re, shift);
           values[2*k + 1] = scale(im, shift);
         end
         bits = compress(values);
         for (int e = 0; e < 7; e++) begin
           entry_expected[antenna / 4].push_back({2'b00, bits[223 - 32*e -: 16], 2'b00, bits[207 - 32*e -: 16]});
+          entry_name[antenna / 4].push_back($sformatf("symbol %0d group %0d shift %0d PRB %0d antenna %0d entry %0d",
+                                                      j.sym, j.group, shift, p, antenna, e));
           if (antenna / 4 == NLINK - 1) entry_closes_group.push_back(p == 3 && antenna == NANT - 1 && e == 6);
         end
       end
@@ -371,8 +404,62 @@ module precode_tb;
     return $urandom_range(0, 2 * limit - 1) - limit;
   endfunction
 
+  // FULL-SCALE PATTERNS
+  // Pattern 1 holds one sample of -32768 - j32768 in layer 0 of PRB 0 and nothing
+  // else in that PRB, and -32768 - j32768 everywhere in PRBs 1 to 3. Pattern 2 has
+  // that sample on every subcarrier of every layer in PRB 0 and a random mix around
+  // it in PRBs 1 to 3.
+  localparam int SPEC_PATTERN = 1;
+  localparam int MIXED_PATTERN = 2;
+
+  function automatic logic [35:0] full_scale_word(int pattern, int layer, int prb, int w);
+    logic [35:0] word;
+    for (int h = 0; h < 2; h++) begin
+      int i, q;
+      case ((pattern == SPEC_PATTERN || prb == 0) ? 0 : $urandom_range(0, 9))
+        1:       begin i = 255;               q = 255;               end
+        2:       begin i = -256;              q = 255;               end
+        3:       begin i = 255;               q = -256;              end
+        4:       begin i = 0;                 q = 0;                 end
+        5:       begin i = random_signed(9);  q = random_signed(9);  end
+        default: begin i = -256;              q = -256;              end
+      endcase
+      if (pattern == SPEC_PATTERN && prb == 0 && !(layer == 0 && 2*w + h == 5)) begin
+        i = 0;
+        q = 0;
+      end
+      word[35 - 18*h -: 9] = 9'(i);
+      word[26 - 18*h -: 9] = 9'(q);
+    end
+    return word;
+  endfunction
+
+  // One weight row per antenna, a hex digit per layer from layer 0 on the left:
+  // 0 zero, 1 -1 - j1, 2 +1 + j1, 3 -1 + j1, 4 +1 - j1, 5 -0.021 + j0.037, 6 random.
+  // Against -32768 - j32768 in every layer, digit 1 adds 2^31 and digit 2 adds
+  // -(2^31 - 2^16) to the imaginary sum, so rows 5, 6, 7, 10, 11 and 13 stay in
+  // range at a shift of 12 only if no term wraps. Rows 1 to 4 give the largest
+  // imaginary sum and the lowest imaginary, lowest real and largest real sums.
+  localparam logic [31:0] FULL_SCALE_ROWS [NANT] = '{
+    32'h1000_0000, 32'h1111_1111, 32'h2222_2222, 32'h4444_4444,
+    32'h3333_3333, 32'h1111_2222, 32'h1200_0000, 32'h1112_2250,
+    32'h1111_1115, 32'h1222_2222, 32'h1122_3400, 32'h1212_1212,
+    32'h0000_0001, 32'h1002_0000, 32'h6666_6666, 32'h2221_2222};
+
+  task automatic full_scale_weight(int antenna, int layer, output int c, output int d);
+    case (FULL_SCALE_ROWS[antenna][31 - 4*layer -: 4])
+      4'h1:    begin c = -32768;             d = -32768;             end
+      4'h2:    begin c = 32767;              d = 32767;              end
+      4'h3:    begin c = -32768;             d = 32767;              end
+      4'h4:    begin c = 32767;              d = -32768;             end
+      4'h5:    begin c = -700;               d = 1200;               end
+      4'h6:    begin c = random_signed(16);  d = random_signed(16);  end
+      default: begin c = 0;                  d = 0;                  end
+    endcase
+  endtask
+
   // Fill one group of one symbol in all eight layers and its weight page, then queue it.
-  task automatic push_job(bit mute, int shift, profile_t profile);
+  task automatic push_job(bit mute, int shift, profile_t profile, int pattern = 0);
     job_t       j;
     logic [3:0] slot;
     int         group;
@@ -398,18 +485,21 @@ module precode_tb;
       for (int p = 0; p < 4; p++) begin
         int   exponent;
         logic [3:0] tag;
-        exponent = profile.extreme != 0 ? 7 : $urandom_range(profile.exponent_low, profile.exponent_high);
+        exponent = (pattern != 0 || profile.extreme != 0) ? 7
+                                                          : $urandom_range(profile.exponent_low, profile.exponent_high);
         tag      = ($urandom_range(0, 99) < profile.mismatch_percent) ? j.sym[7:4] ^ 4'($urandom_range(1, 15))
                                                                       : j.sym[7:4];
         header[9*p + 8 -: 9] = {tag, 2'($urandom()), 3'(exponent)};
         for (int w = 0; w < WORDS_PER_PRB; w++) begin
           logic [35:0] word;
-          for (int s = 0; s < 4; s++) begin
-            int m;
-            m = profile.extreme == 1 ? -256 :
-                profile.extreme >= 2 ? ((s % 2 == 0) ? -256 : 255) : random_signed(profile.mantissa_bits);
-            word[35 - 9*s -: 9] = 9'(m);
-          end
+          if (pattern != 0) word = full_scale_word(pattern, l, p, w);
+          else
+            for (int s = 0; s < 4; s++) begin
+              int m;
+              m = profile.extreme == 1 ? -256 :
+                  profile.extreme >= 2 ? ((s % 2 == 0) ? -256 : 255) : random_signed(profile.mantissa_bits);
+              word[35 - 9*s -: 9] = 9'(m);
+            end
           buffer[l][data_addr(slot, 6'(4 * group + p), 3'(w))] = word;
         end
       end
@@ -420,9 +510,12 @@ module precode_tb;
       logic [WROW_BITS-1:0] row;
       for (int l = 0; l < NLAYER; l++) begin
         int c, d;
-        c = profile.extreme != 0 ? -32768 : random_signed(profile.weight_bits);
-        d = profile.extreme == 1 ? 0 : profile.extreme == 2 ? 32767 :
-            profile.extreme == 3 ? -32768 : random_signed(profile.weight_bits);
+        if (pattern != 0) full_scale_weight(antenna, l, c, d);
+        else begin
+          c = profile.extreme != 0 ? -32768 : random_signed(profile.weight_bits);
+          d = profile.extreme == 1 ? 0 : profile.extreme == 2 ? 32767 :
+              profile.extreme == 3 ? -32768 : random_signed(profile.weight_bits);
+        end
         weight_c[j.page][group][antenna][l] = c;
         weight_d[j.page][group][antenna][l] = d;
         row[WLAYER_BITS*l + 49 -: 16] = 16'(c);
@@ -486,6 +579,7 @@ module precode_tb;
                                weight_bits: 7, mismatch_percent: 0, extreme: 0};
   int latency = 0;
   int narrow_carriers [3] = '{53, 1, 38};
+  int full_scale_shifts [4] = '{12, 0, 1, 31};
 
   initial begin
     if ($value$plusargs("room_lag=%d", room_lag)) $display("framer room lags writes by %0d cycles", room_lag);
@@ -628,6 +722,15 @@ module precode_tb;
     push_job(1'b0, 15, random_profile);
     wait_idle();
 
+    // Full-scale layer sums, where a layer term reaches 2^31
+    foreach (full_scale_shifts[i]) begin
+      set_shift(full_scale_shifts[i]);
+      push_job(1'b0, full_scale_shifts[i], random_profile, SPEC_PATTERN);
+      push_job(1'b0, full_scale_shifts[i], random_profile, MIXED_PATTERN);
+      wait_idle();
+    end
+    set_shift(15);
+
     report();
   end
 
@@ -642,10 +745,15 @@ module precode_tb;
       $display("exponent %0d: %0d PRBs in, %0d antenna PRBs out", e, cover_in_exponent[e], cover_out_exponent[e]);
     $display("saturated high %0d, low %0d, mantissa clipped %0d, muted lanes %0d, %0d of them past the carrier",
              cover_saturate_high, cover_saturate_low, cover_mantissa_clip, cover_mismatch, cover_past_carrier);
+    $display("sums of eight +2^31 terms at shifts 0, 1, 12, 31: %0d %0d %0d %0d, in range with a +2^31 term at shift 12: %0d",
+             cover_top_sum[0], cover_top_sum[1], cover_top_sum[12], cover_top_sum[31], cover_top_in_range[12]);
+    $display("lowest real sum %0d, lowest imaginary sum %0d", lowest_re, lowest_im);
     for (int e = 0; e < 8; e++) if (cover_out_exponent[e] == 0 || cover_in_exponent[e] == 0) missing++;
     if (cover_saturate_high == 0 || cover_saturate_low == 0 || cover_mantissa_clip == 0) missing++;
     if (cover_shift[0] == 0 || cover_shift[31] == 0 || cover_mismatch == 0) missing++;
     if (restarts == 0 || room_waits == 0 || mutes_pushed == 0) missing++;
+    if (cover_top_sum[0] == 0 || cover_top_sum[1] == 0 || cover_top_sum[12] == 0 || cover_top_sum[31] == 0) missing++;
+    if (cover_top_in_range[12] == 0 || lowest_re != RE_LOWEST || lowest_im != IM_LOWEST) missing++;
     if (done_pulses != groups_finished)
       fail($sformatf("%0d jobs_done pulses for %0d finished groups", done_pulses, groups_finished));
     if (missing != 0) fail("coverage goals not reached");
