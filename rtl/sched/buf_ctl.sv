@@ -323,12 +323,15 @@ module buf_ctl
   logic [3:0] lane_ready;
   logic [3:0] hold_start;
 
-  always_comb
-    for (int p = 0; p < NPORT; p++) hold_start[p] = realigning && sec_beat[p].first;
-
   assign sec_ready = lane_ready & {NPORT{live}} & ~hold_start;
 
   for (genvar p = 0; p < NPORT; p++) begin : g_lane
+    // A local copy, because Icarus cannot select a member of an unpacked array's element
+    sec_beat_t beat_in;
+
+    assign beat_in       = sec_beat[p];
+    assign hold_start[p] = realigning && beat_in.first;
+
     section_lane u_lane (
       .clk               (clk),
       .rst_n             (rst_n),

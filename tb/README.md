@@ -141,6 +141,13 @@ The carrier cases set their carrier during configuration and wait for the change
 | `tb_carrier_refused` | writes of 0, 57 and 0x00010018 at 24 PRBs while the links run, each refused with `ACCESS_ERROR` and nothing changed. A change to 11 held open by a buffer domain reset, a write of 38 during it refused, and the change completing with 11. Every frame from 24 to 11 PRBs compared |
 | `tb_carrier_resets` | at 24 PRBs in mid-traffic, word domain, buffer domain and port 2 reset one at a time. While a domain is held its copy answers 0xDEADDEAD, and at once after each release its copy (or `FRAMES_OK` of port 2) is read. `CARRIER_PRBS` and both copies read 24 after each. The first access after the configuration's change reads `BUF_CARRIER`. Symbols after the buffer domain reset compared, the port reset among them |
 | `tb_carrier_ctl_reset` | 38 PRBs: a control domain reset in mid-traffic, then a reference loss and a new time load, with 38 PRBs on the links and in both copies afterwards. Then a control domain reset during a change to 24 held open by a buffer domain reset: `STATUS` shows the data path held and no change in progress, the buffer copy reads 38 and no marker leaves, until a new change to 24 completes. Every frame from 38 to 24 PRBs compared |
+| `tb_time_reload` | 8 PRBs at `OUTPUT_OFFSET` 14,200: one symbol precoded, then a second armed load at 1PPS with another frame number, and two symbols of the new time's slot 1 precoded with `PRB_LATE`, `PRB_EARLY` and `WEIGHT_EARLY` at 0 |
+| `tb_time_reload_busy` | the same reload while the array still has jobs queued, the new symbols on the buffer slots and weight page of the old ones |
+| `tb_time_offset_back` | 6 PRBs, `OUTPUT_OFFSET` lowered from 3,400 to 3,200 just after a marker, so the marker steps back one symbol, with the slot's weights sent before the change: two symbols after it precoded |
+| `tb_time_strobe` | 56 PRBs, a strobe 313 µs after the load: the weights sent before it are dropped (`WEIGHT_DUPLICATE` 0 when sent again) and two symbols after it precoded |
+| `tb_time_offset_forward`, `tb_time_offset_forward_20` | 11 and 20 PRBs, `OUTPUT_OFFSET` raised from 14,200 to 16,920 between frames: the first two symbols of the next slot precoded, no `MUTED_FRAMER` or `STALE` |
+| `tb_carrier_counters` | three carrier changes (24, 11, 38, 24 PRBs) after 5, 3 and 5 frames, the sixteen link counters read before and after each and unchanged |
+| `tb_full_scale` | weights of -1 - j1 on samples of -256 - j256 at exponent 7, at `PRECODE_SHIFT` 12 and then 31, with the expected words computed by the model's rules in `make_cases.py` (the one case whose weights are not -1.0) |
 | `tb_carrier_marker_k4`, `tb_carrier_marker_k4_phase1` | eleven word domain resets released 20 to 220 ns before a marker, and eleven changes between 24 and 11 PRBs whose buffer domain hold is released 100 to 600 ns before a marker, at the last data bit of the write. After each the four links start on one symbol. No sections, no compare window, `sclk_r_phase` 0 and 1 |
 
 The marker offset is checked in every case, so the reset cases also check it after each single-domain reset.
