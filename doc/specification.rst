@@ -429,9 +429,9 @@ The buffer domain keeps its own copy of the marker time (Time base). In normal r
 1. A section whose first beat has not been taken waits in its frame FIFO. Sections already under way are written to the end and judged against the old pointers.
 2. No group is decided. Every job already issued is answered by the array and released as usual, or taken back while the word domain is in reset.
 3. When no section, job or weight load is left, the claim table is swept again and the weight groups are checked one by one. A move from an offset change keeps the PRBs of the symbol whose marker is next and of the 15 after it, and the weight groups of slots from that symbol's slot on, up to 42 symbols ahead. A move that came with a new air time (a load or a strobe) keeps nothing, because the symbol numbers held then name other air times.
-4. Scheduling starts again at the symbol whose marker is next, as after a reset, and the waiting sections are judged against it.
+4. Scheduling starts again at the symbol whose marker was next when the sweep began, as after a reset, and the waiting sections are judged against the marker. A kept group whose deadline has passed by then is muted, not issued.
 
-Step 3 takes 281 buffer clocks (3.05 µs). Step 2 takes as long as the array needs for the jobs in its FIFO, at most 16 groups of 192 word clocks (25 µs), and longer when a framer buffer is full of groups whose marker is up to two symbols ahead. A move seen again before the restart runs the realign once more. The word domain tells the two kinds of move apart by a bit of the time copy that toggles with the position that each load or strobe brings.
+Step 3 takes 281 buffer clocks (3.05 µs). Step 2 takes as long as the array needs for the jobs in its FIFO, at most 16 groups of 192 word clocks (25 µs), and longer when a framer buffer is full of groups whose marker is up to two symbols ahead. A move seen again before the restart runs the realign once more. The buffer domain tells the two kinds of move apart by a bit of the time copy that toggles with the position that each load or strobe brings. A move counts as new air time when the copy that brings it also toggles the bit, so a load in step with the count, which toggles it and moves nothing, leaves a later offset change a plain move.
 
 Groups of symbols that a forward move steps over are never decided, and the framers drop what they already hold for them as ``STALE``. After a backward move the symbols between the new marker and the old one are scheduled once more. Their old sections were released, so those groups are muted unless the distributed unit sends the sections again. A realign counts no event of its own.
 

@@ -321,21 +321,15 @@ module buf_ctl
   // being dropped as early: the hold-off is about 22 us, about two frames per port. While
   // the scheduler realigns, only a section's first beat waits.
   logic [3:0] lane_ready;
-  logic [3:0] hold_start;
 
-  assign sec_ready = lane_ready & {NPORT{live}} & ~hold_start;
+  assign sec_ready = lane_ready & {NPORT{live}};
 
   for (genvar p = 0; p < NPORT; p++) begin : g_lane
-    // A local copy, because Icarus cannot select a member of an unpacked array's element
-    sec_beat_t beat_in;
-
-    assign beat_in       = sec_beat[p];
-    assign hold_start[p] = realigning && beat_in.first;
-
     section_lane u_lane (
       .clk               (clk),
       .rst_n             (rst_n),
-      .sec_valid         (sec_valid[p] && live && !hold_start[p]),
+      .sec_valid         (sec_valid[p] && live),
+      .hold_first        (realigning),
       .sec_ready         (lane_ready[p]),
       .sec_beat          (sec_beat[p]),
       .sec_abort         (sec_abort[p]),
@@ -838,8 +832,11 @@ module buf_ctl
 
   assign can_decide = live && time_valid && settle == '0 && !take_back && !marker_moved &&
                       !checking_sched && !realigning;
-  assign issue      = can_decide && !word_down && job_space_q && ready_q && slot_ok_q && weights_ok_q;
-  assign mute       = can_decide && !word_down && job_space_q && !issue && passed_q;
+  // A group past its deadline is muted even when ready. After a realign a kept group can
+  // be both, and an issue then would reach the framer after its send time.
+  assign issue      = can_decide && !word_down && job_space_q && ready_q && slot_ok_q && weights_ok_q &&
+                      !passed_q;
+  assign mute       = can_decide && !word_down && job_space_q && passed_q;
   assign self_mute  = can_decide && word_down && passed_q && jp_at_ip;
   assign deciding   = issue || mute || self_mute;
 
@@ -1000,7 +997,7 @@ module buf_ctl
   logic              time_valid_q2;
   logic              jump;
   logic              jump_new_air;
-  logic              epoch_seen;
+  logic              epoch_prev;
   logic              drained;
   logic              ra_flush;        // a move with a new air time in this realign
   logic              ra_flush_now;    // the one this sweep applies
@@ -1015,12 +1012,12 @@ module buf_ctl
       time_valid_q2 <= 1'b0;
       jump          <= 1'b0;
       jump_new_air  <= 1'b0;
-      epoch_seen    <= 1'b0;
+      epoch_prev    <= 1'b0;
     end else begin
       time_valid_q2 <= time_valid_q;
       jump          <= live && time_valid_q && time_valid_q2 && marker_moved && !marker_stepped;
-      jump_new_air  <= marker_epoch != epoch_seen;
-      if (marker_moved || !live) epoch_seen <= marker_epoch;
+      jump_new_air  <= marker_epoch != epoch_prev;
+      epoch_prev    <= marker_epoch;
     end
 
   assign drained = rp_at_ip && !take_back && lane_busy == '0 && loader == LOADER_IDLE &&

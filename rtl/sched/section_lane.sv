@@ -11,6 +11,7 @@ module section_lane
   output logic        sec_ready,
   input  sec_beat_t   sec_beat,
   input  logic        sec_abort,
+  input  logic        hold_first,     // a section's first beat waits
 
   // WINDOW
   input  logic        admit,          // sections accepted and port enabled
@@ -191,7 +192,7 @@ module section_lane
     end
   end
 
-  assign sec_ready = rst_n && (!beat_valid || consume);
+  assign sec_ready = rst_n && (!beat_valid || consume) && !(hold_first && sec_beat.first);
 
   assign busy = beat_valid || checked || chk_valid || cur_valid || fifo_has || out_valid ||
                 spare_valid || op_req || comp_req || comp_busy || abort_posted || wt_state != WT_NONE;
