@@ -144,10 +144,17 @@ module tb_buf_ctl #(
   endtask
 
   // TIME BASE ON THE WORD CLOCK
-  // Marker time as a linear symbol count, converted to frame, slot and symbol.
+  // Marker time as a linear symbol count, converted to frame, slot and symbol. A time move
+  // shifts the count by whole symbols at a tick edge and sends a copy in the next word clock,
+  // as the symbol timing does after a conversion. A move with new air time toggles the epoch.
   int unsigned tb_sym = 0;
   int unsigned tb_tick = 0;
   logic [1:0]  phase = '0;
+  logic        tb_epoch = 1'b0;
+  bit          move_request = 1'b0;
+  int          move_symbols = 0;
+  bit          move_new_air = 1'b0;
+  logic        move_copy = 1'b0;
 
   function automatic int unsigned sym_len(input int unsigned s);
     return (s % 14 == 0) ? 1112 : 1096;
@@ -165,29 +172,49 @@ module tb_buf_ctl #(
 
   always @(posedge word_clk or negedge timebase_rst_n)
     if (!timebase_rst_n) begin
-      phase   <= '0;
-      tb_sym  <= 0;
-      tb_tick <= 0;
+      phase     <= '0;
+      tb_sym    <= 0;
+      tb_tick   <= 0;
+      move_copy <= 1'b0;
     end else begin
       phase <= phase + 2'd1;
+      if (phase == 2'd0) move_copy <= 1'b0;
       if (phase == 2'd3) begin
+        int unsigned s;
+        int unsigned t;
+        s = tb_sym;
+        t = tb_tick + 1;
         if (tb_tick == sym_len(tb_sym) - 1) begin
-          tb_tick <= 0;
-          tb_sym  <= tb_sym + 1;
-        end else begin
-          tb_tick <= tb_tick + 1;
+          s = tb_sym + 1;
+          t = 0;
         end
+        if (move_request) begin
+          s = int'(s) + move_symbols;
+          if (t >= sym_len(s)) t = sym_len(s) - 1;
+          if (move_new_air) tb_epoch <= !tb_epoch;
+          move_copy    <= 1'b1;
+          move_request = 1'b0;
+        end
+        tb_sym  <= s;
+        tb_tick <= t;
       end
     end
 
   assign copy_slot = phase == 2'd0;
-  assign copy_send = phase == 2'd0 && tb_tick == 0;
-  assign copy_data = {timebase_rst_n, timebase_rst_n, 1'b0, pos_of(tb_sym, tb_tick)};
+  assign copy_send = phase == 2'd0 && (tb_tick == 0 || move_copy);
+  assign copy_data = {timebase_rst_n, timebase_rst_n, tb_epoch, pos_of(tb_sym, tb_tick)};
 
   // SECTION CONTENT
+  // The symbol enters as its count modulo 256, as the array names it. data_salt changes the
+  // samples after a move to new air time, so data kept from before it would not match.
+  int unsigned data_salt = 0;
+
   function automatic logic [35:0] sample_word(input int unsigned s, input int layer, input int prb,
                                               input int word);
-    return {8'(s), 3'(layer), 6'(prb), 3'(word), 16'((s * 7919 + layer * 131 + prb * 17 + word) & 16'hFFFF)};
+    int unsigned sym;
+    sym = s % 256;
+    return {8'(sym), 3'(layer), 6'(prb), 3'(word),
+            16'((sym * 7919 + layer * 131 + prb * 17 + word + data_salt * 4099) & 16'hFFFF)};
   endfunction
 
   function automatic logic [2:0] prb_exponent(input int unsigned s, input int layer, input int prb);
@@ -338,6 +365,8 @@ module tb_buf_ctl #(
   job_t      last_job;
   int        last_watch = -1;          // symbol whose last group is followed
   bit        last_job_taken = 1'b0;
+  int        tokens_returned = 0;
+  bit        array_restart = 1'b0;     // a realign restarted the job order
 
   assign job_ready = word_rst_n && array_busy == 0 && !token_held;
   assign rel_valid = token_held && array_busy == 0;
@@ -349,8 +378,10 @@ module tb_buf_ctl #(
       token_held    <= 1'b0;
       have_last_job = 1'b0;
     end else begin
-      if (!rst_n) have_last_job = 1'b0;
+      if (!rst_n || array_restart) have_last_job = 1'b0;
+      array_restart = 1'b0;
       if (rel_valid && rel_ready) begin
+        tokens_returned++;
         token_held <= 1'b0;
         if (froze && frozen_token_cycle < 0 && rel == frozen_job) frozen_token_cycle = cycle;
       end
@@ -478,9 +509,92 @@ module tb_buf_ctl #(
             wr_addr[p] <= data_addr(4'(watch_sym), 6'd3, 3'd5))))
         watch_write_cycle = cycle;
 
+  // ISSUE DEADLINES
+  // Every group must be issued by its start deadline in the testbench's own marker time,
+  // which runs about a tick ahead of the unit's copy, so two ticks are allowed.
+  int late_issues = 0;
+  int issue_margin = 1 << 20;         // least ticks from an issue to its deadline
+
+  function automatic int ticks_after_marker(input int lin);
+    int t;
+    t = int'(tb_tick);
+    if (lin <= int'(tb_sym)) for (int s = lin; s < int'(tb_sym); s++) t += int'(sym_len(s));
+    else                     for (int s = int'(tb_sym); s < lin; s++) t -= int'(sym_len(s));
+    return t;
+  endfunction
+
+  always @(posedge clk)
+    if (rst_n && dut.issue) begin
+      int lin;
+      int slack;
+      lin   = int'(tb_sym) + int'($signed(8'(dut.ip_sym - 8'(tb_sym))));
+      slack = group_deadline(int'(dut.ip_group)) + int'($signed(deadline_trim)) - ticks_after_marker(lin);
+      if (slack < issue_margin) issue_margin = slack;
+      if (slack < -2) begin
+        late_issues++;
+        $display("FAIL %0t: group %0d/%0d issued %0d ticks after its deadline", $time, dut.ip_sym, dut.ip_group,
+                 -slack);
+      end
+    end
+
+  // REALIGN WATCH
+  // From a time move until the scheduler restarts, no section may start and no group may
+  // be decided. The restart is taken from the unit, and the decision and job orders
+  // start again there.
+  bit          realign_watch = 1'b0;
+  int          starts_in_realign = 0;
+  int          decisions_in_realign = 0;
+  int          restart_count = 0;
+  longint      restart_cycle = -1;
+  int unsigned restart_tb_sym;
+  int unsigned restart_tb_tick;
+  int unsigned sweep_tb_sym;       // marker symbol when the sweep began
+  int unsigned sweep_tb_tick;
+  bit          restart_drained = 1'b0;
+  int          restart_events = 0;
+  bit          restart_in_flight = 1'b0;
+  logic [7:0]  restart_symbol;
+  bit          restart_seen = 1'b0;
+
+  function automatic int section_events();
+    return n_data_section + n_weight_section + n_prb_early + n_prb_late + n_prb_duplicate + n_prb_aborted +
+           n_weight_early + n_weight_duplicate;
+  endfunction
+
+  always @(posedge clk) begin
+    if (restart_seen) restart_symbol = sched_symbol;
+    restart_seen = 1'b0;
+    if (realign_watch) begin
+      for (int p = 0; p < 4; p++)
+        if (sec_valid[p] && sec_ready[p] && sec_beat[p].first) starts_in_realign++;
+      if (dut.deciding) decisions_in_realign++;
+    end
+    if (rst_n && dut.resweep) begin
+      sweep_tb_sym  = tb_sym;
+      sweep_tb_tick = tb_tick;
+    end
+    if (rst_n && dut.restart) begin
+      restart_count++;
+      restart_cycle      = cycle;
+      restart_tb_sym     = tb_sym;
+      restart_tb_tick    = tb_tick;
+      restart_drained    = !job_valid && !token_held && array_busy == 0 && dut.rp_at_ip && !dut.token_valid;
+      restart_events     = section_events();
+      restart_in_flight  = |in_flight;
+      realign_watch      = 1'b0;
+      have_last_decision = 1'b0;
+      array_restart      = 1'b1;
+      restart_seen       = 1'b1;
+    end
+  end
+
   // HELPERS
   task automatic wait_marker(input int unsigned s);
     while (tb_sym < s) @(posedge clk);
+  endtask
+
+  task automatic wait_tick(input int unsigned s, input int unsigned t);
+    while (tb_sym < s || (tb_sym == s && tb_tick < t)) @(posedge clk);
   endtask
 
   task automatic wait_ports_idle();
@@ -722,6 +836,564 @@ module tb_buf_ctl #(
     last_watch = -1;
   endtask
 
+  // REALIGN AFTER A TIME MOVE
+  // Most cases send no data for m, so before the move the scheduler stands in m and mutes
+  // its groups at their deadlines, and data sent for later symbols waits undecided.
+  longint move_cycle = -1;
+  int     move_restarts = 0;
+  int     move_events = 0;
+
+  // Move the marker time by whole symbols. A move with fresh_data also changes the samples
+  // that the ports send from now on.
+  task automatic move_time(input int symbols, input bit new_air, input bit fresh_data = 1'b0);
+    if (!realign_watch) begin
+      starts_in_realign    = 0;
+      decisions_in_realign = 0;
+      move_restarts        = restart_count;
+    end
+    move_symbols = symbols;
+    move_new_air = new_air;
+    move_request = 1'b1;
+    while (move_request) @(posedge clk);
+    @(posedge clk);
+    if (fresh_data) data_salt++;
+    move_cycle = cycle;
+    $display("move of %0d symbols%s to marker symbol %0d, tick %0d", symbols,
+             new_air ? $sformatf(" with new air time") : $sformatf(""), tb_sym, tb_tick);
+
+    // The unit has the copy within a few cycles, and a section offered after that waits
+    repeat (20) @(posedge clk);
+    if (!realign_watch) move_events = section_events();
+    realign_watch = 1'b1;
+  endtask
+
+  task automatic wait_restart(input string name);
+    for (int i = 0; i < 100000 && restart_count == move_restarts; i++) @(posedge clk);
+    check(restart_count > move_restarts, $sformatf("%s: scheduling restarted", name));
+    repeat (2) @(posedge clk);
+    $display("%s: restart %0d cycles after the move, at symbol %0d, marker %0d tick %0d", name,
+             restart_cycle - move_cycle, restart_symbol, restart_tb_sym, restart_tb_tick);
+  endtask
+
+  // The symbol whose marker is next at the restart. The testbench's marker time leads the
+  // unit's by about a tick, so in the first ticks of a symbol either count is right.
+  // The restart symbol is taken 16 cycles (5 ticks) before the sweep begins, so a marker
+  // in those ticks leaves either symbol.
+  function automatic int unsigned next_at_restart();
+    return sweep_tb_sym + 1;
+  endfunction
+
+  task automatic check_restart(input string name);
+    check(restart_symbol == 8'(next_at_restart()) || (sweep_tb_tick < 8 && restart_symbol == 8'(sweep_tb_sym)),
+          $sformatf("%s: restart at %0d, the symbol whose marker was next when the sweep began, got %0d", name,
+                    next_at_restart() % 256, restart_symbol));
+    check(restart_drained, $sformatf("%s: every job answered and released before the restart", name));
+    check(starts_in_realign == 0 && decisions_in_realign == 0,
+          $sformatf("%s: no section started (%0d) and no group decided (%0d) while realigning", name,
+                    starts_in_realign, decisions_in_realign));
+    check(restart_events == move_events,
+          $sformatf("%s: nothing counted for the waiting sections, %0d events", name, restart_events - move_events));
+  endtask
+
+  task automatic check_settled(input string name, input int unsigned from, input int unsigned to);
+    int undecided;
+    undecided = 0;
+    for (int unsigned s = from; s <= to; s++) undecided += count_outcome(s, 0);
+    check(undecided == 0,
+          $sformatf("%s: every group of symbols %0d to %0d issued or muted, %0d not", name, from, to, undecided));
+    // The job FIFO and the array hold at most 16 groups between the two pointers
+    check(int'(8'(dut.ip_sym - dut.rp_sym)) <= (16 + groups - 1) / groups,
+          $sformatf("%s: no slot left unreleased, scheduler at %0d, release at %0d", name, dut.ip_sym, dut.rp_sym));
+  endtask
+
+  // A tick of marker symbol m before the deadline of m's last group, so the scheduler is
+  // still in m when a symbol after it has all its data
+  function automatic int quiet_tick();
+    return (group_deadline(groups - 1) > 220) ? 200 : group_deadline(groups - 1) - 20;
+  endfunction
+
+  // Symbols from..to after a restart at next: a symbol before next is never decided, and one
+  // from next on is issued when it has data (data_from..data_to) and muted otherwise
+  task automatic check_outcomes(input string name, input int unsigned from, input int unsigned to,
+                                input int unsigned next, input int unsigned data_from, input int unsigned data_to);
+    int    wrong;
+    string text;
+    wrong = 0;
+    text  = "";
+    for (int unsigned s = from; s <= to; s++) begin
+      int value;
+      value = (s < next) ? 0 : (s >= data_from && s <= data_to) ? 1 : 2;
+      if (count_outcome(s, value) != groups) wrong++;
+      text = {text, " ", outcome_text(s)};
+    end
+    check(wrong == 0, $sformatf("%s: symbols %0d to %0d after a restart at %0d,%s", name, from, to, next, text));
+  endtask
+
+  function automatic int count_issued(input int unsigned from, input int unsigned to);
+    int n;
+    n = 0;
+    for (int unsigned s = from; s <= to; s++) n += count_outcome(s, 1);
+    return n;
+  endfunction
+
+  task automatic push_weights_for(input int unsigned from, input int unsigned to);
+    for (int unsigned t = from / 14; t <= to / 14; t++) push_slot_weights(t);
+  endtask
+
+  // A: the marker one symbol back, with m + 1 and m + 2 complete before the move. After an
+  // offset change both are kept and issued, and m is decided once more. With new air time
+  // nothing is kept, so m + 1 is muted, and m + 2 is issued from its sections sent again.
+  task automatic realign_back_one(input bit new_air);
+    int unsigned m;
+    string       name;
+    int          late, dup, early, data, weights, weight_dup, weight_early;
+
+    name = new_air ? "realign back 1, new air time" : "realign back 1";
+    wait_lanes_idle();
+    m = tb_sym + 4;
+    push_weights_for(m, m + 3);
+    wait_marker(m - 2);
+    push_symbol(m + 1);
+    push_symbol(m + 2);
+    wait_lanes_idle();
+    clear_outcomes(m - 1, m + 4);
+    wait_tick(m, quiet_tick());
+    check(dut.ip_sym == 8'(m) && count_outcome(m + 1, 0) == groups,
+          $sformatf("%s: scheduler in %0d before the move, group %0d", name, m, dut.ip_group));
+
+    late = n_prb_late;  dup = n_prb_duplicate;  early = n_prb_early;  data = n_data_section;
+    weights = n_weight_section;  weight_dup = n_weight_duplicate;  weight_early = n_weight_early;
+    move_time(-1, new_air, new_air);
+    clear_outcomes(m, m);
+    if (new_air) begin
+      push_weights_for(m, m + 3);
+      push_symbol(m + 2);
+    end
+    push_symbol(m + 3);
+    wait_restart(name);
+    check_restart(name);
+    wait_decided(m + 3, groups - 1);
+
+    check(count_outcome(m, 2) == groups, $sformatf("%s: %0d decided again and muted, %s", name, m, outcome_text(m)));
+    if (new_air)
+      check(count_outcome(m + 1, 2) == groups,
+            $sformatf("%s: %0d not kept and muted, %s", name, m + 1, outcome_text(m + 1)));
+    else
+      check(count_outcome(m + 1, 1) == groups,
+            $sformatf("%s: %0d kept and issued, %s", name, m + 1, outcome_text(m + 1)));
+    check(count_issued(m + 2, m + 3) == 2 * groups,
+          $sformatf("%s: %0d and %0d issued, %s %s", name, m + 2, m + 3, outcome_text(m + 2), outcome_text(m + 3)));
+    check(n_data_section - data == (new_air ? 4 : 2) * NLAYER && n_prb_late == late && n_prb_duplicate == dup &&
+          n_prb_early == early,
+          $sformatf("%s: sections sent during the realign accepted, late %0d, duplicate %0d, early %0d", name,
+                    n_prb_late - late, n_prb_duplicate - dup, n_prb_early - early));
+    if (new_air)
+      check(n_weight_section - weights == ((m + 3) / 14 - m / 14 + 1) * groups &&
+            n_weight_duplicate == weight_dup && n_weight_early == weight_early,
+            $sformatf("%s: weights sent again accepted, %0d of them", name, n_weight_section - weights));
+    check_settled(name, m, m + 3);
+  endtask
+
+  // B: the marker three symbols on, with data and weights of m + 5 and m + 6 in before the
+  // move. m + 1 to m + 3 are never decided and m + 4 is muted. After an offset change m + 5
+  // and m + 6 are kept and issued. With new air time only m + 6, sent again, is issued.
+  task automatic realign_forward_three(input bit new_air);
+    int unsigned m;
+    string       name;
+    int          late, dup, early, data, weights, weight_dup, weight_early;
+
+    name = new_air ? "realign forward 3, new air time" : "realign forward 3";
+    wait_lanes_idle();
+    m = tb_sym + 4;
+    push_weights_for(m + 4, m + 7);
+    wait_marker(m - 2);
+    push_symbol(m + 5);
+    push_symbol(m + 6);
+    wait_lanes_idle();
+    clear_outcomes(m + 1, m + 8);
+    wait_tick(m, quiet_tick());
+    check(dut.ip_sym == 8'(m), $sformatf("%s: scheduler in %0d before the move", name, m));
+
+    late = n_prb_late;  dup = n_prb_duplicate;  early = n_prb_early;  data = n_data_section;
+    weights = n_weight_section;  weight_dup = n_weight_duplicate;  weight_early = n_weight_early;
+    move_time(3, new_air, new_air);
+    if (new_air) begin
+      push_weights_for(m + 4, m + 7);
+      push_symbol(m + 6);
+    end
+    push_symbol(m + 7);
+    wait_restart(name);
+    check_restart(name);
+    wait_decided(m + 7, groups - 1);
+
+    check(count_outcome(m + 1, 0) + count_outcome(m + 2, 0) + count_outcome(m + 3, 0) == 3 * groups,
+          $sformatf("%s: %0d to %0d stepped over and never decided", name, m + 1, m + 3));
+    check(count_outcome(m + 4, 2) == groups, $sformatf("%s: %0d muted, %s", name, m + 4, outcome_text(m + 4)));
+    if (new_air)
+      check(count_outcome(m + 5, 2) == groups,
+            $sformatf("%s: %0d not kept and muted, %s", name, m + 5, outcome_text(m + 5)));
+    else
+      check(count_outcome(m + 5, 1) == groups,
+            $sformatf("%s: %0d kept and issued, %s", name, m + 5, outcome_text(m + 5)));
+    check(count_issued(m + 6, m + 7) == 2 * groups,
+          $sformatf("%s: %0d and %0d issued, %s %s", name, m + 6, m + 7, outcome_text(m + 6), outcome_text(m + 7)));
+    check(n_data_section - data == (new_air ? 4 : 2) * NLAYER && n_prb_late == late && n_prb_duplicate == dup &&
+          n_prb_early == early,
+          $sformatf("%s: sections sent during the realign accepted, late %0d, duplicate %0d, early %0d", name,
+                    n_prb_late - late, n_prb_duplicate - dup, n_prb_early - early));
+    if (new_air)
+      check(n_weight_section - weights == ((m + 7) / 14 - (m + 4) / 14 + 1) * groups &&
+            n_weight_duplicate == weight_dup && n_weight_early == weight_early,
+            $sformatf("%s: weights sent again accepted, %0d of them", name, n_weight_section - weights));
+    check_settled(name, m + 4, m + 7);
+  endtask
+
+  // D: jobs of m to m + 2 fill the job FIFO and the array, which takes about a symbol's time
+  // for each symbol at every carrier. In marker symbol k, once the scheduler has reached
+  // m + 2, an offset move of two symbols comes while a section for k + 4 streams in on
+  // port 0. The section is written to its end, every job comes back, and k + 4 is issued
+  // with the section's PRBs and the rest sent after the move.
+  task automatic realign_in_traffic();
+    int unsigned m;
+    int unsigned k;
+    string       name;
+    int          outstanding;
+    int          dup, late;
+
+    name = "realign in traffic";
+    wait_lanes_idle();
+    array_hold = 2100 / groups;
+    m = tb_sym + 4;
+    push_weights_for(m, m + 6);
+    wait_marker(m - 3);
+    clear_outcomes(m, m + 6);
+    push_symbol(m);
+    push_symbol(m + 1);
+    push_symbol(m + 2);
+    wait_lanes_idle();
+    wait_marker(m);
+    while ($signed(8'(dut.ip_sym - 8'(m + 2))) < 0) @(posedge clk);
+    k    = tb_sym;
+    dup  = n_prb_duplicate;
+    late = n_prb_late;
+    taken_count[0] = 0;
+    push_data(0, k + 4, 0, 0, head);
+    while (taken_count[0] < 10 * WORDS_PER_PRB) @(posedge clk);
+    move_time(2, 1'b0);
+    clear_outcomes(k + 3, k + 3);
+    outstanding = int'(dut.job_level) + int'(token_held);
+    check(in_flight[0] && beat_q[0].size() > 0 && outstanding > 0,
+          $sformatf("%s: section streaming and %0d jobs outstanding after the move", name, outstanding));
+    push_data(1, k + 4, 0, head, tail);
+    for (int layer = 1; layer < NLAYER; layer++) push_layer(layer % 4, k + 4, layer);
+    wait_restart(name);
+    check_restart(name);
+    check(!restart_in_flight, $sformatf("%s: the section under way finished before the restart", name));
+    wait_decided(k + 4, groups - 1);
+    check_outcomes(name, k + 3, k + 4, next_at_restart(), k + 4, k + 4);
+    check(n_prb_duplicate == dup && n_prb_late == late,
+          $sformatf("%s: nothing duplicate or late, %0d and %0d", name, n_prb_duplicate - dup, n_prb_late - late));
+    check_settled(name, next_at_restart(), k + 4);
+    array_hold = 200;
+  endtask
+
+  // A section for m + 2 that streams in slowly, with no job outstanding, when an offset move
+  // of three symbols steps over m + 2. The realign waits for the section's end, so its last
+  // PRBs are claimed before the sweep clears their slot, which then belongs to m + 18. The
+  // same PRBs of m + 18, sent after the restart, are accepted.
+  task automatic realign_slow_section();
+    int unsigned m;
+    string       name;
+    int          data, dup, early, late;
+
+    name = "realign during a slow section";
+    wait_lanes_idle();
+    m = tb_sym + 4;
+    wait_tick(m, 100);
+    late = n_prb_late;
+
+    // At one beat in ten the section lasts about 400 ticks after the move, so the realign
+    // waits for it and still ends well before the next marker.
+    stall_percent  = 90;
+    taken_count[0] = 0;
+    push_data(0, m + 2, 0, 0, (head < 24) ? head : 24);
+    while (taken_count[0] < 5 * WORDS_PER_PRB) @(posedge clk);
+    move_time(3, 1'b0);
+    check(in_flight[0] && beat_q[0].size() > 0, $sformatf("%s: section streaming after the move", name));
+    wait_restart(name);
+    stall_percent = 20;
+    check_restart(name);
+    check(!restart_in_flight, $sformatf("%s: the section under way finished before the restart", name));
+    data  = n_data_section;
+    dup   = n_prb_duplicate;
+    early = n_prb_early;
+    push_data(1, m + 18, 0, 0, head);
+    wait_lanes_idle();
+    check(n_prb_late == late, $sformatf("%s: its PRBs judged against the old pointers, %0d late", name,
+                                        n_prb_late - late));
+    check(n_data_section - data == 1 && n_prb_duplicate == dup && n_prb_early == early,
+          $sformatf("%s: the same PRBs of %0d accepted, %0d duplicate, %0d early", name, m + 18,
+                    n_prb_duplicate - dup, n_prb_early - early));
+  endtask
+
+  // F: an offset move of three symbols that ends its realign after the deadline of group 0
+  // of the restart symbol m + 4, whose data came before the move. Groups whose deadlines
+  // passed before the restart are muted, and the later ones issued.
+  task automatic realign_at_deadline();
+    int unsigned m;
+    string       name;
+    int          elapsed;
+    int          passed_groups;
+    int          wrong;
+
+    name = "realign at a deadline";
+    wait_lanes_idle();
+    m = tb_sym + 4;
+    if ((m + 3) % 14 == 0) m++;
+    push_weights_for(m + 4, m + 4);
+    wait_marker(m - 2);
+    push_symbol(m + 4);
+    wait_lanes_idle();
+    clear_outcomes(m + 1, m + 5);
+
+    // The realign takes about 100 ticks with no job to wait for
+    wait_tick(m, sym_len(m + 3) + group_deadline(0) - 60);
+    move_time(3, 1'b0);
+    wait_restart(name);
+    check_restart(name);
+    wait_decided(m + 4, groups - 1);
+
+    elapsed = int'(restart_tb_tick) - int'(sym_len(m + 3));
+    passed_groups = 0;
+    wrong = 0;
+    for (int g = 0; g < groups; g++)
+      if (group_deadline(g) < elapsed - 3) begin
+        passed_groups++;
+        if (outcome[(m + 4) % 256][g] != 2) wrong++;
+      end else if (group_deadline(g) > elapsed + 3) begin
+        if (outcome[(m + 4) % 256][g] != 1) wrong++;
+      end
+    check(passed_groups > 0, $sformatf("%s: restart %0d ticks after the marker, past %0d deadlines", name, elapsed,
+                                       passed_groups));
+    check(wrong == 0, $sformatf("%s: groups past their deadline muted and the others issued, %s", name,
+                                outcome_text(m + 4)));
+    check_settled(name, m + 4, m + 4);
+  endtask
+
+  // An offset move of three symbols that lands 50 ticks before a symbol start, so the marker
+  // of m + 4 passes during the realign. Scheduling starts at m + 5, m + 4 is never decided,
+  // and m + 5, whose data came before the move, is issued.
+  task automatic realign_across_marker();
+    int unsigned m;
+    string       name;
+
+    name = "realign across a marker";
+    wait_lanes_idle();
+    m = tb_sym + 4;
+    if ((m + 3) % 14 == 0) m++;
+    push_weights_for(m + 4, m + 5);
+    wait_marker(m - 2);
+    push_symbol(m + 4);
+    push_symbol(m + 5);
+    wait_lanes_idle();
+    clear_outcomes(m + 1, m + 6);
+    wait_tick(m, sym_len(m + 3) - 51);
+    move_time(3, 1'b0);
+    wait_restart(name);
+    check_restart(name);
+    wait_decided(m + 5, groups - 1);
+
+    // The marker of m + 4 passes during the sweep, so its first groups are past their
+    // deadlines at the restart and are muted. The deadline monitor checks every issue.
+    check(next_at_restart() == m + 4 && count_outcome(m + 4, 0) == 0 && count_outcome(m + 4, 1) > 0,
+          $sformatf("%s: %0d decided from the restart, its late groups muted, %s", name, m + 4,
+                    outcome_text(m + 4)));
+    check(count_outcome(m + 5, 1) == groups,
+          $sformatf("%s: %0d kept and issued, %s", name, m + 5, outcome_text(m + 5)));
+    check_settled(name, m + 4, m + 5);
+  endtask
+
+  // A second offset move while the first realign waits for jobs, and one while it sweeps.
+  // Each realign restarts once, at the symbol next after the last move, and data sent
+  // before both moves for a symbol that both keep is issued.
+  task automatic realign_twice();
+    int unsigned m;
+    string       name;
+
+    name = "second move while draining";
+    wait_lanes_idle();
+    array_hold = 2100 / groups;
+    m = tb_sym + 4;
+    push_weights_for(m, m + 7);
+    wait_marker(m - 3);
+    clear_outcomes(m, m + 8);
+    push_symbol(m);
+    push_symbol(m + 1);
+    push_symbol(m + 2);
+    push_symbol(m + 6);
+    wait_lanes_idle();
+    wait_marker(m);
+    while ($signed(8'(dut.ip_sym - 8'(m + 2))) < 0) @(posedge clk);
+    move_time(2, 1'b0);
+    repeat (100) @(posedge clk);
+    check(restart_count == move_restarts && (dut.job_level != 0 || token_held),
+          $sformatf("%s: jobs still outstanding at the second move", name));
+    move_time(2, 1'b0);
+    wait_restart(name);
+    check_restart(name);
+    repeat (3000) @(posedge clk);
+    check(restart_count == move_restarts + 1, $sformatf("%s: one restart", name));
+    wait_decided(m + 6, groups - 1);
+    check_outcomes(name, m + 3, m + 6, next_at_restart(), m + 6, m + 6);
+    check_settled(name, next_at_restart(), m + 6);
+    array_hold = 200;
+
+    name = "second move while sweeping";
+    wait_lanes_idle();
+    m = tb_sym + 4;
+    push_weights_for(m + 2, m + 4);
+    wait_marker(m - 2);
+    clear_outcomes(m + 1, m + 5);
+    push_symbol(m + 4);
+    wait_lanes_idle();
+    wait_tick(m, 200);
+    move_time(2, 1'b0);
+    while (!dut.walking && restart_count == move_restarts) @(posedge clk);
+    repeat (50) @(posedge clk);
+    check(dut.walking, $sformatf("%s: second move during the sweep", name));
+    move_time(-1, 1'b0);
+    wait_restart(name);
+    check_restart(name);
+    repeat (3000) @(posedge clk);
+    check(restart_count == move_restarts + 1, $sformatf("%s: one restart", name));
+    wait_decided(m + 4, groups - 1);
+    check(count_outcome(m + 2, 2) == groups && count_outcome(m + 3, 2) == groups && count_outcome(m + 4, 1) == groups,
+          $sformatf("%s: %0d and %0d muted, %0d issued, %s %s %s", name, m + 2, m + 3, m + 4, outcome_text(m + 2),
+                    outcome_text(m + 3), outcome_text(m + 4)));
+    check_settled(name, m + 2, m + 4);
+  endtask
+
+  // E: a far move with new air time. Sections for two symbols after the new next marker,
+  // sent right after the move, are accepted within a symbol and issued.
+  task automatic realign_far(input int symbols);
+    int unsigned m;
+    int unsigned next;
+    string       name;
+    int          data, early, late, dup;
+    longint      accepted;
+
+    name = $sformatf("realign over %0d symbols", symbols);
+    wait_lanes_idle();
+    m = tb_sym + 2;
+    wait_tick(m, 200);
+    next = m + symbols + 1;
+    clear_outcomes(next, next + 3);
+    data = n_data_section;  early = n_prb_early;  late = n_prb_late;  dup = n_prb_duplicate;
+    move_time(symbols, 1'b1, 1'b1);
+    push_symbol(next + 2);
+    push_weights_for(next, next + 2);
+    accepted = -1;
+    for (int i = 0; i < 4 * 1112 && accepted < 0; i++) begin
+      @(posedge clk);
+      if (n_data_section != data) accepted = cycle;
+    end
+    wait_restart(name);
+    $display("%s: first section accepted %0d cycles after the move", name, accepted - move_cycle);
+    check_restart(name);
+    check(accepted > 0 && accepted - move_cycle <= 3 * 1096,
+          $sformatf("%s: first section accepted %0d cycles after the move", name, accepted - move_cycle));
+    wait_decided(next + 2, groups - 1);
+    check(count_outcome(next + 2, 1) == groups && n_data_section - data == 2 * NLAYER && n_prb_early == early &&
+          n_prb_late == late && n_prb_duplicate == dup,
+          $sformatf("%s: %0d issued from sections sent after the move, %s", name, next + 2, outcome_text(next + 2)));
+    check_settled(name, next, next + 2);
+  endtask
+
+  // G: a copy that toggles the epoch and leaves the marker where it is (a strobe in step
+  // with the count does this) starts no realign, so a section sent after it is taken at
+  // once. Then, within the same symbol, comes a move of two symbols. Sent with the epoch as
+  // it was, the move is an offset change and m + 4 is kept. Sent with the epoch toggled
+  // once more, it brings new air time and nothing is kept.
+  task automatic realign_after_epoch(input bit new_air);
+    int unsigned m;
+    string       name;
+    int          data;
+
+    name = new_air ? "new air time after an epoch toggle" : "offset move after an epoch toggle";
+    wait_lanes_idle();
+    m = tb_sym + 4;
+    push_weights_for(m + 3, m + 4);
+    wait_marker(m - 2);
+    push_symbol(m + 4);
+    wait_lanes_idle();
+    clear_outcomes(m + 1, m + 5);
+    wait_tick(m, 200);
+    move_time(0, 1'b1);
+    realign_watch = 1'b0;
+    data = n_data_section;
+    push_data(1, m + 3, 0, 0, 4);
+    wait_tick(m, 300);
+    check(n_data_section - data == 1 && restart_count == move_restarts && tb_sym == m,
+          $sformatf("%s: no realign for the epoch alone, a section sent after it taken", name));
+    move_time(2, new_air);
+    wait_restart(name);
+    check_restart(name);
+    wait_decided(m + 4, groups - 1);
+    if (new_air)
+      check(count_outcome(m + 4, 2) == groups,
+            $sformatf("%s: %0d not kept and muted, %s", name, m + 4, outcome_text(m + 4)));
+    else
+      check(count_outcome(m + 4, 1) == groups,
+            $sformatf("%s: %0d kept and issued, %s", name, m + 4, outcome_text(m + 4)));
+    check_settled(name, m + 3, m + 4);
+  endtask
+
+  int case_passed = 0;
+  int case_failed = 0;
+
+  task automatic count_case(input string name);
+    $display("%s: %0d checks, %0d failed", name, passed + failed - case_passed - case_failed, failed - case_failed);
+    case_passed = passed;
+    case_failed = failed;
+  endtask
+
+  task automatic case_realign();
+    int before_passed;
+    int before_failed;
+
+    before_passed = passed;
+    before_failed = failed;
+    case_passed   = passed;
+    case_failed   = failed;
+    realign_back_one(1'b0);
+    count_case("A, back 1");
+    realign_forward_three(1'b0);
+    count_case("B, forward 3");
+    realign_back_one(1'b1);
+    count_case("C, back 1 with new air time");
+    realign_forward_three(1'b1);
+    count_case("C, forward 3 with new air time");
+    realign_in_traffic();
+    count_case("D, in traffic");
+    realign_slow_section();
+    count_case("D, slow section");
+    realign_at_deadline();
+    count_case("restart after a deadline");
+    realign_across_marker();
+    count_case("realign across a marker");
+    realign_twice();
+    count_case("second move");
+    realign_far(120);
+    count_case("E, forward 120 with new air time");
+    realign_far(-100);
+    count_case("E, back 100 with new air time");
+    realign_after_epoch(1'b0);
+    count_case("offset move after an epoch toggle");
+    realign_after_epoch(1'b1);
+    count_case("new air time after an epoch toggle");
+    $display("realign cases: %0d passed, %0d failed", passed - before_passed, failed - before_failed);
+  endtask
+
   `include "model_cases.svh"
 
   task automatic finish_run();
@@ -729,6 +1401,7 @@ module tb_buf_ctl #(
     check(job_order_errors == 0, "jobs reach the array in order");
     check(decision_order_errors == 0, "groups decided strictly in order");
     check(bank_wait_max <= 3, $sformatf("no lane waits more than three cycles for a bank, longest %0d", bank_wait_max));
+    check(late_issues == 0, $sformatf("every group issued by its deadline, least margin %0d ticks", issue_margin));
     $display("events: sections %0d/%0d, PRB early %0d late %0d dup %0d aborted %0d, weights early %0d late %0d dup %0d",
              n_data_section, n_weight_section, n_prb_early, n_prb_late, n_prb_duplicate, n_prb_aborted,
              n_weight_early, n_weight_late, n_weight_duplicate);
@@ -771,6 +1444,11 @@ module tb_buf_ctl #(
     // A build with a short hold-off runs only this case, which must then fail
     if ($test$plusargs("m1_only")) begin
       case_m1();
+      finish_run();
+    end
+
+    if ($test$plusargs("realign_only")) begin
+      case_realign();
       finish_run();
     end
 
@@ -1057,11 +1735,12 @@ module tb_buf_ctl #(
     case_m1();
     model_case_stale_ready();
     model_case_weight_release();
+    case_realign();
     finish_run();
   end
 
   initial begin
-    #10ms;
+    #20ms;
     $display("FAIL: time-out");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;
