@@ -426,7 +426,7 @@ Time moves
 
 The buffer domain keeps its own copy of the marker time (Time base). In normal running its marker moves one symbol forward at a time. A load at 1PPS, a strobe that restarts the frame, a new ``OUTPUT_OFFSET`` value or a word-domain reset that returns it to 2,192 can move the marker by any number of symbols, forward or backward. The window check, the deadlines, the slot releases and the weight pages all count from the marker symbol, so after any other move the scheduler realigns on the new marker:
 
-1. A section whose first beat has not been taken waits in its frame FIFO. Sections already under way are written to the end and judged against the old pointers.
+1. A section not yet started waits, its first beat in the port's lane and the rest in its frame FIFO. Sections already under way are written to the end and judged against the old pointers.
 2. No group is decided. Every job already issued is answered by the array and released as usual, or taken back while the word domain is in reset.
 3. When no section, job or weight load is left, the claim table is swept again and the weight groups are checked one by one. A move from an offset change keeps the PRBs of the symbol whose marker is next and of the 15 after it, and the weight groups of slots from that symbol's slot on, up to 42 symbols ahead. A move that came with a new air time (a load or a strobe) keeps nothing, because the symbol numbers held then name other air times.
 4. Scheduling starts again at the symbol whose marker was next when the sweep began, as after a reset, and the waiting sections are judged against the marker. A kept group whose deadline has passed by then is muted, not issued.

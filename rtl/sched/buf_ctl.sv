@@ -236,6 +236,9 @@ module buf_ctl
   logic              take_back;
 
   // Realign after a time move, below
+  typedef enum logic [2:0] {RA_IDLE, RA_DRAIN, RA_QUIET, RA_MASK, RA_SWEEP} realign_t;
+
+  realign_t    ra_state;
   logic        realigning;       // new sections wait
   logic        resweep;
   logic [15:0] keep_slot;
@@ -244,11 +247,15 @@ module buf_ctl
   logic [1:0]  walk_phase;
   logic        walk_drop;
   logic        restart;
-  abs_sym_t    restart_sym;
-  logic [3:0]  restart_sis;
-  abs_sym_t    restart_first;
-  logic [1:0]  restart_page;
+  logic        restarting;       // from the restart until the pointers are loaded
+  logic        live_decide;      // live and not realigning, a cycle late
   logic [3:0]  lane_busy;
+
+  // Start point: the symbol whose marker is next, frozen from the realign's sweep on
+  abs_sym_t    start_sym;
+  logic [3:0]  start_sis;
+  abs_sym_t    start_first;
+  logic [1:0]  start_page;
 
   abs_sym_t ip_first;        // first symbol of ip's slot, kept with ip
   abs_sym_t rp_first;
@@ -319,7 +326,7 @@ module buf_ctl
 
   // Until the scheduler is live after a reset, sections wait in the frame FIFOs rather than
   // being dropped as early: the hold-off is about 22 us, about two frames per port. While
-  // the scheduler realigns, only a section's first beat waits.
+  // the scheduler realigns, a section not yet started waits at its first beat in the lane.
   logic [3:0] lane_ready;
 
   assign sec_ready = lane_ready & {NPORT{live}};
@@ -813,7 +820,7 @@ module buf_ctl
       weights_ok_q <= 1'b0;
       passed_q     <= 1'b0;
     end else begin
-      ready_q      <= ready_row[ip_group];
+      ready_q      <= ready_row[ip_group] && !(elapsed_q > limit_q);
       slot_ok_q    <= 8'(ip_sym - rp_sym) <= 8'd15;
       weights_ok_q <= weight_entry == WEIGHT_COMPLETE && weight_entry_first == ip_first;
       passed_q     <= elapsed_q > limit_q;
@@ -830,12 +837,12 @@ module buf_ctl
   logic mute;
   logic self_mute;
 
-  assign can_decide = live && time_valid && settle == '0 && !take_back && !marker_moved &&
-                      !checking_sched && !realigning;
-  // A group past its deadline is muted even when ready. After a realign a kept group can
-  // be both, and an issue then would reach the framer after its send time.
-  assign issue      = can_decide && !word_down && job_space_q && ready_q && slot_ok_q && weights_ok_q &&
-                      !passed_q;
+  // A group past its deadline is muted even when ready, so ready_q is cleared with passed_q.
+  // After a realign a kept group can be both, and an issue then would reach the framer
+  // after its send time.
+  assign can_decide = live_decide && time_valid && settle == '0 && !take_back && !marker_moved &&
+                      !checking_sched;
+  assign issue      = can_decide && !word_down && job_space_q && ready_q && slot_ok_q && weights_ok_q;
   assign mute       = can_decide && !word_down && job_space_q && passed_q;
   assign self_mute  = can_decide && word_down && passed_q && jp_at_ip;
   assign deciding   = issue || mute || self_mute;
@@ -849,10 +856,28 @@ module buf_ctl
   assign next_sis = (ip_sis == LAST_SYMBOL) ? 4'd0 : ip_sis + 4'd1;
 
   logic time_valid_q;
+  logic time_valid_q2;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) time_valid_q <= 1'b0;
-    else        time_valid_q <= time_valid;
+    if (!rst_n) begin
+      time_valid_q  <= 1'b0;
+      time_valid_q2 <= 1'b0;
+      live_decide   <= 1'b0;
+    end else begin
+      time_valid_q  <= time_valid;
+      time_valid_q2 <= time_valid_q;
+      live_decide   <= live && !realigning;
+    end
+
+  // The start point follows the marker a cycle late. From a realign's mask on it holds the
+  // symbol that the sweep keeps its window for, until the pointers are loaded from it.
+  always_ff @(posedge clk)
+    if (ra_state != RA_MASK && ra_state != RA_SWEEP && !restarting) begin
+      start_sym   <= marker_next;
+      start_sis   <= (marker.symbol == LAST_SYMBOL) ? 4'd0 : marker.symbol + 4'd1;
+      start_first <= marker_first;
+      start_page  <= marker.slot[1:0] + 2'((marker.symbol == LAST_SYMBOL) ? 1 : 0);
+    end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -881,25 +906,26 @@ module buf_ctl
       if (settle != '0)  settle  <= settle - 3'd1;
 
       if (!live) begin
-        // start from the symbol whose marker is next
-        // marker is pos one cycle late, so wait for a second valid cycle
-        if (holdoff == '0 && !sweeping && time_valid && time_valid_q) begin
+        // Start from the start point, after a reset or a realign. It is pos two cycles
+        // late, so wait for a third valid cycle. A marker that has reached it since gives
+        // a distance of zero.
+        if (holdoff == '0 && !sweeping && time_valid && time_valid_q && time_valid_q2) begin
           live     <= 1'b1;
           settle   <= 3'd4;
-          ip_sym   <= marker_next;
+          ip_sym   <= start_sym;
           ip_group <= '0;
           ip_last  <= one_group;
-          ip_sis   <= (marker.symbol == LAST_SYMBOL) ? 4'd0 : marker.symbol + 4'd1;
-          ip_first <= marker_first;
-          ip_page  <= marker.slot[1:0] + 2'((marker.symbol == LAST_SYMBOL) ? 1 : 0);
-          ip_delta <= marker_length;
-          rp_sym   <= marker_next;
+          ip_sis   <= start_sis;
+          ip_first <= start_first;
+          ip_page  <= start_page;
+          ip_delta <= (marker.abs_sym == start_sym) ? 20'sd0 : marker_length;
+          rp_sym   <= start_sym;
           rp_group <= '0;
           rp_last  <= one_group;
-          rp_sis   <= (marker.symbol == LAST_SYMBOL) ? 4'd0 : marker.symbol + 4'd1;
-          rp_first <= marker_first;
-          rp_page  <= marker.slot[1:0] + 2'((marker.symbol == LAST_SYMBOL) ? 1 : 0);
-          jp_sym   <= marker_next;
+          rp_sis   <= start_sis;
+          rp_first <= start_first;
+          rp_page  <= start_page;
+          jp_sym   <= start_sym;
           jp_group <= '0;
           jp_last  <= one_group;
         end
@@ -960,26 +986,8 @@ module buf_ctl
           end
         end
 
-        // restart after a realign, every pointer at the symbol recorded for it
-        if (restart) begin
-          settle   <= 3'd4;
-          ip_sym   <= restart_sym;
-          ip_group <= '0;
-          ip_last  <= one_group;
-          ip_sis   <= restart_sis;
-          ip_first <= restart_first;
-          ip_page  <= restart_page;
-          ip_delta <= (marker.abs_sym == restart_sym) ? 20'sd0 : marker_length;
-          rp_sym   <= restart_sym;
-          rp_group <= '0;
-          rp_last  <= one_group;
-          rp_sis   <= restart_sis;
-          rp_first <= restart_first;
-          rp_page  <= restart_page;
-          jp_sym   <= restart_sym;
-          jp_group <= '0;
-          jp_last  <= one_group;
-        end
+        // A realign restarts through the start path above
+        if (restart) live <= 1'b0;
       end
     end
 
@@ -991,10 +999,6 @@ module buf_ctl
   // marker is next and the 15 after it, the weight groups of slots from that symbol's on,
   // and nothing at all when the move brought a new air time, whose symbol numbers name
   // other air times. Scheduling then starts again at that symbol.
-  typedef enum logic [2:0] {RA_IDLE, RA_DRAIN, RA_QUIET, RA_MASK, RA_SWEEP} realign_t;
-
-  realign_t          ra_state;
-  logic              time_valid_q2;
   logic              jump;
   logic              jump_new_air;
   logic              epoch_prev;
@@ -1009,13 +1013,12 @@ module buf_ctl
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      time_valid_q2 <= 1'b0;
       jump          <= 1'b0;
       jump_new_air  <= 1'b0;
       epoch_prev    <= 1'b0;
     end else begin
-      time_valid_q2 <= time_valid_q;
-      jump          <= live && time_valid_q && time_valid_q2 && marker_moved && !marker_stepped;
+      jump          <= (live || restarting) && time_valid_q && time_valid_q2 && marker_moved &&
+                       !marker_stepped;
       jump_new_air  <= marker_epoch != epoch_prev;
       epoch_prev    <= marker_epoch;
     end
@@ -1028,7 +1031,7 @@ module buf_ctl
 
   assign keep_sum  = keep_base + abs_sym_t'(4'(ra_count - rp_sym[3:0]));
   assign keep_fits = keep_sum < 8'd16;
-  assign walk_lead = $signed(walk_first - restart_first);
+  assign walk_lead = $signed(walk_first - start_first);
   assign walk_drop = walking && walk_phase == 2'd2 && entry_state == WEIGHT_COMPLETE &&
                      (ra_flush_now || walk_lead < 8'sd0 || walk_lead > 8'sd42);
   assign restart   = ra_state == RA_SWEEP && !walking && !sweeping && !resweep && !ra_again && !jump;
@@ -1047,12 +1050,17 @@ module buf_ctl
       walking       <= 1'b0;
       walk_index    <= '0;
       walk_phase    <= '0;
-      restart_sym   <= '0;
-      restart_sis   <= '0;
-      restart_first <= '0;
-      restart_page  <= '0;
+      restarting    <= 1'b0;
     end else begin
       resweep <= 1'b0;
+
+      // Sections wait until the pointers have been loaded from the start point
+      if (restart) begin
+        restarting <= 1'b1;
+      end else if (restarting && live) begin
+        restarting <= 1'b0;
+        if (!jump) realigning <= 1'b0;
+      end
 
       if (jump) begin
         realigning <= 1'b1;
@@ -1081,10 +1089,6 @@ module buf_ctl
             ra_again      <= 1'b0;
             ra_flush_now  <= ra_flush || (jump && jump_new_air);
             ra_flush      <= 1'b0;
-            restart_sym   <= marker_next;
-            restart_sis   <= (marker.symbol == LAST_SYMBOL) ? 4'd0 : marker.symbol + 4'd1;
-            restart_first <= marker_first;
-            restart_page  <= marker.slot[1:0] + 2'((marker.symbol == LAST_SYMBOL) ? 1 : 0);
             keep_base     <= rp_sym - marker_next;
           end
 
@@ -1111,9 +1115,8 @@ module buf_ctl
             if (ra_again || jump) begin
               ra_state <= RA_DRAIN;
             end else begin
-              ra_state   <= RA_IDLE;
-              realigning <= 1'b0;
-              keep_slot  <= '0;
+              ra_state  <= RA_IDLE;
+              keep_slot <= '0;
             end
           end
       endcase

@@ -163,6 +163,7 @@ module section_lane
   // PRB moves when its check is posted, which waits until the PRB before it has its
   // verdict and has started its writes.
   logic section_start;
+  logic beat_on;               // a beat of a section already started
   logic data_beat;
   logic consume;
   logic check_req;
@@ -173,12 +174,14 @@ module section_lane
   logic post_check;
   logic op_free;
 
-  assign section_start = beat_valid && beat.first && !checked;
-  assign data_beat     = beat_valid && !section_start && !sec_abort && !sec_weight && !sec_ignore;
+  // A first beat held for a realign waits in the beat register and blocks the port
+  assign section_start = beat_valid && beat.first && !checked && !hold_first;
+  assign beat_on       = beat_valid && !(beat.first && !checked);
+  assign data_beat     = beat_on && !sec_abort && !sec_weight && !sec_ignore;
 
   always_comb begin
     consume = 1'b0;
-    if (beat_valid && !section_start && !sec_abort) begin
+    if (beat_on && !sec_abort) begin
       if (sec_ignore)
         consume = 1'b1;
       else if (!sec_weight)
@@ -192,10 +195,10 @@ module section_lane
     end
   end
 
-  assign sec_ready = rst_n && (!beat_valid || consume) && !(hold_first && sec_beat.first);
+  assign sec_ready = rst_n && (!beat_valid || consume);
 
-  assign busy = beat_valid || checked || chk_valid || cur_valid || fifo_has || out_valid ||
-                spare_valid || op_req || comp_req || comp_busy || abort_posted || wt_state != WT_NONE;
+  assign busy = beat_on || checked || chk_valid || cur_valid || fifo_has || out_valid || spare_valid ||
+                op_req || comp_req || comp_busy || abort_posted || wt_state != WT_NONE;
   assign fifo_push = data_beat && (beat.index == 4'd0 ? post_check : in_open);
 
   assign check_req  = data_beat && beat.index == 4'd0 && !chk_valid && !(cur_valid && cur_trunc);
@@ -343,14 +346,14 @@ module section_lane
     end
 
   // WEIGHT PATH
-  assign wt_req       = beat_valid && !section_start && sec_weight && !sec_ignore &&
+  assign wt_req       = beat_on && sec_weight && !sec_ignore &&
                         wt_state == WT_NONE && beat.first && !sec_abort;
   assign wt_first_sym = sec_sym;
   assign wt_page      = sec_page;
   assign wt_group     = sec_group;
   assign wt_early     = sec_early;
   // Not taken from consume, so that the claim request stays off the weight beat path
-  assign wt_push      = beat_valid && !section_start && !sec_abort && sec_weight && !sec_ignore &&
+  assign wt_push      = beat_on && !sec_abort && sec_weight && !sec_ignore &&
                         wt_state == WT_STREAM && wt_space;
   assign wt_beat      = beat;
   assign wt_cancel    = sec_abort && sec_weight;

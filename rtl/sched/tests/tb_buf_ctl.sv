@@ -562,11 +562,15 @@ module tb_buf_ctl #(
   endfunction
 
   always @(posedge clk) begin
-    if (restart_seen) restart_symbol = sched_symbol;
-    restart_seen = 1'b0;
+    // The pointers are loaded in the cycle after the restart, and show a cycle later
+    if (restart_seen && dut.live) begin
+      restart_symbol = sched_symbol;
+      restart_seen   = 1'b0;
+    end
     if (realign_watch) begin
-      for (int p = 0; p < 4; p++)
-        if (sec_valid[p] && sec_ready[p] && sec_beat[p].first) starts_in_realign++;
+      // A first beat may wait in its lane's beat register, so the lane's own start is counted
+      starts_in_realign += int'(dut.g_lane[0].u_lane.section_start) + int'(dut.g_lane[1].u_lane.section_start) +
+                           int'(dut.g_lane[2].u_lane.section_start) + int'(dut.g_lane[3].u_lane.section_start);
       if (dut.deciding) decisions_in_realign++;
     end
     if (rst_n && dut.resweep) begin
@@ -580,7 +584,7 @@ module tb_buf_ctl #(
       restart_tb_tick    = tb_tick;
       restart_drained    = !job_valid && !token_held && array_busy == 0 && dut.rp_at_ip && !dut.token_valid;
       restart_events     = section_events();
-      restart_in_flight  = |in_flight;
+      restart_in_flight  = |dut.lane_busy;
       realign_watch      = 1'b0;
       have_last_decision = 1'b0;
       array_restart      = 1'b1;
