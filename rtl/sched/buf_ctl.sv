@@ -1140,9 +1140,12 @@ module buf_ctl
 
 `ifndef SYNTHESIS
   always @(posedge clk)
-    if (rst_n)
+    if (rst_n) begin
       assert (ip_first == ip_sym - abs_sym_t'(ip_sis) && rp_first == rp_sym - abs_sym_t'(rp_sis))
         else $error("buf_ctl: slot start out of step with its pointer");
+      assert (settle != '0 || !live || checking_sched == u_claims.checking_now)
+        else $error("buf_ctl: the registered claim compare differs where a decision can be made");
+    end
 
   read_guard u_read_guard (
     .clk         (clk),

@@ -169,10 +169,20 @@ module claim_table
   assign sym_diff = $signed(c_op.sym - sched_sym);
   assign decided  = (sym_diff < 0) || (sym_diff == 0 && c_op.group < sched_group);
 
-  // The scheduler holds its decision in this cycle, so a claim and a decision of one
-  // group are ordered.
-  assign checking_sched = c_valid && c_op.kind == OP_CHECK && c_op.sym == sched_sym &&
-                          c_op.group == sched_group;
+  // The scheduler holds its decision while a claim of its group is in this stage, so a
+  // claim and a decision of one group are ordered. The compare is made a stage early and
+  // registered, which keeps it off the decision loop. It can only differ from a compare in
+  // this stage in the cycle after the scheduler's position moves, and every move is
+  // followed by settling cycles without a decision (asserted in buf_ctl).
+  logic checking_now;
+
+  assign checking_now = c_valid && c_op.kind == OP_CHECK && c_op.sym == sched_sym &&
+                        c_op.group == sched_group;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) checking_sched <= 1'b0;
+    else        checking_sched <= d_valid && d_op.kind == OP_CHECK && d_op.sym == sched_sym &&
+                                  d_op.group == sched_group;
   assign held     = held_each[c_source];
   assign own      = !c_op.early && !decided && !held;
 
