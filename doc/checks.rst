@@ -200,6 +200,18 @@ Inventory
      - shadow of every write against each issued group, order of decisions and jobs, counters, bank loss
      - six planted faults, among them no late check and issue without the ready bit
      - CI ``unit_buf_ctl``, rtl/sched/README.rst
+   * - Realign cases in the ``buf_ctl`` unit testbench
+     - after each time move: no section started and no group decided until the restart, every job answered first, the restart symbol, what is kept and what is cleared, sections after the move accepted, every group issued by its deadline (whole run)
+     - 19 planted faults in copies of ``buf_ctl.sv`` or of the testbench (keep test inverted, epoch ignored, restart a symbol early or late, no wait for jobs or lanes, first beats not held, decisions while realigning, weights dropped or kept wrongly, a second move lost, a restart per move, no restart, a realign on the epoch alone, wrong expectations); the deadline checks also on the first realign, which issued kept groups late
+     - CI ``unit_buf_ctl``, the faults by hand, rtl/sched/README.rst
+   * - Registered claim compare (assertion in ``buf_ctl``)
+     - wherever a decision can be made (no settling cycle left), the claim table's compare made a stage early equals the compare of the claim in stage C with the scheduler's group
+     - a copy of ``claim_table`` that registers the stage-C compare a cycle late (the assertion stopped seed 1 of the unit test)
+     - every ``buf_ctl`` simulation (CI ``unit_buf_ctl`` and the top-level cases), the fault by hand
+   * - Time-move, full-scale and carrier-counter cases (``tb/make_cases.py``)
+     - the symbols after a time move precoded with no late, early or muted group, a full-scale layer sum saturated, the sixteen link counters unchanged across carrier changes
+     - the image before those fixes (4a66338): each of the eight cases failed
+     - CI, runs/2026-12-22-fixes-before-after
    * - Model cases in the ``buf_ctl`` unit testbench
      - the counterexample traces replayed at full size
      - ``model_case_stale_ready`` on the RTL before the fix of M3 (104 passed, 2 failed)
