@@ -144,7 +144,7 @@ The image serves every carrier from 1 to 56 PRBs, set by the host in `CARRIER_PR
 ## Known issues
 
 - **Margins.** c230aa2, which mends the three faults, passes the sign-off by the committed seed and two others. Its committed seed 1 has 0.114 ns of slack on sclk_r, the right time copy's load into its position count, 6.18 ns of an 8.02 ns path in routing. Seed 2 misses ctl_clk at 114.32 MHz (−0.747 ns), because the flash window's receive byte was placed far from the logic it feeds, the same placement seen on seed 2 of 63f19d3. The flash window is not floorplanned (runs/2026-12-23-full-c230aa2). word_clk has more margin than in release 2.1 (131.22 to 136.48 MHz against 127.21 to 132.00). Release 2.1 met every clock on all four seeds with least slack 0.163 ns (runs/2026-12-22-full-a643064). After it, 07271d3 met no seed on word_clk and 63f19d3 passed by the rule's minimum (runs/2026-12-22-full-07271d3, runs/2026-12-22-full-63f19d3). The worst paths of every seed are mostly routing, so a small change moves them.
-- **Version registers.** c230aa2 still reads VERSION 0x00020100 and carries USERCODE 0x00020100, the values of release 2.1, because changing them would have needed another full-size run. It is not tagged as a release.
+- **Version registers.** c230aa2 still reads VERSION 0x00020100 and carries USERCODE 0x00020100, the values of release 2.1, and is not tagged as a release. A candidate with VERSION 0x00020200 and a register on the flash window's receive byte met every clock on seeds 2 and 4, with the flash window off the worst paths, but its committed seed missed word_clk by 0.013 ns on a framer's sequencer, so it was not merged (runs/2026-12-23-pnr-release-2-2-candidate).
 - **Routing tail.** Router1 spent its last hours on constant arcs into the multipliers' control pins, which nextpnr routes from one constant LUT into a single CIB wire per pin. With the unused control pins open and the six used ones on two global buffers (DCCA), no seed of the 51-PRB tree, the 56-PRB head or release 2.0 needed more than 2,041 s of routing, against the flow's 10,800 s (runs/2026-12-21-pnr-dsp-constants). Release 2.1 routed in 965 to 1,342 s. The two runs after it needed up to 2,157 s (07271d3, seed 3) and 2,062 s (63f19d3, seed 1), where router1 still had about 33,000 arcs left after 1,360 s and then converged. The cause of the tail is a property of nextpnr's constant routing, so another design change could bring it back. Router2 did not converge on this design (runs/2026-12-20-floorplan).
 - **Block RAM bit order.** The 36-bit blocks follow Yosys's own mapping (data bits 0 to 17 on DIA and DOA), and CI keeps the DP16KD simulation model in step with it (tests/ebr), but no board has confirmed which pins carry which bits.
 - **RGMII receive window assumed.** Every RGMII data input passes a DELAYG in SCLK_CENTERED mode (39 taps) before its IDDRX1F, and the budget in doc/timing_budget.rst closes with 0.58 ns either side, but the 0.52 ns data-sheet window, the 25 ps tap and the PHY window are assumed figures. No run times the pad-to-IOLOGIC path.
