@@ -202,7 +202,7 @@ Buffer clock and word clock
      - Bound (ns)
    * - 8
      - ``buf_clk`` to ``word_clk``
-     - jobs (``job_t``, 15 bits)
+     - jobs (``job_t``, 16 bits)
      - Gray pointer FIFO, 16 entries of LUT RAM, first word fall-through
      - ``cdc_fifo``, ``u_data_path.u_buf_ctl.u_jobs``
      - One bit changes per pointer step. The precode array uses the head entry only while ``rvalid`` is high, two word clocks or more after the write.
@@ -418,6 +418,13 @@ Host instances are under ``u_host.u_host`` unless given in full.
      - ``reset_sync``, ``u_right_event_rst``
      - Asserted at once, released by three flops on ``sclk_r``.
      - reset 8.14
+   * - 42
+     - ``word_clk`` to ``sclk_r``
+     - last symbol marked, for the right markers
+     - part of the right time copy, row 18
+     - ``time_copy``, ``u_time_right``
+     - Sent with every time copy and taken only from the first copy after a reset of ``sclk_r``. The source holds it with the position it goes with.
+     - as row 18
 
 Resets and pins
 ~~~~~~~~~~~~~~~

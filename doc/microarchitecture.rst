@@ -153,7 +153,7 @@ A page has 256 rows, 16 for each group. The 14 groups use 224 of them (208 at 51
 Jobs and release tokens
 -----------------------
 
-``buf_ctl`` pushes one ``job_t`` per group and symbol into a 16-entry ``cdc_fifo`` to ``word_clk``: the mute flag, the absolute symbol count modulo 256, the group and the weight page. Jobs leave in air-time order, groups in PRB order. For every job, issued or muted, the precode array returns a ``release_t`` token through a second 16-entry ``cdc_fifo``, after it has read the last buffer word of that group (at once for a mute).
+``buf_ctl`` pushes one ``job_t`` per group and symbol into a 16-entry ``cdc_fifo`` to ``word_clk``: the epoch bit of its time copy, the mute flag, the absolute symbol count modulo 256, the group and the weight page. The array writes the epoch bit, mute flag, symbol and group into the framers' tag entry (bits 21, 34, 33 to 26 and 25 to 22, with bit 35 set). Jobs leave in air-time order, groups in PRB order. For every job, issued or muted, the precode array returns a ``release_t`` token through a second 16-entry ``cdc_fifo``, after it has read the last buffer word of that group (at once for a mute).
 
 ``buf_ctl`` synchronizes the word domain's reset into ``buf_clk`` itself. While it is asserted, the scheduler takes back every job that has no token yet. The two FIFOs sit inside ``buf_ctl``.
 

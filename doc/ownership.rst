@@ -116,6 +116,8 @@ A marker move other than one symbol forward leaves ``ip``, ``rp`` and ``jp`` on 
 
 The sweep then clears the table words of every slot outside the new window, which returns those PRBs to Free, and frees the weight groups of slots that the new ``rp`` cannot reach. A kept slot holds exactly the symbol that the new window gives it, because before the move its claims lay within ``rp`` to ``rp`` + 15 and every decided group below ``ip`` had been released. All three pointers then start at the symbol whose marker is next, as after a reset, with no job in flight, so the orders above hold again from the restart.
 
+After an offset move the old ``ip`` can lie at or after the restart symbol, inside the new window or beyond it, with decided and released groups between the restart symbol and it. The three pointers then step together over those groups, one a cycle, without a job or a token, until they reach the old ``ip``. Each group they pass is Free in the table, because its release or the sweep cleared it, so the step-over leaves every group in the state a release would have left it in, and no group is decided twice. A section for a symbol before the new ``rp`` is late, as for any released symbol. Sections keep waiting until the step-over ends, so no window check sees the pointers in between. A second move during the step-over keeps the old ``ip`` as its target.
+
 The Murphi models do not include the realign. It starts from a state with no claim, job or load in flight, which the models reach after every release, and it ends in the state that a buffer-domain reset gives, with some table words kept. The cases of the top-level testbench with time moves cover it in simulation.
 
 Word-domain reset

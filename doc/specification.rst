@@ -418,6 +418,7 @@ The tolerance holds for every marker while the strobes keep to the tick count, t
 - A strobe that moves the time takes effect for the markers with S − ``OUTPUT_OFFSET`` ≥ 12 ticks after it. Earlier markers follow the old time or are not sent. A symbol whose start the marker time steps over is not sent, and a symbol is never marked twice in a row.
 - A new ``OUTPUT_OFFSET`` value is taken at the end of the tick in which it reaches the word domain, or of the next one when it arrives in the last word clock of a tick, and moves marker time 8 ticks later. Every marker due at least 16 ticks (0.52 µs) after the end of the SPI write follows the new value.
 - A reset of the word domain returns ``OUTPUT_OFFSET`` to 2,192, which acts as a new value when it differs. The other single-domain resets leave the marker times alone.
+- A symbol frame always leaves whole. A marker that would leave fewer than M = 2 + 56G + ⌈G/4⌉ ticks after the marker before it, while that frame is still being sent, is left out on all four links, and its symbol is not sent, as for a symbol that the marker time steps over. Only a time move can bring two markers that close. M is 790 ticks (25.7 µs) at 56 PRBs, 621 at 43 PRBs and 59 at 4 PRBs. It is the frame's 4 + 225G + 2 words rounded up to whole ticks with at least one word clock to spare. A framer counts it as 4M − 1 word clocks from its own frame start, one short of a whole tick, so the right links, whose markers lie within a word clock either side of the left ones, leave out the same symbols.
 
 Every register value from 0 to 65,535 ticks (0 to 2.133 ms) is allowed. The marker then leaves from exactly at air time to 2.133 ms (about 4.3 slots) ahead of it. The reception window, the deadlines and the buffers all count from the marker, so the value changes none of their figures, and the distributed unit must send its sections earlier by the same lead. The register holds 16 bits, so bits 31 to 16 of a write are ignored and no value can fall outside the range.
 
@@ -431,9 +432,11 @@ The buffer domain keeps its own copy of the marker time (Time base). In normal r
 3. When no section, job or weight load is left, the claim table is swept again and the weight groups are checked one by one. A move from an offset change keeps the PRBs of the symbol whose marker is next and of the 15 after it, and the weight groups of slots from that symbol's slot on, up to 42 symbols ahead. A move that came with a new air time (a load or a strobe) keeps nothing, because the symbol numbers held then name other air times.
 4. Scheduling starts again at the symbol whose marker was next when the sweep began, as after a reset, and the waiting sections are judged against the marker. A kept group whose deadline has passed by then is muted, not issued.
 
-Step 3 takes 281 buffer clocks (3.05 µs). Step 2 takes as long as the array needs for the jobs in its FIFO, at most 16 groups of 192 word clocks (25 µs), and longer when a framer buffer is full of groups whose marker is up to two symbols ahead. A move seen again before the restart runs the realign once more. The buffer domain tells the two kinds of move apart by a bit of the time copy that toggles with the position that each load or strobe brings. A move counts as new air time when the copy that brings it also toggles the bit, so a load in step with the count, which toggles it and moves nothing, leaves a later offset change a plain move.
+Step 3 takes 281 buffer clocks (3.05 µs). Step 2 takes as long as the array needs for the jobs in its FIFO, at most 16 groups of 192 word clocks (25 µs), and longer when a framer buffer is full of groups that wait for their markers. A move seen again before the restart runs the realign once more. The buffer domain tells the two kinds of move apart by a bit of the time copy that toggles with the position that a load or strobe brings when it moves the time. A move counts as new air time when the copy that brings it also toggles the bit. A load in step with the count toggles nothing.
 
-Groups of symbols that a forward move steps over are never decided, and the framers drop what they already hold for them as ``STALE``. After a backward move the symbols between the new marker and the old one are scheduled once more. Their old sections were released, so those groups are muted unless the distributed unit sends the sections again. A realign counts no event of its own.
+After a move from an offset change, groups that were decided before the move are not decided again. When the first group not yet decided lies at or after the symbol of step 4, the scheduler steps over the groups before it without a decision (one a buffer clock, at most 1,050 buffer clocks for 75 symbols of 14 groups) and resumes there, so the data that the framers hold for those groups goes out at their markers. After a forward move past it, scheduling resumes at the symbol of step 4.
+
+Groups of symbols that a forward move steps over are never decided. Between frames a framer already expects group 0 of the next marker's symbol, so it drops what it holds for symbols before that one as ``STALE`` ahead of the marker, at about one data group per five word clocks. A move whose first marker follows it by less than that can still find such groups ahead of the first group and mute it. Each group carries the epoch bit of its decision to the framers, which drop groups of the other epoch as ``STALE``, so no group decided under an old air time is sent under a new one. The frame being sent when a move lands leaves whole under the old time (Output timing). After a backward move from an offset change, the symbols between the new marker and the old one were decided before the move and are not decided again. Their markers leave once more, apart from the last symbol marked, and their groups go out muted by the framers (``MUTED_FRAMER``), because their data left with their first frames. Sections sent again for them count as late. Groups that the framers hold for symbols more than 15 after the next marker's are dropped as ``STALE``, so a backward move of more than 15 symbols also mutes the symbols decided ahead beyond that. After a backward load or strobe the symbol numbers name a new air time, and those symbols are scheduled like any other, muted unless the distributed unit sends their sections. A realign counts no event of its own.
 
 Resets
 ------
@@ -450,7 +453,7 @@ Every domain has its own reset, asserted asynchronously and released on its own 
    * - ``buf_clk``
      - Claims, scoreboard and scheduler state are cleared, and the job and release FIFOs are emptied. The framers keep sending markers and mute what has no data. The precode array keeps the job it holds and must answer it within 2,048 buffer clocks (22.2 µs) of the end of the reset, because no section is taken and nothing is decided for that long. When the reset ends, the buffer clock loads its time copy at the next marker and resumes scheduling, within two symbols.
    * - ``word_clk``
-     - The array and all four framers stop, and the job, release and framer FIFOs are emptied, so the links send idle words without markers. While the reset is held, the scheduler takes back every outstanding job, releases its PRBs, and mutes and counts the groups whose deadlines pass. The take-back needs the reset to be held until the buffer clock's two-flop synchronizer has seen it, which every source of the reset (a host register write, a lost reference) does by a wide margin. The time base and the link clocks run on, so markers resume with the right frame numbers when the reset ends. The word-domain registers return to their reset values.
+     - The array and all four framers stop, and the job, release and framer FIFOs are emptied, so the links send idle words without markers. While the reset is held, the scheduler takes back every outstanding job, releases its PRBs, and mutes and counts the groups whose deadlines pass. The take-back needs the reset to be held until the buffer clock's two-flop synchronizer has seen it, which every source of the reset (a host register write, a lost reference) does by a wide margin. The time base and the link clocks run on, so markers resume with the right frame numbers when the reset ends. The scheduler goes on from the symbol it had reached, and the framers keep groups for up to 15 symbols after the next marker's, so groups issued after the reset are sent at their markers and the symbols between go out muted. The right links take the last symbol marked from the time base with their first time copy after the reset, so no link marks that symbol again. The word-domain registers return to their reset values.
    * - ``ctl_clk``
      - Control-domain registers return to their reset values. This releases any domain the host was holding in reset and drives the PHY reset low until the host writes ``PHY_CONTROL`` again, so the ports drop. The data path runs on with the settings it holds.
    * - time base (PLL B lock or reference lost)

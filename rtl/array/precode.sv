@@ -62,8 +62,8 @@ module precode import dl_pkg::*; (
   endfunction
 
   function automatic logic [35:0] tag_entry(input logic mute, input abs_sym_t sym,
-                                            input logic [3:0] group);
-    return {1'b1, mute, sym, group, 4'b0000, 18'd0};
+                                            input logic [3:0] group, input logic epoch);
+    return {1'b1, mute, sym, group, epoch, 21'd0};
   endfunction
 
   // ISSUE
@@ -504,8 +504,8 @@ module precode import dl_pkg::*; (
     else        tag_write <= take_mute || commit;
 
   always_ff @(posedge clk)
-    tag_word <= take_mute ? tag_entry(1'b1, pending.sym, pending.group)
-                          : tag_entry(1'b0, current.sym, current.group);
+    tag_word <= take_mute ? tag_entry(1'b1, pending.sym, pending.group, pending.epoch)
+                          : tag_entry(1'b0, current.sym, current.group, current.epoch);
 
   // COMPRESSORS AND FRAMER WRITES
   for (genvar n = 0; n < NLINK; n++) begin : g_link

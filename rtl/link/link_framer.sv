@@ -16,7 +16,9 @@ module link_framer
   input  logic        sym_start,
   input  logic        marker,
   input  logic        send_enable,
+  input  logic        time_valid,
   input  sym_pos_t    pos,
+  input  logic        epoch,
   input  carrier_t    carrier,       // read clock, static while the framer runs
   output logic [15:0] link_word,
   output logic        ev_symbol_sent,
@@ -56,8 +58,19 @@ module link_framer
   logic       one_group;
   logic [3:0] last_mask;      // PRBs of the last group that exist
   logic [7:0] header_count;   // low byte of header word 3, N mod 4 and the group count
+  logic [11:0] start_hold;    // word clocks after a frame start before the next is taken, less one
+  logic [3:0]  groups;
+  logic [2:0]  group_quads;   // ceil(G / 4)
+
+  // A symbol start is taken only T = 7 + 224G + 4 ceil(G / 4) word clocks or more after the
+  // last one, so a frame of 4 + 225G + 2 words is never cut. Starts on the left are whole
+  // ticks apart. T is one short of a multiple of four, so a right framer whose starts lie a
+  // word clock either side of the left ones decides the same way.
+  assign groups      = carrier.last_group + 4'd1;
+  assign group_quads = 3'((5'(groups) + 5'd3) >> 2);
 
   always_ff @(posedge rd_clk) begin
+    start_hold   <= 12'd6 + 12'(groups) * 12'd224 + {7'd0, group_quads, 2'b00};
     last_group   <= carrier.last_group;
     before_last  <= carrier.last_group - 4'd1;
     one_group    <= carrier.last_group == 4'd0;
@@ -163,7 +176,7 @@ module link_framer
   logic       group_last;     // group is the carrier's last
   logic [7:0] group_pos;
   logic       group_data;
-  logic [7:0] cur_abs;
+  logic       at_group_word;  // section is SEC_GROUP and group_pos 0
   logic [7:0] cur_frame;
   logic [4:0] cur_slot;
   logic [3:0] cur_symbol;
@@ -172,12 +185,21 @@ module link_framer
   logic       expect_ok;
   logic [7:0] expect_sym;
   logic [3:0] expect_group;
+  logic       expect_epoch;
+  logic       track_ok;       // between frames expect follows the next marker's symbol
+  logic [7:0] track_sym;
+  logic       track_epoch;
+  logic       retarget;
+  logic [11:0] hold;
+  logic       open;           // hold is zero
+  logic       start_frame;
 
   // HEAD OF BUFFER
   logic       head_valid;
   logic       head_quiet;
   logic       head_tag;
   logic       head_mute;
+  logic       head_epoch;
   logic [7:0] head_sym;
   logic [3:0] head_group;
   logic       probe_wait;
@@ -193,17 +215,49 @@ module link_framer
   logic unused;
   assign unused = &{1'b0, pos.tick, entry[35:34], entry[17:16]};
 
+  // Entries up to 15 symbols ahead wait, as far as the scheduler can run ahead of the
+  // marker. Entries decided under another air time never match.
   always_comb begin
     logic [7:0] ahead;
     ahead = head_sym - expect_sym;
-    if (head_group > last_group)            head_order = OLDER;
+    if (head_group > last_group || head_epoch != expect_epoch) head_order = OLDER;
     else if (ahead == 8'd0)
       if (head_group == expect_group)     head_order = MATCH;
       else if (head_group > expect_group) head_order = NEWER;
       else                                head_order = OLDER;
-    else if (ahead == 8'd1 || ahead == 8'd2) head_order = NEWER;
-    else                                     head_order = OLDER;
+    else if (ahead[7:4] == 4'd0)          head_order = NEWER;
+    else                                  head_order = OLDER;
   end
+
+  // FRAME START
+  // open is hold == 0 a cycle ahead, so start_frame is as quick as sym_start on the read
+  // enable path
+  assign start_frame = sym_start && open;
+
+  always_ff @(posedge rd_clk or negedge r_live_n)
+    if (!r_live_n) begin
+      hold <= '0;
+      open <= 1'b1;
+    end else begin
+      if (start_frame)     hold <= start_hold;
+      else if (hold != '0) hold <= hold - 12'd1;
+      open <= !start_frame && hold <= 12'd1;
+    end
+
+  always_ff @(posedge rd_clk or negedge r_live_n)
+    if (!r_live_n) begin
+      track_ok    <= 1'b0;
+      track_sym   <= '0;
+      track_epoch <= 1'b0;
+    end else begin
+      track_ok    <= time_valid;
+      track_sym   <= pos.abs_sym + 8'd1;
+      track_epoch <= epoch;
+    end
+
+  assign retarget = !start_frame && !frame_live &&
+                    (expect_ok != track_ok || expect_sym != track_sym || expect_epoch != track_epoch ||
+                     expect_group != '0);
 
   // DECISION
   logic decide;
@@ -216,12 +270,12 @@ module link_framer
   logic skip_one;
   logic skip_group;
 
-  assign decide     = frame_live && !sym_start && (section == SEC_GROUP) && (group_pos == 8'd0);
+  assign decide     = at_group_word && !start_frame;
   assign head_match = head_valid && order_fresh && head_tag && (order_q == MATCH);
   assign take_data  = decide && head_match && !head_mute && look_complete;
   assign take_mute  = decide && head_match && head_mute;
 
-  assign pay_read   = pay_active && frame_live && !sym_start && (section == SEC_GROUP) && group_pos[0];
+  assign pay_read   = pay_active && frame_live && !start_frame && (section == SEC_GROUP) && group_pos[0];
   assign probe_read = expect_ok && !head_valid && !probe_wait && look_avail && !look_moved &&
                       !pay_read && !decide;
 
@@ -243,6 +297,7 @@ module link_framer
       head_quiet   <= 1'b0;
       head_tag     <= 1'b0;
       head_mute    <= 1'b0;
+      head_epoch   <= 1'b0;
       head_sym     <= '0;
       head_group   <= '0;
       look_ptr     <= '0;
@@ -256,7 +311,7 @@ module link_framer
       rd_owner    <= pay_read ? 2'd2 : probe_read ? 2'd1 : 2'd0;
       ev_stale    <= 1'b0;
       order_q     <= head_order;
-      order_fresh <= head_valid && (rd_owner != 2'd1) && !sym_start && !decide;
+      order_fresh <= head_valid && (rd_owner != 2'd1) && !start_frame && !decide && !retarget;
       look_moved  <= take_data || take_mute || skip_one || skip_group;
 
       if (probe_read) probe_wait <= 1'b1;
@@ -267,6 +322,7 @@ module link_framer
         head_valid <= 1'b1;
         head_tag   <= rd_q[ENTRY_TAG_BIT];
         head_mute  <= rd_q[ENTRY_MUTE_BIT];
+        head_epoch <= rd_q[ENTRY_EPOCH_BIT];
         head_sym   <= rd_q[33:26];
         head_group <= rd_q[25:22];
       end
@@ -276,7 +332,7 @@ module link_framer
         if (group_pos == 8'(LAST_POS - 1)) pay_active <= 1'b0;
       end
 
-      if (sym_start) pay_active <= 1'b0;
+      if (start_frame) pay_active <= 1'b0;
 
       if (take_data) begin
         pay_active <= 1'b1;
@@ -309,8 +365,8 @@ module link_framer
       group        <= '0;
       group_last   <= 1'b0;
       group_pos    <= '0;
+      at_group_word <= 1'b0;
       group_data   <= 1'b0;
-      cur_abs      <= '0;
       cur_frame    <= '0;
       cur_slot     <= '0;
       cur_symbol   <= '0;
@@ -318,18 +374,19 @@ module link_framer
       expect_ok    <= 1'b0;
       expect_sym   <= '0;
       expect_group <= '0;
+      expect_epoch <= 1'b0;
       ev_muted_scheduler <= 1'b0;
       ev_muted_framer    <= 1'b0;
     end else begin
       ev_muted_scheduler <= take_mute && frame_out && send_enable;
       ev_muted_framer    <= decide && !take_data && !take_mute && frame_out && send_enable;
+      at_group_word      <= 1'b0;
 
-      if (sym_start) begin
+      if (start_frame) begin
         frame_live   <= 1'b1;
         frame_out    <= marker;
         section      <= SEC_HEADER;
         head_pos     <= '0;
-        cur_abs      <= pos.abs_sym;
         cur_frame    <= pos.frame;
         cur_slot     <= pos.slot;
         cur_symbol   <= pos.symbol;
@@ -337,24 +394,36 @@ module link_framer
         expect_ok    <= 1'b1;
         expect_sym   <= pos.abs_sym;
         expect_group <= '0;
-      end else if (frame_live) begin
+        expect_epoch <= epoch;
+      end else if (!frame_live) begin
+        // Between frames the next marker's symbol is expected, so entries of a symbol that a
+        // time move stepped over, or that was left out, are dropped before that marker.
+        expect_ok    <= track_ok;
+        expect_sym   <= track_sym;
+        expect_group <= '0;
+        expect_epoch <= track_epoch;
+      end else begin
         unique case (section)
           SEC_HEADER: begin
             head_pos <= head_pos + 2'd1;
             if (head_pos == 2'd3) begin
-              section    <= SEC_GROUP;
-              group      <= '0;
-              group_last <= one_group;
-              group_pos  <= '0;
+              section       <= SEC_GROUP;
+              group         <= '0;
+              group_last    <= one_group;
+              group_pos     <= '0;
+              at_group_word <= 1'b1;
             end
           end
           SEC_GROUP: begin
             if (decide) begin
               group_data      <= take_data;
               mute_map[group] <= !take_data;
+              // After the last group the next marker's symbol and the time copy's epoch are
+              // expected, which a time move during the frame may have changed
               if (group_last) begin
-                expect_sym   <= cur_abs + 8'd1;
+                expect_sym   <= track_sym;
                 expect_group <= '0;
+                expect_epoch <= track_epoch;
               end else begin
                 expect_group <= group + 4'd1;
               end
@@ -364,8 +433,9 @@ module link_framer
               if (group_last) begin
                 section <= SEC_TRAILER;
               end else begin
-                group      <= group + 4'd1;
-                group_last <= group == before_last;
+                group         <= group + 4'd1;
+                group_last    <= group == before_last;
+                at_group_word <= 1'b1;
               end
             end else begin
               group_pos <= group_pos + 8'd1;
@@ -389,7 +459,7 @@ module link_framer
   always_comb begin
     kind_s0  = W_IDLE;
     value_s0 = '0;
-    if (frame_live && frame_out && send_enable && !sym_start) begin
+    if (frame_live && frame_out && send_enable && !start_frame) begin
       unique case (section)
         SEC_HEADER:
           unique case (head_pos)

@@ -21,8 +21,9 @@ package link_pkg;
   } time_copy_t;
 
   // Framer buffer tag half
-  localparam int ENTRY_TAG_BIT  = 35;
-  localparam int ENTRY_MUTE_BIT = 34;
+  localparam int ENTRY_TAG_BIT   = 35;
+  localparam int ENTRY_MUTE_BIT  = 34;
+  localparam int ENTRY_EPOCH_BIT = 21;
 
   function automatic logic [10:0] symbol_ticks(input logic [3:0] symbol);
     return (symbol == 4'd0) ? 11'(TICKS_SYM_LONG) : 11'(TICKS_SYM);

@@ -19,10 +19,12 @@ module symbol_timing
   output logic        sym_start,
   output logic        marker,
   output sym_pos_t    pos,
+  output logic        epoch,
 
   output logic        copy_send,
   output logic        copy_slot,
   output time_copy_t  copy_data,
+  output logic [8:0]  copy_last,       // last symbol marked, with its valid bit
   output logic        start_safe       // a copy sent now reaches sclk_r before the next marker
 );
 
@@ -80,7 +82,8 @@ module symbol_timing
   logic [7:0]  last_abs;
   logic        send_next;
   logic        air_moved;          // a load or strobe waits for its conversion
-  logic        epoch;
+  logic        conv_in_step;       // the conversion lands where the count would be
+  sym_pos_t    count_pos;          // where the count would be at the load
 
   // EVENTS
   assign tick_edge    = (phase == 2'd3);
@@ -242,16 +245,18 @@ module symbol_timing
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      pos         <= '0;
-      pos_ok      <= 1'b0;
-      land_count  <= 1'b0;
-      land_conv   <= 1'b0;
-      last_ok     <= 1'b0;
-      last_abs    <= '0;
-      sym_start   <= 1'b0;
-      marker      <= 1'b0;
-      send_enable <= 1'b0;
-      copy_send   <= 1'b0;
+      pos          <= '0;
+      pos_ok       <= 1'b0;
+      land_count   <= 1'b0;
+      land_conv    <= 1'b0;
+      count_pos    <= '0;
+      conv_in_step <= 1'b0;
+      last_ok      <= 1'b0;
+      last_abs     <= '0;
+      sym_start    <= 1'b0;
+      marker       <= 1'b0;
+      send_enable  <= 1'b0;
+      copy_send    <= 1'b0;
     end else begin
       if (update) pos <= new_pos;
       if (conv_load && air_valid) pos_ok <= 1'b1;
@@ -260,6 +265,11 @@ module symbol_timing
                     !(last_ok && (last_abs == pos.abs_sym + 8'd1));
       if (conv_busy && count == 5'(CONV_LAST - 1))
         land_conv <= (rem[10:0] == '0) && !(last_ok && (last_abs == conv_abs));
+
+      // Position and conversion are both steady for the last three cycles before the load,
+      // so the in-step test takes two of them, off the landing path.
+      if (conv_busy && count == 5'(CONV_LAST - 3)) count_pos <= next_tick(pos);
+      if (conv_busy && count == 5'(CONV_LAST - 2)) conv_in_step <= pos_ok && conv_pos == count_pos;
 
       if (landing) begin
         last_ok  <= 1'b1;
@@ -286,9 +296,10 @@ module symbol_timing
                               pos.tick < symbol_ticks(pos.symbol) - 11'(START_MARGIN);
 
   // EPOCH
-  // Toggled with the position that a load or strobe brings, so the buffer domain can tell
-  // a new air time from an offset change. Symbol numbers kept from before then name other
-  // air times.
+  // Toggled with the position that a load or strobe brings when it moves the time, so the
+  // buffer domain can tell a new air time from an offset change and the framers can drop
+  // groups decided under the old one. Symbol numbers kept from before then name other air
+  // times. A load in step with the count leaves the bit alone.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       air_moved <= 1'b0;
@@ -297,12 +308,13 @@ module symbol_timing
       if (do_load || do_strobe) air_moved <= 1'b1;
       else if (conv_load)       air_moved <= 1'b0;
 
-      if (conv_load && air_moved) epoch <= !epoch;
+      if (conv_load && air_moved && !conv_in_step) epoch <= !epoch;
     end
 
   // TIME COPY
   assign time_valid = pos_ok;
   assign copy_slot  = (phase == 2'd0);
   assign copy_data  = {pos_ok, send_enable, epoch, pos};
+  assign copy_last  = {last_ok, last_abs};
 
 endmodule

@@ -18,6 +18,7 @@ module time_copy
   input  logic       copy_send,
   input  logic       copy_slot,
   input  time_copy_t copy_data,
+  input  logic [8:0] copy_last,      // last symbol marked at the source, with its valid bit
   input  logic [5:0] copy_nprb,
   input  logic       start_safe,     // a copy sent now lands before the next marker
   input  logic       gate_rst_n,     // framers' reset on the source clock
@@ -49,7 +50,8 @@ module time_copy
   end
 
   localparam int NPRB_BITS = FRAMERS ? 6 : 0;
-  localparam int W         = $bits(time_copy_t) + NPRB_BITS;
+  localparam int LAST_BITS = FRAMERS ? 9 : 0;
+  localparam int W         = $bits(time_copy_t) + LAST_BITS + NPRB_BITS;
 
   logic         pending;
   logic         src_valid;
@@ -60,6 +62,7 @@ module time_copy
   time_copy_t   dst_data;
   logic         ask;
   logic         reopen;
+  logic [8:0]   dst_last;
 
   // SOURCE
   assign src_valid = (pending | copy_send | ask) & copy_slot;
@@ -123,7 +126,8 @@ module time_copy
     // them names the last tick of a symbol.
     assign ask      = !landed && start_safe && !in_flight && links_on;
     assign src_word = {copy_data.valid, copy_data.enable && start_gate, copy_data.epoch, copy_data.pos,
-                       copy_nprb};
+                       copy_last, copy_nprb};
+    assign dst_last = dst_word[14:6];
 
     // CARRIER
     // No reset: the value changes only while the framers are held, and every copy since
@@ -137,7 +141,8 @@ module time_copy
   end else begin : g_plain
     logic unused;
 
-    assign unused     = &{1'b0, copy_nprb, start_safe, gate_rst_n, links_on};
+    assign unused     = &{1'b0, copy_nprb, copy_last, start_safe, gate_rst_n, links_on};
+    assign dst_last   = '0;
     assign ask        = 1'b0;
     assign reopen     = 1'b0;
     assign start_gate = 1'b1;
@@ -161,6 +166,8 @@ module time_copy
   logic          load_last;
   logic          load_repeat;
   logic          base_epoch;
+  logic          fresh;          // no copy loaded since the reset
+  logic          take_last;
 
   assign base_pos    = dst_valid ? dst_data.pos : pos;
   assign base_epoch  = dst_valid ? dst_data.epoch : epoch;
@@ -172,7 +179,12 @@ module time_copy
 
   // Landing test kept off the load mux and next_tick, which set the critical path
   assign load_last   = (dst_data.pos.tick == symbol_ticks(dst_data.pos.symbol) - 11'd1);
-  assign load_repeat = last_ok && (last_abs == dst_data.pos.abs_sym + 8'd1);
+  // The right framers' copy takes the last symbol marked from the source with its first
+  // copy after a reset of this side alone, so the four links never repeat a symbol that
+  // the time base marked while this side was held.
+  assign take_last   = FRAMERS && fresh;
+  assign load_repeat = take_last ? dst_last[8] && (dst_last[7:0] == dst_data.pos.abs_sym + 8'd1)
+                                 : last_ok && (last_abs == dst_data.pos.abs_sym + 8'd1);
 
   // A copy loaded past its tick that wraps onto a symbol start in the load cycle marks
   // it one cycle late. Showing it in the load cycle would put the load multiplexer and
@@ -189,6 +201,7 @@ module time_copy
       send_enable <= 1'b0;
       last_ok     <= 1'b0;
       last_abs    <= '0;
+      fresh       <= 1'b1;
       last_tick   <= 1'b0;
       repeat_next <= 1'b0;
       sym_start   <= 1'b0;
@@ -203,7 +216,11 @@ module time_copy
       if (landing) begin
         last_ok  <= 1'b1;
         last_abs <= next_pos.abs_sym;
+      end else if (dst_valid && take_last) begin
+        last_ok  <= dst_last[8];
+        last_abs <= dst_last[7:0];
       end
+      if (dst_valid) fresh <= 1'b0;
 
       last_tick   <= (pos.tick == symbol_ticks(pos.symbol) - 11'd1);
       repeat_next <= last_ok && (last_abs == pos.abs_sym + 8'd1);

@@ -93,6 +93,7 @@ package dl_pkg;
 
   // Job descriptor, buffer clock to word clock
   typedef struct packed {
+    logic       epoch;      // time copy's epoch at the decision
     logic       mute;
     abs_sym_t   sym;
     logic [3:0] group;

@@ -135,6 +135,7 @@ module buf_ctl
     .copy_send   (copy_send),
     .copy_slot   (copy_slot),
     .copy_data   (copy_data),
+    .copy_last   ('0),
     .copy_nprb   ('0),
     .start_safe  (1'b0),
     .gate_rst_n  (1'b1),
@@ -249,6 +250,13 @@ module buf_ctl
   logic        restart;
   logic        restarting;       // from the restart until the pointers are loaded
   logic        live_decide;      // live and not realigning, a cycle late
+  logic        skipping;         // pointers step over groups decided before the move
+  logic        skip_step;
+  logic        resume_armed;     // the next start may step on to the resume point
+  logic        resume_ok;        // the resume point lies at or after the restart symbol
+  abs_sym_t    resume_sym;       // first group not decided before the move
+  logic [3:0]  resume_group;
+  logic        resume_behind;    // the move went past the resume point
   logic [3:0]  lane_busy;
 
   // Start point: the symbol whose marker is next, frozen from the realign's sweep on
@@ -841,14 +849,14 @@ module buf_ctl
   // After a realign a kept group can be both, and an issue then would reach the framer
   // after its send time.
   assign can_decide = live_decide && time_valid && settle == '0 && !take_back && !marker_moved &&
-                      !checking_sched;
+                      !checking_sched && !skipping;
   assign issue      = can_decide && !word_down && job_space_q && ready_q && slot_ok_q && weights_ok_q;
   assign mute       = can_decide && !word_down && job_space_q && passed_q;
   assign self_mute  = can_decide && word_down && passed_q && jp_at_ip;
   assign deciding   = issue || mute || self_mute;
 
   assign job_push  = issue || mute;
-  assign job_entry = {mute, ip_sym, ip_group, ip_page};
+  assign job_entry = {marker_epoch, mute, ip_sym, ip_group, ip_page};
 
   // POINTERS
   logic [3:0] next_sis;
@@ -879,6 +887,17 @@ module buf_ctl
       start_page  <= marker.slot[1:0] + 2'((marker.symbol == LAST_SYMBOL) ? 1 : 0);
     end
 
+  assign resume_behind = $signed(abs_sym_t'(resume_sym - start_sym)) < 8'sd0;
+
+  // RESUME AFTER AN OFFSET MOVE
+  // Groups decided before an offset move may lie at or after the new restart symbol. Their
+  // jobs went out and were released, so the pointers step over them, one group a cycle and
+  // without a job, to the first group not decided. Deciding them again would mute groups
+  // whose data the framers already hold. An offset move spans at most 60 symbols, so the
+  // sign of the 8-bit distance tells ahead from behind.
+  assign skip_step = live && skipping && !(ip_sym == resume_sym && ip_group == resume_group) &&
+                     !marker_moved && !take_back;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       live           <= 1'b0;
@@ -901,6 +920,7 @@ module buf_ctl
       jp_group       <= '0;
       jp_last        <= 1'b0;
       take_back      <= 1'b0;
+      skipping       <= 1'b0;
     end else begin
       if (holdoff != '0) holdoff <= holdoff - 12'd1;
       if (settle != '0)  settle  <= settle - 3'd1;
@@ -928,10 +948,14 @@ module buf_ctl
           jp_sym   <= start_sym;
           jp_group <= '0;
           jp_last  <= one_group;
+          skipping <= resume_armed && resume_ok;
         end
       end else begin
         // scheduler position and its marker distance
-        if (deciding) begin
+        if (skipping && !skip_step && ip_sym == resume_sym && ip_group == resume_group)
+          skipping <= 1'b0;
+
+        if (deciding || skip_step) begin
           settle <= 3'd4;
           if (ip_last) begin
             ip_sym   <= ip_sym + 8'd1;
@@ -959,7 +983,7 @@ module buf_ctl
           jp_sym   <= ip_last ? ip_sym + 8'd1 : ip_sym;
           jp_group <= ip_last ? 4'd0 : ip_group + 4'd1;
           jp_last  <= ip_last ? one_group : ip_group == before_last;
-        end else if (take_back ? !jp_at_ip : (release_go && release_token_q)) begin
+        end else if (take_back ? !jp_at_ip : (release_go && release_token_q) || skip_step) begin
           jp_sym   <= jp_last ? jp_sym + 8'd1 : jp_sym;
           jp_group <= jp_last ? 4'd0 : jp_group + 4'd1;
           jp_last  <= jp_last ? one_group : jp_group == before_last;
@@ -971,7 +995,7 @@ module buf_ctl
         else if (take_back && jp_at_ip)   take_back <= 1'b0;
 
         // release pointer
-        if (release_go) begin
+        if (release_go || skip_step) begin
           settle <= 3'd6;
           if (rp_last) begin
             rp_sym   <= rp_sym + 8'd1;
@@ -1051,14 +1075,19 @@ module buf_ctl
       walk_index    <= '0;
       walk_phase    <= '0;
       restarting    <= 1'b0;
+      resume_armed  <= 1'b0;
+      resume_ok     <= 1'b0;
+      resume_sym    <= '0;
+      resume_group  <= '0;
     end else begin
       resweep <= 1'b0;
 
       // Sections wait until the pointers have been loaded from the start point
       if (restart) begin
         restarting <= 1'b1;
-      end else if (restarting && live) begin
-        restarting <= 1'b0;
+      end else if (restarting && live && !skipping) begin
+        restarting   <= 1'b0;
+        resume_armed <= 1'b0;
         if (!jump) realigning <= 1'b0;
       end
 
@@ -1090,9 +1119,16 @@ module buf_ctl
             ra_flush_now  <= ra_flush || (jump && jump_new_air);
             ra_flush      <= 1'b0;
             keep_base     <= rp_sym - marker_next;
+            resume_armed  <= 1'b1;
+            // A move during the step-over keeps the resume point it was heading for
+            if (!skipping) begin
+              resume_sym   <= rp_sym;
+              resume_group <= rp_group;
+            end
           end
 
         RA_MASK: begin
+          resume_ok           <= !ra_flush_now && !resume_behind;
           keep_slot[ra_count] <= !ra_flush_now && keep_fits;
           ra_count            <= ra_count + 4'd1;
           if (ra_count == 4'd15) begin

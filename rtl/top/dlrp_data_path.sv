@@ -35,14 +35,18 @@ module dlrp_data_path
   input  logic             start_gate,         // left framers may start after a word-domain hold
   input  logic             sym_start,
   input  logic             marker,
+  input  logic             time_valid,
   input  sym_pos_t         word_pos,
+  input  logic             word_epoch,
   input  logic             copy_send,
   input  logic             copy_slot,
   input  time_copy_t       copy_data,
   input  logic             right_send_enable,
   input  logic             right_sym_start,
   input  logic             right_marker,
+  input  logic             right_time_valid,
   input  sym_pos_t         right_pos,
+  input  logic             right_epoch,
 
   // STATUS AND EVENTS
   output logic [3:0]       port_up,
@@ -277,7 +281,8 @@ module dlrp_data_path
     localparam bit RIGHT = (link >= 2);
 
     logic     framer_clk, framer_rst_n;
-    logic     local_sym_start, local_marker, local_send_enable;
+    (* keep *) logic local_sym_start;    // named for the floorplan
+    logic     local_marker, local_send_enable, local_time_valid, local_epoch;
     sym_pos_t local_pos;
 
     assign framer_clk   = RIGHT ? sclk_r : word_clk;
@@ -289,12 +294,16 @@ module dlrp_data_path
         local_sym_start   <= 1'b0;
         local_marker      <= 1'b0;
         local_send_enable <= 1'b0;
+        local_time_valid  <= 1'b0;
         local_pos         <= '0;
+        local_epoch       <= 1'b0;
       end else begin
         local_sym_start   <= RIGHT ? right_sym_start : sym_start;
         local_marker      <= RIGHT ? right_marker : marker;
         local_send_enable <= RIGHT ? right_send_enable : send_enable && start_gate;
+        local_time_valid  <= RIGHT ? right_time_valid : time_valid;
         local_pos         <= RIGHT ? right_pos : word_pos;
+        local_epoch       <= RIGHT ? right_epoch : word_epoch;
       end
 
     link_framer #(.LINK(link)) u_framer (
@@ -308,7 +317,9 @@ module dlrp_data_path
       .sym_start          (local_sym_start),
       .marker             (local_marker),
       .send_enable        (local_send_enable),
+      .time_valid         (local_time_valid),
       .pos                (local_pos),
+      .epoch              (local_epoch),
       .carrier            (RIGHT ? right_carrier : word_carrier),
       .link_word          (link_word[link]),
       .ev_symbol_sent     (ev_symbol_sent[link]),

@@ -270,6 +270,8 @@ module dlrp_top
   logic     send_enable, sym_start, marker;
   logic     copy_send, copy_slot;
   time_copy_t copy_data;
+  logic [8:0] copy_last;
+  logic     word_epoch;
   logic     start_safe;
   logic     ref_present;
 
@@ -307,9 +309,11 @@ module dlrp_top
     .sym_start     (sym_start),
     .marker        (marker),
     .pos           (word_pos),
+    .epoch         (word_epoch),
     .copy_send     (copy_send),
     .copy_slot     (copy_slot),
     .copy_data     (copy_data),
+    .copy_last     (copy_last),
     .start_safe    (start_safe)
   );
 
@@ -324,7 +328,7 @@ module dlrp_top
   logic     right_time_valid, right_send_enable, right_sym_start, right_marker;
   sym_pos_t right_pos;
   carrier_t right_carrier;
-  logic     right_epoch_unused;
+  logic     right_epoch;
   logic     start_gate;
 
   time_copy #(.CYCLES_PER_TICK(4), .FRAMERS(1'b1)) u_time_right (
@@ -333,6 +337,7 @@ module dlrp_top
     .copy_send   (copy_send),
     .copy_slot   (copy_slot),
     .copy_data   (copy_data),
+    .copy_last   (copy_last),
     .copy_nprb   (word_carrier.nprb),
     .start_safe  (start_safe),
     .gate_rst_n  (word_rst_n[4]),
@@ -345,7 +350,7 @@ module dlrp_top
     .sym_start   (right_sym_start),
     .marker      (right_marker),
     .pos         (right_pos),
-    .epoch       (right_epoch_unused),
+    .epoch       (right_epoch),
     .carrier     (right_carrier)
   );
 
