@@ -113,12 +113,12 @@ Inventory
      - one flipped bit of an expected word (``+corrupt=1:6:300:2``), held to its message ``link 1 frame 63 slot 0 symbol 12 word 300 is 04e6, expected 04e2``
      - CI ``full_rate +corrupt``, tb/selftest.list
    * - Compare window (``tb/link_rx.sv``)
-     - every frame in the window is expected, and every expected frame arrives
-     - ``tb_smoke +end_ns=250000`` on the stub (12 frames not received)
+     - every frame in the window is expected, and every expected frame arrives, matched to a frame of its symbol whose marker lies within 15 µs of the model's
+     - ``tb_smoke +end_ns=250000`` on the stub (12 frames not received), and by hand a copy of ``tb_time_strobe_inside`` with one expected marker moved by 20 µs (two failures)
      - tb/selftest.list by hand, runs/2026-12-21-checks-bad-inputs
    * - Marker spacing, idle words, alignment (``tb/link_rx.sv``)
-     - consecutive symbols at the symbol length, only idle words between frames, the four markers of a symbol within two word clocks
-     - stub faults ``spacing``, ``idle``, ``skew``
+     - consecutive symbols at the symbol length, only idle words between frames, the four markers of a symbol within two word clocks, and every symbol marked on all four links or none outside a reset or reference loss
+     - stub faults ``spacing``, ``idle``, ``skew``, and ``tb_reset_word_repeat`` on the RTL before the right copy took the last symbol marked (links 2 and 3 only, 3.2 µs after the reset ended)
      - tb/selftest.list by hand
    * - Marker tolerance (``tb/link_rx.sv``, link unit test)
      - each marker against air time less ``OUTPUT_OFFSET``, within the specification's tolerance
@@ -201,8 +201,8 @@ Inventory
      - six planted faults, among them no late check and issue without the ready bit
      - CI ``unit_buf_ctl``, rtl/sched/README.rst
    * - Realign cases in the ``buf_ctl`` unit testbench
-     - after each time move: no section started and no group decided until the restart, every job answered first, the restart symbol, what is kept and what is cleared, sections after the move accepted, every group issued by its deadline (whole run)
-     - 19 planted faults in copies of ``buf_ctl.sv`` or of the testbench (keep test inverted, epoch ignored, restart a symbol early or late, no wait for jobs or lanes, first beats not held, decisions while realigning, weights dropped or kept wrongly, a second move lost, a restart per move, no restart, a realign on the epoch alone, wrong expectations); the deadline checks also on the first realign, which issued kept groups late
+     - after each time move: no section started and no group decided until the restart, every job answered first, the restart symbol, what is kept and what is cleared, sections after the move accepted, every group issued by its deadline (whole run); after an offset move no group decided twice and scheduling resumed at the first group not decided; the epoch bit of every job (whole run)
+     - 19 planted faults in copies of ``buf_ctl.sv`` or of the testbench (keep test inverted, epoch ignored, restart a symbol early or late, no wait for jobs or lanes, first beats not held, decisions while realigning, weights dropped or kept wrongly, a second move lost, a restart per move, no restart, a realign on the epoch alone, wrong expectations); the deadline checks also on the first realign, which issued kept groups late; the step-over and epoch checks on the RTL before the step-over (14 failed) and on ten more planted faults
      - CI ``unit_buf_ctl``, the faults by hand, rtl/sched/README.rst
    * - Registered claim compare (assertion in ``buf_ctl``)
      - wherever a decision can be made (no settling cycle left), the claim table's compare made a stage early equals the compare of the claim in stage C with the scheduler's group
@@ -233,8 +233,8 @@ Inventory
      - five and seven planted faults, and a carrier hold left out of the buffer domain's data-path reset (three checks of "carrier change" fail, among them "carrier tables moved 3 times outside a hold", by hand)
      - CI ``unit_host`` and ``unit_snapshot``, rtl/host/README.md
    * - Link unit testbench
-     - framer, time base and markers at the pads at four phases, and carrier changes 56 to 38, 53 to 1 and 1 to 53 with the start gate
-     - the planted faults listed there (on an earlier revision) and the extra retiming register, and by hand a start gate forced open ("link 0 sent a frame that was not expected") and a framer without the zero positions at 53 PRBs (169 words differ)
+     - framer, time base and markers at the pads at four phases, carrier changes 56 to 38, 53 to 1 and 1 to 53 with the start gate, and twelve runs of the time-move rules (close markers left out, stepped-over symbols, groups ahead, epochs, resets of the right copy)
+     - the planted faults listed there (on an earlier revision) and the extra retiming register, and by hand a start gate forced open ("link 0 sent a frame that was not expected") and a framer without the zero positions at 53 PRBs (169 words differ); the rule runs on the RTL before those rules (all twelve fail) and on nine planted RTL faults
      - CI ``unit_link``, rtl/link/README.rst
    * - Receive port unit testbench
      - MAC, frame FIFO, parser and port monitor, and sections beyond a narrower carrier

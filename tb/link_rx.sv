@@ -14,6 +14,7 @@ module link_rx #(
   localparam int LOCK_WORDS = 16;
   localparam int MAX_WORDS  = 4 + 225 * 14 + 2;
   localparam real GUARD_NS  = 0.15;
+  localparam real MATCH_NS  = 15000.0;   // an expected frame's marker against the case's time
 
   // EXPECTED FRAMES
   int          exp_key [$];
@@ -365,9 +366,13 @@ module link_rx #(
     prev_marker_at = marker_at;
     prev_marker_word = marker_word;
 
+    // A backward time move marks a key a second time, so an expected frame is
+    // taken only by a frame whose marker lies near the case's marker time.
     entry = -1;
     for (int i = 0; i < exp_key.size(); i++)
-      if (entry < 0 && !exp_used[i] && exp_key[i] == key) entry = i;
+      if (entry < 0 && !exp_used[i] && exp_key[i] == key && marker_at > exp_marker_ns[i] - MATCH_NS
+          && marker_at < exp_marker_ns[i] + MATCH_NS)
+        entry = i;
 
     if (entry >= 0) begin
       exp_used[entry] = 1;

@@ -234,7 +234,9 @@ class Case:
         self.pps_base = [(t_pps, frame_load)]
         self.counted_from = 0.0
         self.muted = {}
+        self.framer_muted = {}    # groups that the framers mute, of those in muted
         self.marker_at = {}
+        self.earlier = []         # (marker_ns, key, muted) of a frame whose key is marked again later
 
     # time base
     def marker_ns(self, key):
@@ -390,12 +392,23 @@ class Case:
     def expected_frame(self, key, link):
         return link_frame(key, link, self.muted.get(key, ()), self.key_carrier(key), self.precode_shift)
 
+    # Compared frames in marker order as (marker_ns, key, muted), with muted None
+    # where the frame follows from the key.
+    def frames(self):
+        frames = [(self.marker_ns(k), k, None) for k in self.compare] + list(self.earlier)
+        return sorted(frames, key=lambda f: (f[0], f[1]))
+
+    def compare_window(self):
+        frames = self.frames()
+        if not frames:
+            return 0.0, -1.0
+        return frames[0][0] - 15000.0, frames[-1][0] + 15000.0
+
     def write(self, root):
         folder = os.path.join(root, self.name)
         os.makedirs(folder, exist_ok=True)
-        keys = sorted(self.compare, key=lambda k: (self.marker_ns(k), k))
-        compare_from = self.marker_ns(keys[0]) - 15000.0 if keys else 0.0
-        compare_to = self.marker_ns(keys[-1]) + 15000.0 if keys else -1.0
+        frames = self.frames()
+        compare_from, compare_to = self.compare_window()
         with open(os.path.join(folder, "config.txt"), "w") as f:
             f.write(HEADER)
             settings = [("seed", self.seed), ("nprb", self.nprb), ("output_offset", self.offset),
@@ -422,11 +435,14 @@ class Case:
         for link in range(4):
             with open(os.path.join(folder, "link%d.txt" % link), "w") as f:
                 f.write(HEADER)
-                for key in keys:
+                for marker, key, muted in frames:
                     frame, slot, symbol = split_key(key)
-                    f.write("frame %d slot %d symbol %d marker_ns %.0f\n" %
-                            (frame % 256, slot, symbol, self.marker_ns(key)))
-                    f.write(" ".join("%04X" % w for w in self.expected_frame(key, link)) + "\n")
+                    f.write("frame %d slot %d symbol %d marker_ns %.0f\n" % (frame % 256, slot, symbol, marker))
+                    if muted is None:
+                        words = self.expected_frame(key, link)
+                    else:
+                        words = link_frame(key, link, muted, self.carrier_at(marker), self.precode_shift)
+                    f.write(" ".join("%04X" % w for w in words) + "\n")
         with open(os.path.join(folder, "counters.txt"), "w") as f:
             f.write(HEADER)
             for addr, value in self.counters:
@@ -1960,6 +1976,413 @@ and STALE 0. The links are then enabled again and the round is repeated, 24 to
     return c
 
 
+# MARKER MOVES INSIDE A FRAME
+GROUPS_MUTED = 0x103A
+OFFSET_RESET = 2192       # OUTPUT_OFFSET after a word domain reset
+CAPTURE_NS = 100.0        # SNAPSHOT write's last data bit to the capture edges
+
+
+# A symbol whose start comes less than this many ticks after the last marked one
+# would cut that frame short, so every link leaves it out.
+def frame_hold_ticks(nprb):
+    groups = groups_of(nprb)
+    return 2 + 56 * groups + (groups + 3) // 4
+
+
+def ticks_between(c, early, late):
+    return (late - early) * (1 + c.ppm_ref * 1e-6) / TICK_NS
+
+
+# Splits keys into those the links mark and those left out, in marker order. The
+# last marker sent before them may be given by its instant and carrier.
+def marked_keys(c, keys, last_ns=None, last_nprb=None):
+    marked = []
+    left_out = []
+    for k in sorted(keys, key=c.marker_ns):
+        if marked:
+            last_ns, last_nprb = c.marker_ns(marked[-1]), c.key_carrier(marked[-1])
+        if last_ns is not None:
+            gap = ticks_between(c, last_ns, c.marker_ns(k))
+            hold = frame_hold_ticks(last_nprb)
+            if abs(gap - hold) < 4.0:
+                sys.exit("%s: the start of %d lies %.1f ticks after the last marker, too near %d" %
+                         (c.name, k, gap, hold))
+            if gap < hold:
+                left_out.append(k)
+                continue
+        marked.append(k)
+    return marked, left_out
+
+
+# SYMBOLS_SENT, MUTED_SCHEDULER and MUTED_FRAMER of every link over the compared
+# frames between a word counter clear and a capture. A frame counts at its CRC
+# word and a muted group at its group word.
+def link_counts(c, cleared, capture):
+    compare_from, compare_to = c.compare_window()
+    if cleared < compare_from or capture > compare_to:
+        sys.exit("%s: the counted interval leaves the compare window" % c.name)
+    counts = {SYMBOLS_SENT: 0, MUTED_SCHEDULER: 0, MUTED_FRAMER: 0}
+    for marker, key, muted in c.frames():
+        if muted is None:
+            muted = c.muted.get(key, ())
+        events = [(marker + (frame_words(c.carrier_at(marker)) - 1) * WORD_NS, SYMBOLS_SENT)]
+        events += [(marker + (4 + 225 * g) * WORD_NS,
+                    MUTED_FRAMER if g in c.framer_muted.get(key, ()) else MUTED_SCHEDULER) for g in muted]
+        for when, kind in events:
+            if abs(when - cleared) < 1000.0 or abs(when - capture) < 1000.0:
+                sys.exit("%s: a count of %d falls near the clear or the capture" % (c.name, key))
+            if cleared < when < capture:
+                counts[kind] += 1
+    return counts
+
+
+# Takes every counter at one instant with SNAPSHOT, then reads the link counters
+# and the given buffer counters from the shadow.
+def snapshot_counters(c, done, cleared, stale, buffer_entries=()):
+    written = write_done_at(c, done, SNAPSHOT, 1)
+    values = link_counts(c, cleared, written + CAPTURE_NS)
+    values[STALE] = stale
+    c.spi_free = max(c.spi_free, written + SNAPSHOT_DONE_NS)
+    for n in range(4):
+        for kind in (SYMBOLS_SENT, MUTED_SCHEDULER, MUTED_FRAMER, STALE):
+            c.spi_read(c.spi_free, shadow(link_counter(n, kind)), values[kind], 0x00)
+    for addr, value in buffer_entries:
+        c.spi_read(c.spi_free, shadow(addr), value, 0x00)
+    return written
+
+
+# Groups of keys that the scheduler mutes at their deadlines between two instants.
+def deadline_mutes(c, keys, start, end):
+    count = 0
+    for k in keys:
+        for g in range(groups_of(c.key_carrier(k))):
+            when = deadline_ns(c, k) + 225 * g * WORD_NS
+            if abs(when - start) < 1500.0 or abs(when - end) < 1500.0:
+                sys.exit("%s: a deadline of %d falls near a counter clear or read" % (c.name, k))
+            if start < when < end:
+                count += 1
+    return count
+
+
+def offset_start(c, offset):
+    c.offset = offset
+    carrier_start(c)
+    c.spi_write(c.spi_free, OUTPUT_OFFSET, offset)
+    c.spi_read(c.spi_free, OUTPUT_OFFSET, offset, 0x00)
+    arm_time(c, c.t_pps, c.frame_load)
+
+
+def make_time_offset_inside():
+    c = Case("tb_time_offset_inside", """
+At 43 PRBs (11 groups, frames of 2,481 words) with OUTPUT_OFFSET 14200, time is
+loaded, the weights of slot 1 are sent, and symbols 4 and 5 of slot 1 (X and
+X+1) arrive early, so all their groups are issued before the marker of X, as a
+read of GROUPS_ISSUED shows. The word counters are cleared in the gap before X.
+OUTPUT_OFFSET is raised by 680 ticks to 14880 with a write that ends 1.8 us
+after the marker of X, so under the new offset the start of X+1 falls 416 ticks
+(13.5 us) after the marker of X, inside its frame and short of the 621 ticks
+that the frame needs. The frame of X must leave whole and match. X+1 must not be
+marked on any link, and its 11 groups, held by every framer, are dropped as
+STALE. The sections of X+2 are sent after the write, and X+2 must be sent at
+the new offset with its data. X-1 to X+4 are compared, the others muted. A
+SNAPSHOT in the gap after X+3 must show on every link SYMBOLS_SENT 3 (X, X+2,
+X+3), MUTED_SCHEDULER 11 (X+3), MUTED_FRAMER 0 and STALE 11. GROUPS_ISSUED must
+end at 33, and PRB_LATE, PRB_EARLY and PRB_DUPLICATE at 0.
+""", seed=27, ppm_port=(35, -80, 5, 60), ppm_ref=-50, ppm_xtal=20, nprb=43,
+             t_pps=CARRIER_T_PPS + 20000.0)
+    old, new = 14200, 14880
+    offset_start(c, old)
+    f = c.frame_load
+    keys = range(c.key(f, 0, 0), c.key(f, 3, 0))
+    pin_markers(c, keys, c.t_pps, f, old)
+    first = first_key_after(c, c.t_pps, keys[0])
+    groups = groups_of(c.nprb)
+    x = c.key(f, 1, 4)
+
+    # X and X+1 issued before the move
+    c.add_weights(slot_count(x), c.marker_ns(c.key(f, 1, 0)) + 10000.0, c.nprb)
+    for k in (x, x + 1):
+        add_symbol(c, k, c.marker_ns(x) - 70000.0)
+    cleared = write_done_at(c, idle_time(c, c.marker_ns(x - 1) + 1.0, first), WORD_COUNTER_CLEAR, 1)
+    c.spi_read(c.spi_free, GROUPS_ISSUED, 2 * groups, 0x00)
+
+    # offset write inside the frame of X
+    done = write_done_at(c, c.marker_ns(x) + 1800.0, OUTPUT_OFFSET, new)
+    c.spi_read(c.spi_free, OUTPUT_OFFSET, new, 0x00)
+    pin_markers(c, range(x + 1, keys[-1] + 1), c.t_pps, f, new)
+    c.offset = new
+    if not offset_write_clear(c, done, range(x + 1, keys[-1] + 1)):
+        sys.exit("tb_time_offset_inside: a marker of the new offset falls near the write")
+    marked, left_out = marked_keys(c, range(x, x + 5))
+    if left_out != [x + 1]:
+        sys.exit("tb_time_offset_inside: X+1 is not the one symbol left out")
+    add_symbol(c, x + 2, done + 1000.0)
+
+    c.compare = [x - 1] + marked
+    mute_all_but(c, c.compare, [x, x + 2])
+    snapshot_counters(c, idle_time(c, c.marker_ns(x + 3) + 1.0, first), cleared, groups)
+    entries = [(PRB_EARLY, 0), (PRB_LATE, 0), (PRB_DUPLICATE, 0), (DATA_SECTIONS, data_sections(c)),
+               (WEIGHT_SECTIONS, groups), (GROUPS_ISSUED, 3 * groups)]
+    c.end_ns = finish_counters(c, c.spi_free, entries) + 2000.0
+    return c
+
+
+# Ticks from a strobe to the first marker of its new time, and from the marker of
+# the frame under way to that marker.
+STROBE_FIRST_TICKS = 90
+STROBE_INSIDE_TICKS = 114
+
+
+def make_time_strobe_inside():
+    c = Case("tb_time_strobe_inside", """
+At 9 PRBs (3 groups, frames of 681 words) with OUTPUT_OFFSET 2118, time is
+loaded, the weights of slot 0 are sent, and symbols 7, 8 and 9 of slot 0 arrive
+early, so all nine groups are issued before the marker of symbol 7, as a read of
+GROUPS_ISSUED shows. The word counters are cleared in the gap before symbol 7.
+A 10 ms strobe 24 ticks after the marker of symbol 7 restarts the frame at tick
+0, so the time moves back about six symbols and the first marker of the new
+time, symbol 2, falls 114 ticks (3.7 us) after the marker of symbol 7, inside
+its frame and short of the 171 ticks that the frame needs. The frame of symbol
+7 must leave whole with its data. Symbol 2 of the new time must not be sent on
+any link, and symbol 3 and the ones after it follow the new time. The new air
+time keeps nothing, so the weights are sent again, and only symbols 5 and 6,
+whose sections are sent after the strobe, carry data. Symbols 7, 8 and 9 of the
+new time must go out fully muted, although groups of 8 and 9 decided under the
+old time are still in the framers. Every frame from the old symbol 7 to the new
+symbol 9 is compared. A SNAPSHOT after the new symbol 9 must show on every link
+SYMBOLS_SENT 8, MUTED_SCHEDULER 15, MUTED_FRAMER 0 and STALE 9 (the six groups
+of 8 and 9 from the old time and the three muted groups of the left-out symbol
+2). GROUPS_ISSUED must end at 15 and WEIGHT_DUPLICATE, PRB_LATE and PRB_EARLY
+at 0.
+""", seed=28, ppm_port=(-45, 20, 95, -5), ppm_ref=70, ppm_xtal=-35, nprb=9, t_pps=CARRIER_T_PPS + 20000.0)
+    offset_start(c, symbol_start(2) - STROBE_FIRST_TICKS)
+    f = c.frame_load
+    groups = groups_of(c.nprb)
+    first = c.key(f, 0, 2)
+    old = c.key(f, 0, 7)
+
+    # symbols 7 to 9 issued before the strobe
+    c.add_weights(slot_count(old), c.t_pps + 8000.0, c.nprb)
+    for k in (old, old + 1, old + 2):
+        add_symbol(c, k, c.marker_ns(old) - 60000.0)
+    cleared = write_done_at(c, idle_time(c, c.marker_ns(old) - 12000.0, first), WORD_COUNTER_CLEAR, 1)
+    c.spi_read(c.spi_free, GROUPS_ISSUED, 3 * groups, 0x00)
+
+    # strobe inside the frame of symbol 7
+    old_marker = c.marker_ns(old)
+    t_strobe = old_marker + (STROBE_INSIDE_TICKS - STROBE_FIRST_TICKS) * TICK_NS / (1 + c.ppm_ref * 1e-6)
+    if c.spi_free > t_strobe - 1000.0:
+        sys.exit("tb_time_strobe_inside: an SPI access meets the strobe")
+    c.event(t_strobe, "strobe")
+    pin_markers(c, range(c.key(f, 0, 0), c.key(f, 1, 0)), t_strobe, f, c.offset)
+    c.earlier = [(old_marker, old, ())]
+    marked, left_out = marked_keys(c, range(first, old + 3), old_marker, c.nprb)
+    if left_out != [first]:
+        sys.exit("tb_time_strobe_inside: the first symbol of the new time is not left out")
+
+    # new data, after the realign
+    data = [marked[0] + 2, marked[0] + 3]
+    c.add_weights(slot_count(first), t_strobe + 20000.0, c.nprb)
+    for k in data:
+        add_symbol(c, k, t_strobe + 20000.0)
+
+    c.compare = marked
+    mute_all_but(c, c.compare, data)
+    snapshot_counters(c, idle_time(c, c.marker_ns(old + 2) + 1.0, first), cleared, 3 * groups)
+    entries = [(PRB_EARLY, 0), (PRB_LATE, 0), (PRB_DUPLICATE, 0), (WEIGHT_DUPLICATE, 0),
+               (DATA_SECTIONS, data_sections(c)), (WEIGHT_SECTIONS, 2 * groups), (GROUPS_ISSUED, 5 * groups)]
+    c.end_ns = finish_counters(c, c.spi_free, entries) + 2000.0
+    return c
+
+
+# Four symbols at 14 PRBs whose groups are all issued well before the first of
+# them is marked, and the word counters cleared in the gap before it.
+def issued_ahead(c, old):
+    f = c.frame_load
+    keys = range(c.key(f, 0, 0), c.key(f, 3, 0))
+    pin_markers(c, keys, c.t_pps, f, old)
+    first = first_key_after(c, c.t_pps, keys[0])
+    s = c.key(f, 1, 3)
+    data = list(range(s, s + 4))
+    c.add_weights(slot_count(s), c.marker_ns(c.key(f, 1, 0)) + 10000.0, c.nprb)
+    for k in data:
+        add_symbol(c, k, c.marker_ns(s) - 80000.0)
+    cleared = write_done_at(c, idle_time(c, c.marker_ns(s - 1) + 1.0, first), WORD_COUNTER_CLEAR, 1)
+    c.spi_read(c.spi_free, GROUPS_ISSUED, groups_of(c.nprb) * len(data), 0x00)
+    return keys, first, data, cleared
+
+
+def make_time_offset_over():
+    c = Case("tb_time_offset_over", """
+At 14 PRBs (4 groups) with OUTPUT_OFFSET 14200, time is loaded, the weights of
+slot 1 are sent, and symbols 3 to 6 of slot 1 (S to S+3) arrive early, so all
+16 groups are issued before the marker of S, as a read of GROUPS_ISSUED shows.
+The word counters are cleared in the gap before S. In the gap after the frame
+of S, OUTPUT_OFFSET is raised by 1539 ticks (1.4 symbols) to 15739, so marker
+time steps over the start of S+1 and the next marker is that of S+2, about 13
+us after the write. S+1 must not be sent, and the framers must drop its four
+groups as STALE before that marker, so S+2 and S+3 go out with all their data.
+S-1 to S+4 are compared, the others muted. A SNAPSHOT in the gap after S+3 must
+show on every link SYMBOLS_SENT 3, MUTED_SCHEDULER 0, MUTED_FRAMER 0 and STALE
+4. GROUPS_ISSUED must end at 16, and PRB_LATE, PRB_EARLY and PRB_DUPLICATE at 0.
+""", seed=29, ppm_port=(15, 65, -75, -30), ppm_ref=-20, ppm_xtal=90, nprb=14, t_pps=CARRIER_T_PPS + 20000.0)
+    old, new = 14200, 15739
+    offset_start(c, old)
+    keys, first, data, cleared = issued_ahead(c, old)
+    s = data[0]
+    groups = groups_of(c.nprb)
+
+    # offset write after the frame of S
+    done = write_done_at(c, idle_time(c, c.marker_ns(s) + 1.0, first), OUTPUT_OFFSET, new)
+    c.spi_read(c.spi_free, OUTPUT_OFFSET, new, 0x00)
+    settled = done + WRITE_SETTLE_NS - SPI_WRITE_DONE
+    shift = (new - old) * TICK_NS / (1 + c.ppm_ref * 1e-6)
+    moved = [k for k in keys if c.marker_ns(k) - shift > settled + 1000.0]
+    if moved[0] != s + 2 or any(done - 1000.0 < c.marker_ns(k) - shift < settled + 1000.0 for k in keys):
+        sys.exit("tb_time_offset_over: the write does not step over S+1 alone")
+    pin_markers(c, range(moved[0], keys[-1] + 1), c.t_pps, c.frame_load, new)
+    c.offset = new
+
+    c.compare = [s - 1, s, s + 2, s + 3, s + 4]
+    mute_all_but(c, c.compare, data)
+    snapshot_counters(c, idle_time(c, c.marker_ns(s + 3) + 1.0, first), cleared, groups)
+    entries = [(PRB_EARLY, 0), (PRB_LATE, 0), (PRB_DUPLICATE, 0), (DATA_SECTIONS, data_sections(c)),
+               (WEIGHT_SECTIONS, groups), (GROUPS_ISSUED, 4 * groups)]
+    c.end_ns = finish_counters(c, c.spi_free, entries) + 2000.0
+    return c
+
+
+def make_time_offset_back_ahead():
+    c = Case("tb_time_offset_back_ahead", """
+At 14 PRBs (4 groups) with OUTPUT_OFFSET 14200, time is loaded, the weights of
+slot 1 are sent, and symbols 3 to 6 of slot 1 (S to S+3) arrive early, so all
+16 groups are issued before the marker of S, as a read of GROUPS_ISSUED shows.
+The word and buffer counters are cleared in the gap before S. In the gap after
+the frame of S, OUTPUT_OFFSET is lowered by 587 ticks to 13613, so marker time
+moves back into S-1. S is not marked a second time and the next marker is that
+of S+1. The groups decided before the move must not be decided again, so S+1,
+S+2 and S+3 go out with all their data. S-1 to S+4 are compared, the others
+muted. A SNAPSHOT in the gap after S+3 must show on every link SYMBOLS_SENT 4,
+MUTED_SCHEDULER 0, MUTED_FRAMER 0 and STALE 0, and in the buffer domain
+GROUPS_ISSUED 0 and GROUPS_MUTED 0 since the clear. PRB_LATE, PRB_EARLY and
+PRB_DUPLICATE must end at 0.
+""", seed=30, ppm_port=(-85, 45, 25, -60), ppm_ref=35, ppm_xtal=-70, nprb=14, t_pps=CARRIER_T_PPS + 20000.0)
+    old, new = 14200, 13613
+    offset_start(c, old)
+    keys, first, data, cleared = issued_ahead(c, old)
+    s = data[0]
+    buf_cleared = c.spi_write(c.spi_free, BUF_COUNTER_CLEAR, 1)
+
+    # offset write after the frame of S
+    done = write_done_at(c, idle_time(c, c.marker_ns(s) + 1.0, first), OUTPUT_OFFSET, new)
+    c.spi_read(c.spi_free, OUTPUT_OFFSET, new, 0x00)
+    settled = done + WRITE_SETTLE_NS - SPI_WRITE_DONE
+    if ticks_between(c, c.marker_ns(s), settled) + 10 > old - new:
+        sys.exit("tb_time_offset_back_ahead: the write does not move marker time back before S")
+    pin_markers(c, range(s + 1, keys[-1] + 1), c.t_pps, c.frame_load, new)
+    c.offset = new
+    if not offset_write_clear(c, done, range(s + 1, keys[-1] + 1)):
+        sys.exit("tb_time_offset_back_ahead: a marker of the new offset falls near the write")
+
+    c.compare = [s - 1] + data + [s + 4]
+    mute_all_but(c, c.compare, data)
+    snap = idle_time(c, c.marker_ns(s + 3) + 1.0, first)
+    muted = deadline_mutes(c, [k for k in range(s - 2, s + 8) if k not in data], buf_cleared, snap + CAPTURE_NS)
+    snapshot_counters(c, snap, cleared, 0, [(GROUPS_ISSUED, 0), (GROUPS_MUTED, muted)])
+    entries = [(PRB_EARLY, 0), (PRB_LATE, 0), (PRB_DUPLICATE, 0)]
+    c.end_ns = finish_counters(c, c.spi_free, entries) + 2000.0
+    return c
+
+
+# Word domain reset cases at 18 PRBs (5 groups), at an offset that the reset returns to 2192.
+def reset_start(c, offset):
+    offset_start(c, offset)
+    f = c.frame_load
+    keys = range(c.key(f, 0, 0), c.key(f, 2, 0))
+    pin_markers(c, keys, c.t_pps, f, offset)
+    return keys, first_key_after(c, c.t_pps, keys[0])
+
+
+def make_reset_word_ahead():
+    c = Case("tb_reset_word_ahead", """
+At 18 PRBs (5 groups) with OUTPUT_OFFSET 2461, time is loaded, the weights of
+slot 0 are sent, and symbols 5 to 10 of slot 0 (S to S+5) arrive early, so all
+30 groups are issued before the frame of S+1 ends. In the gap after the frame
+of S+1, the word domain is held in reset for 20 us, and a read of GROUPS_ISSUED
+while it is held shows all 30. The reset returns OUTPUT_OFFSET to 2192, which moves marker time back
+269 ticks, and the groups of S+2 to S+5 are lost with the framer buffers or
+taken back. The word counters are cleared after the release, before the marker
+of S+2. S+2 to S+5 must go out muted by the framers. The sections of S+6 and S+7
+are sent after the release and complete about 110 us before their markers,
+four and five symbols ahead of the first marker after the reset. Their groups
+must wait in the framers and go out with their data. S to S+8 are compared. A
+SNAPSHOT in the gap after S+8 must show on every link SYMBOLS_SENT 7,
+MUTED_SCHEDULER 5 (S+8), MUTED_FRAMER 20 and STALE 0. GROUPS_ISSUED must end at
+40, and PRB_LATE, PRB_EARLY and PRB_DUPLICATE at 0. GROUPS_TAKEN_BACK is printed.
+""", seed=31, ppm_port=(50, -40, -10, 85), ppm_ref=-80, ppm_xtal=10, nprb=18, t_pps=CARRIER_T_PPS + 20000.0)
+    keys, first = reset_start(c, 2461)
+    groups = groups_of(c.nprb)
+    s = c.key(c.frame_load, 0, 5)
+    early = list(range(s, s + 6))
+    c.add_weights(slot_count(s), c.t_pps + 8000.0, c.nprb)
+    for k in early:
+        add_symbol(c, k, max(c.t_pps + 8000.0, c.marker_ns(s) - 70000.0))
+
+    # word domain reset after the frame of S+1, with nothing issued while it is held
+    held = write_done_at(c, idle_time(c, c.marker_ns(s + 1) + 1.0, first), DOMAIN_RESET, 1 << 5)
+    c.spi_read(c.spi_free, GROUPS_ISSUED, len(early) * groups, 0x00)
+    release = write_done_at(c, held + 20000.0, DOMAIN_RESET, 0)
+    pin_markers(c, range(s + 2, keys[-1] + 1), c.t_pps, c.frame_load, OFFSET_RESET)
+    c.offset = OFFSET_RESET
+    if c.marker_ns(s + 2) - release < 10000.0:
+        sys.exit("tb_reset_word_ahead: the reset ends too near the marker of S+2")
+    cleared = write_done_at(c, release + SPI_WRITE_NS + 500.0, WORD_COUNTER_CLEAR, 1)
+    if c.marker_ns(s + 2) - cleared < MARKER_CLEAR_NS:
+        sys.exit("tb_reset_word_ahead: the counters are cleared too near the marker of S+2")
+
+    # two symbols well ahead of the first marker after the reset
+    later = [s + 6, s + 7]
+    for k in later:
+        add_symbol(c, k, max(release + 5000.0, c.marker_ns(k) - 120000.0))
+
+    c.compare = list(range(s, s + 9))
+    mute_all_but(c, c.compare, early[:2] + later)
+    c.framer_muted = {k: range(groups) for k in range(s + 2, s + 6)}
+    snapshot_counters(c, idle_time(c, c.marker_ns(s + 8) + 1.0, first), cleared, 0)
+    entries = [(PRB_EARLY, 0), (PRB_LATE, 0), (PRB_DUPLICATE, 0), (DATA_SECTIONS, data_sections(c)),
+               (GROUPS_ISSUED, (len(early) + len(later)) * groups)]
+    finish_counters(c, c.spi_free, entries)
+    c.spi_read(c.spi_free, GROUPS_TAKEN_BACK, None, 0x00)
+    c.end_ns = c.spi_free + 2000.0
+    return c
+
+
+def make_reset_word_repeat():
+    c = Case("tb_reset_word_repeat", """
+At 18 PRBs with OUTPUT_OFFSET 3281, time is loaded and no section is sent. The
+word domain is held in reset for 22 us from about 10 us after the marker of
+symbol 6 of slot 0 (S). The reset returns OUTPUT_OFFSET to 2192, 1089 ticks
+less, so marker time reaches the start of S again about 3 us after the release.
+S was the last symbol marked, so it must not be marked again on any link, and
+all four links must start together with S+1. The first-markers check, the
+marker alignment and the compare window from S-1 to S+3 must each see that.
+""", seed=32, ppm_port=(-15, 70, -55, 30), ppm_ref=55, ppm_xtal=-25, nprb=18, t_pps=CARRIER_T_PPS + 20000.0)
+    keys, first = reset_start(c, 3281)
+    s = c.key(c.frame_load, 0, 6)
+    held = write_done_at(c, idle_time(c, c.marker_ns(s) + 1.0, first), DOMAIN_RESET, 1 << 5)
+    release = write_done_at(c, held + 22000.0, DOMAIN_RESET, 0)
+    pin_markers(c, range(s + 1, keys[-1] + 1), c.t_pps, c.frame_load, OFFSET_RESET)
+    c.offset = OFFSET_RESET
+    again = c.marker_ns(s) + (3281 - OFFSET_RESET) * TICK_NS / (1 + c.ppm_ref * 1e-6)
+    if not 1500.0 < again - release < 5000.0:
+        sys.exit("tb_reset_word_repeat: S does not fall due again just after the release")
+
+    c.compare = list(range(s - 1, s + 4))
+    mute_all_but(c, c.compare, [])
+    c.end_ns = c.marker_ns(c.compare[-1]) + 30000.0
+    return c
+
+
 # FULL-SCALE PRECODING
 # One weight row per antenna, a hex digit per layer from layer 0 on the left:
 # 0 zero, 1 -1 - j1, 2 +1 + j1, 3 -1 + j1, 4 +1 - j1, 5 -0.021 + j0.037, 6 scrambled.
@@ -2125,7 +2548,8 @@ def main():
              make_time_offset_back(), make_time_strobe(), make_time_offset_forward("tb_time_offset_forward", 24, 11),
              make_time_offset_forward("tb_time_offset_forward_20", 25, 20), make_time_reload_busy(),
              make_carrier_counters(),
-             make_full_scale()]
+             make_full_scale(), make_time_offset_inside(), make_time_strobe_inside(), make_time_offset_over(),
+             make_time_offset_back_ahead(), make_reset_word_ahead(), make_reset_word_repeat()]
     for c in cases:
         c.schedule()
         resolve_counters(c)

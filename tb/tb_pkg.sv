@@ -83,6 +83,14 @@ package tb_pkg;
     return 0;
   endfunction
 
+  // Inside an interval itself, without the 5 us after it. All four links start
+  // together when a hold ends, so a marker set after that must be whole.
+  function automatic bit held_at(input real t);
+    for (int i = 0; i < disturb_from.size(); i++)
+      if (t <= disturb_to[i] && t >= disturb_from[i]) return 1;
+    return 0;
+  endfunction
+
   function automatic void timing_event(input real t);
     timing_event_at.push_back(t);
   endfunction
@@ -239,7 +247,7 @@ package tb_pkg;
         if (now - marker_first[i] <= 2000.0)
           note($sformatf("markers %s seen on links mask %h only, at the end of the run",
                          symbol_name(marker_key[i]), marker_mask[i]));
-        else if (disturbed(marker_first[i], marker_first[i]))
+        else if (held_at(marker_first[i]))
           note($sformatf("markers %s seen on links mask %h only, during a reset or reference loss",
                          symbol_name(marker_key[i]), marker_mask[i]));
         else

@@ -47,10 +47,10 @@ A line `spi_read ADDR DATA STATUS MASK` compares only the data bits set in the h
 |---|---|
 | frame format | link field, group count or PRB field (N mod 4) other than those of the carrier in force, reserved bits of header word 3 set, slot or symbol out of range, a group word with the wrong number, a non-zero word in a muted group or at a PRB position of the last group beyond the carrier, an exponent above 7, a trailer that disagrees with the group words, a wrong CRC |
 | frame words | a frame of `link<n>.txt` differs in length or in a word, with the first differing word and its position |
-| compare window | a frame whose marker falls in the window is not expected, or an expected frame never arrives |
+| compare window | a frame whose marker falls in the window is not expected, or an expected frame never arrives. An expected frame is taken only by a frame of its symbol whose marker lies within 15 µs of the model's marker time, so a symbol marked again after a backward time move is told apart from its first frame |
 | marker spacing | consecutive markers are not consecutive symbols, or lie more than 2 words off the symbol length |
 | between frames | a word other than 0xCCCC appears |
-| marker alignment | the four markers of one symbol spread over more than two word clocks (16.28 ns) |
+| marker alignment | the four markers of one symbol spread over more than two word clocks (16.28 ns), or a symbol is marked on some links only. A partial set is only noted when its first marker lies inside a reset or reference loss itself, not in the 5 µs after it, because all four links start together when a hold ends |
 | first markers | after a hold of the word domain (a word domain reset, a reference loss or a carrier change) or a link disable, the first markers of the four links are not all of one symbol, or some link sends none while another does |
 | carrier hold | a marker leaves between an accepted `CARRIER_PRBS` write and the last `STATUS` read that still shows bit 14 or 16 set |
 | marker offset | a marker lies outside the tolerance of the specification's output timing around its due time, or comes with no valid time base |
@@ -79,7 +79,7 @@ The case format leaves a few points open. We settled them as follows.
 
 - `spi_read` with status `x` accepts status 00 with the expected data, or status 01 with 0xDEADDEAD. This is the answer allowed for an access in the first cycles after a reset.
 - `sclk_r_phase 1` is passed to the simulation through the `@phase1` line of the file list. The ECP5 divider model reads `+CLKDIVF_LATE=<instance>`, so `tb/dut.f` must name the right divider's instance there. A case that needs phase 1 fails while that line is missing.
-- Word domain resets, reference loss, disabled links and carrier changes may cut a frame or drop a marker. Frames, markers and idle words that overlap such an interval (plus 5 µs) are only noted when they break the format, unless their marker lies in the compare window. Disabled links count from the write that clears `WORD_CONTROL` bit 0 to the one that sets it. A carrier change counts from its `CARRIER_PRBS` write until it is taken as over (below).
+- Word domain resets, reference loss, disabled links and carrier changes may cut a frame or drop a marker. Frames, markers and idle words that overlap such an interval (plus 5 µs) are only noted when they break the format, unless their marker lies in the compare window. A symbol marked on some links only is noted only inside the interval itself. Disabled links count from the write that clears `WORD_CONTROL` bit 0 to the one that sets it. A carrier change counts from its `CARRIER_PRBS` write until it is taken as over (below).
 - Spacing is not checked across a 1PPS, a strobe, a reference stop or start, a word domain reset, an accepted `CARRIER_PRBS` write, or a write to `WORD_CONTROL`, `OUTPUT_OFFSET` or `FRAME_LOAD`.
 - The carrier in force is `nprb` of `config.txt` from the start, and then the value of each accepted `CARRIER_PRBS` write from its last data bit. A frame is checked against the carrier in force at its marker. Its length follows the group count of its own header word 3, or the carrier in force when that field is 0 or above 14.
 - A `CARRIER_PRBS` write is taken as accepted when its whole value lies in 1 to 56 and no change is open. A change is open from an accepted write until a `STATUS` read shows bit 14 clear, or until it has had 20 µs with the buffer and word domains out of reset and the reference running. A case that wants a write refused during a change must hold the change open, for example by holding the buffer domain in reset, because a change takes only a few microseconds.
@@ -147,6 +147,12 @@ The carrier cases set their carrier during configuration and wait for the change
 | `tb_time_strobe` | 56 PRBs, a strobe 313 µs after the load: the weights sent before it are dropped (`WEIGHT_DUPLICATE` 0 when sent again) and two symbols after it precoded |
 | `tb_time_offset_forward`, `tb_time_offset_forward_20` | 11 and 20 PRBs, `OUTPUT_OFFSET` raised from 14,200 to 16,920 between frames: the first two symbols of the next slot precoded, no `MUTED_FRAMER` or `STALE` |
 | `tb_carrier_counters` | three carrier changes (24, 11, 38, 24 PRBs) after 5, 3 and 5 frames, the sixteen link counters read before and after each and unchanged |
+| `tb_time_offset_inside` | 43 PRBs, `OUTPUT_OFFSET` raised by 680 ticks 1.8 µs after a marker, so the next symbol falls 416 ticks into the frame being sent (621 needed): that frame whole, the next symbol left out on every link with its 11 groups `STALE`, the one after it sent at the new offset with its data |
+| `tb_time_strobe_inside` | 9 PRBs, a strobe 24 ticks after a marker that moves the time back about six symbols, its first marker 114 ticks into the frame being sent (171 needed): that frame whole, the new time's first symbol left out, groups decided under the old time dropped as `STALE` and never sent under the new one |
+| `tb_time_offset_over` | 14 PRBs, `OUTPUT_OFFSET` raised by 1,539 ticks between frames with four symbols issued ahead: the stepped-over symbol's groups dropped as `STALE` before the next marker, which goes out with all its data |
+| `tb_reset_word_ahead` | 18 PRBs, a 20 µs word domain reset with six symbols issued ahead: groups issued after it four and five symbols ahead of the first marker wait in the framers and go out with their data |
+| `tb_reset_word_repeat` | 18 PRBs at `OUTPUT_OFFSET` 3,281, a word domain reset 10 µs after a marker whose return to 2,192 brings that symbol due again: no link marks it again, and all four start with the next one |
+| `tb_time_offset_back_ahead` | 14 PRBs, `OUTPUT_OFFSET` lowered by 587 ticks between frames with four symbols issued ahead: no group decided twice, no mute or `STALE`, every symbol after the move sent with its data |
 | `tb_full_scale` | weights of -1 - j1 on samples of -256 - j256 at exponent 7, at `PRECODE_SHIFT` 12 and then 31, with the expected words computed by the model's rules in `make_cases.py` (the one case whose weights are not -1.0) |
 | `tb_carrier_marker_k4`, `tb_carrier_marker_k4_phase1` | eleven word domain resets released 20 to 220 ns before a marker, and eleven changes between 24 and 11 PRBs whose buffer domain hold is released 100 to 600 ns before a marker, at the last data bit of the write. After each the four links start on one symbol. No sections, no compare window, `sclk_r_phase` 0 and 1 |
 
@@ -233,4 +239,4 @@ After every one of these releases the image started all four links on the marker
 - The testbench decides from its own rule whether a `CARRIER_PRBS` write was accepted, and never from the image. Two writes within a few microseconds with no `STATUS` read between them therefore give a verdict that depends on how fast the image completes a change, so no case may contain them.
 - Whether a release really falls within 16 word clocks of a marker depends on the image's latency, which only the timing above shows. The first-markers check itself sees only which symbol each link starts on.
 - The carrier hold check covers a hold up to the last `STATUS` read that showed it, so a marker sent late in a hold after that read goes unseen.
-- `change_56_53`, the 512-symbol case of the short last group, is not in `tests/ci_cases.txt`, because it runs about eight minutes alone.
+- `change_56_53`, the 512-symbol case of the short last group, is the first line of `tests/ci_cases.txt` and runs about eight minutes, most of a CI run's case time.
