@@ -15,6 +15,7 @@ module tb_link;
   int   first_case;
   int   prbs_first;
   int   prbs_next;
+  int   rule;
   logic eclk     = 1'b0;
   logic word_clk = 1'b0;
   logic eclk_r   = 1'b0;
@@ -26,6 +27,7 @@ module tb_link;
     if (!$value$plusargs("first=%d", first_case))      first_case = 0;
     if (!$value$plusargs("carrier=%d", prbs_first))    prbs_first = NPRB;
     if (!$value$plusargs("carrier_next=%d", prbs_next)) prbs_next = prbs_first;
+    if (!$value$plusargs("rule=%d", rule))             rule = 0;
     sclk_offset_ps = sclk_offset_ps % WORD_PS;
   end
 
@@ -64,6 +66,7 @@ module tb_link;
   // and the right time copy, as in the image. The time base and serializers run on.
   logic tb_rst_n        = 1'b0;
   logic host_word_rst_n = 1'b1;
+  logic right_rst_n     = 1'b1;   // framer and time copy on sclk_r only
   logic rst_w;
   logic rst_r;
   logic word_rst_w;
@@ -72,7 +75,8 @@ module tb_link;
   reset_sync u_rst_w    (.clk(word_clk), .arst_n(tb_rst_n), .rst_n(rst_w));
   reset_sync u_rst_r    (.clk(sclk_r),   .arst_n(tb_rst_n), .rst_n(rst_r));
   reset_sync u_word_rst (.clk(word_clk), .arst_n(tb_rst_n & host_word_rst_n), .rst_n(word_rst_w));
-  reset_sync u_right_rst (.clk(sclk_r),  .arst_n(tb_rst_n & host_word_rst_n), .rst_n(word_rst_r));
+  reset_sync u_right_rst (.clk(sclk_r),  .arst_n(tb_rst_n & host_word_rst_n & right_rst_n),
+                          .rst_n(word_rst_r));
 
   // CARRIER
   // The word domain's carrier changes only while the framers are held. The right framer
@@ -93,6 +97,15 @@ module tb_link;
     return LINK_HDR_WORDS + groups_of(prbs) * LINK_GROUP_WORDS + 2;
   endfunction
 
+  // Least spacing of two sent markers, in ticks of air time and in word clocks at a framer
+  function automatic int least_ticks(input int prbs);
+    return 2 + 56 * groups_of(prbs) + (groups_of(prbs) + 3) / 4;
+  endfunction
+
+  function automatic int least_words(input int prbs);
+    return 7 + 224 * groups_of(prbs) + 4 * ((groups_of(prbs) + 3) / 4);
+  endfunction
+
   // DUT
   logic        pps_pin      = 1'b0;
   logic        strobe_pin   = 1'b0;
@@ -110,9 +123,11 @@ module tb_link;
   logic        sym_start;
   logic        marker;
   sym_pos_t    pos;
+  logic        epoch;
   logic        copy_send;
   logic        copy_slot;
   time_copy_t  copy_data;
+  logic [8:0]  copy_last;
   logic        start_safe;
   logic        start_gate;
 
@@ -121,6 +136,7 @@ module tb_link;
   logic        r_sym_start;
   logic        r_marker;
   sym_pos_t    r_pos;
+  logic        r_epoch;
 
   logic        fb_valid [2];
   logic [35:0] fb_data [2];
@@ -163,9 +179,11 @@ module tb_link;
     .sym_start     (sym_start),
     .marker        (marker),
     .pos           (pos),
+    .epoch         (epoch),
     .copy_send     (copy_send),
     .copy_slot     (copy_slot),
     .copy_data     (copy_data),
+    .copy_last     (copy_last),
     .start_safe    (start_safe)
   );
 
@@ -175,6 +193,7 @@ module tb_link;
     .copy_send   (copy_send),
     .copy_slot   (copy_slot),
     .copy_data   (copy_data),
+    .copy_last   (copy_last),
     .copy_nprb   (word_carrier.nprb),
     .start_safe  (start_safe),
     .gate_rst_n  (word_rst_w),
@@ -187,14 +206,14 @@ module tb_link;
     .sym_start   (r_sym_start),
     .marker      (r_marker),
     .pos         (r_pos),
-    .epoch       (),
+    .epoch       (r_epoch),
     .carrier     (r_carrier)
   );
 
   // Framer input stage, as in the data path
-  logic     l_sym_start, l_marker, l_send_enable;
+  logic     l_sym_start, l_marker, l_send_enable, l_time_valid, l_epoch;
   sym_pos_t l_pos;
-  logic     rl_sym_start, rl_marker, rl_send_enable;
+  logic     rl_sym_start, rl_marker, rl_send_enable, rl_time_valid, rl_epoch;
   sym_pos_t rl_pos;
 
   always_ff @(posedge word_clk or negedge word_rst_w)
@@ -202,11 +221,15 @@ module tb_link;
       l_sym_start   <= 1'b0;
       l_marker      <= 1'b0;
       l_send_enable <= 1'b0;
+      l_time_valid  <= 1'b0;
+      l_epoch       <= 1'b0;
       l_pos         <= '0;
     end else begin
       l_sym_start   <= sym_start;
       l_marker      <= marker;
       l_send_enable <= send_enable && start_gate;
+      l_time_valid  <= time_valid;
+      l_epoch       <= epoch;
       l_pos         <= pos;
     end
 
@@ -215,11 +238,15 @@ module tb_link;
       rl_sym_start   <= 1'b0;
       rl_marker      <= 1'b0;
       rl_send_enable <= 1'b0;
+      rl_time_valid  <= 1'b0;
+      rl_epoch       <= 1'b0;
       rl_pos         <= '0;
     end else begin
       rl_sym_start   <= r_sym_start;
       rl_marker      <= r_marker;
       rl_send_enable <= r_send_enable;
+      rl_time_valid  <= r_time_valid;
+      rl_epoch       <= r_epoch;
       rl_pos         <= r_pos;
     end
 
@@ -234,6 +261,8 @@ module tb_link;
     .sym_start          (l_sym_start),
     .marker             (l_marker),
     .send_enable        (l_send_enable),
+    .time_valid         (l_time_valid),
+    .epoch              (l_epoch),
     .pos                (l_pos),
     .carrier            (word_carrier),
     .link_word          (link_word[0]),
@@ -254,6 +283,8 @@ module tb_link;
     .sym_start          (rl_sym_start),
     .marker             (rl_marker),
     .send_enable        (rl_send_enable),
+    .time_valid         (rl_time_valid),
+    .epoch              (rl_epoch),
     .pos                (rl_pos),
     .carrier            (r_carrier),
     .link_word          (link_word[1]),
@@ -328,6 +359,8 @@ module tb_link;
     longint offset;
     bit     first;       // the conversion that first makes time valid
     bit     cancelled;
+    bit     moves_air;   // a load or strobe, or an offset change that abandoned one
+    bit     epoch;
   } timeline_t;
 
   timeline_t lines[$];
@@ -355,6 +388,7 @@ module tb_link;
     int     slot;
     int     symbol;
     int     abs_sym;
+    bit     epoch;
     realtime due;        // marker due at the pads
   } mark_t;
 
@@ -368,6 +402,7 @@ module tb_link;
     s         = b % SLOT_TICKS;
     r.symbol  = (s < 1112) ? 0 : int'(1 + (s - 1112) / 1096);
     r.abs_sym = (r.frame * 280 + r.slot * 14 + r.symbol) % 256;
+    r.epoch   = t.epoch;
     r.due     = t.pin0 + real'(m - t.offset) * 4.0 * WORD_PS;
     return r;
   endfunction
@@ -435,11 +470,35 @@ module tb_link;
 
   // A realignment in cycle e starts a conversion in the next first cycle of a tick, c0,
   // and one still running is abandoned. A load or strobe restarts the count at phase 2.
+  // The epoch toggles when a load or strobe lands away from where the count would be. The
+  // count runs on in the restarted phase, so a load is in step when the old marker time is
+  // on the loaded tick in the cycle after the load, c0 - 2, whatever its phase.
+  localparam longint WRAP_TICKS = 256 * FRAME_TICKS;
+
   function automatic void add_line(input longint e, input longint c0, input longint air0,
-                                   input int frame0, input longint offset, input realtime pin0);
+                                   input int frame0, input longint offset, input realtime pin0,
+                                   input bit moves_air);
     timeline_t tl;
+    timeline_t old;
+    bit        in_step;
+    int        last;
+    tl.moves_air = moves_air;
     foreach (lines[i])
-      if (!lines[i].cancelled && lines[i].c0 + CONV_CYCLES > e + 1) lines[i].cancelled = 1;
+      if (!lines[i].cancelled && lines[i].c0 + CONV_CYCLES > e + 1) begin
+        lines[i].cancelled = 1;
+        tl.moves_air       = tl.moves_air | lines[i].moves_air;
+      end
+    last = lines.size() - 1;
+    while (last >= 0 && lines[last].cancelled) last--;
+    in_step = 0;
+    if (last >= 0) begin
+      old     = lines[last];
+      in_step = (longint'(frame0) * FRAME_TICKS + air0 - 1 + offset) % WRAP_TICKS ==
+                (longint'(old.frame0) * FRAME_TICKS + old.air0 + (c0 - 2 - old.c0) / 4 +
+                 old.offset) % WRAP_TICKS;
+    end
+    tl.epoch     = (last >= 0) ? old.epoch : 1'b0;
+    if (tl.moves_air && !in_step) tl.epoch = !tl.epoch;
     tl.c0        = c0;
     tl.air0      = air0;
     tl.pin0      = pin0;
@@ -449,6 +508,14 @@ module tb_link;
     tl.cancelled = 0;
     lines.push_back(tl);
     predict_from(next_index, e + 1);
+  endfunction
+
+  // A load or strobe whose conversion, and the right copy after it, are still to land
+  function automatic bit air_move_pending(input longint t);
+    foreach (lines[i])
+      if (!lines[i].cancelled && lines[i].moves_air && lines[i].c0 + CONV_CYCLES + 32 > t)
+        return pos_ok_at(t);
+    return 0;
   endfunction
 
   function automatic void air_at(input longint e, output longint air, output int frame);
@@ -504,6 +571,7 @@ module tb_link;
   function automatic action_t action_of(input int n, input int link, input int g, input int prbs);
     pattern_t p;
     int       last;
+    if (rule != 0) return A_DATA;
     p    = pattern_of(n, link);
     last = groups_of(prbs) - 1;
     unique case (p)
@@ -534,28 +602,51 @@ module tb_link;
   endfunction
 
   function automatic logic [15:0] payload_word(input int link, input int abs_sym, input int g,
-                                               input int k);
+                                               input int k, input bit entry_epoch);
     logic [31:0] h;
-    h = {8'(link), 8'(abs_sym), 8'(g), 8'(k)} * 32'h9E3779B1;
+    h = {entry_epoch, 7'(link), 8'(abs_sym), 8'(g), 8'(k)} * 32'h9E3779B1;
     h = h ^ (h >> 15);
     h = h * 32'h85EBCA6B;
     h = h ^ (h >> 13);
     return h[15:0];
   endfunction
 
-  function automatic logic [35:0] tag_entry(input bit mute, input int abs_sym, input int g);
-    return {1'b1, mute, 8'(abs_sym), 4'(g), 4'b0000, 18'b0};
+  function automatic logic [35:0] tag_entry(input bit mute, input int abs_sym, input int g,
+                                            input bit entry_epoch);
+    logic [35:0] t;
+    t = {1'b1, mute, 8'(abs_sym), 4'(g), 22'b0};
+    t[ENTRY_EPOCH_BIT] = entry_epoch;
+    return t;
   endfunction
 
   // WRITER, standing in for the precode array
+  // Each entry carries the epoch of the marker it was written for. Groups in the buffer
+  // are also kept in write order for the framer model of the rule runs.
+  typedef struct {
+    int     abs_sym;
+    int     g;
+    bit     epoch;
+    bit     mute;
+    longint tag_cycle;
+    longint done;
+  } held_t;
+
+  held_t held [2][$];
+  bit    group_epoch [2][int];    // epoch of each group's own tag, by n * 16 + g
+  int    tags_written [2][int];   // tags of every kind, by n
+
+  function automatic void note_tag(input int link, input int n, input int g, input bit entry_epoch);
+    if (!tags_written[link].exists(n)) tags_written[link][n] = 0;
+    tags_written[link][n]++;
+    if (g >= 0) group_epoch[link][n * 16 + g] = entry_epoch;
+  endfunction
+
   function automatic longint send_cycle(input int n, input int g);
     return pred_cycle(n) + 6 + 225 * g;
   endfunction
 
-  task automatic write_group(input int link, input int n, input int g, input int upto,
-                             input int from, output bit ok);
-    int abs_sym;
-    abs_sym = pred[n].abs_sym;
+  task automatic write_group(input int link, input int abs_sym, input int g, input bit entry_epoch,
+                             input int upto, input int from, output bit ok);
     ok = 1;
     for (int j = from; j < upto; j++) begin
       if (!word_rst_w) begin
@@ -564,19 +655,20 @@ module tb_link;
         return;
       end
       fb_valid[link] = 1'b1;
-      if (j == 0) fb_data[link] = tag_entry(1'b0, abs_sym, g);
-      else        fb_data[link] = {2'b00, payload_word(link, abs_sym, g, 2*(j-1)),
-                                    2'b00, payload_word(link, abs_sym, g, 2*(j-1)+1)};
+      if (j == 0) fb_data[link] = tag_entry(1'b0, abs_sym, g, entry_epoch);
+      else        fb_data[link] = {2'b00, payload_word(link, abs_sym, g, 2*(j-1), entry_epoch),
+                                    2'b00, payload_word(link, abs_sym, g, 2*(j-1)+1, entry_epoch)};
       @(negedge word_clk);
     end
     fb_valid[link] = 1'b0;
   endtask
 
-  task automatic write_tag(input int link, input int abs_sym, input int g, output bit ok);
+  task automatic write_tag(input int link, input int abs_sym, input int g, input bit entry_epoch,
+                           output bit ok);
     ok = word_rst_w;
     if (!ok) return;
     fb_valid[link] = 1'b1;
-    fb_data[link]  = tag_entry(1'b1, abs_sym, g);
+    fb_data[link]  = tag_entry(1'b1, abs_sym, g, entry_epoch);
     @(negedge word_clk);
     fb_valid[link] = 1'b0;
   endtask
@@ -592,6 +684,11 @@ module tb_link;
     end
   endtask
 
+  // Nothing is decided while a load or strobe is on its way, as in the buffer domain
+  task automatic wait_quiet();
+    while (air_move_pending(cyc)) @(negedge word_clk);
+  endtask
+
   task automatic wait_until(input int n, input int g, input int after, output bit ok);
     ok = 1;
     while (cyc < send_cycle(n, g) + after) begin
@@ -605,6 +702,9 @@ module tb_link;
 
   task automatic write_symbol(input int link, input int n, output bit ok);
     action_t act;
+    int      abs_sym;
+    bit      ep;
+    longint  tag_cycle;
     ok = 1;
     // Stay within one symbol of the link, as the array does
     while (cyc + 5000 < pred_cycle(n)) begin
@@ -616,37 +716,49 @@ module tb_link;
     end
     for (int g = 0; g < groups_of(prbs_now) && ok; g++) begin
       act = action_of(n, link, g, prbs_now);
+      if (act != A_MISS) wait_quiet();
+      abs_sym   = pred[n].abs_sym;
+      ep        = pred[n].epoch;
       unique case (act)
         A_DATA: begin
           wait_room(link, ok);
-          if (ok) write_group(link, n, g, 113, 0, ok);
+          tag_cycle = cyc;
+          if (ok) write_group(link, abs_sym, g, ep, 113, 0, ok);
+          if (ok) note_tag(link, n, g, ep);
+          if (ok && rule != 0) held[link].push_back('{abs_sym, g, ep, 1'b0, tag_cycle, cyc});
         end
         A_MUTE: begin
           wait_room(link, ok);
-          if (ok) write_tag(link, pred[n].abs_sym, g, ok);
+          if (ok) write_tag(link, abs_sym, g, ep, ok);
+          if (ok) note_tag(link, n, g, ep);
         end
         A_MISS: ;
         A_LATE_PART: begin
           wait_room(link, ok);
-          if (ok) write_group(link, n, g, 51, 0, ok);
+          if (ok) write_group(link, abs_sym, g, ep, 51, 0, ok);
+          if (ok) note_tag(link, n, g, ep);
           if (ok) wait_until(n, g, 10, ok);
-          if (ok) write_group(link, n, g, 113, 51, ok);
+          if (ok) write_group(link, abs_sym, g, ep, 113, 51, ok);
         end
         A_LATE_MUTE: begin
           wait_until(n, g, 10, ok);
           if (ok) wait_room(link, ok);
-          if (ok) write_tag(link, pred[n].abs_sym, g, ok);
+          if (ok) write_tag(link, pred[n].abs_sym, g, pred[n].epoch, ok);
+          if (ok) note_tag(link, n, -1, pred[n].epoch);
         end
         A_LATE_DATA: begin
           wait_until(n, g, 10, ok);
           if (ok) wait_room(link, ok);
-          if (ok) write_group(link, n, g, 113, 0, ok);
+          if (ok) write_group(link, pred[n].abs_sym, g, pred[n].epoch, 113, 0, ok);
+          if (ok) note_tag(link, n, -1, pred[n].epoch);
         end
         A_OLD_THEN_DATA: begin
           wait_room(link, ok);
-          if (ok) write_tag(link, (pred[n].abs_sym + 253) % 256, 1, ok);
+          if (ok) write_tag(link, (abs_sym + 253) % 256, 1, ep, ok);
+          if (ok) note_tag(link, n, -1, ep);
           if (ok) wait_room(link, ok);
-          if (ok) write_group(link, n, g, 113, 0, ok);
+          if (ok) write_group(link, abs_sym, g, ep, 113, 0, ok);
+          if (ok) note_tag(link, n, g, ep);
         end
       endcase
     end
@@ -654,11 +766,14 @@ module tb_link;
 
   int last_symbol = 1 << 30;
 
+  // The writer runs in the main scenario and in the run with moved markers. The other
+  // rule runs write their groups from the scenario itself.
   task automatic writer(input int link);
     int n;
     bit ok;
     n = 0;
     while (pred.size() == 0) @(negedge word_clk);
+    if (rule > 1) return;
     forever begin
       if (!word_rst_w) begin
         fb_valid[link] = 1'b0;
@@ -682,6 +797,31 @@ module tb_link;
       writer(1);
     join_none
   end
+
+  // Whole groups written by the rule scenarios, in order on each link
+  task automatic put_group(input int link, input int abs_sym, input int g, input bit entry_epoch,
+                           input bit mute);
+    bit     ok;
+    longint tag_cycle;
+    wait_room(link, ok);
+    tag_cycle = cyc;
+    if (ok && mute)  write_tag(link, abs_sym, g, entry_epoch, ok);
+    if (ok && !mute) write_group(link, abs_sym, g, entry_epoch, 113, 0, ok);
+    if (ok) held[link].push_back('{abs_sym, g, entry_epoch, mute, tag_cycle, cyc});
+    check(ok, $sformatf("link %0d group %0d/%0d not written", link, abs_sym, g));
+  endtask
+
+  task automatic put_symbol(input int link, input int abs_sym, input bit entry_epoch,
+                            input int count);
+    for (int g = 0; g < count; g++) put_group(link, abs_sym, g, entry_epoch, 1'b0);
+  endtask
+
+  task automatic put_both(input int abs_sym, input bit entry_epoch, input int count);
+    fork
+      put_symbol(0, abs_sym, entry_epoch, count);
+      put_symbol(1, abs_sym, entry_epoch, count);
+    join
+  endtask
 
   // EXPECTED FRAMES
   typedef struct {
@@ -709,35 +849,137 @@ module tb_link;
   bit      framer_down = 0;
   bit      framer_held = 0;   // frames lost to a hold, neither written nor sent
 
-  function automatic void expect_frame(input int n, input mark_t mk);
-    action_t act;
+  // A framer takes a symbol start only when the frame before it is out. Starts closer than
+  // least_words() to the last start taken are left out, and their groups go stale.
+  longint taken_cycle [2] = '{-1, -1};
+  int     left_out [2];
+
+  typedef enum int {F_SENT, F_UNSENT, F_LEFT_OUT} fate_t;
+
+  typedef struct {
+    int    link;
+    int    n;
+    int    prbs;
+    bit    epoch;
+    fate_t fate;
+  } fate_rec_t;
+
+  fate_rec_t fates[$];
+
+  function automatic void mark_landed(input int n, input mark_t mk, input bit sending);
+    bit taken;
     for (int link = 0; link < 2; link++) begin
-      expect_q[link].push_back('{n: n, mk: mk, prbs: prbs_now});
-      want_sent[link]++;
-      for (int g = 0; g < groups_of(prbs_now); g++) begin
-        act = action_of(n, link, g, prbs_now);
-        unique case (act)
-          A_MUTE:          want_msched[link]++;
-          A_MISS:          want_mframer[link]++;
-          A_LATE_PART:     want_mframer[link]++;
-          A_LATE_MUTE, A_LATE_DATA: begin
-            want_mframer[link]++;
-            want_stale[link]++;
-          end
-          A_OLD_THEN_DATA: want_stale[link]++;
-          default: ;
-        endcase
+      taken = taken_cycle[link] < 0 || mk.cycle - taken_cycle[link] >= least_words(prbs_now);
+      if (taken) taken_cycle[link] = mk.cycle;
+      else       left_out[link]++;
+      if (n <= last_symbol && !framer_held) begin
+        if (!taken) begin
+          fates.push_back('{link, n, prbs_now, mk.epoch, F_LEFT_OUT});
+        end else if (sending && !framer_down) begin
+          expect_q[link].push_back('{n: n, mk: mk, prbs: prbs_now});
+          fates.push_back('{link, n, prbs_now, mk.epoch, F_SENT});
+        end else begin
+          fates.push_back('{link, n, prbs_now, mk.epoch, F_UNSENT});
+        end
       end
     end
   endfunction
 
-  // Stale entries are dropped whether or not the frame goes out
-  function automatic void expect_unsent(input int n);
-    action_t act;
+  // Main scenario: what each group of a frame should show and count. A group written
+  // under another epoch than its frame's is dropped as stale. A frame that is not sent
+  // still consumes its groups and counts only what goes stale.
+  typedef struct {
+    bit data;
+    int msched;
+    int mframer;
+    int stale;
+  } outcome_t;
+
+  function automatic outcome_t group_outcome(input int link, input int n, input int g, input int prbs,
+                                             input bit frame_epoch, input bit sent);
+    outcome_t o;
+    action_t  act;
+    bit       other;
+    act   = action_of(n, link, g, prbs);
+    other = (act inside {A_DATA, A_MUTE, A_LATE_PART, A_OLD_THEN_DATA}) &&
+            group_epoch[link].exists(n * 16 + g) && group_epoch[link][n * 16 + g] != frame_epoch;
+    o.stale   = int'(act inside {A_LATE_MUTE, A_LATE_DATA, A_OLD_THEN_DATA}) + int'(other);
+    o.data    = sent && (act inside {A_DATA, A_OLD_THEN_DATA}) && !other;
+    o.msched  = int'(sent && act == A_MUTE && !other);
+    o.mframer = int'(sent && !o.data && o.msched == 0);
+    return o;
+  endfunction
+
+  function automatic void count_fates();
+    outcome_t o;
+    foreach (fates[i]) begin
+      if (fates[i].fate == F_LEFT_OUT) begin
+        if (tags_written[fates[i].link].exists(fates[i].n))
+          want_stale[fates[i].link] += tags_written[fates[i].link][fates[i].n];
+        continue;
+      end
+      if (fates[i].fate == F_SENT) want_sent[fates[i].link]++;
+      for (int g = 0; g < groups_of(fates[i].prbs); g++) begin
+        o = group_outcome(fates[i].link, fates[i].n, g, fates[i].prbs, fates[i].epoch,
+                          fates[i].fate == F_SENT);
+        want_msched[fates[i].link]  += o.msched;
+        want_mframer[fates[i].link] += o.mframer;
+        want_stale[fates[i].link]   += o.stale;
+      end
+    end
+  endfunction
+
+  // Rule runs: the framer buffer in write order. A head entry of another epoch, of an
+  // earlier group or symbol, or 16 or more symbols ahead is dropped as stale. An entry of
+  // one of the 15 symbols after the expected one waits.
+  typedef enum int {O_OLDER, O_MATCH, O_NEWER} order_t;
+
+  function automatic order_t order_of(input held_t h, input int abs_sym, input int g,
+                                      input bit frame_epoch, input int prbs);
+    int ahead;
+    if (h.g > groups_of(prbs) - 1 || h.epoch != frame_epoch) return O_OLDER;
+    ahead = (h.abs_sym - abs_sym + 256) % 256;
+    if (ahead == 0)  return (h.g == g) ? O_MATCH : (h.g > g) ? O_NEWER : O_OLDER;
+    if (ahead <= 15) return O_NEWER;
+    return O_OLDER;
+  endfunction
+
+  // Groups are judged against the buffer as it stood at their send times. A group that
+  // the scenario finished within 40 word clocks of its send time is a scenario fault.
+  task automatic buffer_frame(input int link, input expect_t e, output bit data [16]);
+    longint decide;
+    held_t  h;
+    want_sent[link]++;
+    for (int g = 0; g < 16; g++) data[g] = 0;
+    for (int g = 0; g < groups_of(e.prbs); g++) begin
+      decide = e.mk.cycle + 5 + 225 * g;
+      while (held[link].size() != 0 && held[link][0].done < decide - 20 &&
+             order_of(held[link][0], e.mk.abs_sym, g, e.mk.epoch, e.prbs) == O_OLDER) begin
+        void'(held[link].pop_front());
+        want_stale[link]++;
+      end
+      if (held[link].size() != 0 &&
+          order_of(held[link][0], e.mk.abs_sym, g, e.mk.epoch, e.prbs) == O_MATCH &&
+          held[link][0].tag_cycle < decide + 10) begin
+        h = held[link].pop_front();
+        if (h.done >= decide - 40)
+          check(0, $sformatf("scenario wrote link %0d group %0d/%0d only %0d word clocks before its send time",
+                             link, h.abs_sym, g, decide - h.done));
+        if (h.mute) want_msched[link]++;
+        else        data[g] = 1;
+      end else begin
+        want_mframer[link]++;
+      end
+    end
+  endtask
+
+  // At the end, entries older than what the framers expect next are gone as well
+  function automatic void settle_buffers(input bit now_epoch);
     for (int link = 0; link < 2; link++)
-      for (int g = 0; g < groups_of(prbs_now); g++) begin
-        act = action_of(n, link, g, prbs_now);
-        if (act inside {A_LATE_MUTE, A_LATE_DATA, A_OLD_THEN_DATA}) want_stale[link]++;
+      while (held[link].size() != 0 &&
+             order_of(held[link][0], (last_abs + 1) % 256, 0, now_epoch, prbs_now) == O_OLDER) begin
+        void'(held[link].pop_front());
+        want_stale[link]++;
       end
   endfunction
 
@@ -764,13 +1006,19 @@ module tb_link;
   // TIME BASE CHECKS
   bit sending_model;
   int markers_seen = 0;
+  int repeats_held = 0;       // symbol starts reached again right after their marker
 
   always @(posedge word_clk) begin
     mark_t mk;
     bit    land;
+    if (!word_rst_w) taken_cycle[0] = -1;
+    if (!word_rst_w || !word_rst_r) taken_cycle[1] = -1;
     if (rst_w) begin
       land = model_landing(cyc, mk);
-      if (land && mk.abs_sym == last_abs) land = 0;
+      if (land && mk.abs_sym == last_abs) begin
+        land = 0;
+        repeats_held++;
+      end
       if (time_valid != pos_ok_at(cyc))
         watch(0, $sformatf("time_valid %0b in cycle %0d", time_valid, cyc));
       if (sym_start != land)
@@ -785,13 +1033,12 @@ module tb_link;
               pos.symbol == 4'(mk.symbol) && pos.abs_sym == 8'(mk.abs_sym) && pos.tick == '0))
           watch(0, $sformatf("marker position %0d/%0d/%0d, model %0d/%0d/%0d", pos.frame,
                              pos.slot, pos.symbol, mk.frame, mk.slot, mk.symbol));
+        if (epoch !== mk.epoch)
+          watch(0, $sformatf("epoch %0b, model %0b at marker %0d", epoch, mk.epoch, next_index));
         sending_model = links_enable && ref_present;
         if (marker != sending_model)
           watch(0, $sformatf("marker %0b, model %0b in cycle %0d", marker, sending_model, cyc));
-        if (next_index <= last_symbol && !framer_held) begin
-          if (sending_model && !framer_down) expect_frame(next_index, mk);
-          else                               expect_unsent(next_index);
-        end
+        mark_landed(next_index, mk, sending_model);
         next_index++;
       end else if (marker) begin
         watch(0, $sformatf("marker without a symbol start in cycle %0d", cyc));
@@ -837,8 +1084,8 @@ module tb_link;
 
   // PRBs of the last group past the carrier go out as zero words, whatever the writer put
   // in the framer buffer for them.
-  task automatic build_frame(input int link, input expect_t e, output logic [15:0] words [FRAME_WORDS]);
-    action_t     act;
+  task automatic build_frame(input int link, input expect_t e, input bit group_data [16],
+                             output logic [15:0] words [FRAME_WORDS]);
     bit          data;
     logic [15:0] mute_map;
     int          base;
@@ -853,13 +1100,13 @@ module tb_link;
     words[3] = {2'b00, (link == 0) ? 2'd0 : 2'd2, 4'(e.mk.symbol), 2'b00, 2'(e.prbs % 4), 4'(groups)};
     mute_map = '0;
     for (int g = 0; g < groups; g++) begin
-      act  = action_of(e.n, link, g, e.prbs);
-      data = (act == A_DATA) || (act == A_OLD_THEN_DATA);
+      data = group_data[g];
       base = 4 + 225 * g;
       mute_map[g] = !data;
       words[base] = {!data, 11'b0, 4'(g)};
       for (int k = 0; k < 224; k++)
-        words[base + 1 + k] = (data && 4 * g + k / 56 < e.prbs) ? payload_word(link, e.mk.abs_sym, g, k) : 16'h0000;
+        words[base + 1 + k] = (data && 4 * g + k / 56 < e.prbs) ? payload_word(link, e.mk.abs_sym, g, k, e.mk.epoch)
+                                                                : 16'h0000;
     end
     words[length - 2] = mute_map;
     words[length - 1] = ref_crc(words, length);
@@ -880,12 +1127,28 @@ module tb_link;
   realtime     rx_start [2][4];
   realtime     last_change [2];
   logic [15:0] rx_frame [2][FRAME_WORDS];
+  bit          rx_cut [2];    // a reset cut the frame, skip to the next idle word
+
+  // A reset of a framer in mid-frame cuts the frame it sends and empties its buffer
+  function automatic void cut_link(input int link);
+    while (expect_q[link].size() != 0 && expect_q[link][0].mk.cycle < cyc)
+      void'(expect_q[link].pop_front());
+    rx_state[link] = 0;
+    rx_cut[link]   = 1;
+    held[link].delete();
+  endfunction
 
   task automatic rx_word(input int link, input logic [15:0] w, input realtime t);
     expect_t     e;
     logic [15:0] ref_words [FRAME_WORDS];
+    bit          group_data [16];
+    outcome_t    o;
     int          bad;
     int          length;
+    if (rx_cut[link]) begin
+      rx_cut[link] = (w != LINK_IDLE);
+      return;
+    end
     unique case (rx_state[link])
       0: if (w == 16'hF628) begin
            rx_state[link]      = 1;
@@ -911,7 +1174,15 @@ module tb_link;
             check(0, $sformatf("link %0d sent a frame that was not expected", link));
           end else begin
             e = expect_q[link].pop_front();
-            build_frame(link, e, ref_words);
+            if (rule != 0) begin
+              buffer_frame(link, e, group_data);
+            end else begin
+              for (int g = 0; g < 16; g++) begin
+                o = group_outcome(link, e.n, g, e.prbs, e.mk.epoch, 1'b1);
+                group_data[g] = (g < groups_of(e.prbs)) && o.data;
+              end
+            end
+            build_frame(link, e, group_data, ref_words);
             bad = 0;
             for (int i = 0; i < length; i++)
               if (rx_frame[link][i] !== ref_words[i]) begin
@@ -1052,7 +1323,7 @@ module tb_link;
   task automatic pulse_pps(input longint t, input bit model_load);
     realtime at;
     drive_pin(t, 0, at);
-    if (model_load) add_line(t, t + 3, 1, LOAD_FRAME, longint'(output_offset), at);
+    if (model_load) add_line(t, t + 3, 1, int'(load_frame), longint'(output_offset), at, 1'b1);
     release_pins();
   endtask
 
@@ -1063,53 +1334,282 @@ module tb_link;
     drive_pin(t, 1, at);
     air_at(t, air, frame);
     add_line(t, t + 3, 1, (air >= FRAME_TICKS / 2) ? (frame + 1) % 256 : frame,
-             longint'(output_offset), at);
+             longint'(output_offset), at, 1'b1);
     release_pins();
   endtask
 
+  // A new offset is taken at the end of its tick and lands with its conversion
+  function automatic longint offset_taken(input longint t);
+    timeline_t tl;
+    longint    e;
+    tl = lines[lines.size() - 1];
+    e  = t;
+    while ((e - tl.c0) % 4 != 3) e++;
+    return e;
+  endfunction
+
   task automatic change_offset(input longint t, input logic [15:0] value);
-    int        i;
     timeline_t tl;
     longint    e;
     until_cycle(t);
     output_offset = value;
-    i = lines.size() - 1;
-    tl = lines[i];
-    e  = t;
-    while ((e - tl.c0) % 4 != 3) e++;
-    add_line(e, e + 1, tl.air0 + (e + 1 - tl.c0) / 4, tl.frame0, longint'(value), tl.pin0);
+    tl = lines[lines.size() - 1];
+    e  = offset_taken(t);
+    add_line(e, e + 1, tl.air0 + (e + 1 - tl.c0) / 4, tl.frame0, longint'(value), tl.pin0, 1'b0);
   endtask
 
-  initial begin
-    longint p0;
+  // RULE RUNS
+  // Each run loads time as the main scenario does and then works one rule of the time
+  // moves through both framers.
+  int planned_left_out = 0;
+
+  typedef struct {
+    longint cycle;
+    int     abs_sym;
+  } start_t;
+
+  start_t right_starts[$];
+  start_t repeats[$];        // reset cycle and the symbol that must not be marked again
+
+  always @(posedge sclk_r) if (r_sym_start) right_starts.push_back('{cyc, int'(r_pos.abs_sym)});
+
+  task automatic at_cycle(input longint t, input string what);
+    if (cyc > t) check(0, $sformatf("scenario %0d word clocks late for %s", cyc - t, what));
+    until_cycle(t);
+  endtask
+
+  function automatic int frame_ticks();
+    return (frame_words(prbs_now) + 3) / 4;
+  endfunction
+
+  function automatic int ahead_groups();
+    return (groups_of(prbs_now) < 7) ? groups_of(prbs_now) : 7;
+  endfunction
+
+  // Marker n + 1 brought to exactly span ticks after marker n by a raised offset, taken
+  // two ticks after marker n
+  task automatic move_next_marker(input int n, input int span);
+    int gap;
+    until_cycle(pred_cycle(n) + 8);
+    gap = int'((pred_cycle(n + 1) - pred_cycle(n)) / 4);
+    change_offset(cyc + 1, output_offset + 16'(gap - span));
+    check(pred_cycle(n + 1) - pred_cycle(n) == 4 * span,
+          $sformatf("scenario put marker %0d %0d ticks after marker %0d, not %0d",
+                    n + 1, (pred_cycle(n + 1) - pred_cycle(n)) / 4, n, span));
+  endtask
+
+  task automatic rule_close_markers();
+    int least;
+    least = least_ticks(prbs_now);
+
+    // A strobe 20 ticks into the frame of marker 1 takes air time back to tick 0, so
+    // marker time comes back onto symbol 2 while that frame is still being sent
+    pulse_strobe(pred_cycle(1) + 80);
+    planned_left_out++;
+
+    // Offset moves: one tick short of the threshold, exactly on it, and deep in the frame
+    move_next_marker(4, least - 1);
+    planned_left_out++;
+    move_next_marker(7, least);
+    move_next_marker(9, least / 2);
+    planned_left_out++;
+
+    last_symbol = 12;
+    until_cycle(pred_cycle(12) + 3500);
+  endtask
+
+  // Groups of the symbols that a forward offset move steps over are dropped, and the next
+  // marker's groups, written after the move, go out with their data
+  task automatic rule_stepped(input int steps);
+    bit     ep;
+    int     written;
+    int     count;
+    int     next;
+    int     want;
+    longint t;
+    longint land;
+    ep = pred[2].epoch;
+    put_both(pred[2].abs_sym, ep, groups_of(prbs_now));
+    written = 0;
+    for (int s = 1; s <= steps; s++) begin
+      count = ahead_groups() - written;
+      if (count > 0) put_both(pred[2 + s].abs_sym, ep, count);
+      written += (count > 0) ? count : 0;
+    end
+
+    // The move lands 150 ticks before the marker after the stepped ones
+    next = 3 + steps;
+    want = pred[next].abs_sym;
+    t    = pred_cycle(2) + 4 * (frame_ticks() + 20);
+    at_cycle(t, "the forward move");
+    land = offset_taken(t) + 1 + CONV_CYCLES;
+    change_offset(t, output_offset + 16'((pred_cycle(next) - land) / 4 - 150));
+    check(pred[next_index].abs_sym == want,
+          $sformatf("scenario: marker after the move is symbol %0d, not %0d", pred[next_index].abs_sym, want));
+
+    next = next_index;
+    until_cycle(land + 8);
+    put_both(pred[next].abs_sym, ep, groups_of(prbs_now));
+    put_both(pred[next + 1].abs_sym, ep, groups_of(prbs_now));
+    last_symbol = next + 1;
+    until_cycle(pred_cycle(next + 1) + 3500);
+  endtask
+
+  // Between frames, a group 16 symbols after the expected one is dropped, and groups up to
+  // 15 ahead wait for their markers. The framers only judge the head of the buffer, so the
+  // first part puts a group exactly 15 ahead there, and the second a group 3 ahead with
+  // groups up to 15 ahead behind it. Only group 0 carries data, the rest are mute tags, so
+  // the buffer holds them all.
+  task automatic window_groups(input int n, input bit ep, input bit full);
+    int expected;
+    int last;
+    at_cycle(pred_cycle(n - 1) + 4 * (frame_ticks() + 20), "the groups ahead");
+    expected = pred[n].abs_sym;
+    last     = groups_of(prbs_now) - 1;
+    for (int link = 0; link < 2; link++) begin
+      put_group(link, (expected + 16) % 256, 0, ep, 1'b0);
+      put_group(link, (expected + 16) % 256, last, ep, 1'b1);
+      for (int k = full ? 3 : 15; k <= 15; k++)
+        put_group(link, (expected + k) % 256, 0, ep, !(k inside {3, 9, 15}));
+      if (last > 0) put_group(link, (expected + 15) % 256, last, ep, 1'b1);
+    end
+    check(cyc + 100 < pred_cycle(n), "scenario wrote the groups ahead too late");
+  endtask
+
+  task automatic rule_window();
+    bit ep;
+    ep = pred[2].epoch;
+    put_both(pred[2].abs_sym, ep, groups_of(prbs_now));
+    window_groups(3, ep, 1'b0);
+    window_groups(19, ep, 1'b1);
+    last_symbol = 34;
+    until_cycle(pred_cycle(34) + 3500);
+  endtask
+
+  // A strobe, and then a load, take time back so that groups written under the old epoch
+  // carry the number of a coming symbol. They are dropped, and the groups written for it
+  // under the new epoch go out. A load at the frame end in step with the count keeps the
+  // epoch, so groups written before it go out.
+  task automatic rule_epoch();
+    bit     ep;
+    int     first;
+    int     old_abs;
+    int     j;
+    longint t;
+    longint frame_end;
+    timeline_t tl;
+
+    ep = pred[1].epoch;
+    put_both(pred[1].abs_sym, ep, groups_of(prbs_now));
+    put_both(pred[2].abs_sym, ep, groups_of(prbs_now));
+    put_both(pred[3].abs_sym, ep, ahead_groups());
+    old_abs = pred[3].abs_sym;
+    t = pred_cycle(2) + 4 * (frame_ticks() + 20);
+    at_cycle(t - 4, "the strobe");
+    pulse_strobe(t);
+    first = next_index;
+    check(pred[first + 3].abs_sym == old_abs && pred[first + 3].epoch != ep,
+          "scenario: the strobe did not bring the written symbol back under a new epoch");
+    wait_quiet();
+    ep = pred[first].epoch;
+    put_both(pred[first + 3].abs_sym, ep, groups_of(prbs_now));
+    put_both(pred[first + 4].abs_sym, ep, groups_of(prbs_now));
+    put_both(pred[first + 5].abs_sym, ep, ahead_groups());
+
+    old_abs = pred[first + 5].abs_sym;
+    t = pred_cycle(first + 4) + 4 * (frame_ticks() + 20);
+    at_cycle(t - 4, "the load");
+    load_frame = 8'(LOAD_FRAME);
+    load_arm   = 1'b1;
+    pulse_pps(t, 1);
+    first = next_index;
+    check(pred[first + 5].abs_sym == old_abs && pred[first + 5].epoch != ep,
+          "scenario: the load did not bring the written symbol back under a new epoch");
+    wait_quiet();
+    ep = pred[first].epoch;
+    put_both(pred[first + 5].abs_sym, ep, groups_of(prbs_now));
+
+    tl        = lines[lines.size() - 1];
+    frame_end = tl.c0 + 4 * (FRAME_TICKS - tl.air0);
+    j = next_index;
+    while (pred_cycle(j) < frame_end + 200) j++;
+    at_cycle(pred_cycle(j - 2) + 4 * (frame_ticks() + 20), "the groups before the load in step");
+    fork
+      begin
+        put_both(pred[j].abs_sym, ep, groups_of(prbs_now));
+        put_both(pred[j + 1].abs_sym, ep, groups_of(prbs_now));
+      end
+    join_none
+    load_frame = 8'(LOAD_FRAME + 1);
+    load_arm   = 1'b1;
+    pulse_pps(frame_end + 1, 1);
+    check(lines[lines.size() - 1].epoch == ep, "scenario: the load at the frame end is not in step");
+    last_symbol = j + 1;
+    until_cycle(pred_cycle(j + 1) + 3500);
+  endtask
+
+  // A reset just after marker n, then an offset move that takes marker time back to 60
+  // ticks before symbol n, which must not be marked again on either side
+  task automatic reset_and_repeat(input int n, input bit word_domain);
+    longint t;
+    longint land;
+    at_cycle(pred_cycle(n) + 40, "the reset");
+    if (word_domain) begin
+      host_word_rst_n = 1'b0;
+      cut_link(0);
+    end else begin
+      right_rst_n = 1'b0;
+    end
+    cut_link(1);
+    repeats.push_back('{cyc, pred[n].abs_sym});
+    cycles(64);
+    host_word_rst_n = 1'b1;
+    right_rst_n     = 1'b1;
+
+    t = pred_cycle(n) + 4 * 200;
+    at_cycle(t, "the move back");
+    land = offset_taken(t) + 1 + CONV_CYCLES;
+    change_offset(t, output_offset - 16'((land - pred_cycle(n)) / 4 + 60));
+    check(pred[next_index].abs_sym == (pred[n].abs_sym + 1) % 256,
+          $sformatf("scenario: next marker after the move back is symbol %0d", pred[next_index].abs_sym));
+  endtask
+
+  task automatic rule_reset_copy();
+    bit ep;
+    int next;
+    ep = pred[1].epoch;
+    put_both(pred[1].abs_sym, ep, groups_of(prbs_now));
+    put_both(pred[2].abs_sym, ep, ahead_groups());
+    reset_and_repeat(2, 1'b0);
+
+    next = next_index;
+    put_both(pred[next].abs_sym, ep, groups_of(prbs_now));
+    put_both(pred[next + 1].abs_sym, ep, ahead_groups());
+    reset_and_repeat(next + 1, 1'b1);
+
+    next = next_index;
+    put_both(pred[next].abs_sym, ep, groups_of(prbs_now));
+    last_symbol = next;
+    until_cycle(pred_cycle(next) + 3500);
+
+    check(repeats_held == repeats.size(),
+          $sformatf("scenario brought %0d symbols due again, planned %0d", repeats_held, repeats.size()));
+
+    foreach (repeats[i]) begin
+      int k;
+      k = 0;
+      while (k < right_starts.size() && right_starts[k].cycle <= repeats[i].cycle) k++;
+      check(k < right_starts.size() && right_starts[k].abs_sym == (repeats[i].abs_sym + 1) % 256,
+            $sformatf("right side's first marker after its reset is symbol %0d, want %0d",
+                      (k < right_starts.size()) ? right_starts[k].abs_sym : -1,
+                      (repeats[i].abs_sym + 1) % 256));
+    end
+  endtask
+
+  task automatic main_scenario();
     longint frame_end;
     int     n_end;
 
-    cycles(20);
-    tb_rst_n = 1'b1;
-    cycles(40);
-
-    // Unarmed 1PPS before any load
-    pulse_pps(300, 0);
-    cycles(200);
-    check(!time_valid, "time valid after an unarmed 1PPS");
-
-    // Armed load. At offset 2196 the first marker falls one tick after time becomes valid,
-    // and a strobe a tick later, in the first half of the frame, restarts the frame and
-    // brings marker time back onto the same symbol start, which must not be marked again.
-    // At offset 2197 the load itself lands on a symbol start, which is not marked.
-    output_offset = (first_case != 0) ? 16'd2197 : 16'd2196;
-    load_frame    = 8'(LOAD_FRAME);
-    load_arm      = 1'b1;
-    p0 = 6000;
-    lines.delete();
-    add_line(p0, p0 + 3, 1, LOAD_FRAME, longint'(output_offset), 0.0);
-    void'(lines.pop_back());
-    pulse_pps(p0, 1);
-    if (first_case == 0) pulse_strobe(p0 + 43);
-    cycles(40);
-    check(!load_arm, "arm bit not cleared by the load");
-    check(pos_ok_at(cyc) && time_valid, "time not valid after the armed 1PPS");
     if (first_case == 0)
       check(next_index == 1 && pred[1].symbol == 3, "first marker or its repeat not as modelled");
     else
@@ -1170,6 +1670,48 @@ module tb_link;
       pulse_strobe(frame_end - 12);
       until_cycle(pred_cycle(n_end) + 3500);
     end
+  endtask
+
+  initial begin
+    longint p0;
+
+    cycles(20);
+    tb_rst_n = 1'b1;
+    cycles(40);
+
+    // Unarmed 1PPS before any load
+    pulse_pps(300, 0);
+    cycles(200);
+    check(!time_valid, "time valid after an unarmed 1PPS");
+
+    // Armed load. At offset 2196 the first marker falls one tick after time becomes valid,
+    // and a strobe a tick later, in the first half of the frame, restarts the frame and
+    // brings marker time back onto the same symbol start, which must not be marked again.
+    // At offset 2197 the load itself lands on a symbol start, which is not marked.
+    output_offset = (first_case != 0) ? 16'd2197 : 16'd2196;
+    load_frame    = 8'(LOAD_FRAME);
+    load_arm      = 1'b1;
+    p0 = 6000;
+    lines.delete();
+    add_line(p0, p0 + 3, 1, LOAD_FRAME, longint'(output_offset), 0.0, 1'b1);
+    void'(lines.pop_back());
+    pulse_pps(p0, 1);
+    if (first_case == 0 && rule == 0) pulse_strobe(p0 + 43);
+    cycles(40);
+    check(!load_arm, "arm bit not cleared by the load");
+    check(pos_ok_at(cyc) && time_valid, "time not valid after the armed 1PPS");
+
+    unique case (rule)
+      0: main_scenario();
+      1: rule_close_markers();
+      2: rule_stepped((prbs_now > 16) ? 1 : 2);
+      3: rule_window();
+      4: rule_epoch();
+      5: rule_reset_copy();
+      default: check(0, $sformatf("no rule run %0d", rule));
+    endcase
+    if (rule != 0) settle_buffers(lines[lines.size() - 1].epoch);
+    else           count_fates();
 
     // COUNTERS
     for (int link = 0; link < 2; link++) begin
@@ -1188,14 +1730,21 @@ module tb_link;
       check(min_setup[link] >= EYE_LIMIT_PS && min_hold[link] >= EYE_LIMIT_PS,
             $sformatf("link %0d clock edge %0.0f ps after data, %0.0f ps before the next change",
                       link, min_setup[link], min_hold[link]));
-    check(aligned_checked > 10, $sformatf("only %0d marker pairs compared", aligned_checked));
-    check(gates_timed >= 2 && gate_latency <= 17,
+    check(aligned_checked > ((rule == 0) ? 10 : 3), $sformatf("only %0d marker pairs compared", aligned_checked));
+    for (int link = 0; link < 2; link++)
+      check(left_out[link] == planned_left_out,
+            $sformatf("scenario left out %0d markers on link %0d, planned %0d",
+                      left_out[link], link, planned_left_out));
+    check((rule != 0 || gates_timed >= 2) && gate_latency <= 17,
           $sformatf("right links enabled at most %0d word clocks after the start gate opened (%0d times), limit 17",
                     gate_latency, gates_timed));
     check(monitor_errors == 0,
           $sformatf("time base differed from the model in %0d cycles over %0d markers",
                     monitor_errors, markers_seen));
 
+    if (rule != 0)
+      $display("rule run %0d: %0d markers left out on each link, %0d repeats tried", rule,
+               planned_left_out, repeats.size());
     $display("sclk_r offset %0d ps, carrier %0d then %0d PRBs: %0d frames checked on link 0, %0d on link 2, %0d marker pairs",
              sclk_offset_ps, prbs_first, prbs_next, frames_checked[0], frames_checked[1], aligned_checked);
     $display("link 2 marker minus link 0 marker: %0.0f to %0.0f ps", skew_min, skew_max);

@@ -145,14 +145,16 @@ module tb_buf_ctl #(
 
   // TIME BASE ON THE WORD CLOCK
   // Marker time as a linear symbol count, converted to frame, slot and symbol. A time move
-  // shifts the count by whole symbols at a tick edge and sends a copy in the next word clock,
-  // as the symbol timing does after a conversion. A move with new air time toggles the epoch.
+  // shifts the count by whole symbols and then by ticks at a tick edge and sends a copy in
+  // the next word clock, as the symbol timing does after a conversion. A move with new air
+  // time toggles the epoch.
   int unsigned tb_sym = 0;
   int unsigned tb_tick = 0;
   logic [1:0]  phase = '0;
   logic        tb_epoch = 1'b0;
   bit          move_request = 1'b0;
   int          move_symbols = 0;
+  int          move_ticks = 0;
   bit          move_new_air = 1'b0;
   logic        move_copy = 1'b0;
 
@@ -182,6 +184,7 @@ module tb_buf_ctl #(
       if (phase == 2'd3) begin
         int unsigned s;
         int unsigned t;
+        int          shifted;
         s = tb_sym;
         t = tb_tick + 1;
         if (tb_tick == sym_len(tb_sym) - 1) begin
@@ -191,6 +194,16 @@ module tb_buf_ctl #(
         if (move_request) begin
           s = int'(s) + move_symbols;
           if (t >= sym_len(s)) t = sym_len(s) - 1;
+          shifted = int'(t) + move_ticks;
+          while (shifted < 0) begin
+            s--;
+            shifted += int'(sym_len(s));
+          end
+          while (shifted >= int'(sym_len(s))) begin
+            shifted -= int'(sym_len(s));
+            s++;
+          end
+          t = shifted;
           if (move_new_air) tb_epoch <= !tb_epoch;
           move_copy    <= 1'b1;
           move_request = 1'b0;
@@ -592,6 +605,124 @@ module tb_buf_ctl #(
     end
   end
 
+  // DECIDED ONCE PER AIR TIME
+  // Every group decided under the current epoch, keyed by linear symbol and group. No key
+  // may be decided twice. An offset realign keeps the keys of the 16 symbols from the
+  // restart symbol on, because those decisions stand, and drops the others, which a later
+  // move may bring round again. An epoch toggle, a realign with one in it and a
+  // buffer-domain reset clear the record. When the sweep began in the first ticks of a
+  // symbol, either of two symbols may be the restart symbol, so only the 15 that both
+  // windows share are kept.
+  bit         decided [int];
+  logic       decided_epoch = 1'b0;
+  bit         new_air_moved = 1'b0;  // a move with new air time since the last restart
+  int         double_decisions = 0;
+  bit         first_pending = 1'b0;
+  bit         first_seen = 1'b0;
+  int         first_sym;             // first decision after the last restart
+  int         first_group;
+  int         first_outcome;
+  longint     first_cycle;
+
+  function automatic int linear_sym(input logic [7:0] s);
+    return int'(tb_sym) + int'($signed(8'(s - 8'(tb_sym))));
+  endfunction
+
+  always @(posedge clk) begin
+    if (tb_epoch != decided_epoch) begin
+      decided.delete();
+      decided_epoch = tb_epoch;
+    end
+    if (!rst_n) begin
+      decided.delete();
+      first_pending = 1'b0;
+    end else begin
+      if (dut.restart) begin
+        int low;
+        int high;
+        int stale [$];
+        low  = int'(sweep_tb_sym) + 1;
+        high = int'(sweep_tb_sym) + ((sweep_tb_tick < 8) ? 15 : 16);
+        if (new_air_moved) decided.delete();
+        new_air_moved = 1'b0;
+        foreach (decided[key]) if (key / 16 < low || key / 16 > high) stale.push_back(key);
+        foreach (stale[i]) decided.delete(stale[i]);
+        first_pending = 1'b1;
+        first_seen    = 1'b0;
+      end
+      if (dut.deciding) begin
+        int key;
+        key = 16 * linear_sym(dut.ip_sym) + int'(dut.ip_group);
+        if (decided.exists(key)) begin
+          double_decisions++;
+          $display("FAIL %0t: group %0d/%0d (symbol %0d) decided a second time in one air time", $time,
+                   dut.ip_sym, dut.ip_group, key / 16);
+        end
+        decided[key] = 1'b1;
+        if (first_pending) begin
+          first_sym     = key / 16;
+          first_group   = int'(dut.ip_group);
+          first_outcome = dut.issue ? 1 : dut.mute ? 2 : 3;
+          first_cycle   = cycle;
+          first_pending = 1'b0;
+          first_seen    = 1'b1;
+        end
+      end
+    end
+  end
+
+  // JOB EPOCH
+  // Every job carries the epoch bit of the time copy under which it was decided. The copy
+  // reaches the unit a few cycles after the testbench sends it, so a decision within
+  // EPOCH_LAG cycles of a toggle may carry either bit. The lag of the unit's own copy is
+  // measured to hold that margin to account.
+  localparam int EPOCH_LAG = 16;
+
+  logic   epoch_seen = 1'b0;
+  longint epoch_toggle_cycle = -1000;
+  bit     epoch_following = 1'b0;    // the unit has not yet taken the last toggle
+  longint epoch_lag_max = 0;
+  logic   decided_under [4096];      // by {symbol, group}
+  bit     decided_either [4096];
+  int     epoch_errors = 0;
+  int     jobs_checked = 0;
+  int     jobs_after_restart = 0;
+  int     jobs_after_restart_old = 0;    // of those, with another bit than the current one
+
+  always @(posedge clk) begin
+    if (tb_epoch != epoch_seen) begin
+      epoch_seen         = tb_epoch;
+      epoch_toggle_cycle = cycle;
+      epoch_following    = 1'b1;
+    end
+    if (epoch_following && rst_n && dut.marker_epoch == tb_epoch) begin
+      epoch_following = 1'b0;
+      if (cycle - epoch_toggle_cycle > epoch_lag_max) epoch_lag_max = cycle - epoch_toggle_cycle;
+    end
+    if (rst_n && dut.restart) begin
+      jobs_after_restart     = 0;
+      jobs_after_restart_old = 0;
+    end
+    if (rst_n && (dut.issue || dut.mute)) begin
+      decided_under[{dut.ip_sym, dut.ip_group}]  = tb_epoch;
+      decided_either[{dut.ip_sym, dut.ip_group}] = cycle - epoch_toggle_cycle < EPOCH_LAG;
+    end
+  end
+
+  always @(posedge word_clk)
+    if (word_rst_n && job_valid && job_ready) begin
+      logic job_epoch;
+      job_epoch = job.epoch;
+      jobs_checked++;
+      jobs_after_restart++;
+      if (job_epoch != tb_epoch) jobs_after_restart_old++;
+      if (!decided_either[{job.sym, job.group}] && job_epoch != decided_under[{job.sym, job.group}]) begin
+        epoch_errors++;
+        $display("FAIL %0t: job %0d/%0d carries epoch %0d, decided under %0d", $time, job.sym, job.group,
+                 job_epoch, decided_under[{job.sym, job.group}]);
+      end
+    end
+
   // HELPERS
   task automatic wait_marker(input int unsigned s);
     while (tb_sym < s) @(posedge clk);
@@ -847,22 +978,26 @@ module tb_buf_ctl #(
   int     move_restarts = 0;
   int     move_events = 0;
 
-  // Move the marker time by whole symbols. A move with fresh_data also changes the samples
-  // that the ports send from now on.
-  task automatic move_time(input int symbols, input bit new_air, input bit fresh_data = 1'b0);
+  // Move the marker time by whole symbols and then by ticks. A move with fresh_data also
+  // changes the samples that the ports send from now on.
+  task automatic move_time(input int symbols, input bit new_air, input bit fresh_data = 1'b0,
+                           input int ticks = 0);
     if (!realign_watch) begin
       starts_in_realign    = 0;
       decisions_in_realign = 0;
       move_restarts        = restart_count;
     end
     move_symbols = symbols;
+    move_ticks   = ticks;
     move_new_air = new_air;
+    if (new_air) new_air_moved = 1'b1;
     move_request = 1'b1;
     while (move_request) @(posedge clk);
     @(posedge clk);
     if (fresh_data) data_salt++;
     move_cycle = cycle;
-    $display("move of %0d symbols%s to marker symbol %0d, tick %0d", symbols,
+    $display("move of %0d symbols%s%s to marker symbol %0d, tick %0d", symbols,
+             (ticks != 0) ? $sformatf(" and %0d ticks", ticks) : $sformatf(""),
              new_air ? $sformatf(" with new air time") : $sformatf(""), tb_sym, tb_tick);
 
     // The unit has the copy within a few cycles, and a section offered after that waits
@@ -887,10 +1022,11 @@ module tb_buf_ctl #(
     return sweep_tb_sym + 1;
   endfunction
 
-  task automatic check_restart(input string name);
-    check(restart_symbol == 8'(next_at_restart()) || (sweep_tb_tick < 8 && restart_symbol == 8'(sweep_tb_sym)),
-          $sformatf("%s: restart at %0d, the symbol whose marker was next when the sweep began, got %0d", name,
-                    next_at_restart() % 256, restart_symbol));
+  task automatic check_restart(input string name, input bit check_symbol = 1'b1);
+    if (check_symbol)
+      check(restart_symbol == 8'(next_at_restart()) || (sweep_tb_tick < 8 && restart_symbol == 8'(sweep_tb_sym)),
+            $sformatf("%s: restart at %0d, the symbol whose marker was next when the sweep began, got %0d", name,
+                      next_at_restart() % 256, restart_symbol));
     check(restart_drained, $sformatf("%s: every job answered and released before the restart", name));
     check(starts_in_realign == 0 && decisions_in_realign == 0,
           $sformatf("%s: no section started (%0d) and no group decided (%0d) while realigning", name,
@@ -945,12 +1081,16 @@ module tb_buf_ctl #(
   endtask
 
   // A: the marker one symbol back, with m + 1 and m + 2 complete before the move. After an
-  // offset change both are kept and issued, and m is decided once more. With new air time
-  // nothing is kept, so m + 1 is muted, and m + 2 is issued from its sections sent again.
+  // offset change both are kept and issued, and the groups of m muted before the move stay
+  // decided, so scheduling resumes at the first group of m not yet muted. With new air time
+  // nothing is kept, so m is decided once more, m + 1 is muted, and m + 2 is issued from its
+  // sections sent again.
   task automatic realign_back_one(input bit new_air);
     int unsigned m;
     string       name;
     int          late, dup, early, data, weights, weight_dup, weight_early;
+    int          muted_before;
+    int          wrong;
 
     name = new_air ? "realign back 1, new air time" : "realign back 1";
     wait_lanes_idle();
@@ -967,6 +1107,7 @@ module tb_buf_ctl #(
 
     late = n_prb_late;  dup = n_prb_duplicate;  early = n_prb_early;  data = n_data_section;
     weights = n_weight_section;  weight_dup = n_weight_duplicate;  weight_early = n_weight_early;
+    muted_before = count_outcome(m, 2);
     move_time(-1, new_air, new_air);
     clear_outcomes(m, m);
     if (new_air) begin
@@ -978,7 +1119,19 @@ module tb_buf_ctl #(
     check_restart(name);
     wait_decided(m + 3, groups - 1);
 
-    check(count_outcome(m, 2) == groups, $sformatf("%s: %0d decided again and muted, %s", name, m, outcome_text(m)));
+    if (new_air) begin
+      check(count_outcome(m, 2) == groups, $sformatf("%s: %0d decided again and muted, %s", name, m, outcome_text(m)));
+      check(jobs_after_restart > 0 && jobs_after_restart_old == 0,
+            $sformatf("%s: the %0d jobs since the restart carry the new epoch bit, %0d the old one", name,
+                      jobs_after_restart, jobs_after_restart_old));
+    end else begin
+      wrong = 0;
+      for (int g = 0; g < groups; g++) if (outcome[m % 256][g] != ((g < muted_before) ? 0 : 2)) wrong++;
+      check(muted_before > 0 && muted_before < groups && wrong == 0 && first_seen && first_sym == int'(m) &&
+            first_group == muted_before,
+            $sformatf("%s: %0d groups of %0d muted before the move not decided again, the rest muted from group %0d on, %s",
+                      name, muted_before, m, first_group, outcome_text(m)));
+    end
     if (new_air)
       check(count_outcome(m + 1, 2) == groups,
             $sformatf("%s: %0d not kept and muted, %s", name, m + 1, outcome_text(m + 1)));
@@ -995,7 +1148,7 @@ module tb_buf_ctl #(
       check(n_weight_section - weights == ((m + 3) / 14 - m / 14 + 1) * groups &&
             n_weight_duplicate == weight_dup && n_weight_early == weight_early,
             $sformatf("%s: weights sent again accepted, %0d of them", name, n_weight_section - weights));
-    check_settled(name, m, m + 3);
+    check_settled(name, new_air ? m : m + 1, m + 3);
   endtask
 
   // B: the marker three symbols on, with data and weights of m + 5 and m + 6 in before the
@@ -1045,10 +1198,14 @@ module tb_buf_ctl #(
           n_prb_early == early,
           $sformatf("%s: sections sent during the realign accepted, late %0d, duplicate %0d, early %0d", name,
                     n_prb_late - late, n_prb_duplicate - dup, n_prb_early - early));
-    if (new_air)
+    if (new_air) begin
       check(n_weight_section - weights == ((m + 7) / 14 - (m + 4) / 14 + 1) * groups &&
             n_weight_duplicate == weight_dup && n_weight_early == weight_early,
             $sformatf("%s: weights sent again accepted, %0d of them", name, n_weight_section - weights));
+      check(jobs_after_restart > 0 && jobs_after_restart_old == 0,
+            $sformatf("%s: the %0d jobs since the restart carry the new epoch bit, %0d the old one", name,
+                      jobs_after_restart, jobs_after_restart_old));
+    end
     check_settled(name, m + 4, m + 7);
   endtask
 
@@ -1310,6 +1467,9 @@ module tb_buf_ctl #(
     check(count_outcome(next + 2, 1) == groups && n_data_section - data == 2 * NLAYER && n_prb_early == early &&
           n_prb_late == late && n_prb_duplicate == dup,
           $sformatf("%s: %0d issued from sections sent after the move, %s", name, next + 2, outcome_text(next + 2)));
+    check(jobs_after_restart > 0 && jobs_after_restart_old == 0,
+          $sformatf("%s: the %0d jobs since the restart carry the new epoch bit, %0d the old one", name,
+                    jobs_after_restart, jobs_after_restart_old));
     check_settled(name, next, next + 2);
   endtask
 
@@ -1352,6 +1512,127 @@ module tb_buf_ctl #(
     check_settled(name, m + 3, m + 4);
   endtask
 
+  // H: DECISIONS MADE AHEAD OF A MOVE
+  // With a fast array the scheduler runs ahead of marker symbol m through every group of
+  // m to m + ahead and groups 0 to stop - 1 of p = m + ahead + 1, and every job comes back.
+  // Then the marker moves. After an offset move the groups decided before it in the 16
+  // symbols from the restart symbol on stay decided, so scheduling resumes at group stop of
+  // p. Normally the rest of p and all of p + 1 are sent after the move and issued. With
+  // late_resume the move is a forward one that ends its realign just after the deadline
+  // of group stop of p, which misses one layer's PRBs, so that group is muted and the
+  // rest of p, sent before the move, issued. With new air time nothing stays decided,
+  // scheduling starts again at the restart symbol and the jobs carry the new epoch bit.
+  task automatic realign_kept(input string name, input int ahead, input int stop, input int symbols,
+                              input int ticks, input bit late_resume, input bit new_air);
+    int unsigned m;
+    int unsigned p;
+    int unsigned low;
+    int          move_tick;
+    int          late, dup, early, data, muted, taken, doubles, weights;
+    int          sections;
+    int          elapsed;
+    int          wrong;
+
+    // A move back leaves the scheduler ahead of the marker, so start beyond both
+    wait_lanes_idle();
+    array_hold = 8;
+    m = tb_sym + 4;
+    if (linear_sym(dut.ip_sym) + 4 > int'(m)) m = linear_sym(dut.ip_sym) + 4;
+    p = m + ahead + 1;
+    move_tick = late_resume ? int'(sym_len(m + symbols)) - 52 : 400;
+    clear_outcomes(m - 3, p + 1);
+    push_weights_for(m, p + 1);
+    wait_marker(m - 3);
+    for (int unsigned s = m; s < p; s++) push_symbol(s);
+    for (int layer = 0; layer < NLAYER; layer++)
+      if (!late_resume) begin
+        push_data(layer % 4, p, layer, 0, 4 * stop);
+      end else if (layer != 3) begin
+        push_layer(layer % 4, p, layer);
+      end else begin
+        push_data(3, p, layer, 0, 4 * stop);
+        if (4 * stop + 4 < prbs) push_data(0, p, layer, 4 * stop + 4, prbs - 4 * stop - 4);
+      end
+    if (late_resume) push_symbol(p + 1);
+    wait_lanes_idle();
+    wait_tick(m, move_tick);
+    check(tb_sym == m && dut.live && dut.ip_sym == 8'(p) && dut.ip_group == 4'(stop) && dut.rp_at_ip &&
+          count_issued(m, p - 1) == (p - m) * groups && count_outcome(p, 1) == stop,
+          $sformatf("%s: scheduler ahead at %0d/%0d in marker symbol %0d before the move, every job back", name,
+                    dut.ip_sym, dut.ip_group, tb_sym));
+
+    late = n_prb_late;  dup = n_prb_duplicate;  early = n_prb_early;  data = n_data_section;
+    muted = n_muted;  taken = n_taken_back;  doubles = double_decisions;  weights = n_weight_section;
+    move_time(symbols, new_air, new_air, ticks);
+    low = tb_sym;
+    clear_outcomes(low, p + 1);
+    sections = 0;
+    if (new_air) begin
+      push_weights_for(low + 1, p + 1);
+      push_symbol(p + 1);
+      sections = 2 * NLAYER;
+    end else if (!late_resume) begin
+      for (int layer = 0; layer < NLAYER; layer++) push_data((layer + 1) % 4, p, layer, 4 * stop, prbs - 4 * stop);
+      push_symbol(p + 1);
+      sections = 3 * NLAYER;
+    end
+    wait_restart(name);
+    check_restart(name, new_air);
+    wait_decided(p + 1, groups - 1);
+
+    if (new_air) begin
+      check(first_seen && (first_sym == int'(next_at_restart()) || (sweep_tb_tick < 8 && first_sym == int'(sweep_tb_sym))) &&
+            first_group == 0,
+            $sformatf("%s: scheduling starts again at group 0 of the restart symbol, first decision %0d/%0d", name,
+                      first_sym, first_group));
+      wrong = 0;
+      for (int unsigned s = next_at_restart(); s <= p; s++) wrong += count_outcome(s, 0);
+      check(wrong == 0 && count_outcome(p, 2) == groups,
+            $sformatf("%s: the groups decided ahead decided again and muted, %0d of symbols %0d to %0d not, %s", name,
+                      wrong, next_at_restart(), p, outcome_text(p)));
+      check(count_outcome(p + 1, 1) == groups,
+            $sformatf("%s: %0d issued from its sections sent again, %s", name, p + 1, outcome_text(p + 1)));
+      check(jobs_after_restart >= 2 * groups && jobs_after_restart_old == 0,
+            $sformatf("%s: the %0d jobs since the restart carry the new epoch bit, %0d the old one", name,
+                      jobs_after_restart, jobs_after_restart_old));
+      check(n_weight_section - weights == ((p + 1) / 14 - (low + 1) / 14 + 1) * groups,
+            $sformatf("%s: weights sent again accepted, %0d of them", name, n_weight_section - weights));
+    end else begin
+      wrong = 0;
+      for (int unsigned s = low; s < p; s++) wrong += groups - count_outcome(s, 0);
+      for (int g = 0; g < stop; g++) wrong += int'(outcome[p % 256][g] != 0);
+      check(wrong == 0 && double_decisions == doubles,
+            $sformatf("%s: no group of symbols %0d to %0d/%0d decided again, %0d in the outcomes, %0d in the monitor",
+                      name, low, p, stop - 1, wrong, double_decisions - doubles));
+      check(first_seen && first_sym == int'(p) && first_group == stop && first_outcome == (late_resume ? 2 : 1),
+            $sformatf("%s: scheduling resumes at %0d/%0d, first decision %0d/%0d %s", name, p, stop, first_sym,
+                      first_group, (first_outcome == 1) ? $sformatf("issued") : $sformatf("muted")));
+      wrong = 0;
+      for (int g = stop; g < groups; g++) wrong += int'(outcome[p % 256][g] != ((late_resume && g == stop) ? 2 : 1));
+      check(wrong == 0 && count_outcome(p + 1, 1) == groups,
+            $sformatf("%s: the rest of %0d and all of %0d issued%s, %s %s", name, p, p + 1,
+                      late_resume ? $sformatf(" after the late group muted") : $sformatf(""), outcome_text(p),
+                      outcome_text(p + 1)));
+      check(n_muted - muted == int'(late_resume) && n_taken_back == taken,
+            $sformatf("%s: %0d groups muted and %0d taken back from the move on", name, n_muted - muted,
+                      n_taken_back - taken));
+      if (late_resume) begin
+        elapsed = (restart_tb_sym == p) ? int'(restart_tb_tick) : int'(restart_tb_tick) - int'(sym_len(p - 1));
+        check(group_deadline(stop) < elapsed - 3 && group_deadline(stop + 1) > elapsed + 3,
+              $sformatf("%s: restart %0d ticks after the marker of %0d, between the deadlines of groups %0d and %0d",
+                        name, elapsed, p, stop, stop + 1));
+        check(first_cycle - restart_cycle <= 18,
+              $sformatf("%s: group %0d muted at once, %0d cycles after the restart", name, stop,
+                        first_cycle - restart_cycle));
+      end
+    end
+    check(n_data_section - data == sections && n_prb_late == late && n_prb_duplicate == dup && n_prb_early == early,
+          $sformatf("%s: %0d sections sent after the move accepted of %0d, late %0d, duplicate %0d, early %0d", name,
+                    n_data_section - data, sections, n_prb_late - late, n_prb_duplicate - dup, n_prb_early - early));
+    check_settled(name, new_air ? p : p + 1, p + 1);
+    array_hold = 200;
+  endtask
+
   int case_passed = 0;
   int case_failed = 0;
 
@@ -1360,6 +1641,10 @@ module tb_buf_ctl #(
     case_passed = passed;
     case_failed = failed;
   endtask
+
+  function automatic int min_group(input int group);
+    return (group < groups - 1) ? group : groups - 2;
+  endfunction
 
   task automatic case_realign();
     int before_passed;
@@ -1395,6 +1680,16 @@ module tb_buf_ctl #(
     count_case("offset move after an epoch toggle");
     realign_after_epoch(1'b1);
     count_case("new air time after an epoch toggle");
+    realign_kept("offset back 700 ticks, 1 symbol ahead", 1, min_group(5), 0, -700, 1'b0, 1'b0);
+    count_case("H, back less than a symbol");
+    realign_kept("offset back 3, 4 symbols ahead", 4, min_group(9), -3, 0, 1'b0, 1'b0);
+    count_case("H, back 3");
+    realign_kept("offset forward 2, 3 symbols ahead", 3, min_group(3), 2, 0, 1'b0, 1'b0);
+    count_case("H, forward 2");
+    realign_kept("offset forward 2 to a deadline, 2 symbols ahead", 2, min_group(2), 2, 0, 1'b1, 1'b0);
+    count_case("H, forward 2 past a deadline");
+    realign_kept("back 3 with new air time, 1 symbol ahead", 1, min_group(4), -3, 0, 1'b0, 1'b1);
+    count_case("H, back 3 with new air time");
     $display("realign cases: %0d passed, %0d failed", passed - before_passed, failed - before_failed);
   endtask
 
@@ -1406,11 +1701,18 @@ module tb_buf_ctl #(
     check(decision_order_errors == 0, "groups decided strictly in order");
     check(bank_wait_max <= 3, $sformatf("no lane waits more than three cycles for a bank, longest %0d", bank_wait_max));
     check(late_issues == 0, $sformatf("every group issued by its deadline, least margin %0d ticks", issue_margin));
+    check(double_decisions == 0,
+          $sformatf("no group decided twice in one air time, %0d were", double_decisions));
+    check(jobs_checked > 0 && epoch_errors == 0,
+          $sformatf("every job carries the epoch bit it was decided under, %0d of %0d do not", epoch_errors,
+                    jobs_checked));
+    check(!epoch_following && epoch_lag_max < EPOCH_LAG,
+          $sformatf("the unit takes each epoch toggle within %0d cycles, longest %0d", EPOCH_LAG, epoch_lag_max));
     $display("events: sections %0d/%0d, PRB early %0d late %0d dup %0d aborted %0d, weights early %0d late %0d dup %0d",
              n_data_section, n_weight_section, n_prb_early, n_prb_late, n_prb_duplicate, n_prb_aborted,
              n_weight_early, n_weight_late, n_weight_duplicate);
-    $display("groups: issued %0d, muted %0d, taken back %0d, jobs at the array %0d",
-             n_issued, n_muted, n_taken_back, jobs_seen);
+    $display("groups: issued %0d, muted %0d, taken back %0d, jobs at the array %0d, epoch taken %0d cycles after a toggle",
+             n_issued, n_muted, n_taken_back, jobs_seen, epoch_lag_max);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   endtask
