@@ -63,14 +63,16 @@ module link_framer
   logic [2:0]  group_quads;   // ceil(G / 4)
 
   // A symbol start is taken only T = 7 + 224G + 4 ceil(G / 4) word clocks or more after the
-  // last one, so a frame of 4 + 225G + 2 words is never cut. Starts on the left are whole
+  // last one, so a frame of 4 + 225G + 2 words is never cut. 224G is built from shifts, which
+  // keeps synthesis from spending a multiplier on it. Starts on the left are whole
   // ticks apart. T is one short of a multiple of four, so a right framer whose starts lie a
   // word clock either side of the left ones decides the same way.
   assign groups      = carrier.last_group + 4'd1;
   assign group_quads = 3'((5'(groups) + 5'd3) >> 2);
 
   always_ff @(posedge rd_clk) begin
-    start_hold   <= 12'd6 + 12'(groups) * 12'd224 + {7'd0, group_quads, 2'b00};
+    start_hold   <= 12'd6 + {1'b0, groups, 7'd0} + {2'b00, groups, 6'd0} + {3'b000, groups, 5'd0} +
+                    {7'd0, group_quads, 2'b00};
     last_group   <= carrier.last_group;
     before_last  <= carrier.last_group - 4'd1;
     one_group    <= carrier.last_group == 4'd0;
