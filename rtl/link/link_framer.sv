@@ -511,7 +511,9 @@ module link_framer
   // OUTPUT
   // Descriptors wait two cycles for the buffer read, so every word has the same latency.
   logic [15:0] word_s2;
-  logic [15:0] crc;
+  logic [15:0] crc;           // words 2 up to the one before link_word
+  logic        crc_start;     // link_word is marker word 1
+  logic        crc_take;      // link_word is covered by the CRC
 
   always_comb begin
     unique case (kind_s2)
@@ -522,7 +524,7 @@ module link_framer
       W_HIGH:  word_s2 = entry[33:18];
       W_LOW:   word_s2 = entry[15:0];
       W_ZERO:  word_s2 = '0;
-      W_CRC:   word_s2 = crc;
+      W_CRC:   word_s2 = crc16_word(crc, link_word);
       default: word_s2 = LINK_IDLE;
     endcase
   end
@@ -535,6 +537,8 @@ module link_framer
       value_s1       <= '0;
       value_s2       <= '0;
       crc            <= '1;
+      crc_start      <= 1'b0;
+      crc_take       <= 1'b0;
       link_word      <= LINK_IDLE;
       ev_symbol_sent <= 1'b0;
     end else begin
@@ -547,10 +551,14 @@ module link_framer
       // The decision is registered by now, so the mute flag joins the group word here
       if (kind_s1 == W_GROUP) value_s2[15] <= !group_data;
 
-      if (kind_s2 == W_MARK1)                                     crc <= '1;
-      else if (kind_s2 == W_VALUE || kind_s2 == W_GROUP || kind_s2 == W_HIGH || kind_s2 == W_LOW ||
-               kind_s2 == W_ZERO)
-        crc <= crc16_word(crc, word_s2);
+      // The CRC takes each word from link_word, a cycle after it left the multiplexer, and
+      // the CRC word adds the trailer on its way out. The update from word_s2 itself, behind
+      // the multiplexer, set the word clock's worst path.
+      crc_start <= kind_s2 == W_MARK1;
+      crc_take  <= kind_s2 == W_VALUE || kind_s2 == W_GROUP || kind_s2 == W_HIGH || kind_s2 == W_LOW ||
+                   kind_s2 == W_ZERO;
+      if (crc_start)     crc <= '1;
+      else if (crc_take) crc <= crc16_word(crc, link_word);
 
       link_word      <= word_s2;
       ev_symbol_sent <= (kind_s2 == W_CRC);
