@@ -143,7 +143,7 @@ The image serves every carrier from 1 to 56 PRBs, set by the host in `CARRIER_PR
 
 ## Known issues
 
-- **Margins.** 62baac2 meets every clock on all four seeds, but its least slack is 0.049 ns (seed 4, word_clk, the word domain's reset into a flop of the array's packing stage, 7.22 ns of routing on an 8.09 ns path), and seed 2's ctl_clk has 0.217 ns. Its committed seed has 0.481 ns (word_clk 130.67 MHz). Its parent fbd1394 missed word_clk on the committed seed by 0.265 ns on a framer's CRC update, mended in 62baac2 (runs/2026-12-23-full-fbd1394, runs/2026-12-23-full-62baac2). c230aa2 passed by the committed seed and two others, with seed 2 missing ctl_clk at 114.32 MHz (−0.747 ns) because the flash window's receive byte was placed far from the logic it feeds. The flash window is still not floorplanned, so that placement can come back (runs/2026-12-23-full-c230aa2). word_clk has more margin than in release 2.1 (131.22 to 136.48 MHz against 127.21 to 132.00). Release 2.1 met every clock on all four seeds with least slack 0.163 ns (runs/2026-12-22-full-a643064). After it, 07271d3 met no seed on word_clk and 63f19d3 passed by the rule's minimum (runs/2026-12-22-full-07271d3, runs/2026-12-22-full-63f19d3). The worst paths of every seed are mostly routing, so a small change moves them.
+- **Margins.** 62baac2 meets every clock on all four seeds, but its least slack is 0.049 ns (seed 4, word_clk, the word domain's reset into a flop of the array's packing stage, 7.22 ns of routing on an 8.09 ns path), and seed 2's ctl_clk has 0.217 ns. Its committed seed has 0.481 ns (word_clk 130.67 MHz). Its parent fbd1394 missed word_clk on the committed seed by 0.265 ns on a framer's CRC update, mended in 62baac2 (runs/2026-12-23-full-fbd1394, runs/2026-12-23-full-62baac2). c230aa2 passed by the committed seed and two others, with seed 2 missing ctl_clk at 114.32 MHz (−0.747 ns) because the flash window's receive byte was placed far from the logic it feeds. The flash window is still not floorplanned, so that placement can come back (runs/2026-12-23-full-c230aa2). On 62baac2 word_clk spans 123.69 to 146.09 MHz over the four seeds, against 131.22 to 136.48 on c230aa2 and 127.21 to 132.00 in release 2.1. Release 2.1 met every clock on all four seeds with least slack 0.163 ns (runs/2026-12-22-full-a643064). After it, 07271d3 met no seed on word_clk and 63f19d3 passed by the rule's minimum (runs/2026-12-22-full-07271d3, runs/2026-12-22-full-63f19d3). The worst paths of every seed are mostly routing, so a small change moves them.
 - **Version registers.** 62baac2, like c230aa2, still reads VERSION 0x00020100 and carries USERCODE 0x00020100, the values of release 2.1, and is not tagged as a release. A candidate with VERSION 0x00020200 and a register on the flash window's receive byte met every clock on seeds 2 and 4, with the flash window off the worst paths, but its committed seed missed word_clk by 0.013 ns on a framer's sequencer, so it was not merged (runs/2026-12-23-pnr-release-2-2-candidate).
 - **Routing tail.** Router1 spent its last hours on constant arcs into the multipliers' control pins, which nextpnr routes from one constant LUT into a single CIB wire per pin. With the unused control pins open and the six used ones on two global buffers (DCCA), no seed of the 51-PRB tree, the 56-PRB head or release 2.0 needed more than 2,041 s of routing, against the flow's 10,800 s (runs/2026-12-21-pnr-dsp-constants). Release 2.1 routed in 965 to 1,342 s. The two runs after it needed up to 2,157 s (07271d3, seed 3) and 2,062 s (63f19d3, seed 1), where router1 still had about 33,000 arcs left after 1,360 s and then converged. The cause of the tail is a property of nextpnr's constant routing, so another design change could bring it back. Router2 did not converge on this design (runs/2026-12-20-floorplan).
 - **Block RAM bit order.** The 36-bit blocks follow Yosys's own mapping (data bits 0 to 17 on DIA and DOA), and CI keeps the DP16KD simulation model in step with it (tests/ebr), but no board has confirmed which pins carry which bits.
@@ -155,7 +155,7 @@ The image serves every carrier from 1 to 56 PRBs, set by the host in `CARRIER_PR
   - A framer drops the held groups of a stepped-over or left-out symbol at about one data group per five word clocks, ahead of the next marker. When a move's first marker follows its conversion by less than that time, the first group of that marker's symbol can still go out muted (`MUTED_FRAMER`) with its data held. No case runs a move that close to a marker (doc/specification.rst, Time moves).
   - The realign waits for every issued job. With the links disabled and the framer buffers full it waits until the links are enabled again, and sections wait in the frame FIFOs meanwhile.
   - The right links follow a time move with their next time copy, about a tick later, so a marker due in that tick can differ between the sides. A variant of the link unit test with a load 3 word clocks late put the next right marker 20.2 ns from the left one, against 16.28 ns. That variant is not among the committed runs (rtl/link/README.rst, Time copy).
-  - Each time-move case tries one point of its range: the left-out marker 416 and 114 ticks after the marker before it (621 and 171 needed) at the top level, with the rule's edge (M − 1 and M ticks) run in the link unit test only, a load 12.45 µs after its arm, a strobe 313 µs after the load.
+  - Each time-move case tries one point of its range: the left-out marker 416 and 114 ticks after the marker before it (621 and 171 needed) at the top level, with the rule's edge (M − 1 and M ticks) run in the link unit test only, a load 12.45 µs after its arm, a strobe 313 µs after the load. No case moves the offset back by 16 symbols or more, where the step-over runs past the kept window.
 - **Murphi models not run again for the carrier.** The carrier hold is a buffer-domain reset that meets a word-domain reset, which the existing runs deliver in any order, so no run was added and `make model` was not run again on this tree (doc/ownership.rst, Carrier hold). The models have two groups of one PRB, so the carrier tables are outside them.
 - **Murphi cycle model.** It now has the buffer-domain reset with a job kept by the array, section aborts, port loss and weight readiness, with liveness in every run, but each at the smallest size: one layer, two groups of one PRB, one buffer slot, one weight page, FIFOs two deep, in separate runs. Two lanes sending both PRBs, two symbols with resets and marker moves, and weights with both resets and a flush were too slow. The hold-off is an assumption of the model, not a count, and the port monitor, time copy and counters are not modelled (doc/ownership.rst).
 - **Stopped clocks.** A buffer or word clock cannot be stopped without a reset through the pins, so a snapshot with such a clock stopped is tested in the snapshot unit test only. `tb_snapshot_port_stop` is not in the stub self-test, because the stub has no STATUS bits 6 and 7.
