@@ -133,6 +133,68 @@ module link_framer
       wgray <= gray11(wbin + 1'b1);
     end
 
+  // RUN RECORDS
+  // The first tag of each symbol is recorded with its entry and its tag count, so the read
+  // side can pass every held group of older symbols in one step. A record lost while the
+  // read side starts only costs that step.
+  typedef struct packed {
+    logic        epoch;
+    logic [7:0]  sym;
+    logic [3:0]  group;
+    logic        mute;
+    logic [AW:0] ptr;
+    logic [AW:0] seq;        // tags written before this one
+  } run_t;
+
+  logic        tag_in;
+  logic        run_ok;
+  logic        run_epoch;
+  logic [7:0]  run_sym;
+  logic [AW:0] tag_count;
+  logic        rec_valid;
+  run_t        rec_data;
+  logic        rec_ready;
+
+  assign tag_in = accept && fb_data[ENTRY_TAG_BIT];
+
+  always_ff @(posedge wr_clk or negedge w_live_n)
+    if (!w_live_n) begin
+      run_ok    <= 1'b0;
+      run_epoch <= 1'b0;
+      run_sym   <= '0;
+      tag_count <= '0;
+      rec_valid <= 1'b0;
+    end else begin
+      rec_valid <= tag_in && (!run_ok || fb_data[33:26] != run_sym || fb_data[ENTRY_EPOCH_BIT] != run_epoch);
+      if (tag_in) begin
+        run_ok    <= 1'b1;
+        run_epoch <= fb_data[ENTRY_EPOCH_BIT];
+        run_sym   <= fb_data[33:26];
+        tag_count <= tag_count + 1'b1;
+      end
+    end
+
+  always_ff @(posedge wr_clk)
+    if (tag_in) rec_data <= '{epoch: fb_data[ENTRY_EPOCH_BIT], sym: fb_data[33:26], group: fb_data[25:22],
+                              mute: fb_data[ENTRY_MUTE_BIT], ptr: wbin, seq: tag_count};
+
+  logic run_valid_r;
+  run_t run_rec;
+
+  cdc_fifo #(.W($bits(run_t)), .AW(3)) u_runs (
+    .wclk   (wr_clk),
+    .wrst_n (wr_rst_n),
+    .wvalid (rec_valid),
+    .wready (rec_ready),
+    .wdata  (rec_data),
+    .wlevel (),
+    .rclk   (rd_clk),
+    .rrst_n (rd_rst_n),
+    .rvalid (run_valid_r),
+    .rready (1'b1),
+    .rdata  (run_rec)
+  );
+
   always_ff @(posedge rd_clk)
     if (rd_en) rd_q <= mem[rd_addr];
 
@@ -192,6 +254,7 @@ module link_framer
   logic [7:0] track_sym;
   logic       track_epoch;
   logic       retarget;
+  logic       groups_done;    // the frame's last group is decided
   logic [11:0] hold;
   logic       open;           // hold is zero
   logic       start_frame;
@@ -206,6 +269,8 @@ module link_framer
   logic [3:0] head_group;
   logic       probe_wait;
   logic [1:0] rd_owner;     // 0 none, 1 head probe, 2 payload
+  logic       probe_back;   // probe_tag holds the probed entry's tag half
+  logic [14:0] probe_tag;
   logic [35:0] entry;
 
   order_t head_order;
@@ -215,7 +280,85 @@ module link_framer
 
   // Tick position and the flag bits of payload halves are not used here
   logic unused;
-  assign unused = &{1'b0, pos.tick, entry[35:34], entry[17:16]};
+  assign unused = &{1'b0, pos.tick, entry[35:34], entry[17:16], rec_ready};
+
+  // RUN TABLE
+  // Records of the runs from the head on, by the low four bits of their symbol. An epoch
+  // holds at most 16 symbols in the buffer, so its live runs never share an index. A run's
+  // bit clears when the head takes or drops its first tag, or moves past it in a jump.
+  run_t        run_table [16];
+  logic [15:0] run_live;
+  run_t        run_q;          // record of the expected symbol
+  logic        run_live_q;
+  logic [AW:0] run_ahead;
+  logic [AW:0] run_seen;
+  logic        jump_hit;
+  run_t        jump_to;
+  logic [AW:0] jump_tags;      // tags from the head up to the jump's target
+  logic        jump;
+  logic [AW:0] rd_seq;         // tags the head has passed
+  logic        tag_out;        // the head takes or drops a tag
+  logic        out_ok;         // the last tag out, for the first tag of a run
+  logic        out_epoch;
+  logic [7:0]  out_sym;
+  logic [15:0] jumped;         // indices of the runs a jump passes
+  logic [15:0] run_clear;
+
+  always_ff @(posedge rd_clk)
+    if (run_valid_r) run_table[run_rec.sym[3:0]] <= run_rec;
+
+  // Read with the symbol expected from the next cycle on, so a record is at hand two cycles
+  // after the expected symbol changes
+  always_ff @(posedge rd_clk)
+    run_q <= run_table[(!frame_live || groups_done) ? track_sym[3:0] : expect_sym[3:0]];
+
+  // From the head's symbol up to the one before the expected, or every other index when
+  // they are 16 or more apart or the head is of the other epoch
+  always_comb begin
+    logic [7:0] span;
+    span = expect_sym - head_sym;
+    for (int i = 0; i < 16; i++)
+      jumped[i] = (4'(i) != expect_sym[3:0]) &&
+                  (head_epoch != expect_epoch || span[7:4] != 4'd0 || 4'(4'(i) - head_sym[3:0]) < span[3:0]);
+  end
+
+  always_comb begin
+    run_clear = '0;
+    if (jump) run_clear = jumped;
+    else if (tag_out && !(out_ok && out_sym == head_sym && out_epoch == head_epoch))
+      run_clear[head_sym[3:0]] = 1'b1;
+  end
+
+  assign run_ahead = run_q.ptr - look_ptr;
+  assign run_seen  = wbin_r - look_ptr;
+
+  always_ff @(posedge rd_clk or negedge r_live_n)
+    if (!r_live_n) begin
+      run_live   <= '0;
+      run_live_q <= 1'b0;
+      jump_hit   <= 1'b0;
+      jump_to    <= '0;
+      jump_tags  <= '0;
+      out_ok     <= 1'b0;
+      out_epoch  <= 1'b0;
+      out_sym    <= '0;
+    end else begin
+      for (int i = 0; i < 16; i++)
+        if (run_valid_r && run_rec.sym[3:0] == 4'(i)) run_live[i] <= 1'b1;
+        else if (run_clear[i])                         run_live[i] <= 1'b0;
+      run_live_q <= run_live[(!frame_live || groups_done) ? track_sym[3:0] : expect_sym[3:0]];
+      jump_hit   <= run_live_q && run_q.epoch == expect_epoch && run_q.sym == expect_sym &&
+                    run_ahead != '0 && run_ahead < run_seen;
+      jump_to    <= run_q;
+      jump_tags  <= run_q.seq - rd_seq;
+      if (jump) begin
+        out_ok <= 1'b0;
+      end else if (tag_out) begin
+        out_ok    <= 1'b1;
+        out_epoch <= head_epoch;
+        out_sym   <= head_sym;
+      end
+    end
 
   // Entries up to 15 symbols ahead wait, as far as the scheduler can run ahead of the
   // marker. Entries decided under another air time never match.
@@ -257,7 +400,7 @@ module link_framer
       track_epoch <= epoch;
     end
 
-  assign retarget = !start_frame && !frame_live &&
+  assign retarget = !start_frame && (!frame_live || groups_done) &&
                     (expect_ok != track_ok || expect_sym != track_sym || expect_epoch != track_epoch ||
                      expect_group != '0);
 
@@ -271,6 +414,9 @@ module link_framer
   logic drop_head;
   logic skip_one;
   logic skip_group;
+  logic [AW:0] stale_owed;
+  logic [2:0]  stale_gap;
+  logic [AW:0] stale_add;
 
   assign decide     = at_group_word && !start_frame;
   assign head_match = head_valid && order_fresh && head_tag && (order_q == MATCH);
@@ -287,12 +433,19 @@ module link_framer
   assign skip_one   = (head_valid && !decide && !head_tag) || (drop_head && head_mute);
   assign skip_group = drop_head && !head_mute && look_complete;
 
+  // A jump moves the head to the first tag of the expected symbol, whose record stands in
+  // for the probe, when every entry before it is older
+  assign jump    = drop_head && jump_hit;
+  assign tag_out = take_data || take_mute || (head_tag && (skip_one || skip_group));
+
   assign rd_en   = pay_read || probe_read;
   assign rd_addr = pay_read ? pay_ptr[AW-1:0] : look_ptr[AW-1:0];
 
   always_ff @(posedge rd_clk or negedge r_live_n)
     if (!r_live_n) begin
       rd_owner     <= '0;
+      probe_back   <= 1'b0;
+      probe_tag    <= '0;
       entry        <= '0;
       probe_wait   <= 1'b0;
       head_valid   <= 1'b0;
@@ -306,27 +459,28 @@ module link_framer
       order_q      <= OLDER;
       order_fresh  <= 1'b0;
       look_moved   <= 1'b0;
+      rd_seq       <= '0;
       pay_ptr      <= '0;
       pay_active   <= 1'b0;
-      ev_stale     <= 1'b0;
     end else begin
       rd_owner    <= pay_read ? 2'd2 : probe_read ? 2'd1 : 2'd0;
-      ev_stale    <= 1'b0;
       order_q     <= head_order;
-      order_fresh <= head_valid && (rd_owner != 2'd1) && !start_frame && !decide && !retarget;
-      look_moved  <= take_data || take_mute || skip_one || skip_group;
+      order_fresh <= head_valid && !probe_back && !start_frame && !decide && !retarget && !jump;
+      look_moved  <= take_data || take_mute || skip_one || skip_group || jump;
+      if (jump)         rd_seq <= jump_to.seq;
+      else if (tag_out) rd_seq <= rd_seq + 1'b1;
 
       if (probe_read) probe_wait <= 1'b1;
 
+      // The probe's tag is registered once before the head takes it, because the head
+      // registers also load from a jump and the EBR output has no time left for that choice
       if (rd_owner == 2'd2) entry <= rd_q;
-      if (rd_owner == 2'd1) begin
+      probe_back <= rd_owner == 2'd1;
+      if (rd_owner == 2'd1) probe_tag <= {rd_q[ENTRY_TAG_BIT], rd_q[ENTRY_MUTE_BIT], rd_q[33:22], rd_q[ENTRY_EPOCH_BIT]};
+      if (probe_back) begin
         probe_wait <= 1'b0;
         head_valid <= 1'b1;
-        head_tag   <= rd_q[ENTRY_TAG_BIT];
-        head_mute  <= rd_q[ENTRY_MUTE_BIT];
-        head_epoch <= rd_q[ENTRY_EPOCH_BIT];
-        head_sym   <= rd_q[33:26];
-        head_group <= rd_q[25:22];
+        {head_tag, head_mute, head_sym, head_group, head_epoch} <= probe_tag;
       end
 
       if (pay_read) begin
@@ -349,11 +503,41 @@ module link_framer
       end else if (decide && head_match) begin
         // Incomplete at its send time: counted as muted here, dropped later without a count
         head_quiet <= 1'b1;
+      end else if (jump) begin
+        look_ptr   <= jump_to.ptr;
+        head_quiet <= 1'b0;
+        head_mute  <= jump_to.mute;
+        head_epoch <= jump_to.epoch;
+        head_sym   <= jump_to.sym;
+        head_group <= jump_to.group;
       end else if (skip_one || skip_group) begin
         look_ptr   <= look_ptr + (skip_group ? (AW+1)'(GROUP_ENTRIES) : (AW+1)'(1));
         head_valid <= 1'b0;
         head_quiet <= 1'b0;
-        ev_stale   <= drop_head && !head_quiet;
+      end
+    end
+
+  // STALE EVENTS
+  // A jump drops many groups at once. Their events leave one per five cycles, as the
+  // event crossing of the right links needs.
+  always_ff @(posedge rd_clk or negedge r_live_n)
+    if (!r_live_n) begin
+      stale_add  <= '0;
+      stale_owed <= '0;
+      stale_gap  <= '0;
+      ev_stale   <= 1'b0;
+    end else begin
+      if (jump)                                         stale_add <= jump_tags - (AW+1)'(head_quiet);
+      else if (drop_head && (skip_one || skip_group) && !head_quiet) stale_add <= (AW+1)'(1);
+      else                                              stale_add <= '0;
+
+      ev_stale <= stale_owed != '0 && stale_gap == '0;
+      if (stale_owed != '0 && stale_gap == '0) begin
+        stale_owed <= stale_owed + stale_add - 1'b1;
+        stale_gap  <= 3'd4;
+      end else begin
+        stale_owed <= stale_owed + stale_add;
+        if (stale_gap != '0) stale_gap <= stale_gap - 3'd1;
       end
     end
 
@@ -368,6 +552,7 @@ module link_framer
       group_last   <= 1'b0;
       group_pos    <= '0;
       at_group_word <= 1'b0;
+      groups_done  <= 1'b0;
       group_data   <= 1'b0;
       cur_frame    <= '0;
       cur_slot     <= '0;
@@ -386,6 +571,7 @@ module link_framer
 
       if (start_frame) begin
         frame_live   <= 1'b1;
+        groups_done  <= 1'b0;
         frame_out    <= marker;
         section      <= SEC_HEADER;
         head_pos     <= '0;
@@ -405,6 +591,13 @@ module link_framer
         expect_group <= '0;
         expect_epoch <= track_epoch;
       end else begin
+        if (groups_done) begin
+          expect_ok    <= track_ok;
+          expect_sym   <= track_sym;
+          expect_group <= '0;
+          expect_epoch <= track_epoch;
+        end
+
         unique case (section)
           SEC_HEADER: begin
             head_pos <= head_pos + 2'd1;
@@ -423,6 +616,7 @@ module link_framer
               // After the last group the next marker's symbol and the time copy's epoch are
               // expected, which a time move during the frame may have changed
               if (group_last) begin
+                groups_done  <= 1'b1;
                 expect_sym   <= track_sym;
                 expect_group <= '0;
                 expect_epoch <= track_epoch;

@@ -11,6 +11,7 @@ RTL := $(ROOT)/rtl/pkg/dl_pkg.sv \
        $(ROOT)/rtl/common/reset_sync.sv \
        $(ROOT)/rtl/common/cdc_sync.sv \
        $(ROOT)/rtl/common/cdc_handshake.sv \
+       $(ROOT)/rtl/common/cdc_fifo.sv \
        $(ROOT)/rtl/link/symbol_timing.sv \
        $(ROOT)/rtl/link/time_copy.sv \
        $(ROOT)/rtl/link/link_framer.sv \

@@ -4,7 +4,7 @@ set -euo pipefail
 out=$1
 root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl="$root/rtl/pkg/dl_pkg.sv $root/rtl/link/link_pkg.sv $root/rtl/common/reset_sync.sv \
-     $root/rtl/common/cdc_sync.sv $root/rtl/common/cdc_handshake.sv \
+     $root/rtl/common/cdc_sync.sv $root/rtl/common/cdc_handshake.sv $root/rtl/common/cdc_fifo.sv \
      $root/rtl/link/symbol_timing.sv $root/rtl/link/time_copy.sv $root/rtl/link/link_framer.sv"
 
 # The time copy is timed as the right framers use it, with the carrier and the start gate
