@@ -2197,13 +2197,13 @@ at 0.
 
 # Four symbols at 14 PRBs whose groups are all issued well before the first of
 # them is marked, and the word counters cleared in the gap before it.
-def issued_ahead(c, old):
+def issued_ahead(c, old, count=4):
     f = c.frame_load
     keys = range(c.key(f, 0, 0), c.key(f, 3, 0))
     pin_markers(c, keys, c.t_pps, f, old)
     first = first_key_after(c, c.t_pps, keys[0])
     s = c.key(f, 1, 3)
-    data = list(range(s, s + 4))
+    data = list(range(s, s + count))
     c.add_weights(slot_count(s), c.marker_ns(c.key(f, 1, 0)) + 10000.0, c.nprb)
     for k in data:
         add_symbol(c, k, c.marker_ns(s) - 80000.0)
@@ -2250,6 +2250,82 @@ show on every link SYMBOLS_SENT 3, MUTED_SCHEDULER 0, MUTED_FRAMER 0 and STALE
                (WEIGHT_SECTIONS, groups), (GROUPS_ISSUED, 4 * groups)]
     c.end_ns = finish_counters(c, c.spi_free, entries) + 2000.0
     return c
+
+
+# A forward move whose first marker falls this many ticks after the end of the write,
+# just inside the specification's output timing. The offset is rounded to whole ticks
+# and the write is then moved to give exactly this gap.
+CLOSE_TICKS = 16.05
+
+
+def make_time_offset_close(name, seed, nprb, count, stale, ppm_ref, text):
+    c = Case(name, text, seed=seed, ppm_port=(40, -55, 85, -15), ppm_ref=ppm_ref, ppm_xtal=-60, nprb=nprb,
+             t_pps=CARRIER_T_PPS + 20000.0)
+    old = 14200
+    offset_start(c, old)
+    keys, first, data, cleared = issued_ahead(c, old, count)
+    s = data[0]
+    target = s + 1 + stale
+    groups = groups_of(c.nprb)
+
+    # offset write after the frame of S, moving the marker of the target close behind it
+    done = idle_time(c, c.marker_ns(s) + 1.0, first)
+    new = old + int(ticks_between(c, done, c.marker_ns(target)) - CLOSE_TICKS)
+    step = c.marker_ns(target) - c.marker_ns(target - 1)
+    pin_markers(c, range(target, keys[-1] + 1), c.t_pps, c.frame_load, new)
+    c.offset = new
+    done += (ticks_between(c, done, c.marker_ns(target)) - CLOSE_TICKS) * TICK_NS / (1 + c.ppm_ref * 1e-6)
+    write_done_at(c, done, OUTPUT_OFFSET, new)
+    c.spi_read(c.spi_free, OUTPUT_OFFSET, new, 0x00)
+    gap = ticks_between(c, done, c.marker_ns(target))
+    if abs(gap - CLOSE_TICKS) > 0.001:
+        sys.exit("%s: the marker of the target lies %.3f ticks after the write" % (name, gap))
+    if c.marker_ns(target) - step > done - 1000.0 or \
+            not offset_write_clear(c, done, range(target + 1, keys[-1] + 1)):
+        sys.exit("%s: the write does not step over S+1 to the target alone" % name)
+
+    c.compare = [s - 1, s, target, target + 1, target + 2]
+    mute_all_but(c, c.compare, data)
+    snapshot_counters(c, idle_time(c, c.marker_ns(target + 1) + 1.0, first), cleared, stale * groups)
+    entries = [(PRB_EARLY, 0), (PRB_LATE, 0), (PRB_DUPLICATE, 0), (DATA_SECTIONS, data_sections(c)),
+               (WEIGHT_SECTIONS, groups), (GROUPS_ISSUED, count * groups)]
+    c.end_ns = finish_counters(c, c.spi_free, entries) + 2000.0
+    return c
+
+
+def make_time_offset_close_g4():
+    return make_time_offset_close("tb_time_offset_close", 31, 16, 4, 1, -40, """
+At 16 PRBs (4 groups) with OUTPUT_OFFSET 14200, time is loaded, the weights of
+slot 1 are sent, and symbols 3 to 6 of slot 1 (S to S+3) arrive early, so all
+16 groups are issued before the marker of S, as a read of GROUPS_ISSUED shows.
+The word counters are cleared in the gap before S. In the gap after the frame
+of S, while every framer holds the groups of S+1 and S+2, OUTPUT_OFFSET is
+raised so that marker time steps over the start of S+1 and the marker of S+2
+falls 16.05 ticks after the end of the write. S+1 must not be sent, and
+its four groups must be dropped as STALE before the first group of S+2 is due,
+so S+2 and S+3 go out with all their data on every link. S-1, S and S+2 to S+4
+are compared, the others muted. A SNAPSHOT in the gap after S+3 must show on
+every link SYMBOLS_SENT 3, MUTED_SCHEDULER 0, MUTED_FRAMER 0 and STALE 4.
+GROUPS_ISSUED must end at 16, and PRB_LATE, PRB_EARLY and PRB_DUPLICATE at 0.
+""")
+
+
+def make_time_offset_close_full():
+    return make_time_offset_close("tb_time_offset_close_full", 32, 4, 10, 7, 55, """
+At 4 PRBs (one group) with OUTPUT_OFFSET 14200, time is loaded, the weights of
+slot 1 are sent, and symbols 3 to 12 of slot 1 (S to S+9) arrive early, so all
+ten groups are issued before the marker of S, as a read of GROUPS_ISSUED shows.
+The word counters are cleared in the gap before S. After the frame of S every
+framer buffer is full with the nine groups of S+1 to S+9. In that gap
+OUTPUT_OFFSET is raised so that marker time steps over the starts of S+1 to
+S+7 and the marker of S+8 falls 16.05 ticks after the end of the write.
+S+1 to S+7 must not be sent, and their seven groups must be dropped as STALE
+before the group of S+8 is due, so S+8 and S+9 go out with their data on every
+link. S-1, S and S+8 to S+10 are compared, the others muted. A SNAPSHOT in the
+gap after S+9 must show on every link SYMBOLS_SENT 3, MUTED_SCHEDULER 0,
+MUTED_FRAMER 0 and STALE 7. GROUPS_ISSUED must end at 10, and PRB_LATE,
+PRB_EARLY and PRB_DUPLICATE at 0.
+""")
 
 
 def make_time_offset_back_ahead():
@@ -2549,7 +2625,8 @@ def main():
              make_time_offset_forward("tb_time_offset_forward_20", 25, 20), make_time_reload_busy(),
              make_carrier_counters(),
              make_full_scale(), make_time_offset_inside(), make_time_strobe_inside(), make_time_offset_over(),
-             make_time_offset_back_ahead(), make_reset_word_ahead(), make_reset_word_repeat()]
+             make_time_offset_back_ahead(), make_reset_word_ahead(), make_reset_word_repeat(),
+             make_time_offset_close_g4(), make_time_offset_close_full()]
     for c in cases:
         c.schedule()
         resolve_counters(c)
