@@ -174,9 +174,10 @@ module link_framer
       end
     end
 
+  // Concatenation in field order rather than a named pattern, which Icarus does not take
   always_ff @(posedge wr_clk)
-    if (tag_in) rec_data <= '{epoch: fb_data[ENTRY_EPOCH_BIT], sym: fb_data[33:26], group: fb_data[25:22],
-                              mute: fb_data[ENTRY_MUTE_BIT], ptr: wbin, seq: tag_count};
+    if (tag_in) rec_data <= {fb_data[ENTRY_EPOCH_BIT], fb_data[33:26], fb_data[25:22], fb_data[ENTRY_MUTE_BIT],
+                             wbin, tag_count};
 
   logic run_valid_r;
   run_t run_rec;
