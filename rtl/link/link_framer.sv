@@ -291,8 +291,8 @@ module link_framer
   logic [15:0] run_live;
   run_t        run_q;          // record of the expected symbol
   logic        run_live_q;
-  logic [AW:0] run_ahead;
-  logic [AW:0] run_seen;
+  logic [AW:0] run_ahead;      // record's entry from the head
+  logic [AW:0] run_behind;     // synchronized write pointer from the record's entry
   logic        jump_hit;
   run_t        jump_to;
   logic [AW:0] jump_tags;      // tags from the head up to the jump's target
@@ -308,10 +308,16 @@ module link_framer
   always_ff @(posedge rd_clk)
     if (run_valid_r) run_table[run_rec.sym[3:0]] <= run_rec;
 
-  // Read with the symbol expected from the next cycle on, so a record is at hand two cycles
-  // after the expected symbol changes
+  // Read with the symbol expected from the next cycle on, so the record matches the expected
+  // symbol from the cycle after it changes. A frame start takes the marker's own symbol,
+  // while the time copy already names the one after it.
+  logic [3:0] run_index;
+
+  assign run_index = start_frame                 ? pos.abs_sym[3:0] :
+                     (!frame_live || groups_done) ? track_sym[3:0] : expect_sym[3:0];
+
   always_ff @(posedge rd_clk)
-    run_q <= run_table[(!frame_live || groups_done) ? track_sym[3:0] : expect_sym[3:0]];
+    run_q <= run_table[run_index];
 
   // From the head's symbol up to the one before the expected, or every other index when
   // they are 16 or more apart or the head is of the other epoch
@@ -330,8 +336,11 @@ module link_framer
       run_clear[head_sym[3:0]] = 1'b1;
   end
 
-  assign run_ahead = run_q.ptr - look_ptr;
-  assign run_seen  = wbin_r - look_ptr;
+  // The record lies between the head and the synchronized write pointer, at most 1,024
+  // entries apart, when both distances are 1 to 1,023. Two subtractions side by side keep a
+  // compare off the end of a carry chain.
+  assign run_ahead  = run_q.ptr - look_ptr;
+  assign run_behind = wbin_r - run_q.ptr;
 
   always_ff @(posedge rd_clk or negedge r_live_n)
     if (!r_live_n) begin
@@ -347,9 +356,9 @@ module link_framer
       for (int i = 0; i < 16; i++)
         if (run_valid_r && run_rec.sym[3:0] == 4'(i)) run_live[i] <= 1'b1;
         else if (run_clear[i])                         run_live[i] <= 1'b0;
-      run_live_q <= run_live[(!frame_live || groups_done) ? track_sym[3:0] : expect_sym[3:0]];
+      run_live_q <= run_live[run_index];
       jump_hit   <= run_live_q && run_q.epoch == expect_epoch && run_q.sym == expect_sym &&
-                    run_ahead != '0 && run_ahead < run_seen;
+                    run_q.ptr != look_ptr && !run_ahead[AW] && run_q.ptr != wbin_r && !run_behind[AW];
       jump_to    <= run_q;
       jump_tags  <= run_q.seq - rd_seq;
       if (jump) begin
