@@ -233,8 +233,8 @@ Inventory
      - five and seven planted faults, and a carrier hold left out of the buffer domain's data-path reset (three checks of "carrier change" fail, among them "carrier tables moved 3 times outside a hold", by hand)
      - CI ``unit_host`` and ``unit_snapshot``, rtl/host/README.md
    * - Link unit testbench
-     - framer, time base and markers at the pads at four phases, carrier changes 56 to 38, 53 to 1 and 1 to 53 with the start gate, and twelve runs of the time-move rules (close markers left out, stepped-over symbols, groups ahead, epochs, resets of the right copy)
-     - the planted faults listed there (on an earlier revision) and the extra retiming register, and by hand a start gate forced open ("link 0 sent a frame that was not expected") and a framer without the zero positions at 53 PRBs (169 words differ); the rule runs on the RTL before those rules (all twelve fail) and on nine planted RTL faults
+     - framer, time base and markers at the pads at four phases, carrier changes 56 to 38, 53 to 1 and 1 to 53 with the start gate, and sixteen runs of the time-move rules (close markers left out, stepped-over symbols, groups ahead, epochs, resets of the right copy, and close forward moves written at every word clock around the last write that both links mark)
+     - the planted faults listed there (on an earlier revision) and the extra retiming register, and by hand a start gate forced open ("link 0 sent a frame that was not expected") and a framer without the zero positions at 53 PRBs (169 words differ); the rule runs on the RTL before those rules (all twelve fail) and on nine planted RTL faults. By hand, the four close-move runs on the framer that dropped one group per five word clocks (all four fail, group 0 of the first symbol muted on both links wherever both mark it) and on copies of the framer that never jump, count a jump one group short in ``STALE`` ("close move 0.0: link 0 STALE 7, want 8"), move the head one entry past the jump target, or look up the run table with the old symbol at a frame start (link 2 only, at the last four writes that both links mark). Each of these copies fails all four runs
      - CI ``unit_link``, rtl/link/README.rst
    * - Receive port unit testbench
      - MAC, frame FIFO, parser and port monitor, and sections beyond a narrower carrier

@@ -28,9 +28,12 @@ CARRIER_RUNS ?= 4220:53:1 7990:1:53 0:56:38
 PLUSARGS ?=
 
 # Time move rules (rule:carrier:offset): 1 close markers, 2 stepped symbols, 3 groups ahead,
-# 4 epochs, 5 resets of the time copy
+# 4 epochs, 5 resets of the time copy, 6 close forward moves (the carrier picks the variants,
+# 1 group: a full buffer and 17 symbols, 4 groups: data and mute tags, 14 groups: data and a
+# muted first group)
 RULE_RUNS ?= 1:56:150 1:56:4220 1:51:4220 1:13:150 1:1:7990 2:56:150 2:13:4220 \
-             3:56:150 3:51:4220 4:56:4220 5:56:150 5:56:4220
+             3:56:150 3:51:4220 4:56:4220 5:56:150 5:56:4220 \
+             6:1:7990 6:13:150 6:56:4220 6:56:0
 
 .PHONY: sim rules lint ooc iocheck clean
 

@@ -333,6 +333,20 @@ module tb_link;
     end
   endfunction
 
+  // Around a close forward move that a link does not mark on time, the frame checks only
+  // record what they see
+  bit close_lenient = 0;
+  int close_notes   = 0;
+
+  function automatic void judge(input bit ok, input string what);
+    if (!close_lenient) begin
+      check(ok, what);
+    end else if (!ok) begin
+      if (close_notes < 40) $display("NOTE %0t: %s", $time, what);
+      close_notes++;
+    end
+  endfunction
+
   // Cycle monitors count only their mismatches, and are judged once at the end
   function automatic void watch(input bit ok, input string what);
     if (!ok) begin
@@ -963,7 +977,7 @@ module tb_link;
           held[link][0].tag_cycle < decide + 10) begin
         h = held[link].pop_front();
         if (h.done >= decide - 40)
-          check(0, $sformatf("scenario wrote link %0d group %0d/%0d only %0d word clocks before its send time",
+          judge(0, $sformatf("scenario wrote link %0d group %0d/%0d only %0d word clocks before its send time",
                              link, h.abs_sym, g, decide - h.done));
         if (h.mute) want_msched[link]++;
         else        data[g] = 1;
@@ -1129,6 +1143,39 @@ module tb_link;
   logic [15:0] rx_frame [2][FRAME_WORDS];
   bit          rx_cut [2];    // a reset cut the frame, skip to the next idle word
 
+  // CLOSE MOVE FRAMES
+  // Planned data groups of the first symbol after a close forward move and of the next one,
+  // by symbol, with mute tags for the rest, and the frames each link sent in the move's
+  // window
+  typedef struct {
+    int abs_sym;     // -1 for a frame that was not expected
+    int data;        // groups sent with data
+    int bad;         // words that differ from the plan
+  } close_frame_t;
+
+  logic [15:0]  close_plan [int];
+  close_frame_t close_frames [2][$];
+  bit           close_window = 0;
+
+  // The plan stands in for the buffer model, which must agree with it
+  function automatic void close_expected(input int link, input expect_t e, inout bit data [16]);
+    if (!close_plan.exists(e.mk.abs_sym)) return;
+    for (int g = 0; g < groups_of(e.prbs); g++) begin
+      judge(data[g] == close_plan[e.mk.abs_sym][g],
+            $sformatf("scenario: link %0d group %0d/%0d is %0s in the buffer model, planned %0s", link,
+                      e.mk.abs_sym, g, data[g] ? "data" : "muted", close_plan[e.mk.abs_sym][g] ? "data" : "muted"));
+      data[g] = close_plan[e.mk.abs_sym][g];
+    end
+  endfunction
+
+  function automatic void close_received(input int link, input expect_t e, input int bad);
+    int data;
+    data = 0;
+    for (int g = 0; g < groups_of(e.prbs); g++)
+      if (!rx_frame[link][4 + 225 * g][15]) data++;
+    close_frames[link].push_back('{e.mk.abs_sym, data, bad});
+  endfunction
+
   // A reset of a framer in mid-frame cuts the frame it sends and empties its buffer
   function automatic void cut_link(input int link);
     while (expect_q[link].size() != 0 && expect_q[link][0].mk.cycle < cyc)
@@ -1155,7 +1202,7 @@ module tb_link;
            rx_mark_time[link]  = t;
            rx_mark_start[link] = rx_start[link][0];
          end else if (w != 16'hCCCC) begin
-           check(0, $sformatf("link %0d sent 0x%04h between frames", link, w));
+           judge(0, $sformatf("link %0d sent 0x%04h between frames", link, w));
          end
       1: begin
            check(w == 16'h9D17, $sformatf("link %0d second marker word 0x%04h", link, w));
@@ -1171,11 +1218,13 @@ module tb_link;
         if (rx_index[link] == length) begin
           rx_state[link] = 0;
           if (expect_q[link].size() == 0) begin
-            check(0, $sformatf("link %0d sent a frame that was not expected", link));
+            judge(0, $sformatf("link %0d sent a frame that was not expected", link));
+            if (close_window) close_frames[link].push_back('{-1, 0, -1});
           end else begin
             e = expect_q[link].pop_front();
             if (rule != 0) begin
               buffer_frame(link, e, group_data);
+              if (rule == 6) close_expected(link, e, group_data);
             end else begin
               for (int g = 0; g < 16; g++) begin
                 o = group_outcome(link, e.n, g, e.prbs, e.mk.epoch, 1'b1);
@@ -1191,8 +1240,9 @@ module tb_link;
                            link, e.n, i, rx_frame[link][i], ref_words[i]);
                 bad++;
               end
-            check(bad == 0, $sformatf("link %0d frame %0d (symbol %0d/%0d/%0d, %0d PRBs): %0d words differ",
+            judge(bad == 0, $sformatf("link %0d frame %0d (symbol %0d/%0d/%0d, %0d PRBs): %0d words differ",
                                       link, e.n, e.mk.frame, e.mk.slot, e.mk.symbol, e.prbs, bad));
+            if (close_window) close_received(link, e, bad);
             frames_checked[link]++;
             mark_time[link][e.n] = rx_mark_time[link];
             check_lead(link, e, rx_mark_start[link]);
@@ -1201,7 +1251,7 @@ module tb_link;
               skew = mark_time[1][e.n] - mark_time[0][e.n];
               if (skew < skew_min) skew_min = skew;
               if (skew > skew_max) skew_max = skew;
-              check(skew < 2.0 * WORD_PS && skew > -2.0 * WORD_PS,
+              judge(skew < 2.0 * WORD_PS && skew > -2.0 * WORD_PS,
                     $sformatf("frame %0d markers %0.0f ps apart", e.n, skew));
               aligned_checked++;
             end
@@ -1223,7 +1273,7 @@ module tb_link;
     late  = ((link == 0) ? 0.5 : 2.0) * WORD_PS + 100.0;
     if (error < lead_min[link]) lead_min[link] = error;
     if (error > lead_max[link]) lead_max[link] = error;
-    check(error > -early && error <= late,
+    judge(error > -early && error <= late,
           $sformatf("link %0d frame %0d marker %0.0f ps from its due time, limits -%0.0f and %0.0f ps",
                     link, e.n, error, early, late));
   endtask
@@ -1338,12 +1388,13 @@ module tb_link;
     release_pins();
   endtask
 
-  // A new offset is taken at the end of its tick and lands with its conversion
+  // A new offset is taken at the end of its tick and lands with its conversion. The compare
+  // is registered, so a value seen in the last cycle of a tick waits for the next tick's end.
   function automatic longint offset_taken(input longint t);
     timeline_t tl;
     longint    e;
     tl = lines[lines.size() - 1];
-    e  = t;
+    e  = t + 1;
     while ((e - tl.c0) % 4 != 3) e++;
     return e;
   endfunction
@@ -1606,6 +1657,236 @@ module tb_link;
     end
   endtask
 
+  // Groups of the symbols that a forward move steps over are held ahead of the complete
+  // groups of the first symbol after it and of the next. The offset write sweeps every
+  // word clock across the point where the links stop marking that first symbol, and the
+  // offset then moves back, which brings the stepped symbols due again.
+  localparam int CLOSE_LEAD      = 150;   // ticks from the planned first marker to the old one
+  localparam int CLOSE_POSITIONS = 20;
+  localparam int CLOSE_LATE      = 4;     // positions past the last one marked on link 0
+
+  int close_tried   = 0;
+  int close_both    = 0;
+  int close_writers = 0;
+
+  function automatic int close_steps(input int variant);
+    unique case (variant)
+      0:       return 8;
+      1:       return 17;
+      2:       return 1;
+      3:       return 3;
+      4:       return 1;
+      default: return 2;
+    endcase
+  endfunction
+
+  // Group g of the s-th symbol stepped over: 0 not held, 1 a data group, 2 a mute tag
+  function automatic int close_stale(input int variant, input int s, input int g);
+    if (g >= groups_of(prbs_now)) return 0;
+    unique case (variant)
+      0:       return int'(g == 0);
+      1:       return (g != 0) ? 0 : (s % 3 == 0) ? 1 : 2;
+      2:       return 1;
+      3:       return ((s == 0 && g inside {0, 3}) || (s == 2 && g == 1)) ? 1 : 2;
+      4:       return int'(g < 7);
+      default: return (s == 0 && g % 2 == 0) ? 1 : 2;
+    endcase
+  endfunction
+
+  task automatic close_writer(input int link, input int variant, input int abs_first, input bit ep);
+    int steps;
+    int kind;
+    int abs_sym;
+    close_writers++;
+    steps = close_steps(variant);
+    for (int s = 0; s < steps; s++)
+      for (int g = 0; g < groups_of(prbs_now); g++) begin
+        kind = close_stale(variant, s, g);
+        if (kind != 0) put_group(link, (abs_first + s) % 256, g, ep, kind == 2);
+      end
+    for (int s = steps; s <= steps + 1; s++) begin
+      abs_sym = (abs_first + s) % 256;
+      for (int g = 0; g < groups_of(prbs_now); g++) put_group(link, abs_sym, g, ep, !close_plan[abs_sym][g]);
+    end
+    close_writers--;
+  endtask
+
+  task automatic close_move(input int variant, input int position);
+    int          steps;
+    int          stale;
+    int          mutes;
+    int          n_first;
+    int          abs_first;
+    int          abs_target;
+    int          abs_next;
+    bit          ep;
+    longint      due;
+    longint      shift;
+    longint      t_left;
+    longint      t;
+    longint      land;
+    logic [15:0] base;
+    bit          marked [2];
+    int          held_before [2];
+    int          sent0 [2], msched0 [2], mframer0 [2], stale0 [2];
+    int          sent [2], msched [2], mframer [2], stale_seen [2];
+    int          want0 [4][2];
+    string       frames [2];
+
+    steps = close_steps(variant);
+    base  = output_offset;
+    n_first = next_index + 2;
+    until_cycle(pred_cycle(n_first - 1) + 8);
+    void'(pred_cycle(n_first + steps + 1));
+    ep         = pred[n_first].epoch;
+    abs_first  = pred[n_first].abs_sym;
+    abs_target = pred[n_first + steps].abs_sym;
+    abs_next   = pred[n_first + steps + 1].abs_sym;
+    due        = pred_cycle(n_first) - 4 * CLOSE_LEAD;
+    shift      = (pred_cycle(n_first + steps) - due) / 4;
+
+    // The last write at which link 0 still marks the target lands its conversion on the
+    // target's new due cycle
+    t_left = due;
+    while (offset_taken(t_left) + 1 + CONV_CYCLES > due) t_left--;
+    t = t_left - (CLOSE_POSITIONS - CLOSE_LATE) + 1 + position;
+
+    close_plan.delete();
+    stale = 0;
+    for (int s = 0; s < steps; s++)
+      for (int g = 0; g < groups_of(prbs_now); g++) stale += int'(close_stale(variant, s, g) != 0);
+    close_plan[abs_target] = '0;
+    close_plan[abs_next]   = '0;
+    for (int g = 0; g < groups_of(prbs_now); g++) begin
+      close_plan[abs_target][g] = !(variant == 5 && g == 0);
+      close_plan[abs_next][g]   = 1'b1;
+    end
+    mutes = int'(variant == 5);
+
+    fork
+      close_writer(0, variant, abs_first, ep);
+      close_writer(1, variant, abs_first, ep);
+    join_none
+
+    // Counts from the move on
+    at_cycle(t, "the close forward move");
+    for (int link = 0; link < 2; link++) begin
+      held_before[link] = held[link].size();
+      check(held_before[link] > stale,
+            $sformatf("scenario held %0d groups on link %0d before the move, %0d stale and the target's first",
+                      held_before[link], link, stale));
+      sent0[link]    = got_sent[link];
+      msched0[link]  = got_msched[link];
+      mframer0[link] = got_mframer[link];
+      stale0[link]   = got_stale[link];
+      want0[0][link] = want_sent[link];
+      want0[1][link] = want_msched[link];
+      want0[2][link] = want_mframer[link];
+      want0[3][link] = want_stale[link];
+    end
+
+    land = offset_taken(t) + 1 + CONV_CYCLES;
+    for (int link = 0; link < 2; link++) close_frames[link].delete();
+    close_window = 1;
+    change_offset(t, base + 16'(shift));
+    marked[0] = pred[next_index].abs_sym == abs_target;
+    check(marked[0] || pred[next_index].abs_sym == abs_next,
+          $sformatf("scenario: first marker after the move is symbol %0d, not %0d or %0d",
+                    pred[next_index].abs_sym, abs_target, abs_next));
+
+    // Link 2 marks the target, or not, within a word clock or two of link 0
+    until_cycle(((land > due) ? land : due) + 24);
+    marked[1] = 0;
+    foreach (right_starts[i])
+      if (right_starts[i].cycle >= t && right_starts[i].abs_sym == abs_target) marked[1] = 1;
+    close_lenient = !(marked[0] && marked[1]);
+    if (marked[0] && !marked[1])
+      for (int i = expect_q[1].size() - 1; i >= 0; i--)
+        if (expect_q[1][i].mk.abs_sym == abs_target) expect_q[1].delete(i);
+
+    check(pred[next_index].abs_sym == abs_next,
+          $sformatf("scenario: marker after the target is symbol %0d, not %0d", pred[next_index].abs_sym, abs_next));
+    until_cycle(pred_cycle(next_index) + 4 * (frame_ticks() + 30));
+
+    for (int link = 0; link < 2; link++) begin
+      sent[link]       = got_sent[link] - sent0[link];
+      msched[link]     = got_msched[link] - msched0[link];
+      mframer[link]    = got_mframer[link] - mframer0[link];
+      stale_seen[link] = got_stale[link] - stale0[link];
+      frames[link]     = "";
+      foreach (close_frames[link][i])
+        frames[link] = {frames[link], $sformatf(" %0d:%0d/%0d", close_frames[link][i].abs_sym,
+                                                close_frames[link][i].data, groups_of(prbs_now)),
+                        (close_frames[link][i].bad != 0) ? "*" : ""};
+    end
+    $display("close move %0d.%0d: %0d groups held, landed %0d word clocks before the due cycle, target %0d marked %0b/%0b, frames%0s |%0s, stale %0d/%0d, muted by scheduler %0d/%0d, by framer %0d/%0d",
+             variant, position, held_before[0], due - land, abs_target, marked[0], marked[1], frames[0], frames[1],
+             stale_seen[0], stale_seen[1], msched[0], msched[1], mframer[0], mframer[1]);
+    check(close_writers == 0, $sformatf("scenario: close move %0d.%0d still writing at the end of its window",
+                                        variant, position));
+
+    if (!close_lenient) begin
+      close_both++;
+      for (int link = 0; link < 2; link++) begin
+        check(close_frames[link].size() == 2 && close_frames[link][0].abs_sym == abs_target &&
+              close_frames[link][1].abs_sym == abs_next,
+              $sformatf("close move %0d.%0d: link %0d sent frames%0s, want %0d and %0d",
+                        variant, position, link, frames[link], abs_target, abs_next));
+        foreach (close_frames[link][i])
+          check(close_frames[link][i].bad == 0 &&
+                close_frames[link][i].data == groups_of(prbs_now) - ((i == 0) ? mutes : 0),
+                $sformatf("close move %0d.%0d: link %0d frame of symbol %0d with %0d data groups, %0d words off the plan",
+                          variant, position, link, close_frames[link][i].abs_sym, close_frames[link][i].data,
+                          close_frames[link][i].bad));
+        check(stale_seen[link] == stale,
+              $sformatf("close move %0d.%0d: link %0d STALE %0d, want %0d", variant, position, link,
+                        stale_seen[link], stale));
+        check(msched[link] == mutes && mframer[link] == 0 && sent[link] == 2,
+              $sformatf("close move %0d.%0d: link %0d MUTED_SCHEDULER %0d, MUTED_FRAMER %0d, SYMBOLS_SENT %0d, want %0d, 0, 2",
+                        variant, position, link, msched[link], mframer[link], sent[link], mutes));
+        check(held[link].size() == 0 && expect_q[link].size() == 0,
+              $sformatf("close move %0d.%0d: link %0d model still holds %0d groups and %0d frames",
+                        variant, position, link, held[link].size(), expect_q[link].size()));
+      end
+    end else begin
+      // Taken as seen, so the counts at the end still judge the rest of the run
+      for (int link = 0; link < 2; link++) begin
+        want_sent[link]    = want0[0][link] + sent[link];
+        want_msched[link]  = want0[1][link] + msched[link];
+        want_mframer[link] = want0[2][link] + mframer[link];
+        want_stale[link]   = want0[3][link] + stale_seen[link];
+        held[link].delete();
+        expect_q[link].delete();
+      end
+    end
+    close_tried++;
+    close_lenient = 0;
+    close_window  = 0;
+    close_plan.delete();
+    for (int link = 0; link < 2; link++) close_frames[link].delete();
+
+    // Back to the base offset after the frame
+    land = offset_taken(cyc + 1) + 1 + CONV_CYCLES;
+    change_offset(cyc + 1, base);
+    until_cycle(land + 8);
+  endtask
+
+  task automatic rule_close_moves();
+    int variants[$];
+    unique case (groups_of(prbs_now))
+      1:       variants = '{0, 1};
+      4:       variants = '{2, 3};
+      14:      variants = '{4, 5};
+      default: check(0, $sformatf("no close forward moves at %0d PRBs", prbs_now));
+    endcase
+    foreach (variants[i])
+      for (int position = 0; position < CLOSE_POSITIONS; position++) close_move(variants[i], position);
+    last_symbol = next_index;
+    until_cycle(pred_cycle(last_symbol) + 4 * (frame_ticks() + 30));
+    $display("close forward moves: %0d positions tried, %0d marked the new symbol on both links, %0d notes",
+             close_tried, close_both, close_notes);
+  endtask
+
   task automatic main_scenario();
     longint frame_end;
     int     n_end;
@@ -1708,6 +1989,7 @@ module tb_link;
       3: rule_window();
       4: rule_epoch();
       5: rule_reset_copy();
+      6: rule_close_moves();
       default: check(0, $sformatf("no rule run %0d", rule));
     endcase
     if (rule != 0) settle_buffers(lines[lines.size() - 1].epoch);
