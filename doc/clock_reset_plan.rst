@@ -425,6 +425,13 @@ Host instances are under ``u_host.u_host`` unless given in full.
      - ``time_copy``, ``u_time_right``
      - Sent with every time copy and taken only from the first copy after a reset of ``sclk_r``. The source holds it with the position it goes with.
      - as row 18
+   * - 43
+     - ``word_clk`` to ``sclk_r``
+     - framer run records (first tag of each symbol, its entry and tag count, 36 bits)
+     - dual-clock FIFO, Gray pointers, held data
+     - ``cdc_fifo``, ``u_runs`` in ``link_framer``
+     - A record is written into the LUT RAM before its write pointer crosses and read only after that, and its slot is not written again before the read pointer has crossed back. The read side pops every record as it arrives, and a record lost while the read side starts only costs the framer one jump. On links 0 and 1 both sides run on ``word_clk``.
+     - sync 8.14, data held 8.14
 
 Resets and pins
 ~~~~~~~~~~~~~~~

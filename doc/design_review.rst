@@ -192,6 +192,12 @@ Findings
      - Both go through registered trees like the buffer and word resets: six copies of the control reset (reference monitor, host access and far ports, ``reg_ctl``, flash window, MDIO master, carrier sequencer) and four of the time-base reset in release 2.1 (symbol timing and its synchronizers, the right time copy's source, ``buf_ctl``'s time copy, the link serializers), five since 63f19d3, where the right serializers' synchronizer has its own. Each adds no cycle at assertion and one at release, on the same edge for every load (clock and reset plan, Reset nets).
      - Synthesis of the release candidate: the largest control-domain reset net drives 332 flops and the largest time-base net 212 (``scripts/reset_fanout.py``). The reset cases ``tb_reset_word``, ``tb_reset_buf``, ``tb_reset_rx``, ``tb_ref_loss`` and ``tb_carrier_resets``, each with an access in the first cycle after the reset ends, and the host unit test's release and assertion sweeps pass. In the release 2.1 run every reset crossing was within its bound on all four seeds (runs/2026-12-22-full-a643064). In the later run of 07271d3 the copy shared by the left and right serializers crossed the die into the right synchronizer in 8.47 ns against 8.13 on one seed, so the right serializers now take a copy of their own (runs/2026-12-22-full-07271d3).
 
+   * - C18
+     - At 16 PRBs with the groups of two symbols held in every framer, an ``OUTPUT_OFFSET`` write raises the offset by 1,908 ticks so that marker time steps over the first of them, and the next marker falls 16.8 ticks after the end of the write. The framers begin dropping the stepped-over groups only when the move reaches them, one data group per about five word clocks, and links 2 and 3 a time copy later. Group 0 of the next symbol still finds a stale entry at the head at its group word and goes out muted with its data held, on all four links or on links 2 and 3 alone.
+     - medium
+     - Each framer records where every symbol's groups begin in its buffer and moves its head past all the groups of older symbols in one step, whatever their number, taking the record as its probe. The expected symbol also follows the time copy from the decision of a frame's last group on (rtl/link/README.rst, Framer; clock and reset plan, row 43).
+     - Top-level cases ``tb_time_offset_close`` (four groups stepped over, first new marker 16.05 ticks after the write) and ``tb_time_offset_close_full`` (buffer full, seven groups stepped over): both failed before the change and pass. The link unit test's close-move runs move the offset at every word-clock position around the last one that still marks the new symbol, with up to a full buffer of stale groups and mute tags, and require the data of every marker that follows the new value on both links (runs/2026-12-23-close-move-before-after, runs/2026-12-23-close-move-sweep).
+
 56-PRB carrier
 --------------
 

@@ -199,7 +199,7 @@ A symbol frame starts with its marker ``OUTPUT_OFFSET`` ticks of 30.72 MHz befor
 
 The 14 words of one antenna's PRB hold 224 bits, most significant first: the 8-bit exponent (0 to 7), then for subcarriers 0 to 11 the 9-bit I and Q mantissas. A muted group carries zero words, and so does every PRB position of the last group beyond N, whatever the buffers hold. The CRC is CRC-16 with polynomial 0x1021, initial value 0xFFFF, no reflection and no final inversion, computed over words 2 to the trailer, most significant bit first. The frame is 4 + 225G + 2 words long, 3,156 at 56 PRBs, and fits in the shortest symbol (4,384 word clocks).
 
-Group g of a symbol leaves at word 4 + 225g after its marker. The framer sends a group's data only when the precode array delivered that exact symbol and group, complete, before its send time. Otherwise the group goes out muted and is counted as ``MUTED_FRAMER``. A framer keeps groups for the 15 symbols after the next marker's. A group of an older symbol, of a symbol that is not sent, of a symbol further ahead, or decided under an earlier air time is discarded and counted as ``STALE``, once per group, and its data is never sent.
+Group g of a symbol leaves at word 4 + 225g after its marker. The framer sends a group's data only when the precode array delivered that exact symbol and group, complete, before its send time. Otherwise the group goes out muted and is counted as ``MUTED_FRAMER``. A framer keeps groups for the 15 symbols after the next marker's. A group of an older symbol, of a symbol that is not sent, of a symbol further ahead, or decided under an earlier air time is discarded and counted as ``STALE``, once per group, and its data is never sent. Groups discarded together are counted one per five word clocks, so their ``STALE`` count can trail the discard by up to 5n word clocks for n groups.
 
 A frame always leaves whole. When a time move brings the next marker fewer than 2 + 56G + ⌈G/4⌉ ticks after the marker of the frame being sent, that symbol is not sent on any link (specification, section Output timing).
 

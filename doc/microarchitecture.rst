@@ -198,6 +198,8 @@ Each framer buffer is 1,024 entries of 36 bits, written on ``word_clk`` and read
 
 A computed group is one tag entry and 112 payload entries, in the order of the link frame. A symbol frame of 3,156 link words takes 14 groups from the buffer. A muted group is a tag entry alone. The array writes into a framer buffer only when it has room for a whole group (113 entries), and the write pointer crosses to the read side one entry at a time. Because a group is taken while the last entries of the group before it are still on their way, ``fb_room`` is checked again at the group's commit, and the group is restarted if a buffer has run out of room. That check can fail only when the buffer holds eight groups or more, so the array is then far ahead of the link.
 
+The framer's write side also records the first tag of each symbol (its symbol, epoch, group, mute bit, entry and count of tags before it) and passes the record to the read side through a small crossing FIFO. The read side keeps the latest record of each symbol number modulo 16, so after a forward time move it can move the head past every group of the stepped-over symbols in one step instead of one group at a time.
+
 Time base
 ---------
 

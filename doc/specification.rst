@@ -436,7 +436,7 @@ Step 3 takes 281 buffer clocks (3.05 µs). Step 2 takes as long as the array nee
 
 After a move from an offset change, groups that were decided before the move are not decided again. When the first group not yet decided lies at or after the symbol of step 4, the scheduler steps over the groups before it without a decision (one a buffer clock, at most 1,050 buffer clocks for 75 symbols of 14 groups, a move back over the whole offset range with 15 symbols decided ahead) and resumes there, so the data that the framers hold for those groups goes out at their markers. After a forward move past it, scheduling resumes at the symbol of step 4.
 
-Groups of symbols that a forward move steps over are never decided. Between frames a framer already expects group 0 of the next marker's symbol, so it drops what it holds for symbols before that one as ``STALE`` ahead of the marker, at about one data group per five word clocks. When a move's first marker follows it by less time than those drops take, the first group of that marker's symbol can still find such groups ahead of it and go out muted. Each group carries the epoch bit of its decision to the framers, which drop groups of the other epoch as ``STALE``, so no group decided under an old air time is sent under a new one. The frame being sent when a move lands leaves whole under the old time (Output timing). After a backward move from an offset change, the symbols between the new marker and the old one were decided before the move and are not decided again. Their markers leave once more, apart from the last symbol marked, and their groups go out muted by the framers (``MUTED_FRAMER``), because their data left with their first frames. Sections sent again for them count as late. Groups that the framers hold for symbols more than 15 after the next marker's are dropped as ``STALE``, so a backward move of more than 15 symbols also mutes the symbols decided ahead beyond that. After a backward load or strobe the symbol numbers name a new air time, and those symbols are scheduled like any other, muted unless the distributed unit sends their sections. A realign counts no event of its own.
+Groups of symbols that a forward move steps over are never decided. Between frames, and once the last group of a frame is decided, a framer expects group 0 of the next marker's symbol, so it drops what it holds for symbols before that one as ``STALE`` ahead of the marker. It records where each symbol's groups begin in its buffer and passes all the groups of older symbols in one step, however many it holds. The first group of the next marker's symbol is then ready four word clocks after the framer sees the move, and one word clock before its group word when the move reaches the framer with the marker itself, so every marker that follows the new value goes out with the data its framer holds. Each group carries the epoch bit of its decision to the framers, which drop groups of the other epoch as ``STALE``, so no group decided under an old air time is sent under a new one. The frame being sent when a move lands leaves whole under the old time (Output timing). After a backward move from an offset change, the symbols between the new marker and the old one were decided before the move and are not decided again. Their markers leave once more, apart from the last symbol marked, and their groups go out muted by the framers (``MUTED_FRAMER``), because their data left with their first frames. Sections sent again for them count as late. Groups that the framers hold for symbols more than 15 after the next marker's are dropped as ``STALE``, so a backward move of more than 15 symbols also mutes the symbols decided ahead beyond that. After a backward load or strobe the symbol numbers name a new air time, and those symbols are scheduled like any other, muted unless the distributed unit sends their sections. A realign counts no event of its own.
 
 Resets
 ------
