@@ -428,7 +428,9 @@ module link_framer
   logic [2:0]  stale_gap;
   logic [AW:0] stale_add;
 
-  assign decide     = at_group_word && !start_frame;
+  // A start is taken only after the frame before has ended, so the group word never meets
+  // it and the decision stays off the start's path from the time base
+  assign decide     = at_group_word;
   assign head_match = head_valid && order_fresh && head_tag && (order_q == MATCH);
   assign take_data  = decide && head_match && !head_mute && look_complete;
   assign take_mute  = decide && head_match && head_mute;
@@ -767,5 +769,12 @@ module link_framer
       link_word      <= word_s2;
       ev_symbol_sent <= (kind_s2 == W_CRC);
     end
+
+`ifndef SYNTHESIS
+  always @(posedge rd_clk)
+    if (r_live_n)
+      assert (!(start_frame && frame_live))
+        else $error("link_framer: a symbol start taken while a frame is being sent");
+`endif
 
 endmodule
