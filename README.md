@@ -112,18 +112,18 @@ The image serves every carrier from 1 to 56 PRBs, set by the host in `CARRIER_PR
 
 | Item | Result | Source |
 |---|---|---|
-| Top-level cases (8 layers, 16 antennas, sections out of order over four ports, drifting clocks) | 60 of 60 case lines pass, every link word equal to the model and every marker checked against its air time. At 56 PRBs every release 2.0 case line passes unchanged. Run-time carrier: `carrier_1`, `carrier_11`, `carrier_24`, `carrier_38`, `carrier_51`, `carrier_53` (late and out-of-order sections on four ports, whole-layer and split sections, sections beyond the carrier counted as malformed), `change_56_24` and `change_24_56` in mid-traffic, `change_56_53` (512 symbols after the change with PRBs 53 to 55 zero in every frame) and `change_56_1`, and `tb_carrier_settings`, `tb_carrier_refused`, `tb_carrier_resets`, `tb_carrier_ctl_reset`, `tb_carrier_marker_k4` and its `sclk_r` phase-1 twin. The corrupted-sample case, the catch-up case at 237 word clocks per group, a corrupted change case and `tb_unwritten_setting` fail as they must, each held to its own message. The fourteen cases of the next three rows were added with their fixes | CI on a clean clone of 62baac2 |
-| Time moves | A marker that moves by other than one symbol forward (a second armed load, a strobe that restarts the frame, an `OUTPUT_OFFSET` change either way, a word-domain reset that returns it to 2,192) makes the buffer domain realign: new sections wait, sections under way finish, every issued job comes back, the claim table is swept keeping the next marker's symbol and the 15 after it (nothing after a load or strobe, told apart by an epoch bit in the time copy), and scheduling restarts at the next marker, after an offset move stepping over the groups decided before it. A frame always leaves whole: a marker that a move brings inside the frame being sent is left out on all four links. Between frames the framers expect the next marker's symbol, keep groups up to 15 symbols ahead and drop groups of another epoch, and the right links keep the last symbol marked through a word-domain reset. `tb_time_reload`, `tb_time_reload_busy`, `tb_time_offset_back`, `tb_time_strobe`, `tb_time_offset_forward` and `tb_time_offset_forward_20` precode the symbols sent after the move with no late, early or muted group; each failed on 4a66338 (PRB_LATE up to 0x380, MUTED_FRAMER 3 and 5 per link). `tb_time_offset_inside`, `tb_time_strobe_inside`, `tb_time_offset_over`, `tb_reset_word_ahead`, `tb_reset_word_repeat` and `tb_time_offset_back_ahead` each failed on fe7d4eb (a frame cut at the new marker, group 0 muted behind stale groups, STALE 10 and 8 per link, a symbol marked again on links 2 and 3 only). buf_ctl unit test: eighteen realign cases, 214 checks; link unit test: twelve runs of the time-move rules, each rule seen to fail on the RTL before it and on planted faults | runs/2026-12-22-fixes-before-after, runs/2026-12-23-time-move-fixes-before-after, rtl/sched/README.rst, rtl/link/README.rst, doc/specification.rst |
+| Top-level cases (8 layers, 16 antennas, sections out of order over four ports, drifting clocks) | 62 of 62 case lines pass (CI on a clean clone of a32f35e, 87 passed, 0 failed, 831 s), every link word equal to the model and every marker checked against its air time. At 56 PRBs every release 2.0 case line passes unchanged. Run-time carrier: `carrier_1`, `carrier_11`, `carrier_24`, `carrier_38`, `carrier_51`, `carrier_53` (late and out-of-order sections on four ports, whole-layer and split sections, sections beyond the carrier counted as malformed), `change_56_24` and `change_24_56` in mid-traffic, `change_56_53` (512 symbols after the change with PRBs 53 to 55 zero in every frame) and `change_56_1`, and `tb_carrier_settings`, `tb_carrier_refused`, `tb_carrier_resets`, `tb_carrier_ctl_reset`, `tb_carrier_marker_k4` and its `sclk_r` phase-1 twin. The corrupted-sample case, the catch-up case at 237 word clocks per group, a corrupted change case and `tb_unwritten_setting` fail as they must, each held to its own message. The fourteen cases of the next three rows were added with their fixes | CI on a clean clone of 62baac2 |
+| Time moves | A marker that moves by other than one symbol forward (a second armed load, a strobe that restarts the frame, an `OUTPUT_OFFSET` change either way, a word-domain reset that returns it to 2,192) makes the buffer domain realign: new sections wait, sections under way finish, every issued job comes back, the claim table is swept keeping the next marker's symbol and the 15 after it (nothing after a load or strobe, told apart by an epoch bit in the time copy), and scheduling restarts at the next marker, after an offset move stepping over the groups decided before it. A frame always leaves whole: a marker that a move brings inside the frame being sent is left out on all four links. Between frames the framers expect the next marker's symbol, keep groups up to 15 symbols ahead and drop groups of another epoch, and pass every held group of stepped-over symbols in one step from a record of where each symbol begins, so every marker that follows the new value sends the data its framer holds. The right links keep the last symbol marked through a word-domain reset. `tb_time_reload`, `tb_time_reload_busy`, `tb_time_offset_back`, `tb_time_strobe`, `tb_time_offset_forward` and `tb_time_offset_forward_20` precode the symbols sent after the move with no late, early or muted group; each failed on 4a66338 (PRB_LATE up to 0x380, MUTED_FRAMER 3 and 5 per link). `tb_time_offset_inside`, `tb_time_strobe_inside`, `tb_time_offset_over`, `tb_reset_word_ahead`, `tb_reset_word_repeat` and `tb_time_offset_back_ahead` each failed on fe7d4eb (a frame cut at the new marker, group 0 muted behind stale groups, STALE 10 and 8 per link, a symbol marked again on links 2 and 3 only). `tb_time_offset_close` and `tb_time_offset_close_full` put the first new marker 16.05 ticks after the write with four and seven groups stepped over (the second with the framer buffers full) and each failed on 5172f0e (group 0 muted on all four links). buf_ctl unit test: eighteen realign cases, 214 checks; link unit test: sixteen runs of the time-move rules, each rule seen to fail on the RTL before it and on planted faults, four of them close forward moves written at every word clock around the last write that both links mark, with up to a full buffer of stale groups | runs/2026-12-22-fixes-before-after, runs/2026-12-23-time-move-fixes-before-after, runs/2026-12-23-close-move-before-after, runs/2026-12-23-close-move-sweep, rtl/sched/README.rst, rtl/link/README.rst, doc/specification.rst |
 | Layer sum at full scale | layer terms of 33 bits and sums of 34 to 36 bits, because c·b + d·a, k1 and k3 reach +2^31 when all four operands are −32,768; `scale_sat` and its SAT proof take the 36-bit sum. `tb_full_scale` (a −1 − j1 weight on a −256 − j256 sample at exponent 7, shifts 12 and 31) and the array unit test's full-scale phase (sums of 2^34 at shifts 0, 1, 12 and 31) pass, and failed on 4a66338 (Q mantissa −256 for 255, 1,884 mismatches) | runs/2026-12-22-fixes-before-after, rtl/array/README.rst |
 | Right-link counters across a carrier change | both sides of the right links' event toggles take the word domain's register reset, which a carrier hold leaves alone (clock and reset plan, rows 19 and 41). `tb_carrier_counters` reads all sixteen link counters around three carrier changes, unchanged; on 4a66338 links 2 and 3 gained one count per change | runs/2026-12-22-fixes-before-after |
 | Carrier set at run time | `CARRIER_PRBS` (1 to 56) with its copies in the buffer and word domains loaded through a crossing cell of their own while the data path is held (80 ns with both domains up), registers kept, refused writes set ACCESS_ERROR, STATUS bits 14 to 16, copies kept by every reset; every count a formula of N (doc/specification.rst, Carrier set at run time); review rows K1 to K5 each with its case | doc/design_review.rst, the cases above |
 | Scheduler cycle model | thirteen runs clean, the largest 5.3 M states (message model) and 1.3 M (cycle model), each under 300 s; its counterexample M4 (a weight group never freed when its lookup meets the mute of the slot's last symbol under a word-domain reset) fixed in buf_ctl and replayed in the unit test | `make model` on the tree of 7e95873, doc/ownership.rst |
-| Unit testbenches | array (with the last-group mask), buffers, block RAM mapping, buf_ctl (seeds 1 to 8 at 56 PRBs and seeds 1 and 2 at 38 and 53, 335 checks each, with the M1, M3, M4 and last-group traces, eighteen realign cases, a monitor that no group is decided twice, the epoch bit of every job and the read guard's expected failure), read guard alone (9 of 9, every check seen to fire), host 38/38 with the carrier change (50 checks), snapshot 14/14, link at four phases with carrier changes, the start gate and twelve runs of the time-move rules, rx_port 21/21 with sections beyond a narrower carrier | CI on a clean clone of 62baac2 |
+| Unit testbenches | array (with the last-group mask), buffers, block RAM mapping, buf_ctl (seeds 1 to 8 at 56 PRBs and seeds 1 and 2 at 38 and 53, 335 checks each, with the M1, M3, M4 and last-group traces, eighteen realign cases, a monitor that no group is decided twice, the epoch bit of every job and the read guard's expected failure), read guard alone (9 of 9, every check seen to fire), host 38/38 with the carrier change (50 checks), snapshot 14/14, link at four phases with carrier changes, the start gate and sixteen runs of the time-move rules, rx_port 21/21 with sections beyond a narrower carrier | CI on a clean clone of 62baac2 |
 | Write grants | a yosys SAT induction proves from any state that `buf_ctl` never grants two lanes one layer and bank in a cycle, and finds the collision of a planted grant fault in five cycles from reset; the read guard still watches every simulation | CI `unit_write_arbiter_proof`, doc/buffers.rst |
 | Bit-exact model | 49 unit tests pass; the carrier N is an input of the model, the case generator and the EVM; end-to-end EVM 0.474%, 0.474%, 0.473%, 0.472% and 0.474% at 56, 51, 38, 24 and 11 PRBs | `make -C model test`, `make -C model evm`, doc/model.rst |
 | Growth from 51 to 56 PRBs | symbol buffers and weight store −2.7% LUT4, array −0.4%, framers +0.3% flip-flops, all under a tenth | runs/2026-12-21-pnr-56-candidate |
 | Synthesis | 32,109 LUT4, 4,124 CCU2C, 45,069 flip-flops, 205 LUT RAM blocks, 147 EBRs, 96 multipliers, 2 DCCA (release 2.1: 31,539 LUT4, 44,557 flip-flops) | runs/2026-12-23-full-62baac2 |
-| Place and route at 56 PRBs | 62baac2, with the five time-move and reset mends: `make full` exit 0, all four seeds meet every clock with no hold violation (word_clk 130.67 on the committed seed 1, 146.09, 136.07 and 123.69 MHz; buf_clk 105.49 to 108.87; ctl_clk 128.49 to 147.32; sclk_r 144.53 to 154.89), every crossing in bound on all four seeds, least slack 0.049 ns (seed 4, word_clk); 43,799 LUT sites (52%). c230aa2, with the three fixes before them: `make full` exit 0, the committed seed 1 and seeds 3 and 4 meet every clock with no hold violation (word_clk 135.74, 134.86, 136.48 MHz; buf_clk 104.16 to 110.16; ctl_clk 149.16 to 155.86; sclk_r 124.69 to 149.32), every crossing in bound on all four seeds, least slack 0.114 ns (seed 1, sclk_r); seed 2 misses ctl_clk at 114.32 MHz on the flash window (Known issues, Margins); 43,462 LUT sites (51%). Release 2.1 (a643064) met every clock on all four seeds, word_clk 127.21 to 132.00 MHz, least slack 0.163 ns | runs/2026-12-23-full-62baac2, runs/2026-12-23-full-c230aa2, runs/2026-12-22-full-a643064 |
+| Place and route at 56 PRBs | a32f35e, with the framer's one-step drop: `make full` exit 0, the committed seed 1 and seed 2 meet every clock with no hold violation (word_clk 131.03 and 123.70 MHz, least slack 0.050 ns on seed 2); seed 3 misses sclk_r by 0.040 ns in the right time copy and seed 4 ctl_clk by 0.008 ns on the flash window (Known issues, Margins); coverage 97.4%, bitstream 1,491,448 bytes. Its parent 12e3472 missed word_clk on seeds 1 and 3 (116.55 MHz) from the framer's symbol start through the decision. 62baac2, with the five time-move and reset mends: `make full` exit 0, all four seeds meet every clock with no hold violation (word_clk 130.67 on the committed seed 1, 146.09, 136.07 and 123.69 MHz; buf_clk 105.49 to 108.87; ctl_clk 128.49 to 147.32; sclk_r 144.53 to 154.89), every crossing in bound on all four seeds, least slack 0.049 ns (seed 4, word_clk); 43,799 LUT sites (52%). c230aa2, with the three fixes before them: `make full` exit 0, the committed seed 1 and seeds 3 and 4 meet every clock with no hold violation (word_clk 135.74, 134.86, 136.48 MHz; buf_clk 104.16 to 110.16; ctl_clk 149.16 to 155.86; sclk_r 124.69 to 149.32), every crossing in bound on all four seeds, least slack 0.114 ns (seed 1, sclk_r); seed 2 misses ctl_clk at 114.32 MHz on the flash window (Known issues, Margins); 43,462 LUT sites (51%). Release 2.1 (a643064) met every clock on all four seeds, word_clk 127.21 to 132.00 MHz, least slack 0.163 ns | runs/2026-12-23-full-a32f35e, runs/2026-12-23-full-12e3472, runs/2026-12-23-full-62baac2, runs/2026-12-23-full-c230aa2, runs/2026-12-22-full-a643064 |
 | Place and route, other runs | fbd1394, the time-move mends before the CRC change, met every clock on seeds 2 to 4 but missed word_clk on the committed seed at 119.06 MHz on a framer's CRC update, and its run was stopped after the timing stage. After the release: 07271d3 (carrier write judged from registers) routed every seed and met ctl_clk with 129.68 MHz at the least, but no seed met word_clk (114.13 to 121.24 MHz, the OUTPUT_OFFSET compare into the time base's realign) and seed 2 missed the right serializers' reset crossing; 63f19d3 (that compare registered, a reset copy for the right serializers) met every clock on seeds 1 and 2 and missed word_clk on seeds 3 and 4 (117.56 and 117.74 MHz). With the first form of the realign, ca7e103 missed buf_clk on the committed seed at 91.47 MHz on the decision loop, and its run was stopped. Before release 2.0: 227a065 seed 2 missed word_clk at 120.54 MHz in `scale_sat`, a898e5d seed 2 missed ctl_clk by 0.083 ns on a reset arc | runs/2026-12-23-full-fbd1394, runs/2026-12-22-full-07271d3, runs/2026-12-22-full-63f19d3, runs/2026-12-23-full-c230aa2 (notes), runs/2026-12-21-full-227a065 |
 | Routing tail | router1 spent its last hours on constant arcs into the multipliers' control pins; the unused pins are left open and the six used ones take two global buffers, and since then no seed has needed more than 2,157 s of routing (seed 3 of 07271d3) | runs/2026-12-21-pnr-dsp-constants, runs/2026-12-22-full-07271d3 |
 | Array alone | 186.05 and 183.45 MHz on seeds 1 and 2 against 164 on the release commit (173.97 and 177.21 in release 2.0), each zone of the decompressors with its own load enable | runs/2026-12-22-full-a643064 |
@@ -143,7 +143,7 @@ The image serves every carrier from 1 to 56 PRBs, set by the host in `CARRIER_PR
 
 ## Known issues
 
-- **Margins.** 62baac2 meets every clock on all four seeds, but its least slack is 0.049 ns (seed 4, word_clk, the word domain's reset into a flop of the array's packing stage, 7.22 ns of routing on an 8.09 ns path), and seed 2's ctl_clk has 0.217 ns. Its committed seed has 0.481 ns (word_clk 130.67 MHz). Its parent fbd1394 missed word_clk on the committed seed by 0.265 ns on a framer's CRC update, mended in 62baac2 (runs/2026-12-23-full-fbd1394, runs/2026-12-23-full-62baac2). c230aa2 passed by the committed seed and two others, with seed 2 missing ctl_clk at 114.32 MHz (−0.747 ns) because the flash window's receive byte was placed far from the logic it feeds. The flash window is still not floorplanned, so that placement can come back (runs/2026-12-23-full-c230aa2). On 62baac2 word_clk spans 123.69 to 146.09 MHz over the four seeds, against 131.22 to 136.48 on c230aa2 and 127.21 to 132.00 in release 2.1. Release 2.1 met every clock on all four seeds with least slack 0.163 ns (runs/2026-12-22-full-a643064). After it, 07271d3 met no seed on word_clk and 63f19d3 passed by the rule's minimum (runs/2026-12-22-full-07271d3, runs/2026-12-22-full-63f19d3). The worst paths of every seed are mostly routing, so a small change moves them.
+- **Margins.** a32f35e, the framer's one-step drop, meets every clock on the committed seed (0.192 ns) and seed 2 (0.050 ns) only. Seed 3 misses sclk_r by 0.040 ns in the right time copy and seed 4 ctl_clk by 0.008 ns on the flash window's data bit, both placement, neither path changed (runs/2026-12-23-full-a32f35e). The four framers grew to 4,305 LUTs and 2,604 flip-flops from 2,133 and 1,392 with the run records. 62baac2 meets every clock on all four seeds, but its least slack is 0.049 ns (seed 4, word_clk, the word domain's reset into a flop of the array's packing stage, 7.22 ns of routing on an 8.09 ns path), and seed 2's ctl_clk has 0.217 ns. Its committed seed has 0.481 ns (word_clk 130.67 MHz). Its parent fbd1394 missed word_clk on the committed seed by 0.265 ns on a framer's CRC update, mended in 62baac2 (runs/2026-12-23-full-fbd1394, runs/2026-12-23-full-62baac2). c230aa2 passed by the committed seed and two others, with seed 2 missing ctl_clk at 114.32 MHz (−0.747 ns) because the flash window's receive byte was placed far from the logic it feeds. The flash window is still not floorplanned, so that placement can come back (runs/2026-12-23-full-c230aa2). On 62baac2 word_clk spans 123.69 to 146.09 MHz over the four seeds, against 131.22 to 136.48 on c230aa2 and 127.21 to 132.00 in release 2.1. Release 2.1 met every clock on all four seeds with least slack 0.163 ns (runs/2026-12-22-full-a643064). After it, 07271d3 met no seed on word_clk and 63f19d3 passed by the rule's minimum (runs/2026-12-22-full-07271d3, runs/2026-12-22-full-63f19d3). The worst paths of every seed are mostly routing, so a small change moves them.
 - **Version registers.** 62baac2, like c230aa2, still reads VERSION 0x00020100 and carries USERCODE 0x00020100, the values of release 2.1, and is not tagged as a release. A candidate with VERSION 0x00020200 and a register on the flash window's receive byte met every clock on seeds 2 and 4, with the flash window off the worst paths, but its committed seed missed word_clk by 0.013 ns on a framer's sequencer, so it was not merged (runs/2026-12-23-pnr-release-2-2-candidate).
 - **Routing tail.** Router1 spent its last hours on constant arcs into the multipliers' control pins, which nextpnr routes from one constant LUT into a single CIB wire per pin. With the unused control pins open and the six used ones on two global buffers (DCCA), no seed of the 51-PRB tree, the 56-PRB head or release 2.0 needed more than 2,041 s of routing, against the flow's 10,800 s (runs/2026-12-21-pnr-dsp-constants). Release 2.1 routed in 965 to 1,342 s. The two runs after it needed up to 2,157 s (07271d3, seed 3) and 2,062 s (63f19d3, seed 1), where router1 still had about 33,000 arcs left after 1,360 s and then converged. The cause of the tail is a property of nextpnr's constant routing, so another design change could bring it back. Router2 did not converge on this design (runs/2026-12-20-floorplan).
 - **Block RAM bit order.** The 36-bit blocks follow Yosys's own mapping (data bits 0 to 17 on DIA and DOA), and CI keeps the DP16KD simulation model in step with it (tests/ebr), but no board has confirmed which pins carry which bits.
@@ -152,10 +152,10 @@ The image serves every carrier from 1 to 56 PRBs, set by the host in `CARRIER_PR
 - **Marker timing in the device.** The marker offset is checked at the simulated pins. The strobe's input path, the clock trees and the output buffers are not compensated. doc/timing_budget.rst bounds them: markers leave 0.49 ns earlier to 4.91 ns later than simulated on links 0 and 1, up to 2.0 ns more on links 2 and 3, and the four lie within 14.71 ns of each other against 16.28 ns. The clock-network figures, the bridge delay among them, are assumed, because nextpnr and the Trellis data give none, and nothing has been measured. A right-link marker can leave one sclk_r cycle late when its time copy lands just before a symbol start, which the two-word-clock tolerance of the right links allows (doc/specification.rst, Output timing).
 - **Realign not in the Murphi models.** The realign after a time move starts from a state with no claim, job or load in flight and ends in the state a buffer-domain reset gives, with some table words kept, and after an offset move the pointers then step over the groups decided before it (doc/ownership.rst). Neither model includes the realign or the step-over, and `make model` was not run on this tree. The buf_ctl unit test and the top-level time-move cases cover them in simulation.
 - **Time-move limits.** Found by reasoning or by the tests, and not mended:
-  - A framer drops the held groups of a stepped-over or left-out symbol at about one data group per five word clocks, ahead of the next marker. When a move's first marker follows its conversion by less than that time, the first group of that marker's symbol can still go out muted (`MUTED_FRAMER`) with its data held. No case runs a move that close to a marker (doc/specification.rst, Time moves).
   - The realign waits for every issued job. With the links disabled and the framer buffers full it waits until the links are enabled again, and sections wait in the frame FIFOs meanwhile.
   - The right links follow a time move with their next time copy, about a tick later, so a marker due in that tick can differ between the sides. A variant of the link unit test with a load 3 word clocks late put the next right marker 20.2 ns from the left one, against 16.28 ns. That variant is not among the committed runs (rtl/link/README.rst, Time copy).
-  - Each time-move case tries one point of its range: the left-out marker 416 and 114 ticks after the marker before it (621 and 171 needed) at the top level, with the rule's edge (M − 1 and M ticks) run in the link unit test only, a load 12.45 µs after its arm, a strobe 313 µs after the load. No case moves the offset back by 16 symbols or more, where the step-over runs past the kept window.
+  - The framer's run table clears a record's live bit when the head passes the record or jumps over it. The clears guard against a stale record whose pointer comes round again after the 11-bit wrap, with the head older than a symbol that comes round again in the same epoch. No test builds that case, and copies of the framer without either clear pass every run (rtl/link/README.rst, Verification).
+  - Each time-move case tries one point of its range: the left-out marker 416 and 114 ticks after the marker before it (621 and 171 needed) at the top level, with the rule's edge (M − 1 and M ticks) run in the link unit test only, a load 12.45 µs after its arm, a strobe 313 µs after the load, and the first marker after a forward move 16.05 ticks after the write at one write phase (sixteen phases and gaps up to 16.90 ticks in runs/2026-12-23-close-move-sweep, every word clock around the limit in the link unit test). No case moves the offset back by 16 symbols or more, where the step-over runs past the kept window.
 - **Murphi models not run again for the carrier.** The carrier hold is a buffer-domain reset that meets a word-domain reset, which the existing runs deliver in any order, so no run was added and `make model` was not run again on this tree (doc/ownership.rst, Carrier hold). The models have two groups of one PRB, so the carrier tables are outside them.
 - **Murphi cycle model.** It now has the buffer-domain reset with a job kept by the array, section aborts, port loss and weight readiness, with liveness in every run, but each at the smallest size: one layer, two groups of one PRB, one buffer slot, one weight page, FIFOs two deep, in separate runs. Two lanes sending both PRBs, two symbols with resets and marker moves, and weights with both resets and a flush were too slow. The hold-off is an assumption of the model, not a count, and the port monitor, time copy and counters are not modelled (doc/ownership.rst).
 - **Stopped clocks.** A buffer or word clock cannot be stopped without a reset through the pins, so a snapshot with such a clock stopped is tested in the snapshot unit test only. `tb_snapshot_port_stop` is not in the stub self-test, because the stub has no STATUS bits 6 and 7.
